@@ -1,0 +1,54 @@
+{
+  "top": "ddrc",
+  "files": [
+    "rtl/ddrc_pkg.sv",
+    "rtl/ddrc_sync.sv",
+    "rtl/ddrc_reset_sync.sv",
+    "rtl/ddrc_clock_gate.sv",
+    "rtl/ddrc_ram_rx.sv",
+    "rtl/ddrc_ram_wb.sv",
+    "rtl/ddrc_lane_rx.sv",
+    "rtl/ddrc_deskew.sv",
+    "rtl/ddrc_wbuf.sv",
+    "rtl/ddrc_dfi_out.sv",
+    "rtl/ddrc_cmd.sv",
+    "rtl/ddrc_copy.sv",
+    "rtl/ddrc_fault.sv",
+    "rtl/ddrc_regs.sv",
+    "rtl/ddrc_axi_port.sv",
+    "rtl/ddrc.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk_core", "period_ns": 1.176, "target_ns": 1.176},
+    {"port": "rclk_l0", "period_ns": 1.176, "target_ns": 1.176},
+    {"port": "rclk_l1", "period_ns": 1.176, "target_ns": 1.176},
+    {"port": "rclk_ecc", "period_ns": 1.176, "target_ns": 1.176},
+    {"port": "rclk_l2", "period_ns": 1.176, "target_ns": 1.176},
+    {"port": "rclk_l3", "period_ns": 1.176, "target_ns": 1.176}
+  ],
+  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "rst_l0_n", "active": "low", "sync": false},
+    {"port": "rst_l1_n", "active": "low", "sync": false},
+    {"port": "rst_ecc_n", "active": "low", "sync": false},
+    {"port": "rst_l2_n", "active": "low", "sync": false},
+    {"port": "rst_l3_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "ddrc_tb",
+    "files": ["rtl/models/fakeregfile_64x64.sv", "rtl/models/fakeregfile_128x64.sv", "model/ddrc_model.sv", "tb/ddrc_tb.sv"],
+    "inc": ["tb"],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": ["+test=workload", "+test=latency", "+test=lanes", "+test=ordering", "+test=partial", "+test=ecc", "+test=faults", "+test=resets", "+test=backpressure", "+test=regs"]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/ddrc_model.sv",
+  "macros": ["fakeregfile_64x64", "fakeregfile_128x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/ddrc_func.sdc"]},
+  "goal": {"figure": "bench_burst_cycles_x100", "claimed": null},
+  "lineage": {"kind": "own", "documents": ["Dual redundancy with repair and retry (thesis), chapter 2"]}
+}

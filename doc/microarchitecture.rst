@@ -1,0 +1,96 @@
+Microarchitecture
+=================
+
+This note fixes how the units of ``ddrc`` talk to each other, cycle by cycle. The ports and types are in ``rtl/ddrc.sv`` and ``rtl/ddrc_pkg.sv``. The external behaviour is in ``interface.rst``.
+
+Conventions
+-----------
+
+- Every output of ``ddrc_copy`` comes straight from a register. The fault unit compares the two copies' registered outputs in the same cycle and acts on the result in that cycle.
+- Two compare results go back into the copies combinationally in the same cycle: ``req_accept`` (the request of this cycle was logged) and ``resp_taken`` (the response and ready outputs of this cycle passed the compare). Everything else that the copies learn from outside arrives as a registered event (``rx_landed``, ``rx_data``, ``wb_written``, ``wb_sent``) one or more cycles after it happened.
+- Events that come from outside the sphere of replication are the only thing that advances a copy's record of what has left the block. A copy never assumes that a command word, a write or a response left: it learns it from an event. This is what lets recovery keep the front ends and only reset the command units.
+- All resets are synchronous and active high inside the block (``rst`` from ``ddrc_reset_sync``).
+- Lane index 0 to 3 is the data lanes ``l0`` to ``l3`` and index 4 is ``ecc``. A 320-bit lane word is lane-major: bit ``64*lane + 8*beat + i`` is bit ``i`` of beat ``beat`` on that lane. Beat ``8*half + beat`` of the burst has data byte ``lane`` on lanes 0 to 3 and its check byte on lane 4. AXI data byte ``4*beat + lane`` of a 256-bit beat is that byte of DRAM beat ``8*half + beat``, where ``half`` is AXI address bit 5.
+
+Request path
+------------
+
+``ddrc_axi_port`` has two capture registers per AXI channel, one for each copy, marked ``keep``. Parity (one bit over AW and AR fields, one bit per W byte) is made from the pin values and captured with them. A copy's ready output in cycle ``t`` (``resp.aw_ready``, ``w_ready``, ``ar_ready``) passes the response compare, is registered into the ready pin in ``t+1``, and a transfer in ``t+1`` is presented to the copies as ``aw_valid`` (``w_valid``, ``ar_valid``) in ``t+2``. A copy must accept everything that it has made ready for, so its intake keeps two entries of room behind each ready.
+
+``ddrc_frontend`` splits each AXI transaction into burst requests (``breq_t``), one per 64-byte burst that the transaction touches, in address order. A FIXED burst gives one request per beat. A read request lists its beats (``offset``, ``size``, ``beats``, ``hold_half``); ``hold_half`` is set when a WRAP container is under 64 bytes or the burst is FIXED. W beats are gathered into the W staging buffer, two burst-sized entries of data, strobes and byte parity. A write burst becomes a request only when all of its beats are in staging, so ``partial`` (strobes not all set over the 64 bytes) is known. Each write request takes a free WB slot at that moment. A scrub request takes a WB slot and a staging entry with no strobes.
+
+A copy presents ``req_valid`` and ``req`` only when ``log_space`` and its command queue's ``enq_space`` are both high. The fault unit compares ``req_valid`` and ``req`` of the two copies. If they agree and the request is valid, it is logged at tag ``req_tag`` and ``req_accept`` is high in the same cycle; both copies then enqueue it with that tag. If they disagree, nothing is accepted and recovery starts.
+
+A full write burst is encoded as soon as its request is accepted (one half a cycle, so two cycles) and offered to the write data compare as ``wb``. A partial write or a scrub waits in staging for its read-modify-write read.
+
+Command unit
+------------
+
+``ddrc_cmd`` holds ``QUEUE_DEPTH`` entries. Each entry is a ``breq_t`` with its tag, a data-ready bit for writes and a read-issued bit for read-modify-writes. The command word is built in one register stage from the queue, the bank state and the timers:
+
+- Phase 0 and 1 carry a column command (RD or WR), phase 2 and 3 a row command (ACT, PREpb, PREab, REFsb, REFab). A two-cycle command therefore never starts on phase 3.
+- All timers count core cycles with the register values in ``cfg``. The values already include the two-phase offset between a row command on phase 2 and a column command on phase 0.
+- Column commands: FR-FCFS over entries whose bank is open on their row and whose timers allow it. A read may not pass an older read of the same ID. A request may not pass an older request to the same burst. A read-modify-write entry issues its RD first and its WR only after ``data_ready`` names its WB slot.
+- A RD takes the RX slot ``rx_alloc`` (a counter) and only if ``rx_busy[rx_alloc]`` is low; the counter then advances. ``flush`` reloads it from ``rx_next_slot``, which counts the RDs that really left.
+- Row commands: ACT for the oldest entry whose bank is idle, PREpb for a bank whose open row no queued entry wants while another entry waits for it, and refresh. Same-bank refresh issues REFsb to bank index ``b`` in all groups once per ``t_refi/4`` (halved with ``refresh_2x``), postponed by up to four intervals while queued entries use bank index ``b``. ``refresh_ab`` selects REFab once per ``t_refi`` instead.
+- ``hold``, ``phy_hold`` or a low ``init_done`` give an empty command word (all ``cs_n`` high, no CAS). Timers keep running.
+- ``flush`` empties the queue and resets bank state and timers. The unit then issues PREab, waits ``t_rp``, issues REFab, waits ``t_rfc_ab`` and resumes. Replayed requests arrive on the enqueue port meanwhile.
+- ``data_skip`` with a slot retires that entry without a WR; the command word carries ``retire`` and ``retire_tag`` in that cycle.
+- ``cas_req`` is the request of the CAS in the word, for the front end's RX slot table.
+
+Read path
+---------
+
+Each ``ddrc_lane_rx`` captures ``dfi_rddata`` and ``dfi_rddata_valid`` on its lane clock, writes the word into its RX memory at its write pointer in the next lane cycle and advances two copies of the write pointer. The two copies are compared on the lane clock; the Gray pointer only advances when they agree, otherwise the lane stops writing and raises ``error``. The Gray pointer crosses into the core through ``ddrc_sync``. The core's release pointer (``rptr_bin``, the oldest RX word not yet delivered) crosses back as Gray for overflow detection: a valid word arriving when the lane is full raises ``error``.
+
+``ddrc_deskew`` converts the five synchronized pointers and releases slot ``k`` (words ``2k`` and ``2k+1``) when every lane holds both words: ``rx_landed`` with ``rx_landed_slot`` for one cycle, in slot order, one per cycle at most. A synchronized pointer that steps by more than two words in one core cycle, or passes the number of words that the issued RDs can return, is a lane fault.
+
+The RX read address comes from copy A's command word (``cmd_a.rx_read``, ``rx_slot``, ``rx_half``) directly, because a read changes no state; the command compare still covers it. The memory samples the address at the next edge and the transfer register captures all five lanes one edge later, so the data is on ``rx_data`` with ``rx_data_valid`` ``RX_READ_LATENCY`` = 2 cycles after the command word. The copies pipeline their own metadata alongside.
+
+In the copy, the front end keeps an RX slot table written from ``cas_req`` when a RD leaves in its command word, and a landed bit per slot set by ``rx_landed``. The R builder picks landed slots in landing order, reads each needed half (``rx_read``), and the datapath decodes it in two register stages, the second of which is the ``resp`` register. A read-modify-write slot is read in both halves and sent to the merge instead of R. An RX slot is freed (``rx_free`` in the command word, ``rx_busy`` low) when its last beat has been taken by the response compare, or its merge data has been written to the WB. The R builder issues an RX read only while its beats in flight are fewer than ``r_space``.
+
+Latency from the last lane word at its pin to the first R beat, in core cycles: capture and memory write with pointer 2 (at most, with phase), synchronizer 2, landed 1, RX read command 1, memory 1, transfer 1, decode 2 (the second is the response register), compare into the R output register 1. That is 11 of the allowed 12.
+
+Write path
+----------
+
+The write data compare covers ``wb`` (slot, half and 320 bits). When the copies agree the fault unit raises ``wb_load`` and passes copy A's value with copy B's slot as ``wb_slot_b``. ``ddrc_wbuf`` registers both slots and writes the five memories at ``{slot, half}`` only when they are equal. It then reports ``wb_written`` with slot and half one cycle later. The staging entry is freed when both halves have been reported. A write data mismatch flushes the encoders, and the unreported halves are encoded again after recovery.
+
+When a WR leaves, ``ddrc_dfi_out`` puts it into a delay line (three voted copies) that reads the WB slot, corrects each of the eight code words with the burst address and beat (``ecc_fold``) and loads the voted write data registers so that ``dfi_wrdata_en`` rises ``t_phy_wrlat`` cycles and data follows ``t_phy_wrdata`` cycles after the WR cycle on the pins. After the second half has been sent it reports ``wb_sent`` with slot and tag; the copies free the WB slot and count the burst towards its B response.
+
+The DFI command registers are three voted copies. A command word loads them only when ``cmd_load`` is high, otherwise they load deselect. RD commands likewise start ``dfi_rddata_en`` for two cycles ``t_rddata_en`` cycles after the RD cycle on the pins.
+
+Responses
+---------
+
+The response compare covers ``resp`` (R beat with its tag and burst end, B, and the three ready outputs). When the copies agree, ``resp_taken`` is high and ``ddrc_axi_port`` pushes the R beat into an eight-entry R queue (its head is the R output register) and the B into a two-entry B queue. ``r_space`` and ``b_space`` are registered and count the free entries after the beats already presented. A mismatch holds everything back (the ready pins fall) and recovery starts.
+
+B for a write transaction is presented when ``wb_sent`` (or a retire) has been seen for every burst of the transaction and every older write transaction with the same ID has had its B taken. BRESP is SLVERR if any burst was retired without a write. RRESP is SLVERR on every beat of a burst whose data was uncorrectable.
+
+Recovery
+--------
+
+The fault unit runs the sequence when any compare point disagrees or a lane fault is raised:
+
+1. ``hold`` rises in the mismatch cycle's next cycle and stays high until step 5. The cancelled command word loaded deselect already.
+2. Wait until every RD that left has landed and every WR that left has been sent, and then until ``t_wr`` and ``t_rtp`` have passed since the last of them (a fixed 64-cycle drain at the reset timing values).
+3. For a lane fault: ``lane_reset_req`` until ``lane_reset_done`` (``ddrc_deskew`` resets every lane's pointers and its own through the handshake). RX slots that had not been delivered are lost and their reads go back to queued.
+4. One ``flush`` pulse: both command units reset and issue PREab and REFab; the copies drop every pipeline stage that had not passed a compare, and the R builder and encoders roll back to the last taken beat and the last written half.
+5. Replay: every log entry in the queued phase, oldest first, is sent on the replay port with ``replay_data_ready`` set for writes whose data is in the WB. Then ``hold`` falls.
+
+A second mismatch or lane fault before step 5 ends is a persistent fault: ``stopped`` rises and stays until reset. The copies then answer every outstanding and every new request with SLVERR and issue no command.
+
+Retry log
+---------
+
+``QUEUE_DEPTH`` + 32 entries of ``breq_t`` with a phase (queued, issued, landed or merged, done), each with eight SEC-DED check bits over the entry and rewritten when a single error is found. Tags are allocated lowest free first. Phases advance on ``cas_issued`` (RD or WR left), ``rx_landed`` (through a slot to tag table written from ``cas_issued``), ``wb_written`` (merge written, for read-modify-writes), ``wb_sent`` and ``retire``. A read entry is freed when its burst's last R beat is taken; a write entry when its data is sent or it retires. ``log_space`` is high while at least two entries are free.
+
+Patrol scrub
+------------
+
+With ``scrub_en`` set, a scrub request for the next burst address (``SCRUB_ADDR``, counting up and wrapping) is offered every ``SCRUB_INTERVAL`` cycles. It is an ordinary read-modify-write request with no strobes: the write-back happens only when the read found a correctable error, and the queue's same-burst rule keeps every later request to that burst behind it.
+
+Error injection
+---------------
+
+``INJECT`` (see ``interface.rst``) arms one injection. The fault unit flips the selected bit of the selected copy's value at a compare point the next time that point has a valid value, and ``ddrc_wbuf`` and ``ddrc_deskew`` do the same for a WB word on its way into the memory and for a synchronized lane pointer. ``inject_done`` clears the arm bit.

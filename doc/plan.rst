@@ -1,0 +1,193 @@
+Coesite-DDRC plan
+=================
+
+Coesite-DDRC is the controller of one DDR5-6800 subchannel in an automotive SoC. It takes 256-bit AXI4 traffic from the NoC and drives one rank of five x8 devices (four data, one ECC) through a DFI 5.0 PHY at 1:4. Every beat on the DRAM bus is a (40,32) SEC-DED code word. The command unit and datapath run as two copies in lockstep, and their outputs are compared before anything leaves the block. A mismatch blocks the output, precharges the DRAM, resynchronizes the copies and replays the outstanding requests, following the duplicate, compare, repair and retry scheme (Dual redundancy with repair and retry, chapter 2).
+
+The block is ``ddrc``, one flat hard partition in ASAP7 at 850 MHz, with ten SRAM macros. What is seen at its ports is in ``interface.rst``. How the units talk to each other is in ``microarchitecture.rst``.
+
+Rates
+-----
+
+DDR5-6800 runs the DRAM clock at 3400 MHz, so a 1:4 DFI clock is 850 MHz and equals ``clk_core`` (1.176 ns). A BL16 burst on the 32-bit subchannel is 64 bytes and takes 8 DRAM clocks, which is 2 core cycles. One burst every two core cycles therefore keeps the data bus full, and the AXI side matches it with one 256-bit beat per cycle. Each core cycle the write path carries 8 beats of 40 bits (320 bits), and each byte lane returns 64 bits per lane clock, so a burst is two lane words per lane.
+
+The workload figure ``burst_cycles_x100`` is 100 times the core cycles per burst on the DFI data bus over 4,096 sequential bursts, the larger of a read and a write stream, refresh included. A full bus gives exactly 200, which is the limit. That leaves no room for a bus bubble, so:
+
+- the address map (burst address, low to high: bank group 3 bits, burst column 6, bank 2, row 16) rotates a stream over the eight bank groups at tCCD_S (8 nCK, 2 cycles);
+- refresh is same-bank (REFsb), postponed away from the bank index in use, so it costs the data bus nothing;
+- the command word has a column slot (phase 0) and a row slot (phase 2) every cycle, so ACT, PRE and REFsb never take a column command's place.
+
+A stream changes bank index every 512 bursts and row every 2,048 bursts. The eight ACTs of a bank change need about 19 cycles under tFAW (4 per 10 cycles) and must finish tRCD (15 cycles) before their groups' first CAS. The queue sees 16 bursts (32 cycles) ahead, which covers the 34 cycles only because the first group's CAS comes 14 cycles after the first ACT is possible; the scheduler issues an ACT as soon as a queued request needs an idle bank.
+
+Memories and slots
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Kit cell
+     - Count
+     - Ports
+     - Contents
+   * - RX
+     - ``fakeregfile_64x64``
+     - 5, one per lane
+     - write on the lane clock, read on ``clk_core``
+     - 32 bursts of two 64-bit words, elastic buffer and read return buffer
+   * - WB
+     - ``fakeregfile_128x64``
+     - 5, one per lane
+     - both on ``clk_core``
+     - 64 encoded bursts of two 64-bit words
+
+A read takes an RX slot when its RD is issued and frees it when its last R beat has passed the response compare, so the PHY can never overrun the RX. RX slots are taken in RD order because the lanes write them in arrival order. A write takes a WB slot when its last W beat for the burst is in the staging buffer and frees it when its data has left on the DFI. The macros have one typical Liberty view and no GDS, so every timing figure on their pins is an estimate, and sign-off derates them by 10%. The kit's Verilog models have the wrong ports; ``rtl/models`` holds the project's own. Write masks are tied to all ones.
+
+The retry log has QUEUE_DEPTH + 32 entries (48 at depth 16): 16 queued requests and 32 reads waiting in the RX under R back-pressure fill it exactly, and acceptance stalls when it is full.
+
+Read latency
+------------
+
+From the last lane word at its pin to the first R beat, in core cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - Capture register and RX write with the Gray pointer (lane clock, up to one more for phase)
+     - 2
+   * - Two-flop synchronizer
+     - 2
+   * - Deskew release (landed)
+     - 1
+   * - RX read command in the copy's command word
+     - 1
+   * - RX memory read
+     - 1
+   * - Transfer register
+     - 1
+   * - Decode and correct, two stages (the second is the response register)
+     - 2
+   * - Response compare into the R output register
+     - 1
+   * - Total
+     - 11
+
+The limit is 12.
+
+Fault handling
+--------------
+
+The sphere of replication is ``ddrc_copy``. Everything entering it is captured separately for each copy, and everything leaving it is compared.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Compare point
+     - Width (bits)
+     - On a mismatch
+   * - Burst requests into the retry log
+     - 62
+     - nothing is logged, recover
+   * - DFI command words with CAS fields and RX read and free slots
+     - 122
+     - the DFI command registers load deselect in the same cycle, recover
+   * - Encoded write data with WB slot and half
+     - 328
+     - the WB is not written, recover and re-encode
+   * - R and B responses with the AXI ready outputs
+     - 289
+     - nothing is sent, recover
+
+Outside the sphere, data is carried as code words whose check bits include the burst address and beat index. They cover the RX and WB macros and the lane logic. Eight SEC correctors sit between the WB read port and the DFI write data registers. The DFI command, data-enable and write data output registers are three voted copies each, because an upset there would reach the DRAM directly. Each lane keeps two write pointers and compares them on the lane clock. The WB write slot is registered from both copies and the write happens only when they agree. Configuration registers and retry log entries carry SEC-DED check bits and are scrubbed continuously.
+
+Recovery (``microarchitecture.rst``, Recovery) keeps the front ends and resets the command units. The front ends only advance on events from outside the sphere, so after a flush they agree with what has left the block. An upset inside a front end's own state is detected at the next compare but not repaired: the replay mismatches again and the block stops with SLVERR. This is the known limit of C3 in ``design_review.rst`` and stands open.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period func / shift (ns)
+     - Domain
+   * - ``clk_core``
+     - SoC PLL, shared with the PHY's DFI clock
+     - 1.176 / 10
+     - everything but lane capture
+   * - ``rclk_l0``, ``rclk_l1``, ``rclk_ecc``, ``rclk_l2``, ``rclk_l3``
+     - PHY, read strobe divided by four
+     - 1.176 / 10
+     - capture registers, RX write port, write pointers
+
+The lane clocks are asynchronous to ``clk_core`` and to each other. Each lane crossing is a 7-bit Gray pointer (write pointer into the core, release pointer back into the lane) through ``ddrc_sync``, bounded by ``set_max_delay -ignore_clock_latency`` 0.6 ns with a false hold path. The lane reset level and the pointer reset handshake cross the same way. Each domain has its own reset pin, synchronized in its domain and applied synchronously.
+
+Modes: ``func``, and ``shift`` with ``scan_en`` and ``test_mode`` held high by case analysis and all six clocks at 100 MHz. There are 21 scan chains, 16 on ``clk_core`` and one per lane clock. No chain crosses a domain and none ends on a synchronizer's first stage. Flops are swapped for scan flops and stitched by location with the project's own odb script, and ``SDFHx*`` has only QN, so the chains invert.
+
+Floorplan
+---------
+
+Every interface sits on the south edge, west to east: lane 0, lane 1, ECC lane, lane 2, lane 3, command/address, AXI AW, W, B, AR, R, the register port, then the test ports. Bits ascend west to east and each lane clock is centred in its group. That is 1,582 pins, about 0.16 um of edge each on a 260 um edge, spread over M3, M5 and M7.
+
+The outline follows from 52% starting utilization at about 2.5:1. The plan estimated 11,600 um2 of cells (22k scan flops at 0.36 um2 and 41k others at 0.09) plus 2,575 um2 of macros, which gives a core of about 27,000 um2, roughly 260 x 104 um. The flow derives the outline from the synthesized area, so it follows the netlist.
+
+- West, x = 0 to 105 um: five lane slices of about 21 um, one above each lane's pin group. The RX macro sits just above the pin band (its write side is the lane domain) and the WB macro flush with the north edge, both with their M4 pins on the west side facing a logic channel of at least 10 um. Macros may be mirrored, never rotated. Lane logic, deskew, the WB read-out with its correctors and the DFI write data registers fill the channels and the pin band.
+- The band between the RX and WB rows takes the retry log, patrol scrub, the registers and the write data compare next to the WB write ports.
+- Centre, above the command/address pins: the DFI command registers, the command compare with its one-cycle cancel, and the recovery sequencer. ``clk_core`` is centred in this group.
+- East, above the AXI pins: a band of AXI port registers, then ``u_copy_a`` in a fence above it and ``u_copy_b`` in a fence along the north edge. The fences keep the copies apart against common-cause upsets. Each region is sized from its units' synthesized area so that none is much denser than the core average.
+
+Power: M1/M2 rails, a sparse M5/M6 grid that also crosses the macros' M4 supply pins, and an M8/M9 mesh that carries the current. The block's supply pins are the M9 straps, fed by the SoC grid along their length. The static drop limit is 2% per rail (14 mV at 0.7 V), with 2.0 mW per macro; the block is flat, so the whole budget is its own. Signals are routed on M2 to M7.
+
+Clock trees
+-----------
+
+``clk_core`` enters near the centre of the south edge and is built with LVT buffers and ICGs, with the clock wire RC set to M5, so that insertion stays under 350 ps and skew under 80 ps across about 22k sinks (an RVT tree was estimated at 365 ps). The macros' clock pins are taken off the tree before CTS and joined to the register tree afterwards. Each lane clock drives a small local tree under its own pins, because the lane data is timed against the clock at the pin and its 80 ps minimum input delay leaves little room for insertion at the fast corner.
+
+Timing budget
+-------------
+
+At SS, 0.63 V, 100 C, 35 ps of setup uncertainty, clock-to-Q (about 110 ps) and setup (about 30 ps) leave about 1,000 ps of the 1,176 ps period. Skew and 5% OCV on clock and data take about 145 ps more, so a stage gets about 850 ps of logic and wire. Macro arcs carry a further 10% derate (RX clock-to-Q about 240 ps). The known hard paths are the scheduler's pick among QUEUE_DEPTH entries, the one-cycle cancel from both copies' command registers through the compare to the DFI command registers, the 320-bit write data compare ahead of the WB write, the response compare ahead of the R output register, and the RX clock-to-Q into the transfer register.
+
+.. list-table:: Port budgets
+   :header-rows: 1
+
+   * - Ports
+     - Input min / max (ns)
+     - Output min / max (ns)
+     - Timed against
+   * - ``dfi_rddata_<lane>``, ``dfi_rddata_valid_<lane>``
+     - 0.08 / 0.47 on the lane clock
+     -
+     - the clock at the pin
+   * - other ``dfi_*``
+     - 0.0 / 0.42
+     - 0.0 / 0.42
+     - mean clock arrival
+   * - ``axi_*``
+     - 0.0 / 0.59
+     - 0.0 / 0.59
+     - mean clock arrival
+   * - ``reg_*``
+     - 0.0 / 0.53
+     - 0.0 / 0.53
+     - mean clock arrival
+   * - ``scan_*`` (shift)
+     - 0.0 / 2.0
+     - 0.0 / 2.0
+     - mean clock arrival
+
+Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output carries 10 fF. RVT is the primary threshold, and SLVT stays at or below 35% of cells.
+
+Size
+----
+
+The sizing parameter is QUEUE_DEPTH (12 to 24). The plan's cell estimate was 63k before buffering and 70k to 75k placed. The first synthesis sets QUEUE_DEPTH and the planned size; the result is recorded here.
+
+Verification
+------------
+
+The testbench (``tb/``) is written from ``interface.rst`` alone. It models the PHY and the DRAM, checks every DDR5 timing rule on every command, and compares every response with the reference model (``model/ddrc_model.sv``). Its runs are ``workload``, ``latency``, ``lanes``, ``ordering``, ``partial``, ``ecc``, ``faults``, ``resets``, ``backpressure`` and ``regs``. The replay and ordering rules are model-checked with Rumur (``make model``, ``protocol_models.rst``).
+
+Sign-off is ``signoff run signoff/ddrc.toml`` with the locked limits in ``signoff/ddrc.limits.toml``. Project scripts cover what it does not measure: utilization, SLVT share, insertion delay and skew per clock, the Gray pointer report, scan shift through every chain, a four-state reset simulation in Icarus, and the copy register count.
