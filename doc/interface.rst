@@ -20,7 +20,7 @@ Clocks and resets
    * - ``rst_l0_n`` .. ``rst_l3_n``, ``rst_ecc_n``
      - Lane resets, low active, each synchronized to its lane clock.
 
-A core reset clears the whole core domain. While it is active and for the three ``clk_core`` rising edges after ``rst_core_n`` rises, every ready and valid output is low, ``reg_ack`` is low and every DFI command phase is a deselect (``dfi_cs_n_p*`` high). From the fourth edge on, AXI requests and register accesses are accepted. DRAM commands start once ``dfi_init_complete`` has been seen high.
+A core reset clears the whole core domain. The reset pin passes a two-flop synchronizer, so the reset takes effect at the third ``clk_core`` rising edge after ``rst_core_n`` falls and ends at the third edge after it rises. From the fourth edge after the fall until the fourth edge after the rise, every ready and valid output is low, ``reg_ack`` is low and every DFI command phase is a deselect (``dfi_cs_n_p*`` high). After that, AXI requests and register accesses are accepted, and a register request that was already high counts its one or two cycles from that edge. DRAM commands start once ``dfi_init_complete`` has been seen high.
 
 A lane reset alone clears that lane's capture and valid registers only. The core sees it as a lane fault and recovers without any visible error (see Recovery): reads in flight are delayed, not lost or repeated, and no AXI handshake is affected. Lane resets that arrive during one recovery are merged into it.
 
@@ -28,6 +28,8 @@ AXI4 slave port
 ---------------
 
 Widths: 8-bit IDs, 33-bit addresses (8 GiB), 256-bit data. ``axi_awlock``, ``axi_awcache``, ``axi_awprot`` and ``axi_awqos`` (and the AR equivalents) are accepted and ignored; an exclusive access is treated as a normal one and answered OKAY, as AXI4 allows for a slave without exclusive support.
+
+Byte lanes: byte ``4k + j`` of a 256-bit data beat (``k`` from 0 to 7, ``j`` from 0 to 3) travels on DRAM beat ``8h + k`` of its burst on data lane ``j`` (``l0`` to ``l3``), where ``h`` is address bit 5 of the beat, so the lower 32 bytes of a 64-byte burst are beats 0 to 7 and the upper 32 bytes beats 8 to 15.
 
 Supported transactions: INCR, WRAP and FIXED bursts of any length that AXI4 allows, with sizes of 1 to 32 bytes. A burst must not cross a 4 KB boundary. AWSIZE or ARSIZE above 5, and a burst type of 3, are answered SLVERR without a DRAM access. Narrow and unaligned transfers are supported: a read beat returns the whole 256-bit half of the 64-byte burst that holds its address, and a write beat writes the bytes that its strobes select.
 
@@ -59,9 +61,9 @@ Supported transactions: INCR, WRAP and FIXED bursts of any length that AXI4 allo
    * - Recovery against traffic
      - Invisible at the AXI port except as stalls: every accepted transaction completes exactly once, with the data and response it would have had without the fault.
 
-Responses: RRESP is OKAY, or SLVERR on every beat of a 64-byte burst whose data had an uncorrectable error. BRESP is OKAY, or SLVERR when a burst of the transaction was not written. After a persistent fault every outstanding and every new transaction is answered SLVERR (read data zero) without a DRAM access, until a core reset.
+Responses: RRESP is OKAY, or SLVERR on every beat served from a 32-byte half of a burst in which a DRAM beat had an uncorrectable error. BRESP is OKAY, or SLVERR when a burst of the transaction was not written. After a persistent fault every outstanding and every new transaction is answered SLVERR (read data zero) without a DRAM access, until a core reset.
 
-Timing at the pins: each AXI input is registered at the pin and each output comes from a register. ``axi_*ready`` may be low for any number of cycles. With ``axi_rready`` and ``axi_bready`` high and the DRAM idle, a sequential stream of full 256-bit beats runs at one beat per cycle in each direction.
+Timing at the pins: the AXI payload and valid inputs are registered at the pin, ``axi_rready`` and ``axi_bready`` act directly on the R and B output registers, and each output comes from a register. ``axi_*ready`` may be low for any number of cycles. With ``axi_rready`` and ``axi_bready`` high and the DRAM idle, a sequential stream of full 256-bit beats runs at one beat per cycle in each direction.
 
 Register port
 -------------
@@ -238,7 +240,7 @@ The reset values are for DDR5-6800 (tCK 0.294 ns, CL 56, CWL 54) and 16 Gb x8 de
      - 1003
      - t_rfc_ab 251
    * - Average refresh interval (tREFI)
-     - 11,475
+     - 13,260
      - t_refi 3315
 
 Every bank must be refreshed once per ``t_refi`` on average, with at most four intervals postponed. With same-bank refresh (the reset setting), one REFsb covers bank index ``b`` in all eight groups, and four REFsb commands (one per bank index) fall in every ``t_refi``. A bank must be precharged before REFsb or REFab reaches it. Above 85 C software sets refresh_2x, which halves the interval.
@@ -285,14 +287,14 @@ DFI data interface
 
 Writes: for a WR on phase 0 of the cycle in which it appears on the pins, ``dfi_wrdata_en_<lane>[3:0]`` is all ones for the two cycles starting ``t_phy_wrlat`` cycles later, and ``dfi_wrdata_<lane>`` carries the burst in the two cycles starting ``t_phy_wrdata`` cycles after that. In each of those cycles ``dfi_wrdata_<lane>[8k+7:8k]`` is beat ``k`` (first cycle) or ``8+k`` (second cycle) of that lane, with phase ``p`` carrying beats ``2p`` and ``2p+1``. All five lanes' write data is on ``clk_core``.
 
-Reads: for a RD on the pins, ``dfi_rddata_en_p0`` to ``p3`` are high for the two cycles starting ``t_rddata_en`` cycles later. The PHY returns the burst on each lane as two words, each on a rising edge of that lane's clock with ``dfi_rddata_valid_<lane>`` high, in RD order, with the same beat layout as write data. Lane words may arrive up to two core cycles apart between lanes. A lane never returns more words than the RDs issued.
+Reads: for a RD on the pins, ``dfi_rddata_en_p0`` to ``p3`` are high for the two cycles starting ``t_rddata_en`` cycles later. The PHY returns the burst on each lane as two words, on two consecutive rising edges of that lane's clock with ``dfi_rddata_valid_<lane>`` high, in RD order, with the same beat layout as write data. Lane words may arrive up to two core cycles apart between lanes. A lane never returns more words than the RDs issued.
 
 Other DFI signals: ``dfi_reset_n`` is low during a core reset and high after it. ``dfi_init_start`` is high from the end of a core reset until ``dfi_init_complete`` is seen high. ``dfi_ctrlupd_req`` and ``dfi_dram_clk_disable`` stay low. When the PHY raises ``dfi_phyupd_req``, the controller stops issuing commands, waits until every data transfer has ended, raises ``dfi_phyupd_ack`` and holds it until ``dfi_phyupd_req`` falls; commands resume in the cycle after.
 
 Data protection
 ---------------
 
-Each 32-bit beat is stored with eight check bits of a Hsiao code extended with the burst address: data bit ``i`` has the ``i``-th weight-3 column (ascending numeric order), check bit ``j`` has unit column ``j``, burst address bit ``k`` has the ``k``-th weight-2 column and beat index bit ``k`` (0 to 15) the ``k``-th weight-4 column. A single flipped bit on the DRAM is corrected and counted in CE_COUNT. Two flipped bits in a beat, or data read from a wrong burst or beat, give an uncorrectable error: DUE_COUNT counts it, and the read beat is answered SLVERR.
+Each 32-bit beat is stored with eight check bits of a Hsiao code extended with the burst address: data bit ``i`` has the ``i``-th weight-3 column (ascending numeric order), check bit ``j`` has unit column ``j``, burst address bit ``k`` has the ``k``-th weight-2 column and beat index bit ``k`` (0 to 15) the ``k``-th weight-4 column. A single flipped bit on the DRAM is corrected and counted in CE_COUNT. Two flipped bits in a beat, or data read from a wrong burst or beat, give an uncorrectable error: DUE_COUNT counts it, and every R beat served from that 32-byte half is answered SLVERR.
 
 Recovery
 --------

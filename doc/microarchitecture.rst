@@ -65,20 +65,22 @@ Responses
 
 The response compare covers ``resp`` (R beat with its tag and burst end, B, and the three ready outputs). When the copies agree, ``resp_taken`` is high and ``ddrc_axi_port`` pushes the R beat into an eight-entry R queue (its head is the R output register) and the B into a two-entry B queue. ``r_space`` and ``b_space`` are registered and count the free entries after the beats already presented. A mismatch holds everything back (the ready pins fall) and recovery starts.
 
-B for a write transaction is presented when ``wb_sent`` (or a retire) has been seen for every burst of the transaction and every older write transaction with the same ID has had its B taken. BRESP is SLVERR if any burst was retired without a write. RRESP is SLVERR on every beat of a burst whose data was uncorrectable.
+B for a write transaction is presented when ``wb_sent`` (or a retire) has been seen for every burst of the transaction and every older write transaction with the same ID has had its B taken. BRESP is SLVERR if any burst was retired without a write. RRESP is SLVERR on every beat served from a 32-byte half whose data was uncorrectable.
 
 Recovery
 --------
 
-The fault unit runs the sequence when any compare point disagrees or a lane fault is raised:
+The fault unit runs the sequence when any compare point disagrees, ``ddrc_wbuf`` finds the two copies' write slots different, or a lane fault is raised. The rules below are the ones that the protocol models (``protocol_models.rst``, findings M1 to M8 and P1 to P5) showed to be needed.
 
-1. ``hold`` rises in the mismatch cycle's next cycle and stays high until step 5. The cancelled command word loaded deselect already.
-2. Wait until every RD that left has landed and every WR that left has been sent, and then until ``t_wr`` and ``t_rtp`` have passed since the last of them (a fixed 64-cycle drain at the reset timing values).
-3. For a lane fault: ``lane_reset_req`` until ``lane_reset_done`` (``ddrc_deskew`` resets every lane's pointers and its own through the handshake). RX slots that had not been delivered are lost and their reads go back to queued.
-4. One ``flush`` pulse: both command units reset and issue PREab and REFab; the copies drop every pipeline stage that had not passed a compare, and the R builder and encoders roll back to the last taken beat and the last written half.
-5. Replay: every log entry in the queued phase, oldest first, is sent on the replay port with ``replay_data_ready`` set for writes whose data is in the WB. Then ``hold`` falls.
+1. ``hold`` rises in the cycle after the mismatch. The cancelled command word loaded deselect already. ``req_accept`` stays low from the mismatch until the replay pass has ended (M6). The R builder, the merge and the encoders pause with the command unit.
+2. Drain: wait until the command word and DFI registers and the write data delay line are empty, every WR that left has sent its data, and then ``t_wr`` and ``t_rtp`` have passed since the last of them (P4). For a compare mismatch, also wait until every RD that left has landed. For a lane fault, wait a fixed time for the PHY instead (M3).
+3. For a lane fault: ``lane_reset_req`` until ``lane_reset_done``. ``ddrc_deskew`` sets every lane's write pointer to the landed boundary (twice the landed count) through the handshake, so every RX slot that had landed survives and the words of bursts that had not completed are dropped. Only RDs whose burst had not landed go back to queued, and none of them has sent a beat (M4).
+4. One ``flush`` pulse: both command units reset and issue PREab and REFab. The copies drop every pipeline stage that had not passed a compare, and the R builder and encoders roll back to the last taken beat and the last written half.
+5. Replay: one pass over the log in arrival order (M2). Every entry that has not issued is sent on the replay port, and so is a read-modify-write until its WR has left: without its RD once the RD has landed, and with ``replay_data_ready`` once its merge is in the WB (M1). The replay port sees the events of its own cycle (P5). Commands, R and B resume once PREab and REFab have been issued, while the replay continues (M5); ``hold`` falls then.
 
-A second mismatch or lane fault before step 5 ends is a persistent fault: ``stopped`` rises and stays until reset. The copies then answer every outstanding and every new request with SLVERR and issue no command.
+The copies' RX slot tables are written from ``cas_issued``, so a cancelled RD never holds a slot (P1). Frees and no-write decisions travel in a way that a cancelled word cannot lose (P2, P3): ``ddrc_deskew`` takes the freed RX slots from copy A's word whether or not it was cancelled, and a retire is repeated until the log has seen it.
+
+A second compare mismatch after the flush and before the replay pass ends is a persistent fault: ``stopped`` rises and stays until reset. The copies then answer every outstanding and every new request with SLVERR and issue no command, and the delay line still sends the data of every WR already on the pins. Lane faults never make a fault persistent: a lane fault during a recovery restarts it at the drain (M8).
 
 Retry log
 ---------

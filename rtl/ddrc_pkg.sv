@@ -164,33 +164,46 @@ package ddrc_pkg;
     return found;
   endfunction
 
-  function automatic logic [31:0][7:0] make_data_columns();
-    logic [31:0][7:0] cols;
+  function automatic logic [32*8-1:0] make_data_columns();
+    logic [32*8-1:0] cols;
     for (int i = 0; i < 32; i++) begin
-      cols[i] = nth_column(3, i);
+      cols[8*i +: 8] = nth_column(3, i);
     end
     return cols;
   endfunction
 
-  function automatic logic [BADDR_W-1:0][7:0] make_addr_columns();
-    logic [BADDR_W-1:0][7:0] cols;
+  function automatic logic [BADDR_W*8-1:0] make_addr_columns();
+    logic [BADDR_W*8-1:0] cols;
     for (int k = 0; k < BADDR_W; k++) begin
-      cols[k] = nth_column(2, k);
+      cols[8*k +: 8] = nth_column(2, k);
     end
     return cols;
   endfunction
 
-  function automatic logic [3:0][7:0] make_beat_columns();
-    logic [3:0][7:0] cols;
+  function automatic logic [4*8-1:0] make_beat_columns();
+    logic [4*8-1:0] cols;
     for (int k = 0; k < 4; k++) begin
-      cols[k] = nth_column(4, k);
+      cols[8*k +: 8] = nth_column(4, k);
     end
     return cols;
   endfunction
 
-  localparam logic [31:0][7:0]         DATA_COLUMNS = make_data_columns();
-  localparam logic [BADDR_W-1:0][7:0]  ADDR_COLUMNS = make_addr_columns();
-  localparam logic [3:0][7:0]          BEAT_COLUMNS = make_beat_columns();
+  // Column k of each table is bits 8k+7:8k
+  localparam logic [32*8-1:0]      DATA_COLUMNS = make_data_columns();
+  localparam logic [BADDR_W*8-1:0] ADDR_COLUMNS = make_addr_columns();
+  localparam logic [4*8-1:0]       BEAT_COLUMNS = make_beat_columns();
+
+  function automatic logic [7:0] data_column(input int i);
+    return DATA_COLUMNS[8*i +: 8];
+  endfunction
+
+  function automatic logic [7:0] addr_column(input int k);
+    return ADDR_COLUMNS[8*k +: 8];
+  endfunction
+
+  function automatic logic [7:0] beat_column(input int k);
+    return BEAT_COLUMNS[8*k +: 8];
+  endfunction
 
   // Check bits contributed by the address and beat index
   function automatic logic [7:0] ecc_fold(input logic [BADDR_W-1:0] addr, input logic [3:0] beat);
@@ -198,12 +211,12 @@ package ddrc_pkg;
     c = '0;
     for (int k = 0; k < BADDR_W; k++) begin
       if (addr[k]) begin
-        c = c ^ ADDR_COLUMNS[k];
+        c = c ^ ADDR_COLUMNS[8*k +: 8];
       end
     end
     for (int k = 0; k < 4; k++) begin
       if (beat[k]) begin
-        c = c ^ BEAT_COLUMNS[k];
+        c = c ^ BEAT_COLUMNS[8*k +: 8];
       end
     end
     return c;
@@ -214,7 +227,7 @@ package ddrc_pkg;
     c = '0;
     for (int i = 0; i < 32; i++) begin
       if (d[i]) begin
-        c = c ^ DATA_COLUMNS[i];
+        c = c ^ DATA_COLUMNS[8*i +: 8];
       end
     end
     return c;

@@ -1,0 +1,85 @@
+export DESIGN_NAME     = ddrc
+export DESIGN_NICKNAME = ddrc
+export PLATFORM        = asap7
+
+export DDRC_FLOW := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+export DDRC_ROOT := $(patsubst %/,%,$(dir $(DDRC_FLOW)))
+
+# SOURCES
+# The RTL list follows design.json. The project's own fakeregfile models are
+# for simulation only: synthesis takes the macros from their Liberty views.
+export DDRC_DESIGN_JSON ?= $(DDRC_ROOT)/design.json
+export VERILOG_FILES := $(shell $(DDRC_FLOW)/rtl_files.py $(DDRC_DESIGN_JSON))
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_BLACKBOXES    = ddrc_clock_gate
+
+export SDC_FILE      = $(DDRC_FLOW)/ddrc_flow.sdc
+export DDRC_FUNC_SDC = $(DDRC_ROOT)/constraints/ddrc_func.sdc
+
+# MACROS
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# LIBRARIES AND CORNERS
+# RVT is the primary threshold and gives the flops. LVT and SLVT are left to
+# the resizer and the clock tree, which keeps the SLVT share low.
+export ASAP7_USE_VT   = RVT LVT SLVT
+export CORNER         = WC
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# SYNTHESIS
+export SYNTH_SCRIPT          = $(DDRC_FLOW)/synth.tcl
+export SYNTH_HIERARCHICAL    = 1
+export SYNTH_KEEP_MODULES    = ddrc_copy ddrc_axi_port ddrc_fault ddrc_regs ddrc_dfi_out \
+                               ddrc_deskew ddrc_wbuf ddrc_lane_rx
+export SYNTH_DONT_USE        = *_ASAP7_75t_L *_ASAP7_75t_SL
+export ADDER_MAP_FILE        =
+export ABC_CLOCK_PERIOD_IN_PS = 1176
+# The platform's area script maps for delay too. On this netlist it met the
+# same slack after synthesis as the speed script in two thirds of the time.
+export ABC_AREA              = 1
+export CLOCK_GATE_MIN_FLOPS  = 4
+
+# REPORTS
+# The stock metrics take half a minute a stage and are not read.
+export SKIP_REPORT_METRICS = 1
+
+# FLOORPLAN
+export DDRC_UTILIZATION  = 52
+export DDRC_ASPECT_RATIO = 2.5
+export DDRC_PIN_BAND     = 5.4
+export PRE_FLOORPLAN_TCL   = $(DDRC_FLOW)/floorplan.tcl
+export FOOTPRINT_TCL       = $(DDRC_FLOW)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(DDRC_FLOW)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(DDRC_FLOW)/regions.tcl
+export TAPCELL_TCL         = $(DDRC_FLOW)/tapcell.tcl
+export PDN_TCL             = $(DDRC_FLOW)/pdn.tcl
+export MACRO_ROWS_HALO_X   = 1.08
+export MACRO_ROWS_HALO_Y   = 1.08
+export MACRO_PLACE_HALO    = 1.08 1.08
+
+# PLACEMENT
+export PLACE_DENSITY          = 0.62
+export POST_GLOBAL_PLACE_TCL  = $(DDRC_FLOW)/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL   = $(DDRC_FLOW)/region_members.tcl
+export SCAN_CHAINS_CORE       = 16
+
+# CLOCK TREE
+export PRE_CTS_TCL             = $(DDRC_FLOW)/cts_pre.tcl
+export POST_CTS_TCL            = $(DDRC_FLOW)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING  = 1
+export CTS_BUF_LIST            = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export HOLD_SLACK_MARGIN       = 15
+export SETUP_SLACK_MARGIN      = 0
+
+# ROUTING
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+export FASTROUTE_TCL         = $(DDRC_FLOW)/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL  = $(DDRC_FLOW)/global_route.tcl
+export PRE_FINAL_REPORT_TCL  = $(DDRC_FLOW)/final_report.tcl

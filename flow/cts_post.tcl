@@ -1,0 +1,97 @@
+set block [ord::get_db_block]
+
+# MACRO CLOCK PINS
+# Each macro clock pin joins the leaf net of its old net's tree whose driver
+# stands nearest to the pin.
+proc ddrc_tree_leaves {net} {
+  set leaves {}
+  set queue [list $net]
+  while { [llength $queue] > 0 } {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set buffers {}
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      if { [string match BUF* [[$inst getMaster] getName]] } {
+        lappend buffers $inst
+      } else {
+        incr sinks
+      }
+    }
+    if { $sinks > 0 } {
+      lappend leaves $net
+    }
+    foreach inst $buffers {
+      lappend queue [[$inst findITerm Y] getNet]
+    }
+  }
+  return $leaves
+}
+
+foreach inst [$block getInsts] {
+  if { ![[$inst getMaster] isBlock] } {
+    continue
+  }
+  foreach pin {wclk rclk} {
+    set property [odb::dbStringProperty_find $inst ddrc_clock_$pin]
+    if { $property eq "NULL" } {
+      continue
+    }
+    set root [$block findNet [$property getValue]]
+    set iterm [$inst findITerm $pin]
+    set pin_box [$iterm getBBox]
+    set pin_x [$pin_box xCenter]
+    set pin_y [$pin_box yCenter]
+    set best $root
+    set best_distance ""
+    foreach leaf [ddrc_tree_leaves $root] {
+      set driver ""
+      foreach candidate [$leaf getITerms] {
+        if { [$candidate isOutputSignal] } {
+          set driver [$candidate getInst]
+        }
+      }
+      if { $driver eq "" } {
+        continue
+      }
+      lassign [$driver getLocation] x y
+      set distance [expr { abs($x - $pin_x) + abs($y - $pin_y) }]
+      if { $best_distance eq "" || $distance < $best_distance } {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+    $iterm connect $best
+    odb::dbProperty_destroy $property
+  }
+}
+
+# FENCES AGAIN
+source $::env(DDRC_FLOW)/region_members.tcl
+foreach region [$block getRegions] {
+  set property [odb::dbIntProperty_find $region ddrc_exclusive]
+  if { $property ne "NULL" } {
+    $region setRegionType EXCLUSIVE
+    odb::dbProperty_destroy $property
+  }
+}
+
+# CONSTRAINTS AFTER THE TREE
+# Port budgets count from the mean clock arrival, which exists only now.
+set ::clock_tree_built 1
+read_sdc $::env(DDRC_FLOW)/ddrc_flow.sdc
+estimate_parasitics -placement
+
+# TIMING REPAIR
+repair_timing_helper -setup
+repair_timing_helper -hold
+source $::env(DDRC_FLOW)/region_members.tcl
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_tns
+report_wns

@@ -1,0 +1,45 @@
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_BUILD ?= $(CURDIR)/build/flow
+FLOW_RESULTS := $(FLOW_BUILD)/results
+
+# DONT_USE_CELLS goes on the command line because the platform overwrites it.
+# DFFHQx4 has no scan twin, so every flop must map to DFFHQN.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(FLOW_BUILD) \
+	RESULTS_DIR=$(FLOW_RESULTS) \
+	LOG_DIR=$(FLOW_BUILD)/logs \
+	REPORTS_DIR=$(FLOW_BUILD)/reports \
+	OBJECTS_DIR=$(FLOW_BUILD)/objects \
+	NUM_CORES=8 \
+	DONT_USE_CELLS="$(FLOW_DONT_USE)"
+
+.PHONY: synth floorplan global_place place cts route final check_floorplan
+
+synth:
+	$(ORFS) synth
+
+floorplan:
+	$(ORFS) floorplan
+
+global_place:
+	$(ORFS) 3_3_place_gp
+
+place:
+	$(ORFS) place
+
+cts:
+	$(ORFS) cts
+
+route:
+	$(ORFS) route
+
+final:
+	$(ORFS) finish
+
+# Floorplan and scan targets, on the legalized placement.
+check_floorplan: place
+	DDRC_PLACED=$(FLOW_RESULTS)/3_place.odb \
+	  openroad -exit -no_init -no_splash -threads 4 scripts/check_floorplan.tcl

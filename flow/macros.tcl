@@ -1,0 +1,42 @@
+source $::env(DDRC_FLOW)/util.tcl
+source $::env(DDRC_FLOW)/pin_groups.tcl
+
+# Each lane slice lies under its pin group. The RX macro stands just above
+# the pin band and the WB macro against the north edge, both at the east end
+# of the slice with their pins (all on the west edge) facing the slice's
+# logic channel. R0 keeps the pins west, so no macro is mirrored here.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_south [expr { double([$core yMin]) / $dbu }]
+set core_north [expr { double([$core yMax]) / $dbu }]
+set site_width [expr { double([[[lindex [$block getRows] 0] getSite] getWidth]) / $dbu }]
+
+# Macro origins sit on the M4 pitch so that their pins meet the tracks.
+set track [expr { double([[[[ord::get_db] getTech] findLayer M4] getPitch]) / $dbu }]
+set gap [lindex $::env(MACRO_PLACE_HALO) 0]
+set band $::env(DDRC_PIN_BAND)
+
+foreach lane {l0 l1 ecc l2 l3} {
+  lassign [ddrc_group_span $block lane_$lane] west east
+  set receive [ddrc_find_macro $block fakeregfile_64x64 *u_lane_$lane/*]
+  set write [ddrc_find_macro $block fakeregfile_128x64 *u_ram_$lane/*]
+
+  # X FROM THE SLICE'S EAST END
+  set width [expr { double([[$receive getMaster] getWidth]) / $dbu }]
+  set x [expr { floor(($east - $gap - $width) / $site_width) * $site_width }]
+  set channel [expr { $x - $west }]
+  if { $channel < 10.0 } {
+    utl::error FLW 921 [format "Lane %s channel is %.1f um, under 10 um" $lane $channel]
+  }
+
+  # Y ABOVE THE PIN BAND AND AGAINST THE NORTH EDGE
+  set y_receive [expr { ceil(($core_south + $band) / $track) * $track }]
+  set height [expr { double([[$write getMaster] getHeight]) / $dbu }]
+  set y_write [expr { floor(($core_north - $height) / $track) * $track }]
+
+  place_macro -macro_name [$receive getName] -location [list $x $y_receive] -orientation R0
+  place_macro -macro_name [$write getName] -location [list $x $y_write] -orientation R0
+
+  utl::info FLW 922 [format "Lane %s macros at x %.3f um, channel %.1f um" $lane $x $channel]
+}

@@ -1,0 +1,36 @@
+# SUPPLY NETS
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+# M1 and M2 rails feed the rows. A sparse M5/M6 grid gathers them and runs
+# over the macros, whose supply pins are M4 bars. The M8/M9 mesh carries the
+# current and its M9 straps are the block's supply pins. M7 straps, few and
+# narrow, join M6 to M8 because both run east to west.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 21.6 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 4.0
+
+# VIAS
+# pdngen's default via arrays above M6 break the cut spacing of V6 and V8.
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# MACRO GRID
+# The core's M5 stripes cross each macro's M4 supply bars, which only need
+# their vias. The halo keeps the rails off the macro edge and its pins.
+set halo $::env(MACRO_ROWS_HALO_X)
+define_pdn_grid -name macros -voltage_domains CORE -macro \
+  -cells {fakeregfile_64x64 fakeregfile_128x64} -halo [list $halo $halo $halo $halo]
+add_pdn_connect -grid macros -layers {M4 M5}

@@ -1,0 +1,217 @@
+# Chains are stitched by location once global placement has spread the
+# flops: 16 on clk_core, cut into strips of equal count from west to east,
+# and one for each lane clock. SDFH has only QN, so each chain inverts.
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
+
+# Port that clocks a clock pin, through buffers, inverters and clock gates.
+# Results are kept by net, since a clock net loads thousands of flops.
+proc ddrc_clock_port {iterm} {
+  global ddrc_clock_of_net
+  set net [$iterm getNet]
+  if { $net eq "NULL" } {
+    return ""
+  }
+  set key [$net getName]
+  if { [info exists ddrc_clock_of_net($key)] } {
+    return $ddrc_clock_of_net($key)
+  }
+  set port ""
+  foreach bterm [$net getBTerms] {
+    if { [$bterm getIoType] eq "INPUT" } {
+      set port [$bterm getName]
+    }
+  }
+  set driver [ddrc_driver $net]
+  if { $port eq "" && $driver ne "" } {
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if { [string match ICG* $master] } {
+      set port [ddrc_clock_port [$inst findITerm CLK]]
+    } elseif { [regexp {^(BUF|HB|INV|CKINV)} $master] } {
+      set port [ddrc_clock_port [$inst findITerm A]]
+    }
+  }
+  set ddrc_clock_of_net($key) $port
+  return $port
+}
+
+proc ddrc_driver {net} {
+  if { $net eq "NULL" } {
+    return ""
+  }
+  foreach candidate [$net getITerms] {
+    if { [$candidate isOutputSignal] } {
+      return $candidate
+    }
+  }
+  return ""
+}
+
+# What drives a net, seen through buffers: a port name, a cell or "".
+proc ddrc_source {net} {
+  for { set depth 0 } { $depth < 16 && $net ne "NULL" } { incr depth } {
+    foreach bterm [$net getBTerms] {
+      if { [$bterm getIoType] eq "INPUT" } {
+        return [$bterm getName]
+      }
+    }
+    set driver [ddrc_driver $net]
+    if { $driver eq "" } {
+      return ""
+    }
+    set inst [$driver getInst]
+    if { ![regexp {^(BUF|HB)} [[$inst getMaster] getName]] } {
+      return $inst
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+proc ddrc_new_net {block name} {
+  set net [odb::dbNet_create $block $name]
+  $net setSigType SIGNAL
+  return $net
+}
+
+proc ddrc_place_near {block inst bterm row_height} {
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  $inst setLocation [$box xCenter] [expr { [$core yMin] + $row_height }]
+  $inst setPlacementStatus PLACED
+}
+
+# CLOCK DOMAINS OF ALL FLOPS
+set domain {}
+foreach inst [$block getInsts] {
+  if { ![regexp {^(DFF|SDF)} [[$inst getMaster] getName]] } {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  dict set domain [$inst getName] [ddrc_clock_port $clock_pin]
+}
+
+# SCAN FLOPS BY DOMAIN
+# A flop fed straight from a reset pin or from a flop of another domain is a
+# synchronizer's first stage. No chain may end there, because the scan
+# output would then load it.
+set members {}
+set first_stage {}
+foreach inst [$block getInsts] {
+  if { ![regexp {^SDF[HL]} [[$inst getMaster] getName]] } {
+    continue
+  }
+  set name [$inst getName]
+  set clock [dict get $domain $name]
+  if { $clock eq "" } {
+    utl::error FLW 940 "No clock port found for scan flop $name"
+  }
+  lassign [$inst getLocation] x y
+  dict lappend members $clock [list $x $y $inst]
+  set source [ddrc_source [[$inst findITerm D] getNet]]
+  if { [string match rst_* $source] } {
+    dict set first_stage $name 1
+  } elseif { $source ne "" && [dict exists $domain [$source getName]] && [dict get $domain [$source getName]] ne $clock } {
+    dict set first_stage $name 1
+  }
+}
+
+# Serpentine order through a set of flops, in bands two rows tall.
+proc ddrc_serpentine {flops band} {
+  set keyed {}
+  foreach flop $flops {
+    lassign $flop x y inst
+    set row [expr { int($y / $band) }]
+    set key [expr { $row % 2 ? -$x : $x }]
+    lappend keyed [list $row $key $inst]
+  }
+  set order {}
+  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend order [lindex $entry 2]
+  }
+  return $order
+}
+
+# CHAINS
+set chains {}
+set band [expr { 2 * $row_height }]
+set core_flops [lsort -integer -index 0 [dict get $members clk_core]]
+set core_chains $::env(SCAN_CHAINS_CORE)
+set total [llength $core_flops]
+for { set chain 0 } { $chain < $core_chains } { incr chain } {
+  set first [expr { $chain * $total / $core_chains }]
+  set last [expr { ($chain + 1) * $total / $core_chains - 1 }]
+  lappend chains "scan_in\[$chain\]" "scan_out\[$chain\]" \
+    [ddrc_serpentine [lrange $core_flops $first $last] $band]
+}
+foreach lane {l0 l1 ecc l2 l3} {
+  if { ![dict exists $members rclk_$lane] } {
+    utl::error FLW 943 "No scan flops on rclk_$lane"
+  }
+  lappend chains scan_in_$lane scan_out_$lane \
+    [ddrc_serpentine [dict get $members rclk_$lane] $band]
+}
+foreach clock [dict keys $members] {
+  if { $clock ne "clk_core" && ![regexp {^rclk_(l0|l1|ecc|l2|l3)$} $clock] } {
+    utl::error FLW 941 "Scan flops on $clock have no chain"
+  }
+}
+
+# STITCHING
+foreach {scan_in scan_out flops} $chains {
+  if { [dict exists $first_stage [[lindex $flops end] getName]] } {
+    set flops [linsert [lrange $flops 0 end-1] 0 [lindex $flops end]]
+  }
+
+  # Head: the scan input through its own port buffer.
+  set in_port [$block findBTerm $scan_in]
+  set in_buffer [odb::dbInst_create $block $buffer_master ${scan_in}_buffer]
+  [$in_buffer findITerm A] connect [$in_port getNet]
+  set previous [ddrc_new_net $block ${scan_in}_chain]
+  [$in_buffer findITerm Y] connect $previous
+  ddrc_place_near $block $in_buffer $in_port $row_height
+
+  foreach flop $flops {
+    set scan_pin [$flop findITerm SI]
+    $scan_pin disconnect
+    $scan_pin connect $previous
+    set previous [[$flop findITerm QN] getNet]
+    if { $previous eq "NULL" } {
+      set previous [ddrc_new_net $block [$flop getName]_scan]
+      [$flop findITerm QN] connect $previous
+    }
+  }
+
+  # Tail: the scan output was tied low in the RTL. Its tie cell goes, and a
+  # port buffer drives the pin from the last flop.
+  set out_port [$block findBTerm $scan_out]
+  set out_net [$out_port getNet]
+  set driver [ddrc_driver $out_net]
+  set tie ""
+  if { $driver ne "" && [string match BUF* [[[$driver getInst] getMaster] getName]] } {
+    set out_buffer [$driver getInst]
+    set tie [ddrc_driver [[$out_buffer findITerm A] getNet]]
+    [$out_buffer findITerm A] disconnect
+    [$out_buffer findITerm A] connect $previous
+  } else {
+    set tie $driver
+    if { $driver ne "" } {
+      $driver disconnect
+    }
+    set out_buffer [odb::dbInst_create $block $buffer_master ${scan_out}_buffer]
+    [$out_buffer findITerm A] connect $previous
+    [$out_buffer findITerm Y] connect $out_net
+    ddrc_place_near $block $out_buffer $out_port $row_height
+  }
+  if { $tie ne "" && [string match TIE* [[[$tie getInst] getMaster] getName]] } {
+    set tie_net [$tie getNet]
+    if { $tie_net eq "NULL" || [llength [$tie_net getITerms]] == 1 && [llength [$tie_net getBTerms]] == 0 } {
+      odb::dbInst_destroy [$tie getInst]
+    }
+  }
+  utl::info FLW 942 "Scan chain $scan_in to $scan_out: [llength $flops] flops"
+}

@@ -1,0 +1,732 @@
+// Lockstep DDR5 ECC subchannel controller, top level.
+module ddrc
+  import ddrc_pkg::*;
+#(
+  parameter int QUEUE_DEPTH = 16
+) (
+  // LANE 0
+  input  logic         rclk_l0,
+  input  logic         rst_l0_n,
+  input  logic [63:0]  dfi_rddata_l0,
+  input  logic         dfi_rddata_valid_l0,
+  output logic [63:0]  dfi_wrdata_l0,
+  output logic [3:0]   dfi_wrdata_en_l0,
+  input  logic         scan_in_l0,
+  output logic         scan_out_l0,
+
+  // LANE 1
+  input  logic         rclk_l1,
+  input  logic         rst_l1_n,
+  input  logic [63:0]  dfi_rddata_l1,
+  input  logic         dfi_rddata_valid_l1,
+  output logic [63:0]  dfi_wrdata_l1,
+  output logic [3:0]   dfi_wrdata_en_l1,
+  input  logic         scan_in_l1,
+  output logic         scan_out_l1,
+
+  // ECC LANE
+  input  logic         rclk_ecc,
+  input  logic         rst_ecc_n,
+  input  logic [63:0]  dfi_rddata_ecc,
+  input  logic         dfi_rddata_valid_ecc,
+  output logic [63:0]  dfi_wrdata_ecc,
+  output logic [3:0]   dfi_wrdata_en_ecc,
+  input  logic         scan_in_ecc,
+  output logic         scan_out_ecc,
+
+  // LANE 2
+  input  logic         rclk_l2,
+  input  logic         rst_l2_n,
+  input  logic [63:0]  dfi_rddata_l2,
+  input  logic         dfi_rddata_valid_l2,
+  output logic [63:0]  dfi_wrdata_l2,
+  output logic [3:0]   dfi_wrdata_en_l2,
+  input  logic         scan_in_l2,
+  output logic         scan_out_l2,
+
+  // LANE 3
+  input  logic         rclk_l3,
+  input  logic         rst_l3_n,
+  input  logic [63:0]  dfi_rddata_l3,
+  input  logic         dfi_rddata_valid_l3,
+  output logic [63:0]  dfi_wrdata_l3,
+  output logic [3:0]   dfi_wrdata_en_l3,
+  input  logic         scan_in_l3,
+  output logic         scan_out_l3,
+
+  // COMMAND AND ADDRESS
+  input  logic         clk_core,
+  input  logic         rst_core_n,
+  output logic [13:0]  dfi_address_p0,
+  output logic [13:0]  dfi_address_p1,
+  output logic [13:0]  dfi_address_p2,
+  output logic [13:0]  dfi_address_p3,
+  output logic         dfi_cs_n_p0,
+  output logic         dfi_cs_n_p1,
+  output logic         dfi_cs_n_p2,
+  output logic         dfi_cs_n_p3,
+  output logic         dfi_rddata_en_p0,
+  output logic         dfi_rddata_en_p1,
+  output logic         dfi_rddata_en_p2,
+  output logic         dfi_rddata_en_p3,
+  output logic         dfi_reset_n,
+  output logic         dfi_init_start,
+  output logic         dfi_ctrlupd_req,
+  output logic         dfi_phyupd_ack,
+  output logic         dfi_dram_clk_disable,
+  input  logic         dfi_init_complete,
+  input  logic         dfi_ctrlupd_ack,
+  input  logic         dfi_phyupd_req,
+  input  logic [1:0]   dfi_phyupd_type,
+
+  // AXI WRITE ADDRESS
+  input  logic [7:0]   axi_awid,
+  input  logic [32:0]  axi_awaddr,
+  input  logic [7:0]   axi_awlen,
+  input  logic [2:0]   axi_awsize,
+  input  logic [1:0]   axi_awburst,
+  input  logic         axi_awlock,
+  input  logic [3:0]   axi_awcache,
+  input  logic [2:0]   axi_awprot,
+  input  logic [3:0]   axi_awqos,
+  input  logic         axi_awvalid,
+  output logic         axi_awready,
+
+  // AXI WRITE DATA
+  input  logic [255:0] axi_wdata,
+  input  logic [31:0]  axi_wstrb,
+  input  logic         axi_wlast,
+  input  logic         axi_wvalid,
+  output logic         axi_wready,
+
+  // AXI WRITE RESPONSE
+  output logic [7:0]   axi_bid,
+  output logic [1:0]   axi_bresp,
+  output logic         axi_bvalid,
+  input  logic         axi_bready,
+
+  // AXI READ ADDRESS
+  input  logic [7:0]   axi_arid,
+  input  logic [32:0]  axi_araddr,
+  input  logic [7:0]   axi_arlen,
+  input  logic [2:0]   axi_arsize,
+  input  logic [1:0]   axi_arburst,
+  input  logic         axi_arlock,
+  input  logic [3:0]   axi_arcache,
+  input  logic [2:0]   axi_arprot,
+  input  logic [3:0]   axi_arqos,
+  input  logic         axi_arvalid,
+  output logic         axi_arready,
+
+  // AXI READ DATA
+  output logic [7:0]   axi_rid,
+  output logic [255:0] axi_rdata,
+  output logic [1:0]   axi_rresp,
+  output logic         axi_rlast,
+  output logic         axi_rvalid,
+  input  logic         axi_rready,
+
+  // REGISTER PORT
+  input  logic         reg_req,
+  input  logic         reg_we,
+  input  logic [11:2]  reg_addr,
+  input  logic [31:0]  reg_wdata,
+  output logic         reg_ack,
+  output logic         reg_err,
+  output logic [31:0]  reg_rdata,
+  output logic         reg_irq,
+
+  // TEST
+  input  logic         test_mode,
+  input  logic         scan_en,
+  input  logic [15:0]  scan_in,
+  output logic [15:0]  scan_out
+);
+
+  // RESETS
+  logic rst;
+  logic [LANES-1:0] rclk;
+  logic [LANES-1:0] lane_rst_n_pin;
+
+  assign rclk           = {rclk_ecc, rclk_l3, rclk_l2, rclk_l1, rclk_l0};
+  assign lane_rst_n_pin = {rst_ecc_n, rst_l3_n, rst_l2_n, rst_l1_n, rst_l0_n};
+
+  ddrc_reset_sync u_rst_core (
+    .clk       (clk_core),
+    .rst_n_pin (rst_core_n),
+    .test_mode (test_mode),
+    .rst       (rst)
+  );
+
+  // SCAN PORTS
+  // Chains are stitched after placement; the outputs are driven there.
+  assign scan_out     = '0;
+  assign scan_out_l0  = 1'b0;
+  assign scan_out_l1  = 1'b0;
+  assign scan_out_ecc = 1'b0;
+  assign scan_out_l2  = 1'b0;
+  assign scan_out_l3  = 1'b0;
+
+  // CONFIGURATION AND STATUS
+  cfg_t cfg;
+  logic        scrub_en;
+  logic [23:0] scrub_interval;
+
+  // AXI PORT TO COPIES
+  logic      aw_valid_a, aw_valid_b, w_valid_a, w_valid_b, ar_valid_a, ar_valid_b;
+  axi_addr_t aw_a, aw_b, ar_a, ar_b;
+  axi_w_t    w_a, w_b;
+  logic [3:0] r_space;
+  logic      b_space;
+
+  // COPIES TO FAULT UNIT
+  logic      req_valid_a, req_valid_b;
+  breq_t     req_a, req_b;
+  cmd_word_t cmd_a, cmd_b;
+  wb_write_t wb_a, wb_b;
+  resp_t     resp_a, resp_b;
+
+  // FAULT UNIT TO COPIES
+  logic             req_accept;
+  logic [TAG_W-1:0] req_tag;
+  logic             log_space;
+  logic             replay_valid;
+  breq_t            replay_req;
+  logic [TAG_W-1:0] replay_tag;
+  logic             replay_data_ready;
+  logic             hold;
+  logic             flush;
+  logic             stopped;
+  logic             scrub_valid;
+  logic [BADDR_W-1:0] scrub_addr;
+  logic             scrub_ready_a, scrub_ready_b;
+  logic             resp_taken;
+
+  // FAULT UNIT TO OUTPUT UNITS
+  logic      cmd_load;
+  cmd_word_t cmd_sel;
+  logic      wb_load;
+  wb_write_t wb_sel;
+  logic [WB_SLOT_W-1:0] wb_slot_b;
+  logic      wb_slot_fault;
+  logic      resp_load;
+  resp_t     resp_sel;
+
+  // EVENTS FROM OUTSIDE THE COPIES
+  logic                 rx_landed;
+  logic [RX_SLOT_W-1:0] rx_landed_slot;
+  logic                 rx_data_valid;
+  logic [CW_W-1:0]      rx_data;
+  logic                 wb_written;
+  logic [WB_SLOT_W-1:0] wb_written_slot;
+  logic                 wb_written_half;
+  logic                 wb_sent;
+  logic [WB_SLOT_W-1:0] wb_sent_slot;
+  logic [TAG_W-1:0]     wb_sent_tag;
+  logic                 rx_pending;
+  logic                 wr_pending;
+  logic                 cas_issued;
+  logic                 cas_issued_write;
+  logic                 cas_issued_rmw;
+  logic [TAG_W-1:0]     cas_issued_tag;
+  logic [RX_SLOT_W-1:0] cas_issued_slot;
+  logic                 phy_hold;
+  logic                 init_done;
+
+  // WRITE BUFFER READ-OUT
+  logic                 wb_rd_valid;
+  logic [WB_SLOT_W-1:0] wb_rd_slot;
+  logic                 wb_rd_half;
+  logic [BADDR_W-1:0]   wb_rd_addr;
+  logic [CW_W-1:0]      wb_rd_data;
+  logic                 wb_ce;
+
+  // LANES AND DESKEW
+  logic [LANES-1:0][PTR_W-1:0] lane_wptr_gray;
+  logic [LANES-1:0][PTR_W-1:0] lane_rptr_bin;
+  logic [LANES-1:0]            lane_in_reset;
+  logic [LANES-1:0]            lane_error;
+  logic                        ptr_reset_req;
+  logic [PTR_W-1:0]            ptr_reset_target;
+  logic [LANES-1:0]            ptr_reset_ack;
+  logic [LANES-1:0]            rx_ren;
+  logic [LANES-1:0][5:0]       rx_raddr;
+  logic [LANES-1:0][63:0]      rx_rdata;
+  logic [LANES-1:0]            lane_fault;
+  logic [RX_SLOT_W-1:0]        rx_next_slot;
+  logic                        lane_reset_req;
+  logic                        lane_reset_done;
+
+  // ERROR INJECTION AND REPORTS
+  logic [31:0]          inject;
+  logic                 inject_done;
+  logic                 fault_inject_done;
+  logic                 wbuf_inject_done;
+  logic                 deskew_inject_done;
+  logic                 ce_event, due_event;
+  logic [BADDR_W-1:0]   err_addr;
+  logic [31:0]          fault_status;
+  logic [7:0]           irq_events;
+
+  // Injection points 5 and 7 sit in the write buffer and the deskew.
+  assign inject_done = fault_inject_done || wbuf_inject_done || deskew_inject_done;
+
+  // REGISTERS
+  ddrc_regs u_regs (
+    .clk            (clk_core),
+    .rst            (rst),
+    .reg_req        (reg_req),
+    .reg_we         (reg_we),
+    .reg_addr       (reg_addr),
+    .reg_wdata      (reg_wdata),
+    .reg_ack        (reg_ack),
+    .reg_err        (reg_err),
+    .reg_rdata      (reg_rdata),
+    .reg_irq        (reg_irq),
+    .cfg            (cfg),
+    .scrub_en       (scrub_en),
+    .scrub_interval (scrub_interval),
+    .inject         (inject),
+    .inject_done    (inject_done),
+    .init_done      (init_done),
+    .lane_in_reset  (lane_in_reset),
+    .fault_status   (fault_status),
+    .irq_events     (irq_events),
+    .ce_event       (ce_event),
+    .due_event      (due_event),
+    .err_addr       (err_addr)
+  );
+
+  // AXI PORTS
+  ddrc_axi_port u_axi (
+    .clk         (clk_core),
+    .rst         (rst),
+    .axi_awid    (axi_awid),
+    .axi_awaddr  (axi_awaddr),
+    .axi_awlen   (axi_awlen),
+    .axi_awsize  (axi_awsize),
+    .axi_awburst (axi_awburst),
+    .axi_awvalid (axi_awvalid),
+    .axi_awready (axi_awready),
+    .axi_wdata   (axi_wdata),
+    .axi_wstrb   (axi_wstrb),
+    .axi_wlast   (axi_wlast),
+    .axi_wvalid  (axi_wvalid),
+    .axi_wready  (axi_wready),
+    .axi_bid     (axi_bid),
+    .axi_bresp   (axi_bresp),
+    .axi_bvalid  (axi_bvalid),
+    .axi_bready  (axi_bready),
+    .axi_arid    (axi_arid),
+    .axi_araddr  (axi_araddr),
+    .axi_arlen   (axi_arlen),
+    .axi_arsize  (axi_arsize),
+    .axi_arburst (axi_arburst),
+    .axi_arvalid (axi_arvalid),
+    .axi_arready (axi_arready),
+    .axi_rid     (axi_rid),
+    .axi_rdata   (axi_rdata),
+    .axi_rresp   (axi_rresp),
+    .axi_rlast   (axi_rlast),
+    .axi_rvalid  (axi_rvalid),
+    .axi_rready  (axi_rready),
+    .aw_valid_a  (aw_valid_a),
+    .aw_a        (aw_a),
+    .aw_valid_b  (aw_valid_b),
+    .aw_b        (aw_b),
+    .w_valid_a   (w_valid_a),
+    .w_a         (w_a),
+    .w_valid_b   (w_valid_b),
+    .w_b         (w_b),
+    .ar_valid_a  (ar_valid_a),
+    .ar_a        (ar_a),
+    .ar_valid_b  (ar_valid_b),
+    .ar_b        (ar_b),
+    .resp_load   (resp_load),
+    .resp        (resp_sel),
+    .r_space     (r_space),
+    .b_space     (b_space)
+  );
+
+  // LOCKSTEP COPIES
+  ddrc_copy #(
+    .QUEUE_DEPTH (QUEUE_DEPTH)
+  ) u_copy_a (
+    .clk               (clk_core),
+    .rst               (rst),
+    .cfg               (cfg),
+    .aw_valid          (aw_valid_a),
+    .aw                (aw_a),
+    .w_valid           (w_valid_a),
+    .w                 (w_a),
+    .ar_valid          (ar_valid_a),
+    .ar                (ar_a),
+    .scrub_valid       (scrub_valid),
+    .scrub_addr        (scrub_addr),
+    .scrub_ready       (scrub_ready_a),
+    .req_valid         (req_valid_a),
+    .req               (req_a),
+    .req_accept        (req_accept),
+    .req_tag           (req_tag),
+    .log_space         (log_space),
+    .replay_valid      (replay_valid),
+    .replay_req        (replay_req),
+    .replay_tag        (replay_tag),
+    .replay_data_ready (replay_data_ready),
+    .hold              (hold),
+    .flush             (flush),
+    .stopped           (stopped),
+    .phy_hold          (phy_hold),
+    .init_done         (init_done),
+    .rx_next_slot      (rx_next_slot),
+    .cmd               (cmd_a),
+    .rx_landed         (rx_landed),
+    .rx_landed_slot    (rx_landed_slot),
+    .rx_data_valid     (rx_data_valid),
+    .rx_data           (rx_data),
+    .wb                (wb_a),
+    .wb_written        (wb_written),
+    .wb_written_slot   (wb_written_slot),
+    .wb_written_half   (wb_written_half),
+    .wb_sent           (wb_sent),
+    .wb_sent_slot      (wb_sent_slot),
+    .resp              (resp_a),
+    .resp_taken        (resp_taken),
+    .r_space           (r_space),
+    .b_space           (b_space),
+    .ce_event          (ce_event),
+    .due_event         (due_event),
+    .err_addr          (err_addr)
+  );
+
+  ddrc_copy #(
+    .QUEUE_DEPTH (QUEUE_DEPTH)
+  ) u_copy_b (
+    .clk               (clk_core),
+    .rst               (rst),
+    .cfg               (cfg),
+    .aw_valid          (aw_valid_b),
+    .aw                (aw_b),
+    .w_valid           (w_valid_b),
+    .w                 (w_b),
+    .ar_valid          (ar_valid_b),
+    .ar                (ar_b),
+    .scrub_valid       (scrub_valid),
+    .scrub_addr        (scrub_addr),
+    .scrub_ready       (scrub_ready_b),
+    .req_valid         (req_valid_b),
+    .req               (req_b),
+    .req_accept        (req_accept),
+    .req_tag           (req_tag),
+    .log_space         (log_space),
+    .replay_valid      (replay_valid),
+    .replay_req        (replay_req),
+    .replay_tag        (replay_tag),
+    .replay_data_ready (replay_data_ready),
+    .hold              (hold),
+    .flush             (flush),
+    .stopped           (stopped),
+    .phy_hold          (phy_hold),
+    .init_done         (init_done),
+    .rx_next_slot      (rx_next_slot),
+    .cmd               (cmd_b),
+    .rx_landed         (rx_landed),
+    .rx_landed_slot    (rx_landed_slot),
+    .rx_data_valid     (rx_data_valid),
+    .rx_data           (rx_data),
+    .wb                (wb_b),
+    .wb_written        (wb_written),
+    .wb_written_slot   (wb_written_slot),
+    .wb_written_half   (wb_written_half),
+    .wb_sent           (wb_sent),
+    .wb_sent_slot      (wb_sent_slot),
+    .resp              (resp_b),
+    .resp_taken        (resp_taken),
+    .r_space           (r_space),
+    .b_space           (b_space),
+    .ce_event          (),
+    .due_event         (),
+    .err_addr          ()
+  );
+
+  // FAULT UNIT
+  ddrc_fault #(
+    .QUEUE_DEPTH (QUEUE_DEPTH)
+  ) u_fault (
+    .clk               (clk_core),
+    .rst               (rst),
+    .scrub_en          (scrub_en),
+    .scrub_interval    (scrub_interval),
+    .inject            (inject),
+    .inject_done       (fault_inject_done),
+    .fault_status      (fault_status),
+    .irq_events        (irq_events),
+    .req_valid_a       (req_valid_a),
+    .req_a             (req_a),
+    .req_valid_b       (req_valid_b),
+    .req_b             (req_b),
+    .req_accept        (req_accept),
+    .req_tag           (req_tag),
+    .log_space         (log_space),
+    .cmd_a             (cmd_a),
+    .cmd_b             (cmd_b),
+    .cmd_load          (cmd_load),
+    .cmd_sel           (cmd_sel),
+    .wb_a              (wb_a),
+    .wb_b              (wb_b),
+    .wb_load           (wb_load),
+    .wb_sel            (wb_sel),
+    .wb_slot_b         (wb_slot_b),
+    .wb_slot_fault     (wb_slot_fault),
+    .resp_a            (resp_a),
+    .resp_b            (resp_b),
+    .resp_load         (resp_load),
+    .resp_sel          (resp_sel),
+    .resp_taken        (resp_taken),
+    .replay_valid      (replay_valid),
+    .replay_req        (replay_req),
+    .replay_tag        (replay_tag),
+    .replay_data_ready (replay_data_ready),
+    .hold              (hold),
+    .flush             (flush),
+    .stopped           (stopped),
+    .scrub_valid       (scrub_valid),
+    .scrub_addr        (scrub_addr),
+    .scrub_ready       (scrub_ready_a),
+    .cas_issued        (cas_issued),
+    .cas_issued_write  (cas_issued_write),
+    .cas_issued_rmw    (cas_issued_rmw),
+    .cas_issued_tag    (cas_issued_tag),
+    .cas_issued_slot   (cas_issued_slot),
+    .rx_landed         (rx_landed),
+    .rx_landed_slot    (rx_landed_slot),
+    .wb_written        (wb_written),
+    .wb_written_slot   (wb_written_slot),
+    .wb_written_half   (wb_written_half),
+    .wb_sent           (wb_sent),
+    .wb_sent_tag       (wb_sent_tag),
+    .rx_pending        (rx_pending),
+    .wr_pending        (wr_pending),
+    .lane_fault        (lane_fault),
+    .lane_reset_req    (lane_reset_req),
+    .lane_reset_done   (lane_reset_done),
+    .rx_next_slot      (rx_next_slot),
+    .wb_ce             (wb_ce)
+  );
+
+  // DFI OUTPUT
+  ddrc_dfi_out u_dfi_out (
+    .clk                  (clk_core),
+    .rst                  (rst),
+    .cfg                  (cfg),
+    .cmd_load             (cmd_load),
+    .cmd                  (cmd_sel),
+    .cas_issued           (cas_issued),
+    .cas_issued_write     (cas_issued_write),
+    .cas_issued_rmw       (cas_issued_rmw),
+    .cas_issued_tag       (cas_issued_tag),
+    .cas_issued_slot      (cas_issued_slot),
+    .wb_rd_valid          (wb_rd_valid),
+    .wb_rd_slot           (wb_rd_slot),
+    .wb_rd_half           (wb_rd_half),
+    .wb_rd_addr           (wb_rd_addr),
+    .wb_rd_data           (wb_rd_data),
+    .wb_sent              (wb_sent),
+    .wb_sent_slot         (wb_sent_slot),
+    .wb_sent_tag          (wb_sent_tag),
+    .wr_pending           (wr_pending),
+    .phy_hold             (phy_hold),
+    .init_done            (init_done),
+    .dfi_address_p0       (dfi_address_p0),
+    .dfi_address_p1       (dfi_address_p1),
+    .dfi_address_p2       (dfi_address_p2),
+    .dfi_address_p3       (dfi_address_p3),
+    .dfi_cs_n_p0          (dfi_cs_n_p0),
+    .dfi_cs_n_p1          (dfi_cs_n_p1),
+    .dfi_cs_n_p2          (dfi_cs_n_p2),
+    .dfi_cs_n_p3          (dfi_cs_n_p3),
+    .dfi_rddata_en_p0     (dfi_rddata_en_p0),
+    .dfi_rddata_en_p1     (dfi_rddata_en_p1),
+    .dfi_rddata_en_p2     (dfi_rddata_en_p2),
+    .dfi_rddata_en_p3     (dfi_rddata_en_p3),
+    .dfi_wrdata_l0        (dfi_wrdata_l0),
+    .dfi_wrdata_l1        (dfi_wrdata_l1),
+    .dfi_wrdata_l2        (dfi_wrdata_l2),
+    .dfi_wrdata_l3        (dfi_wrdata_l3),
+    .dfi_wrdata_ecc       (dfi_wrdata_ecc),
+    .dfi_wrdata_en_l0     (dfi_wrdata_en_l0),
+    .dfi_wrdata_en_l1     (dfi_wrdata_en_l1),
+    .dfi_wrdata_en_l2     (dfi_wrdata_en_l2),
+    .dfi_wrdata_en_l3     (dfi_wrdata_en_l3),
+    .dfi_wrdata_en_ecc    (dfi_wrdata_en_ecc),
+    .dfi_reset_n          (dfi_reset_n),
+    .dfi_init_start       (dfi_init_start),
+    .dfi_ctrlupd_req      (dfi_ctrlupd_req),
+    .dfi_phyupd_ack       (dfi_phyupd_ack),
+    .dfi_dram_clk_disable (dfi_dram_clk_disable),
+    .dfi_init_complete    (dfi_init_complete),
+    .dfi_ctrlupd_ack      (dfi_ctrlupd_ack),
+    .dfi_phyupd_req       (dfi_phyupd_req),
+    .dfi_phyupd_type      (dfi_phyupd_type)
+  );
+
+  // WRITE BUFFER
+  ddrc_wbuf u_wbuf (
+    .clk             (clk_core),
+    .rst             (rst),
+    .inject          (inject),
+    .inject_done     (wbuf_inject_done),
+    .wb_load         (wb_load),
+    .wb              (wb_sel),
+    .wb_slot_b       (wb_slot_b),
+    .slot_fault      (wb_slot_fault),
+    .wb_written      (wb_written),
+    .wb_written_slot (wb_written_slot),
+    .wb_written_half (wb_written_half),
+    .rd_valid        (wb_rd_valid),
+    .rd_slot         (wb_rd_slot),
+    .rd_half         (wb_rd_half),
+    .rd_addr         (wb_rd_addr),
+    .rd_data         (wb_rd_data),
+    .rd_ce           (wb_ce)
+  );
+
+  // LANE RECEIVE
+  logic [LANES-1:0][63:0] lane_rddata;
+  logic [LANES-1:0]       lane_rddata_valid;
+
+  assign lane_rddata       = {dfi_rddata_ecc, dfi_rddata_l3, dfi_rddata_l2, dfi_rddata_l1, dfi_rddata_l0};
+  assign lane_rddata_valid = {dfi_rddata_valid_ecc, dfi_rddata_valid_l3, dfi_rddata_valid_l2,
+                              dfi_rddata_valid_l1, dfi_rddata_valid_l0};
+
+  ddrc_lane_rx u_lane_l0 (
+    .rclk             (rclk[0]),
+    .rst_n_pin        (lane_rst_n_pin[0]),
+    .test_mode        (test_mode),
+    .rddata           (lane_rddata[0]),
+    .rddata_valid     (lane_rddata_valid[0]),
+    .clk              (clk_core),
+    .rst              (rst),
+    .wptr_gray        (lane_wptr_gray[0]),
+    .rptr_bin         (lane_rptr_bin[0]),
+    .in_reset         (lane_in_reset[0]),
+    .error            (lane_error[0]),
+    .ptr_reset_req    (ptr_reset_req),
+    .ptr_reset_target (ptr_reset_target),
+    .ptr_reset_ack    (ptr_reset_ack[0]),
+    .ren              (rx_ren[0]),
+    .raddr            (rx_raddr[0]),
+    .rdata            (rx_rdata[0])
+  );
+
+  ddrc_lane_rx u_lane_l1 (
+    .rclk             (rclk[1]),
+    .rst_n_pin        (lane_rst_n_pin[1]),
+    .test_mode        (test_mode),
+    .rddata           (lane_rddata[1]),
+    .rddata_valid     (lane_rddata_valid[1]),
+    .clk              (clk_core),
+    .rst              (rst),
+    .wptr_gray        (lane_wptr_gray[1]),
+    .rptr_bin         (lane_rptr_bin[1]),
+    .in_reset         (lane_in_reset[1]),
+    .error            (lane_error[1]),
+    .ptr_reset_req    (ptr_reset_req),
+    .ptr_reset_target (ptr_reset_target),
+    .ptr_reset_ack    (ptr_reset_ack[1]),
+    .ren              (rx_ren[1]),
+    .raddr            (rx_raddr[1]),
+    .rdata            (rx_rdata[1])
+  );
+
+  ddrc_lane_rx u_lane_l2 (
+    .rclk             (rclk[2]),
+    .rst_n_pin        (lane_rst_n_pin[2]),
+    .test_mode        (test_mode),
+    .rddata           (lane_rddata[2]),
+    .rddata_valid     (lane_rddata_valid[2]),
+    .clk              (clk_core),
+    .rst              (rst),
+    .wptr_gray        (lane_wptr_gray[2]),
+    .rptr_bin         (lane_rptr_bin[2]),
+    .in_reset         (lane_in_reset[2]),
+    .error            (lane_error[2]),
+    .ptr_reset_req    (ptr_reset_req),
+    .ptr_reset_target (ptr_reset_target),
+    .ptr_reset_ack    (ptr_reset_ack[2]),
+    .ren              (rx_ren[2]),
+    .raddr            (rx_raddr[2]),
+    .rdata            (rx_rdata[2])
+  );
+
+  ddrc_lane_rx u_lane_l3 (
+    .rclk             (rclk[3]),
+    .rst_n_pin        (lane_rst_n_pin[3]),
+    .test_mode        (test_mode),
+    .rddata           (lane_rddata[3]),
+    .rddata_valid     (lane_rddata_valid[3]),
+    .clk              (clk_core),
+    .rst              (rst),
+    .wptr_gray        (lane_wptr_gray[3]),
+    .rptr_bin         (lane_rptr_bin[3]),
+    .in_reset         (lane_in_reset[3]),
+    .error            (lane_error[3]),
+    .ptr_reset_req    (ptr_reset_req),
+    .ptr_reset_target (ptr_reset_target),
+    .ptr_reset_ack    (ptr_reset_ack[3]),
+    .ren              (rx_ren[3]),
+    .raddr            (rx_raddr[3]),
+    .rdata            (rx_rdata[3])
+  );
+
+  ddrc_lane_rx u_lane_ecc (
+    .rclk             (rclk[4]),
+    .rst_n_pin        (lane_rst_n_pin[4]),
+    .test_mode        (test_mode),
+    .rddata           (lane_rddata[4]),
+    .rddata_valid     (lane_rddata_valid[4]),
+    .clk              (clk_core),
+    .rst              (rst),
+    .wptr_gray        (lane_wptr_gray[4]),
+    .rptr_bin         (lane_rptr_bin[4]),
+    .in_reset         (lane_in_reset[4]),
+    .error            (lane_error[4]),
+    .ptr_reset_req    (ptr_reset_req),
+    .ptr_reset_target (ptr_reset_target),
+    .ptr_reset_ack    (ptr_reset_ack[4]),
+    .ren              (rx_ren[4]),
+    .raddr            (rx_raddr[4]),
+    .rdata            (rx_rdata[4])
+  );
+
+  // DESKEW
+  ddrc_deskew u_deskew (
+    .clk              (clk_core),
+    .rst              (rst),
+    .inject           (inject),
+    .inject_done      (deskew_inject_done),
+    .cmd_a            (cmd_a),
+    .cmd_load         (cmd_load),
+    .cmd_sel          (cmd_sel),
+    .lane_wptr_gray   (lane_wptr_gray),
+    .lane_rptr_bin    (lane_rptr_bin),
+    .lane_in_reset    (lane_in_reset),
+    .lane_error       (lane_error),
+    .lane_reset_req   (lane_reset_req),
+    .lane_reset_done  (lane_reset_done),
+    .ptr_reset_req    (ptr_reset_req),
+    .ptr_reset_target (ptr_reset_target),
+    .ptr_reset_ack    (ptr_reset_ack),
+    .lane_fault       (lane_fault),
+    .rx_ren           (rx_ren),
+    .rx_raddr         (rx_raddr),
+    .rx_rdata         (rx_rdata),
+    .rx_landed        (rx_landed),
+    .rx_landed_slot   (rx_landed_slot),
+    .rx_next_slot     (rx_next_slot),
+    .rx_pending       (rx_pending),
+    .rx_data_valid    (rx_data_valid),
+    .rx_data          (rx_data)
+  );
+
+endmodule

@@ -1,0 +1,587 @@
+// Comparators, recovery sequencer, retry log, patrol scrub and error injection.
+module ddrc_fault
+  import ddrc_pkg::*;
+#(
+  parameter int QUEUE_DEPTH = 16
+) (
+  input  logic                 clk,
+  input  logic                 rst,
+  input  logic                 scrub_en,
+  input  logic [23:0]          scrub_interval,
+  input  logic [31:0]          inject,
+  output logic                 inject_done,
+  output logic [31:0]          fault_status,
+  output logic [7:0]           irq_events,
+
+  // request compare
+  input  logic                 req_valid_a,
+  input  breq_t                req_a,
+  input  logic                 req_valid_b,
+  input  breq_t                req_b,
+  output logic                 req_accept,
+  output logic [TAG_W-1:0]     req_tag,
+  output logic                 log_space,
+
+  // command compare and cancel
+  input  cmd_word_t            cmd_a,
+  input  cmd_word_t            cmd_b,
+  output logic                 cmd_load,
+  output cmd_word_t            cmd_sel,
+
+  // write data compare
+  input  wb_write_t            wb_a,
+  input  wb_write_t            wb_b,
+  output logic                 wb_load,
+  output wb_write_t            wb_sel,
+  output logic [WB_SLOT_W-1:0] wb_slot_b,
+  input  logic                 wb_slot_fault,
+
+  // response compare
+  input  resp_t                resp_a,
+  input  resp_t                resp_b,
+  output logic                 resp_load,
+  output resp_t                resp_sel,
+  output logic                 resp_taken,
+
+  // replay and recovery
+  output logic                 replay_valid,
+  output breq_t                replay_req,
+  output logic [TAG_W-1:0]     replay_tag,
+  output logic                 replay_data_ready,
+  output logic                 hold,
+  output logic                 flush,
+  output logic                 stopped,
+
+  // patrol scrub
+  output logic                 scrub_valid,
+  output logic [BADDR_W-1:0]   scrub_addr,
+  input  logic                 scrub_ready,
+
+  // events for the retry log
+  input  logic                 cas_issued,
+  input  logic                 cas_issued_write,
+  input  logic                 cas_issued_rmw,
+  input  logic [TAG_W-1:0]     cas_issued_tag,
+  input  logic [RX_SLOT_W-1:0] cas_issued_slot,
+  input  logic                 rx_landed,
+  input  logic [RX_SLOT_W-1:0] rx_landed_slot,
+  input  logic                 wb_written,
+  input  logic [WB_SLOT_W-1:0] wb_written_slot,
+  input  logic                 wb_written_half,
+  input  logic                 wb_sent,
+  input  logic [TAG_W-1:0]     wb_sent_tag,
+
+  // commands still at the DRAM
+  input  logic                 rx_pending,
+  input  logic                 wr_pending,
+
+  // lanes
+  input  logic [LANES-1:0]     lane_fault,
+  output logic                 lane_reset_req,
+  input  logic                 lane_reset_done,
+  input  logic [RX_SLOT_W-1:0] rx_next_slot,
+
+  // error reports
+  input  logic                 wb_ce
+);
+
+  localparam logic [3:0] POINT_REQ  = 4'd1;
+  localparam logic [3:0] POINT_CMD  = 4'd2;
+  localparam logic [3:0] POINT_WB   = 4'd3;
+  localparam logic [3:0] POINT_RESP = 4'd4;
+  localparam logic [3:0] POINT_SLOT = 4'd6;
+
+  localparam int DRAIN_CYCLES = 64;
+  localparam int CREDIT_W     = 6;
+
+  typedef enum logic [2:0] {
+    IDLE,
+    DRAIN,         // commands that left finish at the DRAM
+    LANE_RESET,    // lane pointer reset handshake
+    FLUSH,
+    REPLAY_LOST,   // reissue the reads whose data a lane reset dropped
+    REPLAY_QUEUE,  // refill the command queues in arrival order
+    STOPPED
+  } state_t;
+
+  state_t state_q;
+  state_t state_next;
+
+  // ERROR INJECTION
+  // An injection at points 1 to 4 and 6 fires at the next valid value of the
+  // chosen copy while no recovery runs, and forces that compare to disagree.
+  // Flipping one bit of one copy has the same outcome, because the copies
+  // are equal otherwise.
+  logic      inject_fired_q;
+  logic      armed;
+  logic      inject_copy_b;
+  logic      fire_req;
+  logic      fire_cmd;
+  logic      fire_wb;
+  logic      fire_resp;
+  logic      inject_req_valid;
+  logic      inject_cmd_valid;
+  logic      inject_cas;
+  logic      inject_cas_write;
+  logic      inject_wb_valid;
+  logic      inject_resp_valid;
+
+  assign armed             = inject[31] & !inject_fired_q & (state_q == IDLE);
+  assign inject_copy_b     = inject[4];
+  assign inject_req_valid  = inject_copy_b ? req_valid_b : req_valid_a;
+  assign inject_cas        = inject_copy_b ? cmd_b.cas_valid : cmd_a.cas_valid;
+  assign inject_cas_write  = inject_copy_b ? cmd_b.cas_write : cmd_a.cas_write;
+  assign inject_cmd_valid  = inject_cas | !(inject_copy_b ? &cmd_b.cs_n : &cmd_a.cs_n);
+  assign inject_wb_valid   = inject_copy_b ? wb_b.valid : wb_a.valid;
+  assign inject_resp_valid = inject_copy_b ? (resp_b.r_valid | resp_b.b_valid) : (resp_a.r_valid | resp_a.b_valid);
+
+  assign fire_req  = armed & (inject[3:0] == POINT_REQ) & inject_req_valid;
+  assign fire_cmd  = armed & (((inject[3:0] == POINT_CMD) & inject_cmd_valid)
+                            | ((inject[3:0] == POINT_SLOT) & inject_cas & inject_cas_write));
+  assign fire_wb   = armed & (inject[3:0] == POINT_WB) & inject_wb_valid;
+  assign fire_resp = armed & (inject[3:0] == POINT_RESP) & inject_resp_valid;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      inject_fired_q <= 1'b0;
+    end else begin
+      inject_fired_q <= fire_req | fire_cmd | fire_wb | fire_resp;
+    end
+  end
+
+  assign inject_done = inject_fired_q;
+
+  // COMPARE POINTS
+  // These four are single-cycle by design: the results go back into the
+  // copies and into the DFI command register in the cycle of the compare.
+  logic req_differ;
+  logic cmd_differ;
+  logic wb_differ;
+  logic resp_differ;
+  logic mismatch;
+  logic accept_open_q;
+  logic wb_open_q;
+  logic resp_open_q;
+  logic stopped_q;
+  logic alloc_ok;
+
+  assign req_differ  = (req_valid_a ^ req_valid_b) | (req_valid_a & (req_a != req_b));
+  assign cmd_differ  = (cmd_a != cmd_b);
+  assign wb_differ   = (wb_a.valid ^ wb_b.valid) | (wb_a.valid & (wb_a != wb_b));
+  // Beat fields count only with their valid bit, like the request and the
+  // write data, so that the copies' unreset data registers never decide.
+  logic r_differ;
+  logic b_differ;
+
+  assign r_differ    = (resp_a.r_id != resp_b.r_id) | (resp_a.r_data != resp_b.r_data)
+                     | (resp_a.r_resp != resp_b.r_resp) | (resp_a.r_last != resp_b.r_last)
+                     | (resp_a.r_tag != resp_b.r_tag) | (resp_a.r_burst_end != resp_b.r_burst_end);
+  assign b_differ    = (resp_a.b_id != resp_b.b_id) | (resp_a.b_resp != resp_b.b_resp);
+  assign resp_differ = (resp_a.r_valid ^ resp_b.r_valid) | (resp_a.r_valid & r_differ)
+                     | (resp_a.b_valid ^ resp_b.b_valid) | (resp_a.b_valid & b_differ)
+                     | (resp_a.aw_ready ^ resp_b.aw_ready) | (resp_a.w_ready ^ resp_b.w_ready)
+                     | (resp_a.ar_ready ^ resp_b.ar_ready);
+
+  // From a mismatch until the flush no half is written, so the halves of a
+  // burst always reach the WB in order and the copies encode again exactly
+  // the halves that were not reported. A slot disagreement found at the WB
+  // stops the half behind it in the same cycle.
+  assign req_accept = req_valid_a & !req_differ & !fire_req & accept_open_q & alloc_ok;
+  assign cmd_load   = !cmd_differ & !fire_cmd & !stopped_q;
+  assign cmd_sel    = cmd_a;
+  assign wb_load    = wb_a.valid & !wb_differ & !fire_wb & !wb_slot_fault & wb_open_q;
+  assign wb_sel     = wb_a;
+  assign wb_slot_b  = wb_b.slot;
+  assign resp_load  = !resp_differ & !fire_resp & resp_open_q;
+  assign resp_taken = resp_load;
+  assign resp_sel   = resp_a;
+
+  assign mismatch = req_differ | fire_req | cmd_differ | fire_cmd | wb_differ | fire_wb | wb_slot_fault
+                  | resp_differ | fire_resp;
+
+  // EVENTS FROM THE COMPARE CYCLE
+  logic             read_end_q;
+  logic [TAG_W-1:0] read_end_tag_q;
+  logic             retire_q;
+  logic [TAG_W-1:0] retire_tag_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_end_q <= 1'b0;
+      retire_q   <= 1'b0;
+    end else begin
+      read_end_q <= resp_taken & resp_a.r_valid & resp_a.r_burst_end;
+      retire_q   <= cmd_load & cmd_a.retire;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_end_tag_q <= resp_a.r_tag;
+    retire_tag_q   <= cmd_a.retire_tag;
+  end
+
+  // RETRY LOG
+  logic                 two_free;
+  logic [RX_SLOT_W-1:0] lost_slot_q;
+  logic                 lost_clear;
+  logic                 slot_pending;
+  logic                 slot_rmw;
+  logic [TAG_W-1:0]     slot_tag;
+  logic                 read_ready;
+  logic                 read_req;
+  logic [TAG_W-1:0]     read_tag;
+  logic                 read_done;
+  logic [TAG_W-1:0]     read_done_tag;
+  breq_t                read_body;
+  logic                 read_live;
+  logic                 read_data_ready;
+  logic                 read_due;
+  logic                 scrub_ce;
+  logic                 scrub_due;
+
+  ddrc_fault_log #(
+    .QUEUE_DEPTH (QUEUE_DEPTH)
+  ) u_log (
+    .clk              (clk),
+    .rst              (rst),
+    .alloc_tag        (req_tag),
+    .alloc_ok         (alloc_ok),
+    .two_free         (two_free),
+    .accept           (req_accept),
+    .accept_req       (req_a),
+    .cas_issued       (cas_issued),
+    .cas_issued_write (cas_issued_write),
+    .cas_issued_rmw   (cas_issued_rmw),
+    .cas_issued_tag   (cas_issued_tag),
+    .cas_issued_slot  (cas_issued_slot),
+    .rx_landed        (rx_landed),
+    .rx_landed_slot   (rx_landed_slot),
+    .wb_written       (wb_written),
+    .wb_written_slot  (wb_written_slot),
+    .wb_written_half  (wb_written_half),
+    .wb_sent          (wb_sent),
+    .wb_sent_tag      (wb_sent_tag),
+    .read_end         (read_end_q),
+    .read_end_tag     (read_end_tag_q),
+    .retire           (retire_q),
+    .retire_tag       (retire_tag_q),
+    .slot_index       (lost_slot_q),
+    .slot_clear       (lost_clear),
+    .slot_pending     (slot_pending),
+    .slot_rmw         (slot_rmw),
+    .slot_tag         (slot_tag),
+    .read_ready       (read_ready),
+    .read_req         (read_req),
+    .read_tag         (read_tag),
+    .read_done        (read_done),
+    .read_done_tag    (read_done_tag),
+    .read_body        (read_body),
+    .read_live        (read_live),
+    .read_data_ready  (read_data_ready),
+    .read_due         (read_due),
+    .scrub_ce         (scrub_ce),
+    .scrub_due        (scrub_due)
+  );
+
+  // ARRIVAL ORDER
+  // A request leaves the command queues at its last CAS or when it retires.
+  logic             stage_valid_q;
+  logic [TAG_W-1:0] stage_tag_q;
+  logic             final_cas;
+  logic             order_space;
+  logic             walk_start;
+  logic             walk_step;
+  logic [TAG_W-1:0] walk_tag;
+  logic             walk_valid;
+  logic             walk_end;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stage_valid_q <= 1'b0;
+    end else begin
+      stage_valid_q <= req_accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage_tag_q <= req_tag;
+  end
+
+  assign final_cas = cas_issued & (cas_issued_write | !cas_issued_rmw);
+
+  ddrc_fault_order #(
+    .QUEUE_DEPTH (QUEUE_DEPTH)
+  ) u_order (
+    .clk               (clk),
+    .rst               (rst),
+    .append            (stage_valid_q),
+    .append_tag        (stage_tag_q),
+    .remove_cas        (final_cas),
+    .remove_cas_tag    (cas_issued_tag),
+    .remove_retire     (retire_q),
+    .remove_retire_tag (retire_tag_q),
+    .walk_start        (walk_start),
+    .walk_step         (walk_step),
+    .walk_tag          (walk_tag),
+    .walk_valid        (walk_valid),
+    .walk_end          (walk_end),
+    .space             (order_space)
+  );
+
+  assign log_space = two_free & order_space & accept_open_q;
+
+  // REPLAY
+  // Reads that a lane reset dropped go first, in the order of their RX
+  // slots, then every request still in the arrival list. Both leave the
+  // copies' queues only through a CAS or a retire, so one credit per queue
+  // entry is spent for each read of the log and comes back when the entry
+  // leaves or the read is not sent.
+  logic                 lost_walk_q;    // a lane reset dropped undelivered reads
+  logic [RX_SLOT_W:0]   lost_steps_q;
+  logic                 lost_end;
+  logic                 lost_issue;
+  logic                 queue_issue;
+  logic [CREDIT_W-1:0]  credits_q;
+  logic [1:0]           reads_in_flight_q;
+  logic                 after_flush;
+  logic                 replay_emit;
+  logic                 replay_drop;
+  logic                 queue_leave;
+
+  assign after_flush = (state_q == REPLAY_LOST) | (state_q == REPLAY_QUEUE);
+
+  // The dropped reads fill the slots from the deskew's landed count on, so
+  // the walk stops at the first slot that is not pending.
+  assign lost_end    = !slot_pending | (lost_steps_q == (RX_SLOT_W + 1)'(RX_SLOTS));
+  assign lost_clear  = (state_q == REPLAY_LOST) & !lost_end & (slot_rmw | (read_ready & (credits_q != '0)));
+  assign lost_issue  = lost_clear & !slot_rmw;
+  assign queue_issue = (state_q == REPLAY_QUEUE) & !walk_end & walk_valid & read_ready & (credits_q != '0);
+  assign walk_start  = (state_q != REPLAY_QUEUE);
+  assign walk_step   = queue_issue;
+  assign read_req    = lost_issue | queue_issue;
+  assign read_tag    = lost_issue ? slot_tag : walk_tag;
+
+  assign replay_emit = read_done & !read_due & read_live & after_flush;
+  assign replay_drop = read_done & !replay_emit;
+  assign queue_leave = final_cas | retire_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lost_slot_q  <= '0;
+      lost_steps_q <= '0;
+    end else if (state_q == FLUSH) begin
+      lost_slot_q  <= rx_next_slot;
+      lost_steps_q <= '0;
+    end else if (lost_clear) begin
+      lost_slot_q  <= lost_slot_q + 1'b1;
+      lost_steps_q <= lost_steps_q + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      credits_q         <= CREDIT_W'(QUEUE_DEPTH);
+      reads_in_flight_q <= '0;
+    end else begin
+      reads_in_flight_q <= reads_in_flight_q + 2'(read_req) - 2'(read_done);
+      if (!after_flush) begin
+        credits_q <= CREDIT_W'(QUEUE_DEPTH);
+      end else begin
+        credits_q <= credits_q - CREDIT_W'(read_req) + CREDIT_W'(replay_drop) + CREDIT_W'(queue_leave);
+      end
+    end
+  end
+
+  // Combined from registers, so the copies see the replay in the cycle that
+  // the log has corrected the entry.
+  assign replay_valid      = replay_emit;
+  assign replay_req        = read_body;
+  assign replay_tag        = read_done_tag;
+  assign replay_data_ready = read_data_ready;
+
+  // RECOVERY SEQUENCER
+  logic [LANES-1:0] lane_fault_q;
+  logic             lane_new;
+  logic             lane_pending_q;
+  logic [5:0]       drain_count_q;
+  logic             drain_busy;
+  logic             lane_reset_req_q;
+  logic             lane_reset_end;
+  logic             replay_failed;
+  logic             replay_end;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lane_fault_q <= '0;
+    end else begin
+      lane_fault_q <= lane_fault;
+    end
+  end
+
+  // A lane fault drains for a fixed time only: reads whose words a lane
+  // dropped never land, and their RDs are sent again.
+  assign lane_new       = |(lane_fault & ~lane_fault_q);
+  assign drain_busy     = wr_pending | (rx_pending & !lane_pending_q);
+  assign lane_reset_end = lane_reset_req_q & lane_reset_done;
+  assign replay_failed  = read_done & read_due & after_flush;
+  assign replay_end     = (state_q == REPLAY_QUEUE) & walk_end & (reads_in_flight_q == '0);
+
+  // Mismatches before the flush come from copies that have not been
+  // resynchronized yet and are part of the recovery that runs. After the
+  // flush a mismatch is a second fault. Lane faults never stop the block:
+  // one before the flush joins the recovery, a later one starts the next.
+  always_comb begin
+    state_next = state_q;
+    case (state_q)
+      IDLE: begin
+        if (mismatch || lane_new || lane_pending_q) begin
+          state_next = DRAIN;
+        end
+      end
+      DRAIN: begin
+        if (!drain_busy && drain_count_q == '0 && (lane_pending_q || lane_new)) begin
+          state_next = LANE_RESET;
+        end else if (!drain_busy && drain_count_q == '0) begin
+          state_next = FLUSH;
+        end
+      end
+      LANE_RESET: begin
+        if (lane_reset_end) begin
+          state_next = FLUSH;
+        end
+      end
+      FLUSH: begin
+        if (lost_walk_q) begin
+          state_next = REPLAY_LOST;
+        end else begin
+          state_next = REPLAY_QUEUE;
+        end
+      end
+      REPLAY_LOST: begin
+        if (lost_end) begin
+          state_next = REPLAY_QUEUE;
+        end
+      end
+      REPLAY_QUEUE: begin
+        if (replay_end) begin
+          state_next = IDLE;
+        end
+      end
+      default: begin
+        state_next = STOPPED;
+      end
+    endcase
+    if (after_flush && (mismatch || replay_failed)) begin
+      state_next = STOPPED;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state_q          <= IDLE;
+      lane_pending_q   <= 1'b0;
+      lost_walk_q      <= 1'b0;
+      drain_count_q    <= '0;
+      lane_reset_req_q <= 1'b0;
+      hold             <= 1'b0;
+      flush            <= 1'b0;
+      stopped_q        <= 1'b0;
+      accept_open_q    <= 1'b0;
+      wb_open_q        <= 1'b0;
+      resp_open_q      <= 1'b0;
+    end else begin
+      state_q <= state_next;
+
+      if (state_next == STOPPED) begin
+        lane_pending_q <= 1'b0;
+      end else if (lane_new) begin
+        lane_pending_q <= 1'b1;
+      end else if (lane_reset_end) begin
+        lane_pending_q <= 1'b0;
+      end
+
+      if (state_next == IDLE) begin
+        lost_walk_q <= 1'b0;
+      end else if (lane_reset_end) begin
+        lost_walk_q <= 1'b1;
+      end
+
+      if (state_q != DRAIN || drain_busy) begin
+        drain_count_q <= 6'(DRAIN_CYCLES - 1);
+      end else if (drain_count_q != '0) begin
+        drain_count_q <= drain_count_q - 1'b1;
+      end
+
+      // Commands, R and B resume after the flush while the replay runs; the
+      // command units hold their CAS back until PREab and REFab have left.
+      lane_reset_req_q <= (state_next == LANE_RESET) & !lane_reset_end;
+      hold             <= (state_next == DRAIN) | (state_next == LANE_RESET) | (state_next == FLUSH)
+                        | (state_next == STOPPED);
+      flush            <= (state_next == FLUSH);
+      stopped_q        <= (state_next == STOPPED);
+      accept_open_q    <= (state_next == IDLE);
+      wb_open_q        <= (state_next == IDLE) | (state_next == REPLAY_LOST) | (state_next == REPLAY_QUEUE);
+      resp_open_q      <= (state_next == IDLE) | (state_next == REPLAY_LOST) | (state_next == REPLAY_QUEUE)
+                        | (state_next == STOPPED);
+    end
+  end
+
+  assign stopped        = stopped_q;
+  assign lane_reset_req = lane_reset_req_q;
+
+  // PATROL SCRUB
+  // The next request is offered SCRUB_INTERVAL cycles after the previous one
+  // was taken, or after scrub_en was set.
+  logic               scrub_valid_q;
+  logic [BADDR_W-1:0] scrub_addr_q;
+  logic [23:0]        scrub_wait_q;
+  logic               scrub_take;
+
+  assign scrub_take = scrub_valid_q & scrub_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      scrub_valid_q <= 1'b0;
+      scrub_addr_q  <= '0;
+      scrub_wait_q  <= '0;
+    end else if (!scrub_en) begin
+      scrub_valid_q <= 1'b0;
+      scrub_wait_q  <= scrub_interval;
+    end else if (scrub_take) begin
+      scrub_valid_q <= (scrub_interval <= 24'd1);
+      scrub_addr_q  <= scrub_addr_q + 1'b1;
+      scrub_wait_q  <= scrub_interval - 1'b1;
+    end else if (!scrub_valid_q) begin
+      if (scrub_wait_q <= 24'd1) begin
+        scrub_valid_q <= 1'b1;
+      end else begin
+        scrub_wait_q <= scrub_wait_q - 1'b1;
+      end
+    end
+  end
+
+  assign scrub_valid = scrub_valid_q;
+  assign scrub_addr  = scrub_addr_q;
+
+  // STATUS AND INTERRUPT EVENTS
+  logic [7:0] irq_events_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      irq_events_q <= '0;
+    end else begin
+      irq_events_q[0] <= mismatch & ((state_q == IDLE) | after_flush);
+      irq_events_q[1] <= (state_next == STOPPED) & (state_q != STOPPED);
+      irq_events_q[2] <= wb_ce;
+      irq_events_q[3] <= scrub_due | replay_failed;
+      irq_events_q[4] <= lane_new & (state_q != STOPPED);
+      irq_events_q[5] <= replay_end & (state_next == IDLE);
+      irq_events_q[6] <= scrub_ce;
+      irq_events_q[7] <= 1'b0;
+    end
+  end
+
+  assign irq_events   = irq_events_q;
+  assign fault_status = {3'd0, stopped_q, (state_q != IDLE) & !stopped_q, scrub_addr_q};
+
+endmodule

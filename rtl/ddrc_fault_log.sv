@@ -1,0 +1,500 @@
+// Retry log: one protected entry per accepted burst request, with its state.
+module ddrc_fault_log
+  import ddrc_pkg::*;
+#(
+  parameter int QUEUE_DEPTH = 16
+) (
+  input  logic                 clk,
+  input  logic                 rst,
+
+  // allocation
+  output logic [TAG_W-1:0]     alloc_tag,
+  output logic                 alloc_ok,
+  output logic                 two_free,
+  input  logic                 accept,
+  input  breq_t                accept_req,
+
+  // events
+  input  logic                 cas_issued,
+  input  logic                 cas_issued_write,
+  input  logic                 cas_issued_rmw,
+  input  logic [TAG_W-1:0]     cas_issued_tag,
+  input  logic [RX_SLOT_W-1:0] cas_issued_slot,
+  input  logic                 rx_landed,
+  input  logic [RX_SLOT_W-1:0] rx_landed_slot,
+  input  logic                 wb_written,
+  input  logic [WB_SLOT_W-1:0] wb_written_slot,
+  input  logic                 wb_written_half,
+  input  logic                 wb_sent,
+  input  logic [TAG_W-1:0]     wb_sent_tag,
+  input  logic                 read_end,
+  input  logic [TAG_W-1:0]     read_end_tag,
+  input  logic                 retire,
+  input  logic [TAG_W-1:0]     retire_tag,
+
+  // RX slot table, for the reads that a lane fault lost
+  input  logic [RX_SLOT_W-1:0] slot_index,
+  input  logic                 slot_clear,
+  output logic                 slot_pending,
+  output logic                 slot_rmw,
+  output logic [TAG_W-1:0]     slot_tag,
+
+  // corrected entry for replay; idle cycles scrub
+  output logic                 read_ready,
+  input  logic                 read_req,
+  input  logic [TAG_W-1:0]     read_tag,
+  output logic                 read_done,
+  output logic [TAG_W-1:0]     read_done_tag,
+  output breq_t                read_body,
+  output logic                 read_live,
+  output logic                 read_data_ready,
+  output logic                 read_due,
+  output logic                 scrub_ce,
+  output logic                 scrub_due
+);
+
+  localparam int ENTRIES = QUEUE_DEPTH + 32;
+  localparam int BODY_W  = $bits(breq_t);
+  localparam int CHECK_W = 8;
+  localparam int WORD_W  = BODY_W + CHECK_W;
+  localparam int LOW_W   = WORD_W / 2;
+  localparam int HIGH_W  = WORD_W - LOW_W;
+
+  // SEC-DED CODE OVER THE BODY
+  // Body bit i has the i-th eight-bit column of weight three, then of weight
+  // five, in ascending order. Check bit j has the unit column j.
+  function automatic int count_ones(input int value);
+    int ones;
+    ones = 0;
+    for (int b = 0; b < CHECK_W; b++) begin
+      ones = ones + ((value >> b) & 1);
+    end
+    return ones;
+  endfunction
+
+  function automatic logic [BODY_W*CHECK_W-1:0] make_columns();
+    logic [BODY_W*CHECK_W-1:0] columns;
+    int                        n;
+    columns = '0;
+    n = 0;
+    for (int weight = 3; weight <= 5; weight = weight + 2) begin
+      for (int v = 0; v < 256; v++) begin
+        if (count_ones(v) == weight && n < BODY_W) begin
+          columns[CHECK_W*n +: CHECK_W] = CHECK_W'(v);
+          n = n + 1;
+        end
+      end
+    end
+    return columns;
+  endfunction
+
+  localparam logic [BODY_W*CHECK_W-1:0] COLUMNS = make_columns();
+
+  function automatic logic [CHECK_W-1:0] body_check(input logic [BODY_W-1:0] body);
+    logic [CHECK_W-1:0] check;
+    check = '0;
+    for (int i = 0; i < BODY_W; i++) begin
+      if (body[i]) begin
+        check = check ^ COLUMNS[CHECK_W*i +: CHECK_W];
+      end
+    end
+    return check;
+  endfunction
+
+  function automatic logic vote(input logic [2:0] copies);
+    return (copies[0] & copies[1]) | (copies[0] & copies[2]) | (copies[1] & copies[2]);
+  endfunction
+
+  // ENTRIES
+  // The body and its check bits are written at allocation and again only by
+  // the scrubber. The live and data-ready bits change on events, so they are
+  // held three times and voted every cycle instead.
+  breq_t [ENTRIES-1:0]             body_q;
+  logic [ENTRIES-1:0][CHECK_W-1:0] check_q;
+  logic [ENTRIES-1:0][2:0]        live_q;
+  logic [ENTRIES-1:0][2:0]        ready_q;    // write data complete in the WB
+  logic [ENTRIES-1:0]             live;
+  logic [ENTRIES-1:0]             ready;
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      live[i]  = vote(live_q[i]);
+      ready[i] = vote(ready_q[i]);
+    end
+  end
+
+  // ALLOCATION
+  // A request accepted in cycle t is written at the end of t+1 from the stage
+  // register, which keeps the late accept away from the entries. The tag on
+  // offer is registered and left out of the next choice, so it is never
+  // offered twice whether or not it is taken.
+  logic                 stage_valid_q;
+  logic [TAG_W-1:0]     stage_tag_q;
+  breq_t                stage_req_q;
+  logic [ENTRIES-1:0]   alloc_write;
+  logic [ENTRIES-1:0]   candidates;
+  logic [TAG_W-1:0]     lowest_tag;
+  logic                 any_free;
+  logic                 two_or_more;
+  logic [TAG_W-1:0]     alloc_tag_q;
+  logic                 alloc_ok_q;
+  logic                 two_free_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stage_valid_q <= 1'b0;
+    end else begin
+      stage_valid_q <= accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      stage_tag_q <= alloc_tag_q;
+      stage_req_q <= accept_req;
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      alloc_write[i] = stage_valid_q & (stage_tag_q == TAG_W'(i));
+      candidates[i]  = !live[i] & !alloc_write[i] & !(alloc_ok_q & (alloc_tag_q == TAG_W'(i)));
+    end
+  end
+
+  // Lowest candidate and whether there are two, as a tree of nodes that
+  // each hold (any, two or more, lowest index)
+  localparam int LEAVES = 64;
+  localparam int LEVELS = 6;
+
+  logic [LEVELS:0][LEAVES-1:0]            node_any;
+  logic [LEVELS:0][LEAVES-1:0]            node_two;
+  logic [LEVELS:0][LEAVES-1:0][TAG_W-1:0] node_tag;
+
+  for (genvar i = 0; i < LEAVES; i++) begin : g_leaf
+    if (i < ENTRIES) begin : g_entry
+      assign node_any[0][i] = candidates[i];
+    end else begin : g_pad
+      assign node_any[0][i] = 1'b0;
+    end
+    assign node_two[0][i] = 1'b0;
+    assign node_tag[0][i] = TAG_W'(i);
+  end
+
+  for (genvar level = 1; level <= LEVELS; level++) begin : g_level
+    for (genvar n = 0; n < LEAVES; n++) begin : g_node
+      if (n < (LEAVES >> level)) begin : g_used
+        assign node_any[level][n] = node_any[level-1][2*n] | node_any[level-1][2*n+1];
+        assign node_two[level][n] = node_two[level-1][2*n] | node_two[level-1][2*n+1]
+                                  | (node_any[level-1][2*n] & node_any[level-1][2*n+1]);
+        assign node_tag[level][n] = node_any[level-1][2*n] ? node_tag[level-1][2*n] : node_tag[level-1][2*n+1];
+      end else begin : g_unused
+        assign node_any[level][n] = 1'b0;
+        assign node_two[level][n] = 1'b0;
+        assign node_tag[level][n] = '0;
+      end
+    end
+  end
+
+  assign any_free    = node_any[LEVELS][0];
+  assign two_or_more = node_two[LEVELS][0];
+  assign lowest_tag  = node_tag[LEVELS][0];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      alloc_ok_q  <= 1'b0;
+      alloc_tag_q <= '0;
+      two_free_q  <= 1'b0;
+    end else begin
+      alloc_ok_q  <= any_free;
+      alloc_tag_q <= lowest_tag;
+      two_free_q  <= two_or_more;
+    end
+  end
+
+  assign alloc_tag = alloc_tag_q;
+  assign alloc_ok  = alloc_ok_q;
+  assign two_free  = two_free_q;
+
+  // RX SLOT TABLE
+  // A slot is pending from its RD until its burst lands. After a lane reset
+  // the pending slots are exactly the reads whose data was lost.
+  logic [RX_SLOTS-1:0][TAG_W-1:0] table_tag_q;
+  logic [RX_SLOTS-1:0]            table_rmw_q;
+  logic [RX_SLOTS-1:0]            table_pending_q;
+  logic                           rd_issued;
+
+  assign rd_issued = cas_issued & !cas_issued_write;
+
+  always_ff @(posedge clk) begin
+    if (rd_issued) begin
+      table_tag_q[cas_issued_slot] <= cas_issued_tag;
+      table_rmw_q[cas_issued_slot] <= cas_issued_rmw;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      table_pending_q <= '0;
+    end else begin
+      for (int s = 0; s < RX_SLOTS; s++) begin
+        if (rd_issued && cas_issued_slot == RX_SLOT_W'(s)) begin
+          table_pending_q[s] <= 1'b1;
+        end else if ((rx_landed && rx_landed_slot == RX_SLOT_W'(s)) || (slot_clear && slot_index == RX_SLOT_W'(s))) begin
+          table_pending_q[s] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  assign slot_pending = table_pending_q[slot_index];
+  assign slot_rmw     = table_rmw_q[slot_index];
+  assign slot_tag     = table_tag_q[slot_index];
+
+  // ENTRY EVENTS
+  // Write data is complete once the second half is in the WB. The halves of
+  // one burst are written in order, because the fault unit stops every WB
+  // write from a mismatch until the flush.
+  logic [ENTRIES-1:0] ev_ready;
+  logic [ENTRIES-1:0] ev_free;
+  logic [ENTRIES-1:0] live_next;
+  logic [ENTRIES-1:0] ready_next;
+
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_event
+    assign ev_ready[i]   = wb_written & wb_written_half & (body_q[i].wb_slot == wb_written_slot)
+                         & (body_q[i].write | body_q[i].partial | body_q[i].scrub) & live[i];
+    assign ev_free[i]    = (read_end & (read_end_tag == TAG_W'(i)))
+                         | (wb_sent & (wb_sent_tag == TAG_W'(i)))
+                         | (retire & (retire_tag == TAG_W'(i)));
+    assign live_next[i]  = alloc_write[i] | (live[i] & !ev_free[i]);
+    assign ready_next[i] = !alloc_write[i] & (ready[i] | ev_ready[i]);
+  end
+
+  // Keep stops synthesis from merging the three copies.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      live_q  <= '0;
+      ready_q <= '0;
+    end else begin
+      for (int i = 0; i < ENTRIES; i++) begin
+        live_q[i]  <= {3{live_next[i]}};
+        ready_q[i] <= {3{ready_next[i]}};
+      end
+    end
+  end
+
+  // READ AND SCRUB PIPELINE
+  // One entry every two cycles, half of its word per cycle, which halves the
+  // read multiplexer. The index is taken when read_ready is high, the low
+  // half is read in the next cycle and the high half in the one after, when
+  // the data-ready bit is sampled with that cycle's events. The word is then
+  // decoded and corrected, and a corrected scrub word is written back one
+  // cycle later. The write-back is dropped when the entry was allocated again
+  // meanwhile.
+  logic               step_q;       // high in the cycle that reads the low half
+  logic [TAG_W-1:0]   scrub_next_q;
+  logic [TAG_W-1:0]   index_q;
+  logic               index_replay_q;
+  logic               index_valid_q;
+  logic               index_stale_q;
+
+  assign read_ready = !step_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      step_q         <= 1'b0;
+      scrub_next_q   <= '0;
+      index_valid_q  <= 1'b0;
+      index_replay_q <= 1'b0;
+    end else begin
+      step_q <= !step_q;
+      if (!step_q) begin
+        index_valid_q  <= 1'b1;
+        index_replay_q <= read_req;
+        if (!read_req) begin
+          scrub_next_q <= (scrub_next_q == TAG_W'(ENTRIES - 1)) ? '0 : scrub_next_q + 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!step_q) begin
+      index_q <= read_req ? read_tag : scrub_next_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (step_q) begin
+      index_stale_q <= alloc_write[index_q];
+    end
+  end
+
+  // Word halves
+  logic [LOW_W-1:0]  word_low [ENTRIES];
+  logic [HIGH_W-1:0] word_high [ENTRIES];
+  logic [LOW_W-1:0]  low_q;
+  logic [HIGH_W-1:0] high_q;
+
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_word
+    assign {word_high[i], word_low[i]} = {check_q[i], body_q[i]};
+  end
+
+  always_ff @(posedge clk) begin
+    if (step_q) begin
+      low_q <= word_low[index_q];
+    end else begin
+      high_q <= word_high[index_q];
+    end
+  end
+
+  logic               sel_valid_q;
+  logic               sel_replay_q;
+  logic               sel_stale_q;
+  logic [TAG_W-1:0]   sel_tag_q;
+  logic               sel_live_q;
+  logic               sel_ready_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sel_valid_q  <= 1'b0;
+      sel_replay_q <= 1'b0;
+    end else begin
+      sel_valid_q  <= !step_q & index_valid_q;
+      sel_replay_q <= !step_q & index_valid_q & index_replay_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!step_q) begin
+      sel_tag_q   <= index_q;
+      sel_live_q  <= live[index_q];
+      sel_ready_q <= ready_next[index_q];
+      sel_stale_q <= index_stale_q | alloc_write[index_q];
+    end
+  end
+
+  // Decode and correct
+  logic [BODY_W-1:0]  sel_body;
+  logic [CHECK_W-1:0] sel_check;
+  logic [CHECK_W-1:0] syndrome;
+  logic [BODY_W-1:0]  flip_body;
+  logic [CHECK_W-1:0] flip_check;
+  logic               single;
+
+  assign {sel_check, sel_body} = {high_q, low_q};
+  assign syndrome = body_check(sel_body) ^ sel_check;
+
+  always_comb begin
+    for (int i = 0; i < BODY_W; i++) begin
+      flip_body[i] = (syndrome == COLUMNS[CHECK_W*i +: CHECK_W]);
+    end
+    for (int j = 0; j < CHECK_W; j++) begin
+      flip_check[j] = (syndrome == CHECK_W'(1 << j));
+    end
+  end
+
+  assign single = (|flip_body) | (|flip_check);
+
+  logic               fix_valid_q;
+  logic               fix_replay_q;
+  logic               fix_stale_q;
+  logic [TAG_W-1:0]   fix_tag_q;
+  breq_t              fix_body_q;
+  logic [CHECK_W-1:0] fix_check_q;
+  logic               fix_live_q;
+  logic               fix_ready_q;
+  logic               fix_ce_q;
+  logic               fix_due_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fix_valid_q  <= 1'b0;
+      fix_replay_q <= 1'b0;
+    end else begin
+      fix_valid_q  <= sel_valid_q;
+      fix_replay_q <= sel_replay_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sel_valid_q) begin
+      fix_tag_q   <= sel_tag_q;
+      fix_body_q  <= sel_body ^ flip_body;
+      fix_check_q <= sel_check ^ flip_check;
+      fix_live_q  <= sel_live_q;
+      fix_ready_q <= sel_ready_q;
+      fix_stale_q <= sel_stale_q | alloc_write[sel_tag_q];
+      fix_ce_q    <= single;
+      fix_due_q   <= (syndrome != '0) & !single;
+    end
+  end
+
+  assign read_done       = fix_valid_q & fix_replay_q;
+  assign read_done_tag   = fix_tag_q;
+  assign read_body       = fix_body_q;
+  assign read_live       = fix_live_q;
+  assign read_data_ready = fix_ready_q;
+  assign read_due        = fix_due_q;
+
+  // Scrub write-back, which gives way to an allocation on the shared write
+  // port. Free entries hold no body, so they are not judged.
+  logic scrub_live;
+  logic scrub_write;
+
+  assign scrub_live  = fix_valid_q & !fix_replay_q & !fix_stale_q & fix_live_q;
+  assign scrub_write = scrub_live & fix_ce_q & !stage_valid_q;
+  assign scrub_ce    = scrub_write;
+
+  // An uncorrectable entry stays until it is allocated again, so it is
+  // reported once and not on every pass.
+  logic             due_known_q;
+  logic [TAG_W-1:0] due_tag_q;
+  logic             due_new;
+
+  assign due_new   = scrub_live & fix_due_q & !(due_known_q & (due_tag_q == fix_tag_q));
+  assign scrub_due = due_new;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      due_known_q <= 1'b0;
+    end else if (due_new) begin
+      due_known_q <= 1'b1;
+    end else if (alloc_write[due_tag_q]) begin
+      due_known_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (due_new) begin
+      due_tag_q <= fix_tag_q;
+    end
+  end
+
+  // WORD WRITE PORT
+  breq_t              write_body;
+  logic [CHECK_W-1:0] write_check;
+
+  assign write_body  = stage_valid_q ? stage_req_q : fix_body_q;
+  assign write_check = stage_valid_q ? body_check(stage_req_q) : fix_check_q;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (alloc_write[i] || (scrub_write && fix_tag_q == TAG_W'(i))) begin
+        body_q[i]  <= write_body;
+        check_q[i] <= write_check;
+      end
+    end
+  end
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(stage_valid_q && live[stage_tag_q]));
+      assert (!(accept && !alloc_ok_q));
+      assert (!(read_req && !read_ready));
+    end
+  end
+
+endmodule

@@ -1,0 +1,731 @@
+// R builder: RX slot table, delivery of landed bursts and the R beat pipeline.
+module ddrc_frontend_rbuild
+  import ddrc_pkg::*;
+#(
+  parameter int SLOT_W = 3,
+  parameter int TXN_W  = 4
+) (
+  input  logic                 clk,
+  input  logic                 rst,
+  input  logic                 freeze,
+  input  logic                 flush,
+  input  logic                 stopped,
+
+  // read transactions in AR order
+  input  logic                 ar_push,
+  input  logic [7:0]           ar_id,
+  input  logic [7:0]           ar_len,
+  input  logic                 ar_bad,        // size or burst type not supported
+  output logic [TXN_W:0]       count_next,
+  output logic [TXN_W-1:0]     oldest,
+
+  // RDs in this copy's command word
+  input  logic                 cas_read,
+  input  logic                 cas_rmw,
+  input  logic [RX_SLOT_W-1:0] cas_slot,
+  input  logic [TAG_W-1:0]     cas_tag,
+  input  breq_t                cas_req,
+  output logic [RX_SLOTS-1:0]  rx_busy,
+
+  // bursts released by deskew
+  input  logic                 rx_landed,
+  input  logic [RX_SLOT_W-1:0] rx_landed_slot,
+
+  // command word fields
+  output logic                 rx_read,
+  output logic [RX_SLOT_W-1:0] rx_slot,
+  output logic                 rx_half,
+  output logic                 rx_free,
+  output logic [RX_SLOT_W-1:0] rx_free_slot,
+
+  // read-modify-write hand-off
+  output logic [WB_SLOT_W-1:0] merge_key,
+  input  logic                 merge_found,
+  input  logic [SLOT_W-1:0]    merge_rec,
+  input  logic                 merge_ready,
+  output logic                 merge_start,
+  output logic [SLOT_W-1:0]    merge_start_rec,
+  output logic [RX_SLOT_W-1:0] merge_start_slot,
+  input  logic                 merge_done,     // merged data written, or no write needed
+  input  logic [RX_SLOT_W-1:0] merge_done_slot,
+  output logic                 s3_merge,
+  output logic [SLOT_W-1:0]    s3_rec,
+  output logic                 s3_half,
+  output logic                 s4_merge,
+  output logic [SLOT_W-1:0]    s4_rec,
+  output logic                 s4_half,
+
+  // decode stage, aligned with rx_data
+  output logic                 dec_valid,
+  output logic                 dec_rx,
+  output logic                 dec_count,
+  output logic                 dec_half,
+  output logic [BADDR_W-1:0]   dec_addr,
+
+  // response register
+  input  logic [3:0]           r_space,
+  input  logic                 resp_taken,
+  output logic                 r_valid,
+  output logic [7:0]           r_id,
+  output logic                 r_last,
+  output logic [TAG_W-1:0]     r_tag,
+  output logic                 r_burst_end
+);
+
+  localparam int TXNS = 1 << TXN_W;
+
+  typedef struct packed {
+    logic                 rmw;
+    logic [BADDR_W-1:0]   addr;
+    logic [TAG_W-1:0]     tag;
+    logic [TXN_W-1:0]     txn;
+    logic [5:0]           offset;     // WB slot, for a read-modify-write
+    logic [6:0]           beats;
+    logic [2:0]           size;
+    logic                 hold_half;
+    logic                 last;
+    logic                 single;     // a one-beat burst
+  } slot_entry_t;
+
+  typedef struct packed {
+    logic                 rx;         // reads the RX; low for an error beat
+    logic                 merge;
+    logic [SLOT_W-1:0]    rec;
+    logic                 half;
+    logic                 count;      // first read of this half in the burst
+    logic                 from_slot;
+    logic [RX_SLOT_W-1:0] slot;
+    logic [5:0]           next_beat;
+    logic [5:0]           next_addr;
+    logic                 burst_end;
+    logic                 last;
+    logic [TXN_W-1:0]     txn;
+    logic [TAG_W-1:0]     tag;
+    logic [BADDR_W-1:0]   addr;
+    logic [7:0]           id;
+  } token_t;
+
+  // READ TRANSACTIONS
+  // One entry per AR, in AR order, until its last beat is taken. Beats of
+  // a transaction that needs no DRAM access, and every beat after a
+  // persistent fault, are emitted from here.
+  logic [TXNS-1:0]      txn_valid;
+  logic [TXNS-1:0]      txn_err;
+  logic [7:0]           txn_id [TXNS];
+  logic [8:0]           txn_left [TXNS];  // beats not yet taken
+  logic [TXN_W:0]       txn_head;
+  logic [TXN_W:0]       txn_tail;
+  logic [TXN_W-1:0]     head_index;
+  logic                 head_live;
+  logic                 head_err;      // head_live and the head needs no DRAM access
+  logic                 head_advance;
+
+  // RX SLOTS
+  slot_entry_t          slot_table [RX_SLOTS];
+  logic [RX_SLOTS-1:0]  landed;
+  logic [RX_SLOTS-1:0]  done;
+
+  // POINTERS
+  // Slots are used, landed, delivered and freed in slot order. A slot is
+  // done when its last beat has been taken or its merge has been written
+  // (or skipped), and it is freed once done and behind delivery. The taken
+  // position is the first beat not yet taken.
+  logic [RX_SLOT_W-1:0] deliver_slot;
+  logic [5:0]           deliver_beat;
+  logic [5:0]           deliver_addr;
+  logic [1:0]           counted;
+  logic                 merge_second;
+  logic [SLOT_W-1:0]    second_rec;
+  logic [RX_SLOT_W-1:0] taken_slot;
+  logic [5:0]           taken_beat;
+  logic [5:0]           taken_addr;
+  logic [RX_SLOT_W-1:0] free_slot;
+  logic [RX_SLOT_W-1:0] land_slot;
+  logic [3:0]           in_flight;
+
+  // After a flush the partly sent burst resumes at its first untaken beat
+  logic                 resume_valid;
+  logic [RX_SLOT_W-1:0] resume_slot;
+  logic [5:0]           resume_beat;
+  logic [5:0]           resume_addr;
+
+  // Error beats
+  logic                 syn_busy;
+  logic                 syn_started;
+  logic [8:0]           syn_left;
+
+  logic                 stopped_prev;
+  logic                 stop_mid;     // finish the burst cut by a persistent fault
+
+  logic [4:0] stage_valid;            // s0 to s4
+  token_t     s0;
+  token_t     s1;
+  token_t     s2;
+  token_t     s3;
+  token_t     s4;
+
+  // RECOVERY
+  // A flush keeps every landed slot. Delivery then starts again at the
+  // oldest slot not yet freed, passes over the done ones, merges again
+  // those whose merge was not written, and resumes the partly sent burst
+  // at its first untaken beat.
+  logic stop_start;
+  logic rollback;
+
+  assign stop_start = stopped & !stopped_prev;
+  assign rollback   = flush | stop_start;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stopped_prev <= 1'b0;
+    end else begin
+      stopped_prev <= stopped;
+    end
+  end
+
+  // CURRENT SLOT
+  // cur holds the table entry of deliver_slot. It loads the next slot's
+  // entry, read ahead through load_index, when delivery moves on, so the
+  // table read is off the delivery path. After a rollback one cycle
+  // reloads it.
+  slot_entry_t          cur;
+  logic                 cur_landed;
+  logic                 cur_done;     // delivered before a flush
+  logic                 cur_resume;   // the partly sent burst of a flush
+  logic                 first_beat;   // deliver_beat is zero
+  logic                 burst_end;    // the next beat ends the burst
+  slot_entry_t          entry_new;
+  slot_entry_t          loaded;
+  logic [RX_SLOT_W-1:0] load_index;
+  logic                 reload;
+  logic                 settle;       // the cycle after a reload
+  logic                 advance;
+  logic                 landed_now;
+  logic [5:0]           beat_addr;
+  logic                 beat_half;
+  logic [5:0]           next_addr;
+  logic                 room;
+  logic                 merge_busy;
+  logic                 slot_live;
+  logic                 at_start;
+  logic                 do_resume;
+  logic                 merge_go;
+  logic                 merge_two;
+  logic                 beat_go;
+  logic                 skip_go;
+  logic                 syn_go;
+  logic                 syn_start;
+  logic                 syn_claim;
+
+  // The data input does not depend on the delivery decision, only the load
+  // enable does. A RD into deliver_slot can only come while delivery waits
+  // there, and never when it moves on.
+  logic cur_write;
+
+  assign cur_write = cas_read & (cas_slot == deliver_slot);
+  assign loaded    = (cas_read && (cas_slot == load_index || cur_write)) ? entry_new : slot_table[load_index];
+
+  always_ff @(posedge clk) begin
+    if (reload || advance || cur_write) begin
+      cur <= loaded;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cur_landed <= 1'b0;
+      cur_done   <= 1'b0;
+      cur_resume <= 1'b0;
+    end else if (reload || advance) begin
+      cur_landed <= landed[load_index] | (rx_landed & (land_slot == load_index));
+      cur_done   <= done[load_index];
+      cur_resume <= resume_valid & (resume_slot == load_index);
+    end else begin
+      cur_landed <= landed_now;
+      cur_resume <= cur_resume & !do_resume;
+    end
+  end
+
+  // Slots land in order, so a landing slot is always land_slot
+  assign landed_now = cur_landed | (rx_landed & (land_slot == deliver_slot));
+  assign beat_addr  = first_beat ? cur.offset : deliver_addr;
+  assign beat_half  = cur.hold_half ? cur.offset[5] : beat_addr[5];
+  assign next_addr  = beat_addr + 6'(7'd1 << cur.size);
+  assign room       = (in_flight < r_space);
+  assign merge_busy = merge_second | (stage_valid[0] & s0.merge) | (stage_valid[1] & s1.merge)
+                    | (stage_valid[2] & s2.merge) | (stage_valid[3] & s3.merge) | (stage_valid[4] & s4.merge);
+
+  // DELIVERY DECISION
+  // An error transaction at the head holds slot delivery at a burst
+  // boundary until its beats have been issued.
+  assign at_start  = first_beat & !merge_second;
+  assign syn_claim = syn_busy | (head_err & !syn_started & at_start);
+  assign slot_live = !freeze & !stopped & !reload & !settle & !syn_claim & landed_now & !cur_done;
+  assign do_resume = slot_live & at_start & cur_resume;
+  assign merge_go  = slot_live & at_start & cur.rmw & merge_found & merge_ready & !merge_busy;
+  assign merge_two = !freeze & merge_second;
+  assign advance   = merge_two | (beat_go & burst_end) | skip_go;
+  assign beat_go   = !freeze & !reload & !settle & room & !merge_second
+                   & ((slot_live & !cur.rmw & !do_resume) | (stopped & stop_mid));
+  assign skip_go   = !freeze & !stopped & !reload & !settle & !syn_claim & at_start & cur_landed & cur_done;
+  assign syn_go    = !freeze & syn_busy & room;
+
+  // The burst end is kept in a register, off the delivery path
+  always_ff @(posedge clk) begin
+    if (settle) begin
+      burst_end <= ({1'b0, deliver_beat} + 7'd1 == cur.beats);
+    end else if (advance) begin
+      burst_end <= loaded.single;
+    end else if (do_resume) begin
+      burst_end <= ({1'b0, resume_beat} + 7'd1 == cur.beats);
+    end else if (beat_go) begin
+      burst_end <= ({1'b0, deliver_beat} + 7'd2 == cur.beats);
+    end else if (cas_read && cas_slot == deliver_slot) begin
+      burst_end <= ({1'b0, deliver_beat} + 7'd1 == entry_new.beats);
+    end
+  end
+
+  assign merge_key       = cur.offset;
+  assign merge_start      = merge_go;
+  assign merge_start_rec  = merge_rec;
+  assign merge_start_slot = deliver_slot;
+
+  // NEXT TOKEN
+  // The token's fields are chosen by registered state alone. The late
+  // decisions only set its valid bit.
+  logic   tok_valid;
+  token_t tok;
+
+  assign tok_valid = merge_go | merge_two | beat_go | syn_go;
+
+  always_comb begin
+    tok = '0;
+    if (merge_second || (cur.rmw && !syn_busy)) begin
+      tok.rx    = 1'b1;
+      tok.merge = 1'b1;
+      tok.rec   = merge_second ? second_rec : merge_rec;
+      tok.half  = merge_second;
+      tok.count = 1'b1;
+      tok.slot  = deliver_slot;
+      tok.tag   = cur.tag;
+      tok.addr  = cur.addr;
+    end else if (syn_busy) begin
+      tok.last  = (syn_left == 9'd1);
+      tok.txn   = head_index;
+    end else begin
+      tok.rx        = !stopped;
+      tok.half      = beat_half;
+      tok.count     = !stopped & !counted[beat_half];
+      tok.from_slot = 1'b1;
+      tok.slot      = deliver_slot;
+      tok.next_beat = deliver_beat + 6'd1;
+      tok.next_addr = next_addr;
+      tok.burst_end = burst_end;
+      tok.last      = cur.last & burst_end;
+      tok.txn       = cur.txn;
+      tok.tag       = cur.tag;
+      tok.addr      = cur.addr;
+    end
+  end
+
+  // TAKEN BEATS
+  logic                 take;
+  logic [RX_SLOT_W-1:0] taken_slot_next;
+  logic [5:0]           taken_beat_next;
+  logic [5:0]           taken_addr_next;
+
+  assign take = r_valid & resp_taken;
+
+  always_comb begin
+    taken_slot_next = taken_slot;
+    taken_beat_next = taken_beat;
+    taken_addr_next = taken_addr;
+    if (take && s4.from_slot) begin
+      if (s4.burst_end) begin
+        taken_slot_next = s4.slot + 1'b1;
+        taken_beat_next = '0;
+      end else begin
+        taken_slot_next = s4.slot;
+        taken_beat_next = s4.next_beat;
+        taken_addr_next = s4.next_addr;
+      end
+    end
+  end
+
+  // DELIVERY STATE
+  // A persistent fault finishes the cut burst from its taken position
+  logic [RX_SLOT_W-1:0] rollback_slot;
+
+  assign rollback_slot = stop_start ? taken_slot_next : free_slot;
+
+  always_ff @(posedge clk) begin
+    if (rst || rollback) begin
+      settle <= 1'b0;
+    end else begin
+      settle <= reload;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      load_index <= '0;
+      reload     <= 1'b1;
+    end else if (rollback) begin
+      load_index <= rollback_slot;
+      reload     <= 1'b1;
+    end else if (reload) begin
+      load_index <= deliver_slot + 1'b1;
+      reload     <= 1'b0;
+    end else if (advance) begin
+      load_index <= deliver_slot + RX_SLOT_W'(2);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      first_beat <= 1'b1;
+    end else if (rollback) begin
+      first_beat <= !stop_start | (taken_beat_next == 6'd0);
+    end else if (do_resume) begin
+      first_beat <= 1'b0;
+    end else if (beat_go) begin
+      first_beat <= burst_end;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      deliver_slot <= '0;
+      deliver_beat <= '0;
+      counted      <= '0;
+      merge_second <= 1'b0;
+      taken_slot   <= '0;
+      taken_beat   <= '0;
+      stop_mid     <= 1'b0;
+    end else if (rollback) begin
+      deliver_slot <= rollback_slot;
+      deliver_beat <= stop_start ? taken_beat_next : 6'd0;
+      counted      <= '0;
+      merge_second <= 1'b0;
+      taken_slot   <= taken_slot_next;
+      taken_beat   <= taken_beat_next;
+      stop_mid     <= stop_start & (taken_beat_next != 6'd0);
+    end else begin
+      taken_slot <= taken_slot_next;
+      taken_beat <= taken_beat_next;
+      if (do_resume) begin
+        deliver_beat <= resume_beat;
+      end
+      if (merge_go) begin
+        merge_second <= 1'b1;
+      end
+      if (merge_two) begin
+        merge_second <= 1'b0;
+        deliver_slot <= deliver_slot + 1'b1;
+        counted      <= '0;
+      end
+      if (beat_go) begin
+        if (burst_end) begin
+          deliver_slot <= deliver_slot + 1'b1;
+          deliver_beat <= '0;
+          counted      <= '0;
+          stop_mid     <= 1'b0;
+        end else begin
+          deliver_beat       <= deliver_beat + 6'd1;
+          counted[beat_half] <= 1'b1;
+        end
+      end
+      if (skip_go) begin
+        deliver_slot <= deliver_slot + 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rollback) begin
+      deliver_addr <= taken_addr_next;
+    end else if (do_resume) begin
+      deliver_addr <= resume_addr;
+    end else if (beat_go) begin
+      deliver_addr <= next_addr;
+    end
+    taken_addr <= taken_addr_next;
+    if (merge_go) begin
+      second_rec <= merge_rec;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || stop_start) begin
+      resume_valid <= 1'b0;
+    end else if (flush) begin
+      resume_valid <= (taken_beat_next != 6'd0);
+    end else if (do_resume) begin
+      resume_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (flush) begin
+      resume_slot <= taken_slot_next;
+      resume_beat <= taken_beat_next;
+      resume_addr <= taken_addr_next;
+    end
+  end
+
+  // SLOT TABLE
+
+  always_comb begin
+    entry_new.rmw       = cas_rmw;
+    entry_new.addr      = cas_req.addr;
+    entry_new.tag       = cas_tag;
+    entry_new.txn       = cas_req.wb_slot[TXN_W-1:0];
+    entry_new.offset    = cas_rmw ? cas_req.wb_slot : cas_req.offset;
+    entry_new.beats     = cas_req.beats;
+    entry_new.size      = cas_req.size;
+    entry_new.hold_half = cas_req.hold_half;
+    entry_new.last      = cas_req.last;
+    entry_new.single    = (cas_req.beats == 7'd1);
+  end
+
+  always_ff @(posedge clk) begin
+    if (cas_read) begin
+      slot_table[cas_slot] <= entry_new;
+    end
+  end
+
+  logic free_go;
+
+  assign free_go = !freeze & done[free_slot] & (free_slot != deliver_slot);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      landed    <= '0;
+      done      <= '0;
+      rx_busy   <= '0;
+      free_slot <= '0;
+      land_slot <= '0;
+      rx_free   <= 1'b0;
+    end else begin
+      for (int s = 0; s < RX_SLOTS; s++) begin
+        if (free_go && free_slot == RX_SLOT_W'(s)) begin
+          landed[s]  <= 1'b0;
+          done[s]    <= 1'b0;
+          rx_busy[s] <= 1'b0;
+        end else begin
+          if (rx_landed && rx_landed_slot == RX_SLOT_W'(s)) begin
+            landed[s] <= 1'b1;
+          end
+          if ((take && s4.from_slot && s4.burst_end && s4.slot == RX_SLOT_W'(s))
+              || (merge_done && merge_done_slot == RX_SLOT_W'(s))) begin
+            done[s] <= 1'b1;
+          end
+          if (cas_read && cas_slot == RX_SLOT_W'(s)) begin
+            rx_busy[s] <= 1'b1;
+          end else if (flush && !landed[s]) begin
+            // RD cancelled by the mismatch, or cut off by a lane reset
+            rx_busy[s] <= 1'b0;
+          end
+        end
+      end
+      if (free_go) begin
+        free_slot <= free_slot + 1'b1;
+      end
+      if (rx_landed) begin
+        land_slot <= land_slot + 1'b1;
+      end
+      rx_free <= free_go;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rx_free_slot <= free_slot;
+  end
+
+  // READ TRANSACTION TABLE
+  logic [8:0] head_left_next;
+  logic [8:0] taken_left;
+
+  assign taken_left = txn_left[s4.txn] - 9'd1;
+
+  assign head_index     = txn_head[TXN_W-1:0];
+  assign oldest         = head_index;
+  assign head_advance   = (txn_head != txn_tail) & !txn_valid[head_index];
+
+  // The head's state is registered where it starts error beats
+  logic head_stays;
+
+  assign head_stays = (txn_head != txn_tail) & txn_valid[head_index]
+                    & !(take && s4.txn == head_index && taken_left == 9'd0);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_live <= 1'b0;
+      head_err  <= 1'b0;
+    end else begin
+      head_live <= head_stays;
+      head_err  <= head_stays & txn_err[head_index];
+    end
+  end
+  assign head_left_next = txn_left[head_index] - 9'(take && s4.txn == head_index);
+  assign count_next     = (txn_tail + (TXN_W + 1)'(ar_push)) - (txn_head + (TXN_W + 1)'(head_advance));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      txn_valid <= '0;
+      txn_head  <= '0;
+      txn_tail  <= '0;
+    end else begin
+      for (int t = 0; t < TXNS; t++) begin
+        if (ar_push && txn_tail[TXN_W-1:0] == TXN_W'(t)) begin
+          txn_valid[t] <= 1'b1;
+        end else if (take && s4.txn == TXN_W'(t) && taken_left == 9'd0) begin
+          txn_valid[t] <= 1'b0;
+        end
+      end
+      if (ar_push) begin
+        txn_tail <= txn_tail + 1'b1;
+      end
+      if (head_advance) begin
+        txn_head <= txn_head + 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int t = 0; t < TXNS; t++) begin
+      if (ar_push && txn_tail[TXN_W-1:0] == TXN_W'(t)) begin
+        txn_id[t]   <= ar_id;
+        txn_left[t] <= {1'b0, ar_len} + 9'd1;
+        txn_err[t]  <= ar_bad;
+      end else if (take && s4.txn == TXN_W'(t)) begin
+        txn_left[t] <= taken_left;
+      end
+    end
+  end
+
+  // ERROR BEATS
+  // A transaction answered without a DRAM access waits until it is the
+  // oldest read, so it cannot pass an older read of its ID. After a
+  // persistent fault every open transaction is answered, oldest first.
+  assign syn_start = !freeze & !syn_busy & !syn_started & head_live
+                   & (stopped ? (stopped_prev & !stop_mid & (in_flight == 4'd0))
+                              : (head_err & at_start));
+
+  always_ff @(posedge clk) begin
+    if (rst || stop_start) begin
+      syn_busy    <= 1'b0;
+      syn_started <= 1'b0;
+    end else if (flush) begin
+      syn_busy <= syn_started & (head_left_next != 9'd0);
+    end else begin
+      if (syn_start) begin
+        syn_busy    <= 1'b1;
+        syn_started <= 1'b1;
+      end else if (syn_go && syn_left == 9'd1) begin
+        syn_busy <= 1'b0;
+      end
+      if (head_advance) begin
+        syn_started <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (flush || syn_start) begin
+      syn_left <= flush ? head_left_next : txn_left[head_index];
+    end else if (syn_go) begin
+      syn_left <= syn_left - 9'd1;
+    end
+  end
+
+  // BEAT PIPELINE
+  // s0 is the command word's RX read, s2 meets rx_data, s4 is the response
+  // register.
+  token_t s1_next;
+
+  always_comb begin
+    s1_next    = s0;
+    s1_next.id = txn_id[s0.txn];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || rollback) begin
+      stage_valid <= '0;
+    end else begin
+      stage_valid <= {stage_valid[3:0], tok_valid};
+    end
+  end
+
+  // A stage loads only with a token, so the response fields keep defined
+  // values between beats.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s0 <= '0;
+      s1 <= '0;
+      s2 <= '0;
+      s3 <= '0;
+      s4 <= '0;
+    end else begin
+      if (tok_valid) begin
+        s0 <= tok;
+      end
+      if (stage_valid[0]) begin
+        s1 <= s1_next;
+      end
+      if (stage_valid[1]) begin
+        s2 <= s1;
+      end
+      if (stage_valid[2]) begin
+        s3 <= s2;
+      end
+      if (stage_valid[3]) begin
+        s4 <= s3;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || rollback) begin
+      in_flight <= '0;
+    end else begin
+      in_flight <= in_flight + 4'(beat_go | syn_go) - 4'(take);
+    end
+  end
+
+  assign rx_read = stage_valid[0] & s0.rx;
+  assign rx_slot = s0.slot;
+  assign rx_half = s0.half;
+
+  assign s3_merge = stage_valid[3] & s3.merge;
+  assign s3_rec   = s3.rec;
+  assign s3_half  = s3.half;
+  assign s4_merge = stage_valid[4] & s4.merge;
+  assign s4_rec   = s4.rec;
+  assign s4_half  = s4.half;
+
+  assign dec_valid = stage_valid[2];
+  assign dec_rx    = s2.rx;
+  assign dec_count = s2.count;
+  assign dec_half  = s2.half;
+  assign dec_addr  = s2.addr;
+
+  assign r_valid     = stage_valid[4] & !s4.merge;
+  assign r_id        = s4.id;
+  assign r_last      = s4.last;
+  assign r_tag       = s4.tag;
+  assign r_burst_end = s4.burst_end;
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(rx_landed && rx_landed_slot != land_slot));
+      assert (!(rx_landed && !rx_busy[rx_landed_slot]));
+      assert (!(cas_read && rx_busy[cas_slot]));
+      assert (!(ar_push && txn_valid[txn_tail[TXN_W-1:0]]));
+      assert (!(take && !txn_valid[s4.txn]));
+      assert (!(advance && cur_write));
+    end
+  end
+
+endmodule

@@ -1,0 +1,48 @@
+// W staging storage: beat slots of one 32-byte half each, with byte strobes.
+module ddrc_frontend_stage #(
+  parameter int SLOT_W = 3
+) (
+  input  logic              clk,
+
+  // write one W beat
+  input  logic              write,
+  input  logic [SLOT_W-1:0] write_slot,
+  input  logic              write_first,   // the slot is new: strobes start from this beat
+  input  logic [255:0]      write_data,
+  input  logic [31:0]       write_strb,
+
+  // read one slot
+  input  logic [SLOT_W-1:0] read_slot,
+  output logic [255:0]      read_data,
+  output logic [31:0]       read_strb
+);
+
+  localparam int SLOTS = 1 << SLOT_W;
+
+  logic [255:0] data [SLOTS];
+  logic [31:0]  strb [SLOTS];
+
+  for (genvar s = 0; s < SLOTS; s++) begin : g_slot
+    for (genvar b = 0; b < 32; b++) begin : g_byte
+      always_ff @(posedge clk) begin
+        if (write && write_slot == SLOT_W'(s) && write_strb[b]) begin
+          data[s][8*b +: 8] <= write_data[8*b +: 8];
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (write && write_slot == SLOT_W'(s)) begin
+        if (write_first) begin
+          strb[s] <= write_strb;
+        end else begin
+          strb[s] <= strb[s] | write_strb;
+        end
+      end
+    end
+  end
+
+  assign read_data = data[read_slot];
+  assign read_strb = strb[read_slot];
+
+endmodule

@@ -1,0 +1,86 @@
+#!/bin/bash
+set -euo pipefail
+
+netlist=${DDRC_NETLIST:-build/flow/results/6_final.v}
+work=${DDRC_SCAN_WORK:-build/checks/scan_sim}
+report=${DDRC_REPORT:-build/reports/scan_sim.txt}
+lib_dir=$FLOW_HOME/platforms/asap7/lib/NLDM
+mkdir -p "$work" "$(dirname "$report")"
+rm -f "$report"
+
+fail() {
+  echo "SCAN FAIL: $*" | tee -a "$report"
+  exit 1
+}
+
+[ -r "$netlist" ] || fail "no netlist at $netlist"
+
+# CHAINS
+# Lengths and inversions come from a trace of the netlist itself.
+DDRC_NETLIST=$netlist DDRC_CHAINS=$work/chains.svh \
+  openroad -exit -no_init -no_splash -threads 4 scripts/scan_trace.tcl > "$work/trace.log" 2>&1 \
+  || { grep -E '^FAIL' "$work/trace.log" >> "$report" || true; fail "chain trace failed, see $work/trace.log"; }
+
+# CELL MODELS
+# Logic and flops come from the cells' Liberty functions. Yosys skips the
+# clock gates, whose function is a state table, so they take the model in
+# tests/scan.
+libs=()
+for vt in RVT LVT SLVT; do
+  libs+=("$lib_dir/asap7sc7p5t_AO_${vt}_TT_nldm_211120.lib.gz"
+         "$lib_dir/asap7sc7p5t_INVBUF_${vt}_TT_nldm_220122.lib.gz"
+         "$lib_dir/asap7sc7p5t_OA_${vt}_TT_nldm_211120.lib.gz"
+         "$lib_dir/asap7sc7p5t_SIMPLE_${vt}_TT_nldm_211120.lib.gz"
+         "$lib_dir/asap7sc7p5t_SEQ_${vt}_TT_nldm_220123.lib")
+done
+yosys -q -l "$work/models.log" \
+  -p "read_liberty -ignore_miss_func ${libs[*]}; write_verilog -noattr $work/cells_raw.v" \
+  || fail "cell models could not be built, see $work/models.log"
+
+# Flop outputs change 100 ps after the edge. The clock tree has no delay in
+# this simulation, so a flop behind more buffers than its neighbour must
+# still capture the neighbour's old value.
+{
+  echo '`timescale 1ns/1ps'
+  sed 's/ <= / <= #0.1 /' "$work/cells_raw.v"
+} > "$work/cells.v"
+
+# Clock gates from the template, and empty modules for cells that have no
+# logic (taps, fillers and decaps).
+: > "$work/extra_cells.v"
+for vt in R L SL; do
+  for size in x1 x2 x2p67DC x3 x4DC x4 x5 x5p33DC x6p67DC x8DC; do
+    sed "s/ICG_CELL/ICG${size}_ASAP7_75t_${vt}/" tests/scan/icg_model.v >> "$work/extra_cells.v"
+  done
+  for cell in TAPCELL FILLER FILLERxp5 DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10; do
+    echo "module ${cell}_ASAP7_75t_${vt}; endmodule" >> "$work/extra_cells.v"
+  done
+done
+
+# SIMULATION
+iverilog -g2012 -o "$work/scan.vvp" -I "$work" -s ddrc_scan_tb \
+  "$work/cells.v" "$work/extra_cells.v" \
+  rtl/models/fakeregfile_64x64.sv rtl/models/fakeregfile_128x64.sv \
+  "$netlist" tests/scan/ddrc_scan_tb.sv > "$work/compile.log" 2>&1 \
+  || fail "the testbench did not compile, see $work/compile.log"
+vvp -n "$work/scan.vvp" > "$work/sim.log" 2>&1 || fail "the simulation stopped, see $work/sim.log"
+
+# REPORT
+{
+  echo "Scan shift simulation of $netlist"
+  echo
+  echo "Chains traced in the netlist:"
+  echo
+  sed -n '/^scan in/,/scan flops on the chains/p' "$work/trace.log"
+  echo
+  echo "Shift at 100 MHz with scan_en and test_mode high. Each chain is filled with"
+  echo "its length in pseudo-random bits, and the next 128 bits must leave it at"
+  echo "scan_out after exactly that many edges, inverted where the chain inverts."
+  echo
+  grep -E '^(CHAIN|SCAN)' "$work/sim.log" || echo "no result in $work/sim.log"
+} >> "$report"
+cat "$report"
+
+grep -qx 'SCAN PASS' "$work/sim.log" || exit 1
+grep -qE '^CHAIN .* errors [1-9]' "$work/sim.log" && exit 1
+exit 0

@@ -1,0 +1,1582 @@
+// Self-checking top-level testbench of the DDR5 subchannel controller.
+`timescale 1ns/1ps
+module ddrc_tb;
+  import ddrc_pkg::*;
+  import ddrc_model_pkg::*;
+
+  // REGISTER ADDRESSES
+  localparam logic [11:0] ID             = 12'h000;
+  localparam logic [11:0] CTRL           = 12'h004;
+  localparam logic [11:0] STATUS         = 12'h008;
+  localparam logic [11:0] IRQ_STATUS     = 12'h00C;
+  localparam logic [11:0] IRQ_ENABLE     = 12'h010;
+  localparam logic [11:0] SCRUB_INTERVAL = 12'h014;
+  localparam logic [11:0] SCRUB_ADDR     = 12'h018;
+  localparam logic [11:0] CE_COUNT       = 12'h01C;
+  localparam logic [11:0] DUE_COUNT      = 12'h020;
+  localparam logic [11:0] ERR_ADDR       = 12'h024;
+  localparam logic [11:0] MISMATCH_COUNT = 12'h028;
+  localparam logic [11:0] RECOVERY_COUNT = 12'h02C;
+  localparam logic [11:0] INJECT         = 12'h030;
+  localparam logic [11:0] TIMING0        = 12'h040;
+  localparam logic [11:0] TIMING1        = 12'h044;
+  localparam logic [11:0] TIMING2        = 12'h048;
+  localparam logic [11:0] TIMING3        = 12'h04C;
+  localparam logic [11:0] TIMING4        = 12'h050;
+  localparam logic [11:0] TIMING5        = 12'h054;
+  localparam logic [11:0] DFI_TIMING     = 12'h058;
+
+  // TRANSACTION KINDS
+  localparam int KIND_FULL      = 1;
+  localparam int KIND_NARROW    = 2;
+  localparam int KIND_UNALIGNED = 4;
+  localparam int KIND_WRAP      = 8;
+  localparam int KIND_FIXED     = 16;
+  localparam int KIND_BYTE      = 32;
+  localparam int KIND_ALL       = 63;
+
+  // CLOCKS AND RESETS
+  real        period_ns = 1.176;
+  string      test_name = "workload";
+  logic       clk_core = 1'b0;
+  logic       rst_core_n = 1'b0;
+  logic [4:0] lane_rst_n = '0;    // l0, l1, l2, l3, ecc
+  longint     cycle = 0;
+
+  // DUT PORTS
+  logic [4:0]       rclk;
+  logic [4:0][63:0] rddata;
+  logic [4:0]       rddata_valid;
+  logic [4:0][63:0] wrdata;
+  logic [4:0][3:0]  wrdata_en;
+  logic [4:0]       lane_scan_out;
+  logic [3:0][13:0] dfi_address;
+  logic [3:0]       dfi_cs_n;
+  logic [3:0]       dfi_rddata_en;
+  logic             dfi_reset_n;
+  logic             dfi_init_start;
+  logic             dfi_ctrlupd_req;
+  logic             dfi_phyupd_ack;
+  logic             dfi_dram_clk_disable;
+  logic             dfi_init_complete;
+  logic             dfi_phyupd_req;
+
+  logic [7:0]   axi_awid;
+  logic [32:0]  axi_awaddr;
+  logic [7:0]   axi_awlen;
+  logic [2:0]   axi_awsize;
+  logic [1:0]   axi_awburst;
+  logic         axi_awlock;
+  logic         axi_awvalid;
+  logic         axi_awready;
+  logic [255:0] axi_wdata;
+  logic [31:0]  axi_wstrb;
+  logic         axi_wlast;
+  logic         axi_wvalid;
+  logic         axi_wready;
+  logic [7:0]   axi_bid;
+  logic [1:0]   axi_bresp;
+  logic         axi_bvalid;
+  logic         axi_bready;
+  logic [7:0]   axi_arid;
+  logic [32:0]  axi_araddr;
+  logic [7:0]   axi_arlen;
+  logic [2:0]   axi_arsize;
+  logic [1:0]   axi_arburst;
+  logic         axi_arlock;
+  logic         axi_arvalid;
+  logic         axi_arready;
+  logic [7:0]   axi_rid;
+  logic [255:0] axi_rdata;
+  logic [1:0]   axi_rresp;
+  logic         axi_rlast;
+  logic         axi_rvalid;
+  logic         axi_rready;
+
+  logic         reg_req;
+  logic         reg_we;
+  logic [11:2]  reg_addr;
+  logic [31:0]  reg_wdata;
+  logic         reg_ack;
+  logic         reg_err;
+  logic [31:0]  reg_rdata;
+  logic         reg_irq;
+  logic [15:0]  scan_out;
+  cfg_t         programmed;
+
+  ddrc dut (
+    .rclk_l0              (rclk[0]),
+    .rst_l0_n             (lane_rst_n[0]),
+    .dfi_rddata_l0        (rddata[0]),
+    .dfi_rddata_valid_l0  (rddata_valid[0]),
+    .dfi_wrdata_l0        (wrdata[0]),
+    .dfi_wrdata_en_l0     (wrdata_en[0]),
+    .scan_in_l0           (1'b0),
+    .scan_out_l0          (lane_scan_out[0]),
+    .rclk_l1              (rclk[1]),
+    .rst_l1_n             (lane_rst_n[1]),
+    .dfi_rddata_l1        (rddata[1]),
+    .dfi_rddata_valid_l1  (rddata_valid[1]),
+    .dfi_wrdata_l1        (wrdata[1]),
+    .dfi_wrdata_en_l1     (wrdata_en[1]),
+    .scan_in_l1           (1'b0),
+    .scan_out_l1          (lane_scan_out[1]),
+    .rclk_ecc             (rclk[4]),
+    .rst_ecc_n            (lane_rst_n[4]),
+    .dfi_rddata_ecc       (rddata[4]),
+    .dfi_rddata_valid_ecc (rddata_valid[4]),
+    .dfi_wrdata_ecc       (wrdata[4]),
+    .dfi_wrdata_en_ecc    (wrdata_en[4]),
+    .scan_in_ecc          (1'b0),
+    .scan_out_ecc         (lane_scan_out[4]),
+    .rclk_l2              (rclk[2]),
+    .rst_l2_n             (lane_rst_n[2]),
+    .dfi_rddata_l2        (rddata[2]),
+    .dfi_rddata_valid_l2  (rddata_valid[2]),
+    .dfi_wrdata_l2        (wrdata[2]),
+    .dfi_wrdata_en_l2     (wrdata_en[2]),
+    .scan_in_l2           (1'b0),
+    .scan_out_l2          (lane_scan_out[2]),
+    .rclk_l3              (rclk[3]),
+    .rst_l3_n             (lane_rst_n[3]),
+    .dfi_rddata_l3        (rddata[3]),
+    .dfi_rddata_valid_l3  (rddata_valid[3]),
+    .dfi_wrdata_l3        (wrdata[3]),
+    .dfi_wrdata_en_l3     (wrdata_en[3]),
+    .scan_in_l3           (1'b0),
+    .scan_out_l3          (lane_scan_out[3]),
+    .clk_core             (clk_core),
+    .rst_core_n           (rst_core_n),
+    .dfi_address_p0       (dfi_address[0]),
+    .dfi_address_p1       (dfi_address[1]),
+    .dfi_address_p2       (dfi_address[2]),
+    .dfi_address_p3       (dfi_address[3]),
+    .dfi_cs_n_p0          (dfi_cs_n[0]),
+    .dfi_cs_n_p1          (dfi_cs_n[1]),
+    .dfi_cs_n_p2          (dfi_cs_n[2]),
+    .dfi_cs_n_p3          (dfi_cs_n[3]),
+    .dfi_rddata_en_p0     (dfi_rddata_en[0]),
+    .dfi_rddata_en_p1     (dfi_rddata_en[1]),
+    .dfi_rddata_en_p2     (dfi_rddata_en[2]),
+    .dfi_rddata_en_p3     (dfi_rddata_en[3]),
+    .dfi_reset_n          (dfi_reset_n),
+    .dfi_init_start       (dfi_init_start),
+    .dfi_ctrlupd_req      (dfi_ctrlupd_req),
+    .dfi_phyupd_ack       (dfi_phyupd_ack),
+    .dfi_dram_clk_disable (dfi_dram_clk_disable),
+    .dfi_init_complete    (dfi_init_complete),
+    .dfi_ctrlupd_ack      (1'b0),
+    .dfi_phyupd_req       (dfi_phyupd_req),
+    .dfi_phyupd_type      (2'b00),
+    .axi_awid             (axi_awid),
+    .axi_awaddr           (axi_awaddr),
+    .axi_awlen            (axi_awlen),
+    .axi_awsize           (axi_awsize),
+    .axi_awburst          (axi_awburst),
+    .axi_awlock           (axi_awlock),
+    .axi_awcache          (4'b0011),
+    .axi_awprot           (3'b000),
+    .axi_awqos            (4'b0000),
+    .axi_awvalid          (axi_awvalid),
+    .axi_awready          (axi_awready),
+    .axi_wdata            (axi_wdata),
+    .axi_wstrb            (axi_wstrb),
+    .axi_wlast            (axi_wlast),
+    .axi_wvalid           (axi_wvalid),
+    .axi_wready           (axi_wready),
+    .axi_bid              (axi_bid),
+    .axi_bresp            (axi_bresp),
+    .axi_bvalid           (axi_bvalid),
+    .axi_bready           (axi_bready),
+    .axi_arid             (axi_arid),
+    .axi_araddr           (axi_araddr),
+    .axi_arlen            (axi_arlen),
+    .axi_arsize           (axi_arsize),
+    .axi_arburst          (axi_arburst),
+    .axi_arlock           (axi_arlock),
+    .axi_arcache          (4'b0011),
+    .axi_arprot           (3'b000),
+    .axi_arqos            (4'b0000),
+    .axi_arvalid          (axi_arvalid),
+    .axi_arready          (axi_arready),
+    .axi_rid              (axi_rid),
+    .axi_rdata            (axi_rdata),
+    .axi_rresp            (axi_rresp),
+    .axi_rlast            (axi_rlast),
+    .axi_rvalid           (axi_rvalid),
+    .axi_rready           (axi_rready),
+    .reg_req              (reg_req),
+    .reg_we               (reg_we),
+    .reg_addr             (reg_addr),
+    .reg_wdata            (reg_wdata),
+    .reg_ack              (reg_ack),
+    .reg_err              (reg_err),
+    .reg_rdata            (reg_rdata),
+    .reg_irq              (reg_irq),
+    .test_mode            (1'b0),
+    .scan_en              (1'b0),
+    .scan_in              (16'h0000),
+    .scan_out             (scan_out)
+  );
+
+  ddrc_phy u_phy (
+    .clk_core         (clk_core),
+    .rst_core_n       (rst_core_n),
+    .cfg              (programmed),
+    .address          (dfi_address),
+    .cs_n             (dfi_cs_n),
+    .rddata_en        (dfi_rddata_en),
+    .dfi_reset_n      (dfi_reset_n),
+    .init_start       (dfi_init_start),
+    .ctrlupd_req      (dfi_ctrlupd_req),
+    .phyupd_ack       (dfi_phyupd_ack),
+    .dram_clk_disable (dfi_dram_clk_disable),
+    .init_complete    (dfi_init_complete),
+    .phyupd_req       (dfi_phyupd_req),
+    .rclk             (rclk),
+    .rddata           (rddata),
+    .rddata_valid     (rddata_valid),
+    .wrdata           (wrdata),
+    .wrdata_en        (wrdata_en)
+  );
+
+  ddrc_axi_master u_axi (
+    .clk     (clk_core),
+    .rst_n   (rst_core_n),
+    .awid    (axi_awid),
+    .awaddr  (axi_awaddr),
+    .awlen   (axi_awlen),
+    .awsize  (axi_awsize),
+    .awburst (axi_awburst),
+    .awlock  (axi_awlock),
+    .awvalid (axi_awvalid),
+    .awready (axi_awready),
+    .wdata   (axi_wdata),
+    .wstrb   (axi_wstrb),
+    .wlast   (axi_wlast),
+    .wvalid  (axi_wvalid),
+    .wready  (axi_wready),
+    .bid     (axi_bid),
+    .bresp   (axi_bresp),
+    .bvalid  (axi_bvalid),
+    .bready  (axi_bready),
+    .arid    (axi_arid),
+    .araddr  (axi_araddr),
+    .arlen   (axi_arlen),
+    .arsize  (axi_arsize),
+    .arburst (axi_arburst),
+    .arlock  (axi_arlock),
+    .arvalid (axi_arvalid),
+    .arready (axi_arready),
+    .rid     (axi_rid),
+    .rdata   (axi_rdata),
+    .rresp   (axi_rresp),
+    .rlast   (axi_rlast),
+    .rvalid  (axi_rvalid),
+    .rready  (axi_rready)
+  );
+
+  ddrc_reg_master u_reg (
+    .clk       (clk_core),
+    .rst_n     (rst_core_n),
+    .reg_req   (reg_req),
+    .reg_we    (reg_we),
+    .reg_addr  (reg_addr),
+    .reg_wdata (reg_wdata),
+    .reg_ack   (reg_ack),
+    .reg_err   (reg_err),
+    .reg_rdata (reg_rdata),
+    .reg_irq   (reg_irq),
+    .cfg       (programmed)
+  );
+
+  ddrc_scoreboard u_sb (
+    .clk     (clk_core),
+    .rst_n   (rst_core_n),
+    .awid    (axi_awid),
+    .awaddr  (axi_awaddr),
+    .awlen   (axi_awlen),
+    .awsize  (axi_awsize),
+    .awburst (axi_awburst),
+    .awvalid (axi_awvalid),
+    .awready (axi_awready),
+    .wdata   (axi_wdata),
+    .wstrb   (axi_wstrb),
+    .wlast   (axi_wlast),
+    .wvalid  (axi_wvalid),
+    .wready  (axi_wready),
+    .bid     (axi_bid),
+    .bresp   (axi_bresp),
+    .bvalid  (axi_bvalid),
+    .bready  (axi_bready),
+    .arid    (axi_arid),
+    .araddr  (axi_araddr),
+    .arlen   (axi_arlen),
+    .arsize  (axi_arsize),
+    .arburst (axi_arburst),
+    .arvalid (axi_arvalid),
+    .arready (axi_arready),
+    .rid     (axi_rid),
+    .rdata   (axi_rdata),
+    .rresp   (axi_rresp),
+    .rlast   (axi_rlast),
+    .rvalid  (axi_rvalid),
+    .rready  (axi_rready)
+  );
+
+  // CORE CLOCK
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("test=%s", test_name));
+    u_phy.period_ns = period_ns;
+    forever begin
+      #(period_ns / 2.0);
+      clk_core = ~clk_core;
+    end
+  end
+
+  always @(posedge clk_core) begin
+    cycle++;
+  end
+
+  // OUTPUTS DURING A CORE RESET
+  // The reset is synchronized on the way in as well as on the way out, so the
+  // outputs are judged from the fourth edge of a reset, which mirrors the three
+  // edges that the release takes, up to the third edge after it.
+  int  reset_low_edges = 0;
+  int  edges_after_reset = 1000;
+  bit  reset_acted = 1'b0;
+
+  always @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      reset_low_edges++;
+      edges_after_reset = 0;
+      if (reset_low_edges >= 4) begin
+        reset_acted = 1'b1;
+      end
+    end else begin
+      reset_low_edges = 0;
+      if (edges_after_reset < 1000) begin
+        edges_after_reset++;
+      end
+    end
+    if (reset_acted && ((!rst_core_n && reset_low_edges >= 4) || (rst_core_n && edges_after_reset <= 3))) begin
+      if (axi_awready !== 1'b0 || axi_wready !== 1'b0 || axi_arready !== 1'b0 || axi_bvalid !== 1'b0 ||
+          axi_rvalid !== 1'b0 || reg_ack !== 1'b0) begin
+        bench_fail($sformatf("reset: %0d edges %s the core reset, awready %b wready %b arready %b bvalid %b rvalid %b reg_ack %b",
+                             rst_core_n ? edges_after_reset : reset_low_edges, rst_core_n ? "after" : "into",
+                             axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid, reg_ack));
+      end
+      if (dfi_cs_n !== 4'b1111) begin
+        bench_fail($sformatf("reset: DFI command %04b %0d edges %s the core reset", dfi_cs_n,
+                             rst_core_n ? edges_after_reset : reset_low_edges, rst_core_n ? "after" : "into"));
+      end
+    end
+  end
+
+  // ERROR LIMIT
+  always @(posedge clk_core) begin
+    if (bench_errors >= 20) begin
+      $display("BENCH FAIL: stopped after %0d errors", bench_errors);
+      $finish;
+    end
+  end
+
+  // READ LATENCY PROBE
+  bit      latency_armed = 1'b0;
+  realtime rvalid_launch = 0.0;
+
+  always @(posedge clk_core) begin
+    if (latency_armed && axi_rvalid === 1'b1) begin
+      rvalid_launch = $realtime - period_ns;
+      latency_armed = 1'b0;
+    end
+  end
+
+  // TRAFFIC REGION
+  int region_rows[$];
+  int region_banks = 4;
+  int region_groups = 8;
+  int region_columns = 4;
+  int region_ids = 16;
+
+  function automatic logic [32:0] burst_address(int row, int bank, int group, int column);
+    return {row[15:0], bank[1:0], column[5:0], group[2:0], 6'b000000};
+  endfunction
+
+  function automatic logic [32:0] random_burst();
+    int row;
+    row = region_rows[$urandom_range(region_rows.size() - 1, 0)];
+    return burst_address(row, $urandom_range(region_banks - 1, 0), $urandom_range(region_groups - 1, 0),
+                         $urandom_range(region_columns - 1, 0));
+  endfunction
+
+  // TRANSACTION BUILDERS
+  function automatic axi_txn make_read(logic [7:0] id, logic [32:0] addr, int len, int size, int burst);
+    axi_txn txn;
+    txn = new();
+    txn.write = 1'b0;
+    txn.id = id;
+    txn.addr = addr;
+    txn.len = 8'(len);
+    txn.size = 3'(size);
+    txn.burst = 2'(burst);
+    return txn;
+  endfunction
+
+  // Strobe styles: 0 every active lane, 1 random lanes, 2 one byte
+  function automatic axi_txn make_write(logic [7:0] id, logic [32:0] addr, int len, int size, int burst,
+                                        int style);
+    axi_txn txn;
+    txn = make_read(id, addr, len, size, burst);
+    txn.write = 1'b1;
+    for (int n = 0; n <= len; n++) begin
+      logic [31:0] lanes;
+      logic [31:0] strobe;
+      logic [255:0] data;
+      for (int k = 0; k < 8; k++) begin
+        data[32*k +: 32] = $urandom();
+      end
+      lanes = (size <= 5) ? lane_mask(beat_address(addr, 8'(len), 3'(size), 2'(burst), n), 3'(size)) : '1;
+      case (style)
+        1: strobe = lanes & $urandom();
+        2: begin
+          int pick;
+          strobe = '0;
+          pick = $urandom_range(31, 0);
+          for (int j = 0; j < 32; j++) begin
+            if (lanes[(pick + j) % 32] && strobe == '0) begin
+              strobe[(pick + j) % 32] = 1'b1;
+            end
+          end
+        end
+        default: strobe = lanes;
+      endcase
+      txn.data.push_back(data);
+      txn.strb.push_back(strobe);
+    end
+    return txn;
+  endfunction
+
+  // Longest INCR length that stays inside the 4 KB page
+  function automatic int clamp_len(logic [32:0] addr, int len, int size);
+    longint bytes;
+    longint aligned;
+    longint page_end;
+    longint available;
+    bytes = longint'(1) << size;
+    aligned = (longint'(addr) / bytes) * bytes;
+    page_end = ((longint'(addr) >> 12) + 1) << 12;
+    available = (page_end - aligned) / bytes;
+    return (longint'(len) + 1 > available) ? int'(available) - 1 : len;
+  endfunction
+
+  function automatic axi_txn random_txn(bit write, int kinds);
+    int kind;
+    int size;
+    int len;
+    int burst;
+    int style;
+    logic [32:0] base;
+    logic [32:0] addr;
+    do begin
+      kind = 1 << $urandom_range(5, 0);
+    end while ((kinds & kind) == 0);
+    base = random_burst();
+    burst = 1;
+    case (kind)
+      KIND_NARROW: begin
+        size = $urandom_range(4, 0);
+        addr = base + 33'(($urandom_range(63, 0) >> size) << size);
+        len = $urandom_range(15, 0);
+      end
+      KIND_UNALIGNED: begin
+        size = 5;
+        addr = base + 33'($urandom_range(63, 0));
+        len = $urandom_range(4, 0);
+      end
+      KIND_WRAP: begin
+        size = $urandom_range(5, 2);
+        len = (2 << $urandom_range(3, 0)) - 1;
+        addr = base + 33'(($urandom_range(63, 0) >> size) << size);
+        burst = 2;
+      end
+      KIND_FIXED: begin
+        size = $urandom_range(5, 0);
+        addr = base + 33'($urandom_range(63, 0));
+        len = $urandom_range(3, 0);
+        burst = 0;
+      end
+      KIND_BYTE: begin
+        size = 0;
+        addr = base + 33'($urandom_range(63, 0));
+        len = 0;
+      end
+      default: begin
+        size = 5;
+        addr = base + 33'(32 * $urandom_range(1, 0));
+        len = $urandom_range(7, 0);
+      end
+    endcase
+    if (burst == 1) begin
+      len = clamp_len(addr, len, size);
+    end
+    if (!write) begin
+      return make_read(8'($urandom_range(region_ids - 1, 0)), addr, len, size, burst);
+    end
+    style = $urandom_range(9, 0);
+    style = (style < 6) ? 0 : (style < 9) ? 1 : 2;
+    return make_write(8'($urandom_range(region_ids - 1, 0)), addr, len, size, burst, style);
+  endfunction
+
+  // TRAFFIC
+  bit traffic_stop = 1'b0;
+  int traffic_write_pct = 50;
+  int traffic_kinds = KIND_ALL;
+  int traffic_limit = 12;
+
+  task automatic background_traffic();
+    while (!traffic_stop) begin
+      if (rst_core_n && u_axi.outstanding() < traffic_limit) begin
+        u_axi.push(random_txn($urandom_range(99, 0) < traffic_write_pct, traffic_kinds));
+      end
+      @(posedge clk_core);
+    end
+  endtask
+
+  task automatic start_traffic();
+    traffic_stop = 1'b0;
+    fork
+      background_traffic();
+    join_none
+  endtask
+
+  task automatic run_transactions(int count, int write_pct, int kinds, int limit);
+    for (int i = 0; i < count; i++) begin
+      while (u_axi.outstanding() >= limit) begin
+        @(posedge clk_core);
+      end
+      u_axi.push(random_txn($urandom_range(99, 0) < write_pct, kinds));
+      @(posedge clk_core);
+    end
+  endtask
+
+  task automatic wait_idle(int limit);
+    int waited;
+    waited = 0;
+    while (u_axi.outstanding() > 0 && waited < limit) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (u_axi.outstanding() > 0) begin
+      bench_fail($sformatf("%0d transactions still open after %0d cycles", u_axi.outstanding(), limit));
+      abort_run();
+    end
+    repeat (4) @(posedge clk_core);
+  endtask
+
+  // A hang makes every later step meaningless, so the run ends here.
+  task automatic abort_run();
+    cover_print();
+    $display("BENCH FAIL: %0d errors, run %s abandoned", bench_errors, test_name);
+    $finish;
+  endtask
+
+  task automatic do_transaction(axi_txn txn);
+    u_axi.push(txn);
+    u_axi.wait_done(txn);
+  endtask
+
+  // RESETS
+  task automatic core_reset(int cycles);
+    @(negedge clk_core);
+    rst_core_n = 1'b0;
+    u_axi.abort_all();
+    repeat (cycles) @(posedge clk_core);
+    @(negedge clk_core);
+    rst_core_n = 1'b1;
+    cover_hit("core_reset");
+  endtask
+
+  task automatic lane_reset(int lane, int lane_cycles);
+    @(negedge rclk[lane]);
+    lane_rst_n[lane] = 1'b0;
+    repeat (lane_cycles) @(posedge rclk[lane]);
+    @(negedge rclk[lane]);
+    lane_rst_n[lane] = 1'b1;
+    cover_hit("lane_reset");
+  endtask
+
+  task automatic wait_init();
+    logic [31:0] status;
+    int polls;
+    polls = 0;
+    do begin
+      u_reg.read(STATUS, status);
+      polls++;
+    end while (!status[0] && polls < 200);
+    if (!status[0]) begin
+      bench_fail("STATUS.init_done never set");
+    end
+  endtask
+
+  // REGISTER HELPERS
+  task automatic read_reg(logic [11:0] addr, output logic [31:0] value);
+    u_reg.read(addr, value);
+  endtask
+
+  task automatic expect_reg(logic [11:0] addr, logic [31:0] value, string what);
+    u_reg.expect_value(addr, 32'hFFFF_FFFF, value, what);
+  endtask
+
+  task automatic clear_irq();
+    u_reg.write(IRQ_STATUS, 32'h0000_003F);
+  endtask
+
+  // Waits until the injection has happened and the block is back in service
+  task automatic inject(int point, int copy, int bit_index, int lane);
+    logic [31:0] value;
+    int polls;
+    u_reg.write(INJECT, {1'b1, 15'd0, 3'(lane), 8'(bit_index), 1'(copy), 4'(point)});
+    polls = 0;
+    do begin
+      u_reg.read(INJECT, value);
+      polls++;
+    end while (value[31] && polls < 2000);
+    if (value[31]) begin
+      bench_fail($sformatf("injection at point %0d copy %0d never happened", point, copy));
+    end
+    cover_hit($sformatf("inject_point_%0d", point));
+  endtask
+
+  task automatic wait_recovered();
+    logic [31:0] status;
+    int polls;
+    polls = 0;
+    do begin
+      u_reg.read(STATUS, status);
+      polls++;
+    end while (status[1] && polls < 2000);
+    if (status[1]) begin
+      bench_fail("STATUS.recovering never fell");
+    end
+  endtask
+
+  // FINAL CHECKS
+  // Every burst that the model knows must match the DRAM after correction,
+  // and every burst the DRAM holds must be one the model expects.
+  task automatic check_dram();
+    logic [511:0] expected;
+    logic [511:0] stored;
+    bit poison;
+    int status;
+    int checked;
+    checked = 0;
+    foreach (u_sb.model.memory[addr]) begin
+      if (!u_sb.model.final_data(addr, expected, poison)) begin
+        continue;
+      end
+      status = u_phy.decoded_burst(addr, stored);
+      checked++;
+      if (poison && status != 2) begin
+        bench_fail($sformatf("DRAM burst 0x%07h should hold an uncorrectable error", addr));
+      end else if (!poison && (status == 2 || stored !== expected)) begin
+        bench_fail($sformatf("DRAM burst 0x%07h holds %0s%0128h, model %0128h", addr,
+                             status == 2 ? "uncorrectable " : "", stored, expected));
+      end
+    end
+    foreach (u_phy.storage[addr]) begin
+      if (!u_sb.model.memory.exists(addr)) begin
+        status = u_phy.decoded_burst(addr, stored);
+        checked++;
+        if (status == 2 || stored !== fill_burst(addr)) begin
+          bench_fail($sformatf("DRAM burst 0x%07h was written but no AXI write covers it", addr));
+        end
+      end
+    end
+    $display("final DRAM check: %0d bursts compared", checked);
+  endtask
+
+  task automatic finish_run();
+    wait_idle(20000);
+    repeat (50) @(posedge clk_core);
+    if (u_sb.model.outstanding() != 0) begin
+      bench_fail($sformatf("%0d transactions in the model never completed", u_sb.model.outstanding()));
+    end
+    check_dram();
+    cover_print();
+    $display("lane spread worst %0.3f ns over %0d reads", u_phy.spread_worst, u_phy.read_count);
+    if (bench_errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", bench_errors);
+    end
+    $finish;
+  endtask
+
+  // WATCHDOG
+  initial begin
+    longint limit;
+    void'($value$plusargs("test=%s", test_name));
+    case (test_name)
+      "lanes":    limit = 80000;
+      "faults":   limit = 100000;
+      "latency":  limit = 20000;
+      "regs":     limit = 10000;
+      "ecc":      limit = 40000;
+      default:    limit = 60000;
+    endcase
+    wait (cycle >= limit);
+    bench_fail($sformatf("watchdog: run %s still going after %0d cycles", test_name, limit));
+    $display("BENCH FAIL: watchdog");
+    $finish;
+  end
+
+  // RUN: WORKLOAD
+  task automatic test_workload();
+    longint read_span;
+    longint write_span;
+    real    figure;
+    wait_init();
+    u_axi.ar_gap_pct = 0;
+    u_axi.aw_gap_pct = 0;
+    u_axi.w_gap_pct = 0;
+
+    // read stream
+    u_phy.measure_start();
+    for (int t = 0; t < 64; t++) begin
+      u_axi.push(make_read(8'(t % 16), 33'(t) << 12, 127, 5, 1));
+    end
+    wait_idle(40000);
+    read_span = u_phy.read_last - u_phy.read_first + 1;
+
+    // write stream
+    u_phy.measure_start();
+    for (int t = 0; t < 64; t++) begin
+      u_axi.push(make_write(8'(t % 16), 33'(t) << 12, 127, 5, 1, 0));
+    end
+    wait_idle(40000);
+    write_span = u_phy.write_last - u_phy.write_first + 1;
+
+    // read-back sample
+    region_rows = {0};
+    region_columns = 8;
+    u_axi.rready_pct = 80;
+    run_transactions(64, 0, KIND_FULL | KIND_NARROW, 16);
+    wait_idle(20000);
+
+    figure = 100.0 * real'(read_span > write_span ? read_span : write_span) / 4096.0;
+    $display("workload: read stream %0d cycles, write stream %0d cycles for 4096 bursts each",
+             read_span, write_span);
+    $display("FIGURE burst_cycles_x100 %0.2f", figure);
+    if (u_phy.read_first < 0 || u_phy.write_first < 0 || figure > 200.0) begin
+      bench_fail($sformatf("burst_cycles_x100 %0.2f is above the limit of 200", figure));
+    end
+  endtask
+
+  // RUN: LATENCY
+  task automatic test_latency();
+    int worst;
+    axi_txn txn;
+    wait_init();
+    worst = 0;
+    for (int k = 0; k < 24; k++) begin
+      int latency;
+      realtime elapsed;
+      for (int lane = 0; lane < 5; lane++) begin
+        u_phy.phase_jump_ps[lane] = $urandom_range(int'(period_ns * 1000.0) - 1, 0);
+      end
+      repeat (40) @(posedge clk_core);
+      txn = make_read(8'(k), burst_address(k % 3, k % 4, k % 8, k), 1, 5, 1);
+      latency_armed = 1'b1;
+      do_transaction(txn);
+      elapsed = rvalid_launch - u_phy.last_word_time;
+      latency = int'($ceil(elapsed / period_ns - 0.001));
+      if (latency > worst) begin
+        worst = latency;
+      end
+      repeat (20) @(posedge clk_core);
+    end
+    $display("FIGURE read_latency_cycles %0d", worst);
+    if (worst > 12) begin
+      bench_fail($sformatf("read latency %0d cycles is above the limit of 12", worst));
+    end
+  endtask
+
+  // RUN: LANES
+  task automatic test_lanes();
+    longint start;
+    logic [31:0] value;
+    int steps[5] = '{1, -1, 2, -2, 3};
+    int every[5] = '{32, 30, 55, 60, 90};
+    wait_init();
+
+    // pre-fill the read region
+    region_rows = {3, 700};
+    region_banks = 4;
+    region_groups = 8;
+    region_columns = 2;
+    for (int k = 0; k < 128; k++) begin
+      u_axi.push(make_write(8'(k % 8), burst_address(k < 64 ? 3 : 700, (k / 16) % 4, k % 8, (k / 8) % 2),
+                            1, 5, 1, 0));
+    end
+    wait_idle(10000);
+
+    // phase sweep and skew
+    for (int lane = 0; lane < 5; lane++) begin
+      u_phy.step_ps[lane] = steps[lane];
+      u_phy.step_every[lane] = every[lane];
+      $display("lanes: lane %0d phase moves %0d ps over 40000 cycles", lane,
+               (steps[lane] < 0 ? -steps[lane] : steps[lane]) * 40000 / every[lane]);
+    end
+    u_phy.skew_max_ps = int'(period_ns * 900.0);
+    u_axi.rready_pct = 90;
+    start = cycle;
+    while (cycle - start < 40000) begin
+      if (u_axi.outstanding() < 24) begin
+        u_axi.push(random_txn($urandom_range(99, 0) < 10, KIND_ALL));
+      end
+      @(posedge clk_core);
+    end
+    wait_idle(20000);
+
+    expect_reg(MISMATCH_COUNT, 0, "no lane fault");
+    expect_reg(RECOVERY_COUNT, 0, "no recovery");
+    expect_reg(IRQ_STATUS, 0, "no event");
+    expect_reg(STATUS, 32'h1, "init_done only");
+  endtask
+
+  // RUN: ORDERING
+  task automatic test_ordering();
+    axi_txn first;
+    axi_txn second;
+    axi_txn third;
+    wait_init();
+    u_reg.write(CTRL, 32'h0000_000C);
+
+    // same ID, row miss then row hit in another bank group
+    for (int k = 0; k < 4; k++) begin
+      do_transaction(make_read(8'd1, burst_address(5, 1, 2, k), 1, 5, 1));
+      do_transaction(make_read(8'd1, burst_address(9, 1, 3, k), 1, 5, 1));
+      u_axi.push(make_read(8'd7, burst_address(6 + k, 1, 3, k), 1, 5, 1));
+      u_axi.push(make_read(8'd7, burst_address(5, 1, 2, k), 1, 5, 1));
+      wait_idle(2000);
+      u_axi.push(make_write(8'd7, burst_address(40 + k, 2, 4, k), 1, 5, 1, 0));
+      u_axi.push(make_write(8'd7, burst_address(6 + k, 1, 3, k), 1, 5, 1, 0));
+      wait_idle(2000);
+      cover_hit("same_id_miss_then_hit");
+    end
+
+    // write, read, write to one burst
+    for (int k = 0; k < 6; k++) begin
+      logic [32:0] addr;
+      addr = burst_address(11, k % 4, k, 2);
+      u_axi.push(make_write(8'd1, addr, 1, 5, 1, 0));
+      u_axi.push(make_read(8'd2, addr, 1, 5, 1));
+      u_axi.push(make_write(8'd3, addr + 33'(32 * (k % 2)), 0, 5, 1, 1));
+      wait_idle(3000);
+      do_transaction(make_read(8'd4, addr, 1, 5, 1));
+    end
+
+    // AW and AR in one cycle, same burst
+    for (int k = 0; k < 8; k++) begin
+      logic [32:0] addr;
+      addr = burst_address(12, k % 4, k, 0);
+      repeat (10) @(posedge clk_core);
+      u_axi.push(make_write(8'(k), addr, 1, 5, 1, k % 2));
+      u_axi.push(make_read(8'(k + 1), addr, 1, 5, 1));
+      wait_idle(3000);
+    end
+
+    // write, then read after B
+    for (int k = 0; k < 6; k++) begin
+      logic [32:0] addr;
+      addr = burst_address(13, 3, k, 1) + 33'(k * 5);
+      do_transaction(make_write(8'(k), addr, 3, 3, 1, 1));
+      do_transaction(make_read(8'(k + 9), addr & ~33'h3F, 1, 5, 1));
+    end
+
+    // reads with many IDs
+    region_rows = {14, 15, 16};
+    region_columns = 4;
+    for (int k = 0; k < 48; k++) begin
+      u_axi.push(make_read(8'(k), random_burst(), $urandom_range(7, 0), 5, 1));
+    end
+    wait_idle(5000);
+
+    // W before AW
+    for (int k = 0; k < 4; k++) begin
+      first = make_write(8'(k), burst_address(17, k, k, 0), 3, 5, 1, 0);
+      first.aw_delay = 6 + k;
+      do_transaction(first);
+      do_transaction(make_read(8'(k), burst_address(17, k, k, 0), 3, 5, 1));
+    end
+
+    // two writes to one burst with different IDs and overlapping bytes
+    for (int k = 0; k < 6; k++) begin
+      logic [32:0] addr;
+      addr = burst_address(18, k % 4, k, 3);
+      u_axi.push(make_write(8'd20, addr, 1, 5, 1, 1));
+      u_axi.push(make_write(8'd21, addr, 1, 5, 1, 1));
+      wait_idle(3000);
+      do_transaction(make_read(8'd22, addr, 1, 5, 1));
+    end
+
+    // unsupported size and burst type, exclusive access
+    first = make_read(8'd30, burst_address(19, 0, 0, 0), 0, 6, 1);
+    do_transaction(first);
+    first = make_read(8'd31, burst_address(19, 0, 1, 0), 1, 5, 3);
+    do_transaction(first);
+    first = make_write(8'd32, burst_address(19, 0, 2, 0), 0, 7, 1, 0);
+    do_transaction(first);
+    first = make_write(8'd33, burst_address(19, 0, 3, 0), 1, 5, 3, 0);
+    do_transaction(first);
+    for (int k = 0; k < 4; k++) begin
+      do_transaction(make_read(8'd34, burst_address(19, 0, k, 0), 1, 5, 1));
+    end
+    first = make_write(8'd35, burst_address(19, 1, 0, 0), 1, 5, 1, 0);
+    first.lock = 1'b1;
+    do_transaction(first);
+    second = make_read(8'd35, burst_address(19, 1, 0, 0), 1, 5, 1);
+    second.lock = 1'b1;
+    do_transaction(second);
+
+    // hot bursts with random traffic and a PHY update in the middle
+    region_rows = {20, 21};
+    region_banks = 2;
+    region_groups = 2;
+    region_columns = 2;
+    region_ids = 4;
+    u_axi.rready_pct = 70;
+    u_axi.bready_pct = 70;
+    u_axi.aw_gap_pct = 20;
+    u_axi.ar_gap_pct = 20;
+    u_axi.w_gap_pct = 10;
+    fork
+      run_transactions(500, 50, KIND_ALL, 16);
+      begin
+        repeat (1500) @(posedge clk_core);
+        u_phy.phy_update(12);
+      end
+    join
+    wait_idle(20000);
+  endtask
+
+  // RUN: PARTIAL
+  task automatic test_partial();
+    wait_init();
+
+    // slower DRAM timing and other DFI latencies
+    u_reg.write(TIMING0, 32'h2E1E_1011);
+    u_reg.write(TIMING1, 32'h030C_0603);
+    u_reg.write(TIMING2, 32'h2C07_0A06);
+    u_reg.write(TIMING3, 32'h001A_1404);
+    u_reg.write(DFI_TIMING, 32'h0002_090A);
+
+    // single bytes
+    for (int k = 0; k < 24; k++) begin
+      logic [32:0] addr;
+      addr = burst_address(30, k % 4, k % 8, k / 8) + 33'($urandom_range(63, 0));
+      u_axi.push(make_write(8'(k % 4), addr, 0, 0, 1, 0));
+    end
+    wait_idle(5000);
+    for (int k = 0; k < 24; k++) begin
+      u_axi.push(make_read(8'(k % 4), burst_address(30, k % 4, k % 8, k / 8), 1, 5, 1));
+    end
+    wait_idle(5000);
+
+    // narrow sizes, each read back narrow and full
+    for (int size = 0; size <= 4; size++) begin
+      for (int k = 0; k < 4; k++) begin
+        logic [32:0] addr;
+        int len;
+        addr = burst_address(31, k, size, 1) + 33'(($urandom_range(63, 0) >> size) << size);
+        len = clamp_len(addr, $urandom_range(15, 0), size);
+        do_transaction(make_write(8'(size), addr, len, size, 1, k % 3));
+        do_transaction(make_read(8'(size), addr, len, size, 1));
+        do_transaction(make_read(8'(size), addr & ~33'h3F, 3, 5, 1));
+      end
+    end
+
+    // unaligned full-width bursts
+    for (int k = 0; k < 8; k++) begin
+      logic [32:0] addr;
+      addr = burst_address(32, k % 4, k, 2) + 33'($urandom_range(63, 1));
+      do_transaction(make_write(8'd5, addr, 3, 5, 1, 0));
+      do_transaction(make_read(8'd6, addr, 3, 5, 1));
+    end
+
+    // WRAP and FIXED
+    for (int k = 0; k < 12; k++) begin
+      logic [32:0] addr;
+      int size;
+      int len;
+      size = 2 + k % 4;
+      len = (2 << (k % 4)) - 1;
+      addr = burst_address(33, k % 4, k % 8, 3) + 33'(($urandom_range(63, 0) >> size) << size);
+      do_transaction(make_write(8'd7, addr, len, size, 2, k % 2));
+      do_transaction(make_read(8'd8, addr, len, size, 2));
+      addr = burst_address(34, k % 4, k % 8, 0) + 33'($urandom_range(63, 0));
+      do_transaction(make_write(8'd9, addr, k % 4, k % 6, 0, 1));
+      do_transaction(make_read(8'd9, addr, k % 4, k % 6, 0));
+    end
+
+    // strobes with holes
+    for (int k = 0; k < 12; k++) begin
+      logic [32:0] addr;
+      addr = burst_address(35, k % 4, k % 8, 0);
+      do_transaction(make_write(8'd10, addr, 3, 5, 1, 1));
+      do_transaction(make_read(8'd11, addr, 3, 5, 1));
+    end
+
+    // partial writes back to back until the W staging buffer is full
+    u_axi.w_gap_pct = 0;
+    u_axi.aw_gap_pct = 0;
+    for (int k = 0; k < 48; k++) begin
+      u_axi.push(make_write(8'(k % 8), burst_address(36, k % 4, k % 8, k / 32), 1, 5, 1, 1 + k % 2));
+    end
+    wait_idle(10000);
+    for (int k = 0; k < 48; k++) begin
+      u_axi.push(make_read(8'(k % 8), burst_address(36, k % 4, k % 8, k / 32), 1, 5, 1));
+    end
+    wait_idle(10000);
+
+    // random mix over a small region
+    region_rows = {37, 38};
+    region_banks = 2;
+    region_groups = 4;
+    region_columns = 2;
+    region_ids = 6;
+    u_axi.rready_pct = 85;
+    u_axi.bready_pct = 85;
+    run_transactions(400, 60, KIND_ALL, 12);
+    wait_idle(20000);
+  endtask
+
+  // RUN: ECC
+  task automatic test_ecc();
+    logic [31:0] count_before;
+    logic [31:0] count_after;
+    logic [31:0] value;
+    logic [32:0] addr;
+    baddr_t target;
+    wait_init();
+
+    // one flipped data bit, then one flipped check bit
+    for (int k = 0; k < 2; k++) begin
+      addr = burst_address(4660, 2, 5, 7 + k);
+      target = addr[32:6];
+      do_transaction(make_write(8'd1, addr, 1, 5, 1, 0));
+      read_reg(CE_COUNT, count_before);
+      u_phy.flip_bit(target, 3 + k, k == 0 ? 7 : 35);
+      cover_hit("dram_single_flip");
+      do_transaction(make_read(8'd2, addr, 1, 5, 1));
+      read_reg(CE_COUNT, count_after);
+      if (count_after != count_before + 1) begin
+        bench_fail($sformatf("CE_COUNT went from %0d to %0d after one corrected read", count_before, count_after));
+      end
+      expect_reg(ERR_ADDR, 32'(target), "corrected burst");
+      u_reg.expect_value(IRQ_STATUS, 32'h4, 32'h4, "corrected");
+      clear_irq();
+      expect_reg(IRQ_STATUS, 0, "cleared");
+    end
+
+    // two flipped bits in one beat
+    addr = burst_address(4660, 3, 6, 9);
+    target = addr[32:6];
+    do_transaction(make_write(8'd1, addr, 1, 5, 1, 0));
+    read_reg(DUE_COUNT, count_before);
+    u_phy.flip_bit(target, 5, 0);
+    u_phy.flip_bit(target, 5, 9);
+    u_sb.model.dram_poison(target);
+    cover_hit("dram_double_flip");
+    do_transaction(make_read(8'd3, addr, 1, 5, 1));
+    read_reg(DUE_COUNT, count_after);
+    if (count_after != count_before + 1) begin
+      bench_fail($sformatf("DUE_COUNT went from %0d to %0d after one uncorrectable read", count_before, count_after));
+    end
+    expect_reg(ERR_ADDR, 32'(target), "uncorrectable burst");
+    u_reg.expect_value(IRQ_STATUS, 32'h8, 32'h8, "uncorrectable");
+    repeat (3) @(posedge clk_core);
+    if (reg_irq !== 1'b1) begin
+      bench_fail("reg_irq low with IRQ_STATUS.uncorrectable set and enabled");
+    end
+    clear_irq();
+    repeat (3) @(posedge clk_core);
+    if (reg_irq !== 1'b0) begin
+      bench_fail("reg_irq still high after IRQ_STATUS was cleared");
+    end
+
+    // a partial write cannot merge into it, a full write replaces it
+    do_transaction(make_write(8'd4, addr + 33'd8, 0, 2, 1, 0));
+    do_transaction(make_read(8'd5, addr, 1, 5, 1));
+    do_transaction(make_write(8'd4, addr, 1, 5, 1, 0));
+    do_transaction(make_read(8'd5, addr, 1, 5, 1));
+    clear_irq();
+
+    // patrol scrub corrects single bits in DRAM
+    read_reg(CE_COUNT, count_before);
+    for (int k = 0; k < 5; k++) begin
+      int burst_index;
+      burst_index = 2 + 7 * k;
+      u_phy.flip_bit(baddr_t'(burst_index), k % 16, 3 * k);
+    end
+    u_phy.flip_bit(baddr_t'(48), 2, 11);
+    u_phy.flip_bit(baddr_t'(52), 9, 30);
+    u_reg.write(SCRUB_INTERVAL, 32'd24);
+    u_reg.write(CTRL, 32'h0000_0009);
+
+    // client writes racing the scrub of bursts 48 and 52
+    begin
+      int polls;
+      polls = 0;
+      do begin
+        read_reg(SCRUB_ADDR, value);
+        polls++;
+      end while (value < 47 && polls < 3000);
+      u_axi.push(make_write(8'd6, 33'd48 << 6, 1, 5, 1, 0));
+      do begin
+        read_reg(SCRUB_ADDR, value);
+        polls++;
+      end while (value < 51 && polls < 3000);
+      u_axi.push(make_write(8'd6, (33'd52 << 6) + 33'd4, 0, 2, 1, 0));
+      wait_idle(3000);
+      do begin
+        read_reg(SCRUB_ADDR, value);
+        polls++;
+      end while (value < 64 && polls < 3000);
+      if (value < 64) begin
+        bench_fail($sformatf("SCRUB_ADDR reached only %0d", value));
+      end
+    end
+    u_reg.write(CTRL, 32'h0000_0008);
+    repeat (100) @(posedge clk_core);
+    for (int k = 0; k < 5; k++) begin
+      logic [511:0] data;
+      int burst_index;
+      burst_index = 2 + 7 * k;
+      if (u_phy.decoded_burst(baddr_t'(burst_index), data) != 0) begin
+        bench_fail($sformatf("scrub left a flipped bit in burst %0d", burst_index));
+      end
+    end
+    read_reg(CE_COUNT, count_after);
+    if (count_after < count_before + 5 || count_after > count_before + 7) begin
+      bench_fail($sformatf("CE_COUNT went from %0d to %0d over a scrub of 5 to 7 corrected bursts", count_before, count_after));
+    end
+    do_transaction(make_read(8'd7, 33'd48 << 6, 1, 5, 1));
+    do_transaction(make_read(8'd7, 33'd52 << 6, 1, 5, 1));
+    clear_irq();
+  endtask
+
+  // RUN: FAULTS
+  task automatic test_faults();
+    logic [31:0] mismatches;
+    logic [31:0] recoveries;
+    logic [31:0] corrected;
+    logic [31:0] value;
+    int bits[8] = '{0, 32, 64, 256, 256, 64, 6, 7};
+    wait_init();
+    region_rows = {50, 51};
+    region_banks = 4;
+    region_groups = 8;
+    region_columns = 2;
+    region_ids = 8;
+    traffic_limit = 12;
+    u_axi.rready_pct = 90;
+    u_axi.bready_pct = 90;
+
+    // every point in both copies, each during traffic
+    for (int point = 1; point <= 7; point++) begin
+      for (int copy = 0; copy < 2; copy++) begin
+        $display("faults: point %0d, copy %0d at %0.3f ns", point, copy, $realtime);
+        read_reg(MISMATCH_COUNT, mismatches);
+        read_reg(RECOVERY_COUNT, recoveries);
+        read_reg(CE_COUNT, corrected);
+        start_traffic();
+        repeat (150) @(posedge clk_core);
+        inject(point, copy, $urandom_range(bits[point] - 1, 0), $urandom_range(4, 0));
+        repeat (300) @(posedge clk_core);
+        traffic_stop = 1'b1;
+        wait_idle(10000);
+        wait_recovered();
+        if (point == 5) begin
+          expect_reg(CE_COUNT, corrected + 1, "one corrected WB word");
+          expect_reg(MISMATCH_COUNT, mismatches, "no mismatch from a WB word");
+          expect_reg(RECOVERY_COUNT, recoveries, "no recovery from a WB word");
+        end else begin
+          expect_reg(MISMATCH_COUNT, mismatches + 1, $sformatf("point %0d copy %0d", point, copy));
+          expect_reg(RECOVERY_COUNT, recoveries + 1, $sformatf("point %0d copy %0d", point, copy));
+          if (point == 7) begin
+            u_reg.expect_value(IRQ_STATUS, 32'h11, 32'h11, "mismatch or lane fault");
+          end else begin
+            u_reg.expect_value(IRQ_STATUS, 32'h1, 32'h1, "mismatch");
+          end
+        end
+        u_reg.expect_value(STATUS, 32'h6, 32'h0, "not stopped, not recovering");
+        clear_irq();
+      end
+    end
+
+    // R and B held around a fault, with a read then a write to one burst
+    for (int point = 2; point <= 3; point++) begin
+      logic [32:0] addr;
+      addr = burst_address(52, point, 1, 0);
+      $display("faults: point %0d with R and B held at %0.3f ns", point, $realtime);
+      read_reg(RECOVERY_COUNT, recoveries);
+      u_axi.rready_pct = 0;
+      u_axi.bready_pct = 0;
+      u_axi.push(make_read(8'd1, addr, 3, 5, 1));
+      u_axi.push(make_write(8'd2, addr, 3, 5, 1, 0));
+      u_axi.push(make_read(8'd3, addr + 33'd64, 1, 5, 1));
+      u_axi.push(make_write(8'd2, addr + 33'd128, 1, 5, 1, 1));
+      u_axi.push(make_read(8'd1, addr, 1, 5, 1));
+      repeat (60) @(posedge clk_core);
+      inject(point, 1, 0, 0);
+      repeat (600) @(posedge clk_core);
+      u_axi.rready_pct = 100;
+      u_axi.bready_pct = 100;
+      wait_idle(10000);
+      wait_recovered();
+      expect_reg(RECOVERY_COUNT, recoveries + 1, "fault under back-pressure");
+      do_transaction(make_read(8'd4, addr, 3, 5, 1));
+      clear_irq();
+    end
+    u_axi.rready_pct = 90;
+    u_axi.bready_pct = 90;
+    check_dram();
+
+    // two injections back to back: persistent fault
+    $display("faults: persistent fault at %0.3f ns", $realtime);
+    start_traffic();
+    repeat (150) @(posedge clk_core);
+    inject(2, 0, 3, 0);
+    u_sb.model.set_stop(1);
+    u_reg.write(INJECT, {1'b1, 15'd0, 3'd0, 8'd5, 1'b1, 4'd2});
+    begin
+      int polls;
+      polls = 0;
+      do begin
+        read_reg(STATUS, value);
+        polls++;
+      end while (!value[2] && polls < 2000);
+      if (!value[2]) begin
+        bench_fail("STATUS.stopped never set after two injections back to back");
+      end
+    end
+    u_phy.no_commands = 1'b1;
+    u_sb.model.set_stop(2);
+    cover_hit("persistent_fault");
+    u_reg.expect_value(IRQ_STATUS, 32'h2, 32'h2, "persistent");
+    repeat (2) @(posedge clk_core);
+    if (reg_irq !== 1'b1) begin
+      bench_fail("reg_irq low after a persistent fault");
+    end
+    repeat (200) @(posedge clk_core);
+    traffic_stop = 1'b1;
+    for (int k = 0; k < 4; k++) begin
+      u_axi.push(make_read(8'(k), burst_address(50, k, k, 0), 1, 5, 1));
+      u_axi.push(make_write(8'(k), burst_address(50, k, k, 1), 1, 5, 1, 0));
+    end
+    wait_idle(10000);
+
+    // a core reset brings the block back
+    core_reset(8);
+    u_phy.no_commands = 1'b0;
+    wait_init();
+    expect_reg(STATUS, 32'h1, "running again");
+    do_transaction(make_write(8'd1, burst_address(53, 0, 0, 0), 1, 5, 1, 0));
+    do_transaction(make_read(8'd1, burst_address(53, 0, 0, 0), 1, 5, 1));
+  endtask
+
+  // RUN: RESETS
+  task automatic test_resets();
+    logic [31:0] mismatches;
+    logic [31:0] recoveries;
+    logic [31:0] value;
+    axi_txn read_first;
+    axi_txn write_first;
+    wait_init();
+    region_rows = {60, 61};
+    region_banks = 4;
+    region_groups = 8;
+    region_columns = 2;
+    region_ids = 8;
+    traffic_limit = 12;
+
+    // core reset in mid-traffic, then an access in the first cycle after it
+    for (int k = 0; k < 2; k++) begin
+      $display("resets: core reset %0d at %0.3f ns", k, $realtime);
+      start_traffic();
+      repeat (300 + 50 * k) @(posedge clk_core);
+      traffic_stop = 1'b1;
+      fork
+        core_reset(6);
+        begin
+          repeat (3) @(posedge clk_core);
+          read_first = make_read(8'd1, burst_address(62, 1, 1, 0), 1, 5, 1);
+          write_first = make_write(8'd2, burst_address(62, 1, 2, 0), 1, 5, 1, 0);
+          u_axi.push(read_first);
+          u_axi.push(write_first);
+        end
+      join
+      expect_reg(ID, 32'h4444_5235, "first access after a core reset");
+      u_axi.wait_done(read_first);
+      u_axi.wait_done(write_first);
+      wait_idle(10000);
+      do_transaction(make_read(8'd3, burst_address(62, 1, 2, 0), 1, 5, 1));
+    end
+
+    // each lane reset alone in mid-traffic
+    for (int lane = 0; lane < 5; lane++) begin
+      $display("resets: lane %0d at %0.3f ns", lane, $realtime);
+      read_reg(MISMATCH_COUNT, mismatches);
+      read_reg(RECOVERY_COUNT, recoveries);
+      traffic_write_pct = 20;
+      start_traffic();
+      repeat (200) @(posedge clk_core);
+      fork
+        lane_reset(lane, 40);
+        begin
+          repeat (20) @(posedge clk_core);
+          u_reg.expect_value(STATUS, 32'(1) << (3 + lane), 32'(1) << (3 + lane), "lane_in_reset");
+        end
+      join
+      u_axi.push(make_read(8'd9, burst_address(62, 2, lane, 1), 1, 5, 1));
+      read_reg(ID, value);
+      repeat (300) @(posedge clk_core);
+      traffic_stop = 1'b1;
+      wait_idle(10000);
+      wait_recovered();
+      expect_reg(MISMATCH_COUNT, mismatches + 1, $sformatf("lane %0d reset", lane));
+      expect_reg(RECOVERY_COUNT, recoveries + 1, $sformatf("lane %0d reset", lane));
+      u_reg.expect_value(IRQ_STATUS, 32'h12, 32'h10, "lane fault, not persistent");
+      u_reg.expect_value(STATUS, 32'hFE, 32'h0, "no lane in reset, running");
+      clear_irq();
+    end
+
+    // two lane resets, staggered
+    $display("resets: lanes 1 and 3 at %0.3f ns", $realtime);
+    read_reg(MISMATCH_COUNT, mismatches);
+    read_reg(RECOVERY_COUNT, recoveries);
+    start_traffic();
+    repeat (200) @(posedge clk_core);
+    fork
+      lane_reset(1, 20);
+      begin
+        repeat (10) @(posedge clk_core);
+        lane_reset(3, 20);
+      end
+    join
+    u_axi.push(make_read(8'd9, burst_address(62, 3, 3, 1), 1, 5, 1));
+    repeat (300) @(posedge clk_core);
+    traffic_stop = 1'b1;
+    wait_idle(10000);
+    wait_recovered();
+    read_reg(MISMATCH_COUNT, value);
+    if (value < mismatches + 1 || value > mismatches + 2) begin
+      bench_fail($sformatf("MISMATCH_COUNT went from %0d to %0d over two lane resets", mismatches, value));
+    end
+    expect_reg(RECOVERY_COUNT, recoveries + 1, "two lane resets merged into one recovery");
+    u_reg.expect_value(STATUS, 32'hFE, 32'h0, "running");
+  endtask
+
+  // RUN: BACKPRESSURE
+  task automatic test_backpressure();
+    wait_init();
+    u_reg.write(CTRL, 32'h0000_000A);
+    region_rows = {70, 71, 72};
+    region_banks = 4;
+    region_groups = 8;
+    region_columns = 4;
+    region_ids = 16;
+
+    // R and B held while the queues, RX slots, WB and retry log fill
+    for (int round = 0; round < 2; round++) begin
+      u_axi.rready_pct = 0;
+      u_axi.bready_pct = 0;
+      for (int k = 0; k < 48; k++) begin
+        u_axi.push(make_read(8'(k % 16), random_burst(), 1, 5, 1));
+      end
+      for (int k = 0; k < 80; k++) begin
+        u_axi.push(make_write(8'(k % 16), random_burst(), 1, 5, 1, (k % 5 == 0) ? 1 : 0));
+      end
+      for (int k = 0; k < 16; k++) begin
+        u_axi.push(make_read(8'(k), random_burst(), 7, 5, 1));
+      end
+      repeat (3000) @(posedge clk_core);
+      u_axi.rready_pct = round == 0 ? 100 : 30;
+      u_axi.bready_pct = round == 0 ? 100 : 30;
+      wait_idle(30000);
+    end
+
+    // long stretches of R and B low during random traffic
+    u_axi.rready_pct = 100;
+    u_axi.bready_pct = 100;
+    fork
+      run_transactions(400, 40, KIND_ALL, 40);
+      for (int stretch = 0; stretch < 12; stretch++) begin
+        repeat (400) @(posedge clk_core);
+        u_axi.rready_pct = (stretch % 2 == 0) ? 0 : 100;
+        u_axi.bready_pct = (stretch % 3 == 0) ? 0 : 100;
+      end
+    join
+    u_axi.rready_pct = 100;
+    u_axi.bready_pct = 100;
+    wait_idle(20000);
+  endtask
+
+  // RUN: REGS
+  task automatic test_regs();
+    logic [31:0] value;
+    logic [31:0] data;
+    bit error;
+    logic [11:0] read_only[8] = '{ID, STATUS, SCRUB_ADDR, CE_COUNT, DUE_COUNT, ERR_ADDR, MISMATCH_COUNT,
+                                  RECOVERY_COUNT};
+    logic [11:0] unmapped[6] = '{12'h034, 12'h038, 12'h03C, 12'h05C, 12'h100, 12'hFFC};
+    logic [11:0] read_write[10] = '{TIMING0, TIMING1, TIMING2, TIMING3, TIMING4, TIMING5, DFI_TIMING,
+                                    IRQ_ENABLE, SCRUB_INTERVAL, INJECT};
+    logic [31:0] field_mask[10] = '{32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'h00FF_FFFF,
+                                    32'h00FF_FFFF, 32'h0000_01FF, 32'h000F_FFFF, 32'h0000_003F,
+                                    32'h00FF_FFFF, 32'h0000_FFFF};
+
+    // reset values, the first access right after reset
+    expect_reg(ID, 32'h4444_5235, "ID");
+    u_reg.expect_value(STATUS, 32'hFE, 32'h0, "STATUS");
+    expect_reg(CTRL, 32'h0000_0008, "CTRL");
+    expect_reg(IRQ_STATUS, 0, "IRQ_STATUS");
+    expect_reg(IRQ_ENABLE, 32'h0000_000A, "IRQ_ENABLE");
+    expect_reg(SCRUB_INTERVAL, 32'h0000_1000, "SCRUB_INTERVAL");
+    expect_reg(SCRUB_ADDR, 0, "SCRUB_ADDR");
+    expect_reg(CE_COUNT, 0, "CE_COUNT");
+    expect_reg(DUE_COUNT, 0, "DUE_COUNT");
+    expect_reg(ERR_ADDR, 0, "ERR_ADDR");
+    expect_reg(MISMATCH_COUNT, 0, "MISMATCH_COUNT");
+    expect_reg(RECOVERY_COUNT, 0, "RECOVERY_COUNT");
+    expect_reg(INJECT, 0, "INJECT");
+    expect_reg(TIMING0, 32'h2A1C_0E0F, "TIMING0");
+    expect_reg(TIMING1, 32'h020A_0502, "TIMING1");
+    expect_reg(TIMING2, 32'h2906_0905, "TIMING2");
+    expect_reg(TIMING3, 32'h0018_1203, "TIMING3");
+    expect_reg(TIMING4, 32'h006F_0CF3, "TIMING4");
+    expect_reg(TIMING5, 32'h0000_00FB, "TIMING5");
+    expect_reg(DFI_TIMING, 32'h0001_0C0C, "DFI_TIMING");
+    if (reg_irq !== 1'b0) begin
+      bench_fail("reg_irq high after reset");
+    end
+    wait_init();
+    expect_reg(STATUS, 32'h1, "STATUS after init");
+
+    // read-write fields, with refresh off so no command uses the odd values
+    u_reg.write(CTRL, 32'h0000_0000);
+    expect_reg(CTRL, 32'h0000_0000, "CTRL");
+    repeat (20) @(posedge clk_core);
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int k = 0; k < 10; k++) begin
+        logic [31:0] pattern;
+        pattern = (pass == 0 ? 32'hA5C3_5A3C : 32'h5A3C_A5C3) & field_mask[k];
+        u_reg.write(read_write[k], pattern);
+        u_reg.expect_value(read_write[k], field_mask[k], pattern, "read-write field");
+      end
+    end
+    u_reg.write(TIMING0, 32'h2A1C_0E0F);
+    u_reg.write(TIMING1, 32'h020A_0502);
+    u_reg.write(TIMING2, 32'h2906_0905);
+    u_reg.write(TIMING3, 32'h0018_1203);
+    u_reg.write(TIMING4, 32'h006F_0CF3);
+    u_reg.write(TIMING5, 32'h0000_00FB);
+    u_reg.write(DFI_TIMING, 32'h0001_0C0C);
+    u_reg.write(IRQ_ENABLE, 32'h0000_000A);
+    u_reg.write(SCRUB_INTERVAL, 32'h0000_1000);
+    u_reg.write(INJECT, 32'h0000_0000);
+    for (int k = 0; k < 4; k++) begin
+      logic [31:0] pattern;
+      pattern = (k == 0) ? 32'hF : (k == 1) ? 32'h6 : (k == 2) ? 32'h9 : 32'h8;
+      u_reg.write(CTRL, pattern);
+      u_reg.expect_value(CTRL, 32'hF, pattern, "CTRL");
+    end
+
+    // unmapped addresses and read-only registers
+    foreach (unmapped[k]) begin
+      u_reg.access(1'b0, unmapped[k], 0, data, error);
+      if (!error) begin
+        bench_fail($sformatf("no reg_err on a read of unmapped 0x%03h", unmapped[k]));
+      end
+      u_reg.access(1'b1, unmapped[k], 32'hFFFF_FFFF, data, error);
+      if (!error) begin
+        bench_fail($sformatf("no reg_err on a write to unmapped 0x%03h", unmapped[k]));
+      end
+    end
+    foreach (read_only[k]) begin
+      read_reg(read_only[k], value);
+      u_reg.access(1'b1, read_only[k], ~value, data, error);
+      if (!error) begin
+        bench_fail($sformatf("no reg_err on a write to read-only 0x%03h", read_only[k]));
+      end
+      if (read_only[k] != STATUS && read_only[k] != SCRUB_ADDR) begin
+        expect_reg(read_only[k], value, "read-only after a write");
+      end
+    end
+
+    // IRQ_STATUS is write-one-to-clear and reg_irq follows IRQ_ENABLE
+    do_transaction(make_write(8'd1, burst_address(80, 1, 1, 1), 1, 5, 1, 0));
+    u_phy.flip_bit(baddr_t'(burst_address(80, 1, 1, 1) >> 6), 4, 12);
+    do_transaction(make_read(8'd1, burst_address(80, 1, 1, 1), 1, 5, 1));
+    u_reg.expect_value(IRQ_STATUS, 32'h3F, 32'h4, "corrected only");
+    if (reg_irq !== 1'b0) begin
+      bench_fail("reg_irq high for an event that is not enabled");
+    end
+    u_reg.write(IRQ_STATUS, 32'h0000_0000);
+    u_reg.expect_value(IRQ_STATUS, 32'h3F, 32'h4, "a zero write clears nothing");
+    u_reg.write(IRQ_ENABLE, 32'h0000_0004);
+    repeat (2) @(posedge clk_core);
+    if (reg_irq !== 1'b1) begin
+      bench_fail("reg_irq low for an enabled event");
+    end
+    u_reg.write(IRQ_STATUS, 32'h0000_0004);
+    u_reg.expect_value(IRQ_STATUS, 32'h3F, 32'h0, "cleared");
+    repeat (2) @(posedge clk_core);
+    if (reg_irq !== 1'b0) begin
+      bench_fail("reg_irq high after the event was cleared");
+    end
+    u_reg.write(IRQ_ENABLE, 32'h0000_000A);
+
+    // accesses back to back
+    for (int k = 0; k < 16; k++) begin
+      u_reg.write(SCRUB_INTERVAL, 32'(k * 77 + 5));
+      expect_reg(SCRUB_INTERVAL, 32'(k * 77 + 5), "back to back");
+    end
+    u_reg.write(SCRUB_INTERVAL, 32'h0000_1000);
+  endtask
+
+  // SEQUENCE
+  initial begin
+    int unsigned seed;
+    if ($value$plusargs("seed=%d", seed)) begin
+      void'($urandom(seed));
+    end
+    region_rows = {1, 2};
+    rst_core_n = 1'b0;
+    lane_rst_n = '0;
+    repeat (10) @(posedge clk_core);
+    lane_rst_n = '1;
+    repeat (4) @(posedge clk_core);
+    @(negedge clk_core);
+    rst_core_n = 1'b1;
+    $display("run %s, clk_core %0.3f ns", test_name, period_ns);
+    case (test_name)
+      "workload":     test_workload();
+      "latency":      test_latency();
+      "lanes":        test_lanes();
+      "ordering":     test_ordering();
+      "partial":      test_partial();
+      "ecc":          test_ecc();
+      "faults":       test_faults();
+      "resets":       test_resets();
+      "backpressure": test_backpressure();
+      "regs":         test_regs();
+      default:        bench_fail($sformatf("unknown run %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule

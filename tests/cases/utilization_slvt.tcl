@@ -1,0 +1,25 @@
+# Deliberate test bug: two of every five standard cells in the database named
+# by DDRC_FAULT_DB are swapped to their SLVT twin, which takes the share past
+# 35%. The database is written back in place, so run it on a copy.
+read_db $::env(DDRC_FAULT_DB)
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+set index 0
+set swapped 0
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if { ![regexp {^(.*_ASAP7_75t_)(R|L)$} $name -> stem vt] || [regexp {^(TAPCELL|FILLER|DECAP)} $name] } {
+    continue
+  }
+  incr index
+  if { $index % 5 >= 2 } {
+    continue
+  }
+  set twin [$db findMaster ${stem}SL]
+  if { $twin ne "NULL" && [$inst swapMaster $twin] } {
+    incr swapped
+  }
+}
+puts "swapped $swapped cells to SLVT"
+write_db $::env(DDRC_FAULT_DB)
