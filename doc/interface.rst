@@ -49,7 +49,7 @@ Supported transactions: INCR, WRAP and FIXED bursts of any length that AXI4 allo
    * - Two writes to the same 64-byte burst
      - Applied in the order in which their last W beat for that burst was accepted. Bytes that both write take the later one's value.
    * - A read and a write to the same burst
-     - A read whose AR handshake completes after the write's B handshake returns the written data. A write whose first W beat is accepted after a read's last R beat does not affect that read. In every other overlap, either order is allowed, but each read burst returns either all of the write's bytes to that burst or none of them.
+     - A read whose AR handshake completes after the write's B handshake returns the written data. A write whose first W beat is accepted after a read's last R beat does not affect that read. In every other overlap, either order is allowed, but each read access of a burst returns either all of the write's bytes to that burst or none of them. A read transaction reads each 64-byte burst that it touches in one access, except a WRAP burst with a container larger than 64 bytes that starts inside a burst: it reads that burst twice, once for its first beats and once for the beats after the wrap, and the two accesses may see different writes.
    * - AW and AR in the same cycle
      - Both are accepted in that cycle if both are ready. Their order is free, under the row above.
    * - W before AW

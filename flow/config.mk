@@ -66,7 +66,6 @@ export MACRO_PLACE_HALO    = 1.08 1.08
 # PLACEMENT
 export PLACE_DENSITY          = 0.62
 export POST_GLOBAL_PLACE_TCL  = $(DDRC_FLOW)/scan_stitch.tcl
-export PRE_DETAIL_PLACE_TCL   = $(DDRC_FLOW)/region_members.tcl
 export SCAN_CHAINS_CORE       = 16
 
 # CLOCK TREE

@@ -70,16 +70,6 @@ foreach inst [$block getInsts] {
   }
 }
 
-# FENCES AGAIN
-source $::env(DDRC_FLOW)/region_members.tcl
-foreach region [$block getRegions] {
-  set property [odb::dbIntProperty_find $region ddrc_exclusive]
-  if { $property ne "NULL" } {
-    $region setRegionType EXCLUSIVE
-    odb::dbProperty_destroy $property
-  }
-}
-
 # CONSTRAINTS AFTER THE TREE
 # Port budgets count from the mean clock arrival, which exists only now.
 set ::clock_tree_built 1
@@ -89,7 +79,6 @@ estimate_parasitics -placement
 # TIMING REPAIR
 repair_timing_helper -setup
 repair_timing_helper -hold
-source $::env(DDRC_FLOW)/region_members.tcl
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

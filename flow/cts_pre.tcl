@@ -1,5 +1,5 @@
 # CLOCK WIRES
-# Clock nets run on M5 and above, so their estimate uses M5's RC and not the
+# The clock estimate takes M5's RC, where the trunks run, in place of the
 # platform's mean of 51 ohm/um.
 set_wire_rc -clock -layer M5
 
@@ -21,15 +21,5 @@ foreach inst [$block getInsts] {
     }
     odb::dbStringProperty_create $inst ddrc_clock_$pin [$net getName]
     $iterm disconnect
-  }
-}
-
-# FENCES DURING THE TREE
-# The clock buffers join no group. While the tree is built and legalized the
-# copy fences admit other cells, so that a buffer placed inside one stays there.
-foreach region [$block getRegions] {
-  if { [$region getRegionType] eq "EXCLUSIVE" } {
-    $region setRegionType INCLUSIVE
-    odb::dbIntProperty_create $region ddrc_exclusive 1
   }
 }

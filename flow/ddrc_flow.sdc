@@ -7,3 +7,8 @@ source $::env(DDRC_FLOW)/scan_replace.tcl
 # are timed and repaired for hold together with the functional ones.
 set ::flow_scan_free 1
 source $::env(DDRC_FUNC_SDC)
+
+# The scan enable is static during capture and shift. Its setup to every SE
+# pin is not a real path, so repair builds no fast tree for it. Hold on the
+# shift paths stays timed.
+set_false_path -setup -from [get_ports scan_en]

@@ -1,8 +1,8 @@
 source $::env(DDRC_FLOW)/util.tcl
 source $::env(DDRC_FLOW)/pin_groups.tcl
 
-# Each region holds its units' cells at the core's average density, from
-# the cell areas that synthesis left under each unit's instance.
+# Each region is sized from the cell areas that synthesis left under its
+# units' instances, at the core's average density where the outline allows.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -117,17 +117,20 @@ set east_width [expr { $core_east - $east_west }]
 
 # AXI PORT BAND
 # The port registers sit in a band along the AXI pins, at least four rows
-# tall, under copy A's fence.
+# tall, under copy A.
 set port_area [ddrc_units_area $units $unit_area ddrc_axi_port]
 set port_north [expr { $core_south + max(4 * $row_height, $port_area / $density / $east_width) }]
 set port_north [expr { ceil($port_north / $row_height) * $row_height }]
 
-# COPY FENCES
+# COPY REGIONS
 # Copy A lies above the port band and copy B against the north edge, with a
-# gap of four rows between them against a common upset. Where the east is
-# too small, both fences reach west between the macro rows, over the command
-# column and into the band of the fault unit. The copies and the fault unit
-# then share that room at one density, at least the core's average.
+# gap of four rows between them against a common upset. Each copy's cells
+# must stay inside its own region. Other cells may enter, so that repair and
+# clock buffers on a copy's nets stay where they were put. Where the east is
+# too small, both regions reach west between the macro rows, over the
+# command column and into the band of the fault unit. The copies and the
+# fault unit then share that room at one density, at least the core's
+# average.
 set copy_area [expr { [ddrc_units_area $units $unit_area ddrc_copy] / 2 }]
 set fault_area [ddrc_units_area $units $unit_area {ddrc_fault ddrc_regs}]
 set gap [expr { 4 * $row_height }]
@@ -137,43 +140,43 @@ set east_a [expr { $east_width * ($middle - $port_north) }]
 set east_b [expr { $east_width * ($core_north - $copy_b_south) }]
 set band_height [expr { $band_north - $band_south - $gap }]
 set west_room [expr { ($east_west - $core_west) * $band_height }]
-set fence_density [expr { max($density, (2 * $copy_area + $fault_area) / ($east_a + $east_b + $west_room)) }]
-if { $fence_density > 1.1 * $density } {
-  utl::warn FLW 935 [format "Copy and fault regions at density %.3f against %.3f" $fence_density $density]
+set region_density [expr { max($density, (2 * $copy_area + $fault_area) / ($east_a + $east_b + $west_room)) }]
+if { $region_density > 1.1 * $density } {
+  utl::warn FLW 935 [format "Copy and fault regions at density %.3f against %.3f" $region_density $density]
 }
-set need [expr { $copy_area / $fence_density }]
+set need [expr { $copy_area / $region_density }]
 set reach [expr { max(0.0, (2 * $need - $east_a - $east_b) / $band_height) }]
-set fence_west [ddrc_snap [expr { $east_west - $reach }] 0.054]
+set copy_west [ddrc_snap [expr { $east_west - $reach }] 0.054]
 set west_a_north $band_south
 if { $reach > 0 } {
   set west_a_north [ddrc_snap [expr { $band_south + ($need - $east_a) / $reach }] $row_height]
 }
 set west_b_south [expr { $west_a_north + $gap }]
-if { $fence_west < $core_west + 10.0 } {
-  utl::error FLW 933 [format "The copy fences need %.0f um west of the command pins" $reach]
+if { $copy_west < $core_west + 10.0 } {
+  utl::error FLW 933 [format "The copy regions need %.0f um west of the command pins" $reach]
 }
 
 set copies [dict get $units ddrc_copy]
-ddrc_region $block copy_a_fence EXCLUSIVE [lsearch -all -inline $copies *_a] [list \
+ddrc_region $block copy_a INCLUSIVE [lsearch -all -inline $copies *_a] [list \
   [list $east_west $port_north $core_east $middle] \
-  [list $fence_west $band_south $east_west $west_a_north]]
-ddrc_region $block copy_b_fence EXCLUSIVE [lsearch -all -inline $copies *_b] [list \
+  [list $copy_west $band_south $east_west $west_a_north]]
+ddrc_region $block copy_b INCLUSIVE [lsearch -all -inline $copies *_b] [list \
   [list $east_west $copy_b_south $core_east $core_north] \
-  [list $fence_west $west_b_south $east_west $band_north]]
+  [list $copy_west $west_b_south $east_west $band_north]]
 ddrc_region $block axi_port_band INCLUSIVE [dict get $units ddrc_axi_port] [list \
   [list $east_west $core_south $core_east $port_north]]
 
 # WEST BAND
 # Retry log, scrub, registers and the write data compare sit between the
-# macro rows west of the fences, next to the WB write ports.
-set fault_room [expr { ($fence_west - $core_west) * ($band_north - $band_south) }]
+# macro rows west of the copies, next to the WB write ports.
+set fault_room [expr { ($copy_west - $core_west) * ($band_north - $band_south) }]
 utl::info FLW 934 [format "Fault band density %.3f against %.3f" [expr { $fault_area / $fault_room }] $density]
 ddrc_region $block fault_band INCLUSIVE \
   [concat [dict get $units ddrc_fault] [dict get $units ddrc_regs]] \
-  [list [list $core_west $band_south $fence_west $band_north]]
+  [list [list $core_west $band_south $copy_west $band_north]]
 
 # COMMAND OUTPUT
 # The DFI command and write data registers sit in the pin band, from the
-# lanes to the command pins, under the fences and the fault band.
+# lanes to the command pins, under the copies and the fault band.
 ddrc_region $block pin_band INCLUSIVE [dict get $units ddrc_dfi_out] \
   [list [list $core_west $core_south $east_west $band_south]]

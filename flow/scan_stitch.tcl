@@ -113,9 +113,14 @@ foreach inst [$block getInsts] {
   lassign [$inst getLocation] x y
   dict lappend members $clock [list $x $y $inst]
   set source [ddrc_source [[$inst findITerm D] getNet]]
-  if { [string match rst_* $source] } {
-    dict set first_stage $name 1
-  } elseif { $source ne "" && [dict exists $domain [$source getName]] && [dict get $domain [$source getName]] ne $clock } {
+  if { $source eq "" } {
+    continue
+  }
+  if { [$block findBTerm $source] ne "NULL" } {
+    if { [string match rst_* $source] } {
+      dict set first_stage $name 1
+    }
+  } elseif { [dict exists $domain [$source getName]] && [dict get $domain [$source getName]] ne $clock } {
     dict set first_stage $name 1
   }
 }

@@ -167,7 +167,7 @@ package ddrc_model_pkg;
   // MEMORY HISTORY
   class burst_version;
     logic [511:0] data;
-    bit           poison;    // uncorrectable in DRAM
+    logic [1:0]   poison;    // 32-byte halves uncorrectable in DRAM
     bit           unknown;   // outcome not defined after a persistent fault
     bit           b_done;    // B of the write that made it has been taken
     int           number;
@@ -178,12 +178,14 @@ package ddrc_model_pkg;
     burst_version versions[$];
   endclass
 
+  // One access of a read transaction to one burst
   class read_unit;
-    baddr_t addr;
-    int     lower;
-    bit     started;
-    int     first_latest;
-    int     candidates[$];
+    baddr_t   addr;
+    int       lower;
+    bit       started;
+    int       first_latest;
+    int       candidates[$];
+    read_unit first_access;   // earlier access of the same burst by a WRAP
   endclass
 
   class read_txn;
@@ -242,9 +244,10 @@ package ddrc_model_pkg;
 
   // REFERENCE MODEL
   // Writes to one burst form a chain of versions in the order of their last W
-  // beat. A read burst may return any version from the newest one whose B came
+  // beat. A read access may return any version from the newest one whose B came
   // before its AR up to the newest one that existed at its first beat, and all
-  // beats from one read burst must agree on one version.
+  // beats from one access must agree on one version. The two accesses of a
+  // wrapped burst are judged apart.
   class ddrc_model;
     burst_record memory[baddr_t];
     read_list    reads[256];
@@ -273,7 +276,7 @@ package ddrc_model_pkg;
       record = new();
       initial_version = new();
       initial_version.data = fill_burst(addr);
-      initial_version.poison = 1'b0;
+      initial_version.poison = 2'b00;
       initial_version.unknown = 1'b0;
       initial_version.b_done = 1'b1;
       initial_version.number = 0;
@@ -289,8 +292,8 @@ package ddrc_model_pkg;
       return record.versions[record.versions.size() - 1];
     endfunction
 
-    function burst_version append(baddr_t addr, logic [511:0] data, bit poison, bit unknown, bit b_done,
-                                  string origin);
+    function burst_version append(baddr_t addr, logic [511:0] data, logic [1:0] poison, bit unknown,
+                                  bit b_done, string origin);
       burst_record record;
       burst_version version;
       record = record_of(addr);
@@ -330,11 +333,14 @@ package ddrc_model_pkg;
       return count;
     endfunction
 
-    // Two flipped bits in a quiet burst
-    function void dram_poison(baddr_t addr);
+    // Two flipped bits in one beat of a quiet burst
+    function void dram_poison(baddr_t addr, int beat);
       burst_version last;
+      logic [1:0] poison;
       last = latest(addr);
-      void'(append(addr, last.data, 1'b1, last.unknown, 1'b1, "two flipped bits"));
+      poison = last.poison;
+      poison[beat / 8] = 1'b1;
+      void'(append(addr, last.data, poison, last.unknown, 1'b1, $sformatf("two flipped bits in beat %0d", beat)));
     endfunction
 
     function void set_stop(int state);
@@ -370,8 +376,10 @@ package ddrc_model_pkg;
     function void axi_ar(logic [7:0] id, logic [32:0] addr, logic [7:0] len, logic [2:0] size,
                          logic [1:0] burst);
       read_txn txn;
-      read_unit units[baddr_t];
+      read_unit accessed[baddr_t];
+      read_unit unit;
       txn = new();
+      unit = null;
       txn.id = id;
       txn.addr = addr;
       txn.len = len;
@@ -385,14 +393,17 @@ package ddrc_model_pkg;
         logic [32:0] address;
         logic [32:0] next_address;
         baddr_t burst_addr;
-        read_unit unit;
         address = beat_address(addr, len, size, burst, n);
         burst_addr = address[32:6];
-        if (burst == 2'b00 || !units.exists(burst_addr)) begin
+
+        // A new access starts wherever the burst changes, so only a WRAP that
+        // comes back to the burst it started in reads a burst twice.
+        if (unit == null || unit.addr != burst_addr) begin
           burst_record record;
           unit = new();
           unit.addr = burst_addr;
           unit.started = 1'b0;
+          unit.first_access = null;
           record = record_of(burst_addr);
           unit.lower = 0;
           foreach (record.versions[v]) begin
@@ -400,9 +411,12 @@ package ddrc_model_pkg;
               unit.lower = v;
             end
           end
-          units[burst_addr] = unit;
-        end else begin
-          unit = units[burst_addr];
+          if (accessed.exists(burst_addr)) begin
+            unit.first_access = accessed[burst_addr];
+            cover_hit("ar_wrap_second_access");
+          end else begin
+            accessed[burst_addr] = unit;
+          end
         end
         txn.unit_of_beat.push_back(unit);
         txn.half_of_beat.push_back(address[5]);
@@ -476,10 +490,10 @@ package ddrc_model_pkg;
             version = record.versions[unit.candidates[k]];
             if (version.unknown) begin
               survivors.push_back(unit.candidates[k]);
-            end else if (resp === RESP_OKAY && !version.poison &&
+            end else if (resp === RESP_OKAY && !version.poison[txn.half_of_beat[n]] &&
                          version.data[256*txn.half_of_beat[n] +: 256] === data) begin
               survivors.push_back(unit.candidates[k]);
-            end else if (resp === RESP_SLVERR && version.poison) begin
+            end else if (resp === RESP_SLVERR && version.poison[txn.half_of_beat[n]]) begin
               survivors.push_back(unit.candidates[k]);
             end
           end
@@ -499,7 +513,8 @@ package ddrc_model_pkg;
               if (v >= record.versions.size() - 8) begin
                 $display("    %0s version %0d, bytes differing %08h (other half %08h), %0s%064h from %s",
                          (v >= unit.lower) ? "allowed" : "older", version.number, differ, differ_other,
-                         version.poison ? "uncorrectable " : "", version.data[256*txn.half_of_beat[n] +: 256],
+                         version.poison[txn.half_of_beat[n]] ? "uncorrectable " : "",
+                         version.data[256*txn.half_of_beat[n] +: 256],
                          version.origin);
               end
             end
@@ -508,6 +523,10 @@ package ddrc_model_pkg;
           end
         end
         if (txn.group_end[n] && unit.candidates.size() > 0) begin
+          if (unit.first_access != null && unit.first_access.candidates.size() > 0 &&
+              unit.candidates[0] > unit.first_access.candidates[unit.first_access.candidates.size() - 1]) begin
+            cover_hit("read_wrap_accesses_differ");
+          end
           if (unit.first_latest > unit.lower) begin
             cover_hit("read_write_race");
             if (unit.candidates[unit.candidates.size() - 1] < unit.first_latest) begin
@@ -614,15 +633,18 @@ package ddrc_model_pkg;
           end
         end
         if (txn.may_fail || base.unknown) begin
-          txn.made.push_back(append(unit.addr, merged, 1'b0, 1'b1, 1'b0, origin));
+          txn.made.push_back(append(unit.addr, merged, 2'b00, 1'b1, 1'b0, origin));
         end else if (unit.mask == '1) begin
-          txn.made.push_back(append(unit.addr, merged, 1'b0, 1'b0, 1'b0, origin));
+          txn.made.push_back(append(unit.addr, merged, 2'b00, 1'b0, 1'b0, origin));
           cover_hit("write_full_burst");
-        end else if (base.poison) begin
+        end else if (base.poison != 2'b00) begin
           txn.not_written = 1'b1;
           cover_hit("write_partial_on_uncorrectable");
+          if ((base.poison == 2'b01 && unit.mask[31:0] == '0) || (base.poison == 2'b10 && unit.mask[63:32] == '0)) begin
+            cover_hit("write_partial_on_other_half");
+          end
         end else begin
-          txn.made.push_back(append(unit.addr, merged, 1'b0, 1'b0, 1'b0, origin));
+          txn.made.push_back(append(unit.addr, merged, 2'b00, 1'b0, 1'b0, origin));
           cover_hit("write_partial_burst");
           if (runs_of_ones(unit.mask) > 1) begin
             cover_hit("write_strobe_holes");
@@ -673,7 +695,7 @@ package ddrc_model_pkg;
     endfunction
 
     // Newest defined contents of a burst, for the final check against the DRAM
-    function bit final_data(baddr_t addr, output logic [511:0] data, output bit poison);
+    function bit final_data(baddr_t addr, output logic [511:0] data, output logic [1:0] poison);
       burst_version last;
       last = latest(addr);
       data = last.data;

@@ -62,6 +62,12 @@ module ddrc_axi_port
   } r_beat_t;
 
   typedef struct packed {
+    logic [7:0]   id;
+    logic [255:0] data;
+    logic [1:0]   resp;
+  } r_head_t;
+
+  typedef struct packed {
     logic [7:0] id;
     logic [1:0] resp;
   } b_beat_t;
@@ -219,7 +225,8 @@ module ddrc_axi_port
   // in a ring of seven entries behind it. Ring writes do not wait for the
   // compare result: a beat that is not pushed only writes a free entry.
   r_beat_t                          r_in;
-  r_beat_t                          r_head_q;
+  r_beat_t                          r_head_next;
+  r_head_t                          r_head_q;
   logic                             r_head_valid_q;
   r_beat_t [R_BUFFER-1:0]           r_ring_q;
   logic [2:0]                       r_read_q;
@@ -268,11 +275,13 @@ module ddrc_axi_port
     end
   end
 
+  assign r_head_next = r_from_ring ? r_ring_q[r_read_q] : r_in;
+
   always_ff @(posedge clk) begin
-    if (r_from_ring) begin
-      r_head_q <= r_ring_q[r_read_q];
-    end else if (r_to_head && resp.r_valid) begin
-      r_head_q <= r_in;
+    if (r_from_ring || (r_to_head && resp.r_valid)) begin
+      r_head_q.id   <= r_head_next.id;
+      r_head_q.data <= r_head_next.data;
+      r_head_q.resp <= r_head_next.resp;
     end
   end
 
@@ -282,10 +291,8 @@ module ddrc_axi_port
   always_ff @(posedge clk) begin
     if (rst) begin
       r_head_last_q <= 1'b0;
-    end else if (r_from_ring) begin
-      r_head_last_q <= r_ring_q[r_read_q].last;
-    end else if (r_to_head && resp.r_valid) begin
-      r_head_last_q <= r_in.last;
+    end else if (r_from_ring || (r_to_head && resp.r_valid)) begin
+      r_head_last_q <= r_head_next.last;
     end
   end
 

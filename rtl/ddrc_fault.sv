@@ -99,8 +99,9 @@ module ddrc_fault
     DRAIN,         // commands that left finish at the DRAM
     LANE_RESET,    // lane pointer reset handshake
     FLUSH,
-    REPLAY_LOST,   // reissue the reads whose data a lane reset dropped
-    REPLAY_QUEUE,  // refill the command queues in arrival order
+    REPLAY_MERGE,  // read-modify-writes whose RD landed, while the copies still hold
+    REPLAY_LOST,   // reads whose data a lane reset dropped
+    REPLAY_QUEUE,  // every other request in the arrival list
     STOPPED
   } state_t;
 
@@ -109,9 +110,10 @@ module ddrc_fault
 
   // ERROR INJECTION
   // An injection at points 1 to 4 and 6 fires at the next valid value of the
-  // chosen copy while no recovery runs, and forces that compare to disagree.
-  // Flipping one bit of one copy has the same outcome, because the copies
-  // are equal otherwise.
+  // chosen copy and forces that compare to disagree. Flipping one bit of one
+  // copy has the same outcome, because the copies are equal otherwise. It
+  // may fire during a recovery: before the flush it joins that recovery,
+  // after it it is a second fault.
   logic      inject_fired_q;
   logic      armed;
   logic      inject_copy_b;
@@ -126,7 +128,7 @@ module ddrc_fault
   logic      inject_wb_valid;
   logic      inject_resp_valid;
 
-  assign armed             = inject[31] & !inject_fired_q & (state_q == IDLE);
+  assign armed             = inject[31] & !inject_fired_q;
   assign inject_copy_b     = inject[4];
   assign inject_req_valid  = inject_copy_b ? req_valid_b : req_valid_a;
   assign inject_cas        = inject_copy_b ? cmd_b.cas_valid : cmd_a.cas_valid;
@@ -235,6 +237,7 @@ module ddrc_fault
   breq_t                read_body;
   logic                 read_live;
   logic                 read_data_ready;
+  logic                 read_landed;
   logic                 read_due;
   logic                 scrub_ce;
   logic                 scrub_due;
@@ -278,6 +281,7 @@ module ddrc_fault
     .read_body        (read_body),
     .read_live        (read_live),
     .read_data_ready  (read_data_ready),
+    .read_landed      (read_landed),
     .read_due         (read_due),
     .scrub_ce         (scrub_ce),
     .scrub_due        (scrub_due)
@@ -331,37 +335,49 @@ module ddrc_fault
   assign log_space = two_free & order_space & accept_open_q;
 
   // REPLAY
-  // Reads that a lane reset dropped go first, in the order of their RX
-  // slots, then every request still in the arrival list. Both leave the
-  // copies' queues only through a CAS or a retire, so one credit per queue
+  // The arrival list is walked twice. The first pass, while the copies are
+  // still held, sends only the read-modify-writes whose RD has landed: the
+  // front ends merge those again from the RX as soon as the hold falls, so
+  // their entries must be queued first. The second pass, after the reads
+  // that a lane reset dropped, sends everything else. Every request leaves
+  // the copies' queues through a CAS or a retire, so one credit per queue
   // entry is spent for each read of the log and comes back when the entry
   // leaves or the read is not sent.
   logic                 lost_walk_q;    // a lane reset dropped undelivered reads
   logic [RX_SLOT_W:0]   lost_steps_q;
   logic                 lost_end;
   logic                 lost_issue;
-  logic                 queue_issue;
+  logic                 list_pass;
+  logic                 list_issue;
+  logic                 list_end;
   logic [CREDIT_W-1:0]  credits_q;
   logic [1:0]           reads_in_flight_q;
   logic                 after_flush;
+  logic                 merge_class;
   logic                 replay_emit;
   logic                 replay_drop;
   logic                 queue_leave;
 
-  assign after_flush = (state_q == REPLAY_LOST) | (state_q == REPLAY_QUEUE);
+  assign after_flush = (state_q == REPLAY_MERGE) | (state_q == REPLAY_LOST) | (state_q == REPLAY_QUEUE);
+  assign list_pass   = (state_q == REPLAY_MERGE) | (state_q == REPLAY_QUEUE);
 
   // The dropped reads fill the slots from the deskew's landed count on, so
   // the walk stops at the first slot that is not pending.
-  assign lost_end    = !slot_pending | (lost_steps_q == (RX_SLOT_W + 1)'(RX_SLOTS));
+  assign lost_end    = !lost_walk_q | !slot_pending | (lost_steps_q == (RX_SLOT_W + 1)'(RX_SLOTS));
   assign lost_clear  = (state_q == REPLAY_LOST) & !lost_end & (slot_rmw | (read_ready & (credits_q != '0)));
   assign lost_issue  = lost_clear & !slot_rmw;
-  assign queue_issue = (state_q == REPLAY_QUEUE) & !walk_end & walk_valid & read_ready & (credits_q != '0);
-  assign walk_start  = (state_q != REPLAY_QUEUE);
-  assign walk_step   = queue_issue;
-  assign read_req    = lost_issue | queue_issue;
+  assign list_issue  = list_pass & !walk_end & walk_valid & read_ready & (credits_q != '0);
+  assign list_end    = walk_end & (reads_in_flight_q == '0);
+  assign walk_start  = !list_pass;
+  assign walk_step   = list_issue;
+  assign read_req    = lost_issue | list_issue;
   assign read_tag    = lost_issue ? slot_tag : walk_tag;
 
-  assign replay_emit = read_done & !read_due & read_live & after_flush;
+  // A read-modify-write whose RD has landed is sent as a full write, so the
+  // command units wait for its merge and do not read it again.
+  assign merge_class = read_landed & (read_body.partial | read_body.scrub);
+  assign replay_emit = read_done & !read_due & read_live & after_flush
+                     & ((state_q == REPLAY_MERGE) ~^ merge_class);
   assign replay_drop = read_done & !replay_emit;
   assign queue_leave = final_cas | retire_q;
 
@@ -394,8 +410,16 @@ module ddrc_fault
 
   // Combined from registers, so the copies see the replay in the cycle that
   // the log has corrected the entry.
+  always_comb begin
+    replay_req = read_body;
+    if (merge_class) begin
+      replay_req.write   = 1'b1;
+      replay_req.partial = 1'b0;
+      replay_req.scrub   = 1'b0;
+    end
+  end
+
   assign replay_valid      = replay_emit;
-  assign replay_req        = read_body;
   assign replay_tag        = read_done_tag;
   assign replay_data_ready = read_data_ready;
 
@@ -424,7 +448,7 @@ module ddrc_fault
   assign drain_busy     = wr_pending | (rx_pending & !lane_pending_q);
   assign lane_reset_end = lane_reset_req_q & lane_reset_done;
   assign replay_failed  = read_done & read_due & after_flush;
-  assign replay_end     = (state_q == REPLAY_QUEUE) & walk_end & (reads_in_flight_q == '0);
+  assign replay_end     = (state_q == REPLAY_QUEUE) & list_end;
 
   // Mismatches before the flush come from copies that have not been
   // resynchronized yet and are part of the recovery that runs. After the
@@ -451,10 +475,11 @@ module ddrc_fault
         end
       end
       FLUSH: begin
-        if (lost_walk_q) begin
+        state_next = REPLAY_MERGE;
+      end
+      REPLAY_MERGE: begin
+        if (list_end) begin
           state_next = REPLAY_LOST;
-        end else begin
-          state_next = REPLAY_QUEUE;
         end
       end
       REPLAY_LOST: begin
@@ -512,11 +537,12 @@ module ddrc_fault
         drain_count_q <= drain_count_q - 1'b1;
       end
 
-      // Commands, R and B resume after the flush while the replay runs; the
-      // command units hold their CAS back until PREab and REFab have left.
+      // Commands, R and B resume after the first replay pass while the
+      // replay goes on. The command units hold their CAS back until PREab
+      // and REFab have left.
       lane_reset_req_q <= (state_next == LANE_RESET) & !lane_reset_end;
       hold             <= (state_next == DRAIN) | (state_next == LANE_RESET) | (state_next == FLUSH)
-                        | (state_next == STOPPED);
+                        | (state_next == REPLAY_MERGE) | (state_next == STOPPED);
       flush            <= (state_next == FLUSH);
       stopped_q        <= (state_next == STOPPED);
       accept_open_q    <= (state_next == IDLE);

@@ -48,6 +48,7 @@ module ddrc_fault_log
   output breq_t                read_body,
   output logic                 read_live,
   output logic                 read_data_ready,
+  output logic                 read_landed,
   output logic                 read_due,
   output logic                 scrub_ce,
   output logic                 scrub_due
@@ -107,19 +108,22 @@ module ddrc_fault_log
 
   // ENTRIES
   // The body and its check bits are written at allocation and again only by
-  // the scrubber. The live and data-ready bits change on events, so they are
-  // held three times and voted every cycle instead.
+  // the scrubber. The state bits change on events, so they are held three
+  // times and voted every cycle instead.
   breq_t [ENTRIES-1:0]             body_q;
   logic [ENTRIES-1:0][CHECK_W-1:0] check_q;
   logic [ENTRIES-1:0][2:0]        live_q;
   logic [ENTRIES-1:0][2:0]        ready_q;    // write data complete in the WB
+  logic [ENTRIES-1:0][2:0]        landed_q;   // RD data in the RX
   logic [ENTRIES-1:0]             live;
   logic [ENTRIES-1:0]             ready;
+  logic [ENTRIES-1:0]             landed;
 
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
-      live[i]  = vote(live_q[i]);
-      ready[i] = vote(ready_q[i]);
+      live[i]   = vote(live_q[i]);
+      ready[i]  = vote(ready_q[i]);
+      landed[i] = vote(landed_q[i]);
     end
   end
 
@@ -256,42 +260,51 @@ module ddrc_fault_log
   // one burst are written in order, because the fault unit stops every WB
   // write from a mismatch until the flush.
   logic [ENTRIES-1:0] ev_ready;
+  logic [ENTRIES-1:0] ev_land;
   logic [ENTRIES-1:0] ev_free;
   logic [ENTRIES-1:0] live_next;
   logic [ENTRIES-1:0] ready_next;
+  logic [ENTRIES-1:0] landed_next;
+  logic [TAG_W-1:0]   landed_tag;
+
+  assign landed_tag = table_tag_q[rx_landed_slot];
 
   for (genvar i = 0; i < ENTRIES; i++) begin : g_event
-    assign ev_ready[i]   = wb_written & wb_written_half & (body_q[i].wb_slot == wb_written_slot)
-                         & (body_q[i].write | body_q[i].partial | body_q[i].scrub) & live[i];
-    assign ev_free[i]    = (read_end & (read_end_tag == TAG_W'(i)))
-                         | (wb_sent & (wb_sent_tag == TAG_W'(i)))
-                         | (retire & (retire_tag == TAG_W'(i)));
-    assign live_next[i]  = alloc_write[i] | (live[i] & !ev_free[i]);
-    assign ready_next[i] = !alloc_write[i] & (ready[i] | ev_ready[i]);
+    assign ev_ready[i]    = wb_written & wb_written_half & (body_q[i].wb_slot == wb_written_slot)
+                          & (body_q[i].write | body_q[i].partial | body_q[i].scrub) & live[i];
+    assign ev_land[i]     = rx_landed & (landed_tag == TAG_W'(i));
+    assign ev_free[i]     = (read_end & (read_end_tag == TAG_W'(i)))
+                          | (wb_sent & (wb_sent_tag == TAG_W'(i)))
+                          | (retire & (retire_tag == TAG_W'(i)));
+    assign live_next[i]   = alloc_write[i] | (live[i] & !ev_free[i]);
+    assign ready_next[i]  = !alloc_write[i] & (ready[i] | ev_ready[i]);
+    assign landed_next[i] = !alloc_write[i] & (landed[i] | ev_land[i]);
   end
 
   // Keep stops synthesis from merging the three copies.
   (* keep *)
   always_ff @(posedge clk) begin
     if (rst) begin
-      live_q  <= '0;
-      ready_q <= '0;
+      live_q   <= '0;
+      ready_q  <= '0;
+      landed_q <= '0;
     end else begin
       for (int i = 0; i < ENTRIES; i++) begin
-        live_q[i]  <= {3{live_next[i]}};
-        ready_q[i] <= {3{ready_next[i]}};
+        live_q[i]   <= {3{live_next[i]}};
+        ready_q[i]  <= {3{ready_next[i]}};
+        landed_q[i] <= {3{landed_next[i]}};
       end
     end
   end
 
   // READ AND SCRUB PIPELINE
-  // One entry every two cycles, half of its word per cycle, which halves the
-  // read multiplexer. The index is taken when read_ready is high, the low
-  // half is read in the next cycle and the high half in the one after, when
-  // the data-ready bit is sampled with that cycle's events. The word is then
-  // decoded and corrected, and a corrected scrub word is written back one
-  // cycle later. The write-back is dropped when the entry was allocated again
-  // meanwhile.
+  // One entry every two cycles, which is the rate at which the command
+  // queues can take replayed requests. The index is taken when read_ready is
+  // high, the low half of the word is read in the next cycle and the high
+  // half in the one after, when the data-ready bit is sampled with that
+  // cycle's events. The word is then decoded and corrected, and a corrected
+  // scrub word is written back one cycle later. The write-back is dropped
+  // when the entry was allocated again meanwhile.
   logic               step_q;       // high in the cycle that reads the low half
   logic [TAG_W-1:0]   scrub_next_q;
   logic [TAG_W-1:0]   index_q;
@@ -355,6 +368,7 @@ module ddrc_fault_log
   logic [TAG_W-1:0]   sel_tag_q;
   logic               sel_live_q;
   logic               sel_ready_q;
+  logic               sel_landed_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -368,10 +382,11 @@ module ddrc_fault_log
 
   always_ff @(posedge clk) begin
     if (!step_q) begin
-      sel_tag_q   <= index_q;
-      sel_live_q  <= live[index_q];
-      sel_ready_q <= ready_next[index_q];
-      sel_stale_q <= index_stale_q | alloc_write[index_q];
+      sel_tag_q    <= index_q;
+      sel_live_q   <= live[index_q];
+      sel_ready_q  <= ready_next[index_q];
+      sel_landed_q <= landed[index_q];
+      sel_stale_q  <= index_stale_q | alloc_write[index_q];
     end
   end
 
@@ -405,6 +420,7 @@ module ddrc_fault_log
   logic [CHECK_W-1:0] fix_check_q;
   logic               fix_live_q;
   logic               fix_ready_q;
+  logic               fix_landed_q;
   logic               fix_ce_q;
   logic               fix_due_q;
 
@@ -420,14 +436,15 @@ module ddrc_fault_log
 
   always_ff @(posedge clk) begin
     if (sel_valid_q) begin
-      fix_tag_q   <= sel_tag_q;
-      fix_body_q  <= sel_body ^ flip_body;
-      fix_check_q <= sel_check ^ flip_check;
-      fix_live_q  <= sel_live_q;
-      fix_ready_q <= sel_ready_q;
-      fix_stale_q <= sel_stale_q | alloc_write[sel_tag_q];
-      fix_ce_q    <= single;
-      fix_due_q   <= (syndrome != '0) & !single;
+      fix_tag_q    <= sel_tag_q;
+      fix_body_q   <= sel_body ^ flip_body;
+      fix_check_q  <= sel_check ^ flip_check;
+      fix_live_q   <= sel_live_q;
+      fix_ready_q  <= sel_ready_q;
+      fix_landed_q <= sel_landed_q;
+      fix_stale_q  <= sel_stale_q | alloc_write[sel_tag_q];
+      fix_ce_q     <= single;
+      fix_due_q    <= (syndrome != '0) & !single;
     end
   end
 
@@ -436,6 +453,7 @@ module ddrc_fault_log
   assign read_body       = fix_body_q;
   assign read_live       = fix_live_q;
   assign read_data_ready = fix_ready_q;
+  assign read_landed     = fix_landed_q;
   assign read_due        = fix_due_q;
 
   // Scrub write-back, which gives way to an allocation on the shared write

@@ -169,7 +169,18 @@ module ddrc_frontend_wstage
   logic [11:0]      walk_low;
   logic [11:0]      walk_wrap;      // WRAP container minus one
   logic             walk_wrap_small; // WRAP container under 64 bytes
+  logic             walk_revisit;   // a WRAP that comes back to its first burst
+  logic             walk_first;     // no burst of the transaction closed yet
   logic [63:0]      walk_strb;      // strobes gathered for the open record
+
+  // FIRST BURST OF A WRAP
+  // A WRAP over more than one burst that starts inside a burst ends in that
+  // same burst. Its record stays open meanwhile and closes with the last
+  // beat, so the transaction writes the burst in one request.
+  logic              wrap_pending;
+  logic [SLOT_W-1:0] wrap_rec;
+  logic [5:0]        wrap_burst;
+  logic [63:0]       wrap_strb;
 
   logic             beat;
   logic             store;
@@ -183,6 +194,10 @@ module ddrc_frontend_wstage
   logic [SLOT_W-1:0] new_rec;
   logic [SLOT_W-1:0] new_slot;
   logic [SLOT_W-1:0] cur_rec;
+  logic             reenter;        // the walker comes back to the held record
+  logic             open_now;
+  logic [SLOT_W-1:0] rec_now;
+  logic             stash;
   logic             has_half;
   logic [SLOT_W-1:0] cur_slot;
   logic [31:0]      strb_low;
@@ -213,15 +228,19 @@ module ddrc_frontend_wstage
   // to bit 5 is set. A WRAP container under 64 bytes never leaves it.
   assign close = last_beat | (walk_burst == BURST_FIXED)
                | (!walk_wrap_small & (&(walk_low[5:0] | size_mask[5:0])));
+  assign reenter  = !walk_open & wrap_pending & (walk_low[11:6] == wrap_burst);
+  assign open_now = walk_open | reenter;
+  assign rec_now  = walk_open ? walk_rec : wrap_rec;
   assign new_rec  = lowest(~rec_valid);
   assign new_slot = lowest(~slot_busy);
-  assign cur_rec  = walk_open ? walk_rec : new_rec;
-  assign has_half = walk_open & (half ? rec_has1[walk_rec] : rec_has0[walk_rec]);
-  assign cur_slot = !has_half ? new_slot : (half ? rec_ptr1[walk_rec] : rec_ptr0[walk_rec]);
+  assign cur_rec  = open_now ? rec_now : new_rec;
+  assign has_half = open_now & (half ? rec_has1[rec_now] : rec_has0[rec_now]);
+  assign cur_slot = !has_half ? new_slot : (half ? rec_ptr1[rec_now] : rec_ptr0[rec_now]);
+  assign stash    = store & close & walk_first & walk_revisit & !last_beat;
 
   always_comb begin
-    strb_low  = walk_open ? walk_strb[31:0] : '0;
-    strb_high = walk_open ? walk_strb[63:32] : '0;
+    strb_low  = walk_open ? walk_strb[31:0] : (reenter ? wrap_strb[31:0] : '0);
+    strb_high = walk_open ? walk_strb[63:32] : (reenter ? wrap_strb[63:32] : '0);
     if (half) begin
       strb_high = strb_high | w.strb;
     end else begin
@@ -238,6 +257,8 @@ module ddrc_frontend_wstage
     if (rst) begin
       walk_active   <= 1'b0;
       walk_open     <= 1'b0;
+      walk_first    <= 1'b0;
+      wrap_pending  <= 1'b0;
       walk_next_txn <= '0;
     end else begin
       if (load) begin
@@ -249,6 +270,24 @@ module ddrc_frontend_wstage
       end else if (store) begin
         walk_open <= 1'b1;
       end
+      if (load) begin
+        walk_first <= 1'b1;
+      end else if (store && close) begin
+        walk_first <= 1'b0;
+      end
+      if (stopped || (store && close && last_beat)) begin
+        wrap_pending <= 1'b0;
+      end else if (stash) begin
+        wrap_pending <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stash) begin
+      wrap_rec   <= cur_rec;
+      wrap_burst <= walk_low[11:6];
+      wrap_strb  <= {strb_high, strb_low};
     end
   end
 
@@ -265,6 +304,8 @@ module ddrc_frontend_wstage
       walk_wrap  <= 12'((({4'd0, aw_head.len} + 13'd1) << aw_head.size) - 13'd1);
       walk_wrap_small <= (aw_head.burst == BURST_WRAP)
                        & (((({4'd0, aw_head.len} + 13'd1) << aw_head.size) - 13'd1) < 13'd63);
+      walk_revisit    <= (aw_head.burst == BURST_WRAP) & (aw_head.addr[5:0] != 6'd0)
+                       & (((({4'd0, aw_head.len} + 13'd1) << aw_head.size) - 13'd1) > 13'd63);
     end else if (beat) begin
       walk_left <= walk_left - 9'd1;
       walk_low  <= next_low;
@@ -318,7 +359,7 @@ module ddrc_frontend_wstage
 
   assign capture    = scrub_valid & scrub_ready;
   assign scrub_rec  = highest(~rec_valid);
-  assign push_write = store & close;
+  assign push_write = store & close & !stash;
   assign push_scrub = scrub_hold & !push_write;
 
   always_ff @(posedge clk) begin
@@ -489,7 +530,7 @@ module ddrc_frontend_wstage
 
   always_ff @(posedge clk) begin
     if (wreq_load) begin
-      spec_ptr    <= queue_empty ? rec_ptr0[walk_rec] : rec_ptr0[head_rec];
+      spec_ptr    <= queue_empty ? rec_ptr0[rec_now] : rec_ptr0[head_rec];
       spec_ptr_ok <= !(bypass && !half && !has_half);
     end
   end
@@ -608,7 +649,7 @@ module ddrc_frontend_wstage
 
     // W beat
     if (store) begin
-      if (!walk_open) begin
+      if (!open_now) begin
         valid_next[new_rec]    = 1'b1;
         accepted_next[new_rec] = 1'b0;
         rmw_next[new_rec]      = 1'b0;
@@ -748,7 +789,7 @@ module ddrc_frontend_wstage
   end
 
   always_ff @(posedge clk) begin
-    if (store && !walk_open) begin
+    if (store && !open_now) begin
       rec_addr[new_rec] <= {walk_high, walk_low[11:6]};
       rec_fold[new_rec] <= ecc_fold({walk_high, walk_low[11:6]}, 4'd0);
       rec_id[new_rec]   <= walk_id;
@@ -908,9 +949,10 @@ module ddrc_frontend_wstage
       assert (!(beat && !walk_active));
       assert (!(beat && walk_active && (w.last != last_beat)));
       assert (!(store && !has_half && slot_busy[new_slot]));
-      assert (!(store && !walk_open && rec_valid[new_rec]));
+      assert (!(store && !open_now && rec_valid[new_rec]));
       assert (!(capture && rec_valid[scrub_rec]));
-      assert (!(capture && store && !walk_open && new_rec == scrub_rec));
+      assert (!(capture && store && !open_now && new_rec == scrub_rec));
+      assert (!(load && wrap_pending && !txn_end));
     end
   end
 

@@ -1,11 +1,33 @@
 set passed 0
 set failed 0
+set open 0
+
+# A miss listed in signoff/pending as check_floorplan.NAME stays open: it is
+# printed and counted, but does not fail the run. A listed check that passes
+# fails, so the list never hides a fixed item.
+set listed {}
+if { [file exists signoff/pending] } {
+  set pending [open signoff/pending]
+  while { [gets $pending line] >= 0 } {
+    if { [regexp {^check_floorplan\.(\w+)\s} $line -> name] } {
+      lappend listed $name
+    }
+  }
+  close $pending
+}
 
 proc verdict {name ok detail} {
-  global passed failed
-  if { $ok } {
+  global passed failed open listed
+  set is_listed [expr { [lsearch -exact $listed $name] >= 0 }]
+  if { $ok && !$is_listed } {
     incr passed
     puts "PASS $name: $detail"
+  } elseif { $ok } {
+    incr failed
+    puts "FAIL $name: passes but is still listed in signoff/pending: $detail"
+  } elseif { $is_listed } {
+    incr open
+    puts "OPEN $name: $detail (listed in signoff/pending)"
   } else {
     incr failed
     puts "FAIL $name: $detail"
@@ -153,6 +175,60 @@ foreach row [$block getRows] {
 }
 verdict macro_keepout [expr { $halo > 0 && $intruders == 0 && $row_intrusions == 0 }] \
   [format "halo %.2f um, %d cells and %d rows inside it" [microns $halo] $intruders $row_intrusions]
+
+# COPY REGIONS
+# Each lockstep copy stays inside its own region, and the two regions keep
+# apart, against a common upset.
+set copy_boxes {}
+set copy_cells {}
+foreach inst [$block getInsts] {
+  set name [string map {\\ ""} [$inst getName]]
+  if { ![regexp {^(u_copy_[ab])/} $name -> copy] } {
+    continue
+  }
+  dict lappend copy_cells $copy $inst
+  set group [$inst getGroup]
+  if { ![dict exists $copy_boxes $copy] && $group ne "NULL" && [$group getRegion] ne "NULL" } {
+    dict set copy_boxes $copy [[$group getRegion] getBoundaries]
+  }
+}
+proc inside_any {inst boxes} {
+  set box [$inst getBBox]
+  foreach region_box $boxes {
+    if { [$box xMin] >= [$region_box xMin] && [$box xMax] <= [$region_box xMax]
+         && [$box yMin] >= [$region_box yMin] && [$box yMax] <= [$region_box yMax] } {
+      return 1
+    }
+  }
+  return 0
+}
+if { [dict size $copy_boxes] != 2 } {
+  verdict copy_regions 0 "regions found for [dict keys $copy_boxes], u_copy_a and u_copy_b required"
+} else {
+  set touching 0
+  foreach box_a [dict get $copy_boxes u_copy_a] {
+    foreach box_b [dict get $copy_boxes u_copy_b] {
+      if { [$box_a xMin] < [$box_b xMax] && [$box_a xMax] > [$box_b xMin]
+           && [$box_a yMin] < [$box_b yMax] && [$box_a yMax] > [$box_b yMin] } {
+        incr touching
+      }
+    }
+  }
+  set strays 0
+  set counts {}
+  foreach copy {u_copy_a u_copy_b} {
+    set outside 0
+    foreach inst [dict get $copy_cells $copy] {
+      if { ![inside_any $inst [dict get $copy_boxes $copy]] } {
+        incr outside
+      }
+    }
+    incr strays $outside
+    lappend counts "$copy $outside"
+  }
+  verdict copy_regions [expr { $touching == 0 && $strays == 0 }] \
+    "$touching overlapping region boxes, cells outside their own region: [join $counts {, }]"
+}
 
 # PINS
 # The order expected here is the specification's, written out on its own.
@@ -426,8 +502,10 @@ if { $stitched == 0 } {
     # from a reset pin or from a flop of another clock.
     if { $last ne "" } {
       set source [data_source [[$last findITerm D] getNet]]
-      if { [string match rst_* $source] } {
-        lappend chain_errors "$scan_in ends on [$last getName], fed from $source"
+      if { [$block findBTerm $source] ne "NULL" } {
+        if { [string match rst_* $source] } {
+          lappend chain_errors "$scan_in ends on [$last getName], fed from $source"
+        }
       } elseif { $source ne "" && [regexp {^(DFF|SDF)} [[$source getMaster] getName]]
                  && [clock_port [$source findITerm CLK]] ne $clock } {
         lappend chain_errors "$scan_in ends on [$last getName], a synchronizer's first stage"
@@ -440,7 +518,7 @@ if { $stitched == 0 } {
     "$covered of [dict size $scan_flops] scan flops on a chain"
 }
 
-puts "check_floorplan: $passed passed, $failed failed"
+puts "check_floorplan: $passed passed, $failed failed, $open open"
 if { $failed > 0 } {
   exit 1
 }

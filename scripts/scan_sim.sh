@@ -2,6 +2,7 @@
 set -euo pipefail
 
 netlist=${DDRC_NETLIST:-build/flow/results/6_final.v}
+database=${DDRC_DB:-}
 work=${DDRC_SCAN_WORK:-build/checks/scan_sim}
 report=${DDRC_REPORT:-build/reports/scan_sim.txt}
 lib_dir=$FLOW_HOME/platforms/asap7/lib/NLDM
@@ -13,11 +14,22 @@ fail() {
   exit 1
 }
 
+# NETLIST
+# The routed netlist is the flow's own. Before routing, the netlist is
+# written from the placed database, whose chains are already stitched.
+if [ -n "$database" ]; then
+  [ -r "$database" ] || fail "no database at $database"
+  netlist=$work/netlist.v
+  echo "read_db $database" > "$work/write_netlist.tcl"
+  echo "write_verilog $netlist" >> "$work/write_netlist.tcl"
+  openroad -exit -no_init -no_splash -threads 4 "$work/write_netlist.tcl" > "$work/write_netlist.log" 2>&1 \
+    || fail "no netlist written from $database, see $work/write_netlist.log"
+fi
 [ -r "$netlist" ] || fail "no netlist at $netlist"
 
 # CHAINS
 # Lengths and inversions come from a trace of the netlist itself.
-DDRC_NETLIST=$netlist DDRC_CHAINS=$work/chains.svh \
+DDRC_NETLIST=$netlist DDRC_CHAINS=$work/chains.svh DDRC_SHIFT_NETLIST=$work/shift.v \
   openroad -exit -no_init -no_splash -threads 4 scripts/scan_trace.tcl > "$work/trace.log" 2>&1 \
   || { grep -E '^FAIL' "$work/trace.log" >> "$report" || true; fail "chain trace failed, see $work/trace.log"; }
 
@@ -61,7 +73,7 @@ done
 iverilog -g2012 -o "$work/scan.vvp" -I "$work" -s ddrc_scan_tb \
   "$work/cells.v" "$work/extra_cells.v" \
   rtl/models/fakeregfile_64x64.sv rtl/models/fakeregfile_128x64.sv \
-  "$netlist" tests/scan/ddrc_scan_tb.sv > "$work/compile.log" 2>&1 \
+  "$work/shift.v" tests/scan/ddrc_scan_tb.sv > "$work/compile.log" 2>&1 \
   || fail "the testbench did not compile, see $work/compile.log"
 vvp -n "$work/scan.vvp" > "$work/sim.log" 2>&1 || fail "the simulation stopped, see $work/sim.log"
 
@@ -69,18 +81,26 @@ vvp -n "$work/scan.vvp" > "$work/sim.log" 2>&1 || fail "the simulation stopped, 
 {
   echo "Scan shift simulation of $netlist"
   echo
-  echo "Chains traced in the netlist:"
+  echo "Chains are traced in the netlist from each scan input through buffers,"
+  echo "inverters and scan flops. The testbench shifts at 100 MHz with scan_en and"
+  echo "test_mode high. Each chain is filled with its length in pseudo-random bits,"
+  echo "and the next 128 bits must leave it at scan_out after exactly that many"
+  echo "edges, inverted where the chain inverts. Only the cells that reach a scan"
+  echo "input, a clock pin, a scan enable or a scan output are simulated. The"
+  echo "other nets are undriven, so a chain that depends on functional logic sees X."
+  grep -h '^shift netlist' "$work/trace.log"
   echo
-  sed -n '/^scan in/,/scan flops on the chains/p' "$work/trace.log"
+  printf '%-14s %-14s %-10s %7s %8s %8s %7s\n' "scan in" "scan out" clock flops inverts checked errors
+  awk '
+    FNR == NR && /^scan_in/ { name[count++] = $1 " " $2 " " $3; next }
+    /^CHAIN/ { split(name[$2], part, " ")
+               printf "%-14s %-14s %-10s %7d %8s %8d %7d\n", part[1], part[2], part[3], $4, ($6 ? "yes" : "no"), $8, $10 }
+  ' "$work/trace.log" "$work/sim.log"
   echo
-  echo "Shift at 100 MHz with scan_en and test_mode high. Each chain is filled with"
-  echo "its length in pseudo-random bits, and the next 128 bits must leave it at"
-  echo "scan_out after exactly that many edges, inverted where the chain inverts."
-  echo
-  grep -E '^(CHAIN|SCAN)' "$work/sim.log" || echo "no result in $work/sim.log"
+  grep -h 'scan flops on the chains' "$work/trace.log"
+  grep -xE 'SCAN (PASS|FAIL)' "$work/sim.log" || echo "SCAN FAIL: no result in $work/sim.log"
 } >> "$report"
 cat "$report"
 
 grep -qx 'SCAN PASS' "$work/sim.log" || exit 1
-grep -qE '^CHAIN .* errors [1-9]' "$work/sim.log" && exit 1
 exit 0

@@ -1,5 +1,6 @@
 set netlist $::env(DDRC_NETLIST)
 set chains_file $::env(DDRC_CHAINS)
+set shift_netlist $::env(DDRC_SHIFT_NETLIST)
 set lef_dir $::env(FLOW_HOME)/platforms/asap7/lef
 
 # NETLIST
@@ -197,3 +198,67 @@ close $out
 if { $failed > 0 } {
   exit 1
 }
+
+# SHIFT NETLIST
+# Shift depends only on the cells that reach a scan input, a clock pin, a
+# scan enable or a scan output. Every other cell is removed, and its nets are
+# left undriven, so that a chain which still depends on functional logic
+# sees X and fails.
+set keep {}
+set queue {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if { [regexp {^SDF} $master] } {
+    dict set keep [$inst getName] 1
+    foreach pin {SI CLK SE} {
+      lappend queue [$inst findITerm $pin]
+    }
+  } elseif { [string match ICG* $master] } {
+    dict set keep [$inst getName] 1
+    foreach pin {CLK SE} {
+      lappend queue [$inst findITerm $pin]
+    }
+  }
+}
+foreach bterm [$block getBTerms] {
+  if { [$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]] } {
+    foreach iterm [[$bterm getNet] getITerms] {
+      lappend queue $iterm
+    }
+  }
+}
+while { [llength $queue] > 0 } {
+  set iterm [lindex $queue end]
+  set queue [lrange $queue 0 end-1]
+  set net [$iterm getNet]
+  if { $net eq "NULL" } {
+    continue
+  }
+  foreach driver [$net getITerms] {
+    if { ![$driver isOutputSignal] } {
+      continue
+    }
+    set inst [$driver getInst]
+    if { [dict exists $keep [$inst getName]] } {
+      continue
+    }
+    dict set keep [$inst getName] 1
+    if { [regexp {^(DFF|SDF|DHL|DLL)} [[$inst getMaster] getName]] } {
+      continue
+    }
+    foreach input [$inst getITerms] {
+      if { [$input isInputSignal] } {
+        lappend queue $input
+      }
+    }
+  }
+}
+set removed 0
+foreach inst [$block getInsts] {
+  if { ![dict exists $keep [$inst getName]] } {
+    odb::dbInst_destroy $inst
+    incr removed
+  }
+}
+puts "shift netlist: [dict size $keep] cells kept, $removed removed"
+write_verilog $shift_netlist

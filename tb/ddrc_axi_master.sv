@@ -149,6 +149,35 @@ module ddrc_axi_master
     in_flight = 0;
   endfunction
 
+  // Open transactions, for the report of a hang
+  function automatic void describe_open();
+    int shown;
+    shown = 0;
+    for (int i = 0; i < 256; i++) begin
+      txn_list list;
+      list = wait_r[i];
+      foreach (list.items[k]) begin
+        if (shown < 12) begin
+          $display("    open: read ID %0d 0x%09h len %0d size %0d burst %0d, %0d beats taken", i,
+                   list.items[k].addr, list.items[k].len, list.items[k].size, list.items[k].burst,
+                   list.items[k].rdata.size());
+        end
+        shown++;
+      end
+      list = wait_b[i];
+      foreach (list.items[k]) begin
+        if (shown < 12) begin
+          $display("    open: write ID %0d 0x%09h len %0d size %0d burst %0d, no B", i, list.items[k].addr,
+                   list.items[k].len, list.items[k].size, list.items[k].burst);
+        end
+        shown++;
+      end
+    end
+    $display("    %0d accepted and open, %0d AW, %0d W and %0d AR not yet accepted", shown,
+             aw_queue.size() + (aw_current != null), w_queue.size() + (w_current != null),
+             ar_queue.size() + (ar_current != null));
+  endfunction
+
   task automatic wait_done(axi_txn txn);
     while (!txn.done && !txn.dropped) begin
       @(posedge clk);

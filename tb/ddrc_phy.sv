@@ -94,10 +94,16 @@ module ddrc_phy
   int           spread_count[int];
   realtime      spread_worst = 0.0;
   int           gaps_reported = 8;
-  longint       read_first = -1;
+  longint       read_first = -1;         // read enable window, for the gap report
   longint       read_last = -1;
-  longint       write_first = -1;
+  realtime      lane_first[5];           // first and last read word on each lane
+  realtime      lane_last[5];
+  longint       write_first = -1;        // first and last cycle of write data
   longint       write_last = -1;
+  int           read_bursts = 0;
+  int           write_bursts = 0;
+  int           refab_count = 0;
+  longint       last_command = -1;
   logic [639:0] write_assembly;
   bit           phyupd_active = 1'b0;
   bit           phyupd_ack_seen = 1'b0;
@@ -112,6 +118,8 @@ module ddrc_phy
       step_every[lane] = 0;
       phase_jump_ps[lane] = 0;
       skew_ps[lane] = 0;
+      lane_first[lane] = -1.0;
+      lane_last[lane] = -1.0;
     end
     reset_dram();
   end
@@ -163,6 +171,10 @@ module ddrc_phy
         word_q <= item.data;
         valid_q <= 1'b1;
         last_word_time = $realtime;
+        if (lane_first[lane] < 0.0) begin
+          lane_first[lane] = $realtime;
+        end
+        lane_last[lane] = $realtime;
         if (verbose) begin
           $display("%0.3f ns: lane %0d word %0d", $realtime, lane, item.word);
         end
@@ -257,20 +269,25 @@ module ddrc_phy
 
   // Corrected contents: 0 clean, 1 corrected, 2 uncorrectable
   function automatic int decoded_burst(baddr_t addr, output logic [511:0] data);
+    int half_worst[2];
+    return decoded_halves(addr, data, half_worst);
+  endfunction
+
+  function automatic int decoded_halves(baddr_t addr, output logic [511:0] data, output int half_worst[2]);
     logic [639:0] burst;
-    int worst;
     burst = stored_burst(addr);
-    worst = 0;
+    half_worst[0] = 0;
+    half_worst[1] = 0;
     for (int beat = 0; beat < 16; beat++) begin
       logic [31:0] word;
       int status;
       status = decode_word(burst[40*beat +: 40], addr, beat, word);
       data[32*beat +: 32] = word;
-      if (status > worst) begin
-        worst = status;
+      if (status > half_worst[beat / 8]) begin
+        half_worst[beat / 8] = status;
       end
     end
-    return worst;
+    return (half_worst[0] > half_worst[1]) ? half_worst[0] : half_worst[1];
   endfunction
 
   function automatic void reset_dram();
@@ -309,6 +326,37 @@ module ddrc_phy
     read_last = -1;
     write_first = -1;
     write_last = -1;
+    read_bursts = 0;
+    write_bursts = 0;
+    for (int lane = 0; lane < 5; lane++) begin
+      lane_first[lane] = -1.0;
+      lane_last[lane] = -1.0;
+    end
+  endfunction
+
+  // Data bus occupancy in cycles, first data beat to last, inclusive. A lane
+  // clock has the core period, so the widest lane gives the read stream.
+  function automatic longint read_span();
+    longint widest;
+    widest = -1;
+    for (int lane = 0; lane < 5; lane++) begin
+      longint span;
+      if (lane_first[lane] < 0.0) begin
+        return -1;
+      end
+      span = longint'((lane_last[lane] - lane_first[lane]) / period_ns) + 1;
+      if (span > widest) begin
+        widest = span;
+      end
+    end
+    return widest;
+  endfunction
+
+  function automatic longint write_span();
+    if (write_first < 0) begin
+      return -1;
+    end
+    return write_last - write_first + 1;
   endfunction
 
   // TIMING CHECKS
@@ -333,6 +381,7 @@ module ddrc_phy
     string what;
     bank = 4 * int'(group) + int'(bank_index);
     what = $sformatf("%s bg %0d ba %0d", command.name(), group, bank_index);
+    last_command = cycle;
     if (verbose) begin
       $display("%0.3f ns: cycle %0d %s row 0x%04h column %0d", $realtime, cycle, what, row, column);
     end
@@ -415,6 +464,7 @@ module ddrc_phy
           item.cycle = cycle + longint'(cfg.t_rddata_en);
           item.burst = stored_burst(burst_addr);
           reads_due.push_back(item);
+          read_bursts++;
           last_rd[bank] = cycle;
           last_rd_group[group] = cycle;
         end else begin
@@ -422,6 +472,7 @@ module ddrc_phy
           item.cycle = cycle + longint'(cfg.t_phy_wrlat);
           item.burst = '0;
           writes_due.push_back(item);
+          write_bursts++;
           last_wr[bank] = cycle;
           last_wr_group[group] = cycle;
         end
@@ -453,6 +504,7 @@ module ddrc_phy
       end
       CMD_REFAB: begin
         cover_hit("dram_refab");
+        refab_count++;
         for (int b = 0; b < 32; b++) begin
           if (bank_open[b]) begin
             bench_fail($sformatf("DRAM: %s with bank %0d of group %0d open", what, b % 4, b / 4));
@@ -605,16 +657,6 @@ module ddrc_phy
                              write_window ? "1111" : "0000"));
       end
     end
-    if (write_window) begin
-      if (write_first >= 0 && cycle > write_last + 1 && gaps_reported < 8) begin
-        $display("data bus: %0d idle cycles in the write stream before cycle %0d", cycle - write_last - 1, cycle);
-        gaps_reported++;
-      end
-      if (write_first < 0) begin
-        write_first = cycle;
-      end
-      write_last = cycle;
-    end
     while (writes_due.size() > 0) begin
       transfer_t item;
       longint data_cycle;
@@ -629,6 +671,14 @@ module ddrc_phy
         continue;
       end
       write_half = int'(cycle - data_cycle);
+      if (write_first >= 0 && cycle > write_last + 1 && gaps_reported < 8) begin
+        $display("data bus: %0d idle cycles in the write stream before cycle %0d", cycle - write_last - 1, cycle);
+        gaps_reported++;
+      end
+      if (write_first < 0) begin
+        write_first = cycle;
+      end
+      write_last = cycle;
       for (int lane = 0; lane < 5; lane++) begin
         for (int k = 0; k < 8; k++) begin
           write_assembly[40*(8*write_half + k) + 8*lane +: 8] = wrdata[lane][8*k +: 8];

@@ -45,6 +45,7 @@ module ddrc_reg_master
   bit          busy = 1'b0;
   bit          verbose = 1'b0;
   bit          outstanding = 1'b0;
+  bit          held_through_reset = 1'b0;
   bit          checks_on = 1'b0;
   int          reset_edges = 0;
   int          edges_after_reset = 1000;
@@ -101,7 +102,8 @@ module ddrc_reg_master
   // PORT CHECKS
   // The acknowledge must follow one or two sampled request cycles. Cycles up
   // to the third edge after a core reset do not count, because the port
-  // accepts nothing before the fourth edge.
+  // accepts nothing before the fourth edge, and a request held through the
+  // reset counts from there.
   always @(posedge clk) begin
     if (!rst_n) begin
       reset_edges++;
@@ -110,9 +112,11 @@ module ddrc_reg_master
         checks_on = 1'b1;
       end
       load_reset_values();
-      outstanding = 1'b0;
       request_cycles = 0;
-      reg_req <= 1'b0;
+      if (!held_through_reset) begin
+        outstanding = 1'b0;
+        reg_req <= 1'b0;
+      end
     end else begin
       reset_edges = 0;
       if (edges_after_reset < 1000) begin
@@ -199,6 +203,45 @@ module ddrc_reg_master
       endcase
     end
     cover_hit(write ? "reg_write" : "reg_read");
+    busy = 1'b0;
+  endtask
+
+  // Raises the request while the core is in reset and holds it until the
+  // acknowledge after the release
+  task automatic read_through_reset(input logic [11:0] byte_addr, output logic [31:0] data);
+    int waited;
+    while (busy) begin
+      @(posedge clk);
+    end
+    busy = 1'b1;
+    held_through_reset = 1'b1;
+    @(posedge clk);
+    reg_req <= 1'b1;
+    reg_we <= 1'b0;
+    reg_addr <= byte_addr[11:2];
+    reg_wdata <= '0;
+    outstanding = 1'b1;
+    waited = 0;
+    data = '0;
+    while (!rst_n && waited < 1000) begin
+      @(posedge clk);
+      waited++;
+    end
+    waited = 0;
+    do begin
+      @(posedge clk);
+      waited++;
+    end while (rst_n && !reg_ack && waited < 12);
+    held_through_reset = 1'b0;
+    if (!reg_ack) begin
+      bench_fail($sformatf("register port: no reg_ack for 0x%03h held through a core reset", byte_addr));
+    end else if (reg_err) begin
+      bench_fail($sformatf("register port: reg_err on a read of 0x%03h held through a core reset", byte_addr));
+    end
+    data = reg_rdata;
+    reg_req <= 1'b0;
+    reg_addr <= '0;
+    cover_hit("reg_held_through_reset");
     busy = 1'b0;
   endtask
 

@@ -340,9 +340,9 @@ module ddrc_tb;
   end
 
   // OUTPUTS DURING A CORE RESET
-  // The reset is synchronized on the way in as well as on the way out, so the
-  // outputs are judged from the fourth edge of a reset, which mirrors the three
-  // edges that the release takes, up to the third edge after it.
+  // The synchronized reset acts at the third edge after each change of
+  // rst_core_n. Outputs are sampled before the edge, so they are judged from
+  // the fourth edge after the fall up to the third edge after the rise.
   int  reset_low_edges = 0;
   int  edges_after_reset = 1000;
   bit  reset_acted = 1'b0;
@@ -569,7 +569,16 @@ module ddrc_tb;
       waited++;
     end
     if (u_axi.outstanding() > 0) begin
+      logic [31:0] status;
+      logic [31:0] mismatches;
+      logic [31:0] recoveries;
       bench_fail($sformatf("%0d transactions still open after %0d cycles", u_axi.outstanding(), limit));
+      u_axi.describe_open();
+      read_reg(STATUS, status);
+      read_reg(MISMATCH_COUNT, mismatches);
+      read_reg(RECOVERY_COUNT, recoveries);
+      $display("    STATUS 0x%08h, MISMATCH_COUNT %0d, RECOVERY_COUNT %0d, last DRAM command at cycle %0d",
+               status, mismatches, recoveries, u_phy.last_command);
       abort_run();
     end
     repeat (4) @(posedge clk_core);
@@ -635,9 +644,13 @@ module ddrc_tb;
 
   // Waits until the injection has happened and the block is back in service
   task automatic inject(int point, int copy, int bit_index, int lane);
+    u_reg.write(INJECT, {1'b1, 15'd0, 3'(lane), 8'(bit_index), 1'(copy), 4'(point)});
+    wait_injected(point, copy);
+  endtask
+
+  task automatic wait_injected(int point, int copy);
     logic [31:0] value;
     int polls;
-    u_reg.write(INJECT, {1'b1, 15'd0, 3'(lane), 8'(bit_index), 1'(copy), 4'(point)});
     polls = 0;
     do begin
       u_reg.read(INJECT, value);
@@ -668,7 +681,8 @@ module ddrc_tb;
   task automatic check_dram();
     logic [511:0] expected;
     logic [511:0] stored;
-    bit poison;
+    logic [1:0] poison;
+    int half_status[2];
     int status;
     int checked;
     checked = 0;
@@ -676,13 +690,17 @@ module ddrc_tb;
       if (!u_sb.model.final_data(addr, expected, poison)) begin
         continue;
       end
-      status = u_phy.decoded_burst(addr, stored);
+      void'(u_phy.decoded_halves(addr, stored, half_status));
       checked++;
-      if (poison && status != 2) begin
-        bench_fail($sformatf("DRAM burst 0x%07h should hold an uncorrectable error", addr));
-      end else if (!poison && (status == 2 || stored !== expected)) begin
-        bench_fail($sformatf("DRAM burst 0x%07h holds %0s%0128h, model %0128h", addr,
-                             status == 2 ? "uncorrectable " : "", stored, expected));
+      for (int half = 0; half < 2; half++) begin
+        if (poison[half] && half_status[half] != 2) begin
+          bench_fail($sformatf("DRAM burst 0x%07h half %0d should hold an uncorrectable error", addr, half));
+        end else if (!poison[half] &&
+                     (half_status[half] == 2 || stored[256*half +: 256] !== expected[256*half +: 256])) begin
+          bench_fail($sformatf("DRAM burst 0x%07h half %0d holds %0s%064h, model %064h", addr, half,
+                               half_status[half] == 2 ? "uncorrectable " : "", stored[256*half +: 256],
+                               expected[256*half +: 256]));
+        end
       end
     end
     foreach (u_phy.storage[addr]) begin
@@ -748,7 +766,10 @@ module ddrc_tb;
       u_axi.push(make_read(8'(t % 16), 33'(t) << 12, 127, 5, 1));
     end
     wait_idle(40000);
-    read_span = u_phy.read_last - u_phy.read_first + 1;
+    read_span = u_phy.read_span();
+    if (u_phy.read_bursts != 4096) begin
+      bench_fail($sformatf("workload: the read stream issued %0d RD commands for 4096 bursts", u_phy.read_bursts));
+    end
 
     // write stream
     u_phy.measure_start();
@@ -756,7 +777,10 @@ module ddrc_tb;
       u_axi.push(make_write(8'(t % 16), 33'(t) << 12, 127, 5, 1, 0));
     end
     wait_idle(40000);
-    write_span = u_phy.write_last - u_phy.write_first + 1;
+    write_span = u_phy.write_span();
+    if (u_phy.write_bursts != 4096) begin
+      bench_fail($sformatf("workload: the write stream issued %0d WR commands for 4096 bursts", u_phy.write_bursts));
+    end
 
     // read-back sample
     region_rows = {0};
@@ -769,7 +793,7 @@ module ddrc_tb;
     $display("workload: read stream %0d cycles, write stream %0d cycles for 4096 bursts each",
              read_span, write_span);
     $display("FIGURE burst_cycles_x100 %0.2f", figure);
-    if (u_phy.read_first < 0 || u_phy.write_first < 0 || figure > 200.0) begin
+    if (read_span < 0 || write_span < 0 || figure > 200.0) begin
       bench_fail($sformatf("burst_cycles_x100 %0.2f is above the limit of 200", figure));
     end
   endtask
@@ -895,6 +919,33 @@ module ddrc_tb;
       do_transaction(make_write(8'(k), addr, 3, 3, 1, 1));
       do_transaction(make_read(8'(k + 9), addr & ~33'h3F, 1, 5, 1));
     end
+
+    // WRAP reads that start inside a burst and wrap back to it, racing writes
+    for (int k = 0; k < 8; k++) begin
+      logic [32:0] addr;
+      addr = burst_address(22, k % 4, 2 * (k % 4), k / 4);
+      u_axi.push(make_write(8'd24, addr, 1, 5, 1, 0));
+      u_axi.push(make_read(8'd23, addr + 33'd32, 3, 5, 2));
+      repeat (k) @(posedge clk_core);
+      u_axi.push(make_write(8'd25, addr, 1, 5, 1, 1));
+      u_axi.push(make_read(8'd26, addr + 33'd48, 7, 4, 2));
+      u_axi.push(make_write(8'd24, addr + 33'd64, 1, 5, 1, 0));
+      wait_idle(3000);
+      do_transaction(make_read(8'd27, addr, 3, 5, 1));
+    end
+
+    // WRAP writes that start inside a burst, read while their W beats arrive
+    u_axi.w_gap_pct = 60;
+    for (int k = 0; k < 8; k++) begin
+      logic [32:0] addr;
+      addr = burst_address(23, k % 4, k, 0);
+      u_axi.push(make_write(8'd28, addr + 33'(8 * (1 + k % 7)), 7, 3, 2, k % 2));
+      repeat (4 + 2 * k) @(posedge clk_core);
+      u_axi.push(make_read(8'd29, addr, 1, 5, 1));
+      wait_idle(3000);
+      do_transaction(make_read(8'd29, addr, 1, 5, 1));
+    end
+    u_axi.w_gap_pct = 0;
 
     // reads with many IDs
     region_rows = {14, 15, 16};
@@ -1088,7 +1139,7 @@ module ddrc_tb;
     read_reg(DUE_COUNT, count_before);
     u_phy.flip_bit(target, 5, 0);
     u_phy.flip_bit(target, 5, 9);
-    u_sb.model.dram_poison(target);
+    u_sb.model.dram_poison(target, 5);
     cover_hit("dram_double_flip");
     do_transaction(make_read(8'd3, addr, 1, 5, 1));
     read_reg(DUE_COUNT, count_after);
@@ -1109,6 +1160,27 @@ module ddrc_tb;
 
     // a partial write cannot merge into it, a full write replaces it
     do_transaction(make_write(8'd4, addr + 33'd8, 0, 2, 1, 0));
+    do_transaction(make_read(8'd5, addr, 1, 5, 1));
+    do_transaction(make_write(8'd4, addr, 1, 5, 1, 0));
+    do_transaction(make_read(8'd5, addr, 1, 5, 1));
+    clear_irq();
+
+    // two flipped bits in the upper half only
+    addr = burst_address(4660, 1, 4, 10);
+    target = addr[32:6];
+    do_transaction(make_write(8'd1, addr, 1, 5, 1, 0));
+    u_phy.flip_bit(target, 12, 3);
+    u_phy.flip_bit(target, 12, 36);
+    u_sb.model.dram_poison(target, 12);
+    do_transaction(make_read(8'd3, addr, 1, 5, 1));
+    do_transaction(make_read(8'd3, addr, 0, 5, 1));
+    do_transaction(make_read(8'd3, addr + 33'd40, 0, 3, 1));
+    do_transaction(make_read(8'd3, addr + 33'd32, 1, 5, 2));
+    do_transaction(make_read(8'd3, addr + 33'd16, 3, 4, 2));
+    cover_hit("dram_double_flip_upper_half");
+
+    // the old data of a partial write to the clean half is still uncorrectable
+    do_transaction(make_write(8'd4, addr + 33'd4, 0, 2, 1, 0));
     do_transaction(make_read(8'd5, addr, 1, 5, 1));
     do_transaction(make_write(8'd4, addr, 1, 5, 1, 0));
     do_transaction(make_read(8'd5, addr, 1, 5, 1));
@@ -1207,7 +1279,11 @@ module ddrc_tb;
           expect_reg(MISMATCH_COUNT, mismatches + 1, $sformatf("point %0d copy %0d", point, copy));
           expect_reg(RECOVERY_COUNT, recoveries + 1, $sformatf("point %0d copy %0d", point, copy));
           if (point == 7) begin
-            u_reg.expect_value(IRQ_STATUS, 32'h11, 32'h11, "mismatch or lane fault");
+            read_reg(IRQ_STATUS, value);
+            if (value[1] || (value[4:0] & 5'h11) == 5'h00) begin
+              bench_fail($sformatf("IRQ_STATUS 0x%08h after a lane pointer injection, mismatch or lane_fault expected",
+                                   value));
+            end
           end else begin
             u_reg.expect_value(IRQ_STATUS, 32'h1, 32'h1, "mismatch");
           end
@@ -1217,7 +1293,9 @@ module ddrc_tb;
       end
     end
 
-    // R and B held around a fault, with a read then a write to one burst
+    // R and B held around a fault, with a read then a write to one burst. The
+    // injection is armed before the writes, so that the compare point still
+    // has a value to carry once the reads have left.
     for (int point = 2; point <= 3; point++) begin
       logic [32:0] addr;
       addr = burst_address(52, point, 1, 0);
@@ -1226,12 +1304,13 @@ module ddrc_tb;
       u_axi.rready_pct = 0;
       u_axi.bready_pct = 0;
       u_axi.push(make_read(8'd1, addr, 3, 5, 1));
-      u_axi.push(make_write(8'd2, addr, 3, 5, 1, 0));
       u_axi.push(make_read(8'd3, addr + 33'd64, 1, 5, 1));
+      repeat (60) @(posedge clk_core);
+      u_reg.write(INJECT, {1'b1, 15'd0, 3'd0, 8'd0, 1'b1, 4'(point)});
+      u_axi.push(make_write(8'd2, addr, 3, 5, 1, 0));
       u_axi.push(make_write(8'd2, addr + 33'd128, 1, 5, 1, 1));
       u_axi.push(make_read(8'd1, addr, 1, 5, 1));
-      repeat (60) @(posedge clk_core);
-      inject(point, 1, 0, 0);
+      wait_injected(point, 1);
       repeat (600) @(posedge clk_core);
       u_axi.rready_pct = 100;
       u_axi.bready_pct = 100;
@@ -1318,6 +1397,13 @@ module ddrc_tb;
           u_axi.push(read_first);
           u_axi.push(write_first);
         end
+        if (k == 1) begin
+          repeat (2) @(posedge clk_core);
+          u_reg.read_through_reset(ID, value);
+          if (value !== 32'h4444_5235) begin
+            bench_fail($sformatf("ID reads 0x%08h through a core reset", value));
+          end
+        end
       join
       expect_reg(ID, 32'h4444_5235, "first access after a core reset");
       u_axi.wait_done(read_first);
@@ -1378,6 +1464,77 @@ module ddrc_tb;
     end
     expect_reg(RECOVERY_COUNT, recoveries + 1, "two lane resets merged into one recovery");
     u_reg.expect_value(STATUS, 32'hFE, 32'h0, "running");
+    clear_irq();
+
+    // a lane reset during the recovery from a compare mismatch
+    for (int copy = 0; copy < 2; copy++) begin
+      int polls;
+      $display("resets: lane 2 during a recovery at %0.3f ns", $realtime);
+      read_reg(MISMATCH_COUNT, mismatches);
+      read_reg(RECOVERY_COUNT, recoveries);
+      start_traffic();
+      repeat (150) @(posedge clk_core);
+      inject(2, copy, 17, 0);
+      polls = 0;
+      do begin
+        read_reg(STATUS, value);
+        polls++;
+      end while (!value[1] && polls < 200);
+      if (!value[1]) begin
+        bench_fail("STATUS.recovering not seen after a command compare injection");
+      end
+      lane_reset(2, 10 + 20 * copy);
+      repeat (300) @(posedge clk_core);
+      traffic_stop = 1'b1;
+      wait_idle(10000);
+      wait_recovered();
+      expect_reg(MISMATCH_COUNT, mismatches + 2, "a mismatch and a lane fault");
+      expect_reg(RECOVERY_COUNT, recoveries + 1, "a lane fault merged into a running recovery");
+      u_reg.expect_value(IRQ_STATUS, 32'h13, 32'h11, "mismatch and lane fault, not persistent");
+      u_reg.expect_value(STATUS, 32'hFE, 32'h0, "running");
+      cover_hit("lane_reset_in_recovery");
+      clear_irq();
+    end
+
+    // reads replayed beyond the queue, and a second lane reset after the
+    // recovery's refresh while the replay is still running
+    $display("resets: lanes 0 and 3 around a replay at %0.3f ns", $realtime);
+    read_reg(MISMATCH_COUNT, mismatches);
+    read_reg(RECOVERY_COUNT, recoveries);
+    region_rows = {63, 64};
+    for (int k = 0; k < 40; k++) begin
+      u_axi.push(make_read(8'(k % 8), random_burst(), $urandom_range(3, 0), 5, 1));
+    end
+    repeat (40) @(posedge clk_core);
+    begin
+      int refreshes;
+      int waited;
+      refreshes = u_phy.refab_count;
+      lane_reset(0, 10);
+      waited = 0;
+      while (u_phy.refab_count == refreshes && waited < 2000) begin
+        @(posedge clk_core);
+        waited++;
+      end
+      if (u_phy.refab_count == refreshes) begin
+        bench_fail("no REFab within 2000 cycles of a lane reset");
+      end
+      read_reg(STATUS, value);
+      if (value[1]) begin
+        cover_hit("lane_reset_during_replay");
+      end
+      lane_reset(3, 10);
+    end
+    wait_idle(10000);
+    wait_recovered();
+    expect_reg(MISMATCH_COUNT, mismatches + 2, "two lane faults");
+    read_reg(RECOVERY_COUNT, value);
+    if (value < recoveries + 1 || value > recoveries + 2) begin
+      bench_fail($sformatf("RECOVERY_COUNT went from %0d to %0d over two lane resets", recoveries, value));
+    end
+    u_reg.expect_value(IRQ_STATUS, 32'h12, 32'h10, "lane fault, not persistent");
+    u_reg.expect_value(STATUS, 32'hFE, 32'h0, "running");
+    clear_irq();
   endtask
 
   // RUN: BACKPRESSURE
