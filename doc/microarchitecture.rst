@@ -17,7 +17,7 @@ Request path
 
 ``ddrc_axi_port`` has two capture registers per AXI channel, one for each copy, marked ``keep``. Parity (one bit over AW and AR fields, one bit per W byte) is made from the pin values and captured with them. A copy's ready output in cycle ``t`` (``resp.aw_ready``, ``w_ready``, ``ar_ready``) passes the response compare, is registered into the ready pin in ``t+1``, and a transfer in ``t+1`` is presented to the copies as ``aw_valid`` (``w_valid``, ``ar_valid``) in ``t+2``. A copy must accept everything that it has made ready for, so its intake keeps two entries of room behind each ready.
 
-``ddrc_frontend`` splits each AXI transaction into burst requests (``breq_t``), one per 64-byte burst that the transaction touches, in address order. A FIXED burst gives one request per beat. A read request lists its beats (``offset``, ``size``, ``beats``, ``hold_half``); ``hold_half`` is set when a WRAP container is under 64 bytes or the burst is FIXED. W beats are gathered into the W staging buffer, two burst-sized entries of data, strobes and byte parity. A write burst becomes a request only when all of its beats are in staging, so ``partial`` (strobes not all set over the 64 bytes) is known. Each write request takes a free WB slot at that moment. A scrub request takes a WB slot and a staging entry with no strobes.
+``ddrc_frontend`` splits each AXI transaction into burst requests (``breq_t``), one per 64-byte burst that the transaction touches, in address order. A FIXED read gives one request for all of its beats (AXI4 allows at most 16); a FIXED write gives one request per beat, each a partial write. A WRAP write that comes back into its first burst adds its wrapped beats to that burst's request, so a write to one burst is always one request. A read request lists its beats (``offset``, ``size``, ``beats``, ``hold_half``); ``hold_half`` is set when a WRAP container is under 64 bytes or the burst is FIXED. W beats are gathered into the W staging buffer, two burst-sized entries of data, strobes and byte parity. A write burst becomes a request only when all of its beats are in staging, so ``partial`` (strobes not all set over the 64 bytes) is known. Each write request takes a free WB slot at that moment. A scrub request takes a WB slot and a staging entry with no strobes.
 
 A copy presents ``req_valid`` and ``req`` only when ``log_space`` and its command queue's ``enq_space`` are both high. The fault unit compares ``req_valid`` and ``req`` of the two copies. If they agree and the request is valid, it is logged at tag ``req_tag`` and ``req_accept`` is high in the same cycle; both copies then enqueue it with that tag. If they disagree, nothing is accepted and recovery starts.
 
@@ -76,11 +76,14 @@ The fault unit runs the sequence when any compare point disagrees, ``ddrc_wbuf``
 2. Drain: wait until the command word and DFI registers and the write data delay line are empty, every WR that left has sent its data, and then ``t_wr`` and ``t_rtp`` have passed since the last of them (P4). For a compare mismatch, also wait until every RD that left has landed. For a lane fault, wait a fixed time for the PHY instead (M3).
 3. For a lane fault: ``lane_reset_req`` until ``lane_reset_done``. ``ddrc_deskew`` sets every lane's write pointer to the landed boundary (twice the landed count) through the handshake, so every RX slot that had landed survives and the words of bursts that had not completed are dropped. Only RDs whose burst had not landed go back to queued, and none of them has sent a beat (M4).
 4. One ``flush`` pulse: both command units reset and issue PREab and REFab. The copies drop every pipeline stage that had not passed a compare, and the R builder and encoders roll back to the last taken beat and the last written half.
-5. Replay: one pass over the log in arrival order (M2). Every entry that has not issued is sent on the replay port, and so is a read-modify-write until its WR has left: without its RD once the RD has landed, and with ``replay_data_ready`` once its merge is in the WB (M1). The replay port sees the events of its own cycle (P5). Commands, R and B resume once PREab and REFab have been issued, while the replay continues (M5); ``hold`` falls then.
+5. Landed read-modify-writes first, with ``hold`` still high: each is replayed as a write without data ready, so the command unit waits for the merge instead of reading again, and the front end merges it again from the RX once ``hold`` falls. Then, for a lane fault, the reads whose burst had not landed, found by walking the RX slots from the landed boundary.
+6. Replay: one pass over the log in arrival order (M2). Every entry that has not issued is sent on the replay port, and so is a read-modify-write until its WR has left: without its RD once the RD has landed, and with ``replay_data_ready`` once its merge is in the WB (M1). The replay port sees the events of its own cycle (P5). Commands, R and B resume once PREab and REFab have been issued, while the replay continues (M5); ``hold`` falls then.
 
 The copies' RX slot tables are written from ``cas_issued``, so a cancelled RD never holds a slot (P1). Frees and no-write decisions travel in a way that a cancelled word cannot lose (P2, P3): ``ddrc_deskew`` takes the freed RX slots from copy A's word whether or not it was cancelled, and a retire is repeated until the log has seen it.
 
-A second compare mismatch after the flush and before the replay pass ends is a persistent fault: ``stopped`` rises and stays until reset. The copies then answer every outstanding and every new request with SLVERR and issue no command, and the delay line still sends the data of every WR already on the pins. Lane faults never make a fault persistent: a lane fault during a recovery restarts it at the drain (M8).
+The drain uses ``rx_pending`` from ``ddrc_deskew`` and ``wr_pending`` from ``ddrc_dfi_out``, and the lane pointer target reaches each lane through its own synchronizer (``u_target_sync``). The log is read one entry every two cycles, and a credit per queue entry keeps the replay from overfilling the command queues.
+
+A second compare mismatch after the flush and before the replay pass ends is a persistent fault: ``stopped`` rises and stays until reset. The copies then answer every outstanding and every new request with SLVERR and issue no command, and the delay line still sends the data of every WR already on the pins. Lane faults never make a fault persistent: one before the flush joins the running recovery, and a later one starts a new recovery when the running one ends. The message model checked a slightly different rule (a lane fault restarts the recovery at the drain, M8); the implemented rule is covered by the ``resets`` run with staggered lane resets, not by the model.
 
 Retry log
 ---------

@@ -183,7 +183,37 @@ Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output carries 10 fF. R
 Size
 ----
 
-The sizing parameter is QUEUE_DEPTH (12 to 24). The plan's cell estimate was 63k before buffering and 70k to 75k placed. The first synthesis sets QUEUE_DEPTH and the planned size; the result is recorded here.
+The sizing parameter is QUEUE_DEPTH (12 to 24). The plan's cell estimate was 63k before buffering and 70k to 75k placed. The first synthesis (``runs/trial-1.rst``) gave 175,400 cells at depth 16, with 36,916 flip-flops:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells at depth 16
+     - Plan
+   * - Each copy (command unit 20k, front end 28k, datapath 5k)
+     - 63,274
+     - 21,500
+   * - Fault unit
+     - 21,337 (19,379 after the recovery rework)
+     - 8,000
+   * - AXI ports
+     - 7,995
+     - 1,500
+   * - Registers
+     - 5,860
+     - 2,500
+   * - DFI output (three voted copies)
+     - 5,454
+     - in the write buffer path
+   * - Write buffer and correctors
+     - 4,080
+     - 5,000
+   * - Lanes and deskew
+     - 4,161
+     - 2,500
+
+The plan left out the tables that the ordering and recovery rules need (transaction tables, RX slot metadata, W staging records, retry log arrival order) and their read multiplexers, and the voted output registers that case C1 added. Depth 12, nearest the customer's estimate of 50,000, saves about 6k cells but lowered the workload figure on the bench, so the default is 16 until that is resolved. The planned size is corrected to about 175,000 synthesized cells; the locked planned size of 100,000 is not met and stands in ``signoff/pending``.
 
 Verification
 ------------

@@ -41,11 +41,13 @@ module ddrc_frontend_rprep
   // offset, in units of the size
   assign to_boundary = {1'b0, 6'(~ar.addr[5:0]) >> ar.size} + 7'd1;
 
-  // A container within one burst holds all of its beats, at most 16
+  // A container within one burst holds all of its beats, at most 16. A FIXED
+  // read takes all of its beats from one access, so that a write to the
+  // burst between two beats cannot be seen by only some of them.
   always_comb begin
     if (ar.burst == BURST_FIXED) begin
-      span       = 7'd1;
-      first_span = 7'd1;
+      span       = 7'd16;
+      first_span = 7'd16;
     end else begin
       span       = 7'd64 >> ar.size;
       first_span = one_burst ? 7'({1'b0, ar.len} + 9'd1) : to_boundary;

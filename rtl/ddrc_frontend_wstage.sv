@@ -168,7 +168,7 @@ module ddrc_frontend_wstage
   logic [20:0]      walk_high;      // address bits 32:12, fixed in a transaction
   logic [11:0]      walk_low;
   logic [11:0]      walk_wrap;      // WRAP container minus one
-  logic             walk_wrap_small; // WRAP container under 64 bytes
+  logic             walk_wrap_small; // WRAP container of 64 bytes or less
   logic             walk_revisit;   // a WRAP that comes back to its first burst
   logic             walk_first;     // no burst of the transaction closed yet
   logic [63:0]      walk_strb;      // strobes gathered for the open record
@@ -225,7 +225,8 @@ module ddrc_frontend_wstage
   end
 
   // The next beat leaves the burst when every address bit from the size up
-  // to bit 5 is set. A WRAP container under 64 bytes never leaves it.
+  // to bit 5 is set. A WRAP container of 64 bytes or less never leaves it,
+  // so its record closes only with the last beat.
   assign close = last_beat | (walk_burst == BURST_FIXED)
                | (!walk_wrap_small & (&(walk_low[5:0] | size_mask[5:0])));
   assign reenter  = !walk_open & wrap_pending & (walk_low[11:6] == wrap_burst);
@@ -303,7 +304,7 @@ module ddrc_frontend_wstage
       walk_low   <= aw_head.addr[11:0];
       walk_wrap  <= 12'((({4'd0, aw_head.len} + 13'd1) << aw_head.size) - 13'd1);
       walk_wrap_small <= (aw_head.burst == BURST_WRAP)
-                       & (((({4'd0, aw_head.len} + 13'd1) << aw_head.size) - 13'd1) < 13'd63);
+                       & (((({4'd0, aw_head.len} + 13'd1) << aw_head.size) - 13'd1) <= 13'd63);
       walk_revisit    <= (aw_head.burst == BURST_WRAP) & (aw_head.addr[5:0] != 6'd0)
                        & (((({4'd0, aw_head.len} + 13'd1) << aw_head.size) - 13'd1) > 13'd63);
     end else if (beat) begin
@@ -559,11 +560,13 @@ module ddrc_frontend_wstage
   assign enc_data  = read_data;
   assign enc_strb  = (enc_half ? rec_has1[enc_rec] : rec_has0[enc_rec]) ? read_strb : '0;
 
-  // Halves left behind, leaving out the record in the encoder now
+  // Halves left behind, leaving out the record of a running plan. Without a
+  // plan the request register's record must stay eligible, because an
+  // accept that met a busy plan leaves that record with no other way in.
   always_comb begin
     for (int r = 0; r < SLOTS; r++) begin
       offer_wait[r] = rec_valid[r] & rec_accepted[r] & !rec_rmw[r] & !(rec_offered0[r] & rec_offered1[r])
-                    & (SLOT_W'(r) != enc_rec);
+                    & !(plan_valid & (SLOT_W'(r) == plan_rec));
     end
   end
 

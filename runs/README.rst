@@ -24,8 +24,18 @@ One row per run that reached a stage. Slack is at SS with the sign-off derates a
      - -
      - -
      - 24,050
+   * - ci-gp (QUEUE_DEPTH 16)
+     - 3b1aa0a
+     - global placement (3_3), clean checkout
+     - -
+     - -
+     - -
+     - 74% of tiles in the placer's estimate
+     - -
+     - 23,966
 
 Records
 -------
 
-- ``trial-1.rst``: the first full-size synthesis and placement, which set QUEUE_DEPTH and showed the long wires between the west memories and the east copies.
+- ``trial-1.rst``: the first full-size synthesis and placement, which showed the size against the plan and the long wires between the west memories and the east copies.
+- ``ci-gp.rst``: the CI flow from a clean checkout through global placement, with the early sign-off and the floorplan check, which set where CI stops.

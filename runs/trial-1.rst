@@ -40,7 +40,9 @@ Synthesis
      - 175,400
      - 26,624
 
-The design has 36,916 flip-flops against the plan's 22k. Inside one copy the command unit is about 20k cells at depth 16 (17k at depth 12), the front end 28k (W staging and its records 11.5k, R builder 8.5k) and the datapath 5k. The plan's 21.5k per copy left out the tables that the ordering and recovery rules need and their read multiplexers. QUEUE_DEPTH was then set to 12, the smallest accepted depth, which keeps the workload at one burst per two cycles in the command unit's own bench and comes nearest the customer's estimate. The planned size in the locked limits (100,000 cells, files.synth up to 1.5 times that) is not met by this netlist.
+The design has 36,916 flip-flops against the plan's 22k. Inside one copy the command unit is about 20k cells at depth 16 (17k at depth 12), the front end 28k (W staging and its records 11.5k, R builder 8.5k) and the datapath 5k. The plan's 21.5k per copy left out the tables that the ordering and recovery rules need and their read multiplexers. The planned size in the locked limits (100,000 cells, files.synth up to 1.5 times that) is not met by this netlist.
+
+QUEUE_DEPTH 12, the depth nearest the customer's estimate, was tried on the bench: the workload figure rose from 200.05 to 201.22 and the ``lanes`` run failed in the front end, so the default stays at 16 until the front end and scheduler are fixed. At 12 the fault unit shrinks from 19.4k to 16.6k cells and the command unit from 20k to 17k.
 
 Placement
 ---------
@@ -61,7 +63,9 @@ The worst path (-3,611 ps) runs from a WB read-out register through the eight co
 What followed
 -------------
 
-- QUEUE_DEPTH 12.
+- QUEUE_DEPTH stays at 16 for now (see above).
 - The lane-in-reset signal must come straight from a register in the lane domain.
 - The regions and the channel beside the WB macros must hold the read-out logic that serves them; the floorplan scripts were reworked on this evidence.
 - Not checked in this run: clock trees, routing, hold after the tree, and every sign-off check after placement.
+
+``trial-1.png`` is the globally placed database of this run, drawn from its DEF with KLayout (cell outlines, power stripes and pins).

@@ -1496,8 +1496,10 @@ module ddrc_tb;
       clear_irq();
     end
 
-    // reads replayed beyond the queue, and a second lane reset after the
-    // recovery's refresh while the replay is still running
+    // reads replayed beyond the queue, and a second lane reset at the
+    // recovery's REFab while the replay is still to run. If the recovery has
+    // not completed ten cycles later, the second lane fault arrived inside it
+    // and must be merged.
     $display("resets: lanes 0 and 3 around a replay at %0.3f ns", $realtime);
     read_reg(MISMATCH_COUNT, mismatches);
     read_reg(RECOVERY_COUNT, recoveries);
@@ -1509,6 +1511,7 @@ module ddrc_tb;
     begin
       int refreshes;
       int waited;
+      int expected_recoveries;
       refreshes = u_phy.refab_count;
       lane_reset(0, 10);
       waited = 0;
@@ -1519,18 +1522,23 @@ module ddrc_tb;
       if (u_phy.refab_count == refreshes) begin
         bench_fail("no REFab within 2000 cycles of a lane reset");
       end
-      read_reg(STATUS, value);
-      if (value[1]) begin
-        cover_hit("lane_reset_during_replay");
+      fork
+        lane_reset(3, 10);
+        begin
+          repeat (10) @(posedge clk_core);
+          read_reg(RECOVERY_COUNT, value);
+        end
+      join
+      expected_recoveries = (value == recoveries) ? recoveries + 1 : recoveries + 2;
+      if (value == recoveries) begin
+        cover_hit("lane_reset_after_refab_in_recovery");
       end
-      lane_reset(3, 10);
-    end
-    wait_idle(10000);
-    wait_recovered();
-    expect_reg(MISMATCH_COUNT, mismatches + 2, "two lane faults");
-    read_reg(RECOVERY_COUNT, value);
-    if (value < recoveries + 1 || value > recoveries + 2) begin
-      bench_fail($sformatf("RECOVERY_COUNT went from %0d to %0d over two lane resets", recoveries, value));
+      wait_idle(10000);
+      wait_recovered();
+      expect_reg(MISMATCH_COUNT, mismatches + 2, "two lane faults");
+      expect_reg(RECOVERY_COUNT, expected_recoveries,
+                 (expected_recoveries == recoveries + 1) ? "second lane fault merged into the running recovery" :
+                                                           "second lane fault after the first recovery");
     end
     u_reg.expect_value(IRQ_STATUS, 32'h12, 32'h10, "lane fault, not persistent");
     u_reg.expect_value(STATUS, 32'hFE, 32'h0, "running");
