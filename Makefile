@@ -6,6 +6,7 @@ SIGNOFF_CFG := signoff/ddrc.toml
 OUT         := build/signoff
 
 include flow/flow.mk
+include scripts/checks.mk
 
 .PHONY: all ci bench mutants early check_floorplan_gp signoff model views clean
 
@@ -31,6 +32,8 @@ ci: bench early check_floorplan_gp
 # FULL SIGN-OFF
 signoff: final
 	signoff run $(SIGNOFF_CFG) --out $(OUT)/full
+	$(MAKE) --no-print-directory checks
+	scripts/reset_sim.sh
 
 # PROTOCOL MODELS (outside CI)
 model:

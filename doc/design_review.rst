@@ -111,7 +111,7 @@ The plan was reviewed before design work by engineers who had no part in it and 
      - An upset in the single WB write slot register writes X into Y's slot; the compare passes.
      - serious
      - Both copies' slots are registered at the memory, and the write is enabled only when they agree.
-     - ``faults`` (point 3 on a slot bit)
+     - ``faults`` (point 3); a slot disagreement after the compare has no injection point, so the slot check is exercised only by the unit's own scratch bench, which is not kept
    * - C6
      - A one-step upset of lane 0's write pointer misaligns that lane for good.
      - serious

@@ -83,7 +83,7 @@ The copies' RX slot tables are written from ``cas_issued``, so a cancelled RD ne
 
 The drain uses ``rx_pending`` from ``ddrc_deskew`` and ``wr_pending`` from ``ddrc_dfi_out``, and the lane pointer target reaches each lane through its own synchronizer (``u_target_sync``). The log is read one entry every two cycles, and a credit per queue entry keeps the replay from overfilling the command queues.
 
-A second compare mismatch after the flush and before the replay pass ends is a persistent fault: ``stopped`` rises and stays until reset. The copies then answer every outstanding and every new request with SLVERR and issue no command, and the delay line still sends the data of every WR already on the pins. Lane faults never make a fault persistent: one before the flush joins the running recovery, and a later one starts a new recovery when the running one ends. The message model checked a slightly different rule (a lane fault restarts the recovery at the drain, M8); the implemented rule is covered by the ``resets`` run with staggered lane resets, not by the model.
+A second compare mismatch after the flush and before the replay pass ends is a persistent fault: ``stopped`` rises and stays until reset. The copies then answer every outstanding and every new request with SLVERR and issue no command, and the delay line still sends the data of every WR already on the pins. Lane faults never make a fault persistent, and a lane fault during a recovery is merged into it, as ``interface.rst`` requires. The message model checked one way to do that (the recovery restarts at the drain, M8). The RTL merges a lane fault that arrives before the flush, but one that arrives after it starts a second recovery when the first ends. The ``resets`` run catches this and it stands open.
 
 Retry log
 ---------
