@@ -32,7 +32,7 @@ ci: bench early check_floorplan_gp
 # FULL SIGN-OFF
 signoff: final
 	signoff run $(SIGNOFF_CFG) --out $(OUT)/full
-	$(MAKE) --no-print-directory checks
+	$(MAKE) --no-print-directory -k checks
 	scripts/reset_sim.sh
 
 # PROTOCOL MODELS (outside CI)

@@ -1,16 +1,18 @@
 # PROJECT CHECKS
 # Each check writes build/reports/NAME.txt and fails when its target is
 # missed or when it cannot run. The routed database is the default. CI runs
-# the cheap ones on the placed database with CHECK_STAGE=place.
+# the cheap ones on the globally placed database with CHECK_STAGE=place.
 CHECK_STAGE    ?= final
-CHECK_RESULTS  ?= build/flow/results
+CHECK_RESULTS  ?= $(if $(FLOW_RESULTS),$(FLOW_RESULTS),build/flow/results)
+CHECK_PLACED   ?= $(CHECK_RESULTS)/3_3_place_gp.odb
 CHECK_SPEF_DIR ?= build/signoff/full/parasitics
-CHECK_REPORTS  := build/reports
+CHECK_REPORTS  ?= build/reports
+CHECK_WORK     ?= build/checks
 CHECK_OPENROAD := openroad -exit -no_init -no_splash -threads 4
 
 ifeq ($(CHECK_STAGE),place)
-CHECK_LAYOUT  = DDRC_PLACED=$(CHECK_RESULTS)/3_place.odb
-CHECK_NETLIST = DDRC_DB=$(CHECK_RESULTS)/3_place.odb
+CHECK_LAYOUT  = DDRC_PLACED=$(CHECK_PLACED)
+CHECK_NETLIST = DDRC_DB=$(CHECK_PLACED)
 else
 CHECK_LAYOUT  = DDRC_ROUTED=$(CHECK_RESULTS)/6_final.odb
 CHECK_NETLIST = DDRC_NETLIST=$(CHECK_RESULTS)/6_final.v
@@ -49,5 +51,6 @@ check-gray:
 
 # Shift through all 21 scan chains of the netlist.
 check-scan:
-	$(CHECK_NETLIST) DDRC_REPORT=$(CHECK_REPORTS)/scan_sim.txt \
+	$(CHECK_NETLIST) DDRC_SCAN_WORK=$(CHECK_WORK)/scan_sim \
+	DDRC_REPORT=$(CHECK_REPORTS)/scan_sim.txt \
 	  scripts/scan_sim.sh

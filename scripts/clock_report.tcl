@@ -60,6 +60,10 @@ if { [info exists ::env(DDRC_CORNER)] } {
       continue
     }
     set largest 0
+    set missing {}
+    if { [dict exists $unannotated_pins $clock] } {
+      lappend missing $clock
+    }
     set queue [list [[$block findBTerm $clock] getNet]]
     while { [llength $queue] > 0 } {
       set net [lindex $queue 0]
@@ -67,6 +71,10 @@ if { [info exists ::env(DDRC_CORNER)] } {
       set loads 0
       foreach iterm [$net getITerms] {
         if { [$iterm isOutputSignal] } {
+          set driver [string map {\\ ""} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+          if { [dict exists $unannotated_pins $driver] } {
+            lappend missing $driver
+          }
           continue
         }
         incr loads
@@ -80,6 +88,9 @@ if { [info exists ::env(DDRC_CORNER)] } {
         }
       }
       set largest [expr { max($largest, $loads) }]
+    }
+    if { [llength $missing] > 0 } {
+      puts $data [list error $clock "[llength $missing] nets of the $clock tree have no parasitics, for example [lindex $missing 0]"]
     }
 
     set sorted [lsort -real -index 0 [dict get $arrivals $clock]]

@@ -17,7 +17,7 @@ if { [info exists ::env(DDRC_CORNER)] } {
   foreach pin $first_stages {
     set name [get_full_name $pin]
     if { ![regexp {^u_lane_(\w+)/u_(wr|rd)_ptr_sync/meta_q\[(\d+)\]} $name -> lane direction bit] } {
-      puts $data [list error unknown "first stage $name is not a bit of a pointer bus"]
+      puts $data [list error other "first stage $name is not a bit of a pointer bus"]
       continue
     }
     set bus ${direction}_$lane
@@ -146,6 +146,7 @@ lappend lines [format "Limits: arrival %.0f ps and spread %.0f ps at SS and at F
 lappend lines ""
 
 set summary {}
+set bad_buses 0
 foreach lane $lanes {
   foreach direction {wr rd} {
     set bus ${direction}_$lane
@@ -211,11 +212,20 @@ foreach lane $lanes {
     }
     if { [llength $bus_errors] > 0 } {
       incr failed
+      incr bad_buses
       dict set summary $bus result FAIL
       lappend lines ""
     } else {
       dict set summary $bus result PASS
     }
+  }
+}
+
+set known [concat all [dict keys $summary]]
+foreach entry $errors {
+  if { [lindex $entry 0] ni $known } {
+    lappend lines "FAIL [lindex $entry 1]"
+    incr failed
   }
 }
 
@@ -241,7 +251,7 @@ foreach lane $lanes {
 }
 lappend lines ""
 if { $failed > 0 } {
-  lappend lines "GRAY FAIL: $failed of [expr { 2 * [llength $lanes] }] buses out of limit or not measured"
+  lappend lines "GRAY FAIL: $bad_buses of [dict size $summary] buses out of limit or not measured"
 } else {
   lappend lines "GRAY PASS: every bus within limit at SS and FF"
 }

@@ -46,16 +46,8 @@ for vt in RVT LVT SLVT; do
          "$lib_dir/asap7sc7p5t_SEQ_${vt}_TT_nldm_220123.lib")
 done
 yosys -q -l "$work/models.log" \
-  -p "read_liberty -ignore_miss_func ${libs[*]}; write_verilog -noattr $work/cells_raw.v" \
+  -p "read_liberty -ignore_miss_func ${libs[*]}; write_verilog -noattr $work/cells.v" \
   || fail "cell models could not be built, see $work/models.log"
-
-# Flop outputs change 100 ps after the edge. The clock tree has no delay in
-# this simulation, so a flop behind more buffers than its neighbour must
-# still capture the neighbour's old value.
-{
-  echo '`timescale 1ns/1ps'
-  sed 's/ <= / <= #0.1 /' "$work/cells_raw.v"
-} > "$work/cells.v"
 
 # Clock gates from the template, and empty modules for cells that have no
 # logic (taps, fillers and decaps).
@@ -70,12 +62,19 @@ for vt in R L SL; do
 done
 
 # SIMULATION
-iverilog -g2012 -o "$work/scan.vvp" -I "$work" -s ddrc_scan_tb \
-  "$work/cells.v" "$work/extra_cells.v" \
-  rtl/models/fakeregfile_64x64.sv rtl/models/fakeregfile_128x64.sv \
-  "$work/shift.v" tests/scan/ddrc_scan_tb.sv > "$work/compile.log" 2>&1 \
-  || fail "the testbench did not compile, see $work/compile.log"
-vvp -n "$work/scan.vvp" > "$work/sim.log" 2>&1 || fail "the simulation stopped, see $work/sim.log"
+# The flops update in the NBA region and the clock tree is combinational, so
+# every flop of a clock samples its neighbour's old value without delays.
+# The C++ of some 40,000 cell instances is compiled without optimization,
+# which takes the build from half an hour to about six minutes. The run
+# itself takes seconds.
+rm -rf "$work/obj"
+verilator --binary -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+  --top-module ddrc_scan_tb -j 4 --build-jobs 4 --x-assign fast --x-initial fast \
+  -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" -Mdir "$work/obj" -I"$work" \
+  "$work/cells.v" "$work/extra_cells.v" "$work/shift.v" tests/scan/ddrc_scan_tb.sv \
+  > "$work/compile.log" 2>&1 \
+  || fail "the testbench did not build, see $work/compile.log"
+"$work/obj/Vddrc_scan_tb" > "$work/sim.log" 2>&1 || fail "the simulation stopped, see $work/sim.log"
 
 # REPORT
 {
@@ -87,7 +86,8 @@ vvp -n "$work/scan.vvp" > "$work/sim.log" 2>&1 || fail "the simulation stopped, 
   echo "and the next 128 bits must leave it at scan_out after exactly that many"
   echo "edges, inverted where the chain inverts. Only the cells that reach a scan"
   echo "input, a clock pin, a scan enable or a scan output are simulated. The"
-  echo "other nets are undriven, so a chain that depends on functional logic sees X."
+  echo "other nets are left undriven, so a chain that still depends on functional"
+  echo "logic loses its pattern."
   grep -h '^shift netlist' "$work/trace.log"
   echo
   printf '%-14s %-14s %-10s %7s %8s %8s %7s\n' "scan in" "scan out" clock flops inverts checked errors

@@ -201,9 +201,9 @@ if { $failed > 0 } {
 
 # SHIFT NETLIST
 # Shift depends only on the cells that reach a scan input, a clock pin, a
-# scan enable or a scan output. Every other cell is removed, and its nets are
+# scan enable or a scan output. Every other cell is removed and its nets are
 # left undriven, so that a chain which still depends on functional logic
-# sees X and fails.
+# loses its pattern.
 set keep {}
 set queue {}
 foreach inst [$block getInsts] {
@@ -227,13 +227,13 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
-while { [llength $queue] > 0 } {
-  set iterm [lindex $queue end]
-  set queue [lrange $queue 0 end-1]
-  set net [$iterm getNet]
-  if { $net eq "NULL" } {
+set seen_nets {}
+for { set index 0 } { $index < [llength $queue] } { incr index } {
+  set net [[lindex $queue $index] getNet]
+  if { $net eq "NULL" || [dict exists $seen_nets [$net getName]] } {
     continue
   }
+  dict set seen_nets [$net getName] 1
   foreach driver [$net getITerms] {
     if { ![$driver isOutputSignal] } {
       continue

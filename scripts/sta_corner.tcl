@@ -1,6 +1,3 @@
-# One corner of the functional mode on a database after CTS, for the clock
-# and Gray pointer reports. Each openroad session loads a single corner,
-# because a second corner in the same session mixes the clock latencies.
 set corner $::env(DDRC_CORNER)
 set database $::env(DDRC_DB)
 set sdc_file constraints/ddrc_func.sdc
@@ -21,8 +18,9 @@ foreach file [list $database $sdc_file] {
 }
 
 # LIBRARIES
-# Every threshold flavour of the corner, in the releases that the platform
-# uses, and the register file macros, whose only view is typical.
+# One corner per session, because a second corner in the same session mixes
+# the clock latencies. Every threshold flavour is read in the releases that
+# the platform uses, and the register file macros in their only view.
 read_db $database
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 foreach vt {RVT LVT SLVT} {

@@ -1,5 +1,5 @@
 set target_utilization 52.0
-set utilization_tolerance 1.0
+set utilization_tolerance 0.5
 set slvt_limit 35.0
 
 set report_file build/reports/utilization.txt
@@ -102,8 +102,8 @@ foreach row $rows {
 note ""
 
 # VERDICTS
-# The floorplan is held to the starting utilization within the rounding of
-# the outline to rows and sites. Later stages are reported only.
+# The floorplan is held to the starting utilization within half a point,
+# which covers the rounding of the outline. Later stages are reported only.
 foreach row $rows {
   lassign $row stage core_area cell_area macro_area utilization cells slvt share
   set when [dict get $phrases $stage]
@@ -111,7 +111,7 @@ foreach row $rows {
     if { abs($utilization - $target_utilization) <= $utilization_tolerance } {
       note [format "PASS utilization at the floorplan: %.1f%%, target %.0f%%" $utilization $target_utilization]
     } else {
-      note [format "FAIL utilization at the floorplan: %.1f%%, target %.0f%% within %.0f point" \
+      note [format "FAIL utilization at the floorplan: %.1f%%, target %.0f%% within %.1f point" \
         $utilization $target_utilization $utilization_tolerance]
       incr failed
     }
