@@ -1,9 +1,12 @@
 include = "signoff/ddrc.limits.toml"
 design = "design.json"
 
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/flow/results/1_2_yosys.v"
-odb = "build/flow/results/6_final.odb"
+odb = "build/flow/results/$stage.odb"
 gds = "build/flow/results/6_final.gds"
 
 [[mode]]
@@ -67,3 +70,47 @@ name = ["scan_in*", "scan_out*"]
 modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["axi_awlock", "axi_awcache", "axi_awprot", "axi_awqos", "axi_arlock", "axi_arcache", "axi_arprot", "axi_arqos"]
+reason = "AXI attributes that the interface specification accepts and ignores (no exclusive access support)"
+
+[[allow]]
+what = "unread_input"
+names = ["dfi_ctrlupd_ack", "dfi_phyupd_type"]
+reason = "the controller never requests a controller update, and every PHY update type is answered the same way"
+
+[[allow]]
+what = "constant_output"
+names = ["dfi_ctrlupd_req", "dfi_dram_clk_disable"]
+reason = "held low by the interface specification: no controller update, the DRAM clock is never stopped"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added after synthesis by the flow's own scan scripts; the RTL ties the scan outputs low"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane_*.wr_gray_q*", "u_lane_*.rd_gray_q*"]
+reason = "Gray-coded RX write and read pointers between each lane clock and clk_core, two-flop synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane_*.error_q_reg", "u_lane_*.reset_ack_q_reg", "u_lane_*.u_reset_sync.sync_q_reg"]
+reason = "lane fault, reset acknowledge and lane-in-reset levels, each held for many cycles of the receiving clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_deskew.ptr_reset_req_reg", "u_deskew.ptr_reset_target*"]
+reason = "pointer reset handshake: the target is set before the request rises and held until every lane acknowledges"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_l0_n", "rst_l1_n", "rst_ecc_n", "rst_l2_n", "rst_l3_n"]
+reason = "each domain's reset port enters its own reset synchronizer"
