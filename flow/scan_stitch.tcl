@@ -51,7 +51,8 @@ proc ddrc_driver {net} {
   return ""
 }
 
-# What drives a net, seen through buffers: a port name, a cell or "".
+# What drives a net, seen through buffers and inverters: a port name, a cell
+# or "". A DFFHQN flop reaches its loads through an inverter on QN.
 proc ddrc_source {net} {
   for { set depth 0 } { $depth < 16 && $net ne "NULL" } { incr depth } {
     foreach bterm [$net getBTerms] {
@@ -64,7 +65,7 @@ proc ddrc_source {net} {
       return ""
     }
     set inst [$driver getInst]
-    if { ![regexp {^(BUF|HB)} [[$inst getMaster] getName]] } {
+    if { ![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]] } {
       return $inst
     }
     set net [[$inst findITerm A] getNet]
@@ -168,8 +169,13 @@ foreach clock [dict keys $members] {
 
 # STITCHING
 foreach {scan_in scan_out flops} $chains {
-  if { [dict exists $first_stage [[lindex $flops end] getName]] } {
+  set turns 0
+  while { [dict exists $first_stage [[lindex $flops end] getName]] && $turns < [llength $flops] } {
     set flops [linsert [lrange $flops 0 end-1] 0 [lindex $flops end]]
+    incr turns
+  }
+  if { $turns == [llength $flops] } {
+    utl::error FLW 944 "Every flop of chain $scan_in is a synchronizer's first stage"
   }
 
   # Head: the scan input through its own port buffer.
