@@ -52,65 +52,64 @@ module ddrc_frontend_btable
   logic [TXNS-1:0]      beats_in;     // every W beat arrived
   logic [TXNS-1:0]      bad;          // answered without a DRAM access
   logic [TXNS-1:0]      err;          // a burst was not written
-  logic [TXNS-1:0][6:0] pending;      // bursts logged and not yet sent
-  logic [TXNS-1:0][7:0] id;
+  logic [7:0]           id [TXNS];
   logic [TXN_W:0]       head;
   logic [TXN_W:0]       tail;
 
   // SLOT OWNERS
-  logic [WB_SLOTS-1:0]                 owner_scrub;
-  logic [WB_SLOTS-1:0][TXN_W-1:0]      owner_txn;
+  // A WB slot is held from its take until its data is sent or its merge is
+  // skipped. A transaction is complete once every burst is logged and it
+  // holds no slot, so no count per transaction is needed. Scrub slots are
+  // never held.
+  logic [WB_SLOTS-1:0]            held;
+  logic [WB_SLOTS-1:0][TXN_W-1:0] owner_txn;
 
   always_ff @(posedge clk) begin
     if (slot_take) begin
-      owner_scrub[slot_next] <= slot_take_scrub;
-      owner_txn[slot_next]   <= slot_take_txn;
+      owner_txn[slot_next] <= slot_take_txn;
     end
   end
-
-  // A sent burst counts one cycle after its report, after the owner lookup
-  logic             sent_own;
-  logic [TXN_W-1:0] sent_txn;
-  logic             skip_own;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      sent_own <= 1'b0;
+      held <= '0;
     end else begin
-      sent_own <= wb_sent & !owner_scrub[wb_sent_slot];
+      for (int s = 0; s < WB_SLOTS; s++) begin
+        if ((wb_sent && wb_sent_slot == WB_SLOT_W'(s)) || (skip && skip_slot == WB_SLOT_W'(s))) begin
+          held[s] <= 1'b0;
+        end else if (slot_take && !slot_take_scrub && slot_next == WB_SLOT_W'(s)) begin
+          held[s] <= 1'b1;
+        end
+      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    sent_txn <= owner_txn[wb_sent_slot];
-  end
-
-  assign skip_own = skip & !skip_scrub;
-
-  // PENDING BURST COUNTS
-  // Up to three events change the counts in one cycle. Each event's entry
-  // gets its new count from one shared adder, which also takes the other
-  // events that hit the same entry.
-  logic [6:0] accept_count;
-  logic [6:0] sent_count;
-  logic [6:0] skip_count;
-
-  assign accept_count = pending[accept_txn] + 7'd1
-                      - 7'(sent_own && sent_txn == accept_txn) - 7'(skip_own && skip_txn == accept_txn);
-  assign sent_count   = pending[sent_txn] - 7'd1
-                      + 7'(accept && accept_txn == sent_txn) - 7'(skip_own && skip_txn == sent_txn);
-  assign skip_count   = pending[skip_txn] - 7'd1
-                      + 7'(accept && accept_txn == skip_txn) - 7'(sent_own && sent_txn == skip_txn);
-
   // COMPLETION
   logic [TXN_W-1:0] head_index;
+  logic [TXNS-1:0]  head_select;
+  logic [7:0]       head_id;
+  logic             head_held;
   logic             head_done;
   logic             pop;
 
   assign head_index = head[TXN_W-1:0];
-  assign head_done  = (stopped | bad[head_index]) ? beats_in[head_index]
-                                                  : (split[head_index] & (pending[head_index] == 7'd0));
-  assign pop        = b_valid & resp_taken;
+
+  always_comb begin
+    head_select = '0;
+    head_select[head_index] = 1'b1;
+    head_id = '0;
+    for (int t = 0; t < TXNS; t++) begin
+      head_id = head_id | (id[t] & {8{head_select[t]}});
+    end
+    head_held = 1'b0;
+    for (int s = 0; s < WB_SLOTS; s++) begin
+      head_held = head_held | (held[s] & (owner_txn[s] == head_index));
+    end
+  end
+
+  assign head_done = (stopped | (|(bad & head_select))) ? (|(beats_in & head_select))
+                                                          : ((|(split & head_select)) & !head_held);
+  assign pop       = b_valid & resp_taken;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -139,7 +138,6 @@ module ddrc_frontend_btable
         split[t]    <= 1'b0;
         beats_in[t] <= 1'b0;
         err[t]      <= 1'b0;
-        pending[t]  <= '0;
       end else begin
         if (accept && accept_last && accept_txn == TXN_W'(t)) begin
           split[t] <= 1'b1;
@@ -147,15 +145,8 @@ module ddrc_frontend_btable
         if (beats_done && beats_done_txn == TXN_W'(t)) begin
           beats_in[t] <= 1'b1;
         end
-        if (skip_own && skip_txn == TXN_W'(t)) begin
+        if (skip && !skip_scrub && skip_txn == TXN_W'(t)) begin
           err[t] <= 1'b1;
-        end
-        if (accept && accept_txn == TXN_W'(t)) begin
-          pending[t] <= accept_count;
-        end else if (sent_own && sent_txn == TXN_W'(t)) begin
-          pending[t] <= sent_count;
-        end else if (skip_own && skip_txn == TXN_W'(t)) begin
-          pending[t] <= skip_count;
         end
       end
     end
@@ -168,13 +159,13 @@ module ddrc_frontend_btable
     if (rst || flush) begin
       b_valid <= 1'b0;
     end else begin
-      b_valid <= !freeze & !b_valid & valid[head_index] & head_done & b_space;
+      b_valid <= !freeze & !b_valid & (|(valid & head_select)) & head_done & b_space;
     end
   end
 
   always_ff @(posedge clk) begin
-    b_id <= id[head_index];
-    if (stopped || bad[head_index] || err[head_index]) begin
+    b_id <= head_id;
+    if (stopped || (|((bad | err) & head_select))) begin
       b_resp <= RESP_SLVERR;
     end else begin
       b_resp <= RESP_OKAY;

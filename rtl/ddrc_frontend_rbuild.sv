@@ -76,7 +76,6 @@ module ddrc_frontend_rbuild
 
   typedef struct packed {
     logic                 rmw;
-    logic [BADDR_W-1:0]   addr;
     logic [TAG_W-1:0]     tag;
     logic [TXN_W-1:0]     txn;
     logic [5:0]           offset;     // WB slot, for a read-modify-write
@@ -84,7 +83,6 @@ module ddrc_frontend_rbuild
     logic [2:0]           size;
     logic                 hold_half;
     logic                 last;
-    logic                 single;     // a one-beat burst
   } slot_entry_t;
 
   typedef struct packed {
@@ -101,7 +99,6 @@ module ddrc_frontend_rbuild
     logic                 last;
     logic [TXN_W-1:0]     txn;
     logic [TAG_W-1:0]     tag;
-    logic [BADDR_W-1:0]   addr;
     logic [7:0]           id;
   } token_t;
 
@@ -121,7 +118,12 @@ module ddrc_frontend_rbuild
   logic                 head_advance;
 
   // RX SLOTS
+  // The burst address is only needed for the decode, so it is kept apart
+  // and read with the token one stage ahead of it.
   slot_entry_t          slot_table [RX_SLOTS];
+  logic [BADDR_W-1:0]   slot_addr [RX_SLOTS];
+  slot_entry_t          slot_read;
+  logic [BADDR_W-1:0]   addr_read;
   logic [RX_SLOTS-1:0]  landed;
   logic [RX_SLOTS-1:0]  done;
 
@@ -223,7 +225,7 @@ module ddrc_frontend_rbuild
   logic cur_write;
 
   assign cur_write = cas_read & (cas_slot == deliver_slot);
-  assign loaded    = (cas_read && (cas_slot == load_index || cur_write)) ? entry_new : slot_table[load_index];
+  assign loaded    = (cas_read && (cas_slot == load_index || cur_write)) ? entry_new : slot_read;
 
   always_ff @(posedge clk) begin
     if (reload || advance || cur_write) begin
@@ -275,7 +277,7 @@ module ddrc_frontend_rbuild
     if (settle) begin
       burst_end <= ({1'b0, deliver_beat} + 7'd1 == cur.beats);
     end else if (advance) begin
-      burst_end <= loaded.single;
+      burst_end <= (loaded.beats == 7'd1);
     end else if (do_resume) begin
       burst_end <= ({1'b0, resume_beat} + 7'd1 == cur.beats);
     end else if (beat_go) begin
@@ -308,7 +310,6 @@ module ddrc_frontend_rbuild
       tok.count = 1'b1;
       tok.slot  = deliver_slot;
       tok.tag   = cur.tag;
-      tok.addr  = cur.addr;
     end else if (syn_busy) begin
       tok.last  = (syn_left == 9'd1);
       tok.txn   = head_index;
@@ -324,7 +325,6 @@ module ddrc_frontend_rbuild
       tok.last      = cur.last & burst_end;
       tok.txn       = cur.txn;
       tok.tag       = cur.tag;
-      tok.addr      = cur.addr;
     end
   end
 
@@ -477,7 +477,6 @@ module ddrc_frontend_rbuild
 
   always_comb begin
     entry_new.rmw       = cas_rmw;
-    entry_new.addr      = cas_req.addr;
     entry_new.tag       = cas_tag;
     entry_new.txn       = cas_req.wb_slot[TXN_W-1:0];
     entry_new.offset    = cas_rmw ? cas_req.wb_slot : cas_req.offset;
@@ -485,12 +484,30 @@ module ddrc_frontend_rbuild
     entry_new.size      = cas_req.size;
     entry_new.hold_half = cas_req.hold_half;
     entry_new.last      = cas_req.last;
-    entry_new.single    = (cas_req.beats == 7'd1);
   end
 
   always_ff @(posedge clk) begin
     if (cas_read) begin
       slot_table[cas_slot] <= entry_new;
+      slot_addr[cas_slot]  <= cas_req.addr;
+    end
+  end
+
+  // TABLE READS
+  // Decoded selects and one AND-OR level per bit
+  logic [RX_SLOTS-1:0] load_select;
+  logic [RX_SLOTS-1:0] addr_select;
+
+  always_comb begin
+    load_select = '0;
+    addr_select = '0;
+    load_select[load_index] = 1'b1;
+    addr_select[s1.slot]    = 1'b1;
+    slot_read = '0;
+    addr_read = '0;
+    for (int k = 0; k < RX_SLOTS; k++) begin
+      slot_read = slot_read | (slot_table[k] & {$bits(slot_entry_t){load_select[k]}});
+      addr_read = addr_read | (slot_addr[k] & {BADDR_W{addr_select[k]}});
     end
   end
 
@@ -546,7 +563,32 @@ module ddrc_frontend_rbuild
   logic [8:0] head_left_next;
   logic [8:0] taken_left;
 
-  assign taken_left = txn_left[s4.txn] - 9'd1;
+  // Table reads through decoded selects
+  logic [TXNS-1:0] taken_select;
+  logic [TXNS-1:0] head_select;
+  logic [TXNS-1:0] id_select;
+  logic [8:0]      taken_read;
+  logic [8:0]      head_read;
+  logic [7:0]      id_read;
+
+  always_comb begin
+    taken_select = '0;
+    head_select  = '0;
+    id_select    = '0;
+    taken_select[s4.txn]     = 1'b1;
+    head_select[head_index]  = 1'b1;
+    id_select[s3.txn]        = 1'b1;
+    taken_read = '0;
+    head_read  = '0;
+    id_read    = '0;
+    for (int t = 0; t < TXNS; t++) begin
+      taken_read = taken_read | (txn_left[t] & {9{taken_select[t]}});
+      head_read  = head_read | (txn_left[t] & {9{head_select[t]}});
+      id_read    = id_read | (txn_id[t] & {8{id_select[t]}});
+    end
+  end
+
+  assign taken_left = taken_read - 9'd1;
 
   assign head_index     = txn_head[TXN_W-1:0];
   assign oldest         = head_index;
@@ -567,7 +609,7 @@ module ddrc_frontend_rbuild
       head_err  <= head_stays & txn_err[head_index];
     end
   end
-  assign head_left_next = txn_left[head_index] - 9'(take && s4.txn == head_index);
+  assign head_left_next = head_read - 9'(take && s4.txn == head_index);
   assign count_next     = (txn_tail + (TXN_W + 1)'(ar_push)) - (txn_head + (TXN_W + 1)'(head_advance));
 
   always_ff @(posedge clk) begin
@@ -633,7 +675,7 @@ module ddrc_frontend_rbuild
 
   always_ff @(posedge clk) begin
     if (flush || syn_start) begin
-      syn_left <= flush ? head_left_next : txn_left[head_index];
+      syn_left <= flush ? head_left_next : head_read;
     end else if (syn_go) begin
       syn_left <= syn_left - 9'd1;
     end
@@ -642,11 +684,14 @@ module ddrc_frontend_rbuild
   // BEAT PIPELINE
   // s0 is the command word's RX read, s2 meets rx_data, s4 is the response
   // register.
-  token_t s1_next;
+  // The ID is looked up on the way into the response register. The
+  // transaction stays open until this beat is taken.
+  token_t             s4_next;
+  logic [BADDR_W-1:0] s2_addr;
 
   always_comb begin
-    s1_next    = s0;
-    s1_next.id = txn_id[s0.txn];
+    s4_next    = s3;
+    s4_next.id = id_read;
   end
 
   always_ff @(posedge clk) begin
@@ -657,31 +702,33 @@ module ddrc_frontend_rbuild
     end
   end
 
-  // A stage loads only with a token, so the response fields keep defined
-  // values between beats.
+  // A stage loads only with a token, so the command word and response
+  // fields keep defined values between beats. The inner stages are only
+  // read with their valid bit and need no reset.
   always_ff @(posedge clk) begin
     if (rst) begin
       s0 <= '0;
-      s1 <= '0;
-      s2 <= '0;
-      s3 <= '0;
       s4 <= '0;
     end else begin
       if (tok_valid) begin
         s0 <= tok;
       end
-      if (stage_valid[0]) begin
-        s1 <= s1_next;
-      end
-      if (stage_valid[1]) begin
-        s2 <= s1;
-      end
-      if (stage_valid[2]) begin
-        s3 <= s2;
-      end
       if (stage_valid[3]) begin
-        s4 <= s3;
+        s4 <= s4_next;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage_valid[0]) begin
+      s1 <= s0;
+    end
+    if (stage_valid[1]) begin
+      s2      <= s1;
+      s2_addr <= addr_read;
+    end
+    if (stage_valid[2]) begin
+      s3 <= s2;
     end
   end
 
@@ -708,7 +755,7 @@ module ddrc_frontend_rbuild
   assign dec_rx    = s2.rx;
   assign dec_count = s2.count;
   assign dec_half  = s2.half;
-  assign dec_addr  = s2.addr;
+  assign dec_addr  = s2_addr;
 
   assign r_valid     = stage_valid[4] & !s4.merge;
   assign r_id        = s4.id;

@@ -42,7 +42,23 @@ module ddrc_frontend_stage #(
     end
   end
 
-  assign read_data = data[read_slot];
-  assign read_strb = strb[read_slot];
+  // READ PORT
+  // One AND-OR level per bit behind a decoded select, cheaper than a
+  // binary multiplexer tree at this width.
+  logic [SLOTS-1:0] read_select;
+
+  always_comb begin
+    read_select = '0;
+    read_select[read_slot] = 1'b1;
+  end
+
+  always_comb begin
+    read_data = '0;
+    read_strb = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      read_data = read_data | (data[s] & {256{read_select[s]}});
+      read_strb = read_strb | (strb[s] & {32{read_select[s]}});
+    end
+  end
 
 endmodule
