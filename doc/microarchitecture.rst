@@ -17,7 +17,31 @@ Request path
 
 ``ddrc_axi_port`` has two capture registers per AXI channel, one for each copy, marked ``keep``. Parity (one bit over AW and AR fields, one bit per W byte) is made from the pin values and captured with them. A copy's ready output in cycle ``t`` (``resp.aw_ready``, ``w_ready``, ``ar_ready``) passes the response compare, is registered into the ready pin in ``t+1``, and a transfer in ``t+1`` is presented to the copies as ``aw_valid`` (``w_valid``, ``ar_valid``) in ``t+2``. A copy must accept everything that it has made ready for, so its intake keeps two entries of room behind each ready.
 
-``ddrc_frontend`` splits each AXI transaction into burst requests (``breq_t``), one per 64-byte burst that the transaction touches, in address order. A FIXED read gives one request for all of its beats (AXI4 allows at most 16); a FIXED write gives one request per beat, each a partial write. A WRAP write that comes back into its first burst adds its wrapped beats to that burst's request, so a write to one burst is always one request. A read request lists its beats (``offset``, ``size``, ``beats``, ``hold_half``); ``hold_half`` is set when a WRAP container is under 64 bytes or the burst is FIXED. W beats are gathered into the W staging buffer, two burst-sized entries of data, strobes and byte parity. A write burst becomes a request only when all of its beats are in staging, so ``partial`` (strobes not all set over the 64 bytes) is known. Each write request takes a free WB slot at that moment. A scrub request takes a WB slot and a staging entry with no strobes.
+``ddrc_frontend`` splits each AXI transaction into burst requests (``breq_t``), one per 64-byte burst that the transaction touches, in address order. A FIXED read gives one request for all of its beats (AXI4 allows at most 16); a FIXED write gives one request per beat, each a partial write. A WRAP write that comes back into its first burst adds its wrapped beats to that burst's request, so a write to one burst is always one request. A read request lists its beats (``offset``, ``size``, ``beats``, ``hold_half``); ``hold_half`` is set when a WRAP container is under 64 bytes or the burst is FIXED. W beats are gathered into the W staging buffer. It has eight beat slots, each holding one 32-byte half with its strobes, and eight burst records that point to them. A write burst becomes a request only when all of its beats are in staging, so ``partial`` (strobes not all set over the 64 bytes) is known. Each write request takes a free WB slot at that moment. A scrub request takes a WB slot and a record with no beat slots.
+
+Eight slots is the number that one W beat per cycle needs. A slot stays in use until the written report of its half, and the ready decision that lets a new beat into it comes three cycles before that beat arrives:
+
+.. list-table:: Life of a beat slot, first half of a full write
+   :header-rows: 1
+
+   * - Cycle
+     - Event
+   * - 0
+     - ``w_ready`` decided from the free slots, frees of this cycle included
+   * - 3
+     - beat arrives and is stored
+   * - 4
+     - second half arrives, the burst closes and loads the request register
+   * - 5
+     - request accepted, half encoded
+   * - 6
+     - write data compare, WB write stage
+   * - 7
+     - WB written
+   * - 8
+     - ``wb_written`` frees the slot for the decision of this cycle
+
+The second half runs one cycle later. With one beat per cycle, eight slots are therefore in use at any time, and a partial write holds both of its slots until its merged data is written. The data is only read through one multiplexer, which the encoder owns. The address check bits of the encoded half are made from the record's burst address.
 
 A copy presents ``req_valid`` and ``req`` only when ``log_space`` and its command queue's ``enq_space`` are both high. The fault unit compares ``req_valid`` and ``req`` of the two copies. If they agree and the request is valid, it is logged at tag ``req_tag`` and ``req_accept`` is high in the same cycle; both copies then enqueue it with that tag. If they disagree, nothing is accepted and recovery starts.
 
@@ -47,7 +71,7 @@ Each ``ddrc_lane_rx`` captures ``dfi_rddata`` and ``dfi_rddata_valid`` on its la
 
 The RX read address comes from copy A's command word (``cmd_a.rx_read``, ``rx_slot``, ``rx_half``) directly, because a read changes no state; the command compare still covers it. The memory samples the address at the next edge and the transfer register captures all five lanes one edge later, so the data is on ``rx_data`` with ``rx_data_valid`` ``RX_READ_LATENCY`` = 2 cycles after the command word. The copies pipeline their own metadata alongside.
 
-In the copy, the front end keeps an RX slot table written from ``cas_req`` when a RD leaves in its command word, and a landed bit per slot set by ``rx_landed``. The R builder picks landed slots in landing order, reads each needed half (``rx_read``), and the datapath decodes it in two register stages, the second of which is the ``resp`` register. A read-modify-write slot is read in both halves and sent to the merge instead of R. An RX slot is freed (``rx_free`` in the command word, ``rx_busy`` low) when its last beat has been taken by the response compare, or its merge data has been written to the WB. The R builder issues an RX read only while its beats in flight are fewer than ``r_space``.
+In the copy, the front end keeps an RX slot table written from ``cas_req`` when a RD leaves in its command word, and a landed bit per slot set by ``rx_landed``. An entry keeps the tag, the read transaction (or the WB slot of a merge), the first beat's offset, the number of beats, the size, ``hold_half``, ``last`` and the read-modify-write bit. The burst address is kept in a separate array, which the beat token reads one stage ahead of the decode. The AXI ID comes from the read transaction table as the beat enters the response register. The R builder picks landed slots in landing order, reads each needed half (``rx_read``), and the datapath decodes it in two register stages, the second of which is the ``resp`` register. A read-modify-write slot is read in both halves and sent to the merge instead of R. An RX slot is freed (``rx_free`` in the command word, ``rx_busy`` low) when its last beat has been taken by the response compare, or its merge data has been written to the WB. The R builder issues an RX read only while its beats in flight are fewer than ``r_space``.
 
 Latency from the last lane word at its pin to the first R beat, in core cycles: capture and memory write with pointer 2 (at most, with phase), synchronizer 2, landed 1, RX read command 1, memory 1, transfer 1, decode 2 (the second is the response register), compare into the R output register 1. That is 11 of the allowed 12.
 
@@ -65,7 +89,7 @@ Responses
 
 The response compare covers ``resp`` (R beat with its tag and burst end, B, and the three ready outputs). When the copies agree, ``resp_taken`` is high and ``ddrc_axi_port`` pushes the R beat into an eight-entry R queue (its head is the R output register) and the B into a two-entry B queue. ``r_space`` and ``b_space`` are registered and count the free entries after the beats already presented. A mismatch holds everything back (the ready pins fall) and recovery starts.
 
-B for a write transaction is presented when ``wb_sent`` (or a retire) has been seen for every burst of the transaction and every older write transaction with the same ID has had its B taken. BRESP is SLVERR if any burst was retired without a write. RRESP is SLVERR on every beat served from a 32-byte half whose data was uncorrectable.
+B for a write transaction is presented when ``wb_sent`` (or a retire) has been seen for every burst of the transaction and every older write transaction with the same ID has had its B taken. The B table keeps no burst counts. Each WB slot records its owner transaction when a write request takes it and is held until ``wb_sent`` or a skip, and the oldest transaction is complete once its last burst has been logged and it holds no slot. BRESP is SLVERR if any burst was retired without a write. RRESP is SLVERR on every beat served from a 32-byte half whose data was uncorrectable.
 
 Recovery
 --------

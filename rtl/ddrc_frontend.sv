@@ -108,7 +108,7 @@ module ddrc_frontend
   assign freeze = hold & !stopped;
 
   // AXI INTAKE
-  // A read enters its queue with its first burst already worked out.
+  // The first burst of a read is worked out at the head of its queue.
   typedef struct packed {
     logic       bad;
     logic       one_burst;
@@ -116,11 +116,11 @@ module ddrc_frontend
     logic [2:0] wrap_mask;
     logic [6:0] span;
     logic [6:0] first_span;
-    axi_addr_t  ar;
-  } ar_entry_t;
+  } ar_plan_t;
 
-  ar_entry_t  ar_in;
-  ar_entry_t  ar_head;
+  axi_addr_t  ar_head;
+  ar_plan_t   ar_plan;
+  logic       ar_bad;
   logic       ar_head_valid;
   logic       ar_pop;
   logic [2:0] ar_count;
@@ -129,17 +129,7 @@ module ddrc_frontend
   logic       aw_pop;
   logic [2:0] aw_count;
 
-  ddrc_frontend_rprep u_rprep (
-    .ar          (ar),
-    .bad         (ar_in.bad),
-    .one_burst   (ar_in.one_burst),
-    .hold_half   (ar_in.hold_half),
-    .wrap_mask   (ar_in.wrap_mask),
-    .span        (ar_in.span),
-    .first_span  (ar_in.first_span)
-  );
-
-  assign ar_in.ar = ar;
+  assign ar_bad = (ar.size > 3'd5) | (ar.burst == 2'b11);
 
   ddrc_frontend_fifo #(
     .WIDTH ($bits(axi_addr_t)),
@@ -156,17 +146,27 @@ module ddrc_frontend
   );
 
   ddrc_frontend_fifo #(
-    .WIDTH ($bits(ar_entry_t)),
+    .WIDTH ($bits(axi_addr_t)),
     .DEPTH (INTAKE_DEPTH)
   ) u_ar_fifo (
     .clk        (clk),
     .rst        (rst),
     .push       (ar_valid),
-    .push_data  (ar_in),
+    .push_data  (ar),
     .pop        (ar_pop),
     .head_valid (ar_head_valid),
     .head       (ar_head),
     .count      (ar_count)
+  );
+
+  ddrc_frontend_rprep u_rprep (
+    .ar          (ar_head),
+    .bad         (ar_plan.bad),
+    .one_burst   (ar_plan.one_burst),
+    .hold_half   (ar_plan.hold_half),
+    .wrap_mask   (ar_plan.wrap_mask),
+    .span        (ar_plan.span),
+    .first_span  (ar_plan.first_span)
   );
 
   // ADDRESS CREDITS
@@ -219,13 +219,13 @@ module ddrc_frontend
     .rst              (rst),
     .stopped          (stopped),
     .head_valid       (ar_head_valid),
-    .head             (ar_head.ar),
-    .head_bad         (ar_head.bad),
-    .head_one_burst   (ar_head.one_burst),
-    .head_hold_half   (ar_head.hold_half),
-    .head_wrap_mask   (ar_head.wrap_mask),
-    .head_span        (ar_head.span),
-    .head_first_span  (ar_head.first_span),
+    .head             (ar_head),
+    .head_bad         (ar_plan.bad),
+    .head_one_burst   (ar_plan.one_burst),
+    .head_hold_half   (ar_plan.hold_half),
+    .head_wrap_mask   (ar_plan.wrap_mask),
+    .head_span        (ar_plan.span),
+    .head_first_span  (ar_plan.first_span),
     .pop              (ar_pop),
     .oldest           (oldest_read),
     .cand_valid       (rd_cand_valid),
@@ -458,7 +458,7 @@ module ddrc_frontend
     .ar_push         (ar_valid),
     .ar_id           (ar.id),
     .ar_len          (ar.len),
-    .ar_bad          (ar_in.bad),
+    .ar_bad          (ar_bad),
     .count_next      (read_txns),
     .oldest          (oldest_read),
     .cas_read        (cas_read),

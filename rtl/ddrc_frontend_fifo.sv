@@ -43,8 +43,18 @@ module ddrc_frontend_fifo #(
     end
   end
 
+  logic [DEPTH-1:0] read_select;
+
+  always_comb begin
+    read_select = '0;
+    read_select[read_index] = 1'b1;
+    head = '0;
+    for (int e = 0; e < DEPTH; e++) begin
+      head = head | (entries[e] & {WIDTH{read_select[e]}});
+    end
+  end
+
   assign head_valid = (count != 3'd0);
-  assign head       = entries[read_index];
 
   // CHECKS
   always_ff @(posedge clk) begin

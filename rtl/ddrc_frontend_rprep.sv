@@ -1,4 +1,4 @@
-// First-burst parameters of an AXI read transaction, made as it enters the queue.
+// First-burst parameters of an AXI read transaction, worked out at the head of its queue.
 module ddrc_frontend_rprep
   import ddrc_pkg::*;
 (

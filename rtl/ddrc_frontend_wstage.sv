@@ -146,7 +146,6 @@ module ddrc_frontend_wstage
   logic [SLOT_W-1:0]                  rec_ptr0 [SLOTS];
   logic [SLOT_W-1:0]                  rec_ptr1 [SLOTS];
   logic [BADDR_W-1:0]                 rec_addr [SLOTS];
-  logic [7:0]                         rec_fold [SLOTS];
   logic [7:0]                         rec_id [SLOTS];
   logic [TXN_W-1:0]                   rec_txn [SLOTS];
   logic [SLOTS-1:0]                   rec_last;
@@ -417,6 +416,25 @@ module ddrc_frontend_wstage
     end
   end
 
+  // Record reads through decoded selects
+  logic [SLOTS-1:0]   head_select;
+  logic [BADDR_W-1:0] head_addr;
+  logic [7:0]         head_id;
+  logic [TXN_W-1:0]   head_txn;
+
+  always_comb begin
+    head_select = '0;
+    head_select[head_rec] = 1'b1;
+    head_addr = '0;
+    head_id   = '0;
+    head_txn  = '0;
+    for (int r = 0; r < SLOTS; r++) begin
+      head_addr = head_addr | (rec_addr[r] & {BADDR_W{head_select[r]}});
+      head_id   = head_id | (rec_id[r] & {8{head_select[r]}});
+      head_txn  = head_txn | (rec_txn[r] & {TXN_W{head_select[r]}});
+    end
+  end
+
   always_comb begin
     if (bypass) begin
       wreq_rec     = cur_rec;
@@ -428,12 +446,12 @@ module ddrc_frontend_wstage
       wreq_scrub   = 1'b0;
     end else begin
       wreq_rec     = head_rec;
-      wreq_addr    = rec_addr[head_rec];
-      wreq_id      = rec_id[head_rec];
-      wreq_txn     = rec_txn[head_rec];
-      wreq_last    = rec_last[head_rec];
-      wreq_partial = rec_rmw[head_rec];
-      wreq_scrub   = rec_scrub[head_rec];
+      wreq_addr    = head_addr;
+      wreq_id      = head_id;
+      wreq_txn     = head_txn;
+      wreq_last    = |(rec_last & head_select);
+      wreq_partial = |(rec_rmw & head_select);
+      wreq_scrub   = |(rec_scrub & head_select);
     end
   end
 
@@ -555,8 +573,21 @@ module ddrc_frontend_wstage
   end
 
   assign enc_valid = !freeze & (plan_valid ? (plan_merge ? merge_offer : plan_still) : spec_offer);
+  // The address check bits are made here rather than kept per record
+  logic [SLOTS-1:0]   enc_select;
+  logic [BADDR_W-1:0] enc_addr;
+
+  always_comb begin
+    enc_select = '0;
+    enc_select[enc_rec] = 1'b1;
+    enc_addr = '0;
+    for (int r = 0; r < SLOTS; r++) begin
+      enc_addr = enc_addr | (rec_addr[r] & {BADDR_W{enc_select[r]}});
+    end
+  end
+
   assign enc_slot  = rec_wb_slot[enc_rec];
-  assign enc_fold  = rec_fold[enc_rec];
+  assign enc_fold  = ecc_fold(enc_addr, 4'd0);
   assign enc_data  = read_data;
   assign enc_strb  = (enc_half ? rec_has1[enc_rec] : rec_has0[enc_rec]) ? read_strb : '0;
 
@@ -794,7 +825,6 @@ module ddrc_frontend_wstage
   always_ff @(posedge clk) begin
     if (store && !open_now) begin
       rec_addr[new_rec] <= {walk_high, walk_low[11:6]};
-      rec_fold[new_rec] <= ecc_fold({walk_high, walk_low[11:6]}, 4'd0);
       rec_id[new_rec]   <= walk_id;
       rec_txn[new_rec]  <= walk_txn;
     end
@@ -810,7 +840,6 @@ module ddrc_frontend_wstage
     end
     if (capture) begin
       rec_addr[scrub_rec] <= scrub_addr;
-      rec_fold[scrub_rec] <= ecc_fold(scrub_addr, 4'd0);
       rec_id[scrub_rec]   <= '0;
       rec_txn[scrub_rec]  <= '0;
       rec_last[scrub_rec] <= 1'b0;
