@@ -14,7 +14,12 @@ module ddrc_frontend_stage #(
   // read one slot
   input  logic [SLOT_W-1:0] read_slot,
   output logic [255:0]      read_data,
-  output logic [31:0]       read_strb
+  output logic [31:0]       read_strb,
+
+  // strobes gathered so far, for the full-burst test
+  input  logic [SLOT_W-1:0]     peek_slot,
+  output logic [31:0]           peek_strb,
+  output logic [(1<<SLOT_W)-1:0] strb_full
 );
 
   localparam int SLOTS = 1 << SLOT_W;
@@ -58,6 +63,19 @@ module ddrc_frontend_stage #(
     for (int s = 0; s < SLOTS; s++) begin
       read_data = read_data | (data[s] & {256{read_select[s]}});
       read_strb = read_strb | (strb[s] & {32{read_select[s]}});
+    end
+  end
+
+  // STROBE PORT
+  logic [SLOTS-1:0] peek_select;
+
+  always_comb begin
+    peek_select = '0;
+    peek_select[peek_slot] = 1'b1;
+    peek_strb = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      peek_strb    = peek_strb | (strb[s] & {32{peek_select[s]}});
+      strb_full[s] = &strb[s];
     end
   end
 

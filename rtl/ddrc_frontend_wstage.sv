@@ -170,7 +170,6 @@ module ddrc_frontend_wstage
   logic             walk_wrap_small; // WRAP container of 64 bytes or less
   logic             walk_revisit;   // a WRAP that comes back to its first burst
   logic             walk_first;     // no burst of the transaction closed yet
-  logic [63:0]      walk_strb;      // strobes gathered for the open record
 
   // FIRST BURST OF A WRAP
   // A WRAP over more than one burst that starts inside a burst ends in that
@@ -179,7 +178,6 @@ module ddrc_frontend_wstage
   logic              wrap_pending;
   logic [SLOT_W-1:0] wrap_rec;
   logic [5:0]        wrap_burst;
-  logic [63:0]       wrap_strb;
 
   logic             beat;
   logic             store;
@@ -199,8 +197,11 @@ module ddrc_frontend_wstage
   logic             stash;
   logic             has_half;
   logic [SLOT_W-1:0] cur_slot;
-  logic [31:0]      strb_low;
-  logic [31:0]      strb_high;
+  logic [SLOT_W-1:0] other_ptr;
+  logic             other_has;
+  logic [31:0]      half_strb;
+  logic [31:0]      peek_strb;
+  logic [SLOTS-1:0] strb_full;
   logic             full;
   logic             txn_end;
   logic             load;
@@ -238,17 +239,13 @@ module ddrc_frontend_wstage
   assign cur_slot = !has_half ? new_slot : (half ? rec_ptr1[rec_now] : rec_ptr0[rec_now]);
   assign stash    = store & close & walk_first & walk_revisit & !last_beat;
 
-  always_comb begin
-    strb_low  = walk_open ? walk_strb[31:0] : (reenter ? wrap_strb[31:0] : '0);
-    strb_high = walk_open ? walk_strb[63:32] : (reenter ? wrap_strb[63:32] : '0);
-    if (half) begin
-      strb_high = strb_high | w.strb;
-    end else begin
-      strb_low = strb_low | w.strb;
-    end
-  end
-
-  assign full    = (&strb_low) & (&strb_high);
+  // The burst is full when this beat completes the strobes of its half
+  // and the other half's slot already has all of its strobes. The strobes
+  // gathered so far are read from the beat slots.
+  assign other_has = open_now & (half ? rec_has0[rec_now] : rec_has1[rec_now]);
+  assign other_ptr = half ? rec_ptr0[rec_now] : rec_ptr1[rec_now];
+  assign half_strb = (has_half ? peek_strb : '0) | w.strb;
+  assign full      = (&half_strb) & other_has & strb_full[other_ptr];
   assign txn_end = beat & walk_active & last_beat;
   assign load    = (!walk_active | txn_end) & aw_head_valid;
   assign aw_pop  = load;
@@ -287,7 +284,6 @@ module ddrc_frontend_wstage
     if (stash) begin
       wrap_rec   <= cur_rec;
       wrap_burst <= walk_low[11:6];
-      wrap_strb  <= {strb_high, strb_low};
     end
   end
 
@@ -311,8 +307,7 @@ module ddrc_frontend_wstage
       walk_low  <= next_low;
     end
     if (store) begin
-      walk_rec  <= cur_rec;
-      walk_strb <= {strb_high, strb_low};
+      walk_rec <= cur_rec;
     end
   end
 
@@ -344,7 +339,10 @@ module ddrc_frontend_wstage
     .write_strb  (w.strb),
     .read_slot   (read_slot),
     .read_data   (read_data),
-    .read_strb   (read_strb)
+    .read_strb   (read_strb),
+    .peek_slot   (half ? rec_ptr1[rec_now] : rec_ptr0[rec_now]),
+    .peek_strb   (peek_strb),
+    .strb_full   (strb_full)
   );
 
   // PATROL SCRUB INTAKE
