@@ -16,10 +16,9 @@ module ddrc_frontend_stage #(
   output logic [255:0]      read_data,
   output logic [31:0]       read_strb,
 
-  // strobes gathered so far, for the full-burst test
-  input  logic [SLOT_W-1:0]     peek_slot,
-  output logic [31:0]           peek_strb,
-  output logic [(1<<SLOT_W)-1:0] strb_full
+  // strobe tests for the full-burst decision
+  output logic [(1<<SLOT_W)-1:0] strb_full,    // every strobe of the slot set
+  output logic [(1<<SLOT_W)-1:0] strb_cover    // and with write_strb added
 );
 
   localparam int SLOTS = 1 << SLOT_W;
@@ -66,16 +65,13 @@ module ddrc_frontend_stage #(
     end
   end
 
-  // STROBE PORT
-  logic [SLOTS-1:0] peek_select;
-
+  // STROBE TESTS
+  // Worked out for every slot, so that the late W strobes only pass one
+  // OR and one AND tree before the slot is selected.
   always_comb begin
-    peek_select = '0;
-    peek_select[peek_slot] = 1'b1;
-    peek_strb = '0;
     for (int s = 0; s < SLOTS; s++) begin
-      peek_strb    = peek_strb | (strb[s] & {32{peek_select[s]}});
-      strb_full[s] = &strb[s];
+      strb_full[s]  = &strb[s];
+      strb_cover[s] = &(strb[s] | write_strb);
     end
   end
 

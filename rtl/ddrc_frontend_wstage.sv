@@ -197,11 +197,11 @@ module ddrc_frontend_wstage
   logic             stash;
   logic             has_half;
   logic [SLOT_W-1:0] cur_slot;
+  logic [SLOT_W-1:0] this_ptr;
   logic [SLOT_W-1:0] other_ptr;
   logic             other_has;
-  logic [31:0]      half_strb;
-  logic [31:0]      peek_strb;
   logic [SLOTS-1:0] strb_full;
+  logic [SLOTS-1:0] strb_cover;
   logic             full;
   logic             txn_end;
   logic             load;
@@ -240,12 +240,12 @@ module ddrc_frontend_wstage
   assign stash    = store & close & walk_first & walk_revisit & !last_beat;
 
   // The burst is full when this beat completes the strobes of its half
-  // and the other half's slot already has all of its strobes. The strobes
-  // gathered so far are read from the beat slots.
-  assign other_has = open_now & (half ? rec_has0[rec_now] : rec_has1[rec_now]);
+  // and the other half's slot already has all of its strobes. The beat
+  // slots hold the strobes gathered so far.
+  assign this_ptr  = half ? rec_ptr1[rec_now] : rec_ptr0[rec_now];
   assign other_ptr = half ? rec_ptr0[rec_now] : rec_ptr1[rec_now];
-  assign half_strb = (has_half ? peek_strb : '0) | w.strb;
-  assign full      = (&half_strb) & other_has & strb_full[other_ptr];
+  assign other_has = open_now & (half ? rec_has0[rec_now] : rec_has1[rec_now]);
+  assign full      = (has_half ? strb_cover[this_ptr] : (&w.strb)) & other_has & strb_full[other_ptr];
   assign txn_end = beat & walk_active & last_beat;
   assign load    = (!walk_active | txn_end) & aw_head_valid;
   assign aw_pop  = load;
@@ -340,9 +340,8 @@ module ddrc_frontend_wstage
     .read_slot   (read_slot),
     .read_data   (read_data),
     .read_strb   (read_strb),
-    .peek_slot   (half ? rec_ptr1[rec_now] : rec_ptr0[rec_now]),
-    .peek_strb   (peek_strb),
-    .strb_full   (strb_full)
+    .strb_full   (strb_full),
+    .strb_cover  (strb_cover)
   );
 
   // PATROL SCRUB INTAKE
