@@ -146,7 +146,6 @@ module ddrc_frontend_wstage
   logic [SLOT_W-1:0]                  rec_ptr0 [SLOTS];
   logic [SLOT_W-1:0]                  rec_ptr1 [SLOTS];
   logic [BADDR_W-1:0]                 rec_addr [SLOTS];
-  logic [7:0]                         rec_fold [SLOTS];
   logic [7:0]                         rec_id [SLOTS];
   logic [TXN_W-1:0]                   rec_txn [SLOTS];
   logic [SLOTS-1:0]                   rec_last;
@@ -171,7 +170,6 @@ module ddrc_frontend_wstage
   logic             walk_wrap_small; // WRAP container of 64 bytes or less
   logic             walk_revisit;   // a WRAP that comes back to its first burst
   logic             walk_first;     // no burst of the transaction closed yet
-  logic [63:0]      walk_strb;      // strobes gathered for the open record
 
   // FIRST BURST OF A WRAP
   // A WRAP over more than one burst that starts inside a burst ends in that
@@ -180,7 +178,6 @@ module ddrc_frontend_wstage
   logic              wrap_pending;
   logic [SLOT_W-1:0] wrap_rec;
   logic [5:0]        wrap_burst;
-  logic [63:0]       wrap_strb;
 
   logic             beat;
   logic             store;
@@ -200,8 +197,11 @@ module ddrc_frontend_wstage
   logic             stash;
   logic             has_half;
   logic [SLOT_W-1:0] cur_slot;
-  logic [31:0]      strb_low;
-  logic [31:0]      strb_high;
+  logic [SLOT_W-1:0] this_ptr;
+  logic [SLOT_W-1:0] other_ptr;
+  logic             other_has;
+  logic [SLOTS-1:0] strb_full;
+  logic [SLOTS-1:0] strb_cover;
   logic             full;
   logic             txn_end;
   logic             load;
@@ -239,17 +239,13 @@ module ddrc_frontend_wstage
   assign cur_slot = !has_half ? new_slot : (half ? rec_ptr1[rec_now] : rec_ptr0[rec_now]);
   assign stash    = store & close & walk_first & walk_revisit & !last_beat;
 
-  always_comb begin
-    strb_low  = walk_open ? walk_strb[31:0] : (reenter ? wrap_strb[31:0] : '0);
-    strb_high = walk_open ? walk_strb[63:32] : (reenter ? wrap_strb[63:32] : '0);
-    if (half) begin
-      strb_high = strb_high | w.strb;
-    end else begin
-      strb_low = strb_low | w.strb;
-    end
-  end
-
-  assign full    = (&strb_low) & (&strb_high);
+  // The burst is full when this beat completes the strobes of its half
+  // and the other half's slot already has all of its strobes. The beat
+  // slots hold the strobes gathered so far.
+  assign this_ptr  = half ? rec_ptr1[rec_now] : rec_ptr0[rec_now];
+  assign other_ptr = half ? rec_ptr0[rec_now] : rec_ptr1[rec_now];
+  assign other_has = open_now & (half ? rec_has0[rec_now] : rec_has1[rec_now]);
+  assign full      = (has_half ? strb_cover[this_ptr] : (&w.strb)) & other_has & strb_full[other_ptr];
   assign txn_end = beat & walk_active & last_beat;
   assign load    = (!walk_active | txn_end) & aw_head_valid;
   assign aw_pop  = load;
@@ -288,7 +284,6 @@ module ddrc_frontend_wstage
     if (stash) begin
       wrap_rec   <= cur_rec;
       wrap_burst <= walk_low[11:6];
-      wrap_strb  <= {strb_high, strb_low};
     end
   end
 
@@ -312,8 +307,7 @@ module ddrc_frontend_wstage
       walk_low  <= next_low;
     end
     if (store) begin
-      walk_rec  <= cur_rec;
-      walk_strb <= {strb_high, strb_low};
+      walk_rec <= cur_rec;
     end
   end
 
@@ -345,7 +339,9 @@ module ddrc_frontend_wstage
     .write_strb  (w.strb),
     .read_slot   (read_slot),
     .read_data   (read_data),
-    .read_strb   (read_strb)
+    .read_strb   (read_strb),
+    .strb_full   (strb_full),
+    .strb_cover  (strb_cover)
   );
 
   // PATROL SCRUB INTAKE
@@ -417,6 +413,25 @@ module ddrc_frontend_wstage
     end
   end
 
+  // Record reads through decoded selects
+  logic [SLOTS-1:0]   head_select;
+  logic [BADDR_W-1:0] head_addr;
+  logic [7:0]         head_id;
+  logic [TXN_W-1:0]   head_txn;
+
+  always_comb begin
+    head_select = '0;
+    head_select[head_rec] = 1'b1;
+    head_addr = '0;
+    head_id   = '0;
+    head_txn  = '0;
+    for (int r = 0; r < SLOTS; r++) begin
+      head_addr = head_addr | (rec_addr[r] & {BADDR_W{head_select[r]}});
+      head_id   = head_id | (rec_id[r] & {8{head_select[r]}});
+      head_txn  = head_txn | (rec_txn[r] & {TXN_W{head_select[r]}});
+    end
+  end
+
   always_comb begin
     if (bypass) begin
       wreq_rec     = cur_rec;
@@ -428,12 +443,12 @@ module ddrc_frontend_wstage
       wreq_scrub   = 1'b0;
     end else begin
       wreq_rec     = head_rec;
-      wreq_addr    = rec_addr[head_rec];
-      wreq_id      = rec_id[head_rec];
-      wreq_txn     = rec_txn[head_rec];
-      wreq_last    = rec_last[head_rec];
-      wreq_partial = rec_rmw[head_rec];
-      wreq_scrub   = rec_scrub[head_rec];
+      wreq_addr    = head_addr;
+      wreq_id      = head_id;
+      wreq_txn     = head_txn;
+      wreq_last    = |(rec_last & head_select);
+      wreq_partial = |(rec_rmw & head_select);
+      wreq_scrub   = |(rec_scrub & head_select);
     end
   end
 
@@ -555,8 +570,21 @@ module ddrc_frontend_wstage
   end
 
   assign enc_valid = !freeze & (plan_valid ? (plan_merge ? merge_offer : plan_still) : spec_offer);
+  // The address check bits are made here rather than kept per record
+  logic [SLOTS-1:0]   enc_select;
+  logic [BADDR_W-1:0] enc_addr;
+
+  always_comb begin
+    enc_select = '0;
+    enc_select[enc_rec] = 1'b1;
+    enc_addr = '0;
+    for (int r = 0; r < SLOTS; r++) begin
+      enc_addr = enc_addr | (rec_addr[r] & {BADDR_W{enc_select[r]}});
+    end
+  end
+
   assign enc_slot  = rec_wb_slot[enc_rec];
-  assign enc_fold  = rec_fold[enc_rec];
+  assign enc_fold  = ecc_fold(enc_addr, 4'd0);
   assign enc_data  = read_data;
   assign enc_strb  = (enc_half ? rec_has1[enc_rec] : rec_has0[enc_rec]) ? read_strb : '0;
 
@@ -794,7 +822,6 @@ module ddrc_frontend_wstage
   always_ff @(posedge clk) begin
     if (store && !open_now) begin
       rec_addr[new_rec] <= {walk_high, walk_low[11:6]};
-      rec_fold[new_rec] <= ecc_fold({walk_high, walk_low[11:6]}, 4'd0);
       rec_id[new_rec]   <= walk_id;
       rec_txn[new_rec]  <= walk_txn;
     end
@@ -810,7 +837,6 @@ module ddrc_frontend_wstage
     end
     if (capture) begin
       rec_addr[scrub_rec] <= scrub_addr;
-      rec_fold[scrub_rec] <= ecc_fold(scrub_addr, 4'd0);
       rec_id[scrub_rec]   <= '0;
       rec_txn[scrub_rec]  <= '0;
       rec_last[scrub_rec] <= 1'b0;
