@@ -31,6 +31,7 @@ Command unit
 - Phase 0 and 1 carry a column command (RD or WR), phase 2 and 3 a row command (ACT, PREpb, PREab, REFsb, REFab). A two-cycle command therefore never starts on phase 3.
 - All timers count core cycles with the register values in ``cfg``. The values already include the two-phase offset between a row command on phase 2 and a column command on phase 0.
 - Column commands: FR-FCFS over entries whose bank is open on their row and whose timers allow it. A read may not pass an older read of the same ID. A request may not pass an older request to the same burst. A read-modify-write entry issues its RD first and its WR only after ``data_ready`` names its WB slot.
+- A run of CAS commands that starts on an idle data bus (no CAS in the last three cycles) waits two cycles when another queued entry still needs its row opened. A sequential stream opens a row in all eight groups at its start, and tFAW puts the fifth ACT two cycles behind, so a run started at tRCD would stop after four bursts. The two cycles also give the queue enough lead to open the next bank of a stream before its first CAS.
 - A RD takes the RX slot ``rx_alloc`` (a counter) and only if ``rx_busy[rx_alloc]`` is low; the counter then advances. ``flush`` reloads it from ``rx_next_slot``, which counts the RDs that really left.
 - Row commands: ACT for the oldest entry whose bank is idle, PREpb for a bank whose open row no queued entry wants while another entry waits for it, and refresh. Same-bank refresh issues REFsb to bank index ``b`` in all groups once per ``t_refi/4`` (halved with ``refresh_2x``), postponed by up to four intervals while queued entries use bank index ``b``. ``refresh_ab`` selects REFab once per ``t_refi`` instead.
 - ``hold``, ``phy_hold`` or a low ``init_done`` give an empty command word (all ``cs_n`` high, no CAS). Timers keep running.

@@ -518,6 +518,30 @@ module ddrc_cmd
     .pick  (pre_pick)
   );
 
+  // RUN START
+  // A run of CAS commands that starts on an idle data bus, while other
+  // entries still wait for their row, is held for two cycles. A sequential
+  // stream opens a row in every bank group at its start, and tFAW delays the
+  // fifth ACT by two cycles, so a run started at tRCD would break after four
+  // bursts and every later bank change would find the queue two cycles short.
+  logic [QUEUE_DEPTH-1:0] row_wanted;
+  logic                   row_wait_q;      // an entry waits for an ACT or PRE
+  logic [1:0]             cas_older_q;     // CAS two and three cycles back
+  logic [1:0]             run_wait_q;
+  logic                   run_hold;
+
+  assign row_wanted = valid_q & (rd_pending_q | wr_pending_q) & ~hit_q;
+
+  always_ff @(posedge clk) begin
+    if (rst || flush) begin
+      row_wait_q <= 1'b0;
+    end else begin
+      row_wait_q <= |row_wanted;
+    end
+  end
+
+  assign run_hold = row_wait_q & !cas_prev_q & !(|cas_older_q) & (run_wait_q != 2'd2);
+
   // STAGE TWO: GO
   logic issue;
   logic allow_cas;
@@ -538,7 +562,7 @@ module ddrc_cmd
 
   // Refresh goes first, then an ACT, then a PRE
   assign rfsh_go  = allow_rfsh & rfsh_valid_q;
-  assign cas_go   = allow_cas & (|cas_ready_q);
+  assign cas_go   = allow_cas & (|cas_ready_q) & !run_hold;
   assign act_wins = allow_act & (|act_ready_q);
   assign act_go   = act_wins & !rfsh_go;
   assign pre_go   = (allow_pre & (|pre_ready_q) & !act_wins & !rfsh_go)
@@ -730,6 +754,20 @@ module ddrc_cmd
       refsb_prev_q <= refsb_go;
       refab_prev_q <= refab_go;
       row_prev_q   <= rfsh_go | act_go | pre_go;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || flush) begin
+      cas_older_q <= '0;
+      run_wait_q  <= '0;
+    end else begin
+      cas_older_q <= {cas_older_q[0], cas_prev_q};
+      if (allow_cas && (|cas_ready_q) && run_hold) begin
+        run_wait_q <= run_wait_q + 1'b1;
+      end else begin
+        run_wait_q <= '0;
+      end
     end
   end
 
