@@ -3,6 +3,7 @@
   "files": [
     "rtl/ddrc_pkg.sv",
     "rtl/ddrc_axi_port.sv",
+    "rtl/ddrc_clock_gate.sv",
     "rtl/ddrc_cmd.sv",
     "rtl/ddrc_cmd_bank.sv",
     "rtl/ddrc_cmd_pick.sv",

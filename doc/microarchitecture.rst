@@ -15,7 +15,7 @@ Conventions
 Request path
 ------------
 
-``ddrc_axi_port`` has two capture registers per AXI channel, one for each copy, marked ``keep``. Parity (one bit over AW and AR fields, one bit per W byte) is made from the pin values and captured with them. A copy's ready output in cycle ``t`` (``resp.aw_ready``, ``w_ready``, ``ar_ready``) passes the response compare, is registered into the ready pin in ``t+1``, and a transfer in ``t+1`` is presented to the copies as ``aw_valid`` (``w_valid``, ``ar_valid``) in ``t+2``. A copy must accept everything that it has made ready for, so its intake keeps two entries of room behind each ready.
+``ddrc_axi_port`` has two capture registers per AXI channel, one for each copy, marked ``keep``, each behind a clock gate of its own (``ddrc_clock_gate``). Parity (one bit over AW and AR fields, one bit per W byte) is made from the pin values and captured with them. A copy's ready output in cycle ``t`` (``resp.aw_ready``, ``w_ready``, ``ar_ready``) passes the response compare, is registered into the ready pin in ``t+1``, and a transfer in ``t+1`` is presented to the copies as ``aw_valid`` (``w_valid``, ``ar_valid``) in ``t+2``. A copy must accept everything that it has made ready for, so its intake keeps two entries of room behind each ready.
 
 ``ddrc_frontend`` splits each AXI transaction into burst requests (``breq_t``), one per 64-byte burst that the transaction touches, in address order. A FIXED read gives one request for all of its beats (AXI4 allows at most 16); a FIXED write gives one request per beat, each a partial write. A WRAP write that comes back into its first burst adds its wrapped beats to that burst's request, so a write to one burst is always one request. A read request lists its beats (``offset``, ``size``, ``beats``, ``hold_half``); ``hold_half`` is set when a WRAP container is under 64 bytes or the burst is FIXED. W beats are gathered into the W staging buffer, two burst-sized entries of data, strobes and byte parity. A write burst becomes a request only when all of its beats are in staging, so ``partial`` (strobes not all set over the 64 bytes) is known. Each write request takes a free WB slot at that moment. A scrub request takes a WB slot and a staging entry with no strobes.
 
@@ -64,7 +64,7 @@ The DFI command registers are three voted copies. A command word loads them only
 Responses
 ---------
 
-The response compare covers ``resp`` (R beat with its tag and burst end, B, and the three ready outputs). When the copies agree, ``resp_taken`` is high and ``ddrc_axi_port`` pushes the R beat into an eight-entry R queue (its head is the R output register) and the B into a two-entry B queue. ``r_space`` and ``b_space`` are registered and count the free entries after the beats already presented. A mismatch holds everything back (the ready pins fall) and recovery starts.
+The response compare covers ``resp`` (R beat with its tag and burst end, B, and the three ready outputs). When the copies agree, ``resp_taken`` is high and ``ddrc_axi_port`` pushes the R beat into a seven-entry R queue (its head is the R output register) and the B into a two-entry B queue. Seven entries are what one beat per cycle needs: a free entry reaches the R builder as ``r_space`` a cycle later, and the beat that it lets through is pushed five cycles after that. ``r_space`` and ``b_space`` are registered and count the free entries after the beats already presented. A mismatch holds everything back (the ready pins fall) and recovery starts.
 
 B for a write transaction is presented when ``wb_sent`` (or a retire) has been seen for every burst of the transaction and every older write transaction with the same ID has had its B taken. BRESP is SLVERR if any burst was retired without a write. RRESP is SLVERR on every beat served from a 32-byte half whose data was uncorrectable.
 

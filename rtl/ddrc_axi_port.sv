@@ -51,7 +51,7 @@ module ddrc_axi_port
   output logic                b_space
 );
 
-  localparam int R_DEPTH  = 8;
+  localparam int R_DEPTH  = 7;
   localparam int R_BUFFER = R_DEPTH - 1;   // entries behind the output register
 
   typedef struct packed {
@@ -130,8 +130,10 @@ module ddrc_axi_port
   end
 
   // CAPTURE FOR COPY A
-  // The capture blocks carry keep so that synthesis never merges the two
-  // copies' registers, which would remove the redundancy.
+  // Each copy has its own capture registers and clock gates, marked keep so
+  // that synthesis never merges the two copies' registers, which would
+  // remove the redundancy. Test enables are tied low here and joined to
+  // scan_en when the scan flops are swapped in.
   logic aw_take;
   logic w_take;
   logic ar_take;
@@ -146,6 +148,33 @@ module ddrc_axi_port
   axi_addr_t aw_a_q;
   axi_w_t    w_a_q;
   axi_addr_t ar_a_q;
+  logic      aw_clk_a;
+  logic      w_clk_a;
+  logic      ar_clk_a;
+
+  (* keep *)
+  ddrc_clock_gate u_aw_gate_a (
+    .clk         (clk),
+    .enable      (aw_take),
+    .test_enable (1'b0),
+    .gclk        (aw_clk_a)
+  );
+
+  (* keep *)
+  ddrc_clock_gate u_w_gate_a (
+    .clk         (clk),
+    .enable      (w_take),
+    .test_enable (1'b0),
+    .gclk        (w_clk_a)
+  );
+
+  (* keep *)
+  ddrc_clock_gate u_ar_gate_a (
+    .clk         (clk),
+    .enable      (ar_take),
+    .test_enable (1'b0),
+    .gclk        (ar_clk_a)
+  );
 
   (* keep *)
   always_ff @(posedge clk) begin
@@ -161,16 +190,18 @@ module ddrc_axi_port
   end
 
   (* keep *)
-  always_ff @(posedge clk) begin
-    if (aw_take) begin
-      aw_a_q <= aw_pin;
-    end
-    if (w_take) begin
-      w_a_q <= w_pin;
-    end
-    if (ar_take) begin
-      ar_a_q <= ar_pin;
-    end
+  always_ff @(posedge aw_clk_a) begin
+    aw_a_q <= aw_pin;
+  end
+
+  (* keep *)
+  always_ff @(posedge w_clk_a) begin
+    w_a_q <= w_pin;
+  end
+
+  (* keep *)
+  always_ff @(posedge ar_clk_a) begin
+    ar_a_q <= ar_pin;
   end
 
   // CAPTURE FOR COPY B
@@ -180,6 +211,33 @@ module ddrc_axi_port
   axi_addr_t aw_b_q;
   axi_w_t    w_b_q;
   axi_addr_t ar_b_q;
+  logic      aw_clk_b;
+  logic      w_clk_b;
+  logic      ar_clk_b;
+
+  (* keep *)
+  ddrc_clock_gate u_aw_gate_b (
+    .clk         (clk),
+    .enable      (aw_take),
+    .test_enable (1'b0),
+    .gclk        (aw_clk_b)
+  );
+
+  (* keep *)
+  ddrc_clock_gate u_w_gate_b (
+    .clk         (clk),
+    .enable      (w_take),
+    .test_enable (1'b0),
+    .gclk        (w_clk_b)
+  );
+
+  (* keep *)
+  ddrc_clock_gate u_ar_gate_b (
+    .clk         (clk),
+    .enable      (ar_take),
+    .test_enable (1'b0),
+    .gclk        (ar_clk_b)
+  );
 
   (* keep *)
   always_ff @(posedge clk) begin
@@ -195,16 +253,18 @@ module ddrc_axi_port
   end
 
   (* keep *)
-  always_ff @(posedge clk) begin
-    if (aw_take) begin
-      aw_b_q <= aw_pin;
-    end
-    if (w_take) begin
-      w_b_q <= w_pin;
-    end
-    if (ar_take) begin
-      ar_b_q <= ar_pin;
-    end
+  always_ff @(posedge aw_clk_b) begin
+    aw_b_q <= aw_pin;
+  end
+
+  (* keep *)
+  always_ff @(posedge w_clk_b) begin
+    w_b_q <= w_pin;
+  end
+
+  (* keep *)
+  always_ff @(posedge ar_clk_b) begin
+    ar_b_q <= ar_pin;
   end
 
   assign aw_valid_a = aw_valid_a_q;
@@ -222,10 +282,15 @@ module ddrc_axi_port
 
   // R QUEUE
   // The output register is the head. Beats that arrive while it is busy wait
-  // in a ring of seven entries behind it. Ring writes do not wait for the
-  // compare result: a beat that is not pushed only writes a free entry.
+  // in a ring of six entries behind it. Seven entries are what the credit
+  // loop needs at one beat per cycle: a free entry reaches the R builder as
+  // r_space one cycle later, and its beat is pushed five cycles after that.
+  // Ring writes do not wait for the compare result: a beat that is not
+  // pushed only writes a free entry. Every ring entry and the head have a
+  // clock gate of their own in place of a load multiplexer.
   r_beat_t                          r_in;
-  r_beat_t                          r_head_next;
+  r_beat_t                          r_ring_out;
+  r_head_t                          r_head_next;
   r_head_t                          r_head_q;
   logic                             r_head_valid_q;
   r_beat_t [R_BUFFER-1:0]           r_ring_q;
@@ -239,6 +304,8 @@ module ddrc_axi_port
   logic                             r_to_head;
   logic                             r_to_ring;
   logic                             r_from_ring;
+  logic                             r_head_load;
+  logic                             r_head_clk;
 
   assign r_in.id   = resp.r_id;
   assign r_in.data = resp.r_data;
@@ -252,6 +319,7 @@ module ddrc_axi_port
   assign r_from_ring  = r_head_free & !r_ring_empty;
   assign r_to_head    = r_head_free & r_ring_empty;
   assign r_to_ring    = !r_to_head;
+  assign r_head_load  = r_from_ring | (r_to_head & resp.r_valid);
 
   function automatic logic [2:0] ring_next(input logic [2:0] index);
     return (index == 3'(R_BUFFER - 1)) ? 3'd0 : index + 3'd1;
@@ -275,14 +343,47 @@ module ddrc_axi_port
     end
   end
 
-  assign r_head_next = r_from_ring ? r_ring_q[r_read_q] : r_in;
+  for (genvar i = 0; i < R_BUFFER; i++) begin : g_ring
+    logic    entry_clk;
+    r_beat_t entry_q;
 
-  always_ff @(posedge clk) begin
-    if (r_from_ring || (r_to_head && resp.r_valid)) begin
-      r_head_q.id   <= r_head_next.id;
-      r_head_q.data <= r_head_next.data;
-      r_head_q.resp <= r_head_next.resp;
+    ddrc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (resp.r_valid & r_to_ring & (r_write_q == 3'(i))),
+      .test_enable (1'b0),
+      .gclk        (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_q <= r_in;
     end
+
+    assign r_ring_q[i] = entry_q;
+  end
+
+  assign r_ring_out = r_ring_q[r_read_q];
+
+  always_comb begin
+    if (r_from_ring) begin
+      r_head_next.id   = r_ring_out.id;
+      r_head_next.data = r_ring_out.data;
+      r_head_next.resp = r_ring_out.resp;
+    end else begin
+      r_head_next.id   = r_in.id;
+      r_head_next.data = r_in.data;
+      r_head_next.resp = r_in.resp;
+    end
+  end
+
+  ddrc_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (r_head_load),
+    .test_enable (1'b0),
+    .gclk        (r_head_clk)
+  );
+
+  always_ff @(posedge r_head_clk) begin
+    r_head_q <= r_head_next;
   end
 
   // RLAST is reset on its own, so that it is never unknown at the pin
@@ -291,16 +392,8 @@ module ddrc_axi_port
   always_ff @(posedge clk) begin
     if (rst) begin
       r_head_last_q <= 1'b0;
-    end else if (r_from_ring || (r_to_head && resp.r_valid)) begin
-      r_head_last_q <= r_head_next.last;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < R_BUFFER; i++) begin
-      if (resp.r_valid && r_to_ring && r_write_q == 3'(i)) begin
-        r_ring_q[i] <= r_in;
-      end
+    end else if (r_head_load) begin
+      r_head_last_q <= r_from_ring ? r_ring_out.last : r_in.last;
     end
   end
 

@@ -238,12 +238,12 @@ module ddrc_cmd
     end
   end
 
+  // Every use of the input register is qualified by in_valid_q, so it loads
+  // in every cycle and enq_valid only reaches the valid bit.
   always_ff @(posedge clk) begin
-    if (enq_valid) begin
-      in_req_q        <= enq_req;
-      in_tag_q        <= enq_tag;
-      in_data_ready_q <= enq_data_now;
-    end
+    in_req_q        <= enq_req;
+    in_tag_q        <= enq_tag;
+    in_data_ready_q <= enq_data_now;
   end
 
   logic [4:0]  in_bank;
@@ -673,11 +673,32 @@ module ddrc_cmd
     end
   end
 
+  // The request and tag of an entry change only when it is allocated, so
+  // each entry has a clock gate in place of a load multiplexer.
+  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_store
+    logic             entry_clk;
+    breq_t            stored_req_q;
+    logic [TAG_W-1:0] stored_tag_q;
+
+    ddrc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (alloc[i]),
+      .test_enable (1'b0),
+      .gclk        (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      stored_req_q <= in_req_q;
+      stored_tag_q <= in_tag_q;
+    end
+
+    assign req_q[i] = stored_req_q;
+    assign tag_q[i] = stored_tag_q;
+  end
+
   always_ff @(posedge clk) begin
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
       if (alloc[i]) begin
-        req_q[i]        <= in_req_q;
-        tag_q[i]        <= in_tag_q;
         rd_pending_q[i] <= !in_writes | (in_rmw & !in_data_now);
         wr_pending_q[i] <= in_writes & in_data_now;
         hit_q[i]        <= in_hit;
@@ -834,11 +855,12 @@ module ddrc_cmd
     end
   end
 
+  assign cas_addr = cas_req.addr;
+
   // Fields of a CAS that does not go are zero
   always_ff @(posedge clk) begin
     cas_write  <= cas_go & cas_is_write;
     cas_rmw    <= cas_go & !cas_is_write & cas_entry_writes;
-    cas_addr   <= cas_go ? cas_entry.addr : '0;
     cas_tag    <= cas_go ? cas_entry_tag : '0;
     cas_req    <= cas_go ? cas_entry : '0;
     retire_tag <= retire_entry_tag;

@@ -149,12 +149,23 @@ module ddrc_cmd_bank (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < 32; b++) begin
-      if (act_here[b]) begin
-        open_row_q[b] <= cmd_act_row;
-      end
+  // A row is written only by an ACT to its bank, through a clock gate of its own
+  for (genvar b = 0; b < 32; b++) begin : g_row
+    logic        row_clk;
+    logic [15:0] row_q;
+
+    ddrc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (act_here[b]),
+      .test_enable (1'b0),
+      .gclk        (row_clk)
+    );
+
+    always_ff @(posedge row_clk) begin
+      row_q <= cmd_act_row;
     end
+
+    assign open_row_q[b] = row_q;
   end
 
   assign open_now = (open_q | act_here) & ~pre_here;
