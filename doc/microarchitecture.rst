@@ -33,11 +33,19 @@ Command unit
 - Column commands: FR-FCFS over entries whose bank is open on their row and whose timers allow it. A read may not pass an older read of the same ID. A request may not pass an older request to the same burst. A read-modify-write entry issues its RD first and its WR only after ``data_ready`` names its WB slot.
 - A run of CAS commands that starts on an idle data bus (no CAS in the last three cycles) waits two cycles when another queued entry still needs its row opened. A sequential stream opens a row in all eight groups at its start, and tFAW puts the fifth ACT two cycles behind, so a run started at tRCD would stop after four bursts. The two cycles also give the queue enough lead to open the next bank of a stream before its first CAS.
 - A RD takes the RX slot ``rx_alloc`` (a counter) and only if ``rx_busy[rx_alloc]`` is low; the counter then advances. ``flush`` reloads it from ``rx_next_slot``, which counts the RDs that really left.
-- Row commands: ACT for the oldest entry whose bank is idle, PREpb for a bank whose open row no queued entry wants while another entry waits for it, and refresh. Same-bank refresh issues REFsb to bank index ``b`` in all groups once per ``t_refi/4`` (halved with ``refresh_2x``), postponed by up to four intervals while queued entries use bank index ``b``. ``refresh_ab`` selects REFab once per ``t_refi`` instead.
+- Row commands: ACT for the oldest entry whose bank is idle, PREpb for a bank whose open row no queued entry wants while another entry waits for it (the lowest such bank first), and refresh. Same-bank refresh issues REFsb to bank index ``b`` in all groups once per ``t_refi/4`` (halved with ``refresh_2x``), postponed by up to four intervals while queued entries use bank index ``b``. ``refresh_ab`` selects REFab once per ``t_refi`` instead.
 - ``hold``, ``phy_hold`` or a low ``init_done`` give an empty command word (all ``cs_n`` high, no CAS). Timers keep running.
 - ``flush`` empties the queue and resets bank state and timers. The unit then issues PREab, waits ``t_rp``, issues REFab, waits ``t_rfc_ab`` and resumes. Replayed requests arrive on the enqueue port meanwhile.
 - ``data_skip`` with a slot retires that entry without a WR; the command word carries ``retire`` and ``retire_tag`` in that cycle.
-- ``cas_req`` is the request of the CAS in the word, for the front end's RX slot table.
+- ``cas_req`` is the request of the CAS in the word, for the front end's RX slot table. Only its address is zeroed when no CAS goes, because only the address is compared (as ``cas_addr``). The front end reads the other fields with a RD alone.
+
+Queue and bank state:
+
+- An entry's request, tag and dependency bits change only when it is allocated, and each entry loads them through its own ``ddrc_clock_gate``. The dependency bits are not cleared when the entry that they name leaves. A bit that names an entry allocated again since is masked with the age order, because the new occupant is younger.
+- Each entry keeps a hit bit and an open bit for its bank. Both are set at allocation from the bank state and follow each ACT, PREpb and PREab of that bank one cycle late. Because a CAS needs an open bank and an ACT a closed one, one lookup of a per-bank vector serves both, and the open bit tells them apart. In the cycle after a PRE the vector leaves out ACT readiness for that bank, because the hit bits still show it open.
+- PRE readiness is kept per bank rather than per entry, from two per-bank flags: an entry misses the open row and is free to issue, or it misses and waits for an older entry.
+- Each bank's open row loads through its own clock gate on an ACT to that bank.
+- The PRE timer of every bank and the RD timer of every group keep the longer of the running count and a new CAS spacing. One CAS is taken in per cycle, so a single compare, on the count of the CAS bank or group, serves them all.
 
 Read path
 ---------

@@ -80,11 +80,13 @@ module ddrc_cmd
   logic [QUEUE_DEPTH-1:0]                  rd_pending_q;   // next CAS is a RD
   logic [QUEUE_DEPTH-1:0]                  wr_pending_q;   // data in the WB, next CAS is a WR
   logic [QUEUE_DEPTH-1:0]                  hit_q;          // row is the open row of its bank
+  logic [QUEUE_DEPTH-1:0]                  open_q;         // bank is open, on any row
   logic [QUEUE_DEPTH-1:0][QUEUE_DEPTH-1:0] dep_q;          // older entries that must leave first
   logic [QUEUE_DEPTH-1:0]                  blocked_q;      // an older entry in dep_q is still queued
   logic [AGE_BITS-1:0]                     age_q;
 
   logic [QUEUE_DEPTH-1:0][4:0]             entry_bank;     // {bank, bank group}
+  logic [QUEUE_DEPTH-1:0][1:0]             entry_index;    // bank
   logic [QUEUE_DEPTH-1:0][31:0]            entry_bank_hot;
   logic [QUEUE_DEPTH-1:0][15:0]            entry_row;
   logic [QUEUE_DEPTH-1:0]                  entry_writes;   // write, partial write or scrub
@@ -92,6 +94,7 @@ module ddrc_cmd
 
   for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_entry
     assign entry_bank[i]   = {map_ba(req_q[i].addr), map_bg(req_q[i].addr)};
+    assign entry_index[i]  = map_ba(req_q[i].addr);
     assign entry_row[i]    = map_row(req_q[i].addr);
     assign entry_writes[i] = req_q[i].write | req_q[i].partial | req_q[i].scrub;
 
@@ -252,6 +255,7 @@ module ddrc_cmd
   logic        in_writes;
   logic        in_data_now;
   logic        in_hit;
+  logic        in_open;
 
   assign in_bank     = {map_ba(in_req_q.addr), map_bg(in_req_q.addr)};
   assign in_row      = map_row(in_req_q.addr);
@@ -268,6 +272,8 @@ module ddrc_cmd
       in_hit = bank_open[in_bank] & (bank_row[in_bank] == in_row);
     end
   end
+
+  assign in_open = bank_open[in_bank];
 
   // ALLOCATION
   logic [QUEUE_DEPTH-1:0] free_entries;
@@ -297,14 +303,15 @@ module ddrc_cmd
 
   // STAGE ONE: PER-BANK STATE
   logic [31:0]            in_bank_hot;
-  logic [31:0]            bank_used;
   logic [31:0]            bank_hit;       // a queued or arriving entry hits the open row
   logic [31:0]            bank_hit_free;  // the same, leaving out entries that wait for older ones
   logic [31:0]            fresh;          // activated in the previous cycle, hit bits not yet valid
+  logic [31:0]            closing;        // precharged in the previous cycle, open bits not yet valid
   logic [3:0]             act_block;
   logic [3:0]             cas_block;
   logic [31:0]            cas_bank_ready;
   logic [31:0]            act_bank_ready;
+  logic [31:0]            column_bank_ready;
   logic [31:0]            pre_bank_free;
   logic [31:0]            pre_bank_idle;
   logic [RX_SLOT_W-1:0]   rx_alloc_q;
@@ -317,21 +324,39 @@ module ddrc_cmd
     for (int b = 0; b < 32; b++) begin
       in_bank_hot[b] = in_valid_q & (in_bank == 5'(b));
       fresh[b]       = act_prev_q & (row_bank_prev_q == 5'(b));
+      closing[b]     = (pre_prev_q & (row_bank_prev_q == 5'(b))) | preab_prev_q;
     end
   end
+
+  // Banks with a queued entry that misses the open row, split by whether the
+  // entry waits for an older one
+  logic [31:0] pre_want_free;
+  logic [31:0] pre_want_idle;
 
   always_comb begin
     bank_hit      = in_bank_hot;
     bank_hit_free = in_bank_hot;
-    bank_used     = in_bank_hot;
+    pre_want_free = '0;
+    pre_want_idle = '0;
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      bank_used     = bank_used | (entry_bank_hot[i] & {32{valid_q[i]}});
+      logic miss;
+      miss = valid_q[i] & (rd_pending_q[i] | wr_pending_q[i]) & !hit_q[i];
       bank_hit      = bank_hit | (entry_bank_hot[i] & {32{valid_q[i] & hit_q[i]}});
       bank_hit_free = bank_hit_free | (entry_bank_hot[i] & {32{valid_q[i] & hit_q[i] & !blocked_q[i]}});
+      pre_want_free = pre_want_free | (entry_bank_hot[i] & {32{miss & !blocked_q[i]}});
+      pre_want_idle = pre_want_idle | (entry_bank_hot[i] & {32{miss & blocked_q[i]}});
     end
-    for (int r = 0; r < 4; r++) begin
-      interest[r] = |bank_used[8 * r +: 8];
+  end
+
+  // Bank indices in use, for the refresh target
+  for (genvar r = 0; r < 4; r++) begin : g_interest
+    logic [QUEUE_DEPTH-1:0] used;
+
+    for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_used
+      assign used[i] = valid_q[i] & (entry_index[i] == 2'(r));
     end
+
+    assign interest[r] = (in_valid_q & (in_bank[4:3] == 2'(r))) | (|used);
   end
 
   always_comb begin
@@ -343,6 +368,7 @@ module ddrc_cmd
       head_here[b]      = head_miss_q & (head_bank_q == 5'(b));
       cas_bank_ready[b] = bank_cas_ok[b] & !fresh[b] & !cas_block[b / 8] & !head_here[b];
       act_bank_ready[b] = bank_act_ok[b] & !act_block[b / 8];
+      column_bank_ready[b] = cas_bank_ready[b] | (act_bank_ready[b] & !closing[b]);
       pre_bank_free[b]  = bank_pre_ok[b] & !fresh[b] & !ab_active & (!bank_hit_free[b] | head_here[b]);
       pre_bank_idle[b]  = pre_bank_free[b] & !bank_hit[b];
     end
@@ -389,32 +415,35 @@ module ddrc_cmd
 
   assign rx_ok = !rx_busy[rx_alloc_q];
 
-  // STAGE ONE: PER-ENTRY READINESS
+  // STAGE ONE: READINESS
   // Open-page policy: a row is closed only for an entry that misses it, and
   // not while another entry hits it. Hits of entries that wait for older ones
   // are ignored when the entry that misses is free to issue, or a younger
-  // entry could hold the row that an older one needs closed.
+  // entry could hold the row that an older one needs closed. PRE readiness
+  // is kept per bank, and the lowest ready bank is precharged first.
+  //
+  // A CAS needs an open bank and an ACT a closed one, so one lookup per entry
+  // serves both, and the entry's own open bit tells them apart. The open and
+  // hit bits follow a PRE one cycle late, so an ACT waits out that cycle.
   logic [QUEUE_DEPTH-1:0] cas_ready_d;
   logic [QUEUE_DEPTH-1:0] act_ready_d;
-  logic [QUEUE_DEPTH-1:0] pre_ready_d;
+  logic [31:0]            pre_ready_d;    // per bank
+
+  assign pre_ready_d = (pre_want_free & pre_bank_free) | (pre_want_idle & pre_bank_idle);
 
   for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_ready
     logic       wants_cas;
     logic       cas_free;
-    logic       pre_free;
-    logic       pre_idle;
+    logic       column_free;
     logic [2:0] group;
 
     assign wants_cas      = valid_q[i] & (rd_pending_q[i] | wr_pending_q[i]);
     assign group          = entry_bank[i][2:0];
     assign cas_free       = (rd_pending_q[i] & group_rd_ok[group] & rx_ok)
                           | (wr_pending_q[i] & group_wr_ok[group]);
-    assign pre_free       = |(entry_bank_hot[i] & pre_bank_free);
-    assign pre_idle       = |(entry_bank_hot[i] & pre_bank_idle);
-    assign cas_ready_d[i] = wants_cas & hit_q[i] & !blocked_q[i] & cas_free
-                          & (|(entry_bank_hot[i] & cas_bank_ready));
-    assign act_ready_d[i] = wants_cas & (|(entry_bank_hot[i] & act_bank_ready));
-    assign pre_ready_d[i] = wants_cas & !hit_q[i] & (blocked_q[i] ? pre_idle : pre_free);
+    assign column_free    = |(entry_bank_hot[i] & column_bank_ready);
+    assign cas_ready_d[i] = wants_cas & hit_q[i] & !blocked_q[i] & cas_free & column_free;
+    assign act_ready_d[i] = wants_cas & !open_q[i] & column_free;
   end
 
   // STAGE ONE: REFRESH COMMAND
@@ -463,7 +492,7 @@ module ddrc_cmd
   // STAGE ONE REGISTERS
   logic [QUEUE_DEPTH-1:0] cas_ready_q;
   logic [QUEUE_DEPTH-1:0] act_ready_q;
-  logic [QUEUE_DEPTH-1:0] pre_ready_q;
+  logic [31:0]            pre_ready_q;
   logic                   rfsh_valid_q;
   logic [1:0]             rfsh_kind_q;
 
@@ -487,12 +516,11 @@ module ddrc_cmd
   end
 
   // STAGE TWO: PICK
-  // The oldest entry of each kind is picked from the registered ready bits
-  // alone. Whether it goes is decided alongside, from the rules against the
+  // The oldest CAS and ACT entries and the lowest PRE bank are picked from
+  // the registered ready bits alone. Whether it goes is decided alongside, from the rules against the
   // previous command.
   logic [QUEUE_DEPTH-1:0] cas_pick;
   logic [QUEUE_DEPTH-1:0] act_pick;
-  logic [QUEUE_DEPTH-1:0] pre_pick;
 
   ddrc_cmd_pick #(
     .QUEUE_DEPTH (QUEUE_DEPTH)
@@ -510,13 +538,6 @@ module ddrc_cmd
     .pick  (act_pick)
   );
 
-  ddrc_cmd_pick #(
-    .QUEUE_DEPTH (QUEUE_DEPTH)
-  ) u_pre_pick (
-    .ready (pre_ready_q),
-    .older (older),
-    .pick  (pre_pick)
-  );
 
   // RUN START
   // A run of CAS commands that starts on an idle data bus, while other
@@ -592,6 +613,11 @@ module ddrc_cmd
     act_bank         = '0;
     act_row          = '0;
     pre_bank         = '0;
+    for (int b = 31; b >= 0; b--) begin
+      if (pre_ready_q[b]) begin
+        pre_bank = 5'(b);
+      end
+    end
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
       cas_entry        = cas_entry | (req_q[i] & {$bits(breq_t){cas_pick[i]}});
       cas_entry_tag    = cas_entry_tag | (tag_q[i] & {TAG_W{cas_pick[i]}});
@@ -600,7 +626,6 @@ module ddrc_cmd
       cas_is_write     = cas_is_write | (wr_pending_q[i] & cas_pick[i]);
       act_bank         = act_bank | (entry_bank[i] & {5{act_pick[i]}});
       act_row          = act_row | (entry_row[i] & {16{act_pick[i]}});
-      pre_bank         = pre_bank | (entry_bank[i] & {5{pre_pick[i]}});
     end
   end
 
@@ -652,7 +677,7 @@ module ddrc_cmd
     queued_after_cas = valid_q & ~(cas_pick & (wr_pending_q | ~entry_writes));
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
       logic [QUEUE_DEPTH-1:0] waits_for;
-      waits_for = alloc[i] ? dep_new : dep_q[i];
+      waits_for = alloc[i] ? dep_new : (dep_q[i] & older[i]);
       if (cas_go) begin
         blocked_next[i] = |(waits_for & queued_after_cas);
       end else begin
@@ -673,12 +698,16 @@ module ddrc_cmd
     end
   end
 
-  // The request and tag of an entry change only when it is allocated, so
-  // each entry has a clock gate in place of a load multiplexer.
+  // The request, tag and dependencies of an entry change only when it is
+  // allocated, so each entry has a clock gate in place of a load
+  // multiplexer. A dependency on an entry that has since left and been
+  // allocated again is masked with the age order, since the new entry is
+  // younger.
   for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_store
-    logic             entry_clk;
-    breq_t            stored_req_q;
-    logic [TAG_W-1:0] stored_tag_q;
+    logic                   entry_clk;
+    breq_t                  stored_req_q;
+    logic [TAG_W-1:0]       stored_tag_q;
+    logic [QUEUE_DEPTH-1:0] stored_dep_q;
 
     ddrc_clock_gate u_gate (
       .clk         (clk),
@@ -690,10 +719,12 @@ module ddrc_cmd
     always_ff @(posedge entry_clk) begin
       stored_req_q <= in_req_q;
       stored_tag_q <= in_tag_q;
+      stored_dep_q <= dep_new;
     end
 
     assign req_q[i] = stored_req_q;
     assign tag_q[i] = stored_tag_q;
+    assign dep_q[i] = stored_dep_q;
   end
 
   always_ff @(posedge clk) begin
@@ -702,7 +733,7 @@ module ddrc_cmd
         rd_pending_q[i] <= !in_writes | (in_rmw & !in_data_now);
         wr_pending_q[i] <= in_writes & in_data_now;
         hit_q[i]        <= in_hit;
-        dep_q[i]        <= dep_new;
+        open_q[i]       <= in_open;
       end else begin
         if (cas_go && cas_pick[i]) begin
           rd_pending_q[i] <= 1'b0;
@@ -712,9 +743,12 @@ module ddrc_cmd
         end
         // Hits follow an ACT one cycle late, while the bank counts as fresh
         if (act_prev_q && entry_bank[i] == row_bank_prev_q) begin
-          hit_q[i] <= (entry_row[i] == row_row_prev_q);
+          hit_q[i]  <= (entry_row[i] == row_row_prev_q);
+          open_q[i] <= 1'b1;
+        end else if ((pre_prev_q && entry_bank[i] == row_bank_prev_q) || preab_prev_q) begin
+          hit_q[i]  <= 1'b0;
+          open_q[i] <= 1'b0;
         end
-        dep_q[i] <= dep_q[i] & ~alloc;
       end
     end
   end
@@ -857,12 +891,14 @@ module ddrc_cmd
 
   assign cas_addr = cas_req.addr;
 
-  // Fields of a CAS that does not go are zero
+  // Compared fields of a CAS that does not go are zero. The front end reads
+  // the rest of cas_req only with a RD.
   always_ff @(posedge clk) begin
     cas_write  <= cas_go & cas_is_write;
     cas_rmw    <= cas_go & !cas_is_write & cas_entry_writes;
     cas_tag    <= cas_go ? cas_entry_tag : '0;
-    cas_req    <= cas_go ? cas_entry : '0;
+    cas_req      <= cas_entry;
+    cas_req.addr <= cas_go ? cas_entry.addr : '0;
     retire_tag <= retire_entry_tag;
     if (!cas_go) begin
       cas_slot <= '0;

@@ -174,34 +174,49 @@ module ddrc_cmd_bank (
 
   // PER-BANK TIMERS
   // One counter serves t_rcd while the bank is open and t_rp while it is
-  // closed. The other holds the earliest PRE.
-  logic [31:0] bank_wait_ready;
-  logic [31:0] bank_pre_ready;
+  // closed. The other holds the earliest PRE. A CAS keeps the longer of the
+  // PRE count and its own spacing, and one compare serves every bank because
+  // one CAS is taken in per cycle. An ACT finds the PRE count run out, so it
+  // loads plainly.
+  logic [31:0]       bank_wait_ready;
+  logic [31:0]       bank_pre_ready;
+  logic [31:0][7:0]  bank_pre_count;
+  logic [7:0]        cas_pre_count;
+  logic [7:0]        cas_pre_dec;
+  logic [7:0]        cas_pre_cycles;
+  logic [7:0]        wait_cycles;
+
+  assign cas_pre_count  = bank_pre_count[cmd_cas_bank];
+  assign cas_pre_dec    = (cas_pre_count == '0) ? '0 : cas_pre_count - 1'b1;
+  assign cas_pre_cycles = (pre_cycles > cas_pre_dec) ? pre_cycles : cas_pre_dec;
+
+  // One row command per cycle, so the wait spacing is chosen once
+  assign wait_cycles = cmd_act ? t_rcd : t_rp;
 
   for (genvar b = 0; b < 32; b++) begin : g_bank
     logic wait_count_ready;
     logic pre_count_ready;
 
     ddrc_cmd_timer #(
-      .WIDTH    (8),
-      .MAX_LOAD (1'b0)
+      .WIDTH (8)
     ) u_wait (
       .clk    (clk),
       .clear  (clear),
       .load   (act_here[b] | pre_here[b]),
-      .cycles (act_here[b] ? t_rcd : t_rp),
-      .ready  (wait_count_ready)
+      .cycles (wait_cycles),
+      .ready  (wait_count_ready),
+      .count  ()
     );
 
     ddrc_cmd_timer #(
-      .WIDTH    (8),
-      .MAX_LOAD (1'b1)
+      .WIDTH (8)
     ) u_pre (
       .clk    (clk),
       .clear  (clear),
       .load   (act_here[b] | cas_here[b]),
-      .cycles (act_here[b] ? ras_cycles_q : pre_cycles),
-      .ready  (pre_count_ready)
+      .cycles (act_here[b] ? ras_cycles_q : cas_pre_cycles),
+      .ready  (pre_count_ready),
+      .count  (bank_pre_count[b])
     );
 
     assign bank_wait_ready[b] = wait_count_ready
@@ -213,49 +228,58 @@ module ddrc_cmd_bank (
   end
 
   // BANK GROUP TIMERS
-  logic [7:0] group_act_ready;
-  logic [7:0] group_rd_ready;
-  logic [7:0] group_wr_ready;
+  // The RD timer of the CAS group keeps the longer spacing, with one compare
+  // as for the PRE timers.
+  logic [7:0]      group_act_ready;
+  logic [7:0]      group_rd_ready;
+  logic [7:0]      group_wr_ready;
+  logic [7:0][7:0] group_rd_count;
+  logic [7:0]      rd_cycles;
+  logic [7:0]      cas_rd_count;
+  logic [7:0]      cas_rd_dec;
+  logic [7:0]      cas_rd_cycles;
+
+  assign rd_cycles     = cmd_cas_write ? wr_rd_cycles_q : t_ccd_l;
+  assign cas_rd_count  = group_rd_count[cmd_cas_bank[2:0]];
+  assign cas_rd_dec    = (cas_rd_count == '0) ? '0 : cas_rd_count - 1'b1;
+  assign cas_rd_cycles = (rd_cycles > cas_rd_dec) ? rd_cycles : cas_rd_dec;
 
   for (genvar g = 0; g < 8; g++) begin : g_group
     logic act_count_ready;
     logic rd_count_ready;
     logic wr_count_ready;
-    logic [7:0] rd_cycles;
-
-    assign rd_cycles = cmd_cas_write ? wr_rd_cycles_q : t_ccd_l;
 
     ddrc_cmd_timer #(
-      .WIDTH    (8),
-      .MAX_LOAD (1'b0)
+      .WIDTH (8)
     ) u_act (
       .clk    (clk),
       .clear  (clear),
       .load   (act_group[g]),
       .cycles (t_rrd_l),
-      .ready  (act_count_ready)
+      .ready  (act_count_ready),
+      .count  ()
     );
 
     ddrc_cmd_timer #(
-      .WIDTH    (8),
-      .MAX_LOAD (1'b1)
+      .WIDTH (8)
     ) u_rd (
       .clk    (clk),
       .clear  (clear),
       .load   (cas_group[g]),
-      .cycles (rd_cycles),
-      .ready  (rd_count_ready)
+      .cycles (cas_rd_cycles),
+      .ready  (rd_count_ready),
+      .count  (group_rd_count[g])
     );
 
     ddrc_cmd_timer #(
-      .WIDTH    (8),
-      .MAX_LOAD (1'b0)
+      .WIDTH (8)
     ) u_wr (
       .clk    (clk),
       .clear  (clear),
       .load   (cas_group[g] & cmd_cas_write),
       .cycles (t_ccd_l_wr),
-      .ready  (wr_count_ready)
+      .ready  (wr_count_ready),
+      .count  ()
     );
 
     assign group_act_ready[g] = act_count_ready & !(act_group[g] & longer_q.rrd_l);
@@ -275,47 +299,47 @@ module ddrc_cmd_bank (
   logic wr_ready;
 
   ddrc_cmd_timer #(
-    .WIDTH    (8),
-    .MAX_LOAD (1'b0)
+    .WIDTH (8)
   ) u_rrd_s (
     .clk    (clk),
     .clear  (clear),
     .load   (cmd_act),
     .cycles (t_rrd_s),
-    .ready  (act_count_ready)
+    .ready  (act_count_ready),
+    .count  ()
   );
 
   ddrc_cmd_timer #(
-    .WIDTH    (8),
-    .MAX_LOAD (1'b0)
+    .WIDTH (8)
   ) u_ccd_s (
     .clk    (clk),
     .clear  (clear),
     .load   (cmd_cas),
     .cycles (t_ccd_s),
-    .ready  (cas_count_ready)
+    .ready  (cas_count_ready),
+    .count  ()
   );
 
   ddrc_cmd_timer #(
-    .WIDTH    (8),
-    .MAX_LOAD (1'b0)
+    .WIDTH (8)
   ) u_wtr_s (
     .clk    (clk),
     .clear  (clear),
     .load   (cmd_cas & cmd_cas_write),
     .cycles (t_wtr_s),
-    .ready  (rd_count_ready)
+    .ready  (rd_count_ready),
+    .count  ()
   );
 
   ddrc_cmd_timer #(
-    .WIDTH    (8),
-    .MAX_LOAD (1'b0)
+    .WIDTH (8)
   ) u_rtw (
     .clk    (clk),
     .clear  (clear),
     .load   (cmd_cas & !cmd_cas_write),
     .cycles (t_rtw),
-    .ready  (wr_count_ready)
+    .ready  (wr_count_ready),
+    .count  ()
   );
 
   assign act_ready = act_count_ready & !(cmd_act & longer_q.rrd_s);
@@ -340,14 +364,14 @@ module ddrc_cmd_bank (
 
   for (genvar k = 0; k < 4; k++) begin : g_faw
     ddrc_cmd_timer #(
-      .WIDTH    (8),
-      .MAX_LOAD (1'b0)
+      .WIDTH (8)
     ) u_faw (
       .clk    (clk),
       .clear  (clear),
       .load   (cmd_act && faw_slot_q == 2'(k)),
       .cycles (t_faw),
-      .ready  (faw_ready[k])
+      .ready  (faw_ready[k]),
+      .count  ()
     );
   end
 
@@ -367,28 +391,28 @@ module ddrc_cmd_bank (
     assign refsb_here = cmd_refsb & (cmd_row_bank[4:3] == 2'(r));
 
     ddrc_cmd_timer #(
-      .WIDTH    (8),
-      .MAX_LOAD (1'b0)
+      .WIDTH (8)
     ) u_rfc_sb (
       .clk    (clk),
       .clear  (rst),
       .load   (refsb_here),
       .cycles (t_rfc_sb),
-      .ready  (rfc_sb_count_ready)
+      .ready  (rfc_sb_count_ready),
+      .count  ()
     );
 
     assign rfc_sb_ready[r] = rfc_sb_count_ready & !(refsb_here & longer_q.rfc_sb);
   end
 
   ddrc_cmd_timer #(
-    .WIDTH    (9),
-    .MAX_LOAD (1'b0)
+    .WIDTH (9)
   ) u_rfc_ab (
     .clk    (clk),
     .clear  (rst),
     .load   (cmd_refab),
     .cycles (t_rfc_ab),
-    .ready  (rfc_ab_count_ready)
+    .ready  (rfc_ab_count_ready),
+    .count  ()
   );
 
   assign rfc_ab_ready = rfc_ab_count_ready & !(cmd_refab & longer_q.rfc_ab);
