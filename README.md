@@ -35,8 +35,8 @@ Figures come from the commit named in each row. Targets are the customer's.
 
 | Target | Limit | Measured | Run / commit |
 |---|---|---|---|
-| Sequential workload, 100 x cycles per burst | <= 200 | 200.05 | bench `workload`, 67945d7 |
-| Read latency, last lane word to first R beat | <= 12 cycles | 11 | bench `latency`, 67945d7 |
+| Sequential workload, 100 x cycles per burst | <= 200 | 200.00 | bench `workload`, 8cae50f |
+| Read latency, last lane word to first R beat | <= 12 cycles | 11 | bench `latency`, 8cae50f |
 | Setup at SS after placement | within about 5% of 1.176 ns | -3,611 ps (ideal clocks, after resizing) | trial-1, fcfc619 |
 | Placed instances | about 50,000 (customer estimate); 100,000 planned | 175,400 synthesized cells at QUEUE_DEPTH 16 | trial-1, fcfc619 |
 | Starting utilization | 52% | 52.6% at global placement | ci-gp, 3b1aa0a |
@@ -45,6 +45,6 @@ Figures come from the commit named in each row. Targets are the customer's.
 | SLVT share | <= 35% | not yet measured | - |
 | Static IR drop | 2% per rail | not yet run | - |
 
-Closed: the specification and review table, the protocol models (both pass), the RTL of every unit at full size, the testbench with ten runs of which eight pass (latency, lanes, ordering, partial, ecc, faults, backpressure, regs), the flow through global placement with the early sign-off (sdc, constrained, exceptions and taps pass), and the four-state reset simulation (`scripts/reset_sim.sh`).
+Closed: the specification and review table, the protocol models (both pass), the RTL of every unit at full size, the testbench with ten runs of which nine pass (workload, latency, lanes, ordering, partial, ecc, faults, backpressure, regs), the flow through global placement with the early sign-off (sdc, constrained, exceptions and taps pass), and the four-state reset simulation (`scripts/reset_sim.sh`).
 
-Open, each with its row in `signoff/pending`: the `workload` run (200.05) and the `resets` run (a lane reset after the flush of a running recovery starts a second recovery instead of merging), timing after placement, the size against the planned 100,000 cells, clock trees, routing, GDS and every check after placement, coverage and mutants, and the hand-off views. Case C3 of the design review (reloading a copy whose captured request fails parity) is not built.
+Open, each with its row in `signoff/pending`: the `resets` run (a lane reset after the flush of a running recovery starts a second recovery instead of merging), timing after placement, the size against the planned 100,000 cells, clock trees, routing, GDS and every check after placement, coverage and mutants, and the hand-off views. Case C3 of the design review (reloading a copy whose captured request fails parity) is not built.
