@@ -282,9 +282,10 @@ module ddrc_axi_port
 
   // R QUEUE
   // The output register is the head. Beats that arrive while it is busy wait
-  // in a ring of six entries behind it. Seven entries are what the credit
-  // loop needs at one beat per cycle: a free entry reaches the R builder as
-  // r_space one cycle later, and its beat is pushed five cycles after that.
+  // in a ring of six entries behind it. Seven entries are what one beat per
+  // cycle needs, because a free entry reaches the R builder as r_space one
+  // cycle later and the beat that it lets through is pushed five cycles
+  // after that.
   // Ring writes do not wait for the compare result: a beat that is not
   // pushed only writes a free entry. Every ring entry and the head have a
   // clock gate of their own in place of a load multiplexer.

@@ -44,8 +44,9 @@ module ddrc_cmd
 );
 
   // The scheduler has two register stages. Stage one registers, for every
-  // entry, whether its CAS or its row command is legal in the next cycle.
-  // Stage two picks the oldest ready entry and loads the command word. A
+  // entry, whether its CAS or ACT is legal in the next cycle, and for every
+  // bank whether a PRE is. Stage two picks among them and loads the command
+  // word. A
   // ready bit is therefore one cycle old when used and does not know the
   // command picked in that cycle, so stage two keeps every rule that the
   // previous command could break: no CAS after a CAS, PRE or PREab, no ACT
@@ -86,7 +87,7 @@ module ddrc_cmd
   logic [AGE_BITS-1:0]                     age_q;
 
   logic [QUEUE_DEPTH-1:0][4:0]             entry_bank;     // {bank, bank group}
-  logic [QUEUE_DEPTH-1:0][1:0]             entry_index;    // bank
+  logic [QUEUE_DEPTH-1:0][1:0]             entry_index;    // bank index
   logic [QUEUE_DEPTH-1:0][31:0]            entry_bank_hot;
   logic [QUEUE_DEPTH-1:0][15:0]            entry_row;
   logic [QUEUE_DEPTH-1:0]                  entry_writes;   // write, partial write or scrub
@@ -424,7 +425,8 @@ module ddrc_cmd
   //
   // A CAS needs an open bank and an ACT a closed one, so one lookup per entry
   // serves both, and the entry's own open bit tells them apart. The open and
-  // hit bits follow a PRE one cycle late, so an ACT waits out that cycle.
+  // hit bits follow a PRE one cycle late, so in that cycle the lookup leaves
+  // out ACT readiness for the bank.
   logic [QUEUE_DEPTH-1:0] cas_ready_d;
   logic [QUEUE_DEPTH-1:0] act_ready_d;
   logic [31:0]            pre_ready_d;    // per bank
@@ -517,8 +519,8 @@ module ddrc_cmd
 
   // STAGE TWO: PICK
   // The oldest CAS and ACT entries and the lowest PRE bank are picked from
-  // the registered ready bits alone. Whether it goes is decided alongside, from the rules against the
-  // previous command.
+  // the registered ready bits alone. Whether a command goes is decided
+  // alongside, from the rules against the previous command.
   logic [QUEUE_DEPTH-1:0] cas_pick;
   logic [QUEUE_DEPTH-1:0] act_pick;
 
