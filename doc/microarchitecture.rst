@@ -15,7 +15,7 @@ Conventions
 Request path
 ------------
 
-``ddrc_axi_port`` has two capture registers per AXI channel, one for each copy, marked ``keep``. Parity (one bit over AW and AR fields, one bit per W byte) is made from the pin values and captured with them. A copy's ready output in cycle ``t`` (``resp.aw_ready``, ``w_ready``, ``ar_ready``) passes the response compare, is registered into the ready pin in ``t+1``, and a transfer in ``t+1`` is presented to the copies as ``aw_valid`` (``w_valid``, ``ar_valid``) in ``t+2``. A copy must accept everything that it has made ready for, so its intake keeps two entries of room behind each ready.
+``ddrc_axi_port`` has two capture registers per AXI channel, one for each copy, marked ``keep``, each behind a clock gate of its own (``ddrc_clock_gate``). Parity (one bit over AW and AR fields, one bit per W byte) is made from the pin values and captured with them. A copy's ready output in cycle ``t`` (``resp.aw_ready``, ``w_ready``, ``ar_ready``) passes the response compare, is registered into the ready pin in ``t+1``, and a transfer in ``t+1`` is presented to the copies as ``aw_valid`` (``w_valid``, ``ar_valid``) in ``t+2``. A copy must accept everything that it has made ready for, so its intake keeps two entries of room behind each ready.
 
 ``ddrc_frontend`` splits each AXI transaction into burst requests (``breq_t``), one per 64-byte burst that the transaction touches, in address order. A FIXED read gives one request for all of its beats (AXI4 allows at most 16); a FIXED write gives one request per beat, each a partial write. A WRAP write that comes back into its first burst adds its wrapped beats to that burst's request, so a write to one burst is always one request. A read request lists its beats (``offset``, ``size``, ``beats``, ``hold_half``); ``hold_half`` is set when a WRAP container is under 64 bytes or the burst is FIXED. W beats are gathered into the W staging buffer. It has eight beat slots, each holding one 32-byte half with its strobes, and eight burst records that point to them. A write burst becomes a request only when all of its beats are in staging, so ``partial`` (strobes not all set over the 64 bytes) is known. Each write request takes a free WB slot at that moment. A scrub request takes a WB slot and a record with no beat slots.
 
@@ -55,12 +55,21 @@ Command unit
 - Phase 0 and 1 carry a column command (RD or WR), phase 2 and 3 a row command (ACT, PREpb, PREab, REFsb, REFab). A two-cycle command therefore never starts on phase 3.
 - All timers count core cycles with the register values in ``cfg``. The values already include the two-phase offset between a row command on phase 2 and a column command on phase 0.
 - Column commands: FR-FCFS over entries whose bank is open on their row and whose timers allow it. A read may not pass an older read of the same ID. A request may not pass an older request to the same burst. A read-modify-write entry issues its RD first and its WR only after ``data_ready`` names its WB slot.
+- A run of CAS commands that starts on an idle data bus (no CAS in the last three cycles) waits two cycles when another queued entry still needs its row opened. A sequential stream opens a row in all eight groups at its start, and tFAW puts the fifth ACT two cycles behind, so a run started at tRCD would stop after four bursts. The two cycles also give the queue enough lead to open the next bank of a stream before its first CAS.
 - A RD takes the RX slot ``rx_alloc`` (a counter) and only if ``rx_busy[rx_alloc]`` is low; the counter then advances. ``flush`` reloads it from ``rx_next_slot``, which counts the RDs that really left.
-- Row commands: ACT for the oldest entry whose bank is idle, PREpb for a bank whose open row no queued entry wants while another entry waits for it, and refresh. Same-bank refresh issues REFsb to bank index ``b`` in all groups once per ``t_refi/4`` (halved with ``refresh_2x``), postponed by up to four intervals while queued entries use bank index ``b``. ``refresh_ab`` selects REFab once per ``t_refi`` instead.
+- Row commands: ACT for the oldest entry whose bank is idle, PREpb for a bank whose open row no queued entry wants while another entry waits for it (the lowest such bank first), and refresh. Same-bank refresh issues REFsb to bank index ``b`` in all groups once per ``t_refi/4`` (halved with ``refresh_2x``), postponed by up to four intervals while queued entries use bank index ``b``. ``refresh_ab`` selects REFab once per ``t_refi`` instead.
 - ``hold``, ``phy_hold`` or a low ``init_done`` give an empty command word (all ``cs_n`` high, no CAS). Timers keep running.
 - ``flush`` empties the queue and resets bank state and timers. The unit then issues PREab, waits ``t_rp``, issues REFab, waits ``t_rfc_ab`` and resumes. Replayed requests arrive on the enqueue port meanwhile.
 - ``data_skip`` with a slot retires that entry without a WR; the command word carries ``retire`` and ``retire_tag`` in that cycle.
-- ``cas_req`` is the request of the CAS in the word, for the front end's RX slot table.
+- ``cas_req`` is the request of the CAS in the word, for the front end's RX slot table. Only its address is zeroed when no CAS goes, because only the address is compared (as ``cas_addr``). The front end reads the other fields with a RD alone.
+
+Queue and bank state:
+
+- An entry's request, tag and dependency bits change only when it is allocated, and each entry loads them through its own ``ddrc_clock_gate``. The dependency bits are not cleared when the entry that they name leaves. A bit that names an entry allocated again since is masked with the age order, because the new occupant is younger.
+- Each entry keeps a hit bit and an open bit for its bank. Both are set at allocation from the bank state and follow each ACT, PREpb and PREab of that bank one cycle late. Because a CAS needs an open bank and an ACT a closed one, one lookup of a per-bank vector serves both, and the open bit tells them apart. In the cycle after a PRE the vector leaves out ACT readiness for that bank, because the hit bits still show it open.
+- PRE readiness is kept per bank rather than per entry, from two per-bank flags: an entry misses the open row and is free to issue, or it misses and waits for an older entry.
+- Each bank's open row loads through its own clock gate on an ACT to that bank.
+- The PRE timer of every bank and the RD timer of every group keep the longer of the running count and a new CAS spacing. One CAS is taken in per cycle, so a single compare, on the count of the CAS bank or group, serves them all.
 
 Read path
 ---------
@@ -87,7 +96,7 @@ The DFI command registers are three voted copies. A command word loads them only
 Responses
 ---------
 
-The response compare covers ``resp`` (R beat with its tag and burst end, B, and the three ready outputs). When the copies agree, ``resp_taken`` is high and ``ddrc_axi_port`` pushes the R beat into an eight-entry R queue (its head is the R output register) and the B into a two-entry B queue. ``r_space`` and ``b_space`` are registered and count the free entries after the beats already presented. A mismatch holds everything back (the ready pins fall) and recovery starts.
+The response compare covers ``resp`` (R beat with its tag and burst end, B, and the three ready outputs). When the copies agree, ``resp_taken`` is high and ``ddrc_axi_port`` pushes the R beat into a seven-entry R queue (its head is the R output register) and the B into a two-entry B queue. Seven entries are what one beat per cycle needs: a free entry reaches the R builder as ``r_space`` a cycle later, and the beat that it lets through is pushed five cycles after that. ``r_space`` and ``b_space`` are registered and count the free entries after the beats already presented. A mismatch holds everything back (the ready pins fall) and recovery starts.
 
 B for a write transaction is presented when ``wb_sent`` (or a retire) has been seen for every burst of the transaction and every older write transaction with the same ID has had its B taken. The B table keeps no burst counts. Each WB slot records its owner transaction when a write request takes it and is held until ``wb_sent`` or a skip, and the oldest transaction is complete once its last burst has been logged and it holds no slot. BRESP is SLVERR if any burst was retired without a write. RRESP is SLVERR on every beat served from a 32-byte half whose data was uncorrectable.
 
