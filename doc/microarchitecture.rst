@@ -76,14 +76,20 @@ The fault unit runs the sequence when any compare point disagrees, ``ddrc_wbuf``
 2. Drain: wait until the command word and DFI registers and the write data delay line are empty, every WR that left has sent its data, and then ``t_wr`` and ``t_rtp`` have passed since the last of them (P4). For a compare mismatch, also wait until every RD that left has landed. For a lane fault, wait a fixed time for the PHY instead (M3).
 3. For a lane fault: ``lane_reset_req`` until ``lane_reset_done``. ``ddrc_deskew`` sets every lane's write pointer to the landed boundary (twice the landed count) through the handshake, so every RX slot that had landed survives and the words of bursts that had not completed are dropped. Only RDs whose burst had not landed go back to queued, and none of them has sent a beat (M4).
 4. One ``flush`` pulse: both command units reset and issue PREab and REFab. The copies drop every pipeline stage that had not passed a compare, and the R builder and encoders roll back to the last taken beat and the last written half.
-5. Landed read-modify-writes first, with ``hold`` still high: each is replayed as a write without data ready, so the command unit waits for the merge instead of reading again, and the front end merges it again from the RX once ``hold`` falls. Then, for a lane fault, the reads whose burst had not landed, found by walking the RX slots from the landed boundary.
+5. Landed read-modify-writes first, with ``hold`` still high: each is replayed as a write without data ready, so the command unit waits for the merge instead of reading again, and the front end merges it again from the RX once ``hold`` falls. Then, for a lane fault, the reads whose burst had not landed, found by walking the RX slots from the landed boundary. This phase ends only when every one of them has left as a RD again.
 6. Replay: one pass over the log in arrival order (M2). Every entry that has not issued is sent on the replay port, and so is a read-modify-write until its WR has left: without its RD once the RD has landed, and with ``replay_data_ready`` once its merge is in the WB (M1). The replay port sees the events of its own cycle (P5). Commands, R and B resume once PREab and REFab have been issued, while the replay continues (M5); ``hold`` falls then.
 
 The copies' RX slot tables are written from ``cas_issued``, so a cancelled RD never holds a slot (P1). Frees and no-write decisions travel in a way that a cancelled word cannot lose (P2, P3): ``ddrc_deskew`` takes the freed RX slots from copy A's word whether or not it was cancelled, and a retire is repeated until the log has seen it.
 
 The drain uses ``rx_pending`` from ``ddrc_deskew`` and ``wr_pending`` from ``ddrc_dfi_out``, and the lane pointer target reaches each lane through its own synchronizer (``u_target_sync``). The log is read one entry every two cycles, and a credit per queue entry keeps the replay from overfilling the command queues.
 
-A second compare mismatch after the flush and before the replay pass ends is a persistent fault: ``stopped`` rises and stays until reset. The copies then answer every outstanding and every new request with SLVERR and issue no command, and the delay line still sends the data of every WR already on the pins. Lane faults never make a fault persistent, and a lane fault during a recovery is merged into it, as ``interface.rst`` requires. The message model checked one way to do that (the recovery restarts at the drain, M8). The RTL merges a lane fault that arrives before the flush, but one that arrives after it starts a second recovery when the first ends. The ``resets`` run catches this and it stands open.
+A second compare mismatch after the flush and before the replay pass ends is a persistent fault: ``stopped`` rises and stays until reset. The copies then answer every outstanding and every new request with SLVERR and issue no command, and the delay line still sends the data of every WR already on the pins. Lane faults never make a fault persistent, and a lane fault during a recovery is merged into it, as ``interface.rst`` requires:
+
+- Before the flush, the drain that runs takes it, and the lanes are reset together.
+- After the flush, the same recovery goes back to the drain (M8). It resets the lanes, flushes and replays again, and RECOVERY_COUNT counts it once, when that replay has ended.
+- In the lost reads phase the return to the drain waits until every lost read sent so far has left as a RD. Otherwise the second flush would drop a lost read that sits in the command queues, because it is then in neither the arrival list nor the RX slot table. Only lost reads can issue a RD in that phase, and they take back the RX slots that they lost, so the wait always ends.
+
+Once a flush has resynchronized the copies, a compare mismatch before the recovery ends is persistent, also in the drain of a recovery that went back for a lane fault.
 
 Retry log
 ---------

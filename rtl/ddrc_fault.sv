@@ -345,7 +345,10 @@ module ddrc_fault
   // leaves or the read is not sent.
   logic                 lost_walk_q;    // a lane reset dropped undelivered reads
   logic [RX_SLOT_W:0]   lost_steps_q;
+  logic [RX_SLOT_W:0]   lost_open_q;    // lost reads sent again whose RD has not left
+  logic                 lost_rd;
   logic                 lost_end;
+  logic                 lost_done;
   logic                 lost_issue;
   logic                 list_pass;
   logic                 list_issue;
@@ -366,6 +369,7 @@ module ddrc_fault
   assign lost_end    = !lost_walk_q | !slot_pending | (lost_steps_q == (RX_SLOT_W + 1)'(RX_SLOTS));
   assign lost_clear  = (state_q == REPLAY_LOST) & !lost_end & (slot_rmw | (read_ready & (credits_q != '0)));
   assign lost_issue  = lost_clear & !slot_rmw;
+  assign lost_rd     = cas_issued & !cas_issued_write & !cas_issued_rmw;
   assign list_issue  = list_pass & !walk_end & walk_valid & read_ready & (credits_q != '0);
   assign list_end    = walk_end & (reads_in_flight_q == '0);
   assign walk_start  = !list_pass;
@@ -393,6 +397,20 @@ module ddrc_fault
       lost_steps_q <= lost_steps_q + 1'b1;
     end
   end
+
+  // The lost reads phase ends only when every lost read sent again has left
+  // as a RD. Only they can issue a RD in that phase, and a lane fault that
+  // arrives later then finds each of them in the RX slot table again.
+  always_ff @(posedge clk) begin
+    if (rst || state_q != REPLAY_LOST) begin
+      lost_open_q <= '0;
+    end else begin
+      lost_open_q <= lost_open_q + (RX_SLOT_W + 1)'(replay_emit)
+                   - (RX_SLOT_W + 1)'(lost_rd && lost_open_q != '0);
+    end
+  end
+
+  assign lost_done = lost_end & (reads_in_flight_q == '0) & (lost_open_q == '0);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -427,6 +445,8 @@ module ddrc_fault
   logic [LANES-1:0] lane_fault_q;
   logic             lane_new;
   logic             lane_pending_q;
+  logic             lane_merge;
+  logic             flushed_q;     // the copies have been resynchronized in this recovery
   logic [5:0]       drain_count_q;
   logic             drain_busy;
   logic             lane_reset_req_q;
@@ -445,15 +465,18 @@ module ddrc_fault
   // A lane fault drains for a fixed time only: reads whose words a lane
   // dropped never land, and their RDs are sent again.
   assign lane_new       = |(lane_fault & ~lane_fault_q);
+  assign lane_merge     = lane_pending_q | lane_new;
   assign drain_busy     = wr_pending | (rx_pending & !lane_pending_q);
   assign lane_reset_end = lane_reset_req_q & lane_reset_done;
   assign replay_failed  = read_done & read_due & after_flush;
   assign replay_end     = (state_q == REPLAY_QUEUE) & list_end;
 
-  // Mismatches before the flush come from copies that have not been
-  // resynchronized yet and are part of the recovery that runs. After the
-  // flush a mismatch is a second fault. Lane faults never stop the block:
-  // one before the flush joins the recovery, a later one starts the next.
+  // Mismatches before the first flush come from copies that have not been
+  // resynchronized yet and are part of the recovery that runs. After it a
+  // mismatch is a second fault. Lane faults never stop the block. One before
+  // the flush joins the recovery, and one after it sends the same recovery
+  // back to the drain, except in the lost reads phase, which first sees its
+  // reads leave so that none of them is dropped by the second flush.
   always_comb begin
     state_next = state_q;
     case (state_q)
@@ -478,17 +501,23 @@ module ddrc_fault
         state_next = REPLAY_MERGE;
       end
       REPLAY_MERGE: begin
-        if (list_end) begin
+        if (lane_merge) begin
+          state_next = DRAIN;
+        end else if (list_end) begin
           state_next = REPLAY_LOST;
         end
       end
       REPLAY_LOST: begin
-        if (lost_end) begin
+        if (lost_done && lane_merge) begin
+          state_next = DRAIN;
+        end else if (lost_done) begin
           state_next = REPLAY_QUEUE;
         end
       end
       REPLAY_QUEUE: begin
-        if (replay_end) begin
+        if (lane_merge) begin
+          state_next = DRAIN;
+        end else if (replay_end) begin
           state_next = IDLE;
         end
       end
@@ -496,7 +525,7 @@ module ddrc_fault
         state_next = STOPPED;
       end
     endcase
-    if (after_flush && (mismatch || replay_failed)) begin
+    if ((flushed_q && mismatch) || replay_failed) begin
       state_next = STOPPED;
     end
   end
@@ -505,6 +534,7 @@ module ddrc_fault
     if (rst) begin
       state_q          <= IDLE;
       lane_pending_q   <= 1'b0;
+      flushed_q        <= 1'b0;
       lost_walk_q      <= 1'b0;
       drain_count_q    <= '0;
       lane_reset_req_q <= 1'b0;
@@ -529,6 +559,12 @@ module ddrc_fault
         lost_walk_q <= 1'b0;
       end else if (lane_reset_end) begin
         lost_walk_q <= 1'b1;
+      end
+
+      if (state_next == IDLE) begin
+        flushed_q <= 1'b0;
+      end else if (state_q == FLUSH) begin
+        flushed_q <= 1'b1;
       end
 
       if (state_q != DRAIN || drain_busy) begin
@@ -596,7 +632,7 @@ module ddrc_fault
     if (rst) begin
       irq_events_q <= '0;
     end else begin
-      irq_events_q[0] <= mismatch & ((state_q == IDLE) | after_flush);
+      irq_events_q[0] <= mismatch & ((state_q == IDLE) | (flushed_q & (state_q != STOPPED)));
       irq_events_q[1] <= (state_next == STOPPED) & (state_q != STOPPED);
       irq_events_q[2] <= wb_ce;
       irq_events_q[3] <= scrub_due | replay_failed;

@@ -47,4 +47,4 @@ Figures come from the commit named in each row. Targets are the customer's.
 
 Closed: the specification and review table, the protocol models (both pass), the RTL of every unit at full size, the testbench with ten runs of which eight pass (latency, lanes, ordering, partial, ecc, faults, backpressure, regs), the flow through global placement with the early sign-off (sdc, constrained, exceptions and taps pass), and the four-state reset simulation (`scripts/reset_sim.sh`).
 
-Open, each with its row in `signoff/pending`: the `workload` run (200.05) and the `resets` run (a lane reset after the flush of a running recovery starts a second recovery instead of merging), timing after placement, the size against the planned 100,000 cells, clock trees, routing, GDS and every check after placement, coverage and mutants, and the hand-off views. Case C3 of the design review (reloading a copy whose captured request fails parity) is not built.
+Open, each with its row in `signoff/pending`: the `workload` run (200.05), timing after placement, the size against the planned 100,000 cells, clock trees, routing, GDS and every check after placement, coverage and mutants, and the hand-off views. Case C3 of the design review (reloading a copy whose captured request fails parity) is not built.
