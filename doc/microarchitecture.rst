@@ -65,6 +65,8 @@ Responses
 
 The response compare covers ``resp`` (R beat with its tag and burst end, B, and the three ready outputs). When the copies agree, ``resp_taken`` is high and ``ddrc_axi_port`` pushes the R beat into an eight-entry R queue (its head is the R output register) and the B into a two-entry B queue. ``r_space`` and ``b_space`` are registered and count the free entries after the beats already presented. A mismatch holds everything back (the ready pins fall) and recovery starts.
 
+The remaining copy outputs are compared as well: ``scrub_ready`` in every cycle, and ``ce_event``, ``due_event`` and ``err_addr`` (the address only with an event). A disagreement is a mismatch like any other, and ``ddrc_regs`` counts an ECC event only when both copies report it.
+
 B for a write transaction is presented when ``wb_sent`` (or a retire) has been seen for every burst of the transaction and every older write transaction with the same ID has had its B taken. BRESP is SLVERR if any burst was retired without a write. RRESP is SLVERR on every beat served from a 32-byte half whose data was uncorrectable.
 
 Recovery

@@ -185,6 +185,8 @@ module ddrc
   cmd_word_t cmd_a, cmd_b;
   wb_write_t wb_a, wb_b;
   resp_t     resp_a, resp_b;
+  logic      ce_event_a, ce_event_b, due_event_a, due_event_b;
+  logic [BADDR_W-1:0] err_addr_a, err_addr_b;
 
   // FAULT UNIT TO COPIES
   logic             req_accept;
@@ -394,9 +396,9 @@ module ddrc
     .resp_taken        (resp_taken),
     .r_space           (r_space),
     .b_space           (b_space),
-    .ce_event          (ce_event),
-    .due_event         (due_event),
-    .err_addr          (err_addr)
+    .ce_event          (ce_event_a),
+    .due_event         (due_event_a),
+    .err_addr          (err_addr_a)
   );
 
   ddrc_copy #(
@@ -444,9 +446,9 @@ module ddrc
     .resp_taken        (resp_taken),
     .r_space           (r_space),
     .b_space           (b_space),
-    .ce_event          (),
-    .due_event         (),
-    .err_addr          ()
+    .ce_event          (ce_event_b),
+    .due_event         (due_event_b),
+    .err_addr          (err_addr_b)
   );
 
   // FAULT UNIT
@@ -492,7 +494,17 @@ module ddrc
     .stopped           (stopped),
     .scrub_valid       (scrub_valid),
     .scrub_addr        (scrub_addr),
-    .scrub_ready       (scrub_ready_a),
+    .scrub_ready_a     (scrub_ready_a),
+    .scrub_ready_b     (scrub_ready_b),
+    .ce_event_a        (ce_event_a),
+    .due_event_a       (due_event_a),
+    .err_addr_a        (err_addr_a),
+    .ce_event_b        (ce_event_b),
+    .due_event_b       (due_event_b),
+    .err_addr_b        (err_addr_b),
+    .ce_event          (ce_event),
+    .due_event         (due_event),
+    .err_addr          (err_addr),
     .cas_issued        (cas_issued),
     .cas_issued_write  (cas_issued_write),
     .cas_issued_rmw    (cas_issued_rmw),

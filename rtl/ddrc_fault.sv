@@ -55,7 +55,19 @@ module ddrc_fault
   // patrol scrub
   output logic                 scrub_valid,
   output logic [BADDR_W-1:0]   scrub_addr,
-  input  logic                 scrub_ready,
+  input  logic                 scrub_ready_a,
+  input  logic                 scrub_ready_b,
+
+  // ECC report compare
+  input  logic                 ce_event_a,
+  input  logic                 due_event_a,
+  input  logic [BADDR_W-1:0]   err_addr_a,
+  input  logic                 ce_event_b,
+  input  logic                 due_event_b,
+  input  logic [BADDR_W-1:0]   err_addr_b,
+  output logic                 ce_event,
+  output logic                 due_event,
+  output logic [BADDR_W-1:0]   err_addr,
 
   // events for the retry log
   input  logic                 cas_issued,
@@ -160,6 +172,7 @@ module ddrc_fault
   logic cmd_differ;
   logic wb_differ;
   logic resp_differ;
+  logic report_differ;
   logic mismatch;
   logic accept_open_q;
   logic wb_open_q;
@@ -184,6 +197,11 @@ module ddrc_fault
                      | (resp_a.aw_ready ^ resp_b.aw_ready) | (resp_a.w_ready ^ resp_b.w_ready)
                      | (resp_a.ar_ready ^ resp_b.ar_ready);
 
+  // The scrub handshake and the ECC reports leave the copies too. The address
+  // counts only with an event, like the beat fields.
+  assign report_differ = (scrub_ready_a ^ scrub_ready_b) | (ce_event_a ^ ce_event_b) | (due_event_a ^ due_event_b)
+                       | ((ce_event_a | due_event_a) & (err_addr_a != err_addr_b));
+
   // From a mismatch until the flush no half is written, so the halves of a
   // burst always reach the WB in order and the copies encode again exactly
   // the halves that were not reported. A slot disagreement found at the WB
@@ -197,9 +215,12 @@ module ddrc_fault
   assign resp_load  = !resp_differ & !fire_resp & resp_open_q;
   assign resp_taken = resp_load;
   assign resp_sel   = resp_a;
+  assign ce_event   = ce_event_a & !report_differ;
+  assign due_event  = due_event_a & !report_differ;
+  assign err_addr   = err_addr_a;
 
   assign mismatch = req_differ | fire_req | cmd_differ | fire_cmd | wb_differ | fire_wb | wb_slot_fault
-                  | resp_differ | fire_resp;
+                  | resp_differ | fire_resp | report_differ;
 
   // EVENTS FROM THE COMPARE CYCLE
   logic             read_end_q;
@@ -599,7 +620,7 @@ module ddrc_fault
   logic [23:0]        scrub_wait_q;
   logic               scrub_take;
 
-  assign scrub_take = scrub_valid_q & scrub_ready;
+  assign scrub_take = scrub_valid_q & scrub_ready_a;
 
   always_ff @(posedge clk) begin
     if (rst) begin
