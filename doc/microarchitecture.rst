@@ -41,7 +41,7 @@ Command unit
 Read path
 ---------
 
-Each ``ddrc_lane_rx`` captures ``dfi_rddata`` and ``dfi_rddata_valid`` on its lane clock, writes the word into its RX memory at its write pointer in the next lane cycle and advances two copies of the write pointer. The two copies are compared on the lane clock; the Gray pointer only advances when they agree, otherwise the lane stops writing and raises ``error``. The Gray pointer crosses into the core through ``ddrc_sync``. The core's release pointer (``rptr_bin``, the oldest RX word not yet delivered) crosses back as Gray for overflow detection: a valid word arriving when the lane is full raises ``error``.
+Each ``ddrc_lane_rx`` captures ``dfi_rddata`` and ``dfi_rddata_valid`` on its lane clock, writes the word into its RX memory at its write pointer in the next lane cycle and advances two copies of the write pointer. The two copies are compared on the lane clock; the Gray pointer only advances when they agree, otherwise the lane stops writing and raises ``error``. The Gray pointer crosses into the core through ``ddrc_sync``, and so do ``error``, the pointer reset acknowledge and the lane reset level, which is registered on the lane clock first because in scan it comes from the pin. Every crossing bit therefore leaves a register of its own domain and enters the first synchronizer flop with no gate in between. The core's release pointer (``rptr_bin``, the oldest RX word not yet delivered) crosses back as Gray for overflow detection: a valid word arriving when the lane is full raises ``error``.
 
 ``ddrc_deskew`` converts the five synchronized pointers and releases slot ``k`` (words ``2k`` and ``2k+1``) when every lane holds both words: ``rx_landed`` with ``rx_landed_slot`` for one cycle, in slot order, one per cycle at most. A synchronized pointer that steps by more than two words in one core cycle, or passes the number of words that the issued RDs can return, is a lane fault.
 

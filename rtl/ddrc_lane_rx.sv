@@ -31,6 +31,14 @@ module ddrc_lane_rx
     .rst       (lane_rst)
   );
 
+  // The reset comes from the pin in scan and from the synchronizer otherwise,
+  // so it is registered once more before it crosses into the core.
+  logic in_reset_q;
+
+  always_ff @(posedge rclk) begin
+    in_reset_q <= lane_rst;
+  end
+
   // CAPTURE
   logic [63:0] capture_data_q;
   logic        capture_valid_q;
@@ -179,7 +187,7 @@ module ddrc_lane_rx
 
   ddrc_sync u_in_reset_sync (
     .clk (clk),
-    .d   (lane_rst),
+    .d   (in_reset_q),
     .q   (in_reset)
   );
 
