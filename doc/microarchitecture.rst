@@ -96,7 +96,9 @@ Once a flush has resynchronized the copies, a compare mismatch before the recove
 Retry log
 ---------
 
-``QUEUE_DEPTH`` + 32 entries of ``breq_t`` with a phase (queued, issued, landed or merged, done), each with eight SEC-DED check bits over the entry and rewritten when a single error is found. Tags are allocated lowest free first. Phases advance on ``cas_issued`` (RD or WR left), ``rx_landed`` (through a slot to tag table written from ``cas_issued``), ``wb_written`` (merge written, for read-modify-writes), ``wb_sent`` and ``retire``. A read entry is freed when its burst's last R beat is taken; a write entry when its data is sent or it retires. ``log_space`` is high while at least two entries are free.
+``QUEUE_DEPTH`` + 32 entries of ``breq_t`` with a phase (queued, issued, landed or merged, done), each with eight SEC-DED check bits over the entry and rewritten when a single error is found. An entry is held in 59 bits: a write carries none of the read fields and a read none of the write flags, so the two share one field, and a read's beat count (1 to 64) is held as beats - 1. Tags are allocated lowest free first. Phases advance on ``cas_issued`` (RD or WR left), ``rx_landed`` (through a slot to tag table written from ``cas_issued``, whose one read port serves a landing first and the walk over the lost reads otherwise), ``wb_written`` (merge written, for read-modify-writes), ``wb_sent`` and ``retire``. A read entry is freed when its burst's last R beat is taken; a write entry when its data is sent or it retires. ``log_space`` is high while at least two entries are free.
+
+The entries are flip-flops. Their one read port is shared by the replay and the log scrub, and is an AND-OR over the entries selected by a registered one-hot copy of the index, which is about half the size of a multiplexer tree on a binary index. The word is read in the cycle after the index and the state bits in the cycle after that.
 
 Patrol scrub
 ------------

@@ -247,6 +247,7 @@ module ddrc_fault
   logic                 two_free;
   logic [RX_SLOT_W-1:0] lost_slot_q;
   logic                 lost_clear;
+  logic                 slot_ready;
   logic                 slot_pending;
   logic                 slot_rmw;
   logic [TAG_W-1:0]     slot_tag;
@@ -291,6 +292,7 @@ module ddrc_fault
     .retire_tag       (retire_tag_q),
     .slot_index       (lost_slot_q),
     .slot_clear       (lost_clear),
+    .slot_ready       (slot_ready),
     .slot_pending     (slot_pending),
     .slot_rmw         (slot_rmw),
     .slot_tag         (slot_tag),
@@ -387,8 +389,9 @@ module ddrc_fault
 
   // The dropped reads fill the slots from the deskew's landed count on, so
   // the walk stops at the first slot that is not pending.
-  assign lost_end    = !lost_walk_q | !slot_pending | (lost_steps_q == (RX_SLOT_W + 1)'(RX_SLOTS));
-  assign lost_clear  = (state_q == REPLAY_LOST) & !lost_end & (slot_rmw | (read_ready & (credits_q != '0)));
+  assign lost_end    = !lost_walk_q | (slot_ready & !slot_pending) | (lost_steps_q == (RX_SLOT_W + 1)'(RX_SLOTS));
+  assign lost_clear  = (state_q == REPLAY_LOST) & !lost_end & slot_ready
+                     & (slot_rmw | (read_ready & (credits_q != '0)));
   assign lost_issue  = lost_clear & !slot_rmw;
   assign lost_rd     = cas_issued & !cas_issued_write & !cas_issued_rmw;
   assign list_issue  = list_pass & !walk_end & walk_valid & read_ready & (credits_q != '0);

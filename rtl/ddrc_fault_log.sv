@@ -35,6 +35,7 @@ module ddrc_fault_log
   // RX slot table, for the reads that a lane fault lost
   input  logic [RX_SLOT_W-1:0] slot_index,
   input  logic                 slot_clear,
+  output logic                 slot_ready,
   output logic                 slot_pending,
   output logic                 slot_rmw,
   output logic [TAG_W-1:0]     slot_tag,
@@ -55,11 +56,9 @@ module ddrc_fault_log
 );
 
   localparam int ENTRIES = QUEUE_DEPTH + 32;
-  localparam int BODY_W  = $bits(breq_t);
+  localparam int BODY_W  = 59;
   localparam int CHECK_W = 8;
   localparam int WORD_W  = BODY_W + CHECK_W;
-  localparam int LOW_W   = WORD_W / 2;
-  localparam int HIGH_W  = WORD_W - LOW_W;
 
   // SEC-DED CODE OVER THE BODY
   // Body bit i has the i-th eight-bit column of weight three, then of weight
@@ -102,6 +101,39 @@ module ddrc_fault_log
     return check;
   endfunction
 
+  // PACKED BODY
+  // A write carries no read fields and a read no write flags, so the two
+  // share 22 bits. A read serves 1 to 64 beats, held as beats - 1.
+  function automatic logic [BODY_W-1:0] pack_body(input breq_t request);
+    logic [21:0] shared;
+    if (request.write) begin
+      shared = {14'd0, request.scrub, request.partial, request.wb_slot};
+    end else begin
+      shared = {request.offset, request.size, 6'(request.beats - 7'd1), request.hold_half, request.wb_slot};
+    end
+    return {request.write, request.id, request.addr, request.last, shared};
+  endfunction
+
+  function automatic breq_t unpack_body(input logic [BODY_W-1:0] body);
+    breq_t request;
+    request         = '0;
+    request.write   = body[58];
+    request.id      = body[57:50];
+    request.addr    = body[49:23];
+    request.last    = body[22];
+    request.wb_slot = body[5:0];
+    if (body[58]) begin
+      request.scrub   = body[7];
+      request.partial = body[6];
+    end else begin
+      request.offset    = body[21:16];
+      request.size      = body[15:13];
+      request.beats     = {1'b0, body[12:7]} + 7'd1;
+      request.hold_half = body[6];
+    end
+    return request;
+  endfunction
+
   function automatic logic vote(input logic [2:0] copies);
     return (copies[0] & copies[1]) | (copies[0] & copies[2]) | (copies[1] & copies[2]);
   endfunction
@@ -110,7 +142,7 @@ module ddrc_fault_log
   // The body and its check bits are written at allocation and again only by
   // the scrubber. The state bits change on events, so they are held three
   // times and voted every cycle instead.
-  breq_t [ENTRIES-1:0]             body_q;
+  logic [ENTRIES-1:0][BODY_W-1:0] body_q;
   logic [ENTRIES-1:0][CHECK_W-1:0] check_q;
   logic [ENTRIES-1:0][2:0]        live_q;
   logic [ENTRIES-1:0][2:0]        ready_q;    // write data complete in the WB
@@ -222,10 +254,13 @@ module ddrc_fault_log
 
   // RX SLOT TABLE
   // A slot is pending from its RD until its burst lands. After a lane reset
-  // the pending slots are exactly the reads whose data was lost.
+  // the pending slots are exactly the reads whose data was lost. The table
+  // has one read port. A landing takes it, and the walk over the lost reads
+  // waits for a cycle without one.
   logic [RX_SLOTS-1:0][TAG_W-1:0] table_tag_q;
   logic [RX_SLOTS-1:0]            table_rmw_q;
   logic [RX_SLOTS-1:0]            table_pending_q;
+  logic [RX_SLOT_W-1:0]           table_index;
   logic                           rd_issued;
 
   assign rd_issued = cas_issued & !cas_issued_write;
@@ -251,9 +286,11 @@ module ddrc_fault_log
     end
   end
 
-  assign slot_pending = table_pending_q[slot_index];
-  assign slot_rmw     = table_rmw_q[slot_index];
-  assign slot_tag     = table_tag_q[slot_index];
+  assign table_index  = rx_landed ? rx_landed_slot : slot_index;
+  assign slot_ready   = !rx_landed;
+  assign slot_pending = table_pending_q[table_index];
+  assign slot_rmw     = table_rmw_q[table_index];
+  assign slot_tag     = table_tag_q[table_index];
 
   // ENTRY EVENTS
   // Write data is complete once the second half is in the WB. The halves of
@@ -267,11 +304,11 @@ module ddrc_fault_log
   logic [ENTRIES-1:0] landed_next;
   logic [TAG_W-1:0]   landed_tag;
 
-  assign landed_tag = table_tag_q[rx_landed_slot];
+  assign landed_tag = slot_tag;
 
   for (genvar i = 0; i < ENTRIES; i++) begin : g_event
-    assign ev_ready[i]    = wb_written & wb_written_half & (body_q[i].wb_slot == wb_written_slot)
-                          & (body_q[i].write | body_q[i].partial | body_q[i].scrub) & live[i];
+    assign ev_ready[i]    = wb_written & wb_written_half & (body_q[i][5:0] == wb_written_slot)
+                          & body_q[i][BODY_W-1] & live[i];
     assign ev_land[i]     = rx_landed & (landed_tag == TAG_W'(i));
     assign ev_free[i]     = (read_end & (read_end_tag == TAG_W'(i)))
                           | (wb_sent & (wb_sent_tag == TAG_W'(i)))
@@ -300,14 +337,16 @@ module ddrc_fault_log
   // READ AND SCRUB PIPELINE
   // One entry every two cycles, which is the rate at which the command
   // queues can take replayed requests. The index is taken when read_ready is
-  // high, the low half of the word is read in the next cycle and the high
-  // half in the one after, when the data-ready bit is sampled with that
-  // cycle's events. The word is then decoded and corrected, and a corrected
-  // scrub word is written back one cycle later. The write-back is dropped
-  // when the entry was allocated again meanwhile.
-  logic               step_q;       // high in the cycle that reads the low half
+  // high, the word is read in the next cycle and the state bits in the one
+  // after, when the data-ready bit is sampled with that cycle's events. The
+  // word is then decoded and corrected, and a corrected scrub word is written
+  // back one cycle later. The write-back is dropped when the entry was
+  // allocated again meanwhile.
+  logic               step_q;       // high in the cycle that reads the word
   logic [TAG_W-1:0]   scrub_next_q;
+  logic [TAG_W-1:0]   index_next;
   logic [TAG_W-1:0]   index_q;
+  logic [ENTRIES-1:0] index_hot_q;  // one-hot copy that drives the read port
   logic               index_replay_q;
   logic               index_valid_q;
   logic               index_stale_q;
@@ -332,33 +371,46 @@ module ddrc_fault_log
     end
   end
 
+  assign index_next = read_req ? read_tag : scrub_next_q;
+
   always_ff @(posedge clk) begin
     if (!step_q) begin
-      index_q <= read_req ? read_tag : scrub_next_q;
+      index_q <= index_next;
+      for (int i = 0; i < ENTRIES; i++) begin
+        index_hot_q[i] <= (index_next == TAG_W'(i));
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (step_q) begin
-      index_stale_q <= alloc_write[index_q];
+      index_stale_q <= stage_valid_q & (stage_tag_q == index_q);
     end
   end
 
-  // Word halves
-  logic [LOW_W-1:0]  word_low [ENTRIES];
-  logic [HIGH_W-1:0] word_high [ENTRIES];
-  logic [LOW_W-1:0]  low_q;
-  logic [HIGH_W-1:0] high_q;
+  // Read port
+  // An AND-OR over the entries with the one-hot index is about half the
+  // size of a multiplexer tree on the binary index.
+  logic [WORD_W-1:0] word_read;
+  logic [WORD_W-1:0] word_q;
+  logic              live_read;
+  logic              ready_read;
+  logic              landed_read;
 
-  for (genvar i = 0; i < ENTRIES; i++) begin : g_word
-    assign {word_high[i], word_low[i]} = {check_q[i], body_q[i]};
+  always_comb begin
+    word_read = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      word_read = word_read | ({check_q[i], body_q[i]} & {WORD_W{index_hot_q[i]}});
+    end
   end
+
+  assign live_read   = |(live & index_hot_q);
+  assign ready_read  = |(ready_next & index_hot_q);
+  assign landed_read = |(landed & index_hot_q);
 
   always_ff @(posedge clk) begin
     if (step_q) begin
-      low_q <= word_low[index_q];
-    end else begin
-      high_q <= word_high[index_q];
+      word_q <= word_read;
     end
   end
 
@@ -383,10 +435,10 @@ module ddrc_fault_log
   always_ff @(posedge clk) begin
     if (!step_q) begin
       sel_tag_q    <= index_q;
-      sel_live_q   <= live[index_q];
-      sel_ready_q  <= ready_next[index_q];
-      sel_landed_q <= landed[index_q];
-      sel_stale_q  <= index_stale_q | alloc_write[index_q];
+      sel_live_q   <= live_read;
+      sel_ready_q  <= ready_read;
+      sel_landed_q <= landed_read;
+      sel_stale_q  <= index_stale_q | (stage_valid_q & (stage_tag_q == index_q));
     end
   end
 
@@ -398,7 +450,7 @@ module ddrc_fault_log
   logic [CHECK_W-1:0] flip_check;
   logic               single;
 
-  assign {sel_check, sel_body} = {high_q, low_q};
+  assign {sel_check, sel_body} = word_q;
   assign syndrome = body_check(sel_body) ^ sel_check;
 
   always_comb begin
@@ -417,7 +469,6 @@ module ddrc_fault_log
   logic               fix_stale_q;
   logic [TAG_W-1:0]   fix_tag_q;
   breq_t              fix_body_q;
-  logic [CHECK_W-1:0] fix_check_q;
   logic               fix_live_q;
   logic               fix_ready_q;
   logic               fix_landed_q;
@@ -437,12 +488,11 @@ module ddrc_fault_log
   always_ff @(posedge clk) begin
     if (sel_valid_q) begin
       fix_tag_q    <= sel_tag_q;
-      fix_body_q   <= sel_body ^ flip_body;
-      fix_check_q  <= sel_check ^ flip_check;
+      fix_body_q   <= unpack_body(sel_body ^ flip_body);
       fix_live_q   <= sel_live_q;
       fix_ready_q  <= sel_ready_q;
       fix_landed_q <= sel_landed_q;
-      fix_stale_q  <= sel_stale_q | alloc_write[sel_tag_q];
+      fix_stale_q  <= sel_stale_q | (stage_valid_q & (stage_tag_q == sel_tag_q));
       fix_ce_q     <= single;
       fix_due_q    <= (syndrome != '0) & !single;
     end
@@ -479,7 +529,7 @@ module ddrc_fault_log
       due_known_q <= 1'b0;
     end else if (due_new) begin
       due_known_q <= 1'b1;
-    end else if (alloc_write[due_tag_q]) begin
+    end else if (stage_valid_q && stage_tag_q == due_tag_q) begin
       due_known_q <= 1'b0;
     end
   end
@@ -491,11 +541,13 @@ module ddrc_fault_log
   end
 
   // WORD WRITE PORT
-  breq_t              write_body;
+  // A scrub write-back packs the corrected body again, which also gives
+  // its corrected check bits.
+  logic [BODY_W-1:0]  write_body;
   logic [CHECK_W-1:0] write_check;
 
-  assign write_body  = stage_valid_q ? stage_req_q : fix_body_q;
-  assign write_check = stage_valid_q ? body_check(stage_req_q) : fix_check_q;
+  assign write_body  = pack_body(stage_valid_q ? stage_req_q : fix_body_q);
+  assign write_check = body_check(write_body);
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < ENTRIES; i++) begin
@@ -512,6 +564,7 @@ module ddrc_fault_log
       assert (!(stage_valid_q && live[stage_tag_q]));
       assert (!(accept && !alloc_ok_q));
       assert (!(read_req && !read_ready));
+      assert (!(accept && unpack_body(pack_body(accept_req)) != accept_req));
     end
   end
 
