@@ -195,6 +195,8 @@ module ddrc_regs
   end
 
   // CONFIGURATION STORAGE
+  // Every path into a bit outside the mask loads zero, so synthesis keeps no
+  // flop for it.
   logic [CFG_REGS-1:0][31:0] cfg_q;
   logic [CFG_REGS-1:0][6:0]  check_q;
   logic [31:0]               write_value;
@@ -205,7 +207,13 @@ module ddrc_regs
   assign write_check = cfg_check(write_value);
   assign arm_clear   = inject_done & cfg_q[C_INJECT][INJECT_ARM] & !bus_write[C_INJECT];
 
-  // Scrub, one register per cycle
+  // Scrub, one register per cycle. The bus and the scrub share one read
+  // port. A bus read takes it for its cycle, and the scrub then reads the
+  // same register in the next one.
+  logic                bus_read;
+  logic [CFG_REGS-1:0] port_select;
+  logic [31:0]         port_value;
+  logic [6:0]          port_check;
   logic [3:0]  scrub_index_q;
   logic [3:0]  fix_index_q;
   logic        fix_valid_q;
@@ -218,6 +226,18 @@ module ddrc_regs
   logic        scrub_touched;
   logic        config_corrected;
 
+  assign bus_read = start & !we_q & cfg_hit;
+
+  always_comb begin
+    port_value = '0;
+    port_check = '0;
+    for (int k = 0; k < CFG_REGS; k++) begin
+      port_select[k] = bus_read ? (cfg_index == 4'(k)) : (scrub_index_q == 4'(k));
+      port_value     = port_value | (cfg_q[k] & {32{port_select[k]}});
+      port_check     = port_check | (check_q[k] & {7{port_select[k]}});
+    end
+  end
+
   assign scrub_touched = bus_write[scrub_index_q] | ((scrub_index_q == 4'(C_INJECT)) & arm_clear);
 
   always_ff @(posedge clk) begin
@@ -225,14 +245,16 @@ module ddrc_regs
       scrub_index_q <= '0;
       fix_valid_q   <= 1'b0;
     end else begin
-      scrub_index_q <= (scrub_index_q == 4'(CFG_REGS - 1)) ? 4'd0 : scrub_index_q + 4'd1;
-      fix_valid_q   <= !scrub_touched;
+      if (!bus_read) begin
+        scrub_index_q <= (scrub_index_q == 4'(CFG_REGS - 1)) ? 4'd0 : scrub_index_q + 4'd1;
+      end
+      fix_valid_q <= !scrub_touched & !bus_read;
     end
   end
 
   always_ff @(posedge clk) begin
     fix_index_q <= scrub_index_q;
-    syndrome_q  <= cfg_check(cfg_q[scrub_index_q]) ^ check_q[scrub_index_q];
+    syndrome_q  <= cfg_check(port_value) ^ port_check;
   end
 
   // A syndrome that names a bit outside the mask comes from more than one upset and is left alone
@@ -271,7 +293,7 @@ module ddrc_regs
           cfg_q[k]   <= write_value;
           check_q[k] <= write_check;
         end else if (fix_write[k]) begin
-          cfg_q[k]   <= cfg_q[k] ^ fix_data;
+          cfg_q[k]   <= (cfg_q[k] ^ fix_data) & CFG_MASK[32*k +: 32];
           check_q[k] <= check_q[k] ^ fix_check;
         end
       end
@@ -376,7 +398,7 @@ module ddrc_regs
   always_comb begin
     read_value = '0;
     if (cfg_hit) begin
-      read_value = cfg_q[cfg_index];
+      read_value = port_value;
     end else begin
       case (addr_q)
         A_ID:             read_value = BLOCK_ID;
