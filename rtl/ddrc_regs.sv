@@ -195,8 +195,8 @@ module ddrc_regs
   end
 
   // CONFIGURATION STORAGE
-  // Every path into a bit outside the mask loads zero, so synthesis keeps no
-  // flop for it.
+  // Every read goes through the mask, so a bit outside it drives nothing and
+  // synthesis keeps no flop for it.
   logic [CFG_REGS-1:0][31:0] cfg_q;
   logic [CFG_REGS-1:0][6:0]  check_q;
   logic [31:0]               write_value;
@@ -233,7 +233,7 @@ module ddrc_regs
     port_check = '0;
     for (int k = 0; k < CFG_REGS; k++) begin
       port_select[k] = bus_read ? (cfg_index == 4'(k)) : (scrub_index_q == 4'(k));
-      port_value     = port_value | (cfg_q[k] & {32{port_select[k]}});
+      port_value     = port_value | (cfg_q[k] & CFG_MASK[32*k +: 32] & {32{port_select[k]}});
       port_check     = port_check | (check_q[k] & {7{port_select[k]}});
     end
   end
@@ -293,7 +293,7 @@ module ddrc_regs
           cfg_q[k]   <= write_value;
           check_q[k] <= write_check;
         end else if (fix_write[k]) begin
-          cfg_q[k]   <= (cfg_q[k] ^ fix_data) & CFG_MASK[32*k +: 32];
+          cfg_q[k]   <= cfg_q[k] ^ fix_data;
           check_q[k] <= check_q[k] ^ fix_check;
         end
       end
@@ -308,7 +308,7 @@ module ddrc_regs
   // CONFIGURATION OUTPUTS
   assign scrub_en       = cfg_q[C_CTRL][0];
   assign scrub_interval = cfg_q[C_INTERVAL][23:0];
-  assign inject         = cfg_q[C_INJECT];
+  assign inject         = cfg_q[C_INJECT] & CFG_MASK[32*C_INJECT +: 32];
 
   assign cfg.refresh_ab   = cfg_q[C_CTRL][1];
   assign cfg.refresh_2x   = cfg_q[C_CTRL][2];
