@@ -74,7 +74,7 @@ Queue and bank state:
 Read path
 ---------
 
-Each ``ddrc_lane_rx`` captures ``dfi_rddata`` and ``dfi_rddata_valid`` on its lane clock, writes the word into its RX memory at its write pointer in the next lane cycle and advances two copies of the write pointer. The two copies are compared on the lane clock; the Gray pointer only advances when they agree, otherwise the lane stops writing and raises ``error``. The Gray pointer crosses into the core through ``ddrc_sync``. The core's release pointer (``rptr_bin``, the oldest RX word not yet delivered) crosses back as Gray for overflow detection: a valid word arriving when the lane is full raises ``error``.
+Each ``ddrc_lane_rx`` captures ``dfi_rddata`` and ``dfi_rddata_valid`` on its lane clock, writes the word into its RX memory at its write pointer in the next lane cycle and advances two copies of the write pointer. The two copies are compared on the lane clock; the Gray pointer only advances when they agree, otherwise the lane stops writing and raises ``error``. The Gray pointer crosses into the core through ``ddrc_sync``, and so do ``error``, the pointer reset acknowledge and the lane reset level, which is registered on the lane clock first because in scan it comes from the pin. Every crossing bit therefore leaves a register of its own domain and enters the first synchronizer flop with no gate in between. The core's release pointer (``rptr_bin``, the oldest RX word not yet delivered) crosses back as Gray for overflow detection: a valid word arriving when the lane is full raises ``error``.
 
 ``ddrc_deskew`` converts the five synchronized pointers and releases slot ``k`` (words ``2k`` and ``2k+1``) when every lane holds both words: ``rx_landed`` with ``rx_landed_slot`` for one cycle, in slot order, one per cycle at most. A synchronized pointer that steps by more than two words in one core cycle, or passes the number of words that the issued RDs can return, is a lane fault.
 
@@ -98,6 +98,8 @@ Responses
 
 The response compare covers ``resp`` (R beat with its tag and burst end, B, and the three ready outputs). When the copies agree, ``resp_taken`` is high and ``ddrc_axi_port`` pushes the R beat into a seven-entry R queue (its head is the R output register) and the B into a two-entry B queue. Seven entries are what one beat per cycle needs: a free entry reaches the R builder as ``r_space`` a cycle later, and the beat that it lets through is pushed five cycles after that. ``r_space`` and ``b_space`` are registered and count the free entries after the beats already presented. A mismatch holds everything back (the ready pins fall) and recovery starts.
 
+The remaining copy outputs are compared as well: ``scrub_ready`` in every cycle, and ``ce_event``, ``due_event`` and ``err_addr`` (the address only with an event). A disagreement is a mismatch like any other, and ``ddrc_regs`` counts an ECC event only when both copies report it.
+
 B for a write transaction is presented when ``wb_sent`` (or a retire) has been seen for every burst of the transaction and every older write transaction with the same ID has had its B taken. The B table keeps no burst counts. Each WB slot records its owner transaction when a write request takes it and is held until ``wb_sent`` or a skip, and the oldest transaction is complete once its last burst has been logged and it holds no slot. BRESP is SLVERR if any burst was retired without a write. RRESP is SLVERR on every beat served from a 32-byte half whose data was uncorrectable.
 
 Recovery
@@ -109,19 +111,27 @@ The fault unit runs the sequence when any compare point disagrees, ``ddrc_wbuf``
 2. Drain: wait until the command word and DFI registers and the write data delay line are empty, every WR that left has sent its data, and then ``t_wr`` and ``t_rtp`` have passed since the last of them (P4). For a compare mismatch, also wait until every RD that left has landed. For a lane fault, wait a fixed time for the PHY instead (M3).
 3. For a lane fault: ``lane_reset_req`` until ``lane_reset_done``. ``ddrc_deskew`` sets every lane's write pointer to the landed boundary (twice the landed count) through the handshake, so every RX slot that had landed survives and the words of bursts that had not completed are dropped. Only RDs whose burst had not landed go back to queued, and none of them has sent a beat (M4).
 4. One ``flush`` pulse: both command units reset and issue PREab and REFab. The copies drop every pipeline stage that had not passed a compare, and the R builder and encoders roll back to the last taken beat and the last written half.
-5. Landed read-modify-writes first, with ``hold`` still high: each is replayed as a write without data ready, so the command unit waits for the merge instead of reading again, and the front end merges it again from the RX once ``hold`` falls. Then, for a lane fault, the reads whose burst had not landed, found by walking the RX slots from the landed boundary.
+5. Landed read-modify-writes first, with ``hold`` still high: each is replayed as a write without data ready, so the command unit waits for the merge instead of reading again, and the front end merges it again from the RX once ``hold`` falls. Then, for a lane fault, the reads whose burst had not landed, found by walking the RX slots from the landed boundary. This phase ends only when every one of them has left as a RD again.
 6. Replay: one pass over the log in arrival order (M2). Every entry that has not issued is sent on the replay port, and so is a read-modify-write until its WR has left: without its RD once the RD has landed, and with ``replay_data_ready`` once its merge is in the WB (M1). The replay port sees the events of its own cycle (P5). Commands, R and B resume once PREab and REFab have been issued, while the replay continues (M5); ``hold`` falls then.
 
 The copies' RX slot tables are written from ``cas_issued``, so a cancelled RD never holds a slot (P1). Frees and no-write decisions travel in a way that a cancelled word cannot lose (P2, P3): ``ddrc_deskew`` takes the freed RX slots from copy A's word whether or not it was cancelled, and a retire is repeated until the log has seen it.
 
 The drain uses ``rx_pending`` from ``ddrc_deskew`` and ``wr_pending`` from ``ddrc_dfi_out``, and the lane pointer target reaches each lane through its own synchronizer (``u_target_sync``). The log is read one entry every two cycles, and a credit per queue entry keeps the replay from overfilling the command queues.
 
-A second compare mismatch after the flush and before the replay pass ends is a persistent fault: ``stopped`` rises and stays until reset. The copies then answer every outstanding and every new request with SLVERR and issue no command, and the delay line still sends the data of every WR already on the pins. Lane faults never make a fault persistent, and a lane fault during a recovery is merged into it, as ``interface.rst`` requires. The message model checked one way to do that (the recovery restarts at the drain, M8). The RTL merges a lane fault that arrives before the flush, but one that arrives after it starts a second recovery when the first ends. The ``resets`` run catches this and it stands open.
+A second compare mismatch after the flush and before the replay pass ends is a persistent fault: ``stopped`` rises and stays until reset. The copies then answer every outstanding and every new request with SLVERR and issue no command, and the delay line still sends the data of every WR already on the pins. Lane faults never make a fault persistent, and a lane fault during a recovery is merged into it, as ``interface.rst`` requires:
+
+- Before the flush, the drain that runs takes it, and the lanes are reset together.
+- After the flush, the same recovery goes back to the drain (M8). It resets the lanes, flushes and replays again, and RECOVERY_COUNT counts it once, when that replay has ended.
+- In the lost reads phase the return to the drain waits until every lost read sent so far has left as a RD. Otherwise the second flush would drop a lost read that sits in the command queues, because it is then in neither the arrival list nor the RX slot table. Only lost reads can issue a RD in that phase, and they take back the RX slots that they lost, so the wait always ends.
+
+Once a flush has resynchronized the copies, a compare mismatch before the recovery ends is persistent, also in the drain of a recovery that went back for a lane fault.
 
 Retry log
 ---------
 
-``QUEUE_DEPTH`` + 32 entries of ``breq_t`` with a phase (queued, issued, landed or merged, done), each with eight SEC-DED check bits over the entry and rewritten when a single error is found. Tags are allocated lowest free first. Phases advance on ``cas_issued`` (RD or WR left), ``rx_landed`` (through a slot to tag table written from ``cas_issued``), ``wb_written`` (merge written, for read-modify-writes), ``wb_sent`` and ``retire``. A read entry is freed when its burst's last R beat is taken; a write entry when its data is sent or it retires. ``log_space`` is high while at least two entries are free.
+``QUEUE_DEPTH`` + 32 entries of ``breq_t`` with a phase (queued, issued, landed or merged, done), each with eight SEC-DED check bits over the entry and rewritten when a single error is found. An entry is held in 59 bits: a write carries none of the read fields and a read none of the write flags, so the two share one field, and a read's beat count (1 to 64) is held as beats - 1. Tags are allocated lowest free first. Phases advance on ``cas_issued`` (RD or WR left), ``rx_landed`` (through a slot to tag table written from ``cas_issued``, whose one read port serves a landing first and the walk over the lost reads otherwise), ``wb_written`` (merge written, for read-modify-writes), ``wb_sent`` and ``retire``. A read entry is freed when its burst's last R beat is taken; a write entry when its data is sent or it retires. ``log_space`` is high while at least two entries are free.
+
+The entries are flip-flops. Their one read port is shared by the replay and the log scrub, and is an AND-OR over the entries selected by a registered one-hot copy of the index, which is about half the size of a multiplexer tree on a binary index. The word is read in the cycle after the index and the state bits in the cycle after that.
 
 Patrol scrub
 ------------

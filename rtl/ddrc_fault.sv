@@ -55,7 +55,19 @@ module ddrc_fault
   // patrol scrub
   output logic                 scrub_valid,
   output logic [BADDR_W-1:0]   scrub_addr,
-  input  logic                 scrub_ready,
+  input  logic                 scrub_ready_a,
+  input  logic                 scrub_ready_b,
+
+  // ECC report compare
+  input  logic                 ce_event_a,
+  input  logic                 due_event_a,
+  input  logic [BADDR_W-1:0]   err_addr_a,
+  input  logic                 ce_event_b,
+  input  logic                 due_event_b,
+  input  logic [BADDR_W-1:0]   err_addr_b,
+  output logic                 ce_event,
+  output logic                 due_event,
+  output logic [BADDR_W-1:0]   err_addr,
 
   // events for the retry log
   input  logic                 cas_issued,
@@ -160,6 +172,7 @@ module ddrc_fault
   logic cmd_differ;
   logic wb_differ;
   logic resp_differ;
+  logic report_differ;
   logic mismatch;
   logic accept_open_q;
   logic wb_open_q;
@@ -184,6 +197,11 @@ module ddrc_fault
                      | (resp_a.aw_ready ^ resp_b.aw_ready) | (resp_a.w_ready ^ resp_b.w_ready)
                      | (resp_a.ar_ready ^ resp_b.ar_ready);
 
+  // The scrub handshake and the ECC reports leave the copies too. The address
+  // counts only with an event, like the beat fields.
+  assign report_differ = (scrub_ready_a ^ scrub_ready_b) | (ce_event_a ^ ce_event_b) | (due_event_a ^ due_event_b)
+                       | ((ce_event_a | due_event_a) & (err_addr_a != err_addr_b));
+
   // From a mismatch until the flush no half is written, so the halves of a
   // burst always reach the WB in order and the copies encode again exactly
   // the halves that were not reported. A slot disagreement found at the WB
@@ -197,9 +215,12 @@ module ddrc_fault
   assign resp_load  = !resp_differ & !fire_resp & resp_open_q;
   assign resp_taken = resp_load;
   assign resp_sel   = resp_a;
+  assign ce_event   = ce_event_a & !report_differ;
+  assign due_event  = due_event_a & !report_differ;
+  assign err_addr   = err_addr_a;
 
   assign mismatch = req_differ | fire_req | cmd_differ | fire_cmd | wb_differ | fire_wb | wb_slot_fault
-                  | resp_differ | fire_resp;
+                  | resp_differ | fire_resp | report_differ;
 
   // EVENTS FROM THE COMPARE CYCLE
   logic             read_end_q;
@@ -226,6 +247,7 @@ module ddrc_fault
   logic                 two_free;
   logic [RX_SLOT_W-1:0] lost_slot_q;
   logic                 lost_clear;
+  logic                 slot_ready;
   logic                 slot_pending;
   logic                 slot_rmw;
   logic [TAG_W-1:0]     slot_tag;
@@ -270,6 +292,7 @@ module ddrc_fault
     .retire_tag       (retire_tag_q),
     .slot_index       (lost_slot_q),
     .slot_clear       (lost_clear),
+    .slot_ready       (slot_ready),
     .slot_pending     (slot_pending),
     .slot_rmw         (slot_rmw),
     .slot_tag         (slot_tag),
@@ -345,7 +368,10 @@ module ddrc_fault
   // leaves or the read is not sent.
   logic                 lost_walk_q;    // a lane reset dropped undelivered reads
   logic [RX_SLOT_W:0]   lost_steps_q;
+  logic [RX_SLOT_W:0]   lost_open_q;    // lost reads sent again whose RD has not left
+  logic                 lost_rd;
   logic                 lost_end;
+  logic                 lost_done;
   logic                 lost_issue;
   logic                 list_pass;
   logic                 list_issue;
@@ -363,9 +389,11 @@ module ddrc_fault
 
   // The dropped reads fill the slots from the deskew's landed count on, so
   // the walk stops at the first slot that is not pending.
-  assign lost_end    = !lost_walk_q | !slot_pending | (lost_steps_q == (RX_SLOT_W + 1)'(RX_SLOTS));
-  assign lost_clear  = (state_q == REPLAY_LOST) & !lost_end & (slot_rmw | (read_ready & (credits_q != '0)));
+  assign lost_end    = !lost_walk_q | (slot_ready & !slot_pending) | (lost_steps_q == (RX_SLOT_W + 1)'(RX_SLOTS));
+  assign lost_clear  = (state_q == REPLAY_LOST) & !lost_end & slot_ready
+                     & (slot_rmw | (read_ready & (credits_q != '0)));
   assign lost_issue  = lost_clear & !slot_rmw;
+  assign lost_rd     = cas_issued & !cas_issued_write & !cas_issued_rmw;
   assign list_issue  = list_pass & !walk_end & walk_valid & read_ready & (credits_q != '0);
   assign list_end    = walk_end & (reads_in_flight_q == '0);
   assign walk_start  = !list_pass;
@@ -393,6 +421,20 @@ module ddrc_fault
       lost_steps_q <= lost_steps_q + 1'b1;
     end
   end
+
+  // The lost reads phase ends only when every lost read sent again has left
+  // as a RD. Only they can issue a RD in that phase, and a lane fault that
+  // arrives later then finds each of them in the RX slot table again.
+  always_ff @(posedge clk) begin
+    if (rst || state_q != REPLAY_LOST) begin
+      lost_open_q <= '0;
+    end else begin
+      lost_open_q <= lost_open_q + (RX_SLOT_W + 1)'(replay_emit)
+                   - (RX_SLOT_W + 1)'(lost_rd && lost_open_q != '0);
+    end
+  end
+
+  assign lost_done = lost_end & (reads_in_flight_q == '0) & (lost_open_q == '0);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -427,6 +469,8 @@ module ddrc_fault
   logic [LANES-1:0] lane_fault_q;
   logic             lane_new;
   logic             lane_pending_q;
+  logic             lane_merge;
+  logic             flushed_q;     // the copies have been resynchronized in this recovery
   logic [5:0]       drain_count_q;
   logic             drain_busy;
   logic             lane_reset_req_q;
@@ -445,15 +489,18 @@ module ddrc_fault
   // A lane fault drains for a fixed time only: reads whose words a lane
   // dropped never land, and their RDs are sent again.
   assign lane_new       = |(lane_fault & ~lane_fault_q);
+  assign lane_merge     = lane_pending_q | lane_new;
   assign drain_busy     = wr_pending | (rx_pending & !lane_pending_q);
   assign lane_reset_end = lane_reset_req_q & lane_reset_done;
   assign replay_failed  = read_done & read_due & after_flush;
   assign replay_end     = (state_q == REPLAY_QUEUE) & list_end;
 
-  // Mismatches before the flush come from copies that have not been
-  // resynchronized yet and are part of the recovery that runs. After the
-  // flush a mismatch is a second fault. Lane faults never stop the block:
-  // one before the flush joins the recovery, a later one starts the next.
+  // Mismatches before the first flush come from copies that have not been
+  // resynchronized yet and are part of the recovery that runs. After it a
+  // mismatch is a second fault. Lane faults never stop the block. One before
+  // the flush joins the recovery, and one after it sends the same recovery
+  // back to the drain, except in the lost reads phase, which first sees its
+  // reads leave so that none of them is dropped by the second flush.
   always_comb begin
     state_next = state_q;
     case (state_q)
@@ -478,17 +525,23 @@ module ddrc_fault
         state_next = REPLAY_MERGE;
       end
       REPLAY_MERGE: begin
-        if (list_end) begin
+        if (lane_merge) begin
+          state_next = DRAIN;
+        end else if (list_end) begin
           state_next = REPLAY_LOST;
         end
       end
       REPLAY_LOST: begin
-        if (lost_end) begin
+        if (lost_done && lane_merge) begin
+          state_next = DRAIN;
+        end else if (lost_done) begin
           state_next = REPLAY_QUEUE;
         end
       end
       REPLAY_QUEUE: begin
-        if (replay_end) begin
+        if (lane_merge) begin
+          state_next = DRAIN;
+        end else if (replay_end) begin
           state_next = IDLE;
         end
       end
@@ -496,7 +549,7 @@ module ddrc_fault
         state_next = STOPPED;
       end
     endcase
-    if (after_flush && (mismatch || replay_failed)) begin
+    if ((flushed_q && mismatch) || replay_failed) begin
       state_next = STOPPED;
     end
   end
@@ -505,6 +558,7 @@ module ddrc_fault
     if (rst) begin
       state_q          <= IDLE;
       lane_pending_q   <= 1'b0;
+      flushed_q        <= 1'b0;
       lost_walk_q      <= 1'b0;
       drain_count_q    <= '0;
       lane_reset_req_q <= 1'b0;
@@ -529,6 +583,12 @@ module ddrc_fault
         lost_walk_q <= 1'b0;
       end else if (lane_reset_end) begin
         lost_walk_q <= 1'b1;
+      end
+
+      if (state_next == IDLE) begin
+        flushed_q <= 1'b0;
+      end else if (state_q == FLUSH) begin
+        flushed_q <= 1'b1;
       end
 
       if (state_q != DRAIN || drain_busy) begin
@@ -563,7 +623,7 @@ module ddrc_fault
   logic [23:0]        scrub_wait_q;
   logic               scrub_take;
 
-  assign scrub_take = scrub_valid_q & scrub_ready;
+  assign scrub_take = scrub_valid_q & scrub_ready_a;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -596,7 +656,7 @@ module ddrc_fault
     if (rst) begin
       irq_events_q <= '0;
     end else begin
-      irq_events_q[0] <= mismatch & ((state_q == IDLE) | after_flush);
+      irq_events_q[0] <= mismatch & ((state_q == IDLE) | (flushed_q & (state_q != STOPPED)));
       irq_events_q[1] <= (state_next == STOPPED) & (state_q != STOPPED);
       irq_events_q[2] <= wb_ce;
       irq_events_q[3] <= scrub_due | replay_failed;

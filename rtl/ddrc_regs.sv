@@ -195,6 +195,8 @@ module ddrc_regs
   end
 
   // CONFIGURATION STORAGE
+  // Every read goes through the mask, so a bit outside it drives nothing and
+  // synthesis keeps no flop for it.
   logic [CFG_REGS-1:0][31:0] cfg_q;
   logic [CFG_REGS-1:0][6:0]  check_q;
   logic [31:0]               write_value;
@@ -205,7 +207,13 @@ module ddrc_regs
   assign write_check = cfg_check(write_value);
   assign arm_clear   = inject_done & cfg_q[C_INJECT][INJECT_ARM] & !bus_write[C_INJECT];
 
-  // Scrub, one register per cycle
+  // Scrub, one register per cycle. The bus and the scrub share one read
+  // port. A bus read takes it for its cycle, and the scrub then reads the
+  // same register in the next one.
+  logic                bus_read;
+  logic [CFG_REGS-1:0] port_select;
+  logic [31:0]         port_value;
+  logic [6:0]          port_check;
   logic [3:0]  scrub_index_q;
   logic [3:0]  fix_index_q;
   logic        fix_valid_q;
@@ -218,6 +226,18 @@ module ddrc_regs
   logic        scrub_touched;
   logic        config_corrected;
 
+  assign bus_read = start & !we_q & cfg_hit;
+
+  always_comb begin
+    port_value = '0;
+    port_check = '0;
+    for (int k = 0; k < CFG_REGS; k++) begin
+      port_select[k] = bus_read ? (cfg_index == 4'(k)) : (scrub_index_q == 4'(k));
+      port_value     = port_value | (cfg_q[k] & CFG_MASK[32*k +: 32] & {32{port_select[k]}});
+      port_check     = port_check | (check_q[k] & {7{port_select[k]}});
+    end
+  end
+
   assign scrub_touched = bus_write[scrub_index_q] | ((scrub_index_q == 4'(C_INJECT)) & arm_clear);
 
   always_ff @(posedge clk) begin
@@ -225,14 +245,16 @@ module ddrc_regs
       scrub_index_q <= '0;
       fix_valid_q   <= 1'b0;
     end else begin
-      scrub_index_q <= (scrub_index_q == 4'(CFG_REGS - 1)) ? 4'd0 : scrub_index_q + 4'd1;
-      fix_valid_q   <= !scrub_touched;
+      if (!bus_read) begin
+        scrub_index_q <= (scrub_index_q == 4'(CFG_REGS - 1)) ? 4'd0 : scrub_index_q + 4'd1;
+      end
+      fix_valid_q <= !scrub_touched & !bus_read;
     end
   end
 
   always_ff @(posedge clk) begin
     fix_index_q <= scrub_index_q;
-    syndrome_q  <= cfg_check(cfg_q[scrub_index_q]) ^ check_q[scrub_index_q];
+    syndrome_q  <= cfg_check(port_value) ^ port_check;
   end
 
   // A syndrome that names a bit outside the mask comes from more than one upset and is left alone
@@ -286,7 +308,7 @@ module ddrc_regs
   // CONFIGURATION OUTPUTS
   assign scrub_en       = cfg_q[C_CTRL][0];
   assign scrub_interval = cfg_q[C_INTERVAL][23:0];
-  assign inject         = cfg_q[C_INJECT];
+  assign inject         = cfg_q[C_INJECT] & CFG_MASK[32*C_INJECT +: 32];
 
   assign cfg.refresh_ab   = cfg_q[C_CTRL][1];
   assign cfg.refresh_2x   = cfg_q[C_CTRL][2];
@@ -376,7 +398,7 @@ module ddrc_regs
   always_comb begin
     read_value = '0;
     if (cfg_hit) begin
-      read_value = cfg_q[cfg_index];
+      read_value = port_value;
     end else begin
       case (addr_q)
         A_ID:             read_value = BLOCK_ID;
