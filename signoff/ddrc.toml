@@ -67,3 +67,14 @@ name = ["scan_in*", "scan_out*"]
 modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
+
+# COVERAGE AND MUTANTS
+[[coverage.exclude]]
+module = "ddrc_regs"
+text = ["else if (fix_write[k])"]
+reason = "every register write stores fresh check bits, so a correction needs an upset in the configuration flops, which no port can cause"
+
+[[coverage.exclude]]
+module = "ddrc_fault_log"
+text = ["else if (due_new)", "if (due_new) begin"]
+reason = "log entries are written with fresh check bits and no injection point reaches the log, so no input gives an entry an uncorrectable error"

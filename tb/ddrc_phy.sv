@@ -810,8 +810,8 @@ module ddrc_phy
   // PHY UPDATE REQUEST
   task automatic phy_update(int hold_cycles);
     int waited;
-    @(posedge clk_core);
-    phyupd_req <= 1'b1;
+    @(negedge clk_core);
+    phyupd_req = 1'b1;
     phyupd_active = 1'b1;
     phyupd_ack_seen = 1'b0;
     waited = 0;
@@ -829,7 +829,8 @@ module ddrc_phy
         bench_fail("DFI: dfi_phyupd_ack fell while dfi_phyupd_req was high");
       end
     end
-    phyupd_req <= 1'b0;
+    @(negedge clk_core);
+    phyupd_req = 1'b0;
     waited = 0;
     @(posedge clk_core);
     while (phyupd_ack && waited < 4) begin

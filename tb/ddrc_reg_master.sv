@@ -158,10 +158,13 @@ module ddrc_reg_master
     while (!rst_n) begin
       @(posedge clk);
     end
-    reg_req <= 1'b1;
-    reg_we <= write;
-    reg_addr <= byte_addr[11:2];
-    reg_wdata <= value;
+
+    // Inputs change on the falling edge, away from the edge that samples them
+    @(negedge clk);
+    reg_req = 1'b1;
+    reg_we = write;
+    reg_addr = byte_addr[11:2];
+    reg_wdata = value;
     outstanding = 1'b1;
     waited = 0;
     data = '0;
@@ -171,7 +174,7 @@ module ddrc_reg_master
       waited++;
     end while (rst_n && !reg_ack && waited < 12);
     if (!rst_n) begin
-      reg_req <= 1'b0;
+      reg_req = 1'b0;
       busy = 1'b0;
       return;
     end
@@ -184,10 +187,11 @@ module ddrc_reg_master
       $display("%0.3f ns: register %s 0x%03h value 0x%08h data 0x%08h err %0b", $realtime,
                write ? "write" : "read", byte_addr, value, data, error);
     end
-    reg_req <= 1'b0;
-    reg_we <= 1'b0;
-    reg_addr <= '0;
-    reg_wdata <= '0;
+    @(negedge clk);
+    reg_req = 1'b0;
+    reg_we = 1'b0;
+    reg_addr = '0;
+    reg_wdata = '0;
     if (write && !error) begin
       case (byte_addr)
         CTRL:       ctrl_value = value;
@@ -215,11 +219,11 @@ module ddrc_reg_master
     end
     busy = 1'b1;
     held_through_reset = 1'b1;
-    @(posedge clk);
-    reg_req <= 1'b1;
-    reg_we <= 1'b0;
-    reg_addr <= byte_addr[11:2];
-    reg_wdata <= '0;
+    @(negedge clk);
+    reg_req = 1'b1;
+    reg_we = 1'b0;
+    reg_addr = byte_addr[11:2];
+    reg_wdata = '0;
     outstanding = 1'b1;
     waited = 0;
     data = '0;
@@ -239,8 +243,9 @@ module ddrc_reg_master
       bench_fail($sformatf("register port: reg_err on a read of 0x%03h held through a core reset", byte_addr));
     end
     data = reg_rdata;
-    reg_req <= 1'b0;
-    reg_addr <= '0;
+    @(negedge clk);
+    reg_req = 1'b0;
+    reg_addr = '0;
     cover_hit("reg_held_through_reset");
     busy = 1'b0;
   endtask

@@ -1018,7 +1018,8 @@ module ddrc_tb;
     wait_init();
 
     // slower DRAM timing and other DFI latencies
-    u_reg.write(TIMING0, 32'h2E1E_1011);
+    // t_rc above t_ras + t_rp, so t_rc rather than t_ras limits ACT to PRE
+    u_reg.write(TIMING0, 32'h301E_1011);
     u_reg.write(TIMING1, 32'h030C_0603);
     u_reg.write(TIMING2, 32'h2C07_0A06);
     u_reg.write(TIMING3, 32'h001A_1404);
@@ -1160,6 +1161,8 @@ module ddrc_tb;
 
     // a partial write cannot merge into it, a full write replaces it
     do_transaction(make_write(8'd4, addr + 33'd8, 0, 2, 1, 0));
+    do_transaction(make_write(8'd4, addr + 33'd36, 0, 2, 1, 0));
+    do_transaction(make_write(8'd4, addr, 1, 5, 1, 1));
     do_transaction(make_read(8'd5, addr, 1, 5, 1));
     do_transaction(make_write(8'd4, addr, 1, 5, 1, 0));
     do_transaction(make_read(8'd5, addr, 1, 5, 1));
@@ -1266,7 +1269,13 @@ module ddrc_tb;
         read_reg(CE_COUNT, corrected);
         start_traffic();
         repeat (150) @(posedge clk_core);
-        inject(point, copy, $urandom_range(bits[point] - 1, 0), $urandom_range(4, 0));
+        // Copy B takes a large bit index at the lane pointer, which must still
+        // give exactly one recovery.
+        if (point == 7 && copy == 1) begin
+          inject(point, copy, 7 * $urandom_range(36, 1), $urandom_range(4, 0));
+        end else begin
+          inject(point, copy, $urandom_range(bits[point] - 1, 0), $urandom_range(4, 0));
+        end
         repeat (300) @(posedge clk_core);
         traffic_stop = 1'b1;
         wait_idle(10000);
@@ -1548,7 +1557,10 @@ module ddrc_tb;
   // RUN: BACKPRESSURE
   task automatic test_backpressure();
     wait_init();
-    u_reg.write(CTRL, 32'h0000_000A);
+
+    // all-bank refresh, patrol scrub in every gap
+    u_reg.write(SCRUB_INTERVAL, 32'd16);
+    u_reg.write(CTRL, 32'h0000_000B);
     region_rows = {70, 71, 72};
     region_banks = 4;
     region_groups = 8;
@@ -1583,6 +1595,12 @@ module ddrc_tb;
         repeat (400) @(posedge clk_core);
         u_axi.rready_pct = (stretch % 2 == 0) ? 0 : 100;
         u_axi.bready_pct = (stretch % 3 == 0) ? 0 : 100;
+      end
+
+      // PHY updates that meet reads and writes still on the bus
+      for (int update = 0; update < 6; update++) begin
+        repeat (300 + 97 * update) @(posedge clk_core);
+        u_phy.phy_update(4 + update);
       end
     join
     u_axi.rready_pct = 100;
