@@ -718,6 +718,12 @@ module ddrc_tb;
   task automatic finish_run();
     wait_idle(20000);
     repeat (50) @(posedge clk_core);
+
+    // Only the faults and resets runs cause faults, so no other run may see a recovery
+    if (test_name != "faults" && test_name != "resets") begin
+      expect_reg(MISMATCH_COUNT, 0, "no fault in this run");
+      expect_reg(RECOVERY_COUNT, 0, "no fault in this run");
+    end
     if (u_sb.model.outstanding() != 0) begin
       bench_fail($sformatf("%0d transactions in the model never completed", u_sb.model.outstanding()));
     end
@@ -1018,12 +1024,33 @@ module ddrc_tb;
     wait_init();
 
     // slower DRAM timing and other DFI latencies
-    // t_rc above t_ras + t_rp, so t_rc rather than t_ras limits ACT to PRE
-    u_reg.write(TIMING0, 32'h301E_1011);
+    // t_rc above t_ras + t_rp, so t_rc rather than t_ras limits ACT to PRE,
+    // and t_rtp and t_wr short enough for a PRE soon after a RD or WR
+    u_reg.write(TIMING0, 32'h3014_1011);
     u_reg.write(TIMING1, 32'h030C_0603);
-    u_reg.write(TIMING2, 32'h2C07_0A06);
+    u_reg.write(TIMING2, 32'h0201_0A06);
     u_reg.write(TIMING3, 32'h001A_1404);
     u_reg.write(DFI_TIMING, 32'h0002_090A);
+
+    // a PRE right after the last RD to the open row, in every bank
+    for (int k = 0; k < 32; k++) begin
+      do_transaction(make_read(8'd12, burst_address(40, k / 8, k % 8, 0), 0, 5, 1));
+      for (int column = 1; column < 4; column++) begin
+        u_axi.push(make_read(8'd12, burst_address(40, k / 8, k % 8, column), 0, 5, 1));
+      end
+      u_axi.push(make_read(8'd12, burst_address(41, k / 8, k % 8, 0), 0, 5, 1));
+      wait_idle(2000);
+    end
+
+    // and right after the last WR
+    for (int k = 0; k < 32; k++) begin
+      do_transaction(make_write(8'd13, burst_address(42, k / 8, k % 8, 0), 1, 5, 1, 0));
+      for (int column = 1; column < 4; column++) begin
+        u_axi.push(make_write(8'd13, burst_address(42, k / 8, k % 8, column), 1, 5, 1, 0));
+      end
+      u_axi.push(make_write(8'd13, burst_address(43, k / 8, k % 8, 0), 1, 5, 1, 0));
+      wait_idle(2000);
+    end
 
     // single bytes
     for (int k = 0; k < 24; k++) begin
@@ -1159,8 +1186,16 @@ module ddrc_tb;
       bench_fail("reg_irq still high after IRQ_STATUS was cleared");
     end
 
-    // a partial write cannot merge into it, a full write replaces it
-    do_transaction(make_write(8'd4, addr + 33'd8, 0, 2, 1, 0));
+    // a partial write cannot merge into it, a full write replaces it. The
+    // refused write meets four longer writes that are still being sent, and
+    // thirteen rounds of five take every B table entry at least once.
+    for (int round = 0; round < 13; round++) begin
+      u_axi.push(make_write(8'd4, addr + 33'(4 * (round % 8)), 0, 2, 1, 0));
+      for (int k = 0; k < 4; k++) begin
+        u_axi.push(make_write(8'(10 + k), burst_address(4661 + round % 2, k, 0, round % 4), 7, 5, 1, 0));
+      end
+      wait_idle(3000);
+    end
     do_transaction(make_write(8'd4, addr + 33'd36, 0, 2, 1, 0));
     do_transaction(make_write(8'd4, addr, 1, 5, 1, 1));
     do_transaction(make_read(8'd5, addr, 1, 5, 1));
