@@ -1023,9 +1023,8 @@ module ddrc_tb;
   task automatic test_partial();
     wait_init();
 
-    // slower DRAM timing and other DFI latencies
-    // t_rc above t_ras + t_rp, so t_rc rather than t_ras limits ACT to PRE,
-    // and t_rtp and t_wr short enough for a PRE soon after a RD or WR
+    // Slower DRAM timing and other DFI latencies. t_rc is above t_ras + t_rp,
+    // and t_rtp and t_wr allow a PRE soon after a RD or WR.
     u_reg.write(TIMING0, 32'h3014_1011);
     u_reg.write(TIMING1, 32'h030C_0603);
     u_reg.write(TIMING2, 32'h0201_0A06);
@@ -1186,9 +1185,8 @@ module ddrc_tb;
       bench_fail("reg_irq still high after IRQ_STATUS was cleared");
     end
 
-    // a partial write cannot merge into it, a full write replaces it. The
-    // refused write meets four longer writes that are still being sent, and
-    // thirteen rounds of five take every B table entry at least once.
+    // a partial write cannot merge into it, a full write replaces it. Each
+    // refused write meets four longer writes of other IDs still being sent.
     for (int round = 0; round < 13; round++) begin
       u_axi.push(make_write(8'd4, addr + 33'(4 * (round % 8)), 0, 2, 1, 0));
       for (int k = 0; k < 4; k++) begin
