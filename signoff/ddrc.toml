@@ -114,3 +114,14 @@ reason = "pointer reset handshake: the target is set before the request rises an
 scheme = "reset"
 from = ["rst_core_n", "rst_l0_n", "rst_l1_n", "rst_ecc_n", "rst_l2_n", "rst_l3_n"]
 reason = "each domain's reset port enters its own reset synchronizer"
+
+# COVERAGE AND MUTANTS
+[[coverage.exclude]]
+module = "ddrc_regs"
+text = ["else if (fix_write[k])"]
+reason = "every register write stores fresh check bits, so a correction needs an upset in the configuration flops, which no port can cause"
+
+[[coverage.exclude]]
+module = "ddrc_fault_log"
+text = ["else if (due_new)", "if (due_new) begin"]
+reason = "log entries are written with fresh check bits and no injection point reaches the log, so no input gives an entry an uncorrectable error"
