@@ -53,6 +53,7 @@ export SKIP_REPORT_METRICS = 1
 export DDRC_UTILIZATION  = 52
 export DDRC_ASPECT_RATIO = 2.5
 export DDRC_PIN_BAND     = 5.4
+export DDRC_COPY_DENSITY = 0.47
 export PRE_FLOORPLAN_TCL   = $(DDRC_FLOW)/floorplan.tcl
 export FOOTPRINT_TCL       = $(DDRC_FLOW)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(DDRC_FLOW)/macros.tcl
@@ -65,6 +66,10 @@ export MACRO_PLACE_HALO    = 1.08 1.08
 
 # PLACEMENT
 export PLACE_DENSITY          = 0.62
+# The routability mode inflated cells until the placer gave up at 25%
+# overflow, from an estimate of 76% overflowed tiles. Global routing of a
+# converged placement of the same netlist had no overflow at 30% usage.
+export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL  = $(DDRC_FLOW)/scan_stitch.tcl
 export SCAN_CHAINS_CORE       = 16
 

@@ -26,7 +26,10 @@ proc ddrc_tree_leaves {net} {
       lappend leaves $net
     }
     foreach inst $buffers {
-      lappend queue [[$inst findITerm Y] getNet]
+      set output [$inst findITerm Y]
+      if { $output ne "NULL" && [$output getNet] ne "NULL" } {
+        lappend queue [$output getNet]
+      }
     }
   }
   return $leaves
@@ -41,7 +44,22 @@ foreach inst [$block getInsts] {
     if { $property eq "NULL" } {
       continue
     }
-    set root [$block findNet [$property getValue]]
+    set source [$property getValue]
+    set root NULL
+    if { [lindex $source 0] eq "port" } {
+      set bterm [$block findBTerm [lindex $source 1]]
+      if { $bterm ne "NULL" } {
+        set root [$bterm getNet]
+      }
+    } else {
+      set driver [$block findInst [lindex $source 1]]
+      if { $driver ne "NULL" } {
+        set root [[$driver findITerm [lindex $source 2]] getNet]
+      }
+    }
+    if { $root eq "NULL" } {
+      utl::error FLW 951 "Clock source $source of [$inst getName]/$pin has no net"
+    }
     set iterm [$inst findITerm $pin]
     set pin_box [$iterm getBBox]
     set pin_x [$pin_box xCenter]

@@ -7,7 +7,7 @@ set_wire_rc -clock -layer M5
 # The tree builder would put the register file macros on a tree of their own
 # and clock them well before the flops. Their clock pins leave the net here
 # and join the register tree after it is built. Each pin keeps the name of
-# its net in a property.
+# its net's driver in a property, since the tree builder may rename the net.
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
   if { ![[$inst getMaster] isBlock] } {
@@ -19,7 +19,19 @@ foreach inst [$block getInsts] {
     if { $net eq "NULL" } {
       continue
     }
-    odb::dbStringProperty_create $inst ddrc_clock_$pin [$net getName]
+    set source ""
+    foreach bterm [$net getBTerms] {
+      set source [list port [$bterm getName]]
+    }
+    foreach candidate [$net getITerms] {
+      if { [$candidate isOutputSignal] } {
+        set source [list inst [[$candidate getInst] getName] [[$candidate getMTerm] getName]]
+      }
+    }
+    if { $source eq "" } {
+      utl::error FLW 950 "No driver on the clock net of [$inst getName]/$pin"
+    }
+    odb::dbStringProperty_create $inst ddrc_clock_$pin $source
     $iterm disconnect
   }
 }

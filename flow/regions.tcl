@@ -124,15 +124,13 @@ set port_north [expr { ceil($port_north / $row_height) * $row_height }]
 
 # COPY REGIONS
 # Copy A lies above the port band and copy B against the north edge, with a
-# gap of four rows between them against a common upset. Each copy's cells
-# must stay inside its own region. Other cells may enter, so that repair and
-# clock buffers on a copy's nets stay where they were put. Where the east is
-# too small, both regions reach west between the macro rows, over the
-# command column and into the band of the fault unit. The copies and the
-# fault unit then share that room at one density, at least the core's
-# average.
+# gap of four rows between them against a common upset. Where the east is too
+# small, both regions reach west between the macro rows. These are the only
+# regions, because the global placer keeps every other cell out of a region.
+# With bands for the fault unit, the port registers and the DFI outputs as
+# well, the cells outside all regions had no room and the placer diverged
+# (GPL-0305).
 set copy_area [expr { [ddrc_units_area $units $unit_area ddrc_copy] / 2 }]
-set fault_area [ddrc_units_area $units $unit_area {ddrc_fault ddrc_regs}]
 set gap [expr { 4 * $row_height }]
 set middle [ddrc_snap [expr { ($port_north + $core_north - $gap) / 2 }] $row_height]
 set copy_b_south [expr { $middle + $gap }]
@@ -140,10 +138,10 @@ set east_a [expr { $east_width * ($middle - $port_north) }]
 set east_b [expr { $east_width * ($core_north - $copy_b_south) }]
 set band_height [expr { $band_north - $band_south - $gap }]
 set west_room [expr { ($east_west - $core_west) * $band_height }]
-set region_density [expr { max($density, (2 * $copy_area + $fault_area) / ($east_a + $east_b + $west_room)) }]
-if { $region_density > 1.1 * $density } {
-  utl::warn FLW 935 [format "Copy and fault regions at density %.3f against %.3f" $region_density $density]
-}
+# The copies are placed below the average density. The placer's pin density
+# adjustment and its timing-driven buffering add about 15% to their area, and
+# at 0.555 the legalizer found no site for cells of copy B (DPL-0017).
+set region_density $::env(DDRC_COPY_DENSITY)
 set need [expr { $copy_area / $region_density }]
 set reach [expr { max(0.0, (2 * $need - $east_a - $east_b) / $band_height) }]
 set copy_west [ddrc_snap [expr { $east_west - $reach }] 0.054]
@@ -163,20 +161,3 @@ ddrc_region $block copy_a INCLUSIVE [lsearch -all -inline $copies *_a] [list \
 ddrc_region $block copy_b INCLUSIVE [lsearch -all -inline $copies *_b] [list \
   [list $east_west $copy_b_south $core_east $core_north] \
   [list $copy_west $west_b_south $east_west $band_north]]
-ddrc_region $block axi_port_band INCLUSIVE [dict get $units ddrc_axi_port] [list \
-  [list $east_west $core_south $core_east $port_north]]
-
-# WEST BAND
-# Retry log, scrub, registers and the write data compare sit between the
-# macro rows west of the copies, next to the WB write ports.
-set fault_room [expr { ($copy_west - $core_west) * ($band_north - $band_south) }]
-utl::info FLW 934 [format "Fault band density %.3f against %.3f" [expr { $fault_area / $fault_room }] $density]
-ddrc_region $block fault_band INCLUSIVE \
-  [concat [dict get $units ddrc_fault] [dict get $units ddrc_regs]] \
-  [list [list $core_west $band_south $copy_west $band_north]]
-
-# COMMAND OUTPUT
-# The DFI command and write data registers sit in the pin band, from the
-# lanes to the command pins, under the copies and the fault band.
-ddrc_region $block pin_band INCLUSIVE [dict get $units ddrc_dfi_out] \
-  [list [list $core_west $core_south $east_west $band_south]]
