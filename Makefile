@@ -8,26 +8,19 @@ OUT         := build/signoff
 include flow/flow.mk
 include scripts/checks.mk
 
-.PHONY: all ci bench mutants early check_floorplan_gp signoff model views clean
+.PHONY: all ci bench early signoff model views clean
 
 all: final views
 
 # CHECKS RUN ON EVERY LANDING
 bench:
-	signoff run $(SIGNOFF_CFG) --only lock,design,bench --out $(OUT)/bench
+	signoff run $(SIGNOFF_CFG) --only lock,design,bench,coverage,mutants --out $(OUT)/bench
 
-mutants:
-	signoff run $(SIGNOFF_CFG) --only mutants --out $(OUT)/mutants
+# CI stops after detailed placement
+early: place
+	signoff run $(SIGNOFF_CFG) --early $(FLOW_RESULTS)/3_place.odb --out $(OUT)/early
 
-# CI stops after global placement: detailed placement does not converge yet
-early: global_place
-	signoff run $(SIGNOFF_CFG) --early $(FLOW_RESULTS)/3_3_place_gp.odb --out $(OUT)/early
-
-check_floorplan_gp: global_place
-	DDRC_PLACED=$(FLOW_RESULTS)/3_3_place_gp.odb \
-	  openroad -exit -no_init -no_splash -threads 4 scripts/check_floorplan.tcl
-
-ci: bench early check_floorplan_gp
+ci: bench early check_floorplan
 
 # FULL SIGN-OFF
 signoff: final

@@ -183,37 +183,49 @@ Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output carries 10 fF. R
 Size
 ----
 
-The sizing parameter is QUEUE_DEPTH (12 to 24). The plan's cell estimate was 63k before buffering and 70k to 75k placed. The first synthesis (``runs/trial-1.rst``) gave 175,400 cells at depth 16, with 36,916 flip-flops:
+The sizing parameter is QUEUE_DEPTH (12 to 24). The plan's cell estimate was 63k before buffering and 70k to 75k placed. The first synthesis (``runs/trial-1.rst``) gave 175,400 cells at depth 16, with 36,916 flip-flops. The units were then reworked for size without changing what they do: table reads through decoded selects, clock gates in place of load multiplexers, one read port on the retry log and on the RX slot table, narrower records. The synthesis of commit 27d3df6 gives:
 
 .. list-table::
    :header-rows: 1
 
    * - Unit
-     - Cells at depth 16
+     - First synthesis
+     - Commit 27d3df6
      - Plan
-   * - Each copy (command unit 20k, front end 28k, datapath 5k)
+   * - Each copy (command unit, front end, datapath)
      - 63,274
+     - 55,570
      - 21,500
-   * - Fault unit
-     - 21,337 (19,379 after the recovery rework)
+   * - Fault unit with the retry log
+     - 21,337
+     - 15,151
      - 8,000
    * - AXI ports
      - 7,995
+     - 7,669
      - 1,500
    * - Registers
      - 5,860
+     - 4,657
      - 2,500
    * - DFI output (three voted copies)
      - 5,454
+     - 6,037
      - in the write buffer path
    * - Write buffer and correctors
      - 4,080
+     - 4,947
      - 5,000
    * - Lanes and deskew
      - 4,161
+     - 4,639
      - 2,500
+   * - Total (buffers included)
+     - 175,400
+     - 154,271
+     - 63,000
 
-The plan left out the tables that the ordering and recovery rules need (transaction tables, RX slot metadata, W staging records, retry log arrival order) and their read multiplexers, and the voted output registers that case C1 added. Depth 12, nearest the customer's estimate of 50,000, saves about 6k cells but lowered the workload figure on the bench, so the default is 16 until that is resolved. The planned size is corrected to about 175,000 synthesized cells; the locked planned size of 100,000 is not met and stands in ``signoff/pending``.
+The total holds about 11,100 buffers, so the logic cells that the size limit counts are about 143,000, against 150,000 allowed (1.5 times the planned 100,000). The plan left out the tables that the ordering and recovery rules need (transaction tables, RX slot metadata, W staging records, retry log arrival order), and the W staging buffer needs all eight beat slots, because a slot is held for eight cycles from ``w_ready`` to the WB write report. QUEUE_DEPTH stays at 16: depth 12, nearest the customer's estimate of 50,000, saved about 6k cells at the first synthesis but lowered the workload figure. The planned size is corrected to about 155,000 synthesized cells; the locked planned size of 100,000 is not met and stands in ``signoff/pending``.
 
 Verification
 ------------

@@ -53,7 +53,11 @@ export SKIP_REPORT_METRICS = 1
 export DDRC_UTILIZATION  = 52
 export DDRC_ASPECT_RATIO = 2.5
 export DDRC_PIN_BAND     = 5.4
-export DDRC_COPY_DENSITY = 0.47
+# The copies' regions are off. At densities of 0.555 and 0.52 the legalizer
+# found no site for cells of the copies (DPL-0017), and at 0.47 the regions
+# left no room west of them. See runs/placement-2.rst.
+export DDRC_COPY_REGIONS = 0
+export DDRC_COPY_DENSITY = 0.52
 export PRE_FLOORPLAN_TCL   = $(DDRC_FLOW)/floorplan.tcl
 export FOOTPRINT_TCL       = $(DDRC_FLOW)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(DDRC_FLOW)/macros.tcl
@@ -79,6 +83,9 @@ export POST_CTS_TCL            = $(DDRC_FLOW)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING  = 1
 export CTS_BUF_LIST            = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export HOLD_SLACK_MARGIN       = 15
+# Setup repair after the tree stops at the worst fifth of the failing
+# endpoints, which bounds its run time while the RTL still misses the clock.
+export TNS_END_PERCENT         = 20
 export SETUP_SLACK_MARGIN      = 0
 
 # ROUTING
@@ -86,4 +93,7 @@ export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
 export FASTROUTE_TCL         = $(DDRC_FLOW)/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL  = $(DDRC_FLOW)/global_route.tcl
+# No repair after global routing: with the clock still missed it costs hours
+# and can stop the router (DRT-9419). Setup is repaired after the tree.
+export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_FINAL_REPORT_TCL  = $(DDRC_FLOW)/final_report.tcl

@@ -1,3 +1,7 @@
+if { !$::env(DDRC_COPY_REGIONS) } {
+  utl::warn FLW 936 "Copy regions are off (DDRC_COPY_REGIONS = 0)"
+  return
+}
 source $::env(DDRC_FLOW)/util.tcl
 source $::env(DDRC_FLOW)/pin_groups.tcl
 
