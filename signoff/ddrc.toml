@@ -125,3 +125,34 @@ reason = "every register write stores fresh check bits, so a correction needs an
 module = "ddrc_fault_log"
 text = ["else if (due_new)", "if (due_new) begin"]
 reason = "log entries are written with fresh check bits and no injection point reaches the log, so no input gives an entry an uncorrectable error"
+
+# FAULTS OF THE PROJECT'S OWN CHECKS
+[[fault]]
+name = "slvt_share"
+build = "DDRC_FAULT_DB=build/flow/results/6_final.odb openroad -exit -no_init -no_splash tests/cases/utilization_slvt.tcl"
+command = "make check-utilization"
+says = "FAIL SLVT share"
+
+[[fault]]
+name = "copies_merged"
+build = "cp tests/cases/copy_merged.v build/flow/results/1_2_yosys.v"
+command = "make check-copies"
+says = "FAIL after synthesis"
+
+[[fault]]
+name = "slow_lane_clock"
+build = "DDRC_FAULT_DB=build/flow/results/6_final.odb DDRC_FAULT_SPEF_DIR=build/signoff/full/parasitics openroad -exit -no_init -no_splash tests/cases/clock_slow_root.tcl"
+command = "make check-clocks"
+says = "CLOCKS FAIL"
+
+[[fault]]
+name = "slow_gray_bit"
+build = "DDRC_FAULT_DB=build/flow/results/6_final.odb DDRC_FAULT_SPEF_DIR=build/signoff/full/parasitics openroad -exit -no_init -no_splash tests/cases/gray_slow_bit.tcl"
+command = "make check-gray"
+says = "GRAY FAIL"
+
+[[fault]]
+name = "scan_gate_shut"
+build = "python3 tests/cases/scan_gate_shut.py build/flow/results/6_final.v"
+command = "make check-scan"
+says = "SCAN FAIL"
