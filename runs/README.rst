@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row per run that reached a stage. Slack is at SS with the sign-off derates and 35 ps of setup uncertainty, ideal clocks before the tree. A dash is a figure the stage does not give.
+One row per run that reached a stage. Slack is at SS with the sign-off derates and 35 ps of setup uncertainty, ideal clocks before the tree and propagated clocks after it, from the flow's own estimates (placement or global-route parasitics) unless the row says otherwise. A dash is a figure the stage does not give.
 
 .. list-table::
    :header-rows: 1
@@ -33,9 +33,28 @@ One row per run that reached a stage. Slack is at SS with the sign-off derates a
      - 74% of tiles in the placer's estimate
      - -
      - 23,966
+   * - exp-1 (no regions)
+     - 8412a15
+     - global route (scratch, from the legal placement)
+     - -269
+     - -169
+     - -
+     - 0 (29.75% usage)
+     - -
+     - 24,380
+   * - exp-6 (no regions)
+     - 46ad40e
+     - clock tree with setup and hold repair (4_1)
+     - CTS_WNS
+     - CTS_TNS
+     - CTS_HOLD
+     - -
+     - -
+     - CTS_AREA
 
 Records
 -------
 
 - ``trial-1.rst``: the first full-size synthesis and placement, which showed the size against the plan and the long wires between the west memories and the east copies.
 - ``ci-gp.rst``: the CI flow from a clean checkout through global placement, with the early sign-off and the floorplan check, which set where CI stops.
+- ``placement-2.rst``: why the placement did not converge (regions that left other cells no room, the routability mode) and the settings that made it converge.

@@ -1,5 +1,7 @@
 include = "signoff/ddrc.limits.toml"
 design = "design.json"
+# about 190,000 placed instances: every tool gets four times its usual time
+patience = 4
 
 [vars]
 stage = "6_final"
