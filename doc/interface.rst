@@ -27,7 +27,7 @@ A lane reset alone clears that lane's capture and valid registers only. The core
 AXI4 slave port
 ---------------
 
-Widths: 8-bit IDs, 33-bit addresses (8 GiB), 256-bit data. ``axi_awlock``, ``axi_awcache``, ``axi_awprot`` and ``axi_awqos`` (and the AR equivalents) are accepted and ignored; an exclusive access is treated as a normal one and answered OKAY, as AXI4 allows for a slave without exclusive support.
+Widths: 8-bit IDs, 33-bit addresses (8 GiB), 256-bit data. ``axi_awlock``, ``axi_awcache``, ``axi_awprot`` and ``axi_awqos`` (and the AR equivalents) are accepted and ignored; an exclusive access is treated as a normal one and answered OKAY, as AXI4 allows for a slave without exclusive support. The block counts W beats from AWLEN, so ``axi_wlast`` is not read. A master must still drive it as AXI4 requires.
 
 Byte lanes: byte ``4k + j`` of a 256-bit data beat (``k`` from 0 to 7, ``j`` from 0 to 3) travels on DRAM beat ``8h + k`` of its burst on data lane ``j`` (``l0`` to ``l3``), where ``h`` is address bit 5 of the beat, so the lower 32 bytes of a 64-byte burst are beats 0 to 7 and the upper 32 bytes beats 8 to 15.
 

@@ -102,3 +102,6 @@ check_placement -verbose
 estimate_parasitics -placement
 report_tns
 report_wns
+
+# Supply pins of the tree, repair and hold buffers
+global_connect

@@ -81,6 +81,11 @@ reason = "AXI attributes that the interface specification accepts and ignores (n
 
 [[allow]]
 what = "unread_input"
+names = ["axi_wlast"]
+reason = "the front end counts W beats from AWLEN, as the interface specification states"
+
+[[allow]]
+what = "unread_input"
 names = ["dfi_ctrlupd_ack", "dfi_phyupd_type"]
 reason = "the controller never requests a controller update, and every PHY update type is answered the same way"
 
@@ -104,7 +109,7 @@ reason = "Gray-coded RX write and read pointers between each lane clock and clk_
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_lane_*.error_q_reg", "u_lane_*.reset_ack_q_reg", "u_lane_*.u_reset_sync.sync_q_reg"]
+from = ["u_lane_*.error_q_reg", "u_lane_*.reset_ack_q_reg", "u_lane_*.in_reset_q_reg"]
 reason = "lane fault, reset acknowledge and lane-in-reset levels, each held for many cycles of the receiving clock"
 
 [[crossing]]
