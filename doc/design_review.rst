@@ -117,3 +117,28 @@ The plan was reviewed before design work by engineers who had no part in it and 
      - serious
      - Two write pointers per lane compared on the lane clock; the Gray pointer moves only when they agree, otherwise the lane stops and raises a lane fault.
      - ``lanes``, ``faults`` (point 7)
+
+Weaknesses found during implementation
+--------------------------------------
+
+These were found while the units were reworked for size and are not yet reviewed or fixed. Each is listed in ``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Key
+     - Failing case
+     - Severity
+     - Status
+   * - W1
+     - An upset in the retry log's read index or read pipeline registers, which carry no check bits, replays a wrong entry. A one-hot index that loses its bit reads an all-zero word, which is a valid code word.
+     - serious
+     - open; folding the entry's tag into its check bits would catch both.
+   * - W2
+     - The WB slot match that marks write data ready reads the slot and write bits of the retry log without correction, so an upset there can release the wrong burst's data.
+     - serious
+     - open
+   * - W3
+     - Recovery waits in its lost-reads phase until every lost read has been sent again before it returns to the drain for a lane reset that arrives after the flush. The protocol model's rule M8 returns at once. The wait is argued to end in ``microarchitecture.rst`` but is not model-checked.
+     - minor
+     - open; the ``resets`` run covers the merge.

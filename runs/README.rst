@@ -45,12 +45,12 @@ One row per run that reached a stage. Slack is at SS with the sign-off derates a
    * - exp-6 (no regions)
      - 46ad40e
      - clock tree with setup and hold repair (4_1)
-     - CTS_WNS
-     - CTS_TNS
-     - CTS_HOLD
+     - -37
+     - -2.6
+     - -106 (15 ps margin)
      - -
      - -
-     - CTS_AREA
+     - 28,100
 
 Records
 -------
@@ -58,3 +58,4 @@ Records
 - ``trial-1.rst``: the first full-size synthesis and placement, which showed the size against the plan and the long wires between the west memories and the east copies.
 - ``ci-gp.rst``: the CI flow from a clean checkout through global placement, with the early sign-off and the floorplan check, which set where CI stops.
 - ``placement-2.rst``: why the placement did not converge (regions that left other cells no room, the routability mode) and the settings that made it converge.
+- ``cts-1.rst``: the first clock tree, with setup within 5% of the period, hold and the core clock tree's insertion and skew not met, and the sign-off items read on that database.
