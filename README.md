@@ -2,9 +2,9 @@
 
 Coesite-DDRC is a lockstep DDR5 ECC subchannel controller for an automotive SoC: a 256-bit AXI4 slave with 8-bit IDs and out-of-order reads, a DFI 5.0 interface at 1:4 to the PHY, five byte lanes (four data, one ECC) on their own read clocks, and a duplicated command unit and datapath whose outputs are compared before anything reaches the DRAM. A mismatch blocks the write, precharges the banks, resynchronizes the copies and replays from an ECC-protected retry log. The block is `ddrc`, one flat hard partition in ASAP7 at 850 MHz with ten SRAM macros.
 
-The design is **not signed off**. This commit holds the specification, the full RTL, the testbench, the protocol models and the flow through placement; timing, routing and the hand-off views are open (see Status).
+The design is **not signed off**. This commit holds the specification, the full RTL (frozen, see below), the testbench, the protocol models and the flow through the clock tree; routing, the full sign-off run and the hand-off views are open (see Status).
 
-![Trial placement](runs/trial-1.png)
+![Placement after the clock tree, cells coloured by unit: copy A red, copy B blue, fault unit green, write buffer orange, AXI ports yellow, registers purple, DFI outputs cyan, lanes pink, RX (south) and WB (north) macros grey](runs/cts-1.png)
 
 ## Documents
 
@@ -24,27 +24,37 @@ The machine's `signoff` command (1.6d) is the sign-off. The build also needs Ope
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the test command: installs packages, then `make ci` |
-| `make ci` | `signoff run --only lock,design,bench`, the flow through placement, `signoff run --early` on the placed database, and the floorplan check |
+| `make ci` | `signoff run --only lock,design,bench,coverage,mutants`, the flow through detailed placement, `signoff run --early` on the placed database, and the floorplan check |
 | `make model` | Rumur on both protocol models (outside CI) |
 | `make` | the flow to GDS and the hand-off views |
 | `make signoff` | every sign-off check and the project's own scripts |
 
+`make views` stops with a message: the hand-off views (LEF, Liberty at SS and FF, netlist, SPEF, SDC) are not written yet, because routing is open.
+
+## RTL freeze
+
+The RTL is frozen at commit 284f355. A later RTL change needs a reason from a report, a review or a failing test. The open review cases C3 and W1 to W3 (`doc/design_review.rst`) are such reasons.
+
 ## Status
 
-Figures come from the commit named in each row. Targets are the customer's.
+Figures come from the run and commit named in each row. Targets are the customer's. Flow figures are the flow's own estimates (placement parasitics) until routing and extraction are done.
 
 | Target | Limit | Measured | Run / commit |
 |---|---|---|---|
-| Sequential workload, 100 x cycles per burst | <= 200 | 200.00 | bench `workload`, 8cae50f |
-| Read latency, last lane word to first R beat | <= 12 cycles | 11 | bench `latency`, 8cae50f |
-| Setup at SS after placement | within about 5% of 1.176 ns | -3,611 ps (ideal clocks, after resizing) | trial-1, fcfc619 |
-| Placed instances | about 50,000 (customer estimate); 100,000 planned | 175,400 synthesized cells at QUEUE_DEPTH 16 | trial-1, fcfc619 |
-| Starting utilization | 52% | 52.6% at global placement | ci-gp, 3b1aa0a |
-| Clock insertion / skew | 350 / 80 ps | not yet built | - |
-| Gray pointers | 600 ps, 120 ps spread | not yet measured on a placed tree | - |
-| SLVT share | <= 35% | not yet measured | - |
-| Static IR drop | 2% per rail | not yet run | - |
+| Sequential workload, 100 x cycles per burst | <= 200 | 200.00 | bench `workload`, 27d3df6 |
+| Read latency, last lane word to first R beat | <= 12 cycles | 11 | bench `latency`, 27d3df6 |
+| Coverage, lines / branches | >= 90% | 99.75% / 99.47% | `signoff --only coverage`, 27d3df6 |
+| Mutants | 26 of 30, 14 of 20 caught | 29 of 30, 18 of 20 (three survivors) | `signoff --only mutants`, 27d3df6 |
+| Synthesized cells | 150,000 logic cells (1.5 x planned 100,000) | 154,271 cells, about 143,000 without buffers; size check passes | `cts-1`, 46ad40e |
+| Setup at SS | 0 ps (plan: within 5% of 1.176 ns after placement) | -36.8 ps WNS, -2.6 ns TNS after the tree | `cts-1`, 46ad40e |
+| Hold at SS and FF | 0 ps | -106 ps WNS (15 ps margin) at the lane capture registers | `cts-1`, 46ad40e |
+| `clk_core` insertion / skew | 350 / 80 ps | 659 / 225 ps at SS, 446 / 163 ps at FF | `cts-1`, 46ad40e |
+| Lane clock insertion / skew | 350 / 80 ps | at most 259 / 47 ps at SS | `cts-1`, 46ad40e |
+| Gray pointers to the first synchronizer flop | 600 ps, 120 ps spread | at most 180 ps, 38 ps spread at SS | `cts-1`, 46ad40e |
+| Starting utilization | 52% | 52.9% | `placement-2`, 46ad40e |
+| SLVT share | <= 35% | not measured on this database | - |
+| Static IR drop | 2% per rail | not run | - |
 
-Closed: the specification and review table, the protocol models (both pass), the RTL of every unit at full size, the testbench with ten runs of which nine pass (workload, latency, lanes, ordering, partial, ecc, faults, backpressure, regs), the flow through global placement with the early sign-off (sdc, constrained, exceptions and taps pass), and the four-state reset simulation (`scripts/reset_sim.sh`).
+Closed: the specification and review table, the protocol models (both pass), the RTL of every unit at full size, the testbench with all ten runs passing, coverage and mutants, the size limit, the flow through the clock tree with placement converged, the early sign-off on the placed database (sdc, constrained, exceptions and taps), the crossings with their entries, the floorplan check apart from the copy regions, and the four-state reset simulation (`scripts/reset_sim.sh`).
 
-Open, each with its row in `signoff/pending`: timing after placement, the size against the planned 100,000 cells, clock trees, routing, GDS and every check after placement, and the hand-off views. Case C3 of the design review (reloading a copy whose captured request fails parity) is not built.
+Open, each with its row in `signoff/pending`: hold, the `clk_core` tree's insertion and skew, the copies' placement regions, routing, GDS and every check after routing (timing with extraction, power, IR drop, DRC, LVS, gate-level runs, equivalence), and the hand-off views. Case C3 of the design review (reloading a copy whose captured request fails parity) is not built, and the weaknesses W1 to W3 are not fixed. The three surviving mutants (a WB injection bit index, a retry log write enable, the scrub interval's reset value) have no catching test yet.
