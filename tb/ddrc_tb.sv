@@ -1274,6 +1274,32 @@ module ddrc_tb;
     do_transaction(make_read(8'd7, 33'd48 << 6, 1, 5, 1));
     do_transaction(make_read(8'd7, 33'd52 << 6, 1, 5, 1));
     clear_irq();
+
+    // WB word injection at every bit of a byte, each in two beats. A bit
+    // other than the programmed one is still corrected, so only the count
+    // shows it: a second flipped bit gives no correction, a missing one none
+    // at all.
+    for (int k = 0; k < 16; k++) begin
+      logic [31:0] due_before;
+      int bit_index;
+      bit_index = (k < 8) ? 9 * k : 8 * (k - 8) + 15 - k;
+      addr = burst_address(4670, k % 4, k % 8, k / 8);
+      read_reg(CE_COUNT, count_before);
+      read_reg(DUE_COUNT, due_before);
+      u_reg.write(INJECT, {1'b1, 15'd0, 3'(k % 5), 8'(bit_index), 1'(k % 2), 4'd5});
+      do_transaction(make_write(8'd8, addr, 1, 5, 1, 0));
+      wait_injected(5, k % 2);
+      repeat (40) @(posedge clk_core);
+      read_reg(CE_COUNT, count_after);
+      if (count_after != count_before + 1) begin
+        bench_fail($sformatf("CE_COUNT went from %0d to %0d after a WB word injection at bit %0d of lane %0d",
+                             count_before, count_after, bit_index, k % 5));
+      end
+      expect_reg(DUE_COUNT, due_before, "no uncorrectable error from one WB word bit");
+      do_transaction(make_read(8'd9, addr, 1, 5, 1));
+    end
+    cover_hit("wb_word_bit_sweep");
+    clear_irq();
   endtask
 
   // RUN: FAULTS
@@ -1334,6 +1360,38 @@ module ddrc_tb;
         clear_irq();
       end
     end
+
+    // Replay while the log fills. R is hardly taken, so read entries stay
+    // live and tags are handed out upwards from an empty log while patrol
+    // scrub runs between the requests. Each round faults a little later, so
+    // the entries still queued at the fault, which are replayed from their
+    // log bodies alone, sit further up the log.
+    u_reg.write(SCRUB_INTERVAL, 32'd20);
+    u_reg.write(CTRL, 32'h0000_0009);
+    traffic_limit = 40;
+    traffic_write_pct = 20;
+    for (int round = 0; round < 6; round++) begin
+      $display("faults: point %0d, copy %0d as the log fills at %0.3f ns", 1 + round % 2, round % 2, $realtime);
+      read_reg(RECOVERY_COUNT, recoveries);
+      u_axi.rready_pct = 2;
+      start_traffic();
+      repeat (20 + 20 * round) @(posedge clk_core);
+      inject(1 + round % 2, round % 2, $urandom_range(bits[1 + round % 2] - 1, 0), 0);
+      repeat (100) @(posedge clk_core);
+      traffic_stop = 1'b1;
+      u_axi.rready_pct = 100;
+      wait_idle(10000);
+      wait_recovered();
+      expect_reg(RECOVERY_COUNT, recoveries + 1, "replay as the log fills");
+      u_reg.expect_value(STATUS, 32'h6, 32'h0, "not stopped, not recovering");
+      clear_irq();
+    end
+    cover_hit("replay_log_filling");
+    u_reg.write(CTRL, 32'h0000_0008);
+    traffic_limit = 12;
+    traffic_write_pct = 50;
+    u_axi.rready_pct = 90;
+    u_axi.bready_pct = 90;
 
     // R and B held around a fault, with a read then a write to one burst. The
     // injection is armed before the writes, so that the compare point still
@@ -1760,6 +1818,29 @@ module ddrc_tb;
     for (int k = 0; k < 16; k++) begin
       u_reg.write(SCRUB_INTERVAL, 32'(k * 77 + 5));
       expect_reg(SCRUB_INTERVAL, 32'(k * 77 + 5), "back to back");
+    end
+    u_reg.write(SCRUB_INTERVAL, 32'h0000_1000);
+
+    // scrub pace: never faster than SCRUB_INTERVAL, and it moves on
+    for (int interval = 1; interval <= 3; interval++) begin
+      logic [31:0] start_addr;
+      longint start_cycle;
+      u_reg.write(SCRUB_INTERVAL, 32'(interval));
+      read_reg(SCRUB_ADDR, start_addr);
+      start_cycle = cycle;
+      u_reg.write(CTRL, 32'h0000_0009);
+      for (int k = 0; k < 16; k++) begin
+        read_reg(SCRUB_ADDR, value);
+        if (value - start_addr > (cycle - start_cycle) / interval + 1) begin
+          bench_fail($sformatf("SCRUB_ADDR moved %0d in %0d cycles at SCRUB_INTERVAL %0d", value - start_addr,
+                               cycle - start_cycle, interval));
+        end
+      end
+      if (value - start_addr < 4) begin
+        bench_fail($sformatf("SCRUB_ADDR moved only %0d at SCRUB_INTERVAL %0d", value - start_addr, interval));
+      end
+      u_reg.write(CTRL, 32'h0000_0008);
+      repeat (200) @(posedge clk_core);
     end
     u_reg.write(SCRUB_INTERVAL, 32'h0000_1000);
   endtask
