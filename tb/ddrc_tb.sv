@@ -1370,13 +1370,14 @@ module ddrc_tb;
     u_reg.write(CTRL, 32'h0000_0009);
     traffic_limit = 40;
     traffic_write_pct = 20;
-    for (int round = 0; round < 6; round++) begin
-      $display("faults: point %0d, copy %0d as the log fills at %0.3f ns", 1 + round % 2, round % 2, $realtime);
+    for (int round = 0; round < 8; round++) begin
+      $display("faults: point %0d, copy %0d as the log fills at %0.3f ns", 1 + round % 2, (round / 2) % 2,
+               $realtime);
       read_reg(RECOVERY_COUNT, recoveries);
       u_axi.rready_pct = 2;
       start_traffic();
       repeat (20 + 20 * round) @(posedge clk_core);
-      inject(1 + round % 2, round % 2, $urandom_range(bits[1 + round % 2] - 1, 0), 0);
+      inject(1 + round % 2, (round / 2) % 2, $urandom_range(bits[1 + round % 2] - 1, 0), 0);
       repeat (100) @(posedge clk_core);
       traffic_stop = 1'b1;
       u_axi.rready_pct = 100;
