@@ -242,6 +242,7 @@ module ddrc
   logic [BADDR_W-1:0]   wb_rd_addr;
   logic [CW_W-1:0]      wb_rd_data;
   logic                 wb_ce;
+  logic [BADDR_W-1:0]   wb_ce_addr;
 
   // LANES AND DESKEW
   logic [LANES-1:0][PTR_W-1:0] lane_wptr_gray;
@@ -296,7 +297,8 @@ module ddrc
     .irq_events     (irq_events),
     .ce_event       (ce_event),
     .due_event      (due_event),
-    .err_addr       (err_addr)
+    .err_addr       (err_addr),
+    .wb_ce_addr     (wb_ce_addr)
   );
 
   // AXI PORTS
@@ -600,7 +602,8 @@ module ddrc
     .rd_half         (wb_rd_half),
     .rd_addr         (wb_rd_addr),
     .rd_data         (wb_rd_data),
-    .rd_ce           (wb_ce)
+    .rd_ce           (wb_ce),
+    .rd_ce_addr      (wb_ce_addr)
   );
 
   // LANE RECEIVE

@@ -23,7 +23,8 @@ module ddrc_regs
   input  logic [7:0]         irq_events,
   input  logic               ce_event,
   input  logic               due_event,
-  input  logic [ddrc_pkg::BADDR_W-1:0] err_addr
+  input  logic [ddrc_pkg::BADDR_W-1:0] err_addr,
+  input  logic [ddrc_pkg::BADDR_W-1:0] wb_ce_addr   // with the write buffer's wb_ce, a cycle ahead of irq_events[2]
 );
 
   // REGISTER MAP (word index)
@@ -368,6 +369,7 @@ module ddrc_regs
   logic [31:0]        mismatch_count_q;
   logic [31:0]        recovery_count_q;
   logic [BADDR_W-1:0] err_addr_q;
+  logic [BADDR_W-1:0] wb_ce_addr_q;
   logic [5:0]         irq_clear;
 
   assign irq_clear = (start & we_q & w1c_hit) ? wdata_q[5:0] : 6'd0;
@@ -388,8 +390,16 @@ module ddrc_regs
       recovery_count_q <= saturate_add(recovery_count_q, 2'(irq_events[5]));
       if (ce_event || due_event) begin
         err_addr_q <= err_addr;
+      end else if (irq_events[2]) begin
+        err_addr_q <= wb_ce_addr_q;
       end
     end
+  end
+
+  // The fault unit reports a WB read-out correction a cycle after the write
+  // buffer, so its burst address waits a cycle here.
+  always_ff @(posedge clk) begin
+    wb_ce_addr_q <= wb_ce_addr;
   end
 
   // READ DATA

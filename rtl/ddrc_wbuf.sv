@@ -18,7 +18,8 @@ module ddrc_wbuf
   input  logic                 rd_half,
   input  logic [BADDR_W-1:0]   rd_addr,
   output logic [CW_W-1:0]      rd_data,
-  output logic                 rd_ce
+  output logic                 rd_ce,
+  output logic [BADDR_W-1:0]   rd_ce_addr     // burst of the corrected word, with rd_ce
 );
 
   localparam logic [3:0] INJECT_POINT = 4'd5;
@@ -186,10 +187,14 @@ module ddrc_wbuf
     end
   end
 
+  logic [BADDR_W-1:0] read_addr_q;
+  logic [BADDR_W-1:0] hold_addr_q;
+
   always_ff @(posedge clk) begin
     if (rd_valid) begin
       read_half_q <= rd_half;
       read_fold_q <= ecc_fold(rd_addr, 4'd0);
+      read_addr_q <= rd_addr;
     end
   end
 
@@ -198,6 +203,7 @@ module ddrc_wbuf
       hold_half_q <= read_half_q;
       hold_fold_q <= read_fold_q;
       hold_data_q <= ram_rdata;
+      hold_addr_q <= read_addr_q;
     end
   end
 
@@ -237,8 +243,9 @@ module ddrc_wbuf
     assign beat_corrected[beat] = (|data_flip) || (|check_flip);
   end
 
-  logic            out_ce_q;
-  logic [CW_W-1:0] out_data_q;
+  logic               out_ce_q;
+  logic [CW_W-1:0]    out_data_q;
+  logic [BADDR_W-1:0] out_addr_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -251,10 +258,12 @@ module ddrc_wbuf
   always_ff @(posedge clk) begin
     if (hold_valid_q) begin
       out_data_q <= corrected;
+      out_addr_q <= hold_addr_q;
     end
   end
 
-  assign rd_data = out_data_q;
-  assign rd_ce   = out_ce_q;
+  assign rd_data    = out_data_q;
+  assign rd_ce      = out_ce_q;
+  assign rd_ce_addr = out_addr_q;
 
 endmodule

@@ -1296,6 +1296,7 @@ module ddrc_tb;
                              count_before, count_after, bit_index, k % 5));
       end
       expect_reg(DUE_COUNT, due_before, "no uncorrectable error from one WB word bit");
+      expect_reg(ERR_ADDR, 32'(addr[32:6]), "burst of the corrected WB word");
       do_transaction(make_read(8'd9, addr, 1, 5, 1));
     end
     cover_hit("wb_word_bit_sweep");
