@@ -51,6 +51,15 @@ One row per run that reached a stage. Slack is at SS with the sign-off derates a
      - -
      - -
      - 28,100
+   * - route-1
+     - 46ad40e
+     - global route (5_1); detailed routing started
+     - -587 (global-route parasitics)
+     - -218
+     - -347
+     - 0 (39.74% usage)
+     - -
+     - 28,100
 
 Records
 -------
@@ -59,3 +68,4 @@ Records
 - ``ci-gp.rst``: the CI flow from a clean checkout through global placement, with the early sign-off and the floorplan check, which set where CI stops.
 - ``placement-2.rst``: why the placement did not converge (regions that left other cells no room, the routability mode) and the settings that made it converge.
 - ``cts-1.rst``: the first clock tree, with setup within 5% of the period, hold and the core clock tree's insertion and skew not met, and the sign-off items read on that database.
+- ``route-1.rst``: the first global route, without overflow, and its timing, which shows the core clock tree and the WB injection decode as the next faults.

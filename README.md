@@ -46,8 +46,8 @@ Figures come from the run and commit named in each row. Targets are the customer
 | Coverage, lines / branches | >= 90% | 99.75% / 99.47% | `signoff --only coverage`, 27d3df6 |
 | Mutants | 26 of 30, 14 of 20 caught | 29 of 30, 18 of 20 (three survivors) | `signoff --only mutants`, 27d3df6 |
 | Synthesized cells | 150,000 logic cells (1.5 x planned 100,000) | 154,271 cells, about 143,000 without buffers; size check passes | `cts-1`, 46ad40e |
-| Setup at SS | 0 ps (plan: within 5% of 1.176 ns after placement) | -36.8 ps WNS, -2.6 ns TNS after the tree | `cts-1`, 46ad40e |
-| Hold at SS and FF | 0 ps | -106 ps WNS (15 ps margin) at the lane capture registers | `cts-1`, 46ad40e |
+| Setup at SS | 0 ps (plan: within 5% of 1.176 ns after placement) | -36.8 ps WNS, -2.6 ns TNS after the tree (placement parasitics); -587 ps, -218 ns with global-route parasitics | `cts-1`, `route-1`, 46ad40e |
+| Hold at SS and FF | 0 ps | -119 ps after the tree (lane capture registers); -347 ps with global-route parasitics (scan shift inside copy A, 438 ps of clock skew) | `cts-1`, `route-1`, 46ad40e |
 | `clk_core` insertion / skew | 350 / 80 ps | 659 / 225 ps at SS, 446 / 163 ps at FF | `cts-1`, 46ad40e |
 | Lane clock insertion / skew | 350 / 80 ps | at most 259 / 47 ps at SS | `cts-1`, 46ad40e |
 | Gray pointers to the first synchronizer flop | 600 ps, 120 ps spread | at most 180 ps, 38 ps spread at SS | `cts-1`, 46ad40e |
