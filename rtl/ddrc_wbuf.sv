@@ -59,13 +59,32 @@ module ddrc_wbuf
 
   // WORD INJECTION
   // The flip is applied whenever armed, because the memory ignores its data
-  // while wen is low. That keeps the slot compare off the data path.
-  logic inject_armed;
-  logic inject_go;
-  logic inject_taken_q;
-  logic inject_done_q;
+  // while wen is low. That keeps the slot compare off the data path. The
+  // arm bit, lane and bit index are registered here, next to the memories,
+  // so the injection register in ddrc_regs reaches the write data only
+  // through a flop; all three lag the register by one cycle alike.
+  logic       inject_armed;
+  logic       inject_go;
+  logic       inject_taken_q;
+  logic       inject_done_q;
+  logic       inject_point_q;
+  logic [2:0] inject_lane_q;
+  logic [5:0] inject_bit_q;
 
-  assign inject_armed = inject[31] && inject[3:0] == INJECT_POINT && !inject_taken_q;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      inject_point_q <= 1'b0;
+    end else begin
+      inject_point_q <= inject[31] && inject[3:0] == INJECT_POINT;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    inject_lane_q <= inject[15:13];
+    inject_bit_q  <= inject[10:5];
+  end
+
+  assign inject_armed = inject_point_q && !inject_taken_q;
   assign inject_go    = inject_armed && wr_go;
 
   always_ff @(posedge clk) begin
@@ -110,11 +129,11 @@ module ddrc_wbuf
   logic [LANES-1:0][63:0] ram_rdata;
 
   for (genvar i = 0; i < 64; i++) begin : g_flip_bit
-    assign flip_bit[i] = inject[10:5] == 6'(i);
+    assign flip_bit[i] = inject_bit_q == 6'(i);
   end
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_flip
-    assign ram_wdata[lane] = wr_data_q[64*lane +: 64] ^ ({64{inject_armed && inject[15:13] == 3'(lane)}} & flip_bit);
+    assign ram_wdata[lane] = wr_data_q[64*lane +: 64] ^ ({64{inject_armed && inject_lane_q == 3'(lane)}} & flip_bit);
   end
 
   ddrc_ram_wb u_ram_l0 (
