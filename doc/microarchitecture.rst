@@ -141,4 +141,4 @@ With ``scrub_en`` set, a scrub request for the next burst address (``SCRUB_ADDR`
 Error injection
 ---------------
 
-``INJECT`` (see ``interface.rst``) arms one injection. The fault unit flips the selected bit of the selected copy's value at a compare point the next time that point has a valid value, and ``ddrc_wbuf`` and ``ddrc_deskew`` do the same for a WB word on its way into the memory and for a synchronized lane pointer. ``inject_done`` clears the arm bit.
+``INJECT`` (see ``interface.rst``) arms one injection. The fault unit flips the selected bit of the selected copy's value at a compare point the next time that point has a valid value, and ``ddrc_wbuf`` and ``ddrc_deskew`` do the same for a WB word on its way into the memory and for a synchronized lane pointer. ``inject_done`` clears the arm bit. ``ddrc_wbuf`` registers the arm bit, lane and bit index next to the memories, so its injection starts one cycle after the register write and the register's wires stay off the WB write data path.
