@@ -53,7 +53,7 @@ One row per run that reached a stage. Slack is at SS with the sign-off derates a
      - 28,100
    * - route-1
      - 46ad40e
-     - global route (5_1); detailed routing started
+     - global route (5_1); detailed routing stopped at 40% of its first iteration
      - -587 (global-route parasitics)
      - -218
      - -347

@@ -1,7 +1,7 @@
 First global route
 ==================
 
-The clock tree database of ``cts-1`` (commit 46ad40e) was routed globally on M2 to M7 with the flow's layer adjustments (M2 0.5, M3 0.35, M4 to M7 0.2), at twelve threads, with no repair after global routing (``SKIP_INCREMENTAL_REPAIR = 1``). Detailed routing followed in the same run.
+The clock tree database of ``cts-1`` (commit 46ad40e) was routed globally on M2 to M7 with the flow's layer adjustments (M2 0.5, M3 0.35, M4 to M7 0.2), at twelve threads, with no repair after global routing (``SKIP_INCREMENTAL_REPAIR = 1``). Detailed routing followed in the same run and was stopped in its first iteration (below).
 
 Congestion
 ----------
@@ -53,6 +53,18 @@ The worst setup path runs from an error injection register in ``ddrc_regs`` thro
     ...    2136.8 v u_wbuf/u_ram_l0/u_macro/wdata_in[32] (fakeregfile_128x64)
     458.5 1634.5   clock network delay (propagated)       the macro's write clock
     -587.3   slack (VIOLATED)
+
+Detailed routing
+----------------
+
+The router's pin access took another 15 minutes, and its first iteration then ran at 41.5 GB of the machine's 47 with twelve threads::
+
+    Completing 30% with 18135 violations.
+    elapsed time = 00:14:19, memory = 41257.59 (MB).
+    Completing 40% with 18135 violations.
+    elapsed time = 00:27:39, memory = 41520.24 (MB).
+
+At that pace the first iteration alone would have taken about 70 minutes, with more iterations and the final stage after it, which would not have ended in the session. It was stopped at 40% to free the machine for clock tree trials, because the timing above has to be mended before a routed database is worth signing off. No DRC count, GDS or extracted timing came from this run. A later run needs fewer threads or more memory: at twelve threads the router holds about 3.5 GB a thread at this size.
 
 Diagnosis and what follows
 --------------------------
