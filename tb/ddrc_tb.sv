@@ -404,6 +404,11 @@ module ddrc_tb;
     return {row[15:0], bank[1:0], column[5:0], group[2:0], 6'b000000};
   endfunction
 
+  // Bursts of the WB word sweep, 128 to a row
+  function automatic logic [32:0] wb_sweep_address(int index);
+    return burst_address(4670 + index / 128, index % 4, (index / 4) % 8, (index / 32) % 4);
+  endfunction
+
   function automatic logic [32:0] random_burst();
     int row;
     row = region_rows[$urandom_range(region_rows.size() - 1, 0)];
@@ -715,6 +720,24 @@ module ddrc_tb;
     $display("final DRAM check: %0d bursts compared", checked);
   endtask
 
+  // Stored code words of one burst, before any correction
+  task automatic expect_dram_exact(baddr_t addr, string what);
+    logic [511:0] expected;
+    logic [639:0] stored;
+    logic [1:0] poison;
+    if (!u_sb.model.final_data(addr, expected, poison)) begin
+      bench_fail($sformatf("model holds no defined data for burst 0x%07h after %0s", addr, what));
+      return;
+    end
+    stored = u_phy.stored_burst(addr);
+    for (int beat = 0; beat < 16; beat++) begin
+      if (stored[40*beat +: 40] !== code_word(expected[32*beat +: 32], addr, beat)) begin
+        bench_fail($sformatf("DRAM burst 0x%07h beat %0d received %010h, %010h expected, after %0s", addr, beat,
+                             stored[40*beat +: 40], code_word(expected[32*beat +: 32], addr, beat), what));
+      end
+    end
+  endtask
+
   task automatic finish_run();
     wait_idle(20000);
     repeat (50) @(posedge clk_core);
@@ -747,7 +770,7 @@ module ddrc_tb;
       "faults":   limit = 100000;
       "latency":  limit = 20000;
       "regs":     limit = 10000;
-      "ecc":      limit = 40000;
+      "ecc":      limit = 60000;
       default:    limit = 60000;
     endcase
     wait (cycle >= limit);
@@ -1275,29 +1298,48 @@ module ddrc_tb;
     do_transaction(make_read(8'd7, 33'd52 << 6, 1, 5, 1));
     clear_irq();
 
-    // WB word injection at every bit of a byte, each in two beats. A bit
-    // other than the programmed one is still corrected, so only the count
-    // shows it: a second flipped bit gives no correction, a missing one none
-    // at all.
-    for (int k = 0; k < 16; k++) begin
+    // WB word injection at every bit of every lane word: 64 bits on each of
+    // the four data lanes and the check lane, so every compare of all eight
+    // correctors sees its syndrome once. Lane word bit 8*beat + i is bit i of
+    // DRAM beat beat. The DRAM must receive the corrected code word exactly,
+    // because a wrong or missing flip can still leave a word that the read
+    // path corrects or a count that looks right.
+    begin
       logic [31:0] due_before;
-      int bit_index;
-      bit_index = (k < 8) ? 9 * k : 8 * (k - 8) + 15 - k;
-      addr = burst_address(4670, k % 4, k % 8, k / 8);
-      read_reg(CE_COUNT, count_before);
+      logic [31:0] ce_start;
+      int injected;
+      read_reg(CE_COUNT, ce_start);
       read_reg(DUE_COUNT, due_before);
-      u_reg.write(INJECT, {1'b1, 15'd0, 3'(k % 5), 8'(bit_index), 1'(k % 2), 4'd5});
-      do_transaction(make_write(8'd8, addr, 1, 5, 1, 0));
-      wait_injected(5, k % 2);
-      repeat (40) @(posedge clk_core);
-      read_reg(CE_COUNT, count_after);
-      if (count_after != count_before + 1) begin
-        bench_fail($sformatf("CE_COUNT went from %0d to %0d after a WB word injection at bit %0d of lane %0d",
-                             count_before, count_after, bit_index, k % 5));
+      injected = 0;
+      for (int bit_index = 0; bit_index < 64; bit_index++) begin
+        for (int lane = 0; lane < 5; lane++) begin
+          addr = wb_sweep_address(injected);
+          target = addr[32:6];
+          u_reg.write(INJECT, {1'b1, 15'd0, 3'(lane), 8'(bit_index), 1'(injected % 2), 4'd5});
+          do_transaction(make_write(8'd8, addr, 1, 5, 1, 0));
+          wait_injected(5, injected % 2);
+          injected++;
+          repeat (16) @(posedge clk_core);
+          expect_dram_exact(target, $sformatf("a WB word injection at bit %0d of lane %0d", bit_index, lane));
+          read_reg(CE_COUNT, count_after);
+          if (count_after != ce_start + 32'(injected)) begin
+            bench_fail($sformatf("CE_COUNT is %0d after %0d WB word injections from %0d, the last at bit %0d of lane %0d",
+                                 count_after, injected, ce_start, bit_index, lane));
+            ce_start = count_after - 32'(injected);
+          end
+          expect_reg(ERR_ADDR, 32'(target), "burst of the corrected WB word");
+        end
       end
-      expect_reg(DUE_COUNT, due_before, "no uncorrectable error from one WB word bit");
-      expect_reg(ERR_ADDR, 32'(addr[32:6]), "burst of the corrected WB word");
-      do_transaction(make_read(8'd9, addr, 1, 5, 1));
+      expect_reg(DUE_COUNT, due_before, "no uncorrectable error from single WB word bits");
+
+      // read-back of every swept burst, clean
+      read_reg(CE_COUNT, count_before);
+      for (int k = 0; k < injected; k++) begin
+        u_axi.push(make_read(8'd9, wb_sweep_address(k), 1, 5, 1));
+      end
+      wait_idle(20000);
+      expect_reg(CE_COUNT, count_before, "no correction when reading back the swept bursts");
+      expect_reg(DUE_COUNT, due_before, "no uncorrectable error when reading back the swept bursts");
     end
     cover_hit("wb_word_bit_sweep");
     clear_irq();
