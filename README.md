@@ -44,7 +44,7 @@ Figures come from the run and commit named in each row. Targets are the customer
 | Sequential workload, 100 x cycles per burst | <= 200 | 200.00 | bench `workload`, bfcae9e |
 | Read latency, last lane word to first R beat | <= 12 cycles | 11 | bench `latency`, bfcae9e |
 | Coverage, lines / branches | >= 90% | 99.75% / 99.47% | `signoff --only coverage`, bfcae9e |
-| Mutants | 26 of 30, 14 of 20 caught | 29 of 30, 19 of 20 (two survivors) | `signoff --only mutants`, bfcae9e |
+| Mutants | 26 of 30, 14 of 20 caught | 30 of 30, 19 of 20 (one survivor) | `signoff --only mutants`, d6bf0f8 |
 | Synthesized cells | 150,000 logic cells (1.5 x planned 100,000) | 154,271 cells, about 143,000 without buffers; size check passes | `cts-1`, 46ad40e |
 | Setup at SS | 0 ps (plan: within 5% of 1.176 ns after placement) | -36.8 ps WNS, -2.6 ns TNS after the tree (placement parasitics); -587 ps, -218 ns with global-route parasitics | `cts-1`, `route-1`, 46ad40e |
 | Hold at SS and FF | 0 ps | -119 ps after the tree (lane capture registers); -347 ps with global-route parasitics (scan shift inside copy A, 438 ps of clock skew) | `cts-1`, `route-1`, 46ad40e |
@@ -57,4 +57,4 @@ Figures come from the run and commit named in each row. Targets are the customer
 
 Closed: the specification and review table, the protocol models (both pass), the RTL of every unit at full size, the testbench with all ten runs passing, coverage and mutants, the size limit, the flow through the clock tree with placement converged, the early sign-off on the placed database (sdc, constrained, exceptions and taps), the crossings with their entries, the floorplan check apart from the copy regions, and the four-state reset simulation (`scripts/reset_sim.sh`).
 
-Open, each with its row in `signoff/pending`: hold, the `clk_core` tree's insertion and skew, the copies' placement regions, routing, GDS and every check after routing (timing with extraction, power, IR drop, DRC, LVS, gate-level runs, equivalence), and the hand-off views. Case C3 of the design review (reloading a copy whose captured request fails parity) is not built, and the weaknesses W1 to W3 are not fixed. Two mutants survive: one in the WB read-out corrector of beat 1 (no catching test yet) and one in the scrub interval compare, which shifts a scrub by one cycle that the block cannot issue sooner anyway, so no port shows it.
+Open, each with its row in `signoff/pending`: hold, the `clk_core` tree's insertion and skew, the copies' placement regions, routing, GDS and every check after routing (timing with extraction, power, IR drop, DRC, LVS, gate-level runs, equivalence), and the hand-off views. Case C3 of the design review (reloading a copy whose captured request fails parity) is not built, and the weaknesses W1 to W3 are not fixed. One mutant survives, in the scrub interval compare: it delays a scrub at an interval of one cycle by one cycle, which the block cannot issue sooner anyway, so no port shows it and the specification gives no scrub timing to test against.
