@@ -65,6 +65,45 @@ Sign-off items read on this database
 - crossings: the lane-in-reset crossing now leaves ``u_lane_*.in_reset_q_reg``, a register of the lane domain, and had no entry under that name.
 - grid: 93,570 supply pins of cells added after the power grid (placement, repair and hold buffers) were on no net. ``global_connect`` now runs after the tree and before the final database.
 
+Tree builder trials
+-------------------
+
+After the route run was stopped, the tree was built again on the same placement in scratch sessions, with the flow's buffer list and M5 clock wires and no repair, and ``report_clock_latency`` read with placement parasitics at SS. The latest register in every trial sits below the clock gate ``u_copy_a/_95714_`` (enable ``dec_valid``), one ICGx1 that drives 386 registers of the R builder's token stages, so the gate's own subtree sets the maximum.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Options added to the flow's
+     - Min latency (ps)
+     - Max latency (ps)
+     - Spread (ps)
+   * - none (the flow's tree)
+     - 242
+     - 601
+     - 359
+   * - ``-balance_levels``
+     - 242
+     - 601
+     - 359
+   * - ``-balance_levels``, sink clusters of 20 within 50 um
+     - 249
+     - 599
+     - 350
+   * - ``-no_insertion_delay``, with or without ``-balance_levels``
+     - 176
+     - 671
+     - 495
+   * - ``-sink_clustering_levels 2 -balance_levels``
+     - 242
+     - 601
+     - 359
+   * - gate clusters of 2 within 20 um, sink clusters of 16 within 40 um
+     - 249
+     - 607
+     - 358
+
+None of the options moves the maximum, because they all leave the gated subtrees to be built below their gates after the gates' own tree. The next tree therefore needs its structure changed: large gated groups split over several gates near their registers (or the gate cloned per cluster), and the gated subtrees built first so that the gates' tree can be balanced to their measured latency.
+
 What follows
 ------------
 
