@@ -51,10 +51,10 @@ Figures come from the run and commit named in each row. Targets are the customer
 | `clk_core` insertion / skew | 350 / 80 ps | 659 / 225 ps at SS, 446 / 163 ps at FF | `cts-1`, 46ad40e |
 | Lane clock insertion / skew | 350 / 80 ps | at most 259 / 47 ps at SS | `cts-1`, 46ad40e |
 | Gray pointers to the first synchronizer flop | 600 ps, 120 ps spread | at most 180 ps, 38 ps spread at SS | `cts-1`, 46ad40e |
-| Starting utilization | 52% | 52.9% | `placement-2`, 46ad40e |
-| SLVT share | <= 35% | not measured on this database | - |
+| Starting utilization | 52% | 51.9% at the floorplan, 59.1% after the tree | `cts-1`, 46ad40e |
+| SLVT share | <= 35% | 0.8% after the tree (1,599 of 190,128 cells) | `cts-1`, 46ad40e |
 | Static IR drop | 2% per rail | not run | - |
 
-Closed: the specification and review table, the protocol models (both pass), the RTL of every unit at full size, the testbench with all ten runs passing, coverage and mutants, the size limit, the flow through the clock tree with placement converged, the early sign-off on the placed database (sdc, constrained, exceptions and taps), the crossings with their entries, the floorplan check apart from the copy regions, and the four-state reset simulation (`scripts/reset_sim.sh`).
+Closed: the specification and review table, the protocol models (both pass), the RTL of every unit at full size, the testbench with all ten runs passing, coverage and mutants, the size limit, the flow through the clock tree with placement converged, the early sign-off on the placed database (sdc, constrained, exceptions and taps), the crossings with their entries, the floorplan check apart from the copy regions, and the four-state reset simulation (`scripts/reset_sim.sh`, 60 control outputs known after reset, at bfcae9e).
 
 Open, each with its row in `signoff/pending`: hold, the `clk_core` tree's insertion and skew, the copies' placement regions, routing, GDS and every check after routing (timing with extraction, power, IR drop, DRC, LVS, gate-level runs, equivalence), and the hand-off views. Case C3 of the design review (reloading a copy whose captured request fails parity) is not built, and the weaknesses W1 to W3 are not fixed. One mutant survives, in the scrub interval compare: it delays a scrub at an interval of one cycle by one cycle, which the block cannot issue sooner anyway, so no port shows it and the specification gives no scrub timing to test against.
