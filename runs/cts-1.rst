@@ -56,6 +56,16 @@ The lane trees pass (at most 259 ps of insertion and 47 ps of skew at SS), and e
 
 Each gate's registers then got a tree of their own below it, so the gated registers (four fifths of all) sit one tree deeper than the rest, and the RX macros' read clocks, joined to the register tree after it was built, arrive earliest. The skew of 225 ps runs from ``u_lane_l1/u_ram/u_macro/rclk`` to a register of the R builder.
 
+Other project scripts on this database
+--------------------------------------
+
+- ``scripts/utilization.tcl``: 51.9% at the floorplan (target 52%), 59.1% after the tree; SLVT 0 of 154,415 cells at the floorplan and 1,599 of 190,128 (0.8%) after the tree, against at most 35%.
+- ``scripts/scan_sim.sh`` on the tree's netlist: all 21 chains shift 128 bits with no error (16 on ``clk_core`` of 2,151 or 2,152 flops, five lane chains of 121), and 35,036 of 35,036 scan flops are on a chain::
+
+      scan_in[0]     scan_out[0]    clk_core      2151      yes      128       0
+      scan_in_l3     scan_out_l3    rclk_l3        121      yes      128       0
+      SCAN PASS
+
 Sign-off items read on this database
 ------------------------------------
 
