@@ -75,6 +75,8 @@ Sign-off items read on this database
 - crossings: the lane-in-reset crossing now leaves ``u_lane_*.in_reset_q_reg``, a register of the lane domain, and had no entry under that name.
 - grid: 93,570 supply pins of cells added after the power grid (placement, repair and hold buffers) were on no net. ``global_connect`` now runs after the tree and before the final database.
 
+With the configuration mended, ``--only structure,crossings`` passed on the same database (7 and 6 items), and ``--only grid`` passed (7 items) on a copy of it after ``global_connect``.
+
 Tree builder trials
 -------------------
 
