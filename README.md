@@ -55,6 +55,6 @@ Figures come from the run and commit named in each row. Targets are the customer
 | SLVT share | <= 35% | 0.8% after the tree (1,599 of 190,128 cells) | `cts-1`, 46ad40e |
 | Static IR drop | 2% per rail | not run | - |
 
-Closed: the specification and review table, the protocol models (both pass), the RTL of every unit at full size, the testbench with all ten runs passing, coverage and mutants, the size limit, the flow through the clock tree with placement converged, the early sign-off on the placed database (sdc, constrained, exceptions and taps), the crossings with their entries, the floorplan check apart from the copy regions, the scan shift simulation through all 21 chains on the tree's netlist, and the four-state reset simulation (`scripts/reset_sim.sh`, 60 control outputs known after reset, at bfcae9e).
+Closed: the specification and review table, the protocol models (both pass), the RTL of every unit at full size, the testbench with all ten runs passing, coverage and mutants, the size limit, the flow through the clock tree with placement converged, the early sign-off on the placed database (sdc, constrained, exceptions and taps), structure, crossings and the supply grid on the tree's database (runs/cts-1.rst), the floorplan check apart from the copy regions, the scan shift simulation through all 21 chains on the tree's netlist, and the four-state reset simulation (`scripts/reset_sim.sh`, 60 control outputs known after reset, at bfcae9e).
 
 Open, each with its row in `signoff/pending`: hold, the `clk_core` tree's insertion and skew, the copies' placement regions, routing, GDS and every check after routing (timing with extraction, power, IR drop, DRC, LVS, gate-level runs, equivalence), and the hand-off views. Case C3 of the design review (reloading a copy whose captured request fails parity) is not built, and the weaknesses W1 to W3 are not fixed. One mutant survives, in the scrub interval compare: it delays a scrub at an interval of one cycle by one cycle, which the block cannot issue sooner anyway, so no port shows it and the specification gives no scrub timing to test against.
