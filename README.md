@@ -23,7 +23,7 @@ The machine's `signoff` command (1.6d) is the sign-off. The build also needs Ope
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: installs packages, then `make ci` |
+| `bash .ci/run` | the test command: installs packages, then `make ci` (34 minutes from a clean clone of 70eb29b) |
 | `make ci` | `signoff run --only lock,design,bench,coverage,mutants`, the flow through detailed placement, `signoff run --early` on the placed database, and the floorplan check |
 | `make model` | Rumur on both protocol models (outside CI) |
 | `make` | the flow to GDS and the hand-off views |
