@@ -81,7 +81,10 @@ export SCAN_CHAINS_CORE       = 16
 export PRE_CTS_TCL             = $(DDRC_FLOW)/cts_pre.tcl
 export POST_CTS_TCL            = $(DDRC_FLOW)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING  = 1
-export CTS_BUF_LIST            = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+# SLVT clock buffers took the core tree's latest register from 541 to 493 ps
+# at SS against LVT, with the gates split (runs/cts-2.rst).
+export CTS_BUF_LIST            = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+export DDRC_ICG_MAX_SINKS      = 24
 export HOLD_SLACK_MARGIN       = 15
 # Setup repair after the tree stops at the worst fifth of the failing
 # endpoints, which bounds its run time while the RTL still misses the clock.
@@ -96,4 +99,7 @@ export PRE_GLOBAL_ROUTE_TCL  = $(DDRC_FLOW)/global_route.tcl
 # No repair after global routing: with the clock still missed it costs hours
 # and can stop the router (DRT-9419). Setup is repaired after the tree.
 export SKIP_INCREMENTAL_REPAIR = 1
+# ASAP7 has no antenna diode cell (GRT-0246), so a repair after detailed
+# routing could only reroute, at the cost of a whole detailed route.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export PRE_FINAL_REPORT_TCL  = $(DDRC_FLOW)/final_report.tcl

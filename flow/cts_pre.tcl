@@ -35,3 +35,7 @@ foreach inst [$block getInsts] {
     $iterm disconnect
   }
 }
+
+# CLOCK GATES
+# Gates over DDRC_ICG_MAX_SINKS registers are cloned by location.
+source $::env(DDRC_FLOW)/icg_split.tcl
