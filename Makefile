@@ -33,8 +33,57 @@ model:
 	scripts/run_models.sh
 
 clean:
-	rm -rf build/flow build/signoff
+	rm -rf build/flow build/signoff $(VIEWS_DIR) $(VIEWS_WORK)
 
 # HAND-OFF VIEWS
-views: final
-	@echo "views: GDS, LEF, Liberty, netlist, SPEF and SDC are not written yet (routing is open)"; exit 1
+# The views come from the routed database unless VIEWS_DB names another.
+# VIEWS_UNROUTED=1 accepts a database without wires for a trial: its Liberty
+# rests on placement estimates, and it gets no SPEF and no GDS.
+VIEWS_DIR      ?= build/views
+VIEWS_WORK     ?= build/views_work
+VIEWS_DB       ?= $(FLOW_RESULTS)/6_final.odb
+VIEWS_GDS      ?= $(FLOW_RESULTS)/6_final.gds
+VIEWS_UNROUTED ?= 0
+
+# The sign-off extraction is used when its folder exists or when SPEF_DIR is
+# given, and must then hold both corners. Otherwise each session extracts.
+SPEF_DIR       ?= build/signoff/full/parasitics
+VIEWS_SPEF_DIR  = $(if $(filter-out file,$(origin SPEF_DIR))$(wildcard $(SPEF_DIR)),$(SPEF_DIR))
+
+# Every input must be there before the first session starts.
+VIEWS_INPUTS    = $(VIEWS_DB) $(if $(filter 1,$(VIEWS_UNROUTED)),,$(VIEWS_GDS)) \
+                  $(if $(VIEWS_SPEF_DIR),$(VIEWS_SPEF_DIR)/SS.spef $(VIEWS_SPEF_DIR)/FF.spef)
+
+define views_session
+	set -o pipefail; \
+	DDRC_CORNER=$(1) DDRC_LIBS="$$(cat $(VIEWS_WORK)/$(1).libs)" DDRC_DB=$(VIEWS_DB) \
+	DDRC_SDC=$(VIEWS_WORK)/ddrc_func_model.sdc DDRC_SPEF_DIR=$(VIEWS_SPEF_DIR) \
+	DDRC_UNROUTED=$(VIEWS_UNROUTED) DDRC_PLATFORM=$(FLOW_HOME)/platforms/asap7 \
+	DDRC_VIEWS=$(VIEWS_DIR) DDRC_SOURCES=$(VIEWS_WORK)/sources \
+	  openroad -exit -no_init -no_splash -threads 2 scripts/views.tcl 2>&1 | tee $(VIEWS_WORK)/$(1).log
+endef
+
+views: $(if $(filter $(FLOW_RESULTS)/6_final.odb,$(abspath $(VIEWS_DB))),final)
+	ls -l $(VIEWS_INPUTS)
+	rm -rf $(VIEWS_DIR) $(VIEWS_WORK)
+	mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)
+	sed '/^set_driving_cell/d' constraints/ddrc_func.sdc > $(VIEWS_WORK)/ddrc_func_model.sdc
+	$(ORFS) print-SLOW_LIB_FILES | sed 's/^[^:]*: //' > $(VIEWS_WORK)/SS.libs
+	$(ORFS) print-FAST_LIB_FILES | sed 's/^[^:]*: //' > $(VIEWS_WORK)/FF.libs
+	$(call views_session,SS)
+	$(call views_session,FF)
+	cp constraints/ddrc_func.sdc constraints/ddrc_shift.sdc $(VIEWS_DIR)
+	printf '%s %s\n' ddrc_func.sdc constraints/ddrc_func.sdc ddrc_shift.sdc constraints/ddrc_shift.sdc >> $(VIEWS_WORK)/sources
+ifeq ($(VIEWS_UNROUTED),1)
+	@echo "views: no GDS for an unrouted trial"
+else
+	cp $(VIEWS_GDS) $(VIEWS_DIR)/ddrc.gds
+	echo "ddrc.gds $(VIEWS_GDS)" >> $(VIEWS_WORK)/sources
+endif
+	cd $(VIEWS_DIR) && set -e && { \
+	  printf '%-14s %11s  %s\n' file bytes source; \
+	  while read -r file source; do \
+	    size=$$(stat -c %s $$file); \
+	    printf '%-14s %11s  %s\n' $$file $$size "$$source"; \
+	  done < $(abspath $(VIEWS_WORK))/sources; \
+	} > manifest.txt

@@ -1,0 +1,89 @@
+set start [clock seconds]
+set corner $::env(DDRC_CORNER)
+set database $::env(DDRC_DB)
+set platform $::env(DDRC_PLATFORM)
+set views $::env(DDRC_VIEWS)
+set suffix [string tolower $corner]
+set sources [open $::env(DDRC_SOURCES) a]
+
+# DESIGN AND LIBRARIES
+# Only this corner's Liberty is loaded. With both corners in one session the
+# fast model gets the slow clock-to-output, which hides hold at the top.
+read_db $database
+source $platform/liberty_suppressions.tcl
+if { [llength $::env(DDRC_LIBS)] == 0 } {
+  error "views: no Liberty files for $corner"
+}
+foreach file $::env(DDRC_LIBS) {
+  read_liberty $file
+}
+
+# CONSTRAINTS
+# The functional SDC without set_driving_cell, because write_timing_model
+# adds the clock port's driving cell to every arc.
+read_sdc $::env(DDRC_SDC)
+set_propagated_clock [all_clocks]
+
+# PARASITICS
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+  if { [$net getWire] ne "NULL" } {
+    set routed 1
+    break
+  }
+}
+set spef $views/ddrc_$suffix.spef
+if { $::env(DDRC_SPEF_DIR) ne "" } {
+  set signoff_spef $::env(DDRC_SPEF_DIR)/$corner.spef
+  file copy -force $signoff_spef $spef
+  read_spef $spef
+  report_parasitic_annotation
+  set parasitics "sign-off extraction $signoff_spef"
+  puts $sources "ddrc_$suffix.spef $signoff_spef"
+} elseif { $routed } {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $spef
+  read_spef $spef
+  report_parasitic_annotation
+  set parasitics "OpenRCX with the platform rules"
+  puts $sources "ddrc_$suffix.spef $database, OpenRCX with the platform rules"
+} elseif { $::env(DDRC_UNROUTED) } {
+  source $platform/setRC.tcl
+  estimate_parasitics -placement
+  set parasitics "estimated from placement, the database has no routing"
+} else {
+  error "views: $database has no routing"
+}
+puts "views: $corner parasitics $parasitics"
+
+# TIMING MODEL
+write_timing_model -library_name ddrc_$suffix $views/ddrc_$suffix.lib
+puts $sources "ddrc_$suffix.lib $database, parasitics $parasitics"
+
+# ABSTRACT AND NETLISTS
+# The slow session writes the views that do not depend on the corner.
+if { $corner eq "SS" } {
+  # Each occupied layer is blocked over the whole core. Shape by shape, the
+  # abstract would leave the gaps between routed wires open to the top.
+  write_abstract_lef -bloat_occupied_layers $views/ddrc.lef
+  puts $sources "ddrc.lef $database"
+
+  # Fillers, taps and decaps have no Liberty cell, so the logical netlist
+  # leaves them out. The netlist with supplies keeps them for LVS.
+  set physical_only {}
+  foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+      if { [get_lib_cells -quiet */[$master getName]] eq "" } {
+        lappend physical_only [$master getName]
+      }
+    }
+  }
+  write_verilog -remove_cells $physical_only $views/ddrc.v
+  write_verilog -include_pwr_gnd $views/ddrc_pg.v
+  puts $sources "ddrc.v $database"
+  puts $sources "ddrc_pg.v $database"
+}
+
+close $sources
+puts "views: $corner done in [expr { [clock seconds] - $start }] s"

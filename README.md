@@ -28,8 +28,11 @@ The machine's `signoff` command (1.6d) is the sign-off. The build also needs Ope
 | `make model` | Rumur on both protocol models (outside CI) |
 | `make` | the flow to GDS and the hand-off views |
 | `make signoff` | every sign-off check and the project's own scripts |
+| `make views` | the hand-off views from the routed database (below) |
 
-`make views` stops with a message: the hand-off views (LEF, Liberty at SS and FF, netlist, SPEF, SDC) are not written yet, because routing is open.
+## Hand-off views
+
+`make views` writes the views for chip integration into `build/views/` from the routed database `build/flow/results/6_final.odb`: the abstract `ddrc.lef` (pins on their layers, M1 to M9 blocked across the block, VDD and VSS on the M9 straps), the timing models `ddrc_ss.lib` and `ddrc_ff.lib`, the netlists `ddrc.v` (without supplies, fillers or taps) and `ddrc_pg.v` (with them, for LVS), the parasitics `ddrc_ss.spef` and `ddrc_ff.spef`, the integration constraints `ddrc_func.sdc` and `ddrc_shift.sdc`, the layout `ddrc.gds`, and `manifest.txt`, which gives each file's size and source. Each timing model is written in an OpenROAD session that holds only its own corner's Liberty, from the functional SDC without `set_driving_cell`, and carries no OCV derate. The SPEF files are the sign-off extraction when `build/signoff/full/parasitics` exists or `SPEF_DIR` is given, so the target should run again after `make signoff`. Otherwise OpenRCX extracts them with the platform rules. A missing input stops the target. Both SDC files source `/opt/signoff/sdc.tcl`, which must be present where they are read, and the LEF has no antenna values. `VIEWS_DB` and `VIEWS_GDS` name other inputs, and `VIEWS_UNROUTED=1` accepts a database without routing for a trial, whose models rest on placement estimates and which gets no SPEF or GDS. A trial on the clock tree database took 101 s for SS and 96 s for FF at two threads.
 
 ## RTL freeze
 
