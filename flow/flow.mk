@@ -16,7 +16,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=8 \
 	DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
-.PHONY: synth floorplan global_place place cts route final check_floorplan
+.PHONY: synth floorplan global_place place cts grt route final check_floorplan
 
 synth:
 	$(ORFS) synth
@@ -32,6 +32,9 @@ place:
 
 cts:
 	$(ORFS) cts
+
+grt:
+	$(ORFS) grt
 
 route:
 	$(ORFS) route
