@@ -76,11 +76,15 @@ set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[*]}]
 set_input_delay {*}$core_outside -max 530 [get_ports {scan_in[*]}]
 set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_outside -max 530 [get_ports {scan_out[*]}]
+# A lane's scan ports count from its tree's mean arrival like the core's.
+# Timed at the pin, the head of each lane chain missed hold by about the
+# lane tree's insertion, and the flow's hold repair stopped there at -136 ps.
 foreach lane $lanes {
-  set_input_delay -clock rclk_$lane -min 0 [get_ports scan_in_$lane]
-  set_input_delay -clock rclk_$lane -max 530 [get_ports scan_in_$lane]
-  set_output_delay -clock rclk_$lane -min 0 [get_ports scan_out_$lane]
-  set_output_delay -clock rclk_$lane -max 530 [get_ports scan_out_$lane]
+  set lane_outside [at_mean_arrival rclk_$lane]
+  set_input_delay {*}$lane_outside -min 0 [get_ports scan_in_$lane]
+  set_input_delay {*}$lane_outside -max 530 [get_ports scan_in_$lane]
+  set_output_delay {*}$lane_outside -min 0 [get_ports scan_out_$lane]
+  set_output_delay {*}$lane_outside -max 530 [get_ports scan_out_$lane]
 }
 
 # RESETS

@@ -96,7 +96,9 @@ estimate_parasitics -placement
 
 # TIMING REPAIR
 repair_timing_helper -setup
-repair_timing_helper -hold
+# A hold miss that no buffer mends made the repair spend thousands of
+# buffers at no gain on the first runs, so its buffers are capped.
+repair_timing_helper -hold -max_buffer_percent 5
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
