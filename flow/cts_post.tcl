@@ -1,5 +1,8 @@
 set block [ord::get_db_block]
 
+# LANE CLOCK TREES
+source $::env(DDRC_FLOW)/lane_trees.tcl
+
 # MACRO CLOCK PINS
 # Each macro clock pin joins the leaf net of its old net's tree whose driver
 # stands nearest to the pin.
@@ -97,8 +100,11 @@ estimate_parasitics -placement
 # TIMING REPAIR
 repair_timing_helper -setup
 # A hold miss that no buffer mends made the repair spend thousands of
-# buffers at no gain on the first runs, so its buffers are capped.
-repair_timing_helper -hold -max_buffer_percent 5
+# buffers at no gain on the first runs, so its buffers are capped. The
+# repair stops with RSZ-0060 at the cap, and what is left is reported below.
+if { [catch { repair_timing_helper -hold -max_buffer_percent 5 } message] } {
+  utl::warn FLW 942 "Hold repair stopped: $message"
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

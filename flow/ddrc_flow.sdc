@@ -12,3 +12,8 @@ source $::env(DDRC_FUNC_SDC)
 # pin is not a real path, so repair builds no fast tree for it. Hold on the
 # shift paths stays timed.
 set_false_path -setup -from [get_ports scan_en]
+
+# Neither sign-off mode times the scan enable (both hold it by case
+# analysis), and its hold to 35,000 SE pins took most of the hold repair's
+# buffers on the first runs.
+set_false_path -hold -from [get_ports scan_en]
