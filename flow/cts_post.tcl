@@ -103,7 +103,7 @@ repair_timing_helper -setup
 # buffers at no gain on the first runs, so its buffers are capped. The
 # repair stops with RSZ-0060 at the cap, and what is left is reported below.
 if { [catch { repair_timing_helper -hold -max_buffer_percent 5 } message] } {
-  utl::warn FLW 942 "Hold repair stopped: $message"
+  utl::warn FLW 962 "Hold repair stopped: $message"
 }
 detailed_placement
 check_placement -verbose

@@ -92,7 +92,7 @@ proc ddrc_split_clock_gates {cap} {
     set n [llength [lindex $groups 0]]
     $gate setLocation [expr { $sx / $n }] [expr { $sy / $n }]
   }
-  utl::info FLW 940 "Split $split clock gates over $cap sinks, added $added clones."
+  utl::info FLW 960 "Split $split clock gates over $cap sinks, added $added clones."
 }
 
 if { [info exists ::env(DDRC_ICG_MAX_SINKS)] && $::env(DDRC_ICG_MAX_SINKS) > 0 } {

@@ -63,7 +63,7 @@ proc ddrc_flatten_tree {root master count prefix} {
     foreach sink $sinks {
       [lindex $sink 0] connect $root
     }
-    utl::info FLW 941 "[$root getName]: [llength $buffers] tree buffers and [llength $dummies] dummy loads removed for [llength $sinks] sinks."
+    utl::info FLW 961 "[$root getName]: [llength $buffers] tree buffers and [llength $dummies] dummy loads removed for [llength $sinks] sinks."
     return [lmap sink $sinks {lindex $sink 0}]
   }
 
@@ -89,7 +89,7 @@ proc ddrc_flatten_tree {root master count prefix} {
     $buffer setPlacementStatus PLACED
     incr k
   }
-  utl::info FLW 941 "[$root getName]: [llength $buffers] tree buffers and [llength $dummies] dummy loads replaced by $k buffers for [llength $sinks] sinks."
+  utl::info FLW 961 "[$root getName]: [llength $buffers] tree buffers and [llength $dummies] dummy loads replaced by $k buffers for [llength $sinks] sinks."
   return [lmap sink $sinks {lindex $sink 0}]
 }
 
