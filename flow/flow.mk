@@ -1,6 +1,7 @@
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_BUILD ?= $(CURDIR)/build/flow
 FLOW_RESULTS := $(FLOW_BUILD)/results
+FLOW_CORES ?= 8
 
 # DONT_USE_CELLS goes on the command line because the platform overwrites it.
 # DFFHQx4 has no scan twin, so every flop must map to DFFHQN.
@@ -13,7 +14,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 	LOG_DIR=$(FLOW_BUILD)/logs \
 	REPORTS_DIR=$(FLOW_BUILD)/reports \
 	OBJECTS_DIR=$(FLOW_BUILD)/objects \
-	NUM_CORES=8 \
+	NUM_CORES=$(FLOW_CORES) \
 	DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
 .PHONY: synth floorplan global_place place cts grt route final check_floorplan
