@@ -5,6 +5,7 @@ SHELL := /bin/bash
 SIGNOFF_CFG := signoff/ddrc.toml
 OUT         := build/signoff
 SIGNOFF_JOBS ?= 12
+SIGNOFF_ARGS ?=
 
 include flow/flow.mk
 include scripts/checks.mk
@@ -25,7 +26,7 @@ ci: bench early check_floorplan
 
 # FULL SIGN-OFF
 signoff: final
-	signoff run $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS) --out $(OUT)/full
+	signoff run $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(OUT)/full
 	$(MAKE) --no-print-directory -k checks
 	scripts/reset_sim.sh
 

@@ -38,9 +38,11 @@ check-copies:
 	  $(CHECK_OPENROAD) scripts/copy_count.tcl
 
 # Insertion delay and skew of every clock at SS and FF, after the tree.
+# CHECK_CLOCKS narrows the report to the clocks it names.
+CHECK_CLOCKS ?=
 check-clocks:
 	DDRC_DB=$(CHECK_RESULTS)/6_final.odb DDRC_SPEF_DIR=$(CHECK_SPEF_DIR) \
-	DDRC_REPORT=$(CHECK_REPORTS)/clock_report.txt \
+	DDRC_CLOCKS="$(CHECK_CLOCKS)" DDRC_REPORT=$(CHECK_REPORTS)/clock_report.txt \
 	  tclsh scripts/clock_report.tcl
 
 # The Gray pointer report of the hand-off.

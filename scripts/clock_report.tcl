@@ -2,6 +2,9 @@ set insertion_limit 350.0
 set skew_limit 80.0
 set fanout_limit 100
 set clocks {clk_core rclk_l0 rclk_l1 rclk_ecc rclk_l2 rclk_l3}
+if { [info exists ::env(DDRC_CLOCKS)] && $::env(DDRC_CLOCKS) ne "" } {
+  set clocks $::env(DDRC_CLOCKS)
+}
 set corners {SS FF}
 
 # ONE CORNER

@@ -136,6 +136,7 @@ reason = "log entries are written with fresh check bits and no injection point r
 # FAULTS OF THE PROJECT'S OWN CHECKS
 [[fault]]
 name = "slvt_share"
+needs = ["build/flow/results/2_floorplan.odb"]
 build = "DDRC_FAULT_DB=build/flow/results/6_final.odb openroad -exit -no_init -no_splash tests/cases/utilization_slvt.tcl"
 command = "make check-utilization"
 says = "FAIL SLVT share"
@@ -149,7 +150,9 @@ says = "FAIL after synthesis"
 [[fault]]
 name = "slow_lane_clock"
 build = "DDRC_FAULT_DB=build/flow/results/6_final.odb DDRC_FAULT_SPEF_DIR=build/signoff/full/parasitics openroad -exit -no_init -no_splash tests/cases/clock_slow_root.tcl"
-command = "make check-clocks"
+# The core clock misses its limits on the clean copy too, so the catch is
+# shown on the lane clock that the fault slows.
+command = "make check-clocks CHECK_CLOCKS=rclk_l1"
 says = "CLOCKS FAIL"
 
 [[fault]]
@@ -160,6 +163,7 @@ says = "GRAY FAIL"
 
 [[fault]]
 name = "scan_gate_shut"
+needs = ["build/flow/results/6_final.v"]
 build = "python3 tests/cases/scan_gate_shut.py build/flow/results/6_final.v"
 command = "make check-scan"
 says = "SCAN FAIL"
