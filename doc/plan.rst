@@ -143,7 +143,7 @@ Power: M1/M2 rails, a sparse M5/M6 grid that also crosses the macros' M4 supply 
 Clock trees
 -----------
 
-``clk_core`` enters near the centre of the south edge and is built with SLVT buffers and ICGs, with the clock wire RC set to M5, so that insertion stays under 350 ps and skew under 80 ps across about 35k sinks (an RVT tree was estimated at 365 ps for 22k). Synthesis gives one ICG to each enable, so a few gates carry several hundred registers. Before CTS every gate with more than 24 registers is cloned, and its registers are shared among the clones by median bisection of their positions, so that the tree below each gate is one level deep like the rest. With LVT buffers and whole gates the first tree reached 659 ps of insertion and 225 ps of skew at SS (``runs/cts-1.rst``). The macros' clock pins are taken off the tree before CTS and joined to the register tree afterwards. Each lane clock drives a small local tree under its own pins, because the lane data is timed against the clock at the pin and its 80 ps minimum input delay leaves little room for insertion at the fast corner.
+``clk_core`` enters near the centre of the south edge and is built with SLVT buffers and ICGs, with the clock wire RC set to M5, so that insertion stays under 350 ps and skew under 80 ps across about 35k sinks (an RVT tree was estimated at 365 ps for 22k). Synthesis gives one ICG to each enable, so a few gates carry several hundred registers. Before CTS every gate with more than 24 registers is cloned, and its registers are shared among the clones by median bisection of their positions, so that the tree below each gate is one level deep like the rest. With LVT buffers and whole gates the first tree reached 659 ps of insertion and 225 ps of skew at SS (``runs/cts-1.rst``). The macros' clock pins are taken off the tree before CTS and joined to the register tree afterwards. Each lane clock drives a local tree of one level under its own pins, because the lane data is timed against the clock at the pin and its 80 ps minimum input delay leaves little room for insertion at the fast corner. After CTS the builder's tree of each lane is replaced by two SLVT buffers in parallel, and the lane's clock gate hangs on the pin beside them and drives its 21 registers itself (``runs/cts-2.rst``).
 
 Timing budget
 -------------

@@ -60,6 +60,24 @@ One row per run that reached a stage. Slack is at SS with the sign-off derates a
      - 0 (39.74% usage)
      - -
      - 28,100
+   * - run-1 (frozen RTL, split gates, lane trees)
+     - d354eb2
+     - clock tree with setup and hold repair (4_1)
+     - -9.0
+     - -0.06
+     - -25.5 (15 ps margin)
+     - -
+     - -
+     - 28,505 (182,550 cells and taps)
+   * - run-1
+     - d354eb2
+     - global route (5_1); detailed routing's first pass
+     - -
+     - -
+     - -
+     - 0 (35.96% usage)
+     - 66,865 after the first pass
+     - -
 
 Records
 -------
@@ -69,3 +87,5 @@ Records
 - ``placement-2.rst``: why the placement did not converge (regions that left other cells no room, the routability mode) and the settings that made it converge.
 - ``cts-1.rst``: the first clock tree, with setup within 5% of the period, hold and the core clock tree's insertion and skew not met, and the sign-off items read on that database.
 - ``route-1.rst``: the first global route, without overflow, and its timing, which shows the core clock tree and the WB injection decode as the next faults.
+- ``cts-2.rst``: the core tree with split clock gates and SLVT buffers (insertion 659 to 503 ps, skew 225 to 160 ps at SS, both still over their limits), the lane trees rebuilt for hold at the pins, and the constraint faults found on the way.
+- ``route-2.rst``: run-1's global route without overflow and the first pass of detailed routing (66,865 violations, 47 GB of memory).

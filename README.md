@@ -2,9 +2,9 @@
 
 Coesite-DDRC is a lockstep DDR5 ECC subchannel controller for an automotive SoC: a 256-bit AXI4 slave with 8-bit IDs and out-of-order reads, a DFI 5.0 interface at 1:4 to the PHY, five byte lanes (four data, one ECC) on their own read clocks, and a duplicated command unit and datapath whose outputs are compared before anything reaches the DRAM. A mismatch blocks the write, precharges the banks, resynchronizes the copies and replays from an ECC-protected retry log. The block is `ddrc`, one flat hard partition in ASAP7 at 850 MHz with ten SRAM macros.
 
-The design is **not signed off**. This commit holds the specification, the full RTL (frozen, see below), the testbench, the protocol models and the flow through the clock tree; routing, the full sign-off run and the hand-off views are open (see Status).
+The design is **not signed off**. This commit holds the specification, the full RTL (frozen, see below), the testbench, the protocol models, the flow to GDS and the hand-off views target. The frozen RTL (run run-1) has been placed, given its clock trees and routed globally without overflow. Detailed routing's first pass left 66,865 violations and the run did not reach a GDS within the session, so no full sign-off run has been made yet (see Status).
 
-![Placement after the clock tree, cells coloured by unit: copy A red, copy B blue, fault unit green, write buffer orange, AXI ports yellow, registers purple, DFI outputs cyan, lanes pink, RX (south) and WB (north) macros grey](runs/cts-1.png)
+![Run run-1 after the clock tree, cells coloured by unit: copy A red, copy B blue, fault unit green, write buffer orange, AXI ports yellow, registers purple, DFI outputs cyan, lanes pink, WB (north) and RX (south) macros grey](runs/run-1.png)
 
 ## Documents
 
@@ -36,7 +36,7 @@ The machine's `signoff` command (1.6d) is the sign-off. The build also needs Ope
 
 ## RTL freeze
 
-The RTL is frozen at commit bfcae9e. A later RTL change needs a reason from a report, a review or a failing test. The open review cases C3 and W1 to W3 (`doc/design_review.rst`) and the clock and hold findings of `runs/route-1.rst` are such reasons. The physical runs in the table below used the netlist of 46ad40e, whose RTL differs from the frozen one in two small changes: ERR_ADDR also records a corrected WB read-out word, and the write buffer registers its injection select.
+The RTL is frozen at commit bfcae9e. A later RTL change needs a reason from a report, a review or a failing test. The open review cases C3 and W1 to W3 (`doc/design_review.rst`) are such reasons. Run run-1 synthesized the frozen RTL. The earlier runs (trial-1 to route-1) used the netlist of 46ad40e, whose RTL differs from the frozen one in two small changes: ERR_ADDR also records a corrected WB read-out word, and the write buffer registers its injection select.
 
 ## Status
 
@@ -49,15 +49,18 @@ Figures come from the run and commit named in each row. Targets are the customer
 | Coverage, lines / branches | >= 90% | 99.75% / 99.47% | `signoff --only coverage`, bfcae9e |
 | Mutants | 26 of 30, 14 of 20 caught | 30 of 30, 19 of 20 (one survivor) | `signoff --only mutants`, d6bf0f8 |
 | Synthesized cells | 150,000 logic cells (1.5 x planned 100,000) | 154,271 cells, about 143,000 without buffers; size check passes | `cts-1`, 46ad40e |
-| Setup at SS | 0 ps (plan: within 5% of 1.176 ns after placement) | -36.8 ps WNS, -2.6 ns TNS after the tree (placement parasitics); -587 ps, -218 ns with global-route parasitics | `cts-1`, `route-1`, 46ad40e |
-| Hold at SS and FF | 0 ps | -119 ps after the tree (lane capture registers); -347 ps with global-route parasitics (scan shift inside copy A, 438 ps of clock skew) | `cts-1`, `route-1`, 46ad40e |
-| `clk_core` insertion / skew | 350 / 80 ps | 659 / 225 ps at SS, 446 / 163 ps at FF | `cts-1`, 46ad40e |
-| Lane clock insertion / skew | 350 / 80 ps | at most 259 / 47 ps at SS | `cts-1`, 46ad40e |
-| Gray pointers to the first synchronizer flop | 600 ps, 120 ps spread | at most 180 ps, 38 ps spread at SS | `cts-1`, 46ad40e |
-| Starting utilization | 52% | 51.9% at the floorplan, 59.1% after the tree | `cts-1`, 46ad40e |
-| SLVT share | <= 35% | 0.8% after the tree (1,599 of 190,128 cells) | `cts-1`, 46ad40e |
+| Setup at SS | 0 ps (plan: within 5% of 1.176 ns after placement) | -9.0 ps WNS, -63 ps TNS over 21 endpoints after the tree (placement parasitics); not yet extracted | `run-1`, d354eb2 |
+| Hold at SS and FF | 0 ps | -25.5 ps against the flow's 15 ps margin after the tree (scan shift into the retry log); not yet extracted | `run-1`, d354eb2 |
+| `clk_core` insertion / skew | 350 / 80 ps | 503 / 160 ps at SS, 346 / 97 ps at FF (placement parasitics) | `run-1`, d354eb2 |
+| Lane clock insertion / skew | 350 / 80 ps | at most 153 / 77 ps at SS, 119 / 79 ps at FF | `run-1`, d354eb2 |
+| Gray pointers to the first synchronizer flop | 600 ps, 120 ps spread | at most 199 ps, 52 ps spread at SS | `run-1`, d354eb2 |
+| Starting utilization | 52% | 51.9% at the floorplan, 59.1% after the tree | `run-1`, d354eb2 |
+| SLVT share | <= 35% | 5.8% after the tree (10,185 of 176,007 cells) | `run-1`, d354eb2 |
+| Gate-level simulation | every bench run on both netlists | 20 of 20 pass on the synthesized and the placed netlist | `signoff --only gatesim` on `3_place`, run-1, 4b60b26 |
+| Global routing overflow | 0 | 0 at 35.96% usage, 1.77 m of wire | `run-1`, d354eb2 |
+| DRC | 0 | 66,865 router violations after the first pass of detailed routing; no GDS yet | `run-1`, d354eb2 |
 | Static IR drop | 2% per rail | not run | - |
 
-Closed: the specification and review table, the protocol models (both pass), the RTL of every unit at full size, the testbench with all ten runs passing, coverage and mutants, the size limit, the flow through the clock tree with placement converged, the early sign-off on the placed database (sdc, constrained, exceptions and taps), structure, crossings and the supply grid on the tree's database (runs/cts-1.rst), the floorplan check apart from the copy regions, the scan shift simulation through all 21 chains on the tree's netlist, and the four-state reset simulation (`scripts/reset_sim.sh`, 60 control outputs known after reset, at bfcae9e).
+Closed: the specification and review table, the protocol models (both pass), the RTL of every unit at full size, the testbench with all ten runs passing, coverage and mutants, the size limit, the flow through global routing with placement converged and no routing overflow, the early sign-off on the placed database (sdc, constrained, exceptions and taps), structure, crossings and the supply grid on the tree's database of cts-1 (runs/cts-1.rst), gate-level simulation of every bench run on the synthesized and placed netlists of run-1, the lane clock trees and the Gray pointer report on run-1's tree (runs/cts-2.rst), the floorplan check apart from the copy regions, the scan shift simulation through all 21 chains on the tree's netlist of cts-1, and the four-state reset simulation (`scripts/reset_sim.sh`, 60 control outputs known after reset, at bfcae9e).
 
-Open, each with its row in `signoff/pending`: hold, the `clk_core` tree's insertion and skew, the copies' placement regions, routing, GDS and every check after routing (timing with extraction, power, IR drop, DRC, LVS, gate-level runs, equivalence), and the hand-off views. Case C3 of the design review (reloading a copy whose captured request fails parity) is not built, and the weaknesses W1 to W3 are not fixed. One mutant survives, in the scrub interval compare: it delays a scrub at an interval of one cycle by one cycle, which the block cannot issue sooner anyway, so no port shows it and the specification gives no scrub timing to test against.
+Open, each with its row in `signoff/pending` where it is a measured miss: setup and hold after extraction, the `clk_core` tree's insertion and skew (three attempts in runs/cts-1.rst and runs/cts-2.rst, best 503 / 160 ps at SS, limited by a tree of 10 to 14 levels at about 30 ps each), the copies' placement regions, detailed routing (66,865 violations after the first pass, and 47 GB of memory, runs/route-2.rst), the GDS and every check that needs it (the full sign-off run in both modes, timing with extraction, power, IR drop, DRC, LVS, equivalence), and the hand-off views from a routed database (`make views` has only run on the tree's database of cts-1). Case C3 of the design review (reloading a copy whose captured request fails parity) is not built, and the weaknesses W1 to W3 are not fixed. One mutant survives, in the scrub interval compare: it delays a scrub at an interval of one cycle by one cycle, which the block cannot issue sooner anyway, so no port shows it and the specification gives no scrub timing to test against.
