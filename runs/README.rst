@@ -61,7 +61,7 @@ One row per run that reached a stage. Slack is at SS with the sign-off derates a
      - -
      - 28,100
    * - run-1 (frozen RTL, split gates, lane trees)
-     - d354eb2
+     - 9eddb10
      - clock tree with setup and hold repair (4_1)
      - -9.0
      - -0.06
@@ -70,7 +70,7 @@ One row per run that reached a stage. Slack is at SS with the sign-off derates a
      - -
      - 28,505 (182,550 cells and taps)
    * - run-1
-     - d354eb2
+     - 9eddb10
      - global route (5_1); detailed routing's first pass
      - -
      - -

@@ -73,7 +73,7 @@ Two constraint faults showed up in the same attempts. The lane scan ports were t
 Run run-1
 ---------
 
-Frozen RTL (the netlist of ``1_2_yosys.v`` at commit d354eb2), 8 threads. Figures are the flow's, with placement parasitics:
+Frozen RTL (the netlist of ``1_2_yosys.v`` at commit 9eddb10), 8 threads. Figures are the flow's, with placement parasitics:
 
 ::
 
