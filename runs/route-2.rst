@@ -29,6 +29,25 @@ Global routing on M2 to M7 (clock nets on M4 to M7) ended without overflow after
      - 0
      - 0
 
+Timing with global-route parasitics (flow SDC, both corners loaded, ``estimate_parasitics -global_routing``), against route-1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - route-1 (46ad40e)
+     - run-1 (frozen RTL)
+   * - Setup WNS / TNS
+     - -587 ps / -218 ns
+     - -171 ps / -13.9 ns
+   * - Hold WNS / TNS
+     - -347 ps / -187 ns
+     - -48.8 ps / -16.9 ns
+
+The worst setup paths now end in copy A's W staging (``u_copy_a/u_frontend/u_wstage/merge_done_slot[2]_reg/D`` at -171 ps, then ``slot_busy[*]`` at about -75 ps), paths that met after the tree with placement parasitics, so the wires the router found are longer than the estimate. The worst hold endpoints are scan inputs of the retry log, copy A's datapath and the write buffer (``u_fault/u_log/check_q[40]_reg/SI`` at -48.8 ps), shift paths between registers whose clocks the core tree delivers up to 160 ps apart. The Gray pointers have over 340 ps of slack against their 600 ps bound.
+
+On the global-route database, ``signoff run --only structure,crossings,grid,macros,placement,size -D stage=5_1_grt`` passes all six checks (structure 7, crossings 6, grid 7, macros 11, placement 4, size 2 items), so the lane tree rebuild and the split gates left the crossings as listed.
+
 Detailed routing
 ----------------
 

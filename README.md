@@ -49,8 +49,8 @@ Figures come from the run and commit named in each row. Targets are the customer
 | Coverage, lines / branches | >= 90% | 99.75% / 99.47% | `signoff --only coverage`, bfcae9e |
 | Mutants | 26 of 30, 14 of 20 caught | 30 of 30, 19 of 20 (one survivor) | `signoff --only mutants`, d6bf0f8 |
 | Synthesized cells | 150,000 logic cells (1.5 x planned 100,000) | 154,271 cells, about 143,000 without buffers; size check passes | `cts-1`, 46ad40e |
-| Setup at SS | 0 ps (plan: within 5% of 1.176 ns after placement) | -9.0 ps WNS, -63 ps TNS over 21 endpoints after the tree (placement parasitics); not yet extracted | `run-1`, 9eddb10 |
-| Hold at SS and FF | 0 ps | -25.5 ps against the flow's 15 ps margin after the tree (scan shift into the retry log); not yet extracted | `run-1`, 9eddb10 |
+| Setup at SS | 0 ps (plan: within 5% of 1.176 ns after placement) | -9.0 ps WNS, -63 ps TNS over 21 endpoints after the tree (placement parasitics); -171 ps, -13.9 ns with global-route parasitics; not yet extracted | `run-1`, 9eddb10 |
+| Hold at SS and FF | 0 ps | -25.5 ps against the flow's 15 ps margin after the tree (scan shift into the retry log); -48.8 ps, -16.9 ns with global-route parasitics (scan shift paths); not yet extracted | `run-1`, 9eddb10 |
 | `clk_core` insertion / skew | 350 / 80 ps | 503 / 160 ps at SS, 346 / 97 ps at FF (placement parasitics) | `run-1`, 9eddb10 |
 | Lane clock insertion / skew | 350 / 80 ps | at most 153 / 77 ps at SS, 119 / 79 ps at FF | `run-1`, 9eddb10 |
 | Gray pointers to the first synchronizer flop | 600 ps, 120 ps spread | at most 199 ps, 52 ps spread at SS | `run-1`, 9eddb10 |
@@ -61,6 +61,6 @@ Figures come from the run and commit named in each row. Targets are the customer
 | DRC | 0 | 66,865 router violations after the first pass of detailed routing; no GDS yet | `run-1`, 9eddb10 |
 | Static IR drop | 2% per rail | not run | - |
 
-Closed: the specification and review table, the protocol models (both pass), the RTL of every unit at full size, the testbench with all ten runs passing, coverage and mutants, the size limit, the flow through global routing with placement converged and no routing overflow, the early sign-off on the placed database (sdc, constrained, exceptions and taps), structure, crossings and the supply grid on the tree's database of cts-1 (runs/cts-1.rst), gate-level simulation of every bench run on the synthesized and placed netlists of run-1, the lane clock trees and the Gray pointer report on run-1's tree (runs/cts-2.rst), the floorplan check apart from the copy regions, the scan shift simulation through all 21 chains on the tree's netlist of cts-1, and the four-state reset simulation (`scripts/reset_sim.sh`, 60 control outputs known after reset, at bfcae9e).
+Closed: the specification and review table, the protocol models (both pass), the RTL of every unit at full size, the testbench with all ten runs passing, coverage and mutants, the size limit, the flow through global routing with placement converged and no routing overflow, the early sign-off on the placed database (sdc, constrained, exceptions and taps), structure, crossings, the supply grid, macros, placement and size on run-1's global-route database (runs/route-2.rst), gate-level simulation of every bench run on the synthesized and placed netlists of run-1, the lane clock trees and the Gray pointer report on run-1's tree (runs/cts-2.rst), the floorplan check apart from the copy regions, the scan shift simulation through all 21 chains on the tree's netlist of cts-1, and the four-state reset simulation (`scripts/reset_sim.sh`, 60 control outputs known after reset, at bfcae9e).
 
 Open, each with its row in `signoff/pending` where it is a measured miss: setup and hold after extraction, the `clk_core` tree's insertion and skew (three attempts in runs/cts-1.rst and runs/cts-2.rst, best 503 / 160 ps at SS, limited by a tree of 10 to 14 levels at about 30 ps each), the copies' placement regions, detailed routing (66,865 violations after the first pass, and 47 GB of memory, runs/route-2.rst), the GDS and every check that needs it (the full sign-off run in both modes, timing with extraction, power, IR drop, DRC, LVS, equivalence), and the hand-off views from a routed database (`make views` has only run on the tree's database of cts-1). Case C3 of the design review (reloading a copy whose captured request fails parity) is not built, and the weaknesses W1 to W3 are not fixed. One mutant survives, in the scrub interval compare: it delays a scrub at an interval of one cycle by one cycle, which the block cannot issue sooner anyway, so no port shows it and the specification gives no scrub timing to test against.
