@@ -65,7 +65,7 @@ Detailed routing was given one optimization pass after the first (``DETAILED_ROU
     Total wire length = 1444331 um.
     Total number of vias = 2088845.
 
-The router's memory grew from 5 GB after track assignment to 47.3 GB at 80% of the first pass, which is all of this machine's memory; a 16 GB swap file kept it alive, and the last 20% of the pass ran about half as fast. Memory does not follow the thread count much (41.5 GB at twelve threads at 30% of the first pass of route-1, 40.9 GB at ten here), so the next attempt should not count on fewer threads alone. The violations are spread over the whole core rather than gathered at the macros, as the M2 end-of-line counts show.
+The router's memory grew from 5 GB after track assignment to 47.3 GB at 80% of the first pass, which is all of this machine's memory; a 16 GB swap file kept it alive, and the last 20% of the pass ran about half as fast. Memory does not follow the thread count: a second start from the same global route at four threads, without the maze and DRC reports, held 16.6 GB at 10% of the first pass (18.3 GB at ten threads) and took 8.7 minutes a tenth (4 at ten threads). It grows with the share of the core routed, so fewer threads only make the pass slower. The next attempt should run at the most threads the machine has, with swap, and save the database after each pass. The violations are spread over the whole core rather than gathered at the macros, as the M2 end-of-line counts show.
 
 What was not done
 -----------------
