@@ -70,4 +70,4 @@ The router's memory grew from 5 GB after track assignment to 47.3 GB at 80% of t
 What was not done
 -----------------
 
-The optimization pass, fill, the GDS and the full sign-off run had not finished when the session ended, so no figure of this run comes from sign-off's extraction. The timing figures of run-1 are the flow's after the tree (``cts-2.rst``).
+The optimization pass started at the 118th minute and was stopped 15 minutes later, because at the first pass's pace it could not end, and fill, GDS and the full sign-off run follow it, before the session had to land. No figure of this run comes from sign-off's extraction. The timing figures of run-1 are the flow's after the tree (``cts-2.rst``).
