@@ -38,12 +38,13 @@ clean:
 	rm -rf build/flow build/signoff $(VIEWS_DIR) $(VIEWS_WORK)
 
 # HAND-OFF VIEWS
-# The views come from the routed database unless VIEWS_DB names another.
 # VIEWS_UNROUTED=1 accepts a database without wires for a trial: its Liberty
 # rests on placement estimates, and it gets no SPEF and no GDS.
 VIEWS_DIR      ?= build/views
 VIEWS_WORK     ?= build/views_work
-VIEWS_DB       ?= $(FLOW_RESULTS)/6_final.odb
+# With the sign-off extraction, the views read the database that sign-off
+# exported beside it, since the extraction's names are that database's.
+VIEWS_DB       ?= $(if $(VIEWS_SPEF_DIR),$(VIEWS_SPEF_DIR)/../layout/final.odb,$(FLOW_RESULTS)/6_final.odb)
 VIEWS_GDS      ?= $(FLOW_RESULTS)/6_final.gds
 VIEWS_UNROUTED ?= 0
 

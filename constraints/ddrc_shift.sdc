@@ -85,12 +85,15 @@ foreach lane $lanes {
 }
 
 # RESETS
-# The tester drives each reset in step with its own clock.
+# The tester drives each reset in step with its own clock, counted from the
+# tree's mean arrival as for the scan ports. Timed at the pin, a lane reset
+# missed hold at its synchronizer by about the lane tree's insertion.
 set_input_delay {*}$core_outside -min 0 [get_ports rst_core_n]
 set_input_delay {*}$core_outside -max 2000 [get_ports rst_core_n]
 foreach lane $lanes {
-  set_input_delay -clock rclk_$lane -min 0 [get_ports rst_${lane}_n]
-  set_input_delay -clock rclk_$lane -max 2000 [get_ports rst_${lane}_n]
+  set lane_outside [at_mean_arrival rclk_$lane]
+  set_input_delay {*}$lane_outside -min 0 [get_ports rst_${lane}_n]
+  set_input_delay {*}$lane_outside -max 2000 [get_ports rst_${lane}_n]
 }
 
 # LANE CROSSINGS

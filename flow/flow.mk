@@ -37,7 +37,19 @@ cts:
 grt:
 	$(ORFS) grt
 
-route:
+# Detailed routing runs the project's own script (flow/detail_route.tcl);
+# DDRC_ROUTE_END_ITER bounds its passes. ORFS then places fill from the
+# routed database.
+DDRC_ROUTE_END_ITER ?= 64
+export DDRC_ROUTE_END_ITER
+
+$(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_1_grt.odb flow/detail_route.tcl
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/detail_route.tcl RUN_LOG_NAME_STEM=5_2_route
+
+$(FLOW_RESULTS)/5_1_grt.odb:
+	$(ORFS) grt
+
+route: grt $(FLOW_RESULTS)/5_2_route.odb
 	$(ORFS) route
 
 final:

@@ -178,11 +178,13 @@ foreach {scan_in scan_out flops} $chains {
     utl::error FLW 944 "Every flop of chain $scan_in is a synchronizer's first stage"
   }
 
-  # Head: the scan input through its own port buffer.
+  # Head: the scan input through its own port buffer. Names drop the bit's
+  # brackets, which a top-level instance name can't keep through SPEF.
   set in_port [$block findBTerm $scan_in]
-  set in_buffer [odb::dbInst_create $block $buffer_master ${scan_in}_buffer]
+  set in_name [string map {[ _ ] ""} $scan_in]
+  set in_buffer [odb::dbInst_create $block $buffer_master ${in_name}_buffer]
   [$in_buffer findITerm A] connect [$in_port getNet]
-  set previous [ddrc_new_net $block ${scan_in}_chain]
+  set previous [ddrc_new_net $block ${in_name}_chain]
   [$in_buffer findITerm Y] connect $previous
   ddrc_place_near $block $in_buffer $in_port $row_height
 
@@ -213,7 +215,8 @@ foreach {scan_in scan_out flops} $chains {
     if { $driver ne "" } {
       $driver disconnect
     }
-    set out_buffer [odb::dbInst_create $block $buffer_master ${scan_out}_buffer]
+    set out_name [string map {[ _ ] ""} $scan_out]
+    set out_buffer [odb::dbInst_create $block $buffer_master ${out_name}_buffer]
     [$out_buffer findITerm A] connect $previous
     [$out_buffer findITerm Y] connect $out_net
     ddrc_place_near $block $out_buffer $out_port $row_height

@@ -6,6 +6,10 @@ CHECK_STAGE    ?= final
 CHECK_RESULTS  ?= $(if $(FLOW_RESULTS),$(FLOW_RESULTS),build/flow/results)
 CHECK_PLACED   ?= $(CHECK_RESULTS)/3_3_place_gp.odb
 CHECK_SPEF_DIR ?= build/signoff/full/parasitics
+# The sign-off extraction names the database that sign-off exported beside
+# it, whose tree buffer names lose their escaped slashes. The clock and Gray
+# reports read that database whenever they read the extraction.
+CHECK_TIMED_DB = $(if $(wildcard $(CHECK_SPEF_DIR)/SS.spef),$(CHECK_SPEF_DIR)/../layout/final.odb,$(CHECK_RESULTS)/6_final.odb)
 CHECK_REPORTS  ?= build/reports
 CHECK_WORK     ?= build/checks
 CHECK_OPENROAD := openroad -exit -no_init -no_splash -threads 4
@@ -41,13 +45,13 @@ check-copies:
 # CHECK_CLOCKS narrows the report to the clocks it names.
 CHECK_CLOCKS ?=
 check-clocks:
-	DDRC_DB=$(CHECK_RESULTS)/6_final.odb DDRC_SPEF_DIR=$(CHECK_SPEF_DIR) \
+	DDRC_DB=$(CHECK_TIMED_DB) DDRC_SPEF_DIR=$(CHECK_SPEF_DIR) \
 	DDRC_CLOCKS="$(CHECK_CLOCKS)" DDRC_REPORT=$(CHECK_REPORTS)/clock_report.txt \
 	  tclsh scripts/clock_report.tcl
 
 # The Gray pointer report of the hand-off.
 check-gray:
-	DDRC_DB=$(CHECK_RESULTS)/6_final.odb DDRC_SPEF_DIR=$(CHECK_SPEF_DIR) \
+	DDRC_DB=$(CHECK_TIMED_DB) DDRC_SPEF_DIR=$(CHECK_SPEF_DIR) \
 	DDRC_REPORT=$(CHECK_REPORTS)/gray_report.txt \
 	  tclsh scripts/gray_report.tcl
 

@@ -42,7 +42,13 @@ set_propagated_clock [all_clocks]
 # estimated from placement with the platform's layer values.
 set spef_file $spef_dir/$corner.spef
 if { [file readable $spef_file] } {
+  # The extraction may name its own hierarchy divider (|). The reader maps
+  # it only when the network uses the same divider while reading.
+  set divider /
+  regexp -line {^\*DIVIDER\s+(\S)} [exec head -20 $spef_file] -> divider
+  sta::set_path_divider $divider
   read_spef $spef_file
+  sta::set_path_divider /
   sta::redirect_string_begin
   report_parasitic_annotation -report_unannotated
   set annotation [split [sta::redirect_string_end] \n]

@@ -36,7 +36,11 @@ set spef $views/ddrc_$suffix.spef
 if { $::env(DDRC_SPEF_DIR) ne "" } {
   set signoff_spef $::env(DDRC_SPEF_DIR)/$corner.spef
   file copy -force $signoff_spef $spef
+  set divider /
+  regexp -line {^\*DIVIDER\s+(\S)} [exec head -20 $spef] -> divider
+  sta::set_path_divider $divider
   read_spef $spef
+  sta::set_path_divider /
   report_parasitic_annotation
   set parasitics "sign-off extraction $signoff_spef"
   puts $sources "ddrc_$suffix.spef $signoff_spef"
