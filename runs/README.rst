@@ -78,6 +78,17 @@ One row per run that reached a stage. Slack is at SS with the sign-off derates a
      - 0 (35.96% usage)
      - 66,865 after the first pass
      - -
+   * - run-1, signed-off figures
+     - 847cb15
+     - routed and filled GDS (6_final), first pass of detailed routing; sign-off extraction
+     - -118.7
+     - -4.4
+     - -55.9 (FF)
+     - 0 (35.96% usage)
+     - 1,296 deck markers beyond stock, 39,311 router rule violations, 6,901 shorts
+     - 28,315 (176,007 cells)
+
+``runs/signoff.csv`` is written by ``signoff run --record`` and holds the figures of the full sign-off run of run-1.
 
 Records
 -------
@@ -89,3 +100,4 @@ Records
 - ``route-1.rst``: the first global route, without overflow, and its timing, which shows the core clock tree and the WB injection decode as the next faults.
 - ``cts-2.rst``: the core tree with split clock gates and SLVT buffers (insertion 659 to 503 ps, skew 225 to 160 ps at SS, both still over their limits), the lane trees rebuilt for hold at the pins, and the constraint faults found on the way.
 - ``route-2.rst``: run-1's global route without overflow and the first pass of detailed routing (66,865 violations, 47 GB of memory).
+- ``route-3.rst``: run-1's detailed routing (first pass only), GDS and the first full sign-off run in both modes, with every failure and its cause; the scan buffer names that stopped the IR check, and the shift-mode constraint fixes.
