@@ -35,11 +35,14 @@ source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival clk_core]
 
 # LANE READ DATA
-# Read data is timed against its own lane clock at the pin.
+# In shift mode the read data budget counts from the lane tree's mean
+# arrival, as sign-off judges every budget that the lock does not tie to the
+# pin. The functional SDC times it at the pin.
 foreach lane $lanes {
   set read_data [get_ports [list dfi_rddata_${lane}* dfi_rddata_valid_$lane]]
-  set_input_delay -clock rclk_$lane -min 80 $read_data
-  set_input_delay -clock rclk_$lane -max 470 $read_data
+  set lane_outside [at_mean_arrival rclk_$lane]
+  set_input_delay {*}$lane_outside -min 80 $read_data
+  set_input_delay {*}$lane_outside -max 470 $read_data
 }
 
 # DFI COMMAND, WRITE DATA AND STATUS

@@ -35,7 +35,7 @@ The full run (``make signoff``, ``-j 12``) started on the first GDS, before the 
 
 Passed: lock, design, size, structure, bench (18 items), coverage, equiv (the routed netlist proved equal to the synthesized one), grid, crossings, gatesim (20 items, on the synthesized and the routed netlist), placement, macros, mutants, corners, exceptions, constrained, goals and faults (all five planted faults caught). Antenna is not applicable on this kit, and levels has no hardened block to judge.
 
-Power and IR stopped on the scan buffer names, and parasitics failed on the same 64 nets. After the rename, ``signoff run --only parasitics,slack,electrical,power,ir,clocks`` on the final database of the same routing gave parasitics and power passing (120.6 mW) and the rest as below. The shift SDC then counted each lane reset from its tree's mean arrival, as it already did the lane scan ports, and ``--only sdc,slack`` ran again; the slack figures below are from that run, and its ``sdc`` check had not ended when this record was written.
+Power and IR stopped on the scan buffer names, and parasitics failed on the same 64 nets. After the rename, ``signoff run --only parasitics,slack,electrical,power,ir,clocks`` on the final database of the same routing gave parasitics and power passing (120.6 mW) and the rest as below. The shift SDC then counted each lane reset from its tree's mean arrival, as it already did the lane scan ports, and ``--only slack`` ran again; the slack figures below are from that run.
 
 .. list-table::
    :header-rows: 1
@@ -72,7 +72,7 @@ Power and IR stopped on the scan buffer names, and parasitics failed on the same
      - not diagnosed; equivalence with the synthesized netlist and gate-level simulation pass
    * - sdc
      - lane read data in shift mode judged against the tree's mean arrival (max 0.398 ns against 0.47 ns)
-     - the shift-mode budget in ``signoff/ddrc.toml`` lacked ``against = "pin"``, which the locked functional entry has
+     - the shift SDC timed the lane read data at the pin; it now counts them from the lane tree's mean arrival (not yet re-run). Setting ``against = "pin"`` in ``signoff/ddrc.toml`` instead fails the lock check, since an unlocked file may not move a budget
 
 The project's scripts ran on the renamed database with sign-off's extraction: utilization (51.9% at the floorplan), SLVT share (5.8%), copy register counts (11,592 in each copy after synthesis and after routing), the scan shift through all 21 chains of the routed netlist and the four-state reset simulation pass. The Gray report passes (at most 190.6 ps and 43.9 ps of spread at SS, on lane l3's write pointer). The clock report fails on ``clk_core`` (476.2 / 191.2 ps at SS, 313.2 / 120.9 ps at FF) and passes on every lane clock (at most 117.0 / 52.8 ps). The first runs of the clock and Gray reports found thousands of tree nets without parasitics: sign-off's extraction declares ``|`` as the divider and names the tree buffers as sign-off's exported database does, so both reports now read that database and set the divider while the extraction is read.
 

@@ -43,7 +43,6 @@ output_ns = [0.0, 0.53]
 name = ["dfi_rddata_l*", "dfi_rddata_ecc*", "dfi_rddata_valid_*"]
 modes = ["shift"]
 input_ns = [0.08, 0.47]
-against = "pin"
 
 [[timing.port]]
 name = "dfi_*"

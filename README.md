@@ -67,4 +67,4 @@ Closed: the specification and review table, the protocol models (both pass), the
 
 Open, each with its row in `signoff/pending`: detailed routing beyond its first pass, and with it DRC, LVS and the router's rules (runs/route-3.rst); setup (-118.7 ps) and hold (-55.9 ps, scan shift paths) with extraction; the split clock gates' enable and scan enable nets, which repair after the split would buffer (slew and capacitance); the `clk_core` tree's insertion and skew (three attempts in runs/cts-1.rst and runs/cts-2.rst, best 476 / 191 ps at SS with extraction, limited by a tree of 10 to 14 levels at about 30 ps each) and its port skew; clock slew at the lane capture registers; static IR drop (3.46%); the RTL check, whose 1,327 failing registers are not yet diagnosed; the copies' placement regions. Case C3 of the design review (reloading a copy whose captured request fails parity) is not built, and the weaknesses W1 to W3 are not fixed. One mutant survives, in the scrub interval compare: it delays a scrub at an interval of one cycle by one cycle, which the block cannot issue sooner anyway, so no port shows it and the specification gives no scrub timing to test against.
 
-Run-1's detailed routing ran with `DDRC_ROUTE_END_ITER=0` (`make route DDRC_ROUTE_END_ITER=0 FLOW_CORES=14`); the default of 64 passes has not been run on this block, whose first pass alone takes 86 minutes at 14 threads and all of a 47 GB machine's memory. The sign-off shift-mode check `sdc` failed in the full run on the lane read data budget, which `signoff/ddrc.toml` gave without `against = "pin"`; the entry now has it, and the check's run on it had not ended when this commit was made, so `ddrc:sdc` stays listed.
+Run-1's detailed routing ran with `DDRC_ROUTE_END_ITER=0` (`make route DDRC_ROUTE_END_ITER=0 FLOW_CORES=14`); the default of 64 passes has not been run on this block, whose first pass alone takes 86 minutes at 14 threads and all of a 47 GB machine's memory. The sign-off check `sdc` failed in the full run on the shift-mode budget of the lane read data, which is judged against the lane tree's mean arrival while the shift SDC timed it at the pin. An unlocked file may not move a budget to the pin (the lock check fails on it), so the shift SDC now counts the lane read data from the tree's mean arrival. The check has not run on the new SDC, so `ddrc:sdc` stays listed.
