@@ -15,7 +15,7 @@ read_db $route_in
 
 # PASSES
 # DDRC_ROUTE_END_ITER = 0 runs the first pass only. That pass alone takes one
-# to two hours on this block, so the count is set per run to fit a session.
+# to two hours on this block, so each run sets the count it can afford.
 # The maze log is left out.
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
   -droute_end_iter $::env(DDRC_ROUTE_END_ITER) -verbose 1 -drc_report_iter_step 5
