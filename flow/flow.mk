@@ -43,7 +43,9 @@ grt:
 DDRC_ROUTE_END_ITER ?= 64
 export DDRC_ROUTE_END_ITER
 
-$(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_1_grt.odb flow/detail_route.tcl
+# Like the stock stages, it follows the previous stage's database only, so a
+# fresh checkout does not route again.
+$(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/detail_route.tcl RUN_LOG_NAME_STEM=5_2_route
 
 $(FLOW_RESULTS)/5_1_grt.odb:
