@@ -1,9 +1,7 @@
 // Lockstep DDR5 ECC subchannel controller, top level.
 module ddrc
   import ddrc_pkg::*;
-#(
-  parameter int QUEUE_DEPTH = 16
-) (
+(
   // LANE 0
   input  logic         rclk_l0,
   input  logic         rst_l0_n,
@@ -160,7 +158,7 @@ module ddrc
 
   // SCAN PORTS
   // Chains are stitched after placement; the outputs are driven there.
-  assign scan_out     = '0;
+  assign scan_out[15:10] = '0;
   assign scan_out_l0  = 1'b0;
   assign scan_out_l1  = 1'b0;
   assign scan_out_ecc = 1'b0;
@@ -353,11 +351,13 @@ module ddrc
   );
 
   // LOCKSTEP COPIES
-  ddrc_copy #(
-    .QUEUE_DEPTH (QUEUE_DEPTH)
-  ) u_copy_a (
+  ddrc_copy u_copy_a (
     .clk               (clk_core),
     .rst               (rst),
+    .test_mode         (test_mode),
+    .scan_en           (scan_en),
+    .scan_in           (scan_in[4:0]),
+    .scan_out          (scan_out[4:0]),
     .cfg               (cfg),
     .aw_valid          (aw_valid_a),
     .aw                (aw_a),
@@ -403,11 +403,13 @@ module ddrc
     .err_addr          (err_addr_a)
   );
 
-  ddrc_copy #(
-    .QUEUE_DEPTH (QUEUE_DEPTH)
-  ) u_copy_b (
+  ddrc_copy u_copy_b (
     .clk               (clk_core),
     .rst               (rst),
+    .test_mode         (test_mode),
+    .scan_en           (scan_en),
+    .scan_in           (scan_in[9:5]),
+    .scan_out          (scan_out[9:5]),
     .cfg               (cfg),
     .aw_valid          (aw_valid_b),
     .aw                (aw_b),

@@ -1,11 +1,16 @@
 // One lockstep copy: front end, command unit and datapath.
 module ddrc_copy
   import ddrc_pkg::*;
-#(
-  parameter int QUEUE_DEPTH = 16
-) (
+(
   input  logic                 clk,
   input  logic                 rst,
+
+  // scan chains, stitched by the flow
+  input  logic                 test_mode,
+  input  logic                 scan_en,
+  input  logic [4:0]           scan_in,
+  output logic [4:0]           scan_out,
+
   input  cfg_t                 cfg,
 
   // AXI requests captured for this copy
@@ -68,6 +73,10 @@ module ddrc_copy
   output logic                 due_event,
   output logic [BADDR_W-1:0]   err_addr
 );
+
+  // SCAN
+  // The flow swaps the scan flops in and stitches the chains to these ports.
+  assign scan_out = '0;
 
   // ENQUEUE
   // Replays arrive only while hold is high, when no request is presented.

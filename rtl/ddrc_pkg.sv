@@ -2,6 +2,7 @@
 package ddrc_pkg;
 
   // SIZES
+  localparam int QUEUE_DEPTH = 16;   // request queue entries in each copy, 12 to 24
   localparam int TAG_W       = 6;    // retry log index, up to 56 entries
   localparam int RX_SLOTS    = 32;
   localparam int RX_SLOT_W   = 5;
