@@ -181,6 +181,39 @@ A single-word request/acknowledge port on ``clk_core``. The master raises ``reg_
 
 Injection points: 1 request compare, 2 command compare, 3 write data compare, 4 response compare, 5 WB word (the bit is flipped on its way into the WB memory of the selected lane), 6 WB read slot (the slot field of a WR's command word in the selected copy), 7 lane pointer (the synchronized write pointer of the selected lane, in the core). Points 1 to 4 and 6 flip bit ``bit`` of the selected copy's compared value the next time that point carries a valid value (a CAS for point 6). Every injection at points 1 to 4, 6 and 7 leads to one recovery and no visible error; point 5 leads to one corrected error in CE_COUNT.
 
+Points 8 to 15 model a single upset in a register that one compare alone would not reveal. Each fires once, at the event given below, and then clears ``arm``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Upset
+     - Outcome
+   * - 8
+     - The next AW that the selected copy captures is stored with bit ``bit`` flipped (taken modulo the stored width, parity included).
+     - At most one recovery, no visible error, no persistent fault.
+   * - 9
+     - As 8, for the next captured AR.
+     - As 8.
+   * - 10
+     - The next W beat that the selected copy writes into its W staging buffer is stored with bit ``bit`` flipped (data bits 0 to 255).
+     - As 8.
+   * - 11
+     - Bit ``bit[4:0]`` of configuration word TIMING0 + ``lane`` (0 to 4) is flipped in its register, without its check bits.
+     - No mismatch, no recovery, no DRAM timing violation; scrub repairs the word and sets config_corrected.
+   * - 12
+     - One rail of one recovery or accept control is inverted for one cycle. ``bit`` selects the control (0 flush, 1 hold, 2 stopped, 3 request accept, 4 response taken, 5 replay request) and ``copy`` the rail. Controls 0 to 2 fire in the next cycle, 3 in the next cycle that presents a request, 4 in the next cycle that presents a response, 5 in the next replayed request.
+     - One mismatch and one recovery, no visible error, no DRAM timing violation.
+   * - 13
+     - Bit ``bit`` of the retry log's read index is flipped at its next read.
+     - At most one recovery, no visible error, no persistent fault.
+   * - 14
+     - Bit ``bit`` of the retry log's read pipeline register is flipped at its next read.
+     - As 13.
+   * - 15
+     - Bit ``bit`` of the WB slot or write flag of the next entry written into the retry log is flipped in its stored bits.
+     - As 13.
+
 Timing registers are in core cycles and already include the two-phase offset between a row command on phase 2 and a column command on phase 0. Configuration registers are stored with SEC-DED check bits and scrubbed continuously: a single flipped bit is corrected and sets config_corrected.
 
 DDR5 timing that the controller obeys
