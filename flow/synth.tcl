@@ -22,7 +22,18 @@ techmap -map $::env(DDRC_FLOW)/clock_gate_map.v t:ddrc_clock_gate
 
 # COARSE
 scratchpad -set flatten.separator /
-synth -top $::env(DESIGN_NAME) -flatten -run :fine
+synth -top $::env(DESIGN_NAME) -flatten -run :coarse
+
+# ARRAYS AS REGISTERS
+# Arrays become flops before the memory passes can widen them. A widened
+# array names its flops by row (id[0][10] for entry 1, bit 2), and those
+# names no longer match the RTL's registers.
+yosys proc
+memory_collect
+memory_map
+opt_clean
+
+synth -top $::env(DESIGN_NAME) -flatten -run coarse:fine
 # ONE COPY MODULE
 # slang elaborates every instance as a module of its own. The lockstep copies
 # are one module with one set of parameters, so copy B takes copy A's module
