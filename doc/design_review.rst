@@ -139,6 +139,6 @@ These were found while the units were reworked for size and are not yet reviewed
      - serious
      - open
    * - W3
-     - Recovery waits in its lost-reads phase until every lost read has been sent again before it returns to the drain for a lane reset that arrives after the flush. The protocol model's rule M8 returns at once. The wait is argued to end in ``microarchitecture.rst`` but is not model-checked.
+     - Recovery waits in its lost-reads phase until every lost read has been sent again and has left as a RD before it returns to the drain for a lane reset that arrives after the flush. The protocol model's rule M8 returned at once, and the wait was argued in the microarchitecture note (Recovery) but not model-checked.
      - minor
-     - open; the ``resets`` run covers the merge.
+     - closed. ``messages.m`` has the three replay passes and the wait as the fault unit runs them, and passes ``make model`` with ownership, data, order, progress and every cover checked, the wait included. M8 now states the RTL's rule. M9 shows that a return at once from that phase drops a lost read. The ``resets`` run covers the merge, but no run aims a lane reset at the lost-reads phase yet (testbench case M9 of the protocol models).

@@ -19,7 +19,9 @@ Every transaction is one 64-byte burst, returned or written as two halves. A wri
 Message model
 -------------
 
-``messages.m`` has the AXI master, the front end with its W staging, the request compare and retry log, the command queue with open-page scheduling of one bank, the RX and WB slots, the lanes returning read data in RD order, the write data delay line, the DRAM, and the recovery sequence with its drain, lane reset, flush (PREab, REFab) and replay. A compare mismatch or a lane fault can occur in any state while a transaction is outstanding. A mismatch before the flush joins the running recovery, and a mismatch after the flush and before the replay has ended is a persistent fault, after which every outstanding transaction is answered SLVERR. A lane fault is never persistent. It restarts the running recovery at the drain (see M8). DDR timing appears only where it orders events. A RD waits until every earlier WR has sent its data (t_wtr), and a PRE waits until the data of every WR has been sent (t_wr).
+``messages.m`` has the AXI master, the front end with its W staging, the request compare and retry log, the command queue with open-page scheduling of one bank, the RX and WB slots, the lanes returning read data in RD order, the write data delay line, the DRAM, and the recovery sequence with its drain, lane reset, flush (PREab, REFab) and three replay passes. The merge pass sends the landed read-modify-writes while the command unit is still held. The lost reads phase then sends the reads that a lane reset dropped, in RD order, and the queue pass sends every other request that has not left, in arrival order. The lost reads are kept as the retry log keeps them. A read leaves the log's arrival order at its RD, so after a lane reset it is found only through the RX slots from the landed boundary on, and once it is sent again it is in neither until its RD leaves.
+
+A compare mismatch or a lane fault can occur in any state while a transaction is outstanding. A mismatch before the first flush of a recovery joins it, and a mismatch after that flush and before the recovery has ended is a persistent fault, after which every outstanding transaction is answered SLVERR. A lane fault is never persistent. Before the flush it joins the running drain or pointer reset. After the flush it sends the recovery back to the drain (M8): at once from the merge and queue passes, and from the lost reads phase only when every lost read has been sent and has left as a RD (M9). DDR timing appears only where it orders events. A RD waits until every earlier WR has sent its data (t_wtr), and a PRE waits until the data of every WR has been sent (t_wr).
 
 .. list-table:: Sizes
    :header-rows: 1
@@ -59,8 +61,9 @@ It leaves out:
 
 - Transactions of more than one burst, narrow, WRAP and FIXED bursts, and W data before AW.
 - More than one bank, periodic refresh, PHY update stalls, the register port and resets.
+- The retry log's read pipeline and its credits. A replay step takes one queue entry whenever one is free, and the pointer reset handshake is a single step, so a lane fault during it joins it.
 - Uncorrectable read data, except through a scrub that finds nothing to correct.
-- Four or more transactions. With four, the model did not finish in five minutes even with one fault (48 million states explored), so both models run with three.
+- Four or more transactions. With four, the message model did not finish in five minutes even with one fault (57 million states explored), so both models run with three.
 - The two copies as separate state. A fault is only a compare that disagrees. An upset in state that recovery keeps, such as a front end's slot table, is not modelled.
 
 Pipeline model
@@ -102,17 +105,19 @@ Results
      - Time
      - Result
    * - ``messages.m``
-     - 3,935,591
-     - 10,242,555
-     - 117 s
+     - 5,517,909
+     - 13,482,486
+     - 103 s
      - pass, every cover reached
    * - ``pipeline.m``
      - 1,024,758
      - 2,078,324
-     - 81 s
+     - 57 s
      - pass, every cover reached
 
-Both pass only with the rules we decided below. Each rule as first written is kept as a constant under ``RULES AS FIRST WRITTEN`` at the top of its model, false in the checked model. Setting one to true and running ``scripts/run_models.sh messages`` (or ``pipeline``) reproduces its counterexample, with the trace in ``build/model``. M8 needs a larger case than the checked sizes hold, and appears with ``TRANS_COUNT`` 4, ``LOG_COUNT`` 4, ``RX_COUNT`` 1 and ``SCRUB_LIMIT`` 0 (6.1 million states, 42 s).
+Both pass only with the rules we decided below. Each rule as first written is kept as a constant under ``RULES AS FIRST WRITTEN`` at the top of its model, false in the checked model. Setting one to true and running ``scripts/run_models.sh messages`` (or ``pipeline``) reproduces its counterexample, with the trace in ``build/model``. M9 appears at the checked sizes.
+
+M8 needs a larger case than the checked sizes hold, and it needs the first form of the message model, in which the reads that a lane reset dropped went back to queued and were sent in the queue pass. ``LOST_READS_IN_QUEUE_PASS`` restores that form. With both constants set and ``TRANS_COUNT`` 4, ``LOG_COUNT`` 4, ``RX_COUNT`` 1 and ``SCRUB_LIMIT`` 0, the deadlock appears within 14 million states (about a minute). With the lost reads phase, ``LANE_FAULT_WAITS_FOR_REPLAY`` alone misses only the covers of the restart at the checked sizes, and with those covers taken out the run passes, liveness included (5,761,907 states). The queue pass then holds only requests that were in the queue at the flush, so it always finds room. The restart is therefore no longer needed for progress, and we check it because the RTL has it. ``LOST_READS_IN_QUEUE_PASS`` alone also passes (5,192,611 states).
 
 Findings
 --------
@@ -135,15 +140,15 @@ Findings
    * - M3
      - ``LANE_DRAIN_WAITS_FOR_LANDING``
      - After a lane reset, the drain waits for a burst that deskew can never release.
-     - For a lane fault the drain waits a fixed time for the PHY, drops the words of bursts that did not complete, and returns their RDs to queued.
+     - For a lane fault the drain waits a fixed time for the PHY and drops the words of bursts that did not complete. Their reads are sent again in the lost reads phase, and their read-modify-writes in the queue pass.
    * - M4
      - ``LANE_DROPS_LANDED``
      - A read with half its beats sent is read again after a younger write and returns a mix of two writes.
-     - A lane reset keeps every RX slot that had landed. Only RDs whose burst had not landed go back to queued, and none of them has sent a beat.
+     - A lane reset keeps every RX slot that had landed. Only RDs whose burst had not landed are sent again, and none of them has sent a beat.
    * - M5
      - ``HOLD_UNTIL_REPLAY_DONE``
-     - Reads sent back to queued by a lane fault do not fit in the queue, and hold stops the queue from draining.
-     - Commands resume once PREab and REFab have been issued, while the replay continues.
+     - A read that a lane fault lost is sent again but cannot issue while hold is high, so the lost reads phase never ends.
+     - Commands resume after the merge pass, while the replay continues. Their first CAS still waits for PREab and REFab.
    * - M6
      - ``ACCEPT_DURING_RECOVERY``
      - A request accepted during the replay overtakes an older one of its ID that is not yet replayed.
@@ -153,9 +158,13 @@ Findings
      - Without any fault the scheduler deadlocks. The open row is kept for a read that may not pass an older read of its ID, and that older read needs another row.
      - An entry that an ordering rule holds back does not keep its row open.
    * - M8
-     - ``LANE_FAULT_WAITS_FOR_REPLAY``
+     - ``LANE_FAULT_WAITS_FOR_REPLAY`` with ``LOST_READS_IN_QUEUE_PASS``
      - A lane fault after the flush is held until the replay ends. RDs issued during the replay lose their data, their entries and RX slots never free, and the replay finds no queue space, so it never ends.
-     - A lane fault at any point of a recovery restarts it at the drain.
+     - A lane fault after the flush sends the recovery back to the drain, at once from the merge and queue passes and from the lost reads phase as M9 states.
+   * - M9
+     - ``LOST_PHASE_RESTARTS_AT_ONCE``
+     - A second lane fault arrives while a lost read that was sent again waits in the queue. The recovery goes back to the drain at once and the flush empties the queue. The read left the arrival order at its first RD and the pointer reset freed its RX slot, so no pass sends it again and it never completes.
+     - The lost reads phase sends every lost read, waits until each has left as a RD and only then goes back to the drain. The next pointer reset finds each of them in the RX slots again.
    * - P1
      - ``RX_TABLE_FROM_WORD``
      - A cancelled RD leaves its RX slot marked busy, and after the flush the next RD waits for that slot forever.
@@ -190,6 +199,7 @@ Each counterexample is written here as a sequence of requests and faults that th
 - **M6.** Read R2 with ID 0 queued at a mismatch, and a new read R3 with ID 0 presented during the replay. Expect R2's data first.
 - **M7.** No fault. Leave the bank open on Y (for example by a scrub or a read of Y), then send read R2 of X and read R3 of Y, both ID 0. Expect both to complete, R2 first.
 - **M8.** Reset one lane while RDs are in flight and the queue is full of reads, so that more reads must be replayed than the queue holds. Reset a lane again after PREab and REFab, while the replay is still sending entries and replayed RDs are in flight. Expect the recovery to restart and every transaction to complete.
+- **M9.** Read R1 of X, and reset one lane while its data is in flight. After PREab and REFab, reset a lane again while R1 has been sent again and its RD has not yet left, sweeping the second reset over the lost reads phase. Expect the recovery to go back to the drain only after R1's RD has left, R1 to complete once, and RECOVERY_COUNT to rise by one.
 - **P1.** Inject at the command compare on the cycle of a RD. Expect the read to be replayed and complete, with no stall on its RX slot.
 - **P2.** Inject at the command compare on the word that follows a read's last R beat, the word that frees its RX slot. Then hold RREADY low and send reads until every RX slot is in use. Expect no lane fault, and every read completes.
 - **P3.** Partial write P2 to X with an uncorrectable error injected in its old data, then a full write W3 to X queued behind it. Inject at the command compare in the cycle after the merge decides not to write. Expect P2's B SLVERR, W3's B OKAY, and X holding W3's data.
@@ -201,8 +211,8 @@ Other decisions
 
 These were needed to make the models pass, or follow from the findings, and belong in the specification.
 
-- The replay is one pass over the log in arrival order. An entry that has been sent is not sent again, even while its ``cas_issued`` has not yet reached the log (a model that looked for queued entries not in the queue issued a read twice).
-- The R builder, the merge and the encoders pause while recovery holds the command unit, like the command unit itself. R and B resume with commands, after REFab.
+- The merge pass and the queue pass each walk the log's arrival order once. An entry that has been sent is not sent again, even while its ``cas_issued`` has not yet reached the log (a model that looked for queued entries not in the queue issued a read twice).
+- The R builder, the merge and the encoders pause while recovery holds the command unit, like the command unit itself. R and B resume with commands, after the merge pass.
 - A read-modify-write keeps its place in the same-burst order from its RD to its WR or retire, because its entry stays in the queue in between. A younger request to the burst may not issue in that time.
 - A RD issues only after the data of every earlier WR has been sent, so a merge sees the latest data. The t_wtr timers provide this only while ``t_wtr_s`` and ``t_wtr_l`` exceed ``t_phy_wrlat`` + ``t_phy_wrdata`` + 2, which holds at the reset values (18 and 24 against 15).
 - After a persistent fault the delay line still sends the data of every WR already on the pins, so the DRAM never executes a WR without data.
@@ -211,4 +221,4 @@ These were needed to make the models pass, or follow from the findings, and belo
 What is not checked
 -------------------
 
-Four or more outstanding transactions, more than two faults, and the sizes of the design itself (32 RX slots, 64 WB slots, QUEUE_DEPTH + 32 log entries) are not explored. For M8 we also ran the checked message model with four transactions, four log entries, one RX slot, no scrub and lane faults only. All 88 million states were explored in 738 s with no failed assertion and no state without an enabled rule, but its liveness pass did not finish within 15 minutes, so progress is shown there only in the sense that no state is stuck. The pipeline model does not combine lane faults or persistent faults with cycle timing. Neither model checks the RTL, so the testbench cases above carry the findings to it.
+Four or more outstanding transactions, more than two faults, and the sizes of the design itself (32 RX slots, 64 WB slots, QUEUE_DEPTH + 32 log entries) are not explored by ``make model``. For the lane fault rules (M8, M9) we also ran the checked message model with four transactions, four log entries, one RX slot, no scrub and lane faults only, with the covers that need a mismatch or a scrub taken out. All of its 123 million states were explored in 689 s with no failed assertion, no state without an enabled rule and every remaining cover reached. Its liveness pass proved only a few hundred states a second and was stopped after a minute, so progress is shown there only in the sense that no state is stuck. The pipeline model does not combine lane faults or persistent faults with cycle timing. Neither model checks the RTL, so the testbench cases above carry the findings to it.

@@ -20,6 +20,8 @@ const
   ACCEPT_DURING_RECOVERY: false;
   PRE_COUNTS_BLOCKED: false;
   LANE_FAULT_WAITS_FOR_REPLAY: false;
+  LOST_PHASE_RESTARTS_AT_ONCE: false;
+  LOST_READS_IN_QUEUE_PASS: false;        -- the first form of the lost reads, which M8 needs
 
 type
   id_t: scalarset(2);
@@ -37,9 +39,9 @@ type
 
   kind_t: enum { READ, WRITE, PARTIAL, SCRUB };
   stage_t: enum { UNUSED, INTAKE, LOGGED, FINISHED };
-  phase_t: enum { QUEUED, ISSUED, LANDED, MERGED };
+  phase_t: enum { QUEUED, ISSUED, LANDED, MERGED, LOST };   -- LOST: RD left, data dropped by a lane reset
   rx_state_t: enum { RX_FREE, RX_WAITING, RX_LANDED };
-  recovery_t: enum { RUNNING, DRAIN, LANE_RESET, FLUSH, REPLAY, STOPPED };
+  recovery_t: enum { RUNNING, DRAIN, LANE_RESET, FLUSH, REPLAY_MERGE, REPLAY_LOST, REPLAY_QUEUE, STOPPED };
 
   trans_rec: record
     stage: stage_t;
@@ -113,6 +115,9 @@ var
   lane_cause: boolean;
   lane_broken: boolean;                        -- a lane reset waits for the pointer reset
   lane_pending: boolean;                       -- a lane fault arrived after the flush
+  flushed: boolean;                            -- the copies were resynchronized in this recovery
+  lost: array [rx_t] of tag_t;                 -- lost reads from the landed boundary on, in RD order
+  lost_count: 0..RX_COUNT;
   faults: 0..FAULT_LIMIT;
 
   -- LANES AND DRAM
@@ -397,7 +402,8 @@ end;
 
 function not_held(): boolean;
 begin
-  return recovery = RUNNING | (recovery = REPLAY & !HOLD_UNTIL_REPLAY_DONE);
+  return recovery = RUNNING |
+    ((recovery = REPLAY_LOST | recovery = REPLAY_QUEUE) & !HOLD_UNTIL_REPLAY_DONE);
 end;
 
 function accept_allowed(): boolean;
@@ -540,10 +546,13 @@ begin
   lane_cause := false;
   lane_broken := false;
   lane_pending := false;
+  flushed := false;
   undefine log;
   undefine queue;
   undefine rx;
   undefine returning;
+  undefine lost;
+  lost_count := 0;
   for g: tag_t do
     log[g].valid := false;
   endfor;
@@ -590,7 +599,17 @@ end;
 
 -- A mismatch before the flush joins the running recovery, and one after it
 -- is persistent. A lane fault restarts the running recovery at the drain,
--- because RDs issued during the replay lose their data.
+-- because RDs issued during the replay lose their data. In the lost reads
+-- phase it waits until every lost read sent again has left as a RD, because
+-- a lost read still in the queue is in neither the log's arrival order nor
+-- the RX slot table, so the next flush would drop it.
+procedure restart();
+begin
+  recovery := DRAIN;
+  lane_cause := true;
+  lane_pending := false;
+end;
+
 procedure fault(lane: boolean);
 begin
   faults := faults + 1;
@@ -605,31 +624,46 @@ begin
   if recovery = RUNNING then
     recovery := DRAIN;
     lane_cause := lane;
-  elsif recovery = REPLAY & !lane then
-    stop();
-  elsif recovery = REPLAY & LANE_FAULT_WAITS_FOR_REPLAY then
-    lane_pending := true;
-  elsif lane then
-    cover "lane fault during the replay restarts the recovery" recovery = REPLAY;
-    cover "lane fault joins a recovery before the flush" recovery != REPLAY;
-    recovery := DRAIN;
+  elsif !lane then
+    if flushed then
+      stop();
+    else
+      cover "mismatch joins a recovery before the flush" true;
+    endif;
+  elsif recovery = DRAIN then
+    cover "lane fault joins a drain" true;
     lane_cause := true;
+  elsif recovery = LANE_RESET then
+    cover "lane fault joins a running pointer reset" true;
+  elsif recovery = FLUSH | LANE_FAULT_WAITS_FOR_REPLAY then
+    lane_pending := true;
+  elsif recovery = REPLAY_LOST & !LOST_PHASE_RESTARTS_AT_ONCE then
+    cover "lane fault waits for lost reads sent again"
+      exists q: queue_t do queue[q].valid & log[queue[q].tag].phase = LOST endexists;
+    lane_pending := true;
   else
-    cover "mismatch joins a recovery before the flush" true;
+    cover "lane fault in the merge pass restarts the recovery" recovery = REPLAY_MERGE;
+    cover "lane fault in the queue pass restarts the recovery" recovery = REPLAY_QUEUE;
+    restart();
   endif;
 end;
 
+-- Landed read-modify-writes go in the merge pass, everything else that has
+-- not left in the queue pass.
+function merge_class(g: tag_t): boolean;
+begin
+  return needs_merge(trans[log[g].trans].kind) & (log[g].phase = LANDED | log[g].phase = MERGED);
+end;
+
 function replayable(g: tag_t): boolean;
-var t: trans_t;
 begin
   if !log[g].valid | in_queue(g) then
     return false;
   endif;
-  if log[g].phase = QUEUED then
-    return true;
+  if recovery = REPLAY_MERGE then
+    return !REPLAY_QUEUED_ONLY & merge_class(g);
   endif;
-  t := log[g].trans;
-  return !REPLAY_QUEUED_ONLY & needs_merge(trans[t].kind) & (log[g].phase = LANDED | log[g].phase = MERGED);
+  return log[g].phase = QUEUED;
 end;
 
 function replay_before(g: tag_t; h: tag_t): boolean;
@@ -700,6 +734,9 @@ begin
   lane_cause := false;
   lane_broken := false;
   lane_pending := false;
+  flushed := false;
+  undefine lost;
+  lost_count := 0;
   faults := 0;
   undefine returning;
   returning_count := 0;
@@ -1017,17 +1054,30 @@ begin
   endif;
 end;
 
+-- Slots hold landed bursts from rx_release on, then RDs still waiting, so a
+-- walk from rx_release meets the lost reads in RD order.
 rule "lane pointers reset"
   recovery = LANE_RESET
 ==>
+var s: rx_t;
 var t: trans_t;
+var g: tag_t;
 var landed: 0..RX_COUNT;
 begin
   landed := 0;
-  for s: rx_t do
+  for i: rx_t do
+    s := (rx_release + i) % RX_COUNT;
     if rx[s].state = RX_WAITING | (LANE_DROPS_LANDED & rx[s].state = RX_LANDED) then
       t := rx[s].trans;
-      log[trans[t].tag].phase := QUEUED;
+      g := trans[t].tag;
+      if trans[t].kind = READ & !LOST_READS_IN_QUEUE_PASS then
+        assert lost_count < RX_COUNT "more lost reads than RX slots";
+        log[g].phase := LOST;
+        lost[lost_count] := g;
+        lost_count := lost_count + 1;
+      else
+        log[g].phase := QUEUED;
+      endif;
       free_rx(s);
     elsif rx[s].state = RX_LANDED then
       landed := landed + 1;
@@ -1052,11 +1102,17 @@ begin
     queue[q].valid := false;
   endfor;
   lane_cause := false;
-  recovery := REPLAY;
+  flushed := true;
+  if lane_pending then
+    restart();
+  else
+    recovery := REPLAY_MERGE;
+  endif;
 end;
 
 rule "replay"
-  recovery = REPLAY & queue_space() & exists g: tag_t do replayable(g) endexists
+  (recovery = REPLAY_MERGE | recovery = REPLAY_QUEUE) & queue_space() &
+  exists g: tag_t do replayable(g) endexists
 ==>
 var g: tag_t;
 var t: trans_t;
@@ -1072,16 +1128,48 @@ begin
   enqueue(g, log[g].phase != QUEUED, ready);
 end;
 
+rule "merge pass done"
+  recovery = REPLAY_MERGE & !exists g: tag_t do replayable(g) endexists
+==>
+begin
+  recovery := REPLAY_LOST;
+end;
+
+rule "lost read sent again"
+  recovery = REPLAY_LOST & lost_count > 0 & queue_space()
+==>
+begin
+  enqueue(lost[0], false, false);
+  for i := 0 to RX_COUNT - 1 do
+    if i + 1 < lost_count then
+      lost[i] := lost[i + 1];
+    endif;
+  endfor;
+  lost_count := lost_count - 1;
+  undefine lost[lost_count];
+end;
+
+rule "lost reads left"
+  recovery = REPLAY_LOST & lost_count = 0 &
+  !exists q: queue_t do queue[q].valid & log[queue[q].tag].phase = LOST endexists
+==>
+begin
+  if lane_pending & !LANE_FAULT_WAITS_FOR_REPLAY then
+    restart();
+  else
+    recovery := REPLAY_QUEUE;
+  endif;
+end;
+
 rule "replay done"
-  recovery = REPLAY & !exists g: tag_t do replayable(g) endexists
+  recovery = REPLAY_QUEUE & !exists g: tag_t do replayable(g) endexists
 ==>
 begin
   if lane_pending then
-    recovery := DRAIN;
-    lane_cause := true;
-    lane_pending := false;
+    restart();
   else
     recovery := RUNNING;
+    flushed := false;
   endif;
 end;
 
@@ -1129,6 +1217,12 @@ invariant "logged request has its log entry"
       (log[trans[t].tag].valid & log[trans[t].tag].trans = t)
   endforall;
 
+invariant "lost read is walked or queued"
+  forall g: tag_t do
+    (log[g].valid & log[g].phase = LOST) ->
+      (in_queue(g) | exists i: rx_t do i < lost_count & lost[i] = g endexists)
+  endforall;
+
 liveness "every accepted transaction completes"
   quiescent();
 
@@ -1137,7 +1231,7 @@ cover "WR data still to send at a mismatch"
   recovery = DRAIN & delay_count > 0;
 
 cover "merged read-modify-write waiting for replay"
-  recovery = REPLAY & exists g: tag_t do log[g].valid & log[g].phase = MERGED & !in_queue(g) endexists;
+  recovery = REPLAY_MERGE & exists g: tag_t do log[g].valid & log[g].phase = MERGED & !in_queue(g) endexists;
 
 cover "read half delivered when a recovery starts"
   recovery = DRAIN & exists t: trans_t do trans[t].stage = LOGGED & trans[t].kind = READ & trans[t].beats = 1 endexists;
@@ -1153,3 +1247,6 @@ cover "persistent fault with a WR on the pins"
 
 cover "second recovery"
   faults = 2 & recovery = FLUSH;
+
+cover "lost read sent again into a lane in reset"
+  recovery = REPLAY_LOST & lane_pending & returning_count > 0;
