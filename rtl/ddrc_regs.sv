@@ -206,7 +206,42 @@ module ddrc_regs
 
   assign write_value = wdata_q & CFG_MASK[32*cfg_index +: 32];
   assign write_check = cfg_check(write_value);
-  assign arm_clear   = inject_done & cfg_q[C_INJECT][INJECT_ARM] & !bus_write[C_INJECT];
+
+  // UPSET INJECTION
+  // Point 11 flips one bit of a timing word and leaves its check bits alone,
+  // as a single upset in the register would.
+  localparam logic [3:0] POINT_CONFIG = 4'd11;
+
+  logic                upset;
+  logic                upset_done_q;
+  logic [2:0]          upset_lane;
+  logic [31:0]         upset_mask;
+  logic [CFG_REGS-1:0] upset_select;
+  logic [CFG_REGS-1:0] upset_write;
+
+  assign upset_lane = cfg_q[C_INJECT][15:13];
+  assign upset_mask = 32'd1 << cfg_q[C_INJECT][9:5];
+
+  // Lanes above 4 select no word, and the injection still clears its arm bit
+  always_comb begin
+    for (int k = 0; k < CFG_REGS; k++) begin
+      upset_select[k] = (k >= C_TIMING0) && (k <= C_TIMING0 + 4) && (upset_lane == 3'(k - C_TIMING0));
+    end
+  end
+
+  assign upset       = cfg_q[C_INJECT][INJECT_ARM] & (cfg_q[C_INJECT][3:0] == POINT_CONFIG) & !upset_done_q
+                     & !(|(bus_write & upset_select));
+  assign upset_write = upset_select & {CFG_REGS{upset}};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      upset_done_q <= 1'b0;
+    end else begin
+      upset_done_q <= upset;
+    end
+  end
+
+  assign arm_clear   = (inject_done | upset_done_q) & cfg_q[C_INJECT][INJECT_ARM] & !bus_write[C_INJECT];
 
   // Scrub, one register per cycle. The bus and the scrub share one read
   // port. A bus read takes it for its cycle, and the scrub then reads the
@@ -293,9 +328,9 @@ module ddrc_regs
         if (bus_write[k]) begin
           cfg_q[k]   <= write_value;
           check_q[k] <= write_check;
-        end else if (fix_write[k]) begin
-          cfg_q[k]   <= cfg_q[k] ^ fix_data;
-          check_q[k] <= check_q[k] ^ fix_check;
+        end else if (fix_write[k] || upset_write[k]) begin
+          cfg_q[k]   <= cfg_q[k] ^ (fix_write[k] ? fix_data : 32'd0) ^ (upset_write[k] ? upset_mask : 32'd0);
+          check_q[k] <= fix_write[k] ? check_q[k] ^ fix_check : check_q[k];
         end
       end
       // The block clears the arm bit and its share of the check bits
