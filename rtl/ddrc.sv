@@ -166,7 +166,11 @@ module ddrc
   assign scan_out_l3  = 1'b0;
 
   // CONFIGURATION AND STATUS
-  cfg_t cfg;
+  cfg_words_t  cfg_word;
+  cfg_checks_t cfg_check;
+  cfg_t        cfg;           // corrected for the DFI output
+  logic        cfg_error_a;
+  logic        cfg_error_b;
   logic        scrub_en;
   logic [23:0] scrub_interval;
 
@@ -284,7 +288,8 @@ module ddrc
     .reg_err        (reg_err),
     .reg_rdata      (reg_rdata),
     .reg_irq        (reg_irq),
-    .cfg            (cfg),
+    .cfg_word       (cfg_word),
+    .cfg_check      (cfg_check),
     .scrub_en       (scrub_en),
     .scrub_interval (scrub_interval),
     .inject         (inject),
@@ -358,7 +363,9 @@ module ddrc
     .scan_en           (scan_en),
     .scan_in           (scan_in[4:0]),
     .scan_out          (scan_out[4:0]),
-    .cfg               (cfg),
+    .cfg_word          (cfg_word),
+    .cfg_check         (cfg_check),
+    .cfg_error         (cfg_error_a),
     .aw_valid          (aw_valid_a),
     .aw                (aw_a),
     .w_valid           (w_valid_a),
@@ -410,7 +417,9 @@ module ddrc
     .scan_en           (scan_en),
     .scan_in           (scan_in[9:5]),
     .scan_out          (scan_out[9:5]),
-    .cfg               (cfg),
+    .cfg_word          (cfg_word),
+    .cfg_check         (cfg_check),
+    .cfg_error         (cfg_error_b),
     .aw_valid          (aw_valid_b),
     .aw                (aw_b),
     .w_valid           (w_valid_b),
@@ -465,6 +474,8 @@ module ddrc
     .scrub_interval    (scrub_interval),
     .inject            (inject),
     .inject_done       (fault_inject_done),
+    .cfg_error_a       (cfg_error_a),
+    .cfg_error_b       (cfg_error_b),
     .fault_status      (fault_status),
     .irq_events        (irq_events),
     .req_valid_a       (req_valid_a),
@@ -531,6 +542,17 @@ module ddrc
   );
 
   // DFI OUTPUT
+  // The DFI output corrects its own copy of the words. A word that it finds
+  // uncorrectable is flagged by both copies as well.
+  ddrc_copy_config u_dfi_config (
+    .clk       (clk_core),
+    .rst       (rst),
+    .cfg_word  (cfg_word),
+    .cfg_check (cfg_check),
+    .cfg       (cfg),
+    .cfg_error ()
+  );
+
   ddrc_dfi_out u_dfi_out (
     .clk                  (clk_core),
     .rst                  (rst),

@@ -11,7 +11,10 @@ module ddrc_copy
   input  logic [4:0]           scan_in,
   output logic [4:0]           scan_out,
 
-  input  cfg_t                 cfg,
+  // configuration words with their check bits
+  input  cfg_words_t           cfg_word,
+  input  cfg_checks_t          cfg_check,
+  output logic                 cfg_error,
 
   // AXI requests captured for this copy
   input  logic                 aw_valid,
@@ -77,6 +80,18 @@ module ddrc_copy
   // SCAN
   // The flow swaps the scan flops in and stitches the chains to these ports.
   assign scan_out = '0;
+
+  // CONFIGURATION
+  cfg_t cfg;
+
+  ddrc_copy_config u_config (
+    .clk       (clk),
+    .rst       (rst),
+    .cfg_word  (cfg_word),
+    .cfg_check (cfg_check),
+    .cfg       (cfg),
+    .cfg_error (cfg_error)
+  );
 
   // ENQUEUE
   // Replays arrive only while hold is high, when no request is presented.

@@ -12,6 +12,8 @@ module ddrc_fault
   output logic                 inject_done,
   output logic [31:0]          fault_status,
   output logic [7:0]           irq_events,
+  input  logic                 cfg_error_a,
+  input  logic                 cfg_error_b,
 
   // request compare
   input  logic                 req_valid_a,
@@ -200,7 +202,14 @@ module ddrc_fault
   // The scrub handshake and the ECC reports leave the copies too. The address
   // counts only with an event, like the beat fields.
   assign report_differ = (scrub_ready_a ^ scrub_ready_b) | (ce_event_a ^ ce_event_b) | (due_event_a ^ due_event_b)
-                       | ((ce_event_a | due_event_a) & (err_addr_a != err_addr_b));
+                       | ((ce_event_a | due_event_a) & (err_addr_a != err_addr_b))
+                       | (cfg_error_a ^ cfg_error_b);
+
+  // Both copies find a configuration word uncorrectable only after two
+  // upsets in it. Their timing may then be wrong, so the block stops.
+  logic config_failed;
+
+  assign config_failed = cfg_error_a & cfg_error_b;
 
   // From a mismatch until the flush no half is written, so the halves of a
   // burst always reach the WB in order and the copies encode again exactly
@@ -549,7 +558,7 @@ module ddrc_fault
         state_next = STOPPED;
       end
     endcase
-    if ((flushed_q && mismatch) || replay_failed) begin
+    if ((flushed_q && mismatch) || replay_failed || config_failed) begin
       state_next = STOPPED;
     end
   end
@@ -659,7 +668,7 @@ module ddrc_fault
       irq_events_q[0] <= mismatch & ((state_q == IDLE) | (flushed_q & (state_q != STOPPED)));
       irq_events_q[1] <= (state_next == STOPPED) & (state_q != STOPPED);
       irq_events_q[2] <= wb_ce;
-      irq_events_q[3] <= scrub_due | replay_failed;
+      irq_events_q[3] <= scrub_due | replay_failed | (config_failed & (state_q != STOPPED));
       irq_events_q[4] <= lane_new & (state_q != STOPPED);
       irq_events_q[5] <= replay_end & (state_next == IDLE);
       irq_events_q[6] <= scrub_ce;

@@ -137,6 +137,72 @@ package ddrc_pkg;
     logic        refresh_2x;          // halve the refresh interval above 85 C
   } cfg_t;
 
+  // CONFIGURATION WORDS TO THE COPIES
+  // CTRL, TIMING0 to TIMING5 and DFI_TIMING as the register port stores
+  // them, each with the seven check bits of its (39,32) SEC-DED code.
+  localparam int CFG_WORDS = 8;
+
+  typedef logic [CFG_WORDS-1:0][31:0] cfg_words_t;
+  typedef logic [CFG_WORDS-1:0][6:0]  cfg_checks_t;
+
+  // Data bit i of a configuration word has the i-th seven-bit column of
+  // weight three, in ascending order, and check bit j the unit column j.
+  function automatic logic [32*7-1:0] make_cfg_columns();
+    logic [32*7-1:0] columns;
+    int              n;
+    columns = '0;
+    n = 0;
+    for (int v = 0; v < 128; v++) begin
+      if ($countones(v[6:0]) == 3 && n < 32) begin
+        columns[7*n +: 7] = v[6:0];
+        n++;
+      end
+    end
+    return columns;
+  endfunction
+
+  localparam logic [32*7-1:0] CFG_COLUMNS = make_cfg_columns();
+
+  function automatic logic [6:0] cfg_code(input logic [31:0] value);
+    logic [6:0] check;
+    check = '0;
+    for (int i = 0; i < 32; i++) begin
+      if (value[i]) begin
+        check = check ^ CFG_COLUMNS[7*i +: 7];
+      end
+    end
+    return check;
+  endfunction
+
+  function automatic cfg_t cfg_fields(input cfg_words_t words);
+    cfg_t cfg;
+    cfg.refresh_ab   = words[0][1];
+    cfg.refresh_2x   = words[0][2];
+    cfg.refresh_en   = words[0][3];
+    cfg.t_rcd        = words[1][7:0];
+    cfg.t_rp         = words[1][15:8];
+    cfg.t_ras        = words[1][23:16];
+    cfg.t_rc         = words[1][31:24];
+    cfg.t_rrd_s      = words[2][7:0];
+    cfg.t_rrd_l      = words[2][15:8];
+    cfg.t_faw        = words[2][23:16];
+    cfg.t_ccd_s      = words[2][31:24];
+    cfg.t_ccd_l      = words[3][7:0];
+    cfg.t_ccd_l_wr   = words[3][15:8];
+    cfg.t_rtp        = words[3][23:16];
+    cfg.t_wr         = words[3][31:24];
+    cfg.t_rtw        = words[4][7:0];
+    cfg.t_wtr_s      = words[4][15:8];
+    cfg.t_wtr_l      = words[4][23:16];
+    cfg.t_refi       = words[5][15:0];
+    cfg.t_rfc_sb     = words[5][23:16];
+    cfg.t_rfc_ab     = words[6][8:0];
+    cfg.t_rddata_en  = words[7][7:0];
+    cfg.t_phy_wrlat  = words[7][15:8];
+    cfg.t_phy_wrdata = words[7][19:16];
+    return cfg;
+  endfunction
+
   // FIXED LATENCIES
   localparam int RX_READ_LATENCY = 2;  // rx_read in a command word to rx_data at the copies
 

@@ -12,7 +12,8 @@ module ddrc_regs
   output logic               reg_err,
   output logic [31:0]        reg_rdata,
   output logic               reg_irq,
-  output ddrc_pkg::cfg_t     cfg,
+  output ddrc_pkg::cfg_words_t  cfg_word,
+  output ddrc_pkg::cfg_checks_t cfg_check,
   output logic               scrub_en,
   output logic [23:0]        scrub_interval,
   output logic [31:0]        inject,
@@ -86,43 +87,6 @@ module ddrc_regs
     32'h0000_000A,
     32'h0000_0008
   };
-
-  // Data bit i has the i-th seven-bit column of weight three, in ascending order
-  function automatic int count_ones(input int value);
-    int ones;
-    ones = 0;
-    for (int b = 0; b < 7; b++) begin
-      ones = ones + ((value >> b) & 1);
-    end
-    return ones;
-  endfunction
-
-  function automatic logic [32*7-1:0] make_columns();
-    logic [32*7-1:0] columns;
-    int               n;
-    columns = '0;
-    n = 0;
-    for (int v = 0; v < 128; v++) begin
-      if (count_ones(v) == 3 && n < 32) begin
-        columns[7*n +: 7] = 7'(v);
-        n = n + 1;
-      end
-    end
-    return columns;
-  endfunction
-
-  localparam logic [32*7-1:0] COLUMNS = make_columns();
-
-  function automatic logic [6:0] cfg_check(input logic [31:0] value);
-    logic [6:0] check;
-    check = '0;
-    for (int i = 0; i < 32; i++) begin
-      if (value[i]) begin
-        check = check ^ COLUMNS[7*i +: 7];
-      end
-    end
-    return check;
-  endfunction
 
   // REQUEST CAPTURE
   logic        req_q;
@@ -205,7 +169,7 @@ module ddrc_regs
   logic                      arm_clear;
 
   assign write_value = wdata_q & CFG_MASK[32*cfg_index +: 32];
-  assign write_check = cfg_check(write_value);
+  assign write_check = cfg_code(write_value);
 
   // UPSET INJECTION
   // Point 11 flips one bit of a timing word and leaves its check bits alone,
@@ -290,14 +254,14 @@ module ddrc_regs
 
   always_ff @(posedge clk) begin
     fix_index_q <= scrub_index_q;
-    syndrome_q  <= cfg_check(port_value) ^ port_check;
+    syndrome_q  <= cfg_code(port_value) ^ port_check;
   end
 
   // A syndrome that names a bit outside the mask comes from more than one upset and is left alone
   always_comb begin
     fix_data = '0;
     for (int i = 0; i < 32; i++) begin
-      fix_data[i] = (syndrome_q == COLUMNS[7*i +: 7]) & CFG_MASK[32*fix_index_q + i];
+      fix_data[i] = (syndrome_q == CFG_COLUMNS[7*i +: 7]) & CFG_MASK[32*fix_index_q + i];
     end
     fix_check = '0;
     for (int j = 0; j < 7; j++) begin
@@ -321,7 +285,7 @@ module ddrc_regs
     if (rst) begin
       for (int k = 0; k < CFG_REGS; k++) begin
         cfg_q[k]   <= CFG_RESET[32*k +: 32];
-        check_q[k] <= cfg_check(CFG_RESET[32*k +: 32]);
+        check_q[k] <= cfg_code(CFG_RESET[32*k +: 32]);
       end
     end else begin
       for (int k = 0; k < CFG_REGS; k++) begin
@@ -336,7 +300,7 @@ module ddrc_regs
       // The block clears the arm bit and its share of the check bits
       if (arm_clear) begin
         cfg_q[C_INJECT][INJECT_ARM] <= 1'b0;
-        check_q[C_INJECT]           <= check_q[C_INJECT] ^ COLUMNS[7*INJECT_ARM +: 7];
+        check_q[C_INJECT]           <= check_q[C_INJECT] ^ CFG_COLUMNS[7*INJECT_ARM +: 7];
       end
     end
   end
@@ -346,30 +310,18 @@ module ddrc_regs
   assign scrub_interval = cfg_q[C_INTERVAL][23:0];
   assign inject         = cfg_q[C_INJECT] & CFG_MASK[32*C_INJECT +: 32];
 
-  assign cfg.refresh_ab   = cfg_q[C_CTRL][1];
-  assign cfg.refresh_2x   = cfg_q[C_CTRL][2];
-  assign cfg.refresh_en   = cfg_q[C_CTRL][3];
-  assign cfg.t_rcd        = cfg_q[C_TIMING0][7:0];
-  assign cfg.t_rp         = cfg_q[C_TIMING0][15:8];
-  assign cfg.t_ras        = cfg_q[C_TIMING0][23:16];
-  assign cfg.t_rc         = cfg_q[C_TIMING0][31:24];
-  assign cfg.t_rrd_s      = cfg_q[C_TIMING0 + 1][7:0];
-  assign cfg.t_rrd_l      = cfg_q[C_TIMING0 + 1][15:8];
-  assign cfg.t_faw        = cfg_q[C_TIMING0 + 1][23:16];
-  assign cfg.t_ccd_s      = cfg_q[C_TIMING0 + 1][31:24];
-  assign cfg.t_ccd_l      = cfg_q[C_TIMING0 + 2][7:0];
-  assign cfg.t_ccd_l_wr   = cfg_q[C_TIMING0 + 2][15:8];
-  assign cfg.t_rtp        = cfg_q[C_TIMING0 + 2][23:16];
-  assign cfg.t_wr         = cfg_q[C_TIMING0 + 2][31:24];
-  assign cfg.t_rtw        = cfg_q[C_TIMING0 + 3][7:0];
-  assign cfg.t_wtr_s      = cfg_q[C_TIMING0 + 3][15:8];
-  assign cfg.t_wtr_l      = cfg_q[C_TIMING0 + 3][23:16];
-  assign cfg.t_refi       = cfg_q[C_TIMING0 + 4][15:0];
-  assign cfg.t_rfc_sb     = cfg_q[C_TIMING0 + 4][23:16];
-  assign cfg.t_rfc_ab     = cfg_q[C_TIMING0 + 5][8:0];
-  assign cfg.t_rddata_en  = cfg_q[C_DFI][7:0];
-  assign cfg.t_phy_wrlat  = cfg_q[C_DFI][15:8];
-  assign cfg.t_phy_wrdata = cfg_q[C_DFI][19:16];
+  // The copies and the DFI output take the words that they use with their
+  // check bits and correct them on their own side.
+  always_comb begin
+    cfg_word[0]  = cfg_q[C_CTRL] & CFG_MASK[32*C_CTRL +: 32];
+    cfg_check[0] = check_q[C_CTRL];
+    for (int k = 0; k < 6; k++) begin
+      cfg_word[1 + k]  = cfg_q[C_TIMING0 + k] & CFG_MASK[32*(C_TIMING0 + k) +: 32];
+      cfg_check[1 + k] = check_q[C_TIMING0 + k];
+    end
+    cfg_word[7]  = cfg_q[C_DFI] & CFG_MASK[32*C_DFI +: 32];
+    cfg_check[7] = check_q[C_DFI];
+  end
 
   // EVENTS
   // irq_events: 0 mismatch, 1 persistent fault, 2 WB read-out corrected,
