@@ -141,6 +141,7 @@ module ddrc_fault
   logic      inject_cas_write;
   logic      inject_wb_valid;
   logic      inject_resp_valid;
+  logic      fire_rail;
 
   assign armed             = inject[31] & !inject_fired_q;
   assign inject_copy_b     = inject[4];
@@ -161,7 +162,7 @@ module ddrc_fault
     if (rst) begin
       inject_fired_q <= 1'b0;
     end else begin
-      inject_fired_q <= fire_req | fire_cmd | fire_wb | fire_resp;
+      inject_fired_q <= fire_req | fire_cmd | fire_wb | fire_resp | fire_rail;
     end
   end
 
@@ -180,6 +181,8 @@ module ddrc_fault
   logic wb_open_q;
   logic resp_open_q;
   logic stopped_q;
+  logic hold_q;
+  logic flush_q;
   logic alloc_ok;
 
   assign req_differ  = (req_valid_a ^ req_valid_b) | (req_valid_a & (req_a != req_b));
@@ -215,14 +218,17 @@ module ddrc_fault
   // burst always reach the WB in order and the copies encode again exactly
   // the halves that were not reported. A slot disagreement found at the WB
   // stops the half behind it in the same cycle.
-  assign req_accept = req_valid_a & !req_differ & !fire_req & accept_open_q & alloc_ok;
+  logic accept;
+  logic taken;
+
+  assign accept     = req_valid_a & !req_differ & !fire_req & accept_open_q & alloc_ok;
   assign cmd_load   = !cmd_differ & !fire_cmd & !stopped_q;
   assign cmd_sel    = cmd_a;
   assign wb_load    = wb_a.valid & !wb_differ & !fire_wb & !wb_slot_fault & wb_open_q;
   assign wb_sel     = wb_a;
   assign wb_slot_b  = wb_b.slot;
   assign resp_load  = !resp_differ & !fire_resp & resp_open_q;
-  assign resp_taken = resp_load;
+  assign taken      = resp_load;
   assign resp_sel   = resp_a;
   assign ce_event   = ce_event_a & !report_differ;
   assign due_event  = due_event_a & !report_differ;
@@ -242,7 +248,7 @@ module ddrc_fault
       read_end_q <= 1'b0;
       retire_q   <= 1'b0;
     end else begin
-      read_end_q <= resp_taken & resp_a.r_valid & resp_a.r_burst_end;
+      read_end_q <= taken & resp_a.r_valid & resp_a.r_burst_end;
       retire_q   <= cmd_load & cmd_a.retire;
     end
   end
@@ -281,7 +287,7 @@ module ddrc_fault
     .alloc_tag        (req_tag),
     .alloc_ok         (alloc_ok),
     .two_free         (two_free),
-    .accept           (req_accept),
+    .accept           (accept),
     .accept_req       (req_a),
     .cas_issued       (cas_issued),
     .cas_issued_write (cas_issued_write),
@@ -335,7 +341,7 @@ module ddrc_fault
     if (rst) begin
       stage_valid_q <= 1'b0;
     end else begin
-      stage_valid_q <= req_accept;
+      stage_valid_q <= accept;
     end
   end
 
@@ -470,9 +476,51 @@ module ddrc_fault
     end
   end
 
-  assign replay_valid      = replay_emit;
   assign replay_tag        = read_done_tag;
   assign replay_data_ready = read_data_ready;
+
+  // CONTROL UPSETS
+  // Point 12 inverts one control for one cycle where it leaves for the
+  // copies. flush, hold and stopped are inverted in the cycle after the
+  // injection fires.
+  localparam logic [3:0] POINT_RAIL = 4'd12;
+
+  logic       rail_armed;
+  logic [7:0] rail_control;
+  logic [2:0] rail_flip_q;
+  logic       upset_accept;
+  logic       upset_taken;
+  logic       upset_replay;
+
+  assign rail_armed   = armed & (inject[3:0] == POINT_RAIL);
+  assign rail_control = inject[12:5];
+
+  always_comb begin
+    case (rail_control)
+      8'd3:    fire_rail = rail_armed & inject_req_valid;
+      8'd4:    fire_rail = rail_armed & inject_resp_valid;
+      8'd5:    fire_rail = rail_armed & replay_emit;
+      default: fire_rail = rail_armed;
+    endcase
+  end
+
+  assign upset_accept = fire_rail & (rail_control == 8'd3);
+  assign upset_taken  = fire_rail & (rail_control == 8'd4);
+  assign upset_replay = fire_rail & (rail_control == 8'd5);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rail_flip_q <= '0;
+    end else begin
+      for (int k = 0; k < 3; k++) begin
+        rail_flip_q[k] <= fire_rail & (rail_control == 8'(k));
+      end
+    end
+  end
+
+  assign req_accept = accept ^ upset_accept;
+  assign resp_taken = taken ^ upset_taken;
+  assign replay_valid = replay_emit ^ upset_replay;
 
   // RECOVERY SEQUENCER
   logic [LANES-1:0] lane_fault_q;
@@ -571,8 +619,8 @@ module ddrc_fault
       lost_walk_q      <= 1'b0;
       drain_count_q    <= '0;
       lane_reset_req_q <= 1'b0;
-      hold             <= 1'b0;
-      flush            <= 1'b0;
+      hold_q           <= 1'b0;
+      flush_q          <= 1'b0;
       stopped_q        <= 1'b0;
       accept_open_q    <= 1'b0;
       wb_open_q        <= 1'b0;
@@ -610,9 +658,9 @@ module ddrc_fault
       // replay goes on. The command units hold their CAS back until PREab
       // and REFab have left.
       lane_reset_req_q <= (state_next == LANE_RESET) & !lane_reset_end;
-      hold             <= (state_next == DRAIN) | (state_next == LANE_RESET) | (state_next == FLUSH)
+      hold_q           <= (state_next == DRAIN) | (state_next == LANE_RESET) | (state_next == FLUSH)
                         | (state_next == REPLAY_MERGE) | (state_next == STOPPED);
-      flush            <= (state_next == FLUSH);
+      flush_q          <= (state_next == FLUSH);
       stopped_q        <= (state_next == STOPPED);
       accept_open_q    <= (state_next == IDLE);
       wb_open_q        <= (state_next == IDLE) | (state_next == REPLAY_LOST) | (state_next == REPLAY_QUEUE);
@@ -621,7 +669,9 @@ module ddrc_fault
     end
   end
 
-  assign stopped        = stopped_q;
+  assign stopped        = stopped_q ^ rail_flip_q[2];
+  assign hold           = hold_q ^ rail_flip_q[1];
+  assign flush          = flush_q ^ rail_flip_q[0];
   assign lane_reset_req = lane_reset_req_q;
 
   // PATROL SCRUB
