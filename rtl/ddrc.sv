@@ -191,20 +191,22 @@ module ddrc
   logic [BADDR_W-1:0] err_addr_a, err_addr_b;
 
   // FAULT UNIT TO COPIES
-  logic             req_accept;
-  logic [TAG_W-1:0] req_tag;
-  logic             log_space;
-  logic             replay_valid;
-  breq_t            replay_req;
-  logic [TAG_W-1:0] replay_tag;
-  logic             replay_data_ready;
-  logic             hold;
-  logic             flush;
-  logic             stopped;
-  logic             scrub_valid;
+  // Controls that both copies act on are two rails, _a into copy A and _b
+  // into copy B.
+  logic             req_accept_a, req_accept_b;
+  logic [TAG_W-1:0] req_tag_a, req_tag_b;
+  logic             log_space_a, log_space_b;
+  logic             replay_valid_a, replay_valid_b;
+  breq_t            replay_req_a, replay_req_b;
+  logic [TAG_W-1:0] replay_tag_a, replay_tag_b;
+  logic             replay_data_ready_a, replay_data_ready_b;
+  logic             hold_a, hold_b;
+  logic             flush_a, flush_b;
+  logic             stopped_a, stopped_b;
+  logic             scrub_valid_a, scrub_valid_b;
   logic [BADDR_W-1:0] scrub_addr;
   logic             scrub_ready_a, scrub_ready_b;
-  logic             resp_taken;
+  logic             resp_taken_a, resp_taken_b;
 
   // FAULT UNIT TO OUTPUT UNITS
   logic      cmd_load;
@@ -372,21 +374,21 @@ module ddrc
     .w                 (w_a),
     .ar_valid          (ar_valid_a),
     .ar                (ar_a),
-    .scrub_valid       (scrub_valid),
+    .scrub_valid       (scrub_valid_a),
     .scrub_addr        (scrub_addr),
     .scrub_ready       (scrub_ready_a),
     .req_valid         (req_valid_a),
     .req               (req_a),
-    .req_accept        (req_accept),
-    .req_tag           (req_tag),
-    .log_space         (log_space),
-    .replay_valid      (replay_valid),
-    .replay_req        (replay_req),
-    .replay_tag        (replay_tag),
-    .replay_data_ready (replay_data_ready),
-    .hold              (hold),
-    .flush             (flush),
-    .stopped           (stopped),
+    .req_accept        (req_accept_a),
+    .req_tag           (req_tag_a),
+    .log_space         (log_space_a),
+    .replay_valid      (replay_valid_a),
+    .replay_req        (replay_req_a),
+    .replay_tag        (replay_tag_a),
+    .replay_data_ready (replay_data_ready_a),
+    .hold              (hold_a),
+    .flush             (flush_a),
+    .stopped           (stopped_a),
     .phy_hold          (phy_hold),
     .init_done         (init_done),
     .rx_next_slot      (rx_next_slot),
@@ -402,7 +404,7 @@ module ddrc
     .wb_sent           (wb_sent),
     .wb_sent_slot      (wb_sent_slot),
     .resp              (resp_a),
-    .resp_taken        (resp_taken),
+    .resp_taken        (resp_taken_a),
     .r_space           (r_space),
     .b_space           (b_space),
     .ce_event          (ce_event_a),
@@ -426,21 +428,21 @@ module ddrc
     .w                 (w_b),
     .ar_valid          (ar_valid_b),
     .ar                (ar_b),
-    .scrub_valid       (scrub_valid),
+    .scrub_valid       (scrub_valid_b),
     .scrub_addr        (scrub_addr),
     .scrub_ready       (scrub_ready_b),
     .req_valid         (req_valid_b),
     .req               (req_b),
-    .req_accept        (req_accept),
-    .req_tag           (req_tag),
-    .log_space         (log_space),
-    .replay_valid      (replay_valid),
-    .replay_req        (replay_req),
-    .replay_tag        (replay_tag),
-    .replay_data_ready (replay_data_ready),
-    .hold              (hold),
-    .flush             (flush),
-    .stopped           (stopped),
+    .req_accept        (req_accept_b),
+    .req_tag           (req_tag_b),
+    .log_space         (log_space_b),
+    .replay_valid      (replay_valid_b),
+    .replay_req        (replay_req_b),
+    .replay_tag        (replay_tag_b),
+    .replay_data_ready (replay_data_ready_b),
+    .hold              (hold_b),
+    .flush             (flush_b),
+    .stopped           (stopped_b),
     .phy_hold          (phy_hold),
     .init_done         (init_done),
     .rx_next_slot      (rx_next_slot),
@@ -456,7 +458,7 @@ module ddrc
     .wb_sent           (wb_sent),
     .wb_sent_slot      (wb_sent_slot),
     .resp              (resp_b),
-    .resp_taken        (resp_taken),
+    .resp_taken        (resp_taken_b),
     .r_space           (r_space),
     .b_space           (b_space),
     .ce_event          (ce_event_b),
@@ -482,9 +484,12 @@ module ddrc
     .req_a             (req_a),
     .req_valid_b       (req_valid_b),
     .req_b             (req_b),
-    .req_accept        (req_accept),
-    .req_tag           (req_tag),
-    .log_space         (log_space),
+    .req_accept_a      (req_accept_a),
+    .req_accept_b      (req_accept_b),
+    .req_tag_a         (req_tag_a),
+    .req_tag_b         (req_tag_b),
+    .log_space_a       (log_space_a),
+    .log_space_b       (log_space_b),
     .cmd_a             (cmd_a),
     .cmd_b             (cmd_b),
     .cmd_load          (cmd_load),
@@ -499,15 +504,24 @@ module ddrc
     .resp_b            (resp_b),
     .resp_load         (resp_load),
     .resp_sel          (resp_sel),
-    .resp_taken        (resp_taken),
-    .replay_valid      (replay_valid),
-    .replay_req        (replay_req),
-    .replay_tag        (replay_tag),
-    .replay_data_ready (replay_data_ready),
-    .hold              (hold),
-    .flush             (flush),
-    .stopped           (stopped),
-    .scrub_valid       (scrub_valid),
+    .resp_taken_a      (resp_taken_a),
+    .resp_taken_b      (resp_taken_b),
+    .replay_valid_a    (replay_valid_a),
+    .replay_valid_b    (replay_valid_b),
+    .replay_req_a      (replay_req_a),
+    .replay_req_b      (replay_req_b),
+    .replay_tag_a      (replay_tag_a),
+    .replay_tag_b      (replay_tag_b),
+    .replay_data_ready_a (replay_data_ready_a),
+    .replay_data_ready_b (replay_data_ready_b),
+    .hold_a            (hold_a),
+    .hold_b            (hold_b),
+    .flush_a           (flush_a),
+    .flush_b           (flush_b),
+    .stopped_a         (stopped_a),
+    .stopped_b         (stopped_b),
+    .scrub_valid_a     (scrub_valid_a),
+    .scrub_valid_b     (scrub_valid_b),
     .scrub_addr        (scrub_addr),
     .scrub_ready_a     (scrub_ready_a),
     .scrub_ready_b     (scrub_ready_b),

@@ -20,9 +20,12 @@ module ddrc_fault
   input  breq_t                req_a,
   input  logic                 req_valid_b,
   input  breq_t                req_b,
-  output logic                 req_accept,
-  output logic [TAG_W-1:0]     req_tag,
-  output logic                 log_space,
+  output logic                 req_accept_a,
+  output logic                 req_accept_b,
+  output logic [TAG_W-1:0]     req_tag_a,
+  output logic [TAG_W-1:0]     req_tag_b,
+  output logic                 log_space_a,
+  output logic                 log_space_b,
 
   // command compare and cancel
   input  cmd_word_t            cmd_a,
@@ -43,19 +46,28 @@ module ddrc_fault
   input  resp_t                resp_b,
   output logic                 resp_load,
   output resp_t                resp_sel,
-  output logic                 resp_taken,
+  output logic                 resp_taken_a,
+  output logic                 resp_taken_b,
 
-  // replay and recovery
-  output logic                 replay_valid,
-  output breq_t                replay_req,
-  output logic [TAG_W-1:0]     replay_tag,
-  output logic                 replay_data_ready,
-  output logic                 hold,
-  output logic                 flush,
-  output logic                 stopped,
+  // replay and recovery, rail A to copy A and rail B to copy B
+  output logic                 replay_valid_a,
+  output logic                 replay_valid_b,
+  output breq_t                replay_req_a,
+  output breq_t                replay_req_b,
+  output logic [TAG_W-1:0]     replay_tag_a,
+  output logic [TAG_W-1:0]     replay_tag_b,
+  output logic                 replay_data_ready_a,
+  output logic                 replay_data_ready_b,
+  output logic                 hold_a,
+  output logic                 hold_b,
+  output logic                 flush_a,
+  output logic                 flush_b,
+  output logic                 stopped_a,
+  output logic                 stopped_b,
 
   // patrol scrub
-  output logic                 scrub_valid,
+  output logic                 scrub_valid_a,
+  output logic                 scrub_valid_b,
   output logic [BADDR_W-1:0]   scrub_addr,
   input  logic                 scrub_ready_a,
   input  logic                 scrub_ready_b,
@@ -176,17 +188,28 @@ module ddrc_fault
   logic wb_differ;
   logic resp_differ;
   logic report_differ;
+  logic rail_differ;
   logic mismatch;
   logic accept_open_q;
   logic wb_open_q;
   logic resp_open_q;
   logic stopped_q;
-  logic hold_q;
-  logic flush_q;
   logic alloc_ok;
 
   assign req_differ  = (req_valid_a ^ req_valid_b) | (req_valid_a & (req_a != req_b));
-  assign cmd_differ  = (cmd_a != cmd_b);
+  // The slot, tag and address fields of a command word count only with
+  // their valid bit, as every unit that reads them does. A stage that one
+  // copy loaded a cycle late keeps its old fields until its next load, and
+  // that must not outlast a recovery.
+  assign cmd_differ  = (cmd_a.ca != cmd_b.ca) | (cmd_a.cs_n != cmd_b.cs_n)
+                     | (cmd_a.cas_valid ^ cmd_b.cas_valid)
+                     | (cmd_a.cas_valid & ((cmd_a.cas_write ^ cmd_b.cas_write) | (cmd_a.cas_rmw ^ cmd_b.cas_rmw)
+                                         | (cmd_a.cas_addr != cmd_b.cas_addr) | (cmd_a.cas_tag != cmd_b.cas_tag)
+                                         | (cmd_a.cas_slot != cmd_b.cas_slot)))
+                     | (cmd_a.rx_read ^ cmd_b.rx_read)
+                     | (cmd_a.rx_read & ((cmd_a.rx_slot != cmd_b.rx_slot) | (cmd_a.rx_half ^ cmd_b.rx_half)))
+                     | (cmd_a.rx_free ^ cmd_b.rx_free) | (cmd_a.rx_free & (cmd_a.rx_free_slot != cmd_b.rx_free_slot))
+                     | (cmd_a.retire ^ cmd_b.retire) | (cmd_a.retire & (cmd_a.retire_tag != cmd_b.retire_tag));
   assign wb_differ   = (wb_a.valid ^ wb_b.valid) | (wb_a.valid & (wb_a != wb_b));
   // Beat fields count only with their valid bit, like the request and the
   // write data, so that the copies' unreset data registers never decide.
@@ -235,7 +258,7 @@ module ddrc_fault
   assign err_addr   = err_addr_a;
 
   assign mismatch = req_differ | fire_req | cmd_differ | fire_cmd | wb_differ | fire_wb | wb_slot_fault
-                  | resp_differ | fire_resp | report_differ;
+                  | resp_differ | fire_resp | report_differ | rail_differ;
 
   // EVENTS FROM THE COMPARE CYCLE
   logic             read_end_q;
@@ -259,6 +282,7 @@ module ddrc_fault
   end
 
   // RETRY LOG
+  logic [TAG_W-1:0]     alloc_tag;
   logic                 two_free;
   logic [RX_SLOT_W-1:0] lost_slot_q;
   logic                 lost_clear;
@@ -284,7 +308,7 @@ module ddrc_fault
   ) u_log (
     .clk              (clk),
     .rst              (rst),
-    .alloc_tag        (req_tag),
+    .alloc_tag        (alloc_tag),
     .alloc_ok         (alloc_ok),
     .two_free         (two_free),
     .accept           (accept),
@@ -346,7 +370,7 @@ module ddrc_fault
   end
 
   always_ff @(posedge clk) begin
-    stage_tag_q <= req_tag;
+    stage_tag_q <= alloc_tag;
   end
 
   assign final_cas = cas_issued & (cas_issued_write | !cas_issued_rmw);
@@ -370,7 +394,6 @@ module ddrc_fault
     .space             (order_space)
   );
 
-  assign log_space = two_free & order_space & accept_open_q;
 
   // REPLAY
   // The arrival list is walked twice. The first pass, while the copies are
@@ -465,32 +488,15 @@ module ddrc_fault
     end
   end
 
-  // Combined from registers, so the copies see the replay in the cycle that
-  // the log has corrected the entry.
-  always_comb begin
-    replay_req = read_body;
-    if (merge_class) begin
-      replay_req.write   = 1'b1;
-      replay_req.partial = 1'b0;
-      replay_req.scrub   = 1'b0;
-    end
-  end
-
-  assign replay_tag        = read_done_tag;
-  assign replay_data_ready = read_data_ready;
-
   // CONTROL UPSETS
-  // Point 12 inverts one control for one cycle where it leaves for the
-  // copies. flush, hold and stopped are inverted in the cycle after the
-  // injection fires.
+  // Point 12 inverts one rail of one control for one cycle. flush, hold and
+  // stopped are inverted in the cycle after the injection fires.
   localparam logic [3:0] POINT_RAIL = 4'd12;
 
   logic       rail_armed;
   logic [7:0] rail_control;
-  logic [2:0] rail_flip_q;
-  logic       upset_accept;
-  logic       upset_taken;
-  logic       upset_replay;
+  logic [5:0] upset_a;
+  logic [5:0] upset_b;
 
   assign rail_armed   = armed & (inject[3:0] == POINT_RAIL);
   assign rail_control = inject[12:5];
@@ -504,23 +510,119 @@ module ddrc_fault
     endcase
   end
 
-  assign upset_accept = fire_rail & (rail_control == 8'd3);
-  assign upset_taken  = fire_rail & (rail_control == 8'd4);
-  assign upset_replay = fire_rail & (rail_control == 8'd5);
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      rail_flip_q <= '0;
-    end else begin
-      for (int k = 0; k < 3; k++) begin
-        rail_flip_q[k] <= fire_rail & (rail_control == 8'(k));
-      end
+  always_comb begin
+    for (int k = 0; k < 6; k++) begin
+      upset_a[k] = fire_rail & (rail_control == 8'(k)) & !inject_copy_b;
+      upset_b[k] = fire_rail & (rail_control == 8'(k)) & inject_copy_b;
     end
   end
 
-  assign req_accept = accept ^ upset_accept;
-  assign resp_taken = taken ^ upset_taken;
-  assign replay_valid = replay_emit ^ upset_replay;
+  // TWO RAILS
+  // Every control that the copies act on leaves twice, rail A for copy A and
+  // rail B for copy B, each from its own registers and its own last gates.
+  // Rail B's registers hold the inverted value: synthesis merges registers
+  // with equal inputs whatever their attributes, and one merged register
+  // would reach both copies alike. The comparators ahead of the rails are
+  // shared, because on their own they can only hold a request or response
+  // back, and the log, the AXI port and both copies all see that.
+  logic hold_next;
+  logic flush_next;
+
+  (* keep *) logic hold_a_q;
+  (* keep *) logic hold_b_n_q;
+  (* keep *) logic flush_a_q;
+  (* keep *) logic flush_b_n_q;
+  (* keep *) logic stopped_a_q;
+  (* keep *) logic stopped_b_n_q;
+  (* keep *) logic accept_open_b_n_q;
+  (* keep *) logic resp_open_b_n_q;
+
+  assign hold_next  = (state_next == DRAIN) | (state_next == LANE_RESET) | (state_next == FLUSH)
+                    | (state_next == REPLAY_MERGE) | (state_next == STOPPED);
+  assign flush_next = (state_next == FLUSH);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hold_a_q          <= 1'b0;
+      hold_b_n_q        <= 1'b1;
+      flush_a_q         <= 1'b0;
+      flush_b_n_q       <= 1'b1;
+      stopped_a_q       <= 1'b0;
+      stopped_b_n_q     <= 1'b1;
+      accept_open_b_n_q <= 1'b1;
+      resp_open_b_n_q   <= 1'b1;
+    end else begin
+      flush_a_q         <= flush_next ^ upset_a[0];
+      flush_b_n_q       <= !(flush_next ^ upset_b[0]);
+      hold_a_q          <= hold_next ^ upset_a[1];
+      hold_b_n_q        <= !(hold_next ^ upset_b[1]);
+      stopped_a_q       <= (state_next == STOPPED) ^ upset_a[2];
+      stopped_b_n_q     <= !((state_next == STOPPED) ^ upset_b[2]);
+      accept_open_b_n_q <= !(state_next == IDLE);
+      resp_open_b_n_q   <= !((state_next == IDLE) | (state_next == REPLAY_LOST) | (state_next == REPLAY_QUEUE)
+                           | (state_next == STOPPED));
+    end
+  end
+
+  assign flush_a   = flush_a_q;
+  assign flush_b   = !flush_b_n_q;
+  assign hold_a    = hold_a_q;
+  assign hold_b    = !hold_b_n_q;
+  assign stopped_a = stopped_a_q;
+  assign stopped_b = !stopped_b_n_q;
+
+  // Rail A of the accept and the response taken is the fault unit's own
+  // decision, which the log and the AXI port follow.
+  (* keep *) logic accept_b;
+  (* keep *) logic taken_b;
+
+  assign accept_b     = req_valid_b & !req_differ & !fire_req & !accept_open_b_n_q & alloc_ok;
+  assign taken_b      = !resp_differ & !fire_resp & !resp_open_b_n_q;
+  assign req_accept_a = accept ^ upset_a[3];
+  assign req_accept_b = accept_b ^ upset_b[3];
+  assign log_space_a  = two_free & order_space & accept_open_q;
+  assign log_space_b  = two_free & order_space & !accept_open_b_n_q;
+  assign req_tag_a    = alloc_tag;
+  assign req_tag_b    = alloc_tag;
+  assign resp_taken_a = taken ^ upset_a[4];
+  assign resp_taken_b = taken_b ^ upset_b[4];
+
+  // The replay rails are combined from registers, so the copies see the
+  // replay in the cycle that the log has corrected the entry.
+  (* keep *) logic replay_emit_b;
+  (* keep *) logic merge_class_b;
+
+  assign merge_class_b = read_landed & (read_body.partial | read_body.scrub);
+  assign replay_emit_b = read_done & !read_due & read_live & after_flush
+                       & ((state_q == REPLAY_MERGE) ~^ merge_class_b);
+
+  always_comb begin
+    replay_req_a = read_body;
+    if (merge_class) begin
+      replay_req_a.write   = 1'b1;
+      replay_req_a.partial = 1'b0;
+      replay_req_a.scrub   = 1'b0;
+    end
+    replay_req_b = read_body;
+    if (merge_class_b) begin
+      replay_req_b.write   = 1'b1;
+      replay_req_b.partial = 1'b0;
+      replay_req_b.scrub   = 1'b0;
+    end
+  end
+
+  assign replay_valid_a      = replay_emit ^ upset_a[5];
+  assign replay_valid_b      = replay_emit_b ^ upset_b[5];
+  assign replay_tag_a        = read_done_tag;
+  assign replay_tag_b        = read_done_tag;
+  assign replay_data_ready_a = read_data_ready;
+  assign replay_data_ready_b = read_data_ready;
+
+  // RAIL COMPARE
+  assign rail_differ = (flush_a ^ flush_b) | (hold_a ^ hold_b) | (stopped_a ^ stopped_b)
+                     | (req_accept_a ^ req_accept_b) | (resp_taken_a ^ resp_taken_b)
+                     | (replay_valid_a ^ replay_valid_b) | (log_space_a ^ log_space_b) | (scrub_valid_a ^ scrub_valid_b)
+                     | (replay_valid_a & (replay_req_a != replay_req_b));
 
   // RECOVERY SEQUENCER
   logic [LANES-1:0] lane_fault_q;
@@ -619,8 +721,6 @@ module ddrc_fault
       lost_walk_q      <= 1'b0;
       drain_count_q    <= '0;
       lane_reset_req_q <= 1'b0;
-      hold_q           <= 1'b0;
-      flush_q          <= 1'b0;
       stopped_q        <= 1'b0;
       accept_open_q    <= 1'b0;
       wb_open_q        <= 1'b0;
@@ -658,9 +758,6 @@ module ddrc_fault
       // replay goes on. The command units hold their CAS back until PREab
       // and REFab have left.
       lane_reset_req_q <= (state_next == LANE_RESET) & !lane_reset_end;
-      hold_q           <= (state_next == DRAIN) | (state_next == LANE_RESET) | (state_next == FLUSH)
-                        | (state_next == REPLAY_MERGE) | (state_next == STOPPED);
-      flush_q          <= (state_next == FLUSH);
       stopped_q        <= (state_next == STOPPED);
       accept_open_q    <= (state_next == IDLE);
       wb_open_q        <= (state_next == IDLE) | (state_next == REPLAY_LOST) | (state_next == REPLAY_QUEUE);
@@ -669,43 +766,54 @@ module ddrc_fault
     end
   end
 
-  assign stopped        = stopped_q ^ rail_flip_q[2];
-  assign hold           = hold_q ^ rail_flip_q[1];
-  assign flush          = flush_q ^ rail_flip_q[0];
   assign lane_reset_req = lane_reset_req_q;
 
   // PATROL SCRUB
   // The next request is offered SCRUB_INTERVAL cycles after the previous one
   // was taken, or after scrub_en was set.
   logic               scrub_valid_q;
+  logic               scrub_valid_next;
   logic [BADDR_W-1:0] scrub_addr_q;
   logic [23:0]        scrub_wait_q;
   logic               scrub_take;
 
+  (* keep *) logic scrub_valid_b_n_q;   // rail B, held inverted
+
   assign scrub_take = scrub_valid_q & scrub_ready_a;
+
+  always_comb begin
+    scrub_valid_next = scrub_valid_q;
+    if (!scrub_en) begin
+      scrub_valid_next = 1'b0;
+    end else if (scrub_take) begin
+      scrub_valid_next = (scrub_interval <= 24'd1);
+    end else if (!scrub_valid_q && scrub_wait_q <= 24'd1) begin
+      scrub_valid_next = 1'b1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      scrub_valid_q <= 1'b0;
-      scrub_addr_q  <= '0;
-      scrub_wait_q  <= '0;
-    end else if (!scrub_en) begin
-      scrub_valid_q <= 1'b0;
-      scrub_wait_q  <= scrub_interval;
-    end else if (scrub_take) begin
-      scrub_valid_q <= (scrub_interval <= 24'd1);
-      scrub_addr_q  <= scrub_addr_q + 1'b1;
-      scrub_wait_q  <= scrub_interval - 1'b1;
-    end else if (!scrub_valid_q) begin
-      if (scrub_wait_q <= 24'd1) begin
-        scrub_valid_q <= 1'b1;
-      end else begin
+      scrub_valid_q     <= 1'b0;
+      scrub_valid_b_n_q <= 1'b1;
+      scrub_addr_q      <= '0;
+      scrub_wait_q      <= '0;
+    end else begin
+      scrub_valid_q     <= scrub_valid_next;
+      scrub_valid_b_n_q <= !scrub_valid_next;
+      if (!scrub_en) begin
+        scrub_wait_q <= scrub_interval;
+      end else if (scrub_take) begin
+        scrub_addr_q <= scrub_addr_q + 1'b1;
+        scrub_wait_q <= scrub_interval - 1'b1;
+      end else if (!scrub_valid_q && scrub_wait_q > 24'd1) begin
         scrub_wait_q <= scrub_wait_q - 1'b1;
       end
     end
   end
 
-  assign scrub_valid = scrub_valid_q;
+  assign scrub_valid_a = scrub_valid_q;
+  assign scrub_valid_b = !scrub_valid_b_n_q;
   assign scrub_addr  = scrub_addr_q;
 
   // STATUS AND INTERRUPT EVENTS
