@@ -117,6 +117,92 @@ The plan was reviewed before design work by engineers who had no part in it and 
      - serious
      - Two write pointers per lane compared on the lane clock; the Gray pointer moves only when they agree, otherwise the lane stops and raises a lane fault.
      - ``lanes``, ``faults`` (point 7)
+   * - P1
+     - Partition review: one upset outside the copies reaches both alike. TIMING0 flipped in ``cfg_q`` (tRCD 15 to 7, tRP 14 to 6) is taken by both copies until scrub repairs it, their command words agree and the DRAM sees tRP violated; a one-cycle ``flush`` clears both copies' bank state with rows open and PREab violates tWR and tRAS.
+     - serious
+     - Each copy (and the DFI output) takes the configuration words with their check bits, corrects them and registers the fields; ``cfg_error`` from both copies stops the block. Recovery, accept, log-space and scrub controls leave the fault unit as two rails from separate registers, and a rail disagreement is a mismatch. The command compare reads slot, tag and address fields only with their valid bit. Every other copy input from one source is listed below. Recovery from one wrong rail works for ``flush`` and ``hold`` only (below); the other controls end in a persistent fault.
+     - injection points 11 and 12 (``upsets``); netlist count of the rail registers
+
+Copy inputs from one source
+---------------------------
+
+Finding P1 asks, for every input of ``ddrc_copy`` that comes from one source outside the copies, either two rails or the reason why one upset there cannot reach the DRAM or the AXI port undetected. The AXI requests are captured once for each copy and are not listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 62
+
+   * - Input
+     - Source
+     - Treatment
+   * - ``cfg_word``, ``cfg_check``
+     - ``ddrc_regs``
+     - Corrected in each copy. Two flipped bits in one word raise ``cfg_error`` in both copies, and the block stops.
+   * - ``flush``, ``hold``, ``stopped``, ``req_accept``, ``log_space``, ``resp_taken``, ``scrub_valid``, ``replay_valid``
+     - ``ddrc_fault``
+     - Two rails, each from its own registers and last gates, compared in every cycle.
+   * - ``req_tag``, ``replay_req``, ``replay_tag``, ``replay_data_ready``
+     - ``ddrc_fault_log``
+     - Two nets from one set of log registers. An upset on one net reaches one copy, whose command word then differs. An upset in the registers themselves is the log's case (W1, W2, injection points 13 to 15).
+   * - ``scrub_addr``
+     - ``ddrc_fault``
+     - One register. A scrub is a read-modify-write that writes back only the burst it read, corrected, in order with every request to that burst, so a scrub of a wrong burst changes no data.
+   * - ``rx_data``
+     - ``ddrc_deskew``
+     - Code words with the burst address and beat folded into the check bits. One flipped bit is corrected in both copies, and data read from a wrong slot or beat decodes as uncorrectable and is answered SLVERR.
+   * - ``rx_data_valid``
+     - ``ddrc_deskew``
+     - Read only by an assertion. The copies decode on their own tokens.
+   * - ``rx_landed``, ``rx_landed_slot``
+     - ``ddrc_deskew``
+     - Open. An early or misnamed landing makes both copies read a slot before its data is there. The old contents fail the address check, except when the slot last held the same burst, which is then returned as good data. Two rails need a change to ``ddrc_deskew``.
+   * - ``rx_next_slot``
+     - ``ddrc_deskew``
+     - Open. It is read only in the flush cycle. A wrong value shifts both copies' RX slot numbers against the deskew's, which gives uncorrectable reads or a stall, and stale data in the same case as above.
+   * - ``wb_written``, ``wb_written_slot``, ``wb_written_half``
+     - ``ddrc_wbuf``
+     - Open. A wrong report frees a W staging entry or marks a merge written before its half is in the WB, in both copies and the log alike. Two rails need a change to ``ddrc_wbuf``.
+   * - ``wb_sent``, ``wb_sent_slot``
+     - ``ddrc_dfi_out``
+     - Open. A wrong report sends B before the data has left or frees a WB slot whose WR is still queued. The WB correctors fold the burst address, so overwritten data then reads as uncorrectable, but B is already OKAY.
+   * - ``phy_hold``, ``init_done``
+     - ``ddrc_dfi_out``
+     - Open. A wrong level lets both copies issue commands during a PHY update or before ``dfi_init_complete``. The update state and ``init_done`` are single registers, unlike the voted command registers of the same unit.
+   * - ``r_space``, ``b_space``
+     - ``ddrc_axi_port``
+     - Open. A wrong count lets both copies present one beat more than the R or B queue holds.
+   * - ``rst``
+     - ``ddrc_reset_sync``
+     - A reset pulse resets the whole core domain together, which the ports show as a core reset. Not covered further.
+   * - ``test_mode``, ``scan_en``, ``scan_in``
+     - pins
+     - Held by case analysis in functional operation. No register of the block drives them.
+
+One wrong rail for one cycle, injected at point 12 in mid-traffic, gives these outcomes. The run is a directed check kept outside the repository until the ``upsets`` run of the testbench exists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Control
+     - Rail A (copy A acts alone)
+     - Rail B (copy B acts alone)
+   * - ``flush``
+     - One recovery, no visible error, once copy B's assertion on ``rx_data_valid`` is disabled. It fires because the RX read follows copy A's command word.
+     - One recovery, no visible error.
+   * - ``hold``
+     - As ``flush``, rail A.
+     - One recovery, no visible error.
+   * - ``stopped``
+     - Persistent fault, SLVERR. The copy drops its request register.
+     - As rail A.
+   * - ``req_accept``
+     - Persistent fault, SLVERR. One front end has moved to the next request and the other presents the logged one again after the flush.
+     - As rail A.
+   * - ``resp_taken``
+     - Persistent fault, then an R burst that ends early (RLAST on beat 2 of 5) and transactions that never complete. The R builders roll back to different beats.
+     - As rail A.
+
+Every case is detected and no DRAM timing rule is broken. A persistent-fault outcome misses the interface specification's outcome for point 12, because a front end that has acted alone cannot be rolled back by the flush. It stays open until the front end can resynchronize.
 
 Weaknesses found during implementation
 --------------------------------------

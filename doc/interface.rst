@@ -214,7 +214,7 @@ Points 8 to 15 model a single upset in a register that one compare alone would n
      - Bit ``bit`` of the WB slot or write flag of the next entry written into the retry log is flipped in its stored bits.
      - As 13.
 
-Timing registers are in core cycles and already include the two-phase offset between a row command on phase 2 and a column command on phase 0. Configuration registers are stored with SEC-DED check bits and scrubbed continuously: a single flipped bit is corrected and sets config_corrected.
+Timing registers are in core cycles and already include the two-phase offset between a row command on phase 2 and a column command on phase 0. Configuration registers are stored with SEC-DED check bits and scrubbed continuously: a single flipped bit is corrected and sets config_corrected. The controller corrects CTRL, the timing registers and DFI_TIMING again on its own side before it uses them, so a single flipped bit never changes its behaviour, and a written value is in use from the cycle after ``reg_ack``. Two flipped bits in one of these registers cannot be corrected: the block then stops as after a persistent fault (see Recovery), sets IRQ_STATUS[3] as well and counts one error in DUE_COUNT.
 
 DDR5 timing that the controller obeys
 -------------------------------------

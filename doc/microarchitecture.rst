@@ -6,11 +6,35 @@ This note fixes how the units of ``ddrc`` talk to each other, cycle by cycle. Th
 Conventions
 -----------
 
-- Every output of ``ddrc_copy`` comes straight from a register. The fault unit compares the two copies' registered outputs in the same cycle and acts on the result in that cycle.
-- Two compare results go back into the copies combinationally in the same cycle: ``req_accept`` (the request of this cycle was logged) and ``resp_taken`` (the response and ready outputs of this cycle passed the compare). Everything else that the copies learn from outside arrives as a registered event (``rx_landed``, ``rx_data``, ``wb_written``, ``wb_sent``) one or more cycles after it happened.
+- Every output of ``ddrc_copy`` comes straight from a register. A synthesis of ``ddrc_copy`` alone finds two bits that do not yet, both made in the R builder as the AND of a stage's valid bit and a field of that stage: ``cmd.rx_read`` and ``resp.r_valid``. The fault unit compares the two copies' registered outputs in the same cycle and acts on the result in that cycle.
+- Two compare results go back into the copies combinationally in the same cycle: ``req_accept`` (the request of this cycle was logged) and ``resp_taken`` (the response and ready outputs of this cycle passed the compare). Like every control that both copies act on, each leaves the fault unit as two rails (see Two-rail controls). Everything else that the copies learn from outside arrives as a registered event (``rx_landed``, ``rx_data``, ``wb_written``, ``wb_sent``) one or more cycles after it happened.
 - Events that come from outside the sphere of replication are the only thing that advances a copy's record of what has left the block. A copy never assumes that a command word, a write or a response left: it learns it from an event. This is what lets recovery keep the front ends and only reset the command units.
 - All resets are synchronous and active high inside the block (``rst`` from ``ddrc_reset_sync``).
 - Lane index 0 to 3 is the data lanes ``l0`` to ``l3`` and index 4 is ``ecc``. A 320-bit lane word is lane-major: bit ``64*lane + 8*beat + i`` is bit ``i`` of beat ``beat`` on that lane. Beat ``8*half + beat`` of the burst has data byte ``lane`` on lanes 0 to 3 and its check byte on lane 4. AXI data byte ``4*beat + lane`` of a 256-bit beat is that byte of DRAM beat ``8*half + beat``, where ``half`` is AXI address bit 5.
+
+Configuration
+-------------
+
+``ddrc_regs`` stores every read-write register with seven check bits of a (39,32) SEC-DED code and scrubs one register per cycle. Data bit ``i`` has the ``i``-th seven-bit column of weight three, in ascending order, and check bit ``j`` the unit column ``j`` (``cfg_code`` in ``ddrc_pkg``). The eight words that the copies use leave the register port as stored, on ``cfg_word`` with their check bits on ``cfg_check``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Register
+   * - 0
+     - CTRL
+   * - 1 to 6
+     - TIMING0 to TIMING5
+   * - 7
+     - DFI_TIMING
+
+Each copy corrects the words in its own ``ddrc_copy_config`` and registers the fields (``cfg_t``, laid out by ``cfg_fields``) before any unit reads them. The DFI output has a corrector of its own. An upset in a stored word, or on the wires to one copy, is corrected on the way in, and the scrub repairs the stored word within one pass of the eleven registers. The fault unit and the register port read their own fields (scrub, interval, INJECT, IRQ_ENABLE) straight from the stored registers.
+
+A syndrome that is neither zero nor a single column comes from at least two flipped bits. The corrector then raises ``cfg_error``, a register output of the copy, which the fault unit treats like the other compared outputs:
+
+- Raised by one copy alone, it is a mismatch and a recovery runs, because only an upset inside that copy can cause it.
+- Raised by both, it stops the block as a persistent fault and reports an uncorrectable error. Two upsets in one word are beyond the single-upset model, and the timing that both copies use may then be wrong.
 
 Request path
 ------------
@@ -91,7 +115,7 @@ The write data compare covers ``wb`` (slot, half and 320 bits). When the copies 
 
 When a WR leaves, ``ddrc_dfi_out`` puts it into a delay line (three voted copies) that reads the WB slot, corrects each of the eight code words with the burst address and beat (``ecc_fold``) and loads the voted write data registers so that ``dfi_wrdata_en`` rises ``t_phy_wrlat`` cycles and data follows ``t_phy_wrdata`` cycles after the WR cycle on the pins. After the second half has been sent it reports ``wb_sent`` with slot and tag; the copies free the WB slot and count the burst towards its B response.
 
-The DFI command registers are three voted copies. A command word loads them only when ``cmd_load`` is high, otherwise they load deselect. RD commands likewise start ``dfi_rddata_en`` for two cycles ``t_rddata_en`` cycles after the RD cycle on the pins.
+The DFI command registers are three voted copies. A command word loads them only when ``cmd_load`` is high, otherwise they load deselect. The command compare takes ``ca`` and ``cs_n`` whole, and every slot, tag and address field only with its valid bit (``cas_valid``, ``rx_read``, ``rx_free``, ``retire``), as every unit that reads them does. A copy that loaded a stage a cycle late would otherwise keep a stale field until its next load and fail the first compare after the flush. RD commands likewise start ``dfi_rddata_en`` for two cycles ``t_rddata_en`` cycles after the RD cycle on the pins.
 
 Responses
 ---------
@@ -126,6 +150,40 @@ A second compare mismatch after the flush and before the replay pass ends is a p
 
 Once a flush has resynchronized the copies, a compare mismatch before the recovery ends is persistent, also in the drain of a recovery that went back for a lane fault.
 
+Two-rail controls
+-----------------
+
+Every control that both copies act on leaves the fault unit as two rails, rail A into ``u_copy_a`` and rail B into ``u_copy_b``, named ``<signal>_a`` and ``<signal>_b`` at the top. One upset on one rail reaches one copy only, and the fault unit also compares the rails in every cycle. A disagreement is a mismatch like any other compare: it starts a recovery, and after the flush of a recovery it is a persistent fault.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Control
+     - Rail A
+     - Rail B
+   * - ``flush``, ``hold``, ``stopped``
+     - own register
+     - own register, holding the inverted value
+   * - ``req_accept``, ``log_space``
+     - the fault unit's own decision, which the log follows, from ``accept_open_q``
+     - own gates from its own ``accept_open`` register
+   * - ``resp_taken``
+     - ``resp_load``, which the AXI port follows
+     - own gate from its own ``resp_open`` register
+   * - ``scrub_valid``
+     - ``scrub_valid_q``
+     - own register, holding the inverted value
+   * - ``replay_valid``
+     - ``replay_emit``
+     - own copy of the emit logic
+   * - ``replay_req``, ``replay_tag``, ``replay_data_ready``, ``req_tag``
+     - the log's read-out and free-entry search
+     - the same nets
+
+Rail B's registers hold the inverted value because Yosys merges registers with equal inputs whatever their attributes, and one merged register would feed both copies. The flat synthesis keeps all twelve rail registers, six on each rail, and connects each copy to its own rail. The comparators ahead of the rails are shared. On their own they can only hold a request or response back, and the log, the AXI port and both copies all see that. The replay fields and the tag come from single registers in the log, whose upsets are the log's own case (injection points 13 to 15).
+
+Injection point 12 inverts one rail for one cycle. ``flush``, ``hold`` and ``stopped`` are inverted at the register input, so the rail is wrong in the cycle after the injection fires. The other controls are inverted at the rail's last gate. Recovery brings the copies back together only where the copy that acted alone can be rolled back by the flush. The results of each control are in the design review, finding P1.
+
 Retry log
 ---------
 
@@ -141,4 +199,4 @@ With ``scrub_en`` set, a scrub request for the next burst address (``SCRUB_ADDR`
 Error injection
 ---------------
 
-``INJECT`` (see ``interface.rst``) arms one injection. The fault unit flips the selected bit of the selected copy's value at a compare point the next time that point has a valid value, and ``ddrc_wbuf`` and ``ddrc_deskew`` do the same for a WB word on its way into the memory and for a synchronized lane pointer. ``inject_done`` clears the arm bit. ``ddrc_wbuf`` registers the arm bit, lane and bit index next to the memories, so its injection starts one cycle after the register write and the register's wires stay off the WB write data path.
+``INJECT`` (see ``interface.rst``) arms one injection. The fault unit flips the selected bit of the selected copy's value at a compare point the next time that point has a valid value, and ``ddrc_wbuf`` and ``ddrc_deskew`` do the same for a WB word on its way into the memory and for a synchronized lane pointer. ``inject_done`` clears the arm bit. ``ddrc_regs`` carries out point 11 itself: it flips the stored bit without its check bits and clears the arm bit in the next cycle. ``ddrc_wbuf`` registers the arm bit, lane and bit index next to the memories, so its injection starts one cycle after the register write and the register's wires stay off the WB write data path.

@@ -394,7 +394,6 @@ module ddrc_fault
     .space             (order_space)
   );
 
-
   // REPLAY
   // The arrival list is walked twice. The first pass, while the copies are
   // still held, sends only the read-modify-writes whose RD has landed: the
