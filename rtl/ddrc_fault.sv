@@ -189,6 +189,7 @@ module ddrc_fault
   logic resp_differ;
   logic report_differ;
   logic rail_differ;
+  logic rails_split;
   logic mismatch;
   logic accept_open_q;
   logic wb_open_q;
@@ -244,13 +245,13 @@ module ddrc_fault
   logic accept;
   logic taken;
 
-  assign accept     = req_valid_a & !req_differ & !fire_req & accept_open_q & alloc_ok;
+  assign accept     = req_valid_a & !req_differ & !fire_req & accept_open_q & alloc_ok & !rails_split;
   assign cmd_load   = !cmd_differ & !fire_cmd & !stopped_q;
   assign cmd_sel    = cmd_a;
   assign wb_load    = wb_a.valid & !wb_differ & !fire_wb & !wb_slot_fault & wb_open_q;
   assign wb_sel     = wb_a;
   assign wb_slot_b  = wb_b.slot;
-  assign resp_load  = !resp_differ & !fire_resp & resp_open_q;
+  assign resp_load  = !resp_differ & !fire_resp & resp_open_q & !rails_split;
   assign taken      = resp_load;
   assign resp_sel   = resp_a;
   assign ce_event   = ce_event_a & !report_differ;
@@ -575,8 +576,8 @@ module ddrc_fault
   (* keep *) logic accept_b;
   (* keep *) logic taken_b;
 
-  assign accept_b     = req_valid_b & !req_differ & !fire_req & !accept_open_b_n_q & alloc_ok;
-  assign taken_b      = !resp_differ & !fire_resp & !resp_open_b_n_q;
+  assign accept_b     = req_valid_b & !req_differ & !fire_req & !accept_open_b_n_q & alloc_ok & !rails_split;
+  assign taken_b      = !resp_differ & !fire_resp & !resp_open_b_n_q & !rails_split;
   assign req_accept_a = accept ^ upset_a[3];
   assign req_accept_b = accept_b ^ upset_b[3];
   assign log_space_a  = two_free & order_space & accept_open_q;
@@ -618,6 +619,11 @@ module ddrc_fault
   assign replay_data_ready_b = read_data_ready;
 
   // RAIL COMPARE
+  // In a cycle in which the registered rails disagree, nothing is accepted
+  // and no response is taken, in the log, the AXI port and both copies alike.
+  // The copy on the wrong rail is held or flushed and would not record it.
+  assign rails_split = (flush_a ^ flush_b) | (hold_a ^ hold_b) | (stopped_a ^ stopped_b);
+
   assign rail_differ = (flush_a ^ flush_b) | (hold_a ^ hold_b) | (stopped_a ^ stopped_b)
                      | (req_accept_a ^ req_accept_b) | (resp_taken_a ^ resp_taken_b)
                      | (replay_valid_a ^ replay_valid_b) | (log_space_a ^ log_space_b) | (scrub_valid_a ^ scrub_valid_b)
