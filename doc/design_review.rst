@@ -118,9 +118,9 @@ The plan was reviewed before design work by engineers who had no part in it and 
      - Two write pointers per lane compared on the lane clock; the Gray pointer moves only when they agree, otherwise the lane stops and raises a lane fault.
      - ``lanes``, ``faults`` (point 7)
    * - P1
-     - Partition review: one upset outside the copies reaches both alike. TIMING0 flipped in ``cfg_q`` (tRCD 15 to 7, tRP 14 to 6) is taken by both copies until scrub repairs it, their command words agree and the DRAM sees tRP violated; a one-cycle ``flush`` clears both copies' bank state with rows open and PREab violates tWR and tRAS.
+     - Partition review: one upset outside the copies reaches both alike. TIMING0 flipped in ``cfg_q`` (tRCD 15 to 7, tRP 14 to 6) is taken by both copies until scrub repairs it, their command words agree and the DRAM sees tRP violated. A one-cycle ``flush`` clears both copies' bank state with rows open, and PREab violates tWR and tRAS.
      - serious
-     - Each copy (and the DFI output) takes the configuration words with their check bits, corrects them and registers the fields; ``cfg_error`` from both copies stops the block. Recovery, accept, log-space and scrub controls leave the fault unit as two rails from separate registers, and a rail disagreement is a mismatch. The command compare reads slot, tag and address fields only with their valid bit. Every other copy input from one source is listed below. Recovery from one wrong rail works for ``flush`` and ``hold`` only (below); the other controls end in a persistent fault.
+     - Each copy (and the DFI output) takes the configuration words with their check bits, corrects them and registers the fields. ``cfg_error`` from both copies stops the block. Recovery, accept, log-space and scrub controls leave the fault unit as two rails from separate registers, a rail disagreement is a mismatch, and a cycle in which the registered rails disagree accepts and takes nothing. The command compare reads slot, tag and address fields only with their valid bit. Every other copy input from one source is listed below. Recovery from one wrong rail works for ``flush`` and ``hold`` only (below), and the other controls end in a persistent fault.
      - injection points 11 and 12 (``upsets``); netlist count of the rail registers
 
 Copy inputs from one source
@@ -178,7 +178,7 @@ Finding P1 asks, for every input of ``ddrc_copy`` that comes from one source out
      - pins
      - Held by case analysis in functional operation. No register of the block drives them.
 
-One wrong rail for one cycle, injected at point 12 in mid-traffic, gives these outcomes. The run is a directed check kept outside the repository until the ``upsets`` run of the testbench exists.
+One wrong rail for one cycle, injected at point 12 in mid-traffic, gives the outcomes below. The ``upsets`` run stops at its first rail case (``flush`` on rail A) on an assertion in copy A's R builder: an RX slot lands that copy A dropped in its flush. With the copies' assertions switched off (``+verilator+noassert``) the same run gives the first three rows; it then stops at 100 errors in the ``stopped`` case. The last rows come from a directed check kept outside the repository.
 
 .. list-table::
    :header-rows: 1
@@ -187,22 +187,25 @@ One wrong rail for one cycle, injected at point 12 in mid-traffic, gives these o
      - Rail A (copy A acts alone)
      - Rail B (copy B acts alone)
    * - ``flush``
-     - One recovery, no visible error, once copy B's assertion on ``rx_data_valid`` is disabled. It fires because the RX read follows copy A's command word.
+     - One recovery, no visible error. Assertions in copy A's R builder and copy B's datapath fire, because RX reads and landings follow copy A.
      - One recovery, no visible error.
    * - ``hold``
-     - As ``flush``, rail A.
+     - One recovery, no visible error, with the same assertions.
      - One recovery, no visible error.
    * - ``stopped``
      - Persistent fault, SLVERR. The copy drops its request register.
-     - As rail A.
+     - Not reached.
    * - ``req_accept``
      - Persistent fault, SLVERR. One front end has moved to the next request and the other presents the logged one again after the flush.
      - As rail A.
    * - ``resp_taken``
      - Persistent fault, then an R burst that ends early (RLAST on beat 2 of 5) and transactions that never complete. The R builders roll back to different beats.
      - As rail A.
+   * - ``replay_valid``
+     - Not run. It fires only in a replay, after the flush, where any mismatch is a persistent fault.
+     - Not run.
 
-Every case is detected and no DRAM timing rule is broken. A persistent-fault outcome misses the interface specification's outcome for point 12, because a front end that has acted alone cannot be rolled back by the flush. It stays open until the front end can resynchronize.
+Every case run is detected, and none breaks a DRAM timing rule. A persistent-fault outcome misses the outcome that the interface specification gives for point 12, because a front end that has acted alone cannot be rolled back by the flush. It stays open until the front end can resynchronize, and the two assertions need a condition for a copy that is out of step.
 
 Weaknesses found during implementation
 --------------------------------------
