@@ -180,7 +180,7 @@ Every control that both copies act on leaves the fault unit as two rails, rail A
      - the log's read-out and free-entry search
      - the same nets
 
-Rail B's registers hold the inverted value because Yosys merges registers with equal inputs whatever their attributes, and one merged register would feed both copies. The flat synthesis keeps all twelve rail registers, six on each rail, and connects each copy to its own rail. In a cycle in which the registered rails disagree, no request is accepted and no response is taken anywhere, because the copy on the wrong rail is held or flushed and would not record it. The comparators ahead of the rails are shared. On their own they can only hold a request or response back, and the log, the AXI port and both copies all see that. The replay fields and the tag come from single registers in the log, whose upsets are the log's own case (injection points 13 to 15).
+Rail B's registers hold the inverted value, so that synthesis cannot merge them with rail A's, whose inputs are otherwise the same. A keep attribute on a variable keeps only its net, and one merged register would feed both copies. The flat synthesis keeps all twelve rail registers, six on each rail, and connects each copy to its own rail. In a cycle in which the registered rails disagree, no request is accepted and no response is taken anywhere, because the copy on the wrong rail is held or flushed and would not record it. The comparators ahead of the rails are shared. On their own they can only hold a request or response back, and the log, the AXI port and both copies all see that. The replay fields and the tag come from single registers in the log, whose upsets are the log's own case (injection points 13 to 15).
 
 Injection point 12 inverts one rail for one cycle. ``flush``, ``hold`` and ``stopped`` are inverted at the register input, so the rail is wrong in the cycle after the injection fires. The other controls are inverted at the rail's last gate. Recovery brings the copies back together only where the copy that acted alone can be rolled back by the flush. The results of each control are in the design review, finding P1.
 

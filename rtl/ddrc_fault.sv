@@ -520,11 +520,12 @@ module ddrc_fault
   // TWO RAILS
   // Every control that the copies act on leaves twice, rail A for copy A and
   // rail B for copy B, each from its own registers and its own last gates.
-  // Rail B's registers hold the inverted value: synthesis merges registers
-  // with equal inputs whatever their attributes, and one merged register
-  // would reach both copies alike. The comparators ahead of the rails are
-  // shared, because on their own they can only hold a request or response
-  // back, and the log, the AXI port and both copies all see that.
+  // Rail B's registers hold the inverted value, so that synthesis cannot
+  // merge them with rail A's. A keep attribute on the variable keeps only
+  // the net, and one merged register would reach both copies alike. The
+  // comparators ahead of the rails are shared, because on their own they can
+  // only hold a request or response back, and the log, the AXI port and both
+  // copies all see that.
   logic hold_next;
   logic flush_next;
 
