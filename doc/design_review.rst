@@ -178,7 +178,7 @@ Finding P1 asks, for every input of ``ddrc_copy`` that comes from one source out
      - pins
      - Held by case analysis in functional operation. No register of the block drives them.
 
-One wrong rail for one cycle, injected at point 12 in mid-traffic, gives the outcomes below. The ``upsets`` run stops at its first rail case (``flush`` on rail A) on an assertion in copy A's R builder: an RX slot lands that copy A dropped in its flush. With the copies' assertions switched off (``+verilator+noassert``) the same run gives the first three rows; it then stops at 100 errors in the ``stopped`` case. The last rows come from a directed check kept outside the repository.
+One wrong rail for one cycle, injected at point 12 in mid-traffic, gives the outcomes below. The ``upsets`` run stops at its first rail case (``flush`` on rail A) on an assertion in copy A's R builder: an RX slot lands that copy A dropped in its flush. With the copies' assertions switched off (``+verilator+noassert``) the same run gives the first three rows and then stops at 100 errors in the ``stopped`` case. The other results come from a directed check kept outside the repository.
 
 .. list-table::
    :header-rows: 1
@@ -190,11 +190,11 @@ One wrong rail for one cycle, injected at point 12 in mid-traffic, gives the out
      - One recovery, no visible error. Assertions in copy A's R builder and copy B's datapath fire, because RX reads and landings follow copy A.
      - One recovery, no visible error.
    * - ``hold``
-     - One recovery, no visible error, with the same assertions.
+     - One recovery, no visible error. Copy B's datapath assertion fires.
      - One recovery, no visible error.
    * - ``stopped``
      - Persistent fault, SLVERR. The copy drops its request register.
-     - Not reached.
+     - As rail A (directed check).
    * - ``req_accept``
      - Persistent fault, SLVERR. One front end has moved to the next request and the other presents the logged one again after the flush.
      - As rail A.
