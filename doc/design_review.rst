@@ -202,10 +202,10 @@ One wrong rail for one cycle, injected at point 12 in mid-traffic, gives the out
      - Persistent fault, then an R burst that ends early (RLAST on beat 2 of 5) and transactions that never complete. The R builders roll back to different beats.
      - As rail A.
    * - ``replay_valid``
-     - Not run. It fires only in a replay, after the flush, where any mismatch is a persistent fault.
-     - Not run.
+     - Persistent fault, SLVERR, in the replay of a lane fault. The upset fires only in a replay, after the flush, where any mismatch is a persistent fault.
+     - As rail A.
 
-Every case run is detected, and none breaks a DRAM timing rule. A persistent-fault outcome misses the outcome that the interface specification gives for point 12, because a front end that has acted alone cannot be rolled back by the flush. It stays open until the front end can resynchronize, and the two assertions need a condition for a copy that is out of step.
+Every case is detected, and none breaks a DRAM timing rule. A persistent-fault outcome misses the outcome that the interface specification gives for point 12, because a front end that has acted alone cannot be rolled back by the flush. It stays open until the front end can resynchronize, and the two assertions need a condition for a copy that is out of step.
 
 Weaknesses found during implementation
 --------------------------------------
