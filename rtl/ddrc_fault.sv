@@ -12,15 +12,20 @@ module ddrc_fault
   output logic                 inject_done,
   output logic [31:0]          fault_status,
   output logic [7:0]           irq_events,
+  input  logic                 cfg_error_a,
+  input  logic                 cfg_error_b,
 
   // request compare
   input  logic                 req_valid_a,
   input  breq_t                req_a,
   input  logic                 req_valid_b,
   input  breq_t                req_b,
-  output logic                 req_accept,
-  output logic [TAG_W-1:0]     req_tag,
-  output logic                 log_space,
+  output logic                 req_accept_a,
+  output logic                 req_accept_b,
+  output logic [TAG_W-1:0]     req_tag_a,
+  output logic [TAG_W-1:0]     req_tag_b,
+  output logic                 log_space_a,
+  output logic                 log_space_b,
 
   // command compare and cancel
   input  cmd_word_t            cmd_a,
@@ -41,19 +46,28 @@ module ddrc_fault
   input  resp_t                resp_b,
   output logic                 resp_load,
   output resp_t                resp_sel,
-  output logic                 resp_taken,
+  output logic                 resp_taken_a,
+  output logic                 resp_taken_b,
 
-  // replay and recovery
-  output logic                 replay_valid,
-  output breq_t                replay_req,
-  output logic [TAG_W-1:0]     replay_tag,
-  output logic                 replay_data_ready,
-  output logic                 hold,
-  output logic                 flush,
-  output logic                 stopped,
+  // replay and recovery, rail A to copy A and rail B to copy B
+  output logic                 replay_valid_a,
+  output logic                 replay_valid_b,
+  output breq_t                replay_req_a,
+  output breq_t                replay_req_b,
+  output logic [TAG_W-1:0]     replay_tag_a,
+  output logic [TAG_W-1:0]     replay_tag_b,
+  output logic                 replay_data_ready_a,
+  output logic                 replay_data_ready_b,
+  output logic                 hold_a,
+  output logic                 hold_b,
+  output logic                 flush_a,
+  output logic                 flush_b,
+  output logic                 stopped_a,
+  output logic                 stopped_b,
 
   // patrol scrub
-  output logic                 scrub_valid,
+  output logic                 scrub_valid_a,
+  output logic                 scrub_valid_b,
   output logic [BADDR_W-1:0]   scrub_addr,
   input  logic                 scrub_ready_a,
   input  logic                 scrub_ready_b,
@@ -139,6 +153,7 @@ module ddrc_fault
   logic      inject_cas_write;
   logic      inject_wb_valid;
   logic      inject_resp_valid;
+  logic      fire_rail;
 
   assign armed             = inject[31] & !inject_fired_q;
   assign inject_copy_b     = inject[4];
@@ -159,7 +174,7 @@ module ddrc_fault
     if (rst) begin
       inject_fired_q <= 1'b0;
     end else begin
-      inject_fired_q <= fire_req | fire_cmd | fire_wb | fire_resp;
+      inject_fired_q <= fire_req | fire_cmd | fire_wb | fire_resp | fire_rail;
     end
   end
 
@@ -173,6 +188,8 @@ module ddrc_fault
   logic wb_differ;
   logic resp_differ;
   logic report_differ;
+  logic rail_differ;
+  logic rails_split;
   logic mismatch;
   logic accept_open_q;
   logic wb_open_q;
@@ -181,7 +198,19 @@ module ddrc_fault
   logic alloc_ok;
 
   assign req_differ  = (req_valid_a ^ req_valid_b) | (req_valid_a & (req_a != req_b));
-  assign cmd_differ  = (cmd_a != cmd_b);
+  // The slot, tag and address fields of a command word count only with
+  // their valid bit, as every unit that reads them does. A stage that one
+  // copy loaded a cycle late keeps its old fields until its next load, and
+  // that must not outlast a recovery.
+  assign cmd_differ  = (cmd_a.ca != cmd_b.ca) | (cmd_a.cs_n != cmd_b.cs_n)
+                     | (cmd_a.cas_valid ^ cmd_b.cas_valid)
+                     | (cmd_a.cas_valid & ((cmd_a.cas_write ^ cmd_b.cas_write) | (cmd_a.cas_rmw ^ cmd_b.cas_rmw)
+                                         | (cmd_a.cas_addr != cmd_b.cas_addr) | (cmd_a.cas_tag != cmd_b.cas_tag)
+                                         | (cmd_a.cas_slot != cmd_b.cas_slot)))
+                     | (cmd_a.rx_read ^ cmd_b.rx_read)
+                     | (cmd_a.rx_read & ((cmd_a.rx_slot != cmd_b.rx_slot) | (cmd_a.rx_half ^ cmd_b.rx_half)))
+                     | (cmd_a.rx_free ^ cmd_b.rx_free) | (cmd_a.rx_free & (cmd_a.rx_free_slot != cmd_b.rx_free_slot))
+                     | (cmd_a.retire ^ cmd_b.retire) | (cmd_a.retire & (cmd_a.retire_tag != cmd_b.retire_tag));
   assign wb_differ   = (wb_a.valid ^ wb_b.valid) | (wb_a.valid & (wb_a != wb_b));
   // Beat fields count only with their valid bit, like the request and the
   // write data, so that the copies' unreset data registers never decide.
@@ -200,27 +229,37 @@ module ddrc_fault
   // The scrub handshake and the ECC reports leave the copies too. The address
   // counts only with an event, like the beat fields.
   assign report_differ = (scrub_ready_a ^ scrub_ready_b) | (ce_event_a ^ ce_event_b) | (due_event_a ^ due_event_b)
-                       | ((ce_event_a | due_event_a) & (err_addr_a != err_addr_b));
+                       | ((ce_event_a | due_event_a) & (err_addr_a != err_addr_b))
+                       | (cfg_error_a ^ cfg_error_b);
+
+  // Both copies find a configuration word uncorrectable only after two
+  // upsets in it. Their timing may then be wrong, so the block stops.
+  logic config_failed;
+
+  assign config_failed = cfg_error_a & cfg_error_b;
 
   // From a mismatch until the flush no half is written, so the halves of a
   // burst always reach the WB in order and the copies encode again exactly
   // the halves that were not reported. A slot disagreement found at the WB
   // stops the half behind it in the same cycle.
-  assign req_accept = req_valid_a & !req_differ & !fire_req & accept_open_q & alloc_ok;
+  logic accept;
+  logic taken;
+
+  assign accept     = req_valid_a & !req_differ & !fire_req & accept_open_q & alloc_ok & !rails_split;
   assign cmd_load   = !cmd_differ & !fire_cmd & !stopped_q;
   assign cmd_sel    = cmd_a;
   assign wb_load    = wb_a.valid & !wb_differ & !fire_wb & !wb_slot_fault & wb_open_q;
   assign wb_sel     = wb_a;
   assign wb_slot_b  = wb_b.slot;
-  assign resp_load  = !resp_differ & !fire_resp & resp_open_q;
-  assign resp_taken = resp_load;
+  assign resp_load  = !resp_differ & !fire_resp & resp_open_q & !rails_split;
+  assign taken      = resp_load;
   assign resp_sel   = resp_a;
   assign ce_event   = ce_event_a & !report_differ;
   assign due_event  = due_event_a & !report_differ;
   assign err_addr   = err_addr_a;
 
   assign mismatch = req_differ | fire_req | cmd_differ | fire_cmd | wb_differ | fire_wb | wb_slot_fault
-                  | resp_differ | fire_resp | report_differ;
+                  | resp_differ | fire_resp | report_differ | rail_differ;
 
   // EVENTS FROM THE COMPARE CYCLE
   logic             read_end_q;
@@ -233,7 +272,7 @@ module ddrc_fault
       read_end_q <= 1'b0;
       retire_q   <= 1'b0;
     end else begin
-      read_end_q <= resp_taken & resp_a.r_valid & resp_a.r_burst_end;
+      read_end_q <= taken & resp_a.r_valid & resp_a.r_burst_end;
       retire_q   <= cmd_load & cmd_a.retire;
     end
   end
@@ -244,6 +283,7 @@ module ddrc_fault
   end
 
   // RETRY LOG
+  logic [TAG_W-1:0]     alloc_tag;
   logic                 two_free;
   logic [RX_SLOT_W-1:0] lost_slot_q;
   logic                 lost_clear;
@@ -269,10 +309,10 @@ module ddrc_fault
   ) u_log (
     .clk              (clk),
     .rst              (rst),
-    .alloc_tag        (req_tag),
+    .alloc_tag        (alloc_tag),
     .alloc_ok         (alloc_ok),
     .two_free         (two_free),
-    .accept           (req_accept),
+    .accept           (accept),
     .accept_req       (req_a),
     .cas_issued       (cas_issued),
     .cas_issued_write (cas_issued_write),
@@ -326,12 +366,12 @@ module ddrc_fault
     if (rst) begin
       stage_valid_q <= 1'b0;
     end else begin
-      stage_valid_q <= req_accept;
+      stage_valid_q <= accept;
     end
   end
 
   always_ff @(posedge clk) begin
-    stage_tag_q <= req_tag;
+    stage_tag_q <= alloc_tag;
   end
 
   assign final_cas = cas_issued & (cas_issued_write | !cas_issued_rmw);
@@ -354,8 +394,6 @@ module ddrc_fault
     .walk_end          (walk_end),
     .space             (order_space)
   );
-
-  assign log_space = two_free & order_space & accept_open_q;
 
   // REPLAY
   // The arrival list is walked twice. The first pass, while the copies are
@@ -450,20 +488,147 @@ module ddrc_fault
     end
   end
 
-  // Combined from registers, so the copies see the replay in the cycle that
-  // the log has corrected the entry.
+  // CONTROL UPSETS
+  // Point 12 inverts one rail of one control for one cycle. flush, hold and
+  // stopped are inverted in the cycle after the injection fires.
+  localparam logic [3:0] POINT_RAIL = 4'd12;
+
+  logic       rail_armed;
+  logic [7:0] rail_control;
+  logic [5:0] upset_a;
+  logic [5:0] upset_b;
+
+  assign rail_armed   = armed & (inject[3:0] == POINT_RAIL);
+  assign rail_control = inject[12:5];
+
   always_comb begin
-    replay_req = read_body;
-    if (merge_class) begin
-      replay_req.write   = 1'b1;
-      replay_req.partial = 1'b0;
-      replay_req.scrub   = 1'b0;
+    case (rail_control)
+      8'd3:    fire_rail = rail_armed & inject_req_valid;
+      8'd4:    fire_rail = rail_armed & inject_resp_valid;
+      8'd5:    fire_rail = rail_armed & replay_emit;
+      default: fire_rail = rail_armed;
+    endcase
+  end
+
+  always_comb begin
+    for (int k = 0; k < 6; k++) begin
+      upset_a[k] = fire_rail & (rail_control == 8'(k)) & !inject_copy_b;
+      upset_b[k] = fire_rail & (rail_control == 8'(k)) & inject_copy_b;
     end
   end
 
-  assign replay_valid      = replay_emit;
-  assign replay_tag        = read_done_tag;
-  assign replay_data_ready = read_data_ready;
+  // TWO RAILS
+  // Every control that the copies act on leaves twice, rail A for copy A and
+  // rail B for copy B, each from its own registers and its own last gates.
+  // Rail B's registers hold the inverted value, so that synthesis cannot
+  // merge them with rail A's. A keep attribute on the variable keeps only
+  // the net, and one merged register would reach both copies alike. The
+  // comparators ahead of the rails are shared, because on their own they can
+  // only hold a request or response back, and the log, the AXI port and both
+  // copies all see that.
+  logic hold_next;
+  logic flush_next;
+
+  (* keep *) logic hold_a_q;
+  (* keep *) logic hold_b_n_q;
+  (* keep *) logic flush_a_q;
+  (* keep *) logic flush_b_n_q;
+  (* keep *) logic stopped_a_q;
+  (* keep *) logic stopped_b_n_q;
+  (* keep *) logic accept_open_b_n_q;
+  (* keep *) logic resp_open_b_n_q;
+
+  assign hold_next  = (state_next == DRAIN) | (state_next == LANE_RESET) | (state_next == FLUSH)
+                    | (state_next == REPLAY_MERGE) | (state_next == STOPPED);
+  assign flush_next = (state_next == FLUSH);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hold_a_q          <= 1'b0;
+      hold_b_n_q        <= 1'b1;
+      flush_a_q         <= 1'b0;
+      flush_b_n_q       <= 1'b1;
+      stopped_a_q       <= 1'b0;
+      stopped_b_n_q     <= 1'b1;
+      accept_open_b_n_q <= 1'b1;
+      resp_open_b_n_q   <= 1'b1;
+    end else begin
+      flush_a_q         <= flush_next ^ upset_a[0];
+      flush_b_n_q       <= !(flush_next ^ upset_b[0]);
+      hold_a_q          <= hold_next ^ upset_a[1];
+      hold_b_n_q        <= !(hold_next ^ upset_b[1]);
+      stopped_a_q       <= (state_next == STOPPED) ^ upset_a[2];
+      stopped_b_n_q     <= !((state_next == STOPPED) ^ upset_b[2]);
+      accept_open_b_n_q <= !(state_next == IDLE);
+      resp_open_b_n_q   <= !((state_next == IDLE) | (state_next == REPLAY_LOST) | (state_next == REPLAY_QUEUE)
+                           | (state_next == STOPPED));
+    end
+  end
+
+  assign flush_a   = flush_a_q;
+  assign flush_b   = !flush_b_n_q;
+  assign hold_a    = hold_a_q;
+  assign hold_b    = !hold_b_n_q;
+  assign stopped_a = stopped_a_q;
+  assign stopped_b = !stopped_b_n_q;
+
+  // Rail A of the accept and the response taken is the fault unit's own
+  // decision, which the log and the AXI port follow.
+  (* keep *) logic accept_b;
+  (* keep *) logic taken_b;
+
+  assign accept_b     = req_valid_b & !req_differ & !fire_req & !accept_open_b_n_q & alloc_ok & !rails_split;
+  assign taken_b      = !resp_differ & !fire_resp & !resp_open_b_n_q & !rails_split;
+  assign req_accept_a = accept ^ upset_a[3];
+  assign req_accept_b = accept_b ^ upset_b[3];
+  assign log_space_a  = two_free & order_space & accept_open_q;
+  assign log_space_b  = two_free & order_space & !accept_open_b_n_q;
+  assign req_tag_a    = alloc_tag;
+  assign req_tag_b    = alloc_tag;
+  assign resp_taken_a = taken ^ upset_a[4];
+  assign resp_taken_b = taken_b ^ upset_b[4];
+
+  // The replay rails are combined from registers, so the copies see the
+  // replay in the cycle that the log has corrected the entry.
+  (* keep *) logic replay_emit_b;
+  (* keep *) logic merge_class_b;
+
+  assign merge_class_b = read_landed & (read_body.partial | read_body.scrub);
+  assign replay_emit_b = read_done & !read_due & read_live & after_flush
+                       & ((state_q == REPLAY_MERGE) ~^ merge_class_b);
+
+  always_comb begin
+    replay_req_a = read_body;
+    if (merge_class) begin
+      replay_req_a.write   = 1'b1;
+      replay_req_a.partial = 1'b0;
+      replay_req_a.scrub   = 1'b0;
+    end
+    replay_req_b = read_body;
+    if (merge_class_b) begin
+      replay_req_b.write   = 1'b1;
+      replay_req_b.partial = 1'b0;
+      replay_req_b.scrub   = 1'b0;
+    end
+  end
+
+  assign replay_valid_a      = replay_emit ^ upset_a[5];
+  assign replay_valid_b      = replay_emit_b ^ upset_b[5];
+  assign replay_tag_a        = read_done_tag;
+  assign replay_tag_b        = read_done_tag;
+  assign replay_data_ready_a = read_data_ready;
+  assign replay_data_ready_b = read_data_ready;
+
+  // RAIL COMPARE
+  // In a cycle in which the registered rails disagree, nothing is accepted
+  // and no response is taken, in the log, the AXI port and both copies alike.
+  // The copy on the wrong rail is held or flushed and would not record it.
+  assign rails_split = (flush_a ^ flush_b) | (hold_a ^ hold_b) | (stopped_a ^ stopped_b);
+
+  assign rail_differ = (flush_a ^ flush_b) | (hold_a ^ hold_b) | (stopped_a ^ stopped_b)
+                     | (req_accept_a ^ req_accept_b) | (resp_taken_a ^ resp_taken_b)
+                     | (replay_valid_a ^ replay_valid_b) | (log_space_a ^ log_space_b) | (scrub_valid_a ^ scrub_valid_b)
+                     | (replay_valid_a & (replay_req_a != replay_req_b));
 
   // RECOVERY SEQUENCER
   logic [LANES-1:0] lane_fault_q;
@@ -549,7 +714,7 @@ module ddrc_fault
         state_next = STOPPED;
       end
     endcase
-    if ((flushed_q && mismatch) || replay_failed) begin
+    if ((flushed_q && mismatch) || replay_failed || config_failed) begin
       state_next = STOPPED;
     end
   end
@@ -562,8 +727,6 @@ module ddrc_fault
       lost_walk_q      <= 1'b0;
       drain_count_q    <= '0;
       lane_reset_req_q <= 1'b0;
-      hold             <= 1'b0;
-      flush            <= 1'b0;
       stopped_q        <= 1'b0;
       accept_open_q    <= 1'b0;
       wb_open_q        <= 1'b0;
@@ -601,9 +764,6 @@ module ddrc_fault
       // replay goes on. The command units hold their CAS back until PREab
       // and REFab have left.
       lane_reset_req_q <= (state_next == LANE_RESET) & !lane_reset_end;
-      hold             <= (state_next == DRAIN) | (state_next == LANE_RESET) | (state_next == FLUSH)
-                        | (state_next == REPLAY_MERGE) | (state_next == STOPPED);
-      flush            <= (state_next == FLUSH);
       stopped_q        <= (state_next == STOPPED);
       accept_open_q    <= (state_next == IDLE);
       wb_open_q        <= (state_next == IDLE) | (state_next == REPLAY_LOST) | (state_next == REPLAY_QUEUE);
@@ -612,41 +772,54 @@ module ddrc_fault
     end
   end
 
-  assign stopped        = stopped_q;
   assign lane_reset_req = lane_reset_req_q;
 
   // PATROL SCRUB
   // The next request is offered SCRUB_INTERVAL cycles after the previous one
   // was taken, or after scrub_en was set.
   logic               scrub_valid_q;
+  logic               scrub_valid_next;
   logic [BADDR_W-1:0] scrub_addr_q;
   logic [23:0]        scrub_wait_q;
   logic               scrub_take;
 
+  (* keep *) logic scrub_valid_b_n_q;   // rail B, held inverted
+
   assign scrub_take = scrub_valid_q & scrub_ready_a;
+
+  always_comb begin
+    scrub_valid_next = scrub_valid_q;
+    if (!scrub_en) begin
+      scrub_valid_next = 1'b0;
+    end else if (scrub_take) begin
+      scrub_valid_next = (scrub_interval <= 24'd1);
+    end else if (!scrub_valid_q && scrub_wait_q <= 24'd1) begin
+      scrub_valid_next = 1'b1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      scrub_valid_q <= 1'b0;
-      scrub_addr_q  <= '0;
-      scrub_wait_q  <= '0;
-    end else if (!scrub_en) begin
-      scrub_valid_q <= 1'b0;
-      scrub_wait_q  <= scrub_interval;
-    end else if (scrub_take) begin
-      scrub_valid_q <= (scrub_interval <= 24'd1);
-      scrub_addr_q  <= scrub_addr_q + 1'b1;
-      scrub_wait_q  <= scrub_interval - 1'b1;
-    end else if (!scrub_valid_q) begin
-      if (scrub_wait_q <= 24'd1) begin
-        scrub_valid_q <= 1'b1;
-      end else begin
+      scrub_valid_q     <= 1'b0;
+      scrub_valid_b_n_q <= 1'b1;
+      scrub_addr_q      <= '0;
+      scrub_wait_q      <= '0;
+    end else begin
+      scrub_valid_q     <= scrub_valid_next;
+      scrub_valid_b_n_q <= !scrub_valid_next;
+      if (!scrub_en) begin
+        scrub_wait_q <= scrub_interval;
+      end else if (scrub_take) begin
+        scrub_addr_q <= scrub_addr_q + 1'b1;
+        scrub_wait_q <= scrub_interval - 1'b1;
+      end else if (!scrub_valid_q && scrub_wait_q > 24'd1) begin
         scrub_wait_q <= scrub_wait_q - 1'b1;
       end
     end
   end
 
-  assign scrub_valid = scrub_valid_q;
+  assign scrub_valid_a = scrub_valid_q;
+  assign scrub_valid_b = !scrub_valid_b_n_q;
   assign scrub_addr  = scrub_addr_q;
 
   // STATUS AND INTERRUPT EVENTS
@@ -659,7 +832,7 @@ module ddrc_fault
       irq_events_q[0] <= mismatch & ((state_q == IDLE) | (flushed_q & (state_q != STOPPED)));
       irq_events_q[1] <= (state_next == STOPPED) & (state_q != STOPPED);
       irq_events_q[2] <= wb_ce;
-      irq_events_q[3] <= scrub_due | replay_failed;
+      irq_events_q[3] <= scrub_due | replay_failed | (config_failed & (state_q != STOPPED));
       irq_events_q[4] <= lane_new & (state_q != STOPPED);
       irq_events_q[5] <= replay_end & (state_next == IDLE);
       irq_events_q[6] <= scrub_ce;
