@@ -125,7 +125,8 @@
       "+test=faults",
       "+test=resets",
       "+test=backpressure",
-      "+test=regs"
+      "+test=regs",
+      "+test=upsets"
     ]
   },
   "spec": "doc/interface.rst",

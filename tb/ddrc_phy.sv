@@ -103,6 +103,8 @@ module ddrc_phy
   int           read_bursts = 0;
   int           write_bursts = 0;
   int           refab_count = 0;
+  int           preab_count = 0;
+  int           rule_errors = 0;       // DRAM, DFI and PHY model failures
   longint       last_command = -1;
   logic [639:0] write_assembly;
   bit           phyupd_active = 1'b0;
@@ -204,7 +206,7 @@ module ddrc_phy
         spread_worst = spread_max[word] - spread_min[word];
       end
       if (spread_max[word] - spread_min[word] > 2.0 * period_ns) begin
-        bench_fail($sformatf("PHY model: lane words of read word %0d arrived %0.3f ns apart, beyond two cycles",
+        rule_fail($sformatf("PHY model: lane words of read word %0d arrived %0.3f ns apart, beyond two cycles",
                              word, spread_max[word] - spread_min[word]));
       end
       spread_count.delete(word);
@@ -234,7 +236,7 @@ module ddrc_phy
         word.follows = half == 1;
         word.word = 2 * read_count + half;
         if (lane_count[lane] >= LANE_DEPTH) begin
-          bench_fail("PHY model: lane FIFO overflow");
+          rule_fail("PHY model: lane FIFO overflow");
         end else begin
           lane_ring[lane][(lane_head[lane] + lane_count[lane]) % LANE_DEPTH] = word;
           lane_count[lane]++;
@@ -360,9 +362,14 @@ module ddrc_phy
   endfunction
 
   // TIMING CHECKS
+  function automatic void rule_fail(string message);
+    rule_errors++;
+    bench_fail(message);
+  endfunction
+
   function automatic void need(longint since, int minimum, string rule, string what);
     if (since != NEVER && cycle - since < longint'(minimum)) begin
-      bench_fail($sformatf("DRAM: %s violated by %s, %0d cycles after the previous command, %0d needed",
+      rule_fail($sformatf("DRAM: %s violated by %s, %0d cycles after the previous command, %0d needed",
                            rule, what, cycle - since, minimum));
     end
   endfunction
@@ -386,25 +393,25 @@ module ddrc_phy
       $display("%0.3f ns: cycle %0d %s row 0x%04h column %0d", $realtime, cycle, what, row, column);
     end
     if (no_commands) begin
-      bench_fail($sformatf("DRAM: %s after a persistent fault", what));
+      rule_fail($sformatf("DRAM: %s after a persistent fault", what));
     end
     if (phyupd_active && phyupd_ack_seen) begin
-      bench_fail($sformatf("DRAM: %s during a PHY update", what));
+      rule_fail($sformatf("DRAM: %s during a PHY update", what));
     end
     if (!init_complete_seen) begin
-      bench_fail($sformatf("DRAM: %s before dfi_init_complete", what));
+      rule_fail($sformatf("DRAM: %s before dfi_init_complete", what));
     end
     if ((command == CMD_RD || command == CMD_WR) && phase != 0) begin
-      bench_fail($sformatf("DRAM: %s on phase %0d, column commands use phase 0", what, phase));
+      rule_fail($sformatf("DRAM: %s on phase %0d, column commands use phase 0", what, phase));
     end
     if (command != CMD_RD && command != CMD_WR && phase != 2) begin
-      bench_fail($sformatf("DRAM: %s on phase %0d, row commands use phase 2", what, phase));
+      rule_fail($sformatf("DRAM: %s on phase %0d, row commands use phase 2", what, phase));
     end
     case (command)
       CMD_ACT: begin
         cover_hit("dram_act");
         if (bank_open[bank]) begin
-          bench_fail($sformatf("DRAM: %s to an open bank", what));
+          rule_fail($sformatf("DRAM: %s to an open bank", what));
         end
         need(last_pre[bank], cfg.t_rp, "tRP", what);
         need(last_act[bank], cfg.t_rc, "tRC", what);
@@ -430,7 +437,7 @@ module ddrc_phy
         baddr_t burst_addr;
         transfer_t item;
         if (!bank_open[bank]) begin
-          bench_fail($sformatf("DRAM: %s to a closed bank", what));
+          rule_fail($sformatf("DRAM: %s to a closed bank", what));
           return;
         end
         need(last_act[bank], cfg.t_rcd, "tRCD", what);
@@ -458,7 +465,7 @@ module ddrc_phy
           cover_hit("dram_rd");
           foreach (writes_due[k]) begin
             if (writes_due[k].addr == burst_addr) begin
-              bench_fail($sformatf("DRAM: RD of burst 0x%07h before the data of its WR", burst_addr));
+              rule_fail($sformatf("DRAM: RD of burst 0x%07h before the data of its WR", burst_addr));
             end
           end
           item.cycle = cycle + longint'(cfg.t_rddata_en);
@@ -485,6 +492,7 @@ module ddrc_phy
       end
       CMD_PREA: begin
         cover_hit("dram_pre_all");
+        preab_count++;
         for (int b = 0; b < 32; b++) begin
           if (bank_open[b]) begin
             precharge(b, what);
@@ -495,7 +503,7 @@ module ddrc_phy
         cover_hit("dram_refsb");
         for (int g = 0; g < 8; g++) begin
           if (bank_open[4 * g + int'(bank_index)]) begin
-            bench_fail($sformatf("DRAM: %s with bank %0d of group %0d open", what, bank_index, g));
+            rule_fail($sformatf("DRAM: %s with bank %0d of group %0d open", what, bank_index, g));
           end
           need(last_pre[4 * g + int'(bank_index)], cfg.t_rp, "tRP before refresh", what);
         end
@@ -507,7 +515,7 @@ module ddrc_phy
         refab_count++;
         for (int b = 0; b < 32; b++) begin
           if (bank_open[b]) begin
-            bench_fail($sformatf("DRAM: %s with bank %0d of group %0d open", what, b % 4, b / 4));
+            rule_fail($sformatf("DRAM: %s with bank %0d of group %0d open", what, b % 4, b / 4));
           end
           need(last_pre[b], cfg.t_rp, "tRP before refresh", what);
         end
@@ -537,17 +545,17 @@ module ddrc_phy
       if (second_due) begin
         second_due = 1'b0;
         if (!cs_n[phase]) begin
-          bench_fail($sformatf("DRAM: two-cycle command on phase %0d has no second half", first_phase));
+          rule_fail($sformatf("DRAM: two-cycle command on phase %0d has no second half", first_phase));
           continue;
         end
         if (pending == CMD_ACT) begin
           if (ca[13:12] != 2'b00) begin
-            bench_fail($sformatf("DRAM: ACT second half 0x%04h has CA[13:12] set", ca));
+            rule_fail($sformatf("DRAM: ACT second half 0x%04h has CA[13:12] set", ca));
           end
           execute(CMD_ACT, first[10:8], first[7:6], {ca[11:0], first[5:2]}, 6'd0, first_phase);
         end else begin
           if (ca[0] != 1'b1 || ca[9] != 1'b1 || ca[13:10] != 4'b0000 || ca[1] != 1'b0 || ca[8] != 1'b0) begin
-            bench_fail($sformatf("DRAM: %s second half 0x%04h is malformed", pending.name(), ca));
+            rule_fail($sformatf("DRAM: %s second half 0x%04h is malformed", pending.name(), ca));
           end
           execute(pending, first[10:8], first[7:6], 16'd0, ca[7:2], first_phase);
         end
@@ -555,7 +563,7 @@ module ddrc_phy
       end
       if (cs_n[phase]) begin
         if (ca != '0) begin
-          bench_fail($sformatf("DRAM: deselect on phase %0d with address 0x%04h", phase, ca));
+          rule_fail($sformatf("DRAM: deselect on phase %0d with address 0x%04h", phase, ca));
         end
         continue;
       end
@@ -565,42 +573,42 @@ module ddrc_phy
         pending = CMD_ACT;
         second_due = 1'b1;
         if (ca[13:11] != 3'b000) begin
-          bench_fail($sformatf("DRAM: ACT first half 0x%04h has CA[13:11] set", ca));
+          rule_fail($sformatf("DRAM: ACT first half 0x%04h has CA[13:11] set", ca));
         end
       end else if (ca[4:0] == 5'b11101 || ca[4:0] == 5'b01101) begin
         pending = (ca[4:0] == 5'b11101) ? CMD_RD : CMD_WR;
         second_due = 1'b1;
         if (ca[5] != 1'b1 || ca[13:11] != 3'b000) begin
-          bench_fail($sformatf("DRAM: %s first half 0x%04h is malformed", pending.name(), ca));
+          rule_fail($sformatf("DRAM: %s first half 0x%04h is malformed", pending.name(), ca));
         end
       end else if (ca[4:0] == 5'b11011) begin
         if (ca[13:11] != 3'b000 || ca[5] != 1'b0) begin
-          bench_fail($sformatf("DRAM: PREpb 0x%04h has stray bits", ca));
+          rule_fail($sformatf("DRAM: PREpb 0x%04h has stray bits", ca));
         end
         execute(CMD_PRE, ca[10:8], ca[7:6], 16'd0, 6'd0, phase);
       end else if (ca[4:0] == 5'b01011) begin
         if (ca[13:5] != '0) begin
-          bench_fail($sformatf("DRAM: PREab 0x%04h has stray bits", ca));
+          rule_fail($sformatf("DRAM: PREab 0x%04h has stray bits", ca));
         end
         execute(CMD_PREA, 3'd0, 2'd0, 16'd0, 6'd0, phase);
       end else if (ca[4:0] == 5'b10011) begin
         if (ca[10]) begin
           if (ca[13:11] != 3'b000 || ca[9:8] != 2'b00 || ca[5] != 1'b0) begin
-            bench_fail($sformatf("DRAM: REFsb 0x%04h has stray bits", ca));
+            rule_fail($sformatf("DRAM: REFsb 0x%04h has stray bits", ca));
           end
           execute(CMD_REFSB, 3'd0, ca[7:6], 16'd0, 6'd0, phase);
         end else begin
           if (ca[13:5] != '0) begin
-            bench_fail($sformatf("DRAM: REFab 0x%04h has stray bits", ca));
+            rule_fail($sformatf("DRAM: REFab 0x%04h has stray bits", ca));
           end
           execute(CMD_REFAB, 3'd0, 2'd0, 16'd0, 6'd0, phase);
         end
       end else begin
-        bench_fail($sformatf("DRAM: unknown command 0x%04h on phase %0d", ca, phase));
+        rule_fail($sformatf("DRAM: unknown command 0x%04h on phase %0d", ca, phase));
       end
     end
     if (second_due) begin
-      bench_fail($sformatf("DRAM: two-cycle command starts on phase %0d, its second half is in the next cycle",
+      rule_fail($sformatf("DRAM: two-cycle command starts on phase %0d, its second half is in the next cycle",
                            first_phase));
     end
   endfunction
@@ -629,7 +637,7 @@ module ddrc_phy
       end
     end
     if (rddata_en != (read_window ? 4'b1111 : 4'b0000)) begin
-      bench_fail($sformatf("DFI: dfi_rddata_en %04b, %0s expected", rddata_en, read_window ? "1111" : "0000"));
+      rule_fail($sformatf("DFI: dfi_rddata_en %04b, %0s expected", rddata_en, read_window ? "1111" : "0000"));
     end
     if (read_window) begin
       if (read_half == 0) begin
@@ -653,7 +661,7 @@ module ddrc_phy
     end
     for (int lane = 0; lane < 5; lane++) begin
       if (wrdata_en[lane] != (write_window ? 4'b1111 : 4'b0000)) begin
-        bench_fail($sformatf("DFI: dfi_wrdata_en of lane %0d is %04b, %0s expected", lane, wrdata_en[lane],
+        rule_fail($sformatf("DFI: dfi_wrdata_en of lane %0d is %04b, %0s expected", lane, wrdata_en[lane],
                              write_window ? "1111" : "0000"));
       end
     end
@@ -666,7 +674,7 @@ module ddrc_phy
         break;
       end
       if (cycle > data_cycle + 1) begin
-        bench_fail($sformatf("PHY model: write data of burst 0x%07h was not collected", item.addr));
+        rule_fail($sformatf("PHY model: write data of burst 0x%07h was not collected", item.addr));
         void'(writes_due.pop_front());
         continue;
       end
@@ -691,7 +699,7 @@ module ddrc_phy
         logic [39:0] word;
         word = write_assembly[40*beat +: 40];
         if (word[39:32] !== ecc_encode(word[31:0], item.addr, 4'(beat))) begin
-          bench_fail($sformatf("DRAM: WR of burst 0x%07h beat %0d has check bits %02h, %02h expected",
+          rule_fail($sformatf("DRAM: WR of burst 0x%07h beat %0d has check bits %02h, %02h expected",
                                item.addr, beat, word[39:32], ecc_encode(word[31:0], item.addr, 4'(beat))));
         end
       end
@@ -724,7 +732,7 @@ module ddrc_phy
       for (int index = 0; index < 4; index++) begin
         refresh_owed[index]++;
         if (refresh_owed[index] > 5) begin
-          bench_fail($sformatf("DRAM: bank index %0d owes %0d refresh intervals", index, refresh_owed[index]));
+          rule_fail($sformatf("DRAM: bank index %0d owes %0d refresh intervals", index, refresh_owed[index]));
         end
       end
     end
@@ -745,7 +753,7 @@ module ddrc_phy
         checks_on = 1'b1;
       end
       if (checks_on && edges_in_reset >= 4 && dfi_reset_n !== 1'b0) begin
-        bench_fail("DFI: dfi_reset_n is not low during a core reset");
+        rule_fail("DFI: dfi_reset_n is not low during a core reset");
       end
     end else begin
       edges_in_reset = 0;
@@ -757,18 +765,18 @@ module ddrc_phy
 
     if (checks_on && !in_reset) begin
       if (dfi_reset_n !== 1'b1) begin
-        bench_fail("DFI: dfi_reset_n is not high after the core reset");
+        rule_fail("DFI: dfi_reset_n is not high after the core reset");
       end
       if (ctrlupd_req !== 1'b0 || dram_clk_disable !== 1'b0) begin
-        bench_fail("DFI: dfi_ctrlupd_req or dfi_dram_clk_disable is not low");
+        rule_fail("DFI: dfi_ctrlupd_req or dfi_dram_clk_disable is not low");
       end
 
       // initialisation handshake
       if (init_complete_seen && init_count > 3 && init_start !== 1'b0) begin
-        bench_fail("DFI: dfi_init_start still high after dfi_init_complete");
+        rule_fail("DFI: dfi_init_start still high after dfi_init_complete");
       end
       if (!init_complete_seen && !init_complete && init_start !== 1'b1) begin
-        bench_fail("DFI: dfi_init_start low before dfi_init_complete");
+        rule_fail("DFI: dfi_init_start low before dfi_init_complete");
       end
       if (init_start || init_complete_seen) begin
         init_count++;
@@ -780,18 +788,18 @@ module ddrc_phy
 
       // PHY update
       if (phyupd_ack && !phyupd_active) begin
-        bench_fail("DFI: dfi_phyupd_ack without dfi_phyupd_req");
+        rule_fail("DFI: dfi_phyupd_ack without dfi_phyupd_req");
       end
       if (phyupd_ack && !phyupd_ack_seen) begin
         phyupd_ack_seen = 1'b1;
         foreach (reads_due[k]) begin
           if (reads_due[k].cycle + 1 >= cycle) begin
-            bench_fail("DFI: dfi_phyupd_ack raised while read data is being transferred");
+            rule_fail("DFI: dfi_phyupd_ack raised while read data is being transferred");
           end
         end
         foreach (writes_due[k]) begin
           if (writes_due[k].cycle + longint'(cfg.t_phy_wrdata) + 1 >= cycle) begin
-            bench_fail("DFI: dfi_phyupd_ack raised while write data is being transferred");
+            rule_fail("DFI: dfi_phyupd_ack raised while write data is being transferred");
           end
         end
       end
@@ -820,13 +828,13 @@ module ddrc_phy
       waited++;
     end
     if (!phyupd_ack) begin
-      bench_fail("DFI: no dfi_phyupd_ack within 1000 cycles");
+      rule_fail("DFI: no dfi_phyupd_ack within 1000 cycles");
     end
     cover_hit("phy_update");
     repeat (hold_cycles) begin
       @(posedge clk_core);
       if (!phyupd_ack) begin
-        bench_fail("DFI: dfi_phyupd_ack fell while dfi_phyupd_req was high");
+        rule_fail("DFI: dfi_phyupd_ack fell while dfi_phyupd_req was high");
       end
     end
     @(negedge clk_core);
@@ -838,7 +846,7 @@ module ddrc_phy
       waited++;
     end
     if (phyupd_ack) begin
-      bench_fail("DFI: dfi_phyupd_ack still high four cycles after dfi_phyupd_req fell");
+      rule_fail("DFI: dfi_phyupd_ack still high four cycles after dfi_phyupd_req fell");
     end
     phyupd_active = 1'b0;
   endtask

@@ -375,8 +375,11 @@ module ddrc_tb;
   end
 
   // ERROR LIMIT
+  // The upsets run reports every case, one error each when a point is missing.
+  int unsigned error_limit = 20;
+
   always @(posedge clk_core) begin
-    if (bench_errors >= 20) begin
+    if (bench_errors >= error_limit) begin
       $display("BENCH FAIL: stopped after %0d errors", bench_errors);
       $finish;
     end
@@ -566,7 +569,7 @@ module ddrc_tb;
     end
   endtask
 
-  task automatic wait_idle(int limit);
+  task automatic wait_idle(int limit, string what = "");
     int waited;
     waited = 0;
     while (u_axi.outstanding() > 0 && waited < limit) begin
@@ -577,7 +580,8 @@ module ddrc_tb;
       logic [31:0] status;
       logic [31:0] mismatches;
       logic [31:0] recoveries;
-      bench_fail($sformatf("%0d transactions still open after %0d cycles", u_axi.outstanding(), limit));
+      bench_fail($sformatf("%s%0d transactions still open after %0d cycles", (what == "") ? "" : {what, ": "},
+                           u_axi.outstanding(), limit));
       u_axi.describe_open();
       read_reg(STATUS, status);
       read_reg(MISMATCH_COUNT, mismatches);
@@ -667,7 +671,7 @@ module ddrc_tb;
     cover_hit($sformatf("inject_point_%0d", point));
   endtask
 
-  task automatic wait_recovered();
+  task automatic wait_recovered(string what = "");
     logic [31:0] status;
     int polls;
     polls = 0;
@@ -676,7 +680,7 @@ module ddrc_tb;
       polls++;
     end while (status[1] && polls < 2000);
     if (status[1]) begin
-      bench_fail("STATUS.recovering never fell");
+      bench_fail({(what == "") ? "" : {what, ": "}, "STATUS.recovering never fell"});
     end
   endtask
 
@@ -743,7 +747,7 @@ module ddrc_tb;
     repeat (50) @(posedge clk_core);
 
     // Only the faults and resets runs cause faults, so no other run may see a recovery
-    if (test_name != "faults" && test_name != "resets") begin
+    if (test_name != "faults" && test_name != "resets" && test_name != "upsets") begin
       expect_reg(MISMATCH_COUNT, 0, "no fault in this run");
       expect_reg(RECOVERY_COUNT, 0, "no fault in this run");
     end
@@ -768,6 +772,7 @@ module ddrc_tb;
     case (test_name)
       "lanes":    limit = 80000;
       "faults":   limit = 100000;
+      "upsets":   limit = 150000;
       "latency":  limit = 20000;
       "regs":     limit = 10000;
       "ecc":      limit = 60000;
@@ -1889,6 +1894,303 @@ module ddrc_tb;
     u_reg.write(SCRUB_INTERVAL, 32'h0000_1000);
   endtask
 
+  // RUN: UPSETS
+  string       case_name;
+  int unsigned case_errors;
+  int          case_slverrs;
+  int          case_rule_errors;
+  logic [31:0] case_mismatches;
+  logic [31:0] case_recoveries;
+  int          cases_run = 0;
+  int          cases_failed = 0;
+  int          slverr_responses = 0;
+
+  always @(posedge clk_core) begin
+    if (rst_core_n && axi_rvalid === 1'b1 && axi_rready === 1'b1 && axi_rresp !== 2'b00) begin
+      slverr_responses++;
+    end
+    if (rst_core_n && axi_bvalid === 1'b1 && axi_bready === 1'b1 && axi_bresp !== 2'b00) begin
+      slverr_responses++;
+    end
+  end
+
+  // Field of a configuration word that a point 11 flip hits, with its old and new value
+  function automatic string timing_field(int word, int bit_index);
+    string names[5][4] = '{'{"t_rcd", "t_rp", "t_ras", "t_rc"},
+                           '{"t_rrd_s", "t_rrd_l", "t_faw", "t_ccd_s"},
+                           '{"t_ccd_l", "t_ccd_l_wr", "t_rtp", "t_wr"},
+                           '{"t_rtw", "t_wtr_s", "t_wtr_l", "unused"},
+                           '{"t_refi", "t_refi", "t_rfc_sb", "unused"}};
+    int low;
+    int width;
+    int value;
+    low = 8 * (bit_index / 8);
+    width = 8;
+    if (word == 4 && bit_index < 16) begin
+      low = 0;
+      width = 16;
+    end
+    value = int'((u_reg.timing_value[word] >> low) & ((32'd1 << width) - 1));
+    return $sformatf("%s %0d to %0d", names[word][bit_index / 8], value, value ^ (1 << (bit_index - low)));
+  endfunction
+
+  task automatic case_begin(string name);
+    case_name = name;
+    case_errors = bench_errors;
+    case_slverrs = slverr_responses;
+    case_rule_errors = u_phy.rule_errors;
+    read_reg(MISMATCH_COUNT, case_mismatches);
+    read_reg(RECOVERY_COUNT, case_recoveries);
+  endtask
+
+  task automatic arm_upset(int point, int copy, int bit_index, int lane);
+    u_reg.write(INJECT, {1'b1, 15'd0, 3'(lane), 8'(bit_index), 1'(copy), 4'(point)});
+  endtask
+
+  // A point that has not fired is disarmed, so that it cannot fire in a later case.
+  task automatic wait_upset(int point, int limit, output bit fired);
+    logic [31:0] value;
+    longint start;
+    start = cycle;
+    do begin
+      read_reg(INJECT, value);
+    end while (value[31] && cycle - start < limit);
+    fired = !value[31];
+    if (fired) begin
+      cover_hit($sformatf("inject_point_%0d", point));
+    end else begin
+      bench_fail($sformatf("%s: INJECT.arm for point %0d still set %0d cycles after it was written, the injection never happened",
+                           case_name, point, cycle - start));
+      u_reg.write(INJECT, 32'h0000_0000);
+    end
+  endtask
+
+  task automatic wait_rows_open(int count);
+    int open;
+    int waited;
+    waited = 0;
+    do begin
+      @(posedge clk_core);
+      open = 0;
+      foreach (u_phy.bank_open[bank]) begin
+        open += int'(u_phy.bank_open[bank]);
+      end
+      waited++;
+    end while (open < count && waited < 1000);
+    if (open < count) begin
+      bench_fail($sformatf("%s: only %0d rows open after %0d cycles of traffic, %0d wanted", case_name, open, waited,
+                           count));
+    end
+  endtask
+
+  task automatic drain_case();
+    traffic_stop = 1'b1;
+    wait_idle(10000, case_name);
+    wait_recovered(case_name);
+  endtask
+
+  // The counts are judged only when the injection happened, because without
+  // it they would only repeat that failure.
+  task automatic case_end(bit fired, int mismatch_min, int mismatch_max, int recovery_min, int recovery_max,
+                          logic [31:0] irq_required, string expected);
+    logic [31:0] mismatches;
+    logic [31:0] recoveries;
+    logic [31:0] status;
+    logic [31:0] irq;
+    int unsigned errors;
+    read_reg(MISMATCH_COUNT, mismatches);
+    read_reg(RECOVERY_COUNT, recoveries);
+    read_reg(STATUS, status);
+    read_reg(IRQ_STATUS, irq);
+    mismatches -= case_mismatches;
+    recoveries -= case_recoveries;
+    if (fired && (mismatches < 32'(mismatch_min) || mismatches > 32'(mismatch_max) ||
+                  recoveries < 32'(recovery_min) || recoveries > 32'(recovery_max))) begin
+      bench_fail($sformatf("%s: MISMATCH_COUNT rose by %0d and RECOVERY_COUNT by %0d, %s expected", case_name,
+                           mismatches, recoveries, expected));
+    end
+    if (fired && (irq & irq_required) != irq_required) begin
+      bench_fail($sformatf("%s: IRQ_STATUS 0x%08h, bits 0x%02h expected", case_name, irq, irq_required));
+    end
+    if (status[2] || irq[1]) begin
+      bench_fail($sformatf("%s: persistent fault (STATUS 0x%08h, IRQ_STATUS 0x%08h), the block must not stop",
+                           case_name, status, irq));
+    end
+    if (slverr_responses != case_slverrs) begin
+      bench_fail($sformatf("%s: %0d responses with SLVERR, no visible error expected", case_name,
+                           slverr_responses - case_slverrs));
+    end
+    if (u_phy.rule_errors != case_rule_errors) begin
+      bench_fail($sformatf("%s: %0d DRAM or DFI rule failures, none expected", case_name,
+                           u_phy.rule_errors - case_rule_errors));
+    end
+    clear_irq();
+    errors = bench_errors - case_errors;
+    cases_run++;
+    if (errors != 0) begin
+      cases_failed++;
+    end
+    $display("upsets: %s: %s, mismatches +%0d, recoveries +%0d, at %0.3f ns", case_name,
+             (errors == 0) ? "pass" : $sformatf("FAIL with %0d errors", errors), mismatches, recoveries, $realtime);
+  endtask
+
+  // A recovery of the request compare with R held back, so that its replay
+  // runs over a log full of landed reads. The point under test is armed once
+  // the recovery's PREab is on the DFI, and its next log read then falls in
+  // the replay.
+  task automatic replay_case(int point, int bit_index);
+    bit trigger_fired;
+    bit fired;
+    int preabs;
+    int waited;
+    case_begin($sformatf("point %0d bit %0d in a replay", point, bit_index));
+    start_traffic();
+    repeat (100) @(posedge clk_core);
+    u_axi.rready_pct = 0;
+    repeat (30) @(posedge clk_core);
+    preabs = u_phy.preab_count;
+    arm_upset(1, 0, 20, 0);
+    wait_upset(1, 600, trigger_fired);
+    waited = 0;
+    while (u_phy.preab_count == preabs && waited < 3000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (u_phy.preab_count == preabs) begin
+      bench_fail($sformatf("%s: no PREab within 3000 cycles of the request compare injection", case_name));
+    end
+    arm_upset(point, 0, bit_index, 0);
+    wait_upset(point, 600, fired);
+    u_axi.rready_pct = 90;
+    repeat (150) @(posedge clk_core);
+    drain_case();
+    case_end(trigger_fired && fired, 1, 1000, 1, 2, 32'h1,
+             "the request compare's recovery and at most one more");
+  endtask
+
+  task automatic test_upsets();
+    int capture_bits[2][3] = '{'{5, 30, 54}, '{17, 54, 255}};
+    int data_bits[2][3] = '{'{0, 131, 255}, '{64, 200, 255}};
+    int flips[16][2] = '{'{0, 3}, '{0, 11}, '{2, 29}, '{0, 20}, '{1, 19}, '{0, 3}, '{2, 2}, '{0, 29},
+                         '{3, 20}, '{0, 2}, '{1, 10}, '{2, 18}, '{0, 3}, '{3, 12}, '{2, 11}, '{0, 3}};
+    string controls[6] = '{"flush", "hold", "stopped", "request accept", "response taken", "replay request"};
+    int traffic_bits[3][2] = '{'{0, 5}, '{7, 40}, '{0, 6}};
+    int replay_bits[3] = '{2, 58, 5};
+    string copies = "AB";
+    bit fired;
+    error_limit = 100;
+    wait_init();
+    region_rows = {90, 91, 92, 93};
+    region_banks = 4;
+    region_groups = 8;
+    region_columns = 2;
+    region_ids = 8;
+    traffic_limit = 10;
+    u_axi.rready_pct = 90;
+    u_axi.bready_pct = 90;
+
+    // captured AW, AR and W entries, full bursts then a partial mix
+    for (int point = 8; point <= 10; point++) begin
+      for (int copy = 0; copy < 2; copy++) begin
+        for (int k = 0; k < 3; k++) begin
+          int bit_index;
+          bit_index = (point == 10) ? data_bits[copy][k] : capture_bits[copy][k];
+          traffic_kinds = (k == 0) ? KIND_FULL : KIND_ALL;
+          case_begin($sformatf("point %0d copy %s bit %0d", point, copies.substr(copy, copy), bit_index));
+          start_traffic();
+          repeat (100) @(posedge clk_core);
+          arm_upset(point, copy, bit_index, 0);
+          wait_upset(point, 600, fired);
+          repeat (150) @(posedge clk_core);
+          drain_case();
+          case_end(fired, 0, 1000, 0, 1, 32'h0, "at most one recovery");
+        end
+      end
+      check_dram();
+    end
+    traffic_kinds = KIND_ALL;
+
+    // Configuration flips that shorten a timing, under traffic with many row
+    // misses. A block that used the flipped value in both copies until scrub
+    // repairs it would issue a command too early here.
+    region_rows = {100, 101, 102, 103, 104, 105, 106, 107};
+    region_columns = 1;
+    traffic_kinds = KIND_FULL | KIND_NARROW;
+    traffic_limit = 16;
+    start_traffic();
+    repeat (200) @(posedge clk_core);
+    foreach (flips[k]) begin
+      logic [31:0] value;
+      int word;
+      int bit_index;
+      word = flips[k][0];
+      bit_index = flips[k][1];
+      case_begin($sformatf("point 11 TIMING%0d bit %0d (%s)", word, bit_index, timing_field(word, bit_index)));
+      arm_upset(11, 0, bit_index, word);
+      wait_upset(11, 600, fired);
+      repeat (40) @(posedge clk_core);
+      read_reg(TIMING0 + 12'(4 * word), value);
+      if (fired && value !== u_reg.timing_value[word]) begin
+        bench_fail($sformatf("%s: TIMING%0d reads 0x%08h after scrub, 0x%08h programmed", case_name, word, value,
+                             u_reg.timing_value[word]));
+      end
+      case_end(fired, 0, 0, 0, 0, 32'h20, "no mismatch and no recovery");
+    end
+    traffic_stop = 1'b1;
+    wait_idle(10000, "point 11");
+    check_dram();
+    region_rows = {90, 91, 92, 93};
+    region_columns = 2;
+    traffic_kinds = KIND_ALL;
+    traffic_limit = 10;
+
+    // Two-rail controls. Flush and hold are inverted with rows open. The
+    // replay request only fires in a replay, here that of a lane fault.
+    for (int control = 0; control < 6; control++) begin
+      for (int rail = 0; rail < 2; rail++) begin
+        case_begin($sformatf("point 12 rail %0d %s", rail, controls[control]));
+        start_traffic();
+        repeat (150) @(posedge clk_core);
+        if (control <= 1) begin
+          wait_rows_open(6);
+        end
+        arm_upset(12, rail, control, 0);
+        if (control == 5) begin
+          lane_reset(1 + 2 * rail, 20);
+          wait_upset(12, 3000, fired);
+        end else begin
+          wait_upset(12, 600, fired);
+        end
+        repeat (150) @(posedge clk_core);
+        drain_case();
+        if (control == 5) begin
+          case_end(fired, 2, 2, 1, 2, 32'h11, "two mismatches (lane fault and rail) and one or two recoveries");
+        end else begin
+          case_end(fired, 1, 1, 1, 1, 32'h1, "one mismatch and one recovery");
+        end
+      end
+    end
+    check_dram();
+
+    // retry log read index, read pipeline and stored WB slot or write flag
+    for (int point = 13; point <= 15; point++) begin
+      for (int k = 0; k < 2; k++) begin
+        case_begin($sformatf("point %0d bit %0d", point, traffic_bits[point - 13][k]));
+        start_traffic();
+        repeat (100) @(posedge clk_core);
+        arm_upset(point, 0, traffic_bits[point - 13][k], 0);
+        wait_upset(point, 600, fired);
+        repeat (150) @(posedge clk_core);
+        drain_case();
+        case_end(fired, 0, 1000, 0, 1, 32'h0, "at most one recovery");
+      end
+      replay_case(point, replay_bits[point - 13]);
+      check_dram();
+    end
+
+    $display("upsets: %0d of %0d cases passed", cases_run - cases_failed, cases_run);
+  endtask
+
   // SEQUENCE
   initial begin
     int unsigned seed;
@@ -1915,6 +2217,7 @@ module ddrc_tb;
       "resets":       test_resets();
       "backpressure": test_backpressure();
       "regs":         test_regs();
+      "upsets":       test_upsets();
       default:        bench_fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();
