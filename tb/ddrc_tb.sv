@@ -1904,6 +1904,7 @@ module ddrc_tb;
   int          cases_run = 0;
   int          cases_failed = 0;
   int          slverr_responses = 0;
+  bit          stop_seen = 1'b0;
 
   always @(posedge clk_core) begin
     if (rst_core_n && axi_rvalid === 1'b1 && axi_rready === 1'b1 && axi_rresp !== 2'b00) begin
@@ -1933,6 +1934,19 @@ module ddrc_tb;
     value = int'((u_reg.timing_value[word] >> low) & ((32'd1 << width) - 1));
     return $sformatf("%s %0d to %0d", names[word][bit_index / 8], value, value ^ (1 << (bit_index - low)));
   endfunction
+
+  // Only the persistent bit is enabled in IRQ_ENABLE during this run, so
+  // reg_irq marks a stop. The model is told at once, so that the case reports
+  // the stop once rather than every SLVERR response that follows it.
+  task automatic watch_stop();
+    forever begin
+      @(posedge clk_core);
+      if (rst_core_n && reg_irq === 1'b1 && !stop_seen) begin
+        stop_seen = 1'b1;
+        u_sb.model.set_stop(1);
+      end
+    end
+  endtask
 
   task automatic case_begin(string name);
     case_name = name;
@@ -2012,7 +2026,7 @@ module ddrc_tb;
     if (fired && (irq & irq_required) != irq_required) begin
       bench_fail($sformatf("%s: IRQ_STATUS 0x%08h, bits 0x%02h expected", case_name, irq, irq_required));
     end
-    if (status[2] || irq[1]) begin
+    if (status[2] || irq[1] || stop_seen) begin
       bench_fail($sformatf("%s: persistent fault (STATUS 0x%08h, IRQ_STATUS 0x%08h), the block must not stop",
                            case_name, status, irq));
     end
@@ -2025,6 +2039,15 @@ module ddrc_tb;
                            u_phy.rule_errors - case_rule_errors));
     end
     clear_irq();
+
+    // a stopped block is reset, so that the next case starts clean
+    if (status[2] || stop_seen) begin
+      traffic_stop = 1'b1;
+      core_reset(8);
+      wait_init();
+      u_reg.write(IRQ_ENABLE, 32'h0000_0002);
+      stop_seen = 1'b0;
+    end
     errors = bench_errors - case_errors;
     cases_run++;
     if (errors != 0) begin
@@ -2034,10 +2057,11 @@ module ddrc_tb;
              (errors == 0) ? "pass" : $sformatf("FAIL with %0d errors", errors), mismatches, recoveries, $realtime);
   endtask
 
-  // A recovery of the request compare with R held back, so that its replay
-  // runs over a log full of landed reads. The point under test is armed once
-  // the recovery's PREab is on the DFI, and its next log read then falls in
-  // the replay.
+  // A recovery of the request compare with R held back from the injection on,
+  // so that its replay runs over a log full of landed reads. The point under
+  // test is armed once the recovery's PREab is on the DFI, and its next log
+  // read then falls in the replay. R is held only until then, because a log
+  // full of unanswered reads accepts no request.
   task automatic replay_case(int point, int bit_index);
     bit trigger_fired;
     bit fired;
@@ -2046,10 +2070,9 @@ module ddrc_tb;
     case_begin($sformatf("point %0d bit %0d in a replay", point, bit_index));
     start_traffic();
     repeat (100) @(posedge clk_core);
-    u_axi.rready_pct = 0;
-    repeat (30) @(posedge clk_core);
     preabs = u_phy.preab_count;
     arm_upset(1, 0, 20, 0);
+    u_axi.rready_pct = 0;
     wait_upset(1, 600, trigger_fired);
     waited = 0;
     while (u_phy.preab_count == preabs && waited < 3000) begin
@@ -2060,8 +2083,8 @@ module ddrc_tb;
       bench_fail($sformatf("%s: no PREab within 3000 cycles of the request compare injection", case_name));
     end
     arm_upset(point, 0, bit_index, 0);
-    wait_upset(point, 600, fired);
     u_axi.rready_pct = 90;
+    wait_upset(point, 600, fired);
     repeat (150) @(posedge clk_core);
     drain_case();
     case_end(trigger_fired && fired, 1, 1000, 1, 2, 32'h1,
@@ -2069,10 +2092,11 @@ module ddrc_tb;
   endtask
 
   task automatic test_upsets();
-    int capture_bits[2][3] = '{'{5, 30, 54}, '{17, 54, 255}};
+    int capture_bits[2][3] = '{'{30, 54, 255}, '{5, 54, 55}};
     int data_bits[2][3] = '{'{0, 131, 255}, '{64, 200, 255}};
-    int flips[16][2] = '{'{0, 3}, '{0, 11}, '{2, 29}, '{0, 20}, '{1, 19}, '{0, 3}, '{2, 2}, '{0, 29},
-                         '{3, 20}, '{0, 2}, '{1, 10}, '{2, 18}, '{0, 3}, '{3, 12}, '{2, 11}, '{0, 3}};
+    int flips[24][2] = '{'{0, 3}, '{0, 11}, '{2, 29}, '{0, 2}, '{3, 12}, '{0, 3}, '{2, 18}, '{0, 10},
+                         '{0, 3}, '{3, 20}, '{0, 11}, '{2, 2}, '{0, 3}, '{1, 19}, '{0, 1}, '{2, 27},
+                         '{0, 3}, '{0, 20}, '{0, 11}, '{2, 29}, '{0, 2}, '{3, 12}, '{4, 22}, '{0, 3}};
     string controls[6] = '{"flush", "hold", "stopped", "request accept", "response taken", "replay request"};
     int traffic_bits[3][2] = '{'{0, 5}, '{7, 40}, '{0, 6}};
     int replay_bits[3] = '{2, 58, 5};
@@ -2080,6 +2104,10 @@ module ddrc_tb;
     bit fired;
     error_limit = 100;
     wait_init();
+    u_reg.write(IRQ_ENABLE, 32'h0000_0002);
+    fork
+      watch_stop();
+    join_none
     region_rows = {90, 91, 92, 93};
     region_banks = 4;
     region_groups = 8;
@@ -2125,6 +2153,10 @@ module ddrc_tb;
       int bit_index;
       word = flips[k][0];
       bit_index = flips[k][1];
+      if (traffic_stop) begin
+        start_traffic();
+        repeat (200) @(posedge clk_core);
+      end
       case_begin($sformatf("point 11 TIMING%0d bit %0d (%s)", word, bit_index, timing_field(word, bit_index)));
       arm_upset(11, 0, bit_index, word);
       wait_upset(11, 600, fired);
