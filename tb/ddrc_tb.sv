@@ -375,7 +375,8 @@ module ddrc_tb;
   end
 
   // ERROR LIMIT
-  // The upsets run reports every case, one error each when a point is missing.
+  // The upsets run goes through all of its cases, each of which gives a few
+  // errors on a block whose point is missing or fails.
   int unsigned error_limit = 20;
 
   always @(posedge clk_core) begin
@@ -2102,7 +2103,7 @@ module ddrc_tb;
     int replay_bits[3] = '{2, 58, 5};
     string copies = "AB";
     bit fired;
-    error_limit = 100;
+    error_limit = 300;
     wait_init();
     u_reg.write(IRQ_ENABLE, 32'h0000_0002);
     fork
