@@ -264,13 +264,20 @@ module ddrc
   logic                 fault_inject_done;
   logic                 wbuf_inject_done;
   logic                 deskew_inject_done;
+  logic [31:0]          inject_a, inject_b;
+  logic                 copy_a_inject_done, copy_b_inject_done;
   logic                 ce_event, due_event;
   logic [BADDR_W-1:0]   err_addr;
   logic [31:0]          fault_status;
   logic [7:0]           irq_events;
 
   // Injection points 5 and 7 sit in the write buffer and the deskew.
-  assign inject_done = fault_inject_done || wbuf_inject_done || deskew_inject_done;
+  assign inject_done = fault_inject_done || wbuf_inject_done || deskew_inject_done
+                    || copy_a_inject_done || copy_b_inject_done;
+
+  // Points 8 to 10 sit in the copies, so only the selected copy sees the word
+  assign inject_a = inject[4] ? '0 : inject;
+  assign inject_b = inject[4] ? inject : '0;
 
   // REGISTERS
   ddrc_regs u_regs (
@@ -400,7 +407,9 @@ module ddrc
     .b_space           (b_space),
     .ce_event          (ce_event_a),
     .due_event         (due_event_a),
-    .err_addr          (err_addr_a)
+    .err_addr          (err_addr_a),
+    .inject            (inject_a),
+    .inject_done       (copy_a_inject_done)
   );
 
   ddrc_copy u_copy_b (
@@ -452,7 +461,9 @@ module ddrc
     .b_space           (b_space),
     .ce_event          (ce_event_b),
     .due_event         (due_event_b),
-    .err_addr          (err_addr_b)
+    .err_addr          (err_addr_b),
+    .inject            (inject_b),
+    .inject_done       (copy_b_inject_done)
   );
 
   // FAULT UNIT

@@ -71,7 +71,11 @@ module ddrc_copy
   // ECC reports
   output logic                 ce_event,
   output logic                 due_event,
-  output logic [BADDR_W-1:0]   err_addr
+  output logic [BADDR_W-1:0]   err_addr,
+
+  // upsets in the captured AXI entries
+  input  logic [31:0]          inject,
+  output logic                 inject_done
 );
 
   // SCAN
@@ -245,7 +249,9 @@ module ddrc_copy
     .b_resp          (b_resp),
     .aw_ready        (aw_ready),
     .w_ready         (w_ready),
-    .ar_ready        (ar_ready)
+    .ar_ready        (ar_ready),
+    .inject          (inject),
+    .inject_done     (inject_done)
   );
 
   // DATAPATH

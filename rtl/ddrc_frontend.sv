@@ -95,7 +95,11 @@ module ddrc_frontend
   output logic [1:0]           b_resp,
   output logic                 aw_ready,
   output logic                 w_ready,
-  output logic                 ar_ready
+  output logic                 ar_ready,
+
+  // upsets in the captured entries
+  input  logic [31:0]          inject,
+  output logic                 inject_done
 );
 
   localparam int READ_TXNS  = 1 << READ_TXN_W;
@@ -106,6 +110,62 @@ module ddrc_frontend
   logic freeze;
 
   assign freeze = hold & !stopped;
+
+  // ERROR INJECTION
+  // Points 8 and 9 flip one bit of the next AW or AR entry as it is
+  // written into its queue, point 10 one data bit of the next W beat as it
+  // is stored. The word is registered here, so the register port's wires
+  // end at this boundary.
+  localparam int ADDR_ENTRY_W = $bits(axi_addr_t);
+
+  function automatic logic [5:0] entry_bit(input logic [7:0] index);
+    logic [7:0] rest;
+    rest = index;
+    if (rest >= 8'(4 * ADDR_ENTRY_W)) begin
+      rest = rest - 8'(4 * ADDR_ENTRY_W);
+    end
+    if (rest >= 8'(2 * ADDR_ENTRY_W)) begin
+      rest = rest - 8'(2 * ADDR_ENTRY_W);
+    end
+    if (rest >= 8'(ADDR_ENTRY_W)) begin
+      rest = rest - 8'(ADDR_ENTRY_W);
+    end
+    return rest[5:0];
+  endfunction
+
+  logic [31:0]             inject_q;
+  logic                    inject_taken;
+  logic                    inject_armed;
+  logic                    inject_aw;
+  logic                    inject_ar;
+  logic                    inject_w;
+  logic                    w_store;
+  logic [ADDR_ENTRY_W-1:0] entry_flip;
+  logic [255:0]            w_flip;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      inject_q     <= '0;
+      inject_taken <= 1'b0;
+      inject_done  <= 1'b0;
+    end else begin
+      inject_q     <= inject;
+      inject_taken <= inject_q[31] & (inject_taken | inject_aw | inject_ar | inject_w);
+      inject_done  <= inject_aw | inject_ar | inject_w;
+    end
+  end
+
+  assign inject_armed = inject_q[31] & !inject_taken;
+  assign inject_aw    = inject_armed & (inject_q[3:0] == 4'd8) & aw_valid;
+  assign inject_ar    = inject_armed & (inject_q[3:0] == 4'd9) & ar_valid;
+  assign inject_w     = inject_armed & (inject_q[3:0] == 4'd10) & w_store;
+
+  always_comb begin
+    entry_flip = '0;
+    entry_flip[entry_bit(inject_q[12:5])] = 1'b1;
+    w_flip = '0;
+    w_flip[inject_q[12:5]] = inject_armed & (inject_q[3:0] == 4'd10);
+  end
 
   // AXI INTAKE
   // The first burst of a read is worked out at the head of its queue.
@@ -138,7 +198,7 @@ module ddrc_frontend
     .clk        (clk),
     .rst        (rst),
     .push       (aw_valid),
-    .push_data  (aw),
+    .push_data  (aw ^ (entry_flip & {ADDR_ENTRY_W{inject_aw}})),
     .pop        (aw_pop),
     .head_valid (aw_head_valid),
     .head       (aw_head),
@@ -152,7 +212,7 @@ module ddrc_frontend
     .clk        (clk),
     .rst        (rst),
     .push       (ar_valid),
-    .push_data  (ar),
+    .push_data  (ar ^ (entry_flip & {ADDR_ENTRY_W{inject_ar}})),
     .pop        (ar_pop),
     .head_valid (ar_head_valid),
     .head       (ar_head),
@@ -293,6 +353,8 @@ module ddrc_frontend
     .beats_done_txn  (beats_done_txn),
     .w_valid         (w_valid),
     .w               (w),
+    .w_flip          (w_flip),
+    .w_store         (w_store),
     .w_ready         (w_ready),
     .scrub_valid     (scrub_valid),
     .scrub_addr      (scrub_addr),

@@ -23,6 +23,8 @@ module ddrc_frontend_wstage
   // W beats
   input  logic                 w_valid,
   input  axi_w_t               w,
+  input  logic [255:0]         w_flip,        // data bits to invert as the beat is stored
+  output logic                 w_store,
   output logic                 w_ready,
 
   // patrol scrub
@@ -208,6 +210,7 @@ module ddrc_frontend_wstage
 
   assign beat      = w_valid;
   assign store     = beat & walk_active & !walk_drop & !stopped;
+  assign w_store   = store;
   assign half      = walk_low[5];
   assign size_mask = 12'((13'd1 << walk_size) - 13'd1);
   assign aligned   = walk_low & ~size_mask;
@@ -335,7 +338,7 @@ module ddrc_frontend_wstage
     .write       (store),
     .write_slot  (cur_slot),
     .write_first (!has_half),
-    .write_data  (w.data),
+    .write_data  (w.data ^ w_flip),
     .write_strb  (w.strb),
     .read_slot   (read_slot),
     .read_data   (read_data),
