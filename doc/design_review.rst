@@ -98,10 +98,10 @@ The plan was reviewed before design work by engineers who had no part in it and 
      - Data enables and slots move at issue into a voted delay line outside the copies; recovery drains it and waits for tWR and tRTP before precharging.
      - ``faults`` (mismatch right after a WR), ``make model``
    * - C3
-     - An upset in one copy's captured AW or AR leaves no good copy to replay from.
+     - An upset in one copy's captured AW, AR or W staging entry leaves no good copy to replay from, and the mismatch comes back after every recovery.
      - serious
-     - Parity is generated ahead of capture and carried with the captured fields. Reloading the failing copy from the other is not built: the second mismatch stops the block with SLVERR. Listed as open.
-     - open (``signoff/pending``)
+     - Parity made at the pins is stored with each entry and checked where the front end reads it. The copies exchange the entries they read through registered ports, and a copy whose entry fails takes the other copy's and writes it back. An AW or AR head is replaced before it is used, and a W byte after its half has disagreed at the write data compare, so that the recovery re-encodes good data.
+     - ``upsets`` (points 8, 9 and 10 in each copy)
    * - C4
      - A scrub write-back of old data lands after a newer client write to the same burst.
      - serious

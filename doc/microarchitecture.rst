@@ -47,6 +47,54 @@ A copy presents ``req_valid`` and ``req`` only when ``log_space`` and its comman
 
 A full write burst is encoded as soon as its request is accepted (one half a cycle, so two cycles) and offered to the write data compare as ``wb``. A partial write or a scrub waits in staging for its read-modify-write read.
 
+Captured entry parity
+---------------------
+
+Each copy stores the parity of every captured AW, AR and W entry with it and checks it where the front end reads the entry. A copy whose version fails takes the other copy's version, so a single upset in a captured entry costs at most one recovery. The copies show each other what they read through three pairs of ports, which ``ddrc`` wires from ``u_copy_a`` straight to ``u_copy_b`` and back:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Type
+     - Carries
+   * - ``peer_aw_out``, ``peer_aw_in``
+     - ``axi_addr_t``
+     - position 1 of the AW intake queue
+   * - ``peer_ar_out``, ``peer_ar_in``
+     - ``axi_addr_t``
+     - position 1 of the AR intake queue
+   * - ``peer_w_out``, ``peer_w_in``
+     - ``staged_beat_t``
+     - the staging half read for the encoder in the previous cycle, data and byte parity
+
+Every output is a register and every input goes straight into a register, because these nets cross the compare channel. The parity is even: an AW or AR entry passes when the XOR of all its bits, parity included, is zero, and a staged byte passes when its eight bits and its parity bit give zero. Packed as ``axi_addr_t``, an AW or AR entry is 55 bits, with the parity in bit 0, burst in 2:1, size in 5:3, length in 13:6, address in 46:14 and ID in 54:47.
+
+The AW and AR intake queues work as follows:
+
+- A queue has three positions. Entries move down one position per cycle towards the head (position 0), and a new entry always enters at position 1 or above, so a request reaches the head two cycles after it is captured.
+- When an entry moves to the head, the copy also registers the other copy's position 1 (``peer_head``). From then on each copy holds both versions of its head.
+- The front end reads its own head if it passes parity. Otherwise it reads ``peer_head`` if that passes, and writes it over its own head.
+- When the head is taken never depends on the other copy. An upset in ``peer_head`` or on the wires between the copies is then harmless unless the own head also fails. If the copies waited on each other, such an upset could let one copy's intake run a cycle ahead, and recovery keeps the front ends, so the copies would never agree again.
+
+The W staging buffer stores one parity bit per data byte, written with the byte under its strobe. The check runs on the encoder's read, which serves full writes, merges and the re-encoding after a recovery alike:
+
+.. list-table:: Parity check of one staged half
+   :header-rows: 1
+
+   * - Cycle
+     - Event
+   * - 0
+     - half read for the encoder, the bytes under its strobes checked, the half registered into ``peer_w_out``
+   * - 1
+     - encoded half at the write data compare; the other copy's half is registered
+   * - 2
+     - bytes that failed here and passed in the other copy are rewritten from the other copy's half
+
+The encoder path is not lengthened. A failing byte therefore reaches the write data compare and disagrees, and the recovery re-encodes the half from the rewritten slot. The rewrite shares the staging write port, so it waits for a cycle without a W beat, and a beat into the same slot cancels it. Neither case can arise for a half that disagreed, because its slot stays in use until it is written and W beats stop when ``hold`` rises.
+
+When both versions fail (two upsets), nothing is rewritten. Each copy goes on with its own entry, the copies disagree at the request or write data compare, and the entry that caused it is still there after the flush, so the mismatch comes back after every recovery. The strobes carry no parity, and neither do the transaction tables, which take the ID and length from the capture register rather than from the queue. An upset there is seen only by the compares.
+
 Command unit
 ------------
 
@@ -142,3 +190,5 @@ Error injection
 ---------------
 
 ``INJECT`` (see ``interface.rst``) arms one injection. The fault unit flips the selected bit of the selected copy's value at a compare point the next time that point has a valid value, and ``ddrc_wbuf`` and ``ddrc_deskew`` do the same for a WB word on its way into the memory and for a synchronized lane pointer. ``inject_done`` clears the arm bit. ``ddrc_wbuf`` registers the arm bit, lane and bit index next to the memories, so its injection starts one cycle after the register write and the register's wires stay off the WB write data path.
+
+Points 8 to 10 are inside the copies. ``ddrc`` passes the ``INJECT`` word only to the copy that its copy bit selects, and the front end registers it. It flips the chosen bit of the next entry written into the AW or AR intake queue (bit modulo 55) or the chosen data bit of the next W beat stored in staging, and returns a one-cycle done pulse from a register, which ``ddrc`` ORs into ``inject_done``.

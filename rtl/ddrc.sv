@@ -358,6 +358,10 @@ module ddrc
   );
 
   // LOCKSTEP COPIES
+  axi_addr_t    peer_aw_a, peer_aw_b;
+  axi_addr_t    peer_ar_a, peer_ar_b;
+  staged_beat_t peer_w_a, peer_w_b;
+
   ddrc_copy u_copy_a (
     .clk               (clk_core),
     .rst               (rst),
@@ -409,7 +413,13 @@ module ddrc
     .due_event         (due_event_a),
     .err_addr          (err_addr_a),
     .inject            (inject_a),
-    .inject_done       (copy_a_inject_done)
+    .inject_done       (copy_a_inject_done),
+    .peer_aw_out       (peer_aw_a),
+    .peer_aw_in        (peer_aw_b),
+    .peer_ar_out       (peer_ar_a),
+    .peer_ar_in        (peer_ar_b),
+    .peer_w_out        (peer_w_a),
+    .peer_w_in         (peer_w_b)
   );
 
   ddrc_copy u_copy_b (
@@ -463,7 +473,13 @@ module ddrc
     .due_event         (due_event_b),
     .err_addr          (err_addr_b),
     .inject            (inject_b),
-    .inject_done       (copy_b_inject_done)
+    .inject_done       (copy_b_inject_done),
+    .peer_aw_out       (peer_aw_b),
+    .peer_aw_in        (peer_aw_a),
+    .peer_ar_out       (peer_ar_b),
+    .peer_ar_in        (peer_ar_a),
+    .peer_w_out        (peer_w_b),
+    .peer_w_in         (peer_w_a)
   );
 
   // FAULT UNIT

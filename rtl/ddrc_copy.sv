@@ -75,7 +75,15 @@ module ddrc_copy
 
   // upsets in the captured AXI entries
   input  logic [31:0]          inject,
-  output logic                 inject_done
+  output logic                 inject_done,
+
+  // the other copy's intake heads and staging read
+  output axi_addr_t            peer_aw_out,
+  input  axi_addr_t            peer_aw_in,
+  output axi_addr_t            peer_ar_out,
+  input  axi_addr_t            peer_ar_in,
+  output staged_beat_t         peer_w_out,
+  input  staged_beat_t         peer_w_in
 );
 
   // SCAN
@@ -250,6 +258,12 @@ module ddrc_copy
     .aw_ready        (aw_ready),
     .w_ready         (w_ready),
     .ar_ready        (ar_ready),
+    .peer_aw_out     (peer_aw_out),
+    .peer_aw_in      (peer_aw_in),
+    .peer_ar_out     (peer_ar_out),
+    .peer_ar_in      (peer_ar_in),
+    .peer_w_out      (peer_w_out),
+    .peer_w_in       (peer_w_in),
     .inject          (inject),
     .inject_done     (inject_done)
   );

@@ -97,6 +97,14 @@ module ddrc_frontend
   output logic                 w_ready,
   output logic                 ar_ready,
 
+  // the other copy's intake heads and staging read
+  output axi_addr_t            peer_aw_out,
+  input  axi_addr_t            peer_aw_in,
+  output axi_addr_t            peer_ar_out,
+  input  axi_addr_t            peer_ar_in,
+  output staged_beat_t         peer_w_out,
+  input  staged_beat_t         peer_w_in,
+
   // upsets in the captured entries
   input  logic [31:0]          inject,
   output logic                 inject_done
@@ -112,10 +120,8 @@ module ddrc_frontend
   assign freeze = hold & !stopped;
 
   // ERROR INJECTION
-  // Points 8 and 9 flip one bit of the next AW or AR entry as it is
-  // written into its queue, point 10 one data bit of the next W beat as it
-  // is stored. The word is registered here, so the register port's wires
-  // end at this boundary.
+  // Points 8 and 9 flip a bit of the next entry into the AW or AR queue,
+  // point 10 a data bit of the next W beat into staging.
   localparam int ADDR_ENTRY_W = $bits(axi_addr_t);
 
   function automatic logic [5:0] entry_bit(input logic [7:0] index);
@@ -202,7 +208,9 @@ module ddrc_frontend
     .pop        (aw_pop),
     .head_valid (aw_head_valid),
     .head       (aw_head),
-    .count      (aw_count)
+    .count      (aw_count),
+    .peer_out   (peer_aw_out),
+    .peer_in    (peer_aw_in)
   );
 
   ddrc_frontend_fifo #(
@@ -216,7 +224,9 @@ module ddrc_frontend
     .pop        (ar_pop),
     .head_valid (ar_head_valid),
     .head       (ar_head),
-    .count      (ar_count)
+    .count      (ar_count),
+    .peer_out   (peer_ar_out),
+    .peer_in    (peer_ar_in)
   );
 
   ddrc_frontend_rprep u_rprep (
@@ -405,7 +415,9 @@ module ddrc_frontend
     .data_skip_scrub (skip_scrub),
     .data_skip_txn   (skip_txn),
     .merge_done      (merge_done),
-    .merge_done_slot (merge_done_slot)
+    .merge_done_slot (merge_done_slot),
+    .peer_out        (peer_w_out),
+    .peer_in         (peer_w_in)
   );
 
   // B BUILDER AND WB SLOTS

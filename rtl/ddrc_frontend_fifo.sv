@@ -1,6 +1,6 @@
-// Intake queue for captured AXI address requests.
+// Intake queue for captured AXI address requests, with the parity check at its head.
 module ddrc_frontend_fifo #(
-  parameter int WIDTH = 47,
+  parameter int WIDTH = 55,
   parameter int DEPTH = 3
 ) (
   input  logic             clk,
@@ -10,57 +10,94 @@ module ddrc_frontend_fifo #(
   input  logic             pop,
   output logic             head_valid,
   output logic [WIDTH-1:0] head,
-  output logic [2:0]       count
+  output logic [2:0]       count,
+
+  // the other copy's queue
+  output logic [WIDTH-1:0] peer_out,
+  input  logic [WIDTH-1:0] peer_in
 );
 
-  logic [1:0]       write_index;
-  logic [1:0]       read_index;
+  // POSITIONS
+  // Entries move down one position a cycle towards the head at position 0.
+  // Every entry passes position 1, which the other copy sees, so that both
+  // copies hold each other's version of the head from the cycle it arrives.
+  logic [DEPTH-1:0] valid;
   logic [WIDTH-1:0] entries [DEPTH];
+  logic [WIDTH-1:0] peer_head;
+  logic [DEPTH:0]   move;       // position i moves to i - 1
+  logic [2:0]       kept;
+  logic [1:0]       push_index;
 
-  function automatic logic [1:0] next_index(input logic [1:0] index);
-    return (index == 2'(DEPTH - 1)) ? 2'd0 : index + 2'd1;
-  endfunction
+  always_comb begin
+    move = '0;
+    move[1] = valid[1] & (!valid[0] | pop);
+    for (int i = 2; i < DEPTH; i++) begin
+      move[i] = valid[i] & (!valid[i-1] | move[i-1]);
+    end
+  end
+
+  // After the moves the entries fill positions 0 up, so a new entry goes
+  // behind them, but never straight to the head.
+  assign kept       = count - 3'(pop);
+  assign push_index = (kept == 3'd0) ? 2'd1 : kept[1:0];
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      write_index <= '0;
-      read_index  <= '0;
-      count       <= '0;
+      valid <= '0;
+      count <= '0;
     end else begin
-      if (push) begin
-        write_index <= next_index(write_index);
-      end
-      if (pop) begin
-        read_index <= next_index(read_index);
+      valid[0] <= (valid[0] & !pop) | move[1];
+      for (int i = 1; i < DEPTH; i++) begin
+        valid[i] <= (valid[i] & !move[i]) | move[i+1] | (push & (push_index == 2'(i)));
       end
       count <= count + 3'(push) - 3'(pop);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (push) begin
-      entries[write_index] <= push_data;
+    for (int i = 1; i < DEPTH - 1; i++) begin
+      if (move[i+1]) begin
+        entries[i] <= entries[i+1];
+      end else if (push && push_index == 2'(i)) begin
+        entries[i] <= push_data;
+      end
+    end
+    if (push && push_index == 2'(DEPTH - 1)) begin
+      entries[DEPTH-1] <= push_data;
     end
   end
 
-  logic [DEPTH-1:0] read_select;
+  // PARITY CHECK
+  // A head that fails its parity is read from the other copy's version and
+  // written back. When the head is taken never depends on the other copy,
+  // so an upset between the copies cannot split their intake.
+  logic own_bad;
+  logic peer_bad;
+  logic use_peer;
 
-  always_comb begin
-    read_select = '0;
-    read_select[read_index] = 1'b1;
-    head = '0;
-    for (int e = 0; e < DEPTH; e++) begin
-      head = head | (entries[e] & {WIDTH{read_select[e]}});
+  assign own_bad  = ^entries[0];
+  assign peer_bad = ^peer_head;
+  assign use_peer = own_bad & !peer_bad;
+  assign head     = use_peer ? peer_head : entries[0];
+
+  always_ff @(posedge clk) begin
+    if (move[1]) begin
+      entries[0] <= entries[1];
+      peer_head  <= peer_in;
+    end else if (valid[0] && use_peer) begin
+      entries[0] <= peer_head;
     end
   end
 
-  assign head_valid = (count != 3'd0);
+  assign head_valid = valid[0];
+  assign peer_out   = entries[1];
 
   // CHECKS
   always_ff @(posedge clk) begin
     if (!rst) begin
       assert (!(push && !pop && count == 3'(DEPTH)));
-      assert (!(pop && count == 3'd0));
+      assert (!(pop && !valid[0]));
+      assert (!(push && valid[push_index] && !move[push_index]));
     end
   end
 

@@ -82,6 +82,10 @@ module ddrc_frontend_wstage
   input  logic [WB_SLOT_W-1:0] wb_written_slot,
   input  logic                 wb_written_half,
 
+  // the other copy's staging read
+  output staged_beat_t         peer_out,
+  input  staged_beat_t         peer_in,
+
   // command unit
   output logic                 data_ready,
   output logic [WB_SLOT_W-1:0] data_ready_slot,
@@ -330,6 +334,11 @@ module ddrc_frontend_wstage
   logic [SLOT_W-1:0] read_slot;
   logic [255:0]      read_data;
   logic [31:0]       read_strb;
+  logic [31:0]       read_parity;
+  logic              mend;
+  logic [SLOT_W-1:0] mend_slot;
+  logic [31:0]       mend_bytes;
+  staged_beat_t      mend_beat;
 
   ddrc_frontend_stage #(
     .SLOT_W (SLOT_W)
@@ -340,9 +349,16 @@ module ddrc_frontend_wstage
     .write_first (!has_half),
     .write_data  (w.data ^ w_flip),
     .write_strb  (w.strb),
+    .write_parity (w.parity),
+    .mend        (mend),
+    .mend_slot   (mend_slot),
+    .mend_bytes  (mend_bytes),
+    .mend_data   (mend_beat.data),
+    .mend_parity (mend_beat.parity),
     .read_slot   (read_slot),
     .read_data   (read_data),
     .read_strb   (read_strb),
+    .read_parity (read_parity),
     .strb_full   (strb_full),
     .strb_cover  (strb_cover)
   );
@@ -628,6 +644,59 @@ module ddrc_frontend_wstage
       plan_rec   <= offer_rec;
       plan_half  <= rec_offered0[offer_rec];
       plan_ptr   <= rec_offered0[offer_rec] ? rec_ptr1[offer_rec] : rec_ptr0[offer_rec];
+    end
+  end
+
+  // PARITY CHECK AND MEND
+  // A byte that fails here and passes in the other copy is rewritten from
+  // the other copy's half two cycles after the read. Its encoded half has
+  // disagreed at the write data compare by then, and the recovery encodes
+  // it again.
+  logic              sent_valid;
+  logic [SLOT_W-1:0] sent_slot;
+  logic [31:0]       sent_fail;
+  logic              held_valid;
+  logic [31:0]       held_fail;
+  logic [31:0]       read_fail;
+  logic [31:0]       peer_fail;
+  logic              mend_want;
+  logic              mend_wait;
+
+  for (genvar b = 0; b < 32; b++) begin : g_parity
+    assign read_fail[b] = enc_strb[b] & (^{read_data[8*b +: 8], read_parity[b]});
+    assign peer_fail[b] = ^{mend_beat.data[8*b +: 8], mend_beat.parity[b]};
+  end
+
+  // The mend shares the write port, so it waits for a cycle without a W
+  // beat. A beat into the slot itself supersedes it.
+  assign mend_bytes = held_fail & ~peer_fail;
+  assign mend_want  = held_valid & (|mend_bytes);
+  assign mend       = mend_want & !store;
+  assign mend_wait  = mend_want & store & (cur_slot != mend_slot);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sent_valid <= 1'b0;
+      held_valid <= 1'b0;
+    end else begin
+      sent_valid <= enc_valid;
+      if (!mend_wait) begin
+        held_valid <= sent_valid & (|sent_fail);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (enc_valid) begin
+      peer_out.data   <= read_data;
+      peer_out.parity <= read_parity;
+      sent_slot       <= read_slot;
+      sent_fail       <= read_fail;
+    end
+    if (sent_valid && !mend_wait) begin
+      mend_slot <= sent_slot;
+      held_fail <= sent_fail;
+      mend_beat <= peer_in;
     end
   end
 

@@ -50,6 +50,12 @@ package ddrc_pkg;
     logic [31:0]  parity;  // even parity of each data byte, made from the pin register
   } axi_w_t;
 
+  // STAGED W HALF, as one copy shows it to the other
+  typedef struct packed {
+    logic [255:0] data;
+    logic [31:0]  parity;  // even parity of each data byte, as captured
+  } staged_beat_t;
+
   // BURST REQUEST (request compare point, retry log entry body)
   typedef struct packed {
     logic                 write;
