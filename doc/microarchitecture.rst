@@ -72,10 +72,10 @@ Every output is a register and every input goes straight into a register, becaus
 
 The AW and AR intake queues work as follows:
 
-- A queue has three positions. Entries move down one position per cycle towards the head (position 0), and a new entry always enters at position 1 or above, so a request reaches the head two cycles after it is captured.
+- A queue has three positions. Entries move down one position per cycle towards the head (position 0), and a new entry always enters at position 1 or above, so a request reaches the head two cycles after it is presented to the copy, one cycle later than in a plain queue.
 - When an entry moves to the head, the copy also registers the other copy's position 1 (``peer_head``). From then on each copy holds both versions of its head.
 - The front end reads its own head if it passes parity. Otherwise it reads ``peer_head`` if that passes, and writes it over its own head.
-- When the head is taken never depends on the other copy. An upset in ``peer_head`` or on the wires between the copies is then harmless unless the own head also fails. If the copies waited on each other, such an upset could let one copy's intake run a cycle ahead, and recovery keeps the front ends, so the copies would never agree again.
+- The cycle in which the head is taken never depends on the other copy. An upset in ``peer_head`` or on the wires between the copies is then harmless unless the own head also fails. If the copies waited on each other, such an upset could let one copy's intake run a cycle ahead, and recovery keeps the front ends, so the copies would never agree again.
 
 The W staging buffer stores one parity bit per data byte, written with the byte under its strobe. The check runs on the encoder's read, which serves full writes, merges and the re-encoding after a recovery alike:
 
@@ -91,7 +91,7 @@ The W staging buffer stores one parity bit per data byte, written with the byte 
    * - 2
      - bytes that failed here and passed in the other copy are rewritten from the other copy's half
 
-The encoder path is not lengthened. A failing byte therefore reaches the write data compare and disagrees, and the recovery re-encodes the half from the rewritten slot. The rewrite shares the staging write port, so it waits for a cycle without a W beat, and a beat into the same slot cancels it. Neither case can arise for a half that disagreed, because its slot stays in use until it is written and W beats stop when ``hold`` rises.
+The encoder path is not lengthened. A failing byte therefore reaches the write data compare and disagrees, and the recovery re-encodes the half from the rewritten slot. The rewrite shares the staging write port, so it waits for a cycle without a W beat, and a beat into the same slot cancels it. For a half that disagreed the wait is short, because W beats stop when ``hold`` rises, and no beat can enter its slot, which stays in use until the half is written.
 
 When both versions fail (two upsets), nothing is rewritten. Each copy goes on with its own entry, the copies disagree at the request or write data compare, and the entry that caused it is still there after the flush, so the mismatch comes back after every recovery. The strobes carry no parity, and neither do the transaction tables, which take the ID and length from the capture register rather than from the queue. An upset there is seen only by the compares.
 

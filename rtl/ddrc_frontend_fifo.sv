@@ -69,8 +69,8 @@ module ddrc_frontend_fifo #(
 
   // PARITY CHECK
   // A head that fails its parity is read from the other copy's version and
-  // written back. When the head is taken never depends on the other copy,
-  // so an upset between the copies cannot split their intake.
+  // written back. The cycle in which the head is taken never depends on the
+  // other copy, so an upset between the copies cannot split their intake.
   logic own_bad;
   logic peer_bad;
   logic use_peer;
