@@ -196,7 +196,7 @@ Points 8 to 15 model a single upset in a register that one compare alone would n
      - As 8, for the next captured AR.
      - As 8.
    * - 10
-     - The next W beat that the selected copy writes into its W staging buffer is stored with bit ``bit`` flipped (data bits 0 to 255).
+     - The next W beat that the selected copy writes into its W staging buffer with the strobe of that bit's byte set is stored with bit ``bit`` flipped (data bits 0 to 255).
      - As 8.
    * - 11
      - Bit ``bit[4:0]`` of configuration word TIMING0 + ``lane`` (0 to 4) is flipped in its register, without its check bits.

@@ -191,4 +191,4 @@ Error injection
 
 ``INJECT`` (see ``interface.rst``) arms one injection. The fault unit flips the selected bit of the selected copy's value at a compare point the next time that point has a valid value, and ``ddrc_wbuf`` and ``ddrc_deskew`` do the same for a WB word on its way into the memory and for a synchronized lane pointer. ``inject_done`` clears the arm bit. ``ddrc_wbuf`` registers the arm bit, lane and bit index next to the memories, so its injection starts one cycle after the register write and the register's wires stay off the WB write data path.
 
-Points 8 to 10 are inside the copies. ``ddrc`` passes the ``INJECT`` word only to the copy that its copy bit selects, and the front end registers it. It flips the chosen bit of the next entry written into the AW or AR intake queue (bit modulo 55) or the chosen data bit of the next W beat stored in staging, and returns a one-cycle done pulse from a register, which ``ddrc`` ORs into ``inject_done``.
+Points 8 to 10 are inside the copies. ``ddrc`` passes the ``INJECT`` word only to the copy that its copy bit selects, and the front end registers it. It flips the chosen bit of the next entry written into the AW or AR intake queue (bit modulo 55) or the chosen data bit of the next W beat stored in staging whose strobes include that byte, and returns a one-cycle done pulse from a register, which ``ddrc`` ORs into ``inject_done``.

@@ -121,7 +121,7 @@ module ddrc_frontend
 
   // ERROR INJECTION
   // Points 8 and 9 flip a bit of the next entry into the AW or AR queue,
-  // point 10 a data bit of the next W beat into staging.
+  // point 10 a data bit of the next W beat that stores the bit's byte.
   localparam int ADDR_ENTRY_W = $bits(axi_addr_t);
 
   function automatic logic [5:0] entry_bit(input logic [7:0] index);
@@ -164,7 +164,7 @@ module ddrc_frontend
   assign inject_armed = inject_q[31] & !inject_taken;
   assign inject_aw    = inject_armed & (inject_q[3:0] == 4'd8) & aw_valid;
   assign inject_ar    = inject_armed & (inject_q[3:0] == 4'd9) & ar_valid;
-  assign inject_w     = inject_armed & (inject_q[3:0] == 4'd10) & w_store;
+  assign inject_w     = inject_armed & (inject_q[3:0] == 4'd10) & w_store & w.strb[inject_q[12:8]];
 
   always_comb begin
     entry_flip = '0;
