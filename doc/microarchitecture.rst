@@ -50,7 +50,7 @@ A full write burst is encoded as soon as its request is accepted (one half a cyc
 Captured entry parity
 ---------------------
 
-Each copy stores the parity of every captured AW, AR and W entry with it and checks it where the front end reads the entry. A copy whose version fails takes the other copy's version, so a single upset in a captured entry costs at most one recovery. The copies show each other what they read through three pairs of ports, which ``ddrc`` wires from ``u_copy_a`` straight to ``u_copy_b`` and back:
+We keep the parity of every captured AW, AR and W entry with the entry in each copy and check it where the front end reads the entry. A copy whose version fails takes the other copy's version, so a single upset in a captured entry costs at most one recovery. The copies show each other what they read through three pairs of ports, which ``ddrc`` wires from ``u_copy_a`` straight to ``u_copy_b`` and back:
 
 .. list-table::
    :header-rows: 1
@@ -68,7 +68,7 @@ Each copy stores the parity of every captured AW, AR and W entry with it and che
      - ``staged_beat_t``
      - the staging half read for the encoder in the previous cycle, data and byte parity
 
-Every output is a register and every input goes straight into a register, because these nets cross the compare channel. The parity is even: an AW or AR entry passes when the XOR of all its bits, parity included, is zero, and a staged byte passes when its eight bits and its parity bit give zero. Packed as ``axi_addr_t``, an AW or AR entry is 55 bits, with the parity in bit 0, burst in 2:1, size in 5:3, length in 13:6, address in 46:14 and ID in 54:47.
+Every output is a register and every input goes straight into a register, because these nets cross the compare channel. The parity is even, so an AW or AR entry passes when the XOR of all its bits, parity included, is zero, and a staged byte passes when its eight bits and its parity bit XOR to zero. Packed as ``axi_addr_t``, an AW or AR entry is 55 bits, with the parity in bit 0, burst in 2:1, size in 5:3, length in 13:6, address in 46:14 and ID in 54:47.
 
 The AW and AR intake queues work as follows:
 
