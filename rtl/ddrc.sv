@@ -270,13 +270,20 @@ module ddrc
   logic                 fault_inject_done;
   logic                 wbuf_inject_done;
   logic                 deskew_inject_done;
+  logic [31:0]          inject_a, inject_b;
+  logic                 copy_a_inject_done, copy_b_inject_done;
   logic                 ce_event, due_event;
   logic [BADDR_W-1:0]   err_addr;
   logic [31:0]          fault_status;
   logic [7:0]           irq_events;
 
   // Injection points 5 and 7 sit in the write buffer and the deskew.
-  assign inject_done = fault_inject_done || wbuf_inject_done || deskew_inject_done;
+  assign inject_done = fault_inject_done || wbuf_inject_done || deskew_inject_done
+                    || copy_a_inject_done || copy_b_inject_done;
+
+  // Points 8 to 10 sit in the copies, so only the selected copy sees the word
+  assign inject_a = inject[4] ? '0 : inject;
+  assign inject_b = inject[4] ? inject : '0;
 
   // REGISTERS
   ddrc_regs u_regs (
@@ -358,6 +365,10 @@ module ddrc
   );
 
   // LOCKSTEP COPIES
+  axi_addr_t    peer_aw_a, peer_aw_b;
+  axi_addr_t    peer_ar_a, peer_ar_b;
+  staged_beat_t peer_w_a, peer_w_b;
+
   ddrc_copy u_copy_a (
     .clk               (clk_core),
     .rst               (rst),
@@ -409,7 +420,15 @@ module ddrc
     .b_space           (b_space),
     .ce_event          (ce_event_a),
     .due_event         (due_event_a),
-    .err_addr          (err_addr_a)
+    .err_addr          (err_addr_a),
+    .inject            (inject_a),
+    .inject_done       (copy_a_inject_done),
+    .peer_aw_out       (peer_aw_a),
+    .peer_aw_in        (peer_aw_b),
+    .peer_ar_out       (peer_ar_a),
+    .peer_ar_in        (peer_ar_b),
+    .peer_w_out        (peer_w_a),
+    .peer_w_in         (peer_w_b)
   );
 
   ddrc_copy u_copy_b (
@@ -463,7 +482,15 @@ module ddrc
     .b_space           (b_space),
     .ce_event          (ce_event_b),
     .due_event         (due_event_b),
-    .err_addr          (err_addr_b)
+    .err_addr          (err_addr_b),
+    .inject            (inject_b),
+    .inject_done       (copy_b_inject_done),
+    .peer_aw_out       (peer_aw_b),
+    .peer_aw_in        (peer_aw_a),
+    .peer_ar_out       (peer_ar_b),
+    .peer_ar_in        (peer_ar_a),
+    .peer_w_out        (peer_w_b),
+    .peer_w_in         (peer_w_a)
   );
 
   // FAULT UNIT
