@@ -139,6 +139,7 @@ module ddrc_fault
   logic      inject_cas_write;
   logic      inject_wb_valid;
   logic      inject_resp_valid;
+  logic      log_inject_done;    // points 13 to 15, in the retry log
 
   assign armed             = inject[31] & !inject_fired_q;
   assign inject_copy_b     = inject[4];
@@ -163,7 +164,7 @@ module ddrc_fault
     end
   end
 
-  assign inject_done = inject_fired_q;
+  assign inject_done = inject_fired_q | log_inject_done;
 
   // COMPARE POINTS
   // These four are single-cycle by design: the results go back into the
@@ -269,6 +270,8 @@ module ddrc_fault
   ) u_log (
     .clk              (clk),
     .rst              (rst),
+    .inject           (inject),
+    .inject_done      (log_inject_done),
     .alloc_tag        (req_tag),
     .alloc_ok         (alloc_ok),
     .two_free         (two_free),

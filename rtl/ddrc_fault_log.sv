@@ -6,6 +6,8 @@ module ddrc_fault_log
 ) (
   input  logic                 clk,
   input  logic                 rst,
+  input  logic [31:0]          inject,
+  output logic                 inject_done,
 
   // allocation
   output logic [TAG_W-1:0]     alloc_tag,
@@ -137,6 +139,63 @@ module ddrc_fault_log
   function automatic logic vote(input logic [2:0] copies);
     return (copies[0] & copies[1]) | (copies[0] & copies[2]) | (copies[1] & copies[2]);
   endfunction
+
+  // ERROR INJECTION
+  // Points 13 to 15 flip one bit as its register is loaded: the read index
+  // and the corrected entry at their next read, the slot and write bits of
+  // an entry when it is allocated. Point and bit are registered here first,
+  // so the injection register reaches these paths only through a flop.
+  localparam logic [3:0] POINT_INDEX  = 4'd13;
+  localparam logic [3:0] POINT_PIPE   = 4'd14;
+  localparam logic [3:0] POINT_SLOT   = 4'd15;
+  localparam int         INDEX_FLIP_W = TAG_W + ENTRIES;         // binary index, then the one-hot copy
+  localparam int         PIPE_FLIP_W  = $bits(breq_t) + TAG_W;   // corrected body, then its tag
+  localparam int         SLOT_FLIP_W  = WB_SLOT_W + 1;           // slot, then the write flag
+
+  logic [3:0]              inject_point_q;
+  logic [7:0]              inject_bit_q;
+  logic                    inject_taken_q;
+  logic                    inject_done_q;
+  logic                    index_load;
+  logic                    pipe_load;
+  logic                    slot_load;
+  logic                    fire_index;
+  logic                    fire_pipe;
+  logic                    fire_slot;
+  logic [INDEX_FLIP_W-1:0] index_flip;
+  logic [PIPE_FLIP_W-1:0]  pipe_flip;
+  logic [SLOT_FLIP_W-1:0]  slot_flip;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      inject_point_q <= '0;
+    end else begin
+      inject_point_q <= inject[31] ? inject[3:0] : 4'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    inject_bit_q <= inject[12:5];
+  end
+
+  assign fire_index = index_load & !inject_taken_q & (inject_point_q == POINT_INDEX);
+  assign fire_pipe  = pipe_load & !inject_taken_q & (inject_point_q == POINT_PIPE);
+  assign fire_slot  = slot_load & !inject_taken_q & (inject_point_q == POINT_SLOT);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      inject_taken_q <= 1'b0;
+      inject_done_q  <= 1'b0;
+    end else begin
+      inject_taken_q <= inject[31] && (inject_taken_q || fire_index || fire_pipe || fire_slot);
+      inject_done_q  <= fire_index | fire_pipe | fire_slot;
+    end
+  end
+
+  assign inject_done = inject_done_q;
+  assign index_flip  = {INDEX_FLIP_W{fire_index}} & (INDEX_FLIP_W'(1) << (int'(inject_bit_q) % INDEX_FLIP_W));
+  assign pipe_flip   = {PIPE_FLIP_W{fire_pipe}} & (PIPE_FLIP_W'(1) << (int'(inject_bit_q) % PIPE_FLIP_W));
+  assign slot_flip   = {SLOT_FLIP_W{fire_slot}} & (SLOT_FLIP_W'(1) << (int'(inject_bit_q) % SLOT_FLIP_W));
 
   // ENTRIES
   // The body and its check bits are written at allocation and again only by
@@ -373,11 +432,13 @@ module ddrc_fault_log
 
   assign index_next = read_req ? read_tag : scrub_next_q;
 
+  assign index_load = !step_q;
+
   always_ff @(posedge clk) begin
     if (!step_q) begin
-      index_q <= index_next;
+      index_q <= index_next ^ index_flip[TAG_W-1:0];
       for (int i = 0; i < ENTRIES; i++) begin
-        index_hot_q[i] <= (index_next == TAG_W'(i));
+        index_hot_q[i] <= (index_next == TAG_W'(i)) ^ index_flip[TAG_W+i];
       end
     end
   end
@@ -485,10 +546,12 @@ module ddrc_fault_log
     end
   end
 
+  assign pipe_load = sel_valid_q;
+
   always_ff @(posedge clk) begin
     if (sel_valid_q) begin
-      fix_tag_q    <= sel_tag_q;
-      fix_body_q   <= unpack_body(sel_body ^ flip_body);
+      fix_tag_q    <= sel_tag_q ^ pipe_flip[PIPE_FLIP_W-1 -: TAG_W];
+      fix_body_q   <= unpack_body(sel_body ^ flip_body) ^ pipe_flip[$bits(breq_t)-1:0];
       fix_live_q   <= sel_live_q;
       fix_ready_q  <= sel_ready_q;
       fix_landed_q <= sel_landed_q;
@@ -545,14 +608,17 @@ module ddrc_fault_log
   // its corrected check bits.
   logic [BODY_W-1:0]  write_body;
   logic [CHECK_W-1:0] write_check;
+  logic [BODY_W-1:0]  write_flip;
 
+  assign slot_load   = stage_valid_q;
   assign write_body  = pack_body(stage_valid_q ? stage_req_q : fix_body_q);
   assign write_check = body_check(write_body);
+  assign write_flip  = {slot_flip[WB_SLOT_W], (BODY_W - WB_SLOT_W - 1)'(0), slot_flip[WB_SLOT_W-1:0]};
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < ENTRIES; i++) begin
       if (alloc_write[i] || (scrub_write && fix_tag_q == TAG_W'(i))) begin
-        body_q[i]  <= write_body;
+        body_q[i]  <= write_body ^ write_flip;
         check_q[i] <= write_check;
       end
     end
