@@ -136,15 +136,33 @@ module ddrc_fault_log
     return request;
   endfunction
 
+  // CODE OVER THE WRITE FLAG AND WB SLOT
+  // A Hamming code of its own: bit k of {write, slot} has the k-th
+  // four-bit column with two or more ones, check bit j the unit column j.
+  localparam logic [7*4-1:0] SLOT_COLUMNS = {4'hB, 4'hA, 4'h9, 4'h7, 4'h6, 4'h5, 4'h3};
+
+  function automatic logic [3:0] slot_check(input logic [WB_SLOT_W:0] slot);
+    logic [3:0] check;
+    check = '0;
+    for (int k = 0; k <= WB_SLOT_W; k++) begin
+      if (slot[k]) begin
+        check = check ^ SLOT_COLUMNS[4*k +: 4];
+      end
+    end
+    return check;
+  endfunction
+
   function automatic logic vote(input logic [2:0] copies);
     return (copies[0] & copies[1]) | (copies[0] & copies[2]) | (copies[1] & copies[2]);
   endfunction
 
   // ERROR INJECTION
   // Points 13 to 15 flip one bit as its register is loaded: the read index
-  // and the corrected entry at their next read, the slot and write bits of
-  // an entry when it is allocated. Point and bit are registered here first,
-  // so the injection register reaches these paths only through a flop.
+  // and the corrected entry at their next read, in the first or second of
+  // their three copies as the copy bit says, and the stored slot and write
+  // bits of an entry when it is allocated. Point, copy and the bit number
+  // for each register are registered here first, so that neither the
+  // injection register nor the modulo reaches these paths.
   localparam logic [3:0] POINT_INDEX  = 4'd13;
   localparam logic [3:0] POINT_PIPE   = 4'd14;
   localparam logic [3:0] POINT_SLOT   = 4'd15;
@@ -152,19 +170,25 @@ module ddrc_fault_log
   localparam int         PIPE_FLIP_W  = $bits(breq_t) + TAG_W;   // corrected body, then its tag
   localparam int         SLOT_FLIP_W  = WB_SLOT_W + 1;           // slot, then the write flag
 
-  logic [3:0]              inject_point_q;
-  logic [7:0]              inject_bit_q;
-  logic                    inject_taken_q;
-  logic                    inject_done_q;
-  logic                    index_load;
-  logic                    pipe_load;
-  logic                    slot_load;
-  logic                    fire_index;
-  logic                    fire_pipe;
-  logic                    fire_slot;
-  logic [INDEX_FLIP_W-1:0] index_flip;
-  logic [PIPE_FLIP_W-1:0]  pipe_flip;
-  logic [SLOT_FLIP_W-1:0]  slot_flip;
+  logic [3:0]                      inject_point_q;
+  logic                            inject_copy_q;
+  logic [$clog2(INDEX_FLIP_W)-1:0] index_bit_q;
+  logic [$clog2(PIPE_FLIP_W)-1:0]  pipe_bit_q;
+  logic [$clog2(SLOT_FLIP_W)-1:0]  slot_bit_q;
+  logic                            inject_taken_q;
+  logic                            inject_done_q;
+  logic                            index_load;
+  logic                            pipe_load;
+  logic                            slot_load;
+  logic                            fire_index;
+  logic                            fire_pipe;
+  logic                            fire_slot;
+  logic [INDEX_FLIP_W-1:0]         index_mask;
+  logic [PIPE_FLIP_W-1:0]          pipe_mask;
+  logic [SLOT_FLIP_W-1:0]          slot_mask;
+  logic [2:0][INDEX_FLIP_W-1:0]    index_flip;
+  logic [2:0][PIPE_FLIP_W-1:0]     pipe_flip;
+  logic [SLOT_FLIP_W-1:0]          slot_flip;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -175,7 +199,10 @@ module ddrc_fault_log
   end
 
   always_ff @(posedge clk) begin
-    inject_bit_q <= inject[12:5];
+    inject_copy_q <= inject[4];
+    index_bit_q   <= $clog2(INDEX_FLIP_W)'(int'(inject[12:5]) % INDEX_FLIP_W);
+    pipe_bit_q    <= $clog2(PIPE_FLIP_W)'(int'(inject[12:5]) % PIPE_FLIP_W);
+    slot_bit_q    <= $clog2(SLOT_FLIP_W)'(int'(inject[12:5]) % SLOT_FLIP_W);
   end
 
   assign fire_index = index_load & !inject_taken_q & (inject_point_q == POINT_INDEX);
@@ -193,30 +220,38 @@ module ddrc_fault_log
   end
 
   assign inject_done = inject_done_q;
-  assign index_flip  = {INDEX_FLIP_W{fire_index}} & (INDEX_FLIP_W'(1) << (int'(inject_bit_q) % INDEX_FLIP_W));
-  assign pipe_flip   = {PIPE_FLIP_W{fire_pipe}} & (PIPE_FLIP_W'(1) << (int'(inject_bit_q) % PIPE_FLIP_W));
-  assign slot_flip   = {SLOT_FLIP_W{fire_slot}} & (SLOT_FLIP_W'(1) << (int'(inject_bit_q) % SLOT_FLIP_W));
+  assign index_mask  = INDEX_FLIP_W'(1) << index_bit_q;
+  assign pipe_mask   = PIPE_FLIP_W'(1) << pipe_bit_q;
+  assign slot_mask   = SLOT_FLIP_W'(1) << slot_bit_q;
+
+  assign slot_flip = {SLOT_FLIP_W{fire_slot}} & slot_mask;
+
+  for (genvar copy = 0; copy < 3; copy++) begin : g_flip
+    logic chosen;
+    assign chosen           = (copy == int'(inject_copy_q));
+    assign index_flip[copy] = {INDEX_FLIP_W{fire_index & chosen}} & index_mask;
+    assign pipe_flip[copy]  = {PIPE_FLIP_W{fire_pipe & chosen}} & pipe_mask;
+  end
 
   // ENTRIES
   // The body and its check bits are written at allocation and again only by
   // the scrubber. The state bits change on events, so they are held three
-  // times and voted every cycle instead.
-  logic [ENTRIES-1:0][BODY_W-1:0] body_q;
-  logic [ENTRIES-1:0][CHECK_W-1:0] check_q;
-  logic [ENTRIES-1:0][2:0]        live_q;
-  logic [ENTRIES-1:0][2:0]        ready_q;    // write data complete in the WB
-  logic [ENTRIES-1:0][2:0]        landed_q;   // RD data in the RX
-  logic [ENTRIES-1:0]             live;
-  logic [ENTRIES-1:0]             ready;
-  logic [ENTRIES-1:0]             landed;
+  // times and voted every cycle instead. The slot match reads the write flag
+  // and WB slot of every entry in every cycle, so they have four check bits
+  // of their own and each entry corrects them for the match.
+  logic [ENTRIES-1:0][BODY_W-1:0]       body_q;
+  logic [ENTRIES-1:0][CHECK_W-1:0]      check_q;
+  logic [ENTRIES-1:0][3:0]              slot_check_q;
+  logic [2:0][ENTRIES-1:0]              live_q;
+  logic [2:0][ENTRIES-1:0]              ready_q;       // write data complete in the WB
+  logic [2:0][ENTRIES-1:0]              landed_q;      // RD data in the RX
+  logic [ENTRIES-1:0]                   live;
+  logic [ENTRIES-1:0]                   ready;
+  logic [ENTRIES-1:0]                   landed;
 
-  always_comb begin
-    for (int i = 0; i < ENTRIES; i++) begin
-      live[i]   = vote(live_q[i]);
-      ready[i]  = vote(ready_q[i]);
-      landed[i] = vote(landed_q[i]);
-    end
-  end
+  assign live   = (live_q[0] & live_q[1]) | (live_q[0] & live_q[2]) | (live_q[1] & live_q[2]);
+  assign ready  = (ready_q[0] & ready_q[1]) | (ready_q[0] & ready_q[2]) | (ready_q[1] & ready_q[2]);
+  assign landed = (landed_q[0] & landed_q[1]) | (landed_q[0] & landed_q[2]) | (landed_q[1] & landed_q[2]);
 
   // ALLOCATION
   // A request accepted in cycle t is written at the end of t+1 from the stage
@@ -355,19 +390,30 @@ module ddrc_fault_log
   // Write data is complete once the second half is in the WB. The halves of
   // one burst are written in order, because the fault unit stops every WB
   // write from a mismatch until the flush.
-  logic [ENTRIES-1:0] ev_ready;
-  logic [ENTRIES-1:0] ev_land;
-  logic [ENTRIES-1:0] ev_free;
-  logic [ENTRIES-1:0] live_next;
-  logic [ENTRIES-1:0] ready_next;
-  logic [ENTRIES-1:0] landed_next;
-  logic [TAG_W-1:0]   landed_tag;
+  logic [ENTRIES-1:0]              ev_ready;
+  logic [ENTRIES-1:0]              ev_land;
+  logic [ENTRIES-1:0]              ev_free;
+  logic [ENTRIES-1:0]              live_next;
+  logic [ENTRIES-1:0]              ready_next;
+  logic [ENTRIES-1:0]              landed_next;
+  logic [ENTRIES-1:0][WB_SLOT_W:0] slot_fixed;
+  logic [TAG_W-1:0]                landed_tag;
 
   assign landed_tag = slot_tag;
 
   for (genvar i = 0; i < ENTRIES; i++) begin : g_event
-    assign ev_ready[i]    = wb_written & wb_written_half & (body_q[i][5:0] == wb_written_slot)
-                          & body_q[i][BODY_W-1] & live[i];
+    logic [WB_SLOT_W:0] stored;
+    logic [3:0]         slot_syndrome;
+
+    assign stored        = {body_q[i][BODY_W-1], body_q[i][WB_SLOT_W-1:0]};
+    assign slot_syndrome = slot_check(stored) ^ slot_check_q[i];
+
+    for (genvar k = 0; k <= WB_SLOT_W; k++) begin : g_bit
+      assign slot_fixed[i][k] = stored[k] ^ (slot_syndrome == SLOT_COLUMNS[4*k +: 4]);
+    end
+
+    assign ev_ready[i]    = wb_written & wb_written_half & (slot_fixed[i][WB_SLOT_W-1:0] == wb_written_slot)
+                          & slot_fixed[i][WB_SLOT_W] & live[i];
     assign ev_land[i]     = rx_landed & (landed_tag == TAG_W'(i));
     assign ev_free[i]     = (read_end & (read_end_tag == TAG_W'(i)))
                           | (wb_sent & (wb_sent_tag == TAG_W'(i)))
@@ -377,18 +423,20 @@ module ddrc_fault_log
     assign landed_next[i] = !alloc_write[i] & (landed[i] | ev_land[i]);
   end
 
-  // Keep stops synthesis from merging the three copies.
-  (* keep *)
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      live_q   <= '0;
-      ready_q  <= '0;
-      landed_q <= '0;
-    end else begin
-      for (int i = 0; i < ENTRIES; i++) begin
-        live_q[i]   <= {3{live_next[i]}};
-        ready_q[i]  <= {3{ready_next[i]}};
-        landed_q[i] <= {3{landed_next[i]}};
+  // Keep stops synthesis from merging the three copies. Yosys honours it
+  // only with one process for each copy, so every voted register below is
+  // written from a generate loop like this one.
+  for (genvar copy = 0; copy < 3; copy++) begin : g_state
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        live_q[copy]   <= '0;
+        ready_q[copy]  <= '0;
+        landed_q[copy] <= '0;
+      end else begin
+        live_q[copy]   <= live_next;
+        ready_q[copy]  <= ready_next;
+        landed_q[copy] <= landed_next;
       end
     end
   end
@@ -401,57 +449,84 @@ module ddrc_fault_log
   // word is then decoded and corrected, and a corrected scrub word is written
   // back one cycle later. The write-back is dropped when the entry was
   // allocated again meanwhile.
-  logic               step_q;       // high in the cycle that reads the word
-  logic [TAG_W-1:0]   scrub_next_q;
-  logic [TAG_W-1:0]   index_next;
-  logic [TAG_W-1:0]   index_q;
-  logic [ENTRIES-1:0] index_hot_q;  // one-hot copy that drives the read port
-  logic               index_replay_q;
-  logic               index_valid_q;
-  logic               index_stale_q;
+  //
+  // The word keeps its check bits up to the corrector. Every other register
+  // of the pipeline is held three times and voted where it is read, so that
+  // one upset can neither pick another entry nor change a replayed request.
+  logic [2:0]              step_q;
+  logic [TAG_W-1:0]        scrub_next_q;
+  logic [2:0]              index_valid_q;
+  logic [2:0]              index_replay_q;
+  logic [2:0]              index_stale_q;
+  logic [2:0][TAG_W-1:0]   index_q;
+  logic [2:0][ENTRIES-1:0] index_hot_q;    // one-hot copies of the index
+  logic                    step;           // high in the cycle that reads the word
+  logic                    index_valid;
+  logic                    index_replay;
+  logic                    index_stale;
+  logic [TAG_W-1:0]        index;
+  logic [ENTRIES-1:0]      index_hot;      // drives the read port
+  logic [TAG_W-1:0]        index_next;
+  logic [ENTRIES-1:0]      index_next_hot;
 
-  assign read_ready = !step_q;
+  assign step         = vote(step_q);
+  assign index_valid  = vote(index_valid_q);
+  assign index_replay = vote(index_replay_q);
+  assign index_stale  = vote(index_stale_q);
+  assign index        = (index_q[0] & index_q[1]) | (index_q[0] & index_q[2]) | (index_q[1] & index_q[2]);
+  assign index_hot    = (index_hot_q[0] & index_hot_q[1]) | (index_hot_q[0] & index_hot_q[2])
+                      | (index_hot_q[1] & index_hot_q[2]);
+  assign read_ready   = !step;
+  assign index_load   = !step;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      step_q         <= 1'b0;
-      scrub_next_q   <= '0;
-      index_valid_q  <= 1'b0;
-      index_replay_q <= 1'b0;
-    end else begin
-      step_q <= !step_q;
-      if (!step_q) begin
-        index_valid_q  <= 1'b1;
-        index_replay_q <= read_req;
-        if (!read_req) begin
-          scrub_next_q <= (scrub_next_q == TAG_W'(ENTRIES - 1)) ? '0 : scrub_next_q + 1'b1;
+  for (genvar copy = 0; copy < 3; copy++) begin : g_step
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        step_q[copy]         <= 1'b0;
+        index_valid_q[copy]  <= 1'b0;
+        index_replay_q[copy] <= 1'b0;
+      end else begin
+        step_q[copy] <= !step;
+        if (!step) begin
+          index_valid_q[copy]  <= 1'b1;
+          index_replay_q[copy] <= read_req;
         end
       end
     end
   end
 
-  assign index_next = read_req ? read_tag : scrub_next_q;
-
-  assign index_load = !step_q;
-
   always_ff @(posedge clk) begin
-    if (!step_q) begin
-      index_q <= index_next ^ index_flip[TAG_W-1:0];
-      for (int i = 0; i < ENTRIES; i++) begin
-        index_hot_q[i] <= (index_next == TAG_W'(i)) ^ index_flip[TAG_W+i];
-      end
+    if (rst) begin
+      scrub_next_q <= '0;
+    end else if (!step && !read_req) begin
+      scrub_next_q <= (scrub_next_q == TAG_W'(ENTRIES - 1)) ? '0 : scrub_next_q + 1'b1;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (step_q) begin
-      index_stale_q <= stage_valid_q & (stage_tag_q == index_q);
+  assign index_next = read_req ? read_tag : scrub_next_q;
+
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_index_hot
+    assign index_next_hot[i] = (index_next == TAG_W'(i));
+  end
+
+  for (genvar copy = 0; copy < 3; copy++) begin : g_index
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!step) begin
+        index_q[copy]     <= index_next ^ index_flip[copy][TAG_W-1:0];
+        index_hot_q[copy] <= index_next_hot ^ index_flip[copy][INDEX_FLIP_W-1:TAG_W];
+      end
+      if (step) begin
+        index_stale_q[copy] <= stage_valid_q & (stage_tag_q == index);
+      end
     end
   end
 
   // Read port
   // An AND-OR over the entries with the one-hot index is about half the
-  // size of a multiplexer tree on the binary index.
+  // size of a multiplexer tree on the binary index. The vote of the one-hot
+  // copies adds one gate ahead of its fanout.
   logic [WORD_W-1:0] word_read;
   logic [WORD_W-1:0] word_q;
   logic              live_read;
@@ -461,47 +536,66 @@ module ddrc_fault_log
   always_comb begin
     word_read = '0;
     for (int i = 0; i < ENTRIES; i++) begin
-      word_read = word_read | ({check_q[i], body_q[i]} & {WORD_W{index_hot_q[i]}});
+      word_read = word_read | ({check_q[i], body_q[i]} & {WORD_W{index_hot[i]}});
     end
   end
 
-  assign live_read   = |(live & index_hot_q);
-  assign ready_read  = |(ready_next & index_hot_q);
-  assign landed_read = |(landed & index_hot_q);
+  assign live_read   = |(live & index_hot);
+  assign ready_read  = |(ready_next & index_hot);
+  assign landed_read = |(landed & index_hot);
 
   always_ff @(posedge clk) begin
-    if (step_q) begin
+    if (step) begin
       word_q <= word_read;
     end
   end
 
-  logic               sel_valid_q;
-  logic               sel_replay_q;
-  logic               sel_stale_q;
-  logic [TAG_W-1:0]   sel_tag_q;
-  logic               sel_live_q;
-  logic               sel_ready_q;
-  logic               sel_landed_q;
+  // State of the entry read
+  typedef struct packed {
+    logic             stale;
+    logic [TAG_W-1:0] tag;
+    logic             live;
+    logic             ready;
+    logic             landed;
+  } sel_t;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      sel_valid_q  <= 1'b0;
-      sel_replay_q <= 1'b0;
-    end else begin
-      sel_valid_q  <= !step_q & index_valid_q;
-      sel_replay_q <= !step_q & index_valid_q & index_replay_q;
+  logic [2:0] sel_valid_q;
+  logic [2:0] sel_replay_q;
+  sel_t [2:0] sel_q;
+  logic       sel_valid;
+  logic       sel_replay;
+  sel_t       sel;
+  sel_t       sel_next;
+
+  assign sel_next.stale  = index_stale | (stage_valid_q & (stage_tag_q == index));
+  assign sel_next.tag    = index;
+  assign sel_next.live   = live_read;
+  assign sel_next.ready  = ready_read;
+  assign sel_next.landed = landed_read;
+
+  for (genvar copy = 0; copy < 3; copy++) begin : g_sel
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        sel_valid_q[copy]  <= 1'b0;
+        sel_replay_q[copy] <= 1'b0;
+      end else begin
+        sel_valid_q[copy]  <= !step & index_valid;
+        sel_replay_q[copy] <= !step & index_valid & index_replay;
+      end
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!step) begin
+        sel_q[copy] <= sel_next;
+      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!step_q) begin
-      sel_tag_q    <= index_q;
-      sel_live_q   <= live_read;
-      sel_ready_q  <= ready_read;
-      sel_landed_q <= landed_read;
-      sel_stale_q  <= index_stale_q | (stage_valid_q & (stage_tag_q == index_q));
-    end
-  end
+  assign sel_valid  = vote(sel_valid_q);
+  assign sel_replay = vote(sel_replay_q);
+  assign sel        = (sel_q[0] & sel_q[1]) | (sel_q[0] & sel_q[2]) | (sel_q[1] & sel_q[2]);
 
   // Decode and correct
   logic [BODY_W-1:0]  sel_body;
@@ -525,57 +619,75 @@ module ddrc_fault_log
 
   assign single = (|flip_body) | (|flip_check);
 
-  logic               fix_valid_q;
-  logic               fix_replay_q;
-  logic               fix_stale_q;
-  logic [TAG_W-1:0]   fix_tag_q;
-  breq_t              fix_body_q;
-  logic               fix_live_q;
-  logic               fix_ready_q;
-  logic               fix_landed_q;
-  logic               fix_ce_q;
-  logic               fix_due_q;
+  // Corrected entry
+  typedef struct packed {
+    logic             stale;
+    logic [TAG_W-1:0] tag;
+    breq_t            body;
+    logic             live;
+    logic             ready;
+    logic             landed;
+    logic             ce;
+    logic             due;
+  } fix_t;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      fix_valid_q  <= 1'b0;
-      fix_replay_q <= 1'b0;
-    end else begin
-      fix_valid_q  <= sel_valid_q;
-      fix_replay_q <= sel_replay_q;
+  logic [2:0] fix_valid_q;
+  logic [2:0] fix_replay_q;
+  fix_t [2:0] fix_q;
+  logic       fix_valid;
+  logic       fix_replay;
+  fix_t       fix;
+  fix_t       fix_next;
+
+  assign fix_next.stale  = sel.stale | (stage_valid_q & (stage_tag_q == sel.tag));
+  assign fix_next.tag    = sel.tag;
+  assign fix_next.body   = unpack_body(sel_body ^ flip_body);
+  assign fix_next.live   = sel.live;
+  assign fix_next.ready  = sel.ready;
+  assign fix_next.landed = sel.landed;
+  assign fix_next.ce     = single;
+  assign fix_next.due    = (syndrome != '0) & !single;
+  assign pipe_load       = sel_valid;
+
+  for (genvar copy = 0; copy < 3; copy++) begin : g_fix
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        fix_valid_q[copy]  <= 1'b0;
+        fix_replay_q[copy] <= 1'b0;
+      end else begin
+        fix_valid_q[copy]  <= sel_valid;
+        fix_replay_q[copy] <= sel_replay;
+      end
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (sel_valid) begin
+        fix_q[copy] <= fix_next ^ fix_t'({1'b0, pipe_flip[copy], 5'd0});
+      end
     end
   end
 
-  assign pipe_load = sel_valid_q;
+  assign fix_valid  = vote(fix_valid_q);
+  assign fix_replay = vote(fix_replay_q);
+  assign fix        = (fix_q[0] & fix_q[1]) | (fix_q[0] & fix_q[2]) | (fix_q[1] & fix_q[2]);
 
-  always_ff @(posedge clk) begin
-    if (sel_valid_q) begin
-      fix_tag_q    <= sel_tag_q ^ pipe_flip[PIPE_FLIP_W-1 -: TAG_W];
-      fix_body_q   <= unpack_body(sel_body ^ flip_body) ^ pipe_flip[$bits(breq_t)-1:0];
-      fix_live_q   <= sel_live_q;
-      fix_ready_q  <= sel_ready_q;
-      fix_landed_q <= sel_landed_q;
-      fix_stale_q  <= sel_stale_q | (stage_valid_q & (stage_tag_q == sel_tag_q));
-      fix_ce_q     <= single;
-      fix_due_q    <= (syndrome != '0) & !single;
-    end
-  end
-
-  assign read_done       = fix_valid_q & fix_replay_q;
-  assign read_done_tag   = fix_tag_q;
-  assign read_body       = fix_body_q;
-  assign read_live       = fix_live_q;
-  assign read_data_ready = fix_ready_q;
-  assign read_landed     = fix_landed_q;
-  assign read_due        = fix_due_q;
+  assign read_done       = fix_valid & fix_replay;
+  assign read_done_tag   = fix.tag;
+  assign read_body       = fix.body;
+  assign read_live       = fix.live;
+  assign read_data_ready = fix.ready;
+  assign read_landed     = fix.landed;
+  assign read_due        = fix.due;
 
   // Scrub write-back, which gives way to an allocation on the shared write
   // port. Free entries hold no body, so they are not judged.
   logic scrub_live;
   logic scrub_write;
 
-  assign scrub_live  = fix_valid_q & !fix_replay_q & !fix_stale_q & fix_live_q;
-  assign scrub_write = scrub_live & fix_ce_q & !stage_valid_q;
+  assign scrub_live  = fix_valid & !fix_replay & !fix.stale & fix.live;
+  assign scrub_write = scrub_live & fix.ce & !stage_valid_q;
   assign scrub_ce    = scrub_write;
 
   // An uncorrectable entry stays until it is allocated again, so it is
@@ -584,7 +696,7 @@ module ddrc_fault_log
   logic [TAG_W-1:0] due_tag_q;
   logic             due_new;
 
-  assign due_new   = scrub_live & fix_due_q & !(due_known_q & (due_tag_q == fix_tag_q));
+  assign due_new   = scrub_live & fix.due & !(due_known_q & (due_tag_q == fix.tag));
   assign scrub_due = due_new;
 
   always_ff @(posedge clk) begin
@@ -599,30 +711,35 @@ module ddrc_fault_log
 
   always_ff @(posedge clk) begin
     if (due_new) begin
-      due_tag_q <= fix_tag_q;
+      due_tag_q <= fix.tag;
     end
   end
 
   // WORD WRITE PORT
   // A scrub write-back packs the corrected body again, which also gives
   // its corrected check bits.
-  logic [BODY_W-1:0]  write_body;
-  logic [CHECK_W-1:0] write_check;
-  logic [BODY_W-1:0]  write_flip;
+  logic [BODY_W-1:0]      write_body;
+  logic [CHECK_W-1:0]     write_check;
+  logic [ENTRIES-1:0]     entry_write;
 
   assign slot_load   = stage_valid_q;
-  assign write_body  = pack_body(stage_valid_q ? stage_req_q : fix_body_q);
+  assign write_body  = pack_body(stage_valid_q ? stage_req_q : fix.body);
   assign write_check = body_check(write_body);
-  assign write_flip  = {slot_flip[WB_SLOT_W], (BODY_W - WB_SLOT_W - 1)'(0), slot_flip[WB_SLOT_W-1:0]};
+
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_write
+    assign entry_write[i] = alloc_write[i] | (scrub_write & (fix.tag == TAG_W'(i)));
+  end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < ENTRIES; i++) begin
-      if (alloc_write[i] || (scrub_write && fix_tag_q == TAG_W'(i))) begin
-        body_q[i]  <= write_body ^ write_flip;
-        check_q[i] <= write_check;
+      if (entry_write[i]) begin
+        body_q[i]       <= write_body ^ {slot_flip[WB_SLOT_W], (BODY_W - WB_SLOT_W - 1)'(0), slot_flip[WB_SLOT_W-1:0]};
+        check_q[i]      <= write_check;
+        slot_check_q[i] <= slot_check({write_body[BODY_W-1], write_body[WB_SLOT_W-1:0]});
       end
     end
   end
+
 
   // CHECKS
   always_ff @(posedge clk) begin
