@@ -203,7 +203,7 @@ Points 8 to 15 model a single upset in a register that one compare alone would n
      - No mismatch, no recovery, no DRAM timing violation; scrub repairs the word and sets config_corrected.
    * - 12
      - One rail of one recovery or accept control is inverted for one cycle. ``bit`` selects the control (0 flush, 1 hold, 2 stopped, 3 request accept, 4 response taken, 5 replay request) and ``copy`` the rail. Controls 0 to 2 fire in the next cycle, 3 in the next cycle that presents a request, 4 in the next cycle that presents a response, 5 in the next replayed request.
-     - One mismatch and one recovery, no visible error, no DRAM timing violation.
+     - Controls 0 and 1: one mismatch and one recovery, no visible error. Controls 2 to 5: the mismatch is detected, and because the copy on that rail has already acted alone (stopped, taken a request or a response, or queued a replay) and recovery does not resynchronize the front ends, the block stops as for a persistent fault: every outstanding request is answered with SLVERR, R bursts keep their length and RLAST, and no response after the upset carries OKAY with data that differs from the reference. For every control, no DRAM timing violation.
    * - 13
      - Bit ``bit`` of the retry log's read index is flipped at its next read.
      - At most one recovery, no visible error, no persistent fault.
