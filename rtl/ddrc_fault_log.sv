@@ -163,6 +163,10 @@ module ddrc_fault_log
   // bits of an entry when it is allocated. Point, copy and the bit number
   // for each register are registered here first, so that neither the
   // injection register nor the modulo reaches these paths.
+  //
+  // The index flip is applied where the index is read, for as long as the
+  // loaded value is held, which is what an upset in the flop does. An XOR on
+  // the load side would sit at the end of the longest path of the log.
   localparam logic [3:0] POINT_INDEX  = 4'd13;
   localparam logic [3:0] POINT_PIPE   = 4'd14;
   localparam logic [3:0] POINT_SLOT   = 4'd15;
@@ -177,6 +181,7 @@ module ddrc_fault_log
   logic [$clog2(SLOT_FLIP_W)-1:0]  slot_bit_q;
   logic                            inject_taken_q;
   logic                            inject_done_q;
+  logic                            index_flip_q;      // the index now held was flipped
   logic                            index_load;
   logic                            pipe_load;
   logic                            slot_load;
@@ -219,6 +224,14 @@ module ddrc_fault_log
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      index_flip_q <= 1'b0;
+    end else if (index_load) begin
+      index_flip_q <= fire_index;
+    end
+  end
+
   assign inject_done = inject_done_q;
   assign index_mask  = INDEX_FLIP_W'(1) << index_bit_q;
   assign pipe_mask   = PIPE_FLIP_W'(1) << pipe_bit_q;
@@ -229,7 +242,7 @@ module ddrc_fault_log
   for (genvar copy = 0; copy < 3; copy++) begin : g_flip
     logic chosen;
     assign chosen           = (copy == int'(inject_copy_q));
-    assign index_flip[copy] = {INDEX_FLIP_W{fire_index & chosen}} & index_mask;
+    assign index_flip[copy] = {INDEX_FLIP_W{index_flip_q & chosen}} & index_mask;
     assign pipe_flip[copy]  = {PIPE_FLIP_W{fire_pipe & chosen}} & pipe_mask;
   end
 
@@ -460,6 +473,8 @@ module ddrc_fault_log
   logic [2:0]              index_stale_q;
   logic [2:0][TAG_W-1:0]   index_q;
   logic [2:0][ENTRIES-1:0] index_hot_q;    // one-hot copies of the index
+  logic [2:0][TAG_W-1:0]   index_held;
+  logic [2:0][ENTRIES-1:0] index_hot_held;
   logic                    step;           // high in the cycle that reads the word
   logic                    index_valid;
   logic                    index_replay;
@@ -473,9 +488,10 @@ module ddrc_fault_log
   assign index_valid  = vote(index_valid_q);
   assign index_replay = vote(index_replay_q);
   assign index_stale  = vote(index_stale_q);
-  assign index        = (index_q[0] & index_q[1]) | (index_q[0] & index_q[2]) | (index_q[1] & index_q[2]);
-  assign index_hot    = (index_hot_q[0] & index_hot_q[1]) | (index_hot_q[0] & index_hot_q[2])
-                      | (index_hot_q[1] & index_hot_q[2]);
+  assign index        = (index_held[0] & index_held[1]) | (index_held[0] & index_held[2])
+                      | (index_held[1] & index_held[2]);
+  assign index_hot    = (index_hot_held[0] & index_hot_held[1]) | (index_hot_held[0] & index_hot_held[2])
+                      | (index_hot_held[1] & index_hot_held[2]);
   assign read_ready   = !step;
   assign index_load   = !step;
 
@@ -511,11 +527,14 @@ module ddrc_fault_log
   end
 
   for (genvar copy = 0; copy < 3; copy++) begin : g_index
+    assign index_held[copy]     = index_q[copy] ^ index_flip[copy][TAG_W-1:0];
+    assign index_hot_held[copy] = index_hot_q[copy] ^ index_flip[copy][INDEX_FLIP_W-1:TAG_W];
+
     (* keep *)
     always_ff @(posedge clk) begin
       if (!step) begin
-        index_q[copy]     <= index_next ^ index_flip[copy][TAG_W-1:0];
-        index_hot_q[copy] <= index_next_hot ^ index_flip[copy][INDEX_FLIP_W-1:TAG_W];
+        index_q[copy]     <= index_next;
+        index_hot_q[copy] <= index_next_hot;
       end
       if (step) begin
         index_stale_q[copy] <= stage_valid_q & (stage_tag_q == index);
