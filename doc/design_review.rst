@@ -133,7 +133,7 @@ These were found while the units were reworked for size and are not yet reviewed
    * - W1
      - An upset in the retry log's read index or read pipeline registers, which carry no check bits, replays a wrong entry. A one-hot index that loses its bit reads an all-zero word, which is a valid code word.
      - serious
-     - Fixed. Every register of the read pipeline, the index in both forms among them, is held three times and voted where it is read, and the word keeps its check bits up to the corrector, so one upset is corrected in place. Folding the tag into the check bits was not taken because it only detects, and an index with two bits set reads the OR of two entries, which the code need not flag. The phase bits, whose three copies synthesis had merged, are now kept apart. Covered by ``upsets`` (point 13 on the read index and point 14 on the corrected entry, each in traffic and in a replay).
+     - Fixed. Every register of the read pipeline, the read index among them, is held three times and voted where it is read, the one-hot index is decoded from the voted index, and the word keeps its check bits up to the corrector, so one upset is corrected in place. Folding the tag into the check bits was not taken because it only detects, and an index with two bits set reads the OR of two entries, which the code need not flag. The phase bits, whose three copies synthesis had merged, are now kept apart. Covered by ``upsets`` (point 13 on the read index and point 14 on the corrected entry, each in traffic and in a replay).
    * - W2
      - The WB slot match that marks write data ready reads the slot and write bits of the retry log without correction, so an upset there can release the wrong burst's data.
      - serious

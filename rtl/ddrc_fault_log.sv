@@ -165,12 +165,12 @@ module ddrc_fault_log
   // injection register nor the modulo reaches these paths.
   //
   // The index flip is applied where the index is read, for as long as the
-  // loaded value is held, which is what an upset in the flop does. An XOR on
-  // the load side would sit at the end of the longest path of the log.
+  // loaded value is held, which is what an upset in the flop does. That
+  // keeps the XOR off the index load, the longest path of the log.
   localparam logic [3:0] POINT_INDEX  = 4'd13;
   localparam logic [3:0] POINT_PIPE   = 4'd14;
   localparam logic [3:0] POINT_SLOT   = 4'd15;
-  localparam int         INDEX_FLIP_W = TAG_W + ENTRIES;         // binary index, then the one-hot copy
+  localparam int         INDEX_FLIP_W = TAG_W;
   localparam int         PIPE_FLIP_W  = $bits(breq_t) + TAG_W;   // corrected body, then its tag
   localparam int         SLOT_FLIP_W  = WB_SLOT_W + 1;           // slot, then the write flag
 
@@ -472,17 +472,13 @@ module ddrc_fault_log
   logic [2:0]              index_replay_q;
   logic [2:0]              index_stale_q;
   logic [2:0][TAG_W-1:0]   index_q;
-  logic [2:0][ENTRIES-1:0] index_hot_q;    // one-hot copies of the index
   logic [2:0][TAG_W-1:0]   index_held;
-  logic [2:0][ENTRIES-1:0] index_hot_held;
   logic                    step;           // high in the cycle that reads the word
   logic                    index_valid;
   logic                    index_replay;
   logic                    index_stale;
   logic [TAG_W-1:0]        index;
-  logic [ENTRIES-1:0]      index_hot;      // drives the read port
   logic [TAG_W-1:0]        index_next;
-  logic [ENTRIES-1:0]      index_next_hot;
 
   assign step         = vote(step_q);
   assign index_valid  = vote(index_valid_q);
@@ -490,8 +486,6 @@ module ddrc_fault_log
   assign index_stale  = vote(index_stale_q);
   assign index        = (index_held[0] & index_held[1]) | (index_held[0] & index_held[2])
                       | (index_held[1] & index_held[2]);
-  assign index_hot    = (index_hot_held[0] & index_hot_held[1]) | (index_hot_held[0] & index_hot_held[2])
-                      | (index_hot_held[1] & index_hot_held[2]);
   assign read_ready   = !step;
   assign index_load   = !step;
 
@@ -522,19 +516,13 @@ module ddrc_fault_log
 
   assign index_next = read_req ? read_tag : scrub_next_q;
 
-  for (genvar i = 0; i < ENTRIES; i++) begin : g_index_hot
-    assign index_next_hot[i] = (index_next == TAG_W'(i));
-  end
-
   for (genvar copy = 0; copy < 3; copy++) begin : g_index
-    assign index_held[copy]     = index_q[copy] ^ index_flip[copy][TAG_W-1:0];
-    assign index_hot_held[copy] = index_hot_q[copy] ^ index_flip[copy][INDEX_FLIP_W-1:TAG_W];
+    assign index_held[copy] = index_q[copy] ^ index_flip[copy];
 
     (* keep *)
     always_ff @(posedge clk) begin
       if (!step) begin
-        index_q[copy]     <= index_next;
-        index_hot_q[copy] <= index_next_hot;
+        index_q[copy] <= index_next;
       end
       if (step) begin
         index_stale_q[copy] <= stage_valid_q & (stage_tag_q == index);
@@ -543,9 +531,16 @@ module ddrc_fault_log
   end
 
   // Read port
-  // An AND-OR over the entries with the one-hot index is about half the
-  // size of a multiplexer tree on the binary index. The vote of the one-hot
-  // copies adds one gate ahead of its fanout.
+  // An AND-OR over the entries with a one-hot index is about half the size
+  // of a multiplexer tree on the binary index. The one-hot index is decoded
+  // from the voted binary one in the read cycle, which has time to spare,
+  // rather than registered three times, which would load the index path.
+  logic [ENTRIES-1:0] index_hot;   // drives the read port
+
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_index_hot
+    assign index_hot[i] = (index == TAG_W'(i));
+  end
+
   logic [WORD_W-1:0] word_read;
   logic [WORD_W-1:0] word_q;
   logic              live_read;
