@@ -131,7 +131,7 @@ Retry log
 
 ``QUEUE_DEPTH`` + 32 entries of ``breq_t`` with a phase (queued, issued, landed or merged, done), each with eight SEC-DED check bits over the entry and rewritten when a single error is found. An entry is held in 59 bits: a write carries none of the read fields and a read none of the write flags, so the two share one field, and a read's beat count (1 to 64) is held as beats - 1. Tags are allocated lowest free first. Phases advance on ``cas_issued`` (RD or WR left), ``rx_landed`` (through a slot to tag table written from ``cas_issued``, whose one read port serves a landing first and the walk over the lost reads otherwise), ``wb_written`` (merge written, for read-modify-writes), ``wb_sent`` and ``retire``. A read entry is freed when its burst's last R beat is taken; a write entry when its data is sent or it retires. ``log_space`` is high while at least two entries are free.
 
-The entries are flip-flops. Their one read port is shared by the replay and the log scrub, and is an AND-OR over the entries selected by a one-hot index, which is about half the size of a multiplexer tree on a binary index. The index is registered in binary and decoded to one-hot in the read cycle. The word is read in the cycle after the index and the state bits in the cycle after that. The word is corrected in the next cycle into the corrected entry register, which drives the replay port and the scrub write-back.
+The entries are flip-flops. Their one read port is shared by the replay and the log scrub, and is an AND-OR over the entries selected by a one-hot index, which is about half the size of a multiplexer tree on a binary index. The index is registered in binary and decoded to one-hot in the read cycle. The word is read in the cycle after the index, the state bits in the cycle after that, and the corrected entry register, which drives the replay port and the scrub write-back, is loaded one cycle later.
 
 Every register of the log that decides which entry is replayed, and with what, corrects a single upset in place:
 
@@ -142,9 +142,9 @@ Every register of the log that decides which entry is replayed, and with what, c
 
 No single upset in the log therefore needs a recovery or shows at the ports. Two errors in one entry still give ``read_due``, which stops the block when the entry is replayed and is reported once when the scrub finds it.
 
-The index load, from ``read_tag`` through the index multiplexer, is the longest path into the log, so nothing is added to it. The one-hot index used to be registered there, and three copies of it would have tripled the load on its decoder. It is now decoded from the voted binary index in the read cycle, which has time to spare. The only voter on a path out of the log is the one between the corrected entry registers and the replay port into the copies. No stage is added, so the read keeps its latency, and with it the cycle in which the data-ready bit is sampled against the copies' own data-ready events (P5).
+The index load, from ``read_tag`` through the index multiplexer, is one of the longest paths into the log, so nothing is added to it. The one-hot index is therefore not registered: three copies of it would triple the load on its decoder at the end of that path. It is decoded from the voted binary index in the read cycle, which has time to spare. The only voter on a path out of the log is the one between the corrected entry registers and the replay port into the copies. No stage is added, so the read keeps its latency, and with it the cycle in which the data-ready bit is sampled against the copies' own data-ready events (P5).
 
-Yosys keeps the copies of a voted register apart only when each copy is written by a process of its own, so every voted register is written from a generate loop over its copies and marked ``keep``. The phase bits used to be written by one process, and synthesis merged their copies into one flop per entry. The log therefore holds 628 more flops than it was synthesized with before: 148 in the read pipeline (the one-hot index register is gone), 192 slot check bits and 288 phase bits.
+Yosys keeps the copies of a voted register apart only when each copy is written by a process of its own, so every voted register is written from a generate loop over its copies and marked ``keep``. When the phase bits were written by one process, synthesis merged their three copies into one flop per entry. Against that netlist the log holds 628 more flops: 148 in the read pipeline (with no one-hot index register), 192 slot check bits and 288 phase bits.
 
 Injection points 13 to 15 flip one bit as its register is loaded. The bit number is taken modulo the width given here.
 
