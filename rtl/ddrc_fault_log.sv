@@ -166,7 +166,7 @@ module ddrc_fault_log
   //
   // The index flip is applied where the index is read, for as long as the
   // loaded value is held, which is what an upset in the flop does. That
-  // keeps the XOR off the index load, the longest path of the log.
+  // keeps the XOR off the index load, one of the longest paths into the log.
   localparam logic [3:0] POINT_INDEX  = 4'd13;
   localparam logic [3:0] POINT_PIPE   = 4'd14;
   localparam logic [3:0] POINT_SLOT   = 4'd15;
