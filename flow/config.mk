@@ -16,11 +16,21 @@ export SYNTH_BLACKBOXES    = ddrc_clock_gate
 export SDC_FILE      = $(DDRC_FLOW)/ddrc_flow.sdc
 export DDRC_FUNC_SDC = $(DDRC_ROOT)/constraints/ddrc_func.sdc
 
+# COPY ABSTRACT
+# u_copy_a and u_copy_b are two instances of the hardened ddrc_copy, whose
+# views the copy level writes. Synthesis takes the copy from its Liberty view
+# and leaves both instances as black boxes.
+export DDRC_COPY_VIEWS ?= $(DDRC_ROOT)/build/copy/views
+export DDRC_COPY_FLOORPLAN_DB ?= $(DDRC_ROOT)/build/copy/results/2_floorplan.odb
+
 # MACROS
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef \
-                         $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+                         $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
+                         $(DDRC_COPY_VIEWS)/ddrc_copy.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib \
-                         $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+                         $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
+                         $(DDRC_COPY_VIEWS)/ddrc_copy_SS.lib
+export ADDITIONAL_GDS  = $(DDRC_COPY_VIEWS)/ddrc_copy.gds
 export GDS_ALLOW_EMPTY = fake.*
 
 # LIBRARIES AND CORNERS
@@ -29,13 +39,14 @@ export GDS_ALLOW_EMPTY = fake.*
 export ASAP7_USE_VT   = RVT LVT SLVT
 export CORNER         = WC
 export CORNERS        = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export SRAM_LIBS      = $(filter %fakeregfile_64x64.lib %fakeregfile_128x64.lib,$(ADDITIONAL_LIBS))
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(DDRC_COPY_VIEWS)/ddrc_copy_SS.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(DDRC_COPY_VIEWS)/ddrc_copy_FF.lib
 
 # SYNTHESIS
 export SYNTH_SCRIPT          = $(DDRC_FLOW)/synth.tcl
 export SYNTH_HIERARCHICAL    = 1
-export SYNTH_KEEP_MODULES    = ddrc_copy ddrc_axi_port ddrc_fault ddrc_regs ddrc_dfi_out \
+export SYNTH_KEEP_MODULES    = ddrc_axi_port ddrc_fault ddrc_regs ddrc_dfi_out \
                                ddrc_deskew ddrc_wbuf ddrc_lane_rx
 export SYNTH_DONT_USE        = *_ASAP7_75t_L *_ASAP7_75t_SL
 export ADDER_MAP_FILE        =
@@ -51,19 +62,15 @@ export SKIP_REPORT_METRICS = 1
 
 # FLOORPLAN
 export DDRC_UTILIZATION  = 52
-export DDRC_ASPECT_RATIO = 2.5
+export DDRC_CORE_HEIGHT  = 144.72
+export DDRC_CHANNEL      = 12.96
 export DDRC_PIN_BAND     = 5.4
-# The copies' regions are off. At densities of 0.555 and 0.52 the legalizer
-# found no site for cells of the copies (DPL-0017), and at 0.47 the regions
-# left no room west of them. See runs/placement-2.rst.
-export DDRC_COPY_REGIONS = 0
-export DDRC_COPY_DENSITY = 0.52
 export PRE_FLOORPLAN_TCL   = $(DDRC_FLOW)/floorplan.tcl
 export FOOTPRINT_TCL       = $(DDRC_FLOW)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(DDRC_FLOW)/macros.tcl
-export POST_MACRO_PLACE_TCL = $(DDRC_FLOW)/regions.tcl
 export TAPCELL_TCL         = $(DDRC_FLOW)/tapcell.tcl
 export PDN_TCL             = $(DDRC_FLOW)/pdn.tcl
+export DDRC_M7_PITCH       = 10.8
 export MACRO_ROWS_HALO_X   = 1.08
 export MACRO_ROWS_HALO_Y   = 1.08
 export MACRO_PLACE_HALO    = 1.08 1.08

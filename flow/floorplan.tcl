@@ -1,20 +1,41 @@
 # OUTLINE
-# The core holds the cells after scan replacement and the macros at the
-# starting utilization, as a rectangle of the set aspect ratio. Its height is
-# a whole number of rows and its width a whole number of sites.
+# The core height is fixed by the stack of south band, copy A, compare
+# channel and copy B. Its width holds the whole block at the starting
+# utilization: the top's cells after scan replacement, its macros, and the
+# cells of both copies, which the copy level's floorplan gives.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
 set macro_area 0.0
+set copies 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr { double([$master getWidth]) * [$master getHeight] / $dbu / $dbu }]
-  if { [$master isBlock] } {
+  if { [$master getName] eq "ddrc_copy" } {
+    incr copies
+  } elseif { [$master isBlock] } {
     set macro_area [expr { $macro_area + $area }]
   } else {
     set cell_area [expr { $cell_area + $area }]
   }
 }
+if { $copies != 2 } {
+  utl::error FLW 902 "Expected two ddrc_copy instances, found $copies"
+}
+
+set copy_db [odb::dbDatabase_create]
+odb::read_db $copy_db $::env(DDRC_COPY_FLOORPLAN_DB)
+set copy_block [[$copy_db getChip] getBlock]
+set copy_dbu [$copy_block getDbUnitsPerMicron]
+set copy_area 0.0
+foreach inst [$copy_block getInsts] {
+  set master [$inst getMaster]
+  if { [$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP} } {
+    continue
+  }
+  set copy_area [expr { $copy_area + double([$master getWidth]) * [$master getHeight] / $copy_dbu / $copy_dbu }]
+}
+odb::dbDatabase_destroy $copy_db
 
 set site NULL
 foreach lib [[ord::get_db] getLibs] {
@@ -24,9 +45,9 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set row_height [expr { double([$site getHeight]) / $dbu }]
 set site_width [expr { double([$site getWidth]) / $dbu }]
-set core_area [expr { ($cell_area + $macro_area) / ($::env(DDRC_UTILIZATION) / 100.0) }]
-set height [expr { sqrt($core_area / $::env(DDRC_ASPECT_RATIO)) }]
-set height [expr { ceil($height / $row_height) * $row_height }]
+set used [expr { $cell_area + $macro_area + 2 * $copy_area }]
+set core_area [expr { $used / ($::env(DDRC_UTILIZATION) / 100.0) }]
+set height [expr { round($::env(DDRC_CORE_HEIGHT) / $row_height) * $row_height }]
 set width [expr { ceil($core_area / $height / $site_width) * $site_width }]
 
 # The margin is four rows, which keeps the pins clear of the first row.
@@ -36,5 +57,5 @@ set die_height [expr { $height + 2 * $margin }]
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
   [expr { $margin + $width }] [expr { $margin + $height }]]
-utl::info FLW 901 [format "Cells %.0f um2, macros %.0f um2, core %.1f x %.1f um" \
-  $cell_area $macro_area $width $height]
+utl::info FLW 901 [format "Top cells %.0f um2, macros %.0f um2, copy cells 2 x %.0f um2, core %.1f x %.1f um, die %.0f um2" \
+  $cell_area $macro_area $copy_area $width $height [expr { $die_width * $die_height }]]

@@ -40,3 +40,17 @@ foreach lane {l0 l1 ecc l2 l3} {
 
   utl::info FLW 922 [format "Lane %s macros at x %.3f um, channel %.1f um" $lane $x $channel]
 }
+
+# COPIES
+# Copy A stands on the south band at R0 with its pins facing the compare
+# channel, and copy B is mirrored about the channel (MX), so every copy pin
+# faces its twin across the channel at the same x.
+set frame [ddrc_copy_frame $block]
+set copy_a [ddrc_find_macro $block ddrc_copy u_copy_a]
+set copy_b [ddrc_find_macro $block ddrc_copy u_copy_b]
+place_macro -macro_name [$copy_a getName] \
+  -location [list [dict get $frame x] [dict get $frame y_a]] -orientation R0
+place_macro -macro_name [$copy_b getName] \
+  -location [list [dict get $frame x] [dict get $frame y_b]] -orientation MX
+utl::info FLW 923 [format "Copies at x %.3f um, band %.2f um, channel %.2f um, lane slices to %.1f um" \
+  [dict get $frame x] [dict get $frame band] [dict get $frame channel] [dict get $frame west_end]]
