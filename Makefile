@@ -8,6 +8,7 @@ SIGNOFF_JOBS ?= 12
 SIGNOFF_ARGS ?=
 
 include flow/flow.mk
+include flow/copy.mk
 include scripts/checks.mk
 
 .PHONY: all ci bench early signoff model views clean

@@ -143,9 +143,19 @@ proc ddrc_serpentine {flops band} {
 }
 
 # CHAINS
+# DDRC_SCAN_CLOCK names the core clock port and DDRC_SCAN_LANES the lane
+# clocks with a chain of their own; a hardened copy has one clock and no lanes.
+set core_clock clk_core
+if { [info exists ::env(DDRC_SCAN_CLOCK)] } {
+  set core_clock $::env(DDRC_SCAN_CLOCK)
+}
+set lane_tags {l0 l1 ecc l2 l3}
+if { [info exists ::env(DDRC_SCAN_LANES)] } {
+  set lane_tags $::env(DDRC_SCAN_LANES)
+}
 set chains {}
 set band [expr { 2 * $row_height }]
-set core_flops [lsort -integer -index 0 [dict get $members clk_core]]
+set core_flops [lsort -integer -index 0 [dict get $members $core_clock]]
 set core_chains $::env(SCAN_CHAINS_CORE)
 set total [llength $core_flops]
 for { set chain 0 } { $chain < $core_chains } { incr chain } {
@@ -154,7 +164,7 @@ for { set chain 0 } { $chain < $core_chains } { incr chain } {
   lappend chains "scan_in\[$chain\]" "scan_out\[$chain\]" \
     [ddrc_serpentine [lrange $core_flops $first $last] $band]
 }
-foreach lane {l0 l1 ecc l2 l3} {
+foreach lane $lane_tags {
   if { ![dict exists $members rclk_$lane] } {
     utl::error FLW 943 "No scan flops on rclk_$lane"
   }
@@ -162,7 +172,7 @@ foreach lane {l0 l1 ecc l2 l3} {
     [ddrc_serpentine [dict get $members rclk_$lane] $band]
 }
 foreach clock [dict keys $members] {
-  if { $clock ne "clk_core" && ![regexp {^rclk_(l0|l1|ecc|l2|l3)$} $clock] } {
+  if { $clock ne $core_clock && $clock ni [lmap lane $lane_tags { string cat rclk_ $lane }] } {
     utl::error FLW 941 "Scan flops on $clock have no chain"
   }
 }

@@ -1,0 +1,81 @@
+# COPY LEVEL
+# ddrc_copy is hardened on its own from flow/copy/config.mk into build/copy.
+COPY_BUILD   ?= $(CURDIR)/build/copy
+COPY_RESULTS := $(COPY_BUILD)/results
+COPY_CONFIG  := signoff/ddrc_copy.toml
+COPY_OUT     ?= build/signoff/copy
+COPY_SIGNOFF_JOBS ?= 8
+
+COPY_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/copy/config.mk \
+	WORK_HOME=$(COPY_BUILD) \
+	RESULTS_DIR=$(COPY_RESULTS) \
+	LOG_DIR=$(COPY_BUILD)/logs \
+	REPORTS_DIR=$(COPY_BUILD)/reports \
+	OBJECTS_DIR=$(COPY_BUILD)/objects \
+	NUM_CORES=$(FLOW_CORES) \
+	DONT_USE_CELLS="$(FLOW_DONT_USE)"
+
+.PHONY: copy-synth copy-floorplan copy-global-place copy-place copy-cts copy-grt \
+        copy-route copy-final copy-views copy-early copy-signoff copy-ci
+
+copy-synth:
+	$(COPY_ORFS) synth
+
+copy-floorplan:
+	$(COPY_ORFS) floorplan
+
+copy-global-place:
+	$(COPY_ORFS) 3_3_place_gp
+
+copy-place:
+	$(COPY_ORFS) place
+
+copy-cts:
+	$(COPY_ORFS) cts
+
+copy-grt:
+	$(COPY_ORFS) grt
+
+$(COPY_RESULTS)/5_2_route.odb: $(COPY_RESULTS)/5_1_grt.odb
+	$(COPY_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/detail_route.tcl RUN_LOG_NAME_STEM=5_2_route
+
+$(COPY_RESULTS)/5_1_grt.odb:
+	$(COPY_ORFS) grt
+
+copy-route: copy-grt $(COPY_RESULTS)/5_2_route.odb
+	$(COPY_ORFS) route
+
+copy-final:
+	$(COPY_ORFS) finish
+
+copy-early: copy-place
+	signoff run $(COPY_CONFIG) --early $(COPY_RESULTS)/3_place.odb --out $(COPY_OUT).early
+
+# CI runs the copy through global placement and the early check on it.
+copy-ci: copy-global-place
+	signoff run $(COPY_CONFIG) --early $(COPY_RESULTS)/3_3_place_gp.odb --out $(COPY_OUT).early
+
+copy-signoff: copy-final
+	signoff run $(COPY_CONFIG) -j $(COPY_SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(COPY_OUT)
+
+# COPY EDGE IN THE FLAT BLOCK
+# Times the routed flat block at copy A's pins, at SS and FF, for the port
+# budgets. The flat block's sign-off output holds its layout and extraction.
+COPY_EDGE_RUN   ?= /var/cache/coesite-build/signoff/rename
+COPY_EDGE_SYNTH ?= /var/cache/coesite-build/run1b/results/1_2_yosys.v
+COPY_EDGE_DIR   ?= $(COPY_BUILD)/edge
+
+.PHONY: copy-edge
+copy-edge:
+	mkdir -p $(COPY_EDGE_DIR)
+	flow/copy/edge_pins.py $(COPY_EDGE_RUN)/layout/final.v $(COPY_EDGE_SYNTH) u_copy_a $(COPY_EDGE_DIR)/pins.tsv
+	for corner in SS FF; do \
+	  DDRC_CORNER=$$corner DDRC_DB=$(COPY_EDGE_RUN)/layout/final.odb \
+	  DDRC_SPEF=$(COPY_EDGE_RUN)/parasitics/$$corner.spef DDRC_SDC=constraints/ddrc_func.sdc \
+	  DDRC_COPY_INSTANCE=u_copy_a DDRC_PIN_LIST=$(COPY_EDGE_DIR)/pins.tsv \
+	  DDRC_REPORT=$(COPY_EDGE_DIR)/edge_$$corner.tsv FLOW_HOME=$(FLOW_HOME) \
+	    openroad -exit -no_init -no_splash -threads $(FLOW_CORES) flow/copy/edge_timing.tcl \
+	    > $(COPY_EDGE_DIR)/edge_$$corner.log 2>&1 || exit 1; \
+	done
+	flow/copy/edge_summary.py $(COPY_EDGE_DIR)/edge_SS.tsv $(COPY_EDGE_DIR)/edge_FF.tsv > $(COPY_EDGE_DIR)/summary.tsv

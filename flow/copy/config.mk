@@ -1,0 +1,86 @@
+export DESIGN_NAME     = ddrc_copy
+export DESIGN_NICKNAME = ddrc_copy
+export PLATFORM        = asap7
+
+export DDRC_COPY_FLOW := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+export DDRC_FLOW      := $(patsubst %/,%,$(dir $(DDRC_COPY_FLOW)))
+export DDRC_ROOT      := $(patsubst %/,%,$(dir $(DDRC_FLOW)))
+
+# SOURCES
+export DDRC_DESIGN_JSON ?= $(DDRC_ROOT)/designs/ddrc_copy.json
+# The JSON's paths count from the project root, not from designs/.
+export VERILOG_FILES := $(addprefix $(DDRC_ROOT)/,$(shell python3 -c \
+  'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DDRC_DESIGN_JSON)))
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_BLACKBOXES    = ddrc_clock_gate
+
+export SDC_FILE      = $(DDRC_COPY_FLOW)/flow.sdc
+export DDRC_FUNC_SDC = $(DDRC_ROOT)/constraints/ddrc_copy_func.sdc
+
+# LIBRARIES AND CORNERS
+export ASAP7_USE_VT   = RVT LVT SLVT
+export CORNER         = WC
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+
+# SYNTHESIS
+# The copy is synthesized flat. Its three units keep their instance names
+# in the flop names (u_cmd/..., u_datapath/..., u_frontend/...).
+export SYNTH_SCRIPT          = $(DDRC_FLOW)/synth.tcl
+export SYNTH_HIERARCHICAL    = 0
+export SYNTH_KEEP_MODULES    =
+export SYNTH_DONT_USE        = *_ASAP7_75t_L *_ASAP7_75t_SL
+export ADDER_MAP_FILE        =
+export ABC_CLOCK_PERIOD_IN_PS = 1176
+export ABC_AREA              = 1
+export CLOCK_GATE_MIN_FLOPS  = 4
+
+# REPORTS
+export SKIP_REPORT_METRICS = 1
+
+# FLOORPLAN
+# The height is fixed by the top's stack of south band, two copies and
+# channel. The width follows from the synthesized area at the utilization.
+export DDRC_COPY_HEIGHT      = 58.32
+export DDRC_COPY_UTILIZATION = 60
+export PRE_FLOORPLAN_TCL = $(DDRC_COPY_FLOW)/floorplan.tcl
+export FOOTPRINT_TCL     = $(DDRC_COPY_FLOW)/pins.tcl
+export TAPCELL_TCL       = $(DDRC_FLOW)/tapcell.tcl
+export PDN_TCL           = $(DDRC_COPY_FLOW)/pdn.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+
+# POWER GRID
+export DDRC_COPY_M5_WIDTH = 0.12
+export DDRC_COPY_M5_PITCH = 10.8
+export DDRC_COPY_M6_WIDTH = 0.288
+export DDRC_COPY_M6_PITCH = 10.8
+
+# PLACEMENT
+export PLACE_DENSITY          = 0.70
+export GPL_ROUTABILITY_DRIVEN = 0
+export POST_GLOBAL_PLACE_TCL  = $(DDRC_FLOW)/scan_stitch.tcl
+export SCAN_CHAINS_CORE       = 5
+export DDRC_SCAN_CLOCK        = clk
+export DDRC_SCAN_LANES        =
+
+# CLOCK TREE
+export PRE_CTS_TCL             = $(DDRC_FLOW)/cts_pre.tcl
+export POST_CTS_TCL            = $(DDRC_COPY_FLOW)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING  = 1
+export CTS_BUF_LIST            = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+export DDRC_ICG_MAX_SINKS      = 24
+export HOLD_SLACK_MARGIN       = 15
+export TNS_END_PERCENT         = 20
+export SETUP_SLACK_MARGIN      = 0
+
+# ROUTING
+# M7 and above belong to the top, which crosses the copies on M7.
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M6
+export FASTROUTE_TCL         = $(DDRC_FLOW)/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL  = $(DDRC_FLOW)/global_route.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+export PRE_FINAL_REPORT_TCL  = $(DDRC_FLOW)/final_report.tcl

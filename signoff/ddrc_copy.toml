@@ -1,0 +1,115 @@
+include = "signoff/ddrc_copy.limits.toml"
+design = "designs/ddrc_copy.json"
+
+[vars]
+stage = "6_final"
+
+[files]
+synth = "build/copy/results/1_2_yosys.v"
+odb = "build/copy/results/$stage.odb"
+gds = "build/copy/results/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ddrc_copy_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ddrc_copy_shift.sdc"]
+
+# PORT BUDGETS
+# Derived from the flat block's routed timing at copy A's pins; see the
+# plan's copy level section. Each group keeps most of the period inside the
+# copy, and the top's budget is what is left.
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = ["rx_data"]
+input_ns = [0.03, 0.48]
+
+[[timing.port]]
+name = ["rx_data_valid", "rx_landed*", "rx_next_slot"]
+input_ns = [0.03, 0.30]
+
+[[timing.port]]
+name = ["wb_written*"]
+input_ns = [0.03, 0.25]
+
+[[timing.port]]
+name = ["wb_sent*"]
+input_ns = [0.03, 0.60]
+
+[[timing.port]]
+name = ["hold", "flush", "stopped", "phy_hold", "init_done"]
+input_ns = [0.03, 0.25]
+
+[[timing.port]]
+name = ["req_accept", "req_tag", "log_space", "replay_*", "scrub_valid", "scrub_addr"]
+input_ns = [0.03, 0.50]
+
+[[timing.port]]
+name = ["resp_taken"]
+input_ns = [0.03, 0.40]
+
+[[timing.port]]
+name = ["r_space", "b_space"]
+input_ns = [0.03, 0.30]
+
+[[timing.port]]
+name = ["aw", "aw_valid", "ar", "ar_valid", "w", "w_valid"]
+input_ns = [0.01, 0.30]
+
+[[timing.port]]
+name = ["cfg*"]
+input_ns = [0.03, 0.40]
+
+[[timing.port]]
+name = ["inject*"]
+input_ns = [0.03, 0.40]
+optional = true
+
+[[timing.port]]
+name = ["cmd", "req", "req_valid", "scrub_ready", "resp", "ce_event", "due_event", "err_addr"]
+output_ns = [0.0, 0.96]
+
+[[timing.port]]
+name = ["wb"]
+output_ns = [0.0, 0.85]
+
+[[timing.port]]
+name = ["peer_*"]
+input_ns = [0.03, 0.40]
+output_ns = [0.0, 0.90]
+optional = true
+
+[[timing.port]]
+name = ["rst"]
+modes = ["func"]
+input_ns = [0.03, 0.30]
+
+[[timing.port]]
+name = ["rst"]
+modes = ["shift"]
+input_ns = [0.03, 2.0]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.53]
+output_ns = [0.0, 0.53]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added after synthesis by the flow's own scan scripts; the RTL ties the copy's scan outputs low"
