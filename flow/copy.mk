@@ -79,3 +79,34 @@ copy-edge:
 	    > $(COPY_EDGE_DIR)/edge_$$corner.log 2>&1 || exit 1; \
 	done
 	flow/copy/edge_summary.py $(COPY_EDGE_DIR)/edge_SS.tsv $(COPY_EDGE_DIR)/edge_FF.tsv > $(COPY_EDGE_DIR)/summary.tsv
+
+# COPY VIEWS
+# LEF, Liberty at SS and FF (one session a corner), netlists, SPEF, GDS and
+# SDC of the routed copy, as the top's views target writes them.
+COPY_VIEWS_DIR  ?= build/copy/views
+COPY_VIEWS_WORK ?= build/copy/views_work
+COPY_VIEWS_DB   ?= $(COPY_RESULTS)/6_final.odb
+COPY_SPEF_DIR   ?=
+
+define copy_views_session
+	set -o pipefail; \
+	DDRC_CORNER=$(1) DDRC_LIBS="$$(cat $(COPY_VIEWS_WORK)/$(1).libs)" DDRC_DB=$(COPY_VIEWS_DB) \
+	DDRC_SDC=$(COPY_VIEWS_WORK)/ddrc_copy_func_model.sdc DDRC_SPEF_DIR=$(COPY_SPEF_DIR) \
+	DDRC_PLATFORM=$(FLOW_HOME)/platforms/asap7 DDRC_VIEWS=$(COPY_VIEWS_DIR) \
+	DDRC_SOURCES=$(COPY_VIEWS_WORK)/sources \
+	  openroad -exit -no_init -no_splash -threads $(FLOW_CORES) flow/copy/views.tcl 2>&1 | tee $(COPY_VIEWS_WORK)/$(1).log
+endef
+
+copy-views:
+	ls -l $(COPY_VIEWS_DB) $(COPY_RESULTS)/6_final.gds
+	rm -rf $(COPY_VIEWS_DIR) $(COPY_VIEWS_WORK)
+	mkdir -p $(COPY_VIEWS_DIR) $(COPY_VIEWS_WORK)
+	sed '/^set_driving_cell/d' constraints/ddrc_copy_func.sdc > $(COPY_VIEWS_WORK)/ddrc_copy_func_model.sdc
+	$(COPY_ORFS) print-SLOW_LIB_FILES | sed 's/^[^:]*: //' > $(COPY_VIEWS_WORK)/SS.libs
+	$(COPY_ORFS) print-FAST_LIB_FILES | sed 's/^[^:]*: //' > $(COPY_VIEWS_WORK)/FF.libs
+	$(call copy_views_session,SS)
+	$(call copy_views_session,FF)
+	cp constraints/ddrc_copy_func.sdc constraints/ddrc_copy_shift.sdc $(COPY_VIEWS_DIR)
+	cp $(COPY_RESULTS)/6_final.gds $(COPY_VIEWS_DIR)/ddrc_copy.gds
+	echo "ddrc_copy.gds $(COPY_RESULTS)/6_final.gds" >> $(COPY_VIEWS_WORK)/sources
+	cp $(COPY_VIEWS_WORK)/sources $(COPY_VIEWS_DIR)/manifest.txt

@@ -6,9 +6,20 @@ estimate_parasitics -placement
 
 # TIMING REPAIR
 repair_timing_helper -setup
+
+# The scan chains run by location across tree branches whose arrivals differ
+# by up to 50 ps at FF. With buffers alone the repair stopped at its cap, 5%
+# and again 10% of the cells, with 250 scan inputs still short by up to
+# 19 ps. The hold cells, which the platform bars by name together with the
+# weak cells, are allowed for this repair.
+unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
 if { [catch { repair_timing_helper -hold -max_buffer_percent 5 } message] } {
   utl::warn FLW 976 "Hold repair stopped: $message"
 }
+
+# Setup once more, for the paths that the hold cells and their legalization
+# moved.
+repair_timing_helper -setup
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
