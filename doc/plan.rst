@@ -233,3 +233,227 @@ Verification
 The testbench (``tb/``) is written from ``interface.rst`` alone. It models the PHY and the DRAM, checks every DDR5 timing rule on every command, and compares every response with the reference model (``model/ddrc_model.sv``). Its runs are ``workload``, ``latency``, ``lanes``, ``ordering``, ``partial``, ``ecc``, ``faults``, ``resets``, ``backpressure`` and ``regs``. The replay and ordering rules are model-checked with Rumur (``make model``, ``protocol_models.rst``).
 
 Sign-off is ``signoff run signoff/ddrc.toml`` with the locked limits in ``signoff/ddrc.limits.toml``. Project scripts cover what it does not measure: utilization, SLVT share, insertion delay and skew per clock, the Gray pointer report, scan shift through every chain, a four-state reset simulation in Icarus, and the copy register count.
+
+Copy level
+----------
+
+``ddrc_copy`` is hardened once and placed twice in ``ddrc``. Copy A stands at R0 above the south band with its pins on its north edge, facing the compare channel. Copy B is mirrored about the channel's centre line (MX) and has the same pins facing the channel from above. The copy holds the front end, the command unit and the datapath and no macro. It is built by its own flow (``flow/copy/config.mk``, ``make copy-synth`` to ``make copy-views``) into ``build/copy`` and signed off by ``signoff/ddrc_copy.toml`` against its own lock.
+
+Size and outline
+~~~~~~~~~~~~~~~~
+
+Synthesized alone, the copy has 56,033 cells and 7,712 um2 (11,592 flops, 554 clock gates), close to the 55,600 cells that each copy had in the flat netlist. Scan replacement brings it to 8,557 um2.
+
+- Height. The top's core is 144.7 um tall and holds the south band (about 15 um), two copies and the channel (about 12 um), which leaves at most 58.85 um a copy. We take 58.32 um, which is 216 rows. An even row count puts the same rail at the bottom and the top edge, so copy B keeps the top's rail pattern when it is mirrored.
+- Margins. The core stands two rows (0.54 um) inside the die on every side, which keeps the cells clear of the pins and of the top's wiring along the edge.
+- Width. At 60% of the core for the scan netlist, 8,557 / 0.60 / 57.24 um gives a core 249.156 um wide and a die of 250.236 x 58.320 um. That is within the plan's 255 um and leaves the top some room east of the lane slices.
+
+We chose the low end of the plan's 60 to 65% because the copy routes on five layers (M2 to M6) where the flat block had six, and because scan, port buffers, the tree and hold repair added 16% of area in the flat run.
+
+Pins
+~~~~
+
+Every pin is on the north edge, on M3 and M5 in turn, which are the vertical layers below the top's M7. The 1,920 pins are spread evenly over the core width at 0.129 um, so each layer has a pin every 0.258 um. The order follows the top's units from west to east, so that each bus meets the unit it serves with the least wire in the channel:
+
+.. list-table:: Pin groups (copy A, x in um from the west edge)
+   :header-rows: 1
+
+   * - Group
+     - Ports
+     - x
+     - Reason
+   * - read data
+     - ``rx_data``, ``rx_data_valid``, ``rx_landed*``, ``rx_next_slot``
+     - 1.1 to 43.8
+     - from the deskew and transfer registers in the lane slices at the west
+   * - write data
+     - ``wb`` out, ``wb_sent*``, ``wb_written*`` in
+     - 44.0 to 88.2
+     - to the write data compare and the WB write ports at the west
+   * - command
+     - ``cmd`` out, ``hold``, ``flush``, ``stopped``, ``phy_hold``, ``init_done``
+     - 88.3 to 104.6
+     - to the command compare and the DFI command registers at the centre
+   * - request
+     - ``req*``, ``log_space``, ``replay_*``, ``scrub_*``
+     - 104.7 to 126.7
+     - to the request compare and the retry log in the channel
+   * - clock
+     - ``clk``
+     - 125.1
+     - the middle of the edge, under the top's clock buffer on the channel's centre line
+   * - response
+     - ``resp`` out, ``resp_taken``, ``r_space``, ``b_space``
+     - 126.9 to 164.9
+     - to the response compare and the R and B registers
+   * - error reports
+     - ``ce_event``, ``due_event``, ``err_addr``
+     - 165.0 to 168.6
+     - to the fault unit's error log
+   * - AXI captures
+     - ``aw*``, ``w``, ``w_valid``, ``ar*``
+     - 168.8 to 224.8
+     - from the AXI port registers in the south band under the AXI pins
+   * - configuration
+     - ``cfg*``
+     - 224.9 to 247.5
+     - from the register port at the east end
+   * - test
+     - ``rst``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 247.6 to 249.2
+     - static or slow, placed last
+
+The flow finds the ports by pattern (``flow/copy/pins.tcl``), so a bus that is added to a group keeps its place. Peer ports between the copies (``peer_*``) form a group of their own, in which each output bit stands next to the input bit of the same name. Copy A's output then crosses the channel straight to copy B's input, because the mirror keeps the x order. A port that matches no group stops the floorplan.
+
+Port budgets
+~~~~~~~~~~~~
+
+The budgets come from the routed flat block (run-1, with its sign-off extraction), timed at copy A's pins at SS and FF (``make copy-edge``). For an input, the latest and earliest data at the copy's first loads is the top's share as the flat layout had it, and the required time there is what the copy needs. For an output, the arrival and the required time are taken at the loads outside the copy. Every figure counts from the mean clock arrival at copy A's registers (341 ps at SS, 224 ps at FF). The setup uncertainty (35 ps) is applied by the SDC on top of each budget.
+
+.. list-table:: Flat timing at copy A's pins and the budgets (ps)
+   :header-rows: 1
+
+   * - Ports
+     - Flat arrival, max (SS)
+     - Flat required, min (SS)
+     - Flat arrival, min (FF)
+     - Budget min / max
+   * - ``aw*``, ``ar*``, ``w``, ``w_valid``
+     - 291
+     - 289
+     - 11
+     - 10 / 300
+   * - ``cfg*``
+     - 363
+     - 428
+     - 37
+     - 30 / 400
+   * - ``rx_data``
+     - 474
+     - 718
+     - 34
+     - 30 / 480
+   * - ``rx_data_valid``, ``rx_landed*``, ``rx_next_slot``
+     - 370
+     - 279
+     - 82
+     - 30 / 300
+   * - ``wb_written*``
+     - 358
+     - 177
+     - 46
+     - 30 / 250
+   * - ``wb_sent*``
+     - 590
+     - 720
+     - 182
+     - 30 / 600
+   * - ``hold``, ``flush``, ``stopped``, ``phy_hold``, ``init_done``
+     - 574
+     - 158
+     - 38
+     - 30 / 250
+   * - ``req_accept``, ``req_tag``, ``log_space``, ``replay_*``, ``scrub_*``
+     - 728
+     - 475
+     - 30
+     - 30 / 500
+   * - ``resp_taken``
+     - 671
+     - 591
+     - 109
+     - 30 / 400
+   * - ``r_space``, ``b_space``
+     - 218
+     - 340
+     - 34
+     - 30 / 300
+   * - ``rst``
+     - 829
+     - 536
+     - 115
+     - 30 / 300
+   * - ``cmd``, ``req``, ``req_valid``, ``scrub_ready``, ``resp``, ``ce_event``, ``due_event``, ``err_addr`` (out)
+     - 376
+     - 135
+     - 15
+     - 0 / 960
+   * - ``wb`` (out)
+     - 404
+     - 293
+     - 18
+     - 0 / 850
+
+An input budget is the top's share of the period and the rest belongs to the copy. An output budget is the top's share after the copy's pin. We set each input budget at the flat arrival rounded up wherever the copy's own need allowed it (AXI captures, configuration, read data, ``wb_sent*``, ``r_space``). The handshake and recovery inputs arrived late in the flat layout because the fault unit drove them from logic spread over the core, and the copy needs most of the period behind them (``hold`` has to arrive by 158 ps). These get 250 to 500 ps, which the top meets by driving them from flops, as the two-rail recovery and accept controls already require. The reset comes from the top's reset synchronizer and gets 300 ps, since its fan-out tree is now inside the copy.
+
+Every copy output comes from a flop, so the copy keeps only its clock-to-output, the port buffer and the wire to the pin: 181 ps (1,176 - 35 - 960) for the command words, requests, responses and error reports, and 291 ps for the encoded write data. The top's share covers the channel wire (about 12 um), the compare and, for the command words, the cancel into the DFI command register. In the flat layout the worst of these needed 970 ps (command words) and 1,006 ps (responses) from the load, because the compares stood up to 100 um from the interleaved copies. In the channel the compares sit next to the pins, which saves more than the 10 and 46 ps that separate those figures from the budget. The encoded write data has 850 ps to the WB write ports at the west, against 848 ps that the flat layout needed.
+
+Minimum budgets follow the earliest flat arrival at FF, rounded down (10 ps for the AXI captures, 30 ps elsewhere). Outputs get a minimum of 0, so the copy never changes an output before the mean clock arrival plus the hold uncertainty, and the top's registers behind the compares repair any further hold themselves. Peer ports get 900 ps out and 400 ps in, which leaves about 60 ps of channel wire and 100 ps in reserve. Scan ports keep the top's 530 ps in ``func`` and 2 ns in ``shift``, and the reset gets 2 ns in ``shift``.
+
+Power grid
+~~~~~~~~~~
+
+M1 and M2 rails feed the rows, M5 straps gather them and M6 straps carry the current to the copy's supply pins. The M6 straps are the pins, over their full length, so the top joins them from its M7 straps wherever those cross. Nothing of the copy's grid lies above M6.
+
+Sign-off feeds the copy at its M6 pins, so the copy's 0.5% (3.5 mV at 0.7 V) covers the rails and straps alone. We measured trial grids on the placed copy with ``analyze_power_grid`` and every M6 strap as a source (``flow/copy/ir_trial.tcl``). The power was the default activity's (20.7 mW, TT), above the flat run's share per copy (7.5 mW in its cells and about 8 mW of its part of the tree, so 16 mW):
+
+.. list-table:: Trial grids on the placed copy (worst drop on VDD at 20.7 mW)
+   :header-rows: 1
+
+   * - M5 strap (width / pitch, um)
+     - M6 strap (width / pitch, um)
+     - Drop
+   * - 0.12 / 10.8
+     - 0.288 / 10.8
+     - 4.53%
+   * - 0.12 / 5.4
+     - 0.288 / 10.8
+     - 2.57%
+   * - 0.216 / 5.4
+     - 0.288 / 10.8
+     - 1.64%
+   * - 0.12 / 5.4
+     - 0.288 / 5.4
+     - 0.91%
+   * - 0.216 / 5.4
+     - 0.288 / 5.4
+     - 0.64%
+   * - 0.312 / 5.4
+     - 0.288 / 5.4
+     - 0.57%
+   * - 0.12 / 5.4
+     - 0.288 / 2.7
+     - 0.80%
+   * - 0.12 / 2.7
+     - 0.288 / 5.4
+     - 0.46%
+
+The worst spot in every trial is in the top rows above the write data pins (x 70 to 90 um), where the encoded write data flops and their port buffers stand densest. Wider M5 straps gain little there, while a closer M5 pitch shortens the rail runs to each strap. We keep M5 at 0.12 um every 2.7 um and M6 at 0.288 um every 5.4 um, which measured 0.46% (3.2 mV) at 20.7 mW, within the limit at the trial's power, which is above the flat run's share. The M5 straps take about 17% of the M5 tracks and the M6 straps about 16% of M6.
+
+Clock tree
+~~~~~~~~~~
+
+The copy builds its own tree from its clock pin with the flat flow's pre-CTS script: clock wire RC of M5, SLVT buffers, and every clock gate over 24 registers cloned by location. After the tree the registers' arrivals, which the top's tree is trimmed to, are:
+
+.. list-table:: Copy clock arrival at its registers (placement parasitics)
+   :header-rows: 1
+
+   * - Corner
+     - Mean (ps)
+     - Latest (ps)
+     - Skew (ps)
+   * - SS
+     - 251.6
+     - 272.8
+     - 53.0
+   * - FF
+     - 162.5
+     - 182.3
+     - 42.9
+
+The insertion is about 250 ps rather than the estimated 180 ps, so the top has about 77 ps at SS from its ``clk_core`` pin to the copies' clock pins within 350 ps. The budgets in the copy's SDC count from the mean arrival, which makes them independent of the exact figure. The scan chains run by location across the tree's branches, and the hold repair after the tree may use the hold cells (``HB*xp67``) for them, which the flat flow leaves barred.
+
+Checks
+~~~~~~
+
+CI runs the copy through global placement and the early check on it (``make copy-ci``), which holds the copy's SDC to its limits in both modes. The full copy flow and its sign-off (``make copy-signoff``) run outside CI, ahead of the top's tree, because the top's clock and timing views come from the routed copy.

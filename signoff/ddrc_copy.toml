@@ -113,3 +113,9 @@ hold = { scan_en = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added after synthesis by the flow's own scan scripts; the RTL ties the copy's scan outputs low"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the copy has no reset synchronizer or clock mux to bypass in test; the port is declared so that the copy's ports match the top's instance"

@@ -58,7 +58,11 @@ export DDRC_COPY_M6_WIDTH = 0.288
 export DDRC_COPY_M6_PITCH = 5.4
 
 # PLACEMENT
-export PLACE_DENSITY          = 0.70
+# At 0.70 the placer left the south corners near 12% and packed the rest
+# to 73%, which the tree and hold repair raised to 96% under the AXI write
+# data pins, and global routing kept overflow at the centre after 30
+# rounds. At 0.62 the cells spread to 46 to 68% of each 25 um tile.
+export PLACE_DENSITY          = 0.62
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL  = $(DDRC_FLOW)/scan_stitch.tcl
 export SCAN_CHAINS_CORE       = 5
@@ -80,7 +84,7 @@ export SETUP_SLACK_MARGIN      = 0
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M6
 export FASTROUTE_TCL         = $(DDRC_FLOW)/fastroute.tcl
-export PRE_GLOBAL_ROUTE_TCL  = $(DDRC_FLOW)/global_route.tcl
+export PRE_GLOBAL_ROUTE_TCL  = $(DDRC_COPY_FLOW)/global_route.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export PRE_FINAL_REPORT_TCL  = $(DDRC_FLOW)/final_report.tcl
