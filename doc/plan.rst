@@ -248,7 +248,7 @@ Synthesized alone, the copy has 56,033 cells and 7,712 um2 (11,592 flops, 554 cl
 - Margins. The core stands two rows (0.54 um) inside the die on every side, which keeps the cells clear of the pins and of the top's wiring along the edge.
 - Width. At 60% of the core for the scan netlist, 8,557 / 0.60 / 57.24 um gives a core 249.156 um wide and a die of 250.236 x 58.320 um. That is within the plan's 255 um and leaves the top some room east of the lane slices.
 
-We chose the low end of the plan's 60 to 65% because the copy routes on five layers (M2 to M6) where the flat block had six, and because scan, port buffers, the tree and hold repair added 16% of area in the flat run.
+We chose the low end of the plan's 60 to 65% because the copy routes on five layers (M2 to M6) where the flat block had six, and because scan, port buffers, the tree and hold repair added 16% of area in the flat run. In the copy they took it from 61.1% after placement (57,268 cells) to 70.6% after the tree (63,996 cells), of which the tree's buffers and dummy loads take 6.7 points and the hold cells 2.2. The placer's target density is 0.62, so that the cells spread over the whole core. Global routing keeps 45% of M2 and 30% of M3 in reserve for pin access and the pin edge, and 10% of M4 to M6.
 
 Pins
 ~~~~
@@ -428,7 +428,7 @@ Sign-off feeds the copy at its M6 pins, so the copy's 0.5% (3.5 mV at 0.7 V) cov
      - 0.288 / 5.4
      - 0.46%
 
-The worst spot in every trial is in the top rows above the write data pins (x 70 to 90 um), where the encoded write data flops and their port buffers stand densest. Wider M5 straps gain little there, while a closer M5 pitch shortens the rail runs to each strap. We keep M5 at 0.12 um every 2.7 um and M6 at 0.288 um every 5.4 um, which measured 0.46% (3.2 mV) at 20.7 mW, within the limit at the trial's power, which is above the flat run's share. The M5 straps take about 17% of the M5 tracks and the M6 straps about 16% of M6.
+The worst spot in every trial is in the top rows above the write data pins (x 70 to 90 um), where the encoded write data flops and their port buffers stand densest. Wider M5 straps gain little there, while a closer M5 pitch shortens the rail runs to each strap. We keep M5 at 0.12 um every 2.7 um and M6 at 0.288 um every 5.4 um, which measured 0.46% (3.2 mV) at 20.7 mW. That is within the limit at a power above the flat run's share. With the pins, the grid takes 25% of the M5 tracks and 23% of M6 in the global router's count.
 
 Clock tree
 ~~~~~~~~~~
@@ -443,15 +443,15 @@ The copy builds its own tree from its clock pin with the flat flow's pre-CTS scr
      - Latest (ps)
      - Skew (ps)
    * - SS
-     - 251.6
-     - 272.8
-     - 53.0
+     - 268.0
+     - 288.6
+     - 63.7
    * - FF
-     - 162.5
-     - 182.3
-     - 42.9
+     - 172.7
+     - 187.4
+     - 44.1
 
-The insertion is about 250 ps rather than the estimated 180 ps, so the top has about 77 ps at SS from its ``clk_core`` pin to the copies' clock pins within 350 ps. The budgets in the copy's SDC count from the mean arrival, which makes them independent of the exact figure. The scan chains run by location across the tree's branches, and the hold repair after the tree may use the hold cells (``HB*xp67``) for them, which the flat flow leaves barred.
+The insertion is about 270 ps rather than the estimated 180 ps, so the top has about 60 ps at SS from its ``clk_core`` pin to the copies' clock pins within 350 ps. The budgets in the copy's SDC count from the mean arrival, which makes them independent of the exact figure. The scan chains run by location across the tree's branches, and the hold repair after the tree may use the hold cells (``HB*xp67``) for them, which the flat flow leaves barred.
 
 Checks
 ~~~~~~

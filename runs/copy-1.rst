@@ -32,7 +32,7 @@ Placement is the same with either grid (same WNS and TNS to the picosecond), bec
 Clock tree
 ----------
 
-The copy's tree uses the flat flow's pre-CTS script (M5 wire RC, clock gates split over 24 sinks, SLVT buffers). Arrivals at the 11,592 registers after the tree:
+The copy's tree uses the flat flow's pre-CTS script (M5 wire RC, clock gates split over 24 sinks, SLVT buffers). Arrivals at the 11,592 registers after the tree, on the first placement (target density 0.70):
 
 .. list-table::
    :header-rows: 1
@@ -47,7 +47,7 @@ The copy's tree uses the flat flow's pre-CTS script (M5 wire RC, clock gates spl
      - 267.4 / 297.9 / 60.9
      - 172.5 / 192.8 / 42.4
 
-The split saves 25 ps of the latest arrival. The copy's insertion is therefore about 250 ps at SS rather than the 180 ps that the plan estimated, which leaves the top about 77 ps from its ``clk_core`` pin to the copy's clock pin within the 350 ps limit.
+The split saves 25 ps of the latest arrival. The copy's insertion is therefore about 250 ps at SS rather than the 180 ps that the plan estimated. The builder makes a tree of its own under each of the 794 gated clocks, with three buffers even for eight registers, so the tree has 2,741 buffers and 579 dummy loads (955 um2, 6.7% of the core).
 
 Hold repair after the tree stopped at its cap in every attempt. The failing endpoints were scan inputs (SI) whose neighbours in the chain hang on another tree branch, up to 50 ps earlier at FF:
 
@@ -76,5 +76,7 @@ Hold repair after the tree stopped at its cap in every attempt. The failing endp
      - -83.7 ps / -0.41 ns
 
 The hold cells (``HB*xp67``) are barred by the platform's ``*xp*`` pattern with the weak cells, and the copy's post-CTS script frees them for the hold repair alone. The worst setup path after it runs from ``u_frontend/u_wstage/plan_valid`` into the write data encoder (``u_datapath/wb[296]``) and is launched 47 ps later than it is captured. Setup repair does not mend it. Utilization grew from 61.1% at placement (57,331 cells) to 70.6% after the tree (64,047 cells).
+
+The placement that went on to routing (``copy-2.rst``) spreads the cells at a target density of 0.62. Its tree came out at 268.0 / 288.6 / 63.7 ps at SS and 172.7 / 187.4 / 44.1 ps at FF (mean, latest, skew), with setup -25.3 ps (TNS -0.22 ns) and hold +3.8 ps after the tree's repair. The top has about 60 ps at SS from its ``clk_core`` pin to the copy's clock pin within 350 ps.
 
 Not checked at this stage: routing, extraction and the sign-off run.
