@@ -16,7 +16,7 @@ Two things together. The placer packed the cells unevenly: at 0.70 the 25 um til
 Fix
 ---
 
-- Target density 0.62 (``flow/copy/config.mk``). The tiles now range from 46% to 68% after placement and 47% to 93% after the tree. The tree and its repair also came out better (``copy-1.rst``).
+- Target density 0.62 (``flow/copy/config.mk``). The tiles now range from 46% to 68% after placement and 47% to 93% after the tree. The tree and its repair also came out better (``copy-1.rst``). ``copy-2.png`` shows the placement after the tree: the command unit (red) in the south-east, the datapath (blue) under the west pins, the front end (green) elsewhere, the tree's buffers white and the hold cells orange.
 - The copy's own adjustments (``flow/copy/global_route.tcl``): M2 0.45, M3 0.3, M4 to M6 0.1.
 
 Trials, all from the same synthesis and floorplan:
