@@ -24,9 +24,11 @@ export DDRC_COPY_VIEWS ?= $(DDRC_ROOT)/build/copy/views
 export DDRC_COPY_FLOORPLAN_DB ?= $(DDRC_ROOT)/build/copy/results/2_floorplan.odb
 
 # MACROS
+# The top reads a run-time copy of the copy's abstract (flow/copy_lef.py).
+export DDRC_COPY_TOP_LEF ?= $(OBJECTS_DIR)/ddrc_copy_top.lef
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef \
                          $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
-                         $(DDRC_COPY_VIEWS)/ddrc_copy.lef
+                         $(DDRC_COPY_TOP_LEF)
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
                          $(DDRC_COPY_VIEWS)/ddrc_copy_SS.lib
@@ -82,7 +84,8 @@ export PLACE_DENSITY          = 0.62
 # converged placement of the same netlist had no overflow at 30% usage.
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL  = $(DDRC_FLOW)/scan_stitch.tcl
-export SCAN_CHAINS_CORE       = 16
+export SCAN_CHAINS_CORE       = 6
+export DDRC_SCAN_FIRST        = 10
 
 # CLOCK TREE
 export PRE_CTS_TCL             = $(DDRC_FLOW)/cts_pre.tcl
@@ -92,6 +95,13 @@ export SKIP_CTS_REPAIR_TIMING  = 1
 # at SS against LVT, with the gates split (runs/cts-2.rst).
 export CTS_BUF_LIST            = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
 export DDRC_ICG_MAX_SINKS      = 24
+# The copies' clock branch: one driver on the channel's centre line and
+# delay buffers ahead of it up to the copy's own insertion at SS, in ps, from
+# the copy level's tree.
+export DDRC_COPY_CLOCK_BUFFER     = BUFx16f_ASAP7_75t_SL
+export DDRC_COPY_CLOCK_DELAY      = BUFx4_ASAP7_75t_SL
+export DDRC_COPY_CLOCK_MAX_DELAYS = 12
+export DDRC_COPY_INSERTION        = 180
 export HOLD_SLACK_MARGIN       = 15
 # Setup repair after the tree stops at the worst fifth of the failing
 # endpoints, which bounds its run time while the RTL still misses the clock.

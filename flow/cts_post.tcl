@@ -91,6 +91,14 @@ foreach inst [$block getInsts] {
   }
 }
 
+# COPY CLOCK
+# Both copies' clock pins hang on one buffer on the compare channel's centre
+# line, between the two pins. A chain of buffers from the clock port ahead of
+# it brings the pins to the top registers' mean arrival less the copy's own
+# insertion (DDRC_COPY_INSERTION, from the copy level's tree), so that the
+# registers inside the copies are clocked with the top's.
+source $::env(DDRC_FLOW)/copy_clock.tcl
+
 # CONSTRAINTS AFTER THE TREE
 # Port budgets count from the mean clock arrival, which exists only now.
 set ::clock_tree_built 1

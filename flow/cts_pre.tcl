@@ -4,17 +4,21 @@
 set_wire_rc -clock -layer M5
 
 # MACRO CLOCK PINS
-# The tree builder would put the register file macros on a tree of their own
-# and clock them well before the flops. Their clock pins leave the net here
-# and join the register tree after it is built. Each pin keeps the name of
+# The tree builder would put the register file macros and the copies on a
+# tree of their own and clock them well before the flops. Their clock pins
+# leave the net here; the register files join the register tree after it is
+# built, and the copies get a branch of their own. Each pin keeps the name of
 # its net's driver in a property, since the tree builder may rename the net.
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
   if { ![[$inst getMaster] isBlock] } {
     continue
   }
-  foreach pin {wclk rclk} {
+  foreach pin {wclk rclk clk} {
     set iterm [$inst findITerm $pin]
+    if { $iterm eq "NULL" } {
+      continue
+    }
     set net [$iterm getNet]
     if { $net eq "NULL" } {
       continue

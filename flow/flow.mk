@@ -7,7 +7,15 @@ FLOW_CORES ?= 8
 # DFFHQx4 has no scan twin, so every flop must map to DFFHQN.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
+# The copy's views, from the copy level (flow/copy.mk), and the top's
+# run-time copy of its abstract.
+DDRC_COPY_VIEWS ?= $(CURDIR)/build/copy/views
+DDRC_COPY_FLOORPLAN_DB ?= $(CURDIR)/build/copy/results/2_floorplan.odb
+COPY_TOP_LEF := $(FLOW_BUILD)/objects/ddrc_copy_top.lef
+
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+	DDRC_COPY_VIEWS=$(DDRC_COPY_VIEWS) \
+	DDRC_COPY_FLOORPLAN_DB=$(DDRC_COPY_FLOORPLAN_DB) \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(FLOW_BUILD) \
 	RESULTS_DIR=$(FLOW_RESULTS) \
@@ -19,22 +27,26 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 
 .PHONY: synth floorplan global_place place cts grt route final check_floorplan
 
-synth:
+$(COPY_TOP_LEF): $(DDRC_COPY_VIEWS)/ddrc_copy.lef flow/copy_lef.py
+	mkdir -p $(dir $@)
+	python3 flow/copy_lef.py $< $@
+
+synth: $(COPY_TOP_LEF)
 	$(ORFS) synth
 
-floorplan:
+floorplan: $(COPY_TOP_LEF)
 	$(ORFS) floorplan
 
-global_place:
+global_place: $(COPY_TOP_LEF)
 	$(ORFS) 3_3_place_gp
 
-place:
+place: $(COPY_TOP_LEF)
 	$(ORFS) place
 
-cts:
+cts: $(COPY_TOP_LEF)
 	$(ORFS) cts
 
-grt:
+grt: $(COPY_TOP_LEF)
 	$(ORFS) grt
 
 # Detailed routing runs the project's own script (flow/detail_route.tcl);

@@ -52,5 +52,13 @@ place_macro -macro_name [$copy_a getName] \
   -location [list [dict get $frame x] [dict get $frame y_a]] -orientation R0
 place_macro -macro_name [$copy_b getName] \
   -location [list [dict get $frame x] [dict get $frame y_b]] -orientation MX
+
+# The copies' own M6 wires and straps lie under this obstruction, which
+# stands in for the M6 obstruction that the top's copy of the abstract drops.
+set m6 [[[ord::get_db] getTech] findLayer M6]
+foreach copy [list $copy_a $copy_b] {
+  set box [$copy getBBox]
+  odb::dbObstruction_create $block $m6 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
 utl::info FLW 923 [format "Copies at x %.3f um, band %.2f um, channel %.2f um, lane slices to %.1f um" \
   [dict get $frame x] [dict get $frame band] [dict get $frame channel] [dict get $frame west_end]]

@@ -157,11 +157,18 @@ set chains {}
 set band [expr { 2 * $row_height }]
 set core_flops [lsort -integer -index 0 [dict get $members $core_clock]]
 set core_chains $::env(SCAN_CHAINS_CORE)
+# The top's own core chains follow the copies' chains on the scan ports, so
+# DDRC_SCAN_FIRST names the port of its first chain.
+set first_port 0
+if { [info exists ::env(DDRC_SCAN_FIRST)] } {
+  set first_port $::env(DDRC_SCAN_FIRST)
+}
 set total [llength $core_flops]
 for { set chain 0 } { $chain < $core_chains } { incr chain } {
   set first [expr { $chain * $total / $core_chains }]
   set last [expr { ($chain + 1) * $total / $core_chains - 1 }]
-  lappend chains "scan_in\[$chain\]" "scan_out\[$chain\]" \
+  set port [expr { $first_port + $chain }]
+  lappend chains "scan_in\[$port\]" "scan_out\[$port\]" \
     [ddrc_serpentine [lrange $core_flops $first $last] $band]
 }
 foreach lane $lane_tags {
