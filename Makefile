@@ -11,7 +11,7 @@ include flow/flow.mk
 include flow/copy.mk
 include scripts/checks.mk
 
-.PHONY: all ci bench early signoff model views clean
+.PHONY: all ci ci-top bench early signoff model views clean
 
 all: final views
 
@@ -19,11 +19,19 @@ all: final views
 bench:
 	signoff run $(SIGNOFF_CFG) --only lock,design,bench,coverage,mutants --out $(OUT)/bench
 
-# CI stops after detailed placement
-early: place
-	signoff run $(SIGNOFF_CFG) --early $(FLOW_RESULTS)/3_place.odb --out $(OUT)/early
+# CI
+# The copy through global placement, its placed abstract, and the top on that
+# abstract through global placement; the early checks and the floorplan
+# checks of both levels.
+CI_COPY_VIEWS := $(CURDIR)/build/copy/abstract
 
-ci: bench early check_floorplan
+early: global_place
+	signoff run $(SIGNOFF_CFG) --early $(FLOW_RESULTS)/3_3_place_gp.odb --out $(OUT)/early
+
+ci-top: copy-abstract
+	$(MAKE) --no-print-directory early check_floorplan DDRC_COPY_VIEWS=$(CI_COPY_VIEWS)
+
+ci: bench copy-ci copy-check-floorplan ci-top
 
 # FULL SIGN-OFF
 signoff: final
@@ -36,7 +44,7 @@ model:
 	scripts/run_models.sh
 
 clean:
-	rm -rf build/flow build/signoff $(VIEWS_DIR) $(VIEWS_WORK)
+	rm -rf build/flow build/copy build/signoff $(VIEWS_DIR) $(VIEWS_WORK)
 
 # HAND-OFF VIEWS
 # VIEWS_UNROUTED=1 accepts a database without wires for a trial: its Liberty

@@ -31,7 +31,7 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef \
                          $(DDRC_COPY_TOP_LEF)
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
-                         $(DDRC_COPY_VIEWS)/ddrc_copy_SS.lib
+                         $(DDRC_COPY_VIEWS)/ddrc_copy_ss.lib
 export ADDITIONAL_GDS  = $(DDRC_COPY_VIEWS)/ddrc_copy.gds
 export GDS_ALLOW_EMPTY = fake.*
 
@@ -42,8 +42,8 @@ export ASAP7_USE_VT   = RVT LVT SLVT
 export CORNER         = WC
 export CORNERS        = slow fast
 export SRAM_LIBS      = $(filter %fakeregfile_64x64.lib %fakeregfile_128x64.lib,$(ADDITIONAL_LIBS))
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(DDRC_COPY_VIEWS)/ddrc_copy_SS.lib
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(DDRC_COPY_VIEWS)/ddrc_copy_FF.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(DDRC_COPY_VIEWS)/ddrc_copy_ss.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(DDRC_COPY_VIEWS)/ddrc_copy_ff.lib
 
 # SYNTHESIS
 export SYNTH_SCRIPT          = $(DDRC_FLOW)/synth.tcl

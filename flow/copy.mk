@@ -52,6 +52,12 @@ copy-final:
 copy-early: copy-place
 	signoff run $(COPY_CONFIG) --early $(COPY_RESULTS)/3_place.odb --out $(COPY_OUT).early
 
+# Floorplan and scan targets of the copy, on its legalized placement.
+.PHONY: copy-check-floorplan
+copy-check-floorplan: copy-place
+	DDRC_PLACED=$(COPY_RESULTS)/3_place.odb DDRC_LEVEL=copy DDRC_FLOW_CONFIG=flow/copy/config.mk \
+	  openroad -exit -no_init -no_splash -threads 4 scripts/check_floorplan.tcl
+
 # CI runs the copy through global placement and the early check on it.
 copy-ci: copy-global-place
 	signoff run $(COPY_CONFIG) --early $(COPY_RESULTS)/3_3_place_gp.odb --out $(COPY_OUT).early
@@ -81,7 +87,7 @@ copy-edge:
 	flow/copy/edge_summary.py $(COPY_EDGE_DIR)/edge_SS.tsv $(COPY_EDGE_DIR)/edge_FF.tsv > $(COPY_EDGE_DIR)/summary.tsv
 
 # COPY VIEWS
-# LEF, Liberty at SS and FF (one session a corner), netlists, SPEF, GDS and
+# LEF, Liberty at SS, TT and FF (one session a corner), netlists, SPEF, GDS and
 # SDC of the routed copy, as the top's views target writes them.
 COPY_VIEWS_DIR  ?= build/copy/views
 COPY_VIEWS_WORK ?= build/copy/views_work
@@ -104,9 +110,40 @@ copy-views:
 	sed '/^set_driving_cell/d' constraints/ddrc_copy_func.sdc > $(COPY_VIEWS_WORK)/ddrc_copy_func_model.sdc
 	$(COPY_ORFS) print-SLOW_LIB_FILES | sed 's/^[^:]*: //' > $(COPY_VIEWS_WORK)/SS.libs
 	$(COPY_ORFS) print-FAST_LIB_FILES | sed 's/^[^:]*: //' > $(COPY_VIEWS_WORK)/FF.libs
+	sed 's/_SS_/_TT_/g' $(COPY_VIEWS_WORK)/SS.libs > $(COPY_VIEWS_WORK)/TT.libs
 	$(call copy_views_session,SS)
+	$(call copy_views_session,TT)
 	$(call copy_views_session,FF)
 	cp constraints/ddrc_copy_func.sdc constraints/ddrc_copy_shift.sdc $(COPY_VIEWS_DIR)
 	cp $(COPY_RESULTS)/6_final.gds $(COPY_VIEWS_DIR)/ddrc_copy.gds
 	echo "ddrc_copy.gds $(COPY_RESULTS)/6_final.gds" >> $(COPY_VIEWS_WORK)/sources
 	cp $(COPY_VIEWS_WORK)/sources $(COPY_VIEWS_DIR)/manifest.txt
+
+# PLACED ABSTRACT
+# LEF and Liberty of the globally placed copy, on placement estimates, so
+# that the top can be floorplanned and placed before the copy is routed (CI).
+COPY_ABSTRACT_DIR  ?= build/copy/abstract
+COPY_ABSTRACT_WORK ?= build/copy/abstract_work
+COPY_ABSTRACT_DB   ?= $(COPY_RESULTS)/3_3_place_gp.odb
+
+define copy_abstract_session
+	set -o pipefail; \
+	DDRC_CORNER=$(1) DDRC_LIBS="$$(cat $(COPY_ABSTRACT_WORK)/$(1).libs)" DDRC_DB=$(COPY_ABSTRACT_DB) \
+	DDRC_SDC=$(COPY_ABSTRACT_WORK)/ddrc_copy_func_model.sdc DDRC_SPEF_DIR= DDRC_UNROUTED=1 \
+	DDRC_PLATFORM=$(FLOW_HOME)/platforms/asap7 DDRC_VIEWS=$(COPY_ABSTRACT_DIR) \
+	DDRC_SOURCES=$(COPY_ABSTRACT_WORK)/sources \
+	  openroad -exit -no_init -no_splash -threads $(FLOW_CORES) flow/copy/views.tcl 2>&1 | tee $(COPY_ABSTRACT_WORK)/$(1).log
+endef
+
+.PHONY: copy-abstract
+copy-abstract: copy-global-place
+	rm -rf $(COPY_ABSTRACT_DIR) $(COPY_ABSTRACT_WORK)
+	mkdir -p $(COPY_ABSTRACT_DIR) $(COPY_ABSTRACT_WORK)
+	sed '/^set_driving_cell/d' constraints/ddrc_copy_func.sdc > $(COPY_ABSTRACT_WORK)/ddrc_copy_func_model.sdc
+	$(COPY_ORFS) print-SLOW_LIB_FILES | sed 's/^[^:]*: //' > $(COPY_ABSTRACT_WORK)/SS.libs
+	$(COPY_ORFS) print-FAST_LIB_FILES | sed 's/^[^:]*: //' > $(COPY_ABSTRACT_WORK)/FF.libs
+	sed 's/_SS_/_TT_/g' $(COPY_ABSTRACT_WORK)/SS.libs > $(COPY_ABSTRACT_WORK)/TT.libs
+	$(call copy_abstract_session,SS)
+	$(call copy_abstract_session,TT)
+	$(call copy_abstract_session,FF)
+	cp $(COPY_ABSTRACT_WORK)/sources $(COPY_ABSTRACT_DIR)/manifest.txt

@@ -71,5 +71,6 @@ final:
 
 # Floorplan and scan targets, on the legalized placement.
 check_floorplan: place
-	DDRC_PLACED=$(FLOW_RESULTS)/3_place.odb \
+	DDRC_PLACED=$(FLOW_RESULTS)/3_place.odb DDRC_LEVEL=top \
+	DDRC_COPY_FLOORPLAN_DB=$(DDRC_COPY_FLOORPLAN_DB) \
 	  openroad -exit -no_init -no_splash -threads 4 scripts/check_floorplan.tcl

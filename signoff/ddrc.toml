@@ -5,6 +5,8 @@ patience = 4
 
 [vars]
 stage = "6_final"
+# The copy's views: the routed copy's, or its placed abstract in CI.
+copy_views = "build/copy/views"
 
 [files]
 synth = "build/flow/results/1_2_yosys.v"
@@ -18,6 +20,15 @@ sdc = ["constraints/ddrc_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/ddrc_shift.sdc"]
+
+# HARDENED COPY
+# Both copies are instances of the one ddrc_copy abstract. Its RTL stays in
+# design.json and the bench tests it where it stands.
+[[macro]]
+name = "ddrc_copy"
+lef = "$copy_views/ddrc_copy.lef"
+gds = "$copy_views/ddrc_copy.gds"
+lib = { slow = "$copy_views/ddrc_copy_ss.lib", typical = "$copy_views/ddrc_copy_tt.lib", fast = "$copy_views/ddrc_copy_ff.lib" }
 
 [[macro]]
 name = "fakeregfile_64x64"

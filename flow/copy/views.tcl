@@ -24,8 +24,15 @@ read_sdc $::env(DDRC_SDC)
 set_propagated_clock [all_clocks]
 
 # PARASITICS
+# A placed abstract, which the top may use before the copy is routed, rests
+# on placement estimates and gets no SPEF.
 set spef $views/ddrc_copy_$suffix.spef
-if { $::env(DDRC_SPEF_DIR) ne "" } {
+set unrouted [expr { [info exists ::env(DDRC_UNROUTED)] && $::env(DDRC_UNROUTED) }]
+if { $unrouted } {
+  source $platform/setRC.tcl
+  estimate_parasitics -placement
+  set parasitics "placement estimates"
+} elseif { $::env(DDRC_SPEF_DIR) ne "" } {
   set signoff_spef $::env(DDRC_SPEF_DIR)/$corner.spef
   file copy -force $signoff_spef $spef
   set divider /
@@ -41,8 +48,10 @@ if { $::env(DDRC_SPEF_DIR) ne "" } {
   read_spef $spef
   set parasitics "OpenRCX with the platform rules"
 }
-report_parasitic_annotation
-puts $sources "ddrc_copy_$suffix.spef $::env(DDRC_DB), $parasitics"
+if { !$unrouted } {
+  report_parasitic_annotation
+  puts $sources "ddrc_copy_$suffix.spef $::env(DDRC_DB), $parasitics"
+}
 
 # TIMING MODEL
 write_timing_model -library_name ddrc_copy_$suffix $views/ddrc_copy_$suffix.lib
@@ -50,7 +59,10 @@ puts $sources "ddrc_copy_$suffix.lib $::env(DDRC_DB), $parasitics"
 
 # ABSTRACT AND NETLISTS
 # The slow session writes the views that do not depend on the corner.
-if { $corner eq "SS" } {
+if { $corner eq "SS" && $unrouted } {
+  write_abstract_lef -bloat_occupied_layers $views/ddrc_copy.lef
+  puts $sources "ddrc_copy.lef $::env(DDRC_DB)"
+} elseif { $corner eq "SS" } {
   write_abstract_lef -bloat_occupied_layers $views/ddrc_copy.lef
   puts $sources "ddrc_copy.lef $::env(DDRC_DB)"
 
