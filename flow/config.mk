@@ -16,11 +16,23 @@ export SYNTH_BLACKBOXES    = ddrc_clock_gate
 export SDC_FILE      = $(DDRC_FLOW)/ddrc_flow.sdc
 export DDRC_FUNC_SDC = $(DDRC_ROOT)/constraints/ddrc_func.sdc
 
+# COPY ABSTRACT
+# u_copy_a and u_copy_b are two instances of the hardened ddrc_copy, whose
+# views the copy level writes. Synthesis takes the copy from its Liberty view
+# and leaves both instances as black boxes.
+export DDRC_COPY_VIEWS ?= $(DDRC_ROOT)/build/copy/views
+export DDRC_COPY_FLOORPLAN_DB ?= $(DDRC_ROOT)/build/copy/results/2_floorplan.odb
+
 # MACROS
+# The top reads a run-time copy of the copy's abstract (flow/copy_lef.py).
+export DDRC_COPY_TOP_LEF ?= $(OBJECTS_DIR)/ddrc_copy_top.lef
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef \
-                         $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+                         $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
+                         $(DDRC_COPY_TOP_LEF)
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib \
-                         $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+                         $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
+                         $(DDRC_COPY_VIEWS)/ddrc_copy_ss.lib
+export ADDITIONAL_GDS  = $(DDRC_COPY_VIEWS)/ddrc_copy.gds
 export GDS_ALLOW_EMPTY = fake.*
 
 # LIBRARIES AND CORNERS
@@ -29,13 +41,14 @@ export GDS_ALLOW_EMPTY = fake.*
 export ASAP7_USE_VT   = RVT LVT SLVT
 export CORNER         = WC
 export CORNERS        = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export SRAM_LIBS      = $(filter %fakeregfile_64x64.lib %fakeregfile_128x64.lib,$(ADDITIONAL_LIBS))
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(DDRC_COPY_VIEWS)/ddrc_copy_ss.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(DDRC_COPY_VIEWS)/ddrc_copy_ff.lib
 
 # SYNTHESIS
 export SYNTH_SCRIPT          = $(DDRC_FLOW)/synth.tcl
 export SYNTH_HIERARCHICAL    = 1
-export SYNTH_KEEP_MODULES    = ddrc_copy ddrc_axi_port ddrc_fault ddrc_regs ddrc_dfi_out \
+export SYNTH_KEEP_MODULES    = ddrc_axi_port ddrc_fault ddrc_regs ddrc_dfi_out \
                                ddrc_deskew ddrc_wbuf ddrc_lane_rx
 export SYNTH_DONT_USE        = *_ASAP7_75t_L *_ASAP7_75t_SL
 export ADDER_MAP_FILE        =
@@ -51,19 +64,15 @@ export SKIP_REPORT_METRICS = 1
 
 # FLOORPLAN
 export DDRC_UTILIZATION  = 52
-export DDRC_ASPECT_RATIO = 2.5
+export DDRC_CORE_HEIGHT  = 144.72
+export DDRC_CHANNEL      = 12.96
 export DDRC_PIN_BAND     = 5.4
-# The copies' regions are off. At densities of 0.555 and 0.52 the legalizer
-# found no site for cells of the copies (DPL-0017), and at 0.47 the regions
-# left no room west of them. See runs/placement-2.rst.
-export DDRC_COPY_REGIONS = 0
-export DDRC_COPY_DENSITY = 0.52
 export PRE_FLOORPLAN_TCL   = $(DDRC_FLOW)/floorplan.tcl
 export FOOTPRINT_TCL       = $(DDRC_FLOW)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(DDRC_FLOW)/macros.tcl
-export POST_MACRO_PLACE_TCL = $(DDRC_FLOW)/regions.tcl
 export TAPCELL_TCL         = $(DDRC_FLOW)/tapcell.tcl
 export PDN_TCL             = $(DDRC_FLOW)/pdn.tcl
+export DDRC_M7_PITCH       = 10.8
 export MACRO_ROWS_HALO_X   = 1.08
 export MACRO_ROWS_HALO_Y   = 1.08
 export MACRO_PLACE_HALO    = 1.08 1.08
@@ -75,7 +84,8 @@ export PLACE_DENSITY          = 0.62
 # converged placement of the same netlist had no overflow at 30% usage.
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL  = $(DDRC_FLOW)/scan_stitch.tcl
-export SCAN_CHAINS_CORE       = 16
+export SCAN_CHAINS_CORE       = 6
+export DDRC_SCAN_FIRST        = 10
 
 # CLOCK TREE
 export PRE_CTS_TCL             = $(DDRC_FLOW)/cts_pre.tcl
@@ -85,6 +95,13 @@ export SKIP_CTS_REPAIR_TIMING  = 1
 # at SS against LVT, with the gates split (runs/cts-2.rst).
 export CTS_BUF_LIST            = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
 export DDRC_ICG_MAX_SINKS      = 24
+# The copies' clock branch: one driver on the channel's centre line and
+# delay buffers ahead of it up to the copy's own insertion at SS, in ps, from
+# the copy level's tree.
+export DDRC_COPY_CLOCK_BUFFER     = BUFx16f_ASAP7_75t_SL
+export DDRC_COPY_CLOCK_DELAY      = BUFx4_ASAP7_75t_SL
+export DDRC_COPY_CLOCK_MAX_DELAYS = 12
+export DDRC_COPY_INSERTION        = 180
 export HOLD_SLACK_MARGIN       = 15
 # Setup repair after the tree stops at the worst fifth of the failing
 # endpoints, which bounds its run time while the RTL still misses the clock.

@@ -1,0 +1,31 @@
+# CONSTRAINTS AFTER THE TREE
+# Port budgets count from the mean clock arrival, which exists only now.
+set ::clock_tree_built 1
+read_sdc $::env(DDRC_COPY_FLOW)/flow.sdc
+estimate_parasitics -placement
+
+# TIMING REPAIR
+repair_timing_helper -setup
+
+# The scan chains run by location across tree branches whose arrivals differ
+# by up to 50 ps at FF. With buffers alone the repair stopped at its cap, 5%
+# and again 10% of the cells, with 250 scan inputs still short by up to
+# 19 ps. The hold cells, which the platform bars by name together with the
+# weak cells, are allowed for this repair.
+unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
+if { [catch { repair_timing_helper -hold -max_buffer_percent 5 } message] } {
+  utl::warn FLW 976 "Hold repair stopped: $message"
+}
+
+# Setup once more, for the paths that the hold cells and their legalization
+# moved.
+repair_timing_helper -setup
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_tns
+report_wns
+report_worst_slack -min
+
+# Supply pins of the tree, repair and hold buffers
+global_connect
