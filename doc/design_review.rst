@@ -210,7 +210,7 @@ Every case is detected, and none breaks a DRAM timing rule. A persistent-fault o
 Weaknesses found during implementation
 --------------------------------------
 
-These were found while the units were reworked for size and are not yet reviewed or fixed. Each is listed in ``signoff/pending``.
+These were found while the units were reworked for size. W1 and W2 are fixed in the RTL and W3 is closed by the protocol model; each row names its covering run.
 
 .. list-table::
    :header-rows: 1
