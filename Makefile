@@ -11,7 +11,7 @@ include flow/flow.mk
 include flow/copy.mk
 include scripts/checks.mk
 
-.PHONY: all ci ci-top bench early signoff model views clean
+.PHONY: all ci ci-flow ci-top bench early signoff model views clean
 
 all: final views
 
@@ -25,13 +25,22 @@ bench:
 # checks of both levels.
 CI_COPY_VIEWS := $(CURDIR)/build/copy/abstract
 
+SIGNOFF_EARLY_ARGS ?=
 early: global_place
-	signoff run $(SIGNOFF_CFG) --early $(FLOW_RESULTS)/3_3_place_gp.odb --out $(OUT)/early
+	signoff run $(SIGNOFF_CFG) --early $(FLOW_RESULTS)/3_3_place_gp.odb $(SIGNOFF_EARLY_ARGS) --out $(OUT)/early
 
 ci-top: copy-abstract
-	$(MAKE) --no-print-directory early check_floorplan DDRC_COPY_VIEWS=$(CI_COPY_VIEWS)
+	$(MAKE) --no-print-directory early check_floorplan DDRC_COPY_VIEWS=$(CI_COPY_VIEWS) \
+	  SIGNOFF_EARLY_ARGS="-D copy_views=$(CI_COPY_VIEWS)"
 
-ci: bench copy-ci copy-check-floorplan ci-top
+# The flow steps share build folders, so they run in order, beside the bench.
+ci-flow:
+	$(MAKE) --no-print-directory copy-ci
+	$(MAKE) --no-print-directory copy-check-floorplan
+	$(MAKE) --no-print-directory ci-top
+
+ci:
+	$(MAKE) --no-print-directory -j2 bench ci-flow
 
 # FULL SIGN-OFF
 signoff: final
