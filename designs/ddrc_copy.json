@@ -9,6 +9,7 @@
     "rtl/ddrc_cmd_refresh.sv",
     "rtl/ddrc_cmd_timer.sv",
     "rtl/ddrc_copy.sv",
+    "rtl/ddrc_copy_config.sv",
     "rtl/ddrc_datapath.sv",
     "rtl/ddrc_datapath_correct.sv",
     "rtl/ddrc_frontend.sv",
