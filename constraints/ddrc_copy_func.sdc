@@ -89,7 +89,7 @@ copy_inputs {rst} 30 300
 # clock arrival to its pins, and 290 ps for the encoded write data.
 copy_outputs {cmd req req_valid scrub_ready resp ce_event due_event err_addr} 0 960
 copy_outputs {wb} 0 850
-copy_outputs {cfg*} 0 960
+copy_outputs {cfg_error inject_done} 0 960
 
 # Peer ports run between the copies straight across the channel. Copy A's
 # output budget and copy B's input budget together leave about 60 ps of

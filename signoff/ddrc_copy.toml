@@ -63,8 +63,12 @@ name = ["aw", "aw_valid", "ar", "ar_valid", "w", "w_valid"]
 input_ns = [0.01, 0.30]
 
 [[timing.port]]
-name = ["cfg*"]
+name = ["cfg_word", "cfg_check"]
 input_ns = [0.03, 0.40]
+
+[[timing.port]]
+name = ["cfg_error", "inject_done"]
+output_ns = [0.0, 0.96]
 
 [[timing.port]]
 name = ["inject*"]
