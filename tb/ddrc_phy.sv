@@ -104,6 +104,7 @@ module ddrc_phy
   int           write_bursts = 0;
   int           refab_count = 0;
   int           preab_count = 0;
+  int           reads_of_burst[baddr_t];
   int           rule_errors = 0;       // DRAM, DFI and PHY model failures
   longint       last_command = -1;
   logic [639:0] write_assembly;
@@ -251,6 +252,10 @@ module ddrc_phy
   endfunction
 
   // DRAM CONTENTS
+  function automatic int reads_of(baddr_t addr);
+    return reads_of_burst.exists(addr) ? reads_of_burst[addr] : 0;
+  endfunction
+
   function automatic logic [639:0] stored_burst(baddr_t addr);
     logic [639:0] burst;
     if (storage.exists(addr)) begin
@@ -463,6 +468,7 @@ module ddrc_phy
         item.addr = burst_addr;
         if (command == CMD_RD) begin
           cover_hit("dram_rd");
+          reads_of_burst[burst_addr] = reads_of(burst_addr) + 1;
           foreach (writes_due[k]) begin
             if (writes_due[k].addr == burst_addr) begin
               rule_fail($sformatf("DRAM: RD of burst 0x%07h before the data of its WR", burst_addr));

@@ -34,6 +34,7 @@ module ddrc_tb;
   localparam int KIND_FIXED     = 16;
   localparam int KIND_BYTE      = 32;
   localparam int KIND_ALL       = 63;
+  localparam int KIND_BURST     = 64;    // one whole aligned burst, kept apart from KIND_ALL
 
   // CLOCKS AND RESETS
   real        period_ns = 1.176;
@@ -488,6 +489,13 @@ module ddrc_tb;
     int style;
     logic [32:0] base;
     logic [32:0] addr;
+    if (kinds == KIND_BURST) begin
+      base = random_burst();
+      if (!write) begin
+        return make_read(8'($urandom_range(region_ids - 1, 0)), base, 1, 5, 1);
+      end
+      return make_write(8'($urandom_range(region_ids - 1, 0)), base, 1, 5, 1, 0);
+    end
     do begin
       kind = 1 << $urandom_range(5, 0);
     end while ((kinds & kind) == 0);
@@ -1410,6 +1418,43 @@ module ddrc_tb;
       end
     end
 
+    // Captured AW and W entries in each copy. The front end of the selected
+    // copy alone flips the bit: with no flip the arm bit stays set, and the
+    // same flip in both copies passes both compares and writes a wrong burst.
+    for (int point = 8; point <= 10; point += 2) begin
+      for (int copy = 0; copy < 2; copy++) begin
+        $display("faults: point %0d, copy %0d at %0.3f ns", point, copy, $realtime);
+        read_reg(MISMATCH_COUNT, mismatches);
+        read_reg(RECOVERY_COUNT, recoveries);
+        traffic_kinds = KIND_FULL;
+        start_traffic();
+        repeat (150) @(posedge clk_core);
+        u_reg.write(INJECT, {1'b1, 15'd0, 3'd0, 8'((point == 8) ? 20 : 77), 1'(copy), 4'(point)});
+        if (point == 10) begin
+          u_axi.push(make_write(8'd6, random_burst(), 1, 5, 1, 0));
+        end
+        wait_injected(point, copy);
+        repeat (300) @(posedge clk_core);
+        traffic_stop = 1'b1;
+        wait_idle(10000);
+        wait_recovered();
+        read_reg(MISMATCH_COUNT, value);
+        if (value > mismatches + 1) begin
+          bench_fail($sformatf("MISMATCH_COUNT rose by %0d after point %0d in copy %0d, at most 1 expected",
+                               value - mismatches, point, copy));
+        end
+        read_reg(RECOVERY_COUNT, value);
+        if (value > recoveries + 1) begin
+          bench_fail($sformatf("RECOVERY_COUNT rose by %0d after point %0d in copy %0d, at most 1 expected",
+                               value - recoveries, point, copy));
+        end
+        u_reg.expect_value(STATUS, 32'h6, 32'h0, "not stopped, not recovering");
+        clear_irq();
+      end
+    end
+    traffic_kinds = KIND_ALL;
+    check_dram();
+
     // Replay while the log fills. R is hardly taken, so read entries stay
     // live and tags are handed out upwards from an empty log while patrol
     // scrub runs between the requests. Each round faults a little later, so
@@ -1693,6 +1738,81 @@ module ddrc_tb;
     u_reg.expect_value(IRQ_STATUS, 32'h12, 32'h10, "lane fault, not persistent");
     u_reg.expect_value(STATUS, 32'hFE, 32'h0, "running");
     clear_irq();
+
+    // A read lost to a lane reset, and a second lane reset swept over the
+    // lost reads phase while the read, sent again, waits for its RD behind
+    // REFab. The recovery may go back to the drain only once that RD has
+    // left, and the read completes once.
+    begin
+      int delays[4] = '{20, 100, 180, 240};
+      int in_phase;
+      in_phase = 0;
+      foreach (delays[k]) begin
+        axi_txn lost;
+        logic [32:0] addr;
+        int reads;
+        int refreshes;
+        int preabs;
+        int waited;
+        bit pending;
+        $display("resets: second lane reset %0d cycles after REFab in the lost reads phase at %0.3f ns", delays[k],
+                 $realtime);
+        read_reg(MISMATCH_COUNT, mismatches);
+        read_reg(RECOVERY_COUNT, recoveries);
+        addr = burst_address(65 + k, 1, 2, 0);
+        reads = u_phy.reads_of(addr[32:6]);
+        lost = make_read(8'd1, addr, 1, 5, 1);
+        u_axi.push(lost);
+        waited = 0;
+        while (u_phy.reads_of(addr[32:6]) == reads && waited < 500) begin
+          @(posedge clk_core);
+          waited++;
+        end
+        refreshes = u_phy.refab_count;
+        lane_reset(1, 20);
+        waited = 0;
+        while (u_phy.refab_count == refreshes && waited < 3000) begin
+          @(posedge clk_core);
+          waited++;
+        end
+        if (u_phy.refab_count == refreshes) begin
+          bench_fail("no REFab within 3000 cycles of a lane reset");
+        end
+        reads = u_phy.reads_of(addr[32:6]);
+        preabs = u_phy.preab_count;
+        repeat (delays[k]) @(posedge clk_core);
+        pending = u_phy.reads_of(addr[32:6]) == reads;
+        lane_reset(3, 10);
+
+        // the next PREab only after the lost read's RD
+        if (pending) begin
+          in_phase++;
+          waited = 0;
+          while (u_phy.reads_of(addr[32:6]) == reads && u_phy.preab_count == preabs && waited < 3000) begin
+            @(posedge clk_core);
+            waited++;
+          end
+          if (u_phy.reads_of(addr[32:6]) == reads) begin
+            bench_fail($sformatf("lost read of 0x%09h not sent again before %0s", addr,
+                                 (u_phy.preab_count == preabs) ? "3000 cycles passed" :
+                                                                 "the second lane fault's PREab"));
+          end
+        end
+        u_axi.wait_done(lost);
+        wait_idle(10000);
+        wait_recovered();
+        expect_reg(MISMATCH_COUNT, mismatches + 2, "two lane faults");
+        expect_reg(RECOVERY_COUNT, recoveries + 1, "a second lane fault in the lost reads phase");
+        u_reg.expect_value(IRQ_STATUS, 32'h12, 32'h10, "lane fault, not persistent");
+        u_reg.expect_value(STATUS, 32'hFE, 32'h0, "running");
+        clear_irq();
+      end
+      if (in_phase == 0) begin
+        bench_fail("no second lane reset arrived while the lost read waited for its RD");
+      end else begin
+        cover_hit("lane_reset_in_lost_reads_phase");
+      end
+    end
   endtask
 
   // RUN: BACKPRESSURE
@@ -1906,6 +2026,9 @@ module ddrc_tb;
   int          cases_failed = 0;
   int          slverr_responses = 0;
   bit          stop_seen = 1'b0;
+  longint      stop_cycle = 0;
+  int          late_okays = 0;
+  int          case_late_okays;
 
   always @(posedge clk_core) begin
     if (rst_core_n && axi_rvalid === 1'b1 && axi_rready === 1'b1 && axi_rresp !== 2'b00) begin
@@ -1936,6 +2059,49 @@ module ddrc_tb;
     return $sformatf("%s %0d to %0d", names[word][bit_index / 8], value, value ^ (1 << (bit_index - low)));
   endfunction
 
+  // Traffic patterns that keep one timing rule binding
+  localparam int ROW_MISSES      = 0;    // reads over all banks, every one a row miss: tRCD, tFAW
+  localparam int BANK_CONFLICTS  = 1;    // reads to two banks on eight rows: tRP, tRAS
+  localparam int WRITE_CONFLICTS = 2;    // the same with writes: write recovery
+  localparam int GROUP_READS     = 3;    // reads that hit one open row: tCCD_L
+  localparam int GROUP_WRITES    = 4;    // the same with writes: tCCD_L_WR
+  localparam int GROUP_MISSES    = 5;    // reads to the four banks of one group on eight rows: tRRD_L
+  localparam int TURNAROUNDS     = 6;    // reads and writes that hit open rows: tWTR, RD to WR
+
+  task automatic binding_traffic(int pattern);
+    region_rows = {100, 101, 102, 103, 104, 105, 106, 107};
+    region_banks = 4;
+    region_groups = 8;
+    region_columns = 1;
+    traffic_kinds = KIND_BURST;
+    traffic_write_pct = 0;
+    traffic_limit = 16;
+    case (pattern)
+      BANK_CONFLICTS, WRITE_CONFLICTS: begin
+        region_banks = 1;
+        region_groups = 2;
+        traffic_write_pct = (pattern == WRITE_CONFLICTS) ? 100 : 0;
+      end
+      GROUP_READS, GROUP_WRITES: begin
+        region_rows = {100};
+        region_banks = 1;
+        region_groups = 1;
+        region_columns = 16;
+        traffic_write_pct = (pattern == GROUP_WRITES) ? 100 : 0;
+      end
+      GROUP_MISSES: begin
+        region_groups = 1;
+      end
+      TURNAROUNDS: begin
+        region_rows = {100};
+        region_columns = 16;
+        traffic_write_pct = 50;
+      end
+      default: begin
+      end
+    endcase
+  endtask
+
   // Only the persistent bit is enabled in IRQ_ENABLE during this run, so
   // reg_irq marks a stop. The model is told at once, so that the case reports
   // the stop once rather than every SLVERR response that follows it.
@@ -1944,16 +2110,45 @@ module ddrc_tb;
       @(posedge clk_core);
       if (rst_core_n && reg_irq === 1'b1 && !stop_seen) begin
         stop_seen = 1'b1;
+        stop_cycle = cycle;
         u_sb.model.set_stop(1);
       end
     end
   endtask
+
+  // Responses after a stop. Beats that passed the response compare before
+  // the stop may still leave with OKAY, so the check starts STOP_SETTLE cycles
+  // after reg_irq. From then on every response is SLVERR with zero data, new
+  // reads are held to that by the model, and the DRAM sees no command.
+  localparam int STOP_SETTLE = 64;
+
+  always @(posedge clk_core) begin
+    if (rst_core_n && stop_seen && cycle - stop_cycle == 8) begin
+      u_phy.no_commands = 1'b1;
+    end
+    if (rst_core_n && stop_seen && cycle - stop_cycle == STOP_SETTLE) begin
+      u_sb.model.set_stop(2);
+    end
+    if (rst_core_n && stop_seen && cycle - stop_cycle > STOP_SETTLE) begin
+      if (axi_rvalid === 1'b1 && axi_rready === 1'b1 && (axi_rresp !== RESP_SLVERR || axi_rdata !== '0)) begin
+        late_okays++;
+        bench_fail($sformatf("%s: R beat of ID %0d with RRESP %0d %0d cycles after the stop, SLVERR with zero data expected",
+                             case_name, axi_rid, axi_rresp, cycle - stop_cycle));
+      end
+      if (axi_bvalid === 1'b1 && axi_bready === 1'b1 && axi_bresp !== RESP_SLVERR) begin
+        late_okays++;
+        bench_fail($sformatf("%s: B of ID %0d with BRESP %0d %0d cycles after the stop, SLVERR expected", case_name,
+                             axi_bid, axi_bresp, cycle - stop_cycle));
+      end
+    end
+  end
 
   task automatic case_begin(string name);
     case_name = name;
     case_errors = bench_errors;
     case_slverrs = slverr_responses;
     case_rule_errors = u_phy.rule_errors;
+    case_late_okays = late_okays;
     read_reg(MISMATCH_COUNT, case_mismatches);
     read_reg(RECOVERY_COUNT, case_recoveries);
   endtask
@@ -2012,7 +2207,6 @@ module ddrc_tb;
     logic [31:0] recoveries;
     logic [31:0] status;
     logic [31:0] irq;
-    int unsigned errors;
     read_reg(MISMATCH_COUNT, mismatches);
     read_reg(RECOVERY_COUNT, recoveries);
     read_reg(STATUS, status);
@@ -2043,12 +2237,22 @@ module ddrc_tb;
 
     // a stopped block is reset, so that the next case starts clean
     if (status[2] || stop_seen) begin
-      traffic_stop = 1'b1;
-      core_reset(8);
-      wait_init();
-      u_reg.write(IRQ_ENABLE, 32'h0000_0002);
-      stop_seen = 1'b0;
+      restart_core();
     end
+    case_report(mismatches, recoveries);
+  endtask
+
+  task automatic restart_core();
+    traffic_stop = 1'b1;
+    core_reset(8);
+    u_phy.no_commands = 1'b0;
+    wait_init();
+    u_reg.write(IRQ_ENABLE, 32'h0000_0002);
+    stop_seen = 1'b0;
+  endtask
+
+  task automatic case_report(logic [31:0] mismatches, logic [31:0] recoveries);
+    int unsigned errors;
     errors = bench_errors - case_errors;
     cases_run++;
     if (errors != 0) begin
@@ -2056,6 +2260,39 @@ module ddrc_tb;
     end
     $display("upsets: %s: %s, mismatches +%0d, recoveries +%0d, at %0.3f ns", case_name,
              (errors == 0) ? "pass" : $sformatf("FAIL with %0d errors", errors), mismatches, recoveries, $realtime);
+  endtask
+
+  // A control that one copy has already acted on alone stops the block. Every
+  // transaction must have been answered when this is called, and the core is
+  // reset afterwards for the next case.
+  task automatic case_end_stopped(bit fired, int mismatch_min, string expected);
+    logic [31:0] mismatches;
+    logic [31:0] recoveries;
+    logic [31:0] status;
+    logic [31:0] irq;
+    read_reg(MISMATCH_COUNT, mismatches);
+    read_reg(RECOVERY_COUNT, recoveries);
+    read_reg(STATUS, status);
+    read_reg(IRQ_STATUS, irq);
+    mismatches -= case_mismatches;
+    recoveries -= case_recoveries;
+    if (fired && mismatches < 32'(mismatch_min)) begin
+      bench_fail($sformatf("%s: MISMATCH_COUNT rose by %0d, %s expected", case_name, mismatches, expected));
+    end
+    if (fired && (!status[2] || !irq[1] || !stop_seen)) begin
+      bench_fail($sformatf("%s: STATUS 0x%08h, IRQ_STATUS 0x%08h, reg_irq %0s, a persistent fault expected",
+                           case_name, status, irq, stop_seen ? "seen" : "never seen"));
+    end
+    if (u_phy.rule_errors != case_rule_errors) begin
+      bench_fail($sformatf("%s: %0d DRAM or DFI rule failures, none expected", case_name,
+                           u_phy.rule_errors - case_rule_errors));
+    end
+    if (late_okays != case_late_okays) begin
+      $display("    %0d OKAY responses after the stop", late_okays - case_late_okays);
+    end
+    clear_irq();
+    restart_core();
+    case_report(mismatches, recoveries);
   endtask
 
   // A recovery of the request compare with R held back from the injection on,
@@ -2095,9 +2332,11 @@ module ddrc_tb;
   task automatic test_upsets();
     int capture_bits[2][3] = '{'{30, 54, 255}, '{5, 54, 55}};
     int data_bits[2][3] = '{'{0, 131, 255}, '{64, 200, 255}};
-    int flips[24][2] = '{'{0, 3}, '{0, 11}, '{2, 29}, '{0, 2}, '{3, 12}, '{0, 3}, '{2, 18}, '{0, 10},
-                         '{0, 3}, '{3, 20}, '{0, 11}, '{2, 2}, '{0, 3}, '{1, 19}, '{0, 1}, '{2, 27},
-                         '{0, 3}, '{0, 20}, '{0, 11}, '{2, 29}, '{0, 2}, '{3, 12}, '{4, 22}, '{0, 3}};
+    int flips[15][3] = '{'{0, 3, ROW_MISSES}, '{0, 1, ROW_MISSES}, '{0, 11, BANK_CONFLICTS},
+                         '{0, 9, BANK_CONFLICTS}, '{0, 20, BANK_CONFLICTS}, '{0, 18, BANK_CONFLICTS},
+                         '{1, 19, ROW_MISSES}, '{1, 10, GROUP_MISSES}, '{2, 2, GROUP_READS},
+                         '{2, 11, GROUP_WRITES}, '{2, 29, WRITE_CONFLICTS}, '{2, 27, WRITE_CONFLICTS},
+                         '{3, 12, TURNAROUNDS}, '{3, 20, TURNAROUNDS}, '{3, 0, TURNAROUNDS}};
     string controls[6] = '{"flush", "hold", "stopped", "request accept", "response taken", "replay request"};
     int traffic_bits[3][2] = '{'{0, 5}, '{7, 40}, '{0, 6}};
     int replay_bits[3] = '{2, 58, 5};
@@ -2129,6 +2368,12 @@ module ddrc_tb;
           start_traffic();
           repeat (100) @(posedge clk_core);
           arm_upset(point, copy, bit_index, 0);
+
+          // Point 10 waits for a beat with the chosen byte's strobe, which
+          // the mixed traffic may not send in time.
+          if (point == 10) begin
+            u_axi.push(make_write(8'd5, random_burst(), 1, 5, 1, 0));
+          end
           wait_upset(point, 600, fired);
           repeat (150) @(posedge clk_core);
           drain_case();
@@ -2139,25 +2384,21 @@ module ddrc_tb;
     end
     traffic_kinds = KIND_ALL;
 
-    // Configuration flips that shorten a timing, under traffic with many row
-    // misses. A block that used the flipped value in both copies until scrub
-    // repairs it would issue a command too early here.
-    region_rows = {100, 101, 102, 103, 104, 105, 106, 107};
-    region_columns = 1;
-    traffic_kinds = KIND_FULL | KIND_NARROW;
-    traffic_limit = 16;
-    start_traffic();
-    repeat (200) @(posedge clk_core);
+    // Configuration flips that shorten one timing each, under the traffic
+    // that keeps that rule binding. A block that used the flipped value in
+    // both copies for the cycles until scrub repairs the word would issue a
+    // command too early here.
     foreach (flips[k]) begin
       logic [31:0] value;
       int word;
       int bit_index;
       word = flips[k][0];
       bit_index = flips[k][1];
+      binding_traffic(flips[k][2]);
       if (traffic_stop) begin
         start_traffic();
-        repeat (200) @(posedge clk_core);
       end
+      repeat (200) @(posedge clk_core);
       case_begin($sformatf("point 11 TIMING%0d bit %0d (%s)", word, bit_index, timing_field(word, bit_index)));
       arm_upset(11, 0, bit_index, word);
       wait_upset(11, 600, fired);
@@ -2173,12 +2414,18 @@ module ddrc_tb;
     wait_idle(10000, "point 11");
     check_dram();
     region_rows = {90, 91, 92, 93};
+    region_banks = 4;
+    region_groups = 8;
     region_columns = 2;
     traffic_kinds = KIND_ALL;
     traffic_limit = 10;
+    traffic_write_pct = 50;
 
-    // Two-rail controls. Flush and hold are inverted with rows open. The
-    // replay request only fires in a replay, here that of a lane fault.
+    // Two-rail controls. Flush and hold are inverted with rows open and are
+    // rolled back by one recovery. Stopped, accept, taken and replay have
+    // already acted in one copy, so the block stops and any response from the
+    // upset on may be SLVERR. The replay request only fires in a replay, here
+    // that of a lane fault, whose own mismatch is counted too.
     for (int control = 0; control < 6; control++) begin
       for (int rail = 0; rail < 2; rail++) begin
         case_begin($sformatf("point 12 rail %0d %s", rail, controls[control]));
@@ -2186,6 +2433,8 @@ module ddrc_tb;
         repeat (150) @(posedge clk_core);
         if (control <= 1) begin
           wait_rows_open(6);
+        end else begin
+          u_sb.model.set_stop(1);
         end
         arm_upset(12, rail, control, 0);
         if (control == 5) begin
@@ -2195,11 +2444,14 @@ module ddrc_tb;
           wait_upset(12, 600, fired);
         end
         repeat (150) @(posedge clk_core);
-        drain_case();
-        if (control == 5) begin
-          case_end(fired, 2, 2, 1, 2, 32'h11, "two mismatches (lane fault and rail) and one or two recoveries");
-        end else begin
+        if (control <= 1) begin
+          drain_case();
           case_end(fired, 1, 1, 1, 1, 32'h1, "one mismatch and one recovery");
+        end else begin
+          traffic_stop = 1'b1;
+          wait_idle(10000, case_name);
+          case_end_stopped(fired, (control == 5) ? 2 : 1,
+                           (control == 5) ? "the lane fault and the rail mismatch" : "the rail mismatch");
         end
       end
     end
