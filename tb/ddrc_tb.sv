@@ -2061,7 +2061,7 @@ module ddrc_tb;
 
   // Traffic patterns that keep one timing rule binding
   localparam int ROW_MISSES      = 0;    // reads over all banks, every one a row miss: tRCD, tFAW
-  localparam int BANK_CONFLICTS  = 1;    // reads to two banks on eight rows: tRP, tRAS
+  localparam int BANK_CONFLICTS  = 1;    // reads to eight banks on eight rows: tRP, tRAS
   localparam int WRITE_CONFLICTS = 2;    // the same with writes: write recovery
   localparam int GROUP_READS     = 3;    // reads that hit one open row: tCCD_L
   localparam int GROUP_WRITES    = 4;    // the same with writes: tCCD_L_WR
@@ -2078,7 +2078,6 @@ module ddrc_tb;
     traffic_limit = 16;
     case (pattern)
       BANK_CONFLICTS, WRITE_CONFLICTS: begin
-        region_banks = 1;
         region_groups = 2;
         traffic_write_pct = (pattern == WRITE_CONFLICTS) ? 100 : 0;
       end
@@ -2342,6 +2341,7 @@ module ddrc_tb;
     int replay_bits[3] = '{2, 58, 5};
     string copies = "AB";
     bit fired;
+    bit all_fired;
     error_limit = 300;
     wait_init();
     u_reg.write(IRQ_ENABLE, 32'h0000_0002);
@@ -2387,7 +2387,8 @@ module ddrc_tb;
     // Configuration flips that shorten one timing each, under the traffic
     // that keeps that rule binding. A block that used the flipped value in
     // both copies for the cycles until scrub repairs the word would issue a
-    // command too early here.
+    // command too early here. Each case flips its bit three times, because
+    // the window before the repair is only about ten cycles.
     foreach (flips[k]) begin
       logic [31:0] value;
       int word;
@@ -2400,15 +2401,19 @@ module ddrc_tb;
       end
       repeat (200) @(posedge clk_core);
       case_begin($sformatf("point 11 TIMING%0d bit %0d (%s)", word, bit_index, timing_field(word, bit_index)));
-      arm_upset(11, 0, bit_index, word);
-      wait_upset(11, 600, fired);
-      repeat (40) @(posedge clk_core);
-      read_reg(TIMING0 + 12'(4 * word), value);
-      if (fired && value !== u_reg.timing_value[word]) begin
-        bench_fail($sformatf("%s: TIMING%0d reads 0x%08h after scrub, 0x%08h programmed", case_name, word, value,
-                             u_reg.timing_value[word]));
+      all_fired = 1'b1;
+      for (int flip = 0; flip < 3; flip++) begin
+        arm_upset(11, 0, bit_index, word);
+        wait_upset(11, 600, fired);
+        all_fired &= fired;
+        repeat (40) @(posedge clk_core);
+        read_reg(TIMING0 + 12'(4 * word), value);
+        if (fired && value !== u_reg.timing_value[word]) begin
+          bench_fail($sformatf("%s: TIMING%0d reads 0x%08h after scrub, 0x%08h programmed", case_name, word, value,
+                               u_reg.timing_value[word]));
+        end
       end
-      case_end(fired, 0, 0, 0, 0, 32'h20, "no mismatch and no recovery");
+      case_end(all_fired, 0, 0, 0, 0, 32'h20, "no mismatch and no recovery");
     end
     traffic_stop = 1'b1;
     wait_idle(10000, "point 11");
