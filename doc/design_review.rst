@@ -122,6 +122,26 @@ The plan was reviewed before design work by engineers who had no part in it and 
      - serious
      - Each copy (and the DFI output) takes the configuration words with their check bits, corrects them and registers the fields. ``cfg_error`` from both copies stops the block. Recovery, accept, log-space and scrub controls leave the fault unit as two rails from separate registers, a rail disagreement is a mismatch, and a cycle in which the registered rails disagree accepts and takes nothing. The command compare reads slot, tag and address fields only with their valid bit. Every other copy input from one source is listed below. Recovery from one wrong rail works for ``flush`` and ``hold`` only (below), and the other controls end in a persistent fault.
      - injection points 11 and 12 (``upsets``); netlist count of the rail registers
+   * - P2
+     - Partition review: a top tree built on the placed copy sees no insertion inside it, so the routed copy's registers arrive about 180 ps after the top's and top-to-copy paths miss hold at FF.
+     - serious
+     - The copy builds its own tree and its insertion is measured on its own trial (``runs/copy-1.rst``: 252 ps mean, 273 ps latest at SS). The copies' clock pins leave the macro tree and hang on one buffer on the channel's centre line, fed through delay buffers trimmed to the top registers' mean arrival less that insertion (``flow/copy_clock.tcl``). The top's tree waits for the routed copy's views.
+     - open: the trim ran on the placed abstract (``runs/top-trial-1.rst``, pins 233 ps against a target of 225 ps); the flat clock report and flat hold at FF after the top's tree have not run
+   * - P3
+     - Partition review: a 1.2% share for the top where the same grid measured 3.46% flat.
+     - serious
+     - The limit is shared 1.5% (top) and 0.5% (copy). The copy's grid was measured on trials before routing (M5 every 2.7 um, M6 every 5.4 um: 0.46%, ``runs/copy-1.rst``). The top's M7 straps (10.8 um) join the copies' M6 supply pins and the M9 straps are its pins.
+     - open: the top's grid has not been measured
+   * - P4
+     - Partition review: a copy routed or strapped on M7 leaves the top no layer to cross it.
+     - moderate
+     - The copy's lock sets M6 as its top signal and supply layer; its floorplan check reads both. The top crosses the copies on M7. The global router blocks the layer above a block's highest obstruction, so the top reads the abstract without its M6 obstruction and puts its own M6 obstruction over each copy.
+     - copy floorplan check (``routing_layers``, ``supply_layers``); the top's global route reached M7 over copy A but still overflowed horizontally (``runs/top-trial-1.rst``)
+   * - P5
+     - Partition review: a 12 um band at 66% and a stack of 147 um in a 144.7 um core.
+     - moderate
+     - Copies of 58.32 um, a channel of 12.96 um and a band of 14.85 um fill the 144.72 um core. After placement the band holds 37.4% and the channel 45.7% of their area.
+     - top floorplan check (``copy_placement``, band and channel density), ``runs/top-trial-1.rst``
 
 Copy inputs from one source
 ---------------------------
