@@ -3,7 +3,7 @@ Coesite-DDRC plan
 
 Coesite-DDRC is the controller of one DDR5-6800 subchannel in an automotive SoC. It takes 256-bit AXI4 traffic from the NoC and drives one rank of five x8 devices (four data, one ECC) through a DFI 5.0 PHY at 1:4. Every beat on the DRAM bus is a (40,32) SEC-DED code word. The command unit and datapath run as two copies in lockstep, and their outputs are compared before anything leaves the block. A mismatch blocks the output, precharges the DRAM, resynchronizes the copies and replays the outstanding requests, following the duplicate, compare, repair and retry scheme (Dual redundancy with repair and retry, chapter 2).
 
-The block is ``ddrc``, one flat hard partition in ASAP7 at 850 MHz, with ten SRAM macros. What is seen at its ports is in ``interface.rst``. How the units talk to each other is in ``microarchitecture.rst``.
+The block is ``ddrc`` in ASAP7 at 850 MHz, with ten SRAM macros, built in two levels: the lockstep copy ``ddrc_copy`` is hardened once (Copy level, below) and placed twice in the top. What is seen at its ports is in ``interface.rst``. How the units talk to each other is in ``microarchitecture.rst``.
 
 Rates
 -----
@@ -129,21 +129,22 @@ Modes: ``func``, and ``shift`` with ``scan_en`` and ``test_mode`` held high by c
 Floorplan
 ---------
 
-Every interface sits on the south edge, west to east: lane 0, lane 1, ECC lane, lane 2, lane 3, command/address, AXI AW, W, B, AR, R, the register port, then the test ports. Bits ascend west to east and each lane clock is centred in its group. That is 1,582 pins, about 0.16 um of edge each on a 260 um edge, spread over M3, M5 and M7.
+Every interface sits on the south edge, west to east: lane 0, lane 1, ECC lane, lane 2, lane 3, command/address, AXI AW, W, B, AR, R, the register port, then the test ports. Bits ascend west to east and each lane clock is centred in its group. That is 1,582 pins on M3, M5 and M7 in turn.
 
-The outline follows from 52% starting utilization at about 2.5:1. The plan estimated 11,600 um2 of cells (22k scan flops at 0.36 um2 and 41k others at 0.09) plus 2,575 um2 of macros, which gives a core of about 27,000 um2, roughly 260 x 104 um. The flow derives the outline from the synthesized area, so it follows the netlist.
+The flat first pass (``runs/route-3.rst``) placed 176,007 cells in one partition, and its detailed routing could not finish on this machine. The top now holds every unit but the copies, and ``u_copy_a`` and ``u_copy_b`` are two instances of the hardened ``ddrc_copy``. The core height is fixed at 144.72 um (536 rows) by the stack below, and the width holds the whole block at 52%: the top's cells after scan replacement, the ten macros and both copies' cells, as ``flow/floorplan.tcl`` derives it. On the trial of ``runs/top-trial-1.rst`` that gave a core of 361.0 x 144.7 um and a die of 53,347 um2, under the goal of 54,000 um2.
 
-- West, x = 0 to 105 um: five lane slices of about 21 um, one above each lane's pin group. The RX macro sits just above the pin band (its write side is the lane domain) and the WB macro flush with the north edge, both with their M4 pins on the west side facing a logic channel of at least 10 um. Macros may be mirrored, never rotated. Lane logic, deskew, the WB read-out with its correctors and the DFI write data registers fill the channels and the pin band.
-- The band between the RX and WB rows takes the retry log, patrol scrub, the registers and the write data compare next to the WB write ports.
-- Centre, above the command/address pins: the DFI command registers, the command compare with its one-cycle cancel, and the recovery sequencer. ``clk_core`` is centred in this group.
-- East, above the AXI pins: a band of AXI port registers, then ``u_copy_a`` in a fence above it and ``u_copy_b`` in a fence along the north edge. The fences keep the copies apart against common-cause upsets. Each region is sized from its units' synthesized area so that none is much denser than the core average.
+- West, x = 0 to about 110 um: five lane slices, one above each lane's pin group, whose 685 pins take the slices' width (0.157 um a pin). The RX macro sits just above the pin band and the WB macro flush with the north edge, both with their M4 pins on the west side facing a logic channel of at least 10 um. Macros may be mirrored, never rotated. Lane logic, deskew, the WB read-out with its correctors, the DFI write data registers, the retry log and the registers fill the slices.
+- East, from x = 110.592 um (a multiple of the M3, M5 and M7 pitches and of the site): the south band of 14.85 um under the command, AXI and register pins, with the AXI port registers, the DFI command registers and the register port's pin registers; copy A at R0 above it; the compare channel of 12.96 um with the request, command, write data and response compares and the recovery sequencer; and copy B, mirrored (MX), along the north edge. Every copy pin faces its twin across the channel at the same x, so each copy-to-top net has the same length from either copy. The two copies are separate blocks, which keeps them apart against a common upset.
+- Wires between the channel and the band cross copy A on M7. The global router blocks the layer above a block's highest obstruction, so the top reads a run-time copy of the copy's abstract without its M6 obstruction and places its own M6 obstruction over each copy (``flow/copy_lef.py``, ``flow/macros.tcl``).
 
-Power: M1/M2 rails, a sparse M5/M6 grid that also crosses the macros' M4 supply pins, and an M8/M9 mesh that carries the current. The block's supply pins are the M9 straps, fed by the SoC grid along their length. The static drop limit is 2% per rail (14 mV at 0.7 V), with 2.0 mW per macro; the block is flat, so the whole budget is its own. Signals are routed on M2 to M7.
+Power: M1/M2 rails and a sparse M5/M6 grid in the top's rows, with M5 crossing the macros' M4 supply pins. M7 straps every 10.8 um run north to south over everything, join the copies' M6 supply pins and the top's M6, and carry the current to the M8/M9 mesh. The block's supply pins are the M9 straps, fed by the SoC grid along their length. The static drop limit of 2% per rail (14 mV at 0.7 V), with 2.0 mW per macro, is shared: 1.5% for the top from its M9 pins to every cell, macro and copy supply pin, and 0.5% inside the copy from its M6 pins. Signals are routed on M2 to M7 in the top and M2 to M6 in the copy.
 
 Clock trees
 -----------
 
 ``clk_core`` enters near the centre of the south edge and is built with SLVT buffers and ICGs, with the clock wire RC set to M5, so that insertion stays under 350 ps and skew under 80 ps across about 35k sinks (an RVT tree was estimated at 365 ps for 22k). Synthesis gives one ICG to each enable, so a few gates carry several hundred registers. Before CTS every gate with more than 24 registers is cloned, and its registers are shared among the clones by median bisection of their positions, so that the tree below each gate is one level deep like the rest. With LVT buffers and whole gates the first tree reached 659 ps of insertion and 225 ps of skew at SS (``runs/cts-1.rst``). The macros' clock pins are taken off the tree before CTS and joined to the register tree afterwards. Each lane clock drives a local tree of one level under its own pins, because the lane data is timed against the clock at the pin and its 80 ps minimum input delay leaves little room for insertion at the fast corner. After CTS the builder's tree of each lane is replaced by two SLVT buffers in parallel, and the lane's clock gate hangs on the pin beside them and drives its 21 registers itself (``runs/cts-2.rst``).
+
+The copy builds its own tree, and its insertion (about 250 ps at SS, ``runs/copy-1.rst``) sets the top's share: 350 ps less that insertion from the ``clk_core`` pin to the copy's clock pin. The copies' clock pins are taken off the tree builder's macro tree like the SRAMs' and hang on one BUFx16f on the channel's centre line, fed from the clock port through delay buffers trimmed to the top registers' mean arrival less the copy's insertion (``DDRC_COPY_INSERTION``), so that registers in the copies and in the top are clocked together. The top's tree is built only on the routed copy's views.
 
 Timing budget
 -------------
