@@ -178,8 +178,8 @@ module ddrc
   logic      aw_valid_a, aw_valid_b, w_valid_a, w_valid_b, ar_valid_a, ar_valid_b;
   axi_addr_t aw_a, aw_b, ar_a, ar_b;
   axi_w_t    w_a, w_b;
-  logic [3:0] r_space;
-  logic      b_space;
+  logic [3:0] r_space, r_space_b;
+  logic      b_space, b_space_b;
 
   // COPIES TO FAULT UNIT
   logic      req_valid_a, req_valid_b;
@@ -219,9 +219,10 @@ module ddrc
   resp_t     resp_sel;
 
   // EVENTS FROM OUTSIDE THE COPIES
+  // Each leaves its unit as two rails from separate registers, the plain name
+  // into copy A and the other units, _b into copy B.
   logic                 rx_landed;
   logic [RX_SLOT_W-1:0] rx_landed_slot;
-  logic                 rx_data_valid;
   logic [CW_W-1:0]      rx_data;
   logic                 wb_written;
   logic [WB_SLOT_W-1:0] wb_written_slot;
@@ -238,6 +239,17 @@ module ddrc
   logic [RX_SLOT_W-1:0] cas_issued_slot;
   logic                 phy_hold;
   logic                 init_done;
+  logic                 rx_landed_b;
+  logic [RX_SLOT_W-1:0] rx_landed_slot_b;
+  logic [RX_SLOT_W-1:0] rx_next_slot_b;
+  logic                 wb_written_b;
+  logic [WB_SLOT_W-1:0] wb_written_slot_b;
+  logic                 wb_written_half_b;
+  logic                 wb_sent_b;
+  logic [WB_SLOT_W-1:0] wb_sent_slot_b;
+  logic                 phy_hold_b;
+  logic                 init_done_b;
+  logic                 source_differ;
 
   // WRITE BUFFER READ-OUT
   logic                 wb_rd_valid;
@@ -361,7 +373,9 @@ module ddrc
     .resp_load   (resp_load),
     .resp        (resp_sel),
     .r_space     (r_space),
-    .b_space     (b_space)
+    .b_space     (b_space),
+    .r_space_b   (r_space_b),
+    .b_space_b   (b_space_b)
   );
 
   // LOCKSTEP COPIES
@@ -406,7 +420,6 @@ module ddrc
     .cmd               (cmd_a),
     .rx_landed         (rx_landed),
     .rx_landed_slot    (rx_landed_slot),
-    .rx_data_valid     (rx_data_valid),
     .rx_data           (rx_data),
     .wb                (wb_a),
     .wb_written        (wb_written),
@@ -462,24 +475,23 @@ module ddrc
     .hold              (hold_b),
     .flush             (flush_b),
     .stopped           (stopped_b),
-    .phy_hold          (phy_hold),
-    .init_done         (init_done),
-    .rx_next_slot      (rx_next_slot),
+    .phy_hold          (phy_hold_b),
+    .init_done         (init_done_b),
+    .rx_next_slot      (rx_next_slot_b),
     .cmd               (cmd_b),
-    .rx_landed         (rx_landed),
-    .rx_landed_slot    (rx_landed_slot),
-    .rx_data_valid     (rx_data_valid),
+    .rx_landed         (rx_landed_b),
+    .rx_landed_slot    (rx_landed_slot_b),
     .rx_data           (rx_data),
     .wb                (wb_b),
-    .wb_written        (wb_written),
-    .wb_written_slot   (wb_written_slot),
-    .wb_written_half   (wb_written_half),
-    .wb_sent           (wb_sent),
-    .wb_sent_slot      (wb_sent_slot),
+    .wb_written        (wb_written_b),
+    .wb_written_slot   (wb_written_slot_b),
+    .wb_written_half   (wb_written_half_b),
+    .wb_sent           (wb_sent_b),
+    .wb_sent_slot      (wb_sent_slot_b),
     .resp              (resp_b),
     .resp_taken        (resp_taken_b),
-    .r_space           (r_space),
-    .b_space           (b_space),
+    .r_space           (r_space_b),
+    .b_space           (b_space_b),
     .ce_event          (ce_event_b),
     .due_event         (due_event_b),
     .err_addr          (err_addr_b),
@@ -492,6 +504,16 @@ module ddrc
     .peer_w_out        (peer_w_b),
     .peer_w_in         (peer_w_a)
   );
+
+  // RAILS OF THE EVENTS
+  // A slot or half counts only with its event, like the compared fields.
+  assign source_differ = (rx_landed ^ rx_landed_b) | (rx_landed & (rx_landed_slot != rx_landed_slot_b))
+                       | (rx_next_slot != rx_next_slot_b)
+                       | (wb_written ^ wb_written_b)
+                       | (wb_written & ((wb_written_slot != wb_written_slot_b) | (wb_written_half ^ wb_written_half_b)))
+                       | (wb_sent ^ wb_sent_b) | (wb_sent & (wb_sent_slot != wb_sent_slot_b))
+                       | (phy_hold ^ phy_hold_b) | (init_done ^ init_done_b)
+                       | (r_space != r_space_b) | (b_space ^ b_space_b);
 
   // FAULT UNIT
   ddrc_fault #(
@@ -579,6 +601,7 @@ module ddrc
     .lane_reset_req    (lane_reset_req),
     .lane_reset_done   (lane_reset_done),
     .rx_next_slot      (rx_next_slot),
+    .source_differ     (source_differ),
     .wb_ce             (wb_ce)
   );
 
@@ -616,6 +639,10 @@ module ddrc
     .wr_pending           (wr_pending),
     .phy_hold             (phy_hold),
     .init_done            (init_done),
+    .wb_sent_b            (wb_sent_b),
+    .wb_sent_slot_b       (wb_sent_slot_b),
+    .phy_hold_b           (phy_hold_b),
+    .init_done_b          (init_done_b),
     .dfi_address_p0       (dfi_address_p0),
     .dfi_address_p1       (dfi_address_p1),
     .dfi_address_p2       (dfi_address_p2),
@@ -662,6 +689,9 @@ module ddrc
     .wb_written      (wb_written),
     .wb_written_slot (wb_written_slot),
     .wb_written_half (wb_written_half),
+    .wb_written_b      (wb_written_b),
+    .wb_written_slot_b (wb_written_slot_b),
+    .wb_written_half_b (wb_written_half_b),
     .rd_valid        (wb_rd_valid),
     .rd_slot         (wb_rd_slot),
     .rd_half         (wb_rd_half),
@@ -804,8 +834,10 @@ module ddrc
     .rx_landed        (rx_landed),
     .rx_landed_slot   (rx_landed_slot),
     .rx_next_slot     (rx_next_slot),
+    .rx_landed_b      (rx_landed_b),
+    .rx_landed_slot_b (rx_landed_slot_b),
+    .rx_next_slot_b   (rx_next_slot_b),
     .rx_pending       (rx_pending),
-    .rx_data_valid    (rx_data_valid),
     .rx_data          (rx_data)
   );
 

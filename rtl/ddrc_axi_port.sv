@@ -48,7 +48,9 @@ module ddrc_axi_port
   input  logic                resp_load,
   input  ddrc_pkg::resp_t     resp,
   output logic [3:0]          r_space,
-  output logic                b_space
+  output logic                b_space,
+  output logic [3:0]          r_space_b,     // rail B for copy B
+  output logic                b_space_b
 );
 
   localparam int R_DEPTH  = 7;
@@ -456,15 +458,26 @@ module ddrc_axi_port
   assign b_used_next = 2'(b_head_valid_q) + 2'(b_spare_valid_q) + 2'(b_push)
                      - 2'(b_head_valid_q & axi_bready);
 
+  // Rail B is held inverted, so that synthesis cannot merge it with rail A
+  (* keep *) logic [3:0] r_space_b_n_q;
+  (* keep *) logic       b_space_b_n_q;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      r_space <= 4'(R_DEPTH);
-      b_space <= 1'b1;
+      r_space       <= 4'(R_DEPTH);
+      b_space       <= 1'b1;
+      r_space_b_n_q <= ~4'(R_DEPTH);
+      b_space_b_n_q <= 1'b0;
     end else begin
-      r_space <= 4'(R_DEPTH) - r_used_next;
-      b_space <= (b_used_next != 2'd2);
+      r_space       <= 4'(R_DEPTH) - r_used_next;
+      b_space       <= (b_used_next != 2'd2);
+      r_space_b_n_q <= ~(4'(R_DEPTH) - r_used_next);
+      b_space_b_n_q <= (b_used_next == 2'd2);
     end
   end
+
+  assign r_space_b = ~r_space_b_n_q;
+  assign b_space_b = !b_space_b_n_q;
 
   // CHECKS
   always_ff @(posedge clk) begin

@@ -54,7 +54,6 @@ module ddrc_copy
   // read data
   input  logic                 rx_landed,
   input  logic [RX_SLOT_W-1:0] rx_landed_slot,
-  input  logic                 rx_data_valid,
   input  logic [CW_W-1:0]      rx_data,
 
   // write data compare and write buffer events
@@ -287,7 +286,6 @@ module ddrc_copy
   ddrc_datapath u_datapath (
     .clk           (clk),
     .rst           (rst),
-    .rx_data_valid (rx_data_valid),
     .rx_data       (rx_data),
     .dec_valid     (dec_valid),
     .dec_rx        (dec_rx),

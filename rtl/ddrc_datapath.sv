@@ -6,7 +6,6 @@ module ddrc_datapath
   input  logic                 rst,
 
   // decode stage, with rx_data
-  input  logic                 rx_data_valid,
   input  logic [CW_W-1:0]      rx_data,
   input  logic                 dec_valid,
   input  logic                 dec_rx,        // low for a beat answered without data
@@ -157,13 +156,6 @@ module ddrc_datapath
       wb.slot <= enc_slot;
       wb.half <= enc_half;
       wb.data <= encoded;
-    end
-  end
-
-  // CHECKS
-  always_ff @(posedge clk) begin
-    if (!rst) begin
-      assert (!(dec_valid && dec_rx && !rx_data_valid));
     end
   end
 

@@ -25,8 +25,10 @@ module ddrc_deskew
   output logic                        rx_landed,
   output logic [RX_SLOT_W-1:0]        rx_landed_slot,
   output logic [RX_SLOT_W-1:0]        rx_next_slot,
+  output logic                        rx_landed_b,       // rails B for copy B
+  output logic [RX_SLOT_W-1:0]        rx_landed_slot_b,
+  output logic [RX_SLOT_W-1:0]        rx_next_slot_b,
   output logic                        rx_pending,
-  output logic                        rx_data_valid,
   output logic [CW_W-1:0]             rx_data
 );
 
@@ -217,6 +219,21 @@ module ddrc_deskew
   end
 
   assign rx_next_slot = rd_count_q[RX_SLOT_W-1:0];
+
+  // Rail B counts on its own, held inverted so that synthesis keeps it apart
+  (* keep *) logic [RX_SLOT_W:0] rd_count_b_n_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rd_count_b_n_q <= '1;
+    end else if (resetting) begin
+      rd_count_b_n_q <= ~landed_q;
+    end else if (rd_issue_q) begin
+      rd_count_b_n_q <= rd_count_b_n_q - 1'b1;
+    end
+  end
+
+  assign rx_next_slot_b = ~rd_count_b_n_q[RX_SLOT_W-1:0];
   assign rx_pending   = rd_count_q != landed_q;
 
   // LANE CHECKS AND LANDING
@@ -282,6 +299,26 @@ module ddrc_deskew
   assign rx_landed      = rx_landed_q;
   assign rx_landed_slot = rx_landed_slot_q;
 
+  (* keep *) logic                 rx_landed_b_n_q;
+  (* keep *) logic [RX_SLOT_W-1:0] rx_landed_slot_b_n_q;
+
+  always_ff @(posedge clk) begin
+    if (rst || resetting) begin
+      rx_landed_b_n_q <= 1'b1;
+    end else begin
+      rx_landed_b_n_q <= !land;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (land) begin
+      rx_landed_slot_b_n_q <= ~landed_q[RX_SLOT_W-1:0];
+    end
+  end
+
+  assign rx_landed_b      = !rx_landed_b_n_q;
+  assign rx_landed_slot_b = ~rx_landed_slot_b_n_q;
+
   // RELEASE POINTER
   // The pointer steps one word per cycle, so its Gray code changes one bit at
   // a time. Slots freed out of order wait in the mask until it reaches them.
@@ -313,7 +350,6 @@ module ddrc_deskew
 
   // RX READ AND TRANSFER REGISTER
   logic            read_q;
-  logic            rx_data_valid_q;
   logic [CW_W-1:0] rx_data_q;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_read
@@ -323,11 +359,9 @@ module ddrc_deskew
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      read_q          <= 1'b0;
-      rx_data_valid_q <= 1'b0;
+      read_q <= 1'b0;
     end else begin
-      read_q          <= cmd_a.rx_read;
-      rx_data_valid_q <= read_q;
+      read_q <= cmd_a.rx_read;
     end
   end
 
@@ -337,7 +371,6 @@ module ddrc_deskew
     end
   end
 
-  assign rx_data_valid = rx_data_valid_q;
-  assign rx_data       = rx_data_q;
+  assign rx_data = rx_data_q;
 
 endmodule

@@ -29,6 +29,10 @@ module ddrc_dfi_out
   // DFI state
   output logic                 phy_hold,
   output logic                 init_done,
+  output logic                 wb_sent_b,        // rails B for copy B
+  output logic [WB_SLOT_W-1:0] wb_sent_slot_b,
+  output logic                 phy_hold_b,
+  output logic                 init_done_b,
 
   // DFI pins
   output logic [13:0]          dfi_address_p0,
@@ -314,26 +318,52 @@ module ddrc_dfi_out
   assign wb_sent_tag  = wb_sent_tag_q;
   assign wr_pending   = push_ptr_q != sent_ptr_q;
 
+  // Rail B is held inverted, so that synthesis cannot merge it with rail A
+  (* keep *) logic                 wb_sent_b_n_q;
+  (* keep *) logic [WB_SLOT_W-1:0] wb_sent_slot_b_n_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      wb_sent_b_n_q <= 1'b1;
+    end else begin
+      wb_sent_b_n_q <= !sent;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sent) begin
+      wb_sent_slot_b_n_q <= ~queue_slot_q[sent_ptr_q];
+    end
+  end
+
+  assign wb_sent_b      = !wb_sent_b_n_q;
+  assign wb_sent_slot_b = ~wb_sent_slot_b_n_q;
+
   // DFI INITIALIZATION
   logic dfi_reset_n_q;
   logic init_start_q;
   logic init_done_q;
 
+  (* keep *) logic init_done_b_n_q;    // rail B, held inverted
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      dfi_reset_n_q <= 1'b0;
-      init_start_q  <= 1'b0;
-      init_done_q   <= 1'b0;
+      dfi_reset_n_q   <= 1'b0;
+      init_start_q    <= 1'b0;
+      init_done_q     <= 1'b0;
+      init_done_b_n_q <= 1'b1;
     end else begin
-      dfi_reset_n_q <= 1'b1;
-      init_start_q  <= !init_done_q && !dfi_init_complete;
-      init_done_q   <= init_done_q || dfi_init_complete;
+      dfi_reset_n_q   <= 1'b1;
+      init_start_q    <= !init_done_q && !dfi_init_complete;
+      init_done_q     <= init_done_q || dfi_init_complete;
+      init_done_b_n_q <= init_done_b_n_q && !dfi_init_complete;
     end
   end
 
   assign dfi_reset_n    = dfi_reset_n_q;
   assign dfi_init_start = init_start_q;
   assign init_done      = init_done_q;
+  assign init_done_b    = !init_done_b_n_q;
 
   // PHY UPDATE
   // The word in the copies' register when phy_hold rises can still carry a
@@ -382,7 +412,26 @@ module ddrc_dfi_out
     end
   end
 
-  assign phy_hold             = update_state_q != UPDATE_IDLE;
+  // phy_hold leaves as two rails, each a register loaded with the next state
+  logic            phy_hold_next;
+  logic            phy_hold_a_q;
+  (* keep *) logic phy_hold_b_n_q;
+
+  assign phy_hold_next = (update_state_q == UPDATE_IDLE) ? dfi_phyupd_req
+                                                         : !((update_state_q == UPDATE_ACK) && !dfi_phyupd_req);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      phy_hold_a_q   <= 1'b0;
+      phy_hold_b_n_q <= 1'b1;
+    end else begin
+      phy_hold_a_q   <= phy_hold_next;
+      phy_hold_b_n_q <= !phy_hold_next;
+    end
+  end
+
+  assign phy_hold             = phy_hold_a_q;
+  assign phy_hold_b           = !phy_hold_b_n_q;
   assign dfi_phyupd_ack       = update_state_q == UPDATE_ACK;
   assign dfi_ctrlupd_req      = 1'b0;
   assign dfi_dram_clk_disable = 1'b0;

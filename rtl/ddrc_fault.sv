@@ -106,6 +106,7 @@ module ddrc_fault
   output logic                 lane_reset_req,
   input  logic                 lane_reset_done,
   input  logic [RX_SLOT_W-1:0] rx_next_slot,
+  input  logic                 source_differ,   // an event's two rails disagree
 
   // error reports
   input  logic                 wb_ce
@@ -245,6 +246,18 @@ module ddrc_fault
   // stops the half behind it in the same cycle.
   logic accept;
   logic taken;
+  logic resp_agree;
+  logic stop_alone;
+
+  // A copy that acted alone on a rail of its own has a record of taken
+  // requests and responses that differs from the log and the AXI port. After
+  // the stop only the other copy is followed, because a compare would hold
+  // every remaining response back.
+  logic astray_a_q;
+  logic astray_b_q;
+
+  assign stop_alone = stopped_q & (astray_a_q | astray_b_q);
+  assign resp_agree = stop_alone | (!resp_differ & !fire_resp);
 
   assign accept     = req_valid_a & !req_differ & !fire_req & accept_open_q & alloc_ok & !rails_split;
   assign cmd_load   = !cmd_differ & !fire_cmd & !stopped_q;
@@ -252,15 +265,15 @@ module ddrc_fault
   assign wb_load    = wb_a.valid & !wb_differ & !fire_wb & !wb_slot_fault & wb_open_q;
   assign wb_sel     = wb_a;
   assign wb_slot_b  = wb_b.slot;
-  assign resp_load  = !resp_differ & !fire_resp & resp_open_q & !rails_split;
+  assign resp_load  = resp_agree & resp_open_q & !rails_split;
   assign taken      = resp_load;
-  assign resp_sel   = resp_a;
+  assign resp_sel   = (stop_alone & astray_a_q) ? resp_b : resp_a;
   assign ce_event   = ce_event_a & !report_differ;
   assign due_event  = due_event_a & !report_differ;
   assign err_addr   = err_addr_a;
 
   assign mismatch = req_differ | fire_req | cmd_differ | fire_cmd | wb_differ | fire_wb | wb_slot_fault
-                  | resp_differ | fire_resp | report_differ | rail_differ;
+                  | resp_differ | fire_resp | report_differ | rail_differ | source_differ;
 
   // EVENTS FROM THE COMPARE CYCLE
   logic             read_end_q;
@@ -273,13 +286,13 @@ module ddrc_fault
       read_end_q <= 1'b0;
       retire_q   <= 1'b0;
     end else begin
-      read_end_q <= taken & resp_a.r_valid & resp_a.r_burst_end;
+      read_end_q <= taken & resp_sel.r_valid & resp_sel.r_burst_end;
       retire_q   <= cmd_load & cmd_a.retire;
     end
   end
 
   always_ff @(posedge clk) begin
-    read_end_tag_q <= resp_a.r_tag;
+    read_end_tag_q <= resp_sel.r_tag;
     retire_tag_q   <= cmd_a.retire_tag;
   end
 
@@ -564,7 +577,7 @@ module ddrc_fault
       stopped_b_n_q     <= !((state_next == STOPPED) ^ upset_b[2]);
       accept_open_b_n_q <= !(state_next == IDLE);
       resp_open_b_n_q   <= !((state_next == IDLE) | (state_next == REPLAY_LOST) | (state_next == REPLAY_QUEUE)
-                           | (state_next == STOPPED));
+                           | stop_settled);
     end
   end
 
@@ -581,7 +594,7 @@ module ddrc_fault
   (* keep *) logic taken_b;
 
   assign accept_b     = req_valid_b & !req_differ & !fire_req & !accept_open_b_n_q & alloc_ok & !rails_split;
-  assign taken_b      = !resp_differ & !fire_resp & !resp_open_b_n_q & !rails_split;
+  assign taken_b      = resp_agree & !resp_open_b_n_q & !rails_split;
   assign req_accept_a = accept ^ upset_a[3];
   assign req_accept_b = accept_b ^ upset_b[3];
   assign log_space_a  = two_free & order_space & accept_open_q;
@@ -663,6 +676,34 @@ module ddrc_fault
   assign replay_failed  = read_done & read_due & after_flush;
   assign replay_end     = (state_q == REPLAY_QUEUE) & list_end;
 
+  // PROGRESS AFTER A RECOVERY
+  // A mismatch that comes back after a recovery has ended and before the
+  // block has moved on is persistent, because recovery did not mend its
+  // cause. The window closes at the first accepted request, CAS or
+  // transaction answered, or after PROBATION_CYCLES without a mismatch.
+  localparam int PROBATION_CYCLES = 1024;
+
+  logic        progress;
+  logic        probation_q;
+  logic [9:0]  probation_count_q;
+
+  assign progress = accept | (cmd_load & cmd_a.cas_valid)
+                  | (taken & ((resp_sel.r_valid & resp_sel.r_last) | resp_sel.b_valid));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      probation_q       <= 1'b0;
+      probation_count_q <= '0;
+    end else if (replay_end && state_next == IDLE) begin
+      probation_q       <= 1'b1;
+      probation_count_q <= 10'(PROBATION_CYCLES - 1);
+    end else if (progress || probation_count_q == '0 || state_q != IDLE) begin
+      probation_q       <= 1'b0;
+    end else begin
+      probation_count_q <= probation_count_q - 1'b1;
+    end
+  end
+
   // Mismatches before the first flush come from copies that have not been
   // resynchronized yet and are part of the recovery that runs. After it a
   // mismatch is a second fault. Lane faults never stop the block. One before
@@ -717,8 +758,29 @@ module ddrc_fault
         state_next = STOPPED;
       end
     endcase
-    if ((flushed_q && mismatch) || replay_failed || config_failed) begin
+    if ((flushed_q && mismatch) || (probation_q && mismatch) || replay_failed || config_failed) begin
       state_next = STOPPED;
+    end
+  end
+
+  // The response path stays shut in the first cycle of the stop, while the
+  // copies roll back to their taken beat. A beat that was presented then
+  // follows one that the failed compare did not take.
+  logic stop_settled;
+
+  assign stop_settled = (state_next == STOPPED) & (state_q == STOPPED);
+
+  always_ff @(posedge clk) begin
+    if (rst || (state_next == IDLE && state_q != IDLE)) begin
+      astray_a_q <= 1'b0;
+      astray_b_q <= 1'b0;
+    end else if (!stopped_q) begin
+      if ((req_accept_a ^ accept) | (resp_taken_a ^ taken) | (stopped_a ^ stopped_q) | (replay_valid_a ^ replay_emit)) begin
+        astray_a_q <= 1'b1;
+      end
+      if ((req_accept_b ^ accept) | (resp_taken_b ^ taken) | (stopped_b ^ stopped_q) | (replay_valid_b ^ replay_emit)) begin
+        astray_b_q <= 1'b1;
+      end
     end
   end
 
@@ -771,7 +833,7 @@ module ddrc_fault
       accept_open_q    <= (state_next == IDLE);
       wb_open_q        <= (state_next == IDLE) | (state_next == REPLAY_LOST) | (state_next == REPLAY_QUEUE);
       resp_open_q      <= (state_next == IDLE) | (state_next == REPLAY_LOST) | (state_next == REPLAY_QUEUE)
-                        | (state_next == STOPPED);
+                        | stop_settled;
     end
   end
 

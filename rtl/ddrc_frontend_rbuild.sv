@@ -160,6 +160,8 @@ module ddrc_frontend_rbuild
   logic                 stop_mid;     // finish the burst cut by a persistent fault
 
   logic [4:0] stage_valid;            // s0 to s4
+  logic       rx_read_q;              // stage_valid[0] & s0.rx
+  logic       r_valid_q;              // stage_valid[4] & !s4.merge
   token_t     s0;
   token_t     s1;
   token_t     s2;
@@ -702,6 +704,18 @@ module ddrc_frontend_rbuild
     end
   end
 
+  // RX read and R valid are copy outputs, so each has a flop of its own
+  // loaded with the product that the stage would form a cycle later.
+  always_ff @(posedge clk) begin
+    if (rst || rollback) begin
+      rx_read_q <= 1'b0;
+      r_valid_q <= 1'b0;
+    end else begin
+      rx_read_q <= tok_valid & tok.rx;
+      r_valid_q <= stage_valid[3] & !s3.merge;
+    end
+  end
+
   // A stage loads only with a token, so the command word and response
   // fields keep defined values between beats. The inner stages are only
   // read with their valid bit and need no reset.
@@ -740,7 +754,7 @@ module ddrc_frontend_rbuild
     end
   end
 
-  assign rx_read = stage_valid[0] & s0.rx;
+  assign rx_read = rx_read_q;
   assign rx_slot = s0.slot;
   assign rx_half = s0.half;
 
@@ -757,17 +771,31 @@ module ddrc_frontend_rbuild
   assign dec_half  = s2.half;
   assign dec_addr  = s2_addr;
 
-  assign r_valid     = stage_valid[4] & !s4.merge;
+  assign r_valid     = r_valid_q;
   assign r_id        = s4.id;
   assign r_last      = s4.last;
   assign r_tag       = s4.tag;
   assign r_burst_end = s4.burst_end;
 
   // CHECKS
+  logic [1:0] read_seen;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_seen <= '0;
+    end else begin
+      read_seen <= {read_seen[0], rx_read};
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst) begin
       assert (!(rx_landed && rx_landed_slot != land_slot));
-      assert (!(rx_landed && !rx_busy[rx_landed_slot]));
+      // A copy that acted alone on one rail can be sent a landing for a slot
+      // that it never used or dropped, so the check is on its own RX reads,
+      // each of which must find its slot landed and meet the decode on time.
+      assert (!(rx_read && !landed[rx_slot]));
+      assert (!(dec_valid && dec_rx && !read_seen[1]));
       assert (!(cas_read && rx_busy[cas_slot]));
       assert (!(ar_push && txn_valid[txn_tail[TXN_W-1:0]]));
       assert (!(take && !txn_valid[s4.txn]));

@@ -13,6 +13,9 @@ module ddrc_wbuf
   output logic                 wb_written,
   output logic [WB_SLOT_W-1:0] wb_written_slot,
   output logic                 wb_written_half,
+  output logic                 wb_written_b,        // rail B for copy B
+  output logic [WB_SLOT_W-1:0] wb_written_slot_b,
+  output logic                 wb_written_half_b,
   input  logic                 rd_valid,
   input  logic [WB_SLOT_W-1:0] rd_slot,
   input  logic                 rd_half,
@@ -122,6 +125,30 @@ module ddrc_wbuf
   assign wb_written      = wb_written_q;
   assign wb_written_slot = wb_written_slot_q;
   assign wb_written_half = wb_written_half_q;
+
+  // Rail B is held inverted, so that synthesis cannot merge it with rail A
+  (* keep *) logic                 wb_written_b_n_q;
+  (* keep *) logic [WB_SLOT_W-1:0] wb_written_slot_b_n_q;
+  (* keep *) logic                 wb_written_half_b_n_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      wb_written_b_n_q <= 1'b1;
+    end else begin
+      wb_written_b_n_q <= !wr_go;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (wr_go) begin
+      wb_written_slot_b_n_q <= ~wr_slot_q;
+      wb_written_half_b_n_q <= !wr_half_q;
+    end
+  end
+
+  assign wb_written_b      = !wb_written_b_n_q;
+  assign wb_written_slot_b = ~wb_written_slot_b_n_q;
+  assign wb_written_half_b = !wb_written_half_b_n_q;
 
   // MEMORIES
   logic [63:0]            flip_bit;
