@@ -152,25 +152,28 @@ Finding P1 asks, for every input of ``ddrc_copy`` that comes from one source out
      - Code words with the burst address and beat folded into the check bits. One flipped bit is corrected in both copies, and data read from a wrong slot or beat decodes as uncorrectable and is answered SLVERR.
    * - ``rx_data_valid``
      - ``ddrc_deskew``
-     - Read only by an assertion. The copies decode on their own tokens.
+     - Removed. The copies decode on their own tokens, and the assertion that read it now checks the decode against the copy's own RX reads.
    * - ``rx_landed``, ``rx_landed_slot``
      - ``ddrc_deskew``
-     - Open. An early or misnamed landing makes both copies read a slot before its data is there. The old contents fail the address check, except when the slot last held the same burst, which is then returned as good data. Two rails need a change to ``ddrc_deskew``.
+     - Two rails from the output registers, compared into ``source_differ``. Open behind them: the landed count and the synchronized pointers are single, so an upset there still gives both copies an early or misnamed landing. The old contents then fail the address check, except when the slot last held the same burst, which is returned as good data. A second landing unit would be needed.
    * - ``rx_next_slot``
      - ``ddrc_deskew``
-     - Open. It is read only in the flush cycle. A wrong value shifts both copies' RX slot numbers against the deskew's, which gives uncorrectable reads or a stall, and stale data in the same case as above.
+     - Two rails, each from an RD counter of its own, compared in every cycle. Both counters follow the same RD issue register and reload from the same landed count, whose upsets are the open case above.
    * - ``wb_written``, ``wb_written_slot``, ``wb_written_half``
      - ``ddrc_wbuf``
-     - Open. A wrong report frees a W staging entry or marks a merge written before its half is in the WB, in both copies and the log alike. Two rails need a change to ``ddrc_wbuf``.
+     - Two rails from the output registers. The write enable and the two slot registers behind them are checked against each other (C5), so an upset there stops the write.
    * - ``wb_sent``, ``wb_sent_slot``
      - ``ddrc_dfi_out``
-     - Open. A wrong report sends B before the data has left or frees a WB slot whose WR is still queued. The WB correctors fold the burst address, so overwritten data then reads as uncorrectable, but B is already OKAY.
+     - Two rails from the output registers. The sent tap is voted in the delay line, but the queue of WB slots behind it is single, so an upset in a queued slot reaches both rails alike. The WB correctors fold the burst address, so the data of a wrong slot reads as uncorrectable, but B is already OKAY. Open.
    * - ``phy_hold``, ``init_done``
      - ``ddrc_dfi_out``
-     - Open. A wrong level lets both copies issue commands during a PHY update or before ``dfi_init_complete``. The update state and ``init_done`` are single registers, unlike the voted command registers of the same unit.
+     - Two rails, each its own register. ``init_done`` rail B keeps its own state. ``phy_hold`` rail B is loaded from the single PHY update state, so an upset in that state reaches both rails alike and is open.
    * - ``r_space``, ``b_space``
      - ``ddrc_axi_port``
-     - Open. A wrong count lets both copies present one beat more than the R or B queue holds.
+     - Two rails from the output registers. The R and B queue counts behind them are single, so an upset in a count reaches both rails alike. Open.
+   * - ``state_q`` of the recovery sequencer, ``stopped_q``, ``flushed_q``, the probation and the marks of a copy that acted alone
+     - ``ddrc_fault``
+     - Known single point. These registers sit ahead of every rail, so an upset in them reaches both copies alike, for example a jump into ``FLUSH`` without a drain. Not covered.
    * - ``rst``
      - ``ddrc_reset_sync``
      - A reset pulse resets the whole core domain together, which the ports show as a core reset. Not covered further.

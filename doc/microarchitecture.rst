@@ -6,8 +6,8 @@ This note fixes how the units of ``ddrc`` talk to each other, cycle by cycle. Th
 Conventions
 -----------
 
-- Every output of ``ddrc_copy`` comes straight from a register. A synthesis of ``ddrc_copy`` alone finds two bits that do not yet, both made in the R builder as the AND of a stage's valid bit and a field of that stage: ``cmd.rx_read`` and ``resp.r_valid``. The fault unit compares the two copies' registered outputs in the same cycle and acts on the result in that cycle.
-- Two compare results go back into the copies combinationally in the same cycle: ``req_accept`` (the request of this cycle was logged) and ``resp_taken`` (the response and ready outputs of this cycle passed the compare). Like every control that both copies act on, each leaves the fault unit as two rails (see Two-rail controls). Everything else that the copies learn from outside arrives as a registered event (``rx_landed``, ``rx_data``, ``wb_written``, ``wb_sent``) one or more cycles after it happened.
+- Every output of ``ddrc_copy`` comes straight from a register. ``cmd.rx_read`` and ``resp.r_valid`` have registers of their own in the R builder, loaded with the product of the stage valid bit and the stage field one cycle ahead, so they add no cycle. The fault unit compares the two copies' registered outputs in the same cycle and acts on the result in that cycle.
+- Two compare results go back into the copies combinationally in the same cycle: ``req_accept`` (the request of this cycle was logged) and ``resp_taken`` (the response and ready outputs of this cycle passed the compare). Like every control that both copies act on, each leaves the fault unit as two rails (see Two-rail controls). Everything else that the copies learn from outside arrives as a registered event (``rx_landed``, ``rx_data``, ``wb_written``, ``wb_sent``) one or more cycles after it happened, and every such event except ``rx_data`` also arrives as two rails.
 - Events that come from outside the sphere of replication are the only thing that advances a copy's record of what has left the block. A copy never assumes that a command word, a write or a response left: it learns it from an event. This is what lets recovery keep the front ends and only reset the command units.
 - All resets are synchronous and active high inside the block (``rst`` from ``ddrc_reset_sync``).
 - Lane index 0 to 3 is the data lanes ``l0`` to ``l3`` and index 4 is ``ecc``. A 320-bit lane word is lane-major: bit ``64*lane + 8*beat + i`` is bit ``i`` of beat ``beat`` on that lane. Beat ``8*half + beat`` of the burst has data byte ``lane`` on lanes 0 to 3 and its check byte on lane 4. AXI data byte ``4*beat + lane`` of a 256-bit beat is that byte of DRAM beat ``8*half + beat``, where ``half`` is AXI address bit 5.
@@ -150,7 +150,7 @@ Each ``ddrc_lane_rx`` captures ``dfi_rddata`` and ``dfi_rddata_valid`` on its la
 
 ``ddrc_deskew`` converts the five synchronized pointers and releases slot ``k`` (words ``2k`` and ``2k+1``) when every lane holds both words: ``rx_landed`` with ``rx_landed_slot`` for one cycle, in slot order, one per cycle at most. A synchronized pointer that steps by more than two words in one core cycle, or passes the number of words that the issued RDs can return, is a lane fault.
 
-The RX read address comes from copy A's command word (``cmd_a.rx_read``, ``rx_slot``, ``rx_half``) directly, because a read changes no state; the command compare still covers it. The memory samples the address at the next edge and the transfer register captures all five lanes one edge later, so the data is on ``rx_data`` with ``rx_data_valid`` ``RX_READ_LATENCY`` = 2 cycles after the command word. The copies pipeline their own metadata alongside.
+The RX read address comes from copy A's command word (``cmd_a.rx_read``, ``rx_slot``, ``rx_half``) directly, because a read changes no state; the command compare still covers it. The memory samples the address at the next edge and the transfer register captures all five lanes one edge later, so the data is on ``rx_data`` ``RX_READ_LATENCY`` = 2 cycles after the command word. The copies pipeline their own metadata alongside and decode on their own tokens. A copy checks its decode against its own RX reads, because after an upset on one rail copy B can be out of step with the reads that copy A's word makes.
 
 In the copy, the front end keeps an RX slot table written from ``cas_req`` when a RD leaves in its command word, and a landed bit per slot set by ``rx_landed``. An entry keeps the tag, the read transaction (or the WB slot of a merge), the first beat's offset, the number of beats, the size, ``hold_half``, ``last`` and the read-modify-write bit. The burst address is kept in a separate array, which the beat token reads one stage ahead of the decode. The AXI ID comes from the read transaction table as the beat enters the response register. The R builder picks landed slots in landing order, reads each needed half (``rx_read``), and the datapath decodes it in two register stages, the second of which is the ``resp`` register. A read-modify-write slot is read in both halves and sent to the merge instead of R. An RX slot is freed (``rx_free`` in the command word, ``rx_busy`` low) when its last beat has been taken by the response compare, or its merge data has been written to the WB. The R builder issues an RX read only while its beats in flight are fewer than ``r_space``.
 
@@ -198,6 +198,19 @@ A second compare mismatch after the flush and before the replay pass ends is a p
 
 Once a flush has resynchronized the copies, a compare mismatch before the recovery ends is persistent, also in the drain of a recovery that went back for a lane fault.
 
+A recovery cannot mend every cause. When both copies' captured entries are bad, or a front end has acted alone, the copies disagree again as soon as the recovery ends. We therefore keep the block on probation from the end of each recovery until it has made progress, and a mismatch during probation is persistent, like one after the flush. Progress is any of:
+
+- a request accepted into the log,
+- a CAS loaded into the DFI command registers,
+- a response taken that ends a transaction (an R beat with RLAST, or a B),
+- 1024 cycles (``PROBATION_CYCLES``) without a mismatch.
+
+The last item keeps an unrelated upset in an idle block from stopping it. A cause that needs more than 1024 quiet cycles to show again still gives one recovery each time. Lane faults do not end probation and are not affected by it.
+
+The stop rolls the copies back to their last taken beat. The response path stays shut in the first cycle of ``STOPPED``, because the beat presented then follows the one that the failing compare did not take, and taking it would skip a beat. From the second cycle on, each copy finishes a burst that the stop cut short with SLVERR beats and then answers every open transaction, oldest first, with SLVERR. Every R burst therefore keeps its length and ends with RLAST.
+
+A copy that acted alone on one of its rails (``req_accept``, ``resp_taken``, ``stopped`` or ``replay_valid`` differing from the fault unit's own decision) has a record of accepted requests and taken beats that differs from the log and the AXI port. The fault unit marks such a copy until the next recovery ends. After the stop it takes the responses of the other copy alone, without the compare, and passes them to the AXI port. Both copies issue no command then, and every response after the stop is SLVERR with zero data, so the missing compare cannot let wrong data out as OKAY.
+
 Two-rail controls
 -----------------
 
@@ -229,6 +242,35 @@ Every control that both copies act on leaves the fault unit as two rails, rail A
      - the same nets
 
 Rail B's registers hold the inverted value, so that synthesis cannot merge them with rail A's, whose inputs are otherwise the same. A keep attribute on a variable keeps only its net, and one merged register would feed both copies. The flat synthesis keeps all twelve rail registers, six on each rail, and connects each copy to its own rail. In a cycle in which the registered rails disagree, no request is accepted and no response is taken anywhere, because the copy on the wrong rail is held or flushed and would not record it. The comparators ahead of the rails are shared. On their own they can only hold a request or response back, and the log, the AXI port and both copies all see that. The replay fields and the tag come from single registers in the log, whose upsets are the log's own case (injection points 13 to 15).
+
+The events that the copies take from the other units leave their units as two rails in the same way. The plain name is rail A, which goes to copy A and to every other reader, and ``<signal>_b`` is rail B, which goes to copy B only. ``ddrc`` compares the rails into ``source_differ``, which the fault unit treats as a mismatch. A slot or half is compared only with its event, like the compared fields of the copies.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Events
+     - Unit
+     - Rail B
+   * - ``rx_landed``, ``rx_landed_slot``
+     - ``ddrc_deskew``
+     - own registers, holding the inverted value
+   * - ``rx_next_slot``
+     - ``ddrc_deskew``
+     - own RD counter, holding the inverted count
+   * - ``wb_written``, ``wb_written_slot``, ``wb_written_half``
+     - ``ddrc_wbuf``
+     - own registers, holding the inverted value
+   * - ``wb_sent``, ``wb_sent_slot``
+     - ``ddrc_dfi_out``
+     - own registers, holding the inverted value
+   * - ``phy_hold``, ``init_done``
+     - ``ddrc_dfi_out``
+     - own registers, holding the inverted value. Rail A of ``phy_hold`` is now a register loaded with the next update state, where it used to be decoded from the state.
+   * - ``r_space``, ``b_space``
+     - ``ddrc_axi_port``
+     - own registers, holding the inverted value
+
+The rails start at the unit's last register. The state behind them (the landed count, the PHY update state, the delay line and the R and B queues) is single or voted as before, and an upset there reaches both rails alike. The design review lists what that leaves open (finding P1).
 
 Injection point 12 inverts one rail for one cycle. ``flush``, ``hold`` and ``stopped`` are inverted at the register input, so the rail is wrong in the cycle after the injection fires. The other controls are inverted at the rail's last gate. Recovery brings the copies back together only where the copy that acted alone can be rolled back by the flush. The results of each control are in the design review, finding P1.
 
