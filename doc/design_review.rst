@@ -120,7 +120,7 @@ The plan was reviewed before design work by engineers who had no part in it and 
    * - P1
      - Partition review: one upset outside the copies reaches both alike. TIMING0 flipped in ``cfg_q`` (tRCD 15 to 7, tRP 14 to 6) is taken by both copies until scrub repairs it, their command words agree and the DRAM sees tRP violated. A one-cycle ``flush`` clears both copies' bank state with rows open, and PREab violates tWR and tRAS.
      - serious
-     - Each copy (and the DFI output) takes the configuration words with their check bits, corrects them and registers the fields. ``cfg_error`` from both copies stops the block. Recovery, accept, log-space and scrub controls leave the fault unit as two rails from separate registers, a rail disagreement is a mismatch, and a cycle in which the registered rails disagree accepts and takes nothing. The command compare reads slot, tag and address fields only with their valid bit. Every other copy input from one source is listed below. Recovery from one wrong rail works for ``flush`` and ``hold`` only (below), and the other controls end in a persistent fault.
+     - Each copy (and the DFI output) takes the configuration words with their check bits, corrects them and registers the fields. ``cfg_error`` from both copies stops the block. Recovery, accept, log-space and scrub controls leave the fault unit as two rails from separate registers, a rail disagreement is a mismatch, and a cycle in which the registered rails disagree accepts and takes nothing. The command compare reads slot, tag and address fields only with their valid bit. The events from the other units reach the copies as two rails as well. Every copy input from one source is listed below. Recovery from one wrong rail works for ``flush`` and ``hold`` only (below), and the other controls end in a persistent fault.
      - injection points 11 and 12 (``upsets``); netlist count of the rail registers
 
 Copy inputs from one source
@@ -181,7 +181,7 @@ Finding P1 asks, for every input of ``ddrc_copy`` that comes from one source out
      - pins
      - Held by case analysis in functional operation. No register of the block drives them.
 
-One wrong rail for one cycle, injected at point 12 in mid-traffic, gives the outcomes below. The ``upsets`` run stops at its first rail case (``flush`` on rail A) on an assertion in copy A's R builder: an RX slot lands that copy A dropped in its flush. With the copies' assertions switched off (``+verilator+noassert``) the same run gives the first three rows and then stops at 100 errors in the ``stopped`` case. The other results come from a directed check kept outside the repository.
+One wrong rail for one cycle, injected at point 12 in mid-traffic, gives the outcomes below in the ``upsets`` run (seed 1, assertions on). The copies' read checks follow their own RX reads, so a copy that acted alone no longer trips them.
 
 .. list-table::
    :header-rows: 1
@@ -190,25 +190,25 @@ One wrong rail for one cycle, injected at point 12 in mid-traffic, gives the out
      - Rail A (copy A acts alone)
      - Rail B (copy B acts alone)
    * - ``flush``
-     - One recovery, no visible error. Assertions in copy A's R builder and copy B's datapath fire, because RX reads and landings follow copy A.
-     - One recovery, no visible error.
-   * - ``hold``
-     - One recovery, no visible error. Copy B's datapath assertion fires.
-     - One recovery, no visible error.
-   * - ``stopped``
-     - Persistent fault, SLVERR. The copy drops its request register.
-     - As rail A (directed check).
-   * - ``req_accept``
-     - Persistent fault, SLVERR. One front end has moved to the next request and the other presents the logged one again after the flush.
+     - One mismatch, one recovery, no visible error.
      - As rail A.
+   * - ``hold``
+     - One mismatch, one recovery, no visible error. With seed 2 the block stops instead (two mismatches, no recovery), on both rails and also before the changes of this table. Open.
+     - As rail A.
+   * - ``stopped``
+     - Persistent fault after two mismatches. Every open request is answered SLVERR.
+     - As rail A.
+   * - ``req_accept``
+     - Persistent fault after two mismatches. Before the stop's response path was fixed, an R burst ended early here (RLAST on beat 14 of 16).
+     - Persistent fault after three mismatches and two recoveries. The mismatch comes back after each recovery, and the third one falls in the probation after a recovery. Before probation this case gave 103 recoveries and ten transactions that never completed.
    * - ``resp_taken``
-     - Persistent fault, then an R burst that ends early (RLAST on beat 2 of 5) and transactions that never complete. The R builders roll back to different beats.
+     - Persistent fault after two mismatches. The copy that acted alone is not followed after the stop, so every R burst keeps its length.
      - As rail A.
    * - ``replay_valid``
-     - Persistent fault, SLVERR, in the replay of a lane fault. The upset fires only in a replay, after the flush, where any mismatch is a persistent fault.
+     - Persistent fault after two mismatches, in the replay of a request compare injection.
      - As rail A.
 
-Every case is detected, and none breaks a DRAM timing rule. A persistent-fault outcome misses the outcome that the interface specification gives for point 12, because a front end that has acted alone cannot be rolled back by the flush. It stays open until the front end can resynchronize, and the two assertions need a condition for a copy that is out of step.
+Every case is detected, and none breaks a DRAM timing rule. The persistent-fault outcomes are the ones that the interface specification gives for controls 2 to 5. The rails of the events from ``ddrc_deskew``, ``ddrc_wbuf``, ``ddrc_dfi_out`` and ``ddrc_axi_port`` have no injection point yet, so their compare is not exercised by any run.
 
 Weaknesses found during implementation
 --------------------------------------

@@ -117,7 +117,7 @@ The W staging buffer stores one parity bit per data byte, written with the byte 
 
 The encoder path is not lengthened. A failing byte therefore reaches the write data compare and disagrees, and the recovery re-encodes the half from the rewritten slot. The rewrite shares the staging write port, so it waits for a cycle without a W beat, and a beat into the same slot cancels it. For a half that disagreed the wait is short, because W beats stop when ``hold`` rises, and no beat can enter its slot, which stays in use until the half is written.
 
-When both versions fail (two upsets), nothing is rewritten. Each copy goes on with its own entry, the copies disagree at the request or write data compare, and the entry that caused it is still there after the flush, so the mismatch comes back after every recovery. The strobes carry no parity, and neither do the transaction tables, which take the ID and length from the capture register rather than from the queue. An upset there is seen only by the compares.
+When both versions fail (two upsets), nothing is rewritten. Each copy goes on with its own entry, the copies disagree at the request or write data compare, and the entry that caused it is still there after the flush. The mismatch comes back right after the recovery, before any progress, and the block stops as for a persistent fault (see Recovery). The strobes carry no parity, and neither do the transaction tables, which take the ID and length from the capture register rather than from the queue. An upset there is seen only by the compares.
 
 Command unit
 ------------
