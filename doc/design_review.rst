@@ -120,7 +120,7 @@ The plan was reviewed before design work by engineers who had no part in it and 
    * - P1
      - Partition review: one upset outside the copies reaches both alike. TIMING0 flipped in ``cfg_q`` (tRCD 15 to 7, tRP 14 to 6) is taken by both copies until scrub repairs it, their command words agree and the DRAM sees tRP violated. A one-cycle ``flush`` clears both copies' bank state with rows open, and PREab violates tWR and tRAS.
      - serious
-     - Each copy (and the DFI output) takes the configuration words with their check bits, corrects them and registers the fields. ``cfg_error`` from both copies stops the block. Recovery, accept, log-space and scrub controls leave the fault unit as two rails from separate registers, a rail disagreement is a mismatch, and a cycle in which the registered rails disagree accepts and takes nothing. The command compare reads slot, tag and address fields only with their valid bit. Every other copy input from one source is listed below. Recovery from one wrong rail works for ``flush`` and ``hold`` only (below), and the other controls end in a persistent fault.
+     - Each copy (and the DFI output) takes the configuration words with their check bits, corrects them and registers the fields. ``cfg_error`` from both copies stops the block. Recovery, accept, log-space and scrub controls leave the fault unit as two rails from separate registers, a rail disagreement is a mismatch, and a cycle in which the registered rails disagree accepts and takes nothing. The command compare reads slot, tag and address fields only with their valid bit. The events from the other units reach the copies as two rails as well. Every copy input from one source is listed below. Recovery from one wrong rail works for ``flush`` and ``hold`` only (below), and the other controls end in a persistent fault.
      - injection points 11 and 12 (``upsets``); netlist count of the rail registers
    * - P2
      - Partition review: a top tree built on the placed copy sees no insertion inside it, so the routed copy's registers arrive about 180 ps after the top's and top-to-copy paths miss hold at FF.
@@ -172,25 +172,28 @@ Finding P1 asks, for every input of ``ddrc_copy`` that comes from one source out
      - Code words with the burst address and beat folded into the check bits. One flipped bit is corrected in both copies, and data read from a wrong slot or beat decodes as uncorrectable and is answered SLVERR.
    * - ``rx_data_valid``
      - ``ddrc_deskew``
-     - Read only by an assertion. The copies decode on their own tokens.
+     - Removed. The copies decode on their own tokens, and the assertion that read it now checks the decode against the copy's own RX reads.
    * - ``rx_landed``, ``rx_landed_slot``
      - ``ddrc_deskew``
-     - Open. An early or misnamed landing makes both copies read a slot before its data is there. The old contents fail the address check, except when the slot last held the same burst, which is then returned as good data. Two rails need a change to ``ddrc_deskew``.
+     - Two rails from the output registers, compared into ``source_differ``. Open behind them: the landed count and the synchronized pointers are single, so an upset there still gives both copies an early or misnamed landing. The old contents then fail the address check, except when the slot last held the same burst, which is returned as good data. A second landing unit would be needed.
    * - ``rx_next_slot``
      - ``ddrc_deskew``
-     - Open. It is read only in the flush cycle. A wrong value shifts both copies' RX slot numbers against the deskew's, which gives uncorrectable reads or a stall, and stale data in the same case as above.
+     - Two rails, each from an RD counter of its own, compared in every cycle. Both counters follow the same RD issue register and reload from the same landed count, whose upsets are the open case above.
    * - ``wb_written``, ``wb_written_slot``, ``wb_written_half``
      - ``ddrc_wbuf``
-     - Open. A wrong report frees a W staging entry or marks a merge written before its half is in the WB, in both copies and the log alike. Two rails need a change to ``ddrc_wbuf``.
+     - Two rails from the output registers. The write enable and the two slot registers behind them are checked against each other (C5), so an upset there stops the write.
    * - ``wb_sent``, ``wb_sent_slot``
      - ``ddrc_dfi_out``
-     - Open. A wrong report sends B before the data has left or frees a WB slot whose WR is still queued. The WB correctors fold the burst address, so overwritten data then reads as uncorrectable, but B is already OKAY.
+     - Two rails from the output registers. The sent tap is voted in the delay line, but the queue of WB slots behind it is single, so an upset in a queued slot reaches both rails alike. The WB correctors fold the burst address, so the data of a wrong slot reads as uncorrectable, but B is already OKAY. Open.
    * - ``phy_hold``, ``init_done``
      - ``ddrc_dfi_out``
-     - Open. A wrong level lets both copies issue commands during a PHY update or before ``dfi_init_complete``. The update state and ``init_done`` are single registers, unlike the voted command registers of the same unit.
+     - Two rails, each its own register. ``init_done`` rail B keeps its own state. ``phy_hold`` rail B is loaded from the single PHY update state, so an upset in that state reaches both rails alike and is open.
    * - ``r_space``, ``b_space``
      - ``ddrc_axi_port``
-     - Open. A wrong count lets both copies present one beat more than the R or B queue holds.
+     - Two rails from the output registers. The R and B queue counts behind them are single, so an upset in a count reaches both rails alike. Open.
+   * - ``state_q`` of the recovery sequencer, ``stopped_q``, ``flushed_q``, the probation and the marks of a copy that acted alone
+     - ``ddrc_fault``
+     - Known single point. These registers sit ahead of every rail, so an upset in them reaches both copies alike, for example a jump into ``FLUSH`` without a drain. Not covered.
    * - ``rst``
      - ``ddrc_reset_sync``
      - A reset pulse resets the whole core domain together, which the ports show as a core reset. Not covered further.
@@ -198,7 +201,7 @@ Finding P1 asks, for every input of ``ddrc_copy`` that comes from one source out
      - pins
      - Held by case analysis in functional operation. No register of the block drives them.
 
-One wrong rail for one cycle, injected at point 12 in mid-traffic, gives the outcomes below. The ``upsets`` run stops at its first rail case (``flush`` on rail A) on an assertion in copy A's R builder: an RX slot lands that copy A dropped in its flush. With the copies' assertions switched off (``+verilator+noassert``) the same run gives the first three rows and then stops at 100 errors in the ``stopped`` case. The other results come from a directed check kept outside the repository.
+One wrong rail for one cycle, injected at point 12 in mid-traffic, gives the outcomes below in the ``upsets`` run (seed 1, assertions on). The copies' read checks follow their own RX reads, so a copy that acted alone no longer trips them.
 
 .. list-table::
    :header-rows: 1
@@ -207,25 +210,25 @@ One wrong rail for one cycle, injected at point 12 in mid-traffic, gives the out
      - Rail A (copy A acts alone)
      - Rail B (copy B acts alone)
    * - ``flush``
-     - One recovery, no visible error. Assertions in copy A's R builder and copy B's datapath fire, because RX reads and landings follow copy A.
-     - One recovery, no visible error.
-   * - ``hold``
-     - One recovery, no visible error. Copy B's datapath assertion fires.
-     - One recovery, no visible error.
-   * - ``stopped``
-     - Persistent fault, SLVERR. The copy drops its request register.
-     - As rail A (directed check).
-   * - ``req_accept``
-     - Persistent fault, SLVERR. One front end has moved to the next request and the other presents the logged one again after the flush.
+     - One mismatch, one recovery, no visible error.
      - As rail A.
+   * - ``hold``
+     - One mismatch, one recovery, no visible error. With seed 2 the block stops instead (two mismatches, no recovery), on both rails and also before the changes of this table. Open.
+     - As rail A.
+   * - ``stopped``
+     - Persistent fault after two mismatches. Every open request is answered SLVERR.
+     - As rail A.
+   * - ``req_accept``
+     - Persistent fault after two mismatches. Before the stop's response path was fixed, an R burst ended early here (RLAST on beat 14 of 16).
+     - Persistent fault after three mismatches and two recoveries. The mismatch comes back after each recovery, and the third one falls in the probation after a recovery. Before probation this case gave 103 recoveries and ten transactions that never completed.
    * - ``resp_taken``
-     - Persistent fault, then an R burst that ends early (RLAST on beat 2 of 5) and transactions that never complete. The R builders roll back to different beats.
+     - Persistent fault after two mismatches. The copy that acted alone is not followed after the stop, so every R burst keeps its length.
      - As rail A.
    * - ``replay_valid``
-     - Persistent fault, SLVERR, in the replay of a lane fault. The upset fires only in a replay, after the flush, where any mismatch is a persistent fault.
+     - Persistent fault after two mismatches, in the replay of a request compare injection.
      - As rail A.
 
-Every case is detected, and none breaks a DRAM timing rule. A persistent-fault outcome misses the outcome that the interface specification gives for point 12, because a front end that has acted alone cannot be rolled back by the flush. It stays open until the front end can resynchronize, and the two assertions need a condition for a copy that is out of step.
+Every case is detected, and none breaks a DRAM timing rule. The persistent-fault outcomes are the ones that the interface specification gives for controls 2 to 5. The rails of the events from ``ddrc_deskew``, ``ddrc_wbuf``, ``ddrc_dfi_out`` and ``ddrc_axi_port`` have no injection point yet, so their compare is not exercised by any run.
 
 Weaknesses found during implementation
 --------------------------------------
