@@ -135,14 +135,9 @@ reason = "each domain's reset port enters its own reset synchronizer"
 
 # COVERAGE AND MUTANTS
 [[coverage.exclude]]
-module = "ddrc_regs"
-text = ["else if (fix_write[k])"]
-reason = "every register write stores fresh check bits, so a correction needs an upset in the configuration flops, which no port can cause"
-
-[[coverage.exclude]]
 module = "ddrc_fault_log"
 text = ["else if (due_new)", "if (due_new) begin"]
-reason = "log entries are written with fresh check bits and no injection point reaches the log, so no input gives an entry an uncorrectable error"
+reason = "log entries are written with fresh check bits, and injection points 13 to 15 flip one bit each, so no input gives an entry an uncorrectable error"
 
 # FAULTS OF THE PROJECT'S OWN CHECKS
 [[fault]]
