@@ -248,6 +248,8 @@ Synthesized alone, the copy has 56,033 cells and 7,712 um2 (11,592 flops, 554 cl
 - Margins. The core stands two rows (0.54 um) inside the die on every side, which keeps the cells clear of the pins and of the top's wiring along the edge.
 - Width. At 60% of the core for the scan netlist, 8,557 / 0.60 / 57.24 um gives a core 249.156 um wide and a die of 250.236 x 58.320 um. That is within the plan's 255 um and leaves the top some room east of the lane slices.
 
+The configuration words with their check bits and the corrector in each copy, from the last change window of the ports, add about 4%. On that RTL the copy has 58,622 cells and 8,903 um2 after scan, and at 60% its core would be 259.3 um wide, over the 255 um that the top has for it. On that RTL the outline will take 62% (about 251 um), still within the plan's range.
+
 We chose the low end of the plan's 60 to 65% because the copy routes on five layers (M2 to M6) where the flat block had six, and because scan, port buffers, the tree and hold repair added 16% of area in the flat run. In the copy they took it from 61.1% after placement (57,268 cells) to 70.6% after the tree (63,996 cells), of which the tree's buffers and dummy loads take 6.7 points and the hold cells 2.2. The placer's target density is 0.62, so that the cells spread over the whole core. Global routing keeps 45% of M2 and 30% of M3 in reserve for pin access and the pin edge, and 10% of M4 to M6.
 
 Pins
