@@ -126,23 +126,8 @@ reason = "the copy has no reset synchronizer or clock mux to bypass in test; the
 
 [[allow]]
 what = "unread_input"
-names = ["rx_data_valid"]
-reason = "the datapath takes read data on the landed slot; the valid bit is read only by an assertion that checks them against each other"
-
-[[allow]]
-what = "unread_input"
-names = ["aw[0]", "ar[0]", "w[0]", "w[1]", "w[2]", "w[3]", "w[4]", "w[5]", "w[6]", "w[7]", "w[8]", "w[9]", "w[10]", "w[11]", "w[12]", "w[13]", "w[14]", "w[15]", "w[16]", "w[17]", "w[18]", "w[19]", "w[20]", "w[21]", "w[22]", "w[23]", "w[24]", "w[25]", "w[26]", "w[27]", "w[28]", "w[29]", "w[30]", "w[31]"]
-reason = "parity bits of the captured AW, AR and W entries (the lowest field of each), made at the pin register and carried with each copy; the copy does not check them (see the design review's open item on parity)"
-
-[[allow]]
-what = "unread_input"
 names = ["w[32]"]
 reason = "WLAST of the captured W entry: the front end counts W beats from AWLEN, as the interface specification states"
-
-[[allow]]
-what = "unread_input"
-names = ["cfg[3]", "cfg[4]", "cfg[5]", "cfg[6]", "cfg[7]", "cfg[8]", "cfg[9]", "cfg[10]", "cfg[11]", "cfg[12]", "cfg[13]", "cfg[14]", "cfg[15]", "cfg[16]", "cfg[17]", "cfg[18]", "cfg[19]", "cfg[20]", "cfg[21]", "cfg[22]"]
-reason = "t_phy_wrdata, t_phy_wrlat and t_rddata_en, the low fields of the configuration word, set the top's DFI write data and read enable timing and are not used in the copy"
 
 [[allow]]
 what = "constant_output"
