@@ -33,11 +33,12 @@ ci-top: copy-abstract
 	$(MAKE) --no-print-directory early check_floorplan DDRC_COPY_VIEWS=$(CI_COPY_VIEWS) \
 	  SIGNOFF_EARLY_ARGS="-D copy_views=$(CI_COPY_VIEWS)"
 
-# The flow steps share build folders, so they run in order, beside the bench.
+# The flow steps share build folders, so they run in order, beside the bench,
+# and without the parallel jobs that the flow's own make does not allow.
 ci-flow:
-	$(MAKE) --no-print-directory copy-ci
-	$(MAKE) --no-print-directory copy-check-floorplan
-	$(MAKE) --no-print-directory ci-top
+	$(MAKE) --no-print-directory -j1 copy-ci
+	$(MAKE) --no-print-directory -j1 copy-check-floorplan
+	$(MAKE) --no-print-directory -j1 ci-top
 
 ci:
 	$(MAKE) --no-print-directory -j2 bench ci-flow

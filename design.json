@@ -134,7 +134,8 @@
   "model": "model/ddrc_model.sv",
   "macros": [
     "fakeregfile_64x64",
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "ddrc_copy"
   ],
   "platform": "asap7",
   "flow": {

@@ -68,8 +68,10 @@ copy-signoff: copy-final
 # COPY EDGE IN THE FLAT BLOCK
 # Times the routed flat block at copy A's pins, at SS and FF, for the port
 # budgets. The flat block's sign-off output holds its layout and extraction.
-COPY_EDGE_RUN   ?= /var/cache/coesite-build/signoff/rename
-COPY_EDGE_SYNTH ?= /var/cache/coesite-build/run1b/results/1_2_yosys.v
+# It reads a sign-off output of the flat block (run-1, commit 847cb15), which
+# this checkout no longer builds, so both inputs must be given.
+COPY_EDGE_RUN   ?= build/flat/signoff
+COPY_EDGE_SYNTH ?= build/flat/results/1_2_yosys.v
 COPY_EDGE_DIR   ?= $(COPY_BUILD)/edge
 
 .PHONY: copy-edge

@@ -87,6 +87,33 @@ One row per run that reached a stage. Slack is at SS with the sign-off derates a
      - 0 (35.96% usage)
      - 1,296 deck markers beyond stock, 39,311 router rule violations, 6,901 shorts
      - 28,315 (176,007 cells)
+   * - copy-1 (``ddrc_copy``, density 0.62)
+     - 52c735d
+     - clock tree (4_cts), RTL of 96c6328
+     - -25.3
+     - -0.22
+     - +3.8
+     - -
+     - -
+     - 70.6% of a 249.2 x 57.2 um core (64,047 cells)
+   * - copy-2 (``ddrc_copy``)
+     - 52c735d
+     - global route (5_1)
+     - -110.0 (global-route parasitics)
+     - -
+     - -
+     - 0 (47.2% usage)
+     - -
+     - as copy-1
+   * - top-trial-1 (``ddrc`` on the copy's placed abstract)
+     - 4615071
+     - clock tree (4_cts), global route stopped after 20 extra passes
+     - -72.7
+     - -0.23
+     - -
+     - 15,001 to 26,172, not converged
+     - -
+     - 7,468 at the floorplan (top cells only)
 
 ``runs/signoff.csv`` is written by ``signoff run --record`` and holds the figures of the full sign-off run of run-1.
 
@@ -101,3 +128,8 @@ Records
 - ``cts-2.rst``: the core tree with split clock gates and SLVT buffers (insertion 659 to 503 ps, skew 225 to 160 ps at SS, both still over their limits), the lane trees rebuilt for hold at the pins, and the constraint faults found on the way.
 - ``route-2.rst``: run-1's global route without overflow and the first pass of detailed routing (66,865 violations, 47 GB of memory).
 - ``route-3.rst``: run-1's detailed routing (first pass only), GDS and the first full sign-off run in both modes, with every failure and its cause; the scan buffer names that stopped the IR check, and the shift-mode constraint fixes.
+- ``rtl-1.rst``: the rtl check's failing registers, which were arrays widened into rows by synthesis and lost their RTL names; with arrays mapped to flops first the check passes on the synthesized netlist.
+- ``copy-1.rst``: the copy level to its clock tree (outline, port budgets from the flat timing at copy A's pins, power grid trials for 0.5%, the tree's insertion that sets the top's share, hold repair of the scan paths).
+- ``copy-2.rst``: the copy's global route, which converged once the placement was spread and the copy had its own layer reserves.
+- ``copy-3.rst``: the copy's detailed routing.
+- ``top-trial-1.rst``: the top on the copy's placed abstract: outline, band and channel density, the copies' clock branch, why the global router saw no M7 over the copies, and the horizontal overflow that remains.
