@@ -1,0 +1,32 @@
+Copy level sign-off
+===================
+
+The copy's sign-off (``signoff/ddrc_copy.toml``) ran in three parts, each with its own output folder, because the routed database came too late for one whole run: the layout-independent checks on the sources, the netlist checks on the global-route database (``-D stage=5_1_grt``), and the layout checks on the routed database (``-D stage=5_2_route``). The netlist is the same in all three, since detailed routing adds no cell.
+
+Sources and netlists
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Cause or note
+   * - design, bench
+     - pass (13 runs, 225 s)
+     - tested where it stands, as ``dut.u_copy_a`` and ``dut.u_copy_b`` of the top's bench; ``burst_cycles_x100`` 200, read latency 11
+   * - coverage
+     - pass
+     -
+   * - mutants
+     - fail, 25 of 30 caught over all modules (26 needed); the control set passed
+     - survivors in the copy's modules that the top's bench does not reach, among them ``u_frontend.u_btable.free`` stuck, a corrector constant in ``ddrc_datapath_correct``, a head bank bit in ``ddrc_cmd`` and ``act_here & longer_q.ras`` in ``ddrc_cmd_bank``; they need better tests
+   * - size, crossings, equiv, rtl
+     - pass
+     - equivalence and the RTL check with ``scan_en`` = 0; the copy has no crossing
+   * - structure
+     - fail, 19 constant outputs and 56 unread inputs not listed
+     - port bits that the top had as inner nets: the parity and WLAST fields of the captured AXI entries, the PHY timing fields of the configuration, ``rx_data_valid`` (read only by an assertion), the chip selects of phases 1 and 3, fixed CA bits, and bit 0 of RRESP and BRESP. Each is now listed under ``[[allow]]`` with its reason
+   * - gatesim
+     - fail, 0 of 20 runs; seeds 1 and 2 pass, seed 3 and the all-ones start fail
+     - the top's retry log assertion ``!(accept && !alloc_ok_q)`` (``ddrc_fault_log.sv`` line 564) fires at 1,000 ns, right after reset, on the synthesized and on the routed netlist alike. The check simulates the top as RTL, with its assertions, around the copy's netlist. Not yet diagnosed: either a copy output is not defined by the reset from these starts, or the assertion judges the first cycle after reset
