@@ -30,3 +30,30 @@ Sources and netlists
    * - gatesim
      - fail, 0 of 20 runs; seeds 1 and 2 pass, seed 3 and the all-ones start fail
      - the top's retry log assertion ``!(accept && !alloc_ok_q)`` (``ddrc_fault_log.sv`` line 564) fires at 1,000 ns, right after reset, on the synthesized and on the routed netlist alike. The check simulates the top as RTL, with its assertions, around the copy's netlist. Not yet diagnosed: either a copy output is not defined by the reset from these starts, or the assertion judges the first cycle after reset
+
+Routed database
+---------------
+
+Run on ``5_2_route.odb`` (first routing pass only, ``copy-3.rst``) with ``-j 8``. The sign-off extraction read back with every driver annotated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Cause
+   * - placement, grid, parasitics, corners, structure, size, power
+     - pass
+     - structure passes with the listed port bits; power 17.2 mW at TT in copy A's share of the top's workload
+   * - ir
+     - pass, 0.21% on VDD (1.45 mV) and 0.20% on VSS, fed at the 33 M6 pin shapes of each net
+     - against 0.5%; the trial grid had read 0.46% at 20.7 mW with pdnsim's own figures
+   * - slack
+     - setup -239.8 ps at SS (859 of 23,977 endpoints, -33.0 ns), worst ``u_frontend/u_wstage/plan_valid`` into the write data encoder (``u_datapath/wb[282]``); output setup -112.4 ps at SS on ``resp`` (297 of 818 outputs) and -18.1 ps at TT; hold -1.5 ps at FF in both modes on 3 scan inputs
+     - the encoder path was -83 ps after the tree, with its launch 47 ps later than its capture, and grew with the routed wires; the responses must reach their pins 181 ps after the mean clock arrival, which the flops under the response pins miss with the wire of a dirty first pass
+   * - electrical
+     - slew over the limit on 477 pins at SS (worst 0.733 ns against 0.32 ns at the ENA pin of a split clock gate, ``_96630_``), capacitance on one pin (47.3 fF against 46.1 fF)
+     - the clock gate clones that ``icg_split.tcl`` adds before the tree join enable nets that placement had already buffered, as in the flat run; no repair of the design rules follows the split
+   * - lvs (on ``6_final.gds``, separate run)
+     - 1,434 shorts between nets traced in the metal (``VDD`` to ``VSS`` among them), 6 of 7 items pass
+     - the 36,789 router violations of the first pass, 5,928 of them shorts
