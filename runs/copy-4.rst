@@ -57,3 +57,20 @@ Run on ``5_2_route.odb`` (first routing pass only, ``copy-3.rst``) with ``-j 8``
    * - lvs (on ``6_final.gds``, separate run)
      - 1,434 shorts between nets traced in the metal (``VDD`` to ``VSS`` among them), 6 of 7 items pass
      - the 36,789 router violations of the first pass, 5,928 of them shorts
+   * - routing
+     - 4 of 38 items pass; the router's checker repeats the first pass's markers, among them 6,594 M2 end-of-line keep-outs and 847 V3, 526 V4 and 104 V5 cut spacings, most of the cut markers against ``VDD``
+     - the unrepaired first pass; the cut markers sit where signal vias pass between the M5 straps, 2.7 um apart, and their via arrays
+   * - drc (on ``6_final.gds``, 36 of the die's 156 windows)
+     - 16 of 19 items fail on rules that stock blocks do not break, most of them M4.AUX.3 (484), M4.S.1 (430) and M4.S.2 (259); 27,336 markers of stock-class rules are not judged
+     - the same unrepaired routing
+
+Not run or not finished before the stop: the clock, SDC, constraint and exception checks of the routed database were still running, and ``record`` was left out, because the copy has no rows in ``runs/signoff.csv`` yet. The copy's views (``make copy-views``) were written from ``6_final.odb`` with OpenRCX, one corner a session, and are not checked against the top.
+
+Next
+----
+
+- Detailed routing with its optimization passes on an idle machine, after lowering the demand on M2 to M4 and reviewing the M5 strap pitch against the cut markers; the grid has 0.29 points of IR margin left at 0.21%.
+- A design-rule repair after the clock gate split (``repair_design`` in the copy's post-CTS script) for the 477 slew misses.
+- The encoder path from ``plan_valid`` and the response outputs for setup; the response budget leaves the copy 181 ps, which a flop away from its pin cannot meet.
+- Better tests for the mutant survivors, and the diagnosis of the gate-level assertion.
+- The rerun on the frozen RTL (configuration words and check bits, 58,622 cells), at 62% to stay within 255 um.
