@@ -42,7 +42,7 @@ Run on ``5_2_route.odb`` (first routing pass only, ``copy-3.rst``) with ``-j 8``
    * - Check
      - Result
      - Cause
-   * - placement, grid, parasitics, corners, structure, size, power
+   * - placement, grid, parasitics, corners, structure, size, power, clocks, sdc, constrained, exceptions
      - pass
      - structure passes with the listed port bits; power 17.2 mW at TT in copy A's share of the top's workload
    * - ir
@@ -64,7 +64,11 @@ Run on ``5_2_route.odb`` (first routing pass only, ``copy-3.rst``) with ``-j 8``
      - 16 of 19 items fail on rules that stock blocks do not break, most of them M4.AUX.3 (484), M4.S.1 (430) and M4.S.2 (259); 27,336 markers of stock-class rules are not judged
      - the same unrepaired routing
 
-Not run or not finished before the stop: the clock, SDC, constraint and exception checks of the routed database were still running, and ``record`` was left out, because the copy has no rows in ``runs/signoff.csv`` yet. The copy's views (``make copy-views``) were written from ``6_final.odb`` with OpenRCX, one corner a session, and are not checked against the top.
+The clock, SDC, constraint and exception checks of the routed database pass (clock slew and port register skew within their limits). The layout run ends::
+
+    SIGNOFF FAIL ddrc_copy (not signed off): 13 passed; failed: routing, slack, electrical; not applicable: macros, antenna, goals
+
+``record`` was left out, because the copy has no rows in ``runs/signoff.csv`` yet, and ``lock`` had no lock folder to compare with in this checkout. The copy's views (``make copy-views``) were written from ``6_final.odb`` with OpenRCX, one corner a session, and are not checked against the top.
 
 Next
 ----
