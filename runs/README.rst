@@ -105,6 +105,15 @@ One row per run that reached a stage. Slack is at SS with the sign-off derates a
      - 0 (47.2% usage)
      - -
      - as copy-1
+   * - copy-3/copy-4 (``ddrc_copy``, signed-off figures)
+     - 6be6d2d
+     - routed GDS, first pass of detailed routing; sign-off extraction
+     - -239.8
+     - -33.0
+     - -1.5 (FF)
+     - 0
+     - 36,789 router violations; 16 of 19 deck items fail in 36 of 156 windows
+     - 10,069 (63,996 cells)
    * - top-trial-1 (``ddrc`` on the copy's placed abstract)
      - 4615071
      - clock tree (4_cts), global route stopped after 20 extra passes
@@ -131,5 +140,6 @@ Records
 - ``rtl-1.rst``: the rtl check's failing registers, which were arrays widened into rows by synthesis and lost their RTL names; with arrays mapped to flops first the check passes on the synthesized netlist.
 - ``copy-1.rst``: the copy level to its clock tree (outline, port budgets from the flat timing at copy A's pins, power grid trials for 0.5%, the tree's insertion that sets the top's share, hold repair of the scan paths).
 - ``copy-2.rst``: the copy's global route, which converged once the placement was spread and the copy had its own layer reserves.
-- ``copy-3.rst``: the copy's detailed routing.
+- ``copy-3.rst``: the copy's detailed routing (first pass only).
+- ``copy-4.rst``: the copy's sign-off on that routing, check by check, with causes and next steps.
 - ``top-trial-1.rst``: the top on the copy's placed abstract: outline, band and channel density, the copies' clock branch, why the global router saw no M7 over the copies, and the horizontal overflow that remains.
