@@ -535,7 +535,7 @@ proc scan_loads {net} {
       set master [[$inst getMaster] getName]
       if { [regexp {^SDF} $master] && [[$iterm getMTerm] getName] eq "SI" } {
         lappend found [list flop $inst]
-      } elseif { $master eq "ddrc_copy" } {
+      } elseif { $master eq "ddrc_copy" && [string match scan_in* [[$iterm getMTerm] getName]] } {
         lappend found [list copy "[$inst getName]/[[$iterm getMTerm] getName]"]
       } elseif { [regexp {^(BUF|HB)} $master] } {
         set out [[$inst findITerm Y] getNet]

@@ -23,7 +23,7 @@ The machine's `signoff` command (1.6d) is the sign-off. The build also needs Ope
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: installs packages, then `make ci` |
+| `bash .ci/run` | the test command: installs packages, then `make ci` (about 35 minutes from a clean clone: the bench with coverage and mutants took 13 minutes beside 31 minutes of flow at 8 threads) |
 | `make ci` | `signoff run --only lock,design,bench,coverage,mutants` beside the flows: the copy through placement with `signoff run --early` and its floorplan check, the copy's placed abstract, and the top on that abstract through placement with its early check and floorplan check |
 | `make copy-synth` ... `make copy-final`, `make copy-views` | the copy level (`flow/copy/config.mk`) into `build/copy`, and its LEF, Liberty at SS, TT and FF, netlists, SPEF and GDS into `build/copy/views` |
 | `make copy-signoff` | `signoff run signoff/ddrc_copy.toml` on the routed copy |
@@ -64,6 +64,6 @@ Figures come from the run and commit named in each row. Targets are the customer
 
 Closed: the two-level RTL changes above with their bench runs, the rtl check's failing registers (flop names of mapped arrays, `runs/rtl-1.rst`), the copy level's flow through global routing with its constraints, budgets and grid, the top's floorplan on the copy's abstract with its checks, and CI on both levels. Review findings C3, W1, W2 and W3 are closed; P1 is built with the limits written in `doc/design_review.rst`; P2 to P5 are open until both levels are routed.
 
-Open, each with its row in `signoff/pending`: the copy's rerun on the frozen RTL, detailed routing beyond the first pass, extraction and the full sign-off of both levels; the die area, which the frozen RTL at 52% puts at 59,431 um2 against 54,000; the top's global route (the copy's pins do not stand over the top's units they meet, and only the channel and band carry wires east to west, `runs/top-trial-1.rst`); the flat `clk_core` insertion, which is over 350 ps on the trial (top registers 405 ps, copy tree 289 ps latest); the top's grid and IR drop. An upset on the stopped, request accept, response taken or replay rail is detected but stops the block (a persistent fault), because recovery does not resynchronize the front ends; the fault unit's sequencer state, the retry log's arrival-order list and allocation stage, and the W strobes are still single points of failure (`doc/design_review.rst`, P1 and W rows).
+Open, each with its row in `signoff/pending`: the copy's rerun on the frozen RTL, detailed routing beyond the first pass, extraction and the full sign-off of both levels; the die area and aspect ratio, which the frozen RTL at 52% puts at 59,431 um2 (402.5 x 144.7 um core, 2.78:1) against 54,000 um2 and about 2.5:1; the top's global route (the copy's pins do not stand over the top's units they meet, and only the channel and band carry wires east to west, `runs/top-trial-1.rst`); the flat `clk_core` insertion, which is over 350 ps on the trial (top registers 405 ps, copy tree 289 ps latest); the top's grid and IR drop. An upset on the stopped, request accept, response taken or replay rail is detected but stops the block (a persistent fault), because recovery does not resynchronize the front ends; the fault unit's sequencer state, the retry log's arrival-order list and allocation stage, and the W strobes are still single points of failure (`doc/design_review.rst`, P1 and W rows).
 
 Four mutants survive the bench at 2ea1ca5, within the bars: one of the three voted copies of the retry log's corrected entry stuck at 1 (masked by the vote, as designed; a point-14 injection into that copy during a replay would show it), the W staging byte rewrite's slot compare stuck at 1 in copy B (two draws of the same place), and bit 369 of copy B's queue entries stuck at 0 in the write-flag term, which no port shows because the front end never sets the partial or scrub flag without the write flag.
