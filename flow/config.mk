@@ -65,7 +65,10 @@ export SKIP_REPORT_METRICS = 1
 # FLOORPLAN
 export DDRC_UTILIZATION  = 52
 export DDRC_CORE_HEIGHT  = 144.72
-export DDRC_CHANNEL      = 12.96
+# The channel carries every east-west wire over the copies (read data in,
+# write data out, the compares), so it takes the height that the band, at
+# 37% on top-trial-1, does not need: 68 rows, which leave the band 36.
+export DDRC_CHANNEL      = 18.36
 export DDRC_PIN_BAND     = 5.4
 export PRE_FLOORPLAN_TCL   = $(DDRC_FLOW)/floorplan.tcl
 export FOOTPRINT_TCL       = $(DDRC_FLOW)/pins.tcl

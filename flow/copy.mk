@@ -22,6 +22,19 @@ COPY_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefil
 copy-synth:
 	$(COPY_ORFS) synth
 
+# PIN ORDER
+# flow/copy/pin_order.tsv is generated from the top's synthesized netlist
+# and committed, since the top's synthesis reads a view of the copy.
+COPY_PIN_ORDER_DIR ?= $(COPY_BUILD)/pin_order
+.PHONY: copy-pin-order
+copy-pin-order: synth
+	mkdir -p $(COPY_PIN_ORDER_DIR)
+	DDRC_TOP_SYNTH_DB=$(FLOW_RESULTS)/1_synth.odb DDRC_FLOW=$(CURDIR)/flow \
+	DDRC_PIN_ORDER_DIR=$(COPY_PIN_ORDER_DIR) \
+	  openroad -exit -no_init -no_splash flow/copy/pin_order_dump.tcl
+	python3 flow/copy/pin_order.py $(COPY_PIN_ORDER_DIR)/netlist.tsv \
+	  $(COPY_PIN_ORDER_DIR)/ports.tsv flow/copy/pin_order.tsv
+
 copy-floorplan:
 	$(COPY_ORFS) floorplan
 

@@ -106,6 +106,9 @@ read_sdc $::env(DDRC_FLOW)/ddrc_flow.sdc
 estimate_parasitics -placement
 
 # TIMING REPAIR
+# The scan flops are barred only so that synthesis maps to DFFHQN. Repair
+# may size them.
+unset_dont_use [get_lib_cells {*/SDFH*}]
 repair_timing_helper -setup
 # A hold miss that no buffer mends made the repair spend thousands of
 # buffers at no gain on the first runs, so its buffers are capped. The

@@ -43,3 +43,11 @@ foreach inst [$block getInsts] {
 # CLOCK GATES
 # Gates over DDRC_ICG_MAX_SINKS registers are cloned by location.
 source $::env(DDRC_FLOW)/icg_split.tcl
+
+# DESIGN RULES AFTER THE SPLIT
+# Each clone loads its gate's enable and test enable nets once more, and no
+# repair followed the split: the copy's sign-off found 477 pins over the slew
+# limit, worst 0.733 ns on a clone's enable (runs/copy-4.rst). The clones
+# stand at their groups' centres and are legalized after the tree.
+estimate_parasitics -placement
+repair_design_helper

@@ -142,6 +142,38 @@ proc ddrc_serpentine {flops band} {
   return $order
 }
 
+# Order of one chain: the flops that share a clock net (one clock gate's
+# registers, or the ungated registers) stay together, each such group in
+# serpentine order, and the groups follow each other in the serpentine order
+# of their centres. The tree gives a group's registers nearly the same
+# arrival, while neighbours under different gates can be 50 ps apart at FF
+# (runs/copy-1.rst); so only the hops between groups can need hold repair.
+proc ddrc_chain_order {flops band} {
+  set groups {}
+  foreach flop $flops {
+    set inst [lindex $flop 2]
+    set net [[$inst findITerm CLK] getNet]
+    set key [expr { $net eq "NULL" ? "" : [$net getName] }]
+    dict lappend groups $key $flop
+  }
+  set centres {}
+  dict for {key members} $groups {
+    set sx 0
+    set sy 0
+    foreach flop $members {
+      incr sx [lindex $flop 0]
+      incr sy [lindex $flop 1]
+    }
+    set n [llength $members]
+    lappend centres [list [expr { $sx / $n }] [expr { $sy / $n }] $key]
+  }
+  set order {}
+  foreach key [ddrc_serpentine $centres $band] {
+    lappend order {*}[ddrc_serpentine [dict get $groups $key] $band]
+  }
+  return $order
+}
+
 # CHAINS
 # DDRC_SCAN_CLOCK names the core clock port and DDRC_SCAN_LANES the lane
 # clocks with a chain of their own; a hardened copy has one clock and no lanes.
@@ -169,14 +201,14 @@ for { set chain 0 } { $chain < $core_chains } { incr chain } {
   set last [expr { ($chain + 1) * $total / $core_chains - 1 }]
   set port [expr { $first_port + $chain }]
   lappend chains "scan_in\[$port\]" "scan_out\[$port\]" \
-    [ddrc_serpentine [lrange $core_flops $first $last] $band]
+    [ddrc_chain_order [lrange $core_flops $first $last] $band]
 }
 foreach lane $lane_tags {
   if { ![dict exists $members rclk_$lane] } {
     utl::error FLW 943 "No scan flops on rclk_$lane"
   }
   lappend chains scan_in_$lane scan_out_$lane \
-    [ddrc_serpentine [dict get $members rclk_$lane] $band]
+    [ddrc_chain_order [dict get $members rclk_$lane] $band]
 }
 foreach clock [dict keys $members] {
   if { $clock ne $core_clock && $clock ni [lmap lane $lane_tags { string cat rclk_ $lane }] } {

@@ -74,6 +74,11 @@ export PRE_CTS_TCL             = $(DDRC_FLOW)/cts_pre.tcl
 export POST_CTS_TCL            = $(DDRC_COPY_FLOW)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING  = 1
 export CTS_BUF_LIST            = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+# CTS_ARGS replaces the flow's flags, which it repeats. The tree builder's
+# dummy loads (579 cells with no output on the RTL of 96c6328, runs/copy-1.rst)
+# are left out: they take area and routing at 70% after the tree.
+export CTS_ARGS                = -sink_clustering_enable -repair_clock_nets \
+  -buf_list {$(CTS_BUF_LIST)} -dont_use_dummy_load
 export DDRC_ICG_MAX_SINKS      = 24
 export HOLD_SLACK_MARGIN       = 15
 export TNS_END_PERCENT         = 20

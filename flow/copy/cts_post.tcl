@@ -5,6 +5,11 @@ read_sdc $::env(DDRC_COPY_FLOW)/flow.sdc
 estimate_parasitics -placement
 
 # TIMING REPAIR
+# The scan flops are barred only so that synthesis maps to DFFHQN, which
+# scan replacement swaps for SDFH of the same drive. Repair may size them:
+# the copy's outputs come from SDFHx1 flops, whose QN alone took 130 to
+# 150 ps into the port buffer at SS.
+unset_dont_use [get_lib_cells {*/SDFH*}]
 repair_timing_helper -setup
 
 # The scan chains run by location across tree branches whose arrivals differ

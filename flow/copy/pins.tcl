@@ -1,21 +1,16 @@
-# PIN GROUPS
+# PIN ORDER
 # Every pin sits on the north edge, which faces the compare channel in copy A
-# and, mirrored, in copy B. Groups run west to east in the order of the top's
-# units: read data and encoded write data to the lane slices at the west,
-# then the command words and requests toward the centre, responses and error
-# reports, and the AXI captures and the configuration under the east end of
-# the top's pins. Each pattern takes its buses alphabetically, bits from 0.
-set pin_groups {
-  read_data   {rx_*}
-  write_data  {wb*}
-  command     {cmd* hold flush stopped phy_hold init_done}
-  request     {req* log_space replay_* scrub_* inject*}
-  peer        {peer_*}
-  response    {resp* r_space b_space}
-  error       {ce_event due_event err_addr}
-  axi         {aw* w w_* ar*}
-  config      {cfg*}
-  test        {rst test_mode scan_en scan_in scan_out}
+# and, mirrored, in copy B. The pins run west to east in the order of
+# flow/copy/pin_order.tsv, generated from the top's netlist: each pin stands
+# as near as the edge allows to the top's ports and register files that its
+# nets reach first, so that the top's wires cross copy A straight up. Peer
+# pins stand beside the same bit of their AXI bus.
+
+proc ddrc_copy_pin_bus {name} {
+  if { [regexp {^(.*)\[([0-9]+)\]$} $name -> bus bit] } {
+    return [list $bus $bit]
+  }
+  return [list $name -1]
 }
 
 set block [ord::get_db_block]
@@ -35,42 +30,32 @@ foreach bterm [$block getBTerms] {
   if { $name eq $clock_port } {
     continue
   }
-  if { ![regexp {^(.*)\[([0-9]+)\]$} $name -> bus bit] } {
-    set bus $name
-    set bit -1
-  }
+  lassign [ddrc_copy_pin_bus $name] bus bit
   dict lappend buses $bus [list $bit $name]
 }
 
 # ORDER
-# Each peer output bit stands next to the input bit of the same name, so that
-# copy A's output crosses the channel straight to copy B's input.
 set order {}
-foreach {group patterns} $pin_groups {
-  set names {}
-  foreach pattern $patterns {
-    foreach bus [lsort [dict keys $buses]] {
-      if { ![string match $pattern $bus] } {
-        continue
-      }
-      foreach entry [lsort -integer -index 0 [dict get $buses $bus]] {
-        lappend names [lindex $entry 1]
-      }
-      dict unset buses $bus
-    }
+set handle [open $::env(DDRC_COPY_FLOW)/pin_order.tsv]
+while { [gets $handle line] >= 0 } {
+  if { [string match "#*" $line] } {
+    continue
   }
-  if { $group eq "peer" } {
-    set paired {}
-    foreach name [lsort -dictionary $names] {
-      set key [regsub {_(in|out)(\[|$)} $name {\2}]
-      dict lappend paired $key $name
-    }
-    set names [concat {*}[dict values $paired]]
+  set name [lindex [split $line \t] 0]
+  if { ![dict exists $buses [lindex [ddrc_copy_pin_bus $name] 0]] } {
+    utl::error FLW 976 "pin_order.tsv names $name, which the copy does not have"
   }
-  lappend order {*}$names
+  lappend order $name
 }
-if { [dict size $buses] > 0 } {
-  utl::error FLW 973 "Copy ports in no pin group: [dict keys $buses]"
+close $handle
+set ports {}
+dict for {bus entries} $buses {
+  foreach entry $entries {
+    lappend ports [lindex $entry 1]
+  }
+}
+if { [lsort $ports] ne [lsort $order] } {
+  utl::error FLW 973 "pin_order.tsv does not list each copy pin once: [llength $order] listed, [llength $ports] pins"
 }
 
 # The clock pin stands at the middle of the edge, under the top's clock
