@@ -57,55 +57,119 @@ clean:
 	rm -rf build/flow build/copy build/signoff $(VIEWS_DIR) $(VIEWS_WORK)
 
 # HAND-OFF VIEWS
-# VIEWS_UNROUTED=1 accepts a database without wires for a trial: its Liberty
-# rests on placement estimates, and it gets no SPEF and no GDS.
+# Each level gets its own folder and manifest, build/views/ddrc_copy first
+# and then build/views/ddrc, whose timing models are written on the copy's
+# hand-off Liberty of the same corner.
+# Routed views read the database that each level's sign-off run exported
+# beside its extraction, because the SPEF uses that database's names, and
+# the flow's GDS. They need make copy-signoff and make signoff first.
+# VIEWS_UNROUTED=1 is a trial on databases without wires (VIEWS_COPY_DB,
+# VIEWS_TOP_DB): the Liberty rests on placement estimates, and there is no
+# GDS and no SPEF.
 VIEWS_DIR      ?= build/views
 VIEWS_WORK     ?= build/views_work
-# With the sign-off extraction, the views read the database that sign-off
-# exported beside it, since the extraction's names are that database's.
-VIEWS_DB       ?= $(if $(VIEWS_SPEF_DIR),$(VIEWS_SPEF_DIR)/../layout/final.odb,$(FLOW_RESULTS)/6_final.odb)
-VIEWS_GDS      ?= $(FLOW_RESULTS)/6_final.gds
 VIEWS_UNROUTED ?= 0
+VIEWS_THREADS  ?= 3
+VIEWS_COPY_SIGNOFF ?= $(COPY_OUT)
+VIEWS_TOP_SIGNOFF  ?= $(OUT)/full
 
-# The sign-off extraction is used when its folder exists or when SPEF_DIR is
-# given, and must then hold both corners. Otherwise each session extracts.
-SPEF_DIR       ?= build/signoff/full/parasitics
-VIEWS_SPEF_DIR  = $(if $(filter-out file,$(origin SPEF_DIR))$(wildcard $(SPEF_DIR)),$(SPEF_DIR))
+ifeq ($(VIEWS_UNROUTED),1)
+VIEWS_COPY_DB ?= $(COPY_RESULTS)/3_place.odb
+VIEWS_TOP_DB  ?= $(FLOW_RESULTS)/3_place.odb
+VIEWS_KIND    := unrouted trial, Liberty on placement estimates, no GDS and no SPEF
+VIEWS_COPY_ORIGIN := $(VIEWS_COPY_DB)
+VIEWS_TOP_ORIGIN  := $(VIEWS_TOP_DB)
+VIEWS_COPY_INPUTS := $(VIEWS_COPY_DB)
+VIEWS_TOP_INPUTS  := $(VIEWS_TOP_DB)
+else
+VIEWS_COPY_DB   := $(VIEWS_COPY_SIGNOFF)/layout/final.odb
+VIEWS_TOP_DB    := $(VIEWS_TOP_SIGNOFF)/layout/final.odb
+VIEWS_COPY_SPEF := $(VIEWS_COPY_SIGNOFF)/parasitics
+VIEWS_TOP_SPEF  := $(VIEWS_TOP_SIGNOFF)/parasitics
+VIEWS_COPY_GDS  := $(COPY_RESULTS)/6_final.gds
+VIEWS_TOP_GDS   := $(FLOW_RESULTS)/6_final.gds
+VIEWS_KIND      := routed, SPEF from the sign-off extraction, GDS from the flow
+VIEWS_COPY_ORIGIN := $(VIEWS_COPY_DB), exported by sign-off from $(COPY_RESULTS)/6_final.odb
+VIEWS_TOP_ORIGIN  := $(VIEWS_TOP_DB), exported by sign-off from $(FLOW_RESULTS)/6_final.odb
+VIEWS_COPY_INPUTS := $(VIEWS_COPY_DB) $(VIEWS_COPY_SIGNOFF)/layout/export.tcl \
+                     $(VIEWS_COPY_SPEF)/SS.spef $(VIEWS_COPY_SPEF)/FF.spef \
+                     $(COPY_RESULTS)/6_final.odb $(VIEWS_COPY_GDS)
+VIEWS_TOP_INPUTS  := $(VIEWS_TOP_DB) $(VIEWS_TOP_SIGNOFF)/layout/export.tcl \
+                     $(VIEWS_TOP_SPEF)/SS.spef $(VIEWS_TOP_SPEF)/FF.spef \
+                     $(FLOW_RESULTS)/6_final.odb $(VIEWS_TOP_GDS)
+endif
 
-# Every input must be there before the first session starts.
-VIEWS_INPUTS    = $(VIEWS_DB) $(if $(filter 1,$(VIEWS_UNROUTED)),,$(VIEWS_GDS)) \
-                  $(if $(VIEWS_SPEF_DIR),$(VIEWS_SPEF_DIR)/SS.spef $(VIEWS_SPEF_DIR)/FF.spef)
+VIEWS_INPUTS := $(VIEWS_COPY_INPUTS) $(VIEWS_TOP_INPUTS) \
+                $(foreach level,ddrc_copy ddrc,constraints/$(level)_func.sdc constraints/$(level)_shift.sdc)
+VIEWS_FILES   = $(1).lef $(1)_ss.lib $(1)_ff.lib $(1).v $(1)_pg.v $(1)_func.sdc $(1)_shift.sdc \
+                $(if $(filter 1,$(VIEWS_UNROUTED)),,$(1).gds $(1)_ss.spef $(1)_ff.spef)
 
-define views_session
-	set -o pipefail; \
-	DDRC_CORNER=$(1) DDRC_LIBS="$$(cat $(VIEWS_WORK)/$(1).libs)" DDRC_DB=$(VIEWS_DB) \
-	DDRC_SDC=$(VIEWS_WORK)/ddrc_func_model.sdc DDRC_SPEF_DIR=$(VIEWS_SPEF_DIR) \
-	DDRC_UNROUTED=$(VIEWS_UNROUTED) DDRC_PLATFORM=$(FLOW_HOME)/platforms/asap7 \
-	DDRC_VIEWS=$(VIEWS_DIR) DDRC_SOURCES=$(VIEWS_WORK)/sources \
-	  openroad -exit -no_init -no_splash -threads 2 scripts/views.tcl 2>&1 | tee $(VIEWS_WORK)/$(1).log
+# Sign-off must have exported and extracted the flow's final database, and
+# no later flow run may have replaced it.
+define views_signoff_origin
+	@exported=$$(sed -n 's/^set ::so::odb "\(.*\)"$$/\1/p' $(1)/layout/export.tcl); \
+	if [ "$$(realpath -m "$$exported")" != "$$(realpath -m $(2))" ]; then \
+	  echo "views: $(1) was exported from '$$exported', not from $(2)" >&2; exit 1; \
+	fi; \
+	if [ $(2) -nt $(1)/parasitics/SS.spef ]; then \
+	  echo "views: $(2) is newer than the extraction in $(1); run its sign-off again" >&2; exit 1; \
+	fi
 endef
 
-views: $(if $(filter $(FLOW_RESULTS)/6_final.odb,$(abspath $(VIEWS_DB))),final)
-	ls -l $(VIEWS_INPUTS)
-	rm -rf $(VIEWS_DIR) $(VIEWS_WORK)
-	mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)
-	sed '/^set_driving_cell/d' constraints/ddrc_func.sdc > $(VIEWS_WORK)/ddrc_func_model.sdc
-	$(ORFS) print-SLOW_LIB_FILES | sed 's/^[^:]*: //' > $(VIEWS_WORK)/SS.libs
-	$(ORFS) print-FAST_LIB_FILES | sed 's/^[^:]*: //' > $(VIEWS_WORK)/FF.libs
-	$(call views_session,SS)
-	$(call views_session,FF)
-	cp constraints/ddrc_func.sdc constraints/ddrc_shift.sdc $(VIEWS_DIR)
-	printf '%s %s\n' ddrc_func.sdc constraints/ddrc_func.sdc ddrc_shift.sdc constraints/ddrc_shift.sdc >> $(VIEWS_WORK)/sources
-ifeq ($(VIEWS_UNROUTED),1)
-	@echo "views: no GDS for an unrouted trial"
-else
-	cp $(VIEWS_GDS) $(VIEWS_DIR)/ddrc.gds
-	echo "ddrc.gds $(VIEWS_GDS)" >> $(VIEWS_WORK)/sources
-endif
-	cd $(VIEWS_DIR) && set -e && { \
-	  printf '%-14s %11s  %s\n' file bytes source; \
+# One openroad session a corner: level, corner, script, database, extraction
+define views_session
+	set -o pipefail; \
+	DDRC_CORNER=$(2) DDRC_LIBS="$$(cat $(VIEWS_WORK)/$(1)/$(2).libs)" DDRC_DB=$(4) \
+	DDRC_SDC=$(VIEWS_WORK)/$(1)/func_model.sdc DDRC_SPEF_DIR=$(5) DDRC_UNROUTED=$(VIEWS_UNROUTED) \
+	DDRC_PLATFORM=$(FLOW_HOME)/platforms/asap7 DDRC_VIEWS=$(VIEWS_DIR)/$(1) \
+	DDRC_SOURCES=$(VIEWS_WORK)/$(1)/sources \
+	  openroad -exit -no_init -no_splash -threads $(VIEWS_THREADS) $(3) 2>&1 | tee $(VIEWS_WORK)/$(1)/$(2).log
+endef
+
+# One level: level, script, database, extraction, GDS, origin, flow command
+define views_level
+	mkdir -p $(VIEWS_DIR)/$(1) $(VIEWS_WORK)/$(1)
+	sed '/^set_driving_cell/d' constraints/$(1)_func.sdc > $(VIEWS_WORK)/$(1)/func_model.sdc
+	$(7) print-SLOW_LIB_FILES | sed 's/^[^:]*: //' > $(VIEWS_WORK)/$(1)/SS.libs
+	$(7) print-FAST_LIB_FILES | sed 's/^[^:]*: //' > $(VIEWS_WORK)/$(1)/FF.libs
+	$(call views_session,$(1),SS,$(2),$(3),$(4))
+	$(call views_session,$(1),FF,$(2),$(3),$(4))
+	cp constraints/$(1)_func.sdc constraints/$(1)_shift.sdc $(VIEWS_DIR)/$(1)
+	printf '%s %s\n' $(1)_func.sdc constraints/$(1)_func.sdc $(1)_shift.sdc constraints/$(1)_shift.sdc \
+	  >> $(VIEWS_WORK)/$(1)/sources
+	$(if $(5),cp $(5) $(VIEWS_DIR)/$(1)/$(1).gds)
+	$(if $(5),echo "$(1).gds $(5)" >> $(VIEWS_WORK)/$(1)/sources)
+	set -e; cd $(VIEWS_DIR)/$(1); \
+	work=$(abspath $(VIEWS_WORK))/$(1); \
+	for file in $(call VIEWS_FILES,$(1)); do \
+	  test -s $$file && grep -q "^$$file " $$work/sources || { echo "views: $(1) has no $$file" >&2; exit 1; }; \
+	done; \
+	macros=$$(cat $$work/SS.libs $$work/FF.libs | tr ' ' '\n' | grep -v -e /asap7sc7p5t_ -e '^$$' | tr '\n' ' '); \
+	state=$$(git -C $(CURDIR) status --porcelain --untracked-files=no | grep -q . && echo dirty || echo clean); \
+	{ \
+	  echo "level     $(1)"; \
+	  echo "views     $(VIEWS_KIND)"; \
+	  echo "database  $(6)"; \
+	  echo "          modified $$(date -u -r $(abspath $(3)) '+%Y-%m-%d %H:%M UTC')"; \
+	  echo "macros    $${macros:-none}"; \
+	  echo "checkout  $$(git -C $(CURDIR) describe --always --dirty) ($$(git -C $(CURDIR) rev-parse HEAD)), $$state"; \
+	  echo; \
+	  printf '%-18s %11s  %s\n' file bytes source; \
 	  while read -r file source; do \
 	    size=$$(stat -c %s $$file); \
-	    printf '%-14s %11s  %s\n' $$file $$size "$$source"; \
-	  done < $(abspath $(VIEWS_WORK))/sources; \
+	    printf '%-18s %11s  %s\n' $$file $$size "$$source"; \
+	  done < $$work/sources; \
 	} > manifest.txt
+endef
+
+views:
+	@for input in $(VIEWS_INPUTS); do \
+	  test -s $$input || { echo "views: missing input $$input" >&2; exit 1; }; \
+	done
+ifneq ($(VIEWS_UNROUTED),1)
+	$(call views_signoff_origin,$(VIEWS_COPY_SIGNOFF),$(COPY_RESULTS)/6_final.odb)
+	$(call views_signoff_origin,$(VIEWS_TOP_SIGNOFF),$(FLOW_RESULTS)/6_final.odb)
+endif
+	rm -rf $(VIEWS_DIR) $(VIEWS_WORK)
+	$(call views_level,ddrc_copy,flow/copy/views.tcl,$(VIEWS_COPY_DB),$(VIEWS_COPY_SPEF),$(VIEWS_COPY_GDS),$(VIEWS_COPY_ORIGIN),$(COPY_ORFS))
+	$(call views_level,ddrc,scripts/views.tcl,$(VIEWS_TOP_DB),$(VIEWS_TOP_SPEF),$(VIEWS_TOP_GDS),$(VIEWS_TOP_ORIGIN),$(ORFS) DDRC_COPY_VIEWS=$(abspath $(VIEWS_DIR)/ddrc_copy))

@@ -1,15 +1,17 @@
 set start [clock seconds]
 set corner $::env(DDRC_CORNER)
+set suffix [string tolower $corner]
 set database $::env(DDRC_DB)
 set platform $::env(DDRC_PLATFORM)
 set views $::env(DDRC_VIEWS)
-set suffix [string tolower $corner]
+set unrouted [expr { [info exists ::env(DDRC_UNROUTED)] && $::env(DDRC_UNROUTED) eq "1" }]
 set sources [open $::env(DDRC_SOURCES) a]
 
 # DESIGN AND LIBRARIES
 # Only this corner's Liberty is loaded. With both corners in one session the
 # fast model gets the slow clock-to-output, which hides hold at the top.
 read_db $database
+set design [[ord::get_db_block] getName]
 source $platform/liberty_suppressions.tcl
 if { [llength $::env(DDRC_LIBS)] == 0 } {
   error "views: no Liberty files for $corner"
@@ -32,8 +34,18 @@ foreach net [[ord::get_db_block] getNets] {
     break
   }
 }
-set spef $views/ddrc_$suffix.spef
-if { $::env(DDRC_SPEF_DIR) ne "" } {
+if { !$routed && !$unrouted } {
+  error "views: $database has no routing"
+}
+
+set spef $views/${design}_$suffix.spef
+if { $unrouted } {
+  source $platform/setRC.tcl
+  estimate_parasitics -placement
+  set parasitics "placement estimates, no routing"
+} elseif { $::env(DDRC_SPEF_DIR) ne "" } {
+  # The sign-off SPEF names the database that sign-off exported beside it,
+  # which is the one read above.
   set signoff_spef $::env(DDRC_SPEF_DIR)/$corner.spef
   file copy -force $signoff_spef $spef
   set divider /
@@ -41,37 +53,31 @@ if { $::env(DDRC_SPEF_DIR) ne "" } {
   sta::set_path_divider $divider
   read_spef $spef
   sta::set_path_divider /
-  report_parasitic_annotation
   set parasitics "sign-off extraction $signoff_spef"
-  puts $sources "ddrc_$suffix.spef $signoff_spef"
-} elseif { $routed } {
+} else {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $spef
   read_spef $spef
-  report_parasitic_annotation
   set parasitics "OpenRCX with the platform rules"
-  puts $sources "ddrc_$suffix.spef $database, OpenRCX with the platform rules"
-} elseif { $::env(DDRC_UNROUTED) } {
-  source $platform/setRC.tcl
-  estimate_parasitics -placement
-  set parasitics "estimated from placement, the database has no routing"
-} else {
-  error "views: $database has no routing"
 }
-puts "views: $corner parasitics $parasitics"
+if { !$unrouted } {
+  report_parasitic_annotation
+  puts $sources "${design}_$suffix.spef $database, $parasitics"
+}
+puts "views: $design $corner parasitics from $parasitics"
 
 # TIMING MODEL
-write_timing_model -library_name ddrc_$suffix $views/ddrc_$suffix.lib
-puts $sources "ddrc_$suffix.lib $database, parasitics $parasitics"
+write_timing_model -library_name ${design}_$suffix $views/${design}_$suffix.lib
+puts $sources "${design}_$suffix.lib $database, $parasitics"
 
 # ABSTRACT AND NETLISTS
 # The slow session writes the views that do not depend on the corner.
 if { $corner eq "SS" } {
   # Each occupied layer is blocked over the whole core. Shape by shape, the
   # abstract would leave the gaps between routed wires open to the top.
-  write_abstract_lef -bloat_occupied_layers $views/ddrc.lef
-  puts $sources "ddrc.lef $database"
+  write_abstract_lef -bloat_occupied_layers $views/$design.lef
+  puts $sources "$design.lef $database"
 
   # Fillers, taps and decaps have no Liberty cell, so the logical netlist
   # leaves them out. The netlist with supplies keeps them for LVS.
@@ -83,11 +89,11 @@ if { $corner eq "SS" } {
       }
     }
   }
-  write_verilog -remove_cells $physical_only $views/ddrc.v
-  write_verilog -include_pwr_gnd $views/ddrc_pg.v
-  puts $sources "ddrc.v $database"
-  puts $sources "ddrc_pg.v $database"
+  write_verilog -remove_cells $physical_only $views/$design.v
+  write_verilog -include_pwr_gnd $views/${design}_pg.v
+  puts $sources "$design.v $database"
+  puts $sources "${design}_pg.v $database"
 }
 
 close $sources
-puts "views: $corner done in [expr { [clock seconds] - $start }] s"
+puts "views: $design $corner done in [expr { [clock seconds] - $start }] s"
