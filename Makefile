@@ -64,8 +64,8 @@ clean:
 # beside its extraction, because the SPEF uses that database's names, and
 # the flow's GDS. They need make copy-signoff and make signoff first.
 # VIEWS_UNROUTED=1 is a trial on databases without wires (VIEWS_COPY_DB,
-# VIEWS_TOP_DB): the Liberty rests on placement estimates, and there is no
-# GDS and no SPEF.
+# VIEWS_TOP_DB): the Liberty rests on placement estimates, a clock without
+# its tree stays ideal, and there is no GDS and no SPEF.
 VIEWS_DIR      ?= build/views
 VIEWS_WORK     ?= build/views_work
 VIEWS_UNROUTED ?= 0
@@ -77,6 +77,7 @@ ifeq ($(VIEWS_UNROUTED),1)
 VIEWS_COPY_DB ?= $(COPY_RESULTS)/3_place.odb
 VIEWS_TOP_DB  ?= $(FLOW_RESULTS)/3_place.odb
 VIEWS_KIND    := unrouted trial, Liberty on placement estimates, no GDS and no SPEF
+VIEWS_CLOCKS  := ideal
 VIEWS_COPY_ORIGIN := $(VIEWS_COPY_DB)
 VIEWS_TOP_ORIGIN  := $(VIEWS_TOP_DB)
 VIEWS_COPY_INPUTS := $(VIEWS_COPY_DB)
@@ -121,6 +122,7 @@ define views_session
 	set -o pipefail; \
 	DDRC_CORNER=$(2) DDRC_LIBS="$$(cat $(VIEWS_WORK)/$(1)/$(2).libs)" DDRC_DB=$(4) \
 	DDRC_SDC=$(VIEWS_WORK)/$(1)/func_model.sdc DDRC_SPEF_DIR=$(5) DDRC_UNROUTED=$(VIEWS_UNROUTED) \
+	DDRC_UNBUILT_CLOCKS=$(VIEWS_CLOCKS) \
 	DDRC_PLATFORM=$(FLOW_HOME)/platforms/asap7 DDRC_VIEWS=$(VIEWS_DIR)/$(1) \
 	DDRC_SOURCES=$(VIEWS_WORK)/$(1)/sources \
 	  openroad -exit -no_init -no_splash -threads $(VIEWS_THREADS) $(3) 2>&1 | tee $(VIEWS_WORK)/$(1)/$(2).log
@@ -144,14 +146,14 @@ define views_level
 	for file in $(call VIEWS_FILES,$(1)); do \
 	  test -s $$file && grep -q "^$$file " $$work/sources || { echo "views: $(1) has no $$file" >&2; exit 1; }; \
 	done; \
-	macros=$$(cat $$work/SS.libs $$work/FF.libs | tr ' ' '\n' | grep -v -e /asap7sc7p5t_ -e '^$$' | tr '\n' ' '); \
+	macros=$$(cat $$work/SS.libs $$work/FF.libs | tr ' ' '\n' | grep -v -e /asap7sc7p5t_ -e '^$$' | sort -u); \
 	state=$$(git -C $(CURDIR) status --porcelain --untracked-files=no | grep -q . && echo dirty || echo clean); \
 	{ \
 	  echo "level     $(1)"; \
 	  echo "views     $(VIEWS_KIND)"; \
 	  echo "database  $(6)"; \
 	  echo "          modified $$(date -u -r $(abspath $(3)) '+%Y-%m-%d %H:%M UTC')"; \
-	  echo "macros    $${macros:-none}"; \
+	  echo "macros    $$(echo $${macros:-none} | sed 's/ /\n          /g')"; \
 	  echo "checkout  $$(git -C $(CURDIR) describe --always --dirty) ($$(git -C $(CURDIR) rev-parse HEAD)), $$state"; \
 	  echo; \
 	  printf '%-18s %11s  %s\n' file bytes source; \

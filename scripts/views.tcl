@@ -24,7 +24,35 @@ foreach file $::env(DDRC_LIBS) {
 # The functional SDC without set_driving_cell, because write_timing_model
 # adds the clock port's driving cell to every arc.
 read_sdc $::env(DDRC_SDC)
-set_propagated_clock [all_clocks]
+
+# CLOCKS
+# Before the tree a clock port's net reaches its registers directly, and on
+# placement estimates that net's delay runs to tens of ns. With
+# DDRC_UNBUILT_CLOCKS set to ideal, such a clock stays ideal and its model
+# has no insertion.
+set register_clocks {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  dict set register_clocks [get_full_name $pin] 1
+}
+set ideal_clocks {}
+foreach clock [all_clocks] {
+  set unbuilt 0
+  foreach source [get_property $clock sources] {
+    set net [[[ord::get_db_block] findBTerm [get_full_name $source]] getNet]
+    foreach load [get_pins -quiet -of_objects [get_nets -quiet [$net getName]]] {
+      if { [dict exists $register_clocks [get_full_name $load]] } {
+        set unbuilt 1
+      }
+    }
+  }
+  if { $unbuilt && [info exists ::env(DDRC_UNBUILT_CLOCKS)] && $::env(DDRC_UNBUILT_CLOCKS) eq "ideal" } {
+    unset_propagated_clock $clock
+    lappend ideal_clocks [get_name $clock]
+  } else {
+    set_propagated_clock $clock
+  }
+}
+set clocks [expr { [llength $ideal_clocks] ? "; ideal clocks, no tree: [join $ideal_clocks {, }]" : "" }]
 
 # PARASITICS
 set routed 0
@@ -69,7 +97,7 @@ puts "views: $design $corner parasitics from $parasitics"
 
 # TIMING MODEL
 write_timing_model -library_name ${design}_$suffix $views/${design}_$suffix.lib
-puts $sources "${design}_$suffix.lib $database, $parasitics"
+puts $sources "${design}_$suffix.lib $database, $parasitics$clocks"
 
 # ABSTRACT AND NETLISTS
 # The slow session writes the views that do not depend on the corner.
