@@ -33,7 +33,7 @@ The machine's `signoff` command (1.6d) is the sign-off. The build also needs Ope
 
 ## Hand-off views
 
-`make views` writes the views for chip integration into `build/views/` from the routed top, as it did for the flat block: the abstract, timing models at SS and FF (each in an OpenROAD session with its own corner's Liberty, from the functional SDC without `set_driving_cell`), netlists with and without supplies, parasitics, the integration SDC per mode, the GDS and a manifest. It has not run on a two-level top, which is not routed yet; `make copy-views` writes the copy's views the same way.
+`make views` writes the views for chip integration, one folder per level with its own manifest: `build/views/ddrc_copy` from the routed copy and `build/views/ddrc` from the routed top, whose timing models are written on the copy's. Each folder holds the GDS, the LEF, Liberty at SS and FF (one corner per OpenROAD session, from the functional SDC without `set_driving_cell`), netlists with and without supplies, sign-off's SPEF at SS and FF, and the SDC of both modes. The manifest gives each file's source database and the commit of the checkout. The target reads each level's sign-off export and extraction, so it runs after `make copy-signoff` and `make signoff`, and it stops on a missing input. `make views VIEWS_UNROUTED=1` is a trial on placed databases, with no GDS and no SPEF. So far the views have run only that way, on the CI databases of both levels. What chip integration needs to place and connect the block is in `doc/integration.rst`.
 
 ## RTL freeze
 
