@@ -106,7 +106,8 @@ VIEWS_FILES   = $(1).lef $(1)_ss.lib $(1)_ff.lib $(1).v $(1)_pg.v $(1)_func.sdc 
                 $(if $(filter 1,$(VIEWS_UNROUTED)),,$(1).gds $(1)_ss.spef $(1)_ff.spef)
 
 # Sign-off must have exported and extracted the flow's final database, and
-# no later flow run may have replaced it.
+# no later flow run may have replaced it. The export script in sign-off's
+# layout folder names the database it read (set ::so::odb).
 define views_signoff_origin
 	@exported=$$(sed -n 's/^set ::so::odb "\(.*\)"$$/\1/p' $(1)/layout/export.tcl); \
 	if [ "$$(realpath -m "$$exported")" != "$$(realpath -m $(2))" ]; then \
