@@ -256,57 +256,63 @@ We chose the low end of the plan's 60 to 65% because the copy routes on five lay
 Pins
 ~~~~
 
-Every pin is on the north edge, on M3 and M5 in turn, which are the vertical layers below the top's M7. The 1,920 pins are spread evenly over the core width at 0.129 um, so each layer has a pin every 0.258 um. The order follows the top's units from west to east, so that each bus meets the unit it serves with the least wire in the channel:
+Every pin is on the north edge, on M3 and M5 in turn, which are the vertical layers below the top's M7. The 2,885 pins of the frozen RTL are spread evenly over the core width at 0.096 um, so each layer has a pin every 0.192 um.
 
-.. list-table:: Pin groups (copy A, x in um from the west edge)
+Over the copies the top has only M7, which runs north to south, so every east-west wire of the top must run in the channel or in the south band. On the first top trial the copy's pin groups did not stand over the band's units that they meet, and the global route overflowed with wires running east to west (``runs/top-trial-1.rst``). The order of the pins is therefore taken from the top's netlist. ``flow/copy/pin_order.py`` searches from the net on each pin of copy A, breadth first through the top's cells and not along nets of more than 24 pins, to the first top ports or register-file data pins that it reaches. The pin's position is the mean position of those along the top's south edge, counted from the copy's west end (the lane slices lie west of it). Peer pins reach only the other copy and take the position of the same bit of their AXI bus. The pins are placed in order of position. The generated order (``flow/copy/pin_order.tsv``, ``make copy-pin-order``) is committed, because the top's synthesis reads a view of the copy.
+
+.. list-table:: Where the groups fall on copy A's edge (x in um from the west edge, 5% to 95% of the group's pins)
    :header-rows: 1
 
    * - Group
-     - Ports
+     - Pins
      - x
-     - Reason
-   * - read data
-     - ``rx_data``, ``rx_data_valid``, ``rx_landed*``, ``rx_next_slot``
-     - 1.1 to 43.8
-     - from the deskew and transfer registers in the lane slices at the west
-   * - write data
-     - ``wb`` out, ``wb_sent*``, ``wb_written*`` in
-     - 44.0 to 88.2
-     - to the write data compare and the WB write ports at the west
-   * - command
-     - ``cmd`` out, ``hold``, ``flush``, ``stopped``, ``phy_hold``, ``init_done``
-     - 88.3 to 104.6
-     - to the command compare and the DFI command registers at the centre
-   * - request
-     - ``req*``, ``log_space``, ``replay_*``, ``scrub_*``
-     - 104.7 to 126.7
-     - to the request compare and the retry log in the channel
+     - Reached first
+   * - read data (``rx_data``)
+     - 320
+     - 2.6 to 56.9
+     - the lanes' RX macros
+   * - write data (``wb``)
+     - 328
+     - 8.7 to 63.0
+     - the WB macros' write ports
+   * - command (``cmd``)
+     - 122
+     - 65.3 to 76.9
+     - the DFI command pins
+   * - AW (``aw``, ``peer_aw_*``)
+     - 166
+     - 78.9 to 93.3
+     - the AXI AW pins
+   * - W (``w``, ``peer_w_*``)
+     - 898
+     - 98.4 to 179.7
+     - the AXI W pins
    * - clock
-     - ``clk``
-     - 125.1
+     - 1
+     - 139.6
      - the middle of the edge, under the top's clock buffer on the channel's centre line
-   * - response
-     - ``resp`` out, ``resp_taken``, ``r_space``, ``b_space``
-     - 126.9 to 164.9
-     - to the response compare and the R and B registers
-   * - error reports
-     - ``ce_event``, ``due_event``, ``err_addr``
-     - 165.0 to 168.6
-     - to the fault unit's error log
-   * - AXI captures
-     - ``aw*``, ``w``, ``w_valid``, ``ar*``
-     - 168.8 to 224.8
-     - from the AXI port registers in the south band under the AXI pins
-   * - configuration
-     - ``cfg*``
-     - 224.9 to 247.5
-     - from the register port at the east end
-   * - test
-     - ``rst``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
-     - 247.6 to 249.2
-     - static or slow, placed last
+   * - request and replay
+     - 141
+     - 172.0 to 196.1
+     - the AXI B and W handshakes
+   * - AR (``ar``, ``peer_ar_*``)
+     - 166
+     - 198.2 to 213.0
+     - the AXI AR pins
+   * - response (``resp``, ``resp_taken``, ``r_space``)
+     - 294
+     - 196.6 to 240.6
+     - the AXI B and R pins
+   * - scrub, error reports, configuration
+     - 404
+     - 212.2 to 274.9
+     - the register port's pins
+   * - test (``rst``, ``test_mode``, ``scan_*``)
+     - 13
+     - 276.9 to 278.1
+     - the test pins
 
-The flow finds the ports by pattern (``flow/copy/pins.tcl``), so a bus that is added to a group keeps its place. Peer ports between the copies (``peer_*``) form a group of their own, in which each output bit stands next to the input bit of the same name. Copy A's output then crosses the channel straight to copy B's input, because the mirror keeps the x order. A port that matches no group stops the floorplan.
+The lane events (``rx_landed*``, ``rx_next_slot``, ``wb_written*``, ``wb_sent*``) and the recovery controls (``hold``, ``flush``, ``stopped``) are single bits and fall where their logic leads. A pin that reaches no port within 12 cells takes its bus's mean position (``replay_data_ready`` and one ``replay_req`` bit). The mirror keeps the x order, so each peer output crosses the channel straight to copy B's input of the same bit. A pin that the order file does not list, or one that it lists and the copy does not have, stops the floorplan.
 
 Port budgets
 ~~~~~~~~~~~~

@@ -104,7 +104,10 @@ export DDRC_ICG_MAX_SINKS      = 24
 export DDRC_COPY_CLOCK_BUFFER     = BUFx16f_ASAP7_75t_SL
 export DDRC_COPY_CLOCK_DELAY      = BUFx4_ASAP7_75t_SL
 export DDRC_COPY_CLOCK_MAX_DELAYS = 12
-export DDRC_COPY_INSERTION        = 180
+# The copy's mean arrival at SS is 257 ps after the tree, 232 ps after its
+# pin, on ICGx2 gates in SLVT (runs/copy-5.rst).
+export DDRC_COPY_INSERTION        = 232
+export DDRC_ICG_MASTER         = ICGx2_ASAP7_75t_SL
 export HOLD_SLACK_MARGIN       = 15
 # Setup repair after the tree stops at the worst fifth of the failing
 # endpoints, which bounds its run time while the RTL still misses the clock.

@@ -44,6 +44,24 @@ foreach inst [$block getInsts] {
 # Gates over DDRC_ICG_MAX_SINKS registers are cloned by location.
 source $::env(DDRC_FLOW)/icg_split.tcl
 
+# Synthesis maps every gate to ICGx1 in RVT, which took 43 ps of the copy's
+# 278 ps at SS (runs/copy-5.rst). DDRC_ICG_MASTER names the gate the tree
+# gets instead.
+if { [info exists ::env(DDRC_ICG_MASTER)] && $::env(DDRC_ICG_MASTER) ne "" } {
+  set icg_master [[ord::get_db] findMaster $::env(DDRC_ICG_MASTER)]
+  if { $icg_master eq "NULL" } {
+    utl::error FLW 951 "No clock gate master $::env(DDRC_ICG_MASTER)"
+  }
+  set swapped 0
+  foreach inst [$block getInsts] {
+    if { [string match ICG* [[$inst getMaster] getName]] } {
+      $inst swapMaster $icg_master
+      incr swapped
+    }
+  }
+  utl::info FLW 952 "Clock gates on $::env(DDRC_ICG_MASTER): $swapped"
+}
+
 # DESIGN RULES AFTER THE SPLIT
 # Each clone loads its gate's enable and test enable nets once more, and no
 # repair followed the split: the copy's sign-off found 477 pins over the slew

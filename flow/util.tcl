@@ -42,7 +42,7 @@ proc ddrc_copy_frame {block} {
   set x [expr { floor(($core_east - $width) / $step) * $step }]
   set channel [expr { ceil($::env(DDRC_CHANNEL) / $row) * $row }]
   set band [expr { ($core_north - $core_south) - 2 * $height - $channel }]
-  set y_a [expr { $core_south + floor($band / $row) * $row }]
+  set y_a [expr { $core_south + floor($band / $row + 1e-6) * $row }]
   set y_b [expr { $y_a + $height + $channel }]
   if { $y_b + $height > $core_north + 1e-6 } {
     utl::error FLW 904 [format "Band, copies and channel need %.2f um, the core is %.2f um" \

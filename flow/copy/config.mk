@@ -80,6 +80,9 @@ export CTS_BUF_LIST            = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_A
 export CTS_ARGS                = -sink_clustering_enable -repair_clock_nets \
   -buf_list {$(CTS_BUF_LIST)} -dont_use_dummy_load
 export DDRC_ICG_MAX_SINKS      = 24
+# ICGx2 in SLVT in place of synthesis' ICGx1 in RVT took the tree from 278
+# to 257 ps mean and 302 to 276 ps latest at SS (runs/copy-5.rst).
+export DDRC_ICG_MASTER         = ICGx2_ASAP7_75t_SL
 export HOLD_SLACK_MARGIN       = 15
 export TNS_END_PERCENT         = 20
 export SETUP_SLACK_MARGIN      = 0
@@ -90,6 +93,8 @@ export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M6
 export FASTROUTE_TCL         = $(DDRC_FLOW)/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL  = $(DDRC_COPY_FLOW)/global_route.tcl
+export DDRC_COPY_ADJUST_M2     ?= 0.45
+export DDRC_COPY_ADJUST_M4_M6  ?= 0.1
 export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export PRE_FINAL_REPORT_TCL  = $(DDRC_FLOW)/final_report.tcl
