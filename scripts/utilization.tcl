@@ -1,25 +1,11 @@
 set target_utilization 52.0
 set utilization_tolerance 0.5
 set slvt_limit 35.0
+set copy_master ddrc_copy
 
 set report_file build/reports/utilization.txt
 if { [info exists ::env(DDRC_REPORT)] } {
   set report_file $::env(DDRC_REPORT)
-}
-
-# DATABASES
-# The floorplan is always read. The placed and the routed database are read
-# when the make target names them.
-set stages {}
-set phrases {floorplan "at the floorplan" placed "after placement" routed "after routing"}
-foreach {stage variable} {floorplan DDRC_FLOORPLAN placed DDRC_PLACED routed DDRC_ROUTED} {
-  if { [info exists ::env($variable)] && $::env($variable) ne "" } {
-    lappend stages $stage $::env($variable)
-  }
-}
-if { ![dict exists $stages floorplan] } {
-  puts "FAIL utilization: DDRC_FLOORPLAN names no database"
-  exit 1
 }
 
 set lines {}
@@ -41,32 +27,22 @@ proc physical_only {name} {
   return [regexp {^(TAPCELL|FILLER|DECAP)} $name]
 }
 
-set rows {}
-foreach {stage path} $stages {
-  if { ![file readable $path] } {
-    note "FAIL $stage: no database at $path"
-    incr failed
-    continue
-  }
-  set db [odb::dbDatabase_create]
-  odb::read_db $db $path
-  set chip [$db getChip]
-  if { $chip eq "NULL" || [$chip getBlock] eq "NULL" } {
-    note "FAIL $stage: $path holds no block"
-    incr failed
-    continue
-  }
-  set block [$chip getBlock]
-  set core [$block getCoreArea]
-  set core_area [microns2 $block [expr { wide([$core dx]) * [$core dy] }]]
-
+# Standard cell area, cell count and SLVT count of one block, with the area
+# of its macros other than the copy and the names of its copy instances.
+proc measure {block} {
+  global copy_master
   set cell_area 0.0
   set macro_area 0.0
   set cells 0
   set slvt 0
+  set copies {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set name [$master getName]
+    if { $name eq $copy_master } {
+      lappend copies [$inst getName]
+      continue
+    }
     set area [microns2 $block [expr { wide([$master getWidth]) * [$master getHeight] }]]
     if { [$master isBlock] } {
       set macro_area [expr { $macro_area + $area }]
@@ -81,23 +57,107 @@ foreach {stage path} $stages {
       incr slvt
     }
   }
-  if { $cells == 0 || $core_area <= 0 } {
-    note "FAIL $stage: $path has no standard cells or no core area"
+  set core [$block getCoreArea]
+  set core_area [microns2 $block [expr { wide([$core dx]) * [$core dy] }]]
+  return [dict create cell_area $cell_area macro_area $macro_area cells $cells slvt $slvt \
+    copies $copies core_area $core_area]
+}
+
+proc read_block {path} {
+  if { ![file readable $path] } {
+    return ""
+  }
+  set db [odb::dbDatabase_create]
+  odb::read_db $db $path
+  set chip [$db getChip]
+  if { $chip eq "NULL" || [$chip getBlock] eq "NULL" } {
+    return ""
+  }
+  return [list $db [$chip getBlock]]
+}
+
+# DATABASES
+# Each stage needs the top's database and the copy's at the same stage. The
+# floorplan is always read, the later stages when the make target names them.
+set stages {}
+set phrases {floorplan "at the floorplan" placed "after placement" routed "after routing"}
+foreach {stage top_variable copy_variable} {
+  floorplan DDRC_FLOORPLAN DDRC_COPY_FLOORPLAN
+  placed    DDRC_PLACED    DDRC_COPY_PLACED
+  routed    DDRC_ROUTED    DDRC_COPY_ROUTED
+} {
+  set top ""
+  set copy ""
+  if { [info exists ::env($top_variable)] } {
+    set top $::env($top_variable)
+  }
+  if { [info exists ::env($copy_variable)] } {
+    set copy $::env($copy_variable)
+  }
+  if { $top ne "" || $copy ne "" || $stage eq "floorplan" } {
+    lappend stages $stage [list $top $copy]
+  }
+}
+
+set rows {}
+foreach {stage paths} $stages {
+  lassign $paths top_path copy_path
+  set when [dict get $phrases $stage]
+  set top [read_block $top_path]
+  set copy [read_block $copy_path]
+  if { $top eq "" || $copy eq "" } {
+    note "FAIL $when: no top database at '$top_path' or no copy database at '$copy_path'"
     incr failed
     continue
   }
-  set utilization [expr { 100.0 * ($cell_area + $macro_area) / $core_area }]
+  set top_figures [measure [lindex $top 1]]
+  set copy_figures [measure [lindex $copy 1]]
+  odb::dbDatabase_destroy [lindex $top 0]
+  odb::dbDatabase_destroy [lindex $copy 0]
+
+  set instances [dict get $top_figures copies]
+  if { [llength $instances] != 2 } {
+    note "FAIL $when: the top holds [llength $instances] instances of $copy_master, not two"
+    incr failed
+    continue
+  }
+  set core_area [dict get $top_figures core_area]
+  set top_cells [dict get $top_figures cells]
+  set copy_cells [dict get $copy_figures cells]
+  if { $top_cells == 0 || $copy_cells == 0 || $core_area <= 0 } {
+    note "FAIL $when: no standard cells in a level or no core area in the top"
+    incr failed
+    continue
+  }
+  set used [expr { [dict get $top_figures cell_area] + [dict get $top_figures macro_area] \
+    + 2 * [dict get $copy_figures cell_area] }]
+  set utilization [expr { 100.0 * $used / $core_area }]
+  set cells [expr { $top_cells + 2 * $copy_cells }]
+  set slvt [expr { [dict get $top_figures slvt] + 2 * [dict get $copy_figures slvt] }]
   set share [expr { 100.0 * $slvt / $cells }]
-  lappend rows [list $stage $core_area $cell_area $macro_area $utilization $cells $slvt $share]
-  odb::dbDatabase_destroy $db
+  lappend rows [list $stage $core_area $top_figures $copy_figures $utilization $cells $slvt $share]
 }
 
-# TABLE
-note [format "%-10s %11s %11s %10s %8s %8s %7s %6s" stage "core um2" "cells um2" "macro um2" util cells SLVT share]
+# TABLES
+# The copy's columns are one copy. Both stand in the top's core, so they
+# count twice in the block's figures.
+note "Utilization of ddrc over the top's core, with the cells of both copies"
+note ""
+note [format "%-10s %10s %10s %10s %10s %8s" stage "core um2" "top um2" "copy um2" "macro um2" util]
 foreach row $rows {
-  lassign $row stage core_area cell_area macro_area utilization cells slvt share
-  note [format "%-10s %11.0f %11.0f %10.0f %7.1f%% %8d %7d %5.1f%%" \
-    $stage $core_area $cell_area $macro_area $utilization $cells $slvt $share]
+  lassign $row stage core_area top_figures copy_figures utilization
+  note [format "%-10s %10.0f %10.0f %10.0f %10.0f %7.1f%%" $stage $core_area \
+    [dict get $top_figures cell_area] [dict get $copy_figures cell_area] [dict get $top_figures macro_area] $utilization]
+}
+note ""
+note "SLVT share over the standard cells of both levels"
+note ""
+note [format "%-10s %9s %7s %10s %7s %9s %7s %6s" stage "top cells" SLVT "copy cells" SLVT "all cells" SLVT share]
+foreach row $rows {
+  lassign $row stage core_area top_figures copy_figures utilization cells slvt share
+  note [format "%-10s %9d %7d %10d %7d %9d %7d %5.1f%%" $stage \
+    [dict get $top_figures cells] [dict get $top_figures slvt] [dict get $copy_figures cells] [dict get $copy_figures slvt] \
+    $cells $slvt $share]
 }
 note ""
 
@@ -105,7 +165,7 @@ note ""
 # The floorplan is held to the starting utilization within half a point,
 # which covers the rounding of the outline. Later stages are reported only.
 foreach row $rows {
-  lassign $row stage core_area cell_area macro_area utilization cells slvt share
+  lassign $row stage core_area top_figures copy_figures utilization cells slvt share
   set when [dict get $phrases $stage]
   if { $stage eq "floorplan" } {
     if { abs($utilization - $target_utilization) <= $utilization_tolerance } {

@@ -1,6 +1,8 @@
 # Deliberate test bug: two of every five standard cells in the database named
-# by DDRC_FAULT_DB are swapped to their SLVT twin, which takes the share past
-# 35%. The database is written back in place, so run it on a copy.
+# by DDRC_FAULT_DB are swapped to their SLVT twin. The top holds about a third
+# of the block's cells, so the share passes 35% only when the case is run on
+# the databases of both levels. Each is written back in place, so run it on
+# copies.
 read_db $::env(DDRC_FAULT_DB)
 set db [ord::get_db]
 set block [ord::get_db_block]
