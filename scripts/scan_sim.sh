@@ -2,10 +2,11 @@
 set -euo pipefail
 
 netlist=${DDRC_NETLIST:-build/flow/results/6_final.v}
+copy_netlist=${DDRC_COPY_NETLIST:-build/copy/results/6_final.v}
 database=${DDRC_DB:-}
+copy_database=${DDRC_COPY_DB:-}
 work=${DDRC_SCAN_WORK:-build/checks/scan_sim}
 report=${DDRC_REPORT:-build/reports/scan_sim.txt}
-lib_dir=$FLOW_HOME/platforms/asap7/lib/NLDM
 mkdir -p "$work" "$(dirname "$report")"
 rm -f "$report"
 
@@ -14,52 +15,38 @@ fail() {
   exit 1
 }
 
-# NETLIST
-# The routed netlist is the flow's own. Before routing, the netlist is
-# written from the placed database, whose chains are already stitched.
+# NETLISTS
+# The routed netlists are the flows' own. Before routing, each level's
+# netlist is written from its placed database, whose chains are already
+# stitched.
+write_netlist() {
+  local level=$1 source=$2
+  [ -r "$source" ] || fail "no $level database at $source"
+  echo "read_db $source" > "$work/write_$level.tcl"
+  echo "write_verilog $work/$level.v" >> "$work/write_$level.tcl"
+  openroad -exit -no_init -no_splash -threads 4 "$work/write_$level.tcl" > "$work/write_$level.log" 2>&1 \
+    || fail "no netlist written from $source, see $work/write_$level.log"
+}
 if [ -n "$database" ]; then
-  [ -r "$database" ] || fail "no database at $database"
-  netlist=$work/netlist.v
-  echo "read_db $database" > "$work/write_netlist.tcl"
-  echo "write_verilog $netlist" >> "$work/write_netlist.tcl"
-  openroad -exit -no_init -no_splash -threads 4 "$work/write_netlist.tcl" > "$work/write_netlist.log" 2>&1 \
-    || fail "no netlist written from $database, see $work/write_netlist.log"
+  write_netlist top "$database"
+  netlist=$work/top.v
 fi
-[ -r "$netlist" ] || fail "no netlist at $netlist"
+if [ -n "$copy_database" ]; then
+  write_netlist copy "$copy_database"
+  copy_netlist=$work/copy.v
+fi
+[ -r "$netlist" ] || fail "no top netlist at $netlist"
+[ -r "$copy_netlist" ] || fail "no copy netlist at $copy_netlist"
 
 # CHAINS
-# Lengths and inversions come from a trace of the netlist itself.
-DDRC_NETLIST=$netlist DDRC_CHAINS=$work/chains.svh DDRC_SHIFT_NETLIST=$work/shift.v \
+# Lengths and inversions come from a trace of the netlists themselves.
+DDRC_NETLIST=$netlist DDRC_COPY_NETLIST=$copy_netlist DDRC_CHAINS=$work/chains.svh DDRC_SHIFT_NETLIST=$work/shift.v \
   openroad -exit -no_init -no_splash -threads 4 scripts/scan_trace.tcl > "$work/trace.log" 2>&1 \
   || { grep -E '^FAIL' "$work/trace.log" >> "$report" || true; fail "chain trace failed, see $work/trace.log"; }
 
 # CELL MODELS
-# Logic and flops come from the cells' Liberty functions. Yosys skips the
-# clock gates, whose function is a state table, so they take the model in
-# tests/scan.
-libs=()
-for vt in RVT LVT SLVT; do
-  libs+=("$lib_dir/asap7sc7p5t_AO_${vt}_TT_nldm_211120.lib.gz"
-         "$lib_dir/asap7sc7p5t_INVBUF_${vt}_TT_nldm_220122.lib.gz"
-         "$lib_dir/asap7sc7p5t_OA_${vt}_TT_nldm_211120.lib.gz"
-         "$lib_dir/asap7sc7p5t_SIMPLE_${vt}_TT_nldm_211120.lib.gz"
-         "$lib_dir/asap7sc7p5t_SEQ_${vt}_TT_nldm_220123.lib")
-done
-yosys -q -l "$work/models.log" \
-  -p "read_liberty -ignore_miss_func ${libs[*]}; write_verilog -noattr $work/cells.v" \
+scripts/cell_models.sh "$work" > "$work/models.out" 2>&1 \
   || fail "cell models could not be built, see $work/models.log"
-
-# Clock gates from the template, and empty modules for cells that have no
-# logic (taps, fillers and decaps).
-: > "$work/extra_cells.v"
-for vt in R L SL; do
-  for size in x1 x2 x2p67DC x3 x4DC x4 x5 x5p33DC x6p67DC x8DC; do
-    sed "s/ICG_CELL/ICG${size}_ASAP7_75t_${vt}/" tests/scan/icg_model.v >> "$work/extra_cells.v"
-  done
-  for cell in TAPCELL FILLER FILLERxp5 DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10; do
-    echo "module ${cell}_ASAP7_75t_${vt}; endmodule" >> "$work/extra_cells.v"
-  done
-done
 
 # SIMULATION
 # The flops update in the NBA region and the clock tree is combinational, so
@@ -78,16 +65,18 @@ verilator --binary -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
 
 # REPORT
 {
-  echo "Scan shift simulation of $netlist"
+  echo "Scan shift simulation of $netlist with both copies from $copy_netlist"
   echo
-  echo "Chains are traced in the netlist from each scan input through buffers,"
-  echo "inverters and scan flops. The testbench shifts at 100 MHz with scan_en and"
-  echo "test_mode high. Each chain is filled with its length in pseudo-random bits,"
-  echo "and the next 128 bits must leave it at scan_out after exactly that many"
-  echo "edges, inverted where the chain inverts. Only the cells that reach a scan"
-  echo "input, a clock pin, a scan enable or a scan output are simulated. The"
-  echo "other nets are left undriven, so a chain that still depends on functional"
-  echo "logic loses its pattern."
+  echo "Both copies are linked to the copy's netlist and the block is flattened."
+  echo "Chains are traced from each scan input through buffers, inverters and scan"
+  echo "flops. Core chains 0 to 4 must stay in copy A, 5 to 9 in copy B, 10 to 15"
+  echo "in the top, and each lane chain in its lane. The testbench shifts at"
+  echo "100 MHz with scan_en and test_mode high. Each chain is filled with its"
+  echo "length in pseudo-random bits, and the next 128 bits must leave it at"
+  echo "scan_out after exactly that many edges, inverted where the chain inverts."
+  echo "Only the cells that reach a scan input, a clock pin, a scan enable or a"
+  echo "scan output are simulated. The other nets are left undriven, so a chain"
+  echo "that still depends on functional logic loses its pattern."
   grep -h '^shift netlist' "$work/trace.log"
   echo
   printf '%-14s %-14s %-10s %7s %8s %8s %7s\n' "scan in" "scan out" clock flops inverts checked errors

@@ -1,20 +1,30 @@
 set netlist $::env(DDRC_NETLIST)
+set copy_netlist $::env(DDRC_COPY_NETLIST)
 set chains_file $::env(DDRC_CHAINS)
 set shift_netlist $::env(DDRC_SHIFT_NETLIST)
 set lef_dir $::env(FLOW_HOME)/platforms/asap7/lef
 
-# NETLIST
-if { ![file readable $netlist] } {
-  puts "FAIL scan trace: no netlist at $netlist"
-  exit 1
+# NETLISTS
+# The copy's abstract is not read, so both copies link to the copy's netlist
+# and the block is flattened into one.
+foreach file [list $netlist $copy_netlist] {
+  if { ![file readable $file] } {
+    puts "FAIL scan trace: no netlist at $file"
+    exit 1
+  }
 }
 read_lef [glob $lef_dir/asap7_tech_*.lef]
 foreach lef [concat [glob $lef_dir/asap7sc7p5t_28_*_1x_*.lef] $lef_dir/fakeregfile_64x64.lef $lef_dir/fakeregfile_128x64.lef] {
   read_lef $lef
 }
+read_verilog $copy_netlist
 read_verilog $netlist
 link_design ddrc
 set block [ord::get_db_block]
+if { [$block findInst u_copy_a] ne "NULL" || [$block findInst u_copy_b] ne "NULL" } {
+  puts "FAIL scan trace: a copy is linked as a cell, not as the copy's netlist"
+  exit 1
+}
 
 # Scan inputs and scan output ports reached from a net through buffers and
 # inverters, each with the number of inversions on the way.
@@ -89,12 +99,36 @@ proc clock_port {iterm} {
 }
 
 # CHAINS
+# Core chains 0 to 4 run through copy A and 5 to 9 through copy B, each
+# entering at the copy's own scan input. Chains 10 to 15 stay in the top's
+# core registers, and each lane chain in its lane.
 set chains {}
 for { set index 0 } { $index < 16 } { incr index } {
-  lappend chains "scan_in\[$index\]" "scan_out\[$index\]"
+  if { $index < 5 } {
+    set region u_copy_a/
+  } elseif { $index < 10 } {
+    set region u_copy_b/
+  } else {
+    set region top
+  }
+  lappend chains "scan_in\[$index\]" "scan_out\[$index\]" $region
 }
 foreach lane {l0 l1 ecc l2 l3} {
-  lappend chains scan_in_$lane scan_out_$lane
+  lappend chains scan_in_$lane scan_out_$lane u_lane_$lane/
+}
+
+# The part of the block that an instance name lies in.
+proc region_of {name expected} {
+  set name [string map {\\ ""} $name]
+  foreach copy {u_copy_a/ u_copy_b/} {
+    if { [string first $copy $name] == 0 } {
+      return $copy
+    }
+  }
+  if { $expected ne "top" && [string first $expected $name] == 0 } {
+    return $expected
+  }
+  return top
 }
 
 set scan_flops 0
@@ -110,7 +144,7 @@ set inversions {}
 set covered 0
 set visited {}
 puts [format "%-14s %-14s %-10s %7s %8s" "scan in" "scan out" clock flops inverts]
-foreach {scan_in scan_out} $chains {
+foreach {scan_in scan_out region} $chains {
   set port [$block findBTerm $scan_in]
   if { $port eq "NULL" || [$port getNet] eq "NULL" } {
     puts "FAIL $scan_in: no such port in the netlist"
@@ -143,6 +177,11 @@ foreach {scan_in scan_out} $chains {
     }
     dict set visited [$target getName] 1
     incr length
+    set flop_region [region_of [$target getName] $region]
+    if { $flop_region ne $region } {
+      set error "[$target getName] lies in $flop_region, not in $region"
+      break
+    }
     set flop_clock [clock_port [$target findITerm CLK]]
     if { $clock eq "" } {
       set clock $flop_clock
