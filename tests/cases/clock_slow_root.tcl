@@ -1,8 +1,12 @@
 # Deliberate test bug: the rclk_l1 port reaches its tree through twenty
-# extra buffers, which puts the lane's insertion delay past 350 ps. The
+# extra buffers, which puts the lane's insertion delay past 350 ps. The top's
 # database named by DDRC_FAULT_DB is written back in place, so run it on a
-# copy. A stale extraction would hide the buffers, so the sign-off SPEF files
-# named by DDRC_FAULT_SPEF_DIR are removed.
+# copy. After the top's tree the report estimates the top's wires from this
+# database, so the fault shows there as it is:
+#   make check-clocks-tree CHECK_TREE_DB=COPY_OF_4_CTS CHECK_CLOCKS=rclk_l1
+# A stale extraction would hide the buffers, so the sign-off SPEF files named
+# by DDRC_FAULT_SPEF_DIR are removed, and the routed report then fails for
+# want of the top's extraction.
 read_db $::env(DDRC_FAULT_DB)
 set db [ord::get_db]
 set block [ord::get_db_block]
