@@ -33,6 +33,19 @@ foreach macro {fakeregfile_64x64 fakeregfile_128x64} {
   read_liberty $lib_dir/$macro.lib
 }
 
+# The top times both copies by the timing view of the copy's views at this
+# corner.
+if { [[ord::get_db] findMaster ddrc_copy] ne "NULL" } {
+  if { ![info exists ::env(DDRC_COPY_VIEWS)] } {
+    error "the database holds ddrc_copy, but DDRC_COPY_VIEWS names no views"
+  }
+  set copy_liberty $::env(DDRC_COPY_VIEWS)/ddrc_copy_[string tolower $corner].lib
+  if { ![file readable $copy_liberty] } {
+    error "$copy_liberty is missing"
+  }
+  read_liberty $copy_liberty
+}
+
 # CONSTRAINTS
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
