@@ -1,5 +1,6 @@
-// Deliberate test bug: a synthesized netlist in which copy B lost a register
-// to copy A, as a merge of equal logic would leave it.
+// Deliberate test bug: a synthesized top netlist in which copy B is not an
+// instance of the copy's abstract but a module of the top's own that lost a
+// register to copy A, as a merge of equal logic would leave it.
 module ddrc_copy (clk, d, q);
   input clk;
   input [1:0] d;
