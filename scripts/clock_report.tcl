@@ -6,6 +6,9 @@ set clocks [env_value DDRC_CLOCKS {clk_core rclk_l0 rclk_l1 rclk_ecc rclk_l2 rcl
 set report_file [env_value DDRC_REPORT build/reports/clock_report.txt]
 set work [env_value DDRC_FLAT_WORK build/checks/flat]
 set stage [env_value DDRC_CLOCK_STAGE final]
+if { $stage eq "tree" } {
+  set ::env(DDRC_FLAT_PATHS) 0
+}
 
 # SESSIONS
 # The functional sessions of the flat timing, at SS and FF. Each sink is a

@@ -94,9 +94,10 @@ proc flat_session {levels mode corner work} {
   global script_dir
   set sdc constraints/ddrc_$mode.sdc
   set tree [env_value DDRC_TREE 1]
+  set paths [env_value DDRC_FLAT_PATHS 1]
   set data $work/${mode}_$corner.data
   set log $work/${mode}_$corner.log
-  set key [list $tree $sdc [dict get $levels top netlist] [dict get $levels top spef $corner] \
+  set key [list $tree $paths $sdc [dict get $levels top netlist] [dict get $levels top spef $corner] \
     [dict get $levels copy netlist] [dict get $levels copy spef $corner]]
   set sources [concat [dict get $levels top files] [dict get $levels copy files] \
     [list $sdc $script_dir/flat_sta.tcl]]
@@ -113,7 +114,7 @@ proc flat_session {levels mode corner work} {
     puts $stream [list key {*}$key]
     close $stream
     catch {
-      exec env DDRC_MODE=$mode DDRC_CORNER=$corner DDRC_SDC=$sdc DDRC_TREE=$tree \
+      exec env DDRC_MODE=$mode DDRC_CORNER=$corner DDRC_SDC=$sdc DDRC_TREE=$tree DDRC_FLAT_PATHS=$paths \
         DDRC_FLAT_DATA=$data.session \
         DDRC_TOP_NETLIST=[dict get $levels top netlist] DDRC_TOP_SPEF=[dict get $levels top spef $corner] \
         DDRC_COPY_NETLIST=[dict get $levels copy netlist] DDRC_COPY_SPEF=[dict get $levels copy spef $corner] \

@@ -105,7 +105,10 @@ foreach {check side} {setup max hold min} {
   record slack $check $worst $total $failing
 }
 
-# Worst paths that start or end in a copy, or pass through its pins.
+# CROSSINGS
+# Worst paths that start or end in a copy, or pass through its pins. The
+# clock report after the top's tree skips them, which saves most of a
+# session.
 proc where {pin} {
   global copies
   foreach copy $copies {
@@ -116,7 +119,7 @@ proc where {pin} {
   return top
 }
 
-foreach {check side} {setup max hold min} {
+foreach {check side} [expr { $::env(DDRC_FLAT_PATHS) ? {setup max hold min} : {} }] {
   foreach copy $copies {
     set ends [find_timing_paths -through [get_pins $copy/*] -path_delay $side \
       -group_path_count $path_count -endpoint_path_count 1 -sort_by_slack]

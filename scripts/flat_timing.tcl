@@ -105,6 +105,9 @@ lappend lines "Worst paths through the pins of each copy"
 lappend lines ""
 foreach mode $modes {
   foreach corner $corners {
+    if { ![dict exists $results $mode $corner] } {
+      continue
+    }
     foreach check {setup hold} {
       foreach copy {u_copy_a u_copy_b} {
         set key [list $mode $corner $check]
