@@ -13,7 +13,10 @@ include scripts/checks.mk
 
 .PHONY: all ci ci-flow ci-top bench early signoff model views clean
 
-all: final views
+# The top reads the routed copy's views, so the copy goes first.
+all:
+	$(MAKE) --no-print-directory copy-views
+	$(MAKE) --no-print-directory final
 
 # CHECKS RUN ON EVERY LANDING
 bench:
@@ -44,10 +47,11 @@ ci:
 	$(MAKE) --no-print-directory -j2 bench ci-flow
 
 # FULL SIGN-OFF
-signoff: final
+# Both levels, each with its own sign-off, then the project's checks.
+signoff: all
+	$(MAKE) --no-print-directory copy-signoff
 	signoff run $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(OUT)/full
 	$(MAKE) --no-print-directory -k checks
-	scripts/reset_sim.sh
 
 # PROTOCOL MODELS (outside CI)
 model:

@@ -243,15 +243,15 @@ Copy level
 Size and outline
 ~~~~~~~~~~~~~~~~
 
-Synthesized alone, the copy has 56,033 cells and 7,712 um2 (11,592 flops, 554 clock gates), close to the 55,600 cells that each copy had in the flat netlist. Scan replacement brings it to 8,557 um2.
+Synthesized alone, the copy of the frozen RTL has 62,636 cells and 8,616 um2 (12,777 flops, 557 clock gates). Scan replacement brings it to 9,548 um2. On the RTL of 96c6328, before the freeze's parity storage, peer registers, configuration correctors and two rails, it had 56,033 cells and 7,712 um2 (11,592 flops), close to the 55,600 cells that each copy had in the flat netlist. The figures below the width were taken on that RTL.
 
 - Height. The top's core is 144.7 um tall and holds the south band (about 15 um), two copies and the channel (about 12 um), which leaves at most 58.85 um a copy. We take 58.32 um, which is 216 rows. An even row count puts the same rail at the bottom and the top edge, so copy B keeps the top's rail pattern when it is mirrored.
 - Margins. The core stands two rows (0.54 um) inside the die on every side, which keeps the cells clear of the pins and of the top's wiring along the edge.
-- Width. At 60% of the core for the scan netlist, 8,557 / 0.60 / 57.24 um gives a core 249.156 um wide and a die of 250.236 x 58.320 um. That is within the plan's 255 um and leaves the top some room east of the lane slices.
+- Width. At 60% of the core for the scan netlist, 9,548 / 0.60 / 57.24 um gives a core 278.046 um wide and a die of 279.126 x 58.320 um on the frozen RTL (249.156 um on the RTL of 96c6328). That is over the plan's 255 um. The top's width follows from the whole block at 52% all the same (Top level), so a denser copy would only move area from the copies to the lane slices.
 
-The configuration words with their check bits and the corrector in each copy, from the last change window of the ports, add about 4%. On that RTL the copy has 58,622 cells and 8,903 um2 after scan, and at 60% its core would be 259.3 um wide, over the 255 um that the top has for it. On that RTL the outline will take 62% (about 251 um), still within the plan's range.
+We kept 60% on the frozen RTL rather than the 62 to 65% that would bring the copy back to about 255 um, because the tree, the hold buffers and repair took it from 60% after placement to 69.7% after the tree (``runs/copy-5.rst``), and the global route already needed its reserves lowered to nearly converge.
 
-We chose the low end of the plan's 60 to 65% because the copy routes on five layers (M2 to M6) where the flat block had six, and because scan, port buffers, the tree and hold repair added 16% of area in the flat run. In the copy they took it from 61.1% after placement (57,268 cells) to 70.6% after the tree (63,996 cells), of which the tree's buffers and dummy loads take 6.7 points and the hold cells 2.2. The placer's target density is 0.62, so that the cells spread over the whole core. Global routing keeps 45% of M2 and 30% of M3 in reserve for pin access and the pin edge, and 10% of M4 to M6.
+We chose the low end of the plan's 60 to 65% because the copy routes on five layers (M2 to M6) where the flat block had six, and because scan, port buffers, the tree and hold repair added 16% of area in the flat run. In the copy they took it from 61.1% after placement (57,268 cells) to 70.6% after the tree (63,996 cells), of which the tree's buffers and dummy loads take 6.7 points and the hold cells 2.2. The placer's target density is 0.62, so that the cells spread over the whole core. Global routing keeps 40% of M2 and 30% of M3 in reserve for pin access and the pin edge, and 5% of M4 to M6. These were 45% and 10% on the RTL of 96c6328, and were lowered for the read and write data that cross the copy on the frozen RTL (``runs/copy-5.rst``).
 
 Pins
 ~~~~
@@ -442,25 +442,27 @@ The worst spot in every trial is in the top rows above the write data pins (x 70
 Clock tree
 ~~~~~~~~~~
 
-The copy builds its own tree from its clock pin with the flat flow's pre-CTS script: clock wire RC of M5, SLVT buffers, and every clock gate over 24 registers cloned by location. After the tree the registers' arrivals, which the top's tree is trimmed to, are:
+The copy builds its own tree from its clock pin with the flat flow's pre-CTS script: clock wire RC of M5, SLVT buffers, and every clock gate over 24 registers cloned by location. Before the tree every gate is swapped from synthesis' ICGx1 in RVT to ICGx2 in SLVT, and the gates' enable nets are repaired for slew and capacitance after the split. The tree builder's dummy loads are left out. After the tree the registers' arrivals, which the top's tree is trimmed to, are (``runs/copy-5.rst``, the frozen RTL):
 
-.. list-table:: Copy clock arrival at its registers (placement parasitics)
+.. list-table:: Copy clock arrival at its registers (placement parasitics, from the SDC's driver at the clock pin)
    :header-rows: 1
 
    * - Corner
      - Mean (ps)
+     - Earliest (ps)
      - Latest (ps)
-     - Skew (ps)
    * - SS
-     - 268.0
-     - 288.6
-     - 63.7
+     - 256.8
+     - 227.5
+     - 276.1
    * - FF
-     - 172.7
-     - 187.4
-     - 44.1
+     - 170.0
+     - 149.6
+     - 187.0
 
-The insertion is about 270 ps rather than the estimated 180 ps, so the top has about 60 ps at SS from its ``clk_core`` pin to the copies' clock pins within 350 ps. The budgets in the copy's SDC count from the mean arrival, which makes them independent of the exact figure. The scan chains run by location across the tree's branches, and the hold repair after the tree may use the hold cells (``HB*xp67``) for them, which the flat flow leaves barred.
+The pin itself is reached at about 24 ps at SS from the SDC's driving cell, so the copy's own share after its pin is about 232 ps on average and 252 ps at most. Within the 350 ps of ``clk_core`` that leaves the top about 98 ps at SS from its ``clk_core`` port to the copies' clock pins. The budgets in the copy's SDC count from the mean arrival, which makes them independent of the exact figure.
+
+The scan chains keep the flops of one clock net together (one gate's registers, or the ungated ones), each group in serpentine order, so only the hops between groups can need hold repair. The hold repair after the tree may use the hold cells (``HB*xp67``), which the flat flow leaves barred. It added 1,503 buffers on the frozen RTL, where chains by location alone needed 3,116 on the RTL of 96c6328.
 
 Checks
 ~~~~~~

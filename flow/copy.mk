@@ -59,7 +59,7 @@ $(COPY_RESULTS)/5_1_grt.odb:
 copy-route: copy-grt $(COPY_RESULTS)/5_2_route.odb
 	$(COPY_ORFS) route
 
-copy-final:
+copy-final: copy-route
 	$(COPY_ORFS) finish
 
 copy-early: copy-place
@@ -118,7 +118,7 @@ define copy_views_session
 	  openroad -exit -no_init -no_splash -threads $(FLOW_CORES) flow/copy/views.tcl 2>&1 | tee $(COPY_VIEWS_WORK)/$(1).log
 endef
 
-copy-views:
+copy-views: copy-final
 	ls -l $(COPY_VIEWS_DB) $(COPY_RESULTS)/6_final.gds
 	rm -rf $(COPY_VIEWS_DIR) $(COPY_VIEWS_WORK)
 	mkdir -p $(COPY_VIEWS_DIR) $(COPY_VIEWS_WORK)

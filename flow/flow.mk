@@ -66,7 +66,7 @@ $(FLOW_RESULTS)/5_1_grt.odb:
 route: grt $(FLOW_RESULTS)/5_2_route.odb
 	$(ORFS) route
 
-final:
+final: route
 	$(ORFS) finish
 
 # Floorplan and scan targets, on the legalized placement.

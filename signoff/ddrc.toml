@@ -140,10 +140,11 @@ text = ["else if (due_new)", "if (due_new) begin"]
 reason = "log entries are written with fresh check bits, and injection points 13 to 15 flip one bit each, so no input gives an entry an uncorrectable error"
 
 # FAULTS OF THE PROJECT'S OWN CHECKS
+# The share counts the cells of both levels, so the case swaps cells in both.
 [[fault]]
 name = "slvt_share"
-needs = ["build/flow/results/2_floorplan.odb"]
-build = "DDRC_FAULT_DB=build/flow/results/6_final.odb openroad -exit -no_init -no_splash tests/cases/utilization_slvt.tcl"
+needs = ["build/flow/results/2_floorplan.odb", "build/copy/results/2_floorplan.odb"]
+build = "DDRC_FAULT_DB=build/flow/results/6_final.odb openroad -exit -no_init -no_splash tests/cases/utilization_slvt.tcl && DDRC_FAULT_DB=build/copy/results/6_final.odb openroad -exit -no_init -no_splash tests/cases/utilization_slvt.tcl"
 command = "make check-utilization"
 says = "FAIL SLVT share"
 
@@ -153,12 +154,13 @@ build = "cp tests/cases/copy_merged.v build/flow/results/1_2_yosys.v"
 command = "make check-copies"
 says = "FAIL after synthesis"
 
+# The slowed lane root is planted in the top's tree database, which the
+# tree-stage report reads with the routed copy.
 [[fault]]
 name = "slow_lane_clock"
-build = "DDRC_FAULT_DB=build/flow/results/6_final.odb DDRC_FAULT_SPEF_DIR=build/signoff/full/parasitics openroad -exit -no_init -no_splash tests/cases/clock_slow_root.tcl"
-# The core clock misses its limits on the clean copy too, so the catch is
-# shown on the lane clock that the fault slows.
-command = "make check-clocks CHECK_CLOCKS=rclk_l1"
+needs = ["build/flow/results/4_cts.odb"]
+build = "DDRC_FAULT_DB=build/flow/results/4_cts.odb openroad -exit -no_init -no_splash tests/cases/clock_slow_root.tcl"
+command = "make check-clocks-tree CHECK_CLOCKS=rclk_l1"
 says = "CLOCKS FAIL"
 
 [[fault]]
@@ -173,3 +175,17 @@ needs = ["build/flow/results/6_final.v"]
 build = "python3 tests/cases/scan_gate_shut.py build/flow/results/6_final.v"
 command = "make check-scan"
 says = "SCAN FAIL"
+
+[[fault]]
+name = "flat_heavy_edge"
+needs = ["build/signoff/full/parasitics/SS.spef"]
+build = "python3 tests/cases/flat_heavy_edge.py build/signoff/full/parasitics/SS.spef && python3 tests/cases/flat_heavy_edge.py build/signoff/full/parasitics/FF.spef"
+command = "make check-flat-timing"
+says = "FLAT TIMING FAIL"
+
+[[fault]]
+name = "reset_open_flop"
+needs = ["build/flow/results/6_final.v"]
+build = "python3 tests/cases/reset_open_flop.py build/flow/results/6_final.v"
+command = "make check-reset"
+says = "RESET X CHECK FAIL"

@@ -93,8 +93,16 @@ export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M6
 export FASTROUTE_TCL         = $(DDRC_FLOW)/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL  = $(DDRC_COPY_FLOW)/global_route.tcl
-export DDRC_COPY_ADJUST_M2     ?= 0.45
-export DDRC_COPY_ADJUST_M4_M6  ?= 0.1
+# On the frozen RTL the read data crosses the copy from its correctors at the
+# west to the response pins at the east, and the write data the other way.
+# With 0.45 on M2 and 0.1 on M4 to M6 the global route kept 240 to 280
+# overflowed tiles in one column; with 0.40 and 0.05 it fell to 14 in 25
+# rounds and then rose again in the rounds without the clock's spacing rule
+# (runs/copy-5.rst). The route is kept after the first 30 rounds with what
+# overflow is left, for detailed routing to clear.
+export DDRC_COPY_ADJUST_M2     ?= 0.40
+export DDRC_COPY_ADJUST_M4_M6  ?= 0.05
+export GLOBAL_ROUTE_ARGS       = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export PRE_FINAL_REPORT_TCL  = $(DDRC_FLOW)/final_report.tcl
