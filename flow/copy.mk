@@ -110,12 +110,13 @@ COPY_VIEWS_DB   ?= $(COPY_RESULTS)/6_final.odb
 COPY_SPEF_DIR   ?=
 
 define copy_views_session
-	set -o pipefail; \
-	DDRC_CORNER=$(1) DDRC_LIBS="$$(cat $(COPY_VIEWS_WORK)/$(1).libs)" DDRC_DB=$(COPY_VIEWS_DB) \
-	DDRC_SDC=$(COPY_VIEWS_WORK)/ddrc_copy_func_model.sdc DDRC_SPEF_DIR=$(COPY_SPEF_DIR) \
-	DDRC_PLATFORM=$(FLOW_HOME)/platforms/asap7 DDRC_VIEWS=$(COPY_VIEWS_DIR) \
-	DDRC_SOURCES=$(COPY_VIEWS_WORK)/sources \
-	  openroad -exit -no_init -no_splash -threads $(FLOW_CORES) flow/copy/views.tcl 2>&1 | tee $(COPY_VIEWS_WORK)/$(1).log
+DDRC_CORNER=$(1) DDRC_LIBS="$$(cat $(COPY_VIEWS_WORK)/$(1).libs)" DDRC_DB=$(COPY_VIEWS_DB) DDRC_SDC=$(COPY_VIEWS_WORK)/ddrc_copy_func_model.sdc DDRC_SPEF_DIR=$(COPY_SPEF_DIR) DDRC_PLATFORM=$(FLOW_HOME)/platforms/asap7 DDRC_VIEWS=$(COPY_VIEWS_DIR) DDRC_SOURCES=$(COPY_VIEWS_WORK)/sources.$(1) openroad -exit -no_init -no_splash -threads $(FLOW_CORES) flow/copy/views.tcl > $(COPY_VIEWS_WORK)/$(1).log 2>&1
+endef
+
+# Each corner's view needs a session of its own, so the three run side by
+# side; each log is printed once all have ended.
+define corner_sessions
+status=0; pids=; for corner in SS TT FF; do ( $(call $(1),$$corner) ) & pids="$$pids $$!"; done; for pid in $$pids; do wait $$pid || status=1; done; for corner in SS TT FF; do tail -n 3 $(2)/$$corner.log; done; cat $(2)/sources.SS $(2)/sources.TT $(2)/sources.FF > $(2)/sources; exit $$status
 endef
 
 copy-views: copy-final
@@ -126,9 +127,7 @@ copy-views: copy-final
 	$(COPY_ORFS) print-SLOW_LIB_FILES | sed 's/^[^:]*: //' > $(COPY_VIEWS_WORK)/SS.libs
 	$(COPY_ORFS) print-FAST_LIB_FILES | sed 's/^[^:]*: //' > $(COPY_VIEWS_WORK)/FF.libs
 	sed 's/_SS_/_TT_/g' $(COPY_VIEWS_WORK)/SS.libs > $(COPY_VIEWS_WORK)/TT.libs
-	$(call copy_views_session,SS)
-	$(call copy_views_session,TT)
-	$(call copy_views_session,FF)
+	$(call corner_sessions,copy_views_session,$(COPY_VIEWS_WORK))
 	cp constraints/ddrc_copy_func.sdc constraints/ddrc_copy_shift.sdc $(COPY_VIEWS_DIR)
 	cp $(COPY_RESULTS)/6_final.gds $(COPY_VIEWS_DIR)/ddrc_copy.gds
 	echo "ddrc_copy.gds $(COPY_RESULTS)/6_final.gds" >> $(COPY_VIEWS_WORK)/sources
@@ -142,12 +141,7 @@ COPY_ABSTRACT_WORK ?= build/copy/abstract_work
 COPY_ABSTRACT_DB   ?= $(COPY_RESULTS)/3_3_place_gp.odb
 
 define copy_abstract_session
-	set -o pipefail; \
-	DDRC_CORNER=$(1) DDRC_LIBS="$$(cat $(COPY_ABSTRACT_WORK)/$(1).libs)" DDRC_DB=$(COPY_ABSTRACT_DB) \
-	DDRC_SDC=$(COPY_ABSTRACT_WORK)/ddrc_copy_func_model.sdc DDRC_SPEF_DIR= DDRC_UNROUTED=1 \
-	DDRC_PLATFORM=$(FLOW_HOME)/platforms/asap7 DDRC_VIEWS=$(COPY_ABSTRACT_DIR) \
-	DDRC_SOURCES=$(COPY_ABSTRACT_WORK)/sources \
-	  openroad -exit -no_init -no_splash -threads $(FLOW_CORES) flow/copy/views.tcl 2>&1 | tee $(COPY_ABSTRACT_WORK)/$(1).log
+DDRC_CORNER=$(1) DDRC_LIBS="$$(cat $(COPY_ABSTRACT_WORK)/$(1).libs)" DDRC_DB=$(COPY_ABSTRACT_DB) DDRC_SDC=$(COPY_ABSTRACT_WORK)/ddrc_copy_func_model.sdc DDRC_SPEF_DIR= DDRC_UNROUTED=1 DDRC_PLATFORM=$(FLOW_HOME)/platforms/asap7 DDRC_VIEWS=$(COPY_ABSTRACT_DIR) DDRC_SOURCES=$(COPY_ABSTRACT_WORK)/sources.$(1) openroad -exit -no_init -no_splash -threads $(FLOW_CORES) flow/copy/views.tcl > $(COPY_ABSTRACT_WORK)/$(1).log 2>&1
 endef
 
 .PHONY: copy-abstract
@@ -158,7 +152,5 @@ copy-abstract: copy-global-place
 	$(COPY_ORFS) print-SLOW_LIB_FILES | sed 's/^[^:]*: //' > $(COPY_ABSTRACT_WORK)/SS.libs
 	$(COPY_ORFS) print-FAST_LIB_FILES | sed 's/^[^:]*: //' > $(COPY_ABSTRACT_WORK)/FF.libs
 	sed 's/_SS_/_TT_/g' $(COPY_ABSTRACT_WORK)/SS.libs > $(COPY_ABSTRACT_WORK)/TT.libs
-	$(call copy_abstract_session,SS)
-	$(call copy_abstract_session,TT)
-	$(call copy_abstract_session,FF)
+	$(call corner_sessions,copy_abstract_session,$(COPY_ABSTRACT_WORK))
 	cp $(COPY_ABSTRACT_WORK)/sources $(COPY_ABSTRACT_DIR)/manifest.txt
