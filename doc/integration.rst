@@ -68,7 +68,7 @@ The LEF of the views gives the exact size and every pin position.
 Pins
 ----
 
-Every signal pin sits on the south edge. The pins take M3, M5 and M7 in turn, each at its layer's minimum width and long enough for its minimum area. The lane groups are spread evenly over the lane slices west of the copies, and the other groups over the south band under copy A. The flow stops if a pitch falls below 0.15 um. Bits ascend west to east, and each lane clock and ``clk_core`` stand at the centre of their group.
+Every signal pin sits on the south edge. The pins take M3, M5 and M7 in turn, each at its layer's minimum width and long enough for its minimum area. The lane groups are spread evenly over the lane slices west of the copies, and the other groups over the south band under copy A. The flow stops if a pitch falls below 0.15 um. Bits ascend west to east, and each lane clock stands at the centre of its group. ``clk_core`` stands in the middle of the AXI B group, under the copies' clock pins.
 
 .. list-table:: Pin groups, west to east
    :header-rows: 1
@@ -80,8 +80,8 @@ Every signal pin sits on the south edge. The pins take M3, M5 and M7 in turn, ea
      - ``rclk_<lane>``, ``rst_<lane>_n``, ``dfi_rddata_<lane>[63:0]``, ``dfi_rddata_valid_<lane>``, ``dfi_wrdata_<lane>[63:0]``, ``dfi_wrdata_en_<lane>[3:0]``, ``scan_in_<lane>``, ``scan_out_<lane>``
      - 137
    * - command
-     - ``clk_core``, ``rst_core_n``, ``dfi_address_p0`` to ``p3``, ``dfi_cs_n_p*``, ``dfi_rddata_en_p*``, ``dfi_reset_n``, ``dfi_init_start``, ``dfi_ctrlupd_req``, ``dfi_phyupd_ack``, ``dfi_dram_clk_disable``, ``dfi_init_complete``, ``dfi_ctrlupd_ack``, ``dfi_phyupd_req``, ``dfi_phyupd_type[1:0]``
-     - 76
+     - ``rst_core_n``, ``dfi_address_p0`` to ``p3``, ``dfi_cs_n_p*``, ``dfi_rddata_en_p*``, ``dfi_reset_n``, ``dfi_init_start``, ``dfi_ctrlupd_req``, ``dfi_phyupd_ack``, ``dfi_dram_clk_disable``, ``dfi_init_complete``, ``dfi_ctrlupd_ack``, ``dfi_phyupd_req``, ``dfi_phyupd_type[1:0]``
+     - 75
    * - AXI AW
      - ``axi_aw*``
      - 68
@@ -89,8 +89,8 @@ Every signal pin sits on the south edge. The pins take M3, M5 and M7 in turn, ea
      - ``axi_w*``
      - 291
    * - AXI B
-     - ``axi_b*``
-     - 12
+     - ``axi_b*``, ``clk_core``
+     - 13
    * - AXI AR
      - ``axi_ar*``
      - 68

@@ -142,9 +142,11 @@ Power: M1/M2 rails and a sparse M5/M6 grid in the top's rows, with M5 crossing t
 Clock trees
 -----------
 
-``clk_core`` enters near the centre of the south edge and is built with SLVT buffers and ICGs, with the clock wire RC set to M5, so that insertion stays under 350 ps and skew under 80 ps across about 35k sinks (an RVT tree was estimated at 365 ps for 22k). Synthesis gives one ICG to each enable, so a few gates carry several hundred registers. Before CTS every gate with more than 24 registers is cloned, and its registers are shared among the clones by median bisection of their positions, so that the tree below each gate is one level deep like the rest. With LVT buffers and whole gates the first tree reached 659 ps of insertion and 225 ps of skew at SS (``runs/cts-1.rst``). The macros' clock pins are taken off the tree before CTS and joined to the register tree afterwards. Each lane clock drives a local tree of one level under its own pins, because the lane data is timed against the clock at the pin and its 80 ps minimum input delay leaves little room for insertion at the fast corner. After CTS the builder's tree of each lane is replaced by two SLVT buffers in parallel, and the lane's clock gate hangs on the pin beside them and drives its 21 registers itself (``runs/cts-2.rst``).
+``clk_core`` enters in the middle of the AXI B group, under the copies' clock pins, and is built as a trunk of placed BUFx16f buffers in SLVT, with the clock wire RC set to M5, so that insertion stays under 350 ps and skew under 80 ps across about 12,000 top registers and the two copies. The plan first had the port in the middle of the command group (x 136 um). From there the copies' branch needed 135 ps to reach their pins (x 264 um), while the copy's registers come 208 to 252 ps after its pin, so the latest would have been at 387 ps. Under the pins the branch is one 77 um crossing of copy A, 79 ps (``runs/top-tree-1.rst``).
 
-The copy builds its own tree, and its insertion (about 250 ps at SS, ``runs/copy-1.rst``) sets the top's share: 350 ps less that insertion from the ``clk_core`` pin to the copy's clock pin. The copies' clock pins are taken off the tree builder's macro tree like the SRAMs' and hang on one BUFx16f on the channel's centre line, fed from the clock port through delay buffers trimmed to the top registers' mean arrival less the copy's insertion (``DDRC_COPY_INSERTION``), so that registers in the copies and in the top are clocked together. The top's tree is built only on the routed copy's views.
+Synthesis gives one ICG to each enable, so a few gates carry several hundred registers. Before the tree every gate with more than 24 registers is cloned, and its registers are shared among the clones by median bisection of their positions. The trunk groups the sinks by region (west slices, south band, channel) into register taps of at most 150 registers and gate taps of at most 12 gates, joins the taps by bisection into branches at their centroids, one root per region, and feeds each root from a buffer beside the port with a repeater about every 90 um. The tree builder works only below the register taps and below each gate. After it, delay buffers ahead of the early taps bring every tap's registers to a common mean arrival. With LVT buffers and the stock tree builder on the flat block the first tree reached 659 ps of insertion and 225 ps of skew at SS (``runs/cts-1.rst``). The macros' clock pins are taken off the tree before CTS and joined to the nearest register tree afterwards. Each lane clock drives a local tree of one level under its own pins, because the lane data is timed against the clock at the pin and its 80 ps minimum input delay leaves little room for insertion at the fast corner. After CTS the builder's tree of each lane is replaced by two SLVT buffers in parallel, and the lane's clock gate hangs on the pin beside them and drives its 21 registers itself (``runs/cts-2.rst``).
+
+The copy builds its own tree, and its insertion (about 250 ps at SS, ``runs/copy-1.rst``) sets the top's share: 350 ps less that insertion from the ``clk_core`` pin to the copy's clock pin. The copies' clock pins are taken off the tree builder's macro tree like the SRAMs' and hang on one BUFx16f on the channel's centre line, fed from a second buffer beside the clock port, so that the copies' pins see no load of the top's. Delay buffers ahead of that driver trim the pins to the top registers' mean arrival less the copy's insertion (``DDRC_COPY_INSERTION``), so that registers in the copies and in the top are clocked together. The top's tree is built only on the routed copy's views.
 
 Timing budget
 -------------

@@ -108,6 +108,26 @@ export DDRC_COPY_CLOCK_MAX_DELAYS = 12
 # pin, on ICGx2 gates in SLVT (runs/copy-5.rst).
 export DDRC_COPY_INSERTION        = 232
 export DDRC_ICG_MASTER         = ICGx2_ASAP7_75t_SL
+# clk_core trunk: placed buffers from the port to the copies' driver and to
+# taps at the register and gate clusters of each region (lane slices, band,
+# channel), with the tree builder only below the register taps. A gate tap
+# drives its gates directly, and each gate its registers.
+export DDRC_CLOCK_TRUNK          ?= 1
+export DDRC_TRUNK_BUFFER         = BUFx16f_ASAP7_75t_SL
+export DDRC_TRUNK_ICG_MASTER     = ICGx5_ASAP7_75t_SL
+export DDRC_TRUNK_SPACING        = 90
+export DDRC_TRUNK_TAP_REGISTERS  = 150
+export DDRC_TRUNK_TAP_GATES      = 12
+export DDRC_TRUNK_FANOUT         = 8
+# Taps are trimmed after the tree in steps of one delay buffer (about 22 ps
+# at SS ahead of a tap), up to the copies' registers but no later than the
+# target, the mean at SS. The copies' registers end about 250 ps after their
+# pins, so with the pins near 130 ps a mean of 325 keeps the top's registers
+# within 80 ps of them and under 350 ps.
+export DDRC_TRUNK_TARGET         = 325
+export DDRC_TRUNK_DELAY          = BUFx4_ASAP7_75t_SL
+export DDRC_TRUNK_STEP           = 22
+export DDRC_TRUNK_ROUNDS         = 3
 export HOLD_SLACK_MARGIN       = 15
 # Setup repair after the tree stops at the worst fifth of the failing
 # endpoints, which bounds its run time while the RTL still misses the clock.

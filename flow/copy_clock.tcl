@@ -10,10 +10,17 @@ foreach master [list $buffer_master $delay_master] {
 }
 
 # PINS AND ROOT
+# With the clock trunk, the driver and its branch from the port exist
+# already, and delay buffers go between the branch and the driver.
+set driver [$block findInst copy_clock_driver]
 set pins {}
 set root NULL
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getName] ne "ddrc_copy" } {
+    continue
+  }
+  lappend pins [$inst findITerm clk]
+  if { $driver ne "NULL" } {
     continue
   }
   set property [odb::dbStringProperty_find $inst ddrc_clock_clk]
@@ -25,33 +32,39 @@ foreach inst [$block getInsts] {
     utl::error FLW 982 "The copies' clock must come from a port, not $source"
   }
   set root [[$block findBTerm [lindex $source 1]] getNet]
-  lappend pins [$inst findITerm clk]
   odb::dbProperty_destroy $property
 }
 if { [llength $pins] != 2 } {
   utl::error FLW 983 "Expected two copy clock pins, found [llength $pins]"
 }
-
-# DRIVER ON THE CHANNEL'S CENTRE LINE
 lassign $pins pin_a pin_b
-set x [expr { ([[$pin_a getBBox] xCenter] + [[$pin_b getBBox] xCenter]) / 2 }]
-set y [expr { ([[$pin_a getBBox] yCenter] + [[$pin_b getBBox] yCenter]) / 2 }]
-set copy_net [odb::dbNet_create $block copy_clock]
-$copy_net setSigType CLOCK
-set driver [odb::dbInst_create $block $buffer_master copy_clock_driver]
-$driver setLocation [expr { $x - [$buffer_master getWidth] / 2 }] $y
-$driver setPlacementStatus PLACED
-[$driver findITerm Y] connect $copy_net
-foreach pin $pins {
-  $pin connect $copy_net
-}
 
-# ROOT POSITION
-# The chain runs from the clock port to the driver, its buffers spread
-# evenly along the way.
-set port_box [[lindex [[lindex [$root getBTerms] 0] getBPins] 0] getBBox]
-set root_x [$port_box xCenter]
-set root_y [$port_box yCenter]
+if { $driver ne "NULL" } {
+  set root [[$driver findITerm A] getNet]
+  lassign [$driver getLocation] x y
+  set root_x $x
+  set root_y $y
+} else {
+  # DRIVER ON THE CHANNEL'S CENTRE LINE
+  set x [expr { ([[$pin_a getBBox] xCenter] + [[$pin_b getBBox] xCenter]) / 2 }]
+  set y [expr { ([[$pin_a getBBox] yCenter] + [[$pin_b getBBox] yCenter]) / 2 }]
+  set copy_net [odb::dbNet_create $block copy_clock]
+  $copy_net setSigType CLOCK
+  set driver [odb::dbInst_create $block $buffer_master copy_clock_driver]
+  $driver setLocation [expr { $x - [$buffer_master getWidth] / 2 }] $y
+  $driver setPlacementStatus PLACED
+  [$driver findITerm Y] connect $copy_net
+  foreach pin $pins {
+    $pin connect $copy_net
+  }
+
+  # ROOT POSITION
+  # The chain runs from the clock port to the driver, its buffers spread
+  # evenly along the way.
+  set port_box [[lindex [[lindex [$root getBTerms] 0] getBPins] 0] getBBox]
+  set root_x [$port_box xCenter]
+  set root_y [$port_box yCenter]
+}
 
 # TRIM
 # Arrivals are in the libraries' unit, ps.
@@ -66,6 +79,10 @@ proc ddrc_mean_top_arrival {} {
     }
     set clocks [get_property $pin clocks]
     if { [llength $clocks] != 1 || [get_name $clocks] ne "clk_core" } {
+      continue
+    }
+    # A clock gate stands ahead of its registers and is no sink.
+    if { [string match ICG* [get_property [get_cells -of_objects $pin] ref_name]] } {
       continue
     }
     set arrival [get_property $pin arrival_max_rise]

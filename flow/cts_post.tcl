@@ -5,7 +5,8 @@ source $::env(DDRC_FLOW)/lane_trees.tcl
 
 # MACRO CLOCK PINS
 # Each macro clock pin joins the leaf net of its old net's tree whose driver
-# stands nearest to the pin.
+# stands nearest to the pin. A net that drives only clock gates is no leaf:
+# on the trunk it is a gate tap, about 250 ps ahead of the registers.
 proc ddrc_tree_leaves {net} {
   set leaves {}
   set queue [list $net]
@@ -19,9 +20,10 @@ proc ddrc_tree_leaves {net} {
         continue
       }
       set inst [$iterm getInst]
-      if { [string match BUF* [[$inst getMaster] getName]] } {
+      set master [[$inst getMaster] getName]
+      if { [string match BUF* $master] } {
         lappend buffers $inst
-      } else {
+      } elseif { ![string match ICG* $master] } {
         incr sinks
       }
     }
@@ -91,6 +93,114 @@ foreach inst [$block getInsts] {
   }
 }
 
+# TRUNK TAPS
+# The taps of the clock trunk reach their registers through trees of
+# different depth, and a gate tap through its gates. Delay buffers go ahead
+# of every tap whose registers' mean arrival at SS is early against a target
+# set in the first round: the copies' registers (their pins' arrival plus
+# the copy's own insertion), but no later than DDRC_TRUNK_TARGET, and never
+# earlier than the latest tap. Later rounds measure again and add only where
+# a tap is still more than half a step early.
+proc ddrc_tap_nets {net} {
+  set nets {}
+  set queue [list $net]
+  while { [llength $queue] > 0 } {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      if { ![regexp {^(BUF|ICG)} [[$inst getMaster] getName]] } {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+if { [info exists ::env(DDRC_CLOCK_TRUNK)] && $::env(DDRC_CLOCK_TRUNK) } {
+  set delay_master [[ord::get_db] findMaster $::env(DDRC_TRUNK_DELAY)]
+  set tap_of {}
+  foreach inst [$block getInsts] {
+    if { [string match clock_tap_* [$inst getName]] } {
+      foreach net [ddrc_tap_nets [[$inst findITerm Y] getNet]] {
+        dict set tap_of [$net getName] $inst
+      }
+    }
+  }
+  set copy_pins {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getName] eq "ddrc_copy" } {
+      lappend copy_pins [get_pins [$inst getName]/clk]
+    }
+  }
+  set step $::env(DDRC_TRUNK_STEP)
+  set added 0
+  for { set round 1 } { $round <= $::env(DDRC_TRUNK_ROUNDS) } { incr round } {
+    estimate_parasitics -placement
+    set sums {}
+    foreach pin [all_registers -clock_pins] {
+      set iterm [sta::sta_to_db_pin $pin]
+      set net [$iterm getNet]
+      if { $net eq "NULL" || ![dict exists $tap_of [$net getName]] } {
+        continue
+      }
+      set tap [dict get $tap_of [$net getName]]
+      if { [string match ICG* [[[$iterm getInst] getMaster] getName]] } {
+        continue
+      }
+      dict lappend sums $tap [get_property $pin arrival_max_rise]
+    }
+    set means {}
+    dict for {tap arrivals} $sums {
+      dict set means $tap [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] }]
+    }
+    set latest [tcl::mathfunc::max {*}[dict values $means]]
+    set earliest [tcl::mathfunc::min {*}[dict values $means]]
+    set copy_arrival [tcl::mathfunc::max {*}[lmap pin $copy_pins {get_property $pin arrival_max_rise}]]
+    if { $round == 1 } {
+      set target [expr { min($copy_arrival + $::env(DDRC_COPY_INSERTION), $::env(DDRC_TRUNK_TARGET)) }]
+      set target [expr { max($target, $latest) }]
+    }
+    utl::info FLW 973 [format "Trunk round %d: tap means %.1f to %.1f ps, copy pins %.1f ps, target %.1f ps" \
+      $round $earliest $latest $copy_arrival $target]
+    set inserted 0
+    dict for {tap mean} $means {
+      set count [expr { int(round(($target - $mean) / $step)) }]
+      if { $count < 1 } {
+        continue
+      }
+      set input [[$tap findITerm A] getNet]
+      lassign [$tap getLocation] x y
+      for { set k 0 } { $k < $count } { incr k } {
+        incr added
+        set buffer [odb::dbInst_create $block $delay_master clock_delay_$added]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $input
+        set input [odb::dbNet_create $block clock_delay_${added}_net]
+        $input setSigType CLOCK
+        [$buffer findITerm Y] connect $input
+      }
+      [$tap findITerm A] disconnect
+      [$tap findITerm A] connect $input
+      incr inserted $count
+    }
+    if { $inserted == 0 } {
+      break
+    }
+  }
+  utl::info FLW 974 "Trunk taps: $added delay buffers"
+}
+
 # COPY CLOCK
 # Both copies' clock pins hang on one buffer on the compare channel's centre
 # line, between the two pins. A chain of buffers from the clock port ahead of
@@ -108,13 +218,17 @@ estimate_parasitics -placement
 # TIMING REPAIR
 # The scan flops are barred only so that synthesis maps to DFFHQN. Repair
 # may size them.
+# DDRC_TREE_TRIAL = 1 leaves it out, for trials of the tree alone.
 unset_dont_use [get_lib_cells {*/SDFH*}]
-repair_timing_helper -setup
-# A hold miss that no buffer mends made the repair spend thousands of
-# buffers at no gain on the first runs, so its buffers are capped. The
-# repair stops with RSZ-0060 at the cap, and what is left is reported below.
-if { [catch { repair_timing_helper -hold -max_buffer_percent 5 } message] } {
-  utl::warn FLW 962 "Hold repair stopped: $message"
+if { ![info exists ::env(DDRC_TREE_TRIAL)] || !$::env(DDRC_TREE_TRIAL) } {
+  repair_timing_helper -setup
+  # A hold miss that no buffer mends made the repair spend thousands of
+  # buffers at no gain on the first runs, so its buffers are capped. The
+  # repair stops with RSZ-0060 at the cap, and what is left is reported
+  # below.
+  if { [catch { repair_timing_helper -hold -max_buffer_percent 5 } message] } {
+    utl::warn FLW 962 "Hold repair stopped: $message"
+  }
 }
 detailed_placement
 check_placement -verbose

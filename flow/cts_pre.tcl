@@ -69,3 +69,11 @@ if { [info exists ::env(DDRC_ICG_MASTER)] && $::env(DDRC_ICG_MASTER) ne "" } {
 # stand at their groups' centres and are legalized after the tree.
 estimate_parasitics -placement
 repair_design_helper
+
+# CLOCK TRUNK
+# With DDRC_CLOCK_TRUNK set, clk_core is built as placed buffers from the
+# port to taps at the register and gate clusters and to the copies' driver,
+# and the tree builder works below the register taps only.
+if { [info exists ::env(DDRC_CLOCK_TRUNK)] && $::env(DDRC_CLOCK_TRUNK) } {
+  source $::env(DDRC_FLOW)/clock_trunk.tcl
+}

@@ -4,3 +4,17 @@ set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4-M7 0.2
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# CLOCK NET RULES
+# The global route takes the tree's double-spacing rules off one net at a
+# time while overflow is left and then runs all its rounds again; on the
+# copy that took about 25 minutes a net (runs/copy-6.rst). The rules are
+# taken off every net here.
+set ruled 0
+foreach net [[ord::get_db_block] getNets] {
+  if { [$net getNonDefaultRule] ne "NULL" } {
+    $net setNonDefaultRule NULL
+    incr ruled
+  }
+}
+utl::info FLW 990 "Non-default rules taken off $ruled nets"

@@ -306,10 +306,10 @@ if { $level eq "top" } {
     lappend groups lane_$lane rclk_$lane [list rclk_$lane rst_${lane}_n dfi_rddata_$lane \
       dfi_rddata_valid_$lane dfi_wrdata_$lane dfi_wrdata_en_$lane scan_in_$lane scan_out_$lane]
   }
-  lappend groups command clk_core {clk_core rst_core_n dfi_address_p? dfi_cs_n_p? dfi_rddata_en_p?
+  lappend groups command {} {rst_core_n dfi_address_p? dfi_cs_n_p? dfi_rddata_en_p?
     dfi_reset_n dfi_init_start dfi_ctrlupd_req dfi_phyupd_ack dfi_dram_clk_disable
     dfi_init_complete dfi_ctrlupd_ack dfi_phyupd_req dfi_phyupd_type}
-  lappend groups axi_aw {} {axi_aw*} axi_w {} {axi_w*} axi_b {} {axi_b*} axi_ar {} {axi_ar*} axi_r {} {axi_r*}
+  lappend groups axi_aw {} {axi_aw*} axi_w {} {axi_w*} axi_b clk_core {axi_b* clk_core} axi_ar {} {axi_ar*} axi_r {} {axi_r*}
   lappend groups register {} {reg_*}
   lappend groups test {} {test_mode scan_en scan_in scan_out}
 
