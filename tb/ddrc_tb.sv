@@ -42,6 +42,7 @@ module ddrc_tb;
   logic       clk_core = 1'b0;
   logic       rst_core_n = 1'b0;
   logic [4:0] lane_rst_n = '0;    // l0, l1, l2, l3, ecc
+  logic       test_mode = 1'b1;   // power-on only
   longint     cycle = 0;
 
   // DUT PORTS
@@ -214,7 +215,7 @@ module ddrc_tb;
     .reg_err              (reg_err),
     .reg_rdata            (reg_rdata),
     .reg_irq              (reg_irq),
-    .test_mode            (1'b0),
+    .test_mode            (test_mode),
     .scan_en              (1'b0),
     .scan_in              (16'h0000),
     .scan_out             (scan_out)
@@ -2490,7 +2491,14 @@ module ddrc_tb;
     region_rows = {1, 2};
     rst_core_n = 1'b0;
     lane_rst_n = '0;
-    repeat (10) @(posedge clk_core);
+
+    // Power-on. The reset synchronizers start in any state, so test_mode
+    // holds every domain in reset from the first edge until they have
+    // flushed; otherwise the RTL's checks judge the state before any reset.
+    repeat (5) @(posedge clk_core);
+    @(negedge clk_core);
+    test_mode = 1'b0;
+    repeat (5) @(posedge clk_core);
     lane_rst_n = '1;
     repeat (4) @(posedge clk_core);
     @(negedge clk_core);
