@@ -69,6 +69,7 @@ module ddrc_phy
   longint       act_history[$];
   int           refresh_owed[4];
   longint       refresh_epoch;
+  longint       refresh_mode_since;      // last change of the refresh settings
   cfg_t         refresh_cfg;
 
   // PHY STATE
@@ -103,6 +104,7 @@ module ddrc_phy
   int           read_bursts = 0;
   int           write_bursts = 0;
   int           refab_count = 0;
+  int           refsb_count = 0;
   int           preab_count = 0;
   int           reads_of_burst[baddr_t];
   int           rule_errors = 0;       // DRAM, DFI and PHY model failures
@@ -325,6 +327,7 @@ module ddrc_phy
       lane_count[lane] = 0;
     end
     refresh_epoch = cycle;
+    refresh_mode_since = cycle;
   endfunction
 
   function automatic void measure_start();
@@ -507,6 +510,12 @@ module ddrc_phy
       end
       CMD_REFSB: begin
         cover_hit("dram_refsb");
+        refsb_count++;
+        // A REFsb already on its way may still go out just after the switch
+        if (refresh_cfg.refresh_en && refresh_cfg.refresh_ab && cycle - refresh_mode_since > 16) begin
+          rule_fail($sformatf("DRAM: %s in all-bank refresh mode, %0d cycles after the switch", what,
+                               cycle - refresh_mode_since));
+        end
         for (int g = 0; g < 8; g++) begin
           if (bank_open[4 * g + int'(bank_index)]) begin
             rule_fail($sformatf("DRAM: %s with bank %0d of group %0d open", what, bank_index, g));
@@ -724,6 +733,7 @@ module ddrc_phy
         refresh_cfg.refresh_2x != cfg.refresh_2x || refresh_cfg.refresh_ab != cfg.refresh_ab) begin
       refresh_cfg = cfg;
       refresh_epoch = cycle;
+      refresh_mode_since = cycle;
       for (int index = 0; index < 4; index++) begin
         refresh_owed[index] = 0;
       end

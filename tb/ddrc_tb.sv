@@ -1036,6 +1036,27 @@ module ddrc_tb;
     second.lock = 1'b1;
     do_transaction(second);
 
+    // An older miss among a stream of younger hits to its bank, in a group
+    // whose bit 1 is clear. Once the miss is the oldest entry its row must be
+    // opened, so it completes while most of the stream is still to come.
+    first = make_read(8'd40, burst_address(25, 1, 4, 0), 1, 5, 1);
+    do_transaction(make_read(8'd41, burst_address(24, 1, 4, 0), 1, 5, 1));
+    for (int k = 0; k < 8; k++) begin
+      u_axi.push(make_read(8'(41 + k % 15), burst_address(24, 1, 4, 1 + k), 1, 5, 1));
+    end
+    u_axi.push(first);
+    for (int k = 0; k < 160; k++) begin
+      u_axi.push(make_read(8'(41 + k % 15), burst_address(24, 1, 4, (9 + k) % 64), 1, 5, 1));
+    end
+    u_axi.wait_done(first);
+    $display("ordering: the row miss ended with %0d of 160 younger hits left", u_axi.outstanding());
+    if (u_axi.outstanding() < 80) begin
+      bench_fail($sformatf("a row miss waited behind a stream of younger hits, %0d of 160 left when it ended",
+                           u_axi.outstanding()));
+    end
+    wait_idle(5000);
+    cover_hit("miss_behind_hit_stream");
+
     // hot bursts with random traffic and a PHY update in the middle
     region_rows = {20, 21};
     region_banks = 2;
@@ -1195,6 +1216,35 @@ module ddrc_tb;
       u_reg.expect_value(IRQ_STATUS, 32'h4, 32'h4, "corrected");
       clear_irq();
       expect_reg(IRQ_STATUS, 0, "cleared");
+    end
+
+    // One flipped bit in every beat of 40 bursts, at bit (round + beat) % 40,
+    // so that each corrector meets every data and check bit column once on
+    // the read path. A missed column turns its read into SLVERR.
+    begin
+      logic [31:0] due_before;
+      read_reg(CE_COUNT, count_before);
+      read_reg(DUE_COUNT, due_before);
+      for (int round = 0; round < 40; round++) begin
+        u_axi.push(make_write(8'(16 + round % 8), burst_address(4662, 0, round % 8, round / 8), 1, 5, 1, 0));
+      end
+      wait_idle(3000);
+      for (int round = 0; round < 40; round++) begin
+        addr = burst_address(4662, 0, round % 8, round / 8);
+        for (int beat = 0; beat < 16; beat++) begin
+          u_phy.flip_bit(addr[32:6], beat, (round + beat) % 40);
+        end
+        u_axi.push(make_read(8'(24 + round % 8), addr, 1, 5, 1));
+      end
+      wait_idle(3000);
+      expect_reg(DUE_COUNT, due_before, "no uncorrectable error from single bits in every beat");
+      read_reg(CE_COUNT, count_after);
+      if (count_after < count_before + 40) begin
+        bench_fail($sformatf("CE_COUNT went from %0d to %0d over 40 reads with a flipped bit in every beat",
+                             count_before, count_after));
+      end
+      cover_hit("dram_single_flip_sweep");
+      clear_irq();
     end
 
     // two flipped bits in one beat
@@ -1868,6 +1918,35 @@ module ddrc_tb;
     u_axi.rready_pct = 100;
     u_axi.bready_pct = 100;
     wait_idle(20000);
+
+    // A lone read at every offset from the all-bank refresh, with a short
+    // interval and tRFC1, so that some ACT meets the start of the PREab
+    // sequence. The PREab must still wait tRAS from that ACT. Refresh is
+    // switched off and on so that the new interval starts at once.
+    u_reg.write(TIMING5, 32'd16);
+    u_reg.write(TIMING4, 32'h006F_0050);
+    u_reg.write(CTRL, 32'h0000_0002);
+    u_reg.write(CTRL, 32'h0000_000A);
+    for (int offset = 0; offset < 80; offset++) begin
+      int refreshes;
+      int waited;
+      refreshes = u_phy.refab_count;
+      waited = 0;
+      while (u_phy.refab_count == refreshes && waited < 400) begin
+        @(posedge clk_core);
+        waited++;
+      end
+      if (u_phy.refab_count == refreshes) begin
+        bench_fail("no REFab within 400 cycles at an 80-cycle all-bank interval");
+        break;
+      end
+      repeat (offset) @(posedge clk_core);
+      u_axi.push(make_read(8'(offset % 16), burst_address(74 + offset % 4, offset % 4, offset % 8, 0), 1, 5, 1));
+    end
+    wait_idle(2000);
+    u_reg.write(TIMING4, 32'h006F_0CF3);
+    u_reg.write(TIMING5, 32'h0000_00FB);
+    u_reg.write(CTRL, 32'h0000_0008);
   endtask
 
   // RUN: REGS
