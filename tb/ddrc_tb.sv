@@ -1038,7 +1038,8 @@ module ddrc_tb;
 
     // An older miss among a stream of younger hits to its bank, in a group
     // whose bit 1 is clear. Once the miss is the oldest entry its row must be
-    // opened, so it completes while most of the stream is still to come.
+    // opened ahead of the hits, so at most one queue of younger hits (16)
+    // may end before it.
     first = make_read(8'd40, burst_address(25, 1, 4, 0), 1, 5, 1);
     do_transaction(make_read(8'd41, burst_address(24, 1, 4, 0), 1, 5, 1));
     for (int k = 0; k < 8; k++) begin
@@ -1050,7 +1051,7 @@ module ddrc_tb;
     end
     u_axi.wait_done(first);
     $display("ordering: the row miss ended with %0d of 160 younger hits left", u_axi.outstanding());
-    if (u_axi.outstanding() < 80) begin
+    if (u_axi.outstanding() < 144) begin
       bench_fail($sformatf("a row miss waited behind a stream of younger hits, %0d of 160 left when it ended",
                            u_axi.outstanding()));
     end
@@ -1919,15 +1920,18 @@ module ddrc_tb;
     u_axi.bready_pct = 100;
     wait_idle(20000);
 
-    // A lone read at every offset from the all-bank refresh, with a short
-    // interval and tRFC1, so that some ACT meets the start of the PREab
-    // sequence. The PREab must still wait tRAS from that ACT. Refresh is
-    // switched off and on so that the new interval starts at once.
+    // A lone read to bank 1 of group 2 every 81 cycles against an 80-cycle
+    // all-bank refresh interval, with a short tRFC1, so that its ACTs step
+    // through every offset from the start of the PREab sequence. The PREab
+    // must still wait tRAS from an ACT just before it. Refresh is switched off and on so
+    // that the new interval starts at once, and the steps are timed from one
+    // REFab because a late PREab moves later REFab commands but not the
+    // interval.
     u_reg.write(TIMING5, 32'd16);
     u_reg.write(TIMING4, 32'h006F_0050);
     u_reg.write(CTRL, 32'h0000_0002);
     u_reg.write(CTRL, 32'h0000_000A);
-    for (int offset = 0; offset < 80; offset++) begin
+    begin
       int refreshes;
       int waited;
       refreshes = u_phy.refab_count;
@@ -1938,10 +1942,11 @@ module ddrc_tb;
       end
       if (u_phy.refab_count == refreshes) begin
         bench_fail("no REFab within 400 cycles at an 80-cycle all-bank interval");
-        break;
       end
-      repeat (offset) @(posedge clk_core);
-      u_axi.push(make_read(8'(offset % 16), burst_address(74 + offset % 4, offset % 4, offset % 8, 0), 1, 5, 1));
+    end
+    for (int offset = 0; offset < 80; offset++) begin
+      repeat (81) @(posedge clk_core);
+      u_axi.push(make_read(8'(offset % 16), burst_address(74 + offset % 4, 1, 2, offset % 64), 1, 5, 1));
     end
     wait_idle(2000);
     u_reg.write(TIMING4, 32'h006F_0CF3);
