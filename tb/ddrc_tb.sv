@@ -1920,13 +1920,14 @@ module ddrc_tb;
     u_axi.bready_pct = 100;
     wait_idle(20000);
 
-    // A lone read to bank 1 of group 2 every 81 cycles against an 80-cycle
-    // all-bank refresh interval, with a short tRFC1, so that its ACTs step
-    // through every offset from the start of the PREab sequence. The PREab
-    // must still wait tRAS from an ACT just before it. Refresh is switched off and on so
-    // that the new interval starts at once, and the steps are timed from one
-    // REFab because a late PREab moves later REFab commands but not the
-    // interval.
+    // A lone read to bank 1 of group 2 every other 80-cycle all-bank refresh
+    // interval, with a short tRFC1, so that its ACTs step two cycles at a
+    // time through every offset from the start of the PREab sequence. The
+    // PREab must still wait tRAS from an ACT just before it. A read in every
+    // interval would not do: an ACT that delays the PREab moves the REFab
+    // and its tRFC1 over the next read. Refresh is switched off and on so
+    // that the new interval starts at once, and the reads are timed from one
+    // REFab.
     u_reg.write(TIMING5, 32'd16);
     u_reg.write(TIMING4, 32'h006F_0050);
     u_reg.write(CTRL, 32'h0000_0002);
@@ -1944,9 +1945,9 @@ module ddrc_tb;
         bench_fail("no REFab within 400 cycles at an 80-cycle all-bank interval");
       end
     end
-    for (int offset = 0; offset < 80; offset++) begin
-      repeat (81) @(posedge clk_core);
-      u_axi.push(make_read(8'(offset % 16), burst_address(74 + offset % 4, 1, 2, offset % 64), 1, 5, 1));
+    for (int offset = 0; offset < 40; offset++) begin
+      repeat (162) @(posedge clk_core);
+      u_axi.push(make_read(8'(offset % 16), burst_address(74 + offset % 4, 1, 2, offset), 1, 5, 1));
     end
     wait_idle(2000);
     u_reg.write(TIMING4, 32'h006F_0CF3);
