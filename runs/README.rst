@@ -142,4 +142,5 @@ Records
 - ``copy-2.rst``: the copy's global route, which converged once the placement was spread and the copy had its own layer reserves.
 - ``copy-3.rst``: the copy's detailed routing (first pass only).
 - ``copy-4.rst``: the copy's sign-off on that routing, check by check, with causes and next steps.
+- ``copy-func-1.rst``: the copy's gatesim, rtl and mutants on the frozen RTL: the bench's power-on that let the retry log's checks judge the state before any reset, the rtl check on the synthesized netlist, and the tests for the surviving mutants.
 - ``top-trial-1.rst``: the top on the copy's placed abstract: outline, band and channel density, the copies' clock branch, why the global router saw no M7 over the copies, and the horizontal overflow that remains.
