@@ -30,9 +30,9 @@ Fix
 
 The bench now drives ``test_mode`` high for the first five edges of a run. The specification's test ports section says that ``test_mode`` bypasses the reset synchronizers, so every domain is held in reset from the first edge, while the pins are low, until the synchronizers have flushed. It falls at a negative edge, well before the lane and core resets are released. The mid-run resets and their synchronizers are tested as before.
 
-After the fix (bench at 5621e25)::
+After the fix, with the bench at e3f95bc (5621e25 gave the same)::
 
-    OPEN  gatesim      10 of 11 items passed, 1868 s
+    OPEN  gatesim      10 of 11 items passed, 2049 s
         error final/build: files.odb: there is no file build/copy/results/6_final.odb
 
 RTL against the netlist
@@ -151,7 +151,7 @@ Before and after
      - Bench at e3f95bc
    * - gatesim, synthesized netlist
      - 0 of 10 runs (seed 3 and all ones fail every run)
-     - 10 of 10 runs from all four starts (bench at 5621e25)
+     - 10 of 10 runs from all four starts
    * - gatesim, final netlist
      - not run (no routed copy)
      - not run (no routed copy)
