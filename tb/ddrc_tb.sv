@@ -42,6 +42,7 @@ module ddrc_tb;
   logic       clk_core = 1'b0;
   logic       rst_core_n = 1'b0;
   logic [4:0] lane_rst_n = '0;    // l0, l1, l2, l3, ecc
+  logic       test_mode = 1'b1;   // power-on only
   longint     cycle = 0;
 
   // DUT PORTS
@@ -214,7 +215,7 @@ module ddrc_tb;
     .reg_err              (reg_err),
     .reg_rdata            (reg_rdata),
     .reg_irq              (reg_irq),
-    .test_mode            (1'b0),
+    .test_mode            (test_mode),
     .scan_en              (1'b0),
     .scan_in              (16'h0000),
     .scan_out             (scan_out)
@@ -1035,6 +1036,28 @@ module ddrc_tb;
     second.lock = 1'b1;
     do_transaction(second);
 
+    // An older miss among a stream of younger hits to its bank, in a group
+    // whose bit 1 is clear. Once the miss is the oldest entry its row must be
+    // opened ahead of the hits, so at most one queue of younger hits (16)
+    // may end before it.
+    first = make_read(8'd40, burst_address(25, 1, 4, 0), 1, 5, 1);
+    do_transaction(make_read(8'd41, burst_address(24, 1, 4, 0), 1, 5, 1));
+    for (int k = 0; k < 8; k++) begin
+      u_axi.push(make_read(8'(41 + k % 15), burst_address(24, 1, 4, 1 + k), 1, 5, 1));
+    end
+    u_axi.push(first);
+    for (int k = 0; k < 160; k++) begin
+      u_axi.push(make_read(8'(41 + k % 15), burst_address(24, 1, 4, (9 + k) % 64), 1, 5, 1));
+    end
+    u_axi.wait_done(first);
+    $display("ordering: the row miss ended with %0d of 160 younger hits left", u_axi.outstanding());
+    if (u_axi.outstanding() < 144) begin
+      bench_fail($sformatf("a row miss waited behind a stream of younger hits, %0d of 160 left when it ended",
+                           u_axi.outstanding()));
+    end
+    wait_idle(5000);
+    cover_hit("miss_behind_hit_stream");
+
     // hot bursts with random traffic and a PHY update in the middle
     region_rows = {20, 21};
     region_banks = 2;
@@ -1194,6 +1217,35 @@ module ddrc_tb;
       u_reg.expect_value(IRQ_STATUS, 32'h4, 32'h4, "corrected");
       clear_irq();
       expect_reg(IRQ_STATUS, 0, "cleared");
+    end
+
+    // One flipped bit in every beat of 40 bursts, at bit (round + beat) % 40,
+    // so that each corrector meets every data and check bit column once on
+    // the read path. A missed column turns its read into SLVERR.
+    begin
+      logic [31:0] due_before;
+      read_reg(CE_COUNT, count_before);
+      read_reg(DUE_COUNT, due_before);
+      for (int round = 0; round < 40; round++) begin
+        u_axi.push(make_write(8'(16 + round % 8), burst_address(4662, 0, round % 8, round / 8), 1, 5, 1, 0));
+      end
+      wait_idle(3000);
+      for (int round = 0; round < 40; round++) begin
+        addr = burst_address(4662, 0, round % 8, round / 8);
+        for (int beat = 0; beat < 16; beat++) begin
+          u_phy.flip_bit(addr[32:6], beat, (round + beat) % 40);
+        end
+        u_axi.push(make_read(8'(24 + round % 8), addr, 1, 5, 1));
+      end
+      wait_idle(3000);
+      expect_reg(DUE_COUNT, due_before, "no uncorrectable error from single bits in every beat");
+      read_reg(CE_COUNT, count_after);
+      if (count_after < count_before + 40) begin
+        bench_fail($sformatf("CE_COUNT went from %0d to %0d over 40 reads with a flipped bit in every beat",
+                             count_before, count_after));
+      end
+      cover_hit("dram_single_flip_sweep");
+      clear_irq();
     end
 
     // two flipped bits in one beat
@@ -1867,6 +1919,40 @@ module ddrc_tb;
     u_axi.rready_pct = 100;
     u_axi.bready_pct = 100;
     wait_idle(20000);
+
+    // A lone read to bank 1 of group 2 every other 80-cycle all-bank refresh
+    // interval, with a short tRFC1, so that its ACTs step two cycles at a
+    // time through every offset from the start of the PREab sequence. The
+    // PREab must still wait tRAS from an ACT just before it. A read in every
+    // interval would not do: an ACT that delays the PREab moves the REFab
+    // and its tRFC1 over the next read. Refresh is switched off and on so
+    // that the new interval starts at once, and the reads are timed from one
+    // REFab.
+    u_reg.write(TIMING5, 32'd16);
+    u_reg.write(TIMING4, 32'h006F_0050);
+    u_reg.write(CTRL, 32'h0000_0002);
+    u_reg.write(CTRL, 32'h0000_000A);
+    begin
+      int refreshes;
+      int waited;
+      refreshes = u_phy.refab_count;
+      waited = 0;
+      while (u_phy.refab_count == refreshes && waited < 400) begin
+        @(posedge clk_core);
+        waited++;
+      end
+      if (u_phy.refab_count == refreshes) begin
+        bench_fail("no REFab within 400 cycles at an 80-cycle all-bank interval");
+      end
+    end
+    for (int offset = 0; offset < 40; offset++) begin
+      repeat (162) @(posedge clk_core);
+      u_axi.push(make_read(8'(offset % 16), burst_address(74 + offset % 4, 1, 2, offset), 1, 5, 1));
+    end
+    wait_idle(2000);
+    u_reg.write(TIMING4, 32'h006F_0CF3);
+    u_reg.write(TIMING5, 32'h0000_00FB);
+    u_reg.write(CTRL, 32'h0000_0008);
   endtask
 
   // RUN: REGS
@@ -2490,7 +2576,14 @@ module ddrc_tb;
     region_rows = {1, 2};
     rst_core_n = 1'b0;
     lane_rst_n = '0;
-    repeat (10) @(posedge clk_core);
+
+    // Power-on. The reset synchronizers start in any state, so test_mode
+    // holds every domain in reset from the first edge until they have
+    // flushed; otherwise the RTL's checks judge the state before any reset.
+    repeat (5) @(posedge clk_core);
+    @(negedge clk_core);
+    test_mode = 1'b0;
+    repeat (5) @(posedge clk_core);
     lane_rst_n = '1;
     repeat (4) @(posedge clk_core);
     @(negedge clk_core);
