@@ -1,0 +1,53 @@
+copy-6: the copy on the frozen RTL, rebuilt and routed
+=======================================================
+
+The copy level was rebuilt from a clean build folder with ``make copy-final`` at eight threads, on the frozen RTL (2ea1ca5) and the flow of commits 33657f4 and 8dc5cfa. The machine of copy-5 had been replaced, so nothing of that record's builds was reused.
+
+Synthesis to the tree
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figure
+   * - synthesis
+     - 8,616 um2 of cells
+   * - floorplan
+     - 9,548 um2 after scan replacement, core 278.046 x 57.240 um, die 279.126 x 58.320 um, 2,885 pins on the north edge at 0.096 um
+   * - placement
+     - 60% of the core, five chains of 2,555 or 2,556 flops
+   * - tree
+     - 83 gates split into 276 clones, 833 gates on ICGx2 in SLVT; setup -30.0 ps / -0.15 ns after repair, as trial B of copy-5
+
+Global route
+------------
+
+The first global route, with the tree's non-default rules on 1,678 clock nets, followed trial E of copy-5 (overflowed tiles 99, 53, 29, 18 at rounds 5 to 20). With overflow left after its 30 rounds, the router then took the rule off one clock net (GRT-0273) and ran all 30 rounds again, about 25 minutes a round, with 45 to 67 tiles overflowed in the second round::
+
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0__057642_
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0__057679_
+
+That run was stopped after two such rounds. The rules double the spacing of the tree's wires on M2 to M6, and sign-off judges no coupling, so ``flow/copy/global_route.tcl`` now takes them off every net before routing. The second run converged::
+
+    congestion-5.rpt  66 overflowed tiles
+    congestion-10.rpt 36
+    congestion-15.rpt  7
+    congestion-20.rpt  3
+    M2 70.95%  M3 55.95%  M4 60.66%  M5 23.08%  M6 49.52%  Total 50.72%, overflow 0
+    Total wirelength: 769175 um
+
+Setup read with global-route parasitics was -151.2 ps (TNS -36.4 ns). The worst path runs from the W staging's ``plan_valid`` through its fanout tree to the write data encoder, where one BUFx10 drives 50 fF and the wire alone takes 263 ps to the first XOR of ``wb[313]``. The launch clock is also 45 ps later than the capture clock. The stage has no repair after global routing (``SKIP_INCREMENTAL_REPAIR``), so the long wire stands until the routed database's ECO.
+
+Detailed route
+--------------
+
+The first pass took 34 minutes and 21.3 GB at its peak, and left 43,597 violations::
+
+    Viol/Layer      M1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+    CutSpcTbl        0      0      0      0    874      0    407      0    111      0
+    EOL              0   1691      0    639      0    895      0     64      0     10
+    Metal Spacing  188    831      0   2023      0   1702      0    106      0    122
+    Recheck         38   5047      0   3527      0   1301      0    274      0     26
+    Short            0   2920    153   1567     60   2935     55    246     15    185
+    eolKeepOut       0   8553      0   1999      0   4679      0    312      0     42
