@@ -51,3 +51,13 @@ The first pass took 34 minutes and 21.3 GB at its peak, and left 43,597 violatio
     Recheck         38   5047      0   3527      0   1301      0    274      0     26
     Short            0   2920    153   1567     60   2935     55    246     15    185
     eolKeepOut       0   8553      0   1999      0   4679      0    312      0     42
+
+Each further pass cleared fewer markers, on a machine shared with the top's tree and route trials::
+
+    pass 0  43,597 violations   34 min
+    pass 1  13,270              38 min
+    pass 2  11,142 at 80% of the pass, 29 min in, when the run was stopped
+
+At that rate the passes to zero would not have ended in the session, and a router stopped in a pass writes nothing. The routing was therefore run again with its first pass only (``DDRC_ROUTE_END_ITER = 0``), as in copy-3, so that fill, GDS and a sign-off run could show every other class on the frozen RTL.
+
+Most markers stay on M2 and M4, the layers that global routing filled to 71% and 61%, while the vertical M5 carried 23%. The copy is 4.8 times as wide as it is high and its pins run along one long edge in the order of the top's nets, so its data moves east and west. The next attempt should move demand off M2 (a higher M2 reserve with more of the horizontal wiring on M6) and route with the passes in a session of its own.
