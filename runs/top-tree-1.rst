@@ -70,3 +70,15 @@ Trial 4 is the flow's tree (``DDRC_CLOCK_TRUNK = 1``). Against the flat limits o
 Both rest on M5's RC for every clock wire. The trunk's nets are long (about 90 um a stage), and routed on M6 and M7 they would be faster than the estimate; the flat clock script reads the routed figure. Not tried yet: trunk nets on M6 and M7 with a wide rule, smaller register taps (one tree level fewer), and gates clustered with their registers before the split.
 
 Setup after the tree and repair was -183.1 ps (TNS -3.7 ns), all on the loop from the copies' responses through the response compare into both copies' ``resp_taken`` (runs/copy-5.rst). Hold repair stopped at its cap (3,131 buffers, 61,079 cells in all) with -122.5 ps and -21.7 ns left, worst at the write buffer's macro data inputs (``u_wbuf/u_ram_ecc/u_macro/wdata_in[13]``), whose clock pins now join the register trees at 339 to 362 ps. That miss was not diagnosed in this run.
+
+Global route on trial 4
+-----------------------
+
+The top's global route ran on trial 4's tree database, with the tree's spacing rules taken off every net first (1,219 nets, as the copy needed in copy-6) and the top's reserves (M2 0.5, M3 0.35, M4 to M7 0.2). Pin access took 13 minutes. The overflow, summed over the congestion reports, did not converge, and the run was stopped after 20 extra rounds::
+
+    round  5  12,680
+    round 10  10,976
+    round 15   7,840
+    round 20   9,634 (7,869 cells, all but 9 horizontal)
+
+In the last report the overflow stands at the copies' west edge (x 125 to 150 um, 3,123 + 935) and over the middle of the copies (x 250 to 325 um, 4,302), on every row from the band to copy B. The nets in overflowed cells belong mostly to the AXI port (9,380 cells), the fault unit (8,104), the write buffer (5,823), the registers (5,373) and copy A's write data (2,530). Only the band (9.72 um) and the channel (18.36 um) offer horizontal tracks across the copies' 279 um, and these nets run east to west across it; the copy's pin order from the top's nets (copy-5) shortened them but did not take them out of those two strips. This is the same cause as in top-trial-1. No fix was tried in this run.
