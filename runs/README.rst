@@ -143,4 +143,7 @@ Records
 - ``copy-3.rst``: the copy's detailed routing (first pass only).
 - ``copy-4.rst``: the copy's sign-off on that routing, check by check, with causes and next steps.
 - ``copy-func-1.rst``: the copy's gatesim, rtl and mutants on the frozen RTL: the bench's power-on that let the retry log's checks judge the state before any reset, the rtl check on the synthesized netlist, and the tests for the surviving mutants.
+- ``copy-5.rst``: the copy on the frozen RTL to its global route: the pin order from the top's nets, two tree trials that set the clock gates to ICGx2 in SLVT, and the layer reserves that let the global route converge.
+- ``copy-6.rst``: the copy rebuilt on a new machine and routed: the global route's spacing rules on clock nets, which it took off one net at a time, and the detailed routing.
+- ``top-tree-1.rst``: the hand-built ``clk_core`` trunk of the top in five trials, the move of the clock port under the copies' clock pins, and the insertion and skew it leaves.
 - ``top-trial-1.rst``: the top on the copy's placed abstract: outline, band and channel density, the copies' clock branch, why the global router saw no M7 over the copies, and the horizontal overflow that remains.
