@@ -81,4 +81,45 @@ The top's global route ran on trial 4's tree database, with the tree's spacing r
     round 15   7,840
     round 20   9,634 (7,869 cells, all but 9 horizontal)
 
-In the last report the overflow stands at the copies' west edge (x 125 to 150 um, 3,123 + 935) and over the middle of the copies (x 250 to 325 um, 4,302), on every row from the band to copy B. The nets in overflowed cells belong mostly to the AXI port (9,380 cells), the fault unit (8,104), the write buffer (5,823), the registers (5,373) and copy A's write data (2,530). Only the band (9.72 um) and the channel (18.36 um) offer horizontal tracks across the copies' 279 um, and these nets run east to west across it; the copy's pin order from the top's nets (copy-5) shortened them but did not take them out of those two strips. This is the same cause as in top-trial-1. No fix was tried in this run.
+In the last report the overflow stands at the copies' west edge (x 125 to 150 um, 3,123 + 935) and over the middle of the copies (x 250 to 325 um, 4,302), on every row from the band to copy B. The nets in overflowed cells belong mostly to the AXI port (9,380 cells), the fault unit (8,104), the write buffer (5,823), the registers (5,373) and copy A's write data (2,530). Only the band (9.72 um) and the channel (18.36 um) offer horizontal tracks across the copies' 279 um, and these nets run east to west across it; the copy's pin order from the top's nets (copy-5) shortened them but did not take them out of those two strips. The placement picture of the tree database shows why so many cross. Cell area by unit and region (west slices, band, channel), from trial 4's database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Area (um2)
+     - West slices
+     - Band
+     - Channel
+   * - ``u_fault``
+     - 3,512
+     - 2,941
+     - 1
+     - 571
+   * - ``u_axi``
+     - 1,533
+     - 0
+     - 883
+     - 649
+   * - ``u_dfi_out``
+     - 1,155
+     - 1,049
+     - 90
+     - 15
+   * - ``u_wbuf``
+     - 1,014
+     - 835
+     - 0
+     - 179
+   * - ``u_regs``
+     - 774
+     - 0
+     - 39
+     - 735
+
+The placer put 84% of the fault unit, which compares every command, write data and response bit of both copies, in the west slices, and filled the channel with the registers and half the AXI port. Every compared bit of both copies then leaves the channel at its west mouth. The next run should hold the fault unit's compare logic in the channel and the registers in the band (regions, or soft blockages over the channel for the other units), and read the global route again. No fix was tried in this run.
+
+.. image:: top-tree-1.png
+   :width: 600
+
+Placement of trial 4 (``runs/top-tree-1.png``): fault unit green, AXI port yellow, registers purple, write buffer orange, DFI outputs cyan, lanes pink, copies and macros grey.
