@@ -119,7 +119,7 @@ In the last report the overflow stands at the copies' west edge (x 125 to 150 um
 
 The placer put 84% of the fault unit, which compares every command, write data and response bit of both copies, in the west slices, and filled the channel with the registers and half the AXI port. Every compared bit of both copies then leaves the channel at its west mouth. The next run should hold the fault unit's compare logic in the channel and the registers in the band (regions, or soft blockages over the channel for the other units), and read the global route again.
 
-One such try was made on trial 4's floorplan: a region over the channel (x 124.4 um to the core's east edge, between the copies) holding the fault unit's own 16,134 cells, without the retry log and the order list, put in place ahead of global placement. Global placement then stalled, its overflow at 0.45 to 0.50 from iteration 1,000 to 2,880 while the density penalty grew by eleven orders, and the run was stopped there. The placer keeps the other cells out of a region, as in ``placement-2.rst``, so the registers and the AXI port that filled the channel had nowhere to go. Soft blockages over the channel for those units, or a region that also takes the band, are the next things to try.
+One such try was made on trial 4's floorplan: a region over the channel (x 124.4 um to the core's east edge, between the copies) holding the fault unit's own 16,134 cells, without the retry log and the order list, put in place ahead of global placement. Global placement then stalled, its overflow at 0.45 to 0.50 from iteration 1,000 to 2,880 while the density penalty grew by eleven orders, and the run was stopped there. The region's type was left at the default and its cause of the stall was not looked into; the channel held 2,425 um2 of cells in trial 4, and the members need about 1,700 um2 of its 5,120 um2. Soft blockages over the channel for the other units, or a region that also takes the band, are the next things to try.
 
 .. image:: top-tree-1.png
    :width: 600

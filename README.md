@@ -2,9 +2,9 @@
 
 Coesite-DDRC is a lockstep DDR5 ECC subchannel controller for an automotive SoC: a 256-bit AXI4 slave with 8-bit IDs and out-of-order reads, a DFI 5.0 interface at 1:4 to the PHY, five byte lanes (four data, one ECC) on their own read clocks, and a duplicated command unit and datapath whose outputs are compared before anything reaches the DRAM. A mismatch blocks the write, precharges the banks, resynchronizes the copies and replays from an ECC-protected retry log. The block is `ddrc` in ASAP7 at 850 MHz with ten SRAM macros, built in two levels: the lockstep copy `ddrc_copy` is hardened once and placed twice (`u_copy_a` at R0, `u_copy_b` mirrored about the compare channel between them).
 
-The design is **not signed off**. This commit holds the specification, the RTL (frozen again after the two-level changes, see below), the testbench, the protocol models, the flows of both levels and their checks. The copy level was taken, on the RTL before the freeze, through the first pass of detailed routing to a GDS and a sign-off run (SIGNOFF FAIL, `runs/copy-4.rst`); on the frozen RTL it has run through placement only (in CI). The top has been placed, given its clock tree and globally routed only on a placed abstract of the copy, and its global route does not converge yet (`runs/top-trial-1.rst`). Every item that needs a finished layout stands open in `signoff/pending`. The figures of the earlier flat implementation (run-1, `runs/route-3.rst`) are kept in `runs/` as history; they do not describe what this commit builds.
+The design is **not signed off**. This commit holds the specification, the RTL (frozen again after the two-level changes, see below), the testbench, the protocol models, the flows of both levels and their checks. On the frozen RTL the copy level has been rebuilt to a global route without overflow and a first pass of detailed routing (43,597 router violations; the later passes did not fit in the session, `runs/copy-6.rst`). The top has been placed and given its hand-built `clk_core` trunk on an abstract of the copy's tree database, and its global route does not converge (`runs/top-tree-1.rst`). Every item that needs a finished layout stands open in `signoff/pending`. The figures of the earlier flat implementation (run-1, `runs/route-3.rst`) are kept in `runs/` as history; they do not describe what this commit builds.
 
-![Trial placement of the top on the copy's placed abstract (runs/top-trial-1.rst): copies A (south) and B (north) as grey blocks around the compare channel, fault unit green, write buffer orange, AXI ports yellow, registers purple, DFI outputs cyan, lanes pink, WB (north) and RX (south) macros grey](runs/top-trial-1.png)
+![Placement of the top with its clk_core trunk (runs/top-tree-1.rst, trial 4): copies A (south) and B (north) as grey blocks around the compare channel, fault unit green, write buffer orange, AXI port yellow, registers purple, DFI outputs cyan, lanes pink, WB (north) and RX (south) macros grey](runs/top-tree-1.png)
 
 ## Documents
 
@@ -23,7 +23,7 @@ The machine's `signoff` command (1.6d) is the sign-off. The build also needs Ope
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: installs packages, then `make ci` (about 35 minutes from a clean clone: the bench with coverage and mutants took 13 minutes beside 31 minutes of flow at 8 threads) |
+| `bash .ci/run` | the test command: installs packages, then `make ci` (54 minutes from a clean clone of 33657f4 while other runs shared the machine, 33 minutes alone at the previous landing; the abstract's three corner sessions have since run side by side, about 5 minutes less) |
 | `make ci` | `signoff run --only lock,design,bench,coverage,mutants` beside the flows: the copy through placement with `signoff run --early` and its floorplan check, the copy's placed abstract, and the top on that abstract through placement with its early check and floorplan check |
 | `make copy-synth` ... `make copy-final`, `make copy-views` | the copy level (`flow/copy/config.mk`) into `build/copy`, and its LEF, Liberty at SS, TT and FF, netlists, SPEF and GDS into `build/copy/views` |
 | `make copy-signoff` | `signoff run signoff/ddrc_copy.toml` on the routed copy |
@@ -51,19 +51,22 @@ Figures come from the run and commit named in each row. Targets are the customer
 | Coverage, lines / branches | >= 90% | 99.77% / 99.42% | `signoff --only coverage`, 2ea1ca5 |
 | Mutants | 26 of 30, 14 of 20 caught | 28 of 30, 18 of 20 (survivors in the voted retry log, the W staging rewrite and the queue write flag, below) | `signoff --only mutants`, 2ea1ca5 |
 | rtl check (netlist against RTL) | proved | 35,544 of 35,553 registers proved, 9 on 64 random runs, no difference | synthesized flat netlist, 9ab3df5 (`runs/rtl-1.rst`) |
-| Copy: outline | about 255 x 59 um | 250.2 x 58.32 um at 60% on the RTL of 96c6328; 279.1 x 58.32 um at 60% on the frozen RTL (2,885 pins, 12,777 flops) | copy-1 (`runs/copy-1.rst`); CI flow, 2ea1ca5 |
-| Copy: `clk_core` tree | insertion set by its trial | 268.0 ps mean, 288.6 ps latest, 63.7 ps skew at SS | copy-1, RTL of 96c6328 |
-| Copy: global routing overflow | 0 | 0 at 47.2% usage | copy-2 (`runs/copy-2.rst`) |
-| Copy: detailed routing | 0 violations | 36,789 after the first pass (58 min at 8 threads) | copy-3 (`runs/copy-3.rst`) |
-| Copy: sign-off on that routing | SIGNOFF PASS | FAIL: routing, slack (setup -239.8 ps at SS, hold -1.5 ps at FF), electrical (477 slew), drc, lvs (1,434 shorts), mutants (25 of 30), gatesim (2 of 4 starts); 13 checks pass, among them ir (0.21% VDD, 0.20% VSS at 17.2 mW against 0.5%), power, clocks, equiv, rtl, crossings, coverage | copy-4 (`runs/copy-4.rst`), RTL of 96c6328 |
-| Top: die area | <= 54,000 um2 | 53,347 um2 on the RTL of cb68fea; 59,431 um2 at 52% on the frozen RTL (core 402.5 x 144.7 um) | top-trial-1 (`runs/top-trial-1.rst`); CI flow, 2ea1ca5 |
+| Copy: outline | about 255 x 59 um, from the synthesized area | 279.126 x 58.32 um at 60% (8,616 um2 synthesized, 9,548 um2 after scan replacement, 2,885 pins, 12,777 flops) | copy-6 (`runs/copy-6.rst`), 33657f4 |
+| Copy: `clk_core` tree | insertion set by its trial | 256.8 ps mean, 276.1 ps latest from the SDC's driver at SS (208 to 252 ps after the pin), ICGx2 in SLVT | copy-5 trial B (`runs/copy-5.rst`), d5830e9 |
+| Copy: global routing overflow | 0 | 0 at 50.7% usage (M2 71%), with the tree's spacing rules taken off | copy-6, 8dc5cfa |
+| Copy: detailed routing | 0 violations | 43,597 after the first pass (34 min at 8 threads), 13,270 after the second, 11,142 at 80% of the third when stopped | copy-6 |
+| Copy: mutants | 26 of 30, 14 of 20 caught | 27 of 30, 17 of 20 | `signoff --only mutants` on the copy, e3f95bc (`runs/copy-func-1.rst`) |
+| Copy: gatesim, synthesized netlist | every start passes | 10 of 10 runs from seeds 1 to 3 and all ones; the routed netlist not yet | copy-func-1, e3f95bc |
+| Copy: rtl check | proved | 12,809 of 12,809 registers and 1,232 outputs on the synthesized netlist; the routed netlist not yet | copy-func-1 |
+| Copy: sign-off | SIGNOFF PASS | not yet run on the frozen RTL; on the RTL of 96c6328 (first routing pass) FAIL in routing, slack (setup -239.8 ps at SS, hold -1.5 ps at FF), electrical (477 slew), drc and lvs (1,434 shorts), with ir (0.21%), power, clocks, equiv, rtl and crossings passing | copy-4 (`runs/copy-4.rst`) |
+| Top: die area | <= 54,000 um2 | 59,431 um2 at 52% on the frozen RTL (core 402.5 x 144.7 um) | CI flow, 2ea1ca5; floorplan check on top-tree-1 |
 | Top: band / channel density after placement | <= 60% | 37.4% / 45.7% | top-trial-1 |
-| Top: global routing overflow | 0 | not converged (15,001 to 26,172 overflow, stopped) | top-trial-1 |
-| Flat `clk_core` insertion / skew | 350 / 80 ps | not measured on two levels; top registers 405 ps mean on the trial, copy tree 289 ps latest | top-trial-1, copy-1 |
+| Top: global routing overflow | 0 | not converged: 9,634 after 20 extra rounds (12,680 at round 5), at the channel's west mouth and over the copies' middle | top-tree-1 (`runs/top-tree-1.rst`), 450bf74 |
+| Flat `clk_core` insertion / skew | 350 / 80 ps | estimated at placement on the trunk: 389 ps latest (95th percentile 353 ps) and 79 ps; top registers 324 to 389 ps, copy pins 102 ps, copy registers 310 to 354 ps | top-tree-1, trial 4, 450bf74 |
 | Everything that needs a routed layout (setup and hold extracted, DRC, LVS, IR, electrical, clocks, Gray report, scan through the routed chains, views) | | not run on two levels | |
 
-Closed: the two-level RTL changes above with their bench runs, the rtl check's failing registers (flop names of mapped arrays, `runs/rtl-1.rst`), the copy level's flow through global routing with its constraints, budgets and grid, the top's floorplan on the copy's abstract with its checks, and CI on both levels. Review findings C3, W1, W2 and W3 are closed; P1 is built with the limits written in `doc/design_review.rst`; P2 to P5 are open until both levels are routed.
+Closed: the two-level RTL changes above with their bench runs, the rtl check's failing registers (flop names of mapped arrays, `runs/rtl-1.rst`), the copy level's flow through global routing on the frozen RTL with its constraints, budgets and grid, the copy's gatesim on its synthesized netlist (a bench power-on fault, `runs/copy-func-1.rst`) and its mutant bar, the top's floorplan and `clk_core` trunk with their checks, and CI on both levels. Review findings C3, W1, W2 and W3 are closed; P1 is built with the limits written in `doc/design_review.rst`; P2 to P5 are open until both levels are routed.
 
-Open, each with its row in `signoff/pending`: the copy's rerun on the frozen RTL, detailed routing beyond the first pass, extraction and the full sign-off of both levels; the die area and aspect ratio, which the frozen RTL at 52% puts at 59,431 um2 (402.5 x 144.7 um core, 2.78:1) against 54,000 um2 and about 2.5:1; the top's global route (the copy's pins do not stand over the top's units they meet, and only the channel and band carry wires east to west, `runs/top-trial-1.rst`); the flat `clk_core` insertion, which is over 350 ps on the trial (top registers 405 ps, copy tree 289 ps latest); the top's grid and IR drop. An upset on the stopped, request accept, response taken or replay rail is detected but stops the block (a persistent fault), because recovery does not resynchronize the front ends; the fault unit's sequencer state, the retry log's arrival-order list and allocation stage, and the W strobes are still single points of failure (`doc/design_review.rst`, P1 and W rows).
+Open, each with its row in `signoff/pending`: the copy's detailed routing beyond its first pass, extraction and the full sign-off of both levels; the die area and aspect ratio, which the frozen RTL at 52% puts at 59,431 um2 (402.5 x 144.7 um core, 2.78:1) against 54,000 um2 and about 2.5:1; the top's global route, where 84% of the fault unit was placed in the west slices so that every compared bit of both copies crosses the channel's west mouth, and only the channel and band carry wires east to west over the copies (`runs/top-tree-1.rst`); the flat `clk_core` insertion, estimated at 389 ps (95th percentile 353 ps) on the trunk against 350 ps, because the far west slices sit five trunk stages from the port; setup on the loop from the copies' responses through the response compare back into their `resp_taken` (-183 ps at the top after its tree), which the frozen RTL closes without a register; the top's grid and IR drop. An upset on the stopped, request accept, response taken or replay rail is detected but stops the block (a persistent fault), because recovery does not resynchronize the front ends; the fault unit's sequencer state, the retry log's arrival-order list and allocation stage, and the W strobes are still single points of failure (`doc/design_review.rst`, P1 and W rows). The retry log's assertions judge the flops before any reset has reached them, so the bench holds `test_mode` for the first five edges at power-on; the RTL's checks would need a reset-seen qualifier to hold from any power-up state (`runs/copy-func-1.rst`).
 
 Four mutants survive the bench at 2ea1ca5, within the bars: one of the three voted copies of the retry log's corrected entry stuck at 1 (masked by the vote, as designed; a point-14 injection into that copy during a replay would show it), the W staging byte rewrite's slot compare stuck at 1 in copy B (two draws of the same place), and bit 369 of copy B's queue entries stuck at 0 in the write-flag term, which no port shows because the front end never sets the partial or scrub flag without the write flag.
