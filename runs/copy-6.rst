@@ -61,3 +61,27 @@ Each further pass cleared fewer markers, on a machine shared with the top's tree
 At that rate the passes to zero would not have ended in the session, and a router stopped in a pass writes nothing. The routing was therefore run again with its first pass only (``DDRC_ROUTE_END_ITER = 0``), as in copy-3, so that fill, GDS and a sign-off run could show every other class on the frozen RTL.
 
 Most markers stay on M2 and M4, the layers that global routing filled to 71% and 61%, while the vertical M5 carried 23%. The copy is 4.8 times as wide as it is high and its pins run along one long edge in the order of the top's nets, so its data moves east and west. The next attempt should move demand off M2 (a higher M2 reserve with more of the horizontal wiring on M6) and route with the passes in a session of its own.
+
+Fill, GDS and sign-off
+----------------------
+
+Fill and the GDS followed the first pass (``make copy-final``); after routing the core is at 70% (11,137 um2). The flow's own drop analysis read 4.25% on VDD and 4.45% on VSS. That analysis feeds the grid from the flow's default sources, not from the copy's M6 supply pins as sign-off does, so it is not the figure of the ``ir`` check. ``signoff run signoff/ddrc_copy.toml`` ran on this database with every check except bench, coverage, mutants and gatesim, which copy-func-1 ran on the synthesized netlist and which take most of an hour. Its results:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - placement, size, grid, crossings, equiv, parasitics, corners, power
+     - pass
+   * - structure
+     - fail: 19 bits of the 32-bit ``inject`` word are unread in the copy and not listed under ``[[allow]]``
+   * - slack
+     - setup -240.2 ps at SS (1,407 of 26,387 endpoints, -81.2 ns), output setup -144.4 ps at SS (``resp[124]``, 221 endpoints), hold -9.4 ps at FF (13 scan inputs after ``u_datapath/r_data``)
+   * - electrical
+     - 416 pins over the slew limit at SS (worst 0.639 ns against 0.32 ns), 173 at TT, 146 at FF
+   * - lvs
+     - 1,656 shorts, VDD to VSS among them, from the first routing pass
+COPY_SIGNOFF_MORE
+
+The worst setup path shows the cause of both the slack and the slew misses. ``u_frontend/u_wstage/mend_beat[57]_reg``, an SDFHx1, drives 37 fF of routed wire at a slew of 594 ps and takes 292 ps, and the XNOR behind it another 226 ps. Its capture is a clock gate's enable whose clock arrives 78 ps ahead of the launching register. The copy's flow repairs nothing after global routing (``SKIP_INCREMENTAL_REPAIR``), so every long routed wire keeps the driver that placement gave it. The next run should repair design rules and timing on global-route parasitics (or by an ECO on the routed database) before detailed routing.

@@ -126,6 +126,11 @@ reason = "the copy has no reset synchronizer or clock mux to bypass in test; the
 
 [[allow]]
 what = "unread_input"
+names = ["inject[4]", "inject[13]", "inject[14]", "inject[15]", "inject[16]", "inject[17]", "inject[18]", "inject[19]", "inject[20]", "inject[21]", "inject[22]", "inject[23]", "inject[24]", "inject[25]", "inject[26]", "inject[27]", "inject[28]", "inject[29]", "inject[30]"]
+reason = "the copy takes the whole 32-bit fault injection word of the register port and decodes only the arm bit 31, the point in bits 3:0 and the bit position in bits 12:5; bit 4 chooses the copy at the top, bits 13 to 15 choose the lane for the deskew, and bits 16 to 30 are read by no unit (the INJECT register of the interface specification)"
+
+[[allow]]
+what = "unread_input"
 names = ["w[32]"]
 reason = "WLAST of the captured W entry: the front end counts W beats from AWLEN, as the interface specification states"
 
