@@ -82,6 +82,17 @@ Fill and the GDS followed the first pass (``make copy-final``); after routing th
      - 416 pins over the slew limit at SS (worst 0.639 ns against 0.32 ns), 173 at TT, 146 at FF
    * - lvs
      - 1,656 shorts, VDD to VSS among them, from the first routing pass
-COPY_SIGNOFF_MORE
+   * - ir
+     - pass (static, the copy's 33 VDD and 33 VSS pin shapes on M6 as the supplies)
+   * - rtl
+     - the routed netlist proves equal to the RTL (all registers and outputs, with scan_en = 0); the check failed only because the pending row for it had nothing left to hold, and that row is removed
+   * - drc
+     - 18 of 21 deck items fail in the 36 of 168 windows drawn: M4.AUX.3 886, M4.S.1 634, M4.S.2 437 and 15 others of ten or fewer; 30,918 markers lie in rules that stock blocks break too
+   * - routing
+     - 33 of 37 items fail, the router's own markers of the first pass (M2 end-of-line keep-outs 8,463, V3 cut spacing to VDD 850 and so on)
+   * - clocks, sdc, constrained, exceptions, goals
+     - had not ended 35 minutes into the run, when the session had to stop; not read
+
+The structure check's 19 unread bits (``inject[4]`` and ``inject[13]`` to ``inject[30]``) are the parts of the INJECT register that units outside the copy decode. They are now listed under ``[[allow]]`` with that reason. The list was taken from the RTL, and the check has not run again since.
 
 The worst setup path shows the cause of both the slack and the slew misses. ``u_frontend/u_wstage/mend_beat[57]_reg``, an SDFHx1, drives 37 fF of routed wire at a slew of 594 ps and takes 292 ps, and the XNOR behind it another 226 ps. Its capture is a clock gate's enable whose clock arrives 78 ps ahead of the launching register. The copy's flow repairs nothing after global routing (``SKIP_INCREMENTAL_REPAIR``), so every long routed wire keeps the driver that placement gave it. The next run should repair design rules and timing on global-route parasitics (or by an ECO on the routed database) before detailed routing.

@@ -58,7 +58,7 @@ Figures come from the run and commit named in each row. Targets are the customer
 | Copy: mutants | 26 of 30, 14 of 20 caught | 27 of 30, 17 of 20 | `signoff --only mutants` on the copy, e3f95bc (`runs/copy-func-1.rst`) |
 | Copy: gatesim, synthesized netlist | every start passes | 10 of 10 runs from seeds 1 to 3 and all ones; the routed netlist not yet | copy-func-1, e3f95bc |
 | Copy: rtl check | proved | 12,809 of 12,809 registers and 1,232 outputs on the synthesized netlist; the routed netlist not yet | copy-func-1 |
-| Copy: sign-off | SIGNOFF PASS | not yet run on the frozen RTL; on the RTL of 96c6328 (first routing pass) FAIL in routing, slack (setup -239.8 ps at SS, hold -1.5 ps at FF), electrical (477 slew), drc and lvs (1,434 shorts), with ir (0.21%), power, clocks, equiv, rtl and crossings passing | copy-4 (`runs/copy-4.rst`) |
+| Copy: sign-off | SIGNOFF PASS | not signed off. On the first routing pass with sign-off extraction: setup -240.2 ps at SS (1,407 endpoints), output setup -144.4 ps, hold -9.4 ps at FF, 416 slew pins at SS, 1,656 shorts in LVS, 18 of 21 deck items in DRC, router markers in routing; placement, size, grid, crossings, equiv, rtl (routed netlist proved), parasitics, corners, power and ir pass; clocks, sdc, constrained, exceptions and goals not read; bench, coverage, mutants and gatesim left out of that run | copy-6 (`runs/copy-6.rst`), 8dc5cfa |
 | Top: die area | <= 54,000 um2 | 59,431 um2 at 52% on the frozen RTL (core 402.5 x 144.7 um) | CI flow, 2ea1ca5; floorplan check on top-tree-1 |
 | Top: band / channel density after placement | <= 60% | 37.4% / 45.7% | top-trial-1 |
 | Top: global routing overflow | 0 | not converged: 9,634 after 20 extra rounds (12,680 at round 5), at the channel's west mouth and over the copies' middle | top-tree-1 (`runs/top-tree-1.rst`), 450bf74 |
