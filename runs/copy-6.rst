@@ -96,3 +96,8 @@ Fill and the GDS followed the first pass (``make copy-final``); after routing th
 The structure check's 19 unread bits (``inject[4]`` and ``inject[13]`` to ``inject[30]``) are the parts of the INJECT register that units outside the copy decode. They are now listed under ``[[allow]]`` with that reason. The list was taken from the RTL, and the check has not run again since.
 
 The worst setup path shows the cause of both the slack and the slew misses. ``u_frontend/u_wstage/mend_beat[57]_reg``, an SDFHx1, drives 37 fF of routed wire at a slew of 594 ps and takes 292 ps, and the XNOR behind it another 226 ps. Its capture is a clock gate's enable whose clock arrives 78 ps ahead of the launching register. The copy's flow repairs nothing after global routing (``SKIP_INCREMENTAL_REPAIR``), so every long routed wire keeps the driver that placement gave it. The next run should repair design rules and timing on global-route parasitics (or by an ECO on the routed database) before detailed routing.
+
+.. image:: copy-6.png
+   :width: 600
+
+The routed copy (``runs/copy-6.png``, the flow's final routing picture, scaled down), north edge with its pins at the top.
