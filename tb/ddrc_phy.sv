@@ -88,12 +88,23 @@ module ddrc_phy
   int           lane_head[5];
   int           lane_count[5];
   int           skew_ps[5];
+  int           rank_delay_ps = 0;
   int           read_count = 0;
   realtime      last_word_time = 0.0;
   realtime      spread_min[int];
   realtime      spread_max[int];
   int           spread_count[int];
   realtime      spread_worst = 0.0;
+  realtime      core_edge = 0.0;
+  bit           sweep_on = 1'b0;         // phase record of the lanes run
+  real          phase_ps[5];             // lane edge after the core edge, unwrapped
+  real          phase_last_ps[5];
+  real          phase_low_ps[5];
+  real          phase_high_ps[5];
+  int           phase_edges[5];
+  int           phase_steps[5];
+  int           lane_words[5];           // words launched since sweep_start
+  int           sweep_first_read = 0;
   int           gaps_reported = 8;
   longint       read_first = -1;         // read enable window, for the gap report
   longint       read_last = -1;
@@ -125,6 +136,7 @@ module ddrc_phy
       skew_ps[lane] = 0;
       lane_first[lane] = -1.0;
       lane_last[lane] = -1.0;
+      lane_words[lane] = 0;
     end
     reset_dram();
   end
@@ -152,6 +164,9 @@ module ddrc_phy
       count = 0;
       forever begin
         lane_clock[lane] = 1'b1;
+        if (sweep_on) begin
+          note_phase(lane);
+        end
         #(real'(half_ps) / 1000.0);
         lane_clock[lane] = 1'b0;
         low_ps = int'(period_ns * 1000.0) - half_ps + phase_jump_ps[lane];
@@ -160,6 +175,9 @@ module ddrc_phy
         if (step_every[lane] > 0 && count >= step_every[lane]) begin
           count = 0;
           low_ps += step_ps[lane];
+          if (sweep_on) begin
+            phase_steps[lane]++;
+          end
         end
         #(real'(low_ps) / 1000.0);
       end
@@ -180,6 +198,7 @@ module ddrc_phy
           lane_first[lane] = $realtime;
         end
         lane_last[lane] = $realtime;
+        lane_words[lane]++;
         if (verbose) begin
           $display("%0.3f ns: lane %0d word %0d", $realtime, lane, item.word);
         end
@@ -190,6 +209,54 @@ module ddrc_phy
       end
     end
   end
+
+  // PHASE SWEEP RECORD
+  // Each lane's rising edge is taken against the last clk_core edge, and the
+  // offsets are unwrapped, so the record shows how far each lane's phase has
+  // moved against the core clock over the sweep.
+  function automatic void sweep_start();
+    sweep_on = 1'b1;
+    spread_worst = 0.0;
+    sweep_first_read = read_count;
+    for (int lane = 0; lane < 5; lane++) begin
+      phase_edges[lane] = 0;
+      phase_steps[lane] = 0;
+      lane_words[lane] = 0;
+    end
+  endfunction
+
+  function automatic void sweep_stop();
+    sweep_on = 1'b0;
+  endfunction
+
+  function automatic void note_phase(int lane);
+    real offset;
+    real delta;
+    real period_ps;
+    period_ps = period_ns * 1000.0;
+    offset = ($realtime - core_edge) * 1000.0;
+    if (phase_edges[lane] == 0) begin
+      phase_ps[lane] = offset;
+      phase_low_ps[lane] = offset;
+      phase_high_ps[lane] = offset;
+    end else begin
+      delta = offset - phase_last_ps[lane];
+      if (delta > period_ps / 2.0) begin
+        delta -= period_ps;
+      end else if (delta < -period_ps / 2.0) begin
+        delta += period_ps;
+      end
+      phase_ps[lane] += delta;
+      if (phase_ps[lane] < phase_low_ps[lane]) begin
+        phase_low_ps[lane] = phase_ps[lane];
+      end
+      if (phase_ps[lane] > phase_high_ps[lane]) begin
+        phase_high_ps[lane] = phase_ps[lane];
+      end
+    end
+    phase_last_ps[lane] = offset;
+    phase_edges[lane]++;
+  endfunction
 
   function automatic void note_spread(int word);
     if (!spread_count.exists(word)) begin
@@ -222,10 +289,26 @@ module ddrc_phy
   // skew, on two consecutive edges of the lane clock
   function automatic void launch_read(transfer_t item);
     realtime base;
-    base = $realtime + real'(READ_LATENCY) * period_ns;
+
+    // A delay common to every lane, drawn while all lanes are idle, places
+    // the words anywhere against clk_core. The widest spread then comes
+    // whenever two lanes' phases come close, and not only when they also sit
+    // next to a core edge.
+    if (skew_max_ps == 0) begin
+      rank_delay_ps = 0;
+    end else if (lane_count[0] + lane_count[1] + lane_count[2] + lane_count[3] + lane_count[4] == 0) begin
+      rank_delay_ps = $urandom_range(int'(period_ns * 1000.0) - 1, 0);
+    end
+    base = $realtime + real'(READ_LATENCY) * period_ns + real'(rank_delay_ps) / 1000.0;
     for (int lane = 0; lane < 5; lane++) begin
+      // A third of the draws at each end of the range, so that lanes at
+      // opposite ends meet often.
       if (lane_count[lane] == 0 && skew_max_ps > 0 && $urandom_range(3, 0) == 0) begin
-        skew_ps[lane] = $urandom_range(skew_max_ps, 0);
+        case ($urandom_range(2, 0))
+          0: skew_ps[lane] = 0;
+          1: skew_ps[lane] = skew_max_ps;
+          default: skew_ps[lane] = $urandom_range(skew_max_ps, 0);
+        endcase
       end
       if (skew_max_ps == 0) begin
         skew_ps[lane] = 0;
@@ -757,6 +840,7 @@ module ddrc_phy
   // CORE CLOCK SAMPLE
   always @(posedge clk_core) begin
     cycle++;
+    core_edge = $realtime;
     if (!rst_core_n) begin
       edges_in_reset++;
       edges_since_reset = 0;

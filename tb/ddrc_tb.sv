@@ -874,9 +874,17 @@ module ddrc_tb;
   // RUN: LANES
   task automatic test_lanes();
     longint start;
-    logic [31:0] value;
     int steps[5] = '{1, -1, 2, -2, 3};
     int every[5] = '{32, 30, 55, 60, 90};
+    string names[5] = '{"l0", "l1", "l2", "l3", "ecc"};
+    int period_ps;
+    int first_beat;
+    int bursts;
+    int beats;
+    real least_sweep;
+    real worst_ps;
+    logic [31:0] mismatches;
+    logic [31:0] irq;
     wait_init();
 
     // pre-fill the read region
@@ -891,22 +899,65 @@ module ddrc_tb;
     wait_idle(10000);
 
     // phase sweep and skew
+    // A word leaves on the first lane edge after its skew, up to one lane
+    // period later, so a skew 30 ps short of a period keeps every word's lanes
+    // within two cycles with room for the lane clocks' steps.
+    period_ps = int'(period_ns * 1000.0);
     for (int lane = 0; lane < 5; lane++) begin
       u_phy.step_ps[lane] = steps[lane];
       u_phy.step_every[lane] = every[lane];
-      $display("lanes: lane %0d phase moves %0d ps over 40000 cycles", lane,
-               (steps[lane] < 0 ? -steps[lane] : steps[lane]) * 40000 / every[lane]);
     end
-    u_phy.skew_max_ps = int'(period_ns * 900.0);
-    u_axi.rready_pct = 90;
+    u_phy.skew_max_ps = period_ps - 30;
+    first_beat = coverage.exists("r_beat") ? coverage["r_beat"] : 0;
+    u_phy.sweep_start();
     start = cycle;
+    // R is held for 300 cycles in every 5,000, so the RX fills to its last
+    // slot while the lanes are skewed.
     while (cycle - start < 40000) begin
+      u_axi.rready_pct = ((cycle - start) % 5000 >= 2500 && (cycle - start) % 5000 < 2800) ? 0 : 90;
       if (u_axi.outstanding() < 24) begin
         u_axi.push(random_txn($urandom_range(99, 0) < 10, KIND_ALL));
       end
       @(posedge clk_core);
     end
+    u_phy.sweep_stop();
     wait_idle(20000);
+
+    // figures
+    bursts = u_phy.read_count - u_phy.sweep_first_read;
+    beats = coverage["r_beat"] - first_beat;
+    worst_ps = u_phy.spread_worst * 1000.0;
+    least_sweep = 1.0e9;
+    for (int lane = 0; lane < 5; lane++) begin
+      real swept;
+      swept = u_phy.phase_high_ps[lane] - u_phy.phase_low_ps[lane];
+      if (swept < least_sweep) begin
+        least_sweep = swept;
+      end
+      if (swept < real'(period_ps)) begin
+        bench_fail($sformatf("lanes: lane %s phase swept %0.0f ps, less than the core period", names[lane], swept));
+      end
+      if (u_phy.lane_words[lane] != 2 * bursts || u_phy.lane_count[lane] != 0) begin
+        bench_fail($sformatf("lanes: lane %s sent %0d words for %0d bursts, %0d left", names[lane],
+                             u_phy.lane_words[lane], bursts, u_phy.lane_count[lane]));
+      end
+    end
+    if (worst_ps < 1.9 * real'(period_ps)) begin
+      bench_fail($sformatf("lanes: worst lane skew %0.0f ps, under the 1.9 cycles that the sweep must reach", worst_ps));
+    end
+    read_reg(MISMATCH_COUNT, mismatches);
+    read_reg(IRQ_STATUS, irq);
+    $display("lanes: cycles 40000 of traffic, %0d to the last response", cycle - start);
+    $display("lanes: phase steps %0d %0d %0d %0d %0d per lane (l0 l1 l2 l3 ecc), swept %0.0f %0.0f %0.0f %0.0f %0.0f ps, least %0.2f periods",
+             u_phy.phase_steps[0], u_phy.phase_steps[1], u_phy.phase_steps[2], u_phy.phase_steps[3],
+             u_phy.phase_steps[4], u_phy.phase_high_ps[0] - u_phy.phase_low_ps[0],
+             u_phy.phase_high_ps[1] - u_phy.phase_low_ps[1], u_phy.phase_high_ps[2] - u_phy.phase_low_ps[2],
+             u_phy.phase_high_ps[3] - u_phy.phase_low_ps[3], u_phy.phase_high_ps[4] - u_phy.phase_low_ps[4],
+             least_sweep / real'(period_ps));
+    $display("lanes: bursts checked %0d, two words each on every lane, %0d R beats compared", bursts, beats);
+    $display("lanes: worst lane skew %0.0f ps (%0.2f cycles)", worst_ps, worst_ps / real'(period_ps));
+    $display("lanes: overflow %0d at most (MISMATCH_COUNT, which counts every lane fault), IRQ_STATUS 0x%08h",
+             mismatches, irq);
 
     expect_reg(MISMATCH_COUNT, 0, "no lane fault");
     expect_reg(RECOVERY_COUNT, 0, "no recovery");
