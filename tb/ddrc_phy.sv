@@ -89,6 +89,7 @@ module ddrc_phy
   int           lane_count[5];
   int           skew_ps[5];
   int           rank_delay_ps = 0;
+  realtime      lane_rise[5];
   int           read_count = 0;
   realtime      last_word_time = 0.0;
   realtime      spread_min[int];
@@ -164,6 +165,7 @@ module ddrc_phy
       count = 0;
       forever begin
         lane_clock[lane] = 1'b1;
+        lane_rise[lane] = $realtime;
         if (sweep_on) begin
           note_phase(lane);
         end
@@ -289,17 +291,9 @@ module ddrc_phy
   // skew, on two consecutive edges of the lane clock
   function automatic void launch_read(transfer_t item);
     realtime base;
-
-    // A delay common to every lane, drawn while all lanes are idle, places
-    // the words anywhere against clk_core. The widest spread then comes
-    // whenever two lanes' phases come close, and not only when they also sit
-    // next to a core edge.
-    if (skew_max_ps == 0) begin
-      rank_delay_ps = 0;
-    end else if (lane_count[0] + lane_count[1] + lane_count[2] + lane_count[3] + lane_count[4] == 0) begin
-      rank_delay_ps = $urandom_range(int'(period_ns * 1000.0) - 1, 0);
-    end
-    base = $realtime + real'(READ_LATENCY) * period_ns + real'(rank_delay_ps) / 1000.0;
+    realtime anchor_edge;
+    int choices[$];
+    int anchor;
     for (int lane = 0; lane < 5; lane++) begin
       // A third of the draws at each end of the range, so that lanes at
       // opposite ends meet often.
@@ -313,6 +307,33 @@ module ddrc_phy
       if (skew_max_ps == 0) begin
         skew_ps[lane] = 0;
       end
+    end
+
+    // A delay common to every lane, drawn while all lanes are idle, puts the
+    // words 5 to 40 ps ahead of an edge of a lane without skew. A lane at the
+    // far end of the skew range that has just missed its own edge is then
+    // nearly two cycles behind that lane.
+    base = $realtime + real'(READ_LATENCY) * period_ns;
+    if (skew_max_ps == 0) begin
+      rank_delay_ps = 0;
+    end else if (lane_count[0] + lane_count[1] + lane_count[2] + lane_count[3] + lane_count[4] == 0) begin
+      for (int lane = 0; lane < 5; lane++) begin
+        if (skew_ps[lane] == 0) begin
+          choices.push_back(lane);
+        end
+      end
+      anchor = (choices.size() > 0) ? choices[$urandom_range(choices.size() - 1, 0)] : $urandom_range(4, 0);
+      anchor_edge = lane_rise[anchor];
+      while (anchor_edge < base) begin
+        anchor_edge += period_ns;
+      end
+      rank_delay_ps = int'((anchor_edge - base) * 1000.0) - $urandom_range(40, 5);
+      if (rank_delay_ps < 0) begin
+        rank_delay_ps += int'(period_ns * 1000.0);
+      end
+    end
+    base += real'(rank_delay_ps) / 1000.0;
+    for (int lane = 0; lane < 5; lane++) begin
       for (int half = 0; half < 2; half++) begin
         lane_word_t word;
         for (int k = 0; k < 8; k++) begin
