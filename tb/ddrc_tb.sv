@@ -875,7 +875,7 @@ module ddrc_tb;
   task automatic test_lanes();
     longint start;
     int steps[5] = '{1, -1, 2, -2, 3};
-    int every[5] = '{32, 30, 55, 60, 90};
+    int every[5] = '{32, 30, 32, 30, 32};
     string names[5] = '{"l0", "l1", "l2", "l3", "ecc"};
     int period_ps;
     int first_beat;
@@ -899,6 +899,9 @@ module ddrc_tb;
     wait_idle(10000);
 
     // phase sweep and skew
+    // Lanes drift 1/32 to 3/32 ps per cycle late or 1/30 to 2/30 ps per cycle
+    // early, so every lane moves at least 1,250 ps against clk_core and
+    // against every other lane in the 40,000 cycles.
     // A word leaves on the first lane edge after its skew, up to one lane
     // period later, so a skew 30 ps short of a period keeps every word's lanes
     // within two cycles with room for the lane clocks' steps.
