@@ -147,3 +147,4 @@ Records
 - ``copy-6.rst``: the copy rebuilt on a new machine and routed: the global route's spacing rules on clock nets, which it took off one net at a time, and the detailed routing.
 - ``top-tree-1.rst``: the hand-built ``clk_core`` trunk of the top in five trials, the move of the clock port under the copies' clock pins, and the insertion and skew it leaves.
 - ``top-trial-1.rst``: the top on the copy's placed abstract: outline, band and channel density, the copies' clock branch, why the global router saw no M7 over the copies, and the horizontal overflow that remains.
+- ``lanes-1.rst``: the lane phase sweep run on the RTL: what it did not measure or reach (phase movement, lanes two cycles apart, a full RX), the bench changes that make it, its figures per seed, the bad PHY inputs that its checks catch, and the netlist runs that wait for the routed top.
