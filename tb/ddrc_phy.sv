@@ -88,12 +88,24 @@ module ddrc_phy
   int           lane_head[5];
   int           lane_count[5];
   int           skew_ps[5];
+  int           rank_delay_ps = 0;
+  realtime      lane_rise[5];
   int           read_count = 0;
   realtime      last_word_time = 0.0;
   realtime      spread_min[int];
   realtime      spread_max[int];
   int           spread_count[int];
   realtime      spread_worst = 0.0;
+  realtime      core_edge = 0.0;
+  bit           sweep_on = 1'b0;         // phase record of the lanes run
+  real          phase_ps[5];             // lane edge after the core edge, unwrapped
+  real          phase_last_ps[5];
+  real          phase_low_ps[5];
+  real          phase_high_ps[5];
+  int           phase_edges[5];
+  int           phase_steps[5];
+  int           lane_words[5];           // words launched since sweep_start
+  int           sweep_first_read = 0;
   int           gaps_reported = 8;
   longint       read_first = -1;         // read enable window, for the gap report
   longint       read_last = -1;
@@ -125,6 +137,7 @@ module ddrc_phy
       skew_ps[lane] = 0;
       lane_first[lane] = -1.0;
       lane_last[lane] = -1.0;
+      lane_words[lane] = 0;
     end
     reset_dram();
   end
@@ -152,6 +165,10 @@ module ddrc_phy
       count = 0;
       forever begin
         lane_clock[lane] = 1'b1;
+        lane_rise[lane] = $realtime;
+        if (sweep_on) begin
+          note_phase(lane);
+        end
         #(real'(half_ps) / 1000.0);
         lane_clock[lane] = 1'b0;
         low_ps = int'(period_ns * 1000.0) - half_ps + phase_jump_ps[lane];
@@ -160,6 +177,9 @@ module ddrc_phy
         if (step_every[lane] > 0 && count >= step_every[lane]) begin
           count = 0;
           low_ps += step_ps[lane];
+          if (sweep_on) begin
+            phase_steps[lane]++;
+          end
         end
         #(real'(low_ps) / 1000.0);
       end
@@ -180,6 +200,7 @@ module ddrc_phy
           lane_first[lane] = $realtime;
         end
         lane_last[lane] = $realtime;
+        lane_words[lane]++;
         if (verbose) begin
           $display("%0.3f ns: lane %0d word %0d", $realtime, lane, item.word);
         end
@@ -190,6 +211,54 @@ module ddrc_phy
       end
     end
   end
+
+  // PHASE SWEEP RECORD
+  // Each lane's rising edge is taken against the last clk_core edge, and the
+  // offsets are unwrapped, so the record shows how far each lane's phase has
+  // moved against the core clock over the sweep.
+  function automatic void sweep_start();
+    sweep_on = 1'b1;
+    spread_worst = 0.0;
+    sweep_first_read = read_count;
+    for (int lane = 0; lane < 5; lane++) begin
+      phase_edges[lane] = 0;
+      phase_steps[lane] = 0;
+      lane_words[lane] = 0;
+    end
+  endfunction
+
+  function automatic void sweep_stop();
+    sweep_on = 1'b0;
+  endfunction
+
+  function automatic void note_phase(int lane);
+    real offset;
+    real delta;
+    real period_ps;
+    period_ps = period_ns * 1000.0;
+    offset = ($realtime - core_edge) * 1000.0;
+    if (phase_edges[lane] == 0) begin
+      phase_ps[lane] = offset;
+      phase_low_ps[lane] = offset;
+      phase_high_ps[lane] = offset;
+    end else begin
+      delta = offset - phase_last_ps[lane];
+      if (delta > period_ps / 2.0) begin
+        delta -= period_ps;
+      end else if (delta < -period_ps / 2.0) begin
+        delta += period_ps;
+      end
+      phase_ps[lane] += delta;
+      if (phase_ps[lane] < phase_low_ps[lane]) begin
+        phase_low_ps[lane] = phase_ps[lane];
+      end
+      if (phase_ps[lane] > phase_high_ps[lane]) begin
+        phase_high_ps[lane] = phase_ps[lane];
+      end
+    end
+    phase_last_ps[lane] = offset;
+    phase_edges[lane]++;
+  endfunction
 
   function automatic void note_spread(int word);
     if (!spread_count.exists(word)) begin
@@ -222,14 +291,49 @@ module ddrc_phy
   // skew, on two consecutive edges of the lane clock
   function automatic void launch_read(transfer_t item);
     realtime base;
-    base = $realtime + real'(READ_LATENCY) * period_ns;
+    realtime anchor_edge;
+    int choices[$];
+    int anchor;
     for (int lane = 0; lane < 5; lane++) begin
+      // A third of the draws at each end of the range, so that lanes at
+      // opposite ends meet often.
       if (lane_count[lane] == 0 && skew_max_ps > 0 && $urandom_range(3, 0) == 0) begin
-        skew_ps[lane] = $urandom_range(skew_max_ps, 0);
+        case ($urandom_range(2, 0))
+          0: skew_ps[lane] = 0;
+          1: skew_ps[lane] = skew_max_ps;
+          default: skew_ps[lane] = $urandom_range(skew_max_ps, 0);
+        endcase
       end
       if (skew_max_ps == 0) begin
         skew_ps[lane] = 0;
       end
+    end
+
+    // A delay common to every lane, drawn while all lanes are idle, puts the
+    // words 5 to 40 ps ahead of an edge of a lane without skew. A lane at the
+    // far end of the skew range that has just missed its own edge is then
+    // nearly two cycles behind that lane.
+    base = $realtime + real'(READ_LATENCY) * period_ns;
+    if (skew_max_ps == 0) begin
+      rank_delay_ps = 0;
+    end else if (lane_count[0] + lane_count[1] + lane_count[2] + lane_count[3] + lane_count[4] == 0) begin
+      for (int lane = 0; lane < 5; lane++) begin
+        if (skew_ps[lane] == 0) begin
+          choices.push_back(lane);
+        end
+      end
+      anchor = (choices.size() > 0) ? choices[$urandom_range(choices.size() - 1, 0)] : $urandom_range(4, 0);
+      anchor_edge = lane_rise[anchor];
+      while (anchor_edge < base) begin
+        anchor_edge += period_ns;
+      end
+      rank_delay_ps = int'((anchor_edge - base) * 1000.0) - $urandom_range(40, 5);
+      if (rank_delay_ps < 0) begin
+        rank_delay_ps += int'(period_ns * 1000.0);
+      end
+    end
+    base += real'(rank_delay_ps) / 1000.0;
+    for (int lane = 0; lane < 5; lane++) begin
       for (int half = 0; half < 2; half++) begin
         lane_word_t word;
         for (int k = 0; k < 8; k++) begin
@@ -757,6 +861,7 @@ module ddrc_phy
   // CORE CLOCK SAMPLE
   always @(posedge clk_core) begin
     cycle++;
+    core_edge = $realtime;
     if (!rst_core_n) begin
       edges_in_reset++;
       edges_since_reset = 0;
