@@ -50,6 +50,27 @@ set core_area [expr { $used / ($::env(DDRC_UTILIZATION) / 100.0) }]
 set height [expr { round($::env(DDRC_CORE_HEIGHT) / $row_height) * $row_height }]
 set width [expr { ceil($core_area / $height / $site_width) * $site_width }]
 
+# LANE ZONE
+# The lane pins take the edge west of the copies at 0.16 um each. A copy
+# wider than the area allows for would squeeze them, so the core then
+# widens to hold the copy, its halo and the lane pins.
+source $::env(DDRC_FLOW)/pin_groups.tcl
+set lane_pins 0
+dict for {group names} [ddrc_pin_members $block] {
+  if { [string match lane_* $group] } {
+    incr lane_pins [llength $names]
+  }
+}
+set copy_master [[ord::get_db] findMaster ddrc_copy]
+set copy_width [expr { double([$copy_master getWidth]) / $dbu }]
+set lane_zone [expr { ($lane_pins - 1) * 0.16 + 1.0 }]
+set needed [expr { $copy_width + [lindex $::env(MACRO_PLACE_HALO) 0] + $lane_zone + 1.728 }]
+if { $needed > $width } {
+  utl::info FLW 905 [format "Core widened from %.1f to %.1f um for %d lane pins west of the %.1f um copies" \
+    $width $needed $lane_pins $copy_width]
+  set width [expr { ceil($needed / $site_width) * $site_width }]
+}
+
 # The margin is four rows, which keeps the pins clear of the first row.
 set margin [expr { 4 * $row_height }]
 set die_width [expr { $width + 2 * $margin }]
