@@ -1,8 +1,13 @@
 # M2 and M3 carry the cells' pin access and the dense pin edge, so they keep
-# the most room in reserve.
-set_global_routing_layer_adjustment M2 0.5
+# the most room in reserve. Over the copies only M7 is open to the top, and
+# every east-west wire across them has the band and the channel alone, so
+# the horizontal M4 and M6 keep the copy's own reserve of 0.05 and M2 0.40.
+set_global_routing_layer_adjustment M2 0.4
 set_global_routing_layer_adjustment M3 0.35
-set_global_routing_layer_adjustment M4-M7 0.2
+set_global_routing_layer_adjustment M4 0.05
+set_global_routing_layer_adjustment M5 0.2
+set_global_routing_layer_adjustment M6 0.05
+set_global_routing_layer_adjustment M7 0.2
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # CLOCK NET RULES
