@@ -50,6 +50,36 @@ set core_area [expr { $used / ($::env(DDRC_UTILIZATION) / 100.0) }]
 set height [expr { round($::env(DDRC_CORE_HEIGHT) / $row_height) * $row_height }]
 set width [expr { ceil($core_area / $height / $site_width) * $site_width }]
 
+# The lane pins need 0.15 um each west of the copies, and every lane slice
+# a logic channel of 10 um beside its macros, so a wide copy can set the
+# width instead of the area. The copy's x is rounded down to 1.728 um.
+source $::env(DDRC_FLOW)/pin_groups.tcl
+set lane_pins 0
+dict for {group names} [ddrc_pin_members $block] {
+  if { [string match lane_* $group] } {
+    incr lane_pins [llength $names]
+  }
+}
+set gap [lindex $::env(MACRO_PLACE_HALO) 0]
+set macro_width 0.0
+set copy_width 0.0
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if { [$master getName] eq "ddrc_copy" } {
+      set copy_width [expr { double([$master getWidth]) / $dbu }]
+    } elseif { [string match fakeregfile_* [$master getName]] } {
+      set macro_width [expr { max($macro_width, double([$master getWidth]) / $dbu) }]
+    }
+  }
+}
+set lane_width [expr { max(0.15 * ($lane_pins - 1) + 1.0, 5 * (10.0 + $gap + $macro_width)) }]
+set fit_width [expr { ceil(($copy_width + 1.728 + $gap + $lane_width) / $site_width) * $site_width }]
+if { $fit_width > $width } {
+  utl::info FLW 905 [format "Core width %.1f um from the copy and %d lane pins, %.1f um from the area" \
+    $fit_width $lane_pins $width]
+  set width $fit_width
+}
+
 # The margin is four rows, which keeps the pins clear of the first row.
 set margin [expr { 4 * $row_height }]
 set die_width [expr { $width + 2 * $margin }]
