@@ -2,9 +2,11 @@ source $::env(DDRC_FLOW)/util.tcl
 source $::env(DDRC_FLOW)/pin_groups.tcl
 
 # Each lane slice lies under its pin group. The RX macro stands just above
-# the pin band and the WB macro against the north edge, both at the east end
-# of the slice with their pins (all on the west edge) facing the slice's
-# logic channel. R0 keeps the pins west, so no macro is mirrored here.
+# the pin band and the WB macro against the north edge, both at the west end
+# of the slice, mirrored (MY) so that their pins face the slice's logic
+# channel to the east. Read data then leaves each RX macro towards the
+# copies, and the last slice's logic, not its macros, stands at the mouth of
+# the copies' channel and band.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -22,10 +24,10 @@ foreach lane {l0 l1 ecc l2 l3} {
   set receive [ddrc_find_macro $block fakeregfile_64x64 *u_lane_$lane/*]
   set write [ddrc_find_macro $block fakeregfile_128x64 *u_ram_$lane/*]
 
-  # X FROM THE SLICE'S EAST END
+  # X FROM THE SLICE'S WEST END
   set width [expr { double([[$receive getMaster] getWidth]) / $dbu }]
-  set x [expr { floor(($east - $gap - $width) / $site_width) * $site_width }]
-  set channel [expr { $x - $west }]
+  set x [expr { ceil(($west + $gap) / $site_width) * $site_width }]
+  set channel [expr { $east - $x - $width }]
   if { $channel < 10.0 } {
     utl::error FLW 921 [format "Lane %s channel is %.1f um, under 10 um" $lane $channel]
   }
@@ -35,8 +37,8 @@ foreach lane {l0 l1 ecc l2 l3} {
   set height [expr { double([[$write getMaster] getHeight]) / $dbu }]
   set y_write [expr { floor(($core_north - $height) / $track) * $track }]
 
-  place_macro -macro_name [$receive getName] -location [list $x $y_receive] -orientation R0
-  place_macro -macro_name [$write getName] -location [list $x $y_write] -orientation R0
+  place_macro -macro_name [$receive getName] -location [list $x $y_receive] -orientation MY
+  place_macro -macro_name [$write getName] -location [list $x $y_write] -orientation MY
 
   utl::info FLW 922 [format "Lane %s macros at x %.3f um, channel %.1f um" $lane $x $channel]
 }
@@ -62,3 +64,4 @@ foreach copy [list $copy_a $copy_b] {
 }
 utl::info FLW 923 [format "Copies at x %.3f um, band %.2f um, channel %.2f um, lane slices to %.1f um" \
   [dict get $frame x] [dict get $frame band] [dict get $frame channel] [dict get $frame west_end]]
+
