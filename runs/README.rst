@@ -123,6 +123,15 @@ One row per run that reached a stage. Slack is at SS with the sign-off derates a
      - 15,001 to 26,172, not converged
      - -
      - 7,468 at the floorplan (top cells only)
+   * - top-grt-1, t4 (``ddrc`` on the copy's placed abstract)
+     - 1e70e25
+     - global route (scratch, from the legal placement, 30 rounds)
+     - -
+     - -
+     - -
+     - 4 (32.23% usage)
+     - -
+     - 8,652 after placement (top cells only)
 
 ``runs/signoff.csv`` is written by ``signoff run --record`` and holds the figures of the full sign-off run of run-1.
 
@@ -147,3 +156,4 @@ Records
 - ``copy-6.rst``: the copy rebuilt on a new machine and routed: the global route's spacing rules on clock nets, which it took off one net at a time, and the detailed routing.
 - ``top-tree-1.rst``: the hand-built ``clk_core`` trunk of the top in five trials, the move of the clock port under the copies' clock pins, and the insertion and skew it leaves.
 - ``top-trial-1.rst``: the top on the copy's placed abstract: outline, band and channel density, the copies' clock branch, why the global router saw no M7 over the copies, and the horizontal overflow that remains.
+- ``top-grt-1.rst``: the top's horizontal overflow at the mouth of the copies' channel and band, the copy's reserves on M2, M4 and M6 and the mirrored lane macros that bring the global route to 4, why the fault unit's channel region stalled placement, and the taller core, the wider copy and the fences that did not help.
