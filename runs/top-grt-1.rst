@@ -98,6 +98,15 @@ Trials
      -
      -
      -
+   * - t8
+     - the 321.894 um copy with t4's flow
+     - 13,628
+     - 11,316
+     - 7,450
+     - stopped
+     -
+     -
+     -
 
 Trial 4 is the flow now. Its last report holds three single tracks over copy B's west column (x 125.4 um), write data (``wb_a[50]``, ``wb_a[291]``) on its way north to the WB macros::
 
@@ -158,7 +167,7 @@ Height and width
 ----------------
 
 - t3 (taller core, 52% kept, core 388.0 x 150.1 um, die 59,412 um2, aspect 2.58) gave the channel 3.8 um more, but the lane slices shrank to 107 um, 631 um2 of the retry log moved into the channel and 464 log nets crossed the mouth (1,486 crossings at x = 135 um). It was stopped after round 15. The height also stands fixed in the plan, so it is not proposed.
-- The wider copy (321.894 x 58.32 um, ``copy7/abstract``) first stopped the floorplan at FLW-0910. The core width is now at least the copy's width plus the lane pins at 0.15 um, which gives a core of 428.3 x 144.7 um and a die of 63,230 um2 (``FLW-0905``), against 59,431 um2 with the 279.126 um copy. Both miss the goal of 54,000 um2, which stays listed. With that copy the west slices are 106 um wide and the retry log again straddled the mouth (522 um2 in the channel, 1,360 crossings at x = 135 um); t7 was stopped after round 16, not converging.
+- The wider copy (321.894 x 58.32 um, ``copy7/abstract``) first stopped the floorplan at FLW-0910. The core width is now at least the copy's width plus the lane pins at 0.15 um, which gives a core of 428.3 x 144.7 um and a die of 63,230 um2 (``FLW-0905``), against 59,431 um2 with the 279.126 um copy. Both miss the goal of 54,000 um2, which stays listed. With that copy the west slices are 106 um wide and the retry log again straddled the mouth: with t1's flow 522 um2 of it stood in the channel (t7), with t4's flow 410 um2 (t8), and 1,321 nets crossed x = 118 um, 11 um inside that copy's west edge, against 1,072 at the same place in t4. Both runs were stopped after round 15 or 16, not converging. The wider copy therefore needs the log held whole in the slices, or slices wide enough to hold it, before its top can route.
 
 A fence for the retry log
 -------------------------
