@@ -167,7 +167,7 @@ Height and width
 ----------------
 
 - t3 (taller core, 52% kept, core 388.0 x 150.1 um, die 59,412 um2, aspect 2.58) gave the channel 3.8 um more, but the lane slices shrank to 107 um, 631 um2 of the retry log moved into the channel and 464 log nets crossed the mouth (1,486 crossings at x = 135 um). It was stopped after round 15. The height also stands fixed in the plan, so it is not proposed.
-- The wider copy (321.894 x 58.32 um, ``copy7/abstract``) first stopped the floorplan at FLW-0910. The core width is now at least the copy's width plus the lane pins at 0.15 um, which gives a core of 428.3 x 144.7 um and a die of 63,230 um2 (``FLW-0905``), against 59,431 um2 with the 279.126 um copy. Both miss the goal of 54,000 um2, which stays listed. With that copy the west slices are 106 um wide and the retry log again straddled the mouth: with t1's flow 522 um2 of it stood in the channel (t7), with t4's flow 410 um2 (t8), and 1,321 nets crossed x = 118 um, 11 um inside that copy's west edge, against 1,072 at the same place in t4. Both runs were stopped after round 15 or 16, not converging. The wider copy therefore needs the log held whole in the slices, or slices wide enough to hold it, before its top can route.
+- The wider copy (321.894 x 58.32 um, ``copy7/abstract``) first stopped the floorplan at FLW-0910. The core width is now at least the copy's width plus the lane pins at 0.15 um, which gives a core of 428.3 x 144.7 um and a die of 63,230 um2 (``FLW-0905``), against 59,431 um2 with the 279.126 um copy. Both miss the goal of 54,000 um2, which stays listed. With that copy the west slices are 106 um wide and the retry log again straddled the mouth: with t1's flow 522 um2 of it stood in the channel (t7), with t4's flow 410 um2 (t8), and 1,321 nets crossed x = 118 um, 11 um inside that copy's west edge, against 1,072 at the same distance in t4. Both runs were stopped after round 15 or 16, not converging. The wider copy therefore needs the log held whole in the slices, or slices wide enough to hold it, before its top can route.
 
 A fence for the retry log
 -------------------------
@@ -181,5 +181,5 @@ What failed or was not checked
 - Detailed routing was not run, so the lower reserves on M2, M4 and M6 are not proven against the router's pin access or DRC. The copy routed with the same values (``runs/copy-6.rst``) but left routing misses.
 - The floorplan check (``scripts/check_floorplan.tcl``) was run on t4's placement only: ``check_floorplan: 17 passed, 0 failed, 2 open``, the open items being the aspect ratio (2.78:1) and the die area (59,431 um2), both listed in ``signoff/pending`` before this work.
 - Base and base-r ran on top-tree-1's placement from another synthesis. The other trials ran on the frozen RTL's synthesis with the copy's placed abstract, so base-r and t1 differ in their netlists as well.
-- The copy's pin order was made from the macros' old positions. Mirroring moves each slice's register-file pins by about 12 um, which the next ``make copy-pin-order`` will take in.
+- ``flow/copy/pin_order.py`` counts a register file's data pins at the east end of its lane's pin group, where the macros stood. They now stand at the west end, about 12 um away. The pins bound for the lanes are clamped to the copy's west end either way, so the order changes little, but the copy level should take the new place in when it next makes the order (not done here: the copy's files were left alone).
 - Timing was not read.
