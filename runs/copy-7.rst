@@ -46,6 +46,6 @@ At x = 192 um in copy-7, 784 of the 2,130 crossing nets trace back to command un
 Decision
 --------
 
-The copy stays at 60%, which also keeps the top's lane pins at their pitch: with the 321.9 um copy the top's floorplan stopped at FLW-0910 (0.114 um a pin), and a core widened to hold them came to 64,237 um2 of die. The top's floorplan now widens its core by itself when a copy leaves the lane pins less than 0.16 um each (``flow/floorplan.tcl``). Reducing the cut needs the command unit held together near its pins, which synthesis' flat netlist makes hard, since only registers keep their unit's name. copy-6's global route (no overflow) went on to detailed routing with all passes (copy-8).
+The copy stays at 60%, which also keeps the top's lane pins at their pitch: with the 321.9 um copy the top's floorplan stopped at FLW-0910 (0.114 um a pin), and a core widened to hold them comes to 63,230 um2 of die (top-grt-1). The top's floorplan now widens its core by itself when a copy leaves the lane pins less than 0.15 um each (``flow/floorplan.tcl``, top-grt-1). Reducing the cut needs the command unit held together near its pins, which synthesis' flat netlist makes hard, since only registers keep their unit's name. copy-6's global route (no overflow) went on to detailed routing with all passes (copy-8).
 
 Not run: detailed routing of copy-7, and its global route without the incremental repair (started and stopped to free the machine).
