@@ -183,3 +183,16 @@ What failed or was not checked
 - Base and base-r ran on top-tree-1's placement from another synthesis. The other trials ran on the frozen RTL's synthesis with the copy's placed abstract, so base-r and t1 differ in their netlists as well.
 - ``flow/copy/pin_order.py`` counts a register file's data pins at the east end of its lane's pin group, where the macros stood. They now stand at the west end, about 12 um away. The pins bound for the lanes are clamped to the copy's west end either way, so the order changes little, but the copy level should take the new place in when it next makes the order (not done here: the copy's files were left alone).
 - Timing was not read.
+
+The flow's global route after the tree
+--------------------------------------
+
+The flow then ran from synthesis to ``grt`` at five threads on t4's settings (commit dc15131, copy views from the copy's tree abstract), with the trunk tree and its timing repair, pin access and the clock nets on M4 to M7. After the tree, setup at SS was -146.1 ps (TNS -8.0 ns) on the flow's estimate, again on the response loop between the copies. The route converged to 26 overflow::
+
+    M4              793334        383241           48.31%             1 /  0 / 12
+    M6              564512        211828           37.52%             1 /  0 / 13
+    M7             1114408        195590           17.55%             1 /  0 /  1
+    Total          4300729       1492713           34.71%             3 /  0 / 26
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+The overflowed gcells in the congestion reports fell from 2,290 at round 5 to 597, 74 and 46 at rounds 10 to 20. The top's flow had no ``-allow_congestion`` and stopped on GRT-0116, so it now keeps the route after 30 rounds for detailed routing to clear, as the copy's does. Timing with global-route parasitics was not read: the scratch script that reloads the routes in a new session stopped at EST-0005.
