@@ -48,6 +48,7 @@ Figures come from the run and commit named in each row. Targets are the customer
 | Sequential workload, 100 x cycles per burst | <= 200 | 200 | bench `workload`, 2ea1ca5 |
 | Read latency, last lane word to first R beat | <= 12 cycles | 11 | bench `latency`, 2ea1ca5 |
 | Bench runs | all pass | 11 of 11 (19 items) | `signoff --only bench`, 2ea1ca5 |
+| Lane run, 40,000 cycles | phases over a core period, lanes up to two cycles apart, no lost, repeated or misaligned beat, no overflow | on the RTL: every lane swept 1,249 to 3,747 ps (at least 1.06 periods), worst lane skew 2,313 ps (1.97 cycles), 8,374 bursts and 19,472 R beats checked, no overflow, seeds 1 to 10 pass; the netlists not yet | bench `lanes`, ba6f3c9 (`runs/lanes-1.rst`) |
 | Coverage, lines / branches | >= 90% | 99.77% / 99.42% | `signoff --only coverage`, 2ea1ca5 |
 | Mutants | 26 of 30, 14 of 20 caught | 28 of 30, 18 of 20 (survivors in the voted retry log, the W staging rewrite and the queue write flag, below) | `signoff --only mutants`, 2ea1ca5 |
 | rtl check (netlist against RTL) | proved | 35,544 of 35,553 registers proved, 9 on 64 random runs, no difference | synthesized flat netlist, 9ab3df5 (`runs/rtl-1.rst`) |
@@ -61,12 +62,12 @@ Figures come from the run and commit named in each row. Targets are the customer
 | Copy: sign-off | SIGNOFF PASS | not signed off. On the first routing pass with sign-off extraction: setup -240.2 ps at SS (1,407 endpoints), output setup -144.4 ps, hold -9.4 ps at FF, 416 slew pins at SS, 1,656 shorts in LVS, 18 of 21 deck items in DRC, router markers in routing; placement, size, grid, crossings, equiv, rtl (routed netlist proved), parasitics, corners, power and ir pass; clocks, sdc, constrained, exceptions and goals not read; bench, coverage, mutants and gatesim left out of that run | copy-6 (`runs/copy-6.rst`), 8dc5cfa |
 | Top: die area | <= 54,000 um2 | 59,431 um2 at 52% on the frozen RTL (core 402.5 x 144.7 um) | CI flow, 2ea1ca5; floorplan check on top-tree-1 |
 | Top: band / channel density after placement | <= 60% | 37.4% / 45.7% | top-trial-1 |
-| Top: global routing overflow | 0 | not converged: 9,634 after 20 extra rounds (12,680 at round 5), at the channel's west mouth and over the copies' middle | top-tree-1 (`runs/top-tree-1.rst`), 450bf74 |
+| Top: global routing overflow | 0 | 26 after 30 rounds (M4 12, M6 13, M7 1; 34.7% usage) in the flow after the trunk tree, on the copy's tree abstract; 4 in a scratch route of the placement without the tree | top-grt-1 (`runs/top-grt-1.rst`), dc15131 |
 | Flat `clk_core` insertion / skew | 350 / 80 ps | estimated at placement on the trunk: 389 ps latest (95th percentile 353 ps) and 79 ps; top registers 324 to 389 ps, copy pins 102 ps, copy registers 310 to 354 ps | top-tree-1, trial 4, 450bf74 |
 | Everything that needs a routed layout (setup and hold extracted, DRC, LVS, IR, electrical, clocks, Gray report, scan through the routed chains, views) | | not run on two levels | |
 
 Closed: the two-level RTL changes above with their bench runs, the rtl check's failing registers (flop names of mapped arrays, `runs/rtl-1.rst`), the copy level's flow through global routing on the frozen RTL with its constraints, budgets and grid, the copy's gatesim on its synthesized netlist (a bench power-on fault, `runs/copy-func-1.rst`) and its mutant bar, the top's floorplan and `clk_core` trunk with their checks, and CI on both levels. Review findings C3, W1, W2 and W3 are closed; P1 is built with the limits written in `doc/design_review.rst`; P2 to P5 are open until both levels are routed.
 
-Open, each with its row in `signoff/pending`: the copy's detailed routing beyond its first pass, extraction and the full sign-off of both levels; the die area and aspect ratio, which the frozen RTL at 52% puts at 59,431 um2 (402.5 x 144.7 um core, 2.78:1) against 54,000 um2 and about 2.5:1; the top's global route, where 84% of the fault unit was placed in the west slices so that every compared bit of both copies crosses the channel's west mouth, and only the channel and band carry wires east to west over the copies (`runs/top-tree-1.rst`); the flat `clk_core` insertion, estimated at 389 ps (95th percentile 353 ps) on the trunk against 350 ps, because the far west slices sit five trunk stages from the port; setup on the loop from the copies' responses through the response compare back into their `resp_taken` (-183 ps at the top after its tree), which the frozen RTL closes without a register; the top's grid and IR drop. An upset on the stopped, request accept, response taken or replay rail is detected but stops the block (a persistent fault), because recovery does not resynchronize the front ends; the fault unit's sequencer state, the retry log's arrival-order list and allocation stage, and the W strobes are still single points of failure (`doc/design_review.rst`, P1 and W rows). The retry log's assertions judge the flops before any reset has reached them, so the bench holds `test_mode` for the first five edges at power-on; the RTL's checks would need a reset-seen qualifier to hold from any power-up state (`runs/copy-func-1.rst`).
+Open, each with its row in `signoff/pending`: the copy's detailed routing beyond its first pass, extraction and the full sign-off of both levels; the die area and aspect ratio, which the frozen RTL at 52% puts at 59,431 um2 (402.5 x 144.7 um core, 2.78:1) against 54,000 um2 and about 2.5:1; the top's global route, which keeps 26 overflow after the tree because only the channel and band carry wires east to west over the copies (about 1,070 nets at the channel's west mouth against about 1,180 tracks, `runs/top-grt-1.rst`); the flat `clk_core` insertion, estimated at 389 ps (95th percentile 353 ps) on the trunk against 350 ps, because the far west slices sit five trunk stages from the port; setup on the loop from the copies' responses through the response compare back into their `resp_taken` (-183 ps at the top after its tree), which the frozen RTL closes without a register; the top's grid and IR drop. An upset on the stopped, request accept, response taken or replay rail is detected but stops the block (a persistent fault), because recovery does not resynchronize the front ends; the fault unit's sequencer state, the retry log's arrival-order list and allocation stage, and the W strobes are still single points of failure (`doc/design_review.rst`, P1 and W rows). The retry log's assertions judge the flops before any reset has reached them, so the bench holds `test_mode` for the first five edges at power-on; the RTL's checks would need a reset-seen qualifier to hold from any power-up state (`runs/copy-func-1.rst`). A lane word lost by the PHY raises no lane fault: the lane stays a word behind and later reads return SLVERR, which the bench catches but the block does not recover from by itself (`runs/lanes-1.rst`). The copy's east-west cut (about 2,100 nets across its middle, most of them the command unit's) limits its routing and its output timing (`runs/copy-7.rst`, `runs/copy-9.rst`). CI takes about 37 minutes against the aim of 20.
 
 Four mutants survive the bench at 2ea1ca5, within the bars: one of the three voted copies of the retry log's corrected entry stuck at 1 (masked by the vote, as designed; a point-14 injection into that copy during a replay would show it), the W staging byte rewrite's slot compare stuck at 1 in copy B (two draws of the same place), and bit 369 of copy B's queue entries stuck at 0 in the write-flag term, which no port shows because the front end never sets the partial or scrub flag without the write flag.
