@@ -50,8 +50,23 @@ copy-cts:
 copy-grt:
 	$(COPY_ORFS) grt
 
-$(COPY_RESULTS)/5_2_route.odb: $(COPY_RESULTS)/5_1_grt.odb
-	$(COPY_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/detail_route.tcl RUN_LOG_NAME_STEM=5_2_route
+# The router's database goes through one repair on its own extraction
+# (flow/copy/eco.tcl), and the nets that the repair touched are routed
+# again. A route that stops on pins without access points (DRT-1231) is
+# tried once more with those pins' nets unrouted.
+$(COPY_RESULTS)/5_2_route_base.odb: $(COPY_RESULTS)/5_1_grt.odb
+	$(COPY_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/detail_route.tcl RUN_LOG_NAME_STEM=5_2_route_base \
+	  DDRC_ROUTE_OUT=$@
+
+$(COPY_RESULTS)/5_2_route_eco.odb: $(COPY_RESULTS)/5_2_route_base.odb
+	$(COPY_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/copy/eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco \
+	  DDRC_ECO_IN=5_2_route_base.odb DDRC_ECO_OUT=$@
+
+$(COPY_RESULTS)/5_2_route.odb: $(COPY_RESULTS)/5_2_route_eco.odb
+	$(COPY_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/copy/eco_route.tcl RUN_LOG_NAME_STEM=5_2_route \
+	  DDRC_ECO_IN=$< DDRC_ECO_OUT=$@ || \
+	$(COPY_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/copy/eco_route.tcl RUN_LOG_NAME_STEM=5_2_route_retry \
+	  DDRC_ECO_IN=$< DDRC_ECO_OUT=$@ DDRC_ECO_FAILED_LOG=$(COPY_BUILD)/logs/5_2_route.log
 
 $(COPY_RESULTS)/5_1_grt.odb:
 	$(COPY_ORFS) grt

@@ -155,6 +155,7 @@ Records
 - ``copy-5.rst``: the copy on the frozen RTL to its global route: the pin order from the top's nets, two tree trials that set the clock gates to ICGx2 in SLVT, and the layer reserves that let the global route converge.
 - ``copy-6.rst``: the copy rebuilt on a new machine and routed: the global route's spacing rules on clock nets, which it took off one net at a time, and the detailed routing.
 - ``copy-7.rst``: the copy at 52% utilization, judged at global route: overflow in one column where the command unit's nets cross the copy, an incremental repair that did not end, and why the copy stays at 60%.
+- ``copy-8.rst``: the copy's detailed routing with every pass, to no violation at the 32nd pass, and the repair stage on the routed database.
 - ``copy-9.rst``: the copy's output registers held under their pins, which raised the copy's cut and its global-route overflow, so the hook was not kept.
 - ``top-tree-1.rst``: the hand-built ``clk_core`` trunk of the top in five trials, the move of the clock port under the copies' clock pins, and the insertion and skew it leaves.
 - ``top-trial-1.rst``: the top on the copy's placed abstract: outline, band and channel density, the copies' clock branch, why the global router saw no M7 over the copies, and the horizontal overflow that remains.

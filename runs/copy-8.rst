@@ -1,0 +1,49 @@
+copy-8: the copy's detailed routing to zero
+===========================================
+
+copy-6's global route of the copy (60%, no overflow, ``build/copy/results/5_1_grt.odb`` of commit 33657f4's flow) went through detailed routing with every pass (``flow/detail_route.tcl``, ``DDRC_ROUTE_END_ITER = 64``) at ten threads, on a machine shared with the top's and the copy's other trials. It ended with no violation at the 32nd pass, 2 h 25 min after the router started and 2 h 35 min with pin access and guide reading, at a peak of 24.5 GB::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0198] Complete detail routing.
+    Total wire length = 632444 um.
+    Total number of vias = 958320.
+    [INFO DRT-0267] cpu time = 17:15:53, elapsed time = 02:24:47, memory = 20449.97 (MB), peak = 24487.03 (MB)
+
+.. list-table:: Violations after each pass
+   :header-rows: 1
+
+   * - Pass
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 8
+     - 12
+     - 16 to 31
+     - 32
+   * - Violations
+     - 43,597
+     - 13,270
+     - 11,457
+     - 1,205
+     - 288
+     - 174
+     - 52
+     - 8
+     - 1 (a short on M3)
+     - 0
+
+The first three passes were copy-6's, and copy-6 had stopped in the third. From the fourth pass on, the router works only on the regions with markers, so each pass took a few minutes. Wire length by layer: M2 101,871 um, M3 169,679, M4 189,861, M5 67,020 and M6 104,012.
+
+A first try continued from copy-6's first-pass database instead of starting again. It stopped three minutes into the first pass on pins whose routed nets no longer met their access points::
+
+    [ERROR DRT-1231] Pin u_cmd\/g_store\[13\].stored_tag_q\[4\]_reg/D does not have access point
+
+So a router run on a routed database has to unroute such nets first, which the copy's repair stage now does for the cells that it changes and their abutting neighbours, with one retry on the pins that a failed route names (``flow/copy/eco.tcl``, ``flow/copy/eco_route.tcl``).
+
+.. image:: copy-8.png
+   :width: 600
+
+The routed copy after fill (``runs/copy-8.png``, the flow's final routing picture, scaled down), north edge with its pins at the top.
