@@ -68,7 +68,9 @@ The flow then placed fill, wrote the GDS and its final report on this database (
      - setup -204.3 ps at SS (1,359 of 26,387 endpoints, -76.3 ns), from ``u_frontend/u_wstage/mend_beat[57]_reg`` into a clock gate's enable; output setup -134.2 ps at SS (218 of 1,218 outputs, ``u_datapath/r_data[100]_reg`` to ``resp[124]``), -97.5 ps at TT and -78.2 ps at FF; hold -5.2 ps at FF on 10 scan inputs
    * - electrical
      - 548 pins over the slew limit at SS (worst 0.595 ns against 0.32 ns), 199 at TT and 198 at FF
-   * - drc and the other checks
-     - not in this run
+   * - drc (a run of its own, ``--only drc``)
+     - pass in the 36 of 168 windows that the deck drew, with 32,556 markers in 13 rules that stock blocks break too; the pending row is removed
+   * - the other checks
+     - not in these runs
 
 The repair stage on the same database (extraction by the flow's own rules) inserted 68 buffers on 96 nets for slew, resized 1,080 cells for setup and added 679 hold buffers, and read setup -204.3 ps before and -124.0 ps after (273 endpoints, TNS -18.3 ns), with hold at +15.0 ps; the worst path left is again ``resp[124]``. It changed 1,656 cells and unrouted 8,459 nets. The route of those nets was still in pin access when the session had to land, so the repaired database has neither routing nor sign-off figures yet. The repair found 96 slew violations where sign-off counts 548 pins; that difference was not looked into.
