@@ -2,7 +2,7 @@
 
 Coesite-DDRC is a lockstep DDR5 ECC subchannel controller for an automotive SoC: a 256-bit AXI4 slave with 8-bit IDs and out-of-order reads, a DFI 5.0 interface at 1:4 to the PHY, five byte lanes (four data, one ECC) on their own read clocks, and a duplicated command unit and datapath whose outputs are compared before anything reaches the DRAM. A mismatch blocks the write, precharges the banks, resynchronizes the copies and replays from an ECC-protected retry log. The block is `ddrc` in ASAP7 at 850 MHz with ten SRAM macros, built in two levels: the lockstep copy `ddrc_copy` is hardened once and placed twice (`u_copy_a` at R0, `u_copy_b` mirrored about the compare channel between them).
 
-The design is **not signed off**. This commit holds the specification, the RTL (frozen again after the two-level changes, see below), the testbench, the protocol models, the flows of both levels and their checks. On the frozen RTL the copy level has been rebuilt to a global route without overflow and a first pass of detailed routing (43,597 router violations; the later passes did not fit in the session, `runs/copy-6.rst`). The top has been placed and given its hand-built `clk_core` trunk on an abstract of the copy's tree database, and its global route does not converge (`runs/top-tree-1.rst`). Every item that needs a finished layout stands open in `signoff/pending`. The figures of the earlier flat implementation (run-1, `runs/route-3.rst`) are kept in `runs/` as history; they do not describe what this commit builds.
+The design is **not signed off**. This commit holds the specification, the RTL (frozen again after the two-level changes, see below), the testbench, the protocol models, the flows of both levels and their checks. On the frozen RTL the copy level is routed with no router violation and passes routing, LVS and DRC, while setup, output timing and slew still miss after routing (`runs/copy-8.rst`). The top has been placed and given its hand-built `clk_core` trunk on an abstract of the copy's tree database, and its global route keeps 26 overflow after 30 rounds (`runs/top-grt-1.rst`). Every item that needs a finished layout stands open in `signoff/pending`. The figures of the earlier flat implementation (run-1, `runs/route-3.rst`) are kept in `runs/` as history; they do not describe what this commit builds.
 
 ![Placement of the top with its clk_core trunk (runs/top-tree-1.rst, trial 4): copies A (south) and B (north) as grey blocks around the compare channel, fault unit green, write buffer orange, AXI port yellow, registers purple, DFI outputs cyan, lanes pink, WB (north) and RX (south) macros grey](runs/top-tree-1.png)
 
