@@ -132,6 +132,42 @@ One row per run that reached a stage. Slack is at SS with the sign-off derates a
      - 4 (32.23% usage)
      - -
      - 8,652 after placement (top cells only)
+   * - top-grt-1, flow (``ddrc`` on the copy's tree abstract)
+     - dc15131
+     - global route (5_1) after the trunk tree, 30 rounds
+     - -146.1 (after the tree)
+     - -8.0
+     - -
+     - 26 (34.7% usage)
+     - -
+     - -
+   * - copy-7 (``ddrc_copy`` at 52%)
+     - 5aa86b9
+     - global route (5_1), stopped in the incremental repair
+     - -39.4 (after the tree)
+     - -1.02
+     - -
+     - 86 (50.1% usage)
+     - -
+     - 9,603 at placement
+   * - copy-8 (``ddrc_copy``, copy-6's global route)
+     - 5276709
+     - routed GDS, all passes of detailed routing; sign-off extraction
+     - -204.3
+     - -76.3
+     - -5.2 (FF)
+     - 0
+     - 0 router violations; drc passes in 36 of 168 windows
+     - 11,090
+   * - copy-9 (``ddrc_copy``, output registers under their pins)
+     - 5aa86b9
+     - global route (5_1), stopped after round 10
+     - -18.7 (after the tree)
+     - -0.49
+     - -
+     - 760 overflowed gcells at round 10
+     - -
+     - -
 
 ``runs/signoff.csv`` is written by ``signoff run --record`` and holds the figures of the full sign-off run of run-1.
 
