@@ -66,7 +66,7 @@ Figures come from the run and commit named in each row. Targets are the customer
 | Flat `clk_core` insertion / skew | 350 / 80 ps | estimated at placement on the trunk: 389 ps latest (95th percentile 353 ps) and 79 ps; top registers 324 to 389 ps, copy pins 102 ps, copy registers 310 to 354 ps | top-tree-1, trial 4, 450bf74 |
 | Everything that needs a routed layout (setup and hold extracted, DRC, LVS, IR, electrical, clocks, Gray report, scan through the routed chains, views) | | not run on two levels | |
 
-Closed: the two-level RTL changes above with their bench runs, the rtl check's failing registers (flop names of mapped arrays, `runs/rtl-1.rst`), the copy level's flow through global routing on the frozen RTL with its constraints, budgets and grid, the copy's gatesim on its synthesized netlist (a bench power-on fault, `runs/copy-func-1.rst`) and its mutant bar, the top's floorplan and `clk_core` trunk with their checks, and CI on both levels. Review findings C3, W1, W2 and W3 are closed; P1 is built with the limits written in `doc/design_review.rst`; P2 to P5 are open until both levels are routed.
+Closed: the two-level RTL changes above with their bench runs, the rtl check's failing registers (flop names of mapped arrays, `runs/rtl-1.rst`), the copy level's flow through detailed routing on the frozen RTL with its constraints, budgets and grid (no router violation; routing, LVS and DRC pass, `runs/copy-8.rst`), the lane run's sweep, skew and fill on the RTL (`runs/lanes-1.rst`), the copy's gatesim on its synthesized netlist (a bench power-on fault, `runs/copy-func-1.rst`) and its mutant bar, the top's floorplan and `clk_core` trunk with their checks, and CI on both levels. Review findings C3, W1, W2 and W3 are closed; P1 is built with the limits written in `doc/design_review.rst`; P2 to P5 are open until both levels are routed.
 
 Open, each with its row in `signoff/pending`: the copy's setup, output and slew misses after routing (the repair stage on the routed database is written and has repaired, but its route had not ended), its full sign-off, and the top's routing and sign-off; the die area and aspect ratio, which the frozen RTL at 52% puts at 59,431 um2 (402.5 x 144.7 um core, 2.78:1) against 54,000 um2 and about 2.5:1; the top's global route, which keeps 26 overflow after the tree because only the channel and band carry wires east to west over the copies (about 1,070 nets at the channel's west mouth against about 1,180 tracks, `runs/top-grt-1.rst`); the flat `clk_core` insertion, estimated at 389 ps (95th percentile 353 ps) on the trunk against 350 ps, because the far west slices sit five trunk stages from the port; setup on the loop from the copies' responses through the response compare back into their `resp_taken` (-183 ps at the top after its tree), which the frozen RTL closes without a register; the top's grid and IR drop. An upset on the stopped, request accept, response taken or replay rail is detected but stops the block (a persistent fault), because recovery does not resynchronize the front ends; the fault unit's sequencer state, the retry log's arrival-order list and allocation stage, and the W strobes are still single points of failure (`doc/design_review.rst`, P1 and W rows). The retry log's assertions judge the flops before any reset has reached them, so the bench holds `test_mode` for the first five edges at power-on; the RTL's checks would need a reset-seen qualifier to hold from any power-up state (`runs/copy-func-1.rst`). A lane word lost by the PHY raises no lane fault: the lane stays a word behind and later reads return SLVERR, which the bench catches but the block does not recover from by itself (`runs/lanes-1.rst`). The copy's east-west cut (about 2,100 nets across its middle, most of them the command unit's) limits its routing and its output timing (`runs/copy-7.rst`, `runs/copy-9.rst`). CI takes about 37 minutes against the aim of 20.
 
