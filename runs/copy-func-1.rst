@@ -132,11 +132,10 @@ The top's bench
 
 The copy is tested where it stands, so the new tests run in the top's bench as well. CI's ``signoff run signoff/ddrc.toml --only lock,design,bench`` at e3f95bc::
 
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     PASS  design       14 of 14 items passed, 5 s
     PASS  bench        19 of 19 items passed, 702 s
 
-The eleven runs took 35.7 s of simulation together, on a machine busy with three other jobs. The backpressure run grew from 22 to 29 us of simulated time, and every other run kept its own (ecc 39 us, ordering 27 us). ``lock`` is not applicable in a work tree without ``../shared/lock``, and both locked limits files were compared by hand and are equal.
+The eleven runs took 35.7 s of simulation together, on a machine busy with three other jobs. The backpressure run grew from 22 to 29 us of simulated time, and every other run kept its own (ecc 39 us, ordering 27 us). ``lock`` was not applicable in that work tree, which has no lock folder beside it, so it compared nothing; both locked limits files were compared by hand and are equal.
 
 The top's mutants at e46420d are as before the new tests, 28 of 30 over all modules and 18 of 20 in control logic, with the same survivors (a voted copy of the retry log's corrected entry, the W staging's mend slot compare in copy B, twice, and the write-flag term of copy B's queue).
 
