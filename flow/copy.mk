@@ -50,26 +50,27 @@ copy-cts:
 copy-grt:
 	$(COPY_ORFS) grt
 
-# The router's database goes through one repair on its own extraction
-# (flow/copy/eco.tcl), and the nets that the repair touched are routed
-# again. A route that stops on pins without access points (DRT-1231) is
-# tried once more with those pins' nets unrouted.
-$(COPY_RESULTS)/5_2_route_base.odb: $(COPY_RESULTS)/5_1_grt.odb
-	$(COPY_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/detail_route.tcl RUN_LOG_NAME_STEM=5_2_route_base \
-	  DDRC_ROUTE_OUT=$@
-
-$(COPY_RESULTS)/5_2_route_eco.odb: $(COPY_RESULTS)/5_2_route_base.odb
-	$(COPY_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/copy/eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco \
-	  DDRC_ECO_IN=5_2_route_base.odb DDRC_ECO_OUT=$@
-
-$(COPY_RESULTS)/5_2_route.odb: $(COPY_RESULTS)/5_2_route_eco.odb
-	$(COPY_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/copy/eco_route.tcl RUN_LOG_NAME_STEM=5_2_route \
-	  DDRC_ECO_IN=$< DDRC_ECO_OUT=$@ || \
-	$(COPY_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/copy/eco_route.tcl RUN_LOG_NAME_STEM=5_2_route_retry \
-	  DDRC_ECO_IN=$< DDRC_ECO_OUT=$@ DDRC_ECO_FAILED_LOG=$(COPY_BUILD)/logs/5_2_route.log
+$(COPY_RESULTS)/5_2_route.odb: $(COPY_RESULTS)/5_1_grt.odb
+	$(COPY_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/detail_route.tcl RUN_LOG_NAME_STEM=5_2_route
 
 $(COPY_RESULTS)/5_1_grt.odb:
 	$(COPY_ORFS) grt
+
+# REPAIR ON THE ROUTED DATABASE
+# Not in the chain to the GDS: its route of copy-8 reported a million
+# markers in its first pass (runs/copy-8.rst). It writes into its own folder.
+COPY_ECO_DIR ?= $(COPY_BUILD)/eco
+.PHONY: copy-eco
+copy-eco: $(COPY_RESULTS)/5_2_route.odb
+	mkdir -p $(COPY_ECO_DIR)/results
+	cp $(COPY_RESULTS)/5_2_route.odb $(COPY_ECO_DIR)/results/5_2_route_base.odb
+	cp $(COPY_RESULTS)/4_cts.sdc $(COPY_ECO_DIR)/results/
+	$(COPY_ORFS) run RESULTS_DIR=$(COPY_ECO_DIR)/results LOG_DIR=$(COPY_ECO_DIR) REPORTS_DIR=$(COPY_ECO_DIR) \
+	  RUN_SCRIPT=$(CURDIR)/flow/copy/eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco \
+	  DDRC_ECO_IN=5_2_route_base.odb DDRC_ECO_OUT=$(COPY_ECO_DIR)/results/5_2_route_eco.odb
+	$(COPY_ORFS) run RESULTS_DIR=$(COPY_ECO_DIR)/results LOG_DIR=$(COPY_ECO_DIR) REPORTS_DIR=$(COPY_ECO_DIR) \
+	  RUN_SCRIPT=$(CURDIR)/flow/copy/eco_route.tcl RUN_LOG_NAME_STEM=5_2_route \
+	  DDRC_ECO_IN=$(COPY_ECO_DIR)/results/5_2_route_eco.odb DDRC_ECO_OUT=$(COPY_ECO_DIR)/results/5_2_route.odb
 
 copy-route: copy-grt $(COPY_RESULTS)/5_2_route.odb
 	$(COPY_ORFS) route

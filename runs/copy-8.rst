@@ -41,7 +41,7 @@ A first try continued from copy-6's first-pass database instead of starting agai
 
     [ERROR DRT-1231] Pin u_cmd\/g_store\[13\].stored_tag_q\[4\]_reg/D does not have access point
 
-So a router run on a routed database has to unroute such nets first, which the copy's repair stage now does for the cells that it changes and their abutting neighbours, with one retry on the pins that a failed route names (``flow/copy/eco.tcl``, ``flow/copy/eco_route.tcl``).
+So a router run on a routed database has to unroute such nets first, which the copy's repair stage does for the cells that it changes and their abutting neighbours, with a retry on the pins that a failed route names (``flow/copy/eco.tcl``, ``flow/copy/eco_route.tcl``).
 
 .. image:: copy-8.png
    :width: 600
@@ -73,4 +73,8 @@ The flow then placed fill, wrote the GDS and its final report on this database (
    * - the other checks
      - not in these runs
 
-The repair stage on the same database (extraction by the flow's own rules) inserted 68 buffers on 96 nets for slew, resized 1,080 cells for setup and added 679 hold buffers, and read setup -204.3 ps before and -124.0 ps after (273 endpoints, TNS -18.3 ns), with hold at +15.0 ps; the worst path left is again ``resp[124]``. It changed 1,656 cells and unrouted 8,459 nets. The route of those nets was still in pin access when the session had to land, so the repaired database has neither routing nor sign-off figures yet. The repair found 96 slew violations where sign-off counts 548 pins; that difference was not looked into.
+The repair stage on the same database (extraction by the flow's own rules) inserted 68 buffers on 96 nets for slew, resized 1,080 cells for setup and added 679 hold buffers, and read setup -204.3 ps before and -124.0 ps after (273 endpoints, TNS -18.3 ns), with hold at +15.0 ps; the worst path left is again ``resp[124]``. It changed 1,656 cells and unrouted 8,459 nets. The route of those nets (``flow/copy/eco_route.tcl`` at six threads) then reported over a million markers at 30% of its first pass, where the full route had reported 10,061::
+
+    Completing 30% with 1088446 violations.
+
+The cause was not found before the session had to land, and the route was stopped there. The repair stage is therefore kept out of the chain to the GDS and runs only as ``make copy-eco``, into a folder of its own. The repair found 96 slew violations where sign-off counts 548 pins; that difference was not looked into.

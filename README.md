@@ -59,7 +59,7 @@ Figures come from the run and commit named in each row. Targets are the customer
 | Copy: mutants | 26 of 30, 14 of 20 caught | 27 of 30, 17 of 20 | `signoff --only mutants` on the copy, e3f95bc (`runs/copy-func-1.rst`) |
 | Copy: gatesim, synthesized netlist | every start passes | 10 of 10 runs from seeds 1 to 3 and all ones; the routed netlist not yet | copy-func-1, e3f95bc |
 | Copy: rtl check | proved | 12,809 of 12,809 registers and 1,232 outputs on the synthesized netlist; the routed netlist not yet | copy-func-1 |
-| Copy: sign-off | SIGNOFF PASS | not signed off. On the routed copy without repair after routing: placement, structure, routing, lvs, drc (36 of 168 windows drawn) and parasitics pass; setup -204.3 ps at SS (1,359 endpoints), output setup -134.2 ps at SS (resp), hold -5.2 ps at FF (10 scan inputs), 548 slew pins at SS; gatesim on the routed netlist and the full run still to come. The repair stage reads -124.0 ps and +15.0 ps hold on its own extraction; its route had not ended | copy-8, 5276709 |
+| Copy: sign-off | SIGNOFF PASS | not signed off. On the routed copy without repair after routing: placement, structure, routing, lvs, drc (36 of 168 windows drawn) and parasitics pass; setup -204.3 ps at SS (1,359 endpoints), output setup -134.2 ps at SS (resp), hold -5.2 ps at FF (10 scan inputs), 548 slew pins at SS; gatesim on the routed netlist and the full run still to come. The repair stage reads -124.0 ps and +15.0 ps hold on its own extraction, but its route of the changed nets reported over a million markers, so it is not in the flow | copy-8, 5276709 |
 | Top: die area | <= 54,000 um2 | 59,431 um2 at 52% on the frozen RTL (core 402.5 x 144.7 um) | CI flow, 2ea1ca5; floorplan check on top-tree-1 |
 | Top: band / channel density after placement | <= 60% | 37.4% / 45.7% | top-trial-1 |
 | Top: global routing overflow | 0 | 26 after 30 rounds (M4 12, M6 13, M7 1; 34.7% usage) in the flow after the trunk tree, on the copy's tree abstract; 4 in a scratch route of the placement without the tree | top-grt-1 (`runs/top-grt-1.rst`), dc15131 |
@@ -68,6 +68,6 @@ Figures come from the run and commit named in each row. Targets are the customer
 
 Closed: the two-level RTL changes above with their bench runs, the rtl check's failing registers (flop names of mapped arrays, `runs/rtl-1.rst`), the copy level's flow through detailed routing on the frozen RTL with its constraints, budgets and grid (no router violation; routing, LVS and DRC pass, `runs/copy-8.rst`), the lane run's sweep, skew and fill on the RTL (`runs/lanes-1.rst`), the copy's gatesim on its synthesized netlist (a bench power-on fault, `runs/copy-func-1.rst`) and its mutant bar, the top's floorplan and `clk_core` trunk with their checks, and CI on both levels. Review findings C3, W1, W2 and W3 are closed; P1 is built with the limits written in `doc/design_review.rst`; P2 to P5 are open until both levels are routed.
 
-Open, each with its row in `signoff/pending`: the copy's setup, output and slew misses after routing (the repair stage on the routed database is written and has repaired, but its route had not ended), its full sign-off, and the top's routing and sign-off; the die area and aspect ratio, which the frozen RTL at 52% puts at 59,431 um2 (402.5 x 144.7 um core, 2.78:1) against 54,000 um2 and about 2.5:1; the top's global route, which keeps 26 overflow after the tree because only the channel and band carry wires east to west over the copies (about 1,070 nets at the channel's west mouth against about 1,180 tracks, `runs/top-grt-1.rst`); the flat `clk_core` insertion, estimated at 389 ps (95th percentile 353 ps) on the trunk against 350 ps, because the far west slices sit five trunk stages from the port; setup on the loop from the copies' responses through the response compare back into their `resp_taken` (-183 ps at the top after its tree), which the frozen RTL closes without a register; the top's grid and IR drop. An upset on the stopped, request accept, response taken or replay rail is detected but stops the block (a persistent fault), because recovery does not resynchronize the front ends; the fault unit's sequencer state, the retry log's arrival-order list and allocation stage, and the W strobes are still single points of failure (`doc/design_review.rst`, P1 and W rows). The retry log's assertions judge the flops before any reset has reached them, so the bench holds `test_mode` for the first five edges at power-on; the RTL's checks would need a reset-seen qualifier to hold from any power-up state (`runs/copy-func-1.rst`). A lane word lost by the PHY raises no lane fault: the lane stays a word behind and later reads return SLVERR, which the bench catches but the block does not recover from by itself (`runs/lanes-1.rst`). The copy's east-west cut (about 2,100 nets across its middle, most of them the command unit's) limits its routing and its output timing (`runs/copy-7.rst`, `runs/copy-9.rst`). CI takes about 37 minutes against the aim of 20.
+Open, each with its row in `signoff/pending`: the copy's setup, output and slew misses after routing (the repair stage on the routed database repairs to -124 ps, but its route of the changed nets broke down, `runs/copy-8.rst`), its full sign-off, and the top's routing and sign-off; the die area and aspect ratio, which the frozen RTL at 52% puts at 59,431 um2 (402.5 x 144.7 um core, 2.78:1) against 54,000 um2 and about 2.5:1; the top's global route, which keeps 26 overflow after the tree because only the channel and band carry wires east to west over the copies (about 1,070 nets at the channel's west mouth against about 1,180 tracks, `runs/top-grt-1.rst`); the flat `clk_core` insertion, estimated at 389 ps (95th percentile 353 ps) on the trunk against 350 ps, because the far west slices sit five trunk stages from the port; setup on the loop from the copies' responses through the response compare back into their `resp_taken` (-183 ps at the top after its tree), which the frozen RTL closes without a register; the top's grid and IR drop. An upset on the stopped, request accept, response taken or replay rail is detected but stops the block (a persistent fault), because recovery does not resynchronize the front ends; the fault unit's sequencer state, the retry log's arrival-order list and allocation stage, and the W strobes are still single points of failure (`doc/design_review.rst`, P1 and W rows). The retry log's assertions judge the flops before any reset has reached them, so the bench holds `test_mode` for the first five edges at power-on; the RTL's checks would need a reset-seen qualifier to hold from any power-up state (`runs/copy-func-1.rst`). A lane word lost by the PHY raises no lane fault: the lane stays a word behind and later reads return SLVERR, which the bench catches but the block does not recover from by itself (`runs/lanes-1.rst`). The copy's east-west cut (about 2,100 nets across its middle, most of them the command unit's) limits its routing and its output timing (`runs/copy-7.rst`, `runs/copy-9.rst`). CI takes about 37 minutes against the aim of 20.
 
 Four mutants survive the bench at 2ea1ca5, within the bars: one of the three voted copies of the retry log's corrected entry stuck at 1 (masked by the vote, as designed; a point-14 injection into that copy during a replay would show it), the W staging byte rewrite's slot compare stuck at 1 in copy B (two draws of the same place), and bit 369 of copy B's queue entries stuck at 0 in the write-flag term, which no port shows because the front end never sets the partial or scrub flag without the write flag.
