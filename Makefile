@@ -24,24 +24,30 @@ bench:
 
 # CI
 # The copy through global placement, its placed abstract, and the top on that
-# abstract through global placement; the early checks and the floorplan
-# checks of both levels.
+# abstract through placement; the early checks and the floorplan checks of
+# both levels.
 CI_COPY_VIEWS := $(CURDIR)/build/copy/abstract
 
 SIGNOFF_EARLY_ARGS ?=
 early: global_place
 	signoff run $(SIGNOFF_CFG) --early $(FLOW_RESULTS)/3_3_place_gp.odb $(SIGNOFF_EARLY_ARGS) --out $(OUT)/early
 
-ci-top: copy-abstract
-	$(MAKE) --no-print-directory early check_floorplan DDRC_COPY_VIEWS=$(CI_COPY_VIEWS) \
+# The top's early check and floorplan check read finished databases only, so
+# they run side by side once the top is placed. The top's floorplan check
+# needs the legalized placement: on a global placement its macro keep-out
+# item fails (1,642 cells inside the halos of the top8 trial).
+ci-top:
+	$(MAKE) --no-print-directory -j1 place DDRC_COPY_VIEWS=$(CI_COPY_VIEWS)
+	$(MAKE) --no-print-directory -j2 -o place -o global_place early check_floorplan DDRC_COPY_VIEWS=$(CI_COPY_VIEWS) \
 	  SIGNOFF_EARLY_ARGS="-D copy_views=$(CI_COPY_VIEWS)"
 
-# The flow steps share build folders, so they run in order, beside the bench,
-# and without the parallel jobs that the flow's own make does not allow.
+# Each level's flow steps share its build folder, so a level's steps run in
+# order; the two levels and the bench run side by side. The top starts once
+# the copy's abstract is written from its first global placement.
 ci-flow:
-	$(MAKE) --no-print-directory -j1 copy-ci
-	$(MAKE) --no-print-directory -j1 copy-check-floorplan
-	$(MAKE) --no-print-directory -j1 ci-top
+	$(MAKE) --no-print-directory -j1 copy-abstract COPY_ABSTRACT_STAGE=3_1_place_gp_skip_io \
+	  COPY_ABSTRACT_DB=$(COPY_RESULTS)/3_1_place_gp_skip_io.odb
+	$(MAKE) --no-print-directory -j2 copy-ci ci-top
 
 ci:
 	$(MAKE) --no-print-directory -j2 bench ci-flow

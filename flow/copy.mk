@@ -57,9 +57,12 @@ $(COPY_RESULTS)/5_1_grt.odb:
 	$(COPY_ORFS) grt
 
 # REPAIR ON THE ROUTED DATABASE
-# Not in the chain to the GDS: its route of copy-8 reported a million
-# markers in its first pass (runs/copy-8.rst). It writes into its own folder.
+# Not in the chain to the GDS: its route of only the changed nets on copy-8
+# reported a million markers in its first pass (runs/copy-8.rst,
+# runs/copy-10.rst), so by default every net is routed again from its guides
+# (COPY_ECO_REROUTE_ALL). It writes into its own folder.
 COPY_ECO_DIR ?= $(COPY_BUILD)/eco
+COPY_ECO_REROUTE_ALL ?= 1
 .PHONY: copy-eco
 copy-eco: $(COPY_RESULTS)/5_2_route.odb
 	mkdir -p $(COPY_ECO_DIR)/results
@@ -70,7 +73,7 @@ copy-eco: $(COPY_RESULTS)/5_2_route.odb
 	  DDRC_ECO_IN=5_2_route_base.odb DDRC_ECO_OUT=$(COPY_ECO_DIR)/results/5_2_route_eco.odb
 	$(COPY_ORFS) run RESULTS_DIR=$(COPY_ECO_DIR)/results LOG_DIR=$(COPY_ECO_DIR) REPORTS_DIR=$(COPY_ECO_DIR) \
 	  RUN_SCRIPT=$(CURDIR)/flow/copy/eco_route.tcl RUN_LOG_NAME_STEM=5_2_route \
-	  DDRC_ECO_IN=$(COPY_ECO_DIR)/results/5_2_route_eco.odb DDRC_ECO_OUT=$(COPY_ECO_DIR)/results/5_2_route.odb
+	  DDRC_ECO_REROUTE_ALL=$(COPY_ECO_REROUTE_ALL) DDRC_ECO_IN=$(COPY_ECO_DIR)/results/5_2_route_eco.odb DDRC_ECO_OUT=$(COPY_ECO_DIR)/results/5_2_route.odb
 
 copy-route: copy-grt $(COPY_RESULTS)/5_2_route.odb
 	$(COPY_ORFS) route
@@ -82,14 +85,28 @@ copy-early: copy-place
 	signoff run $(COPY_CONFIG) --early $(COPY_RESULTS)/3_place.odb --out $(COPY_OUT).early
 
 # Floorplan and scan targets of the copy, on its legalized placement.
+define copy_check_floorplan
+DDRC_PLACED=$(1) DDRC_LEVEL=copy DDRC_FLOW_CONFIG=flow/copy/config.mk \
+  openroad -exit -no_init -no_splash -threads 4 scripts/check_floorplan.tcl
+endef
 .PHONY: copy-check-floorplan
 copy-check-floorplan: copy-place
-	DDRC_PLACED=$(COPY_RESULTS)/3_place.odb DDRC_LEVEL=copy DDRC_FLOW_CONFIG=flow/copy/config.mk \
-	  openroad -exit -no_init -no_splash -threads 4 scripts/check_floorplan.tcl
+	$(call copy_check_floorplan,$(COPY_RESULTS)/3_place.odb)
 
-# CI runs the copy through global placement and the early check on it.
+# CI runs the copy through global placement, then the early check and the
+# floorplan check on that placement side by side. The copy's floorplan
+# check has no item that needs legal sites (it passed on copy-6's global
+# placement as on its legalized one), so CI leaves out the copy's
+# legalization.
+.PHONY: copy-ci copy-ci-checks copy-ci-early copy-ci-floorplan
 copy-ci: copy-global-place
+	$(MAKE) --no-print-directory -j2 copy-ci-early copy-ci-floorplan
+
+copy-ci-early:
 	signoff run $(COPY_CONFIG) --early $(COPY_RESULTS)/3_3_place_gp.odb --out $(COPY_OUT).early
+
+copy-ci-floorplan:
+	$(call copy_check_floorplan,$(COPY_RESULTS)/3_3_place_gp.odb)
 
 copy-signoff: copy-final
 	signoff run $(COPY_CONFIG) -j $(COPY_SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(COPY_OUT)
@@ -151,17 +168,23 @@ copy-views: copy-final
 
 # PLACED ABSTRACT
 # LEF and Liberty of the globally placed copy, on placement estimates, so
-# that the top can be floorplanned and placed before the copy is routed (CI).
+# that the top can be floorplanned and placed before the copy is routed.
+# CI writes it from the copy's first global placement (the stage that places
+# the cells before its pins are fixed, 3_1_place_gp_skip_io), so that the
+# top's steps run beside the rest of the copy's placement; its outline and
+# pins are the floorplan's either way.
 COPY_ABSTRACT_DIR  ?= build/copy/abstract
 COPY_ABSTRACT_WORK ?= build/copy/abstract_work
 COPY_ABSTRACT_DB   ?= $(COPY_RESULTS)/3_3_place_gp.odb
+COPY_ABSTRACT_STAGE ?= 3_3_place_gp
 
 define copy_abstract_session
 DDRC_CORNER=$(1) DDRC_LIBS="$$(cat $(COPY_ABSTRACT_WORK)/$(1).libs)" DDRC_DB=$(COPY_ABSTRACT_DB) DDRC_SDC=$(COPY_ABSTRACT_WORK)/ddrc_copy_func_model.sdc DDRC_SPEF_DIR= DDRC_UNROUTED=1 DDRC_PLATFORM=$(FLOW_HOME)/platforms/asap7 DDRC_VIEWS=$(COPY_ABSTRACT_DIR) DDRC_SOURCES=$(COPY_ABSTRACT_WORK)/sources.$(1) openroad -exit -no_init -no_splash -threads $(FLOW_CORES) flow/copy/views.tcl > $(COPY_ABSTRACT_WORK)/$(1).log 2>&1
 endef
 
 .PHONY: copy-abstract
-copy-abstract: copy-global-place
+copy-abstract:
+	$(COPY_ORFS) $(COPY_ABSTRACT_STAGE)
 	rm -rf $(COPY_ABSTRACT_DIR) $(COPY_ABSTRACT_WORK)
 	mkdir -p $(COPY_ABSTRACT_DIR) $(COPY_ABSTRACT_WORK)
 	sed '/^set_driving_cell/d' constraints/ddrc_copy_func.sdc > $(COPY_ABSTRACT_WORK)/ddrc_copy_func_model.sdc

@@ -25,9 +25,18 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
+# Every violating endpoint is worked on, not the flow's first fifth. Hold is
+# repaired to 5 ps, the margin that flat timing of both levels needs inside
+# the copy: the inserted buffers' nets have no extracted parasitics, and at
+# the flow's 15 ps the repair of copy-8 kept inserting buffers on an endpoint
+# that its estimates could no longer move (657 buffers at +7.1 ps).
+set ::env(TNS_END_PERCENT) 100
+set ::env(HOLD_SLACK_MARGIN) 5
 repair_design_helper
 repair_timing_helper -setup
 repair_timing_helper -hold -max_buffer_percent 2
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 
 # LEGALIZATION
 set changed {}
