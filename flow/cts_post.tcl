@@ -4,8 +4,8 @@ set block [ord::get_db_block]
 source $::env(DDRC_FLOW)/lane_trees.tcl
 
 # MACRO CLOCK PINS
-# Each macro clock pin joins the leaf net of its old net's tree whose driver
-# stands nearest to the pin. A net that drives only clock gates is no leaf:
+# Each macro's clock buffer joins the leaf net of its old net's tree whose
+# driver stands nearest to it. A net that drives only clock gates is no leaf:
 # on the trunk it is a gate tap, about 250 ps ahead of the registers.
 proc ddrc_tree_leaves {net} {
   set leaves {}
@@ -21,7 +21,10 @@ proc ddrc_tree_leaves {net} {
       }
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
-      if { [string match BUF* $master] } {
+      if { [string match macro_clock_* [$inst getName]] } {
+        # Another macro's clock buffer: its net is no leaf of the tree.
+        continue
+      } elseif { [string match BUF* $master] } {
         lappend buffers $inst
       } elseif { ![string match ICG* $master] } {
         incr sinks
@@ -40,16 +43,29 @@ proc ddrc_tree_leaves {net} {
   return $leaves
 }
 
+# Each macro gets one clock buffer (DDRC_MACRO_CLOCK_BUFFER) beside its clock
+# pins, which drives both of them. Joined straight to a leaf, a macro's two
+# pins (25 fF each) sat at the end of that leaf's longest wire: on the first
+# top with the routed copy's views, 194 ps of wire and 441 ps of slew at
+# u_wbuf/u_ram_l3's wclk at FF, so the macro was clocked about 200 ps after
+# its data's register and hold missed by 169 ps (runs/top-route-1.rst).
+set macro_buffer [[ord::get_db] findMaster $::env(DDRC_MACRO_CLOCK_BUFFER)]
+set macro_buffers 0
 foreach inst [$block getInsts] {
   if { ![[$inst getMaster] isBlock] } {
     continue
   }
+  # Pins that share one source share one buffer.
+  set by_source [dict create]
   foreach pin {wclk rclk} {
     set property [odb::dbStringProperty_find $inst ddrc_clock_$pin]
     if { $property eq "NULL" } {
       continue
     }
-    set source [$property getValue]
+    dict lappend by_source [$property getValue] $pin
+    odb::dbProperty_destroy $property
+  }
+  dict for {source pins} $by_source {
     set root NULL
     if { [lindex $source 0] eq "port" } {
       set bterm [$block findBTerm [lindex $source 1]]
@@ -63,12 +79,30 @@ foreach inst [$block getInsts] {
       }
     }
     if { $root eq "NULL" } {
-      utl::error FLW 951 "Clock source $source of [$inst getName]/$pin has no net"
+      utl::error FLW 951 "Clock source $source of [$inst getName]/$pins has no net"
     }
-    set iterm [$inst findITerm $pin]
-    set pin_box [$iterm getBBox]
+    # The buffer stands just outside the macro, level with its first pin,
+    # on the side where the pin lies; legalization moves it to a free site.
+    set macro_box [$inst getBBox]
+    set pin_box [[$inst findITerm [lindex $pins 0]] getBBox]
     set pin_x [$pin_box xCenter]
     set pin_y [$pin_box yCenter]
+    set gap [expr { 2 * [$block getDbUnitsPerMicron] }]
+    if { $pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x } {
+      set x [expr { [$macro_box xMin] - $gap - [$macro_buffer getWidth] }]
+    } else {
+      set x [expr { [$macro_box xMax] + $gap }]
+    }
+    set name "macro_clock_[incr macro_buffers]"
+    set buffer [odb::dbInst_create $block $macro_buffer $name]
+    $buffer setLocation $x $pin_y
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    [$buffer findITerm Y] connect $output
+    foreach pin $pins {
+      [$inst findITerm $pin] connect $output
+    }
     set best $root
     set best_distance ""
     foreach leaf [ddrc_tree_leaves $root] {
@@ -81,17 +115,17 @@ foreach inst [$block getInsts] {
       if { $driver eq "" } {
         continue
       }
-      lassign [$driver getLocation] x y
-      set distance [expr { abs($x - $pin_x) + abs($y - $pin_y) }]
+      lassign [$driver getLocation] dx dy
+      set distance [expr { abs($dx - $x) + abs($dy - $pin_y) }]
       if { $best_distance eq "" || $distance < $best_distance } {
         set best $leaf
         set best_distance $distance
       }
     }
-    $iterm connect $best
-    odb::dbProperty_destroy $property
+    [$buffer findITerm A] connect $best
   }
 }
+utl::info FLW 986 "Macro clock buffers: $macro_buffers"
 
 # TRUNK TAPS
 # The taps of the clock trunk reach their registers through trees of
