@@ -42,11 +42,10 @@ ci-top:
 	  SIGNOFF_EARLY_ARGS="-D copy_views=$(CI_COPY_VIEWS)"
 
 # Each level's flow steps share its build folder, so a level's steps run in
-# order; the two levels and the bench run side by side. The top starts once
-# the copy's abstract is written from its first global placement.
+# order; the bench runs beside them. Once the copy's abstract is written from
+# its global placement, the copy's checks run beside the top's steps.
 ci-flow:
-	$(MAKE) --no-print-directory -j1 copy-abstract COPY_ABSTRACT_STAGE=3_1_place_gp_skip_io \
-	  COPY_ABSTRACT_DB=$(COPY_RESULTS)/3_1_place_gp_skip_io.odb
+	$(MAKE) --no-print-directory -j1 copy-abstract
 	$(MAKE) --no-print-directory -j2 copy-ci ci-top
 
 ci:

@@ -168,23 +168,22 @@ copy-views: copy-final
 
 # PLACED ABSTRACT
 # LEF and Liberty of the globally placed copy, on placement estimates, so
-# that the top can be floorplanned and placed before the copy is routed.
-# CI writes it from the copy's first global placement (the stage that places
-# the cells before its pins are fixed, 3_1_place_gp_skip_io), so that the
-# top's steps run beside the rest of the copy's placement; its outline and
-# pins are the floorplan's either way.
+# that the top can be floorplanned and placed before the copy is routed (CI).
+# An abstract of the copy's first global placement (3_1_place_gp_skip_io),
+# which would let the top start 8 minutes earlier, stopped the top's global
+# placement in its timing-driven repair (RSZ-2008, wire step options empty,
+# at an input buffer), so the top reads the abstract of the copy's full
+# global placement.
 COPY_ABSTRACT_DIR  ?= build/copy/abstract
 COPY_ABSTRACT_WORK ?= build/copy/abstract_work
 COPY_ABSTRACT_DB   ?= $(COPY_RESULTS)/3_3_place_gp.odb
-COPY_ABSTRACT_STAGE ?= 3_3_place_gp
 
 define copy_abstract_session
 DDRC_CORNER=$(1) DDRC_LIBS="$$(cat $(COPY_ABSTRACT_WORK)/$(1).libs)" DDRC_DB=$(COPY_ABSTRACT_DB) DDRC_SDC=$(COPY_ABSTRACT_WORK)/ddrc_copy_func_model.sdc DDRC_SPEF_DIR= DDRC_UNROUTED=1 DDRC_PLATFORM=$(FLOW_HOME)/platforms/asap7 DDRC_VIEWS=$(COPY_ABSTRACT_DIR) DDRC_SOURCES=$(COPY_ABSTRACT_WORK)/sources.$(1) openroad -exit -no_init -no_splash -threads $(FLOW_CORES) flow/copy/views.tcl > $(COPY_ABSTRACT_WORK)/$(1).log 2>&1
 endef
 
 .PHONY: copy-abstract
-copy-abstract:
-	$(COPY_ORFS) $(COPY_ABSTRACT_STAGE)
+copy-abstract: copy-global-place
 	rm -rf $(COPY_ABSTRACT_DIR) $(COPY_ABSTRACT_WORK)
 	mkdir -p $(COPY_ABSTRACT_DIR) $(COPY_ABSTRACT_WORK)
 	sed '/^set_driving_cell/d' constraints/ddrc_copy_func.sdc > $(COPY_ABSTRACT_WORK)/ddrc_copy_func_model.sdc
