@@ -128,6 +128,7 @@ export DDRC_TRUNK_TARGET         = 325
 export DDRC_TRUNK_DELAY          = BUFx4_ASAP7_75t_SL
 # One buffer beside each register file's clock pins (flow/cts_post.tcl).
 export DDRC_MACRO_CLOCK_BUFFER   = BUFx12f_ASAP7_75t_SL
+export DDRC_MACRO_CLOCK_UP       = 1
 export DDRC_TRUNK_STEP           = 22
 export DDRC_TRUNK_ROUNDS         = 3
 export HOLD_SLACK_MARGIN       = 15

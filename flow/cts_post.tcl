@@ -122,7 +122,27 @@ foreach inst [$block getInsts] {
         set best_distance $distance
       }
     }
-    [$buffer findITerm A] connect $best
+    # DDRC_MACRO_CLOCK_UP moves the buffer's input that many tree levels
+    # towards the root, so that the macro's clock, which passes one buffer
+    # more than the registers, comes no later than theirs: the register
+    # files ask for 50 ps of hold at every corner.
+    set feed $best
+    for { set level 0 } { $level < $::env(DDRC_MACRO_CLOCK_UP) } { incr level } {
+      set parent ""
+      foreach candidate [$feed getITerms] {
+        if { [$candidate isOutputSignal] } {
+          set driver [$candidate getInst]
+          if { [string match BUF* [[$driver getMaster] getName]] } {
+            set parent [[$driver findITerm A] getNet]
+          }
+        }
+      }
+      if { $parent eq "" || $parent eq "NULL" } {
+        break
+      }
+      set feed $parent
+    }
+    [$buffer findITerm A] connect $feed
   }
 }
 utl::info FLW 986 "Macro clock buffers: $macro_buffers"

@@ -23,3 +23,19 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 utl::info FLW 990 "Non-default rules taken off $ruled nets"
+
+# ROUTES WITH OVERFLOW LEFT
+# GLOBAL_ROUTE_ARGS lets the first route end with overflow, which detailed
+# routing then takes up. The stock stage routes again after its power
+# recovery with -end_incremental and without that flag, and stopped there
+# with GRT-0116 after 50 minutes of routing, writing no database (top9). Every
+# incremental route of this stage gets the flag too.
+if { [info commands ::ddrc_global_route] eq "" } {
+  rename ::global_route ::ddrc_global_route
+  proc ::global_route { args } {
+    if { "-end_incremental" in $args && "-allow_congestion" ni $args } {
+      lappend args -allow_congestion
+    }
+    return [::ddrc_global_route {*}$args]
+  }
+}
