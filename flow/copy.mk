@@ -63,6 +63,7 @@ $(COPY_RESULTS)/5_1_grt.odb:
 # (COPY_ECO_REROUTE_ALL). It writes into its own folder.
 COPY_ECO_DIR ?= $(COPY_BUILD)/eco
 COPY_ECO_REROUTE_ALL ?= 1
+COPY_ECO_MAX_WIRE_LENGTH ?= 100
 .PHONY: copy-eco
 copy-eco: $(COPY_RESULTS)/5_2_route.odb
 	mkdir -p $(COPY_ECO_DIR)/results
@@ -70,6 +71,7 @@ copy-eco: $(COPY_RESULTS)/5_2_route.odb
 	cp $(COPY_RESULTS)/4_cts.sdc $(COPY_ECO_DIR)/results/
 	$(COPY_ORFS) run RESULTS_DIR=$(COPY_ECO_DIR)/results LOG_DIR=$(COPY_ECO_DIR) REPORTS_DIR=$(COPY_ECO_DIR) \
 	  RUN_SCRIPT=$(CURDIR)/flow/copy/eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco \
+	  DDRC_ECO_MAX_WIRE_LENGTH=$(COPY_ECO_MAX_WIRE_LENGTH) \
 	  DDRC_ECO_IN=5_2_route_base.odb DDRC_ECO_OUT=$(COPY_ECO_DIR)/results/5_2_route_eco.odb
 	$(COPY_ORFS) run RESULTS_DIR=$(COPY_ECO_DIR)/results LOG_DIR=$(COPY_ECO_DIR) REPORTS_DIR=$(COPY_ECO_DIR) \
 	  RUN_SCRIPT=$(CURDIR)/flow/copy/eco_route.tcl RUN_LOG_NAME_STEM=5_2_route \

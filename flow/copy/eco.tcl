@@ -32,7 +32,20 @@ set_dont_use $::env(DONT_USE_CELLS)
 # that its estimates could no longer move (657 buffers at +7.1 ps).
 set ::env(TNS_END_PERCENT) 100
 set ::env(HOLD_SLACK_MARGIN) 5
-repair_design_helper
+# Long wires get repeaters too. The response outputs' registers stand up to
+# 250 um from their pins, and on copy-8 such a wire ran unbuffered from the
+# register's inverter to the output buffer (143 ps of wire, 427 ps of slew
+# at SS); buffered every 100 um, resp[124] read +16.8 ps on the old wires'
+# extraction where it had read -132.8 (runs/copy-10.rst). At 150 um the
+# repair found 23 long wires and left resp[124] at -123.9 ps. It warns that
+# lengths under 151 um add wire delay (RSZ-0065).
+set design_args [list -verbose]
+if { [info exists ::env(DDRC_ECO_MAX_WIRE_LENGTH)] && $::env(DDRC_ECO_MAX_WIRE_LENGTH) ne "" } {
+  lappend design_args -max_wire_length $::env(DDRC_ECO_MAX_WIRE_LENGTH)
+}
+append_env_var design_args CAP_MARGIN -cap_margin 1
+append_env_var design_args SLEW_MARGIN -slew_margin 1
+log_cmd repair_design {*}$design_args
 repair_timing_helper -setup
 repair_timing_helper -hold -max_buffer_percent 2
 report_worst_slack -max -digits 1
