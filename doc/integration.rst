@@ -329,26 +329,20 @@ Each row stands in ``signoff/pending`` with its figure, or in the status of the 
      - Figure
      - Run
    * - Top: routing, slack, DRC, LVS, electrical, clocks and IR
-     - Not routed. The global route on the placed abstract did not converge (overflow 15,001 to 26,172).
-     - top-trial-1
+     - Not detailed-routed. After the trunk tree on the routed copy's views the global route keeps 121 overflow after 30 rounds; setup is -312.0 ps at SS on the loop from the copies' responses into their ``resp_taken``, which the frozen RTL closes without a register, and hold -33.4 ps after a capped repair (placement estimates).
+     - top-route-1
    * - Top: ``clk_core`` insertion through either copy
-     - open: not yet measured on the routed top. On the trial the top's registers were at 405 ps, and the copy's tree adds 268 to 289 ps.
-     - top-trial-1, copy-1
+     - Estimated on the trunk at placement: 389 ps latest (95th percentile 353 ps) and 79 ps of skew, against 350 and 80 ps; not yet measured on a routed top.
+     - top-tree-1
    * - Levels: the copy's sign-off PASS that the top needs
-     - the copy has no routed GDS on the frozen RTL
-     -
-   * - Copy: detailed routing, DRC and LVS
-     - Not routed on the frozen RTL. The routing of the earlier RTL left 36,789 router violations after the first pass, 16 of 19 deck items failing and 1,434 shorts.
-     - copy-3, copy-4 (RTL of 96c6328)
+     - The copy is routed with no router violation and passes placement, structure, routing, LVS, DRC (36 of 168 windows drawn) and parasitics; slack and electrical miss (rows below).
+     - copy-8
    * - Copy: slack
-     - setup -239.8 ps at SS (859 endpoints, -33.0 ns), response outputs -112.4 ps against 181 ps after the mean clock, hold -1.5 ps at FF on 3 scan inputs
-     - copy-4
+     - setup -204.3 ps at SS (1,359 endpoints, TNS -76.3 ns), response outputs -134.2 ps at SS, hold -5.2 ps at FF on 10 scan inputs, with sign-off's extraction. The repair stage on the routed copy reads -123.9 ps, and -45.8 ps with long wires buffered, on its own extraction before its new wires are routed; its route had not ended.
+     - copy-8, copy-10
    * - Copy: electrical
-     - 477 pins over the slew limit, one over capacitance
-     - copy-4
-   * - Copy: mutants and gate-level simulation
-     - 25 of 30 mutants caught against 26. Gate-level seed 3 and the all-ones start stop on a retry log assertion right after reset.
-     - copy-4
+     - 548 pins over the slew limit at SS (worst 0.595 ns against 0.32 ns), 199 at TT and 198 at FF.
+     - copy-8
    * - Copy outline
      - 279.1 x 58.32 um on the frozen RTL against about 255 um
      - CI flow on the frozen RTL, 2ea1ca5

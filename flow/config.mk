@@ -149,6 +149,11 @@ export GLOBAL_ROUTE_ARGS     = -congestion_iterations 30 -congestion_report_iter
 # and can stop the router (DRT-9419). Setup is repaired after the tree.
 export SKIP_INCREMENTAL_REPAIR = 1
 # ASAP7 has no antenna diode cell (GRT-0246), so a repair after detailed
-# routing could only reroute, at the cost of a whole detailed route.
+# routing could only reroute, at the cost of a whole detailed route. The
+# repair at global routing found no violation on top10, and after a route
+# that ends with overflow it left the router no routes to estimate from: the
+# stage stopped with EST-0005 after 56 minutes and wrote no database. Without
+# it the same stage ended and wrote its database (runs/top-route-1.rst).
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+export SKIP_ANTENNA_REPAIR = 1
 export PRE_FINAL_REPORT_TCL  = $(DDRC_FLOW)/final_report.tcl

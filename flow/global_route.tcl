@@ -39,3 +39,4 @@ if { [info commands ::ddrc_global_route] eq "" } {
     return [::ddrc_global_route {*}$args]
   }
 }
+

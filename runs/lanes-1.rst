@@ -148,7 +148,53 @@ What was run and what was not
 -----------------------------
 
 - Run: the lanes run on the RTL within the sign-off's bench check, and on seeds 1 to 10 with the same binary. All eleven bench runs passed.
-- Not run: the gate-level runs. The sign-off's gatesim check repeats every bench run on the synthesized netlist and on the final netlist, from three random starts and from all ones. The final netlist needs the routed top netlist, which does not exist yet. The synthesized top netlist was not simulated in this work either. No figure here comes from a netlist.
+- Not run when this record was first written: the gate-level runs. The sign-off's gatesim check repeats every bench run on the synthesized netlist and on the final netlist, from three random starts and from all ones. The final netlist needs the routed top netlist, which does not exist yet. The synthesized top netlist's half ran later; see below.
+
+The synthesized top netlist
+---------------------------
+
+``signoff run signoff/ddrc.toml --only gatesim -j 6`` on the top's synthesis of the frozen RTL with the routed copy's views (``build/flow/results/1_2_yosys.v``, written by commit aec92ce's flow; the copies are simulated from their RTL, since the sign-off configuration gives the hardened copy no model). The final half could not run: there is no ``6_final.odb`` of the top (``files.odb``), which the check reports as an error. The lanes run passed from every start, with these figures printed by the run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Start
+     - Cycles of traffic
+     - Swept per lane (ps, l0 l1 l2 l3 ecc)
+     - Bursts checked
+     - R beats compared
+     - Worst lane skew
+     - Overflow
+   * - seed1
+     - 40,000
+     - 1,249 1,334 2,498 2,666 3,747
+     - 8,571
+     - 19,849
+     - 2,307 ps (1.96 cycles)
+     - 0
+   * - seed2
+     - 40,000
+     - 1,250 1,334 2,498 2,668 3,750
+     - 8,535
+     - 19,547
+     - 2,315 ps (1.97 cycles)
+     - 0
+   * - seed3
+     - 40,000
+     - 1,249 1,334 2,498 2,666 3,747
+     - 8,483
+     - 19,335
+     - 2,307 ps (1.96 cycles)
+     - 0
+   * - all ones
+     - 40,000
+     - 1,249 1,334 2,498 2,666 3,747
+     - 8,571
+     - 19,849
+     - 2,307 ps (1.96 cycles)
+     - 0
+
+Every lane swept at least 1.06 core periods, in phase steps of 1,250 to 1,334 per lane. Of the other bench runs on this netlist, nine passed from every start and ``upsets`` failed from seed 2 (point 12, the hold rail: two mismatches and no recovery where one of each is expected), which is the open item of the P1 row in ``doc/design_review.rst``.
 
 Limits of the checks
 --------------------
