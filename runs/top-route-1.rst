@@ -67,3 +67,8 @@ top10's route then ended its 30 rounds with 121 overflow, and the stage stopped 
     Total          4275171       1470080           34.39%             6 /  0 / 121
 
 Total wire 981,738 um. All 104 entries of the last congestion report are horizontal and lie at x 100 to 150 um, 77 of them at x 125 to 150, where the copies begin (x 124.4 um) and the horizontal capacity is 0; their nets are the write data on its way to the WB macros (``wb_a``) and the write buffer's own nets (``u_wbuf/net*``), among them the hold buffers that the repair put on the macros' data inputs. This is the mouth of ``runs/top-grt-1.rst`` (4 overflow without the tree, 26 after it on the placed abstract) with more cells in it: the hold repair alone added 3,141 buffers. The route was not taken to detailed routing in this session.
+
+.. image:: top-route-1.png
+   :width: 800
+
+top10 after its global route (``runs/top-route-1.png``, written by ``flow/top_picture.py`` from ``5_1_grt.odb`` and the route's last congestion report): copies A (south) and B (north) and the ten macros grey, fault unit green, write buffer orange, AXI port yellow, registers purple, DFI outputs and deskew cyan, lanes pink, clock tree olive, hold buffers white, overflowed gcells red (drawn at least 3 um wide). The overflow runs up copy B's west edge from the channel's mouth to the WB macros' row.
