@@ -168,6 +168,33 @@ One row per run that reached a stage. Slack is at SS with the sign-off derates a
      - 760 overflowed gcells at round 10
      - -
      - -
+   * - copy-10 (``ddrc_copy``, repair stage on copy-8's routing)
+     - 7defec7
+     - repair on the routed database, then every net routed again from its guides; stopped in its sixth pass by the machine's shutdown, no database
+     - -123.9 (the stage's own extraction, after repair; new wires unextracted)
+     - -3.3
+     - +5.0
+     - 0
+     - 21,276 router markers after pass 4 (not finished)
+     - -
+   * - copy-11 (``ddrc_copy``, repair stage with long wires buffered)
+     - 2236de9
+     - repair on the routed database only, not routed
+     - -45.8 (the stage's own extraction, after repair; new wires unextracted)
+     - -0.40
+     - +5.0
+     - -
+     - -
+     - -
+   * - top-route-1, top10 (``ddrc`` on the routed copy's views)
+     - 374802c
+     - global route (5_1) after the trunk tree, 30 rounds
+     - -312.0 (after the tree)
+     - -9.9
+     - -33.4 (after the capped repair)
+     - 121 (34.39% usage)
+     - -
+     - -
 
 ``runs/signoff.csv`` is written by ``signoff run --record`` and holds the figures of the full sign-off run of run-1.
 
@@ -196,4 +223,6 @@ Records
 - ``top-tree-1.rst``: the hand-built ``clk_core`` trunk of the top in five trials, the move of the clock port under the copies' clock pins, and the insertion and skew it leaves.
 - ``top-trial-1.rst``: the top on the copy's placed abstract: outline, band and channel density, the copies' clock branch, why the global router saw no M7 over the copies, and the horizontal overflow that remains.
 - ``lanes-1.rst``: the lane phase sweep run on the RTL: what it did not measure or reach (phase movement, lanes two cycles apart, a full RX), the bench changes that make it, its figures per seed, the bad PHY inputs that its checks catch, and the netlist runs that wait for the routed top.
+- ``copy-10.rst``: the repair stage on the routed copy: its figures with every violating endpoint and a 5 ps hold margin, why routing only the changed nets broke down (not the guides), and the full reroute from the guides.
+- ``top-route-1.rst``: the top on the routed copy's views: the register files' clock pins at the end of long leaf wires (hold -201.7 ps) and their own clock buffer, hold between clones of one clock gate, the response loop after the tree, and the global route stage's two stops and its 121 overflow at the copies' west edge.
 - ``top-grt-1.rst``: the top's horizontal overflow at the mouth of the copies' channel and band, the copy's reserves on M2, M4 and M6 and the mirrored lane macros that bring the global route to 4, why the fault unit's channel region stalled placement, and the taller core, the wider copy and the fences that did not help.

@@ -2,7 +2,7 @@
 
 Coesite-DDRC is a lockstep DDR5 ECC subchannel controller for an automotive SoC: a 256-bit AXI4 slave with 8-bit IDs and out-of-order reads, a DFI 5.0 interface at 1:4 to the PHY, five byte lanes (four data, one ECC) on their own read clocks, and a duplicated command unit and datapath whose outputs are compared before anything reaches the DRAM. A mismatch blocks the write, precharges the banks, resynchronizes the copies and replays from an ECC-protected retry log. The block is `ddrc` in ASAP7 at 850 MHz with ten SRAM macros, built in two levels: the lockstep copy `ddrc_copy` is hardened once and placed twice (`u_copy_a` at R0, `u_copy_b` mirrored about the compare channel between them).
 
-The design is **not signed off**. This commit holds the specification, the RTL (frozen again after the two-level changes, see below), the testbench, the protocol models, the flows of both levels and their checks. On the frozen RTL the copy level is routed with no router violation and passes routing, LVS and DRC, while setup, output timing and slew still miss after routing (`runs/copy-8.rst`). The top has been placed and given its hand-built `clk_core` trunk on an abstract of the copy's tree database, and its global route keeps 26 overflow after 30 rounds (`runs/top-grt-1.rst`). Every item that needs a finished layout stands open in `signoff/pending`. The figures of the earlier flat implementation (run-1, `runs/route-3.rst`) are kept in `runs/` as history; they do not describe what this commit builds.
+The design is **not signed off**. This commit holds the specification, the RTL (frozen again after the two-level changes, see below), the testbench, the protocol models, the flows of both levels and their checks. On the frozen RTL the copy level is routed with no router violation and passes routing, LVS and DRC, while setup, output timing and slew still miss after routing (`runs/copy-8.rst`); a repair stage on the routed copy reaches -45.8 ps on its own extraction, but its route is not finished (`runs/copy-10.rst`). The top has been placed and given its hand-built `clk_core` trunk on the routed copy's views; after the tree its hold is repaired to -33.4 ps and its global route keeps 121 overflow after 30 rounds, and it is not yet detailed-routed (`runs/top-route-1.rst`). Every item that needs a finished layout stands open in `signoff/pending`. The figures of the earlier flat implementation (run-1, `runs/route-3.rst`) are kept in `runs/` as history; they do not describe what this commit builds.
 
 ![Placement of the top with its clk_core trunk (runs/top-tree-1.rst, trial 4): copies A (south) and B (north) as grey blocks around the compare channel, fault unit green, write buffer orange, AXI port yellow, registers purple, DFI outputs cyan, lanes pink, WB (north) and RX (south) macros grey](runs/top-tree-1.png)
 
@@ -23,8 +23,8 @@ The machine's `signoff` command (1.6d) is the sign-off. The build also needs Ope
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: installs packages, then `make ci` (54 minutes from a clean clone of 33657f4 while other runs shared the machine, 33 minutes alone at the previous landing; the abstract's three corner sessions have since run side by side, about 5 minutes less) |
-| `make ci` | `signoff run --only lock,design,bench,coverage,mutants` beside the flows: the copy through placement with `signoff run --early` and its floorplan check, the copy's placed abstract, and the top on that abstract through placement with its early check and floorplan check |
+| `bash .ci/run` | the test command: installs packages, then `make ci` (43 minutes from a clean clone of df1cdb4 while a detailed route and a global route shared the machine; 45 minutes alone at the previous landing, before the copy's checks moved beside the top's steps) |
+| `make ci` | `signoff run --only lock,design,bench,coverage,mutants` (16 minutes) beside the flows: the copy through global placement (19 minutes) and its placed abstract, then the copy's `signoff run --early` and floorplan check on that placement beside the top on the abstract through placement (16 minutes) with its early check and floorplan check |
 | `make copy-synth` ... `make copy-final`, `make copy-views` | the copy level (`flow/copy/config.mk`) into `build/copy`, and its LEF, Liberty at SS, TT and FF, netlists, SPEF and GDS into `build/copy/views` |
 | `make copy-signoff` | `signoff run signoff/ddrc_copy.toml` on the routed copy |
 | `make` | the top's flow to GDS on the copy's views, and the hand-off views |
@@ -48,7 +48,7 @@ Figures come from the run and commit named in each row. Targets are the customer
 | Sequential workload, 100 x cycles per burst | <= 200 | 200 | bench `workload`, 2ea1ca5 |
 | Read latency, last lane word to first R beat | <= 12 cycles | 11 | bench `latency`, 2ea1ca5 |
 | Bench runs | all pass | 11 of 11 (19 items) | `signoff --only bench`, 2ea1ca5 |
-| Lane run, 40,000 cycles | phases over a core period, lanes up to two cycles apart, no lost, repeated or misaligned beat, no overflow | on the RTL: every lane swept 1,249 to 3,747 ps (at least 1.06 periods), worst lane skew 2,313 ps (1.97 cycles), 8,374 bursts and 19,472 R beats checked, no overflow, seeds 1 to 10 pass; the netlists not yet | bench `lanes`, ba6f3c9 (`runs/lanes-1.rst`) |
+| Lane run, 40,000 cycles | phases over a core period, lanes up to two cycles apart, no lost, repeated or misaligned beat, no overflow | on the RTL: every lane swept 1,249 to 3,747 ps (at least 1.06 periods), worst lane skew 2,313 ps (1.97 cycles), 8,374 bursts and 19,472 R beats checked, no overflow, seeds 1 to 10 pass. On the top's synthesized netlist (copies from their RTL): passes from seeds 1 to 3 and all ones, worst skew 2,315 ps (1.97 cycles), 8,483 to 8,571 bursts, no overflow. The routed netlist not yet | bench `lanes`, ba6f3c9; gatesim on the synthesized top of aec92ce's flow (`runs/lanes-1.rst`) |
 | Coverage, lines / branches | >= 90% | 99.77% / 99.42% | `signoff --only coverage`, 2ea1ca5 |
 | Mutants | 26 of 30, 14 of 20 caught | 28 of 30, 18 of 20 (survivors in the voted retry log, the W staging rewrite and the queue write flag, below) | `signoff --only mutants`, 2ea1ca5 |
 | rtl check (netlist against RTL) | proved | 35,544 of 35,553 registers proved, 9 on 64 random runs, no difference | synthesized flat netlist, 9ab3df5 (`runs/rtl-1.rst`) |
@@ -57,17 +57,18 @@ Figures come from the run and commit named in each row. Targets are the customer
 | Copy: global routing overflow | 0 | 0 at 50.7% usage (M2 71%), with the tree's spacing rules taken off | copy-6, 8dc5cfa |
 | Copy: detailed routing | 0 violations | 0 at the 32nd pass (43,597, 13,270, 11,457, 1,205 and 288 after passes 0 to 4; 2 h 25 min at ten threads, 24.5 GB) | copy-8 (`runs/copy-8.rst`), 5276709 |
 | Copy: mutants | 26 of 30, 14 of 20 caught | 27 of 30, 17 of 20 | `signoff --only mutants` on the copy, e3f95bc (`runs/copy-func-1.rst`) |
-| Copy: gatesim, synthesized netlist | every start passes | 10 of 10 runs from seeds 1 to 3 and all ones; the routed netlist not yet | copy-func-1, e3f95bc |
+| Copy: gatesim | every start passes | 10 of 10 runs from seeds 1 to 3 and all ones on the synthesized netlist (copy-func-1, e3f95bc) and on the netlist of the repair stage's database, from which copy-10 is routed (routing adds no logic cell); the routed netlist itself not yet | copy-10 (repair of 7defec7, gatesim at 374802c), `runs/copy-10.rst` |
 | Copy: rtl check | proved | 12,809 of 12,809 registers and 1,232 outputs on the synthesized netlist; the routed netlist not yet | copy-func-1 |
 | Copy: sign-off | SIGNOFF PASS | not signed off. On the routed copy without repair after routing: placement, structure, routing, lvs, drc (36 of 168 windows drawn) and parasitics pass; setup -204.3 ps at SS (1,359 endpoints), output setup -134.2 ps at SS (resp), hold -5.2 ps at FF (10 scan inputs), 548 slew pins at SS; gatesim on the routed netlist and the full run still to come. The repair stage reads -124.0 ps and +15.0 ps hold on its own extraction, but its route of the changed nets reported over a million markers, so it is not in the flow | copy-8, 5276709 |
 | Top: die area | <= 54,000 um2 | 59,431 um2 at 52% on the frozen RTL (core 402.5 x 144.7 um) | CI flow, 2ea1ca5; floorplan check on top-tree-1 |
 | Top: band / channel density after placement | <= 60% | 37.4% / 45.7% | top-trial-1 |
-| Top: global routing overflow | 0 | 26 after 30 rounds (M4 12, M6 13, M7 1; 34.7% usage) in the flow after the trunk tree, on the copy's tree abstract; 4 in a scratch route of the placement without the tree | top-grt-1 (`runs/top-grt-1.rst`), dc15131 |
+| Top: global routing overflow | 0 | 121 after 30 rounds (M6 91, M4 20, M2 7; 34.4% usage) after the trunk tree on the routed copy's views, with 3,141 hold buffers; 26 on the copy's tree abstract, 4 in a scratch route of the placement without the tree | top-route-1 (top10, `runs/top-route-1.rst`), 374802c; top-grt-1, dc15131 |
+| Top: hold after the tree | met | -33.4 ps (TNS -0.43 ns) after repair at its buffer cap, from -201.7 ps before the register files got a clock buffer each (placement estimates) | top-route-1 (top10), 374802c |
 | Flat `clk_core` insertion / skew | 350 / 80 ps | estimated at placement on the trunk: 389 ps latest (95th percentile 353 ps) and 79 ps; top registers 324 to 389 ps, copy pins 102 ps, copy registers 310 to 354 ps | top-tree-1, trial 4, 450bf74 |
 | Everything that needs a routed layout (setup and hold extracted, DRC, LVS, IR, electrical, clocks, Gray report, scan through the routed chains, views) | | not run on two levels | |
 
-Closed: the two-level RTL changes above with their bench runs, the rtl check's failing registers (flop names of mapped arrays, `runs/rtl-1.rst`), the copy level's flow through detailed routing on the frozen RTL with its constraints, budgets and grid (no router violation; routing, LVS and DRC pass, `runs/copy-8.rst`), the lane run's sweep, skew and fill on the RTL (`runs/lanes-1.rst`), the copy's gatesim on its synthesized netlist (a bench power-on fault, `runs/copy-func-1.rst`) and its mutant bar, the top's floorplan and `clk_core` trunk with their checks, and CI on both levels. Review findings C3, W1, W2 and W3 are closed; P1 is built with the limits written in `doc/design_review.rst`; P2 to P5 are open until both levels are routed.
+Closed: the two-level RTL changes above with their bench runs, the rtl check's failing registers (flop names of mapped arrays, `runs/rtl-1.rst`), the copy level's flow through detailed routing on the frozen RTL with its constraints, budgets and grid (no router violation; routing, LVS and DRC pass, `runs/copy-8.rst`), the lane run's sweep, skew and fill on the RTL and on the top's synthesized netlist (`runs/lanes-1.rst`), the copy's gatesim on its synthesized netlist (a bench power-on fault, `runs/copy-func-1.rst`) and on the repaired netlist that copy-10 is routed from, and its mutant bar, the top's floorplan and `clk_core` trunk with their checks, the register files' clock at the top (hold -201.7 to -67.4 ps before repair, `runs/top-route-1.rst`), and CI on both levels. Review findings C3, W1, W2 and W3 are closed; P1 is built with the limits written in `doc/design_review.rst`; P2 to P5 are open until both levels are routed.
 
-Open, each with its row in `signoff/pending`: the copy's setup, output and slew misses after routing (the repair stage on the routed database repairs to -124 ps, but its route of the changed nets broke down, `runs/copy-8.rst`), its full sign-off, and the top's routing and sign-off; the die area and aspect ratio, which the frozen RTL at 52% puts at 59,431 um2 (402.5 x 144.7 um core, 2.78:1) against 54,000 um2 and about 2.5:1; the top's global route, which keeps 26 overflow after the tree because only the channel and band carry wires east to west over the copies (about 1,070 nets at the channel's west mouth against about 1,180 tracks, `runs/top-grt-1.rst`); the flat `clk_core` insertion, estimated at 389 ps (95th percentile 353 ps) on the trunk against 350 ps, because the far west slices sit five trunk stages from the port; setup on the loop from the copies' responses through the response compare back into their `resp_taken` (-183 ps at the top after its tree), which the frozen RTL closes without a register; the top's grid and IR drop. An upset on the stopped, request accept, response taken or replay rail is detected but stops the block (a persistent fault), because recovery does not resynchronize the front ends; the fault unit's sequencer state, the retry log's arrival-order list and allocation stage, and the W strobes are still single points of failure (`doc/design_review.rst`, P1 and W rows). The retry log's assertions judge the flops before any reset has reached them, so the bench holds `test_mode` for the first five edges at power-on; the RTL's checks would need a reset-seen qualifier to hold from any power-up state (`runs/copy-func-1.rst`). A lane word lost by the PHY raises no lane fault: the lane stays a word behind and later reads return SLVERR, which the bench catches but the block does not recover from by itself (`runs/lanes-1.rst`). The copy's east-west cut (about 2,100 nets across its middle, most of them the command unit's) limits its routing and its output timing (`runs/copy-7.rst`, `runs/copy-9.rst`). CI takes about 37 minutes against the aim of 20.
+Open, each with its row in `signoff/pending`: the copy's setup, output and slew misses after routing (the repair stage on the routed database repairs to -45.8 ps with long wires buffered, on its own extraction; routing only the changed nets broke down, and the full reroute of the repaired copy converged slowly and had not ended, `runs/copy-10.rst`), its full sign-off, and the top's detailed routing and sign-off; the die area and aspect ratio, which the frozen RTL at 52% puts at 59,431 um2 (402.5 x 144.7 um core, 2.78:1) against 54,000 um2 and about 2.5:1; the top's global route, which keeps 121 overflow after the tree on the routed copy's views, all of it horizontal at the copies' west edge, because only the channel and band carry wires east to west over the copies (about 1,070 nets at the channel's west mouth against about 1,180 tracks, `runs/top-grt-1.rst`) and the hold repair adds 3,141 buffers there (`runs/top-route-1.rst`); hold after the tree (-33.4 ps after a repair at its buffer cap), led by scan hops between clones of one clock gate, which the chain order made before the gates are split does not avoid; the flat `clk_core` insertion, estimated at 389 ps (95th percentile 353 ps) on the trunk against 350 ps, because the far west slices sit five trunk stages from the port; setup on the loop from the copies' responses through the response compare back into their `resp_taken` (-312.0 ps at the top after its tree on the routed copy's views, -183 ps on the abstract), which the frozen RTL closes without a register; the top's grid and IR drop. An upset on the stopped, request accept, response taken or replay rail is detected but stops the block (a persistent fault), because recovery does not resynchronize the front ends; the fault unit's sequencer state, the retry log's arrival-order list and allocation stage, and the W strobes are still single points of failure (`doc/design_review.rst`, P1 and W rows). The retry log's assertions judge the flops before any reset has reached them, so the bench holds `test_mode` for the first five edges at power-on; the RTL's checks would need a reset-seen qualifier to hold from any power-up state (`runs/copy-func-1.rst`). A lane word lost by the PHY raises no lane fault: the lane stays a word behind and later reads return SLVERR, which the bench catches but the block does not recover from by itself (`runs/lanes-1.rst`). The copy's east-west cut (about 2,100 nets across its middle, most of them the command unit's) limits its routing and its output timing (`runs/copy-7.rst`, `runs/copy-9.rst`). CI takes about 43 minutes on a shared machine against the aim of 20: the copy's synthesis and global placement (19 minutes) and then the top's chain to placement (16 minutes) run in order, since the top reads the copy's abstract; an abstract from the copy's first global placement stopped the top's placement (RSZ-2008). The top's gate-level run of `upsets` fails from seed 2 on its synthesized netlist, the open P1 item.
 
 Four mutants survive the bench at 2ea1ca5, within the bars: one of the three voted copies of the retry log's corrected entry stuck at 1 (masked by the vote, as designed; a point-14 injection into that copy during a replay would show it), the W staging byte rewrite's slot compare stuck at 1 in copy B (two draws of the same place), and bit 369 of copy B's queue entries stuck at 0 in the write-flag term, which no port shows because the front end never sets the partial or scrub flag without the write flag.
