@@ -103,6 +103,9 @@ export PRE_GLOBAL_ROUTE_TCL  = $(DDRC_COPY_FLOW)/global_route.tcl
 export DDRC_COPY_ADJUST_M2     ?= 0.40
 export DDRC_COPY_ADJUST_M4_M6  ?= 0.05
 export GLOBAL_ROUTE_ARGS       = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
-export SKIP_INCREMENTAL_REPAIR = 1
+# The global route's stage repairs slew, setup and hold on its own
+# parasitics (flow/copy/global_route.tcl), with long wires buffered.
+export SKIP_INCREMENTAL_REPAIR = 0
+export DDRC_COPY_MAX_WIRE_LENGTH ?= 100
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export PRE_FINAL_REPORT_TCL  = $(DDRC_FLOW)/final_report.tcl

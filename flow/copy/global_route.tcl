@@ -20,3 +20,34 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 utl::info FLW 990 "Non-default rules taken off $ruled nets"
+
+# REPAIR ON THE GLOBAL ROUTE
+# The copy routed without any repair after the tree missed setup by 204 ps
+# at SS (copy-8), and a repair on the routed database could not be routed
+# again (copy-10). The stage's own repair (SKIP_INCREMENTAL_REPAIR = 0) works
+# on the global route's parasitics, before detailed routing, on every
+# violating endpoint. Its long wires get repeaters every
+# DDRC_COPY_MAX_WIRE_LENGTH um, as after the tree.
+set ::env(TNS_END_PERCENT) 100
+proc ::repair_design_helper { } {
+  set args [list -verbose]
+  if { [info exists ::env(DDRC_COPY_MAX_WIRE_LENGTH)] && $::env(DDRC_COPY_MAX_WIRE_LENGTH) ne "" } {
+    lappend args -max_wire_length $::env(DDRC_COPY_MAX_WIRE_LENGTH)
+  }
+  append_env_var args CAP_MARGIN -cap_margin 1
+  append_env_var args SLEW_MARGIN -slew_margin 1
+  log_cmd repair_design {*}$args
+}
+
+# The stock stage's incremental routes after its repairs have no
+# -allow_congestion, and with overflow left one stopped the top with
+# GRT-0116 and no database (top9); they get the flag as the first route has.
+if { [info commands ::ddrc_global_route] eq "" } {
+  rename ::global_route ::ddrc_global_route
+  proc ::global_route { args } {
+    if { "-end_incremental" in $args && "-allow_congestion" ni $args } {
+      lappend args -allow_congestion
+    }
+    return [::ddrc_global_route {*}$args]
+  }
+}
