@@ -98,6 +98,9 @@ export SKIP_CTS_REPAIR_TIMING  = 1
 # at SS against LVT, with the gates split (runs/cts-2.rst).
 export CTS_BUF_LIST            = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
 export DDRC_ICG_MAX_SINKS      = 24
+# A split gate's registers are stitched again clone by clone along each
+# chain (flow/icg_split.tcl): the hops between clones led hold after repair.
+export DDRC_ICG_CHAIN_REGROUP  = 1
 # The copies' clock branch: one driver on the channel's centre line and
 # delay buffers ahead of it up to the copy's own insertion at SS, in ps, from
 # the copy level's tree.
@@ -127,8 +130,13 @@ export DDRC_TRUNK_FANOUT         = 8
 export DDRC_TRUNK_TARGET         = 325
 export DDRC_TRUNK_DELAY          = BUFx4_ASAP7_75t_SL
 # One buffer beside each register file's clock pins (flow/cts_post.tcl).
+# Fed one level up, the macros were clocked with their registers and still
+# asked for 2,304 hold fixes before repair, most of them at the macros' data
+# inputs, whose 50 ps of hold exceed a register's clock-to-output at FF; the
+# repair's 3,141 buffers then crowded copy B's west edge (runs/top-route-1.rst).
+# Two levels up clocks the macros about one tree stage early.
 export DDRC_MACRO_CLOCK_BUFFER   = BUFx12f_ASAP7_75t_SL
-export DDRC_MACRO_CLOCK_UP       = 1
+export DDRC_MACRO_CLOCK_UP       = 2
 export DDRC_TRUNK_STEP           = 22
 export DDRC_TRUNK_ROUNDS         = 3
 export HOLD_SLACK_MARGIN       = 15

@@ -280,6 +280,11 @@ if { ![info exists ::env(DDRC_TREE_TRIAL)] || !$::env(DDRC_TREE_TRIAL) } {
   # buffers at no gain on the first runs, so its buffers are capped. The
   # repair stops with RSZ-0060 at the cap, and what is left is reported
   # below.
+  # The hold cells (HB1 to HB4), which the platform bars by name with the
+  # weak cells, give more delay per cell than a buffer, so fewer cells stand
+  # in the crowded mouth west of the copies (the copy level repairs with
+  # them too).
+  unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
   if { [catch { repair_timing_helper -hold -max_buffer_percent 5 } message] } {
     utl::warn FLW 962 "Hold repair stopped: $message"
   }

@@ -95,6 +95,163 @@ proc ddrc_split_clock_gates {cap} {
   utl::info FLW 960 "Split $split clock gates over $cap sinks, added $added clones."
 }
 
+# SCAN ORDER AFTER THE SPLIT
+# The chains are stitched at global placement with each gate's registers
+# together in serpentine order (flow/scan_stitch.tcl), but the split above
+# cuts a gate's registers into clones by location, so a chain ran back and
+# forth between clones of one gate. Clones are clocked up to 100 ps apart at
+# FF (u_axi g_ring[5]: 208 against 311 ps, runs/top-route-1.rst), and those
+# hops led the top's hold misses after repair. With DDRC_ICG_CHAIN_REGROUP = 1
+# every run of a split gate's registers along a chain is stitched again in
+# the same place of the chain, the registers of each clone (original gate
+# first) following each other, in their old order within the clone. A run
+# then hops between clones at most once per clone. Chain length, ports,
+# inversions and the registers' places in other gates' runs do not change.
+proc ddrc_flop_scan_pred {flop} {
+  # The flop whose QN drives this flop's SI, or "".
+  set net [[$flop findITerm SI] getNet]
+  if { $net eq "NULL" } {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] && [[$iterm getMTerm] getName] eq "QN" } {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc ddrc_regroup_chains {} {
+  set block [ord::get_db_block]
+  # Clone index of each register on a split gate's output: 0 for the gate
+  # itself, k for its clone _splitk.
+  set clone_of [dict create]
+  set gate_of [dict create]
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if { ![string match ICG* $master] } {
+      continue
+    }
+    set name [$inst getName]
+    if { [regexp {^(.*)_split([0-9]+)$} $name -> base k] } {
+      set gate $base
+    } else {
+      set gate $name
+      set k 0
+    }
+    set net [[$inst findITerm GCLK] getNet]
+    if { $net eq "NULL" } {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        continue
+      }
+      set flop [$iterm getInst]
+      if { [$flop findITerm SI] eq "NULL" } {
+        continue
+      }
+      dict set clone_of [$flop getName] $k
+      dict set gate_of [$flop getName] $gate
+    }
+  }
+  # Only gates that were split have clones other than 0.
+  set split_gates [dict create]
+  dict for {flop k} $clone_of {
+    if { $k > 0 } {
+      dict set split_gates [dict get $gate_of $flop] 1
+    }
+  }
+  set runs 0
+  set moved 0
+  set seen [dict create]
+  dict for {name gate} $gate_of {
+    if { ![dict exists $split_gates $gate] || [dict exists $seen $name] } {
+      continue
+    }
+    # Walk back to the head of this flop's run within the gate.
+    set head [$block findInst $name]
+    set guard 0
+    while { 1 } {
+      set pred [ddrc_flop_scan_pred $head]
+      if { $pred eq "" || ![dict exists $gate_of [$pred getName]] ||
+           [dict get $gate_of [$pred getName]] ne $gate || [incr guard] > 100000 } {
+        break
+      }
+      set head $pred
+    }
+    # Walk forward along the run.
+    set run [list $head]
+    dict set seen [$head getName] 1
+    set current $head
+    while { 1 } {
+      set next ""
+      set qn [[$current findITerm QN] getNet]
+      if { $qn ne "NULL" } {
+        foreach iterm [$qn getITerms] {
+          if { [[$iterm getMTerm] getName] eq "SI" } {
+            set cand [$iterm getInst]
+            if { [dict exists $gate_of [$cand getName]] && [dict get $gate_of [$cand getName]] eq $gate &&
+                 ![dict exists $seen [$cand getName]] } {
+              set next $cand
+            }
+          }
+        }
+      }
+      if { $next eq "" } {
+        break
+      }
+      lappend run $next
+      dict set seen [$next getName] 1
+      set current $next
+    }
+    if { [llength $run] < 2 } {
+      continue
+    }
+    # The run's entry net and its exit: the SI pins and port buffer inputs
+    # that the last flop's QN feeds outside the run.
+    set entry [[[lindex $run 0] findITerm SI] getNet]
+    set last_qn [[[lindex $run end] findITerm QN] getNet]
+    set exits {}
+    foreach iterm [$last_qn getITerms] {
+      set inst [$iterm getInst]
+      if { [[$iterm getMTerm] getName] eq "SI" } {
+        lappend exits $iterm
+      } elseif { [string match {scan_out*_buffer} [$inst getName]] && [[$iterm getMTerm] getName] eq "A" } {
+        lappend exits $iterm
+      }
+    }
+    set keyed {}
+    set i 0
+    foreach flop $run {
+      lappend keyed [list [dict get $clone_of [$flop getName]] [incr i] $flop]
+    }
+    set order [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }]
+    if { $order eq $run } {
+      continue
+    }
+    incr runs
+    set previous $entry
+    foreach flop $order {
+      set si [$flop findITerm SI]
+      if { [$si getNet] ne $previous } {
+        $si disconnect
+        $si connect $previous
+        incr moved
+      }
+      set previous [[$flop findITerm QN] getNet]
+    }
+    foreach iterm $exits {
+      $iterm disconnect
+      $iterm connect $previous
+    }
+  }
+  utl::info FLW 961 "Scan runs of split clock gates stitched again by clone: $runs runs, $moved scan inputs moved."
+}
+
 if { [info exists ::env(DDRC_ICG_MAX_SINKS)] && $::env(DDRC_ICG_MAX_SINKS) > 0 } {
   ddrc_split_clock_gates $::env(DDRC_ICG_MAX_SINKS)
+  if { [info exists ::env(DDRC_ICG_CHAIN_REGROUP)] && $::env(DDRC_ICG_CHAIN_REGROUP) } {
+    ddrc_regroup_chains
+  }
 }

@@ -108,4 +108,9 @@ export GLOBAL_ROUTE_ARGS       = -congestion_iterations 30 -congestion_report_it
 export SKIP_INCREMENTAL_REPAIR = 0
 export DDRC_COPY_MAX_WIRE_LENGTH ?= 100
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+# The kit has no antenna rules in sign-off and no diode cell. After its
+# antenna step (no violation found) the stock stage's last parasitic
+# estimate stopped with EST-0005 and wrote no database, on the top (top10)
+# and on the copy with its repair (copy-12).
+export SKIP_ANTENNA_REPAIR = 1
 export PRE_FINAL_REPORT_TCL  = $(DDRC_FLOW)/final_report.tcl
