@@ -195,6 +195,15 @@ One row per run that reached a stage. Slack is at SS with the sign-off derates a
      - 121 (34.39% usage)
      - -
      - -
+   * - copy-12 (``ddrc_copy``, repair at the global route, long wires buffered)
+     - ad6c656
+     - global route's repair done; stage stopped at EST-0005 after its antenna step, no database
+     - -104.4 (global route's parasitics, after repair; ``resp[230]``)
+     - -2.0 (endpoints)
+     - +14.5
+     - 2 before repair; 15 gcells after
+     - -
+     - -
 
 ``runs/signoff.csv`` is written by ``signoff run --record`` and holds the figures of the full sign-off run of run-1.
 
@@ -224,5 +233,6 @@ Records
 - ``top-trial-1.rst``: the top on the copy's placed abstract: outline, band and channel density, the copies' clock branch, why the global router saw no M7 over the copies, and the horizontal overflow that remains.
 - ``lanes-1.rst``: the lane phase sweep run on the RTL: what it did not measure or reach (phase movement, lanes two cycles apart, a full RX), the bench changes that make it, its figures per seed, the bad PHY inputs that its checks catch, and the netlist runs that wait for the routed top.
 - ``copy-10.rst``: the repair stage on the routed copy: its figures with every violating endpoint and a 5 ps hold margin, why routing only the changed nets broke down (not the guides), and the full reroute from the guides.
+- ``copy-12.rst``: the copy repaired at its global route with long wires buffered every 100 um after the tree and at the route: -104.4 ps against -130.0 without the long wires; the stage's stop after its antenna step.
 - ``top-route-1.rst``: the top on the routed copy's views: the register files' clock pins at the end of long leaf wires (hold -201.7 ps) and their own clock buffer, hold between clones of one clock gate, the response loop after the tree, and the global route stage's two stops and its 121 overflow at the copies' west edge.
 - ``top-grt-1.rst``: the top's horizontal overflow at the mouth of the copies' channel and band, the copy's reserves on M2, M4 and M6 and the mirrored lane macros that bring the global route to 4, why the fault unit's channel region stalled placement, and the taller core, the wider copy and the fences that did not help.

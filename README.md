@@ -2,7 +2,7 @@
 
 Coesite-DDRC is a lockstep DDR5 ECC subchannel controller for an automotive SoC: a 256-bit AXI4 slave with 8-bit IDs and out-of-order reads, a DFI 5.0 interface at 1:4 to the PHY, five byte lanes (four data, one ECC) on their own read clocks, and a duplicated command unit and datapath whose outputs are compared before anything reaches the DRAM. A mismatch blocks the write, precharges the banks, resynchronizes the copies and replays from an ECC-protected retry log. The block is `ddrc` in ASAP7 at 850 MHz with ten SRAM macros, built in two levels: the lockstep copy `ddrc_copy` is hardened once and placed twice (`u_copy_a` at R0, `u_copy_b` mirrored about the compare channel between them).
 
-The design is **not signed off**. This commit holds the specification, the RTL (frozen again after the two-level changes, see below), the testbench, the protocol models, the flows of both levels and their checks. On the frozen RTL the copy level is routed with no router violation and passes routing, LVS and DRC, while setup, output timing and slew still miss after routing (`runs/copy-8.rst`); a repair stage on the routed copy reaches -45.8 ps on its own extraction, but its route is not finished (`runs/copy-10.rst`). The top has been placed and given its hand-built `clk_core` trunk on the routed copy's views; after the tree its hold is repaired to -33.4 ps and its global route keeps 121 overflow after 30 rounds, and it is not yet detailed-routed (`runs/top-route-1.rst`). Every item that needs a finished layout stands open in `signoff/pending`. The figures of the earlier flat implementation (run-1, `runs/route-3.rst`) are kept in `runs/` as history; they do not describe what this commit builds.
+The design is **not signed off**. This commit holds the specification, the RTL (frozen again after the two-level changes, see below), the testbench, the protocol models, the flows of both levels and their checks. On the frozen RTL the copy level is routed with no router violation and passes routing, LVS and DRC, while setup, output timing and slew still miss after routing (`runs/copy-8.rst`); a repair stage on the routed copy reaches -45.8 ps on its own extraction, but its route is not finished (`runs/copy-10.rst`), and the copy's flow now repairs at its global route with long wires buffered, -104.4 ps on the global route's parasitics, not yet detailed-routed (`runs/copy-12.rst`). The top has been placed and given its hand-built `clk_core` trunk on the routed copy's views; after the tree its hold is repaired to -33.4 ps and its global route keeps 121 overflow after 30 rounds, and it is not yet detailed-routed (`runs/top-route-1.rst`). Every item that needs a finished layout stands open in `signoff/pending`. The figures of the earlier flat implementation (run-1, `runs/route-3.rst`) are kept in `runs/` as history; they do not describe what this commit builds.
 
 ![Placement of the top with its clk_core trunk (runs/top-tree-1.rst, trial 4): copies A (south) and B (north) as grey blocks around the compare channel, fault unit green, write buffer orange, AXI port yellow, registers purple, DFI outputs cyan, lanes pink, WB (north) and RX (south) macros grey](runs/top-tree-1.png)
 
@@ -56,6 +56,7 @@ Figures come from the run and commit named in each row. Targets are the customer
 | Copy: `clk_core` tree | insertion set by its trial | 256.8 ps mean, 276.1 ps latest from the SDC's driver at SS (208 to 252 ps after the pin), ICGx2 in SLVT | copy-5 trial B (`runs/copy-5.rst`), d5830e9 |
 | Copy: global routing overflow | 0 | 0 at 50.7% usage (M2 71%), with the tree's spacing rules taken off | copy-6, 8dc5cfa |
 | Copy: detailed routing | 0 violations | 0 at the 32nd pass (43,597, 13,270, 11,457, 1,205 and 288 after passes 0 to 4; 2 h 25 min at ten threads, 24.5 GB) | copy-8 (`runs/copy-8.rst`), 5276709 |
+| Copy: setup at the global route after its repair | met | -104.4 ps (`resp[230]`, 86 endpoints, TNS -2.0 ns), hold +14.5 ps; -130.0 ps without the long-wire buffers | copy-12 (`runs/copy-12.rst`), ad6c656 |
 | Copy: mutants | 26 of 30, 14 of 20 caught | 27 of 30, 17 of 20 | `signoff --only mutants` on the copy, e3f95bc (`runs/copy-func-1.rst`) |
 | Copy: gatesim | every start passes | 10 of 10 runs from seeds 1 to 3 and all ones on the synthesized netlist (copy-func-1, e3f95bc) and on the netlist of the repair stage's database, from which copy-10 is routed (routing adds no logic cell); the routed netlist itself not yet | copy-10 (repair of 7defec7, gatesim at 374802c), `runs/copy-10.rst` |
 | Copy: rtl check | proved | 12,809 of 12,809 registers and 1,232 outputs on the synthesized netlist; the routed netlist not yet | copy-func-1 |
@@ -69,6 +70,6 @@ Figures come from the run and commit named in each row. Targets are the customer
 
 Closed: the two-level RTL changes above with their bench runs, the rtl check's failing registers (flop names of mapped arrays, `runs/rtl-1.rst`), the copy level's flow through detailed routing on the frozen RTL with its constraints, budgets and grid (no router violation; routing, LVS and DRC pass, `runs/copy-8.rst`), the lane run's sweep, skew and fill on the RTL and on the top's synthesized netlist (`runs/lanes-1.rst`), the copy's gatesim on its synthesized netlist (a bench power-on fault, `runs/copy-func-1.rst`) and on the repaired netlist that copy-10 is routed from, and its mutant bar, the top's floorplan and `clk_core` trunk with their checks, the register files' clock at the top (hold -201.7 to -67.4 ps before repair, `runs/top-route-1.rst`), and CI on both levels. Review findings C3, W1, W2 and W3 are closed; P1 is built with the limits written in `doc/design_review.rst`; P2 to P5 are open until both levels are routed.
 
-Open, each with its row in `signoff/pending`: the copy's setup, output and slew misses after routing (the repair stage on the routed database repairs to -45.8 ps with long wires buffered, on its own extraction; routing only the changed nets broke down, and the full reroute of the repaired copy converged slowly and had not ended, `runs/copy-10.rst`), its full sign-off, and the top's detailed routing and sign-off; the die area and aspect ratio, which the frozen RTL at 52% puts at 59,431 um2 (402.5 x 144.7 um core, 2.78:1) against 54,000 um2 and about 2.5:1; the top's global route, which keeps 121 overflow after the tree on the routed copy's views, all of it horizontal at the copies' west edge, because only the channel and band carry wires east to west over the copies (about 1,070 nets at the channel's west mouth against about 1,180 tracks, `runs/top-grt-1.rst`) and the hold repair adds 3,141 buffers there (`runs/top-route-1.rst`); hold after the tree (-33.4 ps after a repair at its buffer cap), led by scan hops between clones of one clock gate, which the chain order made before the gates are split does not avoid; the flat `clk_core` insertion, estimated at 389 ps (95th percentile 353 ps) on the trunk against 350 ps, because the far west slices sit five trunk stages from the port; setup on the loop from the copies' responses through the response compare back into their `resp_taken` (-312.0 ps at the top after its tree on the routed copy's views, -183 ps on the abstract), which the frozen RTL closes without a register; the top's grid and IR drop. An upset on the stopped, request accept, response taken or replay rail is detected but stops the block (a persistent fault), because recovery does not resynchronize the front ends; the fault unit's sequencer state, the retry log's arrival-order list and allocation stage, and the W strobes are still single points of failure (`doc/design_review.rst`, P1 and W rows). The retry log's assertions judge the flops before any reset has reached them, so the bench holds `test_mode` for the first five edges at power-on; the RTL's checks would need a reset-seen qualifier to hold from any power-up state (`runs/copy-func-1.rst`). A lane word lost by the PHY raises no lane fault: the lane stays a word behind and later reads return SLVERR, which the bench catches but the block does not recover from by itself (`runs/lanes-1.rst`). The copy's east-west cut (about 2,100 nets across its middle, most of them the command unit's) limits its routing and its output timing (`runs/copy-7.rst`, `runs/copy-9.rst`). CI takes about 43 minutes on a shared machine against the aim of 20: the copy's synthesis and global placement (19 minutes) and then the top's chain to placement (16 minutes) run in order, since the top reads the copy's abstract; an abstract from the copy's first global placement stopped the top's placement (RSZ-2008). The top's gate-level run of `upsets` fails from seed 2 on its synthesized netlist, the open P1 item.
+Open, each with its row in `signoff/pending`: the copy's setup, output and slew misses after routing (the repair stage on the routed database repairs to -45.8 ps with long wires buffered, on its own extraction; routing only the changed nets broke down, and the full reroute of the repaired copy converged slowly and had not ended, `runs/copy-10.rst`; the flow's repair at the global route with long wires buffered leaves -104.4 ps on the responses before detailed routing, `runs/copy-12.rst`), its full sign-off, and the top's detailed routing and sign-off; the die area and aspect ratio, which the frozen RTL at 52% puts at 59,431 um2 (402.5 x 144.7 um core, 2.78:1) against 54,000 um2 and about 2.5:1; the top's global route, which keeps 121 overflow after the tree on the routed copy's views, all of it horizontal at the copies' west edge, because only the channel and band carry wires east to west over the copies (about 1,070 nets at the channel's west mouth against about 1,180 tracks, `runs/top-grt-1.rst`) and the hold repair adds 3,141 buffers there (`runs/top-route-1.rst`); hold after the tree (-33.4 ps after a repair at its buffer cap), led by scan hops between clones of one clock gate, which the chain order made before the gates are split does not avoid (the top's flow now stitches each split gate's scan runs again clone by clone, feeds the register files' clock buffers two tree levels up and repairs hold with the hold cells; these three changes of a116792 have not yet been judged on a run); the flat `clk_core` insertion, estimated at 389 ps (95th percentile 353 ps) on the trunk against 350 ps, because the far west slices sit five trunk stages from the port; setup on the loop from the copies' responses through the response compare back into their `resp_taken` (-312.0 ps at the top after its tree on the routed copy's views, -183 ps on the abstract), which the frozen RTL closes without a register; the top's grid and IR drop. An upset on the stopped, request accept, response taken or replay rail is detected but stops the block (a persistent fault), because recovery does not resynchronize the front ends; the fault unit's sequencer state, the retry log's arrival-order list and allocation stage, and the W strobes are still single points of failure (`doc/design_review.rst`, P1 and W rows). The retry log's assertions judge the flops before any reset has reached them, so the bench holds `test_mode` for the first five edges at power-on; the RTL's checks would need a reset-seen qualifier to hold from any power-up state (`runs/copy-func-1.rst`). A lane word lost by the PHY raises no lane fault: the lane stays a word behind and later reads return SLVERR, which the bench catches but the block does not recover from by itself (`runs/lanes-1.rst`). The copy's east-west cut (about 2,100 nets across its middle, most of them the command unit's) limits its routing and its output timing (`runs/copy-7.rst`, `runs/copy-9.rst`). CI takes about 43 minutes on a shared machine against the aim of 20: the copy's synthesis and global placement (19 minutes) and then the top's chain to placement (16 minutes) run in order, since the top reads the copy's abstract; an abstract from the copy's first global placement stopped the top's placement (RSZ-2008). The top's gate-level run of `upsets` fails from seed 2 on its synthesized netlist, the open P1 item.
 
 Four mutants survive the bench at 2ea1ca5, within the bars: one of the three voted copies of the retry log's corrected entry stuck at 1 (masked by the vote, as designed; a point-14 injection into that copy during a replay would show it), the W staging byte rewrite's slot compare stuck at 1 in copy B (two draws of the same place), and bit 369 of copy B's queue entries stuck at 0 in the write-flag term, which no port shows because the front end never sets the partial or scrub flag without the write flag.
