@@ -164,6 +164,7 @@ proc ddrc_regroup_chains {} {
   }
   set runs 0
   set moved 0
+  set skipped 0
   set seen [dict create]
   dict for {name gate} $gate_of {
     if { ![dict exists $split_gates $gate] || [dict exists $seen $name] } {
@@ -221,12 +222,18 @@ proc ddrc_regroup_chains {} {
         lappend exits $iterm
       }
     }
+    # A run whose entry or any register's output is unconnected is left as
+    # it stands (counted), since it cannot be stitched again in place.
+    if { $entry eq "NULL" || [lsearch -exact [lmap flop $run { [$flop findITerm QN] getNet }] NULL] >= 0 } {
+      incr skipped
+      continue
+    }
     set keyed {}
     set i 0
     foreach flop $run {
       lappend keyed [list [dict get $clone_of [$flop getName]] [incr i] $flop]
     }
-    set order [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }]
+    set order [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $item 2 }]
     if { $order eq $run } {
       continue
     }
@@ -246,7 +253,7 @@ proc ddrc_regroup_chains {} {
       $iterm connect $previous
     }
   }
-  utl::info FLW 961 "Scan runs of split clock gates stitched again by clone: $runs runs, $moved scan inputs moved."
+  utl::info FLW 961 "Scan runs of split clock gates stitched again by clone: $runs runs, $moved scan inputs moved, $skipped runs left with an unconnected pin."
 }
 
 if { [info exists ::env(DDRC_ICG_MAX_SINKS)] && $::env(DDRC_ICG_MAX_SINKS) > 0 } {

@@ -23,7 +23,7 @@ The machine's `signoff` command (1.6d) is the sign-off. The build also needs Ope
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: installs packages, then `make ci` (43 minutes from a clean clone of df1cdb4 while a detailed route and a global route shared the machine; 45 minutes alone at the previous landing, before the copy's checks moved beside the top's steps) |
+| `bash .ci/run` | the test command: installs packages, then `make ci` (19.6 minutes from a clean clone of a116792 with an empty HOME, beside the copy's global route and a top trial; 43 minutes from a clean clone of df1cdb4 while a detailed route and a global route shared the machine) |
 | `make ci` | `signoff run --only lock,design,bench,coverage,mutants` (16 minutes) beside the flows: the copy through global placement (19 minutes) and its placed abstract, then the copy's `signoff run --early` and floorplan check on that placement beside the top on the abstract through placement (16 minutes) with its early check and floorplan check |
 | `make copy-synth` ... `make copy-final`, `make copy-views` | the copy level (`flow/copy/config.mk`) into `build/copy`, and its LEF, Liberty at SS, TT and FF, netlists, SPEF and GDS into `build/copy/views` |
 | `make copy-signoff` | `signoff run signoff/ddrc_copy.toml` on the routed copy |
@@ -70,6 +70,6 @@ Figures come from the run and commit named in each row. Targets are the customer
 
 Closed: the two-level RTL changes above with their bench runs, the rtl check's failing registers (flop names of mapped arrays, `runs/rtl-1.rst`), the copy level's flow through detailed routing on the frozen RTL with its constraints, budgets and grid (no router violation; routing, LVS and DRC pass, `runs/copy-8.rst`), the lane run's sweep, skew and fill on the RTL and on the top's synthesized netlist (`runs/lanes-1.rst`), the copy's gatesim on its synthesized netlist (a bench power-on fault, `runs/copy-func-1.rst`) and on the repaired netlist that copy-10 is routed from, and its mutant bar, the top's floorplan and `clk_core` trunk with their checks, the register files' clock at the top (hold -201.7 to -67.4 ps before repair, `runs/top-route-1.rst`), and CI on both levels. Review findings C3, W1, W2 and W3 are closed; P1 is built with the limits written in `doc/design_review.rst`; P2 to P5 are open until both levels are routed.
 
-Open, each with its row in `signoff/pending`: the copy's setup, output and slew misses after routing (the repair stage on the routed database repairs to -45.8 ps with long wires buffered, on its own extraction; routing only the changed nets broke down, and the full reroute of the repaired copy converged slowly and had not ended, `runs/copy-10.rst`; the flow's repair at the global route with long wires buffered leaves -104.4 ps on the responses before detailed routing, `runs/copy-12.rst`), its full sign-off, and the top's detailed routing and sign-off; the die area and aspect ratio, which the frozen RTL at 52% puts at 59,431 um2 (402.5 x 144.7 um core, 2.78:1) against 54,000 um2 and about 2.5:1; the top's global route, which keeps 121 overflow after the tree on the routed copy's views, all of it horizontal at the copies' west edge, because only the channel and band carry wires east to west over the copies (about 1,070 nets at the channel's west mouth against about 1,180 tracks, `runs/top-grt-1.rst`) and the hold repair adds 3,141 buffers there (`runs/top-route-1.rst`); hold after the tree (-33.4 ps after a repair at its buffer cap), led by scan hops between clones of one clock gate, which the chain order made before the gates are split does not avoid (the top's flow now stitches each split gate's scan runs again clone by clone, feeds the register files' clock buffers two tree levels up and repairs hold with the hold cells; these three changes of a116792 have not yet been judged on a run); the flat `clk_core` insertion, estimated at 389 ps (95th percentile 353 ps) on the trunk against 350 ps, because the far west slices sit five trunk stages from the port; setup on the loop from the copies' responses through the response compare back into their `resp_taken` (-312.0 ps at the top after its tree on the routed copy's views, -183 ps on the abstract), which the frozen RTL closes without a register; the top's grid and IR drop. An upset on the stopped, request accept, response taken or replay rail is detected but stops the block (a persistent fault), because recovery does not resynchronize the front ends; the fault unit's sequencer state, the retry log's arrival-order list and allocation stage, and the W strobes are still single points of failure (`doc/design_review.rst`, P1 and W rows). The retry log's assertions judge the flops before any reset has reached them, so the bench holds `test_mode` for the first five edges at power-on; the RTL's checks would need a reset-seen qualifier to hold from any power-up state (`runs/copy-func-1.rst`). A lane word lost by the PHY raises no lane fault: the lane stays a word behind and later reads return SLVERR, which the bench catches but the block does not recover from by itself (`runs/lanes-1.rst`). The copy's east-west cut (about 2,100 nets across its middle, most of them the command unit's) limits its routing and its output timing (`runs/copy-7.rst`, `runs/copy-9.rst`). CI takes about 43 minutes on a shared machine against the aim of 20: the copy's synthesis and global placement (19 minutes) and then the top's chain to placement (16 minutes) run in order, since the top reads the copy's abstract; an abstract from the copy's first global placement stopped the top's placement (RSZ-2008). The top's gate-level run of `upsets` fails from seed 2 on its synthesized netlist, the open P1 item.
+Open, each with its row in `signoff/pending`: the copy's setup, output and slew misses after routing (the repair stage on the routed database repairs to -45.8 ps with long wires buffered, on its own extraction; routing only the changed nets broke down, and the full reroute of the repaired copy converged slowly and had not ended, `runs/copy-10.rst`; the flow's repair at the global route with long wires buffered leaves -104.4 ps on the responses before detailed routing, `runs/copy-12.rst`), its full sign-off, and the top's detailed routing and sign-off; the die area and aspect ratio, which the frozen RTL at 52% puts at 59,431 um2 (402.5 x 144.7 um core, 2.78:1) against 54,000 um2 and about 2.5:1; the top's global route, which keeps 121 overflow after the tree on the routed copy's views, all of it horizontal at the copies' west edge, because only the channel and band carry wires east to west over the copies (about 1,070 nets at the channel's west mouth against about 1,180 tracks, `runs/top-grt-1.rst`) and the hold repair adds 3,141 buffers there (`runs/top-route-1.rst`); hold after the tree (-33.4 ps after a repair at its buffer cap), led by scan hops between clones of one clock gate, which the chain order made before the gates are split does not avoid (the top's flow now stitches each split gate's scan runs again clone by clone, feeds the register files' clock buffers two tree levels up and repairs hold with the hold cells; these three changes of a116792 have not yet been judged on a run; the restitch was run on a top placement: all 12,758 scan flops stay on 26 chain runs, and clock-net changes along the chains fall from 3,102 after the split to 867, against 326 before it); the flat `clk_core` insertion, estimated at 389 ps (95th percentile 353 ps) on the trunk against 350 ps, because the far west slices sit five trunk stages from the port; setup on the loop from the copies' responses through the response compare back into their `resp_taken` (-312.0 ps at the top after its tree on the routed copy's views, -183 ps on the abstract), which the frozen RTL closes without a register; the top's grid and IR drop. An upset on the stopped, request accept, response taken or replay rail is detected but stops the block (a persistent fault), because recovery does not resynchronize the front ends; the fault unit's sequencer state, the retry log's arrival-order list and allocation stage, and the W strobes are still single points of failure (`doc/design_review.rst`, P1 and W rows). The retry log's assertions judge the flops before any reset has reached them, so the bench holds `test_mode` for the first five edges at power-on; the RTL's checks would need a reset-seen qualifier to hold from any power-up state (`runs/copy-func-1.rst`). A lane word lost by the PHY raises no lane fault: the lane stays a word behind and later reads return SLVERR, which the bench catches but the block does not recover from by itself (`runs/lanes-1.rst`). The copy's east-west cut (about 2,100 nets across its middle, most of them the command unit's) limits its routing and its output timing (`runs/copy-7.rst`, `runs/copy-9.rst`). CI took 19.6 minutes on its last local run (a116792) and 43 on a busier machine (df1cdb4), against the aim of 20: the copy's synthesis and global placement (19 minutes) and then the top's chain to placement (16 minutes) run in order, since the top reads the copy's abstract; an abstract from the copy's first global placement stopped the top's placement (RSZ-2008). The top's gate-level run of `upsets` fails from seed 2 on its synthesized netlist, the open P1 item.
 
 Four mutants survive the bench at 2ea1ca5, within the bars: one of the three voted copies of the retry log's corrected entry stuck at 1 (masked by the vote, as designed; a point-14 injection into that copy during a replay would show it), the W staging byte rewrite's slot compare stuck at 1 in copy B (two draws of the same place), and bit 369 of copy B's queue entries stuck at 0 in the write-flag term, which no port shows because the front end never sets the partial or scrub flag without the write flag.
