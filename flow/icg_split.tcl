@@ -253,7 +253,7 @@ proc ddrc_regroup_chains {} {
       $iterm connect $previous
     }
   }
-  utl::info FLW 961 "Scan runs of split clock gates stitched again by clone: $runs runs, $moved scan inputs moved, $skipped runs left with an unconnected pin."
+  utl::info FLW 963 "Scan runs of split clock gates stitched again by clone: $runs runs, $moved scan inputs moved, $skipped runs left with an unconnected pin."
 }
 
 if { [info exists ::env(DDRC_ICG_MAX_SINKS)] && $::env(DDRC_ICG_MAX_SINKS) > 0 } {

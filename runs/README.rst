@@ -204,6 +204,33 @@ One row per run that reached a stage. Slack is at SS with the sign-off derates a
      - 2 before repair; 15 gcells after
      - -
      - -
+   * - copy-13 (``ddrc_copy``, copy-12's flow without the antenna step)
+     - a116792
+     - routed to no violation (17 passes), fill, GDS; full sign-off
+     - -177.6 (sign-off, outputs ``resp``); -113.6 on registers and inputs
+     - -38.9 (registers and inputs) and -6.5 (outputs)
+     - +9.6 (FF)
+     - 2 before repair
+     - 0 router violations; sign-off DRC pass
+     - 11,303
+   * - copy-13 trial (output registers moved to their pins after global placement)
+     - a116792 with ``flow/copy/edge_flops.tcl``
+     - clock tree (4_1)
+     - -52.4 (placement estimates; outputs -29.0)
+     - -3.55
+     - +15.0
+     - -
+     - -
+     - -
+   * - top-route-2, top12 (``ddrc`` on copy-13's tree abstract)
+     - 9246ac3
+     - global route (5_1) after the trunk tree, 30 rounds; detailed routing started
+     - -151.8 (after the tree, ``u_copy_b/resp_taken``)
+     - -4.7 (endpoints)
+     - +15.0 (1,179 hold buffers)
+     - 22 (34.26% usage)
+     - -
+     - -
 
 ``runs/signoff.csv`` is written by ``signoff run --record`` and holds the figures of the full sign-off run of run-1.
 
@@ -234,5 +261,7 @@ Records
 - ``lanes-1.rst``: the lane phase sweep run on the RTL: what it did not measure or reach (phase movement, lanes two cycles apart, a full RX), the bench changes that make it, its figures per seed, the bad PHY inputs that its checks catch, and the netlist runs that wait for the routed top.
 - ``copy-10.rst``: the repair stage on the routed copy: its figures with every violating endpoint and a 5 ps hold margin, why routing only the changed nets broke down (not the guides), and the full reroute from the guides.
 - ``copy-12.rst``: the copy repaired at its global route with long wires buffered every 100 um after the tree and at the route: -104.4 ps against -130.0 without the long wires; the stage's stop after its antenna step.
+- ``copy-13.rst``: copy-12's flow routed to no violation in 17 passes and signed off to all but slack and electrical: the response outputs' long wires, whose repeaters the global route's setup repair removed; output registers moved to their pins after global placement, which made the command unit's paths worse.
+- ``top-route-2.rst``: the top with split clock gates' scan runs stitched again, the hold cells and the register files' clock two levels up: hold met after repair with 1,179 buffers (3,141 at the cap before) and 22 overflow after the global route (121 before).
 - ``top-route-1.rst``: the top on the routed copy's views: the register files' clock pins at the end of long leaf wires (hold -201.7 ps) and their own clock buffer, hold between clones of one clock gate, the response loop after the tree, and the global route stage's two stops and its 121 overflow at the copies' west edge.
 - ``top-grt-1.rst``: the top's horizontal overflow at the mouth of the copies' channel and band, the copy's reserves on M2, M4 and M6 and the mirrored lane macros that bring the global route to 4, why the fault unit's channel region stalled placement, and the taller core, the wider copy and the fences that did not help.

@@ -39,6 +39,22 @@ proc ::repair_design_helper { } {
   log_cmd repair_design {*}$args
 }
 
+# On copy-13 the setup repair removed 167 buffers, among them the repeaters
+# of the response outputs' long wires, and nothing buffered those wires
+# again: sign-off's extraction then read 52 fF driven straight into the
+# output buffers, 250 to 285 ps of wire (runs/copy-13.rst). The setup repair
+# here keeps every buffer, and the long-wire and slew repair runs once more
+# after it.
+set ::env(SKIP_BUFFER_REMOVAL) 1
+if { [info commands ::ddrc_repair_timing_helper] eq "" } {
+  rename ::repair_timing_helper ::ddrc_repair_timing_helper
+  proc ::repair_timing_helper { args } {
+    ::ddrc_repair_timing_helper {*}$args
+    estimate_parasitics -global_routing
+    ::repair_design_helper
+  }
+}
+
 # The stock stage's incremental routes after its repairs have no
 # -allow_congestion, and with overflow left one stopped the top with
 # GRT-0116 and no database (top9); they get the flag as the first route has.

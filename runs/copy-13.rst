@@ -1,0 +1,92 @@
+copy-13: the copy routed after its repair at the global route
+=============================================================
+
+copy-12 (``runs/copy-12.rst``) repaired the copy at its global route with long wires buffered, and then stopped after its antenna step with no database. copy-13 is the same flow with the antenna step left out (commit a116792's copy configuration, ``SKIP_ANTENNA_REPAIR = 1``), run from synthesis on a new machine whose build folder was empty (``make copy-final FLOW_CORES=10``), and taken through detailed routing, fill and the final report.
+
+Tree and global route
+---------------------
+
+Every figure up to the global route's repair is equal to copy-12's, digit for digit, at the same thread count: 384 long wires and 388 buffers after the tree, -30.1 ps setup and +15.0 ps hold after its repair on placement estimates, 2 overflow after the route's 30 rounds, and a repair on the route's parasitics from -144.4 to -104.4 ps (``resp[230]``, 86 endpoints, endpoint TNS -2.0 ns). Hold was then repaired from 1,173 endpoints to +14.5 ps. This time the stage wrote ``5_1_grt.odb``.
+
+Read on placement estimates, the global route's database misses by -50.7 ps at ``resp[23]``. Its path shows the cause of the output misses::
+
+    clkbuf_leaf_27_clk_regs/Y       19   13.6 fF          277.8 ps
+    u_datapath/r_resp[1]_reg/QN      2    9.1 fF   55.8   335.0 ps   (SDFHx4, SLVT)
+    _058032_/Y                       1   13.6 fF    9.9   348.1 ps   (INVx11)
+    wire18865/Y                      1   18.7 fF   30.2   392.4 ps   (+25.1 ps of wire into it)
+    wire18864/Y                      1   19.0 fF   35.9   453.4 ps   (+26.2 ps of wire into it)
+    output2396/Y                     1   10.2 fF   32.4   511.9 ps
+    data required (960 ps output delay from the mean arrival of 280.9 ps)   461.9 ps
+
+The register is already the strongest scan flop in SLVT, and its inverter is an INVx11. Two repeaters and about 110 ps of buffered wire lie between it and its pin: the response registers stand 107 um from their pins on average and up to 198 um after global placement, because the read data that feeds them is built at the copy's west end, while the top's net order puts the response pins at the east end of the north edge.
+
+Output registers at the pins (trial)
+------------------------------------
+
+A trial on copy-13's own placement moved each output register that stood more than 20 um from its pin, with the buffers and inverters between them and the cell that drives its D pin alone, next to its pin after global placement, and stitched the chains afterwards (``flow/copy/edge_flops.tcl``, selected by ``POST_GLOBAL_PLACE_TCL=flow/copy/post_global_place.tcl``; 562 outputs moved, 651 left within 20 um). It ran at four threads from copy-13's ``3_2_place_iop.odb`` through the tree.
+
+.. list-table:: After the tree's repairs, each ``4_cts.odb`` read on placement estimates at SS in one session
+   :header-rows: 1
+
+   * - Run
+     - Worst output
+     - Worst register
+     - TNS
+   * - copy-13
+     - -27.4 ps (``resp[288]``)
+     - -4.8 ps (``u_frontend/u_ar_fifo``)
+     - -0.24 ns
+   * - trial, output registers at their pins
+     - -29.0 ps (``resp[78]``)
+     - -52.4 ps (``u_cmd/u_bank`` read counters)
+     - -3.55 ns
+
+At its pin the response register still missed: its clock came 12 ps after the mean, its QN drove 11.5 fF of wire to the loads it had left behind (80.5 ps), and the repair kept an RVT INVx2 and the BUFx2 output buffer, 198 ps from clock to pin against 181 ps. The command unit's read counters fell to -52.4 ps and the TNS grew fifteen times, so the trial was dropped and the flow keeps the registers where the placer puts them. copy-9 (``runs/copy-9.rst``) had held the same registers under their pins from the start of placement and lost on the copy's cut and overflow instead; moving them only after global placement does not avoid the cost either. The script stays in the repository for this record; it is not in the flow.
+
+Detailed routing
+----------------
+
+The route from copy-13's ``5_1_grt.odb`` (``flow/detail_route.tcl``, ten threads) converged in 17 passes and 66 minutes, against copy-8's 32 passes and 2 h 25 min, with the same peak of 24.7 GB::
+
+    passes 0 to 16: 47,909  15,638  13,634  2,227  878  471  398  335  239  186  43  23  19  19  1  1  0
+
+Total wire 644,399 um and 996,944 vias. Fill, GDS and the final report followed from the stock steps.
+
+Sign-off
+--------
+
+``signoff run signoff/ddrc_copy.toml -j 8`` on the routed copy (``6_final``), 31 minutes: SIGNOFF FAIL, with 23 checks passed; failed are ``gatesim``, which passes all its runs and fails only because its pending row (``ddrc_copy:gatesim``) now has nothing under it, and ``record``, because ``runs/signoff.csv`` has no row for the copy yet; open are ``slack`` and ``electrical``. The bench, coverage, gatesim and mutant items of this run read a working tree whose testbench was being extended at the time (uncommitted changes in ``tb/``); the layout items do not depend on it.
+
+.. list-table:: copy-8 against copy-13, sign-off's extraction
+   :header-rows: 1
+
+   * - Item
+     - copy-8 (5276709)
+     - copy-13
+   * - Setup at SS, registers and inputs
+     - -204.3 ps, 1,359 endpoints, -76.3 ns
+     - -113.6 ps (``w[34]`` to ``u_frontend/u_wstage/rec_rmw[5]``), 1,267 endpoints, -38.9 ns; TT and FF pass
+   * - Output setup at SS / TT / FF
+     - -134.2 / -97.5 / -78.2 ps
+     - -177.6 / -143.3 / -117.3 ps (``resp[77]``), 180 of 1,218 outputs at SS
+   * - Hold at SS / TT / FF
+     - FF -5.2 ps
+     - +23.9 / +20.1 / +9.6 ps, met
+   * - Slew pins over 0.32 ns at SS / TT / FF
+     - 548 / 199 / 198
+     - 245 / 50 / 57, worst 0.615 ns at ``output2504/A``
+   * - Gatesim on the routed netlist
+     - not run
+     - every run passes
+   * - Routing, LVS, DRC (36 of 168 windows), IR, rtl, mutants
+     - routing, LVS and DRC pass; the others were not in that run
+     - pass
+
+The output misses are the response registers' long wires. Sign-off's worst paths all read the same way, a register, its inverter and then 52 fF of wire with no repeater into the output buffer::
+
+    u_datapath/r_data[53]_reg/QN     3    5.1 fF    60.6   338.8 ps   (SDFHx4)
+    _059163_/Y                       1   52.1 fF    13.4   352.3 ps   (INVx6)
+    output2504/Y                     1   10.6 fF   284.6   636.9 ps   (slew 0.61 ns at its input)
+    data required                                          461.0 ps
+
+The global route stage had found 402 long wires and buffered them, and its setup repair then removed 167 buffers and put in 232 (the repair reads ``RSZ-0059 Removed 167 buffers``) without a slew or long-wire pass after it. The same wires give the worst slew pins. copy-14 keeps every buffer in that repair (``SKIP_BUFFER_REMOVAL``) and runs the long-wire and slew repair again after it (``flow/copy/global_route.tcl``).
