@@ -173,3 +173,57 @@ Not run
 - gatesim and rtl on the routed netlist, which does not exist yet for the frozen RTL.
 - The top's mutants on the last version of the refresh sweep (e3f95bc), which changes only that part of the backpressure run.
 - coverage, and the copy's other checks, which this work did not touch.
+
+Survivors of both draws
+-----------------------
+
+We went back to the interface specification with the survivors of both draws, at the top (28 of 30, 18 of 20) and in the copy (27 of 30, 17 of 20). The draws, the RTL and the signoff configurations are unchanged. Each survivor now has a test or a written reason why no port can show it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw and mutant
+     - What it changes
+     - Result
+   * - top 16 (all) and 107 (control), ``mend_slot == SLOT_W'(s)`` stuck at 1 in copy B's W staging, slot 6, bytes 24 and 15
+     - A parity rewrite of that byte in any slot also writes it into slot 6 from the other copy's half.
+     - Caught in ``upsets``. Point 10 now also flips a byte of a full write among partial writes, which hold all eight slots until they are merged. The recovery merges them again from the damaged slot, and the block stops.
+   * - copy 104 (control), bit 11 of the same-bank refresh interval stuck at 0
+     - Reached only with a ``t_refi`` of 8,192 or more (16,384 with refresh_2x).
+     - Caught in ``backpressure``. The run now holds 800 cycles at a ``t_refi`` of 8,200, and of 16,400 with refresh_2x, from a clean start and allows one round of four REFsb. The mutant issued 20.
+   * - top 9 (all), ``fix_q[135]`` stuck at 1, ID bit 5 of the second voted copy of the retry log's corrected entry
+     - Outvoted unless another copy flips the same bit of a replayed entry.
+     - Not caught, see below.
+   * - top 95 (control), ``req_q[369]`` stuck at 0 in the write term of copy B's queue
+     - Changes ``entry_writes`` only for an entry with partial set and write clear.
+     - Not testable. The front end sets partial only on writes, the log unpacks partial and scrub only with the write flag, and a single flip in the corrected entry is outvoted.
+   * - copy 105 (control), bank 29's wait timer holds 1 instead of 0 once run out
+     - The count toggles between 0 and 1 after it has run out.
+     - Not testable. Ready is ``count <= 3`` either way and the count output is not read, so the mutant is equivalent. Its proof did not finish in time.
+   * - copy 108 (control), ``burst != BURST_FIXED`` stuck at 1 in the read splitter
+     - A FIXED read would move to the next burst at its second request.
+     - Not testable. A FIXED read is split only beyond 16 beats, which AXI4 forbids.
+
+The copy's survivors in the full draw (2, 9 and 21) are unchanged and keep the reasons given above. The PHY model now also fails a REFsb that runs more than five intervals ahead of the rate. It is counted like the refresh debt, leaving out REFab, because every recovery issues one.
+
+For mutant 9 we tried a replayed chain of 14 reads of one ID that alternate between two rows of one bank, with point 14 at bit 56 armed after the recovery's PREab in each copy. With the mutant the flip fired inside the replay pass (INJECT.arm cleared between cycles 33,111 and 33,115, PREab at 33,097), but the RDs still left in column order, so nothing reached a port. The cause was not found and the case was taken out. Mutant 9 stays a survivor.
+
+Every new case runs at the end of its run. When the staging cases ran earlier in ``upsets``, the existing flush rail case ``point 12 rail 1 flush`` stopped the block (``MISMATCH_COUNT rose by 2 and RECOVERY_COUNT by 0``, ``persistent fault (STATUS 0x00000005, IRQ_STATUS 0x00000003)``), and the existing point-14 and point-15 replay cases failed because their request-compare trigger never saw a request. The interface specification allows one recovery and no visible error for the flush rail, so this is an open weakness of the RTL, and the replay cases pass only on the current random sequence. Neither was diagnosed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Before
+     - After
+   * - mutants, top
+     - 28 of 30, 18 of 20
+     - 29 of 30, 19 of 20 (``PASS mutants 2 of 2 items passed, 1260 s``)
+   * - mutants, copy
+     - 27 of 30, 17 of 20
+     - 27 of 30, 18 of 20 (``PASS mutants 2 of 2 items passed, 802 s``)
+   * - bench, top
+     - 19 of 19, 285 us simulated over 11 runs
+     - ``PASS bench 19 of 19 items passed, 201 s``, 290 us (backpressure 29 to 31, upsets 36 to 39)
+
+Not run: coverage, gatesim, and a bench run on the tree before the change under the same machine load.

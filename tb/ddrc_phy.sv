@@ -68,6 +68,7 @@ module ddrc_phy
   longint       last_refab;
   longint       act_history[$];
   int           refresh_owed[4];
+  int           refsb_ahead[4];          // REFsb per index less intervals, since the last settings change
   longint       refresh_epoch;
   longint       refresh_mode_since;      // last change of the refresh settings
   cfg_t         refresh_cfg;
@@ -421,6 +422,7 @@ module ddrc_phy
     for (int index = 0; index < 4; index++) begin
       last_refsb[index] = NEVER;
       refresh_owed[index] = 0;
+      refsb_ahead[index] = 0;
     end
     last_refab = NEVER;
     act_history.delete();
@@ -628,6 +630,11 @@ module ddrc_phy
         end
         last_refsb[bank_index] = cycle;
         refresh_owed[bank_index]--;
+        refsb_ahead[bank_index]++;
+        if (refsb_ahead[bank_index] > 5) begin
+          rule_fail($sformatf("DRAM: %s is %0d refresh intervals ahead for bank index %0d", what,
+                              refsb_ahead[bank_index], bank_index));
+        end
       end
       CMD_REFAB: begin
         cover_hit("dram_refab");
@@ -830,7 +837,9 @@ module ddrc_phy
   // REFRESH DEBT
   // Intervals are counted from init_complete or from the last change of the
   // refresh settings, and the controller's own intervals may start up to one
-  // interval later. Five owed intervals are therefore allowed, not four.
+  // interval later. Five owed intervals are therefore allowed, not four, and
+  // the same five for REFsb commands ahead of the rate. A REFab gives no lead,
+  // because every recovery issues one whatever is owed.
   function automatic void refresh_cycle();
     longint interval;
     if (refresh_cfg.t_refi != cfg.t_refi || refresh_cfg.refresh_en != cfg.refresh_en ||
@@ -840,6 +849,7 @@ module ddrc_phy
       refresh_mode_since = cycle;
       for (int index = 0; index < 4; index++) begin
         refresh_owed[index] = 0;
+        refsb_ahead[index] = 0;
       end
     end
     if (!cfg.refresh_en || no_commands || !init_complete_seen || cfg.t_refi == 0) begin
@@ -851,6 +861,7 @@ module ddrc_phy
       refresh_epoch = cycle;
       for (int index = 0; index < 4; index++) begin
         refresh_owed[index]++;
+        refsb_ahead[index]--;
         if (refresh_owed[index] > 5) begin
           rule_fail($sformatf("DRAM: bank index %0d owes %0d refresh intervals", index, refresh_owed[index]));
         end

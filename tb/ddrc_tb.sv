@@ -2004,8 +2004,25 @@ module ddrc_tb;
       u_axi.push(make_read(8'(offset % 16), burst_address(74 + offset % 4, 1, 2, offset), 1, 5, 1));
     end
     wait_idle(2000);
-    u_reg.write(TIMING4, 32'h006F_0CF3);
     u_reg.write(TIMING5, 32'h0000_00FB);
+
+    // Same-bank refresh at a t_refi of 8,200 cycles, and of 16,400 with
+    // refresh_2x, which both owe one REFsb every 2,050 cycles from the top
+    // bits of t_refi. Refresh is switched off first, so that nothing is owed,
+    // and 800 cycles may then hold one round of four REFsb at most.
+    for (int mode = 0; mode < 2; mode++) begin
+      int refreshes;
+      u_reg.write(TIMING4, (mode == 0) ? 32'h006F_2008 : 32'h006F_4010);
+      u_reg.write(CTRL, 32'h0000_0000);
+      refreshes = u_phy.refsb_count;
+      u_reg.write(CTRL, (mode == 0) ? 32'h0000_0008 : 32'h0000_000C);
+      repeat (800) @(posedge clk_core);
+      if (u_phy.refsb_count - refreshes > 4) begin
+        bench_fail($sformatf("%0d REFsb in 800 cycles at a t_refi of %0d and refresh_2x %0d, at most 4 allowed",
+                             u_phy.refsb_count - refreshes, (mode == 0) ? 8200 : 16400, mode));
+      end
+    end
+    u_reg.write(TIMING4, 32'h006F_0CF3);
     u_reg.write(CTRL, 32'h0000_0008);
   endtask
 
@@ -2471,6 +2488,7 @@ module ddrc_tb;
   task automatic test_upsets();
     int capture_bits[2][3] = '{'{30, 54, 255}, '{5, 54, 55}};
     int data_bits[2][3] = '{'{0, 131, 255}, '{64, 200, 255}};
+    int staging_bits[2][2] = '{'{41, 234}, '{121, 196}};
     int flips[15][3] = '{'{0, 3, ROW_MISSES}, '{0, 1, ROW_MISSES}, '{0, 11, BANK_CONFLICTS},
                          '{0, 9, BANK_CONFLICTS}, '{0, 20, BANK_CONFLICTS}, '{0, 18, BANK_CONFLICTS},
                          '{1, 19, ROW_MISSES}, '{1, 10, GROUP_MISSES}, '{2, 2, GROUP_READS},
@@ -2617,6 +2635,41 @@ module ddrc_tb;
       replay_case(point, replay_bits[point - 13]);
       check_dram();
     end
+
+    // Point 10 on a full write among partial writes, which hold their staging
+    // slots until they are merged. Every half of the partial writes has a
+    // strobe on the flipped byte, and the recovery merges them again, so a
+    // rewrite that reached any slot but the failing one would show there. The
+    // full write comes second or third, which puts its failing half in slot 2
+    // or 4, and each case flips another byte.
+    for (int copy = 0; copy < 2; copy++) begin
+      for (int position = 1; position <= 2; position++) begin
+        int bit_index;
+        bit_index = staging_bits[copy][position - 1];
+        case_begin($sformatf("point 10 copy %s bit %0d, full write %0d among partial writes",
+                             copies.substr(copy, copy), bit_index, position + 1));
+        for (int k = 0; k < 5; k++) begin
+          axi_txn txn;
+          logic [31:0] strobe;
+          if (k == position) begin
+            repeat (12) @(posedge clk_core);
+            arm_upset(10, copy, bit_index, 0);
+          end
+          txn = make_write(8'(k), burst_address(94 + copy, k % 4, 2 * k + position, position), 1, 5, 1, 0);
+          if (k != position) begin
+            strobe = txn.strb[1];
+            strobe[31] = 1'b0;
+            txn.strb[1] = strobe;
+          end
+          u_axi.push(txn);
+        end
+        wait_upset(10, 600, fired);
+        repeat (150) @(posedge clk_core);
+        drain_case();
+        case_end(fired, 0, 1000, 0, 1, 32'h0, "at most one recovery");
+      end
+    end
+    check_dram();
 
     $display("upsets: %0d of %0d cases passed", cases_run - cases_failed, cases_run);
   endtask
