@@ -50,14 +50,14 @@ Figures come from the run and commit named in each row. Targets are the customer
 | Bench runs | all pass | 11 of 11 (19 items) | `signoff --only bench`, 2ea1ca5 |
 | Lane run, 40,000 cycles | phases over a core period, lanes up to two cycles apart, no lost, repeated or misaligned beat, no overflow | on the RTL: every lane swept 1,249 to 3,747 ps (at least 1.06 periods), worst lane skew 2,313 ps (1.97 cycles), 8,374 bursts and 19,472 R beats checked, no overflow, seeds 1 to 10 pass. On the top's synthesized netlist (copies from their RTL): passes from seeds 1 to 3 and all ones, worst skew 2,315 ps (1.97 cycles), 8,483 to 8,571 bursts, no overflow. The routed netlist not yet | bench `lanes`, ba6f3c9; gatesim on the synthesized top of aec92ce's flow (`runs/lanes-1.rst`) |
 | Coverage, lines / branches | >= 90% | 99.77% / 99.42% | `signoff --only coverage`, 2ea1ca5 |
-| Mutants | 26 of 30, 14 of 20 caught | 28 of 30, 18 of 20 (survivors in the voted retry log, the W staging rewrite and the queue write flag, below) | `signoff --only mutants`, 2ea1ca5 |
+| Mutants | 26 of 30, 14 of 20 caught | 29 of 30, 19 of 20 (survivors in the voted retry log and the queue write flag, below) | `signoff --only mutants` on the testbench of 60ec5af (`runs/copy-func-1.rst`) |
 | rtl check (netlist against RTL) | proved | 35,544 of 35,553 registers proved, 9 on 64 random runs, no difference | synthesized flat netlist, 9ab3df5 (`runs/rtl-1.rst`) |
 | Copy: outline | about 255 x 59 um, from the synthesized area | 279.126 x 58.32 um at 60% (8,616 um2 synthesized, 9,548 um2 after scan replacement, 2,885 pins, 12,777 flops) | copy-6 (`runs/copy-6.rst`), 33657f4 |
 | Copy: `clk_core` tree | insertion set by its trial | 256.8 ps mean, 276.1 ps latest from the SDC's driver at SS (208 to 252 ps after the pin), ICGx2 in SLVT | copy-5 trial B (`runs/copy-5.rst`), d5830e9 |
 | Copy: global routing overflow | 0 | 0 at 50.7% usage (M2 71%), with the tree's spacing rules taken off | copy-6, 8dc5cfa |
 | Copy: detailed routing | 0 violations | 0 at the 32nd pass (43,597, 13,270, 11,457, 1,205 and 288 after passes 0 to 4; 2 h 25 min at ten threads, 24.5 GB) | copy-8 (`runs/copy-8.rst`), 5276709 |
 | Copy: setup at the global route after its repair | met | -104.4 ps (`resp[230]`, 86 endpoints, TNS -2.0 ns), hold +14.5 ps; -130.0 ps without the long-wire buffers | copy-12 (`runs/copy-12.rst`), ad6c656 |
-| Copy: mutants | 26 of 30, 14 of 20 caught | 27 of 30, 17 of 20 | `signoff --only mutants` on the copy, e3f95bc (`runs/copy-func-1.rst`) |
+| Copy: mutants | 26 of 30, 14 of 20 caught | 27 of 30, 18 of 20 | `signoff --only mutants` on the copy, testbench of 60ec5af (`runs/copy-func-1.rst`) |
 | Copy: gatesim | every start passes | 10 of 10 runs from seeds 1 to 3 and all ones on the synthesized netlist (copy-func-1, e3f95bc) and on the netlist of the repair stage's database, from which copy-10 is routed (routing adds no logic cell); the routed netlist itself not yet | copy-10 (repair of 7defec7, gatesim at 374802c), `runs/copy-10.rst` |
 | Copy: rtl check | proved | 12,809 of 12,809 registers and 1,232 outputs on the synthesized netlist; the routed netlist not yet | copy-func-1 |
 | Copy: sign-off | SIGNOFF PASS | not signed off. On the routed copy without repair after routing: placement, structure, routing, lvs, drc (36 of 168 windows drawn) and parasitics pass; setup -204.3 ps at SS (1,359 endpoints), output setup -134.2 ps at SS (resp), hold -5.2 ps at FF (10 scan inputs), 548 slew pins at SS; gatesim on the routed netlist and the full run still to come. The repair stage reads -124.0 ps and +15.0 ps hold on its own extraction, but its route of the changed nets reported over a million markers, so it is not in the flow | copy-8, 5276709 |
@@ -72,4 +72,4 @@ Closed: the two-level RTL changes above with their bench runs, the rtl check's f
 
 Open, each with its row in `signoff/pending`: the copy's setup, output and slew misses after routing (the repair stage on the routed database repairs to -45.8 ps with long wires buffered, on its own extraction; routing only the changed nets broke down, and the full reroute of the repaired copy converged slowly and had not ended, `runs/copy-10.rst`; the flow's repair at the global route with long wires buffered leaves -104.4 ps on the responses before detailed routing, `runs/copy-12.rst`), its full sign-off, and the top's detailed routing and sign-off; the die area and aspect ratio, which the frozen RTL at 52% puts at 59,431 um2 (402.5 x 144.7 um core, 2.78:1) against 54,000 um2 and about 2.5:1; the top's global route, which keeps 121 overflow after the tree on the routed copy's views, all of it horizontal at the copies' west edge, because only the channel and band carry wires east to west over the copies (about 1,070 nets at the channel's west mouth against about 1,180 tracks, `runs/top-grt-1.rst`) and the hold repair adds 3,141 buffers there (`runs/top-route-1.rst`); hold after the tree (-33.4 ps after a repair at its buffer cap), led by scan hops between clones of one clock gate, which the chain order made before the gates are split does not avoid (the top's flow now stitches each split gate's scan runs again clone by clone, feeds the register files' clock buffers two tree levels up and repairs hold with the hold cells; these three changes of a116792 have not yet been judged on a run; the restitch was run on a top placement: all 12,758 scan flops stay on 26 chain runs, and clock-net changes along the chains fall from 3,102 after the split to 867, against 326 before it); the flat `clk_core` insertion, estimated at 389 ps (95th percentile 353 ps) on the trunk against 350 ps, because the far west slices sit five trunk stages from the port; setup on the loop from the copies' responses through the response compare back into their `resp_taken` (-312.0 ps at the top after its tree on the routed copy's views, -183 ps on the abstract), which the frozen RTL closes without a register; the top's grid and IR drop. An upset on the stopped, request accept, response taken or replay rail is detected but stops the block (a persistent fault), because recovery does not resynchronize the front ends; the fault unit's sequencer state, the retry log's arrival-order list and allocation stage, and the W strobes are still single points of failure (`doc/design_review.rst`, P1 and W rows). The retry log's assertions judge the flops before any reset has reached them, so the bench holds `test_mode` for the first five edges at power-on; the RTL's checks would need a reset-seen qualifier to hold from any power-up state (`runs/copy-func-1.rst`). A lane word lost by the PHY raises no lane fault: the lane stays a word behind and later reads return SLVERR, which the bench catches but the block does not recover from by itself (`runs/lanes-1.rst`). The copy's east-west cut (about 2,100 nets across its middle, most of them the command unit's) limits its routing and its output timing (`runs/copy-7.rst`, `runs/copy-9.rst`). CI took 19.6 minutes on its last local run (a116792) and 43 on a busier machine (df1cdb4), against the aim of 20: the copy's synthesis and global placement (19 minutes) and then the top's chain to placement (16 minutes) run in order, since the top reads the copy's abstract; an abstract from the copy's first global placement stopped the top's placement (RSZ-2008). The top's gate-level run of `upsets` fails from seed 2 on its synthesized netlist, the open P1 item.
 
-Four mutants survive the bench at 2ea1ca5, within the bars: one of the three voted copies of the retry log's corrected entry stuck at 1 (masked by the vote, as designed; a point-14 injection into that copy during a replay would show it), the W staging byte rewrite's slot compare stuck at 1 in copy B (two draws of the same place), and bit 369 of copy B's queue entries stuck at 0 in the write-flag term, which no port shows because the front end never sets the partial or scrub flag without the write flag.
+On the testbench of 60ec5af the bars hold with these survivors, each with its reason in `runs/copy-func-1.rst`. At the top one survives each draw: a voted copy of the retry log's corrected entry stuck at 1 (masked by the vote; a replayed chain with a point-14 injection did not show it) and the write-flag term of copy B's queue, which no port shows because the front end never sets the partial or scrub flag without the write flag. In the copy three survive the full draw (the B table's free flag, a W staging mend byte and a check bit of the configuration corrector, as before) and two the control draw: a wait timer's constant, which is equivalent, and the FIXED burst test of the read splitter, which only a burst longer than AXI4 allows reaches.
