@@ -222,12 +222,21 @@ One row per run that reached a stage. Slack is at SS with the sign-off derates a
      - -
      - -
      - -
+   * - copy-14 (``ddrc_copy``, buffers kept in the global route's repair, long wires repaired after it)
+     - 3900eed
+     - routed to no violation (30 passes), fill, GDS; sign-off slack, electrical and parasitics only
+     - -127.6 (sign-off, outputs ``resp``); -118.9 on registers and inputs
+     - -40.1 (registers and inputs) and -5.2 (outputs)
+     - met
+     - 2 before repair
+     - 0 router violations
+     - -
    * - top-route-2, top12 (``ddrc`` on copy-13's tree abstract)
      - 9246ac3
-     - global route (5_1) after the trunk tree, 30 rounds; detailed routing started
-     - -151.8 (after the tree, ``u_copy_b/resp_taken``)
+     - detailed routing (12 markers left after 55 passes), fill, GDS; sign-off run read in part
+     - -803.1 (sign-off, SS); -151.8 after the tree on estimates
      - -4.7 (endpoints)
-     - +15.0 (1,179 hold buffers)
+     - +15.0 after the tree (1,179 hold buffers); -216.7 at sign-off
      - 22 (34.26% usage)
      - -
      - -

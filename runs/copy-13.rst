@@ -90,3 +90,31 @@ The output misses are the response registers' long wires. Sign-off's worst paths
     data required                                          461.0 ps
 
 The global route stage had found 402 long wires and buffered them, and its setup repair then removed 167 buffers and put in 232 (the repair reads ``RSZ-0059 Removed 167 buffers``) without a slew or long-wire pass after it. The same wires give the worst slew pins. copy-14 keeps every buffer in that repair (``SKIP_BUFFER_REMOVAL``) and runs the long-wire and slew repair again after it (``flow/copy/global_route.tcl``).
+
+copy-14: buffers kept in the global route's repair
+--------------------------------------------------
+
+copy-14 starts from copy-13's tree database in a build folder of its own, with the global route stage changed as above (commit 3900eed's ``flow/copy/global_route.tcl``), at ten threads beside the top's route and sign-off. The setup repair ended where copy-13's did (-104.4 ps at ``resp[230]``, 95 endpoints, endpoint TNS -2.0 ns) with 241 buffers added and none removed; hold took 694 buffers to +15.0 ps; and the long-wire pass after it found 123 long wires again and put 125 buffers on them. Detailed routing reached no violation after 30 passes (48,513 after the first, one marker from the 15th to the 29th) in 84 minutes, 24.7 GB peak, 644,218 um of wire.
+
+Sign-off was run on it in part (``--only parasitics,slack,electrical,clocks,routing`` from a clean clone of 8cfcf9f with copy-14's build folder in place of the copy's):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - copy-13
+     - copy-14
+   * - Output setup at SS / TT / FF
+     - -177.6 / -143.3 / -117.3 ps, 180 outputs at SS
+     - -127.6 / -80.4 / -51.1 ps (``resp[126]``), 175 outputs at SS
+   * - Setup at SS, registers and inputs
+     - -113.6 ps, 1,267 endpoints, -38.9 ns
+     - -118.9 ps (``u_cmd/cas_ready_q[6]`` to ``u_cmd/last_index_q[1]``), 1,356 endpoints, -40.1 ns; TT and FF met
+   * - Hold
+     - met
+     - met
+   * - Slew pins at SS / TT / FF
+     - 245 / 50 / 57, worst 0.615 ns
+     - 209 / 37 / 39, worst 0.388 ns
+
+The outputs gained 50 ps at SS and 66 ps at FF, and no output buffer is fed by an unbuffered wire any more. The worst output now has one repeater (``wire18847``, a BUFx16f) driving 41 fF into the output buffer, 149 ps, so 100 um between repeaters is still too long for the 181 ps that the copy keeps after the mean clock arrival, with the response registers up to 200 um from their pins. The registers' miss at SS is in the command unit and did not move. The rest of sign-off was not run on copy-14 in this session, and its figures are not recorded in ``runs/signoff.csv``.

@@ -92,11 +92,6 @@ reason = "AXI attributes that the interface specification accepts and ignores (n
 
 [[allow]]
 what = "unread_input"
-names = ["axi_wlast"]
-reason = "the front end counts W beats from AWLEN, as the interface specification states"
-
-[[allow]]
-what = "unread_input"
 names = ["dfi_ctrlupd_ack", "dfi_phyupd_type"]
 reason = "the controller never requests a controller update, and every PHY update type is answered the same way"
 
