@@ -116,4 +116,6 @@ Sign-off
      - VSS 110.2% (771 mV at ``u_axi/place13135``, x 382.9 um, y 70.2 um), VDD 2.45% (17.1 mV at ``u_lane_l0``'s macro)
      - A drop of the whole supply is a cell that the grid does not reach: the spot lies in the channel between the copies at its east end. Not diagnosed in this session.
 
+The run ended in 76 minutes with SIGNOFF FAIL: 16 checks passed, among them ``mutants`` (the survivors of ``runs/copy-func-1.rst``); failed gatesim, structure, crossings, macros, drc (its stale pending row), record (``power_mw`` not yet in ``runs/signoff.csv``) and faults; open routing, ir, lvs, slack, clocks, electrical, levels (the copy has no PASS) and goals (die area 59,431 um2 against 54,000). ``faults`` ran each of the project's own checks once without its fault, and six of them failed there already, because the fault runs work in a copy of the checkout under ``/var/tmp`` whose ``build/`` holds neither level's databases (``FAIL after routing: no top database at .../build/flow/results/6_final.odb``).
+
 The next top run therefore needs the global route stage's repair (as the copy has it), the M7 clearance along the copies' edges, the channel's supply checked at its east end, and the top placed and routed on the routed copy's own LEF.

@@ -66,7 +66,7 @@ Figures come from the run and commit named in each row. Targets are the customer
 | Top: global routing overflow | 0 | 22 after 30 rounds (34.26% usage), 121 before the clones' chains were stitched again and hold was repaired with the hold cells | top-route-2 (top12, `runs/top-route-2.rst`), 9246ac3 |
 | Top: hold after the tree | met | +15.0 ps (the repair's margin) with 1,179 hold buffers, from -57.5 ps (placement estimates, copy-13's tree abstract) | top-route-2 (top12), 9246ac3 |
 | Flat `clk_core` insertion / skew | 350 / 80 ps | estimated at placement on the trunk: 389 ps latest (95th percentile 353 ps) and 79 ps; top registers 324 to 389 ps, copy pins 102 ps, copy registers 310 to 354 ps | top-tree-1, trial 4, 450bf74 |
-| Top: sign-off | SIGNOFF PASS | not signed off. First run on a routed top, read as far as it had come: setup -803.1 ps at SS (unrepaired long wires), hold -216.7 ps, 749 slew pins, 3 LVS shorts from 12 router markers at the copies' edges, IR VSS 110.2% at one cell the grid does not reach, clock slew 1 ns on a shorted leaf, the copies' outputs taken as asynchronous by the crossing check, gatesim passes on the routed netlist except `upsets` from seed 2 (the open P1 item); drc (123 of 615 windows), bench, coverage, equiv, rtl, grid, power, sdc pass | top-route-2 (top12), 9246ac3 |
+| Top: sign-off | SIGNOFF PASS | SIGNOFF FAIL, 16 checks passed. First run on a routed top: setup -803.1 ps at SS (unrepaired long wires), hold -216.7 ps, 749 slew pins, 3 LVS shorts from 12 router markers at the copies' edges, IR VSS 110.2% at one cell the grid does not reach, clock slew 1 ns on a shorted leaf, the copies' outputs taken as asynchronous by the crossing check, gatesim passes on the routed netlist except `upsets` from seed 2 (the open P1 item); the project's own checks fail their fault runs because those runs see no build folder; drc (123 of 615 windows), mutants, bench, coverage, equiv, rtl, grid, power, sdc pass | top-route-2 (top12), 9246ac3 |
 | Gray report, lanes on the routed netlist, flat clock script on extraction, views of the top | | not run on two levels | |
 
 Closed: the two-level RTL changes above with their bench runs, the rtl check's failing registers (flop names of mapped arrays, `runs/rtl-1.rst`), the copy level's flow through detailed routing on the frozen RTL with its constraints, budgets and grid (no router violation; routing, LVS and DRC pass, `runs/copy-8.rst`), the lane run's sweep, skew and fill on the RTL and on the top's synthesized netlist (`runs/lanes-1.rst`), the copy's gatesim on its synthesized netlist (a bench power-on fault, `runs/copy-func-1.rst`) and on the repaired netlist that copy-10 is routed from, and its mutant bar, the top's floorplan and `clk_core` trunk with their checks, the register files' clock at the top (hold -201.7 to -67.4 ps before repair, `runs/top-route-1.rst`), and CI on both levels. Review findings C3, W1, W2 and W3 are closed; P1 is built with the limits written in `doc/design_review.rst`; P2 to P5 are open until both levels are routed.
