@@ -76,6 +76,7 @@ export MACRO_PLACEMENT_TCL = $(DDRC_FLOW)/macros.tcl
 export TAPCELL_TCL         = $(DDRC_FLOW)/tapcell.tcl
 export PDN_TCL             = $(DDRC_FLOW)/pdn.tcl
 export DDRC_M7_PITCH       = 10.8
+export DDRC_COPY_PDN_HALO  = 0.54
 export MACRO_ROWS_HALO_X   = 1.08
 export MACRO_ROWS_HALO_Y   = 1.08
 export MACRO_PLACE_HALO    = 1.08 1.08
@@ -153,9 +154,12 @@ export PRE_GLOBAL_ROUTE_TCL  = $(DDRC_FLOW)/global_route.tcl
 # After the tree the route kept 26 overflow on M4, M6 and M7 after 30 rounds
 # (runs/top-grt-1.rst), which detailed routing is left to clear.
 export GLOBAL_ROUTE_ARGS     = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
-# No repair after global routing: with the clock still missed it costs hours
-# and can stop the router (DRT-9419). Setup is repaired after the tree.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Repair after global routing (flow/global_route.tcl): top12 went without it
+# and its long routed wires kept no repeater (runs/top-route-2.rst).
+export SKIP_INCREMENTAL_REPAIR = 0
+export DDRC_TOP_MAX_WIRE_LENGTH = 80
+export DDRC_GRT_MAX_PASSES      = 200
+export DDRC_COPY_EDGE_M7        = 3.24
 # ASAP7 has no antenna diode cell (GRT-0246), so a repair after detailed
 # routing could only reroute, at the cost of a whole detailed route. The
 # repair at global routing found no violation on top10, and after a route

@@ -40,3 +40,48 @@ if { [info commands ::ddrc_global_route] eq "" } {
   }
 }
 
+
+# M7 ALONG THE COPIES' WEST EDGES
+# On top12 every one of the detailed route's 12 shorts was an M6 wire about
+# 1 um long just inside a copy's west edge: nets that ran north-south on the
+# first M7 tracks over the copy turned west on M6, so their via to M6 landed
+# inside the copy's outline, on its M6 supply pins and the top's M6
+# obstruction (runs/top-route-2.rst). An M7 obstruction DDRC_COPY_EDGE_M7 um
+# wide inside each copy's west edge keeps those turns outside the copy. The
+# copies' east edges lie on the core's east edge, where no wire turns.
+set block [ord::get_db_block]
+set m7 [[[ord::get_db] getTech] findLayer M7]
+set dbu [$block getDbUnitsPerMicron]
+set edge [expr { round($::env(DDRC_COPY_EDGE_M7) * $dbu) }]
+foreach name {u_copy_a u_copy_b} {
+  set box [[$block findInst $name] getBBox]
+  odb::dbObstruction_create $block $m7 [$box xMin] [$box yMin] \
+    [expr { [$box xMin] + $edge }] [$box yMax]
+}
+utl::info FLW 991 "M7 obstructions $::env(DDRC_COPY_EDGE_M7) um wide inside the copies' west edges"
+
+# REPAIR ON THE GLOBAL ROUTE
+# top12's global route stage repaired nothing (SKIP_INCREMENTAL_REPAIR = 1),
+# and sign-off read -803.1 ps at SS through a BUFx2 driving 97.6 fF of routed
+# wire into a copy's request accept, and 749 pins over the slew limit
+# (runs/top-route-2.rst). The stage now repairs as the copy's does: long
+# wires and slew on the global route's parasitics, setup and hold with every
+# buffer kept, then long wires once more, with repeaters every
+# DDRC_TOP_MAX_WIRE_LENGTH um. The setup repair stops at
+# DDRC_GRT_MAX_PASSES passes, since the response loop, which the frozen RTL
+# closes without a register, cannot be repaired away.
+proc ::repair_design_helper { } {
+  set args [list -verbose -max_wire_length $::env(DDRC_TOP_MAX_WIRE_LENGTH)]
+  append_env_var args CAP_MARGIN -cap_margin 1
+  append_env_var args SLEW_MARGIN -slew_margin 1
+  log_cmd repair_design {*}$args
+}
+set ::env(SKIP_BUFFER_REMOVAL) 1
+if { [info commands ::ddrc_repair_timing_helper] eq "" } {
+  rename ::repair_timing_helper ::ddrc_repair_timing_helper
+  proc ::repair_timing_helper { args } {
+    ::ddrc_repair_timing_helper {*}$args -max_passes $::env(DDRC_GRT_MAX_PASSES)
+    estimate_parasitics -global_routing
+    ::repair_design_helper
+  }
+}

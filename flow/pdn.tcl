@@ -31,14 +31,27 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # MACRO GRID
 # The core's M5 stripes cross each register file's M4 supply bars, which only
 # need their vias. The halo keeps the rails off the macro edge and its pins.
+# Core M5 stripes 5.4 um apart crossed each 8.36 um wide register file once
+# or twice, and sign-off read 17.1 mV (2.45%) at the receive macros, 8 mV
+# more than at the cells around them (top12, runs/top-route-2.rst). The
+# macro grid adds its own M5 stripes every 1.62 um over each macro, joined
+# to its M4 bars and to the core's M6 straps above.
 set halo $::env(MACRO_ROWS_HALO_X)
 define_pdn_grid -name macros -voltage_domains CORE -macro \
   -cells {fakeregfile_64x64 fakeregfile_128x64} -halo [list $halo $halo $halo $halo]
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 1.62 -offset 0.81
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
 
 # COPY GRID
 # Each copy's supply pins are its M6 straps along the whole copy; the top's
-# M7 straps cross them and need only the vias.
+# M7 straps cross them and need only the vias. With the rows' halo of
+# 1.08 um here too, the core's M5 stripes ended short of the outer rail of
+# the rows next to each copy (the channel's first and last VSS rail), which
+# the grid then fed only from the lane slices 260 um away: sign-off read
+# 771 mV (110%) at the channel's east end (top12, runs/top-route-2.rst). A
+# halo of half that lets the stripes reach those rails.
+set copy_halo $::env(DDRC_COPY_PDN_HALO)
 define_pdn_grid -name copies -voltage_domains CORE -macro -cells ddrc_copy \
-  -halo [list $halo $halo $halo $halo]
+  -halo [list $copy_halo $copy_halo $copy_halo $copy_halo]
 add_pdn_connect -grid copies -layers {M6 M7} -cut_pitch {0.078 0.078}

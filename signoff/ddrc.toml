@@ -124,6 +124,11 @@ from = ["u_deskew.ptr_reset_req_reg", "u_deskew.ptr_reset_target*"]
 reason = "pointer reset handshake: the target is set before the request rises and held until every lane acknowledges"
 
 [[crossing]]
+scheme = "static"
+from = ["u_copy_a.cmd[63]", "u_copy_a.cmd[65]", "u_copy_a.cmd[67]", "u_copy_a.cmd[77]", "u_copy_a.cmd[78]", "u_copy_a.cmd[79]", "u_copy_a.cmd[81]", "u_copy_a.cmd[88]", "u_copy_a.cmd[90]", "u_copy_a.cmd[91]", "u_copy_a.cmd[92]", "u_copy_a.cmd[93]", "u_copy_a.cmd[105]", "u_copy_a.cmd[106]", "u_copy_a.cmd[107]", "u_copy_a.cmd[120]", "u_copy_a.cmd[121]", "u_copy_a.resp[10]", "u_copy_a.resp[22]", "u_copy_b.cmd[63]", "u_copy_b.cmd[65]", "u_copy_b.cmd[67]", "u_copy_b.cmd[77]", "u_copy_b.cmd[78]", "u_copy_b.cmd[79]", "u_copy_b.cmd[81]", "u_copy_b.cmd[88]", "u_copy_b.cmd[90]", "u_copy_b.cmd[91]", "u_copy_b.cmd[92]", "u_copy_b.cmd[93]", "u_copy_b.cmd[105]", "u_copy_b.cmd[106]", "u_copy_b.cmd[107]", "u_copy_b.cmd[120]", "u_copy_b.cmd[121]", "u_copy_b.resp[10]", "u_copy_b.resp[22]"]
+reason = "outputs that each copy ties to a constant (TIEHI or TIELO inside ddrc_copy, listed as constant_output in the copy's configuration): chip selects of phases 1 and 3 (high), CA bits fixed on their phase for every command the unit issues, and bit 0 of BRESP and RRESP. The copy's timing view has no arc from them, so they read as asynchronous"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_l0_n", "rst_l1_n", "rst_ecc_n", "rst_l2_n", "rst_l3_n"]
 reason = "each domain's reset port enters its own reset synchronizer"
@@ -135,16 +140,21 @@ text = ["else if (due_new)", "if (due_new) begin"]
 reason = "log entries are written with fresh check bits, and injection points 13 to 15 flip one bit each, so no input gives an entry an uncorrectable error"
 
 # FAULTS OF THE PROJECT'S OWN CHECKS
+# Each fault runs in a copy of the project, which takes a large built file
+# only when a fault's needs name it: every file that the check reads is
+# named (on top12 six checks failed their clean run for want of the copy's
+# netlists and databases, runs/top-route-2.rst).
 # The share counts the cells of both levels, so the case swaps cells in both.
 [[fault]]
 name = "slvt_share"
-needs = ["build/flow/results/2_floorplan.odb", "build/copy/results/2_floorplan.odb"]
+needs = ["build/flow/results/2_floorplan.odb", "build/flow/results/6_final.odb", "build/copy/results/2_floorplan.odb", "build/copy/results/6_final.odb"]
 build = "DDRC_FAULT_DB=build/flow/results/6_final.odb openroad -exit -no_init -no_splash tests/cases/utilization_slvt.tcl && DDRC_FAULT_DB=build/copy/results/6_final.odb openroad -exit -no_init -no_splash tests/cases/utilization_slvt.tcl"
 command = "make check-utilization"
 says = "FAIL SLVT share"
 
 [[fault]]
 name = "copies_merged"
+needs = ["build/flow/results/1_2_yosys.v", "build/flow/results/6_final.odb", "build/copy/results/1_2_yosys.v", "build/copy/results/6_final.v", "build/copy/views/ddrc_copy.lef", "build/copy/views/ddrc_copy_ss.lib", "build/copy/views/ddrc_copy_ff.lib", "build/copy/views/ddrc_copy.v"]
 build = "cp tests/cases/copy_merged.v build/flow/results/1_2_yosys.v"
 command = "make check-copies"
 says = "FAIL after synthesis"
@@ -153,34 +163,35 @@ says = "FAIL after synthesis"
 # tree-stage report reads with the routed copy.
 [[fault]]
 name = "slow_lane_clock"
-needs = ["build/flow/results/4_cts.odb"]
+needs = ["build/flow/results/4_cts.odb", "build/copy/results/6_final.v", "build/signoff/copy/parasitics/SS.spef", "build/signoff/copy/parasitics/FF.spef", "build/signoff/copy/layout/final.v", "build/copy/views/ddrc_copy.lef", "build/copy/views/ddrc_copy_ss.lib", "build/copy/views/ddrc_copy_ff.lib", "build/copy/views/ddrc_copy.v"]
 build = "DDRC_FAULT_DB=build/flow/results/4_cts.odb openroad -exit -no_init -no_splash tests/cases/clock_slow_root.tcl"
 command = "make check-clocks-tree CHECK_CLOCKS=rclk_l1"
 says = "CLOCKS FAIL"
 
 [[fault]]
 name = "slow_gray_bit"
+needs = ["build/flow/results/6_final.odb", "build/signoff/full/parasitics/SS.spef", "build/signoff/full/parasitics/FF.spef", "build/signoff/full/layout/final.v", "build/signoff/full/layout/final.odb", "build/copy/views/ddrc_copy.lef", "build/copy/views/ddrc_copy_ss.lib", "build/copy/views/ddrc_copy_ff.lib", "build/copy/views/ddrc_copy.v"]
 build = "DDRC_FAULT_DB=build/flow/results/6_final.odb DDRC_FAULT_SPEF_DIR=build/signoff/full/parasitics openroad -exit -no_init -no_splash tests/cases/gray_slow_bit.tcl"
 command = "make check-gray"
 says = "GRAY FAIL"
 
 [[fault]]
 name = "scan_gate_shut"
-needs = ["build/flow/results/6_final.v"]
+needs = ["build/flow/results/6_final.v", "build/copy/results/6_final.v"]
 build = "python3 tests/cases/scan_gate_shut.py build/flow/results/6_final.v"
 command = "make check-scan"
 says = "SCAN FAIL"
 
 [[fault]]
 name = "flat_heavy_edge"
-needs = ["build/signoff/full/parasitics/SS.spef"]
+needs = ["build/flow/results/6_final.v", "build/copy/results/6_final.v", "build/signoff/full/parasitics/SS.spef", "build/signoff/full/parasitics/FF.spef", "build/signoff/full/layout/final.v", "build/signoff/full/layout/final.odb", "build/signoff/copy/parasitics/SS.spef", "build/signoff/copy/parasitics/FF.spef", "build/signoff/copy/layout/final.v", "build/copy/views/ddrc_copy.lef", "build/copy/views/ddrc_copy_ss.lib", "build/copy/views/ddrc_copy_ff.lib", "build/copy/views/ddrc_copy.v"]
 build = "python3 tests/cases/flat_heavy_edge.py build/signoff/full/parasitics/SS.spef && python3 tests/cases/flat_heavy_edge.py build/signoff/full/parasitics/FF.spef"
 command = "make check-flat-timing"
 says = "FLAT TIMING FAIL"
 
 [[fault]]
 name = "reset_open_flop"
-needs = ["build/flow/results/6_final.v"]
+needs = ["build/flow/results/6_final.v", "build/copy/results/6_final.v"]
 build = "python3 tests/cases/reset_open_flop.py build/flow/results/6_final.v"
 command = "make check-reset"
 says = "RESET X CHECK FAIL"
