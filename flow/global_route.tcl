@@ -49,16 +49,22 @@ if { [info commands ::ddrc_global_route] eq "" } {
 # obstruction (runs/top-route-2.rst). An M7 obstruction DDRC_COPY_EDGE_M7 um
 # wide inside each copy's west edge keeps those turns outside the copy. The
 # copies' east edges lie on the core's east edge, where no wire turns.
+# On top13 the strip raised the global route's overflow from 22 to 197: the
+# nets still came into the copy's outline on the horizontal layers, now to
+# reach M7 east of the strip (runs/top-route-3.rst). DDRC_COPY_EDGE_M7 = 0
+# leaves it out.
 set block [ord::get_db_block]
 set m7 [[[ord::get_db] getTech] findLayer M7]
 set dbu [$block getDbUnitsPerMicron]
 set edge [expr { round($::env(DDRC_COPY_EDGE_M7) * $dbu) }]
-foreach name {u_copy_a u_copy_b} {
-  set box [[$block findInst $name] getBBox]
-  odb::dbObstruction_create $block $m7 [$box xMin] [$box yMin] \
-    [expr { [$box xMin] + $edge }] [$box yMax]
+if { $edge > 0 } {
+  foreach name {u_copy_a u_copy_b} {
+    set box [[$block findInst $name] getBBox]
+    odb::dbObstruction_create $block $m7 [$box xMin] [$box yMin] \
+      [expr { [$box xMin] + $edge }] [$box yMax]
+  }
+  utl::info FLW 991 "M7 obstructions $::env(DDRC_COPY_EDGE_M7) um wide inside the copies' west edges"
 }
-utl::info FLW 991 "M7 obstructions $::env(DDRC_COPY_EDGE_M7) um wide inside the copies' west edges"
 
 # REPAIR ON THE GLOBAL ROUTE
 # top12's global route stage repaired nothing (SKIP_INCREMENTAL_REPAIR = 1),

@@ -118,3 +118,24 @@ Sign-off was run on it in part (``--only parasitics,slack,electrical,clocks,rout
      - 209 / 37 / 39, worst 0.388 ns
 
 The outputs gained 50 ps at SS and 66 ps at FF, and no output buffer is fed by an unbuffered wire any more. The worst output now has one repeater (``wire18847``, a BUFx16f) driving 41 fF into the output buffer, 149 ps, so 100 um between repeaters is still too long for the 181 ps that the copy keeps after the mean clock arrival, with the response registers up to 200 um from their pins. The registers' miss at SS is in the command unit and did not move. The rest of sign-off was not run on copy-14 in this session, and its figures are not recorded in ``runs/signoff.csv``.
+
+copy-14 sign-off in full
+------------------------
+
+``signoff run signoff/ddrc_copy.toml -j 8 --record`` on copy-14 (from a clean clone of 6344ceb with copy-14's build folder as the copy's, 33 minutes): SIGNOFF OPEN, 23 checks pass (lvs, drc, routing, ir, equiv, rtl, gatesim on the routed netlist, bench, coverage, mutants, clocks, sdc, constrained, exceptions, corners, parasitics, power, grid, placement, size, structure, crossings, design), open slack and electrical. ``lock`` read as not applicable in the clone, which has no locked copy beside it; the project's own checkout compares it. Its figures are the ``ddrc_copy`` rows of ``runs/signoff.csv``: setup slack -0.12758 ns, hold +0.0060 ns, power 20.8 mW, die 16,279 um2, 62,636 synthesized cells, 644,220 um of wire.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Result
+   * - output setup at SS / TT / FF
+     - -127.6 / -80.4 / -51.1 ps, ``u_datapath/r_data[102]_reg`` to ``resp[126]``; 175, 36 and 11 of 1,218 outputs
+   * - setup at SS, registers and inputs
+     - -118.9 ps, ``u_cmd/cas_ready_q[6]_reg`` to ``u_cmd/last_index_q[1]_reg``; 1,356 of 26,387 endpoints, -40.1 ns
+   * - slew at SS / TT / FF (both modes)
+     - 209 / 37 / 39 pins over 320 ps, worst 388 ps at ``_074898_/B1``
+
+Cause of the output miss, read from the layout: the read data pins ``rx_data`` lie at x 1.0 to 58.4 um on the copy's north edge and the response pins ``resp`` at x 138.3 to 242.0 um (the order follows the top's nets). The R data registers stand by the correctors that take the read data, near the west end (``r_data[102]_reg`` drives an inverter at x 98.9 um), so every response data bit crosses about 125 um of the copy. On ``resp[126]`` the chain is: clock to output 60.7 ps, inverter 15.7, ``place14759`` at x 116.7 um 23.0, ``wire18847`` at x 147.9 um 36.9, then 79 um of wire holding 41 fF into ``output2271`` at x 226.9 um, 149.4 ps with the output buffer. The flow's repeaters stand at most 100 um apart (``DDRC_COPY_MAX_WIRE_LENGTH``), so that segment was left whole. The slew pins are the same kind: the flow repaired slew on its own estimates without margin, and sign-off's extraction reads up to 21% more.
+
+copy-15 (started from copy-14's tree database in its own build folder) takes repeaters at most 40 um apart and a slew margin of 25% in the global route stage's repair (``flow/copy/config.mk``). What it cannot remove is the 125 um itself: the response pins would have to move west beside the read data pins, with the top's response compare beside them, a change of both levels' pin order that has not been made.
