@@ -155,9 +155,12 @@ export PRE_GLOBAL_ROUTE_TCL  = $(DDRC_FLOW)/global_route.tcl
 # (runs/top-grt-1.rst), which detailed routing is left to clear.
 export GLOBAL_ROUTE_ARGS     = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 # Repair after global routing (flow/global_route.tcl): top12 went without it
-# and its long routed wires kept no repeater (runs/top-route-2.rst).
+# and its long routed wires kept no repeater (runs/top-route-2.rst). With
+# repeaters at most 80 um apart the first long-wire pass took about an hour
+# on the top (1,000 nets a minute, top13b), where the resizer's own optimum
+# is 151 um (RSZ-0065); copy-14's pass at 100 um took four minutes.
 export SKIP_INCREMENTAL_REPAIR = 0
-export DDRC_TOP_MAX_WIRE_LENGTH = 80
+export DDRC_TOP_MAX_WIRE_LENGTH = 150
 export DDRC_GRT_MAX_PASSES      = 200
 export DDRC_COPY_EDGE_M7        = 0
 # ASAP7 has no antenna diode cell (GRT-0246), so a repair after detailed
