@@ -162,6 +162,7 @@ export GLOBAL_ROUTE_ARGS     = -congestion_iterations 30 -congestion_report_iter
 export SKIP_INCREMENTAL_REPAIR = 0
 export DDRC_TOP_MAX_WIRE_LENGTH = 150
 export DDRC_GRT_MAX_PASSES      = 200
+export DDRC_GRT_MAX_DISPLACEMENT = 100 70
 export DDRC_COPY_EDGE_M7        = 0
 # ASAP7 has no antenna diode cell (GRT-0246), so a repair after detailed
 # routing could only reroute, at the cost of a whole detailed route. The

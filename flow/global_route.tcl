@@ -91,3 +91,18 @@ if { [info commands ::ddrc_repair_timing_helper] eq "" } {
     ::repair_design_helper
   }
 }
+
+# LEGALIZING REPEATERS
+# Repeaters that the repair puts on wires over a copy have no row under
+# them, and the nearest rows lie up to 30 um away in the band or the
+# channel. The stock limit of 100 rows (27 um) stopped top13c's stage with
+# DPL-0036 after its long-wire pass (runs/top-route-3.rst).
+if { [info commands ::ddrc_detailed_placement] eq "" } {
+  rename ::detailed_placement ::ddrc_detailed_placement
+  proc ::detailed_placement { args } {
+    if { "-max_displacement" ni $args } {
+      lappend args -max_displacement $::env(DDRC_GRT_MAX_DISPLACEMENT)
+    }
+    return [::ddrc_detailed_placement {*}$args]
+  }
+}
