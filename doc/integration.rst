@@ -122,20 +122,24 @@ The SoC must connect every M9 strap along its whole length, with V9 from its gri
      - Run
    * - Top, static drop on VDD / VSS
      - 1.5%
-     - open: not yet measured on the routed top
-     -
+     - 2.45% (17.1 mV at ``u_lane_l0``'s receive macro) / 110.2% (771 mV at one cell in the channel's east end)
+     - top12
    * - Copy, static drop on VDD / VSS
      - 0.5%
-     - 0.21% / 0.20%
-     - copy-4 (RTL of 96c6328, first routing pass)
+     - 0.24% (1.69 mV) / 0.29% (2.06 mV)
+     - copy-14
    * - Copy, power at TT in the top's workload
      -
-     - 17.2 mW
-     - copy-4
+     - 20.8 mW
+     - copy-14
    * - Block power
      -
-     - open: not yet measured on the routed top
-     -
+     - Not recorded. The power check passes on top12, but its figure is not yet in ``runs/signoff.csv``.
+     - top12
+
+Both drops of top12 miss the top's share of 1.5%. The VSS spot (``u_axi/place13135``, x 382.9 um, y 70.2 um) is a cell that the grid does not reach. With the copies' grid halo of 1.08 um, the core's M5 VSS stripes in the channel ran from y 70.717 to 85.883 um and missed the outer VSS rails of the rows at 70.2 and 86.4 um, which were then fed only along 280 um of M1 and M2 rail from the lane slices. Over the receive macros the core's 5.4 um pitch left one or two M5 stripes on each 8.36 um macro.
+
+The flow of top13 carries a fix for each cause. The copies' grid halo is 0.54 um, which gave VSS stripes from 70.177 to 86.423 um in a trial on top12's tap-cell database, and each register file has its own M5 stripes every 1.62 um, joined to its M4 bars and to the core's M6 straps. top13 has not reached sign-off yet, so its drop has not been measured (``runs/top-route-3.rst``).
 
 The flat block that preceded the two levels measured 120.6 mW and a drop of 3.46% on VDD, worst at lane ``l2``'s receive macro (run-1). Those figures describe a design that this checkout no longer builds, and they are kept only as a scale for the SoC grid.
 
@@ -328,21 +332,30 @@ Each row stands in ``signoff/pending`` with its figure, or in the status of the 
    * - Item
      - Figure
      - Run
-   * - Top: routing, slack, DRC, LVS, electrical, clocks and IR
-     - Not detailed-routed. After the trunk tree on the routed copy's views the global route keeps 121 overflow after 30 rounds; setup is -312.0 ps at SS on the loop from the copies' responses into their ``resp_taken``, which the frozen RTL closes without a register, and hold -33.4 ps after a capped repair (placement estimates).
-     - top-route-1
+   * - Top: slack
+     - Setup is -803.1 ps at SS (1,974 of 29,997 endpoints, TNS -428 ns), -417.1 ps at TT and -235.1 ps at FF. The worst path runs from ``u_fault/u_log/alloc_ok_reg`` into ``u_copy_a/req_accept`` through a BUFx2 driving 97.6 fF, because the top's global route stage repaired nothing and its long routed wires have no repeater. Hold is -216.7 ps at SS, -236.2 ps at TT and -232.3 ps at FF, and pulse width -448.8 ps, at ``u_dfi_out/wb_sent_slot``, whose clock leaf is one of the shorted nets. Output setup is -113.9 ps at ``scan_out[11]``. Behind these stands the loop from the copies' responses through the response compare into their ``resp_taken``, which the frozen RTL closes without a register. After the tree of top13, on the routed copy's views, it reads -299.7 ps (placement estimates). The global route stage of top13 repairs long wires, slew, setup and hold.
+     - top12, top13
+   * - Top: routing and LVS
+     - The global route kept 22 overflow after 30 rounds. Detailed routing left 12 M6 shorts just inside the copies' edges after 55 passes, which LVS reports as 3 shorts. An M7 strip inside each copy's west edge raised the overflow to 197 on top13, and top13b without the strip keeps 128.
+     - top12, top13, top13b
+   * - Top: electrical and clocks
+     - 749 pins are over the slew limit at SS (worst 1.86 ns in ``u_fault``), 220 at TT and 174 at FF, and 8 or 9 over their capacitance limit, all on the unrepaired long wires. Clock slew reaches 1,004.5 ps at TT at ``u_dfi_out/wb_sent_slot[2]_reg/CLK`` (125 of 12,758 clock pins over 60 ps), on a clock leaf among the shorted nets.
+     - top12
+   * - Top: static IR drop
+     - VDD 2.45% and VSS 110.2% against 1.5%. The causes and the fix in top13 are given under Power. The fix has not been measured yet.
+     - top12, top13
    * - Top: ``clk_core`` insertion through either copy
-     - Estimated on the trunk at placement: 389 ps latest (95th percentile 353 ps) and 79 ps of skew, against 350 and 80 ps; not yet measured on a routed top.
-     - top-tree-1
+     - Estimated on the trunk at placement at 389 ps latest (95th percentile 353 ps) with 79 ps of skew, against 350 and 80 ps. After the tree of top13 the top's registers alone sit at 352.3 ps mean (placement estimates). The flat clock script has not been run on an extracted top.
+     - top-tree-1, top13
    * - Levels: the copy's sign-off PASS that the top needs
-     - The copy is routed with no router violation and passes placement, structure, routing, LVS, DRC (36 of 168 windows drawn) and parasitics; slack and electrical miss (rows below).
-     - copy-8
+     - The copy's full sign-off ends SIGNOFF OPEN. 23 checks pass, among them routing, LVS, DRC, IR, gatesim and rtl on the routed netlist, mutants and clocks. Slack and electrical stay open (rows below).
+     - copy-14
    * - Copy: slack
-     - setup -204.3 ps at SS (1,359 endpoints, TNS -76.3 ns), response outputs -134.2 ps at SS, hold -5.2 ps at FF on 10 scan inputs, with sign-off's extraction. The repair stage on the routed copy reads -123.9 ps, and -45.8 ps with long wires buffered, on its own extraction before its new wires are routed; its route had not ended.
-     - copy-8, copy-10
+     - Output setup is -127.6 / -80.4 / -51.1 ps at SS / TT / FF (``resp[126]``, 175, 36 and 11 of 1,218 outputs). Setup on registers and inputs is -118.9 ps at SS in the command unit (``u_cmd/cas_ready_q[6]`` to ``u_cmd/last_index_q[1]``, 1,356 of 26,387 endpoints, TNS -40.1 ns) and is met at TT and FF. Hold is met (+6.0 ps). Each response data bit crosses about 125 um of the copy from the R data registers beside the correctors to its pin. Moving the response pins beside the read data pins would change the pin order of both levels and has not been done. copy-15 (repeaters at most 40 um apart, 25% slew margin) is judged at its global route.
+     - copy-14
    * - Copy: electrical
-     - 548 pins over the slew limit at SS (worst 0.595 ns against 0.32 ns), 199 at TT and 198 at FF.
-     - copy-8
+     - 209 pins are over the 320 ps slew limit at SS (worst 388 ps at ``_074898_/B1``), 37 at TT and 39 at FF. The flow repaired slew on its own estimates without margin, and sign-off's extraction reads up to 21% more.
+     - copy-14
    * - Copy outline
      - 279.1 x 58.32 um on the frozen RTL against about 255 um
      - CI flow on the frozen RTL, 2ea1ca5
@@ -350,7 +363,7 @@ Each row stands in ``signoff/pending`` with its figure, or in the status of the 
      - 59,431 um2 against 54,000 um2, 2.78:1 against about 2.5:1
      - CI flow on the frozen RTL, 2ea1ca5
    * - Single points of failure (design review P1)
-     - An upset on the stopped, request accept, response taken or replay rail stops the block as a persistent fault, and the hold rail does so with seed 2. The fault unit's sequencer state, the retry log's arrival-order list and allocation stage and the W strobes are single.
-     - ``upsets`` bench run
+     - An upset on the stopped, request accept, response taken or replay rail stops the block as a persistent fault, and the hold rail does so with seed 2. The fault unit's sequencer state, the retry log's arrival-order list and allocation stage and the W strobes are single. On the routed netlist of top12 the ``upsets`` run fails from seed 2 in this way.
+     - ``upsets`` bench run, top12
 
 Until these are closed the views carry the misses of the database they were written from, and the SoC should treat every timing figure in them as provisional.
