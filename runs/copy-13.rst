@@ -139,3 +139,32 @@ copy-14 sign-off in full
 Cause of the output miss, read from the layout: the read data pins ``rx_data`` lie at x 1.0 to 58.4 um on the copy's north edge and the response pins ``resp`` at x 138.3 to 242.0 um (the order follows the top's nets). The R data registers stand by the correctors that take the read data, near the west end (``r_data[102]_reg`` drives an inverter at x 98.9 um), so every response data bit crosses about 125 um of the copy. On ``resp[126]`` the chain is: clock to output 60.7 ps, inverter 15.7, ``place14759`` at x 116.7 um 23.0, ``wire18847`` at x 147.9 um 36.9, then 79 um of wire holding 41 fF into ``output2271`` at x 226.9 um, 149.4 ps with the output buffer. The flow's repeaters stand at most 100 um apart (``DDRC_COPY_MAX_WIRE_LENGTH``), so that segment was left whole. The slew pins are the same kind: the flow repaired slew on its own estimates without margin, and sign-off's extraction reads up to 21% more.
 
 copy-15 (started from copy-14's tree database in its own build folder) takes repeaters at most 40 um apart and a slew margin of 25% in the global route stage's repair (``flow/copy/config.mk``). What it cannot remove is the 125 um itself: the response pins would have to move west beside the read data pins, with the top's response compare beside them, a change of both levels' pin order that has not been made.
+
+copy-15: repeaters at most 40 um apart, judged at the global route
+------------------------------------------------------------------
+
+copy-15 ran the global route stage of ``flow/copy/config.mk`` at commit 42c0151 (repeaters at most 40 um apart, 25% slew margin) on copy-14's tree database, in a build folder of its own at six threads. The resizer warned that a maximum wire length under 151 um adds wire delay (``RSZ-0065``), and each long-wire pass took 22 to 62 minutes where copy-14's took three to four.
+
+.. list-table:: Global route stage, the flow's own estimates at SS
+   :header-rows: 1
+
+   * - Figure
+     - copy-14 (100 um)
+     - copy-15 (40 um, 25% slew margin)
+   * - buffers from the first long-wire and slew pass
+     - 455 in 410 nets
+     - 4,421 in 2,922 nets (+5.2% area)
+   * - setup after the repair
+     - -104.4 ps at ``resp[230]``, 95 endpoints, endpoint TNS -2.0 ns
+     - -81.3 ps at ``resp[288]``, 386 endpoints, endpoint TNS -7.3 ns
+   * - hold after the repair
+     - +15.0 ps (the margin), 694 buffers
+     - +8.8 ps, short of the margin (``RSZ-0064``)
+   * - buffers from the last long-wire pass
+     - 125
+     - 733 (695 long wires)
+   * - stage time
+     - 42 min
+     - 2 h 10 min
+
+The worst output gained 23 ps, but three times as many endpoints miss, by more in all, and the copy took over 5,000 buffers more. The long wires do not come from sparse repeaters but from the 125 um between the read data pins and the response pins, so copy-15 was not routed. The copy's flow goes back to 100 um and keeps the 25% slew margin for the 209 slew pins of copy-14, which no copy run has yet tried on its own.

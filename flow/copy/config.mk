@@ -106,13 +106,12 @@ export GLOBAL_ROUTE_ARGS       = -congestion_iterations 30 -congestion_report_it
 # The global route's stage repairs slew, setup and hold on its own
 # parasitics (flow/copy/global_route.tcl), with long wires buffered.
 export SKIP_INCREMENTAL_REPAIR = 0
-# On copy-14, with repeaters at most 100 um apart, a 79 um wire of 41 fF
-# into a response output buffer took about 120 ps of the output's 181 ps
-# (resp[126], -127.6 ps at SS), and sign-off's extraction read 209 pins
-# over the 320 ps slew limit (worst 388 ps) that the flow's estimates had
-# passed. copy-15: repeaters at most 40 um apart and 25% of slew margin
-# (runs/copy-13.rst).
-export DDRC_COPY_MAX_WIRE_LENGTH ?= 40
+# Repeaters at most 40 um apart (copy-15) gained 23 ps on the worst output
+# at the global route for 5,000 more buffers and a worse TNS, so 100 stays
+# (runs/copy-13.rst). Sign-off's extraction read 209 pins over the 320 ps
+# slew limit on copy-14 (worst 388 ps) that the flow's estimates had passed,
+# hence the slew margin.
+export DDRC_COPY_MAX_WIRE_LENGTH ?= 100
 export SLEW_MARGIN ?= 25
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # The kit has no antenna rules in sign-off and no diode cell. After its
