@@ -240,8 +240,53 @@ One row per run that reached a stage. Slack is at SS with the sign-off derates a
      - 22 (34.26% usage)
      - -
      - -
+   * - copy-14 (``ddrc_copy``, buffers kept in the global route's repair)
+     - 3900eed
+     - detailed routing (0 after 30 passes), fill, GDS; full sign-off recorded: SIGNOFF OPEN, 23 checks pass
+     - -127.6 (sign-off, outputs at SS); -118.9 registers
+     - -45.2 (sign-off, outputs and registers at SS)
+     - +6.0 (sign-off)
+     - -
+     - 0 router violations
+     - 11,385
+   * - copy-15 (``ddrc_copy``, 40 um repeaters, 25% slew margin)
+     - 42c0151
+     - global route with repair, from copy-14's tree; not routed
+     - -81.3 (estimates, after the setup repair)
+     - -7.3 (endpoints)
+     - +8.8
+     - -
+     - -
+     - -
+   * - top13 (``ddrc`` on copy-13's routed views, M7 strip)
+     - caa680d
+     - global route (stopped in its repair)
+     - -299.7 after the tree on estimates
+     - -8.1 (endpoints, after the tree)
+     - +15.0 after the tree (1,272 hold buffers)
+     - 197
+     - -
+     - -
+   * - top13b (no M7 strip, repeaters at 80 um)
+     - 5120e70
+     - global route (stopped in its first long-wire pass, about an hour)
+     - -
+     - -
+     - -
+     - 128
+     - -
+     - -
+   * - top13c (repeaters at 150 um)
+     - 42c0151
+     - global route; the stage stopped on DPL-0036 after its long-wire pass
+     - -
+     - -
+     - -
+     - 128
+     - -
+     - -
 
-``runs/signoff.csv`` is written by ``signoff run --record`` and holds the figures of the full sign-off run of run-1.
+``runs/signoff.csv`` is written by ``signoff run --record``: the ``ddrc`` rows are the figures of the flat run-1's full sign-off, and the ``ddrc_copy`` rows those of copy-14's.
 
 Records
 -------
@@ -273,4 +318,5 @@ Records
 - ``copy-13.rst``: copy-12's flow routed to no violation in 17 passes and signed off to all but slack and electrical: the response outputs' long wires, whose repeaters the global route's setup repair removed; output registers moved to their pins after global placement, which made the command unit's paths worse.
 - ``top-route-2.rst``: the top with split clock gates' scan runs stitched again, the hold cells and the register files' clock two levels up: hold met after repair with 1,179 buffers (3,141 at the cap before) and 22 overflow after the global route (121 before).
 - ``top-route-1.rst``: the top on the routed copy's views: the register files' clock pins at the end of long leaf wires (hold -201.7 ps) and their own clock buffer, hold between clones of one clock gate, the response loop after the tree, and the global route stage's two stops and its 121 overflow at the copies' west edge.
+- ``top-route-3.rst``: the top on the routed copy's views with repair at its global route, the grid fixes for the channel's outer rails and the register files, the M7 strip at the copies' west edges that raised the overflow, and the repair's long-wire spacing and legalization.
 - ``top-grt-1.rst``: the top's horizontal overflow at the mouth of the copies' channel and band, the copy's reserves on M2, M4 and M6 and the mirrored lane macros that bring the global route to 4, why the fault unit's channel region stalled placement, and the taller core, the wider copy and the fences that did not help.

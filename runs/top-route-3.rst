@@ -33,3 +33,28 @@ top13b starts from top13's tree database in its own build folder with the strip 
     Total          4268740       1451806           34.01%             5 /  0 / 128
 
 128 overflow against top12's 22. 71 of them lie inside the copies near copy B's and copy A's west edges (horizontal, no capacity), 27 at the channel's west mouth, and 11 in the band further east. The northeast corner of lane l3's slice (x 110 to 124.4 um, north of the channel) holds 735 cells and 68 hold buffers on top13 against 593 cells and 5 hold buffers on top12: the routed copy's views ask for more hold repair there, and those cells' nets reach into copy B's edge.
+
+Repair at the global route
+--------------------------
+
+top13b was stopped in its first long-wire pass: with repeaters at most 80 um apart the resizer worked through about 1,000 nets a minute and would have taken an hour for the pass, and again after the setup repair. It warned that under 151 um a maximum wire length adds delay (``RSZ-0065``). top13c (commit 42c0151, 150 um) finished the pass in 15 minutes: 143 slew, one capacitance and 295 long-wire violations, 459 buffers in 322 nets. The stage then stopped in the stock script's legalization::
+
+    [INFO DPL-0005] Max displacement: +/- 500 sites horizontally, +/- 100 rows vertically.
+    [ERROR DPL-0036] Detailed placement failed.
+
+The cells it could not place were the new repeaters (``wire17568``, ``max_length17656`` and more). The repair puts them along each net's route, and a net that crosses a copy on M7 gets them over the copy, where the nearest rows lie up to 30 um away, over the limit of 100 rows (27 um). The stage now legalizes with up to 100 um by 70 um of displacement (``DDRC_GRT_MAX_DISPLACEMENT``), which a trial on top13's tree database accepted.
+
+top13d (commit 928888b's flow, from top13's tree database, eight threads) ran the whole stage. The first long-wire pass was the same as top13c's, and its legalization took 13 seconds. On the global route's parasitics the top then read:
+
+.. list-table:: top13d, global route stage, the flow's own estimates at SS
+   :header-rows: 1
+
+   * - Step
+     - Setup
+     - Hold
+   * - before the setup repair
+     - -405.4 ps at ``u_fault/lost_slot_q[1]_reg/D``, 1,005 endpoints, endpoint TNS -51.0 ns
+     -
+   * - after the setup repair (201 of 1,005 endpoints, 743 cells resized, 58 buffers)
+     - -378.4 ps at ``u_copy_b/resp_taken``, 64 endpoints, endpoint TNS -2.6 ns
+     - -77.0 ps, 1,238 endpoints, TNS -15.6 ns before its repair
