@@ -58,3 +58,8 @@ top13d (commit 928888b's flow, from top13's tree database, eight threads) ran th
    * - after the setup repair (201 of 1,005 endpoints, 743 cells resized, 58 buffers)
      - -378.4 ps at ``u_copy_b/resp_taken``, 64 endpoints, endpoint TNS -2.6 ns
      - -77.0 ps, 1,238 endpoints, TNS -15.6 ns before its repair
+   * - after the hold repair (343 buffers, 1,060 rounds)
+     - 
+     - -42.1 ps at ``u_dfi_config/cfg[19]_reg/SI``, TNS -0.62 ns, short of the 15 ps margin (``RSZ-0064``)
+
+The setup and hold repair took 69 minutes, most of it in the hold rounds, and the scan input ``u_dfi_config/cfg[19]_reg/SI`` stayed at -42.1 ps through the last 970 of them; its cause was not read in this session. The setup miss left is the response loop at -378.4 ps, 79 ps worse than after the tree: on the global route's parasitics the response wires across the channel come out longer than the placement estimates. Every second long-wire pass, the stage's last routes and the detailed route of top13d had not ended when this record was written, so top13d has no routing, IR or sign-off figure yet.
