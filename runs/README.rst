@@ -276,6 +276,15 @@ One row per run that reached a stage. Slack is at SS with the sign-off derates a
      - 128
      - -
      - -
+   * - top13d (legalizing over the copies)
+     - 928888b
+     - detailed routing (75 markers after 15 passes, stopped by the session's end)
+     - -378.4 (estimates, after the global route's repair)
+     - -2.6 (endpoints)
+     - -42.1 (one scan input, after 343 hold buffers)
+     - 128
+     - 75 (15th pass)
+     - -
    * - top13c (repeaters at 150 um)
      - 42c0151
      - global route; the stage stopped on DPL-0036 after its long-wire pass

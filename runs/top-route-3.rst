@@ -63,3 +63,14 @@ top13d (commit 928888b's flow, from top13's tree database, eight threads) ran th
      - -42.1 ps at ``u_dfi_config/cfg[19]_reg/SI``, TNS -0.62 ns, short of the 15 ps margin (``RSZ-0064``)
 
 The setup and hold repair took 69 minutes, most of it in the hold rounds, and the scan input ``u_dfi_config/cfg[19]_reg/SI`` stayed at -42.1 ps through the last 970 of them; its cause was not read in this session. The setup miss left is the response loop at -378.4 ps, 79 ps worse than after the tree: on the global route's parasitics the response wires across the channel come out longer than the placement estimates. Every second long-wire pass, the stage's last routes and the detailed route of top13d had not ended when this record was written, so top13d has no routing, IR or sign-off figure yet.
+
+The stage's second long-wire pass put 158 buffers in 162 nets, and the whole stage took 2 h 8 min. The global route's overflow after its 30 rounds stayed at 128.
+
+Detailed routing of top13d
+--------------------------
+
+The route (``flow/detail_route.tcl``, eight threads, 27 GB at its second pass) was still running at the session's stop. Its markers per pass::
+
+    31,628  6,847  5,671  355  139  106  106  106  103  101  97  85  75  75
+
+At the 15th pass, 74 of the 75 markers are M6 shorts (68 of them within 3.6 um of a copy's west edge, 6 further inside copy A or B) and one is an M2 spacing marker at the same edge. They are the same class as top12's 12 shorts, and there are more of them because the global route leaves 71 overflow in those columns. The cause sits in the demand at copy B's west edge, not in the router. Placement now puts 735 cells and 68 hold buffers in the northeast corner of lane l3's slice, against 593 and 5 on top12, and their nets cross into the copy's outline on horizontal layers to reach M7 over the copy. The next run has to keep that corner's cells off the copy's edge, for example with a partial placement blockage along it, or reduce the hold repair there. Neither was tried in this session. The route's final count, fill, GDS and sign-off of top13d were not reached.

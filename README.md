@@ -2,7 +2,7 @@
 
 Coesite-DDRC is a lockstep DDR5 ECC subchannel controller for an automotive SoC: a 256-bit AXI4 slave with 8-bit IDs and out-of-order reads, a DFI 5.0 interface at 1:4 to the PHY, five byte lanes (four data, one ECC) on their own read clocks, and a duplicated command unit and datapath whose outputs are compared before anything reaches the DRAM. A mismatch blocks the write, precharges the banks, resynchronizes the copies and replays from an ECC-protected retry log. The block is `ddrc` in ASAP7 at 850 MHz with ten SRAM macros, built in two levels: the lockstep copy `ddrc_copy` is hardened once and placed twice (`u_copy_a` at R0, `u_copy_b` mirrored about the compare channel between them).
 
-The design is **not signed off**. This commit holds the specification, the RTL (frozen again after the two-level changes, see below), the testbench, the protocol models, the flows of both levels and their checks. On the frozen RTL the copy level is routed to no router violation after a repair at its global route, and its sign-off passes every check except slack and electrical (copy-14, recorded in `runs/signoff.csv`, `runs/copy-13.rst`): the response pins stand about 125 um along the copy's edge from the read data pins whose registers feed them, and the flow's slew repair had no margin over sign-off's extraction. The top has been detailed-routed once (top12, `runs/top-route-2.rst`): its first sign-off run showed 12 shorts at the copies' edges, unrepaired long wires (setup -803 ps, 749 slew pins) and an IR spot in the channel. The flow now repairs at the top's global route and has a grid fix for each IR cause, and the crossing and fault entries of the top's sign-off configuration were mended; top13d, the first top run with them, had not finished its global route stage at this commit (`runs/top-route-3.rst`). Every item that needs a finished layout stands open in `signoff/pending`. The figures of the earlier flat implementation (run-1, `runs/route-3.rst`) are kept in `runs/` as history; they do not describe what this commit builds.
+The design is **not signed off**. This commit holds the specification, the RTL (frozen again after the two-level changes, see below), the testbench, the protocol models, the flows of both levels and their checks. On the frozen RTL the copy level is routed to no router violation after a repair at its global route, and its sign-off passes every check except slack and electrical (copy-14, recorded in `runs/signoff.csv`, `runs/copy-13.rst`): the response pins stand about 125 um along the copy's edge from the read data pins whose registers feed them, and the flow's slew repair had no margin over sign-off's extraction. The top has been detailed-routed once (top12, `runs/top-route-2.rst`): its first sign-off run showed 12 shorts at the copies' edges, unrepaired long wires (setup -803 ps, 749 slew pins) and an IR spot in the channel. The flow now repairs at the top's global route and has a grid fix for each IR cause, and the crossing and fault entries of the top's sign-off configuration were mended; top13d is the first top run with them. It reached setup of -378.4 ps on the response loop at its global route and 128 overflow, and its detailed route had 75 markers after 15 passes when the session stopped, all but one of them M6 shorts at the copies' west edges (`runs/top-route-3.rst`). Every item that needs a finished layout stands open in `signoff/pending`. The figures of the earlier flat implementation (run-1, `runs/route-3.rst`) are kept in `runs/` as history; they do not describe what this commit builds.
 
 ![The routed top (runs/top-route-2.rst, top12): copies A (south) and B (north) and the ten macros grey, fault unit green, write buffer orange, AXI port yellow, registers purple, DFI outputs and deskew cyan, lanes pink, the global route's overflowed gcells red at copy B's west edge](runs/top-route-2.png)
 
