@@ -1,13 +1,18 @@
-# M2 and M3 carry the cells' pin access and the dense pin edge, so they keep
-# the most room in reserve. Over the copies only M7 is open to the top, and
+# M2 carries the cells' pin access and the dense pin edge, so it keeps the
+# most room in reserve. Over the copies only M7 is open to the top, and
 # every east-west wire across them has the band and the channel alone, so
 # the horizontal M4 and M6 keep the copy's own reserve of 0.05 and M2 0.40.
+# The vertical layers had 0.35 on M3 and 0.2 on M5 and M7. The lane slices'
+# east column north of the channel's mouth then ran out of vertical room, and
+# nets went north on M7 over copy B with their M6 turns inside the copy. On
+# top13d's tree database the route kept 115 overflow with those reserves and
+# 18 with the ones below (runs/top-route-4.rst).
 set_global_routing_layer_adjustment M2 0.4
-set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M3 0.25
 set_global_routing_layer_adjustment M4 0.05
-set_global_routing_layer_adjustment M5 0.2
+set_global_routing_layer_adjustment M5 0.1
 set_global_routing_layer_adjustment M6 0.05
-set_global_routing_layer_adjustment M7 0.2
+set_global_routing_layer_adjustment M7 0.1
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # CLOCK NET RULES
