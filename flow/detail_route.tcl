@@ -13,6 +13,37 @@ if {[info exists ::env(DDRC_ROUTE_OUT)] && $::env(DDRC_ROUTE_OUT) ne ""} {
 set_thread_count $::env(NUM_CORES)
 read_db $route_in
 
+# COPY EDGES ON M6
+# The top's M6 obstruction over each copy stands in for the copy's own M6.
+# Nets that reach M7 over a copy turn on M6 just inside its west edge, where
+# the copy has only its supply straps (pins in its abstract) and its first
+# signal wire on M6 starts 1.212 um in (copy-13). Those turns were the
+# routers' shorts on top12 and top13d, so the obstruction starts
+# DDRC_COPY_M6_INSET um inside the west edge here.
+if { [info exists ::env(DDRC_COPY_M6_INSET)] } {
+  set block [ord::get_db_block]
+  set m6 [[[ord::get_db] getTech] findLayer M6]
+  set inset [expr { round($::env(DDRC_COPY_M6_INSET) * [$block getDbUnitsPerMicron]) }]
+  set moved 0
+  foreach name {u_copy_a u_copy_b} {
+    set box [[$block findInst $name] getBBox]
+    foreach obstruction [$block getObstructions] {
+      set shape [$obstruction getBBox]
+      if { [$shape getTechLayer] eq $m6 && [$shape xMin] == [$box xMin] && [$shape yMin] == [$box yMin]
+           && [$shape xMax] == [$box xMax] && [$shape yMax] == [$box yMax] } {
+        odb::dbObstruction_destroy $obstruction
+        odb::dbObstruction_create $block $m6 [expr { [$box xMin] + $inset }] [$box yMin] \
+          [$box xMax] [$box yMax]
+        incr moved
+      }
+    }
+  }
+  if { $moved != 2 } {
+    utl::error FLW 995 "Found $moved of the copies' two M6 obstructions"
+  }
+  utl::info FLW 996 "Copies' M6 obstructions start $::env(DDRC_COPY_M6_INSET) um inside their west edges"
+}
+
 # PASSES
 # DDRC_ROUTE_END_ITER = 0 runs the first pass only. That pass alone takes one
 # to two hours on this block, so each run sets the count it can afford.
