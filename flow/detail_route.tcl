@@ -16,8 +16,10 @@ read_db $route_in
 # COPY EDGES ON M6
 # The top's M6 obstruction over each copy stands in for the copy's own M6.
 # Nets that reach M7 over a copy turn on M6 just inside its west edge, where
-# the copy has only its supply straps (pins in its abstract) and its first
-# signal wire on M6 starts 1.212 um in (copy-13). Those turns were the
+# the copy has only its supply straps (pins in its abstract): copy-13's
+# first signal wire on M6 started 1.212 um in, and the copy now keeps its
+# signal M6 out of the west DDRC_COPY_M6_KEEPOUT um (1.28, in
+# flow/copy/config.mk). Those turns were the
 # routers' shorts on top12 and top13d, so the obstruction starts
 # DDRC_COPY_M6_INSET um inside the west edge here.
 if { [info exists ::env(DDRC_COPY_M6_INSET)] } {

@@ -102,6 +102,9 @@ export PRE_GLOBAL_ROUTE_TCL  = $(DDRC_COPY_FLOW)/global_route.tcl
 # overflow is left, for detailed routing to clear.
 export DDRC_COPY_ADJUST_M2     ?= 0.40
 export DDRC_COPY_ADJUST_M4_M6  ?= 0.05
+# Signal M6 stays this far from the west edge, where the top's nets turn on
+# M6 over the copy (flow/copy/global_route.tcl, flow/detail_route.tcl).
+export DDRC_COPY_M6_KEEPOUT    ?= 1.28
 export GLOBAL_ROUTE_ARGS       = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 # The global route's stage repairs slew, setup and hold on its own
 # parasitics (flow/copy/global_route.tcl), with long wires buffered.

@@ -7,6 +7,23 @@ set_global_routing_layer_adjustment M4-M6 $::env(DDRC_COPY_ADJUST_M4_M6)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 
+# WEST EDGE ON M6
+# The top's nets that reach M7 over a copy turn on M6 just inside the copy's
+# west edge, where the top's detailed route lets them in
+# (DDRC_COPY_M6_INSET in flow/config.mk). The copy keeps its signal wires
+# on M6 out of a strip DDRC_COPY_M6_KEEPOUT um wide along that edge, two
+# M6 tracks wider than the top's inset, so that the top's turns cannot meet
+# them. The supply straps, placed before, cross the strip as pins of the
+# abstract.
+if { [info exists ::env(DDRC_COPY_M6_KEEPOUT)] && $::env(DDRC_COPY_M6_KEEPOUT) ne "" } {
+  set block [ord::get_db_block]
+  set m6 [[[ord::get_db] getTech] findLayer M6]
+  set die [$block getDieArea]
+  set keepout [expr { round($::env(DDRC_COPY_M6_KEEPOUT) * [$block getDbUnitsPerMicron]) }]
+  odb::dbObstruction_create $block $m6 [$die xMin] [$die yMin] [expr { [$die xMin] + $keepout }] [$die yMax]
+  utl::info FLW 989 "Signal M6 kept out of the west $::env(DDRC_COPY_M6_KEEPOUT) um of the copy"
+}
+
 # CLOCK NET RULES
 # The tree builder gives its root nets double spacing. With those rules the
 # global route reached 18 overflowed tiles in its first 30 rounds, then took
