@@ -47,3 +47,11 @@ top14
 -----
 
 top14 runs the global route stage of this setting from top13d's tree database (same placement and tree, eight threads), and then detailed routing with at most 20 passes.
+Its first global route, before the stage's repairs, kept 13 overflowed gcells (2 on M4, 11 on M6) against 128 on top13d. The stage's repair was still running when the machine that held it was replaced, and its build folder was lost with it, so top14 has no ``5_1_grt.odb``, no detailed route and no sign-off figure.
+
+top13d's detailed route to the end
+----------------------------------
+
+Before the reserves were changed, top13d's detailed route was run again from its ``5_1_grt.odb`` with at most 20 passes (eight threads, 65 minutes). It ended with 81 markers: 78 M6 shorts at the copies' west edges (x 124 to 126 um), two V6 cut spacing markers and one M2 spacing marker. Fill, GDS and the final report followed (``6_final``). No sign-off was run on it before the machine was replaced, so its IR, timing and LVS figures were not measured.
+
+The M6 shorts are the nets that turn on M6 just inside a copy's west edge on their way to M7, against the obstruction that stands for the copy's own M6. The top's detailed route now starts that obstruction 1.08 um inside each copy's west edge (``DDRC_COPY_M6_INSET``, ``flow/detail_route.tcl``), and the copy keeps its signal wires on M6 out of its west 1.28 um (``DDRC_COPY_M6_KEEPOUT``, ``flow/copy/global_route.tcl``), so the turns have room that no copy wire can take. Neither has yet been through a route.

@@ -1,0 +1,70 @@
+copy-16: response pins beside the read data pins
+=================================================
+
+copy-14 (``runs/copy-13.rst``) missed its output budget by up to 127.6 ps at SS, and the top's response loop (a copy's ``resp`` through the response compare into both copies' ``resp_taken``) missed by 300 ps and more on the routed copy's views. Both have the same cause: the response registers stand beside the correctors that take the read data at the copy's west end, while the response pins stood about 125 um further east, above the AXI port's R and B ports that the pin order followed. Each response bit crossed that distance inside the copy, on the output's 181 ps.
+
+The AXI port registers every response before its pins (its R and B queues), so the copy's pins need not stand above those ports. ``flow/copy/pin_order.py`` now places ``resp`` and ``resp_taken`` just east of the lane slices' pins, in bit order with ``resp_taken`` in their middle, and every other pin in the order of the top's nets as before (commit bc832a7). The copy's edge keeps the lane slices' pins at x 1 to 64 um; the response pins stand at x 64.6 to 92.4 um where they stood at x 138 to 242 um.
+
+All runs below were made on a machine whose build folder was empty, from the copy's synthesis of this session (equal RTL and synthesis script to copy-13).
+
+Trial and baseline
+------------------
+
+The trial moved only the response pins of the committed order (the other pins kept the order generated at commit 0b12200) and ran from the shared synthesis in a build folder of its own at six threads through the tree and the global route stage. The baseline is the committed order of a1e5b1e, from the same synthesis at eight threads through the tree; its global route was stopped once the trial had decided. Both were read at SS on placement estimates with the copy's SDC.
+
+.. list-table:: The copy, SS, placement estimates
+   :header-rows: 1
+
+   * - Figure
+     - baseline (order of a1e5b1e)
+     - trial (response pins moved)
+   * - after placement: worst, TNS
+     - -177.7 ps, -48.1 ns
+     - -112.7 ps, -22.7 ns
+   * - after placement: outputs missing, of which ``resp``
+     - 403, 284 (worst -145.3 ps)
+     - 244, 140 (worst -76.3 ps)
+   * - after the tree's repair: worst, TNS
+     - -23.6 ps (``u_cmd/cas_ready_q[7]``), -1.08 ns
+     - -22.6 ps (``u_frontend/u_wstage/walk_revisit``), -0.53 ns
+   * - after the tree's repair: outputs missing
+     - 21, worst -19.5 ps at ``resp[23]``, 33 fF of wire on its output buffer
+     - 33, worst -12.4 ps; ``resp[91]`` has 10 fF on its output buffer
+
+After the tree the baseline's worst output still drives 33 fF of wire from a BUFx12f (127.5 ps); the trial's worst output drives 10 fF, and what it misses is a clock leaf under a clock gate (307 ps against the mean of about 280 ps) and cells that the tree's repair, which works on 20% of the violating endpoints, did not reach.
+
+The trial's global route stage (three threads, 43 minutes) repaired setup to -5.4 ps at ``scrub_ready`` on the route's parasitics, against -104.4 ps at ``resp[230]`` in copy-14's. After the stage's last long-wire pass and incremental route the database reads -115.3 ps and TNS -4.3 ns, with one output missing (``resp[37]``, -1.6 ps). The worst paths are now the W data's ECC encode into the lane write registers (``u_datapath/wb[312]``, from ``u_frontend/u_wstage/plan_valid`` through a 28-load select and about 100 um of buffered wire to the encoder's XOR tree): the W staging stands beside the W pins, which the response pins pushed 28 um east.
+
+The top on each copy
+--------------------
+
+Each copy's tree database was written as an abstract (LEF and Liberty on placement estimates, ``make copy-abstract COPY_ABSTRACT_DB=...4_cts.odb``) and the top was run on it from synthesis through its tree at four threads, each in its own build folder, with the flow of a1e5b1e (top-pins-base on the baseline, top-pins-trial on the trial). Read at SS on placement estimates:
+
+.. list-table:: The top after its tree, SS, placement estimates
+   :header-rows: 1
+
+   * - Figure
+     - top-pins-base
+     - top-pins-trial
+   * - worst, TNS
+     - -189.4 ps, -24.8 ns
+     - -156.1 ps, -32.0 ns
+   * - response loop, into ``resp_taken``
+     - -189.4 ps: copy B's ``resp[1]`` 454.7 ps after its clock pin, 406 ps of compare, 62 ps of wire, 406 ps of setup inside copy A
+     - -48.2 ps, from ``u_regs/inject[12]`` through the fault unit's rails (weak cells the tree's repair did not reach); no path from a copy's ``resp`` is among the worst
+   * - R head register and its clock gates (from ``axi_rready``)
+     - 283 endpoints, -18.9 ns, worst -163.2 ps
+     - 279 endpoints, -19.7 ns, worst -120.8 ps
+   * - R queue entries' clock gates (``g_ring``)
+     - 84 endpoints, -3.9 ns, worst -83.6 ps
+     - 82 endpoints, -7.6 ns, worst -156.1 ps
+   * - retry log and order list (``u_fault/u_log``, ``u_order``)
+     - 9 endpoints, -0.2 ns
+     - 143 endpoints, -2.9 ns, worst -100.3 ps
+
+The response loop, which no attempt at the top had closed (``signoff/pending``, ``ddrc:slack``), loses 141 ps of its miss, and the paths that are left are of the kind a repair on the global route fixes (weak cells, unbuffered wire). What the top pays is wire from the compare, now at the channel's west part, to the AXI port's R queue in the band and to the retry log; those paths start from the copies' registers and have a whole cycle. The R head register's miss, from the ``axi_rready`` input's 590 ps external delay into the head register's select and clock gates, is the same on both and is a top item of its own.
+
+The committed order and copy-16
+-------------------------------
+
+The committed order is the rule of ``pin_order.py`` applied to the top's synthesized netlist of this session (``make copy-pin-order``). Besides the response pins, it differs from the trial's order in 34 other pins, which moved a few places among the command pins (the earlier order had been generated at 0b12200 from an older top netlist). copy-16 is ``make copy-views`` on that order at eight threads, the copy of record.
