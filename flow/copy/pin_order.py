@@ -15,10 +15,6 @@ copy's west end and 1 at its east end; the lane slices' pins lie west of the
 copy at u < 0, in proportion to their zone's width (LANE_ZONE of the copy's
 width).
 
-Response pins: resp and resp_taken do not follow their ports. They stand
-just east of the lane slices' pins, beside the read data pins, in bit order
-with resp_taken in their middle (see the rule in main()).
-
 Search: from the net on each copy pin, breadth first through the top's cells
 (combinational or sequential), not through either copy and not along nets of more than MAX_FANOUT pins (clock, reset, scan
 enable and wide enables would reach every port). At the first depth that
@@ -44,8 +40,6 @@ MAX_DEPTH = 12
 LANE_ZONE = 0.43
 COPY = "u_copy_a"
 OTHER = "u_copy_b"
-RESPONSE_BUS = "resp"
-RESPONSE_TAKEN = "resp_taken"
 
 
 def bus_bit(name):
@@ -182,22 +176,6 @@ def main(netlist_path, ports_path, out_path):
         else:
             result[pin] = overall
             how[pin] = f"no port within {MAX_DEPTH}: mean of all pins"
-
-    # The response pins follow the read data pins. Their nets reach the
-    # AXI port's R and B queues, which the top registers, while inside the
-    # copy the response registers stand beside the correctors that take the
-    # read data at the copy's west end; placed by their ports they stood
-    # about 125 um east of those registers, wire that the copy's output
-    # budget cannot carry (runs/copy-13.rst). They stand in bit order just
-    # east of the lane slices' pins, with resp_taken, which pops them, in
-    # their middle.
-    lane_end = max((u for u in result.values() if u < 0), default=0.0)
-    following = sorted((pin for pin in result if bus_bit(pin)[0] == RESPONSE_BUS),
-                       key=lambda pin: bus_bit(pin)[1])
-    following.insert(len(following) // 2, RESPONSE_TAKEN)
-    for rank, pin in enumerate(following):
-        result[pin] = lane_end + (1 + rank) * (0.0 - lane_end) / (len(following) + 1)
-        how[pin] = "beside the read data pins"
 
     def key(pin):
         bus, bit = bus_bit(pin)
