@@ -260,7 +260,7 @@ Pins
 
 Every pin is on the north edge, on M3 and M5 in turn, which are the vertical layers below the top's M7. The 2,885 pins of the frozen RTL are spread evenly over the core width at 0.096 um, so each layer has a pin every 0.192 um.
 
-Over the copies the top has only M7, which runs north to south, so every east-west wire of the top must run in the channel or in the south band. On the first top trial the copy's pin groups did not stand over the band's units that they meet, and the global route overflowed with wires running east to west (``runs/top-trial-1.rst``). The order of the pins is therefore taken from the top's netlist. ``flow/copy/pin_order.py`` searches from the net on each pin of copy A, breadth first through the top's cells and not along nets of more than 24 pins, to the first top ports or register-file data pins that it reaches. The pin's position is the mean position of those along the top's south edge, counted from the copy's west end (the lane slices lie west of it). Peer pins reach only the other copy and take the position of the same bit of their AXI bus. The pins are placed in order of position. The generated order (``flow/copy/pin_order.tsv``, ``make copy-pin-order``) is committed, because the top's synthesis reads a view of the copy.
+Over the copies the top has only M7, which runs north to south, so every east-west wire of the top must run in the channel or in the south band. On the first top trial the copy's pin groups did not stand over the band's units that they meet, and the global route overflowed with wires running east to west (``runs/top-trial-1.rst``). The order of the pins is therefore taken from the top's netlist. ``flow/copy/pin_order.py`` searches from the net on each pin of copy A, breadth first through the top's cells and not along nets of more than 24 pins, to the first top ports or register-file data pins that it reaches. The pin's position is the mean position of those along the top's south edge, counted from the copy's west end (the lane slices lie west of it). Peer pins reach only the other copy and take the position of the same bit of their AXI bus. The pins are placed in order of position. A rule that placed the response pins beside the read data pins instead, where their registers stand, cut the copy's output misses but raised the top's first global route from 14 to 30,482 overflow, since the wires moved from the copy's free M6 to the top's horizontal layers in the channel and band; it was reverted (``runs/copy-16.rst``). The generated order (``flow/copy/pin_order.tsv``, ``make copy-pin-order``) is committed, because the top's synthesis reads a view of the copy.
 
 .. list-table:: Where the groups fall on copy A's edge (x in um from the west edge, 5% to 95% of the group's pins)
    :header-rows: 1

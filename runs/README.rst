@@ -278,12 +278,12 @@ One row per run that reached a stage. Slack is at SS with the sign-off derates a
      - -
    * - top13d (legalizing over the copies)
      - 928888b
-     - detailed routing (75 markers after 15 passes, stopped by the session's end)
+     - finished (20-pass detailed route from its global route: 81 markers, 78 of them M6 shorts at the copies' west edges; not signed off, lost with the machine)
      - -378.4 (estimates, after the global route's repair)
      - -2.6 (endpoints)
      - -42.1 (one scan input, after 343 hold buffers)
      - 128
-     - 75 (15th pass)
+     - 81 (20th pass)
      - -
    * - top13c (repeaters at 150 um)
      - 42c0151
@@ -292,6 +292,51 @@ One row per run that reached a stage. Slack is at SS with the sign-off derates a
      - -
      - -
      - 128
+     - -
+     - -
+   * - top14 (top13d's tree, reserves 0.25 / 0.1 / 0.1)
+     - 54e366f
+     - global route (13 overflow after its first route; its repair was lost with the replaced machine)
+     - -
+     - -
+     - -
+     - 13 (first route)
+     - -
+     - -
+   * - copy-16 (response pins beside the read data pins)
+     - bc832a7
+     - finished, views; sign-off from a clone of 6ce4472 (``runs/copy-16.rst``)
+     - -63.7 (global route parasitics, after the stage)
+     - -2.3
+     - -
+     - 0
+     - 0 (9th pass)
+     - -
+   * - copy-16 pin trial (response pins moved, earlier order otherwise)
+     - a1e5b1e + order edit
+     - global route stage
+     - -115.3 (global route parasitics, after the stage)
+     - -4.3
+     - -
+     - -
+     - -
+     - -
+   * - top-pins-base (``ddrc`` on the earlier order's tree abstract)
+     - a1e5b1e
+     - global route (first route only)
+     - -189.4 after the tree (response loop)
+     - -24.8 (after the tree)
+     - -
+     - 14
+     - -
+     - -
+   * - top-pins-trial (``ddrc`` on the pin trial's tree abstract)
+     - a1e5b1e + order edit
+     - global route (first route; repair stopped)
+     - -156.1 after the tree (R queue gates)
+     - -32.0 (after the tree)
+     - -
+     - 30,482
      - -
      - -
 
@@ -324,8 +369,10 @@ Records
 - ``lanes-1.rst``: the lane phase sweep run on the RTL: what it did not measure or reach (phase movement, lanes two cycles apart, a full RX), the bench changes that make it, its figures per seed, the bad PHY inputs that its checks catch, and the netlist runs that wait for the routed top.
 - ``copy-10.rst``: the repair stage on the routed copy: its figures with every violating endpoint and a 5 ps hold margin, why routing only the changed nets broke down (not the guides), and the full reroute from the guides.
 - ``copy-12.rst``: the copy repaired at its global route with long wires buffered every 100 um after the tree and at the route: -104.4 ps against -130.0 without the long wires; the stage's stop after its antenna step.
+- ``copy-16.rst``: the response pins moved beside the read data pins: the copy's outputs met at its global route and it routed in 9 passes, the top's response loop fell from -189.4 to -48.2 ps at its tree, but the top's global route overflowed 30,482 times against 14, so the order was reverted.
 - ``copy-13.rst``: copy-12's flow routed to no violation in 17 passes and signed off to all but slack and electrical: the response outputs' long wires, whose repeaters the global route's setup repair removed; output registers moved to their pins after global placement, which made the command unit's paths worse.
 - ``top-route-2.rst``: the top with split clock gates' scan runs stitched again, the hold cells and the register files' clock two levels up: hold met after repair with 1,179 buffers (3,141 at the cap before) and 22 overflow after the global route (121 before).
 - ``top-route-1.rst``: the top on the routed copy's views: the register files' clock pins at the end of long leaf wires (hold -201.7 ps) and their own clock buffer, hold between clones of one clock gate, the response loop after the tree, and the global route stage's two stops and its 121 overflow at the copies' west edge.
 - ``top-route-3.rst``: the top on the routed copy's views with repair at its global route, the grid fixes for the channel's outer rails and the register files, the M7 strip at the copies' west edges that raised the overflow, and the repair's long-wire spacing and legalization.
+- ``top-route-4.rst``: the channel's west mouth out of vertical room, new vertical reserves judged by global-route trials (115 to 18 overflow on top13d's tree), top13d's 20-pass route (81 markers at the copies' west edges) and the M6 inset at the top with a keep-out in the copy.
 - ``top-grt-1.rst``: the top's horizontal overflow at the mouth of the copies' channel and band, the copy's reserves on M2, M4 and M6 and the mirrored lane macros that bring the global route to 4, why the fault unit's channel region stalled placement, and the taller core, the wider copy and the fences that did not help.
