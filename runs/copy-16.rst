@@ -113,3 +113,29 @@ The top's global route was then run on each top tree database above, with the fl
 Over the copies the top has no horizontal layer, so every east-west wire of the top must run in the channel or the band. The nets in the overflow were 5,985, among them the command outputs, the lane events (``rx_landed_slot``, ``wb_sent_slot``), the retry log's gated clock leaves (one leaf spanning x 95 to 249 um) and the request tags: with the response pins taking 28 um of the edge just east of the lane pins, every later group stood 28 um east of the band's ports it serves, and the compare's results had to run east to the AXI port in the band. Wires that the copy carried on its own M6 (45% used) became horizontal wires of the top, which has no room for them. The top's repair stage on the trial was stopped.
 
 The rule was reverted (the pin order of a1e5b1e again), and the copy of record is rebuilt from that order: the baseline's tree database, taken on through its global route stage in this session. copy-16's sign-off, run from a clone of 6ce4472 on copy-16's build folder for the record of the copy-level figures, is given below where it ended before the session's close. The copy's output miss and the top's response loop stay open; what this shows is that a fix must keep the copy's pins over the band's ports, for instance by moving the response registers or the read data path inside the copy, or by a register between the compare and the copies' ``resp_taken`` (an RTL change).
+
+copy-16's sign-off
+------------------
+
+``signoff run signoff/ddrc_copy.toml -j 6`` from a clone of 6ce4472 on copy-16's build folder, beside the copy's global route; the items below had ended when the session closed (about 21 minutes of checks), the rest (drc, routing, ir, power, gatesim, rtl, bench, coverage, mutants, clocks and the others) had not, so copy-16 has no verdict and no row in ``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - copy-14 (earlier order, no slew margin)
+     - copy-16 (response pins moved, 25% slew margin)
+   * - setup at SS, registers and inputs
+     - -118.9 ps, 1,356 of 26,387 endpoints, -40.1 ns
+     - -112.5 ps (``u_frontend/u_wstage/plan_valid`` to ``u_datapath/wb[302]``, the W data's ECC encode), 620 endpoints, -10.8 ns
+   * - output setup at SS / TT / FF
+     - -127.6 / -80.4 / -51.1 ps, 175 / 36 / 11 outputs
+     - -79.9 ps (``wb[190]``, 61 outputs) / -6.2 ps (``cmd[94]``, 2 outputs) / met
+   * - electrical
+     - 209 / 37 / 39 slew pins at SS / TT / FF
+     - every item passes; the check fails only because the pending row ``ddrc_copy:electrical`` has nothing under it
+   * - lvs, equiv, crossings, parasitics, corners, grid, structure, size, placement
+     - pass
+     - pass
+
+The slew margin of 25% in the global route stage's repair, which no copy had yet been routed with, removed every slew pin at sign-off; the copy of record, rebuilt on the earlier order with the same margin, has still to show it.
