@@ -168,7 +168,7 @@ The DFI command registers are three voted copies. A command word loads them only
 Responses
 ---------
 
-The response compare covers ``resp`` (R beat with its tag and burst end, B, and the three ready outputs). When the copies agree, ``resp_taken`` is high and ``ddrc_axi_port`` pushes the R beat into a seven-entry R queue (its head is the R output register) and the B into a two-entry B queue. Seven entries are what one beat per cycle needs: a free entry reaches the R builder as ``r_space`` a cycle later, and the beat that it lets through is pushed five cycles after that. ``r_space`` and ``b_space`` are registered and count the free entries after the beats already presented. A mismatch holds everything back (the ready pins fall) and recovery starts.
+The response compare covers ``resp`` (R beat with its tag and burst end, B, and the three ready outputs). When the copies agree, ``resp_taken`` is high and ``ddrc_axi_port`` pushes the R beat into a seven-entry R queue (its head is the R output register) and the B into a two-entry B queue. Seven entries are what one beat per cycle needs: a free entry reaches the R builder as ``r_space`` a cycle later, and the beat that it lets through is pushed five cycles after that. ``r_space`` and ``b_space`` are registered and count the free entries after the beats already presented. Only the head's clock gate and the queue's pointers depend on ``axi_rready``: a ring entry's gate opens on every offered beat at the write pointer (a beat that goes straight to the head writes a free entry of an empty ring), and the head's data multiplexer selects the ring whenever the ring holds a beat, which is the only source the head can load from then. A mismatch holds everything back (the ready pins fall) and recovery starts.
 
 The remaining copy outputs are compared as well: ``scrub_ready`` in every cycle, and ``ce_event``, ``due_event`` and ``err_addr`` (the address only with an event). A disagreement is a mismatch like any other, and ``ddrc_regs`` counts an ECC event only when both copies report it.
 

@@ -291,6 +291,14 @@ module ddrc_axi_port
   // Ring writes do not wait for the compare result: a beat that is not
   // pushed only writes a free entry. Every ring entry and the head have a
   // clock gate of their own in place of a load multiplexer.
+  // axi_rready reaches only the head's gate enable and the pointers: a ring
+  // entry is written on every beat (a beat that goes straight to the head
+  // writes a free entry of an empty ring; as before, the R builder offers a
+  // beat only against r_space, so no beat meets a full ring with the head
+  // held), and the head's data
+  // multiplexer follows the ring alone, since the head loads only when it is
+  // free, and then from the ring whenever the ring holds a beat. The 256 data
+  // selects and the ring's gates were on axi_rready's path before.
   r_beat_t                          r_in;
   r_beat_t                          r_ring_out;
   r_head_t                          r_head_next;
@@ -352,7 +360,7 @@ module ddrc_axi_port
 
     ddrc_clock_gate u_gate (
       .clk         (clk),
-      .enable      (resp.r_valid & r_to_ring & (r_write_q == 3'(i))),
+      .enable      (resp.r_valid & (r_write_q == 3'(i))),
       .test_enable (1'b0),
       .gclk        (entry_clk)
     );
@@ -367,7 +375,7 @@ module ddrc_axi_port
   assign r_ring_out = r_ring_q[r_read_q];
 
   always_comb begin
-    if (r_from_ring) begin
+    if (!r_ring_empty) begin
       r_head_next.id   = r_ring_out.id;
       r_head_next.data = r_ring_out.data;
       r_head_next.resp = r_ring_out.resp;
@@ -396,7 +404,7 @@ module ddrc_axi_port
     if (rst) begin
       r_head_last_q <= 1'b0;
     end else if (r_head_load) begin
-      r_head_last_q <= r_from_ring ? r_ring_out.last : r_in.last;
+      r_head_last_q <= !r_ring_empty ? r_ring_out.last : r_in.last;
     end
   end
 
