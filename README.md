@@ -37,7 +37,7 @@ The machine's `signoff` command (1.6d) is the sign-off. The build also needs Ope
 
 ## RTL freeze
 
-The RTL is frozen at commit 2ea1ca5. It holds the changes that the two levels and the open review items needed, each with the bench run that failed before it and passes after it (`upsets`, injection points 8 to 15 of `doc/interface.rst`): the copy's scan ports and no parameter override (`ddrc_copy` is one block for both instances), every copy output from a flop, the configuration with its check bits corrected inside each copy, the recovery, accept, response and event controls as two rails into the copies (P1), captured AW, AR and W entries reloaded from the other copy when their parity fails (C3), and the retry log's read index and pipeline voted with its slot match on corrected bits (W1, W2). W3 was closed by extending the protocol model, not the RTL. The earlier freeze was bfcae9e, whose RTL the flat run-1 used.
+The RTL is frozen at commit 0f5cb72. Against the freeze before it (2ea1ca5) it changes only the R queue of `ddrc_axi_port`: `axi_rready` reaches only the head's gate enable and the queue's pointers, which took the R queue's setup misses at the top's tree from 370 endpoints to 11 with the same function (`runs/rqueue-1.rst`). On 0f5cb72 lock, design, bench (19 of 19 items), coverage and mutants pass, with the same two survivors at the top as before. The freeze at 2ea1ca5 holds the changes that the two levels and the open review items needed, each with the bench run that failed before it and passes after it (`upsets`, injection points 8 to 15 of `doc/interface.rst`): the copy's scan ports and no parameter override (`ddrc_copy` is one block for both instances), every copy output from a flop, the configuration with its check bits corrected inside each copy, the recovery, accept, response and event controls as two rails into the copies (P1), captured AW, AR and W entries reloaded from the other copy when their parity fails (C3), and the retry log's read index and pipeline voted with its slot match on corrected bits (W1, W2). W3 was closed by extending the protocol model, not the RTL. The earlier freeze was bfcae9e, whose RTL the flat run-1 used.
 
 ## Status
 
@@ -45,12 +45,12 @@ Figures come from the run and commit named in each row. Targets are the customer
 
 | Target | Limit | Measured | Run / commit |
 |---|---|---|---|
-| Sequential workload, 100 x cycles per burst | <= 200 | 200 | bench `workload`, 2ea1ca5 |
-| Read latency, last lane word to first R beat | <= 12 cycles | 11 | bench `latency`, 2ea1ca5 |
-| Bench runs | all pass | 11 of 11 (19 items) | `signoff --only bench`, 2ea1ca5 |
+| Sequential workload, 100 x cycles per burst | <= 200 | 200 | bench `workload`, 0f5cb72 |
+| Read latency, last lane word to first R beat | <= 12 cycles | 11 | bench `latency`, 0f5cb72 |
+| Bench runs | all pass | 11 of 11 (19 items) | `signoff --only bench`, 0f5cb72 |
 | Lane run, 40,000 cycles | phases over a core period, lanes up to two cycles apart, no lost, repeated or misaligned beat, no overflow | on the RTL: every lane swept 1,249 to 3,747 ps (at least 1.06 periods), worst lane skew 2,313 ps (1.97 cycles), 8,374 bursts and 19,472 R beats checked, no overflow, seeds 1 to 10 pass. On the top's synthesized netlist (copies from their RTL): passes from seeds 1 to 3 and all ones, worst skew 2,315 ps (1.97 cycles), 8,483 to 8,571 bursts, no overflow. The routed netlist not yet | bench `lanes`, ba6f3c9; gatesim on the synthesized top of aec92ce's flow (`runs/lanes-1.rst`) |
-| Coverage, lines / branches | >= 90% | 99.77% / 99.42% | `signoff --only coverage`, 2ea1ca5 |
-| Mutants | 26 of 30, 14 of 20 caught | 29 of 30, 19 of 20 (survivors in the voted retry log and the queue write flag, below) | `signoff --only mutants` on the testbench of 60ec5af (`runs/copy-func-1.rst`) |
+| Coverage, lines / branches | >= 90% | 99.77% / 99.61% | `signoff --only coverage`, 0f5cb72 |
+| Mutants | 26 of 30, 14 of 20 caught | 29 of 30, 19 of 20 (survivors in the voted retry log and the queue write flag, below) | `signoff --only mutants`, 0f5cb72; the same on the testbench of 60ec5af (`runs/copy-func-1.rst`) |
 | rtl check (netlist against RTL) | proved | 35,544 of 35,553 registers proved, 9 on 64 random runs, no difference | synthesized flat netlist, 9ab3df5 (`runs/rtl-1.rst`) |
 | Copy: outline | about 255 x 59 um, from the synthesized area | 279.126 x 58.32 um at 60% (8,616 um2 synthesized, 9,548 um2 after scan replacement, 2,885 pins, 12,777 flops) | copy-6 (`runs/copy-6.rst`), 33657f4 |
 | Copy: `clk_core` tree | insertion set by its trial | 256.8 ps mean, 276.1 ps latest from the SDC's driver at SS (208 to 252 ps after the pin), ICGx2 in SLVT | copy-5 trial B (`runs/copy-5.rst`), d5830e9 |
