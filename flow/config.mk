@@ -99,6 +99,9 @@ export SKIP_CTS_REPAIR_TIMING  = 1
 # at SS against LVT, with the gates split (runs/cts-2.rst).
 export CTS_BUF_LIST            = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
 export DDRC_ICG_MAX_SINKS      = 24
+# A gate whose registers spread wider than this (um) is split too, so that
+# no leaf of the tree under it reaches across the block (flow/icg_split.tcl).
+export DDRC_ICG_MAX_SPAN       = 40
 # A split gate's registers are stitched again clone by clone along each
 # chain (flow/icg_split.tcl): the hops between clones led hold after repair.
 export DDRC_ICG_CHAIN_REGROUP  = 1

@@ -10,22 +10,34 @@
 # test enable, placed at the group's centroid (legalized after the tree).
 # The function is unchanged: every clone computes the same gated clock.
 
-proc ddrc_icg_groups {sinks cap} {
-  # sinks: list of {iterm x y}
-  if { [llength $sinks] <= $cap } {
-    return [list $sinks]
-  }
+# With DDRC_ICG_MAX_SPAN (um) set, a group is also cut while its bounding
+# box is longer than that on either side, however few sinks it has. An
+# unsplit gate of top16 clocked u_fault/u_log/stage_req_q[52] at x 173 um
+# with its other registers at x 44 to 86 um, and the tree's leaf for them
+# reached it through 264 ps of wire at FF, a hold miss of 220 ps after the
+# global route (runs/top-route-5.rst).
+proc ddrc_icg_groups {sinks cap {span 0}} {
+  # sinks: list of {iterm x y}; span in database units, 0 for no limit
   set xs [lsort -integer [lmap s $sinks {lindex $s 1}]]
   set ys [lsort -integer [lmap s $sinks {lindex $s 2}]]
+  set wide [expr { $span > 0 && [llength $sinks] > 1
+                   && max([lindex $xs end] - [lindex $xs 0], [lindex $ys end] - [lindex $ys 0]) > $span }]
+  if { [llength $sinks] <= $cap && !$wide } {
+    return [list $sinks]
+  }
   set axis [expr { [lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2 }]
   set sorted [lsort -integer -index $axis $sinks]
   set half [expr { [llength $sorted] / 2 }]
-  return [concat [ddrc_icg_groups [lrange $sorted 0 [expr { $half - 1 }]] $cap] \
-                 [ddrc_icg_groups [lrange $sorted $half end] $cap]]
+  return [concat [ddrc_icg_groups [lrange $sorted 0 [expr { $half - 1 }]] $cap $span] \
+                 [ddrc_icg_groups [lrange $sorted $half end] $cap $span]]
 }
 
 proc ddrc_split_clock_gates {cap} {
   set block [ord::get_db_block]
+  set span 0
+  if { [info exists ::env(DDRC_ICG_MAX_SPAN)] && $::env(DDRC_ICG_MAX_SPAN) ne "" } {
+    set span [expr { round($::env(DDRC_ICG_MAX_SPAN) * [$block getDbUnitsPerMicron]) }]
+  }
   set gates {}
   foreach inst [$block getInsts] {
     if { [string match ICG* [[$inst getMaster] getName]] } {
@@ -48,11 +60,11 @@ proc ddrc_split_clock_gates {cap} {
       set loc [[$iterm getInst] getLocation]
       lappend sinks [list $iterm [lindex $loc 0] [lindex $loc 1]]
     }
-    if { [llength $sinks] <= $cap } {
+    set groups [ddrc_icg_groups $sinks $cap $span]
+    if { [llength $groups] < 2 } {
       continue
     }
     incr split
-    set groups [ddrc_icg_groups $sinks $cap]
     set master [$gate getMaster]
     set k 0
     foreach group [lrange $groups 1 end] {
@@ -92,7 +104,7 @@ proc ddrc_split_clock_gates {cap} {
     set n [llength [lindex $groups 0]]
     $gate setLocation [expr { $sx / $n }] [expr { $sy / $n }]
   }
-  utl::info FLW 960 "Split $split clock gates over $cap sinks, added $added clones."
+  utl::info FLW 960 "Split $split clock gates over $cap sinks or wider than the span limit, added $added clones."
 }
 
 # SCAN ORDER AFTER THE SPLIT

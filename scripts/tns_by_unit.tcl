@@ -1,17 +1,22 @@
 # Setup misses of one database, summed by unit: for each endpoint's unit
 # (the first two levels of its name, bus index and _reg cut off) the number
 # of failing endpoints, their total negative slack and the worst slack.
-# Placement parasitics; the SDC that the database's stage wrote.
+# Placement parasitics, or the global route's with
+# DDRC_PARASITICS=global_routing; the SDC that the database's stage wrote.
 #   LIBS  file that lists the Liberty files of one corner
 #   DB    database, SDC its constraints
-# Used for the R queue trial (runs/rqueue-1.rst).
+# Used for the R queue trial (runs/rqueue-1.rst) and top15 (runs/top-route-5.rst).
 foreach lib [split [string trim [read [open $::env(LIBS)]]]] {
   read_liberty $lib
 }
 read_db $::env(DB)
 read_sdc $::env(SDC)
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-estimate_parasitics -placement
+if { [info exists ::env(DDRC_PARASITICS)] && $::env(DDRC_PARASITICS) eq "global_routing" } {
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
 set count {}
 set total {}
 set worst {}
