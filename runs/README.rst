@@ -339,6 +339,42 @@ One row per run that reached a stage. Slack is at SS with the sign-off derates a
      - 30,482
      - -
      - -
+   * - copy-17 (``ddrc_copy`` of record candidate, earlier pin order, 8 threads)
+     - a1e5b1e
+     - global route stage; detailed routing to 29 violations after 17 passes when this table was written (``runs/copy-17.rst``)
+     - -126.0 (global route parasitics, after the stage, outputs)
+     - -
+     - -2.5 (one scan input)
+     - 0
+     - 29 (17th pass)
+     - -
+   * - top15 (top-pins-base continued)
+     - a1e5b1e (RTL 2ea1ca5)
+     - global route stage; first detailed-route pass, then stopped (``runs/top-route-5.rst``)
+     - -259.7 (global route parasitics, response loop)
+     - -13.5
+     - -37.6 (FF, a scan input at a clock leaf)
+     - 10
+     - 29,844 (first pass)
+     - -
+   * - top16 (R queue change)
+     - 0f5cb72 RTL, a1e5b1e flow
+     - global route stage (``runs/rqueue-1.rst``, ``runs/top-route-5.rst``)
+     - -166.7 (global route parasitics, response loop)
+     - -4.8
+     - -220.2 (FF, a scan input at a far clock leaf)
+     - 1
+     - -
+     - -
+   * - span trial (clock gates split by span, on top16's placement)
+     - 7ffc7d8
+     - tree
+     - -157.5 (placement parasitics, response loop)
+     - -1.4
+     - -
+     - -
+     - -
+     - -
 
 ``runs/signoff.csv`` is written by ``signoff run --record``: the ``ddrc`` rows are the figures of the flat run-1's full sign-off, and the ``ddrc_copy`` rows those of copy-14's.
 
@@ -376,3 +412,6 @@ Records
 - ``top-route-3.rst``: the top on the routed copy's views with repair at its global route, the grid fixes for the channel's outer rails and the register files, the M7 strip at the copies' west edges that raised the overflow, and the repair's long-wire spacing and legalization.
 - ``top-route-4.rst``: the channel's west mouth out of vertical room, new vertical reserves judged by global-route trials (115 to 18 overflow on top13d's tree), top13d's 20-pass route (81 markers at the copies' west edges) and the M6 inset at the top with a keep-out in the copy.
 - ``top-grt-1.rst``: the top's horizontal overflow at the mouth of the copies' channel and band, the copy's reserves on M2, M4 and M6 and the mirrored lane macros that bring the global route to 4, why the fault unit's channel region stalled placement, and the taller core, the wider copy and the fences that did not help.
+- ``rqueue-1.rst``: the R queue's head and ring gates taken off ``axi_rready``'s path in the RTL with the same function: at the top's tree the failing endpoints fall from 422 to 55, the R queue's own from 370 to 11.
+- ``top-route-5.rst``: the top's global route stage on each RTL (top15, top16), the hold misses at far-reaching clock leaves of the gated trees, the clock gates split by span, and top15's first detailed-route pass.
+- ``copy-17.rst``: the copy of record candidate on the earlier pin order through its global route stage (setup -126.0 ps on the response outputs, no overflow) and into detailed routing, slower to converge than copy-16's.

@@ -2,7 +2,7 @@
 
 Coesite-DDRC is a lockstep DDR5 ECC subchannel controller for an automotive SoC: a 256-bit AXI4 slave with 8-bit IDs and out-of-order reads, a DFI 5.0 interface at 1:4 to the PHY, five byte lanes (four data, one ECC) on their own read clocks, and a duplicated command unit and datapath whose outputs are compared before anything reaches the DRAM. A mismatch blocks the write, precharges the banks, resynchronizes the copies and replays from an ECC-protected retry log. The block is `ddrc` in ASAP7 at 850 MHz with ten SRAM macros, built in two levels: the lockstep copy `ddrc_copy` is hardened once and placed twice (`u_copy_a` at R0, `u_copy_b` mirrored about the compare channel between them).
 
-The design is **not signed off**. This commit holds the specification, the RTL (frozen again after the two-level changes, see below), the testbench, the protocol models, the flows of both levels and their checks. On the frozen RTL the copy level is routed to no router violation after a repair at its global route, and its sign-off passes every check except slack and electrical (copy-14, recorded in `runs/signoff.csv`, `runs/copy-13.rst`): the response pins stand about 125 um along the copy's edge from the read data pins whose registers feed them, and the flow's slew repair had no margin over sign-off's extraction. The top has been detailed-routed once (top12, `runs/top-route-2.rst`): its first sign-off run showed 12 shorts at the copies' edges, unrepaired long wires (setup -803 ps, 749 slew pins) and an IR spot in the channel. The flow now repairs at the top's global route and has a grid fix for each IR cause, and the crossing and fault entries of the top's sign-off configuration were mended; top13d is the first top run with them. It reached setup of -378.4 ps on the response loop at its global route and 128 overflow, and its detailed route had 75 markers after 15 passes when the session stopped, all but one of them M6 shorts at the copies' west edges (`runs/top-route-3.rst`). Since then the top's global route keeps more vertical room (top14's first route: 13 overflow) and its detailed route lets nets turn on M6 just inside the copies' west edges, where the copy now keeps its own M6 out (`runs/top-route-4.rst`); no top has been routed with these yet, because the machine was replaced and every build was lost. A trial that moved the copy's response pins beside its read data pins (copy-16, `runs/copy-16.rst`) met all the copy's response outputs at its global route and cut the top's response loop from -189.4 to -48.2 ps at its tree, but the top's global route then overflowed 30,482 times against 14 on the earlier order, so the order was reverted. Every item that needs a finished layout stands open in `signoff/pending`. The figures of the earlier flat implementation (run-1, `runs/route-3.rst`) are kept in `runs/` as history; they do not describe what this commit builds.
+The design is **not signed off**. This commit holds the specification, the RTL (frozen again after the two-level changes, see below), the testbench, the protocol models, the flows of both levels and their checks. On the frozen RTL the copy level is routed to no router violation after a repair at its global route, and its sign-off passes every check except slack and electrical (copy-14, recorded in `runs/signoff.csv`, `runs/copy-13.rst`): the response pins stand about 125 um along the copy's edge from the read data pins whose registers feed them, and the flow's slew repair had no margin over sign-off's extraction. The top has been detailed-routed once (top12, `runs/top-route-2.rst`): its first sign-off run showed 12 shorts at the copies' edges, unrepaired long wires (setup -803 ps, 749 slew pins) and an IR spot in the channel. The flow now repairs at the top's global route and has a grid fix for each IR cause, and the crossing and fault entries of the top's sign-off configuration were mended; top13d is the first top run with them. It reached setup of -378.4 ps on the response loop at its global route and 128 overflow, and its detailed route had 75 markers after 15 passes when the session stopped, all but one of them M6 shorts at the copies' west edges (`runs/top-route-3.rst`). Since then the top's global route keeps more vertical room (top14's first route: 13 overflow) and its detailed route lets nets turn on M6 just inside the copies' west edges, where the copy now keeps its own M6 out (`runs/top-route-4.rst`); no top has been routed to its end with these yet: top15, on the RTL before the last freeze, ran the global route stage with them (10 overflowed gcells after its repairs) and one detailed-route pass (`runs/top-route-5.rst`). A trial that moved the copy's response pins beside its read data pins (copy-16, `runs/copy-16.rst`) met all the copy's response outputs at its global route and cut the top's response loop from -189.4 to -48.2 ps at its tree, but the top's global route then overflowed 30,482 times against 14 on the earlier order, so the order was reverted. The RTL is frozen again at 0f5cb72, which takes `axi_rready` off the R queue's data selects and ring gates with the same function (`runs/rqueue-1.rst`); on it the top's global route stage (top16) leaves the response loop (-166.7 ps at SS) as the worst setup path and a hold miss of -220.2 ps at a far clock leaf, which the flow now meets by splitting clock gates by span (judged at the tree only). The copy of record on the earlier pin order (copy-17, a1e5b1e) was in detailed routing at this commit and has no sign-off yet. Every item that needs a finished layout stands open in `signoff/pending`. The figures of the earlier flat implementation (run-1, `runs/route-3.rst`) are kept in `runs/` as history; they do not describe what this commit builds.
 
 ![The routed top (runs/top-route-2.rst, top12): copies A (south) and B (north) and the ten macros grey, fault unit green, write buffer orange, AXI port yellow, registers purple, DFI outputs and deskew cyan, lanes pink, the global route's overflowed gcells red at copy B's west edge](runs/top-route-2.png)
 
@@ -23,7 +23,7 @@ The machine's `signoff` command (1.6d) is the sign-off. The build also needs Ope
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: installs packages, then `make ci` (21.8 minutes from a clean clone of c149882 with an empty HOME, beside two global routes) |
+| `bash .ci/run` | the test command: installs packages, then `make ci` (37.6 minutes from a clean clone of 54f66e7 with an empty HOME, beside a detailed route; 21.8 minutes for c149882) |
 | `make ci` | `signoff run --only lock,design,bench,coverage,mutants` (16 minutes) beside the flows: the copy through global placement (19 minutes) and its placed abstract, then the copy's `signoff run --early` and floorplan check on that placement beside the top on the abstract through placement (16 minutes) with its early check and floorplan check |
 | `make copy-synth` ... `make copy-final`, `make copy-views` | the copy level (`flow/copy/config.mk`) into `build/copy`, and its LEF, Liberty at SS, TT and FF, netlists, SPEF and GDS into `build/copy/views` |
 | `make copy-signoff` | `signoff run signoff/ddrc_copy.toml` on the routed copy |
@@ -67,12 +67,14 @@ Figures come from the run and commit named in each row. Targets are the customer
 | Top: global routing overflow, flow of a1e5b1e | 0 | 14 after 30 rounds (first route, no repair) on the copy's tree abstract; 13 on top13d's tree (top14, its repair lost); 30,482 with the copy's response pins moved (reverted) | top-pins-base, top14 (54e366f), top-pins-trial (`runs/copy-16.rst`, `runs/top-route-4.rst`) |
 | Top: hold after the tree | met | +15.0 ps (the repair's margin) with 1,272 hold buffers, from -54.9 ps (placement estimates, routed copy-13's views); top12: +15.0 ps with 1,179 | top13, caa680d; top12, 9246ac3 |
 | Top: setup at the global route | met | -378.4 ps at SS at `u_copy_b/resp_taken` after the stage's setup repair (64 endpoints, TNS -2.6 ns), the response loop (flow estimates) | top13d, 928888b (`runs/top-route-3.rst`) |
+| Top: after the global route stage, RTL of 0f5cb72 | met, 0 overflow | setup -166.7 ps at SS on the response loop (87 endpoints, TNS -4.8 ns; the R queue no longer fails); hold -220.2 ps at FF at a register 93 um from the leaf of its unsplit clock gate; 1 overflowed gcell. On the RTL of 2ea1ca5 (top15): -259.7 ps, 242 endpoints, TNS -13.5 ns, hold -37.6 ps, 10 overflowed gcells | top16 and top15 on a1e5b1e's flow (`runs/top-route-5.rst`) |
+| Top: clock leaves | no leaf reaching across the block | clock gates are also split when their registers span more than 40 um: at top16's tree the clock nets reaching 60 um or more fall from 48 to 11 (the trunk's feeds, the copies' clock and one leaf) | span trial, 7ffc7d8 (`runs/top-route-5.rst`) |
 | Flat `clk_core` insertion / skew | 350 / 80 ps | estimated at placement on the trunk: 389 ps latest (95th percentile 353 ps) and 79 ps; top registers 324 to 389 ps, copy pins 102 ps, copy registers 310 to 354 ps | top-tree-1, trial 4, 450bf74 |
 | Top: sign-off | SIGNOFF PASS | SIGNOFF FAIL, 16 checks passed. First run on a routed top: setup -803.1 ps at SS (unrepaired long wires), hold -216.7 ps, 749 slew pins, 3 LVS shorts from 12 router markers at the copies' edges, IR VSS 110.2% at one cell the grid does not reach, clock slew 1 ns on a shorted leaf, the copies' outputs taken as asynchronous by the crossing check (19 tied outputs each, now listed as static; crossings then passes on top12), gatesim passes on the routed netlist except `upsets` from seed 2 (the open P1 item); the project's own checks failed their fault runs because the faults named too few built files (now all named, not yet rerun); drc (123 of 615 windows), mutants, bench, coverage, equiv, rtl, grid, power, sdc pass | top-route-2 (top12), 9246ac3 |
 | Gray report, lanes on the routed netlist, flat clock script on extraction, views of the top | | not run on two levels | |
 
-Closed: the two-level RTL changes above with their bench runs, the rtl check's failing registers (flop names of mapped arrays, `runs/rtl-1.rst`), the copy level's flow through detailed routing on the frozen RTL with its constraints, budgets and grid (no router violation; routing, LVS and DRC pass, `runs/copy-8.rst`), the lane run's sweep, skew and fill on the RTL and on the top's synthesized netlist (`runs/lanes-1.rst`), the copy's gatesim on its synthesized netlist (a bench power-on fault, `runs/copy-func-1.rst`) and on the repaired netlist that copy-10 is routed from, and its mutant bar, the top's floorplan and `clk_core` trunk with their checks, the register files' clock at the top (hold -201.7 to -67.4 ps before repair, `runs/top-route-1.rst`), and CI on both levels. Review findings C3, W1, W2 and W3 are closed; P1 is built with the limits written in `doc/design_review.rst`; P2 to P5 are open until both levels are routed.
+Closed: the two-level RTL changes above with their bench runs, the rtl check's failing registers (flop names of mapped arrays, `runs/rtl-1.rst`), the copy level's flow through detailed routing on the frozen RTL with its constraints, budgets and grid (no router violation; routing, LVS and DRC pass, `runs/copy-8.rst`), the lane run's sweep, skew and fill on the RTL and on the top's synthesized netlist (`runs/lanes-1.rst`), the copy's gatesim on its synthesized netlist (a bench power-on fault, `runs/copy-func-1.rst`) and on the repaired netlist that copy-10 is routed from, and its mutant bar, the top's floorplan and `clk_core` trunk with their checks, the register files' clock at the top (hold -201.7 to -67.4 ps before repair, `runs/top-route-1.rst`), the R queue off `axi_rready`'s path (`runs/rqueue-1.rst`), and CI on both levels. Review findings C3, W1, W2 and W3 are closed; P1 is built with the limits written in `doc/design_review.rst`; P2 to P5 are open until both levels are routed.
 
-Open, each with its row in `signoff/pending`: the copy's output setup and slew on the response outputs' long wires and its setup at SS on inputs and registers (`runs/copy-13.rst`: copy-14, which keeps every buffer in the global route's setup repair and repairs long wires after it, reads -127.6 ps on the outputs and 209 slew pins at SS; the response pins lie at x 138 to 242 um and the read data pins at x 1 to 58 um of the copy's edge, so each response data bit crosses about 125 um; moving the response pins beside the read data pins was tried in copy-16 and reverted, because the top's global route then overflowed 30,482 times, `runs/copy-16.rst`), and the top's routing, timing, electrical, LVS, clocks and IR items from its first routed run (`runs/top-route-2.rst`); the die area and aspect ratio, which the frozen RTL at 52% puts at 59,431 um2 (402.5 x 144.7 um core, 2.78:1) against 54,000 um2 and about 2.5:1; the flat `clk_core` insertion, estimated at 389 ps (95th percentile 353 ps) on the trunk against 350 ps, because the far west slices sit five trunk stages from the port; setup on the loop from the copies' responses through the response compare back into their `resp_taken` (-312.0 ps at the top after its tree on the routed copy's views, -183 ps on the abstract), which the frozen RTL closes without a register. An upset on the stopped, request accept, response taken or replay rail is detected but stops the block (a persistent fault), because recovery does not resynchronize the front ends; the fault unit's sequencer state, the retry log's arrival-order list and allocation stage, and the W strobes are still single points of failure (`doc/design_review.rst`, P1 and W rows). The retry log's assertions judge the flops before any reset has reached them, so the bench holds `test_mode` for the first five edges at power-on; the RTL's checks would need a reset-seen qualifier to hold from any power-up state (`runs/copy-func-1.rst`). A lane word lost by the PHY raises no lane fault: the lane stays a word behind and later reads return SLVERR, which the bench catches but the block does not recover from by itself (`runs/lanes-1.rst`). The copy's east-west cut (about 2,100 nets across its middle, most of them the command unit's) limits its routing and its output timing (`runs/copy-7.rst`, `runs/copy-9.rst`). CI took 21.8 minutes from a clean clone of c149882 with an empty HOME (20.8 minutes for 42c0151), on a machine running two global routes, against the aim of 20: the copy's synthesis and global placement (19 minutes) and then the top's chain to placement (16 minutes) run in order, since the top reads the copy's abstract; an abstract from the copy's first global placement stopped the top's placement (RSZ-2008). The top's gate-level run of `upsets` fails from seed 2 on its synthesized netlist, the open P1 item.
+Open, each with its row in `signoff/pending`: the copy's output setup and slew on the response outputs' long wires and its setup at SS on inputs and registers (`runs/copy-13.rst`: copy-14, which keeps every buffer in the global route's setup repair and repairs long wires after it, reads -127.6 ps on the outputs and 209 slew pins at SS; the response pins lie at x 138 to 242 um and the read data pins at x 1 to 58 um of the copy's edge, so each response data bit crosses about 125 um; moving the response pins beside the read data pins was tried in copy-16 and reverted, because the top's global route then overflowed 30,482 times, `runs/copy-16.rst`), and the top's routing, timing, electrical, LVS, clocks and IR items from its first routed run (`runs/top-route-2.rst`); the die area and aspect ratio, which the frozen RTL at 52% puts at 59,431 um2 (402.5 x 144.7 um core, 2.78:1) against 54,000 um2 and about 2.5:1; the flat `clk_core` insertion, estimated at 389 ps (95th percentile 353 ps) on the trunk against 350 ps, because the far west slices sit five trunk stages from the port; setup on the loop from the copies' responses through the response compare back into their `resp_taken` (-312.0 ps at the top after its tree on the routed copy's views, -183 ps on the abstract, -166.7 ps after top16's global route stage), which the frozen RTL closes without a register; hold at the gated trees' far leaves after the global route (top16 -220.2 ps), for which the clock gates are now split by span, not yet through a global route. An upset on the stopped, request accept, response taken or replay rail is detected but stops the block (a persistent fault), because recovery does not resynchronize the front ends; the fault unit's sequencer state, the retry log's arrival-order list and allocation stage, and the W strobes are still single points of failure (`doc/design_review.rst`, P1 and W rows). The retry log's assertions judge the flops before any reset has reached them, so the bench holds `test_mode` for the first five edges at power-on; the RTL's checks would need a reset-seen qualifier to hold from any power-up state (`runs/copy-func-1.rst`). A lane word lost by the PHY raises no lane fault: the lane stays a word behind and later reads return SLVERR, which the bench catches but the block does not recover from by itself (`runs/lanes-1.rst`). The copy's east-west cut (about 2,100 nets across its middle, most of them the command unit's) limits its routing and its output timing (`runs/copy-7.rst`, `runs/copy-9.rst`). CI took 37.6 minutes from a clean clone of 54f66e7 with an empty HOME beside the copy's detailed route (21.8 minutes for c149882 beside two global routes), against the aim of 20: the copy's synthesis and global placement (19 minutes) and then the top's chain to placement (16 minutes) run in order, since the top reads the copy's abstract; an abstract from the copy's first global placement stopped the top's placement (RSZ-2008). The top's gate-level run of `upsets` fails from seed 2 on its synthesized netlist, the open P1 item.
 
 On the testbench of 60ec5af the bars hold with these survivors, each with its reason in `runs/copy-func-1.rst`. At the top one survives each draw: a voted copy of the retry log's corrected entry stuck at 1 (masked by the vote; a replayed chain with a point-14 injection did not show it) and the write-flag term of copy B's queue, which no port shows because the front end never sets the partial or scrub flag without the write flag. In the copy three survive the full draw (the B table's free flag, a W staging mend byte and a check bit of the configuration corrector, as before) and two the control draw: a wait timer's constant, which is equivalent, and the FIXED burst test of the read splitter, which only a burst longer than AXI4 allows reaches.
