@@ -52,6 +52,14 @@ The hold repair of top15 ran 700 rounds: its TNS stayed at -347.1 ps from
 the 100th round on, while it kept adding buffers at endpoints inside the
 15 ps margin.
 
+.. figure:: top-route-5.png
+
+   top16 after its global route stage (``flow/top_picture.py`` on
+   ``5_1_grt.odb`` and the stage's last congestion report): copies A (south)
+   and B (north) and the ten register files grey, fault unit green, write
+   buffer orange, AXI port yellow, register unit purple, DFI outputs and
+   deskew cyan, lanes pink, hold buffers white, the one overflowed gcell red.
+
 Cause of the hold misses
 ------------------------
 
