@@ -341,12 +341,12 @@ One row per run that reached a stage. Slack is at SS with the sign-off derates a
      - -
    * - copy-17 (``ddrc_copy`` of record candidate, earlier pin order, 8 threads)
      - a1e5b1e
-     - global route stage; detailed routing to 29 violations after 17 passes when this table was written (``runs/copy-17.rst``)
+     - global route stage; detailed routing at 5 violations after 28 passes, still running at the landing (``runs/copy-17.rst``)
      - -126.0 (global route parasitics, after the stage, outputs)
      - -
      - -2.5 (one scan input)
      - 0
-     - 29 (17th pass)
+     - 5 (28th pass)
      - -
    * - top15 (top-pins-base continued)
      - a1e5b1e (RTL 2ea1ca5)

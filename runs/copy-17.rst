@@ -44,10 +44,14 @@ Detailed routing
 route for its first passes. Violations after each pass:
 
 48,970, 15,372, 14,397, 2,207, 932, 471, 375, 300, 236, 234, 119, 114,
-111, 98, 59, 31, 29
+111, 98, 59, 31, 29, 29, 11, 11, 11, 5, 5, 5, 5, 5, 5, 5
+
+After the 28th pass five markers stayed for seven passes; the 21st pass's
+eleven were on M2 and M3 (end-of-line, its keep-out, one spacing and two
+shorts).
 
 The old order converges more slowly than copy-16's (38,404 after the first
 pass and 0 after the 9th), since the response outputs' long wires cross the
-copy's east-west cut. The route was still running when this record was
-written; no ``5_route`` database, GDS, views or sign-off of copy-17 are in
+copy's east-west cut. The route was still running (its limit is 64 passes) when this commit
+landed, and a landing stops every run; no ``5_route`` database, GDS, views or sign-off of copy-17 are in
 this commit.
