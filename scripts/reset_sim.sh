@@ -65,8 +65,9 @@ vvp -n "$work/sim" > "$work/run.log" 2>&1 || fail "the simulation stopped, see $
   echo "Every flop and memory starts unknown. The lane resets rise after 12 core"
   echo "cycles, the core reset 4 cycles later and dfi_init_complete 8 cycles after"
   echo "that, with the AXI and register ports idle. From the fourth core cycle"
-  echo "after the core reset, none of the 60 control outputs may be unknown for"
-  echo "400 cycles."
+  echo "after the core reset, none of the 42 control outputs (AXI ready, valid and"
+  echo "last, register acknowledge, error and interrupt, DFI chip selects, read and"
+  echo "write data enables and DFI status) may be unknown for 400 cycles."
   echo
   grep -E '^unknown control output' "$work/run.log" || true
   grep -E '^RESET X CHECK (PASS|FAIL)' "$work/run.log" || echo "RESET X CHECK FAIL: no result in $work/run.log"

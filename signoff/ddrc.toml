@@ -195,3 +195,11 @@ needs = ["build/flow/results/6_final.v", "build/copy/results/6_final.v"]
 build = "python3 tests/cases/reset_open_flop.py build/flow/results/6_final.v"
 command = "make check-reset"
 says = "RESET X CHECK FAIL"
+
+# The first output of the checked vector, which a too-narrow vector drops.
+[[fault]]
+name = "reset_open_awready"
+needs = ["build/flow/results/6_final.v", "build/copy/results/6_final.v"]
+build = "python3 tests/cases/reset_open_flop.py build/flow/results/6_final.v axi_awready"
+command = "make check-reset"
+says = "RESET X CHECK FAIL"

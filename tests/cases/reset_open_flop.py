@@ -1,16 +1,17 @@
 #!/usr/bin/env python3
-"""Deliberate test bug: the register behind reg_ack loses its data input.
+"""Deliberate test bug: the register behind a control output loses its data input.
 
-The flop that drives the reg_ack port through buffers and inverters is left
-with its D pin open, as a broken connection would leave it, so it never
-leaves the unknown state and reg_ack stays unknown after reset. The top
-netlist named on the command line is rewritten in place, so run it on a copy.
+The flop that drives the port (reg_ack unless a second argument names
+another) through buffers and inverters is left with its D pin open, as a
+broken connection would leave it, so it never leaves the unknown state and
+the port stays unknown after reset. The top netlist named on the command
+line is rewritten in place, so run it on a copy.
 """
 import re
 import sys
 
 path = sys.argv[1]
-port = "reg_ack"
+port = sys.argv[2] if len(sys.argv) > 2 else "reg_ack"
 with open(path) as netlist:
     text = netlist.read()
 

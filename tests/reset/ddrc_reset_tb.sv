@@ -26,13 +26,13 @@ module ddrc_reset_tb;
   wire [3:0] wrdata_en_l0, wrdata_en_l1, wrdata_en_ecc, wrdata_en_l2, wrdata_en_l3;
   wire dfi_reset_n, dfi_init_start, dfi_ctrlupd_req, dfi_phyupd_ack, dfi_dram_clk_disable;
 
-  wire [59:0] control = {axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid,
+  wire [41:0] control = {axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid,
                          reg_ack, reg_err, reg_irq,
                          dfi_cs_n_p0, dfi_cs_n_p1, dfi_cs_n_p2, dfi_cs_n_p3,
                          dfi_rddata_en_p0, dfi_rddata_en_p1, dfi_rddata_en_p2, dfi_rddata_en_p3,
                          wrdata_en_l0, wrdata_en_l1, wrdata_en_ecc, wrdata_en_l2, wrdata_en_l3,
                          dfi_reset_n, dfi_init_start, dfi_ctrlupd_req, dfi_phyupd_ack, dfi_dram_clk_disable,
-                         axi_rlast, 19'd0};
+                         axi_rlast};
 
   ddrc dut (
     .rclk_l0 (rclk[0]), .rst_l0_n (rst_lane_n[0]), .dfi_rddata_l0 (64'd0), .dfi_rddata_valid_l0 (1'b0),
@@ -77,7 +77,7 @@ module ddrc_reset_tb;
     dfi_init_complete = 1'b1;
     repeat (400) @(posedge clk_core);
     if (errors == 0) begin
-      $display("RESET X CHECK PASS: 60 control outputs known for 400 cycles after reset");
+      $display("RESET X CHECK PASS: %0d control outputs known for 400 cycles after reset", $bits(control));
     end else begin
       $display("RESET X CHECK FAIL: %0d unknown control values", errors);
     end
