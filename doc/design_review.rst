@@ -169,13 +169,13 @@ Finding P1 asks, for every input of ``ddrc_copy`` that comes from one source out
      - One register. A scrub is a read-modify-write that writes back only the burst it read, corrected, in order with every request to that burst, so a scrub of a wrong burst changes no data.
    * - ``rx_data``
      - ``ddrc_deskew``
-     - Code words with the burst address and beat folded into the check bits. One flipped bit is corrected in both copies, and data read from a wrong slot or beat decodes as uncorrectable and is answered SLVERR.
+     - Code words with the burst address and beat folded into the check bits. One flipped bit is corrected in both copies. Data read from a wrong beat of the right slot, or from a slot that holds a burst whose address differs in one or two bits, decodes as uncorrectable and is answered SLVERR. A burst that differs in more address bits can decode clean, so such a wrong slot is open.
    * - ``rx_data_valid``
      - ``ddrc_deskew``
      - Removed. The copies decode on their own tokens, and the assertion that read it now checks the decode against the copy's own RX reads.
    * - ``rx_landed``, ``rx_landed_slot``
      - ``ddrc_deskew``
-     - Two rails from the output registers, compared into ``source_differ``. Open behind them: the landed count and the synchronized pointers are single, so an upset there still gives both copies an early or misnamed landing. The old contents then fail the address check, except when the slot last held the same burst, which is returned as good data. A second landing unit would be needed.
+     - Two rails from the output registers, compared into ``source_differ``. Open behind them: the landed count and the synchronized pointers are single, so an upset there still gives both copies an early or misnamed landing. The old contents then fail the address check only when their burst address differs from the expected one in one or two bits. Otherwise they can be returned as good data. A second landing unit would be needed.
    * - ``rx_next_slot``
      - ``ddrc_deskew``
      - Two rails, each from an RD counter of its own, compared in every cycle. Both counters follow the same RD issue register and reload from the same landed count, whose upsets are the open case above.
@@ -184,7 +184,7 @@ Finding P1 asks, for every input of ``ddrc_copy`` that comes from one source out
      - Two rails from the output registers. The write enable and the two slot registers behind them are checked against each other (C5), so an upset there stops the write.
    * - ``wb_sent``, ``wb_sent_slot``
      - ``ddrc_dfi_out``
-     - Two rails from the output registers. The sent tap is voted in the delay line, but the queue of WB slots behind it is single, so an upset in a queued slot reaches both rails alike. The WB correctors fold the burst address, so the data of a wrong slot reads as uncorrectable, but B is already OKAY. Open.
+     - Two rails from the output registers. The sent tap is voted in the delay line, but the queue of WB slots behind it is single, so an upset in a queued slot reaches both rails alike. The WB correctors fold the burst address, but the data of a wrong slot reads as uncorrectable only when its burst address differs in one or two bits, and B is already OKAY. Open.
    * - ``phy_hold``, ``init_done``
      - ``ddrc_dfi_out``
      - Two rails, each its own register. ``init_done`` rail B keeps its own state. ``phy_hold`` rail B is loaded from the single PHY update state, so an upset in that state reaches both rails alike and is open.

@@ -212,7 +212,7 @@ At power-up the testbench holds all six resets low for 10 core cycles with every
    * - Reset
      - Effect
    * - ``rst_core_n``
-     - Clears the whole core domain. From the fourth ``clk_core`` edge after the fall until the fourth edge after the rise, every ready and valid output and ``reg_ack`` are low and every DFI phase is a deselect, and ``dfi_reset_n`` is low. Transactions that were outstanding get no response, so the AXI master must abandon them, as the testbench does. A persistent fault is cleared only by a core reset.
+     - Clears the whole core domain. From the fourth ``clk_core`` edge after the fall until the fourth edge after the rise, every ready and valid output and ``reg_ack`` are low and every DFI phase is a deselect. ``dfi_reset_n`` is low from the third edge after the fall until the third edge after the rise. Transactions that were outstanding get no response, so the AXI master must abandon them, as the testbench does. A persistent fault is cleared only by a core reset.
    * - ``rst_<lane>_n``
      - Clears that lane's capture and valid registers only. The core takes it as a lane fault and recovers with no visible error: reads in flight are delayed, never lost or repeated, and no AXI handshake is affected. STATUS shows the lane in reset, and IRQ_STATUS sets lane_fault. Lane resets that arrive within one recovery are merged into it.
 
@@ -287,7 +287,8 @@ Scan and test mode
 There are 21 chains. ``scan_in[15:0]`` and ``scan_out[15:0]`` are the 16 chains on ``clk_core``: chains 0 to 4 run through copy A, 5 to 9 through copy B and 10 to 15 through the top's own core registers. Each lane has one chain on its own clock (``scan_in_<lane>``, ``scan_out_<lane>``). No chain crosses a clock domain, and none ends on a synchronizer's first stage.
 
 - Shift: ``scan_en`` and ``test_mode`` high, all six clocks at 100 MHz.
-- ``test_mode`` high bypasses the reset synchronizers, so each reset pin acts directly, and enables every clock gate.
+- ``test_mode`` high bypasses the reset synchronizers, so each reset pin acts directly.
+- ``scan_en`` high enables every clock gate. In a capture cycle the gates follow their functional enables.
 - The scan flops have only an inverted output, so a flop's scan output is its inverted state. ATPG takes the order and polarity of each chain from ``ddrc.v``.
 - Only ``func`` and ``shift`` are constrained. A capture cycle (``test_mode`` high, ``scan_en`` low) has no SDC of its own.
 

@@ -20,7 +20,7 @@ Clocks and resets
    * - ``rst_l0_n`` .. ``rst_l3_n``, ``rst_ecc_n``
      - Lane resets, low active, each synchronized to its lane clock.
 
-A core reset clears the whole core domain. The reset pin passes a two-flop synchronizer, so the reset takes effect at the third ``clk_core`` rising edge after ``rst_core_n`` falls and ends at the third edge after it rises. From the fourth edge after the fall until the fourth edge after the rise, every ready and valid output is low, ``reg_ack`` is low and every DFI command phase is a deselect (``dfi_cs_n_p*`` high). After that, AXI requests and register accesses are accepted, and a register request that was already high counts its one or two cycles from that edge. DRAM commands start once ``dfi_init_complete`` has been seen high.
+A core reset clears the whole core domain. The reset pin passes a two-flop synchronizer, so the reset takes effect at the third ``clk_core`` rising edge after ``rst_core_n`` falls and ends at the third edge after it rises. From the fourth edge after the fall until the fourth edge after the rise, every ready and valid output is low, ``reg_ack`` is low and every DFI command phase is a deselect (``dfi_cs_n_p*`` high). After that, AXI requests and register accesses are accepted, and a register request that was already high is acknowledged in the cycle that begins at that edge. DRAM commands start once ``dfi_init_complete`` has been seen high.
 
 A lane reset alone clears that lane's capture and valid registers only. The core sees it as a lane fault and recovers without any visible error (see Recovery): reads in flight are delayed, not lost or repeated, and no AXI handshake is affected. Lane resets that arrive during one recovery are merged into it.
 
@@ -47,7 +47,7 @@ Supported transactions: INCR, WRAP and FIXED bursts of any length that AXI4 allo
    * - Writes with different IDs
      - B order is free.
    * - Two writes to the same 64-byte burst
-     - Applied in the order in which their last W beat for that burst was accepted. Bytes that both write take the later one's value.
+     - Applied in the order in which their last W beat for that burst was accepted. Bytes that both write take the later one's value. A FIXED write is applied beat by beat, each beat as one write to its burst.
    * - A read and a write to the same burst
      - A read whose AR handshake completes after the write's B handshake returns the written data. A write whose first W beat is accepted after a read's last R beat does not affect that read. In every other overlap, either order is allowed, but each read access of a burst returns either all of the write's bytes to that burst or none of them. A read transaction reads each 64-byte burst that it touches in one access, except a WRAP burst with a container larger than 64 bytes that starts inside a burst: it reads that burst twice, once for its first beats and once for the beats after the wrap, and the two accesses may see different writes.
    * - AW and AR in the same cycle
@@ -57,7 +57,7 @@ Supported transactions: INCR, WRAP and FIXED bursts of any length that AXI4 allo
    * - Partial writes (strobes that do not cover a whole 64-byte burst, or narrow transfers)
      - The burst is read, the new bytes are merged, and the merged burst is written, as one step with respect to every other request to that burst. If the old data has an uncorrectable error, the burst is not written and the transaction's BRESP is SLVERR.
    * - Patrol scrub against traffic
-     - A scrub is a read-modify-write with no bytes of its own. It never overwrites data written by a write whose B has been sent, and it never delays a response by more than one burst access.
+     - A scrub is a read-modify-write with no bytes of its own. It never overwrites data written by a write whose B has been sent. It is scheduled like any other request, one at most every SCRUB_INTERVAL cycles, so below 16 several scrubs can go ahead of a waiting read.
    * - Recovery against traffic
      - Invisible at the AXI port except as stalls: every accepted transaction completes exactly once, with the data and response it would have had without the fault.
 
@@ -107,7 +107,7 @@ A single-word request/acknowledge port on ``clk_core``. The master raises ``reg_
      - SCRUB_INTERVAL
      - RW
      - 0x00001000
-     - [23:0] cycles between scrub requests.
+     - [23:0] cycles between scrub requests (0 acts as 1).
    * - 0x018
      - SCRUB_ADDR
      - RO
@@ -117,12 +117,12 @@ A single-word request/acknowledge port on ``clk_core``. The master raises ``reg_
      - CE_COUNT
      - RO
      - 0
-     - Corrected errors on reads and WB read-out, saturating.
+     - [31:0] corrected errors on reads and WB read-out, saturating. A read counts one per 32-byte half with an error, at every read.
    * - 0x020
      - DUE_COUNT
      - RO
      - 0
-     - Uncorrectable errors, saturating.
+     - [31:0] uncorrectable errors, saturating. A read counts one per 32-byte half with an error, at every read.
    * - 0x024
      - ERR_ADDR
      - RO
@@ -132,12 +132,12 @@ A single-word request/acknowledge port on ``clk_core``. The master raises ``reg_
      - MISMATCH_COUNT
      - RO
      - 0
-     - Compare mismatches and lane faults, saturating.
+     - [31:0] compare mismatches that start a recovery or stop the block, and lane faults outside a stop, saturating.
    * - 0x02C
      - RECOVERY_COUNT
      - RO
      - 0
-     - Completed recoveries, saturating.
+     - [31:0] recoveries that end, saturating. A recovery cut short by a stop is not counted.
    * - 0x030
      - INJECT
      - RW
@@ -177,9 +177,11 @@ A single-word request/acknowledge port on ``clk_core``. The master raises ``reg_
      - DFI_TIMING
      - RW
      - 0x00010C0C
-     - [7:0] t_rddata_en 12, [15:8] t_phy_wrlat 12, [19:16] t_phy_wrdata 1.
+     - [7:0] t_rddata_en 12, [15:8] t_phy_wrlat 12, [19:16] t_phy_wrdata 1. Only t_rddata_en of 1 to 31, t_phy_wrlat of at least 1 and t_phy_wrlat + t_phy_wrdata of 6 to 23 are allowed.
 
-Injection points: 1 request compare, 2 command compare, 3 write data compare, 4 response compare, 5 WB word (the bit is flipped on its way into the WB memory of the selected lane), 6 WB read slot (the slot field of a WR's command word in the selected copy), 7 lane pointer (the synchronized write pointer of the selected lane, in the core). Points 1 to 4 and 6 flip bit ``bit`` of the selected copy's compared value the next time that point carries a valid value (a CAS for point 6). Every injection at points 1 to 4, 6 and 7 leads to one recovery and no visible error; point 5 leads to one corrected error in CE_COUNT.
+Bits outside the listed fields read as zero and ignore writes.
+
+Injection points: 1 request compare, 2 command compare, 3 write data compare, 4 response compare, 5 WB word (the bit is flipped on its way into the WB memory of the selected lane), 6 WB read slot (the slot field of a WR's command word in the selected copy), 7 lane pointer (the synchronized write pointer of the selected lane, in the core). Points 1 to 4 and 6 flip bit ``bit`` of the selected copy's compared value the next time that point carries a valid value (a CAS for point 6). Every injection at points 1 to 4, 6 and 7 leads to one recovery and no visible error; point 5 leads to one corrected error in CE_COUNT. Point 7 is taken as a lane fault (IRQ_STATUS[4]).
 
 Points 8 to 15 model a single upset in a register that one compare alone would not reveal. Each fires once, at the event given below, and then clears ``arm``.
 
@@ -200,7 +202,7 @@ Points 8 to 15 model a single upset in a register that one compare alone would n
      - As 8.
    * - 11
      - Bit ``bit[4:0]`` of configuration word TIMING0 + ``lane`` (0 to 4) is flipped in its register, without its check bits.
-     - No mismatch, no recovery, no DRAM timing violation; scrub repairs the word and sets config_corrected.
+     - No mismatch, no recovery, no DRAM timing violation; scrub repairs the word and sets config_corrected. A bit outside the word's fields is not stored, so its flip changes nothing.
    * - 12
      - One rail of one recovery or accept control is inverted for one cycle. ``bit`` selects the control (0 flush, 1 hold, 2 stopped, 3 request accept, 4 response taken, 5 replay request) and ``copy`` the rail. Controls 0 to 2 fire in the next cycle, 3 in the next cycle that presents a request, 4 in the next cycle that presents a response, 5 in the next replayed request.
      - Controls 0 and 1: one mismatch and one recovery, no visible error. Controls 2 to 5: the mismatch is detected, and because the copy on that rail has already acted alone (stopped, taken a request or a response, or queued a replay) and recovery does not resynchronize the front ends, the block stops as for a persistent fault: every outstanding request is answered with SLVERR, R bursts keep their length and RLAST, and no response after the upset carries OKAY with data that differs from the reference. For every control, no DRAM timing violation.
@@ -214,12 +216,12 @@ Points 8 to 15 model a single upset in a register that one compare alone would n
      - Bit ``bit`` of the WB slot or write flag of the next entry written into the retry log is flipped in its stored bits.
      - As 13.
 
-Timing registers are in core cycles and already include the two-phase offset between a row command on phase 2 and a column command on phase 0. Configuration registers are stored with SEC-DED check bits and scrubbed continuously: a single flipped bit is corrected and sets config_corrected. The controller corrects CTRL, the timing registers and DFI_TIMING again on its own side before it uses them, so a single flipped bit never changes its behaviour, and a written value is in use from the cycle after ``reg_ack``. Two flipped bits in one of these registers cannot be corrected: the block then stops as after a persistent fault (see Recovery), sets IRQ_STATUS[3] as well and counts one error in DUE_COUNT.
+Timing registers are in core cycles and already include the two-phase offset between a row command on phase 2 and a column command on phase 0. Configuration registers are stored with SEC-DED check bits and scrubbed continuously: a single flipped bit is corrected and sets config_corrected. The controller corrects CTRL, the timing registers and DFI_TIMING again on its own side before it uses them, so a single flipped bit never changes its behaviour, and a written value is in use from the cycle after ``reg_ack``. A new timing value governs every spacing whose first command comes four or more cycles after ``reg_ack``, and a spacing that starts earlier may keep the old value. Two flipped bits in one of these registers cannot be corrected: the block then stops as after a persistent fault (see Recovery), sets IRQ_STATUS[3] as well and counts one error in DUE_COUNT.
 
 DDR5 timing that the controller obeys
 -------------------------------------
 
-The reset values are for DDR5-6800 (tCK 0.294 ns, CL 56, CWL 54) and 16 Gb x8 devices. One core cycle is four DRAM clocks (nCK). Commands on phase ``p`` of core cycle ``n`` occupy DRAM clock ``4n + p``; a two-cycle command also occupies ``4n + p + 1``.
+The reset values are for DDR5-6800 (tCK 0.294 ns, CL 56, CWL 54) and 16 Gb x8 devices. One core cycle is four DRAM clocks (nCK). Commands on phase ``p`` of core cycle ``n`` occupy DRAM clock ``4n + p``; a two-cycle command also occupies ``4n + p + 1``. ``t_rp``, ``t_ras`` and ``t_rc`` must be at least 6.
 
 .. list-table::
    :header-rows: 1
@@ -276,7 +278,7 @@ The reset values are for DDR5-6800 (tCK 0.294 ns, CL 56, CWL 54) and 16 Gb x8 de
      - 13,260
      - t_refi 3315
 
-Every bank must be refreshed once per ``t_refi`` on average, with at most four intervals postponed. With same-bank refresh (the reset setting), one REFsb covers bank index ``b`` in all eight groups, and four REFsb commands (one per bank index) fall in every ``t_refi``. A bank must be precharged before REFsb or REFab reaches it. Above 85 C software sets refresh_2x, which halves the interval.
+Every bank must be refreshed once per ``t_refi`` on average, with at most four intervals postponed. With same-bank refresh (the reset setting), one REFsb covers bank index ``b`` in all eight groups, and four REFsb commands (one per bank index) fall in every ``t_refi``. A bank must be precharged before REFsb or REFab reaches it. Above 85 C software sets refresh_2x, which halves the interval. A new ``t_refi`` or refresh_2x takes effect at the end of the refresh interval under way. An all-bank refresh whose sequence has begun still ends with its REFab after refresh_en is cleared.
 
 DFI 5.0 command interface
 -------------------------
@@ -327,7 +329,7 @@ Other DFI signals: ``dfi_reset_n`` is low during a core reset and high after it.
 Data protection
 ---------------
 
-Each 32-bit beat is stored with eight check bits of a Hsiao code extended with the burst address: data bit ``i`` has the ``i``-th weight-3 column (ascending numeric order), check bit ``j`` has unit column ``j``, burst address bit ``k`` has the ``k``-th weight-2 column and beat index bit ``k`` (0 to 15) the ``k``-th weight-4 column. A single flipped bit on the DRAM is corrected and counted in CE_COUNT. Two flipped bits in a beat, or data read from a wrong burst or beat, give an uncorrectable error: DUE_COUNT counts it, and every R beat served from that 32-byte half is answered SLVERR.
+Each 32-bit beat is stored with eight check bits of a Hsiao code extended with the burst address: data bit ``i`` has the ``i``-th weight-3 column (ascending numeric order), check bit ``j`` has unit column ``j``, burst address bit ``k`` has the ``k``-th weight-2 column and bit ``k`` (0 to 3) of the beat index (0 to 15) the ``k``-th weight-4 column. A single flipped bit on the DRAM is corrected and counted in CE_COUNT. Two flipped bits in a beat, data read from a wrong beat of the same burst, or data read from a burst whose address differs in one or two bits give an uncorrectable error. DUE_COUNT counts it, and every R beat served from that 32-byte half is answered SLVERR. A burst whose address differs in more bits can decode clean.
 
 Recovery
 --------
@@ -337,4 +339,4 @@ Nothing at the ports shows a single upset inside the block other than a stall. A
 Test ports
 ----------
 
-``test_mode`` is low in functional operation; high, it bypasses the reset synchronizers and enables the clock gates. ``scan_en`` selects scan shift. ``scan_in[15:0]`` and ``scan_out[15:0]`` are the 16 chains on ``clk_core``, and ``scan_in_<lane>`` and ``scan_out_<lane>`` the lane chains. Scan chains invert: a flop's scan output is its inverted state.
+``test_mode`` is low in functional operation. ``test_mode`` high bypasses the reset synchronizers, and ``scan_en`` high selects scan shift and enables every clock gate. ``scan_in[15:0]`` and ``scan_out[15:0]`` are the 16 chains on ``clk_core``, and ``scan_in_<lane>`` and ``scan_out_<lane>`` the lane chains. Scan chains invert: a flop's scan output is its inverted state.
