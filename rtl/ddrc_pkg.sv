@@ -219,8 +219,9 @@ package ddrc_pkg;
   // SEC-DED CODE
   // Data bit i has the i-th weight-3 column in ascending order, check bit j
   // the unit column j. Burst address bit k has the k-th weight-2 column and
-  // beat index bit k the k-th weight-4 column, so a wrong address or beat
-  // always leaves an even, non-zero syndrome.
+  // beat index bit k the k-th weight-4 column. A wrong beat of the same
+  // burst, or a burst address one or two bits off, leaves an even, non-zero
+  // syndrome. Three or more address bits off can cancel.
   function automatic logic [7:0] nth_column(input int weight, input int n);
     int count;
     logic [7:0] found;
