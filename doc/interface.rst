@@ -276,6 +276,8 @@ The reset values are for DDR5-6800 (tCK 0.294 ns, CL 56, CWL 54) and 16 Gb x8 de
      - 13,260
      - t_refi 3315
 
+Across a write of a timing register, two commands are spaced by at least the smaller of the old and the new value. After a write that shortens ``t_rp``, PRE to ACT keeps the old ``t_rp`` until ``t_rp`` has been unchanged for 256 cycles, so that a bank activated before the write still meets its ``t_rc``.
+
 Every bank must be refreshed once per ``t_refi`` on average, with at most four intervals postponed. With same-bank refresh (the reset setting), one REFsb covers bank index ``b`` in all eight groups, and four REFsb commands (one per bank index) fall in every ``t_refi``. A bank must be precharged before REFsb or REFab reaches it. Above 85 C software sets refresh_2x, which halves the interval.
 
 DFI 5.0 command interface

@@ -142,6 +142,7 @@ Queue and bank state:
 - PRE readiness is kept per bank rather than per entry, from two per-bank flags: an entry misses the open row and is free to issue, or it misses and waits for an older entry.
 - Each bank's open row loads through its own clock gate on an ACT to that bank.
 - The PRE timer of every bank and the RD timer of every group keep the longer of the running count and a new CAS spacing. One CAS is taken in per cycle, so a single compare, on the count of the CAS bank or group, serves them all.
+- tRC is met through the PRE. The ACT loads the PRE timer with the longer of ``t_ras`` and ``t_rc - t_rp``, and the PRE loads the bank's wait timer with ``t_rp``. A register write can shorten ``t_rp`` between the two, so the PRE loads the largest ``t_rp`` in use since ``t_rp`` was last steady for 256 cycles, a span longer than any ``t_rc``. This takes an 8-bit register of that value, the previous ``t_rp`` and an 8-bit age counter, shared by all banks. Every other spacing is a single register field loaded at the first command of its pair.
 
 Read path
 ---------

@@ -64,6 +64,10 @@ module ddrc_cmd_bank (
   logic [7:0] ras_cycles_q;
   logic [7:0] wr_rd_cycles_q;
   logic [7:0] pre_cycles;
+  logic [7:0] rp_last_q;       // t_rp of the previous cycle
+  logic [7:0] rp_age_q;        // counts down from a change of t_rp
+  logic [7:0] rp_cycles;
+  logic [7:0] rp_cycles_q;     // PRE to ACT spacing
 
   typedef struct packed {
     logic rcd;
@@ -87,6 +91,33 @@ module ddrc_cmd_bank (
 
   assign rc_less_rp = {1'b0, t_rc} - {1'b0, t_rp};
 
+  // PRE TO ACT SPACING
+  // A PRE may come t_rc - t_rp after its ACT, with the t_rp of the ACT. A
+  // write that shortens t_rp in between would let the next ACT come inside
+  // t_rc, so the larger value is kept until t_rp has been steady for 256
+  // cycles, longer than any t_rc.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rp_age_q <= '0;
+    end else if (t_rp != rp_last_q) begin
+      rp_age_q <= '1;
+    end else if (rp_age_q != '0) begin
+      rp_age_q <= rp_age_q - 1'b1;
+    end
+    rp_last_q <= t_rp;
+  end
+
+  always_comb begin
+    rp_cycles = rp_cycles_q;
+    if (rst || t_rp > rp_cycles_q || (rp_age_q == '0 && t_rp == rp_last_q)) begin
+      rp_cycles = t_rp;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rp_cycles_q <= rp_cycles;
+  end
+
   always_ff @(posedge clk) begin
     if (!rc_less_rp[8] && rc_less_rp[7:0] > t_ras) begin
       ras_cycles_q <= rc_less_rp[7:0];
@@ -99,7 +130,7 @@ module ddrc_cmd_bank (
       wr_rd_cycles_q <= t_ccd_l;
     end
     longer_q.rcd      <= (t_rcd > 8'd2);
-    longer_q.rp       <= (t_rp > 8'd2);
+    longer_q.rp       <= (rp_cycles > 8'd2);
     longer_q.ras      <= (t_ras > 8'd2) | (!rc_less_rp[8] && rc_less_rp[7:0] > 8'd2);
     longer_q.rrd_s    <= (t_rrd_s > 8'd2);
     longer_q.rrd_l    <= (t_rrd_l > 8'd2);
@@ -191,7 +222,7 @@ module ddrc_cmd_bank (
   assign cas_pre_cycles = (pre_cycles > cas_pre_dec) ? pre_cycles : cas_pre_dec;
 
   // One row command per cycle, so the wait spacing is chosen once
-  assign wait_cycles = cmd_act ? t_rcd : t_rp;
+  assign wait_cycles = cmd_act ? t_rcd : rp_cycles_q;
 
   for (genvar b = 0; b < 32; b++) begin : g_bank
     logic wait_count_ready;
