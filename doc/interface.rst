@@ -216,7 +216,7 @@ Points 8 to 15 model a single upset in a register that one compare alone would n
      - Bit ``bit`` of the WB slot or write flag of the next entry written into the retry log is flipped in its stored bits.
      - As 13.
 
-Timing registers are in core cycles and already include the two-phase offset between a row command on phase 2 and a column command on phase 0. Configuration registers are stored with SEC-DED check bits and scrubbed continuously: a single flipped bit is corrected and sets config_corrected. The controller corrects CTRL, the timing registers and DFI_TIMING again on its own side before it uses them, so a single flipped bit never changes its behaviour, and a written value is in use from the cycle after ``reg_ack``. A new timing value governs every spacing whose first command comes four or more cycles after ``reg_ack``, and a spacing that starts earlier may keep the old value. Two flipped bits in one of these registers cannot be corrected: the block then stops as after a persistent fault (see Recovery), sets IRQ_STATUS[3] as well and counts one error in DUE_COUNT.
+Timing registers are in core cycles and already include the two-phase offset between a row command on phase 2 and a column command on phase 0. Configuration registers are stored with SEC-DED check bits and scrubbed continuously: a single flipped bit is corrected and sets config_corrected. The controller corrects CTRL, the timing registers and DFI_TIMING again on its own side before it uses them, so a single flipped bit never changes its behaviour, and a written value is in use from the cycle after ``reg_ack``. A new timing value governs every spacing whose first command comes four or more cycles after ``reg_ack`` (a shorter ``t_rp`` later, see DDR5 timing), and a spacing that starts earlier may keep the old value. Two flipped bits in one of these registers cannot be corrected: the block then stops as after a persistent fault (see Recovery), sets IRQ_STATUS[3] as well and counts one error in DUE_COUNT.
 
 DDR5 timing that the controller obeys
 -------------------------------------
@@ -277,6 +277,8 @@ The reset values are for DDR5-6800 (tCK 0.294 ns, CL 56, CWL 54) and 16 Gb x8 de
    * - Average refresh interval (tREFI)
      - 13,260
      - t_refi 3315
+
+Across a write of a timing register, two commands are spaced by at least the smaller of the old and the new value. A shorter ``t_rp`` is used for PRE to ACT only once ``t_rp`` has been unchanged for 256 cycles, so that a bank activated before the write still meets its ``t_rc``.
 
 Every bank must be refreshed once per ``t_refi`` on average, with at most four intervals postponed. With same-bank refresh (the reset setting), one REFsb covers bank index ``b`` in all eight groups, and four REFsb commands (one per bank index) fall in every ``t_refi``. A bank must be precharged before REFsb or REFab reaches it. Above 85 C software sets refresh_2x, which halves the interval. A new ``t_refi`` or refresh_2x takes effect at the end of the refresh interval under way. An all-bank refresh whose sequence has begun still ends with its REFab after refresh_en is cleared.
 
