@@ -1923,7 +1923,38 @@ module ddrc_tb;
 
   // RUN: BACKPRESSURE
   task automatic test_backpressure();
+    axi_txn full_write;
+    axi_txn narrow_write;
+    int waited;
     wait_init();
+
+    // Partial write with the RX full of reads held on R
+    // B must not wait for R, so the narrow write's read-modify-write has to
+    // find its way past 48 full-burst reads whose R is never taken.
+    region_rows = {60, 61};
+    region_ids = 8;
+    u_axi.rready_pct = 0;
+    for (int k = 0; k < 48; k++) begin
+      u_axi.push(make_read(8'(k % 8), random_burst(), 1, 5, 1));
+    end
+    repeat (600) @(posedge clk_core);
+    full_write = make_write(8'd20, burst_address(62, 1, 3, 5), 1, 5, 1, 0);
+    narrow_write = make_write(8'd21, burst_address(62, 2, 6, 9) + 33'd12, 0, 2, 1, 0);
+    u_axi.push(full_write);
+    u_axi.push(narrow_write);
+    waited = 0;
+    while (!(full_write.done && narrow_write.done) && waited < 2000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (!full_write.done) begin
+      bench_fail("backpressure: a full write got no B in 2000 cycles while axi_rready was low");
+    end
+    if (!narrow_write.done) begin
+      bench_fail("backpressure: a narrow write got no B in 2000 cycles while axi_rready was low, B must not wait for R");
+    end
+    u_axi.rready_pct = 100;
+    wait_idle(5000, "reads held on R");
 
     // all-bank refresh, patrol scrub in every gap
     u_reg.write(SCRUB_INTERVAL, 32'd16);
