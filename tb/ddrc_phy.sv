@@ -50,6 +50,8 @@ module ddrc_phy
   int     step_every[5];
   int     phase_jump_ps[5];
   int     skew_max_ps = 0;
+  int     read_delay_max_ps = 0;   // extra delay of one read, common to its lanes
+  bit     update_read_check = 1'b0;
   bit     no_commands = 1'b0;    // persistent fault: no command may follow
   bit     verbose = 1'b0;
 
@@ -334,6 +336,9 @@ module ddrc_phy
       end
     end
     base += real'(rank_delay_ps) / 1000.0;
+    if (read_delay_max_ps > 0) begin
+      base += real'($urandom_range(read_delay_max_ps, 0)) / 1000.0;
+    end
     for (int lane = 0; lane < 5; lane++) begin
       for (int half = 0; half < 2; half++) begin
         lane_word_t word;
@@ -932,6 +937,18 @@ module ddrc_phy
         foreach (writes_due[k]) begin
           if (writes_due[k].cycle + longint'(cfg.t_phy_wrdata) + 1 >= cycle) begin
             rule_fail("DFI: dfi_phyupd_ack raised while write data is being transferred");
+          end
+        end
+
+        // A word on the pins is captured at the next lane edge, so it is owed until then.
+        if (update_read_check) begin
+          int owed[5];
+          for (int lane = 0; lane < 5; lane++) begin
+            owed[lane] = lane_count[lane] + int'(rddata_valid[lane]);
+          end
+          if (owed.sum() > 0) begin
+            rule_fail($sformatf("DFI: dfi_phyupd_ack raised at cycle %0d while words of issued RDs are still owed (l0 %0d, l1 %0d, l2 %0d, l3 %0d, ecc %0d)",
+                                cycle, owed[0], owed[1], owed[2], owed[3], owed[4]));
           end
         end
       end

@@ -872,6 +872,8 @@ module ddrc_tb;
   endtask
 
   // RUN: LANES
+  bit updates_done;
+
   task automatic test_lanes();
     longint start;
     int steps[5] = '{1, -1, 2, -2, 3};
@@ -966,6 +968,32 @@ module ddrc_tb;
     expect_reg(RECOVERY_COUNT, 0, "no recovery");
     expect_reg(IRQ_STATUS, 0, "no event");
     expect_reg(STATUS, 32'h1, "init_done only");
+
+    // PHY updates against reads in flight
+    // Each burst returns 2 to 4 cycles after its first dfi_rddata_en cycle,
+    // with the lanes within a cycle of each other, so the last words of the
+    // RDs before an update are still owed when the enables have ended.
+    u_phy.skew_max_ps = period_ps / 2;
+    u_phy.read_delay_max_ps = period_ps;
+    u_phy.update_read_check = 1'b1;
+    u_axi.rready_pct = 100;
+    updates_done = 1'b0;
+    fork
+      begin
+        for (int update = 0; update < 10; update++) begin
+          repeat ($urandom_range(400, 100)) @(posedge clk_core);
+          u_phy.phy_update($urandom_range(40, 1));
+        end
+        updates_done = 1'b1;
+      end
+      while (!updates_done) begin
+        if (u_axi.outstanding() < 16) begin
+          u_axi.push(random_txn(1'b0, KIND_ALL));
+        end
+        @(posedge clk_core);
+      end
+    join
+    wait_idle(5000, "reads under PHY updates");
   endtask
 
   // RUN: ORDERING
