@@ -2544,6 +2544,56 @@ module ddrc_tb;
              "the request compare's recovery and at most one more");
   endtask
 
+  // One rail of flush or hold inverted while merges or R bursts are in
+  // flight. A stream of six partial writes, or of six full reads, goes to
+  // six bank groups, and the upset is armed a set number of cycles after
+  // the stream's first RD reaches the DFI. The offsets place the flush over
+  // the merged bursts going into the WB, and the hold over the R beats and
+  // the RX slots that they free.
+  task automatic stream_rail_case(int control, int rail, int offset);
+    string control_name;
+    string stream_name;
+    bit fired;
+    int reads;
+    int waited;
+    control_name = (control == 0) ? "flush" : "hold";
+    stream_name = (control == 0) ? "partial write stream" : "read stream";
+    case_begin($sformatf("point 12 rail %0d %s, %0d cycles into a %s", rail, control_name, offset, stream_name));
+    reads = u_phy.read_bursts;
+    for (int k = 0; k < 6; k++) begin
+      logic [32:0] addr;
+      logic [31:0] strobe;
+      axi_txn txn;
+      addr = burst_address(98, k % 4, k, 2 * k + rail);
+      if (control == 1) begin
+        txn = make_read(8'(k), addr, 1, 5, 1);
+      end else if (k % 2 == 0) begin
+        txn = make_write(8'(k), addr + 33'(4 * k), 0, 2, 1, 0);
+      end else begin
+        txn = make_write(8'(k), addr, 1, 5, 1, 0);
+        strobe = txn.strb[0];
+        strobe[4 * k] = 1'b0;
+        txn.strb[0] = strobe;
+      end
+      u_axi.push(txn);
+    end
+    waited = 0;
+    while (u_phy.read_bursts == reads && waited < 1000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (u_phy.read_bursts == reads) begin
+      bench_fail($sformatf("%s: no RD within 1000 cycles of the stream", case_name));
+    end
+    repeat (offset) @(posedge clk_core);
+    arm_upset(12, rail, control, 0);
+    wait_upset(12, 600, fired);
+    start_traffic();
+    repeat (150) @(posedge clk_core);
+    drain_case();
+    case_end(fired, 1, 1, 1, 1, 32'h1, "one mismatch and one recovery");
+  endtask
+
   task automatic test_upsets();
     int capture_bits[2][3] = '{'{30, 54, 255}, '{5, 54, 55}};
     int data_bits[2][3] = '{'{0, 131, 255}, '{64, 200, 255}};
@@ -2557,6 +2607,8 @@ module ddrc_tb;
     int traffic_bits[3][2] = '{'{0, 5}, '{7, 40}, '{0, 6}};
     int replay_bits[3] = '{2, 58, 5};
     string copies = "AB";
+    int stream_first[2] = '{20, 20};   // flush, hold
+    int stream_last[2] = '{26, 25};
     bit fired;
     bit all_fired;
     error_limit = 300;
@@ -2726,6 +2778,18 @@ module ddrc_tb;
         repeat (150) @(posedge clk_core);
         drain_case();
         case_end(fired, 0, 1000, 0, 1, 32'h0, "at most one recovery");
+      end
+    end
+    check_dram();
+
+    // flush and hold over merges and R bursts
+    traffic_stop = 1'b1;
+    u_axi.rready_pct = 100;
+    for (int control = 0; control < 2; control++) begin
+      for (int rail = 0; rail < 2; rail++) begin
+        for (int offset = stream_first[control]; offset <= stream_last[control]; offset++) begin
+          stream_rail_case(control, rail, offset);
+        end
       end
     end
     check_dram();
