@@ -940,7 +940,7 @@ module ddrc_phy
           end
         end
 
-        // A word on the pins is captured at the next lane edge, so it is owed until then.
+        // A word on the pins is owed until the lane edge that captures it.
         if (update_read_check) begin
           int owed[5];
           for (int lane = 0; lane < 5; lane++) begin

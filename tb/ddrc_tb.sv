@@ -970,9 +970,9 @@ module ddrc_tb;
     expect_reg(STATUS, 32'h1, "init_done only");
 
     // PHY updates against reads in flight
-    // Each burst returns 2 to 4 cycles after its first dfi_rddata_en cycle,
-    // with the lanes within a cycle of each other, so the last words of the
-    // RDs before an update are still owed when the enables have ended.
+    // Bursts return 2 to 4 cycles after their first dfi_rddata_en cycle, with
+    // the lanes within a cycle of each other. The last RDs before an update
+    // then still owe words after their enables have ended.
     u_phy.skew_max_ps = period_ps / 2;
     u_phy.read_delay_max_ps = period_ps;
     u_phy.update_read_check = 1'b1;
@@ -1957,8 +1957,9 @@ module ddrc_tb;
     wait_init();
 
     // Partial write with the RX full of reads held on R
-    // B must not wait for R, so the narrow write's read-modify-write has to
-    // find its way past 48 full-burst reads whose R is never taken.
+    // The 48 full-burst reads fill the RX and are never taken on R. The
+    // narrow write's read-modify-write must still complete, because B does
+    // not wait for R.
     region_rows = {60, 61};
     region_ids = 8;
     u_axi.rready_pct = 0;
@@ -2545,11 +2546,11 @@ module ddrc_tb;
   endtask
 
   // One rail of flush or hold inverted while merges or R bursts are in
-  // flight. A stream of six partial writes, or of six full reads, goes to
-  // six bank groups, and the upset is armed a set number of cycles after
-  // the stream's first RD reaches the DFI. The offsets place the flush over
-  // the merged bursts going into the WB, and the hold over the R beats and
-  // the RX slots that they free.
+  // flight. Six partial writes, or six full reads, go to six bank groups,
+  // and the upset is armed a set number of cycles after the first RD of
+  // them reaches the DFI. The offsets place the flush over the merged bursts
+  // going into the WB, and the hold over the R beats and the RX slots that
+  // they free.
   task automatic stream_rail_case(int control, int rail, int offset);
     string control_name;
     string stream_name;
