@@ -28,6 +28,7 @@ module ddrc_phy
 
   localparam int  READ_LATENCY = 2;          // PHY cycles from dfi_rddata_en to the lane words
   localparam longint NEVER     = -1000000;
+  localparam longint COMMAND_PATH = 4;       // cycles from settings in use to a command at the pins
 
   typedef enum int {CMD_ACT, CMD_RD, CMD_WR, CMD_PRE, CMD_PREA, CMD_REFSB, CMD_REFAB} command_t;
 
@@ -36,6 +37,11 @@ module ddrc_phy
     baddr_t       addr;
     logic [639:0] burst;   // 16 beats of {check, data}
   } transfer_t;
+
+  typedef struct {
+    cfg_t   settings;
+    longint last_cycle;
+  } settings_t;
 
   typedef struct {
     logic [63:0] data;
@@ -67,6 +73,8 @@ module ddrc_phy
   longint       last_refsb[4];
   longint       last_refab;
   longint       act_history[$];
+  settings_t    settings_log[$];         // replaced settings, oldest first
+  cfg_t         settings_now;
   int           refresh_owed[4];
   int           refsb_ahead[4];          // REFsb per index less intervals, since the last settings change
   longint       refresh_epoch;
@@ -426,6 +434,8 @@ module ddrc_phy
     end
     last_refab = NEVER;
     act_history.delete();
+    settings_log.delete();
+    settings_now = cfg;
     reads_due.delete();
     writes_due.delete();
     for (int lane = 0; lane < 5; lane++) begin
@@ -481,10 +491,59 @@ module ddrc_phy
     bench_fail(message);
   endfunction
 
+  function automatic int spacing(cfg_t settings, string rule);
+    case (rule)
+      "tRCD":               return int'(settings.t_rcd);
+      "tRP":                return int'(settings.t_rp);
+      "tRP before refresh": return int'(settings.t_rp);
+      "tRAS":               return int'(settings.t_ras);
+      "tRC":                return int'(settings.t_rc);
+      "tRRD_S":             return int'(settings.t_rrd_s);
+      "tRRD_L":             return int'(settings.t_rrd_l);
+      "tFAW":               return int'(settings.t_faw);
+      "tCCD_S":             return int'(settings.t_ccd_s);
+      "tCCD_L":             return int'(settings.t_ccd_l);
+      "tCCD_L_WR":          return int'(settings.t_ccd_l_wr);
+      "tRTP":               return int'(settings.t_rtp);
+      "tWR":                return int'(settings.t_wr);
+      "RD to WR":           return int'(settings.t_rtw);
+      "tWTR_S":             return int'(settings.t_wtr_s);
+      "tWTR_L":             return int'(settings.t_wtr_l);
+      "tRFCsb":             return int'(settings.t_rfc_sb);
+      "tRFC1":              return int'(settings.t_rfc_ab);
+      default: begin
+        rule_fail($sformatf("PHY model: no setting for rule %s", rule));
+        return 0;
+      end
+    endcase
+  endfunction
+
+  // A pair of commands across a register write must keep the smaller of the
+  // old and the new spacing, so the rule takes the lowest value in force from
+  // the earlier command to this one. A command reaches the pins a few cycles
+  // after the controller chose it, so the window opens COMMAND_PATH cycles
+  // before the earlier command.
   function automatic void need(longint since, int minimum, string rule, string what);
-    if (since != NEVER && cycle - since < longint'(minimum)) begin
-      rule_fail($sformatf("DRAM: %s violated by %s, %0d cycles after the previous command, %0d needed",
-                           rule, what, cycle - since, minimum));
+    int lowest;
+    bit across;
+    if (since == NEVER) begin
+      return;
+    end
+    lowest = minimum;
+    across = 1'b0;
+    for (int k = settings_log.size() - 1; k >= 0; k--) begin
+      if (settings_log[k].last_cycle < since - COMMAND_PATH) begin
+        break;
+      end
+      across = 1'b1;
+      if (spacing(settings_log[k].settings, rule) < lowest) begin
+        lowest = spacing(settings_log[k].settings, rule);
+      end
+    end
+    if (cycle - since < longint'(lowest)) begin
+      rule_fail($sformatf("DRAM: %s violated by %s, %0d cycles after the previous command, %0d needed%s",
+                           rule, what, cycle - since, lowest,
+                           across ? " (the lower of the old and the new setting across a register write)" : ""));
     end
   endfunction
 
@@ -653,6 +712,21 @@ module ddrc_phy
       default: begin
       end
     endcase
+  endfunction
+
+  // SETTINGS HISTORY
+  // The bench's copy of the settings changes on the falling edge after
+  // reg_ack, so a new value is seen here from the cycle after reg_ack.
+  // Settings replaced more than 1024 cycles ago are dropped, because no
+  // spacing is that long.
+  function automatic void note_settings();
+    if (cfg != settings_now) begin
+      settings_log.push_back('{settings: settings_now, last_cycle: cycle - 1});
+      settings_now = cfg;
+    end
+    while (settings_log.size() > 0 && settings_log[0].last_cycle < cycle - 1024) begin
+      void'(settings_log.pop_front());
+    end
   endfunction
 
   // COMMAND DECODE, ONE CORE CYCLE
@@ -936,6 +1010,7 @@ module ddrc_phy
         end
       end
 
+      note_settings();
       decode_cycle();
       data_cycle();
       refresh_cycle();

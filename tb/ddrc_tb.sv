@@ -2170,6 +2170,57 @@ module ddrc_tb;
       repeat (200) @(posedge clk_core);
     end
     u_reg.write(SCRUB_INTERVAL, 32'h0000_1000);
+
+    timing_write_under_traffic();
+  endtask
+
+  // TIMING0 WRITES UNDER TRAFFIC
+  // The PHY model holds every pair of commands across a write to the smaller
+  // of the old and the new spacing. Each round opens a bank and writes TIMING0
+  // as soon as its ACT is seen, before the PRE that closes the row again.
+  // Going from t_rc 45 and t_rp 19 to t_rc 58 and t_rp 11 shortens tRP
+  // under a PRE that was timed from the ACT with the old t_rp.
+  task automatic timing_write_under_traffic();
+    logic [31:0] settings[2] = '{32'h2D14_1309, 32'h3A10_0B0D};
+
+    for (int round = 0; round < 8; round++) begin
+      int group;
+      int bank;
+      int index;
+      int waited;
+      longint opened;
+      group = round % 2;
+      bank = (round / 2) % 2;
+      index = 4 * group + bank;
+      u_reg.write(TIMING0, settings[round % 2]);
+      opened = u_phy.last_act[index];
+      for (int k = 0; k < 3; k++) begin
+        u_axi.push(make_read(8'(k), burst_address(3 * round + k, bank, group, k), 1, 5, 1));
+      end
+      waited = 0;
+      while (u_phy.last_act[index] == opened && waited < 400) begin
+        @(posedge clk_core);
+        waited++;
+      end
+      if (u_phy.last_act[index] == opened) begin
+        bench_fail($sformatf("TIMING0 under traffic: no ACT to bank %0d of group %0d within 400 cycles",
+                             bank, group));
+      end
+      u_reg.write(TIMING0, settings[(round + 1) % 2]);
+      wait_idle(2000, "TIMING0 under traffic");
+    end
+
+    // random reads to two banks of two groups, a write at a random point
+    for (int round = 0; round < 24; round++) begin
+      for (int k = 0; k < 6; k++) begin
+        u_axi.push(make_read(8'(k), burst_address($urandom_range(7, 0), $urandom_range(1, 0),
+                                                  $urandom_range(1, 0), k), 1, 5, 1));
+      end
+      repeat ($urandom_range(40, 5)) @(posedge clk_core);
+      u_reg.write(TIMING0, settings[(round + 1) % 2]);
+    end
+    wait_idle(4000, "TIMING0 under traffic");
+    u_reg.write(TIMING0, 32'h2A1C_0E0F);
   endtask
 
   // RUN: UPSETS
