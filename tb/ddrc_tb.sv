@@ -2022,6 +2022,31 @@ module ddrc_tb;
                              u_phy.refsb_count - refreshes, (mode == 0) ? 8200 : 16400, mode));
       end
     end
+
+    // All-bank refresh at a t_refi of 603 with refresh_2x owes one REFab per
+    // 301.5 cycles against a tRFC1 of 251, which leaves 50 cycles to open a
+    // row and reach its CAS unless a REFab is postponed. Refresh is off while
+    // the interval is written, so that the new one starts at once, and the
+    // traffic starts after a REFab, so that it meets this pace from the first
+    // request.
+    u_reg.write(CTRL, 32'h0000_0000);
+    u_reg.write(TIMING4, 32'h006F_025B);
+    u_reg.write(CTRL, 32'h0000_000E);
+    begin
+      int refreshes;
+      int waited;
+      refreshes = u_phy.refab_count;
+      waited = 0;
+      while (u_phy.refab_count == refreshes && waited < 1000) begin
+        @(posedge clk_core);
+        waited++;
+      end
+      if (u_phy.refab_count == refreshes) begin
+        bench_fail("no REFab within 1000 cycles at a 301-cycle all-bank interval");
+      end
+    end
+    run_transactions(16, 50, KIND_ALL, 16);
+    wait_idle(4000, "all-bank refresh every 301 cycles, every accepted transaction must be answered");
     u_reg.write(TIMING4, 32'h006F_0CF3);
     u_reg.write(CTRL, 32'h0000_0008);
   endtask
