@@ -478,6 +478,13 @@ module ddrc_phy
     return widest;
   endfunction
 
+  function automatic longint read_enable_span();
+    if (read_first < 0) begin
+      return -1;
+    end
+    return read_last - read_first + 1;
+  endfunction
+
   function automatic longint write_span();
     if (write_first < 0) begin
       return -1;

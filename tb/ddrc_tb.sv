@@ -840,6 +840,50 @@ module ddrc_tb;
     if (read_span < 0 || write_span < 0 || figure > 200.0) begin
       bench_fail($sformatf("burst_cycles_x100 %0.2f is above the limit of 200", figure));
     end
+
+    // same-bank refresh against streams from other starts
+    stream_from(1'b1, 33'h0_2202_4000);
+    stream_from(1'b0, 33'h1_47C7_4000);
+  endtask
+
+  // A stream of 4 KB transactions from a start in the middle of a bank index,
+  // after a core reset so that every bank is closed. Refresh is switched off
+  // and on just before it, so that a REFsb falls due every 828 cycles from
+  // the start. The third one of the round is due shortly before the stream
+  // enters its fourth bank index, with the indices behind the stream done,
+  // and it must not take the index that the stream enters next. 22
+  // transactions reach 128 bursts into that index. Reads run with lanes up to
+  // two cycles apart, and their rate is taken from dfi_rddata_en, which the
+  // lane skew cannot move.
+  task automatic stream_from(bit write, logic [32:0] start);
+    int transactions = 22;
+    longint span;
+    real rate;
+    u_axi.rready_pct = 100;
+    u_phy.skew_max_ps = write ? 0 : int'(period_ns * 1000.0) - 30;
+    core_reset(8);
+    wait_init();
+    u_reg.write(CTRL, 32'h0000_0000);
+    u_reg.write(CTRL, 32'h0000_0008);
+
+    u_phy.measure_start();
+    for (int t = 0; t < transactions; t++) begin
+      if (write) begin
+        u_axi.push(make_write(8'(t % 16), start + (33'(t) << 12), 127, 5, 1, 0));
+      end else begin
+        u_axi.push(make_read(8'(t % 16), start + (33'(t) << 12), 127, 5, 1));
+      end
+    end
+    wait_idle(20000);
+    span = write ? u_phy.write_span() : u_phy.read_enable_span();
+    rate = 100.0 * real'(span) / real'(64 * transactions);
+    $display("workload: %0s stream from 0x%09h, %0d cycles for %0d bursts, %0.2f cycles x100 per burst",
+             write ? "write" : "read", start, span, 64 * transactions, rate);
+    if (span < 0 || rate > 200.0) begin
+      bench_fail($sformatf("workload: %0s stream from 0x%09h at %0.2f cycles x100 per burst, above the limit of 200",
+                           write ? "write" : "read", start, rate));
+    end
+    u_phy.skew_max_ps = 0;
   endtask
 
   // RUN: LATENCY
