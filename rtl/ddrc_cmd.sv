@@ -192,6 +192,7 @@ module ddrc_cmd
   logic [1:0] target;
   logic       urgent;
   logic       ab_active;
+  logic       ab_soon;
   logic       ab_precharge;
   logic       ab_refresh;
   logic [4:0] rfsh_bank_q;
@@ -201,6 +202,7 @@ module ddrc_cmd
     .rst          (rst),
     .flush        (flush),
     .t_refi       (cfg.t_refi),
+    .t_rcd        (cfg.t_rcd),
     .t_rp         (cfg.t_rp),
     .refresh_en   (cfg.refresh_en),
     .refresh_ab   (cfg.refresh_ab),
@@ -215,6 +217,7 @@ module ddrc_cmd
     .target       (target),
     .urgent       (urgent),
     .ab_active    (ab_active),
+    .ab_soon      (ab_soon),
     .ab_precharge (ab_precharge),
     .ab_refresh   (ab_refresh)
   );
@@ -362,7 +365,7 @@ module ddrc_cmd
 
   always_comb begin
     for (int r = 0; r < 4; r++) begin
-      act_block[r] = ab_active | (target_valid & (target == 2'(r)));
+      act_block[r] = ab_active | ab_soon | (target_valid & (target == 2'(r)));
       cas_block[r] = ab_active | (target_valid & urgent & (target == 2'(r)));
     end
     for (int b = 0; b < 32; b++) begin

@@ -4,6 +4,7 @@ module ddrc_cmd_refresh (
   input  logic        rst,
   input  logic        flush,
   input  logic [15:0] t_refi,
+  input  logic [7:0]  t_rcd,
   input  logic [7:0]  t_rp,
   input  logic        refresh_en,
   input  logic        refresh_ab,
@@ -18,6 +19,7 @@ module ddrc_cmd_refresh (
   output logic [1:0]  target,
   output logic        urgent,
   output logic        ab_active,
+  output logic        ab_soon,       // REFab forced before a new row could be used
   output logic        ab_precharge,  // PREab wanted
   output logic        ab_refresh     // REFab wanted, t_rp met since the PREab
 );
@@ -87,16 +89,20 @@ module ddrc_cmd_refresh (
   // Each bank index is refreshed once per round, in any order. The target is
   // the first index not yet done in this round that no queued entry uses,
   // looking back from the index of the latest CAS, because a sequential
-  // stream returns last to the index that it has just left. When four
+  // stream returns last to the index that it has just left. The index after
+  // that of the latest CAS is left out while the queue holds requests, since
+  // a stream enters it next and its ACTs would wait for tRFCsb. When four
   // refreshes are owed, the target is taken regardless of use and kept.
   logic [3:0] round_done_q;
+  logic [3:0] ahead;
   logic [3:0] candidates;
   logic [1:0] choice;
   logic       choice_valid;
   logic       target_valid_q;
   logic [1:0] target_q;
 
-  assign candidates = ~round_done_q & (urgent ? 4'hf : ~interest);
+  assign ahead      = (|interest) ? 4'b0001 << (last_index + 2'd1) : 4'b0000;
+  assign candidates = ~round_done_q & (urgent ? 4'hf : ~(interest | ahead));
 
   always_comb begin
     choice       = last_index;
@@ -141,7 +147,11 @@ module ddrc_cmd_refresh (
   assign target       = target_q;
 
   // ALL-BANK SEQUENCE
-  // A flush runs the same PREab and REFab sequence in either mode.
+  // A flush runs the same PREab and REFab sequence in either mode. In
+  // all-bank mode the sequence waits while the queue holds requests, until
+  // four refreshes are owed. No ACT is issued in the last t_rcd + 2 cycles
+  // of the interval that makes four owed, because its row would get no CAS
+  // before the sequence and would then hold the PREab for tRAS.
   typedef enum logic [1:0] {
     AB_IDLE,
     AB_PRECHARGE,
@@ -159,7 +169,7 @@ module ddrc_cmd_refresh (
     end else begin
       case (ab_state_q)
         AB_IDLE: begin
-          if (all_bank_mode && owed_q != '0) begin
+          if (all_bank_mode && owed_q != '0 && (urgent || !(|interest))) begin
             ab_state_q <= AB_PRECHARGE;
           end
         end
@@ -187,7 +197,18 @@ module ddrc_cmd_refresh (
     end
   end
 
+  logic ab_soon_q;
+
+  always_ff @(posedge clk) begin
+    if (rst || !all_bank_mode) begin
+      ab_soon_q <= 1'b0;
+    end else begin
+      ab_soon_q <= urgent | ((owed_q == 3'd3) & (interval_q <= {8'd0, t_rcd} + 16'd4));
+    end
+  end
+
   assign ab_active    = (ab_state_q != AB_IDLE);
+  assign ab_soon      = ab_soon_q;
   assign ab_precharge = (ab_state_q == AB_PRECHARGE);
   assign ab_refresh   = (ab_state_q == AB_RECOVER) && (ab_count_q <= 8'd2);
 
