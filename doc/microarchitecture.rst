@@ -129,7 +129,9 @@ Command unit
 - Column commands: FR-FCFS over entries whose bank is open on their row and whose timers allow it. A read may not pass an older read of the same ID. A request may not pass an older request to the same burst. A read-modify-write entry issues its RD first and its WR only after ``data_ready`` names its WB slot.
 - A run of CAS commands that starts on an idle data bus (no CAS in the last three cycles) waits two cycles when another queued entry still needs its row opened. A sequential stream opens a row in all eight groups at its start, and tFAW puts the fifth ACT two cycles behind, so a run started at tRCD would stop after four bursts. The two cycles also give the queue enough lead to open the next bank of a stream before its first CAS.
 - A RD takes the RX slot ``rx_alloc`` (a counter) and only if ``rx_busy[rx_alloc]`` is low; the counter then advances. ``flush`` reloads it from ``rx_next_slot``, which counts the RDs that really left.
-- Row commands: ACT for the oldest entry whose bank is idle, PREpb for a bank whose open row no queued entry wants while another entry waits for it (the lowest such bank first), and refresh. Same-bank refresh issues REFsb to bank index ``b`` in all groups once per ``t_refi/4`` (halved with ``refresh_2x``), postponed by up to four intervals while queued entries use bank index ``b``. While the queue holds requests, the index after that of the latest CAS is postponed as well, because a sequential stream enters it next. ``refresh_ab`` selects REFab once per ``t_refi`` instead. The PREab and REFab sequence then starts when the queue is empty or when four REFab are owed, and no ACT is issued in the last ``t_rcd`` + 2 cycles before four are owed, because that row could not reach its CAS before the sequence.
+- Row commands: ACT for the oldest entry whose bank is idle, PREpb for a bank whose open row no queued entry wants while another entry waits for it (the lowest such bank first), and refresh.
+- Same-bank refresh issues REFsb to bank index ``b`` in all groups once per ``t_refi/4`` (halved with ``refresh_2x``), postponed by up to four intervals while queued entries use bank index ``b``. While the queue holds requests, the index after that of the latest CAS is postponed as well, because a sequential stream enters it next. A PREpb or REFsb of a refresh gives way to an ACT unless four are owed, and a REFsb holds off only the ACTs of its own index in the next cycle, because the ACTs of a stream at a bank change have no cycle to spare under tFAW.
+- ``refresh_ab`` selects REFab once per ``t_refi`` instead. The PREab and REFab sequence starts when the queue is empty or when four REFab are owed. No ACT is issued in the last ``t_rcd`` + 2 cycles before four are owed, because its row could not reach a CAS before the sequence.
 - ``hold``, ``phy_hold`` or a low ``init_done`` give an empty command word (all ``cs_n`` high, no CAS). Timers keep running.
 - ``flush`` empties the queue and resets bank state and timers. The unit then issues PREab, waits ``t_rp``, issues REFab, waits ``t_rfc_ab`` and resumes. Replayed requests arrive on the enqueue port meanwhile.
 - ``data_skip`` with a slot retires that entry without a WR; the command word carries ``retire`` and ``retire_tag`` in that cycle.

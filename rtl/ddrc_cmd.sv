@@ -50,10 +50,12 @@ module ddrc_cmd
   // ready bit is therefore one cycle old when used and does not know the
   // command picked in that cycle, so stage two keeps every rule that the
   // previous command could break: no CAS after a CAS, PRE or PREab, no ACT
-  // after an ACT, REF or PREab, no PRE after a CAS, PRE, REF or PREab, and no
-  // refresh command after any row command or CAS. The bank state takes in a
-  // command one cycle after it was picked and adds it in until then, which
-  // keeps the bank timers off the path from the pick.
+  // after an ACT, REFab or PREab, no PRE after a CAS, PRE, REF or PREab, and
+  // no refresh command after any row command or CAS. An ACT to the bank
+  // index of a pending REFsb is left out in stage one instead, so that a
+  // REFsb does not hold off the ACTs to other indices. The bank state takes
+  // in a command one cycle after it was picked and adds it in until then,
+  // which keeps the bank timers off the path from the pick.
 
   localparam int AGE_BITS = QUEUE_DEPTH * (QUEUE_DEPTH - 1) / 2;
   localparam int COUNT_W  = 6;
@@ -196,6 +198,9 @@ module ddrc_cmd
   logic       ab_precharge;
   logic       ab_refresh;
   logic [4:0] rfsh_bank_q;
+  logic       rfsh_valid_q;
+  logic [1:0] rfsh_kind_q;
+  logic       refsb_next;    // REFsb offered to stage two
 
   ddrc_cmd_refresh u_refresh (
     .clk          (clk),
@@ -365,7 +370,8 @@ module ddrc_cmd
 
   always_comb begin
     for (int r = 0; r < 4; r++) begin
-      act_block[r] = ab_active | ab_soon | (target_valid & (target == 2'(r)));
+      act_block[r] = ab_active | ab_soon | (target_valid & (target == 2'(r)))
+                   | (refsb_next & (rfsh_bank_q[4:3] == 2'(r)));
       cas_block[r] = ab_active | (target_valid & urgent & (target == 2'(r)));
     end
     for (int b = 0; b < 32; b++) begin
@@ -498,8 +504,6 @@ module ddrc_cmd
   logic [QUEUE_DEPTH-1:0] cas_ready_q;
   logic [QUEUE_DEPTH-1:0] act_ready_q;
   logic [31:0]            pre_ready_q;
-  logic                   rfsh_valid_q;
-  logic [1:0]             rfsh_kind_q;
 
   always_ff @(posedge clk) begin
     if (rst || flush) begin
@@ -519,6 +523,8 @@ module ddrc_cmd
     rfsh_kind_q <= rfsh_kind_d;
     rfsh_bank_q <= {target, target_pre_group};
   end
+
+  assign refsb_next = rfsh_valid_q & (rfsh_kind_q == RFSH_REFSB);
 
   // STAGE TWO: PICK
   // The oldest CAS and ACT entries and the lowest PRE bank are picked from
@@ -574,6 +580,7 @@ module ddrc_cmd
   logic allow_act;
   logic allow_pre;
   logic allow_rfsh;
+  logic rfsh_yield;
   logic rfsh_go;
   logic cas_go;
   logic act_wins;
@@ -582,20 +589,23 @@ module ddrc_cmd
 
   assign issue      = init_done & !hold & !phy_hold & !flush;
   assign allow_cas  = issue & !cas_prev_q & !pre_prev_q & !preab_prev_q;
-  assign allow_act  = issue & !act_prev_q & !refsb_prev_q & !refab_prev_q & !preab_prev_q;
+  assign allow_act  = issue & !act_prev_q & !refab_prev_q & !preab_prev_q;
   assign allow_pre  = issue & !cas_prev_q & !pre_prev_q & !refsb_prev_q & !refab_prev_q & !preab_prev_q;
   assign allow_rfsh = issue & !row_prev_q & !cas_prev_q;
 
-  // Refresh goes first, then an ACT, then a PRE
-  assign rfsh_go  = allow_rfsh & rfsh_valid_q;
-  assign cas_go   = allow_cas & (|cas_ready_q) & !run_hold;
-  assign act_wins = allow_act & (|act_ready_q);
-  assign act_go   = act_wins & !rfsh_go;
-  assign pre_go   = (allow_pre & (|pre_ready_q) & !act_wins & !rfsh_go)
-                  | (rfsh_go & (rfsh_kind_q == RFSH_PREPB));
-  assign preab_go = rfsh_go & (rfsh_kind_q == RFSH_PREAB);
-  assign refsb_go = rfsh_go & (rfsh_kind_q == RFSH_REFSB);
-  assign refab_go = rfsh_go & (rfsh_kind_q == RFSH_REFAB);
+  // Refresh goes first, then an ACT, then a PRE. A PREpb or REFsb gives way
+  // to an ACT until four refreshes are owed, because the ACTs of a stream at
+  // a bank change have no cycle to spare under tFAW.
+  assign rfsh_yield = !urgent & ((rfsh_kind_q == RFSH_PREPB) | (rfsh_kind_q == RFSH_REFSB));
+  assign rfsh_go    = allow_rfsh & rfsh_valid_q & !(act_wins & rfsh_yield);
+  assign cas_go     = allow_cas & (|cas_ready_q) & !run_hold;
+  assign act_wins   = allow_act & (|act_ready_q);
+  assign act_go     = act_wins & !rfsh_go;
+  assign pre_go     = (allow_pre & (|pre_ready_q) & !act_wins & !rfsh_go)
+                    | (rfsh_go & (rfsh_kind_q == RFSH_PREPB));
+  assign preab_go   = rfsh_go & (rfsh_kind_q == RFSH_PREAB);
+  assign refsb_go   = rfsh_go & (rfsh_kind_q == RFSH_REFSB);
+  assign refab_go   = rfsh_go & (rfsh_kind_q == RFSH_REFAB);
 
   // STAGE TWO: PICKED FIELDS
   breq_t            cas_entry;
