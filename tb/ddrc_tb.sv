@@ -840,6 +840,50 @@ module ddrc_tb;
     if (read_span < 0 || write_span < 0 || figure > 200.0) begin
       bench_fail($sformatf("burst_cycles_x100 %0.2f is above the limit of 200", figure));
     end
+
+    // same-bank refresh against streams from other starts
+    stream_from(1'b1, 33'h0_2202_4000);
+    stream_from(1'b0, 33'h1_47C7_4000);
+  endtask
+
+  // A stream of 4 KB transactions from a start in the middle of a bank index,
+  // after a core reset so that every bank is closed. Refresh is switched off
+  // and on just before it, so that a REFsb falls due every 828 cycles from
+  // the start. The third one of the round is due shortly before the stream
+  // enters its fourth bank index, with the indices behind the stream done,
+  // and it must not take the index that the stream enters next. 22
+  // transactions reach 128 bursts into that index. Reads run with lanes up to
+  // two cycles apart, and their rate is taken from dfi_rddata_en, which the
+  // lane skew cannot move.
+  task automatic stream_from(bit write, logic [32:0] start);
+    int transactions = 22;
+    longint span;
+    real rate;
+    u_axi.rready_pct = 100;
+    u_phy.skew_max_ps = write ? 0 : int'(period_ns * 1000.0) - 30;
+    core_reset(8);
+    wait_init();
+    u_reg.write(CTRL, 32'h0000_0000);
+    u_reg.write(CTRL, 32'h0000_0008);
+
+    u_phy.measure_start();
+    for (int t = 0; t < transactions; t++) begin
+      if (write) begin
+        u_axi.push(make_write(8'(t % 16), start + (33'(t) << 12), 127, 5, 1, 0));
+      end else begin
+        u_axi.push(make_read(8'(t % 16), start + (33'(t) << 12), 127, 5, 1));
+      end
+    end
+    wait_idle(20000);
+    span = write ? u_phy.write_span() : u_phy.read_enable_span();
+    rate = 100.0 * real'(span) / real'(64 * transactions);
+    $display("workload: %0s stream from 0x%09h, %0d cycles for %0d bursts, %0.2f cycles x100 per burst",
+             write ? "write" : "read", start, span, 64 * transactions, rate);
+    if (span < 0 || rate > 200.0) begin
+      bench_fail($sformatf("workload: %0s stream from 0x%09h at %0.2f cycles x100 per burst, above the limit of 200",
+                           write ? "write" : "read", start, rate));
+    end
+    u_phy.skew_max_ps = 0;
   endtask
 
   // RUN: LATENCY
@@ -2022,6 +2066,31 @@ module ddrc_tb;
                              u_phy.refsb_count - refreshes, (mode == 0) ? 8200 : 16400, mode));
       end
     end
+
+    // All-bank refresh at a t_refi of 603 with refresh_2x owes one REFab per
+    // 301.5 cycles against a tRFC1 of 251, which leaves 50 cycles to open a
+    // row and reach its CAS unless a REFab is postponed. Refresh is off while
+    // the interval is written, so that the new one starts at once, and the
+    // traffic starts after a REFab, so that it meets this pace from the first
+    // request.
+    u_reg.write(CTRL, 32'h0000_0000);
+    u_reg.write(TIMING4, 32'h006F_025B);
+    u_reg.write(CTRL, 32'h0000_000E);
+    begin
+      int refreshes;
+      int waited;
+      refreshes = u_phy.refab_count;
+      waited = 0;
+      while (u_phy.refab_count == refreshes && waited < 1000) begin
+        @(posedge clk_core);
+        waited++;
+      end
+      if (u_phy.refab_count == refreshes) begin
+        bench_fail("no REFab within 1000 cycles at a 301-cycle all-bank interval");
+      end
+    end
+    run_transactions(16, 50, KIND_ALL, 16);
+    wait_idle(4000, "all-bank refresh every 301 cycles, every accepted transaction must be answered");
     u_reg.write(TIMING4, 32'h006F_0CF3);
     u_reg.write(CTRL, 32'h0000_0008);
   endtask
@@ -2170,6 +2239,57 @@ module ddrc_tb;
       repeat (200) @(posedge clk_core);
     end
     u_reg.write(SCRUB_INTERVAL, 32'h0000_1000);
+
+    timing_write_under_traffic();
+  endtask
+
+  // TIMING0 WRITES UNDER TRAFFIC
+  // The PHY model holds every pair of commands across a write to the smaller
+  // of the old and the new spacing. Each round opens a bank and writes TIMING0
+  // as soon as its ACT is seen, before the PRE that closes the row again.
+  // Going from t_rc 45 and t_rp 19 to t_rc 58 and t_rp 11 shortens tRP
+  // under a PRE that was timed from the ACT with the old t_rp.
+  task automatic timing_write_under_traffic();
+    logic [31:0] settings[2] = '{32'h2D14_1309, 32'h3A10_0B0D};
+
+    for (int round = 0; round < 8; round++) begin
+      int group;
+      int bank;
+      int index;
+      int waited;
+      longint opened;
+      group = round % 2;
+      bank = (round / 2) % 2;
+      index = 4 * group + bank;
+      u_reg.write(TIMING0, settings[round % 2]);
+      opened = u_phy.last_act[index];
+      for (int k = 0; k < 3; k++) begin
+        u_axi.push(make_read(8'(k), burst_address(3 * round + k, bank, group, k), 1, 5, 1));
+      end
+      waited = 0;
+      while (u_phy.last_act[index] == opened && waited < 400) begin
+        @(posedge clk_core);
+        waited++;
+      end
+      if (u_phy.last_act[index] == opened) begin
+        bench_fail($sformatf("TIMING0 under traffic: no ACT to bank %0d of group %0d within 400 cycles",
+                             bank, group));
+      end
+      u_reg.write(TIMING0, settings[(round + 1) % 2]);
+      wait_idle(2000, "TIMING0 under traffic");
+    end
+
+    // random reads to two banks of two groups, a write at a random point
+    for (int round = 0; round < 24; round++) begin
+      for (int k = 0; k < 6; k++) begin
+        u_axi.push(make_read(8'(k), burst_address($urandom_range(7, 0), $urandom_range(1, 0),
+                                                  $urandom_range(1, 0), k), 1, 5, 1));
+      end
+      repeat ($urandom_range(40, 5)) @(posedge clk_core);
+      u_reg.write(TIMING0, settings[(round + 1) % 2]);
+    end
+    wait_idle(4000, "TIMING0 under traffic");
+    u_reg.write(TIMING0, 32'h2A1C_0E0F);
   endtask
 
   // RUN: UPSETS
