@@ -67,7 +67,7 @@ Eight slots is the number that one W beat per cycle needs. A slot stays in use u
 
 The second half runs one cycle later. With one beat per cycle, eight slots are therefore in use at any time, and a partial write holds both of its slots until its merged data is written. The data is only read through one multiplexer, which the encoder owns. The address check bits of the encoded half are made from the record's burst address.
 
-A copy presents ``req_valid`` and ``req`` only when ``log_space`` and its command queue's ``enq_space`` are both high. The fault unit compares ``req_valid`` and ``req`` of the two copies. If they agree and the request is valid, it is logged at tag ``req_tag`` and ``req_accept`` is high in the same cycle; both copies then enqueue it with that tag. If they disagree, nothing is accepted and recovery starts.
+A copy presents ``req_valid`` and ``req`` only when ``log_space`` and its command queue's ``enq_space`` are both high. A plain read is loaded into the request register only while ``enq_read_space`` is high, which needs two more free entries than ``enq_space``. Reads that wait for RX slots therefore cannot fill the queue ahead of a write. With at most 28 RX slots and 15 queue entries, they also leave the retry log (48 entries) room for a write. The fault unit compares ``req_valid`` and ``req`` of the two copies. If they agree and the request is valid, it is logged at tag ``req_tag`` and ``req_accept`` is high in the same cycle; both copies then enqueue it with that tag. If they disagree, nothing is accepted and recovery starts.
 
 A full write burst is encoded as soon as its request is accepted (one half a cycle, so two cycles) and offered to the write data compare as ``wb``. A partial write or a scrub waits in staging for its read-modify-write read.
 
@@ -126,9 +126,10 @@ Command unit
 
 - Phase 0 and 1 carry a column command (RD or WR), phase 2 and 3 a row command (ACT, PREpb, PREab, REFsb, REFab). A two-cycle command therefore never starts on phase 3.
 - All timers count core cycles with the register values in ``cfg``. The values already include the two-phase offset between a row command on phase 2 and a column command on phase 0.
-- Column commands: FR-FCFS over entries whose bank is open on their row and whose timers allow it. A read may not pass an older read of the same ID. A request may not pass an older request to the same burst. A read-modify-write entry issues its RD first and its WR only after ``data_ready`` names its WB slot.
+- Column commands: FR-FCFS over entries whose bank is open on their row and whose timers allow it. A read may not pass an older read of the same ID or an older request to the same burst. A write may not pass an older write to the same burst, but it may pass a plain read, because that read can be waiting for an RX slot that only R frees. A read-modify-write entry issues its RD first and its WR only after ``data_ready`` names its WB slot.
 - A run of CAS commands that starts on an idle data bus (no CAS in the last three cycles) waits two cycles when another queued entry still needs its row opened. A sequential stream opens a row in all eight groups at its start, and tFAW puts the fifth ACT two cycles behind, so a run started at tRCD would stop after four bursts. The two cycles also give the queue enough lead to open the next bank of a stream before its first CAS.
 - A RD takes the RX slot ``rx_alloc`` (a counter) and only if ``rx_busy[rx_alloc]`` is low; the counter then advances. ``flush`` reloads it from ``rx_next_slot``, which counts the RDs that really left.
+- The RD of a plain read also needs the next ``RX_SPARE`` = 4 slots free. A read keeps its slot until R takes its last beat, so these slots are what lets a read-modify-write read while R is held. While a plain read cannot have a slot (``read_slots_q`` low), plain reads neither keep a row open nor ask for an ACT or PRE, so that a read-modify-write to the same bank is not held behind them.
 - Row commands: ACT for the oldest entry whose bank is idle, PREpb for a bank whose open row no queued entry wants while another entry waits for it (the lowest such bank first), and refresh. Same-bank refresh issues REFsb to bank index ``b`` in all groups once per ``t_refi/4`` (halved with ``refresh_2x``), postponed by up to four intervals while queued entries use bank index ``b``. ``refresh_ab`` selects REFab once per ``t_refi`` instead.
 - ``hold``, ``phy_hold`` or a low ``init_done`` give an empty command word (all ``cs_n`` high, no CAS). Timers keep running.
 - ``flush`` empties the queue and resets bank state and timers. The unit then issues PREab, waits ``t_rp``, issues REFab, waits ``t_rfc_ab`` and resumes. Replayed requests arrive on the enqueue port meanwhile.
@@ -152,7 +153,7 @@ Each ``ddrc_lane_rx`` captures ``dfi_rddata`` and ``dfi_rddata_valid`` on its la
 
 The RX read address comes from copy A's command word (``cmd_a.rx_read``, ``rx_slot``, ``rx_half``) directly, because a read changes no state; the command compare still covers it. The memory samples the address at the next edge and the transfer register captures all five lanes one edge later, so the data is on ``rx_data`` ``RX_READ_LATENCY`` = 2 cycles after the command word. The copies pipeline their own metadata alongside and decode on their own tokens. A copy checks its decode against its own RX reads, because after an upset on one rail copy B can be out of step with the reads that copy A's word makes.
 
-In the copy, the front end keeps an RX slot table written from ``cas_req`` when a RD leaves in its command word, and a landed bit per slot set by ``rx_landed``. An entry keeps the tag, the read transaction (or the WB slot of a merge), the first beat's offset, the number of beats, the size, ``hold_half``, ``last`` and the read-modify-write bit. The burst address is kept in a separate array, which the beat token reads one stage ahead of the decode. The AXI ID comes from the read transaction table as the beat enters the response register. The R builder picks landed slots in landing order, reads each needed half (``rx_read``), and the datapath decodes it in two register stages, the second of which is the ``resp`` register. A read-modify-write slot is read in both halves and sent to the merge instead of R. An RX slot is freed (``rx_free`` in the command word, ``rx_busy`` low) when its last beat has been taken by the response compare, or its merge data has been written to the WB. The R builder issues an RX read only while its beats in flight are fewer than ``r_space``.
+In the copy, the front end keeps an RX slot table written from ``cas_req`` when a RD leaves in its command word, and a landed bit per slot set by ``rx_landed``. An entry keeps the tag, the read transaction (or the WB slot of a merge), the first beat's offset, the number of beats, the size, ``hold_half``, ``last`` and the read-modify-write bit. The burst address is kept in a separate array, which the beat token reads one stage ahead of the decode. The AXI ID comes from the read transaction table as the beat enters the response register. The R builder picks landed slots in landing order, reads each needed half (``rx_read``), and the datapath decodes it in two register stages, the second of which is the ``resp`` register. A read-modify-write slot is read in both halves and sent to the merge instead of R. An RX slot is freed (``rx_free`` in the command word, ``rx_busy`` low) when its last beat has been taken by the response compare, or its merge data has been written to the WB. The R builder issues an RX read only while its beats in flight are fewer than ``r_space``. While delivery waits for ``r_space`` at a plain read, the landed slots behind it are searched one per cycle for a read-modify-write, and one that is found is merged out of order. Its slot is marked done and freed in order like the others, and delivery passes over it when it gets there.
 
 Latency from the last lane word at its pin to the first R beat, in core cycles: capture and memory write with pointer 2 (at most, with phase), synchronizer 2, landed 1, RX read command 1, memory 1, transfer 1, decode 2 (the second is the response register), compare into the R output register 1. That is 11 of the allowed 12.
 

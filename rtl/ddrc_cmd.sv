@@ -19,6 +19,7 @@ module ddrc_cmd
   input  logic [TAG_W-1:0]     enq_tag,
   input  logic                 enq_data_ready,
   output logic                 enq_space,
+  output logic                 enq_read_space,
 
   // read-modify-write data merged into the WB, or no write needed
   input  logic                 data_ready,
@@ -57,6 +58,8 @@ module ddrc_cmd
 
   localparam int AGE_BITS = QUEUE_DEPTH * (QUEUE_DEPTH - 1) / 2;
   localparam int COUNT_W  = 6;
+  localparam int RX_SPARE = 4;     // RX slots that a plain RD must leave free
+  localparam int READ_GAP = 2;     // queue entries kept from plain reads
 
   localparam logic [1:0] RFSH_PREPB = 2'd0;
   localparam logic [1:0] RFSH_REFSB = 2'd1;
@@ -293,11 +296,13 @@ module ddrc_cmd
     end
   end
 
-  // A read waits for older reads of its ID, every request for older requests to its burst
+  // A read waits for older reads of its ID and older requests to its burst,
+  // a write for older writes to its burst. A write never waits for a plain
+  // read, because that read may wait for an RX slot that only R frees.
   always_comb begin
     for (int j = 0; j < QUEUE_DEPTH; j++) begin
       dep_new[j] = valid_q[j]
-                 & ((req_q[j].addr == in_req_q.addr)
+                 & (((req_q[j].addr == in_req_q.addr) & (entry_writes[j] | !in_writes))
                     | (!in_writes & !entry_writes[j] & (req_q[j].id == in_req_q.id)));
     end
   end
@@ -317,6 +322,10 @@ module ddrc_cmd
   logic [31:0]            pre_bank_idle;
   logic [RX_SLOT_W-1:0]   rx_alloc_q;
   logic                   rx_ok;
+  logic                   rx_read_ok;
+  logic                   read_slots_q;   // plain reads may take RX slots
+  logic [QUEUE_DEPTH-1:0] rd_live;        // RD pending and allowed to want its row
+  logic [QUEUE_DEPTH-1:0] row_holder;     // hit that keeps its row open
   logic                   head_miss_q;
   logic [4:0]             head_bank_q;
   logic [31:0]            head_here;      // bank that the oldest entry misses
@@ -334,6 +343,11 @@ module ddrc_cmd
   logic [31:0] pre_want_free;
   logic [31:0] pre_want_idle;
 
+  // Plain reads that may not take an RX slot neither keep nor ask for a row,
+  // so that a read-modify-write to their bank is not held behind them.
+  assign rd_live    = rd_pending_q & (entry_writes | {QUEUE_DEPTH{read_slots_q}});
+  assign row_holder = valid_q & hit_q & ~(rd_pending_q & ~rd_live);
+
   always_comb begin
     bank_hit      = in_bank_hot;
     bank_hit_free = in_bank_hot;
@@ -341,9 +355,9 @@ module ddrc_cmd
     pre_want_idle = '0;
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
       logic miss;
-      miss = valid_q[i] & (rd_pending_q[i] | wr_pending_q[i]) & !hit_q[i];
-      bank_hit      = bank_hit | (entry_bank_hot[i] & {32{valid_q[i] & hit_q[i]}});
-      bank_hit_free = bank_hit_free | (entry_bank_hot[i] & {32{valid_q[i] & hit_q[i] & !blocked_q[i]}});
+      miss = valid_q[i] & (rd_live[i] | wr_pending_q[i]) & !hit_q[i];
+      bank_hit      = bank_hit | (entry_bank_hot[i] & {32{row_holder[i]}});
+      bank_hit_free = bank_hit_free | (entry_bank_hot[i] & {32{row_holder[i] & !blocked_q[i]}});
       pre_want_free = pre_want_free | (entry_bank_hot[i] & {32{miss & !blocked_q[i]}});
       pre_want_idle = pre_want_idle | (entry_bank_hot[i] & {32{miss & blocked_q[i]}});
     end
@@ -398,7 +412,7 @@ module ddrc_cmd
     head_miss = 1'b0;
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
       head_bank = head_bank | (entry_bank[i] & {5{head_pick[i]}});
-      head_miss = head_miss | (head_pick[i] & !hit_q[i] & (rd_pending_q[i] | wr_pending_q[i]));
+      head_miss = head_miss | (head_pick[i] & !hit_q[i] & (rd_live[i] | wr_pending_q[i]));
     end
   end
 
@@ -414,7 +428,31 @@ module ddrc_cmd
     head_bank_q <= head_bank;
   end
 
-  assign rx_ok = !rx_busy[rx_alloc_q];
+  // RX SLOTS
+  // Slots are taken in ring order. A plain RD also needs the next RX_SPARE
+  // slots free, so that a read-modify-write can still read while R is held
+  // and every other slot waits for its R beats.
+  logic [RX_SLOTS-1:0] window_free;
+
+  always_comb begin
+    for (int s = 0; s < RX_SLOTS; s++) begin
+      window_free[s] = 1'b1;
+      for (int k = 0; k <= RX_SPARE; k++) begin
+        window_free[s] = window_free[s] & !rx_busy[(s + k) % RX_SLOTS];
+      end
+    end
+  end
+
+  assign rx_ok      = !rx_busy[rx_alloc_q];
+  assign rx_read_ok = window_free[rx_alloc_q];
+
+  always_ff @(posedge clk) begin
+    if (rst || flush) begin
+      read_slots_q <= 1'b1;
+    end else begin
+      read_slots_q <= rx_read_ok;
+    end
+  end
 
   // STAGE ONE: READINESS
   // Open-page policy: a row is closed only for an entry that misses it, and
@@ -439,9 +477,9 @@ module ddrc_cmd
     logic       column_free;
     logic [2:0] group;
 
-    assign wants_cas      = valid_q[i] & (rd_pending_q[i] | wr_pending_q[i]);
+    assign wants_cas      = valid_q[i] & (rd_live[i] | wr_pending_q[i]);
     assign group          = entry_bank[i][2:0];
-    assign cas_free       = (rd_pending_q[i] & group_rd_ok[group] & rx_ok)
+    assign cas_free       = (rd_pending_q[i] & group_rd_ok[group] & (entry_writes[i] ? rx_ok : rx_read_ok))
                           | (wr_pending_q[i] & group_wr_ok[group]);
     assign column_free    = |(entry_bank_hot[i] & column_bank_ready);
     assign cas_ready_d[i] = wants_cas & hit_q[i] & !blocked_q[i] & cas_free & column_free;
@@ -553,7 +591,7 @@ module ddrc_cmd
   logic [1:0]             run_wait_q;
   logic                   run_hold;
 
-  assign row_wanted = valid_q & (rd_pending_q | wr_pending_q) & ~hit_q;
+  assign row_wanted = valid_q & (rd_live | wr_pending_q) & ~hit_q;
 
   always_ff @(posedge clk) begin
     if (rst || flush) begin
@@ -773,6 +811,7 @@ module ddrc_cmd
   // it is conservative by one cycle.
   logic [COUNT_W-1:0] occupied;
   logic               enq_space_q;
+  logic               enq_read_space_q;
 
   always_comb begin
     occupied = COUNT_W'(in_valid_q);
@@ -781,17 +820,23 @@ module ddrc_cmd
     end
   end
 
+  // A plain read needs READ_GAP more free entries, so that reads waiting
+  // for RX slots cannot fill the queue ahead of a write.
   always_ff @(posedge clk) begin
     if (rst || flush) begin
-      enq_space_q <= 1'b1;
+      enq_space_q      <= 1'b1;
+      enq_read_space_q <= 1'b1;
     end else if (enq_valid) begin
-      enq_space_q <= (occupied <= COUNT_W'(QUEUE_DEPTH - 3));
+      enq_space_q      <= (occupied <= COUNT_W'(QUEUE_DEPTH - 3));
+      enq_read_space_q <= (occupied <= COUNT_W'(QUEUE_DEPTH - 3 - READ_GAP));
     end else begin
-      enq_space_q <= (occupied <= COUNT_W'(QUEUE_DEPTH - 2));
+      enq_space_q      <= (occupied <= COUNT_W'(QUEUE_DEPTH - 2));
+      enq_read_space_q <= (occupied <= COUNT_W'(QUEUE_DEPTH - 2 - READ_GAP));
     end
   end
 
-  assign enq_space = enq_space_q;
+  assign enq_space      = enq_space_q;
+  assign enq_read_space = enq_read_space_q;
 
   // COMMAND HISTORY
   always_ff @(posedge clk) begin

@@ -111,6 +111,7 @@ module ddrc_copy
   logic [TAG_W-1:0] enq_tag;
   logic             enq_data_ready;
   logic             enq_space;
+  logic             enq_read_space;
 
   assign enq_valid      = replay_valid | (req_valid & req_accept);
   assign enq_req        = replay_valid ? replay_req : req;
@@ -150,6 +151,7 @@ module ddrc_copy
     .enq_tag         (enq_tag),
     .enq_data_ready  (enq_data_ready),
     .enq_space       (enq_space),
+    .enq_read_space  (enq_read_space),
     .data_ready      (data_ready),
     .data_ready_slot (data_ready_slot),
     .data_skip       (data_skip),
@@ -222,6 +224,7 @@ module ddrc_copy
     .req_accept      (req_accept),
     .log_space       (log_space),
     .enq_space       (enq_space),
+    .enq_read_space  (enq_read_space),
     .cas_valid       (cas_valid),
     .cas_write       (cas_write),
     .cas_rmw         (cas_rmw),

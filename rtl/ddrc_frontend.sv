@@ -32,6 +32,7 @@ module ddrc_frontend
   input  logic                 req_accept,
   input  logic                 log_space,
   input  logic                 enq_space,
+  input  logic                 enq_read_space,
 
   // command unit
   input  logic                 cas_valid,
@@ -463,7 +464,8 @@ module ddrc_frontend
   // is waiting. The register loads its next request in the cycle the
   // current one is logged, so one request can leave every cycle. req_valid
   // uses the space of the previous cycle, which log_space and enq_space
-  // allow for by keeping two entries free.
+  // allow for by keeping two entries free. A read is loaded only while the
+  // queue has room for reads, so that it cannot hold a write back.
   logic write_ready;
   logic write_queued;
   logic pick_read;
@@ -472,7 +474,7 @@ module ddrc_frontend
 
   assign write_ready  = wr_cand_valid & slot_avail;
   assign write_queued = wr_queued & slot_avail;
-  assign pick_read    = rd_cand_valid & (!write_queued | last_write);
+  assign pick_read    = rd_cand_valid & enq_read_space & (!write_queued | last_write);
   assign load         = !req_pending | accepted;
   assign rd_take      = load & pick_read;
   assign wr_take      = load & !pick_read & write_ready & !stopped;

@@ -221,6 +221,14 @@ module ddrc_frontend_rbuild
   logic                 syn_start;
   logic                 syn_claim;
 
+  // merges behind a read that waits for R space
+  logic                 ahead_found;
+  logic [RX_SLOT_W-1:0] ahead_slot;
+  logic [5:0]           ahead_key;
+  logic [TAG_W-1:0]     ahead_tag;
+  logic                 ahead_go;
+  logic                 second_ahead;   // merge_second belongs to ahead_slot
+
   // The data input does not depend on the delivery decision, only the load
   // enable does. A RD into deliver_slot can only come while delivery waits
   // there, and never when it moves on.
@@ -242,10 +250,11 @@ module ddrc_frontend_rbuild
       cur_resume <= 1'b0;
     end else if (reload || advance) begin
       cur_landed <= landed[load_index] | (rx_landed & (land_slot == load_index));
-      cur_done   <= done[load_index];
+      cur_done   <= done[load_index] | (merge_done & (merge_done_slot == load_index));
       cur_resume <= resume_valid & (resume_slot == load_index);
     end else begin
       cur_landed <= landed_now;
+      cur_done   <= cur_done | (merge_done & (merge_done_slot == deliver_slot));
       cur_resume <= cur_resume & !do_resume;
     end
   end
@@ -266,10 +275,10 @@ module ddrc_frontend_rbuild
   assign syn_claim = syn_busy | (head_err & !syn_started & at_start);
   assign slot_live = !freeze & !stopped & !reload & !settle & !syn_claim & landed_now & !cur_done;
   assign do_resume = slot_live & at_start & cur_resume;
-  assign merge_go  = slot_live & at_start & cur.rmw & merge_found & merge_ready & !merge_busy;
+  assign merge_go  = slot_live & at_start & cur.rmw & !ahead_found & merge_found & merge_ready & !merge_busy;
   assign merge_two = !freeze & merge_second;
-  assign advance   = merge_two | (beat_go & burst_end) | skip_go;
-  assign beat_go   = !freeze & !reload & !settle & room & !merge_second
+  assign advance   = (merge_two & !second_ahead) | (beat_go & burst_end) | skip_go;
+  assign beat_go   = !freeze & !reload & !settle & room & !merge_second & !ahead_found
                    & ((slot_live & !cur.rmw & !do_resume) | (stopped & stop_mid));
   assign skip_go   = !freeze & !stopped & !reload & !settle & !syn_claim & at_start & cur_landed & cur_done;
   assign syn_go    = !freeze & syn_busy & room;
@@ -289,10 +298,78 @@ module ddrc_frontend_rbuild
     end
   end
 
-  assign merge_key       = cur.offset;
-  assign merge_start      = merge_go;
+  assign merge_key        = ahead_found ? ahead_key : cur.offset;
+  assign merge_start      = merge_go | ahead_go;
   assign merge_start_rec  = merge_rec;
-  assign merge_start_slot = deliver_slot;
+  assign merge_start_slot = ahead_found ? ahead_slot : deliver_slot;
+
+  // MERGES BEHIND A WAITING READ
+  // While delivery waits for R space at a plain read, the landed slots
+  // behind it are searched one per cycle for a merge, which is then merged
+  // out of order. A partial write would otherwise wait for R. The slot is
+  // still freed in order, and delivery passes over it once it is done. A
+  // search hit whose record has already started its merge is dropped.
+  logic                waits_for_r;
+  logic [RX_SLOTS-1:0] ahead_select;
+  slot_entry_t         ahead_read;
+  logic                ahead_hit;
+  logic                ahead_step;
+
+  assign waits_for_r = !stopped & !reload & !settle & !syn_claim & landed_now & !cur_done & !cur.rmw & !room;
+
+  always_comb begin
+    ahead_select = '0;
+    ahead_select[ahead_slot] = 1'b1;
+    ahead_read = '0;
+    for (int k = 0; k < RX_SLOTS; k++) begin
+      ahead_read = ahead_read | (slot_table[k] & {$bits(slot_entry_t){ahead_select[k]}});
+    end
+  end
+
+  assign ahead_hit  = landed[ahead_slot] & ahead_read.rmw & !done[ahead_slot];
+  assign ahead_go   = ahead_found & !freeze & !stopped & !reload & !settle & !syn_claim & !merge_busy
+                    & merge_found & merge_ready;
+  assign ahead_step = (merge_two & second_ahead)
+                    | (ahead_found & !merge_found)
+                    | (!ahead_found & !merge_second & landed[ahead_slot] & !ahead_hit);
+
+  always_ff @(posedge clk) begin
+    if (rst || rollback) begin
+      ahead_found  <= 1'b0;
+      second_ahead <= 1'b0;
+    end else if (!freeze) begin
+      if (ahead_go || !waits_for_r || (ahead_found && !merge_found)) begin
+        ahead_found <= 1'b0;
+      end else if (!merge_second && ahead_hit) begin
+        ahead_found <= 1'b1;
+      end
+      if (merge_go || ahead_go) begin
+        second_ahead <= ahead_go;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ahead_slot <= RX_SLOT_W'(1);
+    end else if (rollback) begin
+      ahead_slot <= free_slot + 1'b1;
+    end else if (!freeze) begin
+      if (ahead_go || (merge_second && second_ahead)) begin
+        if (merge_two) begin
+          ahead_slot <= ahead_slot + 1'b1;
+        end
+      end else if (!waits_for_r) begin
+        ahead_slot <= deliver_slot + 1'b1;
+      end else if (ahead_step) begin
+        ahead_slot <= ahead_slot + 1'b1;
+      end
+      if (!ahead_found) begin
+        ahead_key <= ahead_read.offset;
+        ahead_tag <= ahead_read.tag;
+      end
+    end
+  end
 
   // NEXT TOKEN
   // The token's fields are chosen by registered state alone. The late
@@ -300,18 +377,20 @@ module ddrc_frontend_rbuild
   logic   tok_valid;
   token_t tok;
 
-  assign tok_valid = merge_go | merge_two | beat_go | syn_go;
+  assign tok_valid = merge_go | ahead_go | merge_two | beat_go | syn_go;
 
   always_comb begin
+    logic from_ahead;
+    from_ahead = merge_second ? second_ahead : ahead_found;
     tok = '0;
-    if (merge_second || (cur.rmw && !syn_busy)) begin
+    if (merge_second || ((cur.rmw || ahead_found) && !syn_busy)) begin
       tok.rx    = 1'b1;
       tok.merge = 1'b1;
       tok.rec   = merge_second ? second_rec : merge_rec;
       tok.half  = merge_second;
       tok.count = 1'b1;
-      tok.slot  = deliver_slot;
-      tok.tag   = cur.tag;
+      tok.slot  = from_ahead ? ahead_slot : deliver_slot;
+      tok.tag   = from_ahead ? ahead_tag : cur.tag;
     end else if (syn_busy) begin
       tok.last  = (syn_left == 9'd1);
       tok.txn   = head_index;
@@ -418,11 +497,13 @@ module ddrc_frontend_rbuild
       if (do_resume) begin
         deliver_beat <= resume_beat;
       end
-      if (merge_go) begin
+      if (merge_go || ahead_go) begin
         merge_second <= 1'b1;
       end
       if (merge_two) begin
         merge_second <= 1'b0;
+      end
+      if (merge_two && !second_ahead) begin
         deliver_slot <= deliver_slot + 1'b1;
         counted      <= '0;
       end
@@ -452,7 +533,7 @@ module ddrc_frontend_rbuild
       deliver_addr <= next_addr;
     end
     taken_addr <= taken_addr_next;
-    if (merge_go) begin
+    if (merge_go || ahead_go) begin
       second_rec <= merge_rec;
     end
   end
