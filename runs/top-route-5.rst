@@ -195,3 +195,37 @@ first pass:
 
 A first pass does not show whether the inset removes top13d's M6 shorts at
 the copies' west edges; that needs the route to its end.
+
+top17: the span split through the global route stage
+----------------------------------------------------
+
+top17 is the top from synthesis at e4d6b9a (RTL of 0f5cb72 with the span
+split of 7ffc7d8) at four threads, on the tree abstract of a copy built
+afresh from the same commit (``make copy-cts``, then ``make copy-abstract``
+on its ``4_cts.odb``), on a replaced machine. Synthesis to the tree took 13
+minutes and the global route stage 5,615 s (top16: 9,676 s).
+
+.. list-table::
+   :header-rows: 1
+
+   * - After the global route stage
+     - top16
+     - top17
+   * - Overflowed gcells (flow's congestion report)
+     - 1
+     - 2 (5 overflow on M4 and M6 after the first route's 30 rounds), both
+       on gcells of zero capacity beside copy A
+   * - Setup at SS, the flow's repair (worst, failing endpoints, TNS)
+     - -166.7 ps, 87, -4.8 ns
+     - -170.4 ps at ``u_copy_a/resp_taken``, 10, -0.73 ns
+   * - Hold, the flow's repair (worst at its start, at its end)
+     - -220.2 ps, met only inside the margin
+     - -5.1 ps (``u_axi/w_a[298]_reg/D``), +12.7 ps
+
+Splitting the gates by span takes the hold misses at the far leaves out:
+the worst hold at the start of the repair is 5.1 ps instead of 220.2 ps,
+and the repair no longer buffers scan hops across the block. Setup is now
+the response loop alone (the copies' responses through the response
+compare back into their ``resp_taken``), which is RTL. The top17 trial
+stops here: its RTL is not the one that will be laid out next, so no
+detailed route was started.
