@@ -637,6 +637,7 @@ module ddrc
     .wb_sent_slot         (wb_sent_slot),
     .wb_sent_tag          (wb_sent_tag),
     .wr_pending           (wr_pending),
+    .rx_pending           (rx_pending),
     .phy_hold             (phy_hold),
     .init_done            (init_done),
     .wb_sent_b            (wb_sent_b),

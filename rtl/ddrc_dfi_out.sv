@@ -25,6 +25,7 @@ module ddrc_dfi_out
   output logic [WB_SLOT_W-1:0] wb_sent_slot,
   output logic [TAG_W-1:0]     wb_sent_tag,
   output logic                 wr_pending,
+  input  logic                 rx_pending,
 
   // DFI state
   output logic                 phy_hold,
@@ -72,6 +73,7 @@ module ddrc_dfi_out
   localparam int LINE_LENGTH = 32;
   localparam int QUEUE_DEPTH = 16;  // WRs between issue and wb_sent, one per two cycles
   localparam int QUEUE_W     = 4;
+  localparam int RETURN_WAIT = 64;  // longest read return, as in the lane fault drain
 
   // Write data line taps, in cycles before the line's target
   localparam int TAP_FETCH = 7;
@@ -367,7 +369,8 @@ module ddrc_dfi_out
 
   // PHY UPDATE
   // The word in the copies' register when phy_hold rises can still carry a
-  // CAS, so the lines are judged empty only from the cycle after.
+  // CAS, so the lines are judged empty only from the cycle after. The read
+  // enable register keeps a RD busy until the deskew counts it.
   typedef enum logic [1:0] {
     UPDATE_IDLE,
     UPDATE_SETTLE,
@@ -378,12 +381,36 @@ module ddrc_dfi_out
   update_state_t     update_state_q;
   logic [COPIES-1:0] busy_copies;
   logic              lines_busy;
+  logic              reads_owed_q;
+  logic [5:0]        return_count_q;
+  logic              reads_owed;
 
   for (genvar copy = 0; copy < COPIES; copy++) begin : g_busy
-    assign busy_copies[copy] = (|rd_line_q[copy]) || (|wr_enable_line_q[copy]) || (|wr_data_line_q[copy]);
+    assign busy_copies[copy] = (|rd_line_q[copy]) || rddata_en_q[copy] || (|wr_enable_line_q[copy])
+                            || (|wr_data_line_q[copy]);
   end
 
   assign lines_busy = vote(busy_copies);
+
+  // The ack waits until the deskew has landed every RD that left. A lane
+  // fault stops the landing until recovery resets the lane pointers, and
+  // that can wait for RDs that the update holds back, so the wait also ends
+  // RETURN_WAIT cycles after the lines have emptied.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reads_owed_q   <= 1'b0;
+      return_count_q <= '0;
+    end else begin
+      reads_owed_q <= rx_pending;
+      if (lines_busy) begin
+        return_count_q <= 6'(RETURN_WAIT - 1);
+      end else if (return_count_q != '0) begin
+        return_count_q <= return_count_q - 1'b1;
+      end
+    end
+  end
+
+  assign reads_owed = reads_owed_q && return_count_q != '0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -399,7 +426,7 @@ module ddrc_dfi_out
           update_state_q <= UPDATE_DRAIN;
         end
         UPDATE_DRAIN: begin
-          if (!lines_busy) begin
+          if (!lines_busy && !reads_owed) begin
             update_state_q <= UPDATE_ACK;
           end
         end
