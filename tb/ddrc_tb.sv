@@ -872,6 +872,8 @@ module ddrc_tb;
   endtask
 
   // RUN: LANES
+  bit updates_done;
+
   task automatic test_lanes();
     longint start;
     int steps[5] = '{1, -1, 2, -2, 3};
@@ -966,6 +968,32 @@ module ddrc_tb;
     expect_reg(RECOVERY_COUNT, 0, "no recovery");
     expect_reg(IRQ_STATUS, 0, "no event");
     expect_reg(STATUS, 32'h1, "init_done only");
+
+    // PHY updates against reads in flight
+    // Bursts return 2 to 4 cycles after their first dfi_rddata_en cycle, with
+    // the lanes within a cycle of each other. The last RDs before an update
+    // then still owe words after their enables have ended.
+    u_phy.skew_max_ps = period_ps / 2;
+    u_phy.read_delay_max_ps = period_ps;
+    u_phy.update_read_check = 1'b1;
+    u_axi.rready_pct = 100;
+    updates_done = 1'b0;
+    fork
+      begin
+        for (int update = 0; update < 10; update++) begin
+          repeat ($urandom_range(400, 100)) @(posedge clk_core);
+          u_phy.phy_update($urandom_range(40, 1));
+        end
+        updates_done = 1'b1;
+      end
+      while (!updates_done) begin
+        if (u_axi.outstanding() < 16) begin
+          u_axi.push(random_txn(1'b0, KIND_ALL));
+        end
+        @(posedge clk_core);
+      end
+    join
+    wait_idle(5000, "reads under PHY updates");
   endtask
 
   // RUN: ORDERING
@@ -1923,7 +1951,39 @@ module ddrc_tb;
 
   // RUN: BACKPRESSURE
   task automatic test_backpressure();
+    axi_txn full_write;
+    axi_txn narrow_write;
+    int waited;
     wait_init();
+
+    // Partial write with the RX full of reads held on R
+    // The 48 full-burst reads fill the RX and are never taken on R. The
+    // narrow write's read-modify-write must still complete, because B does
+    // not wait for R.
+    region_rows = {60, 61};
+    region_ids = 8;
+    u_axi.rready_pct = 0;
+    for (int k = 0; k < 48; k++) begin
+      u_axi.push(make_read(8'(k % 8), random_burst(), 1, 5, 1));
+    end
+    repeat (600) @(posedge clk_core);
+    full_write = make_write(8'd20, burst_address(62, 1, 3, 5), 1, 5, 1, 0);
+    narrow_write = make_write(8'd21, burst_address(62, 2, 6, 9) + 33'd12, 0, 2, 1, 0);
+    u_axi.push(full_write);
+    u_axi.push(narrow_write);
+    waited = 0;
+    while (!(full_write.done && narrow_write.done) && waited < 2000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (!full_write.done) begin
+      bench_fail("backpressure: a full write got no B in 2000 cycles while axi_rready was low");
+    end
+    if (!narrow_write.done) begin
+      bench_fail("backpressure: a narrow write got no B in 2000 cycles while axi_rready was low, B must not wait for R");
+    end
+    u_axi.rready_pct = 100;
+    wait_idle(5000, "reads held on R");
 
     // all-bank refresh, patrol scrub in every gap
     u_reg.write(SCRUB_INTERVAL, 32'd16);
@@ -2485,6 +2545,56 @@ module ddrc_tb;
              "the request compare's recovery and at most one more");
   endtask
 
+  // One rail of flush or hold inverted while merges or R bursts are in
+  // flight. Six partial writes, or six full reads, go to six bank groups,
+  // and the upset is armed a set number of cycles after the first RD of
+  // them reaches the DFI. The offsets place the flush over the merged bursts
+  // going into the WB, and the hold over the R beats and the RX slots that
+  // they free.
+  task automatic stream_rail_case(int control, int rail, int offset);
+    string control_name;
+    string stream_name;
+    bit fired;
+    int reads;
+    int waited;
+    control_name = (control == 0) ? "flush" : "hold";
+    stream_name = (control == 0) ? "partial write stream" : "read stream";
+    case_begin($sformatf("point 12 rail %0d %s, %0d cycles into a %s", rail, control_name, offset, stream_name));
+    reads = u_phy.read_bursts;
+    for (int k = 0; k < 6; k++) begin
+      logic [32:0] addr;
+      logic [31:0] strobe;
+      axi_txn txn;
+      addr = burst_address(98, k % 4, k, 2 * k + rail);
+      if (control == 1) begin
+        txn = make_read(8'(k), addr, 1, 5, 1);
+      end else if (k % 2 == 0) begin
+        txn = make_write(8'(k), addr + 33'(4 * k), 0, 2, 1, 0);
+      end else begin
+        txn = make_write(8'(k), addr, 1, 5, 1, 0);
+        strobe = txn.strb[0];
+        strobe[4 * k] = 1'b0;
+        txn.strb[0] = strobe;
+      end
+      u_axi.push(txn);
+    end
+    waited = 0;
+    while (u_phy.read_bursts == reads && waited < 1000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (u_phy.read_bursts == reads) begin
+      bench_fail($sformatf("%s: no RD within 1000 cycles of the stream", case_name));
+    end
+    repeat (offset) @(posedge clk_core);
+    arm_upset(12, rail, control, 0);
+    wait_upset(12, 600, fired);
+    start_traffic();
+    repeat (150) @(posedge clk_core);
+    drain_case();
+    case_end(fired, 1, 1, 1, 1, 32'h1, "one mismatch and one recovery");
+  endtask
+
   task automatic test_upsets();
     int capture_bits[2][3] = '{'{30, 54, 255}, '{5, 54, 55}};
     int data_bits[2][3] = '{'{0, 131, 255}, '{64, 200, 255}};
@@ -2498,6 +2608,8 @@ module ddrc_tb;
     int traffic_bits[3][2] = '{'{0, 5}, '{7, 40}, '{0, 6}};
     int replay_bits[3] = '{2, 58, 5};
     string copies = "AB";
+    int stream_first[2] = '{20, 20};   // flush, hold
+    int stream_last[2] = '{26, 25};
     bit fired;
     bit all_fired;
     error_limit = 300;
@@ -2667,6 +2779,18 @@ module ddrc_tb;
         repeat (150) @(posedge clk_core);
         drain_case();
         case_end(fired, 0, 1000, 0, 1, 32'h0, "at most one recovery");
+      end
+    end
+    check_dram();
+
+    // flush and hold over merges and R bursts
+    traffic_stop = 1'b1;
+    u_axi.rready_pct = 100;
+    for (int control = 0; control < 2; control++) begin
+      for (int rail = 0; rail < 2; rail++) begin
+        for (int offset = stream_first[control]; offset <= stream_last[control]; offset++) begin
+          stream_rail_case(control, rail, offset);
+        end
       end
     end
     check_dram();
