@@ -539,7 +539,9 @@ module ddrc_frontend_rbuild
               || (merge_done && merge_done_slot == RX_SLOT_W'(s))) begin
             done[s] <= 1'b1;
           end
-          if (cas_read && cas_slot == RX_SLOT_W'(s)) begin
+          // A landing marks its slot busy again. A copy flushed alone has
+          // cleared the slots of RDs that were still in flight.
+          if ((cas_read && cas_slot == RX_SLOT_W'(s)) || (rx_landed && rx_landed_slot == RX_SLOT_W'(s))) begin
             rx_busy[s] <= 1'b1;
           end else if (flush && !landed[s]) begin
             // RD cancelled by the mismatch, or cut off by a lane reset

@@ -808,13 +808,17 @@ module ddrc_frontend_wstage
     end
 
     // half written
+    // The report also marks its half offered, because a copy flushed alone
+    // can have dropped the offer of a half already on its way to the WB.
     if (written_hit) begin
       if (wb_written_half) begin
+        offered1_next[written_rec] = 1'b1;
         written1_next[written_rec] = 1'b1;
         if (!rec_rmw[written_rec] && rec_has1[written_rec]) begin
           busy_next[rec_ptr1[written_rec]] = 1'b0;
         end
       end else begin
+        offered0_next[written_rec] = 1'b1;
         written0_next[written_rec] = 1'b1;
         if (!rec_rmw[written_rec] && rec_has0[written_rec]) begin
           busy_next[rec_ptr0[written_rec]] = 1'b0;
@@ -845,21 +849,15 @@ module ddrc_frontend_wstage
       end
     end
 
-    // A flush drops what the encoder offered and was not written. A merge
-    // waits for its read again.
+    // A flush drops what the encoder offered and was not written, and a
+    // merge waits for its read again. Written halves stay written, because
+    // a flush on one rail alone must not lose a report that the other copy
+    // takes. A merge encodes both halves again and completes on the first
+    // report that finds the other half written.
     if (flush) begin
-      for (int r = 0; r < SLOTS; r++) begin
-        if (merge_next[r]) begin
-          merge_next[r]    = 1'b0;
-          offered0_next[r] = 1'b0;
-          offered1_next[r] = 1'b0;
-          written0_next[r] = 1'b0;
-          written1_next[r] = 1'b0;
-        end else begin
-          offered0_next[r] = offered0_next[r] & written0_next[r];
-          offered1_next[r] = offered1_next[r] & written1_next[r];
-        end
-      end
+      merge_next    = '0;
+      offered0_next = offered0_next & written0_next;
+      offered1_next = offered1_next & written1_next;
     end
 
     if (stopped) begin
