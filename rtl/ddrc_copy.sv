@@ -92,6 +92,14 @@ module ddrc_copy
   // The flow swaps the scan flops in and stitches the chains to these ports.
   assign scan_out = '0;
 
+  // FLUSH
+  // The flush of a recovery always comes with hold high. A flush without
+  // hold is a one-rail upset outside a recovery, which the rail compare
+  // reports, so the copy ignores it and stays in step with the other copy.
+  logic flush_held;
+
+  assign flush_held = flush & hold;
+
   // CONFIGURATION
   cfg_t cfg;
 
@@ -143,7 +151,7 @@ module ddrc_copy
     .init_done       (init_done),
     .hold            (hold),
     .phy_hold        (phy_hold),
-    .flush           (flush),
+    .flush           (flush_held),
     .rx_next_slot    (rx_next_slot),
     .enq_valid       (enq_valid),
     .enq_req         (enq_req),
@@ -206,7 +214,7 @@ module ddrc_copy
     .clk             (clk),
     .rst             (rst),
     .hold            (hold),
-    .flush           (flush),
+    .flush           (flush_held),
     .stopped         (stopped),
     .aw_valid        (aw_valid),
     .aw              (aw),

@@ -357,8 +357,10 @@ module ddrc_frontend_rbuild
   // DELIVERY STATE
   // A persistent fault finishes the cut burst from its taken position
   logic [RX_SLOT_W-1:0] rollback_slot;
+  logic                 free_go;
 
-  assign rollback_slot = stop_start ? taken_slot_next : free_slot;
+  // A flush restarts delivery behind a slot freed in its own cycle
+  assign rollback_slot = stop_start ? taken_slot_next : (free_slot + RX_SLOT_W'(free_go));
 
   always_ff @(posedge clk) begin
     if (rst || rollback) begin
@@ -513,9 +515,9 @@ module ddrc_frontend_rbuild
     end
   end
 
-  logic free_go;
-
-  assign free_go = !freeze & done[free_slot] & (free_slot != deliver_slot);
+  // A free follows only events that both copies see, so it ignores hold.
+  // A copy held alone on its rail would otherwise free a slot a cycle late.
+  assign free_go = done[free_slot] & (free_slot != deliver_slot);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -658,12 +660,26 @@ module ddrc_frontend_rbuild
                    & (stopped ? (stopped_prev & !stop_mid & (in_flight == 4'd0))
                               : (head_err & at_start));
 
+  // A flush resumes the error beats only once one of them has been taken.
+  // Their start follows hold, so it may have come in one copy alone, and it
+  // is made again after the flush.
+  logic syn_taken;
+
+  always_ff @(posedge clk) begin
+    if (rst || stop_start || head_advance) begin
+      syn_taken <= 1'b0;
+    end else if (take && !s4.from_slot && !s4.merge) begin
+      syn_taken <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst || stop_start) begin
       syn_busy    <= 1'b0;
       syn_started <= 1'b0;
     end else if (flush) begin
-      syn_busy <= syn_started & (head_left_next != 9'd0);
+      syn_busy    <= syn_taken & (head_left_next != 9'd0);
+      syn_started <= syn_taken;
     end else begin
       if (syn_start) begin
         syn_busy    <= 1'b1;

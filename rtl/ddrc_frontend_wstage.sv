@@ -1005,9 +1005,14 @@ module ddrc_frontend_wstage
   assign recs_ok  = (recs_free >= recs_need)
                   | ((recs_free + (SLOT_W + 1)'(1) >= recs_need) & recs_freed);
 
-  // A scrub leaves a record for a W beat granted in the same cycle
-  assign scrub_ok = (recs_free >= recs_need + (SLOT_W + 1)'(1))
-                  | ((recs_free + (SLOT_W + 1)'(1) >= recs_need + (SLOT_W + 1)'(1)) & recs_freed);
+  // A scrub leaves a record for a W beat granted in the same cycle. Its
+  // check counts two beats granted whatever w_ready was, and scrub_ready
+  // ignores hold, so that a copy held alone on its rail cannot miss a scrub
+  // that the other copy captures.
+  logic [SLOT_W:0] scrub_need;
+
+  assign scrub_need = (SLOT_W + 1)'(4) + (SLOT_W + 1)'(beat & !walk_open);
+  assign scrub_ok   = (recs_free >= scrub_need) | ((recs_free + (SLOT_W + 1)'(1) >= scrub_need) & recs_freed);
 
   // The beats of an AW count from the cycle after it arrives. The
   // thresholds use counts saturated at seven.
@@ -1022,7 +1027,7 @@ module ddrc_frontend_wstage
   assign owed_low_next = {1'b0, owed_low} + {1'b0, aw_beats_low} - 4'(beat);
 
   assign w_ready_next     = !freeze & owed_ok & (stopped | (slots_ok & recs_ok));
-  assign scrub_ready_next = !freeze & !stopped & !capture & !(scrub_hold & !push_scrub) & scrub_ok;
+  assign scrub_ready_next = !stopped & !capture & !(scrub_hold & !push_scrub) & scrub_ok;
 
   always_ff @(posedge clk) begin
     if (rst) begin
