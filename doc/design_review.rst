@@ -210,10 +210,10 @@ One wrong rail for one cycle, injected at point 12 in mid-traffic, gives the out
      - Rail A (copy A acts alone)
      - Rail B (copy B acts alone)
    * - ``flush``
-     - One mismatch, one recovery, no visible error.
+     - One mismatch, one recovery, no visible error, also while the merged halves of six partial writes are being written (7 offsets).
      - As rail A.
    * - ``hold``
-     - One mismatch, one recovery, no visible error. With seed 2 the block stops instead (two mismatches, no recovery), on both rails and also before the changes of this table. Open.
+     - One mismatch, one recovery, no visible error, also while six full reads are being delivered and their RX slots freed (6 offsets), and with seeds 2 and 3.
      - As rail A.
    * - ``stopped``
      - Persistent fault after two mismatches. Every open request is answered SLVERR.
@@ -228,7 +228,7 @@ One wrong rail for one cycle, injected at point 12 in mid-traffic, gives the out
      - Persistent fault after two mismatches, in the replay of a request compare injection.
      - As rail A.
 
-Every case is detected, and none breaks a DRAM timing rule. The persistent-fault outcomes are the ones that the interface specification gives for controls 2 to 5. The rails of the events from ``ddrc_deskew``, ``ddrc_wbuf``, ``ddrc_dfi_out`` and ``ddrc_axi_port`` have no injection point yet, so their compare is not exercised by any run.
+Every case is detected, and none breaks a DRAM timing rule. A wrong ``flush`` or ``hold`` rail can still change a few states in one copy alone, in narrow windows that these cases do not reach. They are listed in the microarchitecture note (Two-rail controls) and can end in a persistent fault. The persistent-fault outcomes are the ones that the interface specification gives for controls 2 to 5. The rails of the events from ``ddrc_deskew``, ``ddrc_wbuf``, ``ddrc_dfi_out`` and ``ddrc_axi_port`` have no injection point yet, so their compare is not exercised by any run.
 
 Weaknesses found during implementation
 --------------------------------------

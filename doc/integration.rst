@@ -364,7 +364,7 @@ Each row stands in ``signoff/pending`` with its figure, or in the status of the 
      - 59,431 um2 against 54,000 um2, 2.78:1 against about 2.5:1
      - CI flow on the frozen RTL, 2ea1ca5
    * - Single points of failure (design review P1)
-     - An upset on the stopped, request accept, response taken or replay rail stops the block as a persistent fault, and the hold rail does so with seed 2. The fault unit's sequencer state, the retry log's arrival-order list and allocation stage and the W strobes are single. On the routed netlist of top12 the ``upsets`` run fails from seed 2 in this way.
+     - An upset on the stopped, request accept, response taken or replay rail stops the block as a persistent fault. An upset on the flush or hold rail costs one recovery in the RTL bench, and the few states that it can still change in one copy alone are listed in the microarchitecture note (Two-rail controls). The fault unit's sequencer state, the retry log's arrival-order list and allocation stage and the W strobes are single. On the routed netlist of top12, which is made from the frozen RTL, the ``upsets`` run fails from seed 2 on the hold rail.
      - ``upsets`` bench run, top12
 
 Until these are closed the views carry the misses of the database they were written from, and the SoC should treat every timing figure in them as provisional.

@@ -160,7 +160,7 @@ Latency from the last lane word at its pin to the first R beat, in core cycles: 
 Write path
 ----------
 
-The write data compare covers ``wb`` (slot, half and 320 bits). When the copies agree the fault unit raises ``wb_load`` and passes copy A's value with copy B's slot as ``wb_slot_b``. ``ddrc_wbuf`` registers both slots and writes the five memories at ``{slot, half}`` only when they are equal. It then reports ``wb_written`` with slot and half one cycle later. The staging entry is freed when both halves have been reported. A write data mismatch flushes the encoders, and the unreported halves are encoded again after recovery.
+The write data compare covers ``wb`` (slot, half and 320 bits). When the copies agree the fault unit raises ``wb_load`` and passes copy A's value with copy B's slot as ``wb_slot_b``. ``ddrc_wbuf`` registers both slots and writes the five memories at ``{slot, half}`` only when they are equal. It then reports ``wb_written`` with slot and half one cycle later. The staging entry is freed when both halves have been reported. A write data mismatch flushes the encoders, and the unreported halves are encoded again after recovery. A merge starts again from its read and encodes both halves again, but a half already reported stays reported, so the record completes on the first report that finds its other half written.
 
 When a WR leaves, ``ddrc_dfi_out`` puts it into a delay line (three voted copies) that reads the WB slot, corrects each of the eight code words with the burst address and beat (``ecc_fold``) and loads the voted write data registers so that ``dfi_wrdata_en`` rises ``t_phy_wrlat`` cycles and data follows ``t_phy_wrdata`` cycles after the WR cycle on the pins. After the second half has been sent it reports ``wb_sent`` with slot and tag; the copies free the WB slot and count the burst towards its B response.
 
@@ -180,7 +180,7 @@ Recovery
 
 The fault unit runs the sequence when any compare point disagrees, ``ddrc_wbuf`` finds the two copies' write slots different, or a lane fault is raised. The rules below are the ones that the protocol models (``protocol_models.rst``, findings M1 to M8 and P1 to P5) showed to be needed.
 
-1. ``hold`` rises in the cycle after the mismatch. The cancelled command word loaded deselect already. ``req_accept`` stays low from the mismatch until the replay pass has ended (M6). The R builder, the merge and the encoders pause with the command unit.
+1. ``hold`` rises in the cycle after the mismatch. The cancelled command word loaded deselect already. ``req_accept`` stays low from the mismatch until the replay pass has ended (M6). The R builder, the merge and the encoders pause with the command unit. RX slot frees and ``scrub_ready`` go on, because they follow only events that both copies see.
 2. Drain: wait until the command word and DFI registers and the write data delay line are empty, every WR that left has sent its data, and then ``t_wr`` and ``t_rtp`` have passed since the last of them (P4). For a compare mismatch, also wait until every RD that left has landed. For a lane fault, wait a fixed time for the PHY instead (M3).
 3. For a lane fault: ``lane_reset_req`` until ``lane_reset_done``. ``ddrc_deskew`` sets every lane's write pointer to the landed boundary (twice the landed count) through the handshake, so every RX slot that had landed survives and the words of bursts that had not completed are dropped. Only RDs whose burst had not landed go back to queued, and none of them has sent a beat (M4).
 4. One ``flush`` pulse: both command units reset and issue PREab and REFab. The copies drop every pipeline stage that had not passed a compare, and the R builder and encoders roll back to the last taken beat and the last written half.
@@ -274,6 +274,20 @@ The events that the copies take from the other units leave their units as two ra
 The rails start at the unit's last register. The state behind them (the landed count, the PHY update state, the delay line and the R and B queues) is single or voted as before, and an upset there reaches both rails alike. The design review lists what that leaves open (finding P1).
 
 Injection point 12 inverts one rail for one cycle. ``flush``, ``hold`` and ``stopped`` are inverted at the register input, so the rail is wrong in the cycle after the injection fires. The other controls are inverted at the rail's last gate. Recovery brings the copies back together only where the copy that acted alone can be rolled back by the flush. The results of each control are in the design review, finding P1.
+
+A copy acts on ``flush`` only while its ``hold`` is high, as it is in every flush of a recovery. A ``flush`` rail inverted outside a recovery therefore changes nothing in the copies and is seen only by the rail compare. A ``hold`` rail inverted for one cycle freezes one copy in that cycle, and both copies are held from the next cycle until the recovery's flush. The state that survives the flush is kept in step as follows:
+
+- RX slot frees ignore ``hold``. A free can then come in the flush cycle, and the flush restarts delivery behind it.
+- ``scrub_ready`` ignores ``hold``, and its record check counts two granted W beats whatever ``w_ready`` was.
+- The error beats of a read that needs no DRAM access start only without ``hold``. The flush starts them again unless one of their beats has been taken.
+- A ``flush`` rail inverted during the drain rolls one copy back early. W staging keeps every written half through a flush and marks a half offered when its report arrives, and a landing marks its RX slot busy again, so the reports and landings of the drain have the same effect in both copies.
+
+Some states can still be changed by one copy alone, and each of them can end in a persistent fault after the recovery:
+
+- A merge skip (an uncorrectable merge, or a scrub with nothing to correct) emitted in the cycle of a one-rail ``hold`` frees its record, retires its request and frees its RX slot in one copy only.
+- A command issued in that cycle by the copy that was not held is cancelled by the compare but still counts in that copy's command unit. A REFsb marks its bank index done in the same-bank round and starts a tRFCsb timer, and a REFab lowers the owed count and starts the tRFC1 timer. The flush clears none of these, and it evens out the owed count only in same-bank mode with at most four owed. A CAS changes the last CAS bank index, which matters only if a refresh target is chosen before the next CAS.
+- A ``hold`` rail inverted low in the flush cycle itself keeps that copy from flushing.
+- A ``flush`` rail inverted in the first cycles of a drain, while RX slots still become done, can leave the copy that was flushed early behind on frees.
 
 Retry log
 ---------
