@@ -187,7 +187,7 @@ The fault unit runs the sequence when any compare point disagrees, ``ddrc_wbuf``
 5. Landed read-modify-writes first, with ``hold`` still high: each is replayed as a write without data ready, so the command unit waits for the merge instead of reading again, and the front end merges it again from the RX once ``hold`` falls. Then, for a lane fault, the reads whose burst had not landed, found by walking the RX slots from the landed boundary. This phase ends only when every one of them has left as a RD again.
 6. Replay: one pass over the log in arrival order (M2). Every entry that has not issued is sent on the replay port, and so is a read-modify-write until its WR has left: without its RD once the RD has landed, and with ``replay_data_ready`` once its merge is in the WB (M1). The replay port sees the events of its own cycle (P5). Commands, R and B resume once PREab and REFab have been issued, while the replay continues (M5); ``hold`` falls then.
 
-The copies' RX slot tables are written from ``cas_issued``, so a cancelled RD never holds a slot (P1). Frees and no-write decisions travel in a way that a cancelled word cannot lose (P2, P3): ``ddrc_deskew`` takes the freed RX slots from copy A's word whether or not it was cancelled, and a retire is repeated until the log has seen it.
+The copies' RX slot tables are written from ``cas_issued``, so a cancelled RD never holds a slot (P1). Frees travel in a way that a cancelled word cannot lose (P2): ``ddrc_deskew`` takes the freed RX slots from copy A's word whether or not it was cancelled. No-write decisions do not yet (P3). A retire is a pulse in the command word, and one in a cancelled word is lost for the log (see Two-rail controls).
 
 The drain uses ``rx_pending`` from ``ddrc_deskew`` and ``wr_pending`` from ``ddrc_dfi_out``, and the lane pointer target reaches each lane through its own synchronizer (``u_target_sync``). The log is read one entry every two cycles, and a credit per queue entry keeps the replay from overfilling the command queues.
 
@@ -288,6 +288,8 @@ Some states can still be changed by one copy alone, and each of them can end in 
 - A command issued in that cycle by the copy that was not held is cancelled by the compare but still counts in that copy's command unit. A REFsb marks its bank index done in the same-bank round and starts a tRFCsb timer, and a REFab lowers the owed count and starts the tRFC1 timer. The flush clears none of these, and it evens out the owed count only in same-bank mode with at most four owed. A CAS changes the last CAS bank index, which matters only if a refresh target is chosen before the next CAS.
 - A ``hold`` rail inverted low in the flush cycle itself keeps that copy from flushing.
 - A ``flush`` rail inverted in the first cycles of a drain, while RX slots still become done, can leave the copy that was flushed early behind on frees.
+
+A merge skip emitted in the cycle before a one-rail ``hold`` is worse. Both copies free its record and WB slot, but its retire falls in the command word that the compare cancels. The log replays the request, which then waits for data on its WB slot, and the next write that takes that slot releases it as well. Its WR sends the other burst's data, with check bits that do not match its own address, to its own burst. Any other mismatch in that cycle does the same, because this is the open retire case of finding P3.
 
 Retry log
 ---------
