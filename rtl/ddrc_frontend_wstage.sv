@@ -808,13 +808,17 @@ module ddrc_frontend_wstage
     end
 
     // half written
+    // The report also marks its half offered, because a copy flushed alone
+    // can have dropped the offer of a half already on its way to the WB.
     if (written_hit) begin
       if (wb_written_half) begin
+        offered1_next[written_rec] = 1'b1;
         written1_next[written_rec] = 1'b1;
         if (!rec_rmw[written_rec] && rec_has1[written_rec]) begin
           busy_next[rec_ptr1[written_rec]] = 1'b0;
         end
       end else begin
+        offered0_next[written_rec] = 1'b1;
         written0_next[written_rec] = 1'b1;
         if (!rec_rmw[written_rec] && rec_has0[written_rec]) begin
           busy_next[rec_ptr0[written_rec]] = 1'b0;
@@ -845,21 +849,15 @@ module ddrc_frontend_wstage
       end
     end
 
-    // A flush drops what the encoder offered and was not written. A merge
-    // waits for its read again.
+    // A flush drops what the encoder offered and was not written, and a
+    // merge waits for its read again. Written halves stay written, because
+    // a flush on one rail alone must not lose a report that the other copy
+    // takes. A merge encodes both halves again and completes on the first
+    // report that finds the other half written.
     if (flush) begin
-      for (int r = 0; r < SLOTS; r++) begin
-        if (merge_next[r]) begin
-          merge_next[r]    = 1'b0;
-          offered0_next[r] = 1'b0;
-          offered1_next[r] = 1'b0;
-          written0_next[r] = 1'b0;
-          written1_next[r] = 1'b0;
-        end else begin
-          offered0_next[r] = offered0_next[r] & written0_next[r];
-          offered1_next[r] = offered1_next[r] & written1_next[r];
-        end
-      end
+      merge_next    = '0;
+      offered0_next = offered0_next & written0_next;
+      offered1_next = offered1_next & written1_next;
     end
 
     if (stopped) begin
@@ -1007,9 +1005,14 @@ module ddrc_frontend_wstage
   assign recs_ok  = (recs_free >= recs_need)
                   | ((recs_free + (SLOT_W + 1)'(1) >= recs_need) & recs_freed);
 
-  // A scrub leaves a record for a W beat granted in the same cycle
-  assign scrub_ok = (recs_free >= recs_need + (SLOT_W + 1)'(1))
-                  | ((recs_free + (SLOT_W + 1)'(1) >= recs_need + (SLOT_W + 1)'(1)) & recs_freed);
+  // A scrub leaves a record for a W beat granted in the same cycle. Its
+  // check counts two beats granted whatever w_ready was, and scrub_ready
+  // ignores hold, so that a copy held alone on its rail cannot miss a scrub
+  // that the other copy captures.
+  logic [SLOT_W:0] scrub_need;
+
+  assign scrub_need = (SLOT_W + 1)'(4) + (SLOT_W + 1)'(beat & !walk_open);
+  assign scrub_ok   = (recs_free >= scrub_need) | ((recs_free + (SLOT_W + 1)'(1) >= scrub_need) & recs_freed);
 
   // The beats of an AW count from the cycle after it arrives. The
   // thresholds use counts saturated at seven.
@@ -1024,7 +1027,7 @@ module ddrc_frontend_wstage
   assign owed_low_next = {1'b0, owed_low} + {1'b0, aw_beats_low} - 4'(beat);
 
   assign w_ready_next     = !freeze & owed_ok & (stopped | (slots_ok & recs_ok));
-  assign scrub_ready_next = !freeze & !stopped & !capture & !(scrub_hold & !push_scrub) & scrub_ok;
+  assign scrub_ready_next = !stopped & !capture & !(scrub_hold & !push_scrub) & scrub_ok;
 
   always_ff @(posedge clk) begin
     if (rst) begin
