@@ -322,7 +322,7 @@ Writes: for a WR on phase 0 of the cycle in which it appears on the pins, ``dfi_
 
 Reads: for a RD on the pins, ``dfi_rddata_en_p0`` to ``p3`` are high for the two cycles starting ``t_rddata_en`` cycles later. The PHY returns the burst on each lane as two words, on two consecutive rising edges of that lane's clock with ``dfi_rddata_valid_<lane>`` high, in RD order, with the same beat layout as write data. Lane words may arrive up to two core cycles apart between lanes. A lane never returns more words than the RDs issued.
 
-Other DFI signals: ``dfi_reset_n`` is low during a core reset and high after it. ``dfi_init_start`` is high from the end of a core reset until ``dfi_init_complete`` is seen high. ``dfi_ctrlupd_req`` and ``dfi_dram_clk_disable`` stay low. When the PHY raises ``dfi_phyupd_req``, the controller stops issuing commands, waits until every data transfer has ended, raises ``dfi_phyupd_ack`` and holds it until ``dfi_phyupd_req`` falls; commands resume in the cycle after.
+Other DFI signals: ``dfi_reset_n`` is low during a core reset and high after it. ``dfi_init_start`` is high from the end of a core reset until ``dfi_init_complete`` is seen high. ``dfi_ctrlupd_req`` and ``dfi_dram_clk_disable`` stay low. When the PHY raises ``dfi_phyupd_req``, the controller stops issuing commands, waits until every data transfer has ended, raises ``dfi_phyupd_ack`` and holds it until ``dfi_phyupd_req`` falls; commands resume in the cycle after. The read data of a RD has ended when its last word is back on every lane. A lane that still owes words 64 cycles after the last cycle of ``dfi_rddata_en`` and of write data is not waited for any longer.
 
 Data protection
 ---------------

@@ -165,6 +165,8 @@ When a WR leaves, ``ddrc_dfi_out`` puts it into a delay line (three voted copies
 
 The DFI command registers are three voted copies. A command word loads them only when ``cmd_load`` is high, otherwise they load deselect. The command compare takes ``ca`` and ``cs_n`` whole, and every slot, tag and address field only with its valid bit (``cas_valid``, ``rx_read``, ``rx_free``, ``retire``), as every unit that reads them does. A copy that loaded a stage a cycle late would otherwise keep a stale field until its next load and fail the first compare after the flush. RD commands likewise start ``dfi_rddata_en`` for two cycles ``t_rddata_en`` cycles after the RD cycle on the pins.
 
+A PHY update raises ``phy_hold`` in the cycle after ``dfi_phyupd_req``. The ack waits until the delay lines and the read enable register are empty and ``rx_pending`` from ``ddrc_deskew``, registered, is low, so every RD that left has landed on all five lanes, whether it came from a read, a merge, a scrub, a replay or the lost reads phase. A lane fault stops the landing until recovery resets the lane pointers, and in the lost reads phase recovery first waits for RDs that ``phy_hold`` keeps back. The wait therefore also ends 64 cycles (``RETURN_WAIT``) after the lines have emptied, the time that the drain of a lane fault allows the PHY. This bound also covers a lane that never returns a word and a lane fault after a persistent stop.
+
 Responses
 ---------
 
