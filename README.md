@@ -2,7 +2,7 @@
 
 Coesite-DDRC is a lockstep DDR5 ECC subchannel controller for an automotive SoC: a 256-bit AXI4 slave with 8-bit IDs and out-of-order reads, a DFI 5.0 interface at 1:4 to the PHY, five byte lanes (four data, one ECC) on their own read clocks, and a duplicated command unit and datapath whose outputs are compared before anything reaches the DRAM. A mismatch blocks the write, precharges the banks, resynchronizes the copies and replays from an ECC-protected retry log. The block is `ddrc` in ASAP7 at 850 MHz with ten SRAM macros, built in two levels: the lockstep copy `ddrc_copy` is hardened once and placed twice (`u_copy_a` at R0, `u_copy_b` mirrored about the compare channel between them).
 
-The design is **not signed off**. This commit holds the specification, the RTL (frozen again after the two-level changes, see below), the testbench, the protocol models, the flows of both levels and their checks. On the frozen RTL the copy level is routed to no router violation after a repair at its global route, and its sign-off passes every check except slack and electrical (copy-14, recorded in `runs/signoff.csv`, `runs/copy-13.rst`): the response pins stand about 125 um along the copy's edge from the read data pins whose registers feed them, and the flow's slew repair had no margin over sign-off's extraction. The top has been detailed-routed once (top12, `runs/top-route-2.rst`): its first sign-off run showed 12 shorts at the copies' edges, unrepaired long wires (setup -803 ps, 749 slew pins) and an IR spot in the channel. The flow now repairs at the top's global route and has a grid fix for each IR cause, and the crossing and fault entries of the top's sign-off configuration were mended; top13d is the first top run with them. It reached setup of -378.4 ps on the response loop at its global route and 128 overflow, and its detailed route had 75 markers after 15 passes when the session stopped, all but one of them M6 shorts at the copies' west edges (`runs/top-route-3.rst`). Since then the top's global route keeps more vertical room (top14's first route: 13 overflow) and its detailed route lets nets turn on M6 just inside the copies' west edges, where the copy now keeps its own M6 out (`runs/top-route-4.rst`); no top has been routed to its end with these yet: top15, on the RTL before the last freeze, ran the global route stage with them (10 overflowed gcells after its repairs) and one detailed-route pass (`runs/top-route-5.rst`). A trial that moved the copy's response pins beside its read data pins (copy-16, `runs/copy-16.rst`) met all the copy's response outputs at its global route and cut the top's response loop from -189.4 to -48.2 ps at its tree, but the top's global route then overflowed 30,482 times against 14 on the earlier order, so the order was reverted. The layout runs above and the top's global route stage below are of the RTL of 0f5cb72 or earlier, which takes `axi_rready` off the R queue's data selects and ring gates with the same function (`runs/rqueue-1.rst`); on it the top's global route stage (top16) leaves the response loop (-166.7 ps at SS) as the worst setup path and a hold miss of -220.2 ps at a far clock leaf, which splitting clock gates by span removes (top17: -5.1 ps at the start of the hold repair, and setup left on the response loop alone, `runs/top-route-5.rst`). The RTL is now frozen at a600e90, which mends six faults seen at the ports (below); it has not been laid out yet, so no layout figure in this README is of the frozen RTL. Its copy level was started at this commit and is not part of it. Every item that needs a finished layout stands open in `signoff/pending`. The figures of the earlier flat implementation (run-1, `runs/route-3.rst`) are kept in `runs/` as history; they do not describe what this commit builds.
+The design is **not signed off**. This commit holds the specification, the RTL (frozen again after the two-level changes, see below), the testbench, the protocol models, the flows of both levels and their checks. On the frozen RTL the copy level is routed to no router violation after a repair at its global route, and its sign-off passes every check except slack and electrical (copy-14, recorded in `runs/signoff.csv`, `runs/copy-13.rst`): the response pins stand about 125 um along the copy's edge from the read data pins whose registers feed them, and the flow's slew repair had no margin over sign-off's extraction. The top has been detailed-routed once (top12, `runs/top-route-2.rst`): its first sign-off run showed 12 shorts at the copies' edges, unrepaired long wires (setup -803 ps, 749 slew pins) and an IR spot in the channel. The flow now repairs at the top's global route and has a grid fix for each IR cause, and the crossing and fault entries of the top's sign-off configuration were mended; top13d is the first top run with them. It reached setup of -378.4 ps on the response loop at its global route and 128 overflow, and its detailed route had 75 markers after 15 passes when the session stopped, all but one of them M6 shorts at the copies' west edges (`runs/top-route-3.rst`). Since then the top's global route keeps more vertical room (top14's first route: 13 overflow) and its detailed route lets nets turn on M6 just inside the copies' west edges, where the copy now keeps its own M6 out (`runs/top-route-4.rst`); no top has been routed to its end with these yet: top15, on the RTL before the last freeze, ran the global route stage with them (10 overflowed gcells after its repairs) and one detailed-route pass (`runs/top-route-5.rst`). A trial that moved the copy's response pins beside its read data pins (copy-16, `runs/copy-16.rst`) met all the copy's response outputs at its global route and cut the top's response loop from -189.4 to -48.2 ps at its tree, but the top's global route then overflowed 30,482 times against 14 on the earlier order, so the order was reverted. The layout runs above and the top's global route stage below are of the RTL of 0f5cb72 or earlier, which takes `axi_rready` off the R queue's data selects and ring gates with the same function (`runs/rqueue-1.rst`); on it the top's global route stage (top16) leaves the response loop (-166.7 ps at SS) as the worst setup path and a hold miss of -220.2 ps at a far clock leaf, which splitting clock gates by span removes (top17: -5.1 ps at the start of the hold repair, and setup left on the response loop alone, `runs/top-route-5.rst`). The RTL is now frozen at a600e90, which mends six faults seen at the ports (below); it has not been laid out yet, so no layout figure in this README is of the frozen RTL. Its copy level (copy-18, `runs/copy-18.rst`) routed to no violation after 28 passes with setup -72.3 ps at its global route stage; its final stage, views and sign-off and the top on it are not run yet. Every item that needs a finished layout stands open in `signoff/pending`. The figures of the earlier flat implementation (run-1, `runs/route-3.rst`) are kept in `runs/` as history; they do not describe what this commit builds.
 
 ![The routed top (runs/top-route-2.rst, top12): copies A (south) and B (north) and the ten macros grey, fault unit green, write buffer orange, AXI port yellow, registers purple, DFI outputs and deskew cyan, lanes pink, the global route's overflowed gcells red at copy B's west edge](runs/top-route-2.png)
 
