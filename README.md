@@ -23,7 +23,7 @@ The machine's `signoff` command (1.6d) is the sign-off. The build also needs Ope
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: installs packages, then `make ci` (37.6 minutes from a clean clone of 54f66e7 with an empty HOME, beside a detailed route; 21.8 minutes for c149882) |
+| `bash .ci/run` | the test command: installs packages, then `make ci` (21.7 minutes from a clean clone of 1bdde5f with an empty HOME, beside a detailed route; 37.6 minutes for 54f66e7) |
 | `make ci` | `signoff run --only lock,design,bench,coverage,mutants` (16 minutes) beside the flows: the copy through global placement (19 minutes) and its placed abstract, then the copy's `signoff run --early` and floorplan check on that placement beside the top on the abstract through placement (16 minutes) with its early check and floorplan check |
 | `make copy-synth` ... `make copy-final`, `make copy-views` | the copy level (`flow/copy/config.mk`) into `build/copy`, and its LEF, Liberty at SS, TT and FF, netlists, SPEF and GDS into `build/copy/views` |
 | `make copy-signoff` | `signoff run signoff/ddrc_copy.toml` on the routed copy |
