@@ -15,15 +15,15 @@ ddrc,timed_endpoints,147914
 ddrc,wire_length_um,1.44433e+06
 ddrc_copy,bench_burst_cycles_x100,200
 ddrc_copy,bench_read_latency_cycles,11
-ddrc_copy,cell_area_um2,11385.1
-ddrc_copy,core_area_um2,15915.4
-ddrc_copy,die_area_um2,16278.6
+ddrc_copy,cell_area_um2,11391.5
+ddrc_copy,core_area_um2,16110.1
+ddrc_copy,die_area_um2,16477
 ddrc_copy,excepted_endpoints,0
 ddrc_copy,exceptions,2
-ddrc_copy,hold_slack_ns,0.006001
+ddrc_copy,hold_slack_ns,0.009739
 ddrc_copy,period_ns,1.176
-ddrc_copy,power_mw,20.8157
-ddrc_copy,setup_slack_ns,-0.127581
-ddrc_copy,synth_cells,62636
-ddrc_copy,timed_endpoints,55210
-ddrc_copy,wire_length_um,644218
+ddrc_copy,power_mw,20.7861
+ddrc_copy,setup_slack_ns,-0.127553
+ddrc_copy,synth_cells,64052
+ddrc_copy,timed_endpoints,55400
+ddrc_copy,wire_length_um,640487
