@@ -68,12 +68,12 @@ Figures come from the run and commit named in each row. Targets are the customer
 | Copy: outline | about 255 x 59 um, from the synthesized area | 279.126 x 58.32 um at 60% (8,616 um2 synthesized, 9,548 um2 after scan replacement, 2,885 pins, 12,777 flops) | copy-6 (`runs/copy-6.rst`), 33657f4 |
 | Copy: `clk_core` tree | insertion set by its trial | 256.8 ps mean, 276.1 ps latest from the SDC's driver at SS (208 to 252 ps after the pin), ICGx2 in SLVT | copy-5 trial B (`runs/copy-5.rst`), d5830e9 |
 | Copy: global routing overflow | 0 | 0 at 50.7% usage (M2 71%), with the tree's spacing rules taken off | copy-6, 8dc5cfa |
-| Copy: detailed routing | 0 violations | 0 after 30 passes (48,513 after the first; 84 min at ten threads, 24.7 GB); copy-13: 0 after 17 passes; copy-16 (response pins moved, reverted): 0 after 9 passes | copy-14, 3900eed; copy-13, a116792 (`runs/copy-13.rst`); copy-16, bc832a7 (`runs/copy-16.rst`) |
-| Copy: setup / hold, sign-off extraction | met | outputs -127.6 / -80.4 / -51.1 ps at SS / TT / FF (`resp[126]`, 175 outputs at SS), registers and inputs -118.9 ps at SS (command unit), met at TT and FF; hold +6.0 ps | copy-14 full sign-off, 3900eed's flow (`runs/copy-13.rst`) |
+| Copy: detailed routing | 0 violations | 0 after 28 passes on the frozen RTL (43,986 after the first; 86 min at eight threads); copy-14: 0 after 30 passes; copy-16 (response pins moved, reverted): 0 after 9 passes | copy-18, RTL a600e90 (`runs/copy-18.rst`); copy-14, 3900eed (`runs/copy-13.rst`); copy-16, bc832a7 (`runs/copy-16.rst`) |
+| Copy: setup / hold, sign-off extraction | met | outputs -127.6 / -76.6 / -47.0 ps at SS / TT / FF (`resp[33]`, 213 outputs at SS), registers and inputs -115.3 ps at SS (W staging into the write data encode, 1,011 endpoints), hold +9.7 ps | copy-18 sign-off, RTL a600e90 (`runs/copy-18.rst`) |
 | Copy: mutants | 26 of 30, 14 of 20 caught | 27 of 30, 18 of 20 | `signoff --only mutants` on the copy, testbench of 60ec5af (`runs/copy-func-1.rst`) |
-| Copy: gatesim | every start passes | every run passes on the routed netlist (20 of 20 items) | copy-14 sign-off |
-| Copy: rtl check | proved | passes on the routed netlist (5 of 5 items) | copy-14 sign-off |
-| Copy: sign-off | SIGNOFF PASS | SIGNOFF OPEN, not signed off: 23 checks pass (routing, LVS, DRC, IR, gatesim, rtl, mutants, clocks, sdc among them); open are slack (above) and electrical (209 slew pins at SS, worst 388 ps against 320 ps); figures recorded (power 20.8 mW, die 16,279 um2) | copy-14, 3900eed's flow, recorded at 5120e70 (`runs/copy-13.rst`) |
+| Copy: gatesim | every start passes | 18 of 20: `faults` fails from seed 3 on the synthesized and the final netlist, and the RTL fails the same way with the same arguments (a WR with another burst's check bits, the open retire case of protocol model finding P3) | copy-18 sign-off (`runs/copy-18.rst`) |
+| Copy: rtl check | proved | passes on the routed netlist (5 of 5 items) | copy-18 sign-off |
+| Copy: sign-off | SIGNOFF PASS | SIGNOFF FAIL, not signed off: 22 checks pass (routing, LVS, DRC, IR, equivalence, rtl, mutants, sdc among them); failed are gatesim (above) and clocks (7 clock pins over 60 ps at TT, worst 82.6 ps); open are slack (above) and electrical (1 slew pin, 366 ps at SS); figures recorded (power 20.8 mW, die 16,477 um2) | copy-18, RTL a600e90, recorded at eae7d57 (`runs/copy-18.rst`) |
 | Top: die area | <= 54,000 um2 | 59,431 um2 at 52% on the frozen RTL (core 402.5 x 144.7 um) | CI flow, 2ea1ca5; floorplan check on top-tree-1 |
 | Top: band / channel density after placement | <= 60% | 37.4% / 45.7% | top-trial-1 |
 | Top: global routing overflow | 0 | 128 after 30 rounds on the routed copy's views (34.01% usage, 71 inside the copies near their west edges); 22 on copy-13's tree abstract | top13b/top13d, caa680d..928888b (`runs/top-route-3.rst`); top12, 9246ac3 (`runs/top-route-2.rst`) |
