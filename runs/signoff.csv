@@ -1,18 +1,19 @@
 name,figure,value
 ddrc,bench_burst_cycles_x100,200
 ddrc,bench_read_latency_cycles,11
-ddrc,cell_area_um2,28314.7
-ddrc,core_area_um2,52226.8
-ddrc,die_area_um2,53323.6
+ddrc,cell_area_um2,10173.2
+ddrc,core_area_um2,58650.7
+ddrc,die_area_um2,59843.3
 ddrc,excepted_endpoints,384
 ddrc,exceptions,22
-ddrc,hold_slack_ns,-0.112715
+ddrc,hold_slack_ns,-0.030715
 ddrc,max_delays_ns,0.6
 ddrc,period_ns,1.176
-ddrc,setup_slack_ns,-0.11867
-ddrc,synth_cells,156075
-ddrc,timed_endpoints,147914
-ddrc,wire_length_um,1.44433e+06
+ddrc,power_mw,93.9905
+ddrc,setup_slack_ns,-0.351381
+ddrc,synth_cells,52567
+ddrc,timed_endpoints,61802
+ddrc,wire_length_um,839858
 ddrc_copy,bench_burst_cycles_x100,200
 ddrc_copy,bench_read_latency_cycles,11
 ddrc_copy,cell_area_um2,11391.5

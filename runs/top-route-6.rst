@@ -104,3 +104,68 @@ The red gcells form one column at x 122.5 to 126.5 um over the whole height
 of the die, in the channel between the copies and south of copy A as well as
 beside the copies' west edges, so the cause is not only the copies'
 obstructions. The detailed route's markers lie in the same column.
+
+Sign-off
+--------
+
+Sign-off ran on top18's final stage with ``--record`` (``signoff run
+signoff/ddrc.toml -j 12 --record``, beside a CI run), with copy-18's views
+for the copies. The items that failed or stayed open:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - top12 (``runs/top-route-2.rst``)
+     - top18
+   * - slack
+     - setup -803.1 ps at SS (1,974 endpoints), hold -216.7 ps
+     - setup -351.4 ps at SS from ``u_copy_a/resp[34]`` into ``u_copy_b/resp_taken`` (575 of 30,159 endpoints, -19.2 ns), -17.2 ps at TT (1 endpoint), met at FF; output setup -76.8 ps at ``scan_out[0]``; hold met in the functional mode, -30.7 ps in the shift mode from ``rst_l1_n`` into the lane's reset synchronizer
+   * - electrical
+     - 749 / 220 / 174 slew pins at SS / TT / FF
+     - 209 / 43 / 48, worst 1.77 ns on the ``test_mode`` input net (15 pins)
+   * - lvs
+     - 3 shorts
+     - 2 shorts (VSS to ``wb_a[13]``, ``wb_a[5]`` and ``u_wbuf/net16701``; VDD to ``rx_data[109]`` and ``u_wbuf/net12516``) at the router's M6 shorts
+   * - routing
+     - 12 markers
+     - the 14 M6 markers above
+   * - clocks
+     - 1,004.5 ps at TT on a shorted leaf, 125 pins
+     - 130.2 ps at ``u_dfi_out/address_q[49]_reg/CLK``, 83 of 12,765 clock pins over 60 ps at TT
+   * - ir
+     - VSS 110.2% at an isolated channel cell
+     - VSS 1.63% (11.4 mV), VDD 1.61% at ``u_lane_l1``'s register file, against 1.5%
+   * - gatesim
+     - ``upsets`` from seed 2
+     - ``faults`` and ``upsets`` from seed 3 on the synthesized and the final netlist
+   * - macros
+     - passed
+     - fails: the top was routed on the copy's abstract with the M6 obstruction starting 1.08 um inside the west edge, which differs from the copy's view
+   * - goals
+     - die area over 54,000 um2
+     - die area 59,843 um2 against 54,000 um2
+
+Both gate-level failures are the RTL's. The RTL bench with the same
+arguments (``+verilator+rand+reset+2 +verilator+seed+3``) fails the same way:
+``faults`` with a WR that carries another burst's check bits (the open
+retire case of protocol model finding P3, ``runs/copy-18.rst``), and
+``upsets`` with a one-rail hold 20 to 25 cycles into a read stream::
+
+  BENCH FAIL 54448.800 ns: point 12 rail 0 hold, 24 cycles into a read stream: MISMATCH_COUNT rose by 2 and RECOVERY_COUNT by 2, one mismatch and one recovery expected
+
+The second is a one-rail hold state that the mends of ``runs/ports-1.rst``
+left. The block recovers, but with two recoveries where the interface
+specification gives one, and the project's own bench does not reach it at
+its seed.
+
+The verdict::
+
+  SIGNOFF FAIL ddrc (not signed off): 19 passed; failed: macros; open: gatesim, routing, ir, lvs, slack, clocks, electrical, levels, goals, faults; not applicable: frozen, antenna, rebuilt, record
+
+levels is open because the copy has no sign-off PASS of its own. In faults,
+five of the eight cases pass, and flat_heavy_edge, slow_lane_clock and
+scan_gate_shut fail already without their fault: in their copies of the
+checkout the first two find no sign-off extraction of the top or the copy,
+although their needs name those files, and the scan trace fails. Their cause
+was not found in this session.
