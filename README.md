@@ -25,7 +25,7 @@ The RTL is frozen at commit a600e90. Against 0f5cb72 it mends six faults seen at
 | A partial write waited for R | four RX slots are kept from plain reads, a landed merge behind a read that waits for R is merged out of order | `backpressure`, first case |
 | Same-bank refresh on the bank index that a stream enters next | that index is skipped while requests are queued, and refresh row commands give way to a ready ACT | `workload`, streams from 0x022024000 and 0x147C74000 |
 
-On a600e90 lock, design, bench (19 of 19 items), coverage (99.78% of lines, 99.63% of branches) and mutants (29 of 30, 19 of 20, the same two survivors as before) pass. The partial-write mend is bounded: with R held, at least four partial bursts are written, and a later one can wait until `axi_rready` rises. A retire lost in a command word that a compare mismatch cancels (protocol model finding P3) can still leave a log entry that is replayed with another burst's data; it showed once in the `faults` run while the mends were merged and is open.
+On a600e90 lock, design, bench (19 of 19 items), coverage (99.78% of lines, 99.63% of branches) and mutants (29 of 30, 19 of 20, the same two survivors as before) pass. The partial-write mend is bounded: with R held, at least four partial bursts are written, and a later one can wait until `axi_rready` rises. A retire lost in a command word that a compare mismatch cancels (protocol model finding P3) can still leave a log entry that is replayed with another burst's data; it showed once in the `faults` run while the mends were merged and is open. With the random initial values of the gate-level check's seed 3 the RTL fails two runs that pass at the bench's own seed: `faults`, with that lost retire, and `upsets`, where a one-rail hold 20 to 25 cycles into a read stream costs two mismatches and two recoveries instead of one each (`runs/top-route-6.rst`).
 
 The freeze before it was 0f5cb72. Against the freeze before it (2ea1ca5) it changes only the R queue of `ddrc_axi_port`: `axi_rready` reaches only the head's gate enable and the queue's pointers, which took the R queue's setup misses at the top's tree from 370 endpoints to 11 with the same function (`runs/rqueue-1.rst`). On 0f5cb72 lock, design, bench (19 of 19 items), coverage and mutants pass, with the same two survivors at the top as before. The freeze at 2ea1ca5 holds the changes that the two levels and the open review items needed, each with the bench run that failed before it and passes after it (`upsets`, injection points 8 to 15 of `doc/interface.rst`): the copy's scan ports and no parameter override (`ddrc_copy` is one block for both instances), every copy output from a flop, the configuration with its check bits corrected inside each copy, the recovery, accept, response and event controls as two rails into the copies (P1), captured AW, AR and W entries reloaded from the other copy when their parity fails (C3), and the retry log's read index and pipeline voted with its slot match on corrected bits (W1, W2). W3 was closed by extending the protocol model, not the RTL. The earlier freeze was bfcae9e, whose RTL the flat run-1 used.
 
