@@ -234,9 +234,13 @@ proc ddrc_regroup_chains {} {
         lappend exits $iterm
       }
     }
-    # A run whose entry or any register's output is unconnected is left as
-    # it stands (counted), since it cannot be stitched again in place.
-    if { $entry eq "NULL" || [lsearch -exact [lmap flop $run { [$flop findITerm QN] getNet }] NULL] >= 0 } {
+    # A run is left as it stands (counted) when its entry or any register's
+    # output is unconnected, or when its exit is not on the last register's
+    # own net. Placement repair puts buffers on long scan hops, and an exit
+    # behind such a buffer would keep its old driver, which then fed two
+    # scan inputs (top18's tree: chains 13 to 15 broken).
+    if { $entry eq "NULL" || [llength $exits] == 0 ||
+         [lsearch -exact [lmap flop $run { [$flop findITerm QN] getNet }] NULL] >= 0 } {
       incr skipped
       continue
     }
@@ -265,7 +269,7 @@ proc ddrc_regroup_chains {} {
       $iterm connect $previous
     }
   }
-  utl::info FLW 963 "Scan runs of split clock gates stitched again by clone: $runs runs, $moved scan inputs moved, $skipped runs left with an unconnected pin."
+  utl::info FLW 963 "Scan runs of split clock gates stitched again by clone: $runs runs, $moved scan inputs moved, $skipped runs left as they stand."
 }
 
 if { [info exists ::env(DDRC_ICG_MAX_SINKS)] && $::env(DDRC_ICG_MAX_SINKS) > 0 } {
