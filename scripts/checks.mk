@@ -22,6 +22,10 @@ CHECK_OPENROAD     := openroad -exit -no_init -no_splash -threads 4
 # Whatever reads the extraction reads those.
 CHECK_TOP_NETLIST  ?= $(if $(wildcard $(CHECK_SPEF_DIR)/SS.spef),$(CHECK_SPEF_DIR)/../layout/final.v,$(CHECK_RESULTS)/6_final.v)
 CHECK_COPY_NETLIST ?= $(if $(wildcard $(CHECK_COPY_SPEF_DIR)/SS.spef),$(CHECK_COPY_SPEF_DIR)/../layout/final.v,$(CHECK_COPY_RESULTS)/6_final.v)
+# Without a sign-off extraction (as in the fault runs' copies, which hold
+# none of sign-off's folders) the flat checks read the flow's own.
+CHECK_TOP_SPEF     ?= $(if $(wildcard $(CHECK_SPEF_DIR)/SS.spef),,$(CHECK_RESULTS)/6_final.spef)
+CHECK_COPY_SPEF    ?= $(if $(wildcard $(CHECK_COPY_SPEF_DIR)/SS.spef),,$(CHECK_COPY_RESULTS)/6_final.spef)
 CHECK_TIMED_DB     ?= $(if $(wildcard $(CHECK_SPEF_DIR)/SS.spef),$(CHECK_SPEF_DIR)/../layout/final.odb,$(CHECK_RESULTS)/6_final.odb)
 
 ifeq ($(CHECK_STAGE),place)
@@ -34,8 +38,9 @@ else
 CHECK_LAYOUT  = DDRC_ROUTED=$(CHECK_RESULTS)/6_final.odb DDRC_COPY_ROUTED=$(CHECK_COPY_RESULTS)/6_final.odb
 CHECK_LEVELS  = DDRC_TOP_ROUTED=$(CHECK_RESULTS)/6_final.odb DDRC_COPY_ROUTED=$(CHECK_COPY_RESULTS)/6_final.v
 CHECK_NETLIST = DDRC_NETLIST=$(CHECK_RESULTS)/6_final.v DDRC_COPY_NETLIST=$(CHECK_COPY_RESULTS)/6_final.v
-CHECK_FLAT    = DDRC_TOP_NETLIST=$(CHECK_TOP_NETLIST) DDRC_TOP_SPEF_DIR=$(CHECK_SPEF_DIR) \
-                DDRC_COPY_NETLIST=$(CHECK_COPY_NETLIST) DDRC_COPY_SPEF_DIR=$(CHECK_COPY_SPEF_DIR) DDRC_TREE=1
+CHECK_FLAT    = DDRC_TOP_NETLIST=$(CHECK_TOP_NETLIST) DDRC_TOP_SPEF_DIR=$(CHECK_SPEF_DIR) DDRC_TOP_SPEF=$(CHECK_TOP_SPEF) \
+                DDRC_COPY_NETLIST=$(CHECK_COPY_NETLIST) DDRC_COPY_SPEF_DIR=$(CHECK_COPY_SPEF_DIR) DDRC_COPY_SPEF=$(CHECK_COPY_SPEF) \
+                DDRC_TREE=1
 CHECK_GRAY    = DDRC_DB=$(CHECK_TIMED_DB) DDRC_SPEF_DIR=$(CHECK_SPEF_DIR)
 endif
 
@@ -82,7 +87,7 @@ check-clocks:
 CHECK_TREE_DB ?= $(CHECK_RESULTS)/4_cts.odb
 check-clocks-tree:
 	DDRC_TOP_DB=$(CHECK_TREE_DB) DDRC_COPY_NETLIST=$(CHECK_COPY_NETLIST) DDRC_COPY_SPEF_DIR=$(CHECK_COPY_SPEF_DIR) \
-	DDRC_TREE=1 DDRC_CLOCK_STAGE=tree DDRC_FLAT_WORK=$(CHECK_WORK)/flat_tree DDRC_CLOCKS="$(CHECK_CLOCKS)" \
+	DDRC_COPY_SPEF=$(CHECK_COPY_SPEF) DDRC_TREE=1 DDRC_CLOCK_STAGE=tree DDRC_FLAT_WORK=$(CHECK_WORK)/flat_tree DDRC_CLOCKS="$(CHECK_CLOCKS)" \
 	DDRC_REPORT=$(CHECK_REPORTS)/clock_tree.txt \
 	  tclsh scripts/clock_report.tcl
 

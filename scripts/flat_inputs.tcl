@@ -60,6 +60,22 @@ proc level_inputs {level prefix work} {
   if { $netlist eq "" || ![file readable $netlist] } {
     return [dict create error "no $level netlist at '$netlist'"]
   }
+
+  # The flow's own extraction serves every corner where sign-off's is not at
+  # hand, as in the copies of the checkout that the fault runs use.
+  set flow_spef [env_value DDRC_${prefix}_SPEF]
+  if { $flow_spef ne "" } {
+    if { ![file readable $flow_spef] } {
+      return [dict create error "no $level extraction at $flow_spef"]
+    }
+    set result [dict create netlist $netlist files [list $netlist $flow_spef] \
+      parasitics "$level: netlist $netlist, flow extraction $flow_spef for every corner"]
+    foreach corner $corners {
+      dict set result spef $corner $flow_spef
+    }
+    return $result
+  }
+
   set result [dict create netlist $netlist files [list $netlist] \
     parasitics "$level: netlist $netlist, sign-off extraction $spef_dir/{[join $corners ,]}.spef"]
   foreach corner $corners {

@@ -71,11 +71,19 @@ set annotation [split [sta::redirect_string_end] \n]
 if { ![regexp {Found (\d+) unannotated drivers} [lindex $annotation 0] -> unannotated] } {
   stop "no annotation summary after reading the parasitics"
 }
-# Input ports that nothing reads have no wire, so only cell pins count.
+# Input ports that nothing reads have no wire, so only cell pins count. The
+# flow's extraction also leaves out the nets of outputs that nothing reads
+# (the tree's dummy loads), which sign-off's writes empty.
 set missing {}
 foreach line [lrange $annotation 1 end] {
   set name [string trim $line]
   if { $name eq "" || [string match "Found *" $name] || [llength [get_ports -quiet $name]] == 1 } {
+    continue
+  }
+  set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+  if { [llength $net] == 1 &&
+       [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0 &&
+       [llength [get_ports -quiet -of_objects $net]] == 0 } {
     continue
   }
   lappend missing $name
@@ -194,7 +202,7 @@ if { $mode eq "func" } {
         }
         foreach output [get_pins -of_objects $cell -filter "direction == output"] {
           set next [get_nets -quiet -of_objects $output]
-          if { $next ne "" && ![dict exists $seen [get_full_name $output]] } {
+          if { $next ne "" && $next ne "NULL" && ![dict exists $seen [get_full_name $output]] } {
             dict set seen [get_full_name $output] 1
             lappend queue $next
           }

@@ -159,11 +159,14 @@ build = "cp tests/cases/copy_merged.v build/flow/results/1_2_yosys.v"
 command = "make check-copies"
 says = "FAIL after synthesis"
 
+# The fault runs' copies of the checkout hold none of sign-off's folders, so
+# the flat checks there read the flows' own extractions.
+
 # The slowed lane root is planted in the top's tree database, which the
 # tree-stage report reads with the routed copy.
 [[fault]]
 name = "slow_lane_clock"
-needs = ["build/flow/results/4_cts.odb", "build/copy/results/6_final.v", "build/signoff/copy/parasitics/SS.spef", "build/signoff/copy/parasitics/FF.spef", "build/signoff/copy/layout/final.v", "build/copy/views/ddrc_copy.lef", "build/copy/views/ddrc_copy_ss.lib", "build/copy/views/ddrc_copy_ff.lib", "build/copy/views/ddrc_copy.v"]
+needs = ["build/flow/results/4_cts.odb", "build/copy/results/6_final.v", "build/copy/results/6_final.spef", "build/copy/views/ddrc_copy.lef", "build/copy/views/ddrc_copy_ss.lib", "build/copy/views/ddrc_copy_ff.lib", "build/copy/views/ddrc_copy.v"]
 build = "DDRC_FAULT_DB=build/flow/results/4_cts.odb openroad -exit -no_init -no_splash tests/cases/clock_slow_root.tcl"
 command = "make check-clocks-tree CHECK_CLOCKS=rclk_l1"
 says = "CLOCKS FAIL"
@@ -184,8 +187,8 @@ says = "SCAN FAIL"
 
 [[fault]]
 name = "flat_heavy_edge"
-needs = ["build/flow/results/6_final.v", "build/copy/results/6_final.v", "build/signoff/full/parasitics/SS.spef", "build/signoff/full/parasitics/FF.spef", "build/signoff/full/layout/final.v", "build/signoff/full/layout/final.odb", "build/signoff/copy/parasitics/SS.spef", "build/signoff/copy/parasitics/FF.spef", "build/signoff/copy/layout/final.v", "build/copy/views/ddrc_copy.lef", "build/copy/views/ddrc_copy_ss.lib", "build/copy/views/ddrc_copy_ff.lib", "build/copy/views/ddrc_copy.v"]
-build = "python3 tests/cases/flat_heavy_edge.py build/signoff/full/parasitics/SS.spef && python3 tests/cases/flat_heavy_edge.py build/signoff/full/parasitics/FF.spef"
+needs = ["build/flow/results/6_final.v", "build/flow/results/6_final.spef", "build/copy/results/6_final.v", "build/copy/results/6_final.spef", "build/copy/views/ddrc_copy.lef", "build/copy/views/ddrc_copy_ss.lib", "build/copy/views/ddrc_copy_ff.lib", "build/copy/views/ddrc_copy.v"]
+build = "python3 tests/cases/flat_heavy_edge.py build/flow/results/6_final.spef"
 command = "make check-flat-timing"
 says = "FLAT TIMING FAIL"
 
