@@ -2715,6 +2715,68 @@ module ddrc_tb;
     case_end(fired, 1, 1, 1, 1, 32'h1, "one mismatch and one recovery");
   endtask
 
+  // One rail of hold inverted in the cycle in which the copies pick a
+  // refresh command. Refresh runs at a short interval with short refresh
+  // cycle times, and the block is idle when the upset is armed, so that
+  // refreshes leave at a steady pace and the upset can be aimed at one. The
+  // copy that was not held issues the refresh alone, and the compare cancels
+  // it. Traffic before and after the upset, random or sequential, uses the
+  // refresh state that the recovery must leave alike in both copies. The
+  // refresh reaches the pins two cycles after its pick and the upset fires
+  // five cycles after it is armed, so a lead of 7 holds one copy in the pick
+  // cycle and a lead of 6 in the cycle after.
+  task automatic refresh_hold_case(bit all_bank, int rail, int lead, bit sequential);
+    bit fired;
+    int period;
+    int count;
+    int waited;
+    longint last;
+    longint spacing;
+    case_begin($sformatf("point 12 rail %0d hold %0d cycles before a %s, %s traffic", rail, lead,
+                         all_bank ? "REFab" : "REFsb", sequential ? "sequential" : "random"));
+    period = all_bank ? 96 : 24;
+    u_reg.write(CTRL, 32'h0000_0000);
+    u_reg.write(TIMING4, 32'h0028_0060);
+    u_reg.write(TIMING5, 32'h0000_003C);
+    u_reg.write(CTRL, all_bank ? 32'h0000_000A : 32'h0000_0008);
+    refresh_traffic(sequential);
+    wait_idle(4000, case_name);
+
+    // two refreshes a period apart, then the upset ahead of the third
+    spacing = 0;
+    last = 0;
+    waited = 0;
+    while (spacing != longint'(period) && waited < 8 * period) begin
+      count = all_bank ? u_phy.refab_count : u_phy.refsb_count;
+      do begin
+        @(negedge clk_core);
+        waited++;
+      end while (count == (all_bank ? u_phy.refab_count : u_phy.refsb_count) && waited < 8 * period);
+      spacing = cycle - last;
+      last = cycle;
+    end
+    if (spacing != longint'(period)) begin
+      bench_fail($sformatf("%s: no two refreshes %0d cycles apart while idle", case_name, period));
+    end
+    repeat (period - lead) @(posedge clk_core);
+    arm_upset(12, rail, 1, 0);
+    wait_upset(12, 600, fired);
+    refresh_traffic(!sequential);
+    drain_case();
+    case_end(fired, 1, 1, 1, 1, 32'h1, "one mismatch and one recovery");
+  endtask
+
+  task automatic refresh_traffic(bit sequential);
+    if (sequential) begin
+      logic [32:0] base;
+      base = burst_address(region_rows[0], 0, 0, 0) + 33'(512 * $urandom_range(7, 0));
+      u_axi.push(make_write(8'd1, base, 15, 5, 1, 0));
+      u_axi.push(make_read(8'd2, base, 15, 5, 1));
+    end else begin
+      run_transactions(8, 50, KIND_ALL, 8);
+    end
+  endtask
+
   task automatic test_upsets();
     int capture_bits[2][3] = '{'{30, 54, 255}, '{5, 54, 55}};
     int data_bits[2][3] = '{'{0, 131, 255}, '{64, 200, 255}};
@@ -2913,6 +2975,20 @@ module ddrc_tb;
         end
       end
     end
+    check_dram();
+
+    // hold rail in the pick cycle of a refresh and in the cycle after
+    for (int all_bank = 0; all_bank < 2; all_bank++) begin
+      for (int rail = 0; rail < 2; rail++) begin
+        for (int lead = 6; lead <= 7; lead++) begin
+          refresh_hold_case(1'(all_bank), rail, lead, 1'((rail + lead) % 2));
+        end
+      end
+    end
+    u_reg.write(CTRL, 32'h0000_0000);
+    u_reg.write(TIMING4, 32'h006F_0CF3);
+    u_reg.write(TIMING5, 32'h0000_00FB);
+    u_reg.write(CTRL, 32'h0000_0008);
     check_dram();
 
     $display("upsets: %0d of %0d cases passed", cases_run - cases_failed, cases_run);
