@@ -188,6 +188,9 @@ Finding P1 asks, for every input of ``ddrc_copy`` that comes from one source out
    * - ``phy_hold``, ``init_done``
      - ``ddrc_dfi_out``
      - Two rails, each its own register. ``init_done`` rail B keeps its own state. ``phy_hold`` rail B is loaded from the single PHY update state, so an upset in that state reaches both rails alike and is open.
+   * - ``refresh_sent``, ``refresh_sent_all``, ``refresh_sent_index``
+     - ``ddrc_dfi_out``
+     - Two rails from the output registers, decoded from the voted command registers, so an upset in one of the three is outvoted.
    * - ``r_space``, ``b_space``
      - ``ddrc_axi_port``
      - Two rails from the output registers. The R and B queue counts behind them are single, so an upset in a count reaches both rails alike. Open.
@@ -213,7 +216,7 @@ One wrong rail for one cycle, injected at point 12 in mid-traffic, gives the out
      - One mismatch, one recovery, no visible error, also while the merged halves of six partial writes are being written (7 offsets).
      - As rail A.
    * - ``hold``
-     - One mismatch, one recovery, no visible error, also while six full reads are being delivered and their RX slots freed (6 offsets), and with seeds 2 and 3.
+     - One mismatch, one recovery, no visible error, also while six full reads are being delivered and their RX slots freed (6 offsets), with seeds 2 and 3, and with the other copy picking a REFsb or REFab in the held cycle or the cycle before.
      - As rail A.
    * - ``stopped``
      - Persistent fault after two mismatches. Every open request is answered SLVERR.

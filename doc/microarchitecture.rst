@@ -7,7 +7,7 @@ Conventions
 -----------
 
 - Every output of ``ddrc_copy`` comes straight from a register. ``cmd.rx_read`` and ``resp.r_valid`` have registers of their own in the R builder, loaded with the product of the stage valid bit and the stage field one cycle ahead, so they add no cycle. The fault unit compares the two copies' registered outputs in the same cycle and acts on the result in that cycle.
-- Two compare results go back into the copies combinationally in the same cycle: ``req_accept`` (the request of this cycle was logged) and ``resp_taken`` (the response and ready outputs of this cycle passed the compare). Like every control that both copies act on, each leaves the fault unit as two rails (see Two-rail controls). Everything else that the copies learn from outside arrives as a registered event (``rx_landed``, ``rx_data``, ``wb_written``, ``wb_sent``) one or more cycles after it happened, and every such event except ``rx_data`` also arrives as two rails.
+- Two compare results go back into the copies combinationally in the same cycle: ``req_accept`` (the request of this cycle was logged) and ``resp_taken`` (the response and ready outputs of this cycle passed the compare). Like every control that both copies act on, each leaves the fault unit as two rails (see Two-rail controls). Everything else that the copies learn from outside arrives as a registered event (``rx_landed``, ``rx_data``, ``wb_written``, ``wb_sent``, ``refresh_sent``) one or more cycles after it happened, and every such event except ``rx_data`` also arrives as two rails.
 - Events that come from outside the sphere of replication are the only thing that advances a copy's record of what has left the block. A copy never assumes that a command word, a write or a response left: it learns it from an event. This is what lets recovery keep the front ends and only reset the command units.
 - All resets are synchronous and active high inside the block (``rst`` from ``ddrc_reset_sync``).
 - Lane index 0 to 3 is the data lanes ``l0`` to ``l3`` and index 4 is ``ecc``. A 320-bit lane word is lane-major: bit ``64*lane + 8*beat + i`` is bit ``i`` of beat ``beat`` on that lane. Beat ``8*half + beat`` of the burst has data byte ``lane`` on lanes 0 to 3 and its check byte on lane 4. AXI data byte ``4*beat + lane`` of a 256-bit beat is that byte of DRAM beat ``8*half + beat``, where ``half`` is AXI address bit 5.
@@ -131,10 +131,11 @@ Command unit
 - A RD takes the RX slot ``rx_alloc`` (a counter) and only if ``rx_busy[rx_alloc]`` is low; the counter then advances. ``flush`` reloads it from ``rx_next_slot``, which counts the RDs that really left.
 - The RD of a plain read also needs the next ``RX_SPARE`` = 4 slots free. A read keeps its slot until R takes its last beat, so these slots are what lets a read-modify-write read while R is held. While a plain read cannot have a slot (``read_slots_q`` low), plain reads neither keep a row open nor ask for an ACT or PRE, so that a read-modify-write to the same bank is not held behind them.
 - Row commands: ACT for the oldest entry whose bank is idle, PREpb for a bank whose open row no queued entry wants while another entry waits for it (the lowest such bank first), and refresh.
-- Same-bank refresh issues REFsb to bank index ``b`` in all groups once per ``t_refi/4`` (halved with ``refresh_2x``), postponed by up to four intervals while queued entries use bank index ``b``. While the queue holds requests, the index after that of the latest CAS is postponed as well, because a sequential stream enters it next. A PREpb or REFsb of a refresh gives way to an ACT unless four are owed, and a REFsb holds off only the ACTs of its own index in the next cycle, because the ACTs of a stream at a bank change have no cycle to spare under tFAW.
+- Same-bank refresh issues REFsb to bank index ``b`` in all groups once per ``t_refi/4`` (halved with ``refresh_2x``), postponed by up to four intervals while queued entries use bank index ``b``. While the queue holds requests, the index after that of the latest CAS is postponed as well, because a sequential stream enters it next. A PREpb or REFsb of a refresh gives way to an ACT unless four are owed, and a REFsb holds off only the ACTs of its own index, because the ACTs of a stream at a bank change have no cycle to spare under tFAW.
 - ``refresh_ab`` selects REFab once per ``t_refi`` instead. The PREab and REFab sequence starts when the queue is empty or when four REFab are owed. No ACT is issued in the last ``t_rcd`` + 2 cycles before four are owed, because its row could not reach a CAS before the sequence.
+- The owed count, the same-bank round and the tRFCsb and tRFC1 timers follow ``refresh_sent`` from the DFI output (see Two-rail controls), never the copy's own command word, so a refresh that the compare cancels counts in neither copy. The event comes three cycles after the pick. Until then the refresh is pending, and it holds off every other refresh, the start of an all-bank sequence and the ACTs that its timer will block. The timers load two cycles short and so end in the same cycle as a load from the pick.
 - ``hold``, ``phy_hold`` or a low ``init_done`` give an empty command word (all ``cs_n`` high, no CAS). Timers keep running.
-- ``flush`` empties the queue and resets bank state and timers. The unit then issues PREab, waits ``t_rp``, issues REFab, waits ``t_rfc_ab`` and resumes. Replayed requests arrive on the enqueue port meanwhile.
+- ``flush`` empties the queue, resets bank state, pending refreshes and every timer except tRFCsb and tRFC1, and sets the last CAS bank index to 0. The unit then issues PREab, waits ``t_rp``, issues REFab, waits ``t_rfc_ab`` and resumes. Replayed requests arrive on the enqueue port meanwhile.
 - ``data_skip`` with a slot retires that entry without a WR; the command word carries ``retire`` and ``retire_tag`` in that cycle.
 - ``cas_req`` is the request of the CAS in the word, for the front end's RX slot table. Only its address is zeroed when no CAS goes, because only the address is compared (as ``cas_addr``). The front end reads the other fields with a RD alone.
 
@@ -272,6 +273,9 @@ The events that the copies take from the other units leave their units as two ra
    * - ``phy_hold``, ``init_done``
      - ``ddrc_dfi_out``
      - own registers, holding the inverted value. Rail A of ``phy_hold`` is now a register loaded with the next update state, where it used to be decoded from the state.
+   * - ``refresh_sent``, ``refresh_sent_all``, ``refresh_sent_index``
+     - ``ddrc_dfi_out``
+     - own registers, holding the inverted value, decoded from the voted command registers
    * - ``r_space``, ``b_space``
      - ``ddrc_axi_port``
      - own registers, holding the inverted value
@@ -290,7 +294,6 @@ A copy acts on ``flush`` only while its ``hold`` is high, as it is in every flus
 Some states can still be changed by one copy alone, and each of them can end in a persistent fault after the recovery:
 
 - A merge skip (an uncorrectable merge, or a scrub with nothing to correct) emitted in the cycle of a one-rail ``hold`` frees its record, retires its request and frees its RX slot in one copy only.
-- A command issued in that cycle by the copy that was not held is cancelled by the compare but still counts in that copy's command unit. A REFsb marks its bank index done in the same-bank round and starts a tRFCsb timer, and a REFab lowers the owed count and starts the tRFC1 timer. The flush clears none of these, and it evens out the owed count only in same-bank mode with at most four owed. A CAS changes the last CAS bank index, which matters only if a refresh target is chosen before the next CAS.
 - A ``hold`` rail inverted low in the flush cycle itself keeps that copy from flushing.
 - A ``flush`` rail inverted in the first cycles of a drain, while RX slots still become done, can leave the copy that was flushed early behind on frees.
 

@@ -237,6 +237,9 @@ module ddrc
   logic                 cas_issued_rmw;
   logic [TAG_W-1:0]     cas_issued_tag;
   logic [RX_SLOT_W-1:0] cas_issued_slot;
+  logic                 refresh_sent;
+  logic                 refresh_sent_all;
+  logic [1:0]           refresh_sent_index;
   logic                 phy_hold;
   logic                 init_done;
   logic                 rx_landed_b;
@@ -249,6 +252,9 @@ module ddrc
   logic [WB_SLOT_W-1:0] wb_sent_slot_b;
   logic                 phy_hold_b;
   logic                 init_done_b;
+  logic                 refresh_sent_b;
+  logic                 refresh_sent_all_b;
+  logic [1:0]           refresh_sent_index_b;
   logic                 source_differ;
 
   // WRITE BUFFER READ-OUT
@@ -417,6 +423,9 @@ module ddrc
     .phy_hold          (phy_hold),
     .init_done         (init_done),
     .rx_next_slot      (rx_next_slot),
+    .refresh_sent       (refresh_sent),
+    .refresh_sent_all   (refresh_sent_all),
+    .refresh_sent_index (refresh_sent_index),
     .cmd               (cmd_a),
     .rx_landed         (rx_landed),
     .rx_landed_slot    (rx_landed_slot),
@@ -478,6 +487,9 @@ module ddrc
     .phy_hold          (phy_hold_b),
     .init_done         (init_done_b),
     .rx_next_slot      (rx_next_slot_b),
+    .refresh_sent       (refresh_sent_b),
+    .refresh_sent_all   (refresh_sent_all_b),
+    .refresh_sent_index (refresh_sent_index_b),
     .cmd               (cmd_b),
     .rx_landed         (rx_landed_b),
     .rx_landed_slot    (rx_landed_slot_b),
@@ -512,6 +524,9 @@ module ddrc
                        | (wb_written ^ wb_written_b)
                        | (wb_written & ((wb_written_slot != wb_written_slot_b) | (wb_written_half ^ wb_written_half_b)))
                        | (wb_sent ^ wb_sent_b) | (wb_sent & (wb_sent_slot != wb_sent_slot_b))
+                       | (refresh_sent ^ refresh_sent_b)
+                       | (refresh_sent & ((refresh_sent_all ^ refresh_sent_all_b)
+                                          | (refresh_sent_index != refresh_sent_index_b)))
                        | (phy_hold ^ phy_hold_b) | (init_done ^ init_done_b)
                        | (r_space != r_space_b) | (b_space ^ b_space_b);
 
@@ -628,6 +643,9 @@ module ddrc
     .cas_issued_rmw       (cas_issued_rmw),
     .cas_issued_tag       (cas_issued_tag),
     .cas_issued_slot      (cas_issued_slot),
+    .refresh_sent         (refresh_sent),
+    .refresh_sent_all     (refresh_sent_all),
+    .refresh_sent_index   (refresh_sent_index),
     .wb_rd_valid          (wb_rd_valid),
     .wb_rd_slot           (wb_rd_slot),
     .wb_rd_half           (wb_rd_half),
@@ -644,6 +662,9 @@ module ddrc
     .wb_sent_slot_b       (wb_sent_slot_b),
     .phy_hold_b           (phy_hold_b),
     .init_done_b          (init_done_b),
+    .refresh_sent_b       (refresh_sent_b),
+    .refresh_sent_all_b   (refresh_sent_all_b),
+    .refresh_sent_index_b (refresh_sent_index_b),
     .dfi_address_p0       (dfi_address_p0),
     .dfi_address_p1       (dfi_address_p1),
     .dfi_address_p2       (dfi_address_p2),

@@ -13,6 +13,11 @@ module ddrc_cmd
   input  logic                 flush,
   input  logic [RX_SLOT_W-1:0] rx_next_slot,
 
+  // refresh that left the block
+  input  logic                 refresh_sent,
+  input  logic                 refresh_sent_all,
+  input  logic [1:0]           refresh_sent_index,
+
   // enqueue, from an accepted request or a replay
   input  logic                 enq_valid,
   input  breq_t                enq_req,
@@ -143,6 +148,8 @@ module ddrc_cmd
   logic [7:0]        group_wr_ok;
   logic [3:0]        index_refsb_ok;
   logic              refab_ok;
+  logic [3:0]        refsb_pending;
+  logic              refab_pending;
 
   ddrc_cmd_bank u_bank (
     .clk           (clk),
@@ -173,8 +180,11 @@ module ddrc_cmd
     .cmd_row_bank  (row_bank_prev_q),
     .cmd_act_row   (row_row_prev_q),
     .cmd_preab     (preab_prev_q),
-    .cmd_refsb     (refsb_prev_q),
-    .cmd_refab     (refab_prev_q),
+    .refresh_sent       (refresh_sent),
+    .refresh_sent_all   (refresh_sent_all),
+    .refresh_sent_index (refresh_sent_index),
+    .refsb_pending      (refsb_pending),
+    .refab_pending      (refab_pending),
     .open          (bank_open),
     .open_row      (bank_row),
     .cas_ok        (bank_cas_ok),
@@ -221,6 +231,11 @@ module ddrc_cmd
     .refsb_index  (rfsh_bank_q[4:3]),
     .preab_go     (preab_go),
     .refab_go     (refab_go),
+    .refresh_sent       (refresh_sent),
+    .refresh_sent_all   (refresh_sent_all),
+    .refresh_sent_index (refresh_sent_index),
+    .refsb_pending      (refsb_pending),
+    .refab_pending      (refab_pending),
     .target_valid (target_valid),
     .target       (target),
     .urgent       (urgent),
@@ -903,7 +918,12 @@ module ddrc_cmd
       end else if (rd_go) begin
         rx_alloc_q <= rx_alloc_q + 1'b1;
       end
-      if (cas_go) begin
+
+      // A CAS that the compare cancels counts in one copy only, so the flush
+      // brings both copies back to index 0
+      if (flush) begin
+        last_index_q <= '0;
+      end else if (cas_go) begin
         last_index_q <= cas_bank[4:3];
       end
     end
@@ -974,6 +994,8 @@ module ddrc_cmd
     if (!rst) begin
       assert (!(in_valid_q && !flush && (&valid_q)));
       assert (!(data_ready && data_skip));
+      assert (!(act_go && (refab_pending || refsb_pending[act_bank[4:3]])));
+      assert (!(rfsh_go && (refab_pending || (|refsb_pending))));
     end
   end
 

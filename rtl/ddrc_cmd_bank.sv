@@ -32,8 +32,13 @@ module ddrc_cmd_bank (
   input  logic [4:0]        cmd_row_bank,
   input  logic [15:0]       cmd_act_row,
   input  logic              cmd_preab,
-  input  logic              cmd_refsb,
-  input  logic              cmd_refab,
+
+  // refreshes that left the block, and those picked but not yet sent
+  input  logic              refresh_sent,
+  input  logic              refresh_sent_all,
+  input  logic [1:0]        refresh_sent_index,
+  input  logic [3:0]        refsb_pending,
+  input  logic              refab_pending,
 
   // state, and what is legal in the next cycle
   output logic [31:0]       open,
@@ -68,6 +73,8 @@ module ddrc_cmd_bank (
   logic [7:0] rp_age_q;        // counts down from a change of t_rp
   logic [7:0] rp_cycles;
   logic [7:0] rp_cycles_q;     // PRE to ACT spacing
+  logic [7:0] rfc_sb_cycles_q; // tRFCsb less the two cycles to the event
+  logic [8:0] rfc_ab_cycles_q;
 
   typedef struct packed {
     logic rcd;
@@ -83,8 +90,6 @@ module ddrc_cmd_bank (
     logic rtw;
     logic wtr_s;
     logic wr_rd;
-    logic rfc_sb;
-    logic rfc_ab;
   } longer_t;
 
   longer_t longer_q;   // spacing of more than two cycles
@@ -142,8 +147,8 @@ module ddrc_cmd_bank (
     longer_q.rtw      <= (t_rtw > 8'd2);
     longer_q.wtr_s    <= (t_wtr_s > 8'd2);
     longer_q.wr_rd    <= (t_wtr_l > 8'd2) | (t_ccd_l > 8'd2);
-    longer_q.rfc_sb   <= (t_rfc_sb > 8'd2);
-    longer_q.rfc_ab   <= (t_rfc_ab > 9'd2);
+    rfc_sb_cycles_q   <= (t_rfc_sb > 8'd2) ? t_rfc_sb - 8'd2 : '0;
+    rfc_ab_cycles_q   <= (t_rfc_ab > 9'd2) ? t_rfc_ab - 9'd2 : '0;
   end
 
   assign pre_cycles = cmd_cas_write ? t_wr : t_rtp;
@@ -410,29 +415,29 @@ module ddrc_cmd_bank (
 
   // REFRESH CYCLE TIMES
   // A flush leaves these running. The drain before a flush covers every
-  // other spacing, but not a refresh that is still in progress.
+  // other spacing, but not a refresh that is still in progress. The timers
+  // load from refresh_sent, two cycles later than a load from the command of
+  // the previous cycle, so they load two cycles less and then count as if
+  // loaded from the command. The pending refresh blocks in the cycles before.
   logic [3:0] rfc_sb_ready;
   logic       rfc_ab_count_ready;
   logic       rfc_ab_ready;
 
   for (genvar r = 0; r < 4; r++) begin : g_rfc_sb
-    logic refsb_here;
     logic rfc_sb_count_ready;
-
-    assign refsb_here = cmd_refsb & (cmd_row_bank[4:3] == 2'(r));
 
     ddrc_cmd_timer #(
       .WIDTH (8)
     ) u_rfc_sb (
       .clk    (clk),
       .clear  (rst),
-      .load   (refsb_here),
-      .cycles (t_rfc_sb),
+      .load   (refresh_sent && !refresh_sent_all && refresh_sent_index == 2'(r)),
+      .cycles (rfc_sb_cycles_q),
       .ready  (rfc_sb_count_ready),
       .count  ()
     );
 
-    assign rfc_sb_ready[r] = rfc_sb_count_ready & !(refsb_here & longer_q.rfc_sb);
+    assign rfc_sb_ready[r] = rfc_sb_count_ready & !refsb_pending[r];
   end
 
   ddrc_cmd_timer #(
@@ -440,13 +445,13 @@ module ddrc_cmd_bank (
   ) u_rfc_ab (
     .clk    (clk),
     .clear  (rst),
-    .load   (cmd_refab),
-    .cycles (t_rfc_ab),
+    .load   (refresh_sent && refresh_sent_all),
+    .cycles (rfc_ab_cycles_q),
     .ready  (rfc_ab_count_ready),
     .count  ()
   );
 
-  assign rfc_ab_ready = rfc_ab_count_ready & !(cmd_refab & longer_q.rfc_ab);
+  assign rfc_ab_ready = rfc_ab_count_ready & !refab_pending;
 
   // READINESS
   always_comb begin

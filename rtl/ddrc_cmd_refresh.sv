@@ -15,6 +15,11 @@ module ddrc_cmd_refresh (
   input  logic [1:0]  refsb_index,
   input  logic        preab_go,
   input  logic        refab_go,
+  input  logic        refresh_sent,       // refresh that left the block
+  input  logic        refresh_sent_all,
+  input  logic [1:0]  refresh_sent_index,
+  output logic [3:0]  refsb_pending,      // picked, not yet sent
+  output logic        refab_pending,
   output logic        target_valid,
   output logic [1:0]  target,
   output logic        urgent,
@@ -55,6 +60,40 @@ module ddrc_cmd_refresh (
     end
   end
 
+  // REFRESHES ON THEIR WAY
+  // The owed count, the round and the refresh timers follow refresh_sent,
+  // which both copies receive three cycles after the pick, whatever hold is.
+  // A refresh that the compare cancels therefore counts in neither copy.
+  // Until its event arrives a picked refresh is pending, and a pending
+  // refresh holds off every other refresh and the ACTs that it blocks.
+  logic [3:0] refsb_pending_q;
+  logic       refab_pending_q;
+  logic       pending;
+
+  always_ff @(posedge clk) begin
+    if (rst || flush) begin
+      refsb_pending_q <= '0;
+      refab_pending_q <= 1'b0;
+    end else begin
+      for (int r = 0; r < 4; r++) begin
+        if (refsb_go && refsb_index == 2'(r)) begin
+          refsb_pending_q[r] <= 1'b1;
+        end else if (refresh_sent && !refresh_sent_all && refresh_sent_index == 2'(r)) begin
+          refsb_pending_q[r] <= 1'b0;
+        end
+      end
+      if (refab_go) begin
+        refab_pending_q <= 1'b1;
+      end else if (refresh_sent && refresh_sent_all) begin
+        refab_pending_q <= 1'b0;
+      end
+    end
+  end
+
+  assign pending       = refab_pending_q | (|refsb_pending_q);
+  assign refsb_pending = refsb_pending_q;
+  assign refab_pending = refab_pending_q;
+
   // OWED REFRESHES
   // The count saturates at seven rather than four, so that refreshes owed
   // while commands are held are still issued afterwards. The REFab of a
@@ -65,9 +104,9 @@ module ddrc_cmd_refresh (
 
   always_comb begin
     paid = '0;
-    if (refsb_go || (refab_go && all_bank_mode)) begin
+    if (refresh_sent && (!refresh_sent_all || all_bank_mode)) begin
       paid = 3'd1;
-    end else if (refab_go) begin
+    end else if (refresh_sent) begin
       paid = 3'd4;
     end
     owed_paid = (owed_q > paid) ? owed_q - paid : '0;
@@ -118,11 +157,11 @@ module ddrc_cmd_refresh (
   always_ff @(posedge clk) begin
     if (rst || !same_bank_mode) begin
       round_done_q <= '0;
-    end else if (refsb_go) begin
-      if ((round_done_q | (4'b0001 << refsb_index)) == 4'hf) begin
+    end else if (refresh_sent && !refresh_sent_all) begin
+      if ((round_done_q | (4'b0001 << refresh_sent_index)) == 4'hf) begin
         round_done_q <= '0;
       end else begin
-        round_done_q <= round_done_q | (4'b0001 << refsb_index);
+        round_done_q <= round_done_q | (4'b0001 << refresh_sent_index);
       end
     end
   end
@@ -131,7 +170,7 @@ module ddrc_cmd_refresh (
     if (rst || flush || !same_bank_mode || refsb_go) begin
       target_valid_q <= 1'b0;
     end else if (!(urgent && target_valid_q)) begin
-      target_valid_q <= (owed_q != '0) & choice_valid;
+      target_valid_q <= (owed_q != '0) & choice_valid & !pending;
     end
   end
 
@@ -169,7 +208,7 @@ module ddrc_cmd_refresh (
     end else begin
       case (ab_state_q)
         AB_IDLE: begin
-          if (all_bank_mode && owed_q != '0 && (urgent || !(|interest))) begin
+          if (all_bank_mode && owed_q != '0 && !pending && (urgent || !(|interest))) begin
             ab_state_q <= AB_PRECHARGE;
           end
         end
@@ -211,5 +250,15 @@ module ddrc_cmd_refresh (
   assign ab_soon      = ab_soon_q;
   assign ab_precharge = (ab_state_q == AB_PRECHARGE);
   assign ab_refresh   = (ab_state_q == AB_RECOVER) && (ab_count_q <= 8'd2);
+
+  // CHECKS
+  // The refresh timers load from the event in the third cycle after the
+  // pick, so every event must find its refresh still pending.
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(refresh_sent && !refresh_sent_all && !refsb_pending_q[refresh_sent_index]));
+      assert (!(refresh_sent && refresh_sent_all && !refab_pending_q));
+    end
+  end
 
 endmodule

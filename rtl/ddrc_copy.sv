@@ -47,6 +47,9 @@ module ddrc_copy
   input  logic                 phy_hold,
   input  logic                 init_done,
   input  logic [RX_SLOT_W-1:0] rx_next_slot,
+  input  logic                 refresh_sent,
+  input  logic                 refresh_sent_all,
+  input  logic [1:0]           refresh_sent_index,
 
   // command compare
   output cmd_word_t            cmd,
@@ -154,6 +157,9 @@ module ddrc_copy
     .phy_hold        (phy_hold),
     .flush           (flush_held),
     .rx_next_slot    (rx_next_slot),
+    .refresh_sent       (refresh_sent),
+    .refresh_sent_all   (refresh_sent_all),
+    .refresh_sent_index (refresh_sent_index),
     .enq_valid       (enq_valid),
     .enq_req         (enq_req),
     .enq_tag         (enq_tag),

@@ -15,6 +15,11 @@ module ddrc_dfi_out
   output logic [TAG_W-1:0]     cas_issued_tag,
   output logic [RX_SLOT_W-1:0] cas_issued_slot,
 
+  // refresh that left the block
+  output logic                 refresh_sent,
+  output logic                 refresh_sent_all,
+  output logic [1:0]           refresh_sent_index,
+
   // write buffer read-out
   output logic                 wb_rd_valid,
   output logic [WB_SLOT_W-1:0] wb_rd_slot,
@@ -34,6 +39,9 @@ module ddrc_dfi_out
   output logic [WB_SLOT_W-1:0] wb_sent_slot_b,
   output logic                 phy_hold_b,
   output logic                 init_done_b,
+  output logic                 refresh_sent_b,
+  output logic                 refresh_sent_all_b,
+  output logic [1:0]           refresh_sent_index_b,
 
   // DFI pins
   output logic [13:0]          dfi_address_p0,
@@ -74,6 +82,8 @@ module ddrc_dfi_out
   localparam int QUEUE_DEPTH = 16;  // WRs between issue and wb_sent, one per two cycles
   localparam int QUEUE_W     = 4;
   localparam int RETURN_WAIT = 64;  // longest read return, as in the lane fault drain
+
+  localparam logic [4:0] CA_REF = 5'b10011;
 
   // Write data line taps, in cycles before the line's target
   localparam int TAP_FETCH = 7;
@@ -233,6 +243,46 @@ module ddrc_dfi_out
   assign cas_issued_rmw   = cas_rmw_q;
   assign cas_issued_tag   = cas_tag_q;
   assign cas_issued_slot  = cas_slot_q[RX_SLOT_W-1:0];
+
+  // REFRESH EVENT
+  // Decoded from the voted command registers, so that only a refresh that
+  // reached the pins counts. Rail B is held inverted, like wb_sent_b.
+  logic                  refresh_out;
+  logic                  refresh_sent_q;
+  logic                  refresh_all_q;
+  logic [1:0]            refresh_index_q;
+  (* keep *) logic       refresh_sent_b_n_q;
+  (* keep *) logic       refresh_all_b_n_q;
+  (* keep *) logic [1:0] refresh_index_b_n_q;
+
+  assign refresh_out = !cs_n_vote[2] && (address_vote[2][4:0] == CA_REF);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      refresh_sent_q     <= 1'b0;
+      refresh_sent_b_n_q <= 1'b1;
+    end else begin
+      refresh_sent_q     <= refresh_out;
+      refresh_sent_b_n_q <= !refresh_out;
+    end
+  end
+
+  // Bit 10 is high for a REFsb
+  always_ff @(posedge clk) begin
+    if (refresh_out) begin
+      refresh_all_q       <= !address_vote[2][10];
+      refresh_index_q     <= address_vote[2][7:6];
+      refresh_all_b_n_q   <= address_vote[2][10];
+      refresh_index_b_n_q <= ~address_vote[2][7:6];
+    end
+  end
+
+  assign refresh_sent         = refresh_sent_q;
+  assign refresh_sent_all     = refresh_all_q;
+  assign refresh_sent_index   = refresh_index_q;
+  assign refresh_sent_b       = !refresh_sent_b_n_q;
+  assign refresh_sent_all_b   = !refresh_all_b_n_q;
+  assign refresh_sent_index_b = ~refresh_index_b_n_q;
 
   // WRITE QUEUE
   // WRs leave in order and their delay is fixed, so a queue holds slot,
