@@ -1994,9 +1994,37 @@ module ddrc_tb;
   endtask
 
   // RUN: BACKPRESSURE
+  // Pushes writes with R held and checks that each gets its B
+  task automatic await_writes_held(axi_txn writes[$], string what);
+    int waited;
+    foreach (writes[k]) begin
+      u_axi.push(writes[k]);
+    end
+    waited = 0;
+    while (waited < 3000) begin
+      int answered;
+      answered = 0;
+      foreach (writes[k]) begin
+        answered += writes[k].done;
+      end
+      if (answered == writes.size()) begin
+        break;
+      end
+      @(posedge clk_core);
+      waited++;
+    end
+    foreach (writes[k]) begin
+      if (!writes[k].done) begin
+        bench_fail($sformatf("backpressure, %s: write %0d of %0d (ID %0d, size %0d) got no B in 3000 cycles while axi_rready was low",
+                             what, k, writes.size(), writes[k].id, writes[k].size));
+      end
+    end
+  endtask
+
   task automatic test_backpressure();
     axi_txn full_write;
     axi_txn narrow_write;
+    axi_txn partial_writes[$];
     int waited;
     wait_init();
 
@@ -2025,6 +2053,40 @@ module ddrc_tb;
     end
     if (!narrow_write.done) begin
       bench_fail("backpressure: a narrow write got no B in 2000 cycles while axi_rready was low, B must not wait for R");
+    end
+
+    // Many partial writes with R still held
+    // Narrow and strobe-masked writes, four of them to one burst, then a
+    // full write. Every B must come while the reads still wait for R.
+    partial_writes.delete();
+    for (int k = 0; k < 12; k++) begin
+      logic [32:0] target;
+      target = (k % 3 == 0) ? burst_address(63, 0, 4, 7) : burst_address(63, k % 4, k % 8, 10 + k);
+      if (k % 2 == 0) begin
+        partial_writes.push_back(make_write(8'(24 + k % 4), target + 33'(4 * (k % 8)), 0, 2, 1, 0));
+      end else begin
+        partial_writes.push_back(make_write(8'(24 + k % 4), target, 1, 5, 1, 1));
+      end
+    end
+    partial_writes.push_back(make_write(8'd28, burst_address(63, 3, 1, 40), 1, 5, 1, 0));
+    await_writes_held(partial_writes, "partial writes behind 48 reads");
+
+    // Two more rounds of reads held on R, then narrow writes of twelve IDs
+    for (int round = 0; round < 2; round++) begin
+      u_axi.rready_pct = 100;
+      wait_idle(5000, "reads held on R");
+      u_axi.rready_pct = 0;
+      for (int k = 0; k < 48; k++) begin
+        u_axi.push(make_read(8'(k % 8), random_burst(), 1, 5, 1));
+      end
+      repeat (600) @(posedge clk_core);
+      partial_writes.delete();
+      for (int k = 0; k < 12; k++) begin
+        logic [32:0] target;
+        target = burst_address(64 + round, k % 4, $urandom_range(7, 0), 3 * k + round);
+        partial_writes.push_back(make_write(8'(32 + k), target + 33'(4 * $urandom_range(15, 0)), 0, 2, 1, 1));
+      end
+      await_writes_held(partial_writes, $sformatf("narrow writes, round %0d", round + 2));
     end
     u_axi.rready_pct = 100;
     wait_idle(5000, "reads held on R");
