@@ -223,6 +223,7 @@ module ddrc
   // into copy A and the other units, _b into copy B.
   logic                 rx_landed;
   logic [RX_SLOT_W-1:0] rx_landed_slot;
+  logic [RX_SLOT_W-1:0] rx_landed_index;
   logic [CW_W-1:0]      rx_data;
   logic                 wb_written;
   logic [WB_SLOT_W-1:0] wb_written_slot;
@@ -236,12 +237,10 @@ module ddrc
   logic                 cas_issued_write;
   logic                 cas_issued_rmw;
   logic [TAG_W-1:0]     cas_issued_tag;
-  logic [RX_SLOT_W-1:0] cas_issued_slot;
   logic                 phy_hold;
   logic                 init_done;
   logic                 rx_landed_b;
   logic [RX_SLOT_W-1:0] rx_landed_slot_b;
-  logic [RX_SLOT_W-1:0] rx_next_slot_b;
   logic                 wb_written_b;
   logic [WB_SLOT_W-1:0] wb_written_slot_b;
   logic                 wb_written_half_b;
@@ -262,7 +261,7 @@ module ddrc
 
   // LANES AND DESKEW
   logic [LANES-1:0][PTR_W-1:0] lane_wptr_gray;
-  logic [LANES-1:0][PTR_W-1:0] lane_rptr_bin;
+  logic [RX_SLOTS-1:0][RX_SLOT_W-1:0] rd_slot;
   logic [LANES-1:0]            lane_in_reset;
   logic [LANES-1:0]            lane_error;
   logic                        ptr_reset_req;
@@ -416,7 +415,6 @@ module ddrc
     .stopped           (stopped_a),
     .phy_hold          (phy_hold),
     .init_done         (init_done),
-    .rx_next_slot      (rx_next_slot),
     .cmd               (cmd_a),
     .rx_landed         (rx_landed),
     .rx_landed_slot    (rx_landed_slot),
@@ -477,7 +475,6 @@ module ddrc
     .stopped           (stopped_b),
     .phy_hold          (phy_hold_b),
     .init_done         (init_done_b),
-    .rx_next_slot      (rx_next_slot_b),
     .cmd               (cmd_b),
     .rx_landed         (rx_landed_b),
     .rx_landed_slot    (rx_landed_slot_b),
@@ -508,7 +505,6 @@ module ddrc
   // RAILS OF THE EVENTS
   // A slot or half counts only with its event, like the compared fields.
   assign source_differ = (rx_landed ^ rx_landed_b) | (rx_landed & (rx_landed_slot != rx_landed_slot_b))
-                       | (rx_next_slot != rx_next_slot_b)
                        | (wb_written ^ wb_written_b)
                        | (wb_written & ((wb_written_slot != wb_written_slot_b) | (wb_written_half ^ wb_written_half_b)))
                        | (wb_sent ^ wb_sent_b) | (wb_sent & (wb_sent_slot != wb_sent_slot_b))
@@ -587,9 +583,8 @@ module ddrc
     .cas_issued_write  (cas_issued_write),
     .cas_issued_rmw    (cas_issued_rmw),
     .cas_issued_tag    (cas_issued_tag),
-    .cas_issued_slot   (cas_issued_slot),
     .rx_landed         (rx_landed),
-    .rx_landed_slot    (rx_landed_slot),
+    .rx_landed_index   (rx_landed_index),
     .wb_written        (wb_written),
     .wb_written_slot   (wb_written_slot),
     .wb_written_half   (wb_written_half),
@@ -627,7 +622,6 @@ module ddrc
     .cas_issued_write     (cas_issued_write),
     .cas_issued_rmw       (cas_issued_rmw),
     .cas_issued_tag       (cas_issued_tag),
-    .cas_issued_slot      (cas_issued_slot),
     .wb_rd_valid          (wb_rd_valid),
     .wb_rd_slot           (wb_rd_slot),
     .wb_rd_half           (wb_rd_half),
@@ -717,9 +711,8 @@ module ddrc
     .rddata           (lane_rddata[0]),
     .rddata_valid     (lane_rddata_valid[0]),
     .clk              (clk_core),
-    .rst              (rst),
     .wptr_gray        (lane_wptr_gray[0]),
-    .rptr_bin         (lane_rptr_bin[0]),
+    .rd_slot          (rd_slot),
     .in_reset         (lane_in_reset[0]),
     .error            (lane_error[0]),
     .ptr_reset_req    (ptr_reset_req),
@@ -737,9 +730,8 @@ module ddrc
     .rddata           (lane_rddata[1]),
     .rddata_valid     (lane_rddata_valid[1]),
     .clk              (clk_core),
-    .rst              (rst),
     .wptr_gray        (lane_wptr_gray[1]),
-    .rptr_bin         (lane_rptr_bin[1]),
+    .rd_slot          (rd_slot),
     .in_reset         (lane_in_reset[1]),
     .error            (lane_error[1]),
     .ptr_reset_req    (ptr_reset_req),
@@ -757,9 +749,8 @@ module ddrc
     .rddata           (lane_rddata[2]),
     .rddata_valid     (lane_rddata_valid[2]),
     .clk              (clk_core),
-    .rst              (rst),
     .wptr_gray        (lane_wptr_gray[2]),
-    .rptr_bin         (lane_rptr_bin[2]),
+    .rd_slot          (rd_slot),
     .in_reset         (lane_in_reset[2]),
     .error            (lane_error[2]),
     .ptr_reset_req    (ptr_reset_req),
@@ -777,9 +768,8 @@ module ddrc
     .rddata           (lane_rddata[3]),
     .rddata_valid     (lane_rddata_valid[3]),
     .clk              (clk_core),
-    .rst              (rst),
     .wptr_gray        (lane_wptr_gray[3]),
-    .rptr_bin         (lane_rptr_bin[3]),
+    .rd_slot          (rd_slot),
     .in_reset         (lane_in_reset[3]),
     .error            (lane_error[3]),
     .ptr_reset_req    (ptr_reset_req),
@@ -797,9 +787,8 @@ module ddrc
     .rddata           (lane_rddata[4]),
     .rddata_valid     (lane_rddata_valid[4]),
     .clk              (clk_core),
-    .rst              (rst),
     .wptr_gray        (lane_wptr_gray[4]),
-    .rptr_bin         (lane_rptr_bin[4]),
+    .rd_slot          (rd_slot),
     .in_reset         (lane_in_reset[4]),
     .error            (lane_error[4]),
     .ptr_reset_req    (ptr_reset_req),
@@ -820,7 +809,7 @@ module ddrc
     .cmd_load         (cmd_load),
     .cmd_sel          (cmd_sel),
     .lane_wptr_gray   (lane_wptr_gray),
-    .lane_rptr_bin    (lane_rptr_bin),
+    .rd_slot          (rd_slot),
     .lane_in_reset    (lane_in_reset),
     .lane_error       (lane_error),
     .lane_reset_req   (lane_reset_req),
@@ -834,10 +823,10 @@ module ddrc
     .rx_rdata         (rx_rdata),
     .rx_landed        (rx_landed),
     .rx_landed_slot   (rx_landed_slot),
+    .rx_landed_index  (rx_landed_index),
     .rx_next_slot     (rx_next_slot),
     .rx_landed_b      (rx_landed_b),
     .rx_landed_slot_b (rx_landed_slot_b),
-    .rx_next_slot_b   (rx_next_slot_b),
     .rx_pending       (rx_pending),
     .rx_data          (rx_data)
   );

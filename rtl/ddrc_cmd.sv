@@ -11,7 +11,6 @@ module ddrc_cmd
   input  logic                 hold,
   input  logic                 phy_hold,
   input  logic                 flush,
-  input  logic [RX_SLOT_W-1:0] rx_next_slot,
 
   // enqueue, from an accepted request or a replay
   input  logic                 enq_valid,
@@ -328,7 +327,7 @@ module ddrc_cmd
   logic [31:0]            column_bank_ready;
   logic [31:0]            pre_bank_free;
   logic [31:0]            pre_bank_idle;
-  logic [RX_SLOT_W-1:0]   rx_alloc_q;
+  logic [RX_SLOT_W-1:0]   rx_alloc;
   logic                   rx_ok;
   logic                   rx_read_ok;
   logic                   read_slots_q;   // plain reads may take RX slots
@@ -438,22 +437,30 @@ module ddrc_cmd
   end
 
   // RX SLOTS
-  // Slots are taken in ring order. A plain RD also needs the next RX_SPARE
-  // slots free, so that a read-modify-write can still read while R is held
-  // and every other slot waits for its R beats.
-  logic [RX_SLOTS-1:0] window_free;
+  // A RD takes the lowest free slot. A plain RD also needs RX_SPARE more
+  // free slots, so that a read-modify-write can still read while R is held
+  // and every plain read waits for its R beats. The slot of a RD in the
+  // command word is not yet busy, so it is counted as taken.
+  logic [RX_SLOTS-1:0] slot_used;
+  logic [RX_SLOT_W:0]  free_count;
 
   always_comb begin
-    for (int s = 0; s < RX_SLOTS; s++) begin
-      window_free[s] = 1'b1;
-      for (int k = 0; k <= RX_SPARE; k++) begin
-        window_free[s] = window_free[s] & !rx_busy[(s + k) % RX_SLOTS];
+    slot_used  = rx_busy;
+    free_count = '0;
+    rx_alloc   = '0;
+    if (cas_valid && !cas_write) begin
+      slot_used[cas_slot[RX_SLOT_W-1:0]] = 1'b1;
+    end
+    for (int s = RX_SLOTS - 1; s >= 0; s--) begin
+      free_count = free_count + (RX_SLOT_W + 1)'(!slot_used[s]);
+      if (!slot_used[s]) begin
+        rx_alloc = RX_SLOT_W'(s);
       end
     end
   end
 
-  assign rx_ok      = !rx_busy[rx_alloc_q];
-  assign rx_read_ok = window_free[rx_alloc_q];
+  assign rx_ok      = !(&slot_used);
+  assign rx_read_ok = free_count > (RX_SLOT_W + 1)'(RX_SPARE);
 
   always_ff @(posedge clk) begin
     if (rst || flush) begin
@@ -655,7 +662,6 @@ module ddrc_cmd
   logic [15:0]      act_row;
   logic [4:0]       pre_bank;
   logic [4:0]       row_bank;
-  logic             rd_go;
 
   always_comb begin
     cas_entry        = '0;
@@ -691,8 +697,6 @@ module ddrc_cmd
       row_bank = pre_bank;
     end
   end
-
-  assign rd_go = cas_go & !cas_is_write;
 
   // STAGE TWO: ENTRY UPDATES
   logic [QUEUE_DEPTH-1:0] cas_leave;
@@ -895,14 +899,8 @@ module ddrc_cmd
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      rx_alloc_q   <= '0;
       last_index_q <= '0;
     end else begin
-      if (flush) begin
-        rx_alloc_q <= rx_next_slot;
-      end else if (rd_go) begin
-        rx_alloc_q <= rx_alloc_q + 1'b1;
-      end
       if (cas_go) begin
         last_index_q <= cas_bank[4:3];
       end
@@ -965,7 +963,7 @@ module ddrc_cmd
     end else if (cas_is_write) begin
       cas_slot <= cas_entry.wb_slot;
     end else begin
-      cas_slot <= WB_SLOT_W'(rx_alloc_q);
+      cas_slot <= WB_SLOT_W'(rx_alloc);
     end
   end
 

@@ -46,7 +46,6 @@ module ddrc_copy
   input  logic                 stopped,
   input  logic                 phy_hold,
   input  logic                 init_done,
-  input  logic [RX_SLOT_W-1:0] rx_next_slot,
 
   // command compare
   output cmd_word_t            cmd,
@@ -153,7 +152,6 @@ module ddrc_copy
     .hold            (hold),
     .phy_hold        (phy_hold),
     .flush           (flush_held),
-    .rx_next_slot    (rx_next_slot),
     .enq_valid       (enq_valid),
     .enq_req         (enq_req),
     .enq_tag         (enq_tag),

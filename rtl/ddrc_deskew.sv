@@ -10,7 +10,7 @@ module ddrc_deskew
   input  logic                        cmd_load,
   input  cmd_word_t                   cmd_sel,
   input  logic [LANES-1:0][PTR_W-1:0] lane_wptr_gray,
-  output logic [LANES-1:0][PTR_W-1:0] lane_rptr_bin,
+  output logic [RX_SLOTS-1:0][RX_SLOT_W-1:0] rd_slot,
   input  logic [LANES-1:0]            lane_in_reset,
   input  logic [LANES-1:0]            lane_error,
   input  logic                        lane_reset_req,
@@ -24,10 +24,10 @@ module ddrc_deskew
   input  logic [LANES-1:0][63:0]      rx_rdata,
   output logic                        rx_landed,
   output logic [RX_SLOT_W-1:0]        rx_landed_slot,
+  output logic [RX_SLOT_W-1:0]        rx_landed_index,
   output logic [RX_SLOT_W-1:0]        rx_next_slot,
   output logic                        rx_landed_b,       // rails B for copy B
   output logic [RX_SLOT_W-1:0]        rx_landed_slot_b,
-  output logic [RX_SLOT_W-1:0]        rx_next_slot_b,
   output logic                        rx_pending,
   output logic [CW_W-1:0]             rx_data
 );
@@ -182,26 +182,16 @@ module ddrc_deskew
   assign inject_done = inject_done_q;
 
   // COMMAND EVENTS
-  // RDs and slot frees are counted one cycle after the command word, which
-  // keeps the cancel path off these counters.
-  // Frees come from copy A's word even when it is cancelled: a cancelled free
-  // would hold its slot for good. A wrong free only weakens overflow detection.
-  logic                 rd_issue_q;
-  logic                 free_q;
-  logic [RX_SLOT_W-1:0] free_slot_q;
+  // RDs are counted one cycle after the command word, which keeps the
+  // cancel path off the counters.
+  logic rd_issue_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       rd_issue_q <= 1'b0;
-      free_q     <= 1'b0;
     end else begin
       rd_issue_q <= cmd_load && cmd_sel.cas_valid && !cmd_sel.cas_write;
-      free_q     <= cmd_a.rx_free;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    free_slot_q <= cmd_a.rx_free_slot;
   end
 
   // RDs issued, with wrap bit. After a lane reset the reads that had not
@@ -220,21 +210,28 @@ module ddrc_deskew
 
   assign rx_next_slot = rd_count_q[RX_SLOT_W-1:0];
 
-  // Rail B counts on its own, held inverted so that synthesis keeps it apart
-  (* keep *) logic [RX_SLOT_W:0] rd_count_b_n_q;
+  // RX SLOT OF EVERY RD
+  // Entry n names the slot into which each lane writes the burst of RD n,
+  // read on the lane clock. It is written from copy A's word in the RD's own
+  // cycle, so it is stable one cycle before the RD is on the pins and at
+  // least two before its first word can reach a lane memory. A cancelled
+  // RD writes only the entry of the next RD, which that RD writes again.
+  // While all 32 entries wait for their landing nothing is written, so an
+  // upset in copy A cannot move a burst still in flight.
+  logic [RX_SLOTS-1:0][RX_SLOT_W-1:0] rd_slot_q;
+  logic                               table_full;
+
+  assign table_full = (rd_count_q ^ landed_q) == {1'b1, RX_SLOT_W'(0)};
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      rd_count_b_n_q <= '1;
-    end else if (resetting) begin
-      rd_count_b_n_q <= ~landed_q;
-    end else if (rd_issue_q) begin
-      rd_count_b_n_q <= rd_count_b_n_q - 1'b1;
+    if (cmd_a.cas_valid && !cmd_a.cas_write && !table_full) begin
+      rd_slot_q[rd_count_q[RX_SLOT_W-1:0]] <= cmd_a.cas_slot[RX_SLOT_W-1:0];
     end
   end
 
-  assign rx_next_slot_b = ~rd_count_b_n_q[RX_SLOT_W-1:0];
-  assign rx_pending   = rd_count_q != landed_q;
+  assign rd_slot = rd_slot_q;
+
+  assign rx_pending = rd_count_q != landed_q;
 
   // LANE CHECKS AND LANDING
   logic [LANES-1:0][PTR_W-1:0] wptr_bin;
@@ -289,15 +286,22 @@ module ddrc_deskew
     end
   end
 
+  logic [RX_SLOT_W-1:0] landed_index_q;
+  logic [RX_SLOT_W-1:0] land_slot;
+
+  assign land_slot = rd_slot_q[landed_q[RX_SLOT_W-1:0]];
+
   always_ff @(posedge clk) begin
     if (land) begin
-      rx_landed_slot_q <= landed_q[RX_SLOT_W-1:0];
+      rx_landed_slot_q <= land_slot;
+      landed_index_q   <= landed_q[RX_SLOT_W-1:0];
     end
   end
 
   assign lane_fault     = lane_fault_q;
   assign rx_landed      = rx_landed_q;
-  assign rx_landed_slot = rx_landed_slot_q;
+  assign rx_landed_slot  = rx_landed_slot_q;
+  assign rx_landed_index = landed_index_q;
 
   (* keep *) logic                 rx_landed_b_n_q;
   (* keep *) logic [RX_SLOT_W-1:0] rx_landed_slot_b_n_q;
@@ -312,41 +316,12 @@ module ddrc_deskew
 
   always_ff @(posedge clk) begin
     if (land) begin
-      rx_landed_slot_b_n_q <= ~landed_q[RX_SLOT_W-1:0];
+      rx_landed_slot_b_n_q <= ~land_slot;
     end
   end
 
   assign rx_landed_b      = !rx_landed_b_n_q;
   assign rx_landed_slot_b = ~rx_landed_slot_b_n_q;
-
-  // RELEASE POINTER
-  // The pointer steps one word per cycle, so its Gray code changes one bit at
-  // a time. Slots freed out of order wait in the mask until it reaches them.
-  logic [RX_SLOTS-1:0] free_mask_q;
-  logic [PTR_W-1:0]    rptr_q;
-  logic                release_word;
-
-  assign release_word = rptr_q[0] || free_mask_q[rptr_q[RX_SLOT_W:1]];
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      free_mask_q <= '0;
-      rptr_q      <= '0;
-    end else begin
-      for (int slot = 0; slot < RX_SLOTS; slot++) begin
-        if (free_q && free_slot_q == RX_SLOT_W'(slot)) begin
-          free_mask_q[slot] <= 1'b1;
-        end else if (!rptr_q[0] && rptr_q[RX_SLOT_W:1] == RX_SLOT_W'(slot)) begin
-          free_mask_q[slot] <= 1'b0;
-        end
-      end
-      rptr_q <= rptr_q + PTR_W'(release_word);
-    end
-  end
-
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_rptr
-    assign lane_rptr_bin[lane] = rptr_q;
-  end
 
   // RX READ AND TRANSFER REGISTER
   logic            read_q;

@@ -13,7 +13,6 @@ module ddrc_dfi_out
   output logic                 cas_issued_write,
   output logic                 cas_issued_rmw,
   output logic [TAG_W-1:0]     cas_issued_tag,
-  output logic [RX_SLOT_W-1:0] cas_issued_slot,
 
   // write buffer read-out
   output logic                 wb_rd_valid,
@@ -232,7 +231,6 @@ module ddrc_dfi_out
   assign cas_issued_write = cas_write_q;
   assign cas_issued_rmw   = cas_rmw_q;
   assign cas_issued_tag   = cas_tag_q;
-  assign cas_issued_slot  = cas_slot_q[RX_SLOT_W-1:0];
 
   // WRITE QUEUE
   // WRs leave in order and their delay is fixed, so a queue holds slot,

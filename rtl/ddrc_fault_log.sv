@@ -21,9 +21,9 @@ module ddrc_fault_log
   input  logic                 cas_issued_write,
   input  logic                 cas_issued_rmw,
   input  logic [TAG_W-1:0]     cas_issued_tag,
-  input  logic [RX_SLOT_W-1:0] cas_issued_slot,
+  input  logic [RX_SLOT_W-1:0] rd_index,        // place of the RD in RD order
   input  logic                 rx_landed,
-  input  logic [RX_SLOT_W-1:0] rx_landed_slot,
+  input  logic [RX_SLOT_W-1:0] landed_index,
   input  logic                 wb_written,
   input  logic [WB_SLOT_W-1:0] wb_written_slot,
   input  logic                 wb_written_half,
@@ -359,11 +359,12 @@ module ddrc_fault_log
   assign alloc_ok  = alloc_ok_q;
   assign two_free  = two_free_q;
 
-  // RX SLOT TABLE
-  // A slot is pending from its RD until its burst lands. After a lane reset
-  // the pending slots are exactly the reads whose data was lost. The table
-  // has one read port. A landing takes it, and the walk over the lost reads
-  // waits for a cycle without one.
+  // RD TABLE
+  // Kept in RD order, which is the landing order. An entry is pending from
+  // its RD until its burst lands. After a lane reset the pending entries
+  // are exactly the reads whose data was lost. The table has one read port.
+  // A landing takes it, and the walk over the lost reads waits for a cycle
+  // without one.
   logic [RX_SLOTS-1:0][TAG_W-1:0] table_tag_q;
   logic [RX_SLOTS-1:0]            table_rmw_q;
   logic [RX_SLOTS-1:0]            table_pending_q;
@@ -374,8 +375,8 @@ module ddrc_fault_log
 
   always_ff @(posedge clk) begin
     if (rd_issued) begin
-      table_tag_q[cas_issued_slot] <= cas_issued_tag;
-      table_rmw_q[cas_issued_slot] <= cas_issued_rmw;
+      table_tag_q[rd_index] <= cas_issued_tag;
+      table_rmw_q[rd_index] <= cas_issued_rmw;
     end
   end
 
@@ -384,16 +385,16 @@ module ddrc_fault_log
       table_pending_q <= '0;
     end else begin
       for (int s = 0; s < RX_SLOTS; s++) begin
-        if (rd_issued && cas_issued_slot == RX_SLOT_W'(s)) begin
+        if (rd_issued && rd_index == RX_SLOT_W'(s)) begin
           table_pending_q[s] <= 1'b1;
-        end else if ((rx_landed && rx_landed_slot == RX_SLOT_W'(s)) || (slot_clear && slot_index == RX_SLOT_W'(s))) begin
+        end else if ((rx_landed && landed_index == RX_SLOT_W'(s)) || (slot_clear && slot_index == RX_SLOT_W'(s))) begin
           table_pending_q[s] <= 1'b0;
         end
       end
     end
   end
 
-  assign table_index  = rx_landed ? rx_landed_slot : slot_index;
+  assign table_index  = rx_landed ? landed_index : slot_index;
   assign slot_ready   = !rx_landed;
   assign slot_pending = table_pending_q[table_index];
   assign slot_rmw     = table_rmw_q[table_index];

@@ -75,10 +75,10 @@ module ddrc_frontend_rbuild
   localparam int TXNS = 1 << TXN_W;
 
   typedef struct packed {
-    logic                 rmw;
+    logic [RX_SLOT_W-1:0] slot;       // RX slot
     logic [TAG_W-1:0]     tag;
     logic [TXN_W-1:0]     txn;
-    logic [5:0]           offset;     // WB slot, for a read-modify-write
+    logic [5:0]           offset;
     logic [6:0]           beats;
     logic [2:0]           size;
     logic                 hold_half;
@@ -92,7 +92,8 @@ module ddrc_frontend_rbuild
     logic                 half;
     logic                 count;      // first read of this half in the burst
     logic                 from_slot;
-    logic [RX_SLOT_W-1:0] slot;
+    logic [RX_SLOT_W-1:0] slot;       // position, for a beat
+    logic [RX_SLOT_W-1:0] rx_slot;
     logic [5:0]           next_beat;
     logic [5:0]           next_addr;
     logic                 burst_end;
@@ -117,21 +118,37 @@ module ddrc_frontend_rbuild
   logic                 head_err;      // head_live and the head needs no DRAM access
   logic                 head_advance;
 
-  // RX SLOTS
-  // The burst address is only needed for the decode, so it is kept apart
-  // and read with the token one stage ahead of it.
+  // PLAIN READS
+  // Plain reads are kept in RD order in positions of their own, each naming
+  // its RX slot. The burst address is only needed for the decode, so it is
+  // kept apart by RX slot and read with the token one stage ahead of it.
   slot_entry_t          slot_table [RX_SLOTS];
   logic [BADDR_W-1:0]   slot_addr [RX_SLOTS];
   slot_entry_t          slot_read;
   logic [BADDR_W-1:0]   addr_read;
   logic [RX_SLOTS-1:0]  landed;
   logic [RX_SLOTS-1:0]  done;
+  logic [RX_SLOT_W-1:0] plain_tail;
+  logic                 plain_write;
+  logic                 plain_land;
+
+  // READ-MODIFY-WRITES
+  // Kept by RX slot, merged in any order and freed as soon as merged, so
+  // that they never wait for a plain read that waits for R. The kind of
+  // each slot is written by its RD and survives a flush, because landings
+  // of the drain still need it.
+  logic [RX_SLOTS-1:0]  slot_rmw;
+  logic [TAG_W-1:0]     rmw_tag [RX_SLOTS];
+  logic [5:0]           rmw_key [RX_SLOTS];   // WB slot
+  logic [RX_SLOTS-1:0]  slot_landed;
+  logic [RX_SLOTS-1:0]  rmw_started;    // until the merge is done or rolled back
+  logic [RX_SLOTS-1:0]  rmw_done;
 
   // POINTERS
-  // Slots are used, landed, delivered and freed in slot order. A slot is
-  // done when its last beat has been taken or its merge has been written
-  // (or skipped), and it is freed once done and behind delivery. The taken
-  // position is the first beat not yet taken.
+  // Positions are used, landed, delivered and freed in order. A position
+  // is done when its last beat has been taken, and it is freed once done
+  // and behind delivery. The taken position is the first beat not yet
+  // taken.
   logic [RX_SLOT_W-1:0] deliver_slot;
   logic [5:0]           deliver_beat;
   logic [5:0]           deliver_addr;
@@ -213,7 +230,6 @@ module ddrc_frontend_rbuild
   logic                 slot_live;
   logic                 at_start;
   logic                 do_resume;
-  logic                 merge_go;
   logic                 merge_two;
   logic                 beat_go;
   logic                 skip_go;
@@ -227,15 +243,16 @@ module ddrc_frontend_rbuild
   logic [5:0]           ahead_key;
   logic [TAG_W-1:0]     ahead_tag;
   logic                 ahead_go;
-  logic                 second_ahead;   // merge_second belongs to ahead_slot
 
   // The data input does not depend on the delivery decision, only the load
   // enable does. A RD into deliver_slot can only come while delivery waits
   // there, and never when it moves on.
   logic cur_write;
 
-  assign cur_write = cas_read & (cas_slot == deliver_slot);
-  assign loaded    = (cas_read && (cas_slot == load_index || cur_write)) ? entry_new : slot_read;
+  assign plain_write = cas_read & !cas_rmw;
+  assign plain_land  = rx_landed & !slot_rmw[rx_landed_slot];
+  assign cur_write   = plain_write & (plain_tail == deliver_slot);
+  assign loaded      = (plain_write && (plain_tail == load_index || cur_write)) ? entry_new : slot_read;
 
   always_ff @(posedge clk) begin
     if (reload || advance || cur_write) begin
@@ -249,18 +266,17 @@ module ddrc_frontend_rbuild
       cur_done   <= 1'b0;
       cur_resume <= 1'b0;
     end else if (reload || advance) begin
-      cur_landed <= landed[load_index] | (rx_landed & (land_slot == load_index));
-      cur_done   <= done[load_index] | (merge_done & (merge_done_slot == load_index));
+      cur_landed <= landed[load_index] | (plain_land & (land_slot == load_index));
+      cur_done   <= done[load_index];
       cur_resume <= resume_valid & (resume_slot == load_index);
     end else begin
       cur_landed <= landed_now;
-      cur_done   <= cur_done | (merge_done & (merge_done_slot == deliver_slot));
       cur_resume <= cur_resume & !do_resume;
     end
   end
 
-  // Slots land in order, so a landing slot is always land_slot
-  assign landed_now = cur_landed | (rx_landed & (land_slot == deliver_slot));
+  // Plain reads land in order, so a plain landing is always at land_slot
+  assign landed_now = cur_landed | (plain_land & (land_slot == deliver_slot));
   assign beat_addr  = first_beat ? cur.offset : deliver_addr;
   assign beat_half  = cur.hold_half ? cur.offset[5] : beat_addr[5];
   assign next_addr  = beat_addr + 6'(7'd1 << cur.size);
@@ -275,11 +291,10 @@ module ddrc_frontend_rbuild
   assign syn_claim = syn_busy | (head_err & !syn_started & at_start);
   assign slot_live = !freeze & !stopped & !reload & !settle & !syn_claim & landed_now & !cur_done;
   assign do_resume = slot_live & at_start & cur_resume;
-  assign merge_go  = slot_live & at_start & cur.rmw & !ahead_found & merge_found & merge_ready & !merge_busy;
   assign merge_two = !freeze & merge_second;
-  assign advance   = (merge_two & !second_ahead) | (beat_go & burst_end) | skip_go;
+  assign advance   = (beat_go & burst_end) | skip_go;
   assign beat_go   = !freeze & !reload & !settle & room & !merge_second & !ahead_found
-                   & ((slot_live & !cur.rmw & !do_resume) | (stopped & stop_mid));
+                   & ((slot_live & !do_resume) | (stopped & stop_mid));
   assign skip_go   = !freeze & !stopped & !reload & !settle & !syn_claim & at_start & cur_landed & cur_done;
   assign syn_go    = !freeze & syn_busy & room;
 
@@ -293,80 +308,73 @@ module ddrc_frontend_rbuild
       burst_end <= ({1'b0, resume_beat} + 7'd1 == cur.beats);
     end else if (beat_go) begin
       burst_end <= ({1'b0, deliver_beat} + 7'd2 == cur.beats);
-    end else if (cas_read && cas_slot == deliver_slot) begin
+    end else if (cur_write) begin
       burst_end <= ({1'b0, deliver_beat} + 7'd1 == entry_new.beats);
     end
   end
 
-  assign merge_key        = ahead_found ? ahead_key : cur.offset;
-  assign merge_start      = merge_go | ahead_go;
+  assign merge_key        = ahead_key;
+  assign merge_start      = ahead_go;
   assign merge_start_rec  = merge_rec;
-  assign merge_start_slot = ahead_found ? ahead_slot : deliver_slot;
+  assign merge_start_slot = ahead_slot;
 
-  // MERGES BEHIND A WAITING READ
-  // While delivery waits for R space at a plain read, the landed slots
-  // behind it are searched one per cycle for a merge, which is then merged
-  // out of order. A partial write would otherwise wait for R. The slot is
-  // still freed in order, and delivery passes over it once it is done. A
-  // search hit whose record has already started its merge is dropped.
-  logic                waits_for_r;
-  logic [RX_SLOTS-1:0] ahead_select;
-  slot_entry_t         ahead_read;
-  logic                ahead_hit;
-  logic                ahead_step;
+  // MERGE SEARCH
+  // The landed read-modify-writes are searched from the slot after the last
+  // one tried, so that a hit whose record cannot merge yet does not hold
+  // the others back. A hit whose record has already started its merge is
+  // dropped.
+  logic [RX_SLOTS-1:0]  merge_want;
+  logic [RX_SLOTS-1:0]  want_after;
+  logic [RX_SLOT_W-1:0] next_want;
+  logic                 ahead_hit;
+  logic                 ahead_move;
 
-  assign waits_for_r = !stopped & !reload & !settle & !syn_claim & landed_now & !cur_done & !cur.rmw & !room;
+  assign merge_want = slot_landed & slot_rmw & ~rmw_started & ~rmw_done;
 
   always_comb begin
-    ahead_select = '0;
-    ahead_select[ahead_slot] = 1'b1;
-    ahead_read = '0;
     for (int k = 0; k < RX_SLOTS; k++) begin
-      ahead_read = ahead_read | (slot_table[k] & {$bits(slot_entry_t){ahead_select[k]}});
+      want_after[k] = merge_want[k] & (RX_SLOT_W'(k) > ahead_slot);
+    end
+    next_want = ahead_slot;
+    for (int k = RX_SLOTS - 1; k >= 0; k--) begin
+      if (merge_want[k]) begin
+        next_want = RX_SLOT_W'(k);
+      end
+    end
+    for (int k = RX_SLOTS - 1; k >= 0; k--) begin
+      if (want_after[k]) begin
+        next_want = RX_SLOT_W'(k);
+      end
     end
   end
 
-  assign ahead_hit  = landed[ahead_slot] & ahead_read.rmw & !done[ahead_slot];
+  assign ahead_hit  = merge_want[ahead_slot];
   assign ahead_go   = ahead_found & !freeze & !stopped & !reload & !settle & !syn_claim & !merge_busy
                     & merge_found & merge_ready;
-  assign ahead_step = (merge_two & second_ahead)
-                    | (ahead_found & !merge_found)
-                    | (!ahead_found & !merge_second & landed[ahead_slot] & !ahead_hit);
+  assign ahead_move = !ahead_found & !merge_second & !(ahead_hit & !stopped);
 
   always_ff @(posedge clk) begin
     if (rst || rollback) begin
-      ahead_found  <= 1'b0;
-      second_ahead <= 1'b0;
+      ahead_found <= 1'b0;
     end else if (!freeze) begin
-      if (ahead_go || !waits_for_r || (ahead_found && !merge_found)) begin
+      if (ahead_go || (ahead_found && !merge_found)) begin
         ahead_found <= 1'b0;
-      end else if (!merge_second && ahead_hit) begin
+      end else if (!merge_second && ahead_hit && !stopped) begin
         ahead_found <= 1'b1;
-      end
-      if (merge_go || ahead_go) begin
-        second_ahead <= ahead_go;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      ahead_slot <= RX_SLOT_W'(1);
-    end else if (rollback) begin
-      ahead_slot <= free_slot + 1'b1;
+      ahead_slot <= '0;
     end else if (!freeze) begin
-      if (ahead_go || (merge_second && second_ahead)) begin
-        if (merge_two) begin
-          ahead_slot <= ahead_slot + 1'b1;
-        end
-      end else if (!waits_for_r) begin
-        ahead_slot <= deliver_slot + 1'b1;
-      end else if (ahead_step) begin
-        ahead_slot <= ahead_slot + 1'b1;
+      if (merge_two || (ahead_found && !merge_found) || ahead_move) begin
+        ahead_slot <= next_want;
       end
       if (!ahead_found) begin
-        ahead_key <= ahead_read.offset;
-        ahead_tag <= ahead_read.tag;
+        ahead_key <= rmw_key[ahead_slot];
+        ahead_tag <= rmw_tag[ahead_slot];
       end
     end
   end
@@ -377,20 +385,18 @@ module ddrc_frontend_rbuild
   logic   tok_valid;
   token_t tok;
 
-  assign tok_valid = merge_go | ahead_go | merge_two | beat_go | syn_go;
+  assign tok_valid = ahead_go | merge_two | beat_go | syn_go;
 
   always_comb begin
-    logic from_ahead;
-    from_ahead = merge_second ? second_ahead : ahead_found;
     tok = '0;
-    if (merge_second || ((cur.rmw || ahead_found) && !syn_busy)) begin
-      tok.rx    = 1'b1;
-      tok.merge = 1'b1;
-      tok.rec   = merge_second ? second_rec : merge_rec;
-      tok.half  = merge_second;
-      tok.count = 1'b1;
-      tok.slot  = from_ahead ? ahead_slot : deliver_slot;
-      tok.tag   = from_ahead ? ahead_tag : cur.tag;
+    if (merge_second || (ahead_found && !syn_busy)) begin
+      tok.rx      = 1'b1;
+      tok.merge   = 1'b1;
+      tok.rec     = merge_second ? second_rec : merge_rec;
+      tok.half    = merge_second;
+      tok.count   = 1'b1;
+      tok.rx_slot = ahead_slot;
+      tok.tag     = ahead_tag;
     end else if (syn_busy) begin
       tok.last  = (syn_left == 9'd1);
       tok.txn   = head_index;
@@ -400,6 +406,7 @@ module ddrc_frontend_rbuild
       tok.count     = !stopped & !counted[beat_half];
       tok.from_slot = 1'b1;
       tok.slot      = deliver_slot;
+      tok.rx_slot   = cur.slot;
       tok.next_beat = deliver_beat + 6'd1;
       tok.next_addr = next_addr;
       tok.burst_end = burst_end;
@@ -439,7 +446,7 @@ module ddrc_frontend_rbuild
   logic                 free_go;
 
   // A flush restarts delivery behind a slot freed in its own cycle
-  assign rollback_slot = stop_start ? taken_slot_next : (free_slot + RX_SLOT_W'(free_go));
+  assign rollback_slot = stop_start ? taken_slot_next : (free_slot + RX_SLOT_W'(plain_free));
 
   always_ff @(posedge clk) begin
     if (rst || rollback) begin
@@ -499,15 +506,11 @@ module ddrc_frontend_rbuild
       if (do_resume) begin
         deliver_beat <= resume_beat;
       end
-      if (merge_go || ahead_go) begin
+      if (ahead_go) begin
         merge_second <= 1'b1;
       end
       if (merge_two) begin
         merge_second <= 1'b0;
-      end
-      if (merge_two && !second_ahead) begin
-        deliver_slot <= deliver_slot + 1'b1;
-        counted      <= '0;
       end
       if (beat_go) begin
         if (burst_end) begin
@@ -535,7 +538,7 @@ module ddrc_frontend_rbuild
       deliver_addr <= next_addr;
     end
     taken_addr <= taken_addr_next;
-    if (merge_go || ahead_go) begin
+    if (ahead_go) begin
       second_rec <= merge_rec;
     end
   end
@@ -561,10 +564,10 @@ module ddrc_frontend_rbuild
   // SLOT TABLE
 
   always_comb begin
-    entry_new.rmw       = cas_rmw;
+    entry_new.slot      = cas_slot;
     entry_new.tag       = cas_tag;
     entry_new.txn       = cas_req.wb_slot[TXN_W-1:0];
-    entry_new.offset    = cas_rmw ? cas_req.wb_slot : cas_req.offset;
+    entry_new.offset    = cas_req.offset;
     entry_new.beats     = cas_req.beats;
     entry_new.size      = cas_req.size;
     entry_new.hold_half = cas_req.hold_half;
@@ -572,9 +575,14 @@ module ddrc_frontend_rbuild
   end
 
   always_ff @(posedge clk) begin
+    if (plain_write) begin
+      slot_table[plain_tail] <= entry_new;
+    end
     if (cas_read) begin
-      slot_table[cas_slot] <= entry_new;
-      slot_addr[cas_slot]  <= cas_req.addr;
+      slot_addr[cas_slot] <= cas_req.addr;
+      slot_rmw[cas_slot]  <= cas_rmw;
+      rmw_tag[cas_slot]   <= cas_tag;
+      rmw_key[cas_slot]   <= cas_req.wb_slot;
     end
   end
 
@@ -587,7 +595,7 @@ module ddrc_frontend_rbuild
     load_select = '0;
     addr_select = '0;
     load_select[load_index] = 1'b1;
-    addr_select[s1.slot]    = 1'b1;
+    addr_select[s1.rx_slot] = 1'b1;
     slot_read = '0;
     addr_read = '0;
     for (int k = 0; k < RX_SLOTS; k++) begin
@@ -596,54 +604,116 @@ module ddrc_frontend_rbuild
     end
   end
 
+  // FREES
   // A free follows only events that both copies see, so it ignores hold.
   // A copy held alone on its rail would otherwise free a slot a cycle late.
-  assign free_go = done[free_slot] & (free_slot != deliver_slot);
+  // One slot is freed per cycle, a plain read first.
+  logic                 plain_free;
+  logic [RX_SLOTS-1:0]  rmw_free;
+  logic [RX_SLOT_W-1:0] free_rx_slot;
+  slot_entry_t          free_read;
 
+  assign plain_free = done[free_slot] & (free_slot != deliver_slot);
+  assign rmw_free   = slot_landed & slot_rmw & rmw_done;
+  assign free_go    = plain_free | (|rmw_free);
+
+  always_comb begin
+    free_read = '0;
+    for (int k = 0; k < RX_SLOTS; k++) begin
+      free_read = free_read | (slot_table[k] & {$bits(slot_entry_t){free_slot == RX_SLOT_W'(k)}});
+    end
+    free_rx_slot = free_read.slot;
+    if (!plain_free) begin
+      for (int k = RX_SLOTS - 1; k >= 0; k--) begin
+        if (rmw_free[k]) begin
+          free_rx_slot = RX_SLOT_W'(k);
+        end
+      end
+    end
+  end
+
+  // Positions of plain reads
   always_ff @(posedge clk) begin
     if (rst) begin
-      landed    <= '0;
-      done      <= '0;
-      rx_busy   <= '0;
-      free_slot <= '0;
-      land_slot <= '0;
-      rx_free   <= 1'b0;
+      landed     <= '0;
+      done       <= '0;
+      free_slot  <= '0;
+      land_slot  <= '0;
+      plain_tail <= '0;
     end else begin
       for (int s = 0; s < RX_SLOTS; s++) begin
-        if (free_go && free_slot == RX_SLOT_W'(s)) begin
-          landed[s]  <= 1'b0;
-          done[s]    <= 1'b0;
-          rx_busy[s] <= 1'b0;
+        if (plain_free && free_slot == RX_SLOT_W'(s)) begin
+          landed[s] <= 1'b0;
+          done[s]   <= 1'b0;
         end else begin
-          if (rx_landed && rx_landed_slot == RX_SLOT_W'(s)) begin
+          if (plain_land && land_slot == RX_SLOT_W'(s)) begin
             landed[s] <= 1'b1;
           end
-          if ((take && s4.from_slot && s4.burst_end && s4.slot == RX_SLOT_W'(s))
-              || (merge_done && merge_done_slot == RX_SLOT_W'(s))) begin
+          if (take && s4.from_slot && s4.burst_end && s4.slot == RX_SLOT_W'(s)) begin
             done[s] <= 1'b1;
+          end
+        end
+      end
+      if (plain_free) begin
+        free_slot <= free_slot + 1'b1;
+      end
+      if (plain_land) begin
+        land_slot <= land_slot + 1'b1;
+      end
+
+      // A flush drops the plain reads that have not landed, which are the
+      // youngest: RDs cancelled by the mismatch, or cut off by a lane reset.
+      if (flush) begin
+        plain_tail <= land_slot + RX_SLOT_W'(plain_land);
+      end else if (plain_write) begin
+        plain_tail <= plain_tail + 1'b1;
+      end
+    end
+  end
+
+  // RX slots
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slot_landed <= '0;
+      rmw_started <= '0;
+      rmw_done    <= '0;
+      rx_busy     <= '0;
+      rx_free     <= 1'b0;
+    end else begin
+      for (int s = 0; s < RX_SLOTS; s++) begin
+        if (free_go && free_rx_slot == RX_SLOT_W'(s)) begin
+          slot_landed[s] <= 1'b0;
+          rmw_started[s] <= 1'b0;
+          rmw_done[s]    <= 1'b0;
+          rx_busy[s]     <= 1'b0;
+        end else begin
+          if (rx_landed && rx_landed_slot == RX_SLOT_W'(s)) begin
+            slot_landed[s] <= 1'b1;
+          end
+          if (rollback) begin
+            rmw_started[s] <= 1'b0;
+          end else if (ahead_go && ahead_slot == RX_SLOT_W'(s)) begin
+            rmw_started[s] <= 1'b1;
+          end
+          if (merge_done && merge_done_slot == RX_SLOT_W'(s)) begin
+            rmw_done[s] <= 1'b1;
           end
           // A landing marks its slot busy again. A copy flushed alone has
           // cleared the slots of RDs that were still in flight.
           if ((cas_read && cas_slot == RX_SLOT_W'(s)) || (rx_landed && rx_landed_slot == RX_SLOT_W'(s))) begin
             rx_busy[s] <= 1'b1;
-          end else if (flush && !landed[s]) begin
+          end else if (flush && !slot_landed[s]) begin
             // RD cancelled by the mismatch, or cut off by a lane reset
             rx_busy[s] <= 1'b0;
           end
         end
-      end
-      if (free_go) begin
-        free_slot <= free_slot + 1'b1;
-      end
-      if (rx_landed) begin
-        land_slot <= land_slot + 1'b1;
       end
       rx_free <= free_go;
     end
   end
 
   always_ff @(posedge clk) begin
-    rx_free_slot <= free_slot;
+    rx_free_slot <= free_rx_slot;
   end
 
   // READ TRANSACTION TABLE
@@ -854,7 +924,7 @@ module ddrc_frontend_rbuild
   end
 
   assign rx_read = rx_read_q;
-  assign rx_slot = s0.slot;
+  assign rx_slot = s0.rx_slot;
   assign rx_half = s0.half;
 
   assign s3_merge = stage_valid[3] & s3.merge;
@@ -889,11 +959,10 @@ module ddrc_frontend_rbuild
 
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (!(rx_landed && rx_landed_slot != land_slot));
       // A copy that acted alone on one rail can be sent a landing for a slot
       // that it never used or dropped, so the check is on its own RX reads,
       // each of which must find its slot landed and meet the decode on time.
-      assert (!(rx_read && !landed[rx_slot]));
+      assert (!(rx_read && !slot_landed[rx_slot]));
       assert (!(dec_valid && dec_rx && !read_seen[1]));
       assert (!(cas_read && rx_busy[cas_slot]));
       assert (!(ar_push && txn_valid[txn_tail[TXN_W-1:0]]));

@@ -8,9 +8,8 @@ module ddrc_lane_rx
   input  logic [63:0]      rddata,
   input  logic             rddata_valid,
   input  logic             clk,
-  input  logic             rst,
   output logic [PTR_W-1:0] wptr_gray,
-  input  logic [PTR_W-1:0] rptr_bin,
+  input  logic [RX_SLOTS-1:0][RX_SLOT_W-1:0] rd_slot,
   output logic             in_reset,
   output logic             error,
   input  logic             ptr_reset_req,
@@ -83,27 +82,6 @@ module ddrc_lane_rx
     assign target_bin[i] = ^(target_gray >> i);
   end
 
-  // RELEASE POINTER FROM THE CORE
-  logic [PTR_W-1:0] rd_gray_q;
-  logic [PTR_W-1:0] rd_gray_sync;
-
-  (* keep *)
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      rd_gray_q <= '0;
-    end else begin
-      rd_gray_q <= rptr_bin ^ (rptr_bin >> 1);
-    end
-  end
-
-  ddrc_sync #(
-    .WIDTH (PTR_W)
-  ) u_rd_ptr_sync (
-    .clk (rclk),
-    .d   (rd_gray_q),
-    .q   (rd_gray_sync)
-  );
-
   // WRITE POINTERS
   logic [PTR_W-1:0] wr_bin_a_q;
   logic [PTR_W-1:0] wr_bin_b_q;  // second copy, compared every lane cycle
@@ -111,15 +89,11 @@ module ddrc_lane_rx
   logic [PTR_W-1:0] wr_gray_q;
   logic             error_q;
   logic             pointers_agree;
-  logic             lane_full;
   logic             write_word;
 
   assign pointers_agree = wr_bin_a_q == wr_bin_b_q;
   assign wr_bin_next    = wr_bin_a_q + 1'b1;
-
-  // Full at 64 unreleased words: the Gray pointers then differ in their two top bits only.
-  assign lane_full  = wr_gray_q == {~rd_gray_sync[PTR_W-1:PTR_W-2], rd_gray_sync[PTR_W-3:0]};
-  assign write_word = capture_valid_q && pointers_agree && !lane_full && !error_q && !reset_req_sync;
+  assign write_word     = capture_valid_q && pointers_agree && !error_q && !reset_req_sync;
 
   (* keep *)
   always_ff @(posedge rclk) begin
@@ -153,7 +127,7 @@ module ddrc_lane_rx
   always_ff @(posedge rclk) begin
     if (reset_req_sync) begin
       error_q <= 1'b0;
-    end else if (!pointers_agree || (capture_valid_q && lane_full)) begin
+    end else if (!pointers_agree) begin
       error_q <= 1'b1;
     end
   end
@@ -165,10 +139,11 @@ module ddrc_lane_rx
   end
 
   // RX MEMORY
+  // Each burst goes to the RX slot that its RD took, from the core's table.
   ddrc_ram_rx u_ram (
     .wclk  (rclk),
     .wen   (write_word),
-    .waddr (wr_bin_a_q[5:0]),
+    .waddr ({rd_slot[wr_bin_a_q[RX_SLOT_W:1]], wr_bin_a_q[0]}),
     .wdata (capture_data_q),
     .rclk  (clk),
     .ren   (ren),
