@@ -59,7 +59,7 @@ proc copy_outputs {patterns min max} {
 
 # Read data and write buffer status from the lane slices
 copy_inputs {rx_data} 30 480
-copy_inputs {rx_landed rx_landed_slot rx_next_slot} 30 300
+copy_inputs {rx_landed rx_landed_slot} 30 300
 copy_inputs {wb_written wb_written_half wb_written_slot} 30 250
 copy_inputs {wb_sent wb_sent_slot} 30 600
 

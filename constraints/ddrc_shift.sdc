@@ -112,12 +112,14 @@ foreach lane $lanes {
   # Write pointer into the core: no hold relation between the clocks.
   set_false_path -hold -from $gray -to $first
 
-  set gray [get_cells u_lane_$lane/rd_gray_q*]
-  set first [get_pins u_lane_$lane/u_rd_ptr_sync/meta_q*/D]
-  # Read pointer into the lane: Gray coded, bounded like the write pointer.
-  set_max_delay 600 -ignore_clock_latency -from $gray -to $first
-  # Read pointer into the lane: no hold relation between the clocks.
-  set_false_path -hold -from $gray -to $first
+  set table [get_cells u_deskew/rd_slot_q*]
+  set memory [get_pins u_lane_$lane/u_ram/u_macro/waddr_in*]
+  # RX slot of each RD into the lane memory address: an entry is written two
+  # core cycles before the first word of its RD can reach the memory and
+  # held until the burst has landed, so one period bounds it.
+  set_max_delay 1176 -ignore_clock_latency -from $table -to $memory
+  # Slot table into the lane: no hold relation between the clocks.
+  set_false_path -hold -from $table -to $memory
 
   set first [get_pins [list u_lane_$lane/u_in_reset_sync/meta_q*/D \
     u_lane_$lane/u_error_sync/meta_q*/D u_lane_$lane/u_ack_sync/meta_q*/D]]

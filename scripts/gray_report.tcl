@@ -13,10 +13,10 @@ if { [info exists ::env(DDRC_CORNER)] } {
   set data [open $::env(DDRC_GRAY_DATA) w]
   puts $data [list parasitics $parasitics]
 
-  set first_stages [get_pins -quiet [list u_lane_*/u_wr_ptr_sync/meta_q*/D u_lane_*/u_rd_ptr_sync/meta_q*/D]]
+  set first_stages [get_pins -quiet u_lane_*/u_wr_ptr_sync/meta_q*/D]
   foreach pin $first_stages {
     set name [get_full_name $pin]
-    if { ![regexp {^u_lane_(\w+)/u_(wr|rd)_ptr_sync/meta_q\[(\d+)\]} $name -> lane direction bit] } {
+    if { ![regexp {^u_lane_(\w+)/u_(wr)_ptr_sync/meta_q\[(\d+)\]} $name -> lane direction bit] } {
       puts $data [list error other "first stage $name is not a bit of a pointer bus"]
       continue
     }
@@ -41,7 +41,7 @@ if { [info exists ::env(DDRC_CORNER)] } {
     }
     set launch [get_name [get_property $path_end startpoint_clock]]
     set capture [get_name [$path_end target_clk]]
-    set expected [expr { $direction eq "wr" ? [list rclk_$lane clk_core] : [list clk_core rclk_$lane] }]
+    set expected [list rclk_$lane clk_core]
     if { [list $launch $capture] ne $expected } {
       puts $data [list error $bus "bit $bit runs from $launch to $capture"]
       continue
@@ -135,9 +135,9 @@ foreach corner $corners {
   }
 }
 lappend lines ""
-lappend lines "Each lane has two 7-bit Gray pointers that cross between its lane clock and"
-lappend lines "clk_core: the write pointer into the core and the release pointer into the"
-lappend lines "lane. Arrival is taken from the clock pin of the Gray register to the D pin"
+lappend lines "Each lane has one 7-bit Gray pointer, its write pointer, which crosses from"
+lappend lines "its lane clock into clk_core. Arrival is taken from the clock pin of the Gray"
+lappend lines "register to the D pin"
 lappend lines "of the first synchronizer flop, without clock latency, as the set_max_delay"
 lappend lines "-ignore_clock_latency bound times it. It is the later of the rising and the"
 lappend lines "falling transition, with the 5% late derate of the constraints. Spread is"
@@ -148,9 +148,9 @@ lappend lines ""
 set summary {}
 set bad_buses 0
 foreach lane $lanes {
-  foreach direction {wr rd} {
+  foreach direction {wr} {
     set bus ${direction}_$lane
-    set title [expr { $direction eq "wr" ? "Write pointer of lane $lane" : "Release pointer of lane $lane" }]
+    set title "Write pointer of lane $lane"
     set bus_failed 0
     set bus_errors {}
     foreach entry $errors {
@@ -234,7 +234,7 @@ lappend lines "Summary"
 lappend lines ""
 lappend lines [format "  %-10s %12s %12s %12s %12s  %s" bus "SS max" "SS spread" "FF max" "FF spread" result]
 foreach lane $lanes {
-  foreach direction {wr rd} {
+  foreach direction {wr} {
     set bus ${direction}_$lane
     set row [format "  %-10s" $bus]
     foreach corner $corners {

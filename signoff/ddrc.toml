@@ -110,13 +110,18 @@ reason = "scan flops and chains are added after synthesis by the flow's own scan
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_lane_*.wr_gray_q*", "u_lane_*.rd_gray_q*"]
-reason = "Gray-coded RX write and read pointers between each lane clock and clk_core, two-flop synchronizers"
+from = ["u_lane_*.wr_gray_q*"]
+reason = "Gray-coded RX write pointer from each lane clock into clk_core, two-flop synchronizers"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_lane_*.error_q_reg", "u_lane_*.reset_ack_q_reg", "u_lane_*.in_reset_q_reg"]
 reason = "lane fault, reset acknowledge and lane-in-reset levels, each held for many cycles of the receiving clock"
+
+[[crossing]]
+scheme = "static"
+from = ["u_deskew.rd_slot_q*"]
+reason = "RX slot of each RD, read by every lane memory's write address: written from the RD's own command word, at least two core cycles before the first word of that RD can reach a lane, and held until its burst has landed on every lane"
 
 [[crossing]]
 scheme = "synchroniser"

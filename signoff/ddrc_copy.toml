@@ -31,7 +31,7 @@ name = ["rx_data"]
 input_ns = [0.03, 0.48]
 
 [[timing.port]]
-name = ["rx_landed*", "rx_next_slot"]
+name = ["rx_landed*"]
 input_ns = [0.03, 0.30]
 
 [[timing.port]]
