@@ -178,7 +178,7 @@ Finding P1 asks, for every input of ``ddrc_copy`` that comes from one source out
      - Two rails from the output registers, compared into ``source_differ``. Open behind them: the landed count and the synchronized pointers are single, so an upset there still gives both copies an early or misnamed landing. The old contents then fail the address check only when their burst address differs from the expected one in one or two bits. Otherwise they can be returned as good data. A second landing unit would be needed.
    * - ``rx_next_slot``
      - ``ddrc_deskew``
-     - Two rails, each from an RD counter of its own, compared in every cycle. Both counters follow the same RD issue register and reload from the same landed count, whose upsets are the open case above.
+     - Removed. A copy takes the lowest free RX slot and counts its own plain read landings, so it reloads nothing from the RD count.
    * - ``wb_written``, ``wb_written_slot``, ``wb_written_half``
      - ``ddrc_wbuf``
      - Two rails from the output registers. The write enable and the two slot registers behind them are checked against each other (C5), so an upset there stops the write.

@@ -63,7 +63,7 @@ Supported transactions: INCR, WRAP and FIXED bursts of any length that AXI4 allo
 
 Responses: RRESP is OKAY, or SLVERR on every beat served from a 32-byte half of a burst in which a DRAM beat had an uncorrectable error. BRESP is OKAY, or SLVERR when a burst of the transaction was not written. After a persistent fault every outstanding and every new transaction is answered SLVERR (read data zero) without a DRAM access, until a core reset.
 
-Timing at the pins: the AXI payload and valid inputs are registered at the pin, ``axi_rready`` and ``axi_bready`` act directly on the R and B output registers, and each output comes from a register. ``axi_*ready`` may be low for any number of cycles. Writes are answered while ``axi_rready`` is low. A partial write or a scrub reads its burst through an RX slot, and the slots are used in ring order, so four are kept from plain reads for them. At least four partial bursts are therefore written while R is held. A later one can wait until ``axi_rready`` rises, and so can the B of every write transaction accepted after it. With ``axi_rready`` and ``axi_bready`` high and the DRAM idle, a sequential stream of full 256-bit beats runs at one beat per cycle in each direction.
+Timing at the pins: the AXI payload and valid inputs are registered at the pin, ``axi_rready`` and ``axi_bready`` act directly on the R and B output registers, and each output comes from a register. ``axi_*ready`` may be low for any number of cycles. Every write, partial writes included, is answered while ``axi_rready`` is low, however long it stays low. With ``axi_rready`` and ``axi_bready`` high and the DRAM idle, a sequential stream of full 256-bit beats runs at one beat per cycle in each direction.
 
 Register port
 -------------

@@ -128,8 +128,8 @@ Command unit
 - All timers count core cycles with the register values in ``cfg``. The values already include the two-phase offset between a row command on phase 2 and a column command on phase 0.
 - Column commands: FR-FCFS over entries whose bank is open on their row and whose timers allow it. A read may not pass an older read of the same ID or an older request to the same burst. A write may not pass an older write to the same burst, but it may pass a plain read, because that read can be waiting for an RX slot that only R frees. A read-modify-write entry issues its RD first and its WR only after ``data_ready`` names its WB slot.
 - A run of CAS commands that starts on an idle data bus (no CAS in the last three cycles) waits two cycles when another queued entry still needs its row opened. A sequential stream opens a row in all eight groups at its start, and tFAW puts the fifth ACT two cycles behind, so a run started at tRCD would stop after four bursts. The two cycles also give the queue enough lead to open the next bank of a stream before its first CAS.
-- A RD takes the RX slot ``rx_alloc`` (a counter) and only if ``rx_busy[rx_alloc]`` is low; the counter then advances. ``flush`` reloads it from ``rx_next_slot``, which counts the RDs that really left.
-- The RD of a plain read also needs the next ``RX_SPARE`` = 4 slots free. A read keeps its slot until R takes its last beat, so these slots are what lets a read-modify-write read while R is held. While a plain read cannot have a slot (``read_slots_q`` low), plain reads neither keep a row open nor ask for an ACT or PRE, so that a read-modify-write to the same bank is not held behind them.
+- A RD takes the lowest RX slot whose ``rx_busy`` bit is low. Slots are taken and freed in any order.
+- The RD of a plain read also needs ``RX_SPARE`` = 4 more slots free, so plain reads hold at most 28. A plain read keeps its slot until R takes its last beat, while a read-modify-write frees its slot once merged, so these four slots let every partial write and scrub read while R is held. While a plain read cannot have a slot (``read_slots_q`` low), plain reads neither keep a row open nor ask for an ACT or PRE, so that a read-modify-write to the same bank is not held behind them.
 - Row commands: ACT for the oldest entry whose bank is idle, PREpb for a bank whose open row no queued entry wants while another entry waits for it (the lowest such bank first), and refresh.
 - Same-bank refresh issues REFsb to bank index ``b`` in all groups once per ``t_refi/4`` (halved with ``refresh_2x``), postponed by up to four intervals while queued entries use bank index ``b``. While the queue holds requests, the index after that of the latest CAS is postponed as well, because a sequential stream enters it next. A PREpb or REFsb of a refresh gives way to an ACT unless four are owed, and a REFsb holds off only the ACTs of its own index in the next cycle, because the ACTs of a stream at a bank change have no cycle to spare under tFAW.
 - ``refresh_ab`` selects REFab once per ``t_refi`` instead. The PREab and REFab sequence starts when the queue is empty or when four REFab are owed. No ACT is issued in the last ``t_rcd`` + 2 cycles before four are owed, because its row could not reach a CAS before the sequence.
@@ -150,13 +150,20 @@ Queue and bank state:
 Read path
 ---------
 
-Each ``ddrc_lane_rx`` captures ``dfi_rddata`` and ``dfi_rddata_valid`` on its lane clock, writes the word into its RX memory at its write pointer in the next lane cycle and advances two copies of the write pointer. The two copies are compared on the lane clock; the Gray pointer only advances when they agree, otherwise the lane stops writing and raises ``error``. The Gray pointer crosses into the core through ``ddrc_sync``, and so do ``error``, the pointer reset acknowledge and the lane reset level, which is registered on the lane clock first because in scan it comes from the pin. Every crossing bit therefore leaves a register of its own domain and enters the first synchronizer flop with no gate in between. The core's release pointer (``rptr_bin``, the oldest RX word not yet delivered) crosses back as Gray for overflow detection: a valid word arriving when the lane is full raises ``error``.
+Each ``ddrc_lane_rx`` captures ``dfi_rddata`` and ``dfi_rddata_valid`` on its lane clock, writes the word into its RX memory in the next lane cycle and advances two copies of the write pointer. The two copies are compared on the lane clock; the Gray pointer only advances when they agree, otherwise the lane stops writing and raises ``error``. The Gray pointer crosses into the core through ``ddrc_sync``, and so do ``error``, the pointer reset acknowledge and the lane reset level, which is registered on the lane clock first because in scan it comes from the pin. Every crossing bit therefore leaves a register of its own domain and enters the first synchronizer flop with no gate in between.
 
-``ddrc_deskew`` converts the five synchronized pointers and releases slot ``k`` (words ``2k`` and ``2k+1``) when every lane holds both words: ``rx_landed`` with ``rx_landed_slot`` for one cycle, in slot order, one per cycle at most. A synchronized pointer that steps by more than two words in one core cycle, or passes the number of words that the issued RDs can return, is a lane fault.
+Each burst is written at the RX slot that its RD took, so slots can be used and freed in any order. ``ddrc_deskew`` keeps the slot of every RD in RD order (``rd_slot``, 32 entries), and each lane reads the entry of its next burst, by its write pointer, on its own clock. The entry is written from copy A's command word in the RD's own cycle. The RD is on the pins a cycle later and ``t_rddata_en`` is at least 1, so the entry is stable at least two core cycles before the first word of its RD can reach a lane memory, and ``set_max_delay`` bounds the path to one period. The entry is written again only by the RD 32 later, which needs a free slot and therefore comes after the burst has landed on every lane. A cancelled RD writes only the entry of the next RD, which that RD writes again, and no entry is written while all 32 wait for their landing, so an upset in copy A cannot move a burst in flight. The lane has no overflow check of its own: a lane that returns more words than the RDs issued is a lane fault in the deskew (below).
+
+``ddrc_deskew`` converts the five synchronized pointers and releases RD ``n`` (lane words ``2n`` and ``2n+1``) when every lane holds both words: ``rx_landed`` for one cycle with the RD's slot (``rx_landed_slot``) and its place in RD order (``rx_landed_index``), in RD order, one per cycle at most. A synchronized pointer that steps by more than two words in one core cycle, or passes the number of words that the issued RDs can return, is a lane fault.
 
 The RX read address comes from copy A's command word (``cmd_a.rx_read``, ``rx_slot``, ``rx_half``) directly, because a read changes no state; the command compare still covers it. The memory samples the address at the next edge and the transfer register captures all five lanes one edge later, so the data is on ``rx_data`` ``RX_READ_LATENCY`` = 2 cycles after the command word. The copies pipeline their own metadata alongside and decode on their own tokens. A copy checks its decode against its own RX reads, because after an upset on one rail copy B can be out of step with the reads that copy A's word makes.
 
-In the copy, the front end keeps an RX slot table written from ``cas_req`` when a RD leaves in its command word, and a landed bit per slot set by ``rx_landed``. An entry keeps the tag, the read transaction (or the WB slot of a merge), the first beat's offset, the number of beats, the size, ``hold_half``, ``last`` and the read-modify-write bit. The burst address is kept in a separate array, which the beat token reads one stage ahead of the decode. The AXI ID comes from the read transaction table as the beat enters the response register. The R builder picks landed slots in landing order, reads each needed half (``rx_read``), and the datapath decodes it in two register stages, the second of which is the ``resp`` register. A read-modify-write slot is read in both halves and sent to the merge instead of R. An RX slot is freed (``rx_free`` in the command word, ``rx_busy`` low) when its last beat has been taken by the response compare, or its merge data has been written to the WB. The R builder issues an RX read only while its beats in flight are fewer than ``r_space``. While delivery waits for ``r_space`` at a plain read, the landed slots behind it are searched one per cycle for a read-modify-write, and one that is found is merged out of order. Its slot is marked done and freed in order like the others, and delivery passes over it when it gets there.
+In the copy, the R builder writes its tables from ``cas_req`` when a RD leaves in its command word, and keeps plain reads and read-modify-writes apart:
+
+- Plain reads take positions in RD order. A position keeps the RX slot, the tag, the read transaction, the first beat's offset, the number of beats, the size, ``hold_half`` and ``last``. Plain reads land in order, so a landing whose slot holds a plain read marks the next position landed. Delivery takes the positions in order, reads each needed half (``rx_read``), and the datapath decodes it in two register stages, the second of which is the ``resp`` register. A position and its slot are freed in order once the response compare has taken the last beat. The R builder issues an RX read only while its beats in flight are fewer than ``r_space``.
+- A read-modify-write is kept by its RX slot, with its tag and WB slot. The landed ones are searched from the slot after the last one tried, each is read in both halves and sent to the merge instead of R, and its slot is freed as soon as the merge data has been written to the WB or no write is needed. A merge therefore never waits for a plain read that waits for R.
+
+One slot is freed per cycle, a plain read first (``rx_free`` in the command word, ``rx_busy`` low). The kind of every slot is written by its RD and survives a flush, because the landings of the drain still need it. A flush drops the positions that have not landed, which are the youngest. The burst address is kept by RX slot, and the beat token reads it one stage ahead of the decode. The AXI ID comes from the read transaction table as the beat enters the response register.
 
 Latency from the last lane word at its pin to the first R beat, in core cycles: capture and memory write with pointer 2 (at most, with phase), synchronizer 2, landed 1, RX read command 1, memory 1, transfer 1, decode 2 (the second is the response register), compare into the R output register 1. That is 11 of the allowed 12.
 
@@ -189,10 +196,10 @@ The fault unit runs the sequence when any compare point disagrees, ``ddrc_wbuf``
 2. Drain: wait until the command word and DFI registers and the write data delay line are empty, every WR that left has sent its data, and then ``t_wr`` and ``t_rtp`` have passed since the last of them (P4). For a compare mismatch, also wait until every RD that left has landed. For a lane fault, wait a fixed time for the PHY instead (M3).
 3. For a lane fault: ``lane_reset_req`` until ``lane_reset_done``. ``ddrc_deskew`` sets every lane's write pointer to the landed boundary (twice the landed count) through the handshake, so every RX slot that had landed survives and the words of bursts that had not completed are dropped. Only RDs whose burst had not landed go back to queued, and none of them has sent a beat (M4).
 4. One ``flush`` pulse: both command units reset and issue PREab and REFab. The copies drop every pipeline stage that had not passed a compare, and the R builder and encoders roll back to the last taken beat and the last written half.
-5. Landed read-modify-writes first, with ``hold`` still high: each is replayed as a write without data ready, so the command unit waits for the merge instead of reading again, and the front end merges it again from the RX once ``hold`` falls. Then, for a lane fault, the reads whose burst had not landed, found by walking the RX slots from the landed boundary. This phase ends only when every one of them has left as a RD again.
+5. Landed read-modify-writes first, with ``hold`` still high: each is replayed as a write without data ready, so the command unit waits for the merge instead of reading again, and the front end merges it again from the RX once ``hold`` falls. Then, for a lane fault, the reads whose burst had not landed, found by walking the log's RD table from the landed count. This phase ends only when every one of them has left as a RD again.
 6. Replay: one pass over the log in arrival order (M2). Every entry that has not issued is sent on the replay port, and so is a read-modify-write until its WR has left: without its RD once the RD has landed, and with ``replay_data_ready`` once its merge is in the WB (M1). The replay port sees the events of its own cycle (P5). Commands, R and B resume once PREab and REFab have been issued, while the replay continues (M5); ``hold`` falls then.
 
-The copies' RX slot tables are written from ``cas_issued``, so a cancelled RD never holds a slot (P1). Frees travel in a way that a cancelled word cannot lose (P2): ``ddrc_deskew`` takes the freed RX slots from copy A's word whether or not it was cancelled. No-write decisions do not yet (P3). A retire is a pulse in the command word, and one in a cancelled word is lost for the log (see Two-rail controls).
+A copy drops the RX slots and plain read positions of RDs that had not landed at the flush, so a cancelled RD never holds a slot (P1). No free can be lost in a cancelled word (P2), because the RX needs none: the lanes write only at slots that RDs took, and each copy frees its slots from events that both copies see. No-write decisions do not yet (P3). A retire is a pulse in the command word, and one in a cancelled word is lost for the log (see Two-rail controls).
 
 The drain uses ``rx_pending`` from ``ddrc_deskew`` and ``wr_pending`` from ``ddrc_dfi_out``, and the lane pointer target reaches each lane through its own synchronizer (``u_target_sync``). The log is read one entry every two cycles, and a credit per queue entry keeps the replay from overfilling the command queues.
 
@@ -200,7 +207,7 @@ A second compare mismatch after the flush and before the replay pass ends is a p
 
 - Before the flush, the drain that runs takes it, and the lanes are reset together.
 - After the flush, the same recovery goes back to the drain (M8). It resets the lanes, flushes and replays again, and RECOVERY_COUNT counts it once, when that replay has ended.
-- In the lost reads phase the return to the drain waits until every lost read sent so far has left as a RD. Otherwise the second flush would drop a lost read that sits in the command queues, because it is then in neither the arrival list nor the RX slot table. Only lost reads can issue a RD in that phase, and they take back the RX slots that they lost, so the wait always ends.
+- In the lost reads phase the return to the drain waits until every lost read sent so far has left as a RD. Otherwise the second flush would drop a lost read that sits in the command queues, because it is then in neither the arrival list nor the RX slot table. Only lost reads can issue a RD in that phase, and the flush has freed the RX slots that they lost, so the wait always ends.
 
 Once a flush has resynchronized the copies, a compare mismatch before the recovery ends is persistent, also in the drain of a recovery that went back for a lane fault.
 
@@ -260,9 +267,6 @@ The events that the copies take from the other units leave their units as two ra
    * - ``rx_landed``, ``rx_landed_slot``
      - ``ddrc_deskew``
      - own registers, holding the inverted value
-   * - ``rx_next_slot``
-     - ``ddrc_deskew``
-     - own RD counter, holding the inverted count
    * - ``wb_written``, ``wb_written_slot``, ``wb_written_half``
      - ``ddrc_wbuf``
      - own registers, holding the inverted value
@@ -299,7 +303,7 @@ A merge skip emitted in the cycle before a one-rail ``hold`` is worse. Both copi
 Retry log
 ---------
 
-``QUEUE_DEPTH`` + 32 entries of ``breq_t`` with a phase (queued, issued, landed or merged, done), each with eight SEC-DED check bits over the entry and rewritten when a single error is found. An entry is held in 59 bits: a write carries none of the read fields and a read none of the write flags, so the two share one field, and a read's beat count (1 to 64) is held as beats - 1. Tags are allocated lowest free first. Phases advance on ``cas_issued`` (RD or WR left), ``rx_landed`` (through a slot to tag table written from ``cas_issued``, whose one read port serves a landing first and the walk over the lost reads otherwise), ``wb_written`` (merge written, for read-modify-writes), ``wb_sent`` and ``retire``. A read entry is freed when its burst's last R beat is taken; a write entry when its data is sent or it retires. ``log_space`` is high while at least two entries are free.
+``QUEUE_DEPTH`` + 32 entries of ``breq_t`` with a phase (queued, issued, landed or merged, done), each with eight SEC-DED check bits over the entry and rewritten when a single error is found. An entry is held in 59 bits: a write carries none of the read fields and a read none of the write flags, so the two share one field, and a read's beat count (1 to 64) is held as beats - 1. Tags are allocated lowest free first. Phases advance on ``cas_issued`` (RD or WR left), ``rx_landed`` (through a table in RD order written from ``cas_issued`` at ``rx_next_slot``, whose one read port serves a landing first and the walk over the lost reads otherwise), ``wb_written`` (merge written, for read-modify-writes), ``wb_sent`` and ``retire``. A read entry is freed when its burst's last R beat is taken; a write entry when its data is sent or it retires. ``log_space`` is high while at least two entries are free.
 
 The entries are flip-flops. Their one read port is shared by the replay and the log scrub, and is an AND-OR over the entries selected by a one-hot index, which is about half the size of a multiplexer tree on a binary index. The index is registered in binary and decoded to one-hot in the read cycle. The word is read in the cycle after the index, the state bits in the cycle after that, and the corrected entry register, which drives the replay port and the scrub write-back, is loaded one cycle later.
 

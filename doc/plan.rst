@@ -122,7 +122,7 @@ Clocks, resets and modes
      - 1.176 / 10
      - capture registers, RX write port, write pointers
 
-The lane clocks are asynchronous to ``clk_core`` and to each other. Each lane crossing is a 7-bit Gray pointer (write pointer into the core, release pointer back into the lane) through ``ddrc_sync``, bounded by ``set_max_delay -ignore_clock_latency`` 0.6 ns with a false hold path. The lane reset level and the pointer reset handshake cross the same way. Each domain has its own reset pin, synchronized in its domain and applied synchronously.
+The lane clocks are asynchronous to ``clk_core`` and to each other. Each lane crossing is a 7-bit Gray write pointer into the core through ``ddrc_sync``, bounded by ``set_max_delay -ignore_clock_latency`` 0.6 ns with a false hold path. The lane reset level and the pointer reset handshake cross the same way. Each lane also reads the RX slot of its next burst from a table in the core, written at least two core cycles before the first word of that burst can arrive and bounded by one period. Each domain has its own reset pin, synchronized in its domain and applied synchronously.
 
 Modes: ``func``, and ``shift`` with ``scan_en`` and ``test_mode`` held high by case analysis and all six clocks at 100 MHz. There are 21 scan chains, 16 on ``clk_core`` and one per lane clock. No chain crosses a domain and none ends on a synchronizer's first stage. Flops are swapped for scan flops and stitched by location with the project's own odb script, and ``SDFHx*`` has only QN, so the chains invert.
 
@@ -314,7 +314,7 @@ Over the copies the top has only M7, which runs north to south, so every east-we
      - 276.9 to 278.1
      - the test pins
 
-The lane events (``rx_landed*``, ``rx_next_slot``, ``wb_written*``, ``wb_sent*``) and the recovery controls (``hold``, ``flush``, ``stopped``) are single bits and fall where their logic leads. A pin that reaches no port within 12 cells takes its bus's mean position (``replay_data_ready`` and one ``replay_req`` bit). The mirror keeps the x order, so each peer output crosses the channel straight to copy B's input of the same bit. A pin that the order file does not list, or one that it lists and the copy does not have, stops the floorplan.
+The lane events (``rx_landed*``, ``wb_written*``, ``wb_sent*``) and the recovery controls (``hold``, ``flush``, ``stopped``) are single bits and fall where their logic leads. A pin that reaches no port within 12 cells takes its bus's mean position (``replay_data_ready`` and one ``replay_req`` bit). The mirror keeps the x order, so each peer output crosses the channel straight to copy B's input of the same bit. A pin that the order file does not list, or one that it lists and the copy does not have, stops the floorplan.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -344,7 +344,7 @@ The budgets come from the routed flat block (run-1, with its sign-off extraction
      - 718
      - 34
      - 30 / 480
-   * - ``rx_data_valid``, ``rx_landed*``, ``rx_next_slot``
+   * - ``rx_data_valid``, ``rx_landed*``
      - 370
      - 279
      - 82

@@ -164,15 +164,15 @@ Findings
    * - M9
      - ``LOST_PHASE_RESTARTS_AT_ONCE``
      - A second lane fault arrives while a lost read that was sent again waits in the queue. The recovery goes back to the drain at once and the flush empties the queue. The read left the arrival order at its first RD and the pointer reset freed its RX slot, so no pass sends it again and it never completes.
-     - The lost reads phase sends every lost read, waits until each has left as a RD and only then goes back to the drain. The next pointer reset finds each of them in the RX slots again.
+     - The lost reads phase sends every lost read, waits until each has left as a RD and only then goes back to the drain. The next pointer reset finds each of them in the log's RD table again.
    * - P1
      - ``RX_TABLE_FROM_WORD``
      - A cancelled RD leaves its RX slot marked busy, and after the flush the next RD waits for that slot forever.
-     - The copies write their RX slot table from ``cas_issued``, not from their own command word.
+     - A flush frees the RX slot of every RD that has not landed, and drops its plain read position.
    * - P2
      - ``FREE_AS_PULSE``
      - The ``rx_free`` pulse in a cancelled word is lost, so the lanes count a slot as used for good and later report an overflow.
-     - Every command word carries the copies' count of freed RX slots, and deskew takes it from every word that loads.
+     - The RX takes no frees: each lane writes a burst at the slot of its RD, and each copy frees its own slots from events that both copies see.
    * - P3
      - ``RETIRE_AS_PULSE``
      - A retire in a cancelled word is lost, a younger write to the burst leaves in the next word, and the replayed read-modify-write is written after it.
