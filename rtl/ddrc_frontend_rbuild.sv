@@ -187,9 +187,9 @@ module ddrc_frontend_rbuild
 
   // RECOVERY
   // A flush keeps every landed slot. Delivery then starts again at the
-  // oldest slot not yet freed, passes over the done ones, merges again
-  // those whose merge was not written, and resumes the partly sent burst
-  // at its first untaken beat.
+  // oldest position not yet freed, passes over the done ones and resumes
+  // the partly sent burst at its first untaken beat. The merges that were
+  // not written are searched for again.
   logic stop_start;
   logic rollback;
 
