@@ -223,6 +223,7 @@ module ddrc
   // into copy A and the other units, _b into copy B.
   logic                 rx_landed;
   logic [RX_SLOT_W-1:0] rx_landed_slot;
+  logic [RX_SLOT_W-1:0] rx_landed_index;
   logic [CW_W-1:0]      rx_data;
   logic                 wb_written;
   logic [WB_SLOT_W-1:0] wb_written_slot;
@@ -236,7 +237,6 @@ module ddrc
   logic                 cas_issued_write;
   logic                 cas_issued_rmw;
   logic [TAG_W-1:0]     cas_issued_tag;
-  logic [RX_SLOT_W-1:0] cas_issued_slot;
   logic                 refresh_sent;
   logic                 refresh_sent_all;
   logic [1:0]           refresh_sent_index;
@@ -244,7 +244,6 @@ module ddrc
   logic                 init_done;
   logic                 rx_landed_b;
   logic [RX_SLOT_W-1:0] rx_landed_slot_b;
-  logic [RX_SLOT_W-1:0] rx_next_slot_b;
   logic                 wb_written_b;
   logic [WB_SLOT_W-1:0] wb_written_slot_b;
   logic                 wb_written_half_b;
@@ -268,7 +267,7 @@ module ddrc
 
   // LANES AND DESKEW
   logic [LANES-1:0][PTR_W-1:0] lane_wptr_gray;
-  logic [LANES-1:0][PTR_W-1:0] lane_rptr_bin;
+  logic [RX_SLOTS-1:0][RX_SLOT_W-1:0] rd_slot;
   logic [LANES-1:0]            lane_in_reset;
   logic [LANES-1:0]            lane_error;
   logic                        ptr_reset_req;
@@ -422,7 +421,6 @@ module ddrc
     .stopped           (stopped_a),
     .phy_hold          (phy_hold),
     .init_done         (init_done),
-    .rx_next_slot      (rx_next_slot),
     .refresh_sent       (refresh_sent),
     .refresh_sent_all   (refresh_sent_all),
     .refresh_sent_index (refresh_sent_index),
@@ -486,7 +484,6 @@ module ddrc
     .stopped           (stopped_b),
     .phy_hold          (phy_hold_b),
     .init_done         (init_done_b),
-    .rx_next_slot      (rx_next_slot_b),
     .refresh_sent       (refresh_sent_b),
     .refresh_sent_all   (refresh_sent_all_b),
     .refresh_sent_index (refresh_sent_index_b),
@@ -520,7 +517,6 @@ module ddrc
   // RAILS OF THE EVENTS
   // A slot or half counts only with its event, like the compared fields.
   assign source_differ = (rx_landed ^ rx_landed_b) | (rx_landed & (rx_landed_slot != rx_landed_slot_b))
-                       | (rx_next_slot != rx_next_slot_b)
                        | (wb_written ^ wb_written_b)
                        | (wb_written & ((wb_written_slot != wb_written_slot_b) | (wb_written_half ^ wb_written_half_b)))
                        | (wb_sent ^ wb_sent_b) | (wb_sent & (wb_sent_slot != wb_sent_slot_b))
@@ -602,9 +598,8 @@ module ddrc
     .cas_issued_write  (cas_issued_write),
     .cas_issued_rmw    (cas_issued_rmw),
     .cas_issued_tag    (cas_issued_tag),
-    .cas_issued_slot   (cas_issued_slot),
     .rx_landed         (rx_landed),
-    .rx_landed_slot    (rx_landed_slot),
+    .rx_landed_index   (rx_landed_index),
     .wb_written        (wb_written),
     .wb_written_slot   (wb_written_slot),
     .wb_written_half   (wb_written_half),
@@ -642,7 +637,6 @@ module ddrc
     .cas_issued_write     (cas_issued_write),
     .cas_issued_rmw       (cas_issued_rmw),
     .cas_issued_tag       (cas_issued_tag),
-    .cas_issued_slot      (cas_issued_slot),
     .refresh_sent         (refresh_sent),
     .refresh_sent_all     (refresh_sent_all),
     .refresh_sent_index   (refresh_sent_index),
@@ -738,9 +732,8 @@ module ddrc
     .rddata           (lane_rddata[0]),
     .rddata_valid     (lane_rddata_valid[0]),
     .clk              (clk_core),
-    .rst              (rst),
     .wptr_gray        (lane_wptr_gray[0]),
-    .rptr_bin         (lane_rptr_bin[0]),
+    .rd_slot          (rd_slot),
     .in_reset         (lane_in_reset[0]),
     .error            (lane_error[0]),
     .ptr_reset_req    (ptr_reset_req),
@@ -758,9 +751,8 @@ module ddrc
     .rddata           (lane_rddata[1]),
     .rddata_valid     (lane_rddata_valid[1]),
     .clk              (clk_core),
-    .rst              (rst),
     .wptr_gray        (lane_wptr_gray[1]),
-    .rptr_bin         (lane_rptr_bin[1]),
+    .rd_slot          (rd_slot),
     .in_reset         (lane_in_reset[1]),
     .error            (lane_error[1]),
     .ptr_reset_req    (ptr_reset_req),
@@ -778,9 +770,8 @@ module ddrc
     .rddata           (lane_rddata[2]),
     .rddata_valid     (lane_rddata_valid[2]),
     .clk              (clk_core),
-    .rst              (rst),
     .wptr_gray        (lane_wptr_gray[2]),
-    .rptr_bin         (lane_rptr_bin[2]),
+    .rd_slot          (rd_slot),
     .in_reset         (lane_in_reset[2]),
     .error            (lane_error[2]),
     .ptr_reset_req    (ptr_reset_req),
@@ -798,9 +789,8 @@ module ddrc
     .rddata           (lane_rddata[3]),
     .rddata_valid     (lane_rddata_valid[3]),
     .clk              (clk_core),
-    .rst              (rst),
     .wptr_gray        (lane_wptr_gray[3]),
-    .rptr_bin         (lane_rptr_bin[3]),
+    .rd_slot          (rd_slot),
     .in_reset         (lane_in_reset[3]),
     .error            (lane_error[3]),
     .ptr_reset_req    (ptr_reset_req),
@@ -818,9 +808,8 @@ module ddrc
     .rddata           (lane_rddata[4]),
     .rddata_valid     (lane_rddata_valid[4]),
     .clk              (clk_core),
-    .rst              (rst),
     .wptr_gray        (lane_wptr_gray[4]),
-    .rptr_bin         (lane_rptr_bin[4]),
+    .rd_slot          (rd_slot),
     .in_reset         (lane_in_reset[4]),
     .error            (lane_error[4]),
     .ptr_reset_req    (ptr_reset_req),
@@ -841,7 +830,7 @@ module ddrc
     .cmd_load         (cmd_load),
     .cmd_sel          (cmd_sel),
     .lane_wptr_gray   (lane_wptr_gray),
-    .lane_rptr_bin    (lane_rptr_bin),
+    .rd_slot          (rd_slot),
     .lane_in_reset    (lane_in_reset),
     .lane_error       (lane_error),
     .lane_reset_req   (lane_reset_req),
@@ -855,10 +844,10 @@ module ddrc
     .rx_rdata         (rx_rdata),
     .rx_landed        (rx_landed),
     .rx_landed_slot   (rx_landed_slot),
+    .rx_landed_index  (rx_landed_index),
     .rx_next_slot     (rx_next_slot),
     .rx_landed_b      (rx_landed_b),
     .rx_landed_slot_b (rx_landed_slot_b),
-    .rx_next_slot_b   (rx_next_slot_b),
     .rx_pending       (rx_pending),
     .rx_data          (rx_data)
   );

@@ -13,7 +13,6 @@ module ddrc_dfi_out
   output logic                 cas_issued_write,
   output logic                 cas_issued_rmw,
   output logic [TAG_W-1:0]     cas_issued_tag,
-  output logic [RX_SLOT_W-1:0] cas_issued_slot,
 
   // refresh that left the block
   output logic                 refresh_sent,
@@ -242,7 +241,6 @@ module ddrc_dfi_out
   assign cas_issued_write = cas_write_q;
   assign cas_issued_rmw   = cas_rmw_q;
   assign cas_issued_tag   = cas_tag_q;
-  assign cas_issued_slot  = cas_slot_q[RX_SLOT_W-1:0];
 
   // REFRESH EVENT
   // Decoded from the voted command registers, so that only a refresh that
