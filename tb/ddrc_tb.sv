@@ -844,6 +844,8 @@ module ddrc_tb;
     // same-bank refresh against streams from other starts
     stream_from(1'b1, 33'h0_2202_4000);
     stream_from(1'b0, 33'h1_47C7_4000);
+
+    stream_after_traffic();
   endtask
 
   // A stream of 4 KB transactions from a start in the middle of a bank index,
@@ -884,6 +886,51 @@ module ddrc_tb;
                            write ? "write" : "read", start, rate));
     end
     u_phy.skew_max_ps = 0;
+  endtask
+
+  // Streams after random traffic with both ready pins at half rate. The
+  // traffic leaves the write encoder and the read path in whatever phase it
+  // ends in, and the streams must still keep one burst per two cycles.
+  task automatic stream_after_traffic();
+    int transactions = 12;
+    logic [32:0] base;
+    longint span;
+    real rate;
+    region_rows = {80};
+    region_banks = 2;
+    region_columns = 3;
+    region_ids = 8;
+    u_axi.rready_pct = 50;
+    u_axi.bready_pct = 50;
+    run_transactions(200, 50, KIND_ALL, 14);
+    wait_idle(20000);
+    u_axi.rready_pct = 100;
+    u_axi.bready_pct = 100;
+    region_banks = 4;
+    region_ids = 16;
+    repeat ($urandom_range(600, 50)) @(posedge clk_core);
+    // The stream starts in a bank that the traffic left open on another row
+    base = {16'($urandom_range(65535, 81)), 2'($urandom_range(1, 0)), 3'($urandom_range(7, 0)), 12'h000};
+
+    for (int write = 1; write >= 0; write--) begin
+      u_phy.measure_start();
+      for (int t = 0; t < transactions; t++) begin
+        if (write) begin
+          u_axi.push(make_write(8'(t % 16), base + (33'(t) << 12), 127, 5, 1, 0));
+        end else begin
+          u_axi.push(make_read(8'(t % 16), base + (33'(t) << 12), 127, 5, 1));
+        end
+      end
+      wait_idle(20000);
+      span = write ? u_phy.write_span() : u_phy.read_span();
+      rate = 100.0 * real'(span) / real'(64 * transactions);
+      $display("workload: %0s stream from 0x%09h after traffic, %0d cycles for %0d bursts, %0.2f cycles x100 per burst",
+               write ? "write" : "read", base, span, 64 * transactions, rate);
+      if (span < 0 || rate > 200.0) begin
+        bench_fail($sformatf("workload: %0s stream after traffic at %0.2f cycles x100 per burst, above the limit of 200",
+                             write ? "write" : "read", rate));
+      end
+    end
   endtask
 
   // RUN: LATENCY
