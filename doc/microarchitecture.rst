@@ -69,7 +69,7 @@ The second half runs one cycle later. With one beat per cycle, eight slots are t
 
 A copy presents ``req_valid`` and ``req`` only when ``log_space`` and its command queue's ``enq_space`` are both high. A plain read is loaded into the request register only while ``enq_read_space`` is high, which needs two more free entries than ``enq_space``. Reads that wait for RX slots therefore cannot fill the queue ahead of a write. With at most 28 RX slots and 15 queue entries, they also leave the retry log (48 entries) room for a write. The fault unit compares ``req_valid`` and ``req`` of the two copies. If they agree and the request is valid, it is logged at tag ``req_tag`` and ``req_accept`` is high in the same cycle; both copies then enqueue it with that tag. If they disagree, nothing is accepted and recovery starts.
 
-A full write burst is encoded as soon as its request is accepted (one half a cycle, so two cycles) and offered to the write data compare as ``wb``. A partial write or a scrub waits in staging for its read-modify-write read.
+A full write burst is encoded as soon as its request is accepted (one half a cycle, so two cycles) and offered to the write data compare as ``wb``. When the encoder is still busy with another half in the accept cycle, the first half is planned for the next cycle while the request is presented, and is dropped there if the request was not accepted. A stream that falls behind this way holds each slot a cycle longer, so ``w_ready`` soon leaves a gap, and the stream is back in phase after it. A partial write or a scrub waits in staging for its read-modify-write read.
 
 Captured entry parity
 ---------------------
@@ -131,7 +131,7 @@ Command unit
 - A RD takes the RX slot ``rx_alloc`` (a counter) and only if ``rx_busy[rx_alloc]`` is low; the counter then advances. ``flush`` reloads it from ``rx_next_slot``, which counts the RDs that really left.
 - The RD of a plain read also needs the next ``RX_SPARE`` = 4 slots free. A read keeps its slot until R takes its last beat, so these slots are what lets a read-modify-write read while R is held. While a plain read cannot have a slot (``read_slots_q`` low), plain reads neither keep a row open nor ask for an ACT or PRE, so that a read-modify-write to the same bank is not held behind them.
 - Row commands: ACT for the oldest entry whose bank is idle, PREpb for a bank whose open row no queued entry wants while another entry waits for it (the lowest such bank first), and refresh.
-- Same-bank refresh issues REFsb to bank index ``b`` in all groups once per ``t_refi/4`` (halved with ``refresh_2x``), postponed by up to four intervals while queued entries use bank index ``b``. While the queue holds requests, the index after that of the latest CAS is postponed as well, because a sequential stream enters it next. A PREpb or REFsb of a refresh gives way to an ACT unless four are owed, and a REFsb holds off only the ACTs of its own index in the next cycle, because the ACTs of a stream at a bank change have no cycle to spare under tFAW.
+- Same-bank refresh issues REFsb to bank index ``b`` in all groups once per ``t_refi/4`` (halved with ``refresh_2x``), postponed by up to four intervals while queued entries use bank index ``b``. While the queue holds requests and fewer than two refreshes are owed, the index after that of the latest CAS is postponed as well, because a sequential stream enters it next. The limit matters when that index is the last one left in the round. A stream that went on into it would otherwise find four owed there and stop for a PREpb and REFsb of the index that it uses. A PREpb or REFsb of a refresh gives way to an ACT unless four are owed, and a REFsb holds off only the ACTs of its own index in the next cycle, because the ACTs of a stream at a bank change have no cycle to spare under tFAW.
 - ``refresh_ab`` selects REFab once per ``t_refi`` instead. The PREab and REFab sequence starts when the queue is empty or when four REFab are owed. No ACT is issued in the last ``t_rcd`` + 2 cycles before four are owed, because its row could not reach a CAS before the sequence.
 - ``hold``, ``phy_hold`` or a low ``init_done`` give an empty command word (all ``cs_n`` high, no CAS). Timers keep running.
 - ``flush`` empties the queue and resets bank state and timers. The unit then issues PREab, waits ``t_rp``, issues REFab, waits ``t_rfc_ab`` and resumes. Replayed requests arrive on the enqueue port meanwhile.

@@ -545,18 +545,26 @@ module ddrc_frontend_wstage
   // the write whose request is accepted in the cycle itself is encoded.
   // Late conditions (hold, the merge decision, the accept) only decide
   // whether the half is offered.
+  //
+  // A full write presented while a plan runs is planned for the next cycle
+  // before its accept is known (plan_late). If it is not accepted by then,
+  // it is offered only in its accept cycle, as without a plan. Left to the
+  // search for halves left behind, it would start two cycles after its
+  // accept, and every later write of a stream would meet a running plan.
   logic              plan_valid;
   logic              plan_merge;
   logic [SLOT_W-1:0] plan_rec;
   logic              plan_half;
   logic [SLOT_W-1:0] plan_ptr;
   logic              plan_still;
+  logic              plan_late;     // planned for the request register
   logic [SLOTS-1:0]  offer_wait;
   logic              offer_any;
   logic [SLOT_W-1:0] offer_rec;
   logic [SLOT_W-1:0] enc_rec;
   logic [SLOT_W-1:0] spec_ptr;
   logic              spec_offer;
+  logic              spec_late;
 
   // Slot of the first half of the write that the request register takes,
   // kept with it. When the closing beat itself opens that half (a WRAP
@@ -571,6 +579,7 @@ module ddrc_frontend_wstage
   end
 
   assign spec_offer = req_write & req_full & req_accept & spec_ptr_ok;
+  assign spec_late  = req_write & req_full & spec_ptr_ok & plan_valid & !(plan_late & !plan_still);
   assign plan_still = rec_valid[plan_rec] & rec_accepted[plan_rec]
                     & !(plan_half ? rec_offered1[plan_rec] : rec_offered0[plan_rec]);
 
@@ -588,7 +597,8 @@ module ddrc_frontend_wstage
     end
   end
 
-  assign enc_valid = !freeze & (plan_valid ? (plan_merge ? merge_offer : plan_still) : spec_offer);
+  assign enc_valid = !freeze & (plan_valid ? (plan_merge ? merge_offer : (plan_still | (plan_late & spec_offer)))
+                                           : spec_offer);
   // The address check bits are made here rather than kept per record
   logic [SLOTS-1:0]   enc_select;
   logic [BADDR_W-1:0] enc_addr;
@@ -624,11 +634,12 @@ module ddrc_frontend_wstage
     if (rst || flush || stopped) begin
       plan_valid <= 1'b0;
     end else begin
-      plan_valid <= s3_merge | (enc_valid & !enc_merge & !enc_half) | offer_any;
+      plan_valid <= s3_merge | (enc_valid & !enc_merge & !enc_half) | offer_any | spec_late;
     end
   end
 
   always_ff @(posedge clk) begin
+    plan_late <= !s3_merge & !(enc_valid && !enc_merge && !enc_half) & !offer_any;
     if (s3_merge) begin
       plan_merge <= 1'b1;
       plan_rec   <= s3_rec;
@@ -639,11 +650,16 @@ module ddrc_frontend_wstage
       plan_rec   <= enc_rec;
       plan_half  <= 1'b1;
       plan_ptr   <= rec_ptr1[enc_rec];
-    end else begin
+    end else if (offer_any) begin
       plan_merge <= 1'b0;
       plan_rec   <= offer_rec;
       plan_half  <= rec_offered0[offer_rec];
       plan_ptr   <= rec_offered0[offer_rec] ? rec_ptr1[offer_rec] : rec_ptr0[offer_rec];
+    end else begin
+      plan_merge <= 1'b0;
+      plan_rec   <= req_rec;
+      plan_half  <= 1'b0;
+      plan_ptr   <= spec_ptr;
     end
   end
 
