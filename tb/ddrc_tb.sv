@@ -2715,6 +2715,60 @@ module ddrc_tb;
     case_end(fired, 1, 1, 1, 1, 32'h1, "one mismatch and one recovery");
   endtask
 
+  // One rail of flush or hold inverted inside a recovery. The recovery is
+  // started by the other copy's flush rail, which the copies ignore outside
+  // a recovery, and the rail under test follows a set delay later. Over
+  // landed reads that wait for R the drain is quiet and lasts a fixed time,
+  // and the delays reach from its last cycles to its flush cycle. Over
+  // partial writes the delays place the rail in the first cycles of the
+  // drain, while merges begun before it are still being written.
+  task automatic recovery_rail_case(int control, int rail, bit merges, int offset, int delay);
+    string control_name;
+    bit trigger_fired;
+    bit fired;
+    int reads;
+    int waited;
+    control_name = (control == 0) ? "flush" : "hold";
+    case_begin($sformatf("point 12 rail %0d %s in a recovery, %0d and %0d cycles after %s", rail, control_name, offset,
+                         delay, merges ? "the first RD of partial writes" : "reads landed"));
+    reads = u_phy.read_bursts;
+    u_axi.rready_pct = merges ? 100 : 0;
+    for (int k = 0; k < 6; k++) begin
+      logic [32:0] addr;
+      logic [31:0] strobe;
+      axi_txn txn;
+      addr = burst_address(97, k % 4, k, 2 * k + rail + 4 * control);
+      if (!merges) begin
+        txn = make_read(8'(k), addr, 1, 5, 1);
+      end else if (k % 2 == 0) begin
+        txn = make_write(8'(k), addr + 33'(4 * k), 0, 2, 1, 0);
+      end else begin
+        txn = make_write(8'(k), addr, 1, 5, 1, 0);
+        strobe = txn.strb[1];
+        strobe[4 * k] = 1'b0;
+        txn.strb[1] = strobe;
+      end
+      u_axi.push(txn);
+    end
+    waited = 0;
+    while (u_phy.read_bursts - reads < (merges ? 1 : 6) && waited < 1000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (u_phy.read_bursts - reads < (merges ? 1 : 6)) begin
+      bench_fail($sformatf("%s: %0d RDs within 1000 cycles of the transactions", case_name, u_phy.read_bursts - reads));
+    end
+    repeat (offset) @(posedge clk_core);
+    arm_upset(12, 1 - rail, 0, 0);
+    wait_upset(12, 600, trigger_fired);
+    repeat (delay) @(posedge clk_core);
+    arm_upset(12, rail, control, 0);
+    wait_upset(12, 600, fired);
+    u_axi.rready_pct = 100;
+    drain_case();
+    case_end(trigger_fired && fired, 1, 1, 1, 1, 32'h1, "one mismatch and one recovery");
+  endtask
+
   task automatic test_upsets();
     int capture_bits[2][3] = '{'{30, 54, 255}, '{5, 54, 55}};
     int data_bits[2][3] = '{'{0, 131, 255}, '{64, 200, 255}};
@@ -2730,6 +2784,8 @@ module ddrc_tb;
     string copies = "AB";
     int stream_first[2] = '{20, 20};   // flush, hold
     int stream_last[2] = '{26, 25};
+    int flush_first = 54;   // from the recovery's trigger to its flush cycle
+    int flush_last = 57;
     bit fired;
     bit all_fired;
     error_limit = 300;
@@ -2910,6 +2966,16 @@ module ddrc_tb;
       for (int rail = 0; rail < 2; rail++) begin
         for (int offset = stream_first[control]; offset <= stream_last[control]; offset++) begin
           stream_rail_case(control, rail, offset);
+        end
+      end
+    end
+    check_dram();
+
+    // flush and hold in the last cycles of a drain and in its flush cycle
+    for (int control = 0; control < 2; control++) begin
+      for (int rail = 0; rail < 2; rail++) begin
+        for (int delay = flush_first; delay <= flush_last; delay++) begin
+          recovery_rail_case(control, rail, 1'b0, 100, delay);
         end
       end
     end
