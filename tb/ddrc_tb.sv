@@ -2719,46 +2719,30 @@ module ddrc_tb;
   // started by the other copy's flush rail, which the copies ignore outside
   // a recovery, and the rail under test follows a set delay later. Over
   // landed reads that wait for R the drain is quiet and lasts a fixed time,
-  // and the delays reach from its last cycles to its flush cycle. Over
-  // partial writes the delays place the rail in the first cycles of the
-  // drain, while merges begun before it are still being written.
-  task automatic recovery_rail_case(int control, int rail, bit merges, int offset, int delay);
+  // so the delays reach from its last cycles to its flush cycle.
+  task automatic recovery_rail_case(int control, int rail, int delay);
     string control_name;
     bit trigger_fired;
     bit fired;
     int reads;
     int waited;
     control_name = (control == 0) ? "flush" : "hold";
-    case_begin($sformatf("point 12 rail %0d %s in a recovery, %0d and %0d cycles after %s", rail, control_name, offset,
-                         delay, merges ? "the first RD of partial writes" : "reads landed"));
+    case_begin($sformatf("point 12 rail %0d %s in a recovery, %0d cycles after its start over landed reads", rail,
+                         control_name, delay));
     reads = u_phy.read_bursts;
-    u_axi.rready_pct = merges ? 100 : 0;
+    u_axi.rready_pct = 0;
     for (int k = 0; k < 6; k++) begin
-      logic [32:0] addr;
-      logic [31:0] strobe;
-      axi_txn txn;
-      addr = burst_address(97, k % 4, k, 2 * k + rail + 4 * control);
-      if (!merges) begin
-        txn = make_read(8'(k), addr, 1, 5, 1);
-      end else if (k % 2 == 0) begin
-        txn = make_write(8'(k), addr + 33'(4 * k), 0, 2, 1, 0);
-      end else begin
-        txn = make_write(8'(k), addr, 1, 5, 1, 0);
-        strobe = txn.strb[1];
-        strobe[4 * k] = 1'b0;
-        txn.strb[1] = strobe;
-      end
-      u_axi.push(txn);
+      u_axi.push(make_read(8'(k), burst_address(97, k % 4, k, 2 * k + rail + 4 * control), 1, 5, 1));
     end
     waited = 0;
-    while (u_phy.read_bursts - reads < (merges ? 1 : 6) && waited < 1000) begin
+    while (u_phy.read_bursts - reads < 6 && waited < 1000) begin
       @(posedge clk_core);
       waited++;
     end
-    if (u_phy.read_bursts - reads < (merges ? 1 : 6)) begin
-      bench_fail($sformatf("%s: %0d RDs within 1000 cycles of the transactions", case_name, u_phy.read_bursts - reads));
+    if (u_phy.read_bursts - reads < 6) begin
+      bench_fail($sformatf("%s: %0d RDs within 1000 cycles of the reads", case_name, u_phy.read_bursts - reads));
     end
-    repeat (offset) @(posedge clk_core);
+    repeat (100) @(posedge clk_core);
     arm_upset(12, 1 - rail, 0, 0);
     wait_upset(12, 600, trigger_fired);
     repeat (delay) @(posedge clk_core);
@@ -2975,7 +2959,7 @@ module ddrc_tb;
     for (int control = 0; control < 2; control++) begin
       for (int rail = 0; rail < 2; rail++) begin
         for (int delay = flush_first; delay <= flush_last; delay++) begin
-          recovery_rail_case(control, rail, 1'b0, 100, delay);
+          recovery_rail_case(control, rail, delay);
         end
       end
     end
