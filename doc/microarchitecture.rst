@@ -283,6 +283,7 @@ Injection point 12 inverts one rail for one cycle. ``flush``, ``hold`` and ``sto
 A copy acts on ``flush`` only while its ``hold`` is high, as it is in every flush of a recovery. A ``flush`` rail inverted outside a recovery therefore changes nothing in the copies and is seen only by the rail compare. A ``hold`` rail inverted for one cycle freezes one copy in that cycle, and both copies are held from the next cycle until the recovery's flush. The state that survives the flush is kept in step as follows:
 
 - RX slot frees ignore ``hold``. A free can then come in the flush cycle, and the flush restarts delivery behind it.
+- While the ``flush`` or ``hold`` rails disagree in the flush cycle, the fault unit repeats the flush once in the next cycle, so the copy that missed it flushes one cycle later. Mismatches in the repeated cycle still count as before the flush, and rails that still disagree after it stop the block.
 - ``scrub_ready`` ignores ``hold``, and its record check counts two granted W beats whatever ``w_ready`` was.
 - The error beats of a read that needs no DRAM access start only without ``hold``. The flush starts them again unless one of their beats has been taken.
 - A ``flush`` rail inverted during the drain rolls one copy back early. W staging keeps every written half through a flush and marks a half offered when its report arrives, and a landing marks its RX slot busy again, so the reports and landings of the drain have the same effect in both copies.
@@ -291,7 +292,6 @@ Some states can still be changed by one copy alone, and each of them can end in 
 
 - A merge skip (an uncorrectable merge, or a scrub with nothing to correct) emitted in the cycle of a one-rail ``hold`` frees its record, retires its request and frees its RX slot in one copy only.
 - A command issued in that cycle by the copy that was not held is cancelled by the compare but still counts in that copy's command unit. A REFsb marks its bank index done in the same-bank round and starts a tRFCsb timer, and a REFab lowers the owed count and starts the tRFC1 timer. The flush clears none of these, and it evens out the owed count only in same-bank mode with at most four owed. A CAS changes the last CAS bank index, which matters only if a refresh target is chosen before the next CAS.
-- A ``hold`` rail inverted low in the flush cycle itself keeps that copy from flushing.
 - A ``flush`` rail inverted in the first cycles of a drain, while RX slots still become done, can leave the copy that was flushed early behind on frees.
 
 A merge skip emitted in the cycle before a one-rail ``hold`` is worse. Both copies free its record and WB slot, but its retire falls in the command word that the compare cancels. The log replays the request, which then waits for data on its WB slot, and the next write that takes that slot releases it as well. Its WR sends the other burst's data, with check bits that do not match its own address, to its own burst. Any other mismatch in that cycle does the same, because this is the open retire case of finding P3.

@@ -652,6 +652,7 @@ module ddrc_fault
   logic             lane_pending_q;
   logic             lane_merge;
   logic             flushed_q;     // the copies have been resynchronized in this recovery
+  logic             flush_repeat_q;  // this flush repeats one that a rail missed
   logic [5:0]       drain_count_q;
   logic             drain_busy;
   logic             lane_reset_req_q;
@@ -730,8 +731,13 @@ module ddrc_fault
           state_next = FLUSH;
         end
       end
+      // A flush or hold rail inverted in the flush cycle keeps one copy from
+      // flushing, so the flush is repeated once. The copies only agree again
+      // after the repeat, which therefore still counts as before the flush.
       FLUSH: begin
-        state_next = REPLAY_MERGE;
+        if (!rails_split || flush_repeat_q) begin
+          state_next = REPLAY_MERGE;
+        end
       end
       REPLAY_MERGE: begin
         if (lane_merge) begin
@@ -789,6 +795,7 @@ module ddrc_fault
       state_q          <= IDLE;
       lane_pending_q   <= 1'b0;
       flushed_q        <= 1'b0;
+      flush_repeat_q   <= 1'b0;
       lost_walk_q      <= 1'b0;
       drain_count_q    <= '0;
       lane_reset_req_q <= 1'b0;
@@ -815,9 +822,11 @@ module ddrc_fault
 
       if (state_next == IDLE) begin
         flushed_q <= 1'b0;
-      end else if (state_q == FLUSH) begin
+      end else if (state_q == FLUSH && (!rails_split || flush_repeat_q)) begin
         flushed_q <= 1'b1;
       end
+
+      flush_repeat_q <= (state_q == FLUSH) & rails_split & !flush_repeat_q;
 
       if (state_q != DRAIN || drain_busy) begin
         drain_count_q <= 6'(DRAIN_CYCLES - 1);
