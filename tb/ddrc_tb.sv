@@ -2768,7 +2768,7 @@ module ddrc_tb;
     string copies = "AB";
     int stream_first[2] = '{20, 20};   // flush, hold
     int stream_last[2] = '{26, 25};
-    int flush_first = 54;   // from the recovery's trigger to its flush cycle
+    int flush_first = 56;   // from the recovery's trigger to its flush cycle
     int flush_last = 57;
     bit fired;
     bit all_fired;
