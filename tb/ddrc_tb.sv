@@ -2884,6 +2884,43 @@ module ddrc_tb;
     end else begin
       run_transactions(8, 50, KIND_ALL, 8);
     end
+
+  // One rail of flush or hold inverted inside a recovery. The recovery is
+  // started by the other copy's flush rail, which the copies ignore outside
+  // a recovery, and the rail under test follows a set delay later. Over
+  // landed reads that wait for R the drain is quiet and lasts a fixed time,
+  // so the delays reach from its last cycles to its flush cycle.
+  task automatic recovery_rail_case(int control, int rail, int delay);
+    string control_name;
+    bit trigger_fired;
+    bit fired;
+    int reads;
+    int waited;
+    control_name = (control == 0) ? "flush" : "hold";
+    case_begin($sformatf("point 12 rail %0d %s in a recovery, %0d cycles after its start over landed reads", rail,
+                         control_name, delay));
+    reads = u_phy.read_bursts;
+    u_axi.rready_pct = 0;
+    for (int k = 0; k < 6; k++) begin
+      u_axi.push(make_read(8'(k), burst_address(97, k % 4, k, 2 * k + rail + 4 * control), 1, 5, 1));
+    end
+    waited = 0;
+    while (u_phy.read_bursts - reads < 6 && waited < 1000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (u_phy.read_bursts - reads < 6) begin
+      bench_fail($sformatf("%s: %0d RDs within 1000 cycles of the reads", case_name, u_phy.read_bursts - reads));
+    end
+    repeat (100) @(posedge clk_core);
+    arm_upset(12, 1 - rail, 0, 0);
+    wait_upset(12, 600, trigger_fired);
+    repeat (delay) @(posedge clk_core);
+    arm_upset(12, rail, control, 0);
+    wait_upset(12, 600, fired);
+    u_axi.rready_pct = 100;
+    drain_case();
+    case_end(trigger_fired && fired, 1, 1, 1, 1, 32'h1, "one mismatch and one recovery");
   endtask
 
   task automatic test_upsets();
@@ -2901,6 +2938,8 @@ module ddrc_tb;
     string copies = "AB";
     int stream_first[2] = '{20, 20};   // flush, hold
     int stream_last[2] = '{26, 25};
+    int flush_first = 56;   // from the recovery's trigger to its flush cycle
+    int flush_last = 57;
     bit fired;
     bit all_fired;
     error_limit = 300;
@@ -3096,6 +3135,15 @@ module ddrc_tb;
     u_reg.write(TIMING4, 32'h006F_0CF3);
     u_reg.write(TIMING5, 32'h0000_00FB);
     u_reg.write(CTRL, 32'h0000_0008);
+
+    // flush and hold in the last cycles of a drain and in its flush cycle
+    for (int control = 0; control < 2; control++) begin
+      for (int rail = 0; rail < 2; rail++) begin
+        for (int delay = flush_first; delay <= flush_last; delay++) begin
+          recovery_rail_case(control, rail, delay);
+        end
+      end
+    end
     check_dram();
 
     $display("upsets: %0d of %0d cases passed", cases_run - cases_failed, cases_run);
