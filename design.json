@@ -127,7 +127,8 @@
       "+test=resets",
       "+test=backpressure",
       "+test=regs",
-      "+test=upsets"
+      "+test=upsets",
+      "+test=traffic"
     ]
   },
   "spec": "doc/interface.rst",

@@ -783,6 +783,7 @@ module ddrc_tb;
       "lanes":    limit = 80000;
       "faults":   limit = 100000;
       "upsets":   limit = 150000;
+      "traffic":  limit = 150000;
       "latency":  limit = 20000;
       "regs":     limit = 10000;
       "ecc":      limit = 60000;
@@ -2918,6 +2919,375 @@ module ddrc_tb;
     $display("upsets: %0d of %0d cases passed", cases_run - cases_failed, cases_run);
   endtask
 
+  // RUN: TRAFFIC
+  // Random traffic over sixteen bursts, eleven of them in one row, from six
+  // IDs, at 12 to 14 transactions outstanding.
+  logic [32:0] pool_bursts[$];
+  int          pool_limit = 12;
+  int          pool_pushed = 0;
+  int          items_run = 0;
+  int          items_failed = 0;
+  int unsigned item_errors;
+  int          item_rule_errors;
+  int unsigned run_seed = 1;
+
+  function automatic void pick_pool();
+    int row;
+    row = $urandom_range(4000, 200);
+    pool_bursts.delete();
+    while (pool_bursts.size() < 16) begin
+      logic [32:0] addr;
+      bit taken;
+      addr = burst_address((pool_bursts.size() < 11) ? row : row + $urandom_range(6, 1), $urandom_range(3, 0),
+                           $urandom_range(7, 0), $urandom_range(7, 0));
+      taken = 1'b0;
+      foreach (pool_bursts[k]) begin
+        taken |= (pool_bursts[k] == addr);
+      end
+      if (!taken) begin
+        pool_bursts.push_back(addr);
+      end
+    end
+  endfunction
+
+  // About a fifth narrow, a tenth WRAP, one in twelve FIXED and 3% with a
+  // size or burst type that the block must refuse.
+  function automatic axi_txn pool_txn(bit write);
+    logic [32:0] base;
+    logic [32:0] addr;
+    int pick;
+    int size;
+    int len;
+    int burst;
+    int style;
+    axi_txn txn;
+    base = pool_bursts[$urandom_range(pool_bursts.size() - 1, 0)];
+    pick = $urandom_range(99, 0);
+    burst = 1;
+    if (pick < 3) begin
+      size = (pick == 2) ? 5 : 6 + pick;
+      burst = (pick == 2) ? 3 : 1;
+      addr = base;
+      len = $urandom_range(1, 0);
+    end else if (pick < 23) begin
+      size = $urandom_range(4, 0);
+      addr = base + 33'(($urandom_range(63, 0) >> size) << size);
+      len = $urandom_range(7, 0);
+    end else if (pick < 33) begin
+      size = $urandom_range(5, 2);
+      len = (2 << $urandom_range(2, 0)) - 1;
+      addr = base + 33'(($urandom_range(63, 0) >> size) << size);
+      burst = 2;
+    end else if (pick < 41) begin
+      size = $urandom_range(5, 0);
+      addr = base + 33'($urandom_range(63, 0));
+      len = $urandom_range(3, 0);
+      burst = 0;
+    end else begin
+      size = 5;
+      addr = base + 33'(($urandom_range(3, 0) == 0) ? $urandom_range(63, 0) : 32 * $urandom_range(1, 0));
+      len = $urandom_range(7, 0);
+    end
+    if (burst == 1 && size <= 5) begin
+      len = clamp_len(addr, len, size);
+    end
+    if (!write) begin
+      return make_read(8'($urandom_range(5, 0)), addr, len, size, burst);
+    end
+    style = $urandom_range(9, 0);
+    style = (style < 6) ? 0 : (style < 9) ? 1 : 2;
+    txn = make_write(8'($urandom_range(5, 0)), addr, len, size, burst, style);
+    if ($urandom_range(7, 0) == 0) begin
+      txn.strb[$urandom_range(len, 0)] = '0;
+    end
+    return txn;
+  endfunction
+
+  task automatic pool_traffic();
+    while (!traffic_stop) begin
+      if (rst_core_n && u_axi.outstanding() < pool_limit) begin
+        u_axi.push(pool_txn($urandom_range(1, 0)));
+        pool_pushed++;
+      end
+      @(posedge clk_core);
+    end
+  endtask
+
+  // New ready rates, depth and lane phases
+  task automatic shake_traffic();
+    u_axi.rready_pct = $urandom_range(100, 60);
+    u_axi.bready_pct = $urandom_range(100, 60);
+    pool_limit = $urandom_range(14, 12);
+    for (int lane = 0; lane < 5; lane++) begin
+      u_phy.phase_jump_ps[lane] = $urandom_range(int'(period_ns * 1000.0) - 1, 0);
+    end
+  endtask
+
+  // Each item draws from its own seed, so that it sees the same traffic
+  // whatever the items before it did.
+  task automatic item_begin(string name, int item_seed);
+    void'($urandom(run_seed * 1000 + 32'(item_seed)));
+    case_name = name;
+    item_errors = bench_errors;
+    item_rule_errors = u_phy.rule_errors;
+    $display("traffic: %s at %0.3f ns", name, $realtime);
+  endtask
+
+  task automatic item_end();
+    int unsigned errors;
+    if (stop_seen) begin
+      bench_fail($sformatf("%s: persistent fault at cycle %0d, the block must not stop", case_name, stop_cycle));
+    end
+    if (u_phy.rule_errors != item_rule_errors) begin
+      bench_fail($sformatf("%s: %0d DRAM or DFI rule failures, none expected", case_name,
+                           u_phy.rule_errors - item_rule_errors));
+    end
+    check_dram();
+    errors = bench_errors - item_errors;
+    items_run++;
+    if (errors != 0) begin
+      items_failed++;
+    end
+    $display("traffic: %s: %s at %0.3f ns", case_name, (errors == 0) ? "pass" : $sformatf("FAIL with %0d errors", errors),
+             $realtime);
+    restart_core();
+  endtask
+
+  // Waits until RECOVERY_COUNT reaches its expected value and the block is
+  // out of recovery. A stop ends the wait at once.
+  task automatic wait_recovery_count(logic [31:0] expected, int limit);
+    logic [31:0] recoveries;
+    logic [31:0] status;
+    longint start;
+    start = cycle;
+    do begin
+      read_reg(RECOVERY_COUNT, recoveries);
+      read_reg(STATUS, status);
+    end while ((recoveries < expected || status[1]) && !status[2] && cycle - start < limit);
+  endtask
+
+  // Upsets under traffic. Each one is followed by its recovery and by twenty
+  // more transactions. Point 12 inverts the hold rail of a random copy; the
+  // other points step through 1 to 4 with a random copy and bit. MISMATCH_COUNT
+  // and RECOVERY_COUNT must rise by exactly one per upset.
+  task automatic upsets_under_traffic(string name, int item_seed, bit scrub, bit hold, int upsets);
+    int widths[5] = '{0, 32, 64, 256, 256};
+    logic [31:0] base_mismatches;
+    logic [31:0] base_recoveries;
+    logic [31:0] mismatches;
+    logic [31:0] recoveries;
+    logic [31:0] status;
+    int done;
+    int counted;
+    bit fired;
+    item_begin(name, item_seed);
+    pick_pool();
+    if (scrub) begin
+      u_reg.write(SCRUB_INTERVAL, $urandom_range(24, 4));
+      u_reg.write(CTRL, 32'h0000_0009);
+    end
+    read_reg(MISMATCH_COUNT, base_mismatches);
+    read_reg(RECOVERY_COUNT, base_recoveries);
+    shake_traffic();
+    traffic_stop = 1'b0;
+    fork
+      pool_traffic();
+    join_none
+    repeat (200) @(posedge clk_core);
+
+    done = 0;
+    counted = 0;
+    for (int upset = 0; upset < upsets && !stop_seen; upset++) begin
+      int point;
+      int copy;
+      int bit_index;
+      int pushed;
+      repeat ($urandom_range(30, 0)) @(posedge clk_core);
+      copy = $urandom_range(1, 0);
+      point = hold ? 12 : 1 + upset % 4;
+      bit_index = hold ? 1 : $urandom_range(widths[point] - 1, 0);
+      u_reg.write(INJECT, {1'b1, 15'd0, 3'd0, 8'(bit_index), 1'(copy), 4'(point)});
+      wait_upset(point, 2000, fired);
+      if (!fired) begin
+        break;
+      end
+      done++;
+      wait_recovery_count(base_recoveries + 32'(done), 6000);
+      pushed = pool_pushed;
+      while (pool_pushed - pushed < 20 && !stop_seen) begin
+        @(posedge clk_core);
+      end
+      read_reg(MISMATCH_COUNT, mismatches);
+      read_reg(RECOVERY_COUNT, recoveries);
+      if (mismatches - base_mismatches != 32'(done) || recoveries - base_recoveries != 32'(done)) begin
+        bench_fail($sformatf("%s: MISMATCH_COUNT +%0d and RECOVERY_COUNT +%0d after upset %0d (point %0d copy %0d bit %0d), one each per upset expected",
+                             name, mismatches - base_mismatches, recoveries - base_recoveries, done, point, copy,
+                             bit_index));
+        base_mismatches = mismatches - 32'(done);
+        base_recoveries = recoveries - 32'(done);
+      end
+      shake_traffic();
+    end
+
+    // A state left in one copy can bring a mismatch up to a few refresh
+    // intervals later, so traffic runs on for a while.
+    repeat (3000) @(posedge clk_core);
+    traffic_stop = 1'b1;
+    wait_idle(10000, name);
+    read_reg(MISMATCH_COUNT, mismatches);
+    read_reg(RECOVERY_COUNT, recoveries);
+    read_reg(STATUS, status);
+    $display("traffic: %s: %0d upsets, MISMATCH_COUNT +%0d, RECOVERY_COUNT +%0d, STATUS 0x%08h", name, done,
+             mismatches - base_mismatches, recoveries - base_recoveries, status);
+    if (mismatches - base_mismatches != 32'(done) || recoveries - base_recoveries != 32'(done)) begin
+      bench_fail($sformatf("%s: MISMATCH_COUNT +%0d and RECOVERY_COUNT +%0d at the end, %0d each expected", name,
+                           mismatches - base_mismatches, recoveries - base_recoveries, done));
+    end
+    if (status[2:1] != 2'b00) begin
+      bench_fail($sformatf("%s: STATUS 0x%08h at the end, neither stopped nor recovering expected", name, status));
+    end
+    item_end();
+  endtask
+
+  // Full-burst reads held on R, then partial writes to other bursts. Every
+  // partial write must be answered while axi_rready is still low.
+  task automatic writes_under_held_reads(int item_seed, int rounds);
+    logic [32:0] read_bursts[$];
+    axi_txn writes[$];
+    item_begin("partial writes while R is held", item_seed);
+    for (int round = 0; round < rounds; round++) begin
+      int answered;
+      int waited;
+      region_rows = {300 + 2 * round, 301 + 2 * round};
+      region_banks = 4;
+      region_groups = 8;
+      region_columns = 8;
+      u_axi.rready_pct = 0;
+      u_axi.bready_pct = 100;
+      read_bursts.delete();
+      for (int k = 0; k < 48; k++) begin
+        read_bursts.push_back(random_burst());
+        u_axi.push(make_read(8'(k % 8), read_bursts[k], 1, 5, 1));
+      end
+      repeat (600) @(posedge clk_core);
+
+      writes.delete();
+      while (writes.size() < 12) begin
+        logic [32:0] addr;
+        bit taken;
+        axi_txn txn;
+        logic [31:0] strobe;
+        addr = random_burst();
+        taken = 1'b0;
+        foreach (read_bursts[k]) begin
+          taken |= (read_bursts[k] == addr);
+        end
+        foreach (writes[k]) begin
+          taken |= (writes[k].addr[32:6] == addr[32:6]);
+        end
+        if (taken) begin
+          continue;
+        end
+        addr += 33'(4 * $urandom_range(15, 0));
+        txn = make_write(8'(16 + writes.size()), addr, 0, 2, 1, 0);
+        strobe = txn.strb[0];
+        strobe &= {8{4'($urandom_range(15, 1))}};
+        txn.strb[0] = strobe;
+        writes.push_back(txn);
+        u_axi.push(txn);
+      end
+      waited = 0;
+      do begin
+        @(posedge clk_core);
+        waited++;
+        answered = 0;
+        foreach (writes[k]) begin
+          answered += int'(writes[k].done);
+        end
+      end while (answered < 12 && waited < 3000);
+      $display("traffic: round %0d, %0d of 12 partial writes answered while axi_rready was low", round, answered);
+      if (answered < 12) begin
+        bench_fail($sformatf("%s: %0d of 12 partial writes got no B in %0d cycles while axi_rready was low, B must not wait for R",
+                             case_name, 12 - answered, waited));
+      end
+      u_axi.rready_pct = 100;
+      wait_idle(10000, case_name);
+      foreach (writes[k]) begin
+        u_axi.push(make_read(8'(k % 8), {writes[k].addr[32:6], 6'd0}, 1, 5, 1));
+      end
+      wait_idle(5000, case_name);
+    end
+    item_end();
+  endtask
+
+  // Random traffic, an idle gap, then a sequential write stream and a read
+  // stream of it, each at one 64-byte burst per two cycles at most.
+  task automatic stream_after_traffic(int item_seed, int transactions, int streams);
+    logic [32:0] base;
+    longint span;
+    real rate;
+    int gap;
+    item_begin("streams after random traffic", item_seed);
+    region_rows = {500, 501};
+    region_banks = 1;
+    region_groups = 8;
+    region_columns = 3;
+    region_ids = 8;
+    u_axi.rready_pct = 50;
+    u_axi.bready_pct = 50;
+    run_transactions(transactions, 50, KIND_ALL, 16);
+    wait_idle(20000, case_name);
+    gap = $urandom_range(600, 50);
+    u_axi.rready_pct = 100;
+    u_axi.bready_pct = 100;
+    repeat (gap) @(posedge clk_core);
+    base = 33'($urandom_range((1 << 21) - streams - 1, 0)) << 12;
+
+    for (int write = 1; write >= 0; write--) begin
+      u_phy.measure_start();
+      for (int t = 0; t < streams; t++) begin
+        if (write) begin
+          u_axi.push(make_write(8'(t % 16), base + (33'(t) << 12), 127, 5, 1, 0));
+        end else begin
+          u_axi.push(make_read(8'(t % 16), base + (33'(t) << 12), 127, 5, 1));
+        end
+      end
+      wait_idle(40000, case_name);
+      span = write ? u_phy.write_span() : u_phy.read_span();
+      if ((write ? u_phy.write_bursts : u_phy.read_bursts) != 64 * streams) begin
+        bench_fail($sformatf("%s: the %0s stream issued %0d %0s commands for %0d bursts", case_name,
+                             write ? "write" : "read", write ? u_phy.write_bursts : u_phy.read_bursts,
+                             write ? "WR" : "RD", 64 * streams));
+      end
+      rate = 100.0 * real'(span) / real'(64 * streams);
+      $display("traffic: %0s stream from 0x%09h after %0d idle cycles, %0d cycles for %0d bursts, %0.2f cycles x100 per burst",
+               write ? "write" : "read", base, gap, span, 64 * streams, rate);
+      if (span < 0 || rate > 200.0) begin
+        bench_fail($sformatf("%s: %0s stream at %0.2f cycles x100 per burst, above the limit of 200", case_name,
+                             write ? "write" : "read", rate));
+      end
+    end
+    region_ids = 16;
+    item_end();
+  endtask
+
+  task automatic test_traffic();
+    error_limit = 200;
+    void'($value$plusargs("seed=%d", run_seed));
+    wait_init();
+    u_reg.write(IRQ_ENABLE, 32'h0000_0002);
+    fork
+      watch_stop();
+    join_none
+
+    upsets_under_traffic("hold rail upsets", 11, 1'b0, 1'b1, 12);
+    upsets_under_traffic("hold rail upsets with patrol scrub", 12, 1'b1, 1'b1, 12);
+    upsets_under_traffic("points 1 to 4 with patrol scrub", 21, 1'b1, 1'b0, 12);
+    writes_under_held_reads(31, 2);
+    stream_after_traffic(41, 100, 16);
+    $display("traffic: %0d of %0d items passed", items_run - items_failed, items_run);
+  endtask
+
   // SEQUENCE
   initial begin
     int unsigned seed;
@@ -2952,6 +3322,7 @@ module ddrc_tb;
       "backpressure": test_backpressure();
       "regs":         test_regs();
       "upsets":       test_upsets();
+      "traffic":      test_traffic();
       default:        bench_fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();
