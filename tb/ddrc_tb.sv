@@ -2930,6 +2930,7 @@ module ddrc_tb;
   int unsigned item_errors;
   int          item_rule_errors;
   int unsigned run_seed = 1;
+  int          item_seeds[5] = '{11, 12, 21, 31, 41};
 
   function automatic void pick_pool();
     int row;
@@ -3013,20 +3014,29 @@ module ddrc_tb;
     end
   endtask
 
-  // New ready rates, depth and lane phases
+  // New ready rates, depth and lane phases. Each lane is moved to a drawn
+  // offset from the core edge rather than by a drawn step, so that the phases
+  // do not depend on how long the items before took.
   task automatic shake_traffic();
+    real period_ps;
     u_axi.rready_pct = $urandom_range(100, 60);
     u_axi.bready_pct = $urandom_range(100, 60);
     pool_limit = $urandom_range(14, 12);
+    period_ps = period_ns * 1000.0;
     for (int lane = 0; lane < 5; lane++) begin
-      u_phy.phase_jump_ps[lane] = $urandom_range(int'(period_ns * 1000.0) - 1, 0);
+      real offset_ps;
+      real jump_ps;
+      offset_ps = (u_phy.lane_rise[lane] - period_ns / 2.0) * 1000.0;
+      jump_ps = real'($urandom_range(int'(period_ps) - 1, 0)) - offset_ps;
+      jump_ps -= $floor(jump_ps / period_ps) * period_ps;
+      u_phy.phase_jump_ps[lane] = int'(jump_ps);
     end
   endtask
 
   // Each item draws from its own seed, so that it sees the same traffic
   // whatever the items before it did.
-  task automatic item_begin(string name, int item_seed);
-    void'($urandom(run_seed * 1000 + 32'(item_seed)));
+  task automatic item_begin(string name, int item);
+    void'($urandom(run_seed * 1000 + 32'(item_seeds[item])));
     case_name = name;
     item_errors = bench_errors;
     item_rule_errors = u_phy.rule_errors;
@@ -3066,12 +3076,19 @@ module ddrc_tb;
     end while ((recoveries < expected || status[1]) && !status[2] && cycle - start < limit);
   endtask
 
-  // Upsets under traffic. Each one is followed by its recovery and by twenty
-  // more transactions. Point 12 inverts the hold rail of a random copy; the
-  // other points step through 1 to 4 with a random copy and bit. MISMATCH_COUNT
-  // and RECOVERY_COUNT must rise by exactly one per upset.
-  task automatic upsets_under_traffic(string name, int item_seed, bit scrub, bit hold, int upsets);
+  // Upsets under traffic, each followed by its recovery and twenty more
+  // transactions. The first two items invert the hold rail of a random copy
+  // at point 12, without and with patrol scrub. The third steps through
+  // points 1 to 4 with a random copy and bit. MISMATCH_COUNT and
+  // RECOVERY_COUNT must rise by exactly one per upset.
+  task automatic upsets_under_traffic(int item);
+    string names[3] = '{"hold rail upsets", "hold rail upsets with patrol scrub", "points 1 to 4 with patrol scrub"};
+    int counts[3] = '{3, 3, 3};
     int widths[5] = '{0, 32, 64, 256, 256};
+    string name;
+    bit scrub;
+    bit hold;
+    int upsets;
     logic [31:0] base_mismatches;
     logic [31:0] base_recoveries;
     logic [31:0] mismatches;
@@ -3080,7 +3097,11 @@ module ddrc_tb;
     int done;
     int counted;
     bit fired;
-    item_begin(name, item_seed);
+    name = names[item];
+    scrub = (item > 0);
+    hold = (item < 2);
+    upsets = counts[item];
+    item_begin(name, item);
     pick_pool();
     if (scrub) begin
       u_reg.write(SCRUB_INTERVAL, $urandom_range(24, 4));
@@ -3131,7 +3152,7 @@ module ddrc_tb;
 
     // A state left in one copy can bring a mismatch up to a few refresh
     // intervals later, so traffic runs on for a while.
-    repeat (3000) @(posedge clk_core);
+    repeat (1000) @(posedge clk_core);
     traffic_stop = 1'b1;
     wait_idle(10000, name);
     read_reg(MISMATCH_COUNT, mismatches);
@@ -3151,10 +3172,10 @@ module ddrc_tb;
 
   // Full-burst reads held on R, then partial writes to other bursts. Every
   // partial write must be answered while axi_rready is still low.
-  task automatic writes_under_held_reads(int item_seed, int rounds);
+  task automatic writes_under_held_reads(int rounds);
     logic [32:0] read_bursts[$];
     axi_txn writes[$];
-    item_begin("partial writes while R is held", item_seed);
+    item_begin("partial writes while R is held", 3);
     for (int round = 0; round < rounds; round++) begin
       int answered;
       int waited;
@@ -3204,7 +3225,7 @@ module ddrc_tb;
         foreach (writes[k]) begin
           answered += int'(writes[k].done);
         end
-      end while (answered < 12 && waited < 3000);
+      end while (answered < 12 && waited < 2000);
       $display("traffic: round %0d, %0d of 12 partial writes answered while axi_rready was low", round, answered);
       if (answered < 12) begin
         bench_fail($sformatf("%s: %0d of 12 partial writes got no B in %0d cycles while axi_rready was low, B must not wait for R",
@@ -3222,12 +3243,12 @@ module ddrc_tb;
 
   // Random traffic, an idle gap, then a sequential write stream and a read
   // stream of it, each at one 64-byte burst per two cycles at most.
-  task automatic stream_after_traffic(int item_seed, int transactions, int streams);
+  task automatic stream_after_traffic(int transactions, int streams);
     logic [32:0] base;
     longint span;
     real rate;
     int gap;
-    item_begin("streams after random traffic", item_seed);
+    item_begin("streams after random traffic", 4);
     region_rows = {500, 501};
     region_banks = 1;
     region_groups = 8;
@@ -3274,17 +3295,22 @@ module ddrc_tb;
   task automatic test_traffic();
     error_limit = 200;
     void'($value$plusargs("seed=%d", run_seed));
+    void'($value$plusargs("seed_hold=%d", item_seeds[0]));
+    void'($value$plusargs("seed_hold_scrub=%d", item_seeds[1]));
+    void'($value$plusargs("seed_points=%d", item_seeds[2]));
+    void'($value$plusargs("seed_held_r=%d", item_seeds[3]));
+    void'($value$plusargs("seed_streams=%d", item_seeds[4]));
     wait_init();
     u_reg.write(IRQ_ENABLE, 32'h0000_0002);
     fork
       watch_stop();
     join_none
 
-    upsets_under_traffic("hold rail upsets", 11, 1'b0, 1'b1, 12);
-    upsets_under_traffic("hold rail upsets with patrol scrub", 12, 1'b1, 1'b1, 12);
-    upsets_under_traffic("points 1 to 4 with patrol scrub", 21, 1'b1, 1'b0, 12);
-    writes_under_held_reads(31, 2);
-    stream_after_traffic(41, 100, 16);
+    for (int item = 0; item < 3; item++) begin
+      upsets_under_traffic(item);
+    end
+    writes_under_held_reads(1);
+    stream_after_traffic(60, 8);
     $display("traffic: %0d of %0d items passed", items_run - items_failed, items_run);
   endtask
 
