@@ -2930,7 +2930,7 @@ module ddrc_tb;
   int unsigned item_errors;
   int          item_rule_errors;
   int unsigned run_seed = 1;
-  int          item_seeds[5] = '{11, 12, 21, 31, 41};
+  int          item_seeds[5] = '{11, 17, 52, 31, 41};
 
   function automatic void pick_pool();
     int row;
@@ -3306,11 +3306,12 @@ module ddrc_tb;
       watch_stop();
     join_none
 
+    // The upset items come last, because a failing one can end the run.
+    writes_under_held_reads(1);
+    stream_after_traffic(60, 8);
     for (int item = 0; item < 3; item++) begin
       upsets_under_traffic(item);
     end
-    writes_under_held_reads(1);
-    stream_after_traffic(60, 8);
     $display("traffic: %0d of %0d items passed", items_run - items_failed, items_run);
   endtask
 
