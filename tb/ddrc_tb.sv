@@ -2715,6 +2715,60 @@ module ddrc_tb;
     case_end(fired, 1, 1, 1, 1, 32'h1, "one mismatch and one recovery");
   endtask
 
+  // A merge that writes nothing, with one rail of hold inverted near its
+  // decision. Either a partial write P2 meets an uncorrectable old half and
+  // a full write W3 to the same burst waits behind it, or a patrol scrub
+  // finds nothing to correct. The upset is armed a set number of cycles after
+  // the burst's RD reaches the DFI. A full write to another burst then takes
+  // the WB slot that the skip freed, and must write only its own burst.
+  task automatic skip_case(bit scrub, int rail, int offset);
+    logic [32:0] target_addr;
+    baddr_t target;
+    int reads;
+    int waited;
+    bit fired;
+    target_addr = burst_address(97, rail, offset % 8, 0);
+    target = target_addr[32:6];
+    case_begin($sformatf("point 12 rail %0d hold, %0d cycles after the RD of a %s", rail, offset,
+                         scrub ? "scrub with nothing to correct" : "partial write over an uncorrectable half"));
+    if (scrub) begin
+      reads = u_phy.read_bursts;
+      u_reg.write(SCRUB_INTERVAL, 32'd64);
+      u_reg.write(CTRL, 32'h0000_0009);
+    end else begin
+      do_transaction(make_write(8'd1, target_addr, 1, 5, 1, 0));
+      u_phy.flip_bit(target, 2, 0);
+      u_phy.flip_bit(target, 2, 9);
+      u_sb.model.dram_poison(target, 2);
+      reads = u_phy.reads_of(target);
+      u_axi.push(make_write(8'd2, target_addr + 33'd4, 0, 2, 1, 0));
+      u_axi.push(make_write(8'd3, target_addr, 1, 5, 1, 0));
+    end
+    waited = 0;
+    while ((scrub ? u_phy.read_bursts : u_phy.reads_of(target)) == reads && waited < 2000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (waited == 2000) begin
+      bench_fail($sformatf("%s: no RD within 2000 cycles", case_name));
+    end
+    repeat (offset) @(posedge clk_core);
+    arm_upset(12, rail, 1, 0);
+    wait_upset(12, 600, fired);
+    if (scrub) begin
+      u_reg.write(CTRL, 32'h0000_0008);
+    end else begin
+      // P2 answers SLVERR
+      case_slverrs++;
+    end
+    u_axi.push(make_write(8'd4, burst_address(97, 2 + rail, offset % 8, 1), 1, 5, 1, 0));
+    drain_case();
+
+    // a stop must have settled in the model before the core reset
+    repeat (STOP_SETTLE + 8) @(posedge clk_core);
+    case_end(fired, 1, 1, 1, 1, 32'h1, "one mismatch and one recovery");
+  endtask
+
   task automatic test_upsets();
     int capture_bits[2][3] = '{'{30, 54, 255}, '{5, 54, 55}};
     int data_bits[2][3] = '{'{0, 131, 255}, '{64, 200, 255}};
@@ -2730,6 +2784,8 @@ module ddrc_tb;
     string copies = "AB";
     int stream_first[2] = '{20, 20};   // flush, hold
     int stream_last[2] = '{26, 25};
+    int skip_first = 19;           // cycles after the RD, over the skip
+    int skip_last = 22;
     bit fired;
     bit all_fired;
     error_limit = 300;
@@ -2911,6 +2967,14 @@ module ddrc_tb;
         for (int offset = stream_first[control]; offset <= stream_last[control]; offset++) begin
           stream_rail_case(control, rail, offset);
         end
+      end
+    end
+    check_dram();
+
+    // merges that write nothing
+    for (int scrub = 0; scrub < 2; scrub++) begin
+      for (int offset = skip_first; offset <= skip_last; offset++) begin
+        skip_case(1'(scrub), offset % 2, offset);
       end
     end
     check_dram();
