@@ -135,7 +135,7 @@ Command unit
 - ``refresh_ab`` selects REFab once per ``t_refi`` instead. The PREab and REFab sequence starts when the queue is empty or when four REFab are owed. No ACT is issued in the last ``t_rcd`` + 2 cycles before four are owed, because its row could not reach a CAS before the sequence.
 - ``hold``, ``phy_hold`` or a low ``init_done`` give an empty command word (all ``cs_n`` high, no CAS). Timers keep running.
 - ``flush`` empties the queue and resets bank state and timers. The unit then issues PREab, waits ``t_rp``, issues REFab, waits ``t_rfc_ab`` and resumes. Replayed requests arrive on the enqueue port meanwhile.
-- ``data_skip`` with a slot retires that entry without a WR; the command word carries ``retire`` and ``retire_tag`` in that cycle.
+- ``data_skip`` with a slot retires that entry without a WR. The front end raises it from the write buffer's report of the skip (see Write path).
 - ``cas_req`` is the request of the CAS in the word, for the front end's RX slot table. Only its address is zeroed when no CAS goes, because only the address is compared (as ``cas_addr``). The front end reads the other fields with a RD alone.
 
 Queue and bank state:
@@ -163,11 +163,13 @@ Latency from the last lane word at its pin to the first R beat, in core cycles: 
 Write path
 ----------
 
-The write data compare covers ``wb`` (slot, half and 320 bits). When the copies agree the fault unit raises ``wb_load`` and passes copy A's value with copy B's slot as ``wb_slot_b``. ``ddrc_wbuf`` registers both slots and writes the five memories at ``{slot, half}`` only when they are equal. It then reports ``wb_written`` with slot and half one cycle later. The staging entry is freed when both halves have been reported. A write data mismatch flushes the encoders, and the unreported halves are encoded again after recovery. A merge starts again from its read and encodes both halves again, but a half already reported stays reported, so the record completes on the first report that finds its other half written.
+The write data compare covers ``wb`` (slot, half, skip bit and 320 bits). When the copies agree the fault unit raises ``wb_load`` and passes copy A's value with copy B's slot as ``wb_slot_b``. ``ddrc_wbuf`` registers both slots and writes the five memories at ``{slot, half}`` only when they are equal. It then reports ``wb_written`` with slot and half one cycle later. The staging entry is freed when both halves have been reported. A write data mismatch flushes the encoders, and the unreported halves are encoded again after recovery. A merge starts again from its read and encodes both halves again, but a half already reported stays reported, so the record completes on the first report that finds its other half written.
+
+A merge that writes nothing (its old data is uncorrectable, or a scrub found nothing to correct) offers its first half marked ``skip`` and no second half. The skip passes the write data compare like any half. ``ddrc_wbuf`` writes no memory for it and reports it as ``wb_written`` with ``wb_written_skip``. Only that report lets the merge go: the front end frees the record, the RX slot and the WB slot and raises ``data_skip``, and the log frees the entry and takes it out of the arrival order. A compare that cancels the skip half leaves the merge in place, and the recovery merges it again (P3).
 
 When a WR leaves, ``ddrc_dfi_out`` puts it into a delay line (three voted copies) that reads the WB slot, corrects each of the eight code words with the burst address and beat (``ecc_fold``) and loads the voted write data registers so that ``dfi_wrdata_en`` rises ``t_phy_wrlat`` cycles and data follows ``t_phy_wrdata`` cycles after the WR cycle on the pins. After the second half has been sent it reports ``wb_sent`` with slot and tag; the copies free the WB slot and count the burst towards its B response.
 
-The DFI command registers are three voted copies. A command word loads them only when ``cmd_load`` is high, otherwise they load deselect. The command compare takes ``ca`` and ``cs_n`` whole, and every slot, tag and address field only with its valid bit (``cas_valid``, ``rx_read``, ``rx_free``, ``retire``), as every unit that reads them does. A copy that loaded a stage a cycle late would otherwise keep a stale field until its next load and fail the first compare after the flush. RD commands likewise start ``dfi_rddata_en`` for two cycles ``t_rddata_en`` cycles after the RD cycle on the pins.
+The DFI command registers are three voted copies. A command word loads them only when ``cmd_load`` is high, otherwise they load deselect. The command compare takes ``ca`` and ``cs_n`` whole, and every slot, tag and address field only with its valid bit (``cas_valid``, ``rx_read``, ``rx_free``), as every unit that reads them does. A copy that loaded a stage a cycle late would otherwise keep a stale field until its next load and fail the first compare after the flush. RD commands likewise start ``dfi_rddata_en`` for two cycles ``t_rddata_en`` cycles after the RD cycle on the pins.
 
 A PHY update raises ``phy_hold`` in the cycle after ``dfi_phyupd_req``. The ack waits until the delay lines and the read enable register are empty and ``rx_pending`` from ``ddrc_deskew``, registered, is low, so every RD that left has landed on all five lanes, whether it came from a read, a merge, a scrub, a replay or the lost reads phase. A lane fault stops the landing until recovery resets the lane pointers, and in the lost reads phase recovery first waits for RDs that ``phy_hold`` keeps back. The wait therefore also ends 64 cycles (``RETURN_WAIT``) after the lines have emptied, the time that the drain of a lane fault allows the PHY. This bound also covers a lane that never returns a word and a lane fault after a persistent stop.
 
@@ -178,7 +180,7 @@ The response compare covers ``resp`` (R beat with its tag and burst end, B, and 
 
 The remaining copy outputs are compared as well: ``scrub_ready`` in every cycle, and ``ce_event``, ``due_event`` and ``err_addr`` (the address only with an event). A disagreement is a mismatch like any other, and ``ddrc_regs`` counts an ECC event only when both copies report it.
 
-B for a write transaction is presented when ``wb_sent`` (or a retire) has been seen for every burst of the transaction and every older write transaction with the same ID has had its B taken. The B table keeps no burst counts. Each WB slot records its owner transaction when a write request takes it and is held until ``wb_sent`` or a skip, and the oldest transaction is complete once its last burst has been logged and it holds no slot. BRESP is SLVERR if any burst was retired without a write. RRESP is SLVERR on every beat served from a 32-byte half whose data was uncorrectable.
+B for a write transaction is presented when ``wb_sent`` (or a reported skip) has been seen for every burst of the transaction and every older write transaction with the same ID has had its B taken. The B table keeps no burst counts. Each WB slot records its owner transaction when a write request takes it and is held until ``wb_sent`` or a skip, and the oldest transaction is complete once its last burst has been logged and it holds no slot. BRESP is SLVERR if any burst was retired without a write. RRESP is SLVERR on every beat served from a 32-byte half whose data was uncorrectable.
 
 Recovery
 --------
@@ -192,7 +194,7 @@ The fault unit runs the sequence when any compare point disagrees, ``ddrc_wbuf``
 5. Landed read-modify-writes first, with ``hold`` still high: each is replayed as a write without data ready, so the command unit waits for the merge instead of reading again, and the front end merges it again from the RX once ``hold`` falls. Then, for a lane fault, the reads whose burst had not landed, found by walking the RX slots from the landed boundary. This phase ends only when every one of them has left as a RD again.
 6. Replay: one pass over the log in arrival order (M2). Every entry that has not issued is sent on the replay port, and so is a read-modify-write until its WR has left: without its RD once the RD has landed, and with ``replay_data_ready`` once its merge is in the WB (M1). The replay port sees the events of its own cycle (P5). Commands, R and B resume once PREab and REFab have been issued, while the replay continues (M5); ``hold`` falls then.
 
-The copies' RX slot tables are written from ``cas_issued``, so a cancelled RD never holds a slot (P1). Frees travel in a way that a cancelled word cannot lose (P2): ``ddrc_deskew`` takes the freed RX slots from copy A's word whether or not it was cancelled. No-write decisions do not yet (P3). A retire is a pulse in the command word, and one in a cancelled word is lost for the log (see Two-rail controls).
+The copies' RX slot tables are written from ``cas_issued``, so a cancelled RD never holds a slot (P1). Frees travel in a way that a cancelled word cannot lose (P2): ``ddrc_deskew`` takes the freed RX slots from copy A's word whether or not it was cancelled. No-write decisions reach the log and the copies as a report of the write buffer, never through the command word (P3).
 
 The drain uses ``rx_pending`` from ``ddrc_deskew`` and ``wr_pending`` from ``ddrc_dfi_out``, and the lane pointer target reaches each lane through its own synchronizer (``u_target_sync``). The log is read one entry every two cycles, and a credit per queue entry keeps the replay from overfilling the command queues.
 
@@ -263,7 +265,7 @@ The events that the copies take from the other units leave their units as two ra
    * - ``rx_next_slot``
      - ``ddrc_deskew``
      - own RD counter, holding the inverted count
-   * - ``wb_written``, ``wb_written_slot``, ``wb_written_half``
+   * - ``wb_written``, ``wb_written_slot``, ``wb_written_half``, ``wb_written_skip``
      - ``ddrc_wbuf``
      - own registers, holding the inverted value
    * - ``wb_sent``, ``wb_sent_slot``
@@ -289,17 +291,14 @@ A copy acts on ``flush`` only while its ``hold`` is high, as it is in every flus
 
 Some states can still be changed by one copy alone, and each of them can end in a persistent fault after the recovery:
 
-- A merge skip (an uncorrectable merge, or a scrub with nothing to correct) emitted in the cycle of a one-rail ``hold`` frees its record, retires its request and frees its RX slot in one copy only.
-- A command issued in that cycle by the copy that was not held is cancelled by the compare but still counts in that copy's command unit. A REFsb marks its bank index done in the same-bank round and starts a tRFCsb timer, and a REFab lowers the owed count and starts the tRFC1 timer. The flush clears none of these, and it evens out the owed count only in same-bank mode with at most four owed. A CAS changes the last CAS bank index, which matters only if a refresh target is chosen before the next CAS.
+- A command issued in the cycle of a one-rail ``hold`` by the copy that was not held is cancelled by the compare but still counts in that copy's command unit. A REFsb marks its bank index done in the same-bank round and starts a tRFCsb timer, and a REFab lowers the owed count and starts the tRFC1 timer. The flush clears none of these, and it evens out the owed count only in same-bank mode with at most four owed. A CAS changes the last CAS bank index, which matters only if a refresh target is chosen before the next CAS.
 - A ``hold`` rail inverted low in the flush cycle itself keeps that copy from flushing.
 - A ``flush`` rail inverted in the first cycles of a drain, while RX slots still become done, can leave the copy that was flushed early behind on frees.
-
-A merge skip emitted in the cycle before a one-rail ``hold`` is worse. Both copies free its record and WB slot, but its retire falls in the command word that the compare cancels. The log replays the request, which then waits for data on its WB slot, and the next write that takes that slot releases it as well. Its WR sends the other burst's data, with check bits that do not match its own address, to its own burst. Any other mismatch in that cycle does the same, because this is the open retire case of finding P3.
 
 Retry log
 ---------
 
-``QUEUE_DEPTH`` + 32 entries of ``breq_t`` with a phase (queued, issued, landed or merged, done), each with eight SEC-DED check bits over the entry and rewritten when a single error is found. An entry is held in 59 bits: a write carries none of the read fields and a read none of the write flags, so the two share one field, and a read's beat count (1 to 64) is held as beats - 1. Tags are allocated lowest free first. Phases advance on ``cas_issued`` (RD or WR left), ``rx_landed`` (through a slot to tag table written from ``cas_issued``, whose one read port serves a landing first and the walk over the lost reads otherwise), ``wb_written`` (merge written, for read-modify-writes), ``wb_sent`` and ``retire``. A read entry is freed when its burst's last R beat is taken; a write entry when its data is sent or it retires. ``log_space`` is high while at least two entries are free.
+``QUEUE_DEPTH`` + 32 entries of ``breq_t`` with a phase (queued, issued, landed or merged, done), each with eight SEC-DED check bits over the entry and rewritten when a single error is found. An entry is held in 59 bits: a write carries none of the read fields and a read none of the write flags, so the two share one field, and a read's beat count (1 to 64) is held as beats - 1. Tags are allocated lowest free first. Phases advance on ``cas_issued`` (RD or WR left), ``rx_landed`` (through a slot to tag table written from ``cas_issued``, whose one read port serves a landing first and the walk over the lost reads otherwise), ``wb_written`` (merge written, for read-modify-writes, or skipped), ``wb_sent`` and the end of a read. A read entry is freed when its burst's last R beat is taken; a write entry when its data is sent or its skip is reported. ``log_space`` is high while at least two entries are free.
 
 The entries are flip-flops. Their one read port is shared by the replay and the log scrub, and is an AND-OR over the entries selected by a one-hot index, which is about half the size of a multiplexer tree on a binary index. The index is registered in binary and decoded to one-hot in the read cycle. The word is read in the cycle after the index, the state bits in the cycle after that, and the corrected entry register, which drives the replay port and the scrub write-back, is loaded one cycle later.
 

@@ -227,6 +227,7 @@ module ddrc
   logic                 wb_written;
   logic [WB_SLOT_W-1:0] wb_written_slot;
   logic                 wb_written_half;
+  logic                 wb_written_skip;
   logic                 wb_sent;
   logic [WB_SLOT_W-1:0] wb_sent_slot;
   logic [TAG_W-1:0]     wb_sent_tag;
@@ -245,6 +246,7 @@ module ddrc
   logic                 wb_written_b;
   logic [WB_SLOT_W-1:0] wb_written_slot_b;
   logic                 wb_written_half_b;
+  logic                 wb_written_skip_b;
   logic                 wb_sent_b;
   logic [WB_SLOT_W-1:0] wb_sent_slot_b;
   logic                 phy_hold_b;
@@ -425,6 +427,7 @@ module ddrc
     .wb_written        (wb_written),
     .wb_written_slot   (wb_written_slot),
     .wb_written_half   (wb_written_half),
+    .wb_written_skip   (wb_written_skip),
     .wb_sent           (wb_sent),
     .wb_sent_slot      (wb_sent_slot),
     .resp              (resp_a),
@@ -486,6 +489,7 @@ module ddrc
     .wb_written        (wb_written_b),
     .wb_written_slot   (wb_written_slot_b),
     .wb_written_half   (wb_written_half_b),
+    .wb_written_skip   (wb_written_skip_b),
     .wb_sent           (wb_sent_b),
     .wb_sent_slot      (wb_sent_slot_b),
     .resp              (resp_b),
@@ -510,7 +514,8 @@ module ddrc
   assign source_differ = (rx_landed ^ rx_landed_b) | (rx_landed & (rx_landed_slot != rx_landed_slot_b))
                        | (rx_next_slot != rx_next_slot_b)
                        | (wb_written ^ wb_written_b)
-                       | (wb_written & ((wb_written_slot != wb_written_slot_b) | (wb_written_half ^ wb_written_half_b)))
+                       | (wb_written & ((wb_written_slot != wb_written_slot_b) | (wb_written_half ^ wb_written_half_b)
+                                       | (wb_written_skip ^ wb_written_skip_b)))
                        | (wb_sent ^ wb_sent_b) | (wb_sent & (wb_sent_slot != wb_sent_slot_b))
                        | (phy_hold ^ phy_hold_b) | (init_done ^ init_done_b)
                        | (r_space != r_space_b) | (b_space ^ b_space_b);
@@ -593,6 +598,7 @@ module ddrc
     .wb_written        (wb_written),
     .wb_written_slot   (wb_written_slot),
     .wb_written_half   (wb_written_half),
+    .wb_written_skip   (wb_written_skip),
     .wb_sent           (wb_sent),
     .wb_sent_tag       (wb_sent_tag),
     .rx_pending        (rx_pending),
@@ -690,9 +696,11 @@ module ddrc
     .wb_written      (wb_written),
     .wb_written_slot (wb_written_slot),
     .wb_written_half (wb_written_half),
+    .wb_written_skip (wb_written_skip),
     .wb_written_b      (wb_written_b),
     .wb_written_slot_b (wb_written_slot_b),
     .wb_written_half_b (wb_written_half_b),
+    .wb_written_skip_b (wb_written_skip_b),
     .rd_valid        (wb_rd_valid),
     .rd_slot         (wb_rd_slot),
     .rd_half         (wb_rd_half),

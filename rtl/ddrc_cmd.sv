@@ -39,8 +39,6 @@ module ddrc_cmd
   output logic [TAG_W-1:0]     cas_tag,
   output logic [WB_SLOT_W-1:0] cas_slot,
   output breq_t                cas_req,
-  output logic                 retire,
-  output logic [TAG_W-1:0]     retire_tag,
   output logic                 queue_empty
 );
 
@@ -699,18 +697,15 @@ module ddrc_cmd
   logic [QUEUE_DEPTH-1:0] data_match;
   logic [QUEUE_DEPTH-1:0] retire_pick;
   logic [QUEUE_DEPTH-1:0] leave;
-  logic [TAG_W-1:0]       retire_entry_tag;
 
   // Writes leave at their WR, plain reads at their RD
   always_comb begin
-    retire_entry_tag = '0;
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
       cas_leave[i]     = cas_go & cas_pick[i] & (wr_pending_q[i] | !entry_writes[i]);
       data_match[i]    = valid_q[i] & entry_writes[i] & !rd_pending_q[i] & !wr_pending_q[i]
                        & (req_q[i].wb_slot == data_ready_slot);
       retire_pick[i]   = data_match[i] & data_skip;
       leave[i]         = retire_pick[i] | cas_leave[i];
-      retire_entry_tag = retire_entry_tag | (tag_q[i] & {TAG_W{retire_pick[i]}});
     end
   end
 
@@ -938,13 +933,11 @@ module ddrc_cmd
       ca          <= '0;
       cs_n        <= '1;
       cas_valid   <= 1'b0;
-      retire      <= 1'b0;
       queue_empty <= 1'b1;
     end else begin
       ca          <= ca_d;
       cs_n        <= {1'b1, !(rfsh_go | act_go | pre_go), 1'b1, !cas_go};
       cas_valid   <= cas_go;
-      retire      <= |retire_pick;
       queue_empty <= flush | (!enq_valid & (cas_go ? empty_after_cas : empty_without_cas));
     end
   end
@@ -959,7 +952,6 @@ module ddrc_cmd
     cas_tag    <= cas_go ? cas_entry_tag : '0;
     cas_req      <= cas_entry;
     cas_req.addr <= cas_go ? cas_entry.addr : '0;
-    retire_tag <= retire_entry_tag;
     if (!cas_go) begin
       cas_slot <= '0;
     end else if (cas_is_write) begin

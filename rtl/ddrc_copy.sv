@@ -61,6 +61,7 @@ module ddrc_copy
   input  logic                 wb_written,
   input  logic [WB_SLOT_W-1:0] wb_written_slot,
   input  logic                 wb_written_half,
+  input  logic                 wb_written_skip,
   input  logic                 wb_sent,
   input  logic [WB_SLOT_W-1:0] wb_sent_slot,
 
@@ -140,8 +141,6 @@ module ddrc_copy
   logic [TAG_W-1:0]     cas_tag;
   logic [WB_SLOT_W-1:0] cas_slot;
   breq_t                cas_req;
-  logic                 retire;
-  logic [TAG_W-1:0]     retire_tag;
 
   ddrc_cmd #(
     .QUEUE_DEPTH (QUEUE_DEPTH)
@@ -173,8 +172,6 @@ module ddrc_copy
     .cas_tag         (cas_tag),
     .cas_slot        (cas_slot),
     .cas_req         (cas_req),
-    .retire          (retire),
-    .retire_tag      (retire_tag),
     .queue_empty     ()
   );
 
@@ -196,6 +193,7 @@ module ddrc_copy
   logic                 enc_half;
   logic [7:0]           enc_fold;
   logic                 enc_merge;
+  logic                 enc_skip;
   logic [255:0]         enc_data;
   logic [31:0]          enc_strb;
   logic                 r_valid;
@@ -262,11 +260,13 @@ module ddrc_copy
     .enc_half        (enc_half),
     .enc_fold        (enc_fold),
     .enc_merge       (enc_merge),
+    .enc_skip        (enc_skip),
     .enc_data        (enc_data),
     .enc_strb        (enc_strb),
     .wb_written      (wb_written),
     .wb_written_slot (wb_written_slot),
     .wb_written_half (wb_written_half),
+    .wb_written_skip (wb_written_skip),
     .wb_sent         (wb_sent),
     .wb_sent_slot    (wb_sent_slot),
     .resp_taken      (resp_taken),
@@ -312,6 +312,7 @@ module ddrc_copy
     .enc_half      (enc_half),
     .enc_fold      (enc_fold),
     .enc_merge     (enc_merge),
+    .enc_skip      (enc_skip),
     .enc_data      (enc_data),
     .enc_strb      (enc_strb),
     .wb            (wb),
@@ -336,8 +337,6 @@ module ddrc_copy
     cmd.rx_half      = rx_half;
     cmd.rx_free      = rx_free;
     cmd.rx_free_slot = rx_free_slot;
-    cmd.retire       = retire;
-    cmd.retire_tag   = retire_tag;
   end
 
   always_comb begin

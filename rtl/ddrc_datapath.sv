@@ -27,6 +27,7 @@ module ddrc_datapath
   input  logic                 enc_half,
   input  logic [7:0]           enc_fold,      // ecc_fold of the burst address, beat 0
   input  logic                 enc_merge,     // keep r_data where no strobe is set
+  input  logic                 enc_skip,
   input  logic [255:0]         enc_data,
   input  logic [31:0]          enc_strb,
   output wb_write_t            wb,
@@ -155,6 +156,7 @@ module ddrc_datapath
     if (enc_valid) begin
       wb.slot <= enc_slot;
       wb.half <= enc_half;
+      wb.skip <= enc_skip;
       wb.data <= encoded;
     end
   end

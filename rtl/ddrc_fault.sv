@@ -94,6 +94,7 @@ module ddrc_fault
   input  logic                 wb_written,
   input  logic [WB_SLOT_W-1:0] wb_written_slot,
   input  logic                 wb_written_half,
+  input  logic                 wb_written_skip,
   input  logic                 wb_sent,
   input  logic [TAG_W-1:0]     wb_sent_tag,
 
@@ -211,8 +212,7 @@ module ddrc_fault
                                          | (cmd_a.cas_slot != cmd_b.cas_slot)))
                      | (cmd_a.rx_read ^ cmd_b.rx_read)
                      | (cmd_a.rx_read & ((cmd_a.rx_slot != cmd_b.rx_slot) | (cmd_a.rx_half ^ cmd_b.rx_half)))
-                     | (cmd_a.rx_free ^ cmd_b.rx_free) | (cmd_a.rx_free & (cmd_a.rx_free_slot != cmd_b.rx_free_slot))
-                     | (cmd_a.retire ^ cmd_b.retire) | (cmd_a.retire & (cmd_a.retire_tag != cmd_b.retire_tag));
+                     | (cmd_a.rx_free ^ cmd_b.rx_free) | (cmd_a.rx_free & (cmd_a.rx_free_slot != cmd_b.rx_free_slot));
   assign wb_differ   = (wb_a.valid ^ wb_b.valid) | (wb_a.valid & (wb_a != wb_b));
   // Beat fields count only with their valid bit, like the request and the
   // write data, so that the copies' unreset data registers never decide.
@@ -278,22 +278,17 @@ module ddrc_fault
   // EVENTS FROM THE COMPARE CYCLE
   logic             read_end_q;
   logic [TAG_W-1:0] read_end_tag_q;
-  logic             retire_q;
-  logic [TAG_W-1:0] retire_tag_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       read_end_q <= 1'b0;
-      retire_q   <= 1'b0;
     end else begin
       read_end_q <= taken & resp_sel.r_valid & resp_sel.r_burst_end;
-      retire_q   <= cmd_load & cmd_a.retire;
     end
   end
 
   always_ff @(posedge clk) begin
     read_end_tag_q <= resp_sel.r_tag;
-    retire_tag_q   <= cmd_a.retire_tag;
   end
 
   // RETRY LOG
@@ -317,6 +312,8 @@ module ddrc_fault
   logic                 read_due;
   logic                 scrub_ce;
   logic                 scrub_due;
+  logic                 retire_q;       // an entry retired by a reported skip
+  logic [TAG_W-1:0]     retire_tag_q;
 
   ddrc_fault_log #(
     .QUEUE_DEPTH (QUEUE_DEPTH)
@@ -340,6 +337,7 @@ module ddrc_fault
     .wb_written       (wb_written),
     .wb_written_slot  (wb_written_slot),
     .wb_written_half  (wb_written_half),
+    .wb_written_skip  (wb_written_skip),
     .wb_sent          (wb_sent),
     .wb_sent_tag      (wb_sent_tag),
     .read_end         (read_end_q),

@@ -27,12 +27,13 @@ module ddrc_fault_log
   input  logic                 wb_written,
   input  logic [WB_SLOT_W-1:0] wb_written_slot,
   input  logic                 wb_written_half,
+  input  logic                 wb_written_skip,
   input  logic                 wb_sent,
   input  logic [TAG_W-1:0]     wb_sent_tag,
   input  logic                 read_end,
   input  logic [TAG_W-1:0]     read_end_tag,
-  input  logic                 retire,
-  input  logic [TAG_W-1:0]     retire_tag,
+  output logic                 retire,        // an entry left through a reported skip
+  output logic [TAG_W-1:0]     retire_tag,
 
   // RX slot table, for the reads that a lane fault lost
   input  logic [RX_SLOT_W-1:0] slot_index,
@@ -402,8 +403,11 @@ module ddrc_fault_log
   // ENTRY EVENTS
   // Write data is complete once the second half is in the WB. The halves of
   // one burst are written in order, because the fault unit stops every WB
-  // write from a mismatch until the flush.
+  // write from a mismatch until the flush. A reported skip retires the
+  // write entry that owns its WB slot.
+  logic [ENTRIES-1:0]              ev_slot;
   logic [ENTRIES-1:0]              ev_ready;
+  logic [ENTRIES-1:0]              ev_skip;
   logic [ENTRIES-1:0]              ev_land;
   logic [ENTRIES-1:0]              ev_free;
   logic [ENTRIES-1:0]              live_next;
@@ -425,15 +429,39 @@ module ddrc_fault_log
       assign slot_fixed[i][k] = stored[k] ^ (slot_syndrome == SLOT_COLUMNS[4*k +: 4]);
     end
 
-    assign ev_ready[i]    = wb_written & wb_written_half & (slot_fixed[i][WB_SLOT_W-1:0] == wb_written_slot)
+    assign ev_slot[i]     = wb_written & (slot_fixed[i][WB_SLOT_W-1:0] == wb_written_slot)
                           & slot_fixed[i][WB_SLOT_W] & live[i];
+    assign ev_ready[i]    = ev_slot[i] & wb_written_half;
+    assign ev_skip[i]     = ev_slot[i] & wb_written_skip;
     assign ev_land[i]     = rx_landed & (landed_tag == TAG_W'(i));
     assign ev_free[i]     = (read_end & (read_end_tag == TAG_W'(i)))
                           | (wb_sent & (wb_sent_tag == TAG_W'(i)))
-                          | (retire & (retire_tag == TAG_W'(i)));
+                          | ev_skip[i];
     assign live_next[i]   = alloc_write[i] | (live[i] & !ev_free[i]);
     assign ready_next[i]  = !alloc_write[i] & (ready[i] | ev_ready[i]);
     assign landed_next[i] = !alloc_write[i] & (landed[i] | ev_land[i]);
+  end
+
+  // Retire for the arrival order and the replay credits
+  logic [TAG_W-1:0] skip_tag;
+
+  always_comb begin
+    skip_tag = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      skip_tag = skip_tag | (TAG_W'(i) & {TAG_W{ev_skip[i]}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      retire <= 1'b0;
+    end else begin
+      retire <= |ev_skip;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    retire_tag <= skip_tag;
   end
 
   // Keep stops synthesis from merging the three copies. Yosys honours it

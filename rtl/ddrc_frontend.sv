@@ -72,6 +72,7 @@ module ddrc_frontend
   output logic                 enc_half,
   output logic [7:0]           enc_fold,
   output logic                 enc_merge,
+  output logic                 enc_skip,
   output logic [255:0]         enc_data,
   output logic [31:0]          enc_strb,
 
@@ -79,6 +80,7 @@ module ddrc_frontend
   input  logic                 wb_written,
   input  logic [WB_SLOT_W-1:0] wb_written_slot,
   input  logic                 wb_written_half,
+  input  logic                 wb_written_skip,
   input  logic                 wb_sent,
   input  logic [WB_SLOT_W-1:0] wb_sent_slot,
 
@@ -331,7 +333,6 @@ module ddrc_frontend
   logic [WB_SLOT_W-1:0]   merge_key;
   logic                   merge_found;
   logic [STAGE_W-1:0]     merge_rec;
-  logic                   merge_ready;
   logic                   merge_start;
   logic [STAGE_W-1:0]     merge_start_rec;
   logic [RX_SLOT_W-1:0]   merge_start_slot;
@@ -388,7 +389,6 @@ module ddrc_frontend
     .merge_key       (merge_key),
     .merge_found     (merge_found),
     .merge_rec       (merge_rec),
-    .merge_ready     (merge_ready),
     .merge_start     (merge_start),
     .merge_start_rec (merge_start_rec),
     .merge_start_slot (merge_start_slot),
@@ -405,11 +405,13 @@ module ddrc_frontend
     .enc_half        (enc_half),
     .enc_fold        (enc_fold),
     .enc_merge       (enc_merge),
+    .enc_skip        (enc_skip),
     .enc_data        (enc_data),
     .enc_strb        (enc_strb),
     .wb_written      (wb_written),
     .wb_written_slot (wb_written_slot),
     .wb_written_half (wb_written_half),
+    .wb_written_skip (wb_written_skip),
     .data_ready      (data_ready),
     .data_ready_slot (data_ready_slot),
     .data_skip       (data_skip),
@@ -553,7 +555,6 @@ module ddrc_frontend
     .merge_key       (merge_key),
     .merge_found     (merge_found),
     .merge_rec       (merge_rec),
-    .merge_ready     (merge_ready),
     .merge_start     (merge_start),
     .merge_start_rec (merge_start_rec),
     .merge_start_slot (merge_start_slot),

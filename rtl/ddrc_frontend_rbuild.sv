@@ -42,7 +42,6 @@ module ddrc_frontend_rbuild
   output logic [WB_SLOT_W-1:0] merge_key,
   input  logic                 merge_found,
   input  logic [SLOT_W-1:0]    merge_rec,
-  input  logic                 merge_ready,
   output logic                 merge_start,
   output logic [SLOT_W-1:0]    merge_start_rec,
   output logic [RX_SLOT_W-1:0] merge_start_slot,
@@ -275,7 +274,7 @@ module ddrc_frontend_rbuild
   assign syn_claim = syn_busy | (head_err & !syn_started & at_start);
   assign slot_live = !freeze & !stopped & !reload & !settle & !syn_claim & landed_now & !cur_done;
   assign do_resume = slot_live & at_start & cur_resume;
-  assign merge_go  = slot_live & at_start & cur.rmw & !ahead_found & merge_found & merge_ready & !merge_busy;
+  assign merge_go  = slot_live & at_start & cur.rmw & !ahead_found & merge_found & !merge_busy;
   assign merge_two = !freeze & merge_second;
   assign advance   = (merge_two & !second_ahead) | (beat_go & burst_end) | skip_go;
   assign beat_go   = !freeze & !reload & !settle & room & !merge_second & !ahead_found
@@ -328,7 +327,7 @@ module ddrc_frontend_rbuild
 
   assign ahead_hit  = landed[ahead_slot] & ahead_read.rmw & !done[ahead_slot];
   assign ahead_go   = ahead_found & !freeze & !stopped & !reload & !settle & !syn_claim & !merge_busy
-                    & merge_found & merge_ready;
+                    & merge_found;
   assign ahead_step = (merge_two & second_ahead)
                     | (ahead_found & !merge_found)
                     | (!ahead_found & !merge_second & landed[ahead_slot] & !ahead_hit);

@@ -55,7 +55,6 @@ module ddrc_frontend_wstage
   input  logic [WB_SLOT_W-1:0] merge_key,
   output logic                 merge_found,
   output logic [SLOT_W-1:0]    merge_rec,
-  output logic                 merge_ready,
   input  logic                 merge_start,
   input  logic [SLOT_W-1:0]    merge_start_rec,
   input  logic [RX_SLOT_W-1:0] merge_start_slot,
@@ -74,6 +73,7 @@ module ddrc_frontend_wstage
   output logic                 enc_half,
   output logic [7:0]           enc_fold,      // check bits of the burst address
   output logic                 enc_merge,
+  output logic                 enc_skip,      // a merge that writes nothing
   output logic [255:0]         enc_data,
   output logic [31:0]          enc_strb,
 
@@ -81,6 +81,7 @@ module ddrc_frontend_wstage
   input  logic                 wb_written,
   input  logic [WB_SLOT_W-1:0] wb_written_slot,
   input  logic                 wb_written_half,
+  input  logic                 wb_written_skip,
 
   // the other copy's staging read
   output staged_beat_t         peer_out,
@@ -134,7 +135,7 @@ module ddrc_frontend_wstage
 
   // BURST RECORDS
   // A record holds one burst from its first W beat (or scrub request) until
-  // both halves are in the WB or the merge is skipped. Each half that has
+  // both halves are in the WB or its skip is reported. Each half that has
   // data points to a beat slot. A full write frees a slot as soon as its
   // half is written; a merge keeps both until the end, because a flush
   // starts the merge again from its read.
@@ -491,16 +492,16 @@ module ddrc_frontend_wstage
   // The first half of a merge reaches the encoder while the second is in
   // the correction stage, so both halves' syndromes are known before the
   // first half is offered. An uncorrectable error, or a scrub that found
-  // nothing to correct, writes nothing and skips the WR.
+  // nothing to correct, offers the first half marked as a skip instead, and
+  // the second half not at all. The record, its slots and the WR are let go
+  // only when the write buffer reports the skip, so that a compare that
+  // cancels the skip loses nothing.
   logic              half0_ce;
   logic              half0_due;
   logic              skip_second;
-  logic              skip_pending;
-  logic [SLOT_W-1:0] skip_rec;
   logic              first_half;
   logic              skip_now;
   logic              merge_offer;
-  logic              skip_emit;
 
   always_ff @(posedge clk) begin
     if (s3_merge && !s3_half) begin
@@ -511,31 +512,16 @@ module ddrc_frontend_wstage
 
   assign first_half  = s4_merge & !s4_half;
   assign skip_now    = half0_due | corr_due | (rec_scrub[s4_rec] & !(half0_ce | corr_ce));
-  assign merge_offer = s4_merge & (s4_half ? !skip_second : !skip_now);
+  assign merge_offer = s4_merge & (s4_half ? !skip_second : 1'b1);
+  assign enc_skip    = first_half & skip_now;
 
   always_ff @(posedge clk) begin
     if (rst || flush || stopped) begin
-      skip_second  <= 1'b0;
-      skip_pending <= 1'b0;
-    end else begin
-      if (first_half) begin
-        skip_second <= skip_now;
-      end
-      if (!freeze && first_half && skip_now) begin
-        skip_pending <= 1'b1;
-      end else if (skip_emit) begin
-        skip_pending <= 1'b0;
-      end
+      skip_second <= 1'b0;
+    end else if (first_half) begin
+      skip_second <= skip_now;
     end
   end
-
-  always_ff @(posedge clk) begin
-    if (first_half) begin
-      skip_rec <= s4_rec;
-    end
-  end
-
-  assign merge_ready = !skip_pending;
 
   // ENCODER SCHEDULE
   // The half to encode in the next cycle is planned one cycle ahead from
@@ -709,7 +695,7 @@ module ddrc_frontend_wstage
   logic [SLOTS-1:0]  other_written;
 
   assign half_has      = wb_written_half ? rec_has1 : rec_has0;
-  assign other_written = wb_written_half ? rec_written0 : rec_written1;
+  assign other_written = wb_written_skip ? '1 : (wb_written_half ? rec_written0 : rec_written1);
 
   always_comb begin
     for (int r = 0; r < SLOTS; r++) begin
@@ -720,7 +706,6 @@ module ddrc_frontend_wstage
   assign written_hit = |written_match;
   assign written_rec = lowest(written_match);
   assign completion  = |(written_match & other_written);
-  assign skip_emit   = !completion & skip_pending & !freeze;
 
   // RECORD UPDATE
   logic [SLOTS-1:0]      valid_next;
@@ -826,7 +811,7 @@ module ddrc_frontend_wstage
       end
     end
 
-    // record done: merged data written, or merge skipped
+    // record done: merged data written, or skip reported
     if (completion) begin
       valid_next[written_rec] = 1'b0;
       if (rec_rmw[written_rec]) begin
@@ -836,16 +821,6 @@ module ddrc_frontend_wstage
         if (rec_has1[written_rec]) begin
           busy_next[rec_ptr1[written_rec]] = 1'b0;
         end
-      end
-    end
-
-    if (skip_emit) begin
-      valid_next[skip_rec] = 1'b0;
-      if (rec_has0[skip_rec]) begin
-        busy_next[rec_ptr0[skip_rec]] = 1'b0;
-      end
-      if (rec_has1[skip_rec]) begin
-        busy_next[rec_ptr1[skip_rec]] = 1'b0;
       end
     end
 
@@ -920,33 +895,24 @@ module ddrc_frontend_wstage
   end
 
   // COMMAND UNIT EVENTS
-  // A completed half pair has priority. A skip waits, and a new merge waits
-  // for it, so at most one is ever pending. A merge that is written or
-  // skipped also lets its RX slot go.
+  // A merge that is written or skipped also lets its RX slot go.
   always_ff @(posedge clk) begin
     if (rst) begin
       data_ready <= 1'b0;
       data_skip  <= 1'b0;
       merge_done <= 1'b0;
     end else begin
-      data_ready <= completion;
-      data_skip  <= skip_emit;
-      merge_done <= (completion & rec_rmw[written_rec]) | skip_emit;
+      data_ready <= completion & !wb_written_skip;
+      data_skip  <= completion & wb_written_skip;
+      merge_done <= completion & rec_rmw[written_rec];
     end
   end
 
   always_ff @(posedge clk) begin
-    merge_done_slot <= completion ? rec_rx_slot[written_rec] : rec_rx_slot[skip_rec];
-  end
-
-  always_ff @(posedge clk) begin
-    if (completion) begin
-      data_ready_slot <= rec_wb_slot[written_rec];
-    end else begin
-      data_ready_slot <= rec_wb_slot[skip_rec];
-    end
-    data_skip_scrub <= rec_scrub[skip_rec];
-    data_skip_txn   <= rec_txn[skip_rec];
+    merge_done_slot <= rec_rx_slot[written_rec];
+    data_ready_slot <= rec_wb_slot[written_rec];
+    data_skip_scrub <= rec_scrub[written_rec];
+    data_skip_txn   <= rec_txn[written_rec];
   end
 
   // W AND SCRUB CREDITS
@@ -969,9 +935,7 @@ module ddrc_frontend_wstage
   logic             write_frees;   // a full write's half is written
   logic             merge_frees_1; // a completed merge frees one slot or more
   logic             merge_frees_2;
-  logic             skip_frees_1;
-  logic             skip_frees_2;
-  logic [3:1]       slots_freed;   // at least 1, 2, 3 slots freed in this cycle
+  logic [2:1]       slots_freed;   // at least 1, 2 slots freed in this cycle
   logic             recs_freed;
   logic             slots_ok;
   logic             recs_ok;
@@ -989,19 +953,15 @@ module ddrc_frontend_wstage
   assign write_frees   = |(written_match & ~rec_rmw & half_has);
   assign merge_frees_1 = |(written_match & other_written & rec_rmw & (rec_has0 | rec_has1));
   assign merge_frees_2 = |(written_match & other_written & rec_rmw & rec_has0 & rec_has1);
-  assign skip_frees_1  = skip_emit & (rec_has0[skip_rec] | rec_has1[skip_rec]);
-  assign skip_frees_2  = skip_emit & rec_has0[skip_rec] & rec_has1[skip_rec];
 
-  // A merge frees only on completion, and a skip never comes with one
-  assign slots_freed[1] = write_frees | merge_frees_1 | skip_frees_1;
-  assign slots_freed[2] = merge_frees_2 | (write_frees & skip_frees_1) | skip_frees_2;
-  assign slots_freed[3] = write_frees & skip_frees_2;
-  assign recs_freed     = completion | skip_emit;
+  // A merge frees only on completion, and one report comes per cycle
+  assign slots_freed[1] = write_frees | merge_frees_1;
+  assign slots_freed[2] = merge_frees_2;
+  assign recs_freed     = completion;
 
   assign slots_ok = (slots_free >= slots_need)
                   | ((slots_free + (SLOT_W + 1)'(1) >= slots_need) & slots_freed[1])
-                  | ((slots_free + (SLOT_W + 1)'(2) >= slots_need) & slots_freed[2])
-                  | ((slots_free + (SLOT_W + 1)'(3) >= slots_need) & slots_freed[3]);
+                  | ((slots_free + (SLOT_W + 1)'(2) >= slots_need) & slots_freed[2]);
   assign recs_ok  = (recs_free >= recs_need)
                   | ((recs_free + (SLOT_W + 1)'(1) >= recs_need) & recs_freed);
 

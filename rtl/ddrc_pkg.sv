@@ -86,8 +86,6 @@ package ddrc_pkg;
     logic                 rx_half;
     logic                 rx_free;    // an RX slot has been delivered in full
     logic [RX_SLOT_W-1:0] rx_free_slot;
-    logic                 retire;     // a queue entry left without a CAS
-    logic [TAG_W-1:0]     retire_tag;
   } cmd_word_t;
 
   // ENCODED WRITE DATA (write data compare point)
@@ -95,6 +93,7 @@ package ddrc_pkg;
     logic                 valid;
     logic [WB_SLOT_W-1:0] slot;
     logic                 half;
+    logic                 skip;       // a merge that writes nothing
     logic [CW_W-1:0]      data;       // lane-major: bit 64*lane + 8*beat + i
   } wb_write_t;
 

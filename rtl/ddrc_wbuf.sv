@@ -13,9 +13,11 @@ module ddrc_wbuf
   output logic                 wb_written,
   output logic [WB_SLOT_W-1:0] wb_written_slot,
   output logic                 wb_written_half,
+  output logic                 wb_written_skip,     // a merge skip, nothing written
   output logic                 wb_written_b,        // rail B for copy B
   output logic [WB_SLOT_W-1:0] wb_written_slot_b,
   output logic                 wb_written_half_b,
+  output logic                 wb_written_skip_b,
   input  logic                 rd_valid,
   input  logic [WB_SLOT_W-1:0] rd_slot,
   input  logic                 rd_half,
@@ -34,8 +36,10 @@ module ddrc_wbuf
   logic [WB_SLOT_W-1:0] wr_slot_q;
   logic [WB_SLOT_W-1:0] wr_slot_b_q;
   logic                 wr_half_q;
+  logic                 wr_skip_q;
   logic [CW_W-1:0]      wr_data_q;
   logic                 wr_go;
+  logic                 wr_en;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -50,6 +54,7 @@ module ddrc_wbuf
       wr_slot_q   <= wb.slot;
       wr_slot_b_q <= wb_slot_b;
       wr_half_q   <= wb.half;
+      wr_skip_q   <= wb.skip;
       wr_data_q   <= wb.data;
     end
   end
@@ -59,6 +64,7 @@ module ddrc_wbuf
   // reported as a write data mismatch.
   assign wr_go      = wr_valid_q && wr_slot_q == wr_slot_b_q;
   assign slot_fault = wr_valid_q && wr_slot_q != wr_slot_b_q;
+  assign wr_en      = wr_go && !wr_skip_q;
 
   // WORD INJECTION
   // The flip is applied whenever armed, because the memory ignores its data
@@ -88,7 +94,7 @@ module ddrc_wbuf
   end
 
   assign inject_armed = inject_point_q && !inject_taken_q;
-  assign inject_go    = inject_armed && wr_go;
+  assign inject_go    = inject_armed && wr_en;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -106,6 +112,7 @@ module ddrc_wbuf
   logic                 wb_written_q;
   logic [WB_SLOT_W-1:0] wb_written_slot_q;
   logic                 wb_written_half_q;
+  logic                 wb_written_skip_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -119,17 +126,20 @@ module ddrc_wbuf
     if (wr_go) begin
       wb_written_slot_q <= wr_slot_q;
       wb_written_half_q <= wr_half_q;
+      wb_written_skip_q <= wr_skip_q;
     end
   end
 
   assign wb_written      = wb_written_q;
   assign wb_written_slot = wb_written_slot_q;
   assign wb_written_half = wb_written_half_q;
+  assign wb_written_skip = wb_written_skip_q;
 
   // Rail B is held inverted, so that synthesis cannot merge it with rail A
   (* keep *) logic                 wb_written_b_n_q;
   (* keep *) logic [WB_SLOT_W-1:0] wb_written_slot_b_n_q;
   (* keep *) logic                 wb_written_half_b_n_q;
+  (* keep *) logic                 wb_written_skip_b_n_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -143,12 +153,14 @@ module ddrc_wbuf
     if (wr_go) begin
       wb_written_slot_b_n_q <= ~wr_slot_q;
       wb_written_half_b_n_q <= !wr_half_q;
+      wb_written_skip_b_n_q <= !wr_skip_q;
     end
   end
 
   assign wb_written_b      = !wb_written_b_n_q;
   assign wb_written_slot_b = ~wb_written_slot_b_n_q;
   assign wb_written_half_b = !wb_written_half_b_n_q;
+  assign wb_written_skip_b = !wb_written_skip_b_n_q;
 
   // MEMORIES
   logic [63:0]            flip_bit;
@@ -165,7 +177,7 @@ module ddrc_wbuf
 
   ddrc_ram_wb u_ram_l0 (
     .clk   (clk),
-    .wen   (wr_go),
+    .wen   (wr_en),
     .waddr ({wr_slot_q, wr_half_q}),
     .wdata (ram_wdata[0]),
     .ren   (rd_valid),
@@ -175,7 +187,7 @@ module ddrc_wbuf
 
   ddrc_ram_wb u_ram_l1 (
     .clk   (clk),
-    .wen   (wr_go),
+    .wen   (wr_en),
     .waddr ({wr_slot_q, wr_half_q}),
     .wdata (ram_wdata[1]),
     .ren   (rd_valid),
@@ -185,7 +197,7 @@ module ddrc_wbuf
 
   ddrc_ram_wb u_ram_ecc (
     .clk   (clk),
-    .wen   (wr_go),
+    .wen   (wr_en),
     .waddr ({wr_slot_q, wr_half_q}),
     .wdata (ram_wdata[LANE_ECC]),
     .ren   (rd_valid),
@@ -195,7 +207,7 @@ module ddrc_wbuf
 
   ddrc_ram_wb u_ram_l2 (
     .clk   (clk),
-    .wen   (wr_go),
+    .wen   (wr_en),
     .waddr ({wr_slot_q, wr_half_q}),
     .wdata (ram_wdata[2]),
     .ren   (rd_valid),
@@ -205,7 +217,7 @@ module ddrc_wbuf
 
   ddrc_ram_wb u_ram_l3 (
     .clk   (clk),
-    .wen   (wr_go),
+    .wen   (wr_en),
     .waddr ({wr_slot_q, wr_half_q}),
     .wdata (ram_wdata[3]),
     .ren   (rd_valid),
