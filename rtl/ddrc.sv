@@ -228,6 +228,7 @@ module ddrc
   logic                 wb_written;
   logic [WB_SLOT_W-1:0] wb_written_slot;
   logic                 wb_written_half;
+  logic                 wb_written_skip;
   logic                 wb_sent;
   logic [WB_SLOT_W-1:0] wb_sent_slot;
   logic [TAG_W-1:0]     wb_sent_tag;
@@ -247,6 +248,7 @@ module ddrc
   logic                 wb_written_b;
   logic [WB_SLOT_W-1:0] wb_written_slot_b;
   logic                 wb_written_half_b;
+  logic                 wb_written_skip_b;
   logic                 wb_sent_b;
   logic [WB_SLOT_W-1:0] wb_sent_slot_b;
   logic                 phy_hold_b;
@@ -432,6 +434,7 @@ module ddrc
     .wb_written        (wb_written),
     .wb_written_slot   (wb_written_slot),
     .wb_written_half   (wb_written_half),
+    .wb_written_skip   (wb_written_skip),
     .wb_sent           (wb_sent),
     .wb_sent_slot      (wb_sent_slot),
     .resp              (resp_a),
@@ -495,6 +498,7 @@ module ddrc
     .wb_written        (wb_written_b),
     .wb_written_slot   (wb_written_slot_b),
     .wb_written_half   (wb_written_half_b),
+    .wb_written_skip   (wb_written_skip_b),
     .wb_sent           (wb_sent_b),
     .wb_sent_slot      (wb_sent_slot_b),
     .resp              (resp_b),
@@ -518,7 +522,8 @@ module ddrc
   // A slot or half counts only with its event, like the compared fields.
   assign source_differ = (rx_landed ^ rx_landed_b) | (rx_landed & (rx_landed_slot != rx_landed_slot_b))
                        | (wb_written ^ wb_written_b)
-                       | (wb_written & ((wb_written_slot != wb_written_slot_b) | (wb_written_half ^ wb_written_half_b)))
+                       | (wb_written & ((wb_written_slot != wb_written_slot_b) | (wb_written_half ^ wb_written_half_b)
+                                       | (wb_written_skip ^ wb_written_skip_b)))
                        | (wb_sent ^ wb_sent_b) | (wb_sent & (wb_sent_slot != wb_sent_slot_b))
                        | (refresh_sent ^ refresh_sent_b)
                        | (refresh_sent & ((refresh_sent_all ^ refresh_sent_all_b)
@@ -603,6 +608,7 @@ module ddrc
     .wb_written        (wb_written),
     .wb_written_slot   (wb_written_slot),
     .wb_written_half   (wb_written_half),
+    .wb_written_skip   (wb_written_skip),
     .wb_sent           (wb_sent),
     .wb_sent_tag       (wb_sent_tag),
     .rx_pending        (rx_pending),
@@ -705,9 +711,11 @@ module ddrc
     .wb_written      (wb_written),
     .wb_written_slot (wb_written_slot),
     .wb_written_half (wb_written_half),
+    .wb_written_skip (wb_written_skip),
     .wb_written_b      (wb_written_b),
     .wb_written_slot_b (wb_written_slot_b),
     .wb_written_half_b (wb_written_half_b),
+    .wb_written_skip_b (wb_written_skip_b),
     .rd_valid        (wb_rd_valid),
     .rd_slot         (wb_rd_slot),
     .rd_half         (wb_rd_half),

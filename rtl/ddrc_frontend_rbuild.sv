@@ -42,7 +42,6 @@ module ddrc_frontend_rbuild
   output logic [WB_SLOT_W-1:0] merge_key,
   input  logic                 merge_found,
   input  logic [SLOT_W-1:0]    merge_rec,
-  input  logic                 merge_ready,
   output logic                 merge_start,
   output logic [SLOT_W-1:0]    merge_start_rec,
   output logic [RX_SLOT_W-1:0] merge_start_slot,
@@ -350,7 +349,7 @@ module ddrc_frontend_rbuild
 
   assign ahead_hit  = merge_want[ahead_slot];
   assign ahead_go   = ahead_found & !freeze & !stopped & !reload & !settle & !syn_claim & !merge_busy
-                    & merge_found & merge_ready;
+                    & merge_found;
   assign ahead_move = !ahead_found & !merge_second & !(ahead_hit & !stopped);
 
   always_ff @(posedge clk) begin
