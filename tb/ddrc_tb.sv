@@ -2885,6 +2885,7 @@ module ddrc_tb;
     end else begin
       run_transactions(8, 50, KIND_ALL, 8);
     end
+  endtask
 
   // One rail of flush or hold inverted inside a recovery. The recovery is
   // started by the other copy's flush rail, which the copies ignore outside
@@ -2922,6 +2923,7 @@ module ddrc_tb;
     u_axi.rready_pct = 100;
     drain_case();
     case_end(trigger_fired && fired, 1, 1, 1, 1, 32'h1, "one mismatch and one recovery");
+  endtask
 
   // A merge that writes nothing, with one rail of hold inverted near its
   // decision. Either a partial write P2 meets an uncorrectable old half and
@@ -3537,7 +3539,7 @@ module ddrc_tb;
 
   // Random traffic, an idle gap, then a sequential write stream and a read
   // stream of it, each at one 64-byte burst per two cycles at most.
-  task automatic stream_after_traffic(int transactions, int streams);
+  task automatic traffic_streams(int transactions, int streams);
     logic [32:0] base;
     longint span;
     real rate;
@@ -3602,7 +3604,7 @@ module ddrc_tb;
 
     // The upset items come last, because a failing one can end the run.
     writes_under_held_reads(1);
-    stream_after_traffic(60, 8);
+    traffic_streams(60, 8);
     for (int item = 0; item < 3; item++) begin
       upsets_under_traffic(item);
     end
