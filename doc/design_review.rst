@@ -178,7 +178,7 @@ Finding P1 asks, for every input of ``ddrc_copy`` that comes from one source out
      - Two rails from the output registers, compared into ``source_differ``. Open behind them: the landed count and the synchronized pointers are single, so an upset there still gives both copies an early or misnamed landing. The old contents then fail the address check only when their burst address differs from the expected one in one or two bits. Otherwise they can be returned as good data. A second landing unit would be needed.
    * - ``rx_next_slot``
      - ``ddrc_deskew``
-     - Two rails, each from an RD counter of its own, compared in every cycle. Both counters follow the same RD issue register and reload from the same landed count, whose upsets are the open case above.
+     - Removed. A copy takes the lowest free RX slot and counts its own plain read landings, so it reloads nothing from the RD count.
    * - ``wb_written``, ``wb_written_slot``, ``wb_written_half``
      - ``ddrc_wbuf``
      - Two rails from the output registers. The write enable and the two slot registers behind them are checked against each other (C5), so an upset there stops the write.
@@ -188,6 +188,9 @@ Finding P1 asks, for every input of ``ddrc_copy`` that comes from one source out
    * - ``phy_hold``, ``init_done``
      - ``ddrc_dfi_out``
      - Two rails, each its own register. ``init_done`` rail B keeps its own state. ``phy_hold`` rail B is loaded from the single PHY update state, so an upset in that state reaches both rails alike and is open.
+   * - ``refresh_sent``, ``refresh_sent_all``, ``refresh_sent_index``
+     - ``ddrc_dfi_out``
+     - Two rails from the output registers, decoded from the voted command registers, so an upset in one of the three is outvoted.
    * - ``r_space``, ``b_space``
      - ``ddrc_axi_port``
      - Two rails from the output registers. The R and B queue counts behind them are single, so an upset in a count reaches both rails alike. Open.
@@ -213,7 +216,7 @@ One wrong rail for one cycle, injected at point 12 in mid-traffic, gives the out
      - One mismatch, one recovery, no visible error, also while the merged halves of six partial writes are being written (7 offsets).
      - As rail A.
    * - ``hold``
-     - One mismatch, one recovery, no visible error, also while six full reads are being delivered and their RX slots freed (6 offsets), and with seeds 2 and 3.
+     - One mismatch, one recovery, no visible error, also while six full reads are being delivered and their RX slots freed (6 offsets), with seeds 2 and 3, and with the other copy picking a REFsb or REFab in the held cycle or the cycle before.
      - As rail A.
    * - ``stopped``
      - Persistent fault after two mismatches. Every open request is answered SLVERR.
@@ -228,7 +231,7 @@ One wrong rail for one cycle, injected at point 12 in mid-traffic, gives the out
      - Persistent fault after two mismatches, in the replay of a request compare injection.
      - As rail A.
 
-Every case is detected, and none breaks a DRAM timing rule. A wrong ``flush`` or ``hold`` rail can still change a few states in one copy alone, in narrow windows that these cases do not reach. They are listed in the microarchitecture note (Two-rail controls) and can end in a persistent fault. A merge skip in the cycle before a one-rail ``hold`` can also lose its retire and write another burst's data, which is the open retire case of protocol model finding P3. The persistent-fault outcomes are the ones that the interface specification gives for controls 2 to 5. The rails of the events from ``ddrc_deskew``, ``ddrc_wbuf``, ``ddrc_dfi_out`` and ``ddrc_axi_port`` have no injection point yet, so their compare is not exercised by any run.
+Every case is detected, and none breaks a DRAM timing rule. A wrong ``flush`` or ``hold`` rail can still change a few states in one copy alone, in narrow windows that these cases do not reach. They are listed in the microarchitecture note (Two-rail controls) and can end in a persistent fault. The persistent-fault outcomes are the ones that the interface specification gives for controls 2 to 5. The rails of the events from ``ddrc_deskew``, ``ddrc_wbuf``, ``ddrc_dfi_out`` and ``ddrc_axi_port`` have no injection point yet, so their compare is not exercised by any run.
 
 Weaknesses found during implementation
 --------------------------------------

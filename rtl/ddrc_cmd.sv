@@ -11,7 +11,11 @@ module ddrc_cmd
   input  logic                 hold,
   input  logic                 phy_hold,
   input  logic                 flush,
-  input  logic [RX_SLOT_W-1:0] rx_next_slot,
+
+  // refresh that left the block
+  input  logic                 refresh_sent,
+  input  logic                 refresh_sent_all,
+  input  logic [1:0]           refresh_sent_index,
 
   // enqueue, from an accepted request or a replay
   input  logic                 enq_valid,
@@ -39,8 +43,6 @@ module ddrc_cmd
   output logic [TAG_W-1:0]     cas_tag,
   output logic [WB_SLOT_W-1:0] cas_slot,
   output breq_t                cas_req,
-  output logic                 retire,
-  output logic [TAG_W-1:0]     retire_tag,
   output logic                 queue_empty
 );
 
@@ -143,6 +145,8 @@ module ddrc_cmd
   logic [7:0]        group_wr_ok;
   logic [3:0]        index_refsb_ok;
   logic              refab_ok;
+  logic [3:0]        refsb_pending;
+  logic              refab_pending;
 
   ddrc_cmd_bank u_bank (
     .clk           (clk),
@@ -173,8 +177,11 @@ module ddrc_cmd
     .cmd_row_bank  (row_bank_prev_q),
     .cmd_act_row   (row_row_prev_q),
     .cmd_preab     (preab_prev_q),
-    .cmd_refsb     (refsb_prev_q),
-    .cmd_refab     (refab_prev_q),
+    .refresh_sent       (refresh_sent),
+    .refresh_sent_all   (refresh_sent_all),
+    .refresh_sent_index (refresh_sent_index),
+    .refsb_pending      (refsb_pending),
+    .refab_pending      (refab_pending),
     .open          (bank_open),
     .open_row      (bank_row),
     .cas_ok        (bank_cas_ok),
@@ -221,6 +228,11 @@ module ddrc_cmd
     .refsb_index  (rfsh_bank_q[4:3]),
     .preab_go     (preab_go),
     .refab_go     (refab_go),
+    .refresh_sent       (refresh_sent),
+    .refresh_sent_all   (refresh_sent_all),
+    .refresh_sent_index (refresh_sent_index),
+    .refsb_pending      (refsb_pending),
+    .refab_pending      (refab_pending),
     .target_valid (target_valid),
     .target       (target),
     .urgent       (urgent),
@@ -328,7 +340,7 @@ module ddrc_cmd
   logic [31:0]            column_bank_ready;
   logic [31:0]            pre_bank_free;
   logic [31:0]            pre_bank_idle;
-  logic [RX_SLOT_W-1:0]   rx_alloc_q;
+  logic [RX_SLOT_W-1:0]   rx_alloc;
   logic                   rx_ok;
   logic                   rx_read_ok;
   logic                   read_slots_q;   // plain reads may take RX slots
@@ -438,22 +450,30 @@ module ddrc_cmd
   end
 
   // RX SLOTS
-  // Slots are taken in ring order. A plain RD also needs the next RX_SPARE
-  // slots free, so that a read-modify-write can still read while R is held
-  // and every other slot waits for its R beats.
-  logic [RX_SLOTS-1:0] window_free;
+  // A RD takes the lowest free slot. A plain RD also needs RX_SPARE more
+  // free slots, so that a read-modify-write can still read while R is held
+  // and every plain read waits for its R beats. The slot of a RD in the
+  // command word is not yet busy, so it is counted as taken.
+  logic [RX_SLOTS-1:0] slot_used;
+  logic [RX_SLOT_W:0]  free_count;
 
   always_comb begin
-    for (int s = 0; s < RX_SLOTS; s++) begin
-      window_free[s] = 1'b1;
-      for (int k = 0; k <= RX_SPARE; k++) begin
-        window_free[s] = window_free[s] & !rx_busy[(s + k) % RX_SLOTS];
+    slot_used  = rx_busy;
+    free_count = '0;
+    rx_alloc   = '0;
+    if (cas_valid && !cas_write) begin
+      slot_used[cas_slot[RX_SLOT_W-1:0]] = 1'b1;
+    end
+    for (int s = RX_SLOTS - 1; s >= 0; s--) begin
+      free_count = free_count + (RX_SLOT_W + 1)'(!slot_used[s]);
+      if (!slot_used[s]) begin
+        rx_alloc = RX_SLOT_W'(s);
       end
     end
   end
 
-  assign rx_ok      = !rx_busy[rx_alloc_q];
-  assign rx_read_ok = window_free[rx_alloc_q];
+  assign rx_ok      = !(&slot_used);
+  assign rx_read_ok = free_count > (RX_SLOT_W + 1)'(RX_SPARE);
 
   always_ff @(posedge clk) begin
     if (rst || flush) begin
@@ -655,7 +675,6 @@ module ddrc_cmd
   logic [15:0]      act_row;
   logic [4:0]       pre_bank;
   logic [4:0]       row_bank;
-  logic             rd_go;
 
   always_comb begin
     cas_entry        = '0;
@@ -692,25 +711,20 @@ module ddrc_cmd
     end
   end
 
-  assign rd_go = cas_go & !cas_is_write;
-
   // STAGE TWO: ENTRY UPDATES
   logic [QUEUE_DEPTH-1:0] cas_leave;
   logic [QUEUE_DEPTH-1:0] data_match;
   logic [QUEUE_DEPTH-1:0] retire_pick;
   logic [QUEUE_DEPTH-1:0] leave;
-  logic [TAG_W-1:0]       retire_entry_tag;
 
   // Writes leave at their WR, plain reads at their RD
   always_comb begin
-    retire_entry_tag = '0;
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
       cas_leave[i]     = cas_go & cas_pick[i] & (wr_pending_q[i] | !entry_writes[i]);
       data_match[i]    = valid_q[i] & entry_writes[i] & !rd_pending_q[i] & !wr_pending_q[i]
                        & (req_q[i].wb_slot == data_ready_slot);
       retire_pick[i]   = data_match[i] & data_skip;
       leave[i]         = retire_pick[i] | cas_leave[i];
-      retire_entry_tag = retire_entry_tag | (tag_q[i] & {TAG_W{retire_pick[i]}});
     end
   end
 
@@ -895,15 +909,13 @@ module ddrc_cmd
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      rx_alloc_q   <= '0;
       last_index_q <= '0;
     end else begin
+      // A CAS that the compare cancels counts in one copy only, so the flush
+      // brings both copies back to index 0
       if (flush) begin
-        rx_alloc_q <= rx_next_slot;
-      end else if (rd_go) begin
-        rx_alloc_q <= rx_alloc_q + 1'b1;
-      end
-      if (cas_go) begin
+        last_index_q <= '0;
+      end else if (cas_go) begin
         last_index_q <= cas_bank[4:3];
       end
     end
@@ -938,13 +950,11 @@ module ddrc_cmd
       ca          <= '0;
       cs_n        <= '1;
       cas_valid   <= 1'b0;
-      retire      <= 1'b0;
       queue_empty <= 1'b1;
     end else begin
       ca          <= ca_d;
       cs_n        <= {1'b1, !(rfsh_go | act_go | pre_go), 1'b1, !cas_go};
       cas_valid   <= cas_go;
-      retire      <= |retire_pick;
       queue_empty <= flush | (!enq_valid & (cas_go ? empty_after_cas : empty_without_cas));
     end
   end
@@ -959,13 +969,12 @@ module ddrc_cmd
     cas_tag    <= cas_go ? cas_entry_tag : '0;
     cas_req      <= cas_entry;
     cas_req.addr <= cas_go ? cas_entry.addr : '0;
-    retire_tag <= retire_entry_tag;
     if (!cas_go) begin
       cas_slot <= '0;
     end else if (cas_is_write) begin
       cas_slot <= cas_entry.wb_slot;
     end else begin
-      cas_slot <= WB_SLOT_W'(rx_alloc_q);
+      cas_slot <= WB_SLOT_W'(rx_alloc);
     end
   end
 
@@ -974,6 +983,8 @@ module ddrc_cmd
     if (!rst) begin
       assert (!(in_valid_q && !flush && (&valid_q)));
       assert (!(data_ready && data_skip));
+      assert (!(act_go && (refab_pending || refsb_pending[act_bank[4:3]])));
+      assert (!(rfsh_go && (refab_pending || (|refsb_pending))));
     end
   end
 

@@ -88,12 +88,12 @@ module ddrc_fault
   input  logic                 cas_issued_write,
   input  logic                 cas_issued_rmw,
   input  logic [TAG_W-1:0]     cas_issued_tag,
-  input  logic [RX_SLOT_W-1:0] cas_issued_slot,
   input  logic                 rx_landed,
-  input  logic [RX_SLOT_W-1:0] rx_landed_slot,
+  input  logic [RX_SLOT_W-1:0] rx_landed_index,
   input  logic                 wb_written,
   input  logic [WB_SLOT_W-1:0] wb_written_slot,
   input  logic                 wb_written_half,
+  input  logic                 wb_written_skip,
   input  logic                 wb_sent,
   input  logic [TAG_W-1:0]     wb_sent_tag,
 
@@ -211,8 +211,7 @@ module ddrc_fault
                                          | (cmd_a.cas_slot != cmd_b.cas_slot)))
                      | (cmd_a.rx_read ^ cmd_b.rx_read)
                      | (cmd_a.rx_read & ((cmd_a.rx_slot != cmd_b.rx_slot) | (cmd_a.rx_half ^ cmd_b.rx_half)))
-                     | (cmd_a.rx_free ^ cmd_b.rx_free) | (cmd_a.rx_free & (cmd_a.rx_free_slot != cmd_b.rx_free_slot))
-                     | (cmd_a.retire ^ cmd_b.retire) | (cmd_a.retire & (cmd_a.retire_tag != cmd_b.retire_tag));
+                     | (cmd_a.rx_free ^ cmd_b.rx_free) | (cmd_a.rx_free & (cmd_a.rx_free_slot != cmd_b.rx_free_slot));
   assign wb_differ   = (wb_a.valid ^ wb_b.valid) | (wb_a.valid & (wb_a != wb_b));
   // Beat fields count only with their valid bit, like the request and the
   // write data, so that the copies' unreset data registers never decide.
@@ -278,22 +277,17 @@ module ddrc_fault
   // EVENTS FROM THE COMPARE CYCLE
   logic             read_end_q;
   logic [TAG_W-1:0] read_end_tag_q;
-  logic             retire_q;
-  logic [TAG_W-1:0] retire_tag_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       read_end_q <= 1'b0;
-      retire_q   <= 1'b0;
     end else begin
       read_end_q <= taken & resp_sel.r_valid & resp_sel.r_burst_end;
-      retire_q   <= cmd_load & cmd_a.retire;
     end
   end
 
   always_ff @(posedge clk) begin
     read_end_tag_q <= resp_sel.r_tag;
-    retire_tag_q   <= cmd_a.retire_tag;
   end
 
   // RETRY LOG
@@ -317,6 +311,8 @@ module ddrc_fault
   logic                 read_due;
   logic                 scrub_ce;
   logic                 scrub_due;
+  logic                 retire_q;       // an entry retired by a reported skip
+  logic [TAG_W-1:0]     retire_tag_q;
 
   ddrc_fault_log #(
     .QUEUE_DEPTH (QUEUE_DEPTH)
@@ -334,12 +330,13 @@ module ddrc_fault
     .cas_issued_write (cas_issued_write),
     .cas_issued_rmw   (cas_issued_rmw),
     .cas_issued_tag   (cas_issued_tag),
-    .cas_issued_slot  (cas_issued_slot),
+    .rd_index         (rx_next_slot),
     .rx_landed        (rx_landed),
-    .rx_landed_slot   (rx_landed_slot),
+    .landed_index     (rx_landed_index),
     .wb_written       (wb_written),
     .wb_written_slot  (wb_written_slot),
     .wb_written_half  (wb_written_half),
+    .wb_written_skip  (wb_written_skip),
     .wb_sent          (wb_sent),
     .wb_sent_tag      (wb_sent_tag),
     .read_end         (read_end_q),
@@ -652,6 +649,7 @@ module ddrc_fault
   logic             lane_pending_q;
   logic             lane_merge;
   logic             flushed_q;     // the copies have been resynchronized in this recovery
+  logic             flush_repeat_q;  // this flush repeats one that a rail missed
   logic [5:0]       drain_count_q;
   logic             drain_busy;
   logic             lane_reset_req_q;
@@ -730,8 +728,13 @@ module ddrc_fault
           state_next = FLUSH;
         end
       end
+      // A flush or hold rail inverted in the flush cycle keeps one copy from
+      // flushing, so the flush is repeated once. The copies only agree again
+      // after the repeat, which therefore still counts as before the flush.
       FLUSH: begin
-        state_next = REPLAY_MERGE;
+        if (!rails_split || flush_repeat_q) begin
+          state_next = REPLAY_MERGE;
+        end
       end
       REPLAY_MERGE: begin
         if (lane_merge) begin
@@ -789,6 +792,7 @@ module ddrc_fault
       state_q          <= IDLE;
       lane_pending_q   <= 1'b0;
       flushed_q        <= 1'b0;
+      flush_repeat_q   <= 1'b0;
       lost_walk_q      <= 1'b0;
       drain_count_q    <= '0;
       lane_reset_req_q <= 1'b0;
@@ -815,9 +819,11 @@ module ddrc_fault
 
       if (state_next == IDLE) begin
         flushed_q <= 1'b0;
-      end else if (state_q == FLUSH) begin
+      end else if (state_q == FLUSH && (!rails_split || flush_repeat_q)) begin
         flushed_q <= 1'b1;
       end
+
+      flush_repeat_q <= (state_q == FLUSH) & rails_split & !flush_repeat_q;
 
       if (state_q != DRAIN || drain_busy) begin
         drain_count_q <= 6'(DRAIN_CYCLES - 1);

@@ -783,6 +783,7 @@ module ddrc_tb;
       "lanes":    limit = 80000;
       "faults":   limit = 100000;
       "upsets":   limit = 150000;
+      "traffic":  limit = 150000;
       "latency":  limit = 20000;
       "regs":     limit = 10000;
       "ecc":      limit = 60000;
@@ -844,6 +845,8 @@ module ddrc_tb;
     // same-bank refresh against streams from other starts
     stream_from(1'b1, 33'h0_2202_4000);
     stream_from(1'b0, 33'h1_47C7_4000);
+
+    stream_after_traffic();
   endtask
 
   // A stream of 4 KB transactions from a start in the middle of a bank index,
@@ -884,6 +887,51 @@ module ddrc_tb;
                            write ? "write" : "read", start, rate));
     end
     u_phy.skew_max_ps = 0;
+  endtask
+
+  // Streams after random traffic with both ready pins at half rate. The
+  // traffic leaves the write encoder and the read path in whatever phase it
+  // ends in, and the streams must still keep one burst per two cycles.
+  task automatic stream_after_traffic();
+    int transactions = 12;
+    logic [32:0] base;
+    longint span;
+    real rate;
+    region_rows = {80};
+    region_banks = 2;
+    region_columns = 3;
+    region_ids = 8;
+    u_axi.rready_pct = 50;
+    u_axi.bready_pct = 50;
+    run_transactions(200, 50, KIND_ALL, 14);
+    wait_idle(20000);
+    u_axi.rready_pct = 100;
+    u_axi.bready_pct = 100;
+    region_banks = 4;
+    region_ids = 16;
+    repeat ($urandom_range(600, 50)) @(posedge clk_core);
+    // The stream starts in a bank that the traffic left open on another row
+    base = {16'($urandom_range(65535, 81)), 2'($urandom_range(1, 0)), 3'($urandom_range(7, 0)), 12'h000};
+
+    for (int write = 1; write >= 0; write--) begin
+      u_phy.measure_start();
+      for (int t = 0; t < transactions; t++) begin
+        if (write) begin
+          u_axi.push(make_write(8'(t % 16), base + (33'(t) << 12), 127, 5, 1, 0));
+        end else begin
+          u_axi.push(make_read(8'(t % 16), base + (33'(t) << 12), 127, 5, 1));
+        end
+      end
+      wait_idle(20000);
+      span = write ? u_phy.write_span() : u_phy.read_span();
+      rate = 100.0 * real'(span) / real'(64 * transactions);
+      $display("workload: %0s stream from 0x%09h after traffic, %0d cycles for %0d bursts, %0.2f cycles x100 per burst",
+               write ? "write" : "read", base, span, 64 * transactions, rate);
+      if (span < 0 || rate > 200.0) begin
+        bench_fail($sformatf("workload: %0s stream after traffic at %0.2f cycles x100 per burst, above the limit of 200",
+                             write ? "write" : "read", rate));
+      end
+    end
   endtask
 
   // RUN: LATENCY
@@ -1994,9 +2042,37 @@ module ddrc_tb;
   endtask
 
   // RUN: BACKPRESSURE
+  // Pushes writes with R held and checks that each gets its B
+  task automatic await_writes_held(axi_txn writes[$], string what);
+    int waited;
+    foreach (writes[k]) begin
+      u_axi.push(writes[k]);
+    end
+    waited = 0;
+    while (waited < 3000) begin
+      int answered;
+      answered = 0;
+      foreach (writes[k]) begin
+        answered += writes[k].done;
+      end
+      if (answered == writes.size()) begin
+        break;
+      end
+      @(posedge clk_core);
+      waited++;
+    end
+    foreach (writes[k]) begin
+      if (!writes[k].done) begin
+        bench_fail($sformatf("backpressure, %s: write %0d of %0d (ID %0d, size %0d) got no B in 3000 cycles while axi_rready was low",
+                             what, k, writes.size(), writes[k].id, writes[k].size));
+      end
+    end
+  endtask
+
   task automatic test_backpressure();
     axi_txn full_write;
     axi_txn narrow_write;
+    axi_txn partial_writes[$];
     int waited;
     wait_init();
 
@@ -2025,6 +2101,40 @@ module ddrc_tb;
     end
     if (!narrow_write.done) begin
       bench_fail("backpressure: a narrow write got no B in 2000 cycles while axi_rready was low, B must not wait for R");
+    end
+
+    // Many partial writes with R still held
+    // Narrow and strobe-masked writes, four of them to one burst, then a
+    // full write. Every B must come while the reads still wait for R.
+    partial_writes.delete();
+    for (int k = 0; k < 12; k++) begin
+      logic [32:0] target;
+      target = (k % 3 == 0) ? burst_address(63, 0, 4, 7) : burst_address(63, k % 4, k % 8, 10 + k);
+      if (k % 2 == 0) begin
+        partial_writes.push_back(make_write(8'(24 + k % 4), target + 33'(4 * (k % 8)), 0, 2, 1, 0));
+      end else begin
+        partial_writes.push_back(make_write(8'(24 + k % 4), target, 1, 5, 1, 1));
+      end
+    end
+    partial_writes.push_back(make_write(8'd28, burst_address(63, 3, 1, 40), 1, 5, 1, 0));
+    await_writes_held(partial_writes, "partial writes behind 48 reads");
+
+    // Two more rounds of reads held on R, then narrow writes of twelve IDs
+    for (int round = 0; round < 2; round++) begin
+      u_axi.rready_pct = 100;
+      wait_idle(5000, "reads held on R");
+      u_axi.rready_pct = 0;
+      for (int k = 0; k < 48; k++) begin
+        u_axi.push(make_read(8'(k % 8), random_burst(), 1, 5, 1));
+      end
+      repeat (600) @(posedge clk_core);
+      partial_writes.delete();
+      for (int k = 0; k < 12; k++) begin
+        logic [32:0] target;
+        target = burst_address(64 + round, k % 4, $urandom_range(7, 0), 3 * k + round);
+        partial_writes.push_back(make_write(8'(32 + k), target + 33'(4 * $urandom_range(15, 0)), 0, 2, 1, 1));
+      end
+      await_writes_held(partial_writes, $sformatf("narrow writes, round %0d", round + 2));
     end
     u_axi.rready_pct = 100;
     wait_idle(5000, "reads held on R");
@@ -2715,6 +2825,160 @@ module ddrc_tb;
     case_end(fired, 1, 1, 1, 1, 32'h1, "one mismatch and one recovery");
   endtask
 
+  // One rail of hold inverted in the cycle in which the copies pick a
+  // refresh command. Refresh runs at a short interval with short refresh
+  // cycle times, and the block is idle when the upset is armed, so that
+  // refreshes leave at a steady pace and the upset can be aimed at one. The
+  // copy that was not held issues the refresh alone, and the compare cancels
+  // it. Traffic before and after the upset, random or sequential, uses the
+  // refresh state that the recovery must leave alike in both copies. The
+  // refresh reaches the pins two cycles after its pick and the upset fires
+  // five cycles after it is armed, so a lead of 7 holds one copy in the pick
+  // cycle and a lead of 6 in the cycle after.
+  task automatic refresh_hold_case(bit all_bank, int rail, int lead, bit sequential);
+    bit fired;
+    int period;
+    int count;
+    int waited;
+    longint last;
+    longint spacing;
+    case_begin($sformatf("point 12 rail %0d hold %0d cycles before a %s, %s traffic", rail, lead,
+                         all_bank ? "REFab" : "REFsb", sequential ? "sequential" : "random"));
+    period = all_bank ? 96 : 24;
+    u_reg.write(CTRL, 32'h0000_0000);
+    u_reg.write(TIMING4, 32'h0028_0060);
+    u_reg.write(TIMING5, 32'h0000_003C);
+    u_reg.write(CTRL, all_bank ? 32'h0000_000A : 32'h0000_0008);
+    refresh_traffic(sequential);
+    wait_idle(4000, case_name);
+
+    // two refreshes a period apart, then the upset ahead of the third
+    spacing = 0;
+    last = 0;
+    waited = 0;
+    while (spacing != longint'(period) && waited < 8 * period) begin
+      count = all_bank ? u_phy.refab_count : u_phy.refsb_count;
+      do begin
+        @(negedge clk_core);
+        waited++;
+      end while (count == (all_bank ? u_phy.refab_count : u_phy.refsb_count) && waited < 8 * period);
+      spacing = cycle - last;
+      last = cycle;
+    end
+    if (spacing != longint'(period)) begin
+      bench_fail($sformatf("%s: no two refreshes %0d cycles apart while idle", case_name, period));
+    end
+    repeat (period - lead) @(posedge clk_core);
+    arm_upset(12, rail, 1, 0);
+    wait_upset(12, 600, fired);
+    refresh_traffic(!sequential);
+    drain_case();
+    case_end(fired, 1, 1, 1, 1, 32'h1, "one mismatch and one recovery");
+  endtask
+
+  task automatic refresh_traffic(bit sequential);
+    if (sequential) begin
+      logic [32:0] base;
+      base = burst_address(region_rows[0], 0, 0, 0) + 33'(512 * $urandom_range(7, 0));
+      u_axi.push(make_write(8'd1, base, 15, 5, 1, 0));
+      u_axi.push(make_read(8'd2, base, 15, 5, 1));
+    end else begin
+      run_transactions(8, 50, KIND_ALL, 8);
+    end
+  endtask
+
+  // One rail of flush or hold inverted inside a recovery. The recovery is
+  // started by the other copy's flush rail, which the copies ignore outside
+  // a recovery, and the rail under test follows a set delay later. Over
+  // landed reads that wait for R the drain is quiet and lasts a fixed time,
+  // so the delays reach from its last cycles to its flush cycle.
+  task automatic recovery_rail_case(int control, int rail, int delay);
+    string control_name;
+    bit trigger_fired;
+    bit fired;
+    int reads;
+    int waited;
+    control_name = (control == 0) ? "flush" : "hold";
+    case_begin($sformatf("point 12 rail %0d %s in a recovery, %0d cycles after its start over landed reads", rail,
+                         control_name, delay));
+    reads = u_phy.read_bursts;
+    u_axi.rready_pct = 0;
+    for (int k = 0; k < 6; k++) begin
+      u_axi.push(make_read(8'(k), burst_address(97, k % 4, k, 2 * k + rail + 4 * control), 1, 5, 1));
+    end
+    waited = 0;
+    while (u_phy.read_bursts - reads < 6 && waited < 1000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (u_phy.read_bursts - reads < 6) begin
+      bench_fail($sformatf("%s: %0d RDs within 1000 cycles of the reads", case_name, u_phy.read_bursts - reads));
+    end
+    repeat (100) @(posedge clk_core);
+    arm_upset(12, 1 - rail, 0, 0);
+    wait_upset(12, 600, trigger_fired);
+    repeat (delay) @(posedge clk_core);
+    arm_upset(12, rail, control, 0);
+    wait_upset(12, 600, fired);
+    u_axi.rready_pct = 100;
+    drain_case();
+    case_end(trigger_fired && fired, 1, 1, 1, 1, 32'h1, "one mismatch and one recovery");
+  endtask
+
+  // A merge that writes nothing, with one rail of hold inverted near its
+  // decision. Either a partial write P2 meets an uncorrectable old half and
+  // a full write W3 to the same burst waits behind it, or a patrol scrub
+  // finds nothing to correct. The upset is armed a set number of cycles after
+  // the burst's RD reaches the DFI. A full write to another burst then takes
+  // the WB slot that the skip freed, and must write only its own burst.
+  task automatic skip_case(bit scrub, int rail, int offset);
+    logic [32:0] target_addr;
+    baddr_t target;
+    int reads;
+    int waited;
+    bit fired;
+    target_addr = burst_address(97, rail, offset % 8, 0);
+    target = target_addr[32:6];
+    case_begin($sformatf("point 12 rail %0d hold, %0d cycles after the RD of a %s", rail, offset,
+                         scrub ? "scrub with nothing to correct" : "partial write over an uncorrectable half"));
+    if (scrub) begin
+      reads = u_phy.read_bursts;
+      u_reg.write(SCRUB_INTERVAL, 32'd64);
+      u_reg.write(CTRL, 32'h0000_0009);
+    end else begin
+      do_transaction(make_write(8'd1, target_addr, 1, 5, 1, 0));
+      u_phy.flip_bit(target, 2, 0);
+      u_phy.flip_bit(target, 2, 9);
+      u_sb.model.dram_poison(target, 2);
+      reads = u_phy.reads_of(target);
+      u_axi.push(make_write(8'd2, target_addr + 33'd4, 0, 2, 1, 0));
+      u_axi.push(make_write(8'd3, target_addr, 1, 5, 1, 0));
+    end
+    waited = 0;
+    while ((scrub ? u_phy.read_bursts : u_phy.reads_of(target)) == reads && waited < 2000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (waited == 2000) begin
+      bench_fail($sformatf("%s: no RD within 2000 cycles", case_name));
+    end
+    repeat (offset) @(posedge clk_core);
+    arm_upset(12, rail, 1, 0);
+    wait_upset(12, 600, fired);
+    if (scrub) begin
+      u_reg.write(CTRL, 32'h0000_0008);
+    end else begin
+      // P2 answers SLVERR
+      case_slverrs++;
+    end
+    u_axi.push(make_write(8'd4, burst_address(97, 2 + rail, offset % 8, 1), 1, 5, 1, 0));
+    drain_case();
+
+    // a stop must have settled in the model before the core reset
+    repeat (STOP_SETTLE + 8) @(posedge clk_core);
+    case_end(fired, 1, 1, 1, 1, 32'h1, "one mismatch and one recovery");
+  endtask
+
   task automatic test_upsets();
     int capture_bits[2][3] = '{'{30, 54, 255}, '{5, 54, 55}};
     int data_bits[2][3] = '{'{0, 131, 255}, '{64, 200, 255}};
@@ -2730,6 +2994,10 @@ module ddrc_tb;
     string copies = "AB";
     int stream_first[2] = '{20, 20};   // flush, hold
     int stream_last[2] = '{26, 25};
+    int flush_first = 56;   // from the recovery's trigger to its flush cycle
+    int flush_last = 57;
+    int skip_first = 19;           // cycles after the RD, over the skip
+    int skip_last = 22;
     bit fired;
     bit all_fired;
     error_limit = 300;
@@ -2915,7 +3183,432 @@ module ddrc_tb;
     end
     check_dram();
 
+    // hold rail in the pick cycle of a refresh and in the cycle after
+    for (int all_bank = 0; all_bank < 2; all_bank++) begin
+      refresh_hold_case(1'(all_bank), 0, 7, 1'b1);
+      refresh_hold_case(1'(all_bank), 1, 7, 1'b0);
+      refresh_hold_case(1'(all_bank), all_bank, 6, 1'(all_bank));
+    end
+    u_reg.write(CTRL, 32'h0000_0000);
+    u_reg.write(TIMING4, 32'h006F_0CF3);
+    u_reg.write(TIMING5, 32'h0000_00FB);
+    u_reg.write(CTRL, 32'h0000_0008);
+
+    // flush and hold in the last cycles of a drain and in its flush cycle
+    for (int control = 0; control < 2; control++) begin
+      for (int rail = 0; rail < 2; rail++) begin
+        for (int delay = flush_first; delay <= flush_last; delay++) begin
+          recovery_rail_case(control, rail, delay);
+        end
+      end
+    end
+    check_dram();
+
+    // merges that write nothing
+    for (int scrub = 0; scrub < 2; scrub++) begin
+      for (int offset = skip_first; offset <= skip_last; offset++) begin
+        skip_case(1'(scrub), offset % 2, offset);
+      end
+    end
+    check_dram();
+
     $display("upsets: %0d of %0d cases passed", cases_run - cases_failed, cases_run);
+  endtask
+
+  // RUN: TRAFFIC
+  // Random traffic over sixteen bursts, eleven of them in one row, from six
+  // IDs, at 12 to 14 transactions outstanding.
+  logic [32:0] pool_bursts[$];
+  int          pool_limit = 12;
+  int          pool_pushed = 0;
+  int          items_run = 0;
+  int          items_failed = 0;
+  int unsigned item_errors;
+  int          item_rule_errors;
+  int unsigned run_seed = 1;
+  int          item_seeds[5] = '{11, 17, 52, 31, 41};
+
+  function automatic void pick_pool();
+    int row;
+    row = $urandom_range(4000, 200);
+    pool_bursts.delete();
+    while (pool_bursts.size() < 16) begin
+      logic [32:0] addr;
+      bit taken;
+      addr = burst_address((pool_bursts.size() < 11) ? row : row + $urandom_range(6, 1), $urandom_range(3, 0),
+                           $urandom_range(7, 0), $urandom_range(7, 0));
+      taken = 1'b0;
+      foreach (pool_bursts[k]) begin
+        taken |= (pool_bursts[k] == addr);
+      end
+      if (!taken) begin
+        pool_bursts.push_back(addr);
+      end
+    end
+  endfunction
+
+  // About a fifth narrow, a tenth WRAP, one in twelve FIXED and 3% with a
+  // size or burst type that the block must refuse.
+  function automatic axi_txn pool_txn(bit write);
+    logic [32:0] base;
+    logic [32:0] addr;
+    int pick;
+    int size;
+    int len;
+    int burst;
+    int style;
+    axi_txn txn;
+    base = pool_bursts[$urandom_range(pool_bursts.size() - 1, 0)];
+    pick = $urandom_range(99, 0);
+    burst = 1;
+    if (pick < 3) begin
+      size = (pick == 2) ? 5 : 6 + pick;
+      burst = (pick == 2) ? 3 : 1;
+      addr = base;
+      len = $urandom_range(1, 0);
+    end else if (pick < 23) begin
+      size = $urandom_range(4, 0);
+      addr = base + 33'(($urandom_range(63, 0) >> size) << size);
+      len = $urandom_range(7, 0);
+    end else if (pick < 33) begin
+      size = $urandom_range(5, 2);
+      len = (2 << $urandom_range(2, 0)) - 1;
+      addr = base + 33'(($urandom_range(63, 0) >> size) << size);
+      burst = 2;
+    end else if (pick < 41) begin
+      size = $urandom_range(5, 0);
+      addr = base + 33'($urandom_range(63, 0));
+      len = $urandom_range(3, 0);
+      burst = 0;
+    end else begin
+      size = 5;
+      addr = base + 33'(($urandom_range(3, 0) == 0) ? $urandom_range(63, 0) : 32 * $urandom_range(1, 0));
+      len = $urandom_range(7, 0);
+    end
+    if (burst == 1 && size <= 5) begin
+      len = clamp_len(addr, len, size);
+    end
+    if (!write) begin
+      return make_read(8'($urandom_range(5, 0)), addr, len, size, burst);
+    end
+    style = $urandom_range(9, 0);
+    style = (style < 6) ? 0 : (style < 9) ? 1 : 2;
+    txn = make_write(8'($urandom_range(5, 0)), addr, len, size, burst, style);
+    if ($urandom_range(7, 0) == 0) begin
+      txn.strb[$urandom_range(len, 0)] = '0;
+    end
+    return txn;
+  endfunction
+
+  task automatic pool_traffic();
+    while (!traffic_stop) begin
+      if (rst_core_n && u_axi.outstanding() < pool_limit) begin
+        u_axi.push(pool_txn($urandom_range(1, 0)));
+        pool_pushed++;
+      end
+      @(posedge clk_core);
+    end
+  endtask
+
+  // New ready rates, depth and lane phases. Each lane is moved to a drawn
+  // offset from the core edge rather than by a drawn step, so that the phases
+  // do not depend on how long the items before took.
+  task automatic shake_traffic();
+    real period_ps;
+    u_axi.rready_pct = $urandom_range(100, 60);
+    u_axi.bready_pct = $urandom_range(100, 60);
+    pool_limit = $urandom_range(14, 12);
+    period_ps = period_ns * 1000.0;
+    for (int lane = 0; lane < 5; lane++) begin
+      real offset_ps;
+      real jump_ps;
+      offset_ps = (u_phy.lane_rise[lane] - period_ns / 2.0) * 1000.0;
+      jump_ps = real'($urandom_range(int'(period_ps) - 1, 0)) - offset_ps;
+      jump_ps -= $floor(jump_ps / period_ps) * period_ps;
+      u_phy.phase_jump_ps[lane] = int'(jump_ps);
+    end
+  endtask
+
+  // Each item draws from its own seed, so that it sees the same traffic
+  // whatever the items before it did.
+  task automatic item_begin(string name, int item);
+    void'($urandom(run_seed * 1000 + 32'(item_seeds[item])));
+    case_name = name;
+    item_errors = bench_errors;
+    item_rule_errors = u_phy.rule_errors;
+    $display("traffic: %s at %0.3f ns", name, $realtime);
+  endtask
+
+  task automatic item_end();
+    int unsigned errors;
+    if (stop_seen) begin
+      bench_fail($sformatf("%s: persistent fault at cycle %0d, the block must not stop", case_name, stop_cycle));
+    end
+    if (u_phy.rule_errors != item_rule_errors) begin
+      bench_fail($sformatf("%s: %0d DRAM or DFI rule failures, none expected", case_name,
+                           u_phy.rule_errors - item_rule_errors));
+    end
+    check_dram();
+    errors = bench_errors - item_errors;
+    items_run++;
+    if (errors != 0) begin
+      items_failed++;
+    end
+    $display("traffic: %s: %s at %0.3f ns", case_name, (errors == 0) ? "pass" : $sformatf("FAIL with %0d errors", errors),
+             $realtime);
+    restart_core();
+  endtask
+
+  // Waits until RECOVERY_COUNT reaches its expected value and the block is
+  // out of recovery. A stop ends the wait at once.
+  task automatic wait_recovery_count(logic [31:0] expected, int limit);
+    logic [31:0] recoveries;
+    logic [31:0] status;
+    longint start;
+    start = cycle;
+    do begin
+      read_reg(RECOVERY_COUNT, recoveries);
+      read_reg(STATUS, status);
+    end while ((recoveries < expected || status[1]) && !status[2] && cycle - start < limit);
+  endtask
+
+  // Upsets under traffic, each followed by its recovery and twenty more
+  // transactions. The first two items invert the hold rail of a random copy
+  // at point 12, without and with patrol scrub. The third steps through
+  // points 1 to 4 with a random copy and bit. MISMATCH_COUNT and
+  // RECOVERY_COUNT must rise by exactly one per upset.
+  task automatic upsets_under_traffic(int item);
+    string names[3] = '{"hold rail upsets", "hold rail upsets with patrol scrub", "points 1 to 4 with patrol scrub"};
+    int counts[3] = '{3, 3, 3};
+    int widths[5] = '{0, 32, 64, 256, 256};
+    string name;
+    bit scrub;
+    bit hold;
+    int upsets;
+    logic [31:0] base_mismatches;
+    logic [31:0] base_recoveries;
+    logic [31:0] mismatches;
+    logic [31:0] recoveries;
+    logic [31:0] status;
+    int done;
+    int counted;
+    bit fired;
+    name = names[item];
+    scrub = (item > 0);
+    hold = (item < 2);
+    upsets = counts[item];
+    item_begin(name, item);
+    pick_pool();
+    if (scrub) begin
+      u_reg.write(SCRUB_INTERVAL, $urandom_range(24, 4));
+      u_reg.write(CTRL, 32'h0000_0009);
+    end
+    read_reg(MISMATCH_COUNT, base_mismatches);
+    read_reg(RECOVERY_COUNT, base_recoveries);
+    shake_traffic();
+    traffic_stop = 1'b0;
+    fork
+      pool_traffic();
+    join_none
+    repeat (200) @(posedge clk_core);
+
+    done = 0;
+    counted = 0;
+    for (int upset = 0; upset < upsets && !stop_seen; upset++) begin
+      int point;
+      int copy;
+      int bit_index;
+      int pushed;
+      repeat ($urandom_range(30, 0)) @(posedge clk_core);
+      copy = $urandom_range(1, 0);
+      point = hold ? 12 : 1 + upset % 4;
+      bit_index = hold ? 1 : $urandom_range(widths[point] - 1, 0);
+      u_reg.write(INJECT, {1'b1, 15'd0, 3'd0, 8'(bit_index), 1'(copy), 4'(point)});
+      wait_upset(point, 2000, fired);
+      if (!fired) begin
+        break;
+      end
+      done++;
+      wait_recovery_count(base_recoveries + 32'(done), 6000);
+      pushed = pool_pushed;
+      while (pool_pushed - pushed < 20 && !stop_seen) begin
+        @(posedge clk_core);
+      end
+      read_reg(MISMATCH_COUNT, mismatches);
+      read_reg(RECOVERY_COUNT, recoveries);
+      if (mismatches - base_mismatches != 32'(done) || recoveries - base_recoveries != 32'(done)) begin
+        bench_fail($sformatf("%s: MISMATCH_COUNT +%0d and RECOVERY_COUNT +%0d after upset %0d (point %0d copy %0d bit %0d), one each per upset expected",
+                             name, mismatches - base_mismatches, recoveries - base_recoveries, done, point, copy,
+                             bit_index));
+        base_mismatches = mismatches - 32'(done);
+        base_recoveries = recoveries - 32'(done);
+      end
+      shake_traffic();
+    end
+
+    // A state left in one copy can bring a mismatch up to a few refresh
+    // intervals later, so traffic runs on for a while.
+    repeat (1000) @(posedge clk_core);
+    traffic_stop = 1'b1;
+    wait_idle(10000, name);
+    read_reg(MISMATCH_COUNT, mismatches);
+    read_reg(RECOVERY_COUNT, recoveries);
+    read_reg(STATUS, status);
+    $display("traffic: %s: %0d upsets, MISMATCH_COUNT +%0d, RECOVERY_COUNT +%0d, STATUS 0x%08h", name, done,
+             mismatches - base_mismatches, recoveries - base_recoveries, status);
+    if (mismatches - base_mismatches != 32'(done) || recoveries - base_recoveries != 32'(done)) begin
+      bench_fail($sformatf("%s: MISMATCH_COUNT +%0d and RECOVERY_COUNT +%0d at the end, %0d each expected", name,
+                           mismatches - base_mismatches, recoveries - base_recoveries, done));
+    end
+    if (status[2:1] != 2'b00) begin
+      bench_fail($sformatf("%s: STATUS 0x%08h at the end, neither stopped nor recovering expected", name, status));
+    end
+    item_end();
+  endtask
+
+  // Full-burst reads held on R, then partial writes to other bursts. Every
+  // partial write must be answered while axi_rready is still low.
+  task automatic writes_under_held_reads(int rounds);
+    logic [32:0] read_bursts[$];
+    axi_txn writes[$];
+    item_begin("partial writes while R is held", 3);
+    for (int round = 0; round < rounds; round++) begin
+      int answered;
+      int waited;
+      region_rows = {300 + 2 * round, 301 + 2 * round};
+      region_banks = 4;
+      region_groups = 8;
+      region_columns = 8;
+      u_axi.rready_pct = 0;
+      u_axi.bready_pct = 100;
+      read_bursts.delete();
+      for (int k = 0; k < 48; k++) begin
+        read_bursts.push_back(random_burst());
+        u_axi.push(make_read(8'(k % 8), read_bursts[k], 1, 5, 1));
+      end
+      repeat (600) @(posedge clk_core);
+
+      writes.delete();
+      while (writes.size() < 12) begin
+        logic [32:0] addr;
+        bit taken;
+        axi_txn txn;
+        logic [31:0] strobe;
+        addr = random_burst();
+        taken = 1'b0;
+        foreach (read_bursts[k]) begin
+          taken |= (read_bursts[k] == addr);
+        end
+        foreach (writes[k]) begin
+          taken |= (writes[k].addr[32:6] == addr[32:6]);
+        end
+        if (taken) begin
+          continue;
+        end
+        addr += 33'(4 * $urandom_range(15, 0));
+        txn = make_write(8'(16 + writes.size()), addr, 0, 2, 1, 0);
+        strobe = txn.strb[0];
+        strobe &= {8{4'($urandom_range(15, 1))}};
+        txn.strb[0] = strobe;
+        writes.push_back(txn);
+        u_axi.push(txn);
+      end
+      waited = 0;
+      do begin
+        @(posedge clk_core);
+        waited++;
+        answered = 0;
+        foreach (writes[k]) begin
+          answered += int'(writes[k].done);
+        end
+      end while (answered < 12 && waited < 2000);
+      $display("traffic: round %0d, %0d of 12 partial writes answered while axi_rready was low", round, answered);
+      if (answered < 12) begin
+        bench_fail($sformatf("%s: %0d of 12 partial writes got no B in %0d cycles while axi_rready was low, B must not wait for R",
+                             case_name, 12 - answered, waited));
+      end
+      u_axi.rready_pct = 100;
+      wait_idle(10000, case_name);
+      foreach (writes[k]) begin
+        u_axi.push(make_read(8'(k % 8), {writes[k].addr[32:6], 6'd0}, 1, 5, 1));
+      end
+      wait_idle(5000, case_name);
+    end
+    item_end();
+  endtask
+
+  // Random traffic, an idle gap, then a sequential write stream and a read
+  // stream of it, each at one 64-byte burst per two cycles at most.
+  task automatic traffic_streams(int transactions, int streams);
+    logic [32:0] base;
+    longint span;
+    real rate;
+    int gap;
+    item_begin("streams after random traffic", 4);
+    region_rows = {500, 501};
+    region_banks = 1;
+    region_groups = 8;
+    region_columns = 3;
+    region_ids = 8;
+    u_axi.rready_pct = 50;
+    u_axi.bready_pct = 50;
+    run_transactions(transactions, 50, KIND_ALL, 16);
+    wait_idle(20000, case_name);
+    gap = $urandom_range(600, 50);
+    u_axi.rready_pct = 100;
+    u_axi.bready_pct = 100;
+    repeat (gap) @(posedge clk_core);
+    base = 33'($urandom_range((1 << 21) - streams - 1, 0)) << 12;
+
+    for (int write = 1; write >= 0; write--) begin
+      u_phy.measure_start();
+      for (int t = 0; t < streams; t++) begin
+        if (write) begin
+          u_axi.push(make_write(8'(t % 16), base + (33'(t) << 12), 127, 5, 1, 0));
+        end else begin
+          u_axi.push(make_read(8'(t % 16), base + (33'(t) << 12), 127, 5, 1));
+        end
+      end
+      wait_idle(40000, case_name);
+      span = write ? u_phy.write_span() : u_phy.read_span();
+      if ((write ? u_phy.write_bursts : u_phy.read_bursts) != 64 * streams) begin
+        bench_fail($sformatf("%s: the %0s stream issued %0d %0s commands for %0d bursts", case_name,
+                             write ? "write" : "read", write ? u_phy.write_bursts : u_phy.read_bursts,
+                             write ? "WR" : "RD", 64 * streams));
+      end
+      rate = 100.0 * real'(span) / real'(64 * streams);
+      $display("traffic: %0s stream from 0x%09h after %0d idle cycles, %0d cycles for %0d bursts, %0.2f cycles x100 per burst",
+               write ? "write" : "read", base, gap, span, 64 * streams, rate);
+      if (span < 0 || rate > 200.0) begin
+        bench_fail($sformatf("%s: %0s stream at %0.2f cycles x100 per burst, above the limit of 200", case_name,
+                             write ? "write" : "read", rate));
+      end
+    end
+    region_ids = 16;
+    item_end();
+  endtask
+
+  task automatic test_traffic();
+    error_limit = 200;
+    void'($value$plusargs("seed=%d", run_seed));
+    void'($value$plusargs("seed_hold=%d", item_seeds[0]));
+    void'($value$plusargs("seed_hold_scrub=%d", item_seeds[1]));
+    void'($value$plusargs("seed_points=%d", item_seeds[2]));
+    void'($value$plusargs("seed_held_r=%d", item_seeds[3]));
+    void'($value$plusargs("seed_streams=%d", item_seeds[4]));
+    wait_init();
+    u_reg.write(IRQ_ENABLE, 32'h0000_0002);
+    fork
+      watch_stop();
+    join_none
+
+    // The upset items come last, because a failing one can end the run.
+    writes_under_held_reads(1);
+    traffic_streams(60, 8);
+    for (int item = 0; item < 3; item++) begin
+      upsets_under_traffic(item);
+    end
+    $display("traffic: %0d of %0d items passed", items_run - items_failed, items_run);
   endtask
 
   // SEQUENCE
@@ -2952,6 +3645,7 @@ module ddrc_tb;
       "backpressure": test_backpressure();
       "regs":         test_regs();
       "upsets":       test_upsets();
+      "traffic":      test_traffic();
       default:        bench_fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();
