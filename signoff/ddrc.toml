@@ -130,7 +130,7 @@ reason = "pointer reset handshake: the target is set before the request rises an
 
 [[crossing]]
 scheme = "static"
-from = ["u_copy_a.cmd[63]", "u_copy_a.cmd[65]", "u_copy_a.cmd[67]", "u_copy_a.cmd[77]", "u_copy_a.cmd[78]", "u_copy_a.cmd[79]", "u_copy_a.cmd[81]", "u_copy_a.cmd[88]", "u_copy_a.cmd[90]", "u_copy_a.cmd[91]", "u_copy_a.cmd[92]", "u_copy_a.cmd[93]", "u_copy_a.cmd[105]", "u_copy_a.cmd[106]", "u_copy_a.cmd[107]", "u_copy_a.cmd[120]", "u_copy_a.cmd[121]", "u_copy_a.resp[10]", "u_copy_a.resp[22]", "u_copy_b.cmd[63]", "u_copy_b.cmd[65]", "u_copy_b.cmd[67]", "u_copy_b.cmd[77]", "u_copy_b.cmd[78]", "u_copy_b.cmd[79]", "u_copy_b.cmd[81]", "u_copy_b.cmd[88]", "u_copy_b.cmd[90]", "u_copy_b.cmd[91]", "u_copy_b.cmd[92]", "u_copy_b.cmd[93]", "u_copy_b.cmd[105]", "u_copy_b.cmd[106]", "u_copy_b.cmd[107]", "u_copy_b.cmd[120]", "u_copy_b.cmd[121]", "u_copy_b.resp[10]", "u_copy_b.resp[22]"]
+from = ["u_copy_a.cmd[56]", "u_copy_a.cmd[58]", "u_copy_a.cmd[60]", "u_copy_a.cmd[70]", "u_copy_a.cmd[71]", "u_copy_a.cmd[72]", "u_copy_a.cmd[74]", "u_copy_a.cmd[81]", "u_copy_a.cmd[83]", "u_copy_a.cmd[84]", "u_copy_a.cmd[85]", "u_copy_a.cmd[86]", "u_copy_a.cmd[98]", "u_copy_a.cmd[99]", "u_copy_a.cmd[100]", "u_copy_a.cmd[113]", "u_copy_a.cmd[114]", "u_copy_a.resp[10]", "u_copy_a.resp[22]", "u_copy_b.cmd[56]", "u_copy_b.cmd[58]", "u_copy_b.cmd[60]", "u_copy_b.cmd[70]", "u_copy_b.cmd[71]", "u_copy_b.cmd[72]", "u_copy_b.cmd[74]", "u_copy_b.cmd[81]", "u_copy_b.cmd[83]", "u_copy_b.cmd[84]", "u_copy_b.cmd[85]", "u_copy_b.cmd[86]", "u_copy_b.cmd[98]", "u_copy_b.cmd[99]", "u_copy_b.cmd[100]", "u_copy_b.cmd[113]", "u_copy_b.cmd[114]", "u_copy_b.resp[10]", "u_copy_b.resp[22]"]
 reason = "outputs that each copy ties to a constant (TIEHI or TIELO inside ddrc_copy, listed as constant_output in the copy's configuration): chip selects of phases 1 and 3 (high), CA bits fixed on their phase for every command the unit issues, and bit 0 of BRESP and RRESP. The copy's timing view has no arc from them, so they read as asynchronous"
 
 [[crossing]]

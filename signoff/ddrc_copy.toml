@@ -136,12 +136,12 @@ reason = "WLAST of the captured W entry: the front end counts W beats from AWLEN
 
 [[allow]]
 what = "constant_output"
-names = ["cmd[63]", "cmd[65]"]
+names = ["cmd[56]", "cmd[58]"]
 reason = "chip selects of phases 1 and 3: the command unit issues commands on phase 0 (column) and phase 2 (row) only, so these stay high"
 
 [[allow]]
 what = "constant_output"
-names = ["cmd[67]", "cmd[77]", "cmd[78]", "cmd[79]", "cmd[81]", "cmd[88]", "cmd[90]", "cmd[91]", "cmd[92]", "cmd[93]", "cmd[105]", "cmd[106]", "cmd[107]", "cmd[120]", "cmd[121]"]
+names = ["cmd[60]", "cmd[70]", "cmd[71]", "cmd[72]", "cmd[74]", "cmd[81]", "cmd[83]", "cmd[84]", "cmd[85]", "cmd[86]", "cmd[98]", "cmd[99]", "cmd[100]", "cmd[113]", "cmd[114]"]
 reason = "CA bits that every DDR5 command the unit issues leaves fixed on that phase, so synthesis ties them"
 
 [[allow]]
