@@ -64,6 +64,7 @@ module ddrc_cmd
   localparam int COUNT_W  = 6;
   localparam int RX_SPARE = 4;     // RX slots that a plain RD must leave free
   localparam int READ_GAP = 2;     // queue entries kept from plain reads
+  localparam int IDLE_CLOSE = 64;  // empty queue cycles before open rows are closed
 
   localparam logic [1:0] RFSH_PREPB = 2'd0;
   localparam logic [1:0] RFSH_REFSB = 2'd1;
@@ -483,12 +484,30 @@ module ddrc_cmd
     end
   end
 
+  // IDLE ROW CLOSE
+  // Rows left open by earlier traffic are closed once the queue has been
+  // empty for IDLE_CLOSE cycles. A stream that later enters such a bank index
+  // would need a PRE and t_rp before every ACT, which the queue's lead over
+  // the data bus cannot cover.
+  logic [$clog2(IDLE_CLOSE)-1:0] idle_count_q;
+  logic                          idle_close_q;
+
+  always_ff @(posedge clk) begin
+    if (rst || flush || !queue_empty) begin
+      idle_count_q <= '0;
+      idle_close_q <= 1'b0;
+    end else if (!idle_close_q) begin
+      idle_count_q <= idle_count_q + 1'b1;
+      idle_close_q <= (idle_count_q == $bits(idle_count_q)'(IDLE_CLOSE - 1));
+    end
+  end
+
   // STAGE ONE: READINESS
-  // Open-page policy: a row is closed only for an entry that misses it, and
-  // not while another entry hits it. Hits of entries that wait for older ones
-  // are ignored when the entry that misses is free to issue, or a younger
-  // entry could hold the row that an older one needs closed. PRE readiness
-  // is kept per bank, and the lowest ready bank is precharged first.
+  // Open-page policy: a row is closed for an entry that misses it while no
+  // other entry hits it, and on an idle queue. Hits of entries that wait for
+  // older ones are ignored when the entry that misses is free to issue, or a
+  // younger entry could hold the row that an older one needs closed. PRE
+  // readiness is kept per bank, and the lowest ready bank is precharged first.
   //
   // A CAS needs an open bank and an ACT a closed one, so one lookup per entry
   // serves both, and the entry's own open bit tells them apart. The open and
@@ -498,7 +517,7 @@ module ddrc_cmd
   logic [QUEUE_DEPTH-1:0] act_ready_d;
   logic [31:0]            pre_ready_d;    // per bank
 
-  assign pre_ready_d = (pre_want_free & pre_bank_free) | (pre_want_idle & pre_bank_idle);
+  assign pre_ready_d = (pre_want_free & pre_bank_free) | ((pre_want_idle | {32{idle_close_q}}) & pre_bank_idle);
 
   for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_ready
     logic       wants_cas;
