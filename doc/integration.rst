@@ -3,7 +3,7 @@ Integration notes
 
 ``ddrc`` is the controller of one DDR5-6800 subchannel. It takes 256-bit AXI4 traffic from the NoC on its south edge and drives one rank of five x8 devices through a DFI 5.0 PHY at 1:4, which abuts the same edge. Inside, the command unit and datapath run as two lockstep copies whose outputs are compared before anything leaves the block. The block is built on two levels: the copy ``ddrc_copy`` is hardened once and placed twice in the top, as ``u_copy_a`` at R0 above the south band and ``u_copy_b`` mirrored (MX) about the compare channel. Chip integration places and connects ``ddrc`` only. The copy's views come with it, for flat timing and hierarchical LVS of the two instances that the top contains.
 
-The block is not signed off. The copy has been routed once, on the RTL before the freeze, and the top has run only on a placed abstract of the copy. Every figure below names its run, and a figure that the two-level block has not produced yet is marked open.
+The block is not signed off. Both levels have been routed and run through sign-off once, on the RTL of a600e90: the copy as copy-18 and the top as top18 on copy-18's views. The RTL has changed since (issue 30, ``runs/ports-2.rst``), and neither level has been laid out on it, so every layout figure below is of a600e90. Every figure names its run, and a figure that the two-level block has not produced yet is marked open.
 
 Hand-off views
 --------------
@@ -122,24 +122,22 @@ The SoC must connect every M9 strap along its whole length, with V9 from its gri
      - Run
    * - Top, static drop on VDD / VSS
      - 1.5%
-     - 2.45% (17.1 mV at ``u_lane_l0``'s receive macro) / 110.2% (771 mV at one cell in the channel's east end)
-     - top12
+     - 1.61% / 1.63%, at ``u_lane_l1``'s register file
+     - top18
    * - Copy, static drop on VDD / VSS
      - 0.5%
-     - 0.24% (1.69 mV) / 0.29% (2.06 mV)
-     - copy-14
+     - 0.25% (1.75 mV) / 0.26% (1.80 mV)
+     - copy-18
    * - Copy, power at TT in the top's workload
      -
      - 20.8 mW
-     - copy-14
+     - copy-18
    * - Block power
      -
-     - Not recorded. The power check passes on top12, but its figure is not yet in ``runs/signoff.csv``.
-     - top12
+     - 94.0 mW
+     - top18
 
-Both drops of top12 miss the top's share of 1.5%. The VSS spot (``u_axi/place13135``, x 382.9 um, y 70.2 um) is a cell that the grid does not reach. With the copies' grid halo of 1.08 um, the core's M5 VSS stripes in the channel ran from y 70.717 to 85.883 um and missed the outer VSS rails of the rows at 70.2 and 86.4 um, which were then fed only along 280 um of M1 and M2 rail from the lane slices. Over the receive macros the core's 5.4 um pitch left one or two M5 stripes on each 8.36 um macro.
-
-The flow of top13 carries a fix for each cause. The copies' grid halo is 0.54 um, which gave VSS stripes from 70.177 to 86.423 um in a trial on top12's tap-cell database, and each register file has its own M5 stripes every 1.62 um, joined to its M4 bars and to the core's M6 straps. top13 has not reached sign-off yet, so its drop has not been measured (``runs/top-route-3.rst``).
+The top's drop of top18 is 0.11 to 0.13 points over its share, at a lane's register file. The grid fixes that top13 carried (a copy grid halo of 0.54 um, and M5 stripes every 1.62 um over each register file joined to its M4 bars and the core's M6 straps) took the VSS drop from 110.2% on top12 to 1.63%.
 
 The flat block that preceded the two levels measured 120.6 mW and a drop of 3.46% on VDD, worst at lane ``l2``'s receive macro (run-1). Those figures describe a design that this checkout no longer builds, and they are kept only as a scale for the SoC grid.
 
@@ -325,7 +323,7 @@ In the trial mode a clock without its tree stays ideal, so the models of a place
 Known misses
 ------------
 
-Each row stands in ``signoff/pending`` with its figure, or in the status of the README.
+Each row stands in ``signoff/pending`` with its figure, or in the status of the README. The layout rows are of the RTL of a600e90.
 
 .. list-table::
    :header-rows: 1
@@ -334,37 +332,43 @@ Each row stands in ``signoff/pending`` with its figure, or in the status of the 
      - Figure
      - Run
    * - Top: slack
-     - Setup is -803.1 ps at SS (1,974 of 29,997 endpoints, TNS -428 ns), -417.1 ps at TT and -235.1 ps at FF. The worst path runs from ``u_fault/u_log/alloc_ok_reg`` into ``u_copy_a/req_accept`` through a BUFx2 driving 97.6 fF, because the top's global route stage repaired nothing and its long routed wires have no repeater. Hold is -216.7 ps at SS, -236.2 ps at TT and -232.3 ps at FF, and pulse width -448.8 ps, at ``u_dfi_out/wb_sent_slot``, whose clock leaf is one of the shorted nets. Output setup is -113.9 ps at ``scan_out[11]``. Behind these stands the loop from the copies' responses through the response compare into their ``resp_taken``, which the frozen RTL closes without a register. After the tree of top13, on the routed copy's views, it reads -299.7 ps (placement estimates). The global route stage of top13 repairs long wires, slew, setup and hold.
-     - top12, top13
+     - Setup is -351.4 ps at SS from ``u_copy_a/resp[34]`` into ``u_copy_b/resp_taken`` (575 of 30,159 endpoints, TNS -19.2 ns), -17.2 ps at TT on one endpoint and met at FF. Output setup is -76.8 ps at ``scan_out[0]``. Hold in mode ``shift`` is -30.7 ps at FF from ``rst_l1_n`` into the lane reset synchronizer, and met in mode ``func``. The loop from the copies' responses through the response compare into their ``resp_taken`` sets the clock: the copy's own arcs take 982 ps of the 1,141 ps cycle.
+     - top18
    * - Top: routing and LVS
-     - The global route kept 22 overflow after 30 rounds. Detailed routing left 12 M6 shorts just inside the copies' edges after 55 passes, which LVS reports as 3 shorts. An M7 strip inside each copy's west edge raised the overflow to 197 on top13, and top13b without the strip keeps 128.
-     - top12, top13, top13b
+     - The detailed route ended after 26 passes with 14 M6 markers in one column at x 123 to 131 um, where the global route left 88 congested gcells over the die's height. They lie on the copies' west edges, where nets that run north-south on M7 over a copy turn onto M6. LVS reads 2 shorts there.
+     - top18
+   * - Top: macros
+     - The top was routed on a run-time copy of the copy's abstract whose M6 obstruction starts 1.08 um inside the west edge, so the abstract that the layout used differs from the copy's view.
+     - top18
    * - Top: electrical and clocks
-     - 749 pins are over the slew limit at SS (worst 1.86 ns in ``u_fault``), 220 at TT and 174 at FF, and 8 or 9 over their capacitance limit, all on the unrepaired long wires. Clock slew reaches 1,004.5 ps at TT at ``u_dfi_out/wb_sent_slot[2]_reg/CLK`` (125 of 12,758 clock pins over 60 ps), on a clock leaf among the shorted nets.
-     - top12
+     - 209 pins are over the slew limit at SS, 43 at TT and 48 at FF, worst 1.77 ns on the unbuffered ``test_mode`` net. Clock slew reaches 130.2 ps at TT at ``u_dfi_out/address_q[49]_reg/CLK`` (83 of 12,765 clock pins over 60 ps).
+     - top18
    * - Top: static IR drop
-     - VDD 2.45% and VSS 110.2% against 1.5%. The causes and the fix in top13 are given under Power. The fix has not been measured yet.
-     - top12, top13
+     - VSS 1.63% and VDD 1.61% against 1.5%, at a lane's register file.
+     - top18
+   * - Top: gate-level runs
+     - ``faults`` and ``upsets`` fail from seed 3 on both netlists. The RTL of a600e90 failed both the same way, and the RTL of this commit passes both with the same arguments.
+     - top18
    * - Top: ``clk_core`` insertion through either copy
-     - Estimated on the trunk at placement at 389 ps latest (95th percentile 353 ps) with 79 ps of skew, against 350 and 80 ps. After the tree of top13 the top's registers alone sit at 352.3 ps mean (placement estimates). The flat clock script has not been run on an extracted top.
-     - top-tree-1, top13
+     - Estimated on the trunk at placement at 389 ps latest (95th percentile 353 ps) with 79 ps of skew, against 350 and 80 ps. The flat clock script has not passed on an extracted top.
+     - top-tree-1, top18
    * - Levels: the copy's sign-off PASS that the top needs
-     - The copy's full sign-off ends SIGNOFF OPEN. 23 checks pass, among them routing, LVS, DRC, IR, gatesim and rtl on the routed netlist, mutants and clocks. Slack and electrical stay open (rows below).
-     - copy-14
+     - The copy's sign-off ends SIGNOFF FAIL with 22 checks passed (routing, LVS, DRC, IR, equivalence and rtl among them). It fails gatesim (``faults`` from seed 3, which the RTL of a600e90 failed too) and clocks (7 clock pins over 60 ps at TT), and leaves slack and electrical open.
+     - copy-18
    * - Copy: slack
-     - Output setup is -127.6 / -80.4 / -51.1 ps at SS / TT / FF (``resp[126]``, 175, 36 and 11 of 1,218 outputs). Setup on registers and inputs is -118.9 ps at SS in the command unit (``u_cmd/cas_ready_q[6]`` to ``u_cmd/last_index_q[1]``, 1,356 of 26,387 endpoints, TNS -40.1 ns) and is met at TT and FF. Hold is met (+6.0 ps). Each response data bit crosses about 125 um of the copy from the R data registers beside the correctors to its pin. Moving the response pins beside the read data pins would change the pin order of both levels and has not been done. copy-15 (repeaters at most 40 um apart, 25% slew margin) is judged at its global route.
-     - copy-14
+     - Output setup is -127.6 / -76.6 / -47.0 ps at SS / TT / FF (``resp[33]``, 213 outputs at SS). Setup on registers and inputs is -115.3 ps at SS (W staging into the write data encode, 1,011 endpoints). Hold is met (+9.7 ps). Each response data bit crosses about 125 um of the copy from the R data registers to its pin.
+     - copy-18
    * - Copy: electrical
-     - 209 pins are over the 320 ps slew limit at SS (worst 388 ps at ``_074898_/B1``), 37 at TT and 39 at FF. The flow repaired slew on its own estimates without margin, and sign-off's extraction reads up to 21% more.
-     - copy-14
+     - 1 pin over the 320 ps slew limit at SS (366 ps).
+     - copy-18
    * - Copy outline
-     - 279.1 x 58.32 um on the frozen RTL against about 255 um
+     - 279.1 x 58.32 um against about 255 um
      - CI flow on the frozen RTL, 2ea1ca5
    * - Die area and aspect ratio
-     - 59,431 um2 against 54,000 um2, 2.78:1 against about 2.5:1
-     - CI flow on the frozen RTL, 2ea1ca5
+     - 59,843 um2 against 54,000 um2, 2.78:1 against about 2.5:1
+     - top18
    * - Single points of failure (design review P1)
-     - An upset on the stopped, request accept, response taken or replay rail stops the block as a persistent fault. An upset on the flush or hold rail costs one recovery in the RTL bench, and the few states that it can still change in one copy alone are listed in the microarchitecture note (Two-rail controls). The fault unit's sequencer state, the retry log's arrival-order list and allocation stage and the W strobes are single. On the routed netlist of top12, which is made from the frozen RTL, the ``upsets`` run fails from seed 2 on the hold rail.
-     - ``upsets`` bench run, top12
+     - An upset on the stopped, request accept, response taken or replay rail stops the block as a persistent fault. The fault unit's sequencer state, the retry log's arrival-order list and allocation stage and the W strobes are single. The flush and hold rails cost one recovery in every case of the RTL bench at its own seed. Some other draws of the ``traffic`` run's hold item still end in a persistent fault (``runs/ports-2.rst``), and the states that a one-rail flush or hold can still change in one copy alone are given in the microarchitecture note (Two-rail controls).
+     - ``upsets`` and ``traffic`` bench runs
 
 Until these are closed the views carry the misses of the database they were written from, and the SoC should treat every timing figure in them as provisional.
