@@ -57,11 +57,14 @@ proc copy_outputs {patterns min max} {
 # Read data and write buffer status from the lane slices
 copy_inputs {rx_data} 30 480
 copy_inputs {rx_landed rx_landed_slot} 30 300
-copy_inputs {wb_written wb_written_half wb_written_slot} 30 250
+copy_inputs {wb_written wb_written_half wb_written_slot wb_written_skip} 30 250
 copy_inputs {wb_sent wb_sent_slot} 30 600
 
 # Recovery controls from the fault unit
 copy_inputs {hold flush stopped phy_hold init_done} 30 250
+
+# Refresh commands that left the block, from the DFI output
+copy_inputs {refresh_sent refresh_sent_all refresh_sent_index} 30 250
 
 # Request handshake, replay and scrub
 copy_inputs {req_accept req_tag log_space replay_* scrub_valid scrub_addr} 30 500

@@ -47,6 +47,10 @@ name = ["hold", "flush", "stopped", "phy_hold", "init_done"]
 input_ns = [0.03, 0.25]
 
 [[timing.port]]
+name = ["refresh_sent*"]
+input_ns = [0.03, 0.25]
+
+[[timing.port]]
 name = ["req_accept", "req_tag", "log_space", "replay_*", "scrub_valid", "scrub_addr"]
 input_ns = [0.03, 0.50]
 
