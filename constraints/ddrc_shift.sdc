@@ -112,12 +112,13 @@ foreach lane $lanes {
   # Write pointer into the core: no hold relation between the clocks.
   set_false_path -hold -from $gray -to $first
 
-  set table [get_cells u_deskew/rd_slot_q*]
+  set table [get_cells u_deskew/rd_slot*_reg]
   set memory [get_pins u_lane_$lane/u_ram/u_macro/waddr_in*]
   # RX slot of each RD into the lane memory address: an entry is written two
   # core cycles before the first word of its RD can reach the memory and
-  # held until the burst has landed, so one period bounds it.
-  set_max_delay 1176 -ignore_clock_latency -from $table -to $memory
+  # held until the burst has landed, so any bound under two periods holds.
+  # The bound is the specification's largest, as for the Gray pointers.
+  set_max_delay 600 -ignore_clock_latency -from $table -to $memory
   # Slot table into the lane: no hold relation between the clocks.
   set_false_path -hold -from $table -to $memory
 

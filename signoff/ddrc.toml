@@ -120,7 +120,7 @@ reason = "lane fault, reset acknowledge and lane-in-reset levels, each held for 
 
 [[crossing]]
 scheme = "static"
-from = ["u_deskew.rd_slot_q*"]
+from = ["u_deskew.rd_slot*_reg"]
 reason = "RX slot of each RD, read by every lane memory's write address: written from the RD's own command word, at least two core cycles before the first word of that RD can reach a lane, and held until its burst has landed on every lane"
 
 [[crossing]]
