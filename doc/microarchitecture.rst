@@ -154,7 +154,7 @@ Read path
 
 Each ``ddrc_lane_rx`` captures ``dfi_rddata`` and ``dfi_rddata_valid`` on its lane clock, writes the word into its RX memory in the next lane cycle and advances two copies of the write pointer. The two copies are compared on the lane clock; the Gray pointer only advances when they agree, otherwise the lane stops writing and raises ``error``. The Gray pointer crosses into the core through ``ddrc_sync``, and so do ``error``, the pointer reset acknowledge and the lane reset level, which is registered on the lane clock first because in scan it comes from the pin. Every crossing bit therefore leaves a register of its own domain and enters the first synchronizer flop with no gate in between.
 
-Each burst is written at the RX slot that its RD took, so slots can be used and freed in any order. ``ddrc_deskew`` keeps the slot of every RD in RD order (``rd_slot``, 32 entries), and each lane reads the entry of its next burst, by its write pointer, on its own clock. The entry is written from copy A's command word in the RD's own cycle. The RD is on the pins a cycle later and ``t_rddata_en`` is at least 1, so the entry is stable at least two core cycles before the first word of its RD can reach a lane memory, and ``set_max_delay`` bounds the path to one period. The entry is written again only by the RD 32 later, which needs a free slot and therefore comes after the burst has landed on every lane. A cancelled RD writes only the entry of the next RD, which that RD writes again, and no entry is written while all 32 wait for their landing, so an upset in copy A cannot move a burst in flight. The lane has no overflow check of its own: a lane that returns more words than the RDs issued is a lane fault in the deskew (below).
+Each burst is written at the RX slot that its RD took, so slots can be used and freed in any order. ``ddrc_deskew`` keeps the slot of every RD in RD order (``rd_slot``, 32 entries), and each lane reads the entry of its next burst, by its write pointer, on its own clock. The entry is written from copy A's command word in the RD's own cycle. The RD is on the pins a cycle later and ``t_rddata_en`` is at least 1, so the entry is stable at least two core cycles before the first word of its RD can reach a lane memory, and ``set_max_delay`` bounds the path to 0.6 ns like the Gray pointers. The entry is written again only by the RD 32 later, which needs a free slot and therefore comes after the burst has landed on every lane. A cancelled RD writes only the entry of the next RD, which that RD writes again, and no entry is written while all 32 wait for their landing, so an upset in copy A cannot move a burst in flight. The lane has no overflow check of its own: a lane that returns more words than the RDs issued is a lane fault in the deskew (below).
 
 ``ddrc_deskew`` converts the five synchronized pointers and releases RD ``n`` (lane words ``2n`` and ``2n+1``) when every lane holds both words: ``rx_landed`` for one cycle with the RD's slot (``rx_landed_slot``) and its place in RD order (``rx_landed_index``), in RD order, one per cycle at most. A synchronized pointer that steps by more than two words in one core cycle, or passes the number of words that the issued RDs can return, is a lane fault.
 

@@ -122,7 +122,7 @@ Clocks, resets and modes
      - 1.176 / 10
      - capture registers, RX write port, write pointers
 
-The lane clocks are asynchronous to ``clk_core`` and to each other. Each lane crossing is a 7-bit Gray write pointer into the core through ``ddrc_sync``, bounded by ``set_max_delay -ignore_clock_latency`` 0.6 ns with a false hold path. The lane reset level and the pointer reset handshake cross the same way. Each lane also reads the RX slot of its next burst from a table in the core, written at least two core cycles before the first word of that burst can arrive and bounded by one period. Each domain has its own reset pin, synchronized in its domain and applied synchronously.
+The lane clocks are asynchronous to ``clk_core`` and to each other. Each lane crossing is a 7-bit Gray write pointer into the core through ``ddrc_sync``, bounded by ``set_max_delay -ignore_clock_latency`` 0.6 ns with a false hold path. The lane reset level and the pointer reset handshake cross the same way. Each lane also reads the RX slot of its next burst from a table in the core, written at least two core cycles before the first word of that burst can arrive and bounded by 0.6 ns in the same way. Each domain has its own reset pin, synchronized in its domain and applied synchronously.
 
 Modes: ``func``, and ``shift`` with ``scan_en`` and ``test_mode`` held high by case analysis and all six clocks at 100 MHz. There are 21 scan chains, 16 on ``clk_core`` and one per lane clock. No chain crosses a domain and none ends on a synchronizer's first stage. Flops are swapped for scan flops and stitched by location with the project's own odb script, and ``SDFHx*`` has only QN, so the chains invert.
 

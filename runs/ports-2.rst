@@ -151,7 +151,17 @@ been found. The run keeps its passing default draw, since a failing run
 fails CI, and the case stays listed in the README and in
 ``signoff/pending`` (``design_review.P1``).
 
-Not run in this window: synthesis and timing of the new logic, the layout
-of either level, a gate-level run, and the crossings check on a netlist of
-the new RTL (the check reads the flow's synthesized netlist, which was of
-a600e90 when it ran).
+The copy's ports changed (``refresh_sent``, ``refresh_sent_all``,
+``refresh_sent_index`` and ``wb_written_skip`` in, ``rx_next_slot`` out, a
+skip bit in ``wb``, seven bits fewer in ``cmd``), so the copy's pin order
+was generated again (``make copy-pin-order``, from a scratch abstract built
+on a provisional order), its constant outputs moved down by seven bits in
+both configurations, and the new inputs got their input delays. The RX slot
+table's bound names the flops that synthesis makes (``rd_slot[k]_reg``) and
+is 0.6 ns. On CI's placed databases the early checks of both levels pass
+(placement, constrained, exceptions, sdc).
+
+Not run in this window: timing of the new logic beyond the early checks,
+the layout of either level, a gate-level run, and the crossings check,
+which reads the top's final database (on top18's database of a600e90 it
+fails on the new table's entry, as it must).
