@@ -299,7 +299,7 @@ A copy acts on ``flush`` only while its ``hold`` is high, as it is in every flus
 - The error beats of a read that needs no DRAM access start only without ``hold``. The flush starts them again unless one of their beats has been taken.
 - A ``flush`` rail inverted during the drain rolls one copy back early. W staging keeps every written half through a flush and marks a half offered when its report arrives, and a landing marks its RX slot busy again, so the reports and landings of the drain have the same effect in both copies.
 
-One state can still be changed by one copy alone and end in a persistent fault after the recovery. A ``flush`` rail inverted in the first cycles of a drain, while RX slots still become done, can leave the copy that was flushed early behind on frees. No port-level case has reached that window so far. A hold rail upset under random traffic can still give a second mismatch and a persistent fault with some draws of the ``traffic`` run's hold item, so at least one more such state exists, which has not been found yet.
+One state can still be changed by one copy alone and end in a persistent fault after the recovery. A ``flush`` rail inverted in the first cycles of a drain, while RX slots still become done, can leave the copy that was flushed early behind on frees. No port-level case has reached that window so far. A hold rail upset under random traffic can still give a second mismatch and a persistent fault with some draws of the ``traffic`` run's hold item, The R builder's search pointer over landed read-modify-writes (``ahead_slot``) is one such state: it moves in the copy that was not held and the flush does not clear it.
 
 Retry log
 ---------

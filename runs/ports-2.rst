@@ -146,8 +146,15 @@ holds its fifth ACT, so one WR misses its slot (200.20).
 With its item seed set to 4011 (``+seed_hold=3011``), the hold item fails at
 the bench's own seed on 38a6db3: "hold rail upsets: MISMATCH_COUNT +2 and
 RECOVERY_COUNT +0 after upset 1 (point 12 copy 1 bit 1)", then a persistent
-fault at cycle 5337. The state that one copy changes alone there has not
-been found. The run keeps its passing default draw, since a failing run
+fault at cycle 5337. A per-cycle compare of 276 registers of the two copies
+in a scratch bench (never committed) found it: in the hold cycle copy A
+starts a merge and moves ``ahead_slot``, the R builder's search pointer
+over landed read-modify-writes, which only reset clears, so after the flush
+the copies start different merges. Clearing it on every rollback made
+``+seed_hold=3011`` pass in that scratch bench (2.02 s). That mend has not
+run through the whole bench or CI and is not in this window. The same
+compare showed queue, W staging and merge state still differing after later
+flushes of that run, which has not been judged. The run keeps its passing default draw, since a failing run
 fails CI, and the case stays listed in the README and in
 ``signoff/pending`` (``design_review.P1``).
 
