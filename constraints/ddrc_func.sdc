@@ -21,11 +21,11 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_*]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_*]
 
 # TEST CONTROLS
-# Functional mode: reset synchronizers are in use, not bypassed.
-set_case_analysis 0 [get_ports test_mode]
+# Functional mode: reset synchronizers are in use, not bypassed, and no
+# shift. The flow leaves both free instead, so that the shift paths are timed
+# and repaired for hold, and the test_mode net gets its buffers.
 if { ![info exists ::flow_scan_free] } {
-  # Functional mode: no shift. The flow leaves scan_en free instead, so that
-  # the shift paths are timed and repaired for hold there.
+  set_case_analysis 0 [get_ports test_mode]
   set_case_analysis 0 [get_ports scan_en]
 }
 

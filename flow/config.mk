@@ -90,6 +90,9 @@ export PLACE_DENSITY          = 0.62
 # converged placement of the same netlist had no overflow at 30% usage.
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL  = $(DDRC_FLOW)/scan_stitch.tcl
+# The global placement can leave a cell well inside a copy's outline, up to
+# 29 um from the nearest row, beyond the legalizer's stock 100 rows (27 um).
+export DETAIL_PLACEMENT_ARGS  = -max_displacement {100 70}
 export SCAN_CHAINS_CORE       = 6
 export DDRC_SCAN_FIRST        = 10
 

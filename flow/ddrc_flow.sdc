@@ -17,3 +17,9 @@ set_false_path -setup -from [get_ports scan_en]
 # analysis), and its hold to 35,000 SE pins took most of the hold repair's
 # buffers on the first runs.
 set_false_path -hold -from [get_ports scan_en]
+
+# Test mode is static in both sign-off modes, which hold it by case
+# analysis. The flow leaves it free only so that repair_design buffers its
+# net, which crosses the die to every reset synchronizer (top18: 1.77 ns of
+# slew at 15 pins with the case analysis in place).
+set_false_path -from [get_ports test_mode]
