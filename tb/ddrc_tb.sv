@@ -3226,7 +3226,7 @@ module ddrc_tb;
   int unsigned item_errors;
   int          item_rule_errors;
   int unsigned run_seed = 1;
-  int          item_seeds[5] = '{11, 17, 52, 31, 14};
+  int          item_seeds[5] = '{3011, 17, 52, 31, 14};
 
   function automatic void pick_pool();
     int row;
