@@ -364,8 +364,10 @@ module ddrc_frontend_rbuild
     end
   end
 
+  // The search pointer moves with hold, so a copy held alone on its rail
+  // leaves it elsewhere. The rollback brings both copies back to slot 0.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || rollback) begin
       ahead_slot <= '0;
     end else if (!freeze) begin
       if (merge_two || (ahead_found && !merge_found) || ahead_move) begin
