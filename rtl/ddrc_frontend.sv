@@ -468,6 +468,11 @@ module ddrc_frontend
   // uses the space of the previous cycle, which log_space and enq_space
   // allow for by keeping two entries free. A read is loaded only while the
   // queue has room for reads, so that it cannot hold a write back.
+  //
+  // The register survives a flush, so an empty one loads only while
+  // log_space is high, which it is in neither copy during a recovery. The
+  // queue's room can differ between the copies then, because a copy held
+  // alone on its rail issued a CAS that the compare cancelled.
   logic write_ready;
   logic write_queued;
   logic pick_read;
@@ -477,7 +482,7 @@ module ddrc_frontend
   assign write_ready  = wr_cand_valid & slot_avail;
   assign write_queued = wr_queued & slot_avail;
   assign pick_read    = rd_cand_valid & enq_read_space & (!write_queued | last_write);
-  assign load         = !req_pending | accepted;
+  assign load         = accepted | (!req_pending & log_space);
   assign rd_take      = load & pick_read;
   assign wr_take      = load & !pick_read & write_ready & !stopped;
 

@@ -364,8 +364,8 @@ module ddrc_frontend_rbuild
     end
   end
 
-  // The search pointer moves with hold, so a copy held alone on its rail
-  // leaves it elsewhere. The rollback brings both copies back to slot 0.
+  // The search pointer moves only without hold, so a copy held alone on its
+  // rail leaves it at another slot. A rollback returns both copies to slot 0.
   always_ff @(posedge clk) begin
     if (rst || rollback) begin
       ahead_slot <= '0;
