@@ -231,7 +231,7 @@ One wrong rail for one cycle, injected at point 12 in mid-traffic, gives the out
      - Persistent fault after two mismatches, in the replay of a request compare injection.
      - As rail A.
 
-Every case is detected, and none breaks a DRAM timing rule. A wrong ``flush`` or ``hold`` rail can still change a few states in one copy alone, in narrow windows that these cases do not reach. They are listed in the microarchitecture note (Two-rail controls) and can end in a persistent fault. The persistent-fault outcomes are the ones that the interface specification gives for controls 2 to 5. The rails of the events from ``ddrc_deskew``, ``ddrc_wbuf``, ``ddrc_dfi_out`` and ``ddrc_axi_port`` have no injection point yet, so their compare is not exercised by any run.
+Every case is detected, and none breaks a DRAM timing rule. A wrong ``flush`` or ``hold`` rail leaves no state that is in use in one copy alone after the recovery (microarchitecture note, Two-rail controls), and the ``traffic`` run injects the hold rail under random traffic. The persistent-fault outcomes are the ones that the interface specification gives for controls 2 to 5. The rails of the events from ``ddrc_deskew``, ``ddrc_wbuf``, ``ddrc_dfi_out`` and ``ddrc_axi_port`` have no injection point yet, so their compare is not exercised by any run.
 
 Weaknesses found during implementation
 --------------------------------------

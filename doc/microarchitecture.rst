@@ -297,9 +297,11 @@ A copy acts on ``flush`` only while its ``hold`` is high, as it is in every flus
 - While the ``flush`` or ``hold`` rails disagree in the flush cycle, the fault unit repeats the flush once in the next cycle, so the copy that missed it flushes one cycle later. Mismatches in the repeated cycle still count as before the flush, and rails that still disagree after it stop the block.
 - ``scrub_ready`` ignores ``hold``, and its record check counts two granted W beats whatever ``w_ready`` was.
 - The error beats of a read that needs no DRAM access start only without ``hold``. The flush starts them again unless one of their beats has been taken.
+- The R builder's search pointer over landed read-modify-writes (``ahead_slot``) moves only without ``hold``, so every rollback returns it to slot 0.
+- The request register survives the flush, and the command queue's room can differ between the copies once one of them has issued a CAS that the compare cancelled. An empty request register therefore loads only while ``log_space`` is high, which it is in neither copy from the cycle after the mismatch until the recovery ends.
 - A ``flush`` rail inverted during the drain rolls one copy back early. W staging keeps every written half through a flush and marks a half offered when its report arrives, and a landing marks its RX slot busy again, so the reports and landings of the drain have the same effect in both copies.
 
-One state can still be changed by one copy alone and end in a persistent fault after the recovery. A ``flush`` rail inverted in the first cycles of a drain, while RX slots still become done, can leave the copy that was flushed early behind on frees. No port-level case has reached that window so far. A hold rail upset under random traffic can still give a second mismatch and a persistent fault with some draws of the ``traffic`` run's hold item, The R builder's search pointer over landed read-modify-writes (``ahead_slot``) is one such state: it moves in the copy that was not held and the flush does not clear it.
+No beat is taken after the cycle in which a recovery starts, and a rollback restarts delivery behind a free of its own cycle, so a copy flushed early in the drain frees the same RX slots as the other copy. Every other register that one copy can change alone before the flush is cleared by the flush, or is a data field that is read only with its valid bit and that the next valid load writes in both copies alike: the R builder's RX slot tables, current slot and beat stages, the command queue's fields of free entries and the bank of its refresh pick, the open row of a closed bank, the corrector and response registers, and the merge and parity mend fields of W staging.
 
 Retry log
 ---------
