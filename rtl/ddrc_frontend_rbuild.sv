@@ -364,8 +364,10 @@ module ddrc_frontend_rbuild
     end
   end
 
+  // The search pointer moves only without hold, so a copy held alone on its
+  // rail leaves it at another slot. A rollback returns both copies to slot 0.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || rollback) begin
       ahead_slot <= '0;
     end else if (!freeze) begin
       if (merge_two || (ahead_found && !merge_found) || ahead_move) begin
