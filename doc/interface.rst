@@ -221,7 +221,7 @@ Timing registers are in core cycles and already include the two-phase offset bet
 DDR5 timing that the controller obeys
 -------------------------------------
 
-The reset values are for DDR5-6800 (tCK 0.294 ns, CL 56, CWL 54) and 16 Gb x8 devices. One core cycle is four DRAM clocks (nCK). Commands on phase ``p`` of core cycle ``n`` occupy DRAM clock ``4n + p``; a two-cycle command also occupies ``4n + p + 1``. ``t_rp``, ``t_ras`` and ``t_rc`` must be at least 6.
+The reset values are for DDR5-6800 (tCK 0.294 ns, CL 56, CWL 54) and 16 Gb x8 devices. One core cycle is four DRAM clocks (nCK). Commands on phase ``p`` of core cycle ``n`` occupy DRAM clock ``4n + p``; a two-cycle command also occupies ``4n + p + 1``. ``t_rp``, ``t_ras`` and ``t_rc`` must be at least 6. ``t_ras``, ``t_rtp`` and ``t_wr`` must be at most 64, which the drain before a recovery's PREab covers.
 
 .. list-table::
    :header-rows: 1
@@ -336,7 +336,7 @@ Each 32-bit beat is stored with eight check bits of a Hsiao code extended with t
 Recovery
 --------
 
-Nothing at the ports shows a single upset inside the block other than a stall. After a compare mismatch or a lane fault the block stops issuing commands, lets every command already issued finish, precharges all banks, refreshes, and replays every request that had not been issued, in its original order. R and B responses are held meanwhile and resume with the first beat not yet sent. MISMATCH_COUNT and RECOVERY_COUNT count the events and IRQ_STATUS[0] or [4] is set. A second mismatch before the recovery has finished stops the block (persistent fault): IRQ_STATUS[1] is set, every transaction is answered SLVERR and no further DRAM command is issued. A mismatch that comes back after a recovery, before any request has been accepted, any CAS issued or any transaction answered, and within 1024 cycles of the recovery's end, is persistent in the same way, so a cause that recovery cannot mend stops the block after one recovery. An R burst that the stop cuts short is completed with SLVERR beats, so it keeps its length and ends with RLAST.
+Nothing at the ports shows a single upset inside the block other than a stall. After a compare mismatch or a lane fault the block stops issuing commands, lets every command already issued finish, precharges all banks, refreshes, and replays every request that had not been issued, in its original order. R and B responses are held until the block issues commands again, starting with the PREab, and then resume with the first beat not yet sent while the REFab and the replay go on. The recovery ends when its replay has ended. MISMATCH_COUNT and RECOVERY_COUNT count the events and IRQ_STATUS[0] or [4] is set. A second mismatch before the recovery has finished stops the block (persistent fault): IRQ_STATUS[1] is set, every transaction is answered SLVERR and no further DRAM command is issued. A mismatch that comes back after a recovery, before any request has been accepted, any CAS issued or any transaction answered, and within 1024 cycles of the recovery's end, is persistent in the same way, so a cause that recovery cannot mend stops the block after one recovery. An R burst that the stop cuts short is completed with SLVERR beats, so it keeps its length and ends with RLAST.
 
 Test ports
 ----------

@@ -25,8 +25,6 @@ The RTL of record is this commit's. Against a600e90 it mends the four faults of 
 | A partial write could not complete while `axi_rready` was low | RX slots are taken and freed in any order: the deskew keeps each RD's slot in RD order and each lane writes its burst there | `backpressure`, three rounds of reads and partial writes under held R |
 | A sequential stream after other traffic took 215 to 246 (100 times cycles per burst) against 200 | a full write that meets a running plan is planned for the next cycle; same-bank refresh leaves the stream's next index out only while fewer than two are owed | `workload`, streams after random traffic |
 
-OPEN_RTL_PARAGRAPH
-
 The freeze before it was a600e90, which mended six faults seen at the ports against 0f5cb72 (`runs/ports-1.rst`): the first mends of the one-rail flush and hold, the PHY update ack, tRC across a TIMING0 write, all-bank refresh at a short interval, a bounded mend of partial writes under held R, and same-bank refresh on a stream's next bank index. The freeze before that was 0f5cb72. Against the freeze before it (2ea1ca5) it changes only the R queue of `ddrc_axi_port`: `axi_rready` reaches only the head's gate enable and the queue's pointers, which took the R queue's setup misses at the top's tree from 370 endpoints to 11 with the same function (`runs/rqueue-1.rst`). On 0f5cb72 lock, design, bench (19 of 19 items), coverage and mutants pass, with the same two survivors at the top as before. The freeze at 2ea1ca5 holds the changes that the two levels and the open review items needed, each with the bench run that failed before it and passes after it (`upsets`, injection points 8 to 15 of `doc/interface.rst`): the copy's scan ports and no parameter override (`ddrc_copy` is one block for both instances), every copy output from a flop, the configuration with its check bits corrected inside each copy, the recovery, accept, response and event controls as two rails into the copies (P1), captured AW, AR and W entries reloaded from the other copy when their parity fails (C3), and the retry log's read index and pipeline voted with its slot match on corrected bits (W1, W2). W3 was closed by extending the protocol model, not the RTL. The earlier freeze was bfcae9e, whose RTL the flat run-1 used.
 
 ## Status
@@ -66,6 +64,6 @@ Closed: the two-level RTL changes above with their bench runs, the rtl check's f
 
 Open, each with its row in `signoff/pending`: the copy's output setup (-127.6 ps at SS on copy-18; the response pins lie at x 138 to 242 um and the read data pins at x 1 to 58 um of the copy's edge, so each response data bit crosses about 125 um), its setup at SS on registers (-115.3 ps), one slew pin and 7 clock pins over 60 ps at TT (`runs/copy-18.rst`); the copy's gate-level `faults` run at seed 3, which the RTL of a600e90 failed too (finding P3) and the RTL of record passes; the top's items from top18's sign-off (`runs/top-route-6.rst`): setup -351.4 ps at SS on the response loop, output setup at `scan_out[0]` and hold in the shift mode at the lane reset inputs, the 14 routing markers and 2 LVS shorts in one column at x 123 to 131 um, 209 slew pins at SS, 83 clock slew pins at TT, the IR drop at a lane's register file, the copy abstract's M6 obstruction that the top was routed on, and the gate-level `faults` and `upsets` runs at seed 3, which the RTL of a600e90 failed the same way and the RTL of record passes with the same arguments; the die area and aspect ratio, which the frozen RTL at 52% puts at 59,431 um2 (402.5 x 144.7 um core, 2.78:1) against 54,000 um2 and about 2.5:1; the flat `clk_core` insertion, estimated at 389 ps (95th percentile 353 ps) on the trunk against 350 ps, because the far west slices sit five trunk stages from the port; setup on the loop from the copies' responses through the response compare back into their `resp_taken`, which the RTL closes without a register (above). An upset on the stopped, request accept, response taken or replay rail is detected but stops the block (a persistent fault), because recovery does not resynchronize the front ends; the fault unit's sequencer state, the retry log's arrival-order list and allocation stage, and the W strobes are still single points of failure (`doc/design_review.rst`, P1 and W rows). The retry log's assertions judge the flops before any reset has reached them, so the bench holds `test_mode` for the first five edges at power-on; the RTL's checks would need a reset-seen qualifier to hold from any power-up state (`runs/copy-func-1.rst`). A lane word lost by the PHY raises no lane fault: the lane stays a word behind and later reads return SLVERR, which the bench catches but the block does not recover from by itself (`runs/lanes-1.rst`). The copy's east-west cut (about 2,100 nets across its middle, most of them the command unit's) limits its routing and its output timing (`runs/copy-7.rst`, `runs/copy-9.rst`). CI took 21.6 minutes from a clean clone of 48573be with an empty HOME (26.9 minutes for c7766f7 beside the top's sign-off at twelve jobs), against the aim of 20: the copy's synthesis and global placement and then the top's chain to placement run in order, since the top reads the copy's abstract; an abstract from the copy's first global placement stopped the top's placement (RSZ-2008). The top's gate-level runs of `faults` and `upsets` failed from seed 3 on both netlists of a600e90, as its RTL did; no netlist of the RTL of record exists yet.
 
-Open on the RTL of record, each listed in `signoff/pending` under `design_review.P1` and in `runs/ports-2.rst`: the `traffic` run's hold-rail item fails with another draw of its traffic: at `+seed=4` it gives "MISMATCH_COUNT +4 and RECOVERY_COUNT +2 after upset 3 (point 12 copy 1 bit 1)" and then a persistent fault, and with its item seed 4011 at the run's own seed (`+seed_hold=3011`) "MISMATCH_COUNT +2 and RECOVERY_COUNT +0 after upset 1" and a persistent fault, because the R builder's search pointer for landed read-modify-writes (`ahead_slot` in `ddrc_frontend_rbuild`) moves in the copy that was not held and is not cleared by the flush; clearing it on every rollback made `+seed_hold=3011` pass in a scratch run, but that mend has not been through the whole bench or CI and is not in this commit, and the run keeps its passing default draw because a failing run fails CI; the `traffic` run's streams item at `+seed_streams=72` reads 212.89, because a REFsb goes to the bank index that the read stream enters next and its tRFCsb holds that index's ACTs, and at `+seed_streams=32` the write stream reads 200.20 at a bank change under tFAW; a flush rail inverted in the first cycles of a drain, while RX slots still become done, can leave the copy that was flushed early behind on frees (`doc/microarchitecture.rst`, Two-rail controls), and no port-level case has reached that window; the PHY update ack can rise with words owed once 64 cycles have passed after the delay lines emptied, if a lane never returns them, and no bench run reaches that bound; at an all-bank refresh interval close to `t_rfc_ab` the block answers about three requests per interval; the drain before a recovery's flush waits a fixed 64 cycles, so a PREab after it could break tRAS or tWR programmed above that (found by reading the RTL, not run). The new logic of this window (the RX slot table and its crossing into the lanes, the refresh event, the skip report) has not been synthesized or timed, and the crossings check, which reads the top's final database, has not run on it (its run on top18's database of a600e90 fails on the new table's entry, as it must). The four-state reset check judges all 42 control outputs and fails with the flop behind `axi_awready` opened (`runs/reset-check-1.rst`); its `rtl` mode does not build in Icarus 13.
+Open on the RTL of record, each listed in `signoff/pending` under `design_review.P1` and in `runs/ports-2.rst`: the `traffic` run's hold-rail item fails with another draw of its traffic: at `+seed=4` it gives "MISMATCH_COUNT +4 and RECOVERY_COUNT +2 after upset 3 (point 12 copy 1 bit 1)" and then a persistent fault, and with its item seed 4011 at the run's own seed (`+seed_hold=3011`) "MISMATCH_COUNT +2 and RECOVERY_COUNT +0 after upset 1" and a persistent fault, because the R builder's search pointer for landed read-modify-writes (`ahead_slot` in `ddrc_frontend_rbuild`) moves in the copy that was not held and is not cleared by the flush; clearing it on every rollback made `+seed_hold=3011` pass in a scratch run, but that mend has not been through the whole bench or CI and is not in this commit, and the run keeps its passing default draw because a failing run fails CI; the `traffic` run's streams item at `+seed_streams=72` reads 212.89, because a REFsb goes to the bank index that the read stream enters next and its tRFCsb holds that index's ACTs, and at `+seed_streams=32` the write stream reads 200.20 at a bank change under tFAW; a flush rail inverted in the first cycles of a drain, while RX slots still become done, can leave the copy that was flushed early behind on frees (`doc/microarchitecture.rst`, Two-rail controls), and no port-level case has reached that window; the PHY update ack can rise with words owed once 64 cycles have passed after the delay lines emptied, if a lane never returns them, and no bench run reaches that bound; at an all-bank refresh interval close to `t_rfc_ab` the block answers about three requests per interval. The new logic of this window (the RX slot table and its crossing into the lanes, the refresh event, the skip report) has not been synthesized or timed, and the crossings check, which reads the top's final database, has not run on it (its run on top18's database of a600e90 fails on the new table's entry, as it must). The four-state reset check judges all 42 control outputs and fails with the flop behind `axi_awready` opened (`runs/reset-check-1.rst`); its `rtl` mode does not build in Icarus 13.
 
 On the testbench of 60ec5af the bars hold with these survivors, each with its reason in `runs/copy-func-1.rst`. At the top one survives each draw: a voted copy of the retry log's corrected entry stuck at 1 (masked by the vote; a replayed chain with a point-14 injection did not show it) and the write-flag term of copy B's queue, which no port shows because the front end never sets the partial or scrub flag without the write flag. In the copy three survive the full draw (the B table's free flag, a W staging mend byte and a check bit of the configuration corrector, as before) and two the control draw: a wait timer's constant, which is equivalent, and the FIXED burst test of the read splitter, which only a burst longer than AXI4 allows reaches.
