@@ -679,6 +679,9 @@ module ddrc_phy
       CMD_PREA: begin
         cover_hit("dram_pre_all");
         preab_count++;
+        for (int index = 0; index < 4; index++) begin
+          need(last_refsb[index], cfg.t_rfc_sb, "tRFCsb", what);
+        end
         for (int b = 0; b < 32; b++) begin
           if (bank_open[b]) begin
             precharge(b, what);
@@ -699,6 +702,7 @@ module ddrc_phy
           end
           need(last_pre[4 * g + int'(bank_index)], cfg.t_rp, "tRP before refresh", what);
         end
+        need(last_refsb[bank_index], cfg.t_rfc_sb, "tRFCsb", what);
         last_refsb[bank_index] = cycle;
         refresh_owed[bank_index]--;
         refsb_ahead[bank_index]++;
@@ -715,6 +719,9 @@ module ddrc_phy
             rule_fail($sformatf("DRAM: %s with bank %0d of group %0d open", what, b % 4, b / 4));
           end
           need(last_pre[b], cfg.t_rp, "tRP before refresh", what);
+        end
+        for (int index = 0; index < 4; index++) begin
+          need(last_refsb[index], cfg.t_rfc_sb, "tRFCsb", what);
         end
         last_refab = cycle;
         for (int index = 0; index < 4; index++) begin
