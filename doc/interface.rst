@@ -268,7 +268,7 @@ The reset values are for DDR5-6800 (tCK 0.294 ns, CL 56, CWL 54) and 16 Gb x8 de
    * - WR to RD, different group / same group (CWL + 8 + tWTR)
      - 71 / 96
      - t_wtr_s 18 / t_wtr_l 24
-   * - REFsb to ACT of that bank index (tRFCsb)
+   * - REFsb to ACT or REFsb of that bank index, and to PREab or REFab (tRFCsb)
      - 442
      - t_rfc_sb 111
    * - REFab to any ACT (tRFC1)

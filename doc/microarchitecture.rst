@@ -134,7 +134,7 @@ Command unit
 - Once the queue has been empty for ``IDLE_CLOSE`` = 64 cycles, every open bank is precharged as well. A stream that enters a bank index left open by earlier traffic would otherwise need a PREpb and ``t_rp`` ahead of each ACT, and the queue's lead over the data bus covers ``t_rcd`` but not both.
 - Same-bank refresh issues REFsb to bank index ``b`` in all groups once per ``t_refi/4`` (halved with ``refresh_2x``), postponed by up to four intervals while queued entries use bank index ``b``. While the queue holds requests and fewer than two refreshes are owed, the index after that of the latest CAS is postponed as well, because a sequential stream enters it next. The limit matters when that index is the last one left in the round. A stream that went on into it would otherwise find four owed there and stop for a PREpb and REFsb of the index that it uses. A PREpb or REFsb of a refresh gives way to an ACT unless four are owed, and a REFsb holds off only the ACTs of its own index, because the ACTs of a stream at a bank change have no cycle to spare under tFAW.
 - ``refresh_ab`` selects REFab once per ``t_refi`` instead. The PREab and REFab sequence starts when the queue is empty or when four REFab are owed. No ACT is issued in the last ``t_rcd`` + 2 cycles before four are owed, because its row could not reach a CAS before the sequence.
-- The owed count, the same-bank round and the tRFCsb and tRFC1 timers follow ``refresh_sent`` from the DFI output (see Two-rail controls), never the copy's own command word, so a refresh that the compare cancels counts in neither copy. The event comes three cycles after the pick. Until then the refresh is pending, and it holds off every other refresh, the start of an all-bank sequence and the ACTs that its timer will block. The timers load two cycles short and so end in the same cycle as a load from the pick.
+- The owed count, the same-bank round and the tRFCsb and tRFC1 timers follow ``refresh_sent`` from the DFI output (see Two-rail controls), never the copy's own command word, so a refresh that the compare cancels counts in neither copy. The event comes three cycles after the pick. Until then the refresh is pending, and it holds off every other refresh, the start of an all-bank sequence and the ACTs that its timer will block. The flag is set in the cycle after the pick, so an all-bank sequence can still start in the cycle of a REFsb pick. Its PREab therefore waits, like the REFab, until no refresh is pending and tRFCsb and tRFC1 have run out, which also holds it after a flush while a refresh is in progress. Stage one reads the flag late as well, but only for the next command word, in which no refresh command may follow the pick. The timers load two cycles short and so end in the same cycle as a load from the pick.
 - ``hold``, ``phy_hold`` or a low ``init_done`` give an empty command word (all ``cs_n`` high, no CAS). Timers keep running.
 - ``flush`` empties the queue, resets bank state, pending refreshes and every timer except tRFCsb and tRFC1, and sets the last CAS bank index to 0. The unit then issues PREab, waits ``t_rp``, issues REFab, waits ``t_rfc_ab`` and resumes. Replayed requests arrive on the enqueue port meanwhile.
 - ``data_skip`` with a slot retires that entry without a WR. The front end raises it from the write buffer's report of the skip (see Write path).

@@ -558,7 +558,11 @@ module ddrc_cmd
     end
   end
 
-  assign preab_ready = ab_precharge & (&(~bank_open | bank_pre_ok));
+  // The PREab waits for refab_ok as the REFab does, so that it never meets a
+  // refresh that is pending or in its tRFCsb. The sequence can start in the
+  // cycle of a REFsb pick, before the pending flag is set, and a flush leaves
+  // the refresh timers running.
+  assign preab_ready = ab_precharge & refab_ok & (&(~bank_open | bank_pre_ok));
   assign refab_ready = ab_refresh & refab_ok;
   assign refsb_ready = target_valid & !ab_active & (&bank_closed_ok[8 * target +: 8])
                      & index_refsb_ok[target];
