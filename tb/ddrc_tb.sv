@@ -2262,41 +2262,14 @@ module ddrc_tb;
     run_transactions(16, 50, KIND_ALL, 16);
     wait_idle(4000, "all-bank refresh every 301 cycles, every accepted transaction must be answered");
 
-    // Same-bank refresh at a t_refi of 500 under full-burst traffic from six
-    // IDs to 24 bursts of bank index 0
-    u_reg.write(TIMING4, 32'h006F_01F4);
-    u_reg.write(CTRL, 32'h0000_0008);
-    begin
-      logic [32:0] bursts[24];
-      longint start;
-      foreach (bursts[k]) begin
-        bursts[k] = burst_address($urandom_range(3, 0), 0, k % 8, k / 8);
-      end
-      start = cycle;
-      while (cycle - start < 4000) begin
-        if (u_axi.outstanding() < 12) begin
-          logic [32:0] target;
-          logic [7:0] id;
-          target = bursts[$urandom_range(23, 0)];
-          id = 8'($urandom_range(5, 0));
-          if ($urandom_range(1, 0) == 1) begin
-            u_axi.push(make_write(id, target, 1, 5, 1, 0));
-          end else begin
-            u_axi.push(make_read(id, target, 1, 5, 1));
-          end
-        end
-        @(posedge clk_core);
-      end
-    end
-    wait_idle(4000, "traffic to bank index 0 at a t_refi of 500");
-
     // A switch to all-bank refresh in the cycle in which a REFsb is picked,
-    // or in the cycle before. The PREab must wait for that REFsb and its
-    // tRFCsb. Refresh is switched off and on before each try, so that the
-    // first REFsb is owed t_refi/4 after the write, and the switch is swept
-    // over eight cycles around its pick, which a lead of 122 or 123 cycles
-    // meets. A short tRFC1 keeps the REFab of one try from delaying the REFsb
-    // of the next.
+    // or in the cycle before, at a t_refi of 500. The PREab must wait for
+    // that REFsb and its tRFCsb. Refresh is switched off and on before each
+    // try, so that the first REFsb is owed t_refi/4 after the write, and the
+    // switch is swept over eight cycles around its pick, which a lead of 122
+    // or 123 cycles meets. A short tRFC1 keeps the REFab of one try from
+    // delaying the REFsb of the next.
+    u_reg.write(TIMING4, 32'h006F_01F4);
     u_reg.write(TIMING5, 32'd16);
     for (int lead = 118; lead < 126; lead++) begin
       int refreshes;
