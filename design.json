@@ -118,7 +118,6 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=latency",
       "+test=lanes",
       "+test=ordering",
       "+test=partial",
@@ -128,7 +127,8 @@
       "+test=backpressure",
       "+test=regs",
       "+test=upsets",
-      "+test=traffic"
+      "+test=traffic",
+      "+test=traffic +seed=4 +seed_hold=11"
     ]
   },
   "spec": "doc/interface.rst",

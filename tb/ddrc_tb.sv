@@ -784,8 +784,7 @@ module ddrc_tb;
       "faults":   limit = 100000;
       "upsets":   limit = 150000;
       "traffic":  limit = 150000;
-      "latency":  limit = 20000;
-      "regs":     limit = 10000;
+      "regs":     limit = 30000;
       "ecc":      limit = 60000;
       default:    limit = 60000;
     endcase
@@ -3664,7 +3663,6 @@ module ddrc_tb;
     $display("run %s, clk_core %0.3f ns", test_name, period_ns);
     case (test_name)
       "workload":     test_workload();
-      "latency":      test_latency();
       "lanes":        test_lanes();
       "ordering":     test_ordering();
       "partial":      test_partial();
@@ -3672,7 +3670,11 @@ module ddrc_tb;
       "faults":       test_faults();
       "resets":       test_resets();
       "backpressure": test_backpressure();
-      "regs":         test_regs();
+      // The read latency goes first, on registers at their reset values.
+      "regs": begin
+        test_latency();
+        test_regs();
+      end
       "upsets":       test_upsets();
       "traffic":      test_traffic();
       default:        bench_fail($sformatf("unknown run %s", test_name));
