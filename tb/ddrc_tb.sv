@@ -3226,7 +3226,7 @@ module ddrc_tb;
   int unsigned item_errors;
   int          item_rule_errors;
   int unsigned run_seed = 1;
-  int          item_seeds[5] = '{11, 17, 52, 31, 14};
+  int          item_seeds[7] = '{11, 17, 52, 31, 14, 72, 32};
 
   function automatic void pick_pool();
     int row;
@@ -3539,12 +3539,12 @@ module ddrc_tb;
 
   // Random traffic, an idle gap, then a sequential write stream and a read
   // stream of it, each at one 64-byte burst per two cycles at most.
-  task automatic traffic_streams(int transactions, int streams);
+  task automatic traffic_streams(int item, int transactions, int streams);
     logic [32:0] base;
     longint span;
     real rate;
     int gap;
-    item_begin("streams after random traffic", 4);
+    item_begin($sformatf("streams after random traffic, seed %0d", item_seeds[item]), item);
     region_rows = {500, 501};
     region_banks = 1;
     region_groups = 8;
@@ -3604,7 +3604,9 @@ module ddrc_tb;
 
     // The upset items come last, because a failing one can end the run.
     writes_under_held_reads(1);
-    traffic_streams(60, 8);
+    for (int item = 4; item < 7; item++) begin
+      traffic_streams(item, 60, 8);
+    end
     for (int item = 0; item < 3; item++) begin
       upsets_under_traffic(item);
     end
