@@ -212,6 +212,7 @@ module ddrc_cmd
   logic       rfsh_valid_q;
   logic [1:0] rfsh_kind_q;
   logic       refsb_next;    // REFsb offered to stage two
+  logic [3:0] stream_next_q; // bank index that a stream enters next
 
   ddrc_cmd_refresh u_refresh (
     .clk          (clk),
@@ -225,6 +226,7 @@ module ddrc_cmd
     .refresh_2x   (cfg.refresh_2x),
     .interest     (interest),
     .last_index   (last_index_q),
+    .stream_next  (stream_next_q),
     .refsb_go     (refsb_go),
     .refsb_index  (rfsh_bank_q[4:3]),
     .preab_go     (preab_go),
@@ -299,6 +301,19 @@ module ddrc_cmd
   end
 
   assign in_open = bank_open[in_bank];
+
+  // NEXT INDEX OF A STREAM
+  // A sequential stream moves to the next bank index after column 63, or to
+  // index 0 of the next row. Once the newest request is in the last 16
+  // columns of its index, the stream has 128 bursts left there, time enough
+  // to close the next index but not for its tRFCsb as well.
+  always_ff @(posedge clk) begin
+    if (rst || flush) begin
+      stream_next_q <= '0;
+    end else if (in_valid_q) begin
+      stream_next_q <= (map_col(in_req_q.addr) >= 6'd48) ? 4'b0001 << (in_bank[4:3] + 2'd1) : 4'b0000;
+    end
+  end
 
   // ALLOCATION
   logic [QUEUE_DEPTH-1:0] free_entries;
@@ -504,7 +519,9 @@ module ddrc_cmd
 
   // STAGE ONE: READINESS
   // Open-page policy: a row is closed for an entry that misses it while no
-  // other entry hits it, and on an idle queue. Hits of entries that wait for
+  // other entry hits it, on an idle queue, and in the bank index that a
+  // stream enters next, where the stream's own entries come too late to
+  // cover the PRE and t_rp ahead of their ACTs. Hits of entries that wait for
   // older ones are ignored when the entry that misses is free to issue, or a
   // younger entry could hold the row that an older one needs closed. PRE
   // readiness is kept per bank, and the lowest ready bank is precharged first.
@@ -516,8 +533,14 @@ module ddrc_cmd
   logic [QUEUE_DEPTH-1:0] cas_ready_d;
   logic [QUEUE_DEPTH-1:0] act_ready_d;
   logic [31:0]            pre_ready_d;    // per bank
+  logic [31:0]            stream_close;
 
-  assign pre_ready_d = (pre_want_free & pre_bank_free) | ((pre_want_idle | {32{idle_close_q}}) & pre_bank_idle);
+  for (genvar b = 0; b < 32; b++) begin : g_stream_close
+    assign stream_close[b] = stream_next_q[b / 8];
+  end
+
+  assign pre_ready_d = (pre_want_free & pre_bank_free)
+                     | ((pre_want_idle | stream_close | {32{idle_close_q}}) & pre_bank_idle);
 
   for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_ready
     logic       wants_cas;

@@ -11,6 +11,7 @@ module ddrc_cmd_refresh (
   input  logic        refresh_2x,
   input  logic [3:0]  interest,      // bank indices that queued entries use
   input  logic [1:0]  last_index,    // bank index of the latest CAS
+  input  logic [3:0]  stream_next,   // bank index that a stream enters next, one-hot
   input  logic        refsb_go,
   input  logic [1:0]  refsb_index,
   input  logic        preab_go,
@@ -128,14 +129,10 @@ module ddrc_cmd_refresh (
   // Each bank index is refreshed once per round, in any order. The target is
   // the first index not yet done in this round that no queued entry uses,
   // looking back from the index of the latest CAS, because a sequential
-  // stream returns last to the index that it has just left. The index after
-  // that of the latest CAS is left out while the queue holds requests, since
-  // a stream enters it next and its ACTs would wait for tRFCsb. That index
-  // is a candidate again once two refreshes are owed, because it can be the
-  // last one left in the round, and a stream that runs on through it would
-  // otherwise meet four owed there and be stopped for its PREpb and REFsb.
-  // When four refreshes are owed, the target is taken regardless of use and
-  // kept.
+  // stream returns last to the index that it has just left. While the queue
+  // holds requests, the index that a stream enters next is left out as well,
+  // because its ACTs would wait for tRFCsb. When four refreshes are owed, the
+  // target is taken regardless of use and kept.
   logic [3:0] round_done_q;
   logic [3:0] ahead;
   logic [3:0] candidates;
@@ -144,7 +141,7 @@ module ddrc_cmd_refresh (
   logic       target_valid_q;
   logic [1:0] target_q;
 
-  assign ahead      = ((|interest) && owed_q < 3'd2) ? 4'b0001 << (last_index + 2'd1) : 4'b0000;
+  assign ahead      = (|interest) ? stream_next : 4'b0000;
   assign candidates = ~round_done_q & (urgent ? 4'hf : ~(interest | ahead));
 
   always_comb begin
