@@ -132,7 +132,7 @@ Command unit
 - The RD of a plain read also needs ``RX_SPARE`` = 4 more slots free, so plain reads hold at most 28. A plain read keeps its slot until R takes its last beat, while a read-modify-write frees its slot once merged, so these four slots let every partial write and scrub read while R is held. While a plain read cannot have a slot (``read_slots_q`` low), plain reads neither keep a row open nor ask for an ACT or PRE, so that a read-modify-write to the same bank is not held behind them.
 - Row commands: ACT for the oldest entry whose bank is idle, PREpb for a bank whose open row no queued entry wants while another entry waits for it (the lowest such bank first), and refresh.
 - Open banks that no queued entry hits are also precharged in two cases. Once the queue has been empty for ``IDLE_CLOSE`` = 64 cycles, every such bank is closed. While the newest request lies in the last 16 columns of its bank index, the banks of the next index (``stream_next``, index 0 after index 3) are closed, because a sequential stream enters that index next. A stream that enters a bank index left open on another row, by earlier traffic or by its own earlier pass, would otherwise need a PREpb and ``t_rp`` ahead of each ACT, and the queue's lead over the data bus covers ``t_rcd`` but not both.
-- Same-bank refresh issues REFsb to bank index ``b`` in all groups once per ``t_refi/4`` (halved with ``refresh_2x``), postponed by up to four intervals while queued entries use bank index ``b``. While the queue holds requests, ``stream_next`` is postponed as well, because the ACTs of the stream would wait for ``t_rfc_sb`` there. Earlier in an index a stream still has at least 128 bursts (256 cycles) to go, so a REFsb of the next index then ends before the stream needs it. A PREpb or REFsb of a refresh gives way to an ACT unless four are owed, and a REFsb holds off only the ACTs of its own index, because the ACTs of a stream at a bank change have no cycle to spare under tFAW.
+- Same-bank refresh issues REFsb to bank index ``b`` in all groups once per ``t_refi/4`` (halved with ``refresh_2x``), postponed by up to four intervals while queued entries use bank index ``b``. While the queue holds requests, ``stream_next`` is postponed as well, because the ACTs of the stream would wait for ``t_rfc_sb`` there. Earlier in an index a stream still has at least 128 bursts (256 cycles) to go, so a REFsb of the next index then ends before the stream needs it (for a ``t_rfc_sb`` of up to about 200 cycles). A PREpb or REFsb of a refresh gives way to an ACT unless four are owed, and a REFsb holds off only the ACTs of its own index, because the ACTs of a stream at a bank change have no cycle to spare under tFAW.
 - ``refresh_ab`` selects REFab once per ``t_refi`` instead. The PREab and REFab sequence starts when the queue is empty or when four REFab are owed. No ACT is issued in the last ``t_rcd`` + 2 cycles before four are owed, because its row could not reach a CAS before the sequence.
 - The owed count, the same-bank round and the tRFCsb and tRFC1 timers follow ``refresh_sent`` from the DFI output (see Two-rail controls), never the copy's own command word, so a refresh that the compare cancels counts in neither copy. The event comes three cycles after the pick. Until then the refresh is pending, and it holds off every other refresh, the start of an all-bank sequence and the ACTs that its timer will block. The timers load two cycles short and so end in the same cycle as a load from the pick.
 - ``hold``, ``phy_hold`` or a low ``init_done`` give an empty command word (all ``cs_n`` high, no CAS). Timers keep running.
