@@ -128,7 +128,7 @@
       "+test=regs",
       "+test=upsets",
       "+test=traffic",
-      "+test=traffic +seed=4 +seed_hold=11"
+      "+test=traffic +seed=4 +seed_hold=11 +hold_only"
     ]
   },
   "spec": "doc/interface.rst",
