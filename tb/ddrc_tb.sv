@@ -2880,16 +2880,18 @@ module ddrc_tb;
     refresh_traffic(sequential);
     wait_idle(4000, case_name);
 
-    // two refreshes a period apart, then the upset ahead of the third
+    // two refreshes a period apart, then the upset ahead of the third. With
+    // four owed after the traffic, each all-bank sequence waits out the last
+    // REFab's tRFC1 before its PREab, so the backlog takes up to 20 periods.
     spacing = 0;
     last = 0;
     waited = 0;
-    while (spacing != longint'(period) && waited < 8 * period) begin
+    while (spacing != longint'(period) && waited < 32 * period) begin
       count = all_bank ? u_phy.refab_count : u_phy.refsb_count;
       do begin
         @(negedge clk_core);
         waited++;
-      end while (count == (all_bank ? u_phy.refab_count : u_phy.refsb_count) && waited < 8 * period);
+      end while (count == (all_bank ? u_phy.refab_count : u_phy.refsb_count) && waited < 32 * period);
       spacing = cycle - last;
       last = cycle;
     end
