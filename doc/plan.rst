@@ -233,7 +233,7 @@ The total holds about 11,100 buffers, so the logic cells that the size limit cou
 Verification
 ------------
 
-The testbench (``tb/``) is written from ``interface.rst`` alone. It models the PHY and the DRAM, checks every DDR5 timing rule on every command, and compares every response with the reference model (``model/ddrc_model.sv``). Its runs are ``workload``, ``latency``, ``lanes``, ``ordering``, ``partial``, ``ecc``, ``faults``, ``resets``, ``backpressure`` and ``regs``. The replay and ordering rules are model-checked with Rumur (``make model``, ``protocol_models.rst``).
+The testbench (``tb/``) is written from ``interface.rst`` alone. It models the PHY and the DRAM, checks every DDR5 timing rule on every command, and compares every response with the reference model (``model/ddrc_model.sv``). Its runs are ``workload``, ``lanes``, ``ordering``, ``partial``, ``ecc``, ``faults``, ``resets``, ``backpressure``, ``regs`` (which opens with the read latency case), ``upsets``, ``traffic`` and ``traffic`` at a second seed. The replay and ordering rules are model-checked with Rumur (``make model``, ``protocol_models.rst``).
 
 Sign-off is ``signoff run signoff/ddrc.toml`` with the locked limits in ``signoff/ddrc.limits.toml``. Project scripts cover what it does not measure: utilization, SLVT share, insertion delay and skew per clock, the Gray pointer report, scan shift through every chain, a four-state reset simulation in Icarus, and the copy register count.
 
