@@ -94,6 +94,13 @@ bench (perf and callgrind) put 60 to 67% of its time in the design, 23 to
 26% in the simulator's scheduling and 4 to 8% in the testbench's models,
 so the models cannot give back the difference.
 
+On 6fdf1cb the full check of the RTL (``signoff run --only
+lock,design,bench,coverage,mutants -j 3``, beside the copy's detailed
+route) passed: bench 20 of 20 items (45 s of simulation under that load),
+coverage 99.71% of lines and 99.54% of branches, mutants 29 of 30 and 19
+of 20, with the same two survivors as on 3b8eb97 (``fix_q[135]`` of the
+retry log stuck at 1, and the write flag term of copy B's queue).
+
 On 3b8eb97's RTL with the final testbench the bench fails the new cases
 (``traffic`` at item seed 72, and the ``+seed=4`` run with the message
 above).
