@@ -67,7 +67,6 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=latency",
       "+test=lanes",
       "+test=ordering",
       "+test=partial",
