@@ -3,7 +3,7 @@ Integration notes
 
 ``ddrc`` is the controller of one DDR5-6800 subchannel. It takes 256-bit AXI4 traffic from the NoC on its south edge and drives one rank of five x8 devices through a DFI 5.0 PHY at 1:4, which abuts the same edge. Inside, the command unit and datapath run as two lockstep copies whose outputs are compared before anything leaves the block. The block is built on two levels: the copy ``ddrc_copy`` is hardened once and placed twice in the top, as ``u_copy_a`` at R0 above the south band and ``u_copy_b`` mirrored (MX) about the compare channel. Chip integration places and connects ``ddrc`` only. The copy's views come with it, for flat timing and hierarchical LVS of the two instances that the top contains.
 
-The block is not signed off. Both levels have been routed and run through sign-off once, on the RTL of a600e90: the copy as copy-18 and the top as top18 on copy-18's views. The RTL has changed since (issue 30, ``runs/ports-2.rst``), and neither level has been laid out on it, so every layout figure below is of a600e90. Every figure names its run, and a figure that the two-level block has not produced yet is marked open.
+The block is not signed off. The copy has been routed and run through sign-off on the RTL of record as copy-19. The top has been routed only on the RTL of a600e90, as top18 on copy-18's views, so every top figure below is of a600e90 and the top's layout on the RTL of record is open. Every figure names its run, and a figure that the two-level block has not produced yet is marked open.
 
 Hand-off views
 --------------
@@ -126,12 +126,12 @@ The SoC must connect every M9 strap along its whole length, with V9 from its gri
      - top18
    * - Copy, static drop on VDD / VSS
      - 0.5%
-     - 0.25% (1.75 mV) / 0.26% (1.80 mV)
-     - copy-18
+     - at most 0.26% (1.80 mV) on either net
+     - copy-19
    * - Copy, power at TT in the top's workload
      -
      - 20.8 mW
-     - copy-18
+     - copy-19
    * - Block power
      -
      - 94.0 mW
@@ -323,7 +323,7 @@ In the trial mode a clock without its tree stays ideal, so the models of a place
 Known misses
 ------------
 
-Each row stands in ``signoff/pending`` with its figure, or in the status of the README. The layout rows are of the RTL of a600e90.
+Each row stands in ``signoff/pending`` with its figure, or in the status of the README. The top's rows are of the RTL of a600e90, the copy's of the RTL of record.
 
 .. list-table::
    :header-rows: 1
@@ -353,22 +353,22 @@ Each row stands in ``signoff/pending`` with its figure, or in the status of the 
      - Estimated on the trunk at placement at 389 ps latest (95th percentile 353 ps) with 79 ps of skew, against 350 and 80 ps. The flat clock script has not passed on an extracted top.
      - top-tree-1, top18
    * - Levels: the copy's sign-off PASS that the top needs
-     - The copy's sign-off ends SIGNOFF FAIL with 22 checks passed (routing, LVS, DRC, IR, equivalence and rtl among them). It fails gatesim (``faults`` from seed 3, which the RTL of a600e90 failed too) and clocks (7 clock pins over 60 ps at TT), and leaves slack and electrical open.
-     - copy-18
+     - The copy's sign-off ends without a PASS. Routing, LVS, DRC, IR, equivalence and rtl pass, and slack, electrical and clocks (8 clock pins over 60 ps at TT) are open.
+     - copy-19
    * - Copy: slack
-     - Output setup is -127.6 / -76.6 / -47.0 ps at SS / TT / FF (``resp[33]``, 213 outputs at SS). Setup on registers and inputs is -115.3 ps at SS (W staging into the write data encode, 1,011 endpoints). Hold is met (+9.7 ps). Each response data bit crosses about 125 um of the copy from the R data registers to its pin.
-     - copy-18
+     - Output setup is -115.1 / -56.4 / -23.1 ps at SS / TT / FF (``resp[109]``, 244 outputs at SS). Setup on registers and inputs is -88.4 ps at SS (the front end's request record into the write data encode, 1,608 endpoints). Hold is met (+8.6 ps). Each response data bit crosses the copy from the R data registers to its pin.
+     - copy-19
    * - Copy: electrical
-     - 1 pin over the 320 ps slew limit at SS (366 ps).
-     - copy-18
+     - 7 pins over the 320 ps slew limit at SS (369 ps) and 5 at FF.
+     - copy-19
    * - Copy outline
-     - 279.1 x 58.32 um against about 255 um
-     - CI flow on the frozen RTL, 2ea1ca5
+     - 291.1 x 58.32 um against about 255 um
+     - copy-19
    * - Die area and aspect ratio
      - 59,843 um2 against 54,000 um2, 2.78:1 against about 2.5:1
      - top18
    * - Single points of failure (design review P1)
-     - An upset on the stopped, request accept, response taken or replay rail stops the block as a persistent fault. The fault unit's sequencer state, the retry log's arrival-order list and allocation stage and the W strobes are single. The flush and hold rails cost one recovery in every case of the RTL bench at its own seed. Some other draws of the ``traffic`` run's hold item still end in a persistent fault (``runs/ports-2.rst``), and the states that a one-rail flush or hold can still change in one copy alone are given in the microarchitecture note (Two-rail controls).
+     - An upset on the stopped, request accept, response taken or replay rail stops the block as a persistent fault. The fault unit's sequencer state, the retry log's arrival-order list and allocation stage and the W strobes are single. The flush and hold rails cost one recovery in every case of the RTL bench, including the hold items under random traffic (``runs/ports-3.rst``).
      - ``upsets`` and ``traffic`` bench runs
 
 Until these are closed the views carry the misses of the database they were written from, and the SoC should treat every timing figure in them as provisional.

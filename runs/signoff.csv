@@ -16,15 +16,15 @@ ddrc,timed_endpoints,61802
 ddrc,wire_length_um,839858
 ddrc_copy,bench_burst_cycles_x100,200
 ddrc_copy,bench_read_latency_cycles,11
-ddrc_copy,cell_area_um2,11391.5
-ddrc_copy,core_area_um2,16110.1
-ddrc_copy,die_area_um2,16477
+ddrc_copy,cell_area_um2,11802.3
+ddrc_copy,core_area_um2,16601.5
+ddrc_copy,die_area_um2,16977.8
 ddrc_copy,excepted_endpoints,0
 ddrc_copy,exceptions,2
-ddrc_copy,hold_slack_ns,0.009739
+ddrc_copy,hold_slack_ns,0.008592
 ddrc_copy,period_ns,1.176
-ddrc_copy,power_mw,20.7861
-ddrc_copy,setup_slack_ns,-0.127553
-ddrc_copy,synth_cells,64052
-ddrc_copy,timed_endpoints,55400
-ddrc_copy,wire_length_um,640487
+ddrc_copy,power_mw,20.8284
+ddrc_copy,setup_slack_ns,-0.115118
+ddrc_copy,synth_cells,64755
+ddrc_copy,timed_endpoints,58156
+ddrc_copy,wire_length_um,643898
