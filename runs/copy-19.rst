@@ -82,3 +82,22 @@ The copy's outputs still miss for the reason of copy-18: the response pins
 lie far from the R data registers beside the correctors. The register
 miss moved from the W staging plan into the write data encode to the
 front end's request record into it. Neither was worked on in this run.
+
+Run again on the same layout with the bench list of 5f1e210 (``signoff
+run signoff/ddrc_copy.toml --only lock,design,bench,coverage,mutants,gatesim
+-j 8``)::
+
+  SIGNOFF FAIL ddrc_copy (not signed off): 4 passed; failed: mutants, gatesim
+
+- bench 12 of 12 items and coverage pass.
+- gatesim passes every run on both netlists from every start. It failed
+  only on the pending row of copy-18's ``faults`` failure at seed 3, which
+  nothing fails under any more, so the row is gone.
+- mutants: 25 of 30 of the full draw (83.3% against 85%) and the control
+  draw passes. Three survivors are those of the testbench of 60ec5af (the B
+  table's free flag, a W staging mend byte, a check bit of the
+  configuration corrector). Two are new: the landed slot compare that marks
+  an RX slot busy again in ``ddrc_frontend_rbuild`` (inverted), and the
+  tRAS term of PRE readiness in ``ddrc_cmd_bank`` (stuck at 0). The copy's
+  bench list holds nine of the top's twelve runs, without ``upsets`` and
+  ``traffic``. No better test has been written for them yet.
