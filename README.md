@@ -72,7 +72,7 @@ Figures come from the run and commit named in each row. Targets are the customer
 
 Closed: the two-level RTL changes above with their bench runs, the rtl check's failing registers (flop names of mapped arrays, `runs/rtl-1.rst`), the copy level's flow through sign-off on the RTL of record with its constraints, budgets and grid (no router violation; routing, LVS, DRC, IR, equivalence and rtl pass on copy-19, `runs/copy-19.rst`), the lane run's sweep, skew and fill on the RTL and on the top's synthesized netlist (`runs/lanes-1.rst`), the copy's gate-level runs on copy-19, the top's floorplan and `clk_core` trunk with their checks, the register files' clock at the top (hold -201.7 to -67.4 ps before repair, `runs/top-route-1.rst`), the R queue off `axi_rready`'s path (`runs/rqueue-1.rst`), and CI on both levels. The faults of issues 30 and 33 hold at the ports, each with its case (`runs/ports-2.rst`, `runs/ports-3.rst`). Review findings C3, W1, W2 and W3 are closed, and finding P3 is mended in the RTL; P1 is built with the limits written in `doc/design_review.rst`; P2, P4 and P5 are open until both levels are routed.
 
-Open, each with its row in `signoff/pending`: the copy's output setup (-115.1 ps at SS on copy-19; each response data bit crosses the copy from the R data registers beside the correctors to its pin), its setup at SS on registers (-88.4 ps), 7 slew pins at SS and 8 clock pins over 60 ps at TT, and its mutant bar (25 of 30 of the full draw against 85%, with two new survivors that no test catches yet) (`runs/copy-19.rst`); the top's layout on the RTL of record, which has not been made, and top18's items on a600e90 (`runs/top-route-6.rst`): setup -351.4 ps at SS on the response loop, output setup at `scan_out[0]` and hold in the shift mode at the lane reset inputs, the 14 routing markers and 2 LVS shorts in one column at x 123 to 131 um, 209 slew pins at SS, 83 clock slew pins at TT, the IR drop at a lane's register file, the copy abstract's M6 obstruction that the top was routed on, and the gate-level `faults` and `upsets` runs at seed 3, which the RTL of a600e90 failed the same way and the RTL of record passes with the same arguments; the die area and aspect ratio, which the frozen RTL at 52% put at 59,431 um2 (402.5 x 144.7 um core, 2.78:1) against 54,000 um2 and about 2.5:1, and which copy-19's wider outline (291.1 um against 282.5 um) widens further; the flat `clk_core` insertion, estimated at 389 ps (95th percentile 353 ps) on the trunk against 350 ps, because the far west slices sit five trunk stages from the port; setup on the loop from the copies' responses through the response compare back into their `resp_taken`, which the RTL closes without a register (above). An upset on the stopped, request accept, response taken or replay rail is detected but stops the block (a persistent fault), because recovery does not resynchronize the front ends; the fault unit's sequencer state, the retry log's arrival-order list and allocation stage, and the W strobes are still single points of failure (`doc/design_review.rst`, P1 and W rows). The retry log's assertions judge the flops before any reset has reached them, so the bench holds `test_mode` for the first five edges at power-on; the RTL's checks would need a reset-seen qualifier to hold from any power-up state (`runs/copy-func-1.rst`). A lane word lost by the PHY raises no lane fault: the lane stays a word behind and later reads return SLVERR, which the bench catches but the block does not recover from by itself (`runs/lanes-1.rst`). The copy's east-west cut (about 2,100 nets across its middle, most of them the command unit's) limits its routing and its output timing (`runs/copy-7.rst`, `runs/copy-9.rst`). The bench takes 42 to 45 s of simulation on a loaded machine against the 40 s that sign-off asks for, which it reports as a note; 60 to 67% of it is the design (`runs/ports-3.rst`). CI took 24.6 minutes from a clean clone of 7c17d43 with an empty HOME, beside the copy's detailed route and the RTL's full check (21.6 minutes for 48573be on a quieter machine), against the aim of 20: the copy's synthesis and global placement and then the top's chain to placement run in order, since the top reads the copy's abstract.
+Open, each with its row in `signoff/pending`: the copy's output setup (-115.1 ps at SS on copy-19; each response data bit crosses the copy from the R data registers beside the correctors to its pin), its setup at SS on registers (-88.4 ps), 7 slew pins at SS and 8 clock pins over 60 ps at TT, and its mutant bar (25 of 30 of the full draw against 85%, with two new survivors that no test catches yet) (`runs/copy-19.rst`); the top's layout on the RTL of record, which has not been made, and top18's items on a600e90 (`runs/top-route-6.rst`): setup -351.4 ps at SS on the response loop, output setup at `scan_out[0]` and hold in the shift mode at the lane reset inputs, the 14 routing markers and 2 LVS shorts in one column at x 123 to 131 um, 209 slew pins at SS, 83 clock slew pins at TT, the IR drop at a lane's register file, the copy abstract's M6 obstruction that the top was routed on, and the gate-level `faults` and `upsets` runs at seed 3, which the RTL of a600e90 failed the same way and the RTL of record passes with the same arguments; the die area and aspect ratio, which the frozen RTL at 52% put at 59,431 um2 (402.5 x 144.7 um core, 2.78:1) against 54,000 um2 and about 2.5:1, and which copy-19's wider outline (291.1 um against 282.5 um) widens further; the flat `clk_core` insertion, estimated at 389 ps (95th percentile 353 ps) on the trunk against 350 ps, because the far west slices sit five trunk stages from the port; setup on the loop from the copies' responses through the response compare back into their `resp_taken`, which the RTL closes without a register (above). An upset on the stopped, request accept, response taken or replay rail is detected but stops the block (a persistent fault), because recovery does not resynchronize the front ends; the fault unit's sequencer state, the retry log's arrival-order list and allocation stage, and the W strobes are still single points of failure (`doc/design_review.rst`, P1 and W rows). The retry log's assertions judge the flops before any reset has reached them, so the bench holds `test_mode` for the first five edges at power-on; the RTL's checks would need a reset-seen qualifier to hold from any power-up state (`runs/copy-func-1.rst`). A lane word lost by the PHY raises no lane fault: the lane stays a word behind and later reads return SLVERR, which the bench catches but the block does not recover from by itself (`runs/lanes-1.rst`). The copy's east-west cut (about 2,100 nets across its middle, most of them the command unit's) limits its routing and its output timing (`runs/copy-7.rst`, `runs/copy-9.rst`). The bench takes 42 to 45 s of simulation on a loaded machine against the 40 s that sign-off asks for, which it reports as a note; 60 to 67% of it is the design (`runs/ports-3.rst`). CI took 19.5 minutes from a clean clone of 3ad47a5 with an empty HOME on a quiet machine (24.6 minutes for 7c17d43 beside the copy's detailed route), against the aim of 20: the copy's synthesis and global placement and then the top's chain to placement run in order, since the top reads the copy's abstract.
 
 Open on the RTL of record (`runs/ports-3.rst`): the issue's own inputs for the hold rail (40 upsets over 24 sequences) and the stream (64 transactions of 4 KB after 300 random ones) were not run, the request register mend has no failing case, and the PREab case does not check that its sweep met a REFsb pick; a forced refresh (four owed) can still hold a stream; the PHY update ack can rise with words owed once 64 cycles have passed after the delay lines emptied, if a lane never returns them, and no bench run reaches that bound; at an all-bank refresh interval close to `t_rfc_ab` the block answers about three requests per interval. The crossings check, which reads the top's final database, has not run on the RX slot table of issue 30's window (its run on top18's database of a600e90 fails on the new table's entry, as it must). The four-state reset check judges all 42 control outputs and fails with the flop behind `axi_awready` opened (`runs/reset-check-1.rst`); its `rtl` mode does not build in Icarus 13.
 
