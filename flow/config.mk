@@ -172,9 +172,7 @@ export DDRC_TOP_MAX_WIRE_LENGTH = 150
 export DDRC_GRT_MAX_PASSES      = 200
 export DDRC_GRT_MAX_DISPLACEMENT = 100 70
 export DDRC_COPY_EDGE_M7        = 0
-# Detailed routing starts the copies' M6 obstruction this far inside their
-# west edges (flow/detail_route.tcl).
-export DDRC_COPY_M6_INSET       = 1.08
+
 # ASAP7 has no antenna diode cell (GRT-0246), so a repair after detailed
 # routing could only reroute, at the cost of a whole detailed route. The
 # repair at global routing found no violation on top10, and after a route

@@ -143,6 +143,10 @@ COPY_VIEWS_DIR  ?= build/copy/views
 COPY_VIEWS_WORK ?= build/copy/views_work
 COPY_VIEWS_DB   ?= $(COPY_RESULTS)/6_final.odb
 COPY_SPEF_DIR   ?=
+# The abstract leaves M6 open over the west 1.08 um, two M6 tracks short of
+# the strip in which the copy routes no signal on M6 (DDRC_COPY_M6_KEEPOUT,
+# 1.28 um in flow/copy/config.mk).
+COPY_VIEW_M6_OPEN ?= 1.08
 
 define copy_views_session
 DDRC_CORNER=$(1) DDRC_LIBS="$$(cat $(COPY_VIEWS_WORK)/$(1).libs)" DDRC_DB=$(COPY_VIEWS_DB) DDRC_SDC=$(COPY_VIEWS_WORK)/ddrc_copy_func_model.sdc DDRC_SPEF_DIR=$(COPY_SPEF_DIR) DDRC_PLATFORM=$(FLOW_HOME)/platforms/asap7 DDRC_VIEWS=$(COPY_VIEWS_DIR) DDRC_SOURCES=$(COPY_VIEWS_WORK)/sources.$(1) openroad -exit -no_init -no_splash -threads $(FLOW_CORES) flow/copy/views.tcl > $(COPY_VIEWS_WORK)/$(1).log 2>&1
@@ -163,6 +167,7 @@ copy-views: copy-final
 	$(COPY_ORFS) print-FAST_LIB_FILES | sed 's/^[^:]*: //' > $(COPY_VIEWS_WORK)/FF.libs
 	sed 's/_SS_/_TT_/g' $(COPY_VIEWS_WORK)/SS.libs > $(COPY_VIEWS_WORK)/TT.libs
 	$(call corner_sessions,copy_views_session,$(COPY_VIEWS_WORK))
+	python3 flow/copy/view_lef.py $(COPY_VIEWS_DIR)/ddrc_copy.lef $(COPY_VIEW_M6_OPEN)
 	cp constraints/ddrc_copy_func.sdc constraints/ddrc_copy_shift.sdc $(COPY_VIEWS_DIR)
 	cp $(COPY_RESULTS)/6_final.gds $(COPY_VIEWS_DIR)/ddrc_copy.gds
 	echo "ddrc_copy.gds $(COPY_RESULTS)/6_final.gds" >> $(COPY_VIEWS_WORK)/sources
@@ -193,4 +198,5 @@ copy-abstract: copy-global-place
 	$(COPY_ORFS) print-FAST_LIB_FILES | sed 's/^[^:]*: //' > $(COPY_ABSTRACT_WORK)/FF.libs
 	sed 's/_SS_/_TT_/g' $(COPY_ABSTRACT_WORK)/SS.libs > $(COPY_ABSTRACT_WORK)/TT.libs
 	$(call corner_sessions,copy_abstract_session,$(COPY_ABSTRACT_WORK))
+	python3 flow/copy/view_lef.py $(COPY_ABSTRACT_DIR)/ddrc_copy.lef $(COPY_VIEW_M6_OPEN)
 	cp $(COPY_ABSTRACT_WORK)/sources $(COPY_ABSTRACT_DIR)/manifest.txt

@@ -14,36 +14,51 @@ set_thread_count $::env(NUM_CORES)
 read_db $route_in
 
 # COPY EDGES ON M6
-# The top's M6 obstruction over each copy stands in for the copy's own M6.
-# Nets that reach M7 over a copy turn on M6 just inside its west edge, where
-# the copy has only its supply straps (pins in its abstract): copy-13's
-# first signal wire on M6 started 1.212 um in, and the copy now keeps its
-# signal M6 out of the west DDRC_COPY_M6_KEEPOUT um (1.28, in
-# flow/copy/config.mk). Those turns were the
-# routers' shorts on top12 and top13d, so the obstruction starts
-# DDRC_COPY_M6_INSET um inside the west edge here.
-if { [info exists ::env(DDRC_COPY_M6_INSET)] } {
-  set block [ord::get_db_block]
-  set m6 [[[ord::get_db] getTech] findLayer M6]
-  set inset [expr { round($::env(DDRC_COPY_M6_INSET) * [$block getDbUnitsPerMicron]) }]
-  set moved 0
-  foreach name {u_copy_a u_copy_b} {
-    set box [[$block findInst $name] getBBox]
-    foreach obstruction [$block getObstructions] {
-      set shape [$obstruction getBBox]
-      if { [$shape getTechLayer] eq $m6 && [$shape xMin] == [$box xMin] && [$shape yMin] == [$box yMin]
-           && [$shape xMax] == [$box xMax] && [$shape yMax] == [$box yMax] } {
-        odb::dbObstruction_destroy $obstruction
-        odb::dbObstruction_create $block $m6 [expr { [$box xMin] + $inset }] [$box yMin] \
-          [$box xMax] [$box yMax]
-        incr moved
-      }
+# The global route ran on a copy of the abstract without its M6 obstruction
+# (flow/copy_lef.py), with the top's own obstruction over each copy in its
+# place. The copies' master now takes the M6 obstruction of the copy's
+# abstract back, which leaves the copy's west edge open on M6 for the nets
+# that turn there on their way to M7, and the top's stand-ins go. The
+# placed master then agrees with the abstract that integration receives.
+set block [ord::get_db_block]
+set m6 [[[ord::get_db] getTech] findLayer M6]
+set units [$block getDbUnitsPerMicron]
+set removed 0
+foreach name {u_copy_a u_copy_b} {
+  set box [[$block findInst $name] getBBox]
+  foreach obstruction [$block getObstructions] {
+    set shape [$obstruction getBBox]
+    if { [$shape getTechLayer] eq $m6 && [$shape xMin] == [$box xMin] && [$shape yMin] == [$box yMin]
+         && [$shape xMax] == [$box xMax] && [$shape yMax] == [$box yMax] } {
+      odb::dbObstruction_destroy $obstruction
+      incr removed
     }
   }
-  if { $moved != 2 } {
-    utl::error FLW 995 "Found $moved of the copies' two M6 obstructions"
-  }
-  utl::info FLW 996 "Copies' M6 obstructions start $::env(DDRC_COPY_M6_INSET) um inside their west edges"
+}
+if { $removed != 2 } {
+  utl::error FLW 995 "Found $removed of the copies' two M6 obstructions"
+}
+
+set view [open $::env(DDRC_COPY_VIEWS)/ddrc_copy.lef]
+set lef [read $view]
+close $view
+set obs [string range $lef [string first "
+  OBS
+" $lef] end]
+if { ![regexp {
+    LAYER M6 ;
+((?:     RECT [^
+]*
+)+)} $obs -> rects] } {
+  utl::error FLW 994 "No M6 obstruction in the copy's abstract"
+}
+set master [[ord::get_db] findMaster ddrc_copy]
+foreach line [split [string trim $rects] "
+"] {
+  lassign [regexp -inline -all {[0-9.]+} $line] x1 y1 x2 y2
+  odb::dbBox_create $master $m6 [expr { round($x1 * $units) }] [expr { round($y1 * $units) }] \
+    [expr { round($x2 * $units) }] [expr { round($y2 * $units) }]
+  utl::info FLW 996 "ddrc_copy obstructs M6 over $x1 $y1 $x2 $y2 um, as its abstract"
 }
 
 # PASSES

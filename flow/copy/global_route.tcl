@@ -9,12 +9,12 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # WEST EDGE ON M6
 # The top's nets that reach M7 over a copy turn on M6 just inside the copy's
-# west edge, where the top's detailed route lets them in
-# (DDRC_COPY_M6_INSET in flow/config.mk). The copy keeps its signal wires
+# west edge, which the copy's abstract leaves open on M6
+# (COPY_VIEW_M6_OPEN in flow/copy.mk). The copy keeps its signal wires
 # on M6 out of a strip DDRC_COPY_M6_KEEPOUT um wide along that edge, two
-# M6 tracks wider than the top's inset, so that the top's turns cannot meet
-# them. The supply straps, placed before, cross the strip as pins of the
-# abstract.
+# M6 tracks wider than the abstract's open strip, so that the top's turns
+# cannot meet them. The supply straps, placed before, cross the strip as
+# pins of the abstract.
 if { [info exists ::env(DDRC_COPY_M6_KEEPOUT)] && $::env(DDRC_COPY_M6_KEEPOUT) ne "" } {
   set block [ord::get_db_block]
   set m6 [[[ord::get_db] getTech] findLayer M6]
