@@ -3258,6 +3258,10 @@ module ddrc_tb;
   int unsigned run_seed = 1;
   bit          hold_only;
   int          item_seeds[7] = '{3011, 17, 52, 31, 14, 72, 32};
+  int          hold_upsets = 3;           // per hold rail item
+  int          stream_transactions = 60;  // random ones before the streams
+  int          stream_count = 8;          // 4 KB transactions per stream
+  string       stream_only = "";
 
   function automatic void pick_pool();
     int row;
@@ -3410,7 +3414,7 @@ module ddrc_tb;
   // RECOVERY_COUNT must rise by exactly one per upset.
   task automatic upsets_under_traffic(int item);
     string names[3] = '{"hold rail upsets", "hold rail upsets with patrol scrub", "points 1 to 4 with patrol scrub"};
-    int counts[3] = '{3, 3, 3};
+    int counts[3] = '{hold_upsets, hold_upsets, 3};
     int widths[5] = '{0, 32, 64, 256, 256};
     string name;
     bit scrub;
@@ -3592,6 +3596,9 @@ module ddrc_tb;
     base = 33'($urandom_range((1 << 21) - streams - 1, 0)) << 12;
 
     for (int write = 1; write >= (reads ? 0 : 1); write--) begin
+      if ((stream_only == "read" && write) || (stream_only == "write" && !write)) begin
+        continue;
+      end
       u_phy.measure_start();
       for (int t = 0; t < streams; t++) begin
         if (write) begin
@@ -3620,6 +3627,7 @@ module ddrc_tb;
   endtask
 
   task automatic test_traffic();
+    int only_item;
     error_limit = 200;
     void'($value$plusargs("seed=%d", run_seed));
     void'($value$plusargs("seed_hold=%d", item_seeds[0]));
@@ -3627,6 +3635,10 @@ module ddrc_tb;
     void'($value$plusargs("seed_points=%d", item_seeds[2]));
     void'($value$plusargs("seed_held_r=%d", item_seeds[3]));
     void'($value$plusargs("seed_streams=%d", item_seeds[4]));
+    void'($value$plusargs("hold_upsets=%d", hold_upsets));
+    void'($value$plusargs("stream_transactions=%d", stream_transactions));
+    void'($value$plusargs("streams=%d", stream_count));
+    void'($value$plusargs("stream_only=%s", stream_only));
     wait_init();
     u_reg.write(IRQ_ENABLE, 32'h0000_0002);
     fork
@@ -3637,11 +3649,24 @@ module ddrc_tb;
     // With +hold_only the run keeps only the items up to the first hold
     // item, so that a draw of it at another +seed costs little.
     hold_only = $test$plusargs("hold_only");
+
+    // One item alone
+    if ($value$plusargs("item=%d", only_item)) begin
+      case (only_item)
+        0, 1, 2: upsets_under_traffic(only_item);
+        3:       writes_under_held_reads(1);
+        4, 5, 6: traffic_streams(only_item, stream_transactions, stream_count, 1'b1);
+        default: bench_fail($sformatf("traffic: no item %0d", only_item));
+      endcase
+      $display("traffic: %0d of %0d items passed", items_run - items_failed, items_run);
+      return;
+    end
+
     writes_under_held_reads(1);
     // The draw of item 6 (item seed 32) misses in its write stream, so its read
     // stream is left out to save run time.
     for (int item = 4; item < (hold_only ? 5 : 7); item++) begin
-      traffic_streams(item, 60, 8, item != 6);
+      traffic_streams(item, stream_transactions, stream_count, item != 6);
     end
     for (int item = 0; item < (hold_only ? 1 : 3); item++) begin
       upsets_under_traffic(item);
