@@ -128,6 +128,7 @@ module ddrc_phy
   int           write_bursts = 0;
   int           refab_count = 0;
   int           refsb_count = 0;
+  longint       refsb_cycle = -1;      // latest REFsb
   int           preab_count = 0;
   int           reads_of_burst[baddr_t];
   int           rule_errors = 0;       // DRAM, DFI and PHY model failures
@@ -691,6 +692,7 @@ module ddrc_phy
       CMD_REFSB: begin
         cover_hit("dram_refsb");
         refsb_count++;
+        refsb_cycle = cycle;
         // A REFsb already on its way may still go out just after the switch
         if (refresh_cfg.refresh_en && refresh_cfg.refresh_ab && cycle - refresh_mode_since > 16) begin
           rule_fail($sformatf("DRAM: %s in all-bank refresh mode, %0d cycles after the switch", what,

@@ -44,6 +44,7 @@ module ddrc_tb;
   logic [4:0] lane_rst_n = '0;    // l0, l1, l2, l3, ecc
   logic       test_mode = 1'b1;   // power-on only
   longint     cycle = 0;
+  longint     ack_cycle = -1;     // latest reg_ack
 
   // DUT PORTS
   logic [4:0]       rclk;
@@ -339,6 +340,9 @@ module ddrc_tb;
 
   always @(posedge clk_core) begin
     cycle++;
+    if (reg_ack) begin
+      ack_cycle = cycle;
+    end
   end
 
   // OUTPUTS DURING A CORE RESET
@@ -778,6 +782,7 @@ module ddrc_tb;
   // WATCHDOG
   initial begin
     longint limit;
+    int extra;
     void'($value$plusargs("test=%s", test_name));
     case (test_name)
       "lanes":    limit = 80000;
@@ -788,6 +793,9 @@ module ddrc_tb;
       "ecc":      limit = 60000;
       default:    limit = 60000;
     endcase
+    if ($value$plusargs("switch_traffic=%d", extra)) begin
+      limit += 8 * (longint'(extra) + 3000);
+    end
     wait (cycle >= limit);
     bench_fail($sformatf("watchdog: run %s still going after %0d cycles", test_name, limit));
     $display("BENCH FAIL: watchdog");
@@ -2068,6 +2076,106 @@ module ddrc_tb;
     end
   endtask
 
+  // ALL-BANK SWITCH AT A REFSB PICK
+  // A CTRL write takes effect in the copies in the cycle after reg_ack,
+  // because each copy registers its corrected configuration words. A picked
+  // REFsb reaches the DFI two cycles after its pick, through the command word
+  // register and the voted output registers. A switch in the pick cycle
+  // therefore shows as a REFsb 3 cycles after reg_ack at the pins, and one
+  // in the cycle before the pick as 4 cycles.
+  int switch_hits;
+  int switch_traffic;
+
+  function automatic void count_switch(longint switch_ack);
+    if (u_phy.refsb_cycle - switch_ack inside {[3:4]}) begin
+      switch_hits++;
+    end
+  endfunction
+
+  function automatic void check_switches(string what);
+    $display("%s: %0d switches at a REFsb pick", what, switch_hits);
+    if (switch_hits == 0) begin
+      bench_fail($sformatf("%s: no switch took effect in the cycle of a REFsb pick or the one before", what));
+    end
+  endfunction
+
+  // Same-bank refresh at a t_refi of 500 under full-burst traffic from six
+  // IDs to 24 bursts of bank index 0, then the switch once all is answered.
+  // The switch is timed from the REFsb pace at the pins, one REFsb every 125
+  // cycles once none is owed, and each try puts the next REFsb one cycle
+  // later after reg_ack.
+  task automatic switch_after_traffic(int traffic_cycles);
+    logic [32:0] bursts[24];
+    u_reg.write(TIMING4, 32'h006F_01F4);
+    switch_hits = 0;
+    foreach (bursts[k]) begin
+      bursts[k] = burst_address($urandom_range(3, 0), 0, k % 8, k / 8);
+    end
+    for (int point = 0; point < 8; point++) begin
+      longint start;
+      longint previous;
+      longint due;
+      longint switch_ack;
+      int refreshes;
+      int waited;
+      u_reg.write(CTRL, 32'h0000_0008);
+
+      // Traffic
+      start = cycle;
+      while (cycle - start < traffic_cycles) begin
+        if (u_axi.outstanding() < 12) begin
+          logic [32:0] target;
+          logic [7:0] id;
+          target = bursts[$urandom_range(23, 0)];
+          id = 8'($urandom_range(5, 0));
+          if ($urandom_range(1, 0) == 1) begin
+            u_axi.push(make_write(id, target, 1, 5, 1, 0));
+          end else begin
+            u_axi.push(make_read(id, target, 1, 5, 1));
+          end
+        end
+        @(posedge clk_core);
+      end
+      wait_idle(4000, "traffic to bank index 0 at a t_refi of 500");
+
+      // REFsb pace
+      waited = 0;
+      do begin
+        previous = u_phy.refsb_cycle;
+        while (u_phy.refsb_cycle == previous && waited < 2000) begin
+          @(negedge clk_core);
+          waited++;
+        end
+      end while (u_phy.refsb_cycle - previous != 125 && waited < 2000);
+      if (u_phy.refsb_cycle - previous != 125) begin
+        bench_fail("no two REFsb 125 cycles apart within 2000 cycles of the traffic's end");
+        continue;
+      end
+
+      // Switch, its reg_ack sampled four edges after the call
+      due = u_phy.refsb_cycle + 125;
+      while (cycle < due - 5 - point) begin
+        @(negedge clk_core);
+      end
+      refreshes = u_phy.refab_count;
+      u_reg.write(CTRL, 32'h0000_000A);
+      switch_ack = ack_cycle;
+      waited = 0;
+      while (u_phy.refab_count == refreshes && waited < 800) begin
+        @(posedge clk_core);
+        waited++;
+      end
+      $display("all-bank switch after traffic: REFsb %0d cycles after reg_ack", u_phy.refsb_cycle - switch_ack);
+      if (u_phy.refab_count == refreshes) begin
+        bench_fail("no REFab within 800 cycles of a switch to all-bank refresh after traffic");
+      end
+      count_switch(switch_ack);
+    end
+    check_switches("all-bank switch after traffic");
+    u_reg.write(TIMING4, 32'h006F_0CF3);
+    u_reg.write(CTRL, 32'h0000_0008);
+  endtask
+
   task automatic test_backpressure();
     axi_txn full_write;
     axi_txn narrow_write;
@@ -2270,14 +2378,17 @@ module ddrc_tb;
     // delaying the REFsb of the next.
     u_reg.write(TIMING4, 32'h006F_01F4);
     u_reg.write(TIMING5, 32'd16);
+    switch_hits = 0;
     for (int lead = 118; lead < 126; lead++) begin
       int refreshes;
       int waited;
+      longint switch_ack;
       u_reg.write(CTRL, 32'h0000_0000);
       u_reg.write(CTRL, 32'h0000_0008);
       repeat (lead) @(posedge clk_core);
       refreshes = u_phy.refab_count;
       u_reg.write(CTRL, 32'h0000_000A);
+      switch_ack = ack_cycle;
       waited = 0;
       while (u_phy.refab_count == refreshes && waited < 400) begin
         @(posedge clk_core);
@@ -2287,10 +2398,16 @@ module ddrc_tb;
         bench_fail($sformatf("no REFab within 400 cycles of a switch to all-bank refresh %0d cycles after refresh was turned on",
                              lead));
       end
+      count_switch(switch_ack);
     end
+    check_switches("all-bank switch sweep");
     u_reg.write(TIMING5, 32'h0000_00FB);
     u_reg.write(TIMING4, 32'h006F_0CF3);
     u_reg.write(CTRL, 32'h0000_0008);
+
+    if ($value$plusargs("switch_traffic=%d", switch_traffic)) begin
+      switch_after_traffic(switch_traffic);
+    end
   endtask
 
   // RUN: REGS
