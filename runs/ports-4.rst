@@ -191,6 +191,170 @@ cycles after ``reg_ack`` pass. This confirms the offsets read from the
 RTL.
 The runs on 3b8eb97 took 193 s of CPU.
 
+Per run
+-------
+
+Each cell gives the result on 6fdf1cb and, in parentheses, on 3b8eb97:
+for a hold run the verdict and its recoveries, or the upset after which
+the block stopped; for a stream its rate in cycles x100 per burst; for a
+switch run its verdict, where a failing run had two switches of the plain
+sweep and two after traffic assert. Every run on 6fdf1cb ended with
+BENCH PASS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item seed
+     - Hold
+     - Hold, scrub
+     - Write stream
+     - Read stream
+     - Switch (run seed)
+   * - 1
+     - pass, 40 (stop at upset 14)
+     - pass, 40 (stop at upset 1)
+     - 200.00 (200.37)
+     - 200.00 (200.39)
+     - pass (4 switches assert)
+   * - 2
+     - pass, 40 (stop at upset 23)
+     - pass, 40 (stop at upset 38)
+     - 200.00 (200.00)
+     - 200.00 (200.00)
+     - pass (4 switches assert)
+   * - 3
+     - pass, 40 (pass, 40)
+     - pass, 40 (stop at upset 26)
+     - 200.00 (200.00)
+     - 200.00 (200.00)
+     - pass (4 switches assert)
+   * - 4
+     - pass, 40 (stop at upset 8)
+     - pass, 40 (stop at upset 16)
+     - 200.00 (200.00)
+     - 200.00 (200.00)
+     - pass (4 switches assert)
+   * - 5
+     - pass, 40 (stop at upset 24)
+     - pass, 40 (stop at upset 22)
+     - 200.00 (200.00)
+     - 200.00 (200.00)
+     - pass (4 switches assert)
+   * - 6
+     - pass, 40 (stop at upset 16)
+     - pass, 40 (stop at upset 5)
+     - 200.00 (200.00)
+     - 200.00 (200.00)
+     - pass (4 switches assert)
+   * - 7
+     - pass, 40 (PREab in tRFCsb)
+     - pass, 40 (pass, 40)
+     - 200.00 (200.00)
+     - 200.00 (200.00)
+     - pass (4 switches assert)
+   * - 8
+     - pass, 40 (stop at upset 28)
+     - pass, 40 (stop at upset 27)
+     - 200.00 (200.00)
+     - 200.00 (200.00)
+     - pass (4 switches assert)
+   * - 9
+     - pass, 40 (stop at upset 3)
+     - pass, 40 (stop at upset 11)
+     - 200.00 (200.00)
+     - 200.00 (200.00)
+     - 
+   * - 10
+     - pass, 40 (pass, 40)
+     - pass, 40 (stop at upset 30)
+     - 200.00 (200.00)
+     - 200.00 (200.00)
+     - 
+   * - 11
+     - pass, 40 (stop at upset 7)
+     - pass, 40 (stop at upset 31)
+     - 200.00 (200.00)
+     - 200.00 (200.00)
+     - 
+   * - 12
+     - pass, 40 (pass, 40)
+     - pass, 40 (stop at upset 1)
+     - 200.00 (200.00)
+     - 200.00 (200.00)
+     - 
+   * - 13
+     - pass, 40 (stop at upset 9)
+     - pass, 40 (pass, 40)
+     - 200.00 (200.00)
+     - 200.00 (200.00)
+     - 
+   * - 14
+     - pass, 40 (stop at upset 32)
+     - pass, 40 (stop at upset 33)
+     - 200.00 (200.00)
+     - 200.00 (200.00)
+     - 
+   * - 15
+     - pass, 40 (stop at upset 2)
+     - pass, 40 (stop at upset 3)
+     - 200.00 (200.00)
+     - 200.00 (200.00)
+     - 
+   * - 16
+     - pass, 40 (pass, 40)
+     - pass, 40 (stop at upset 8)
+     - 200.00 (200.00)
+     - 200.00 (200.00)
+     - 
+   * - 17
+     - pass, 40 (pass, 40)
+     - pass, 40 (stop at upset 9)
+     - 
+     - 
+     - 
+   * - 18
+     - pass, 40 (stop at upset 36)
+     - pass, 40 (stop at upset 1)
+     - 
+     - 
+     - 
+   * - 19
+     - pass, 40 (pass, 40)
+     - pass, 40 (stop at upset 3)
+     - 
+     - 
+     - 
+   * - 20
+     - pass, 40 (stop at upset 17)
+     - pass, 40 (stop at upset 3)
+     - 
+     - 
+     - 
+   * - 21
+     - pass, 40 (stop at upset 36)
+     - pass, 40 (stop at upset 16)
+     - 
+     - 
+     - 
+   * - 22
+     - pass, 40 (stop at upset 37)
+     - pass, 40 (stop at upset 31)
+     - 
+     - 
+     - 
+   * - 23
+     - pass, 40 (stop at upset 7)
+     - pass, 40 (stop at upset 20)
+     - 
+     - 
+     - 
+   * - 24
+     - pass, 40 (stop at upset 27)
+     - pass, 40 (stop at upset 15)
+     - 
+     - 
+     - 
+
 Sign-off bench
 --------------
 
