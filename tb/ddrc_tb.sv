@@ -2068,11 +2068,23 @@ module ddrc_tb;
     end
   endtask
 
+  // Plain reads held on R fill 28 of the 32 RX slots, and the seven-entry R
+  // queue takes the beats of three more bursts, whose slots are freed. With
+  // full-burst reads waiting, exactly 31 RDs are therefore issued, and an RX
+  // slot that stays busy after its free shows as 30.
+  task automatic expect_reads_held(int issued_before, string what);
+    if (u_phy.read_bursts - issued_before != 31) begin
+      bench_fail($sformatf("backpressure, %s: %0d RDs issued while axi_rready was low, 31 expected (28 RX slots and 3 bursts in the R queue)",
+                           what, u_phy.read_bursts - issued_before));
+    end
+  endtask
+
   task automatic test_backpressure();
     axi_txn full_write;
     axi_txn narrow_write;
     axi_txn partial_writes[$];
     int waited;
+    int reads_before;
     wait_init();
 
     // Partial write with the RX full of reads held on R
@@ -2082,10 +2094,12 @@ module ddrc_tb;
     region_rows = {60, 61};
     region_ids = 8;
     u_axi.rready_pct = 0;
+    reads_before = u_phy.read_bursts;
     for (int k = 0; k < 48; k++) begin
       u_axi.push(make_read(8'(k % 8), random_burst(), 1, 5, 1));
     end
     repeat (600) @(posedge clk_core);
+    expect_reads_held(reads_before, "48 reads");
     full_write = make_write(8'd20, burst_address(62, 1, 3, 5), 1, 5, 1, 0);
     narrow_write = make_write(8'd21, burst_address(62, 2, 6, 9) + 33'd12, 0, 2, 1, 0);
     u_axi.push(full_write);
@@ -2123,10 +2137,12 @@ module ddrc_tb;
       u_axi.rready_pct = 100;
       wait_idle(5000, "reads held on R");
       u_axi.rready_pct = 0;
+      reads_before = u_phy.read_bursts;
       for (int k = 0; k < 48; k++) begin
         u_axi.push(make_read(8'(k % 8), random_burst(), 1, 5, 1));
       end
       repeat (600) @(posedge clk_core);
+      expect_reads_held(reads_before, $sformatf("48 reads, round %0d", round + 2));
       partial_writes.delete();
       for (int k = 0; k < 12; k++) begin
         logic [32:0] target;
