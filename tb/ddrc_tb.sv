@@ -2233,6 +2233,36 @@ module ddrc_tb;
       u_axi.push(make_read(8'(offset % 16), burst_address(74 + offset % 4, 1, 2, offset), 1, 5, 1));
     end
     wait_idle(2000);
+
+    // An ACT in the cycle that makes four refreshes owed
+    // With t_refi at 0 one refresh falls due in every cycle once refresh is
+    // on, and with a request queued the PREab sequence starts when four are
+    // owed. Two reads to bank 1 of group 2 on two rows put the second ACT a
+    // fixed time after the first, and refresh is switched on at a swept time
+    // after the first ACT. At 30 cycles the second ACT falls in the cycle
+    // that makes four owed, and the PREab must still wait tRAS from it.
+    u_reg.write(CTRL, 32'h0000_0002);
+    u_reg.write(TIMING4, 32'h006F_0000);
+    for (int offset = 14; offset < 26; offset++) begin
+      longint first_act;
+      int waited;
+      first_act = u_phy.last_act[9];
+      u_axi.push(make_read(8'd1, burst_address(80, 1, 2, offset), 1, 5, 1));
+      u_axi.push(make_read(8'd2, burst_address(81, 1, 2, offset), 1, 5, 1));
+      waited = 0;
+      while (u_phy.last_act[9] == first_act && waited < 200) begin
+        @(posedge clk_core);
+        waited++;
+      end
+      if (u_phy.last_act[9] == first_act) begin
+        bench_fail("no ACT to bank 1 of group 2 within 200 cycles of two reads to it");
+      end
+      repeat (10 + offset) @(posedge clk_core);
+      u_reg.write(CTRL, 32'h0000_000A);
+      repeat (100) @(posedge clk_core);
+      u_reg.write(CTRL, 32'h0000_0002);
+      wait_idle(2000, "reads to bank 1 of group 2 around a refresh switched on at t_refi 0");
+    end
     u_reg.write(TIMING5, 32'h0000_00FB);
 
     // Same-bank refresh at a t_refi of 8,200 cycles, and of 16,400 with
