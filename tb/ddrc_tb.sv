@@ -2176,11 +2176,23 @@ module ddrc_tb;
     u_reg.write(CTRL, 32'h0000_0008);
   endtask
 
+  // Plain reads held on R fill 28 of the 32 RX slots, and the seven-entry R
+  // queue takes the beats of three more bursts, whose slots are freed. With
+  // full-burst reads waiting, exactly 31 RDs are therefore issued, and an RX
+  // slot that stays busy after its free shows as 30.
+  task automatic expect_reads_held(int issued_before, string what);
+    if (u_phy.read_bursts - issued_before != 31) begin
+      bench_fail($sformatf("backpressure, %s: %0d RDs issued while axi_rready was low, 31 expected (28 RX slots and 3 bursts in the R queue)",
+                           what, u_phy.read_bursts - issued_before));
+    end
+  endtask
+
   task automatic test_backpressure();
     axi_txn full_write;
     axi_txn narrow_write;
     axi_txn partial_writes[$];
     int waited;
+    int reads_before;
     wait_init();
 
     // Partial write with the RX full of reads held on R
@@ -2190,10 +2202,12 @@ module ddrc_tb;
     region_rows = {60, 61};
     region_ids = 8;
     u_axi.rready_pct = 0;
+    reads_before = u_phy.read_bursts;
     for (int k = 0; k < 48; k++) begin
       u_axi.push(make_read(8'(k % 8), random_burst(), 1, 5, 1));
     end
     repeat (600) @(posedge clk_core);
+    expect_reads_held(reads_before, "48 reads");
     full_write = make_write(8'd20, burst_address(62, 1, 3, 5), 1, 5, 1, 0);
     narrow_write = make_write(8'd21, burst_address(62, 2, 6, 9) + 33'd12, 0, 2, 1, 0);
     u_axi.push(full_write);
@@ -2231,10 +2245,12 @@ module ddrc_tb;
       u_axi.rready_pct = 100;
       wait_idle(5000, "reads held on R");
       u_axi.rready_pct = 0;
+      reads_before = u_phy.read_bursts;
       for (int k = 0; k < 48; k++) begin
         u_axi.push(make_read(8'(k % 8), random_burst(), 1, 5, 1));
       end
       repeat (600) @(posedge clk_core);
+      expect_reads_held(reads_before, $sformatf("48 reads, round %0d", round + 2));
       partial_writes.delete();
       for (int k = 0; k < 12; k++) begin
         logic [32:0] target;
@@ -2325,6 +2341,36 @@ module ddrc_tb;
       u_axi.push(make_read(8'(offset % 16), burst_address(74 + offset % 4, 1, 2, offset), 1, 5, 1));
     end
     wait_idle(2000);
+
+    // An ACT in the cycle that makes four refreshes owed
+    // With t_refi at 0 one refresh falls due in every cycle once refresh is
+    // on, and with a request queued the PREab sequence starts when four are
+    // owed. Two reads to bank 1 of group 2 on two rows put the second ACT a
+    // fixed time after the first, and refresh is switched on at a swept time
+    // after the first ACT. At 30 cycles the second ACT falls in the cycle
+    // that makes four owed, and the PREab must still wait tRAS from it.
+    u_reg.write(CTRL, 32'h0000_0002);
+    u_reg.write(TIMING4, 32'h006F_0000);
+    for (int offset = 14; offset < 26; offset++) begin
+      longint first_act;
+      int waited;
+      first_act = u_phy.last_act[9];
+      u_axi.push(make_read(8'd1, burst_address(80, 1, 2, offset), 1, 5, 1));
+      u_axi.push(make_read(8'd2, burst_address(81, 1, 2, offset), 1, 5, 1));
+      waited = 0;
+      while (u_phy.last_act[9] == first_act && waited < 200) begin
+        @(posedge clk_core);
+        waited++;
+      end
+      if (u_phy.last_act[9] == first_act) begin
+        bench_fail("no ACT to bank 1 of group 2 within 200 cycles of two reads to it");
+      end
+      repeat (10 + offset) @(posedge clk_core);
+      u_reg.write(CTRL, 32'h0000_000A);
+      repeat (100) @(posedge clk_core);
+      u_reg.write(CTRL, 32'h0000_0002);
+      wait_idle(2000, "reads to bank 1 of group 2 around a refresh switched on at t_refi 0");
+    end
     u_reg.write(TIMING5, 32'h0000_00FB);
 
     // Same-bank refresh at a t_refi of 8,200 cycles, and of 16,400 with
