@@ -135,7 +135,7 @@ The plan was reviewed before design work by engineers who had no part in it and 
    * - P4
      - Partition review: a copy routed or strapped on M7 leaves the top no layer to cross it.
      - moderate
-     - The copy's lock sets M6 as its top signal and supply layer; its floorplan check reads both. The top crosses the copies on M7. The global router blocks the layer above a block's highest obstruction, so the top reads the abstract without its M6 obstruction and puts its own M6 obstruction over each copy.
+     - The copy's lock sets M6 as its top signal and supply layer; its floorplan check reads both. The top crosses the copies on M7. The global router blocks the layer above a block's highest obstruction, so the top's global route reads the abstract without its M6 obstruction and puts its own M6 obstruction over each copy. The detailed route gives the copies' master the abstract's M6 obstruction back, which leaves the copy's west 1.08 um open on M6, where the copy routes no signal on M6.
      - copy floorplan check (``routing_layers``, ``supply_layers``); the top's global route reached M7 over copy A but still overflowed horizontally (``runs/top-trial-1.rst``)
    * - P5
      - Partition review: a 12 um band at 66% and a stack of 147 um in a 144.7 um core.

@@ -135,7 +135,7 @@ The flat first pass (``runs/route-3.rst``) placed 176,007 cells in one partition
 
 - West, x = 0 to about 110 um: five lane slices, one above each lane's pin group, whose 685 pins take the slices' width (0.157 um a pin). The RX macro sits just above the pin band and the WB macro flush with the north edge, both at the west end of the slice and mirrored (MY), so that their M4 pins face a logic channel of at least 10 um to the east. Read and write data then leave and reach the macros on the side towards the copies, and the last slice's logic, not its macros, stands at the mouth of the channel and the band (``runs/top-grt-1.rst``). Macros may be mirrored, never rotated. Lane logic, deskew, the WB read-out with its correctors, the DFI write data registers, the retry log and the registers fill the slices.
 - East, from x = 110.592 um (a multiple of the M3, M5 and M7 pitches and of the site): the south band of 14.85 um under the command, AXI and register pins, with the AXI port registers, the DFI command registers and the register port's pin registers; copy A at R0 above it; the compare channel of 12.96 um with the request, command, write data and response compares and the recovery sequencer; and copy B, mirrored (MX), along the north edge. Every copy pin faces its twin across the channel at the same x, so each copy-to-top net has the same length from either copy. The two copies are separate blocks, which keeps them apart against a common upset.
-- Wires between the channel and the band cross copy A on M7. The global router blocks the layer above a block's highest obstruction, so the top reads a run-time copy of the copy's abstract without its M6 obstruction and places its own M6 obstruction over each copy (``flow/copy_lef.py``, ``flow/macros.tcl``).
+- Wires between the channel and the band cross copy A on M7. The global router blocks the layer above a block's highest obstruction, so the top reads a run-time copy of the copy's abstract without its M6 obstruction and places its own M6 obstruction over each copy (``flow/copy_lef.py``, ``flow/macros.tcl``). The detailed route puts the abstract's M6 obstruction back on the copies' master (``flow/detail_route.tcl``), so the routed master and the copy's view agree. The abstract leaves the west 1.08 um of the copy open on M6, where the copy routes no signal on M6 (1.28 um), so that nets which reach M7 over a copy can turn there.
 
 Power: M1/M2 rails and a sparse M5/M6 grid in the top's rows, with M5 crossing the macros' M4 supply pins. M7 straps every 10.8 um run north to south over everything, join the copies' M6 supply pins and the top's M6, and carry the current to the M8/M9 mesh. The block's supply pins are the M9 straps, fed by the SoC grid along their length. The static drop limit of 2% per rail (14 mV at 0.7 V), with 2.0 mW per macro, is shared: 1.5% for the top from its M9 pins to every cell, macro and copy supply pin, and 0.5% inside the copy from its M6 pins. Signals are routed on M2 to M7 in the top and M2 to M6 in the copy. Over the copies the top has only M7, so every east-west wire across them runs in the band or the channel, and at the channel's west mouth about 1,100 nets cross. The top's global route therefore keeps the copy's reserves on the horizontal layers (40% of M2, 5% of M4 and M6), with 35% of M3 and 20% of M5 and M7 (``runs/top-grt-1.rst``).
 
