@@ -94,10 +94,53 @@ run signoff/ddrc_copy.toml --only lock,design,bench,coverage,mutants,gatesim
   only on the pending row of copy-18's ``faults`` failure at seed 3, which
   nothing fails under any more, so the row is gone.
 - mutants: 25 of 30 of the full draw (83.3% against 85%) and the control
-  draw passes. Three survivors are those of the testbench of 60ec5af (the B
+  draw passes (18 of 20). Three survivors are those of the testbench of 60ec5af (the B
   table's free flag, a W staging mend byte, a check bit of the
   configuration corrector). Two are new: the landed slot compare that marks
   an RX slot busy again in ``ddrc_frontend_rbuild`` (inverted), and the
   tRAS term of PRE readiness in ``ddrc_cmd_bank`` (stuck at 0). The copy's
   bench list holds nine of the top's twelve runs, without ``upsets`` and
   ``traffic``. No better test has been written for them yet.
+
+Mutants on the bench of 96cca11
+-------------------------------
+
+Two backpressure cases were added for the new survivors, and the mutant
+check was run again on the same layout (``signoff run
+signoff/ddrc_copy.toml --only lock,design,bench,mutants -j 3``, at
+7fc2d7b, whose bench is that of 96cca11)::
+
+  PASS  mutants      2 of 2 items passed, 1768 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Bench of 5f1e210
+     - Bench of 96cca11
+   * - Full
+     - 25 of 30
+     - 27 of 30
+   * - Control
+     - 18 of 20
+     - 18 of 20
+
+- With reads waiting on R, exactly 31 RDs must issue in each round (28 RX
+  slots and 3 bursts in the R queue). The inverted landed slot compare
+  leaves one slot busy, and the round issues 30.
+- An ACT falls in the cycle that makes four refreshes owed, at a
+  ``t_refi`` of 0, where one refresh falls due in every cycle. With the
+  tRAS term stuck at 0 the PHY model reports the PREab 2 cycles after the
+  ACT. The PHY model skips its refresh debt check at a ``t_refi`` of 0,
+  which the case relies on.
+- Survivors of the full draw: the B table's free flag of slot 21 (the
+  slot is never taken again, and at most about 50 of 64 slots can be in
+  use), W staging mend byte 22 (seen only with two point-10 upsets in one
+  staged half, one in each copy), and a check bit of the configuration
+  corrector that only bit 29 of DFI_TIMING reaches, which the register
+  unit masks off. Of the control draw, the count of an expired bank
+  timer alternating 1 and 0 (ready is the same) and the FIXED read split,
+  which only an illegal FIXED burst of more than 16 beats reaches. These
+  were judged by reading the RTL, not proved.
+- The control draw had the same two survivors in the earlier run, which
+  the pending row and the README gave as 19 of 20.

@@ -55,7 +55,7 @@ Figures come from the run and commit named in each row. Targets are the customer
 | Copy: global routing overflow | 0 | 0 at 49.0% usage (M2 69.7%), with the tree's spacing rules taken off | copy-19, RTL 6fdf1cb |
 | Copy: detailed routing | 0 violations | 0 after 9 passes (43,316 after the first; 68 min at eight threads); copy-18 on a600e90: 0 after 28 passes | copy-19, RTL 6fdf1cb (`runs/copy-19.rst`); copy-18 (`runs/copy-18.rst`) |
 | Copy: setup / hold, sign-off extraction | met | outputs -115.1 / -56.4 / -23.1 ps at SS / TT / FF (`resp[109]`, 244 outputs at SS), registers and inputs -88.4 ps at SS (the front end's request record into the write data encode, 1,608 endpoints), hold +8.6 ps | copy-19 sign-off, RTL 6fdf1cb (`runs/copy-19.rst`) |
-| Copy: mutants | 26 of 30, 14 of 20 caught | 25 of 30 (below the bar), 19 of 20: the three survivors of 60ec5af and two new ones, the RX slot busy mark of a landing and the tRAS term of PRE readiness (`signoff/pending`, ddrc_copy:mutants) | copy's sign-off on copy-19 with the bench list of 5f1e210 (`runs/copy-19.rst`) |
+| Copy: mutants | 26 of 30, 14 of 20 caught | 27 of 30, 18 of 20: survivors the B table's free flag, a W staging mend byte and a check bit of the configuration corrector (full draw), an expired bank timer's count and the FIXED read split (control draw) | copy's mutant check on copy-19 with the bench of 96cca11 (`runs/copy-19.rst`) |
 | Copy: gatesim | every start passes | 18 of 18 runs on the synthesized and the final netlist, from seeds 1 to 3 and all ones (the `faults` failure of copy-18 at seed 3 is gone) | copy's sign-off on copy-19, 5f1e210 |
 | Copy: rtl check | proved | passes on the routed netlist (5 of 5 items) | copy-19 sign-off |
 | Copy: sign-off | SIGNOFF PASS | not signed off. On copy-19 with --record: 19 checks pass (routing, LVS, DRC, IR, equivalence, rtl, sdc, power among them), slack, electrical and clocks open, and bench, coverage, mutants and gatesim failed on the stale bench list. Run again on the same layout with the list mended: bench (12 of 12 items), coverage and gatesim pass, mutants fail (above); figures recorded (power 20.8 mW, die 16,978 um2) | copy-19, recorded at 799bc84; checks again at 5f1e210 (`runs/copy-19.rst`) |
@@ -74,6 +74,6 @@ Closed: the two-level RTL changes above with their bench runs, the rtl check's f
 
 Open, each with its row in `signoff/pending`: the copy's output setup (-115.1 ps at SS on copy-19; each response data bit crosses the copy from the R data registers beside the correctors to its pin), its setup at SS on registers (-88.4 ps), 7 slew pins at SS and 8 clock pins over 60 ps at TT, and its mutant bar (25 of 30 of the full draw against 85%, with two new survivors that no test catches yet) (`runs/copy-19.rst`); the top's layout on the RTL of record, which has not been made, and top18's items on a600e90 (`runs/top-route-6.rst`): setup -351.4 ps at SS on the response loop, output setup at `scan_out[0]` and hold in the shift mode at the lane reset inputs, the 14 routing markers and 2 LVS shorts in one column at x 123 to 131 um, 209 slew pins at SS, 83 clock slew pins at TT, the IR drop at a lane's register file, the copy abstract's M6 obstruction that the top was routed on, and the gate-level `faults` and `upsets` runs at seed 3, which the RTL of a600e90 failed the same way and the RTL of record passes with the same arguments; the die area and aspect ratio, which the frozen RTL at 52% put at 59,431 um2 (402.5 x 144.7 um core, 2.78:1) against 54,000 um2 and about 2.5:1, and which copy-19's wider outline (291.1 um against 282.5 um) widens further; the flat `clk_core` insertion, estimated at 389 ps (95th percentile 353 ps) on the trunk against 350 ps, because the far west slices sit five trunk stages from the port; setup on the loop from the copies' responses through the response compare back into their `resp_taken`, which the RTL closes without a register (above). An upset on the stopped, request accept, response taken or replay rail is detected but stops the block (a persistent fault), because recovery does not resynchronize the front ends; the fault unit's sequencer state, the retry log's arrival-order list and allocation stage, and the W strobes are still single points of failure (`doc/design_review.rst`, P1 and W rows). The retry log's assertions judge the flops before any reset has reached them, so the bench holds `test_mode` for the first five edges at power-on; the RTL's checks would need a reset-seen qualifier to hold from any power-up state (`runs/copy-func-1.rst`). A lane word lost by the PHY raises no lane fault: the lane stays a word behind and later reads return SLVERR, which the bench catches but the block does not recover from by itself (`runs/lanes-1.rst`). The copy's east-west cut (about 2,100 nets across its middle, most of them the command unit's) limits its routing and its output timing (`runs/copy-7.rst`, `runs/copy-9.rst`). The bench takes 42 to 45 s of simulation on a loaded machine against the 40 s that sign-off asks for, which it reports as a note; 60 to 67% of it is the design (`runs/ports-3.rst`). CI took 19.5 minutes from a clean clone of 3ad47a5 with an empty HOME on a quiet machine (24.6 minutes for 7c17d43 beside the copy's detailed route), against the aim of 20: the copy's synthesis and global placement and then the top's chain to placement run in order, since the top reads the copy's abstract.
 
-Open on the RTL of record (`runs/ports-3.rst`): the issue's own inputs for the hold rail (40 upsets over 24 sequences) and the stream (64 transactions of 4 KB after 300 random ones) were not run, the request register mend has no failing case, and the PREab case does not check that its sweep met a REFsb pick; a forced refresh (four owed) can still hold a stream; the PHY update ack can rise with words owed once 64 cycles have passed after the delay lines emptied, if a lane never returns them, and no bench run reaches that bound; at an all-bank refresh interval close to `t_rfc_ab` the block answers about three requests per interval. The crossings check, which reads the top's final database, has not run on the RX slot table of issue 30's window (its run on top18's database of a600e90 fails on the new table's entry, as it must). The four-state reset check judges all 42 control outputs and fails with the flop behind `axi_awready` opened (`runs/reset-check-1.rst`); its `rtl` mode does not build in Icarus 13.
+The three faults' own inputs at their full size pass on the RTL of record at the ports (`runs/ports-4.rst`): the hold rail with 40 upsets in each of 24 sequences, with and without patrol scrub (1,920 recoveries, never the stopped state), the write and read streams of 64 transactions of 4 KB after 300 random ones at 16 item seeds each (200.00), and the all-bank switch after 4,000 cycles of traffic at 8 seeds. On 3b8eb97 the same runs fail 18, 22, 1, 1 and 8 times. The backpressure sweep now fails unless a switch takes effect in the cycle of a REFsb pick or the one before. Open on the RTL of record (`runs/ports-3.rst`): the request register mend has no failing case; a forced refresh (four owed) can still hold a stream; the PHY update ack can rise with words owed once 64 cycles have passed after the delay lines emptied, if a lane never returns them, and no bench run reaches that bound; at an all-bank refresh interval close to `t_rfc_ab` the block answers about three requests per interval. The crossings check, which reads the top's final database, has not run on the RX slot table of issue 30's window (its run on top18's database of a600e90 fails on the new table's entry, as it must). The four-state reset check judges all 42 control outputs and fails with the flop behind `axi_awready` opened (`runs/reset-check-1.rst`); its `rtl` mode does not build in Icarus 13.
 
 On the testbench of 60ec5af the bars hold with these survivors, each with its reason in `runs/copy-func-1.rst`. At the top one survives each draw: a voted copy of the retry log's corrected entry stuck at 1 (masked by the vote; a replayed chain with a point-14 injection did not show it) and the write-flag term of copy B's queue, which no port shows because the front end never sets the partial or scrub flag without the write flag. In the copy three survive the full draw (the B table's free flag, a W staging mend byte and a check bit of the configuration corrector, as before) and two the control draw: a wait timer's constant, which is equivalent, and the FIXED burst test of the read splitter, which only a burst longer than AXI4 allows reaches.
