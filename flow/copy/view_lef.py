@@ -10,9 +10,9 @@ path, open_um = sys.argv[1], float(sys.argv[2])
 text = open(path).read()
 start = text.index("\n  OBS\n")
 end = text.index("\n  END\n", start) + 1
-pattern = re.compile(r"(    LAYER M6 ;\n     RECT  )0 0 ([0-9.]+) ([0-9.]+) ;\n")
+pattern = re.compile(r"(    LAYER M6 ;\n     RECT  )0 ([0-9.]+) ([0-9.]+) ([0-9.]+) ;\n")
 found = pattern.findall(text, start, end)
 if len(found) != 1:
-    sys.exit(f"{path}: expected one M6 obstruction from the origin, found {len(found)}")
-body = pattern.sub(lambda m: f"{m.group(1)}{open_um:g} 0 {m.group(2)} {m.group(3)} ;\n", text[start:end])
+    sys.exit(f"{path}: expected one M6 obstruction from the west edge, found {len(found)}")
+body = pattern.sub(lambda m: f"{m.group(1)}{open_um:g} {m.group(2)} {m.group(3)} {m.group(4)} ;\n", text[start:end])
 open(path, "w").write(text[:start] + body + text[end:])
