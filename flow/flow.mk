@@ -60,6 +60,25 @@ export DDRC_ROUTE_END_ITER
 $(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/detail_route.tcl RUN_LOG_NAME_STEM=5_2_route
 
+# Nets that the detailed route leaves with markers can be routed again,
+# globally and in detail, on the routed database (flow/route_eco.tcl). The
+# route's own database stays as 5_2_route_base.odb. On top20 it left the same
+# four markers on the one net it took (runs/top-route-7.rst), so the route
+# does not run it by itself.
+ROUTE_DRC := $(FLOW_BUILD)/reports/5_route_drc.rpt
+define ROUTE_ECO
+if grep -q '^violation type' $(ROUTE_DRC); then \
+	  cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_route_base.odb && \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco \
+	    DDRC_ECO_IN=$(FLOW_RESULTS)/5_2_route_base.odb DDRC_ECO_OUT=$(FLOW_RESULTS)/5_2_route.odb \
+	    DDRC_ECO_DRC=$(ROUTE_DRC); \
+	fi
+endef
+
+.PHONY: route-eco
+route-eco:
+	$(ROUTE_ECO)
+
 $(FLOW_RESULTS)/5_1_grt.odb:
 	$(ORFS) grt
 
