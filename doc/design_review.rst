@@ -131,16 +131,16 @@ The plan was reviewed before design work by engineers who had no part in it and 
      - Partition review: a 1.2% share for the top where the same grid measured 3.46% flat.
      - serious
      - The limit is shared 1.5% (top) and 0.5% (copy). The copy's grid was measured on trials before routing (M5 every 2.7 um, M6 every 5.4 um: 0.46%, ``runs/copy-1.rst``). The top's M7 straps (10.8 um) join the copies' M6 supply pins and the M9 straps are its pins.
-     - open: the top's grid has not been measured
+     - open: top20's sign-off reads 2.11% on VDD and 1.65% on VSS against the top's 1.5%, among the lanes' register files, and copy-19's at most 0.26% against 0.5% (``runs/top-route-7.rst``, ``runs/copy-19.rst``)
    * - P4
      - Partition review: a copy routed or strapped on M7 leaves the top no layer to cross it.
      - moderate
      - The copy's lock sets M6 as its top signal and supply layer; its floorplan check reads both. The top crosses the copies on M7. The global router blocks the layer above a block's highest obstruction, so the top's global route reads the abstract without its M6 obstruction and puts its own M6 obstruction over each copy. The detailed route gives the copies' master the abstract's M6 obstruction back, which leaves the copy's west 1.08 um open on M6, where the copy routes no signal on M6.
-     - copy floorplan check (``routing_layers``, ``supply_layers``); the top's global route reached M7 over copy A but still overflowed horizontally (``runs/top-trial-1.rst``)
+     - copy floorplan check (``routing_layers``, ``supply_layers``); the top's global route reached M7 over copy A but still overflowed horizontally (``runs/top-trial-1.rst``); on top20 the macros check passes with the abstract's M6 obstruction on the routed master, and the detailed route left 4 M6 shorts of one net just past the open strip at copy B's west edge (``runs/top-route-7.rst``)
    * - P5
      - Partition review: a 12 um band at 66% and a stack of 147 um in a 144.7 um core.
      - moderate
-     - Copies of 58.32 um, a channel of 12.96 um and a band of 14.85 um fill the 144.72 um core. After placement the band holds 37.4% and the channel 45.7% of their area.
+     - Copies of 58.32 um, a channel of 18.36 um and a band of 9.72 um fill the 144.72 um core (top20). On the earlier floorplan of top-trial-1 (channel 12.96 um, band 14.85 um) the band held 37.4% and the channel 45.7% of their area after placement.
      - top floorplan check (``copy_placement``, band and channel density), ``runs/top-trial-1.rst``
 
 Copy inputs from one source

@@ -3,7 +3,7 @@ Integration notes
 
 ``ddrc`` is the controller of one DDR5-6800 subchannel. It takes 256-bit AXI4 traffic from the NoC on its south edge and drives one rank of five x8 devices through a DFI 5.0 PHY at 1:4, which abuts the same edge. Inside, the command unit and datapath run as two lockstep copies whose outputs are compared before anything leaves the block. The block is built on two levels: the copy ``ddrc_copy`` is hardened once and placed twice in the top, as ``u_copy_a`` at R0 above the south band and ``u_copy_b`` mirrored (MX) about the compare channel. Chip integration places and connects ``ddrc`` only. The copy's views come with it, for flat timing and hierarchical LVS of the two instances that the top contains.
 
-The block is not signed off. The copy has been routed and run through sign-off on the RTL of record as copy-19. The top has been routed only on the RTL of a600e90, as top18 on copy-18's views, so every top figure below is of a600e90 and the top's layout on the RTL of record is open. Every figure names its run, and a figure that the two-level block has not produced yet is marked open.
+The block is not signed off. Both levels have been routed and run through sign-off on the RTL of record: the copy as copy-19 and the top, on copy-19's views, as top20. Every figure names its run, and a figure that the two-level block has not produced yet is marked open.
 
 Hand-off views
 --------------
@@ -122,8 +122,8 @@ The SoC must connect every M9 strap along its whole length, with V9 from its gri
      - Run
    * - Top, static drop on VDD / VSS
      - 1.5%
-     - 1.61% / 1.63%, at ``u_lane_l1``'s register file
-     - top18
+     - 2.11% / 1.65%, among the lanes' register files at the south edge
+     - top20
    * - Copy, static drop on VDD / VSS
      - 0.5%
      - at most 0.26% (1.80 mV) on either net
@@ -134,10 +134,10 @@ The SoC must connect every M9 strap along its whole length, with V9 from its gri
      - copy-19
    * - Block power
      -
-     - 94.0 mW
-     - top18
+     - 93.7 mW
+     - top20
 
-The top's drop of top18 is 0.11 to 0.13 points over its share, at a lane's register file. The grid fixes that top13 carried (a copy grid halo of 0.54 um, and M5 stripes every 1.62 um over each register file joined to its M4 bars and the core's M6 straps) took the VSS drop from 110.2% on top12 to 1.63%.
+The top's drop of top20 is 0.61 points over its share on VDD and 0.15 on VSS, at clock buffers among the lanes' register files (top18: 0.11 to 0.13 points, at a lane's register file). The grid fixes that top13 carried (a copy grid halo of 0.54 um, and M5 stripes every 1.62 um over each register file joined to its M4 bars and the core's M6 straps) took the VSS drop from 110.2% on top12 to 1.63%.
 
 The flat block that preceded the two levels measured 120.6 mW and a drop of 3.46% on VDD, worst at lane ``l2``'s receive macro (run-1). Those figures describe a design that this checkout no longer builds, and they are kept only as a scale for the SoC grid.
 
@@ -323,7 +323,7 @@ In the trial mode a clock without its tree stays ideal, so the models of a place
 Known misses
 ------------
 
-Each row stands in ``signoff/pending`` with its figure, or in the status of the README. The top's rows are of the RTL of a600e90, the copy's of the RTL of record.
+Each row stands in ``signoff/pending`` with its figure, or in the status of the README. Both levels' rows are of the RTL of record.
 
 .. list-table::
    :header-rows: 1
@@ -332,26 +332,20 @@ Each row stands in ``signoff/pending`` with its figure, or in the status of the 
      - Figure
      - Run
    * - Top: slack
-     - Setup is -351.4 ps at SS from ``u_copy_a/resp[34]`` into ``u_copy_b/resp_taken`` (575 of 30,159 endpoints, TNS -19.2 ns), -17.2 ps at TT on one endpoint and met at FF. Output setup is -76.8 ps at ``scan_out[0]``. Hold in mode ``shift`` is -30.7 ps at FF from ``rst_l1_n`` into the lane reset synchronizer, and met in mode ``func``. The loop from the copies' responses through the response compare into their ``resp_taken`` sets the clock: the copy's own arcs take 982 ps of the 1,141 ps cycle.
-     - top18
+     - Setup is -287.1 ps at SS from ``u_copy_b/resp[218]`` into ``u_copy_b/resp_taken`` (721 of 30,271 endpoints, TNS -36.2 ns), and met at TT and FF. Output setup is -66.3 ps at ``scan_out[0]``. Hold is -80.8 ps at FF in both modes on a scan hop between two flops of the AXI port whose clocks arrive 142 ps apart, and -47.3 ps at SS in mode ``shift`` from ``rst_core_n`` into its reset synchronizer. The loop from the copies' responses through the response compare into their ``resp_taken`` sets the clock: the copy's own arcs take 982 ps of the 1,141 ps cycle.
+     - top20
    * - Top: routing and LVS
-     - The detailed route ended after 26 passes with 14 M6 markers in one column at x 123 to 131 um, where the global route left 88 congested gcells over the die's height. They lie on the copies' west edges, where nets that run north-south on M7 over a copy turn onto M6. LVS reads 2 shorts there.
-     - top18
-   * - Top: macros
-     - The top was routed on a run-time copy of the copy's abstract whose M6 obstruction starts 1.08 um inside the west edge, so the abstract that the layout used differs from the copy's view.
-     - top18
+     - The detailed route ended after 30 passes with 4 M6 shorts, all on one net, ``u_wbuf/net20402``, which lies on copy B's VSS and VDD straps just inside its west edge. LVS reads one short from VDD to VSS through that net. The global route stage left 37 congested gcells, 28 of them in a column at x 340 to 356 um.
+     - top20
    * - Top: electrical and clocks
-     - 209 pins are over the slew limit at SS, 43 at TT and 48 at FF, worst 1.77 ns on the unbuffered ``test_mode`` net. Clock slew reaches 130.2 ps at TT at ``u_dfi_out/address_q[49]_reg/CLK`` (83 of 12,765 clock pins over 60 ps).
-     - top18
+     - 238 pins are over the slew limit at SS, 55 at TT and 60 at FF, worst 482 ps in the deskew unit. Clock slew reaches 198.2 ps at TT (169 of 12,787 clock pins over 60 ps), and the port registers' skew is 104.0 ps at SS against 58.8 ps.
+     - top20
    * - Top: static IR drop
-     - VSS 1.63% and VDD 1.61% against 1.5%, at a lane's register file.
-     - top18
-   * - Top: gate-level runs
-     - ``faults`` and ``upsets`` fail from seed 3 on both netlists. The RTL of a600e90 failed both the same way, and the RTL of this commit passes both with the same arguments.
-     - top18
+     - VDD 2.11% and VSS 1.65% against 1.5%, among the lanes' register files.
+     - top20
    * - Top: ``clk_core`` insertion through either copy
      - Estimated on the trunk at placement at 389 ps latest (95th percentile 353 ps) with 79 ps of skew, against 350 and 80 ps. The flat clock script has not passed on an extracted top.
-     - top-tree-1, top18
+     - top-tree-1
    * - Levels: the copy's sign-off PASS that the top needs
      - The copy's sign-off ends without a PASS. Routing, LVS, DRC, IR, equivalence and rtl pass, and slack, electrical and clocks (8 clock pins over 60 ps at TT) are open.
      - copy-19
@@ -365,8 +359,8 @@ Each row stands in ``signoff/pending`` with its figure, or in the status of the 
      - 291.1 x 58.32 um against about 255 um
      - copy-19
    * - Die area and aspect ratio
-     - 59,843 um2 against 54,000 um2, 2.78:1 against about 2.5:1
-     - top18
+     - 61,438 um2 against 54,000 um2, 2.88:1 against about 2.5:1
+     - top20
    * - Single points of failure (design review P1)
      - An upset on the stopped, request accept, response taken or replay rail stops the block as a persistent fault. The fault unit's sequencer state, the retry log's arrival-order list and allocation stage and the W strobes are single. The flush and hold rails cost one recovery in every case of the RTL bench, including the hold items under random traffic (``runs/ports-3.rst``).
      - ``upsets`` and ``traffic`` bench runs

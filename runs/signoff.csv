@@ -1,19 +1,19 @@
 name,figure,value
 ddrc,bench_burst_cycles_x100,200
 ddrc,bench_read_latency_cycles,11
-ddrc,cell_area_um2,10173.2
-ddrc,core_area_um2,58650.7
-ddrc,die_area_um2,59843.3
-ddrc,excepted_endpoints,384
+ddrc,cell_area_um2,10595.5
+ddrc,core_area_um2,60221.5
+ddrc,die_area_um2,61437.6
+ddrc,excepted_endpoints,344
 ddrc,exceptions,22
-ddrc,hold_slack_ns,-0.030715
+ddrc,hold_slack_ns,-0.080811
 ddrc,max_delays_ns,0.6
 ddrc,period_ns,1.176
-ddrc,power_mw,93.9905
-ddrc,setup_slack_ns,-0.351381
-ddrc,synth_cells,52567
-ddrc,timed_endpoints,61802
-ddrc,wire_length_um,839858
+ddrc,power_mw,93.6706
+ddrc,setup_slack_ns,-0.287083
+ddrc,synth_cells,54782
+ddrc,timed_endpoints,62026
+ddrc,wire_length_um,896205
 ddrc_copy,bench_burst_cycles_x100,200
 ddrc_copy,bench_read_latency_cycles,11
 ddrc_copy,cell_area_um2,11802.3

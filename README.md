@@ -2,16 +2,16 @@
 
 Coesite-DDRC is a lockstep DDR5 ECC subchannel controller for an automotive SoC: a 256-bit AXI4 slave with 8-bit IDs and out-of-order reads, a DFI 5.0 interface at 1:4 to the PHY, five byte lanes (four data, one ECC) on their own read clocks, and a duplicated command unit and datapath whose outputs are compared before anything reaches the DRAM. A mismatch blocks the write, precharges the banks, resynchronizes the copies and replays from an ECC-protected retry log. The block is `ddrc` in ASAP7 at 850 MHz with ten SRAM macros, built in two levels: the lockstep copy `ddrc_copy` is hardened once and placed twice (`u_copy_a` at R0, `u_copy_b` mirrored about the compare channel between them).
 
-The design is **not signed off**. This commit holds the specification, the RTL of record (below), the testbench, the protocol models, the flows of both levels and their checks. The RTL of record mends the faults of issues 30 and 33 at the ports (`runs/ports-2.rst`, `runs/ports-3.rst`). The copy level has been laid out on it (copy-19); the top has not, so every top figure below is top18's, on the RTL of a600e90 with copy-18's views.
+The design is **not signed off**. This commit holds the specification, the RTL of record (below), the testbench, the protocol models, the flows of both levels and their checks. The RTL of record mends the faults of issues 30 and 33 at the ports (`runs/ports-2.rst`, `runs/ports-3.rst`, `runs/ports-4.rst`). Both levels have been laid out on it: the copy as copy-19 and the top, on copy-19's views, as top20. Top figures below are top20's unless a row names top18 (RTL a600e90, copy-18's views).
 
-- The copy level (copy-19, `runs/copy-19.rst`, RTL of 6fdf1cb) routed to no violation after 9 passes. Its sign-off passes 19 checks, among them routing, LVS, DRC, IR, equivalence and rtl. Slack is open at -115.1 ps at SS on the response outputs, whose registers stand far from their pins, and -88.4 ps on registers, electrical at 7 slew pins at SS, and clocks at 8 clock pins over 60 ps at TT. Its bench, coverage, mutants and gate-level runs failed in that run on a stale bench list of the copy. Run again on the same layout, bench, coverage and the gate-level runs pass, and mutants miss their bar with 25 of 30 (two new survivors, below).
-- The top (top18, `runs/top-route-6.rst`, RTL a600e90) ran on copy-18's views through the final stage. Its global route left 88 congested gcells in one column at x 123 to 126 um over the whole height of the die, and its detailed route ended there with 14 M6 markers, which sign-off reads as 2 LVS shorts. Its sign-off (`runs/top-route-6.rst`) fails macros, because the top was routed on a copy of the copy's abstract with its M6 obstruction moved 1.08 um inside the west edge, and leaves open slack, electrical (209 slew pins at SS, led by the unbuffered `test_mode` net), LVS (those 2 shorts), clocks (83 clock pins over 60 ps at TT), routing, IR (1.63% against 1.5% at a lane's register file), gatesim (the RTL's own failures at seed 3, which the RTL of record passes) and the die area (59,843 um2 against 54,000 um2). Against top12, the first routed top, setup at SS went from -803.1 to -351.4 ps, slew pins from 749 to 209 and the IR drop from 110.2% to 1.63%; setup at TT is -17.2 ps on one endpoint and met at FF.
-- Since top18 the flow leaves a scan run whose exit lies behind a placement buffer as it stands in the regroup after the clock gate split (top18's chains 13 to 15 broke there), the flat checks read the flows' own extractions in the fault runs' copies of the checkout, the core's M5 stripe pair within 4 um of the copies' west edges is removed after pdngen (`runs/top-grt-2.rst`: on top18's tree database the first global route went from 46 overflow to 13, and the congested column from 41 gcells to 7), `test_mode` is left free in the top's flow so that repair buffers its net (13 ps of slew at every load on 3b8eb97's placement), and the legalizer may move a cell 70 um. None of these has run on a routed top yet.
+- The copy level (copy-19, `runs/copy-19.rst`, RTL of 6fdf1cb) routed to no violation after 9 passes. Its sign-off passes 19 checks, among them routing, LVS, DRC, IR, equivalence and rtl. Slack is open at -115.1 ps at SS on the response outputs, whose registers stand far from their pins, and -88.4 ps on registers, electrical at 7 slew pins at SS, and clocks at 8 clock pins over 60 ps at TT. Its bench, coverage, mutants and gate-level runs failed in that run on a stale bench list of the copy. Run again on the same layout with the list mended, bench, coverage and the gate-level runs pass, and with two backpressure cases added (96cca11) mutants pass at 27 of 30.
+- The top (top20, `runs/top-route-7.rst`, RTL 6fdf1cb, flow of 15b9880) ran on copy-19's views through the final stage, with the core's M5 stripe pair at the copies' west edges removed, `test_mode` free in the flow and the copy's abstract leaving its west 1.08 um open on M6. Its global route stage left 37 congested gcells, 9 of them at the copies' west edge (82 on top18) and 28 in a new column at x 340 to 356 um over both copies. The detailed route ended after 30 passes with 4 M6 shorts on one net, `u_wbuf/net20402`, on copy B's supply straps just inside its west edge, which sign-off reads as one LVS short from VDD to VSS through that net; an ECO route of the net left the same four. Its sign-off with --record (`runs/top-route-7.rst`) passes 19 checks, among them DRC, equivalence, rtl, bench, coverage, mutants, power, crossings and grid, and leaves open slack, routing, LVS, IR, clocks, electrical, levels, goals and faults (the flat timing case fails on the design's own slack); gatesim and macros failed only on pending rows that nothing failed under any more, which are now removed.
+- Against top18, setup at SS went from -351.4 to -287.1 ps and is met at TT, the macros check passes now that the routed master and the copy's abstract agree on M6, the `test_mode` net no longer leads the slew list, and the gate-level runs pass. Hold is now missed by 80.8 ps at FF on a scan hop between two AXI port flops whose clocks arrive 142 ps apart, clock slew and port skew got worse (169 clock pins over 60 ps at TT, port skew 104 ps), and the VDD drop rose to 2.11% among the lanes' register files.
 - The response loop (the copies' responses through the response compare back into their `resp_taken`) decides the clock. The copy's own arcs take 982 ps of the 1,141 ps of the cycle, so the loop cannot close at 850 MHz while `resp_taken` returns into the copies in the cycle of the response. Moving the copy's response pins beside its read data pins (copy-16, `runs/copy-16.rst`) cut the loop at the top's tree from -189.4 to -48.2 ps but made the top's global route overflow 30,482 times, so that order was reverted.
 
-Every item that needs a finished layout stands open in `signoff/pending`. The earlier top runs (top12 to top17) and copy runs are recorded in `runs/`. The figures of the earlier flat implementation (run-1, `runs/route-3.rst`) are kept there as history and do not describe what this commit builds.
+Every item that needs a finished layout stands open in `signoff/pending`. The earlier top runs (top12 to top18) and copy runs are recorded in `runs/`. The figures of the earlier flat implementation (run-1, `runs/route-3.rst`) are kept there as history and do not describe what this commit builds.
 
-![The top of a600e90's RTL after its final stage (runs/top-route-6.rst, top18): copies A (south) and B (north) and the ten macros grey, fault unit green, write buffer orange, AXI port yellow, registers purple, DFI outputs and deskew cyan, lanes pink, the global route's congested gcells red in one column at x 123 to 126 um](runs/top-route-6.png)
+![The top of 6fdf1cb's RTL after its final stage (runs/top-route-7.rst, top20): copies A (south) and B (north) and the ten macros grey, fault unit green, write buffer orange, AXI port yellow, registers purple, DFI outputs and deskew cyan, lanes pink, the global route stage's 37 congested gcells red, at the copies' west edge and in a column at x 340 to 356 um](runs/top-route-7.png)
 
 ![copy-19 after its final stage (runs/copy-19.rst): command unit red, datapath blue, front end green, configuration purple, clock tree white, hold buffers orange](runs/copy-19.png)
 
@@ -45,10 +45,10 @@ Figures come from the run and commit named in each row. Targets are the customer
 |---|---|---|---|
 | Sequential workload, 100 x cycles per burst | <= 200 | 200; 200.00 on the streams from 0x022024000 (writes) and 0x147C74000 (reads, lanes up to two cycles apart) and on the streams after random traffic in `workload` and in `traffic` (item seeds 14, 72 and 32); in scratch runs on the mended RTL the `traffic` streams item at item seeds 1 to 90 (450 streams) and the workload's streams after traffic at `+seed=1` to `16` all read 200.00 | bench `workload` and `traffic`, 6fdf1cb; scratch runs on 3908853 (`runs/ports-3.rst`) |
 | Read latency, last lane word to first R beat | <= 12 cycles | 11 | bench `regs` (its first case), 6fdf1cb |
-| Bench runs | all pass, under 40 s together | 12 of 12 (20 items); 42 s of simulation together beside the copy's flow, over the 40 s that sign-off asks for (a note there: gatesim and mutants run slower) | `signoff --only bench`, 6fdf1cb (`runs/ports-3.rst`) |
+| Bench runs | all pass, under 40 s together | 12 of 12 (20 items); 39.4 s of simulation together on 7fc2d7b, 40 s in CI and 45 s in the top's sign-off beside other runs (over 40 s, sign-off notes that gatesim and mutants run slower) | `signoff --only bench`, 7fc2d7b (RTL 6fdf1cb); top20 sign-off |
 | Lane run, 40,000 cycles | phases over a core period, lanes up to two cycles apart, no lost, repeated or misaligned beat, no overflow | on the RTL: every lane swept 1,249 to 3,747 ps (at least 1.06 periods), worst lane skew 2,313 ps (1.97 cycles), 8,374 bursts and 19,472 R beats checked, no overflow, seeds 1 to 10 pass. On the top's synthesized netlist (copies from their RTL): passes from seeds 1 to 3 and all ones, worst skew 2,315 ps (1.97 cycles), 8,483 to 8,571 bursts, no overflow. The routed netlist not yet | bench `lanes`, ba6f3c9; gatesim on the synthesized top of aec92ce's flow (`runs/lanes-1.rst`) |
-| Coverage, lines / branches | >= 90% | 99.71% / 99.54% | `signoff --only coverage`, 6fdf1cb |
-| Mutants | 26 of 30, 14 of 20 caught | 29 of 30, 19 of 20 (survivors in the voted retry log and the queue write flag, below) | `signoff --only mutants`, 6fdf1cb; the same on the testbench of 60ec5af (`runs/copy-func-1.rst`) |
+| Coverage, lines / branches | >= 90% | 99.71% / 99.54% | `signoff --only coverage`, 7fc2d7b (RTL 6fdf1cb); the same in top20's sign-off |
+| Mutants | 26 of 30, 14 of 20 caught | 29 of 30, 19 of 20 (survivors in the voted retry log and the queue write flag, below) | `signoff --only mutants`, 7fc2d7b (RTL 6fdf1cb), and top20's sign-off; the same on the testbench of 60ec5af (`runs/copy-func-1.rst`) |
 | rtl check (netlist against RTL) | proved | 35,544 of 35,553 registers proved, 9 on 64 random runs, no difference | synthesized flat netlist, 9ab3df5 (`runs/rtl-1.rst`) |
 | Copy: outline | about 255 x 59 um, from the synthesized area | 291.114 x 58.32 um (16,978 um2; 13,500 registers, 74,155 placed cells); copy-6 on the freeze of 2ea1ca5: 279.126 x 58.32 um | copy-19 sign-off (`runs/copy-19.rst`); copy-6 (`runs/copy-6.rst`) |
 | Copy: `clk_core` tree | insertion set by its trial | 256.8 ps mean, 276.1 ps latest from the SDC's driver at SS (208 to 252 ps after the pin), ICGx2 in SLVT | copy-5 trial B (`runs/copy-5.rst`), d5830e9 |
@@ -59,20 +59,20 @@ Figures come from the run and commit named in each row. Targets are the customer
 | Copy: gatesim | every start passes | 18 of 18 runs on the synthesized and the final netlist, from seeds 1 to 3 and all ones (the `faults` failure of copy-18 at seed 3 is gone) | copy's sign-off on copy-19, 5f1e210 |
 | Copy: rtl check | proved | passes on the routed netlist (5 of 5 items) | copy-19 sign-off |
 | Copy: sign-off | SIGNOFF PASS | not signed off. On copy-19 with --record: 19 checks pass (routing, LVS, DRC, IR, equivalence, rtl, sdc, power among them), slack, electrical and clocks open, and bench, coverage, mutants and gatesim failed on the stale bench list. Run again on the same layout with the list mended: bench (12 of 12 items), coverage and gatesim pass, mutants fail (above); figures recorded (power 20.8 mW, die 16,978 um2) | copy-19, recorded at 799bc84; checks again at 5f1e210 (`runs/copy-19.rst`) |
-| Top: die area | <= 54,000 um2 | 59,431 um2 at 52% on the frozen RTL (core 402.5 x 144.7 um) | CI flow, 2ea1ca5; floorplan check on top-tree-1 |
+| Top: die area | <= 54,000 um2 | 61,438 um2 (core 416.1 x 144.7 um, 2.88:1) on the RTL of record with copy-19's outline; 59,431 um2 at 52% on the frozen RTL | top20 (`runs/top-route-7.rst`); CI flow, 2ea1ca5 |
 | Top: band / channel density after placement | <= 60% | 37.4% / 45.7% | top-trial-1 |
-| Top: global routing overflow | 0 | 53 after the first route's 30 rounds (40 on M6); 88 gcells in the congestion report after the stage, 82 of them in one column at x 122.5 to 126.5 um over the die's height; top17 on the copy's tree abstract: 2 | top18, RTL a600e90, flow b7311c0 (`runs/top-route-6.rst`); top17 (`runs/top-route-5.rst`) |
-| Top: detailed routing | 0 violations | 14 M6 markers after 26 passes (10 shorts, 2 end-of-line, 2 spacing) in the same column; 19,940 after the first pass | top18 |
-| Top: setup / hold after the global route stage | met | setup -318.5 ps at SS on the response loop (243 endpoints, TNS -11.4 ns, 190 of them the fault unit's log to -69.2 ps); hold -5.9 ps inside the repair's 15 ps margin | top18, global route parasitics |
-| Top: hold after the tree | met | the repair's 15 ps margin with 1,343 hold buffers; setup -265.7 ps on the response loop (placement estimates) | top18 |
+| Top: global routing overflow | 0 | 80 after the first route's 30 rounds (60 on M6); 37 gcells in the congestion report after the stage, 9 at the copies' west edge (82 on top18) and 28 in a column at x 340 to 356 um over both copies | top20, RTL 6fdf1cb, flow 15b9880 (`runs/top-route-7.rst`); top18 (`runs/top-route-6.rst`) |
+| Top: detailed routing | 0 violations | 4 M6 shorts of one net (`u_wbuf/net20402`) on copy B's supply straps after 30 passes, the same after an ECO route of that net; 31,436 after the first pass | top20 |
+| Top: setup / hold after the global route stage | met | setup -427.5 ps at SS at `u_copy_a/wb_written_slot[5]` (1,219 endpoints before the repair); hold -54.6 ps on a scan hop in the AXI port, which the repair could not mend (RSZ-0064) | top20, global route parasitics |
+| Top: hold after the tree | met | the repair's 15 ps margin with 1,308 hold buffers; setup -213.0 ps at `u_copy_a/rst` (placement estimates) | top20 |
 | Top: clock leaves | no leaf reaching across the block | clock gates are also split when their registers span more than 40 um: at top16's tree the clock nets reaching 60 um or more fall from 48 to 11 (the trunk's feeds, the copies' clock and one leaf) | span trial, 7ffc7d8 (`runs/top-route-5.rst`) |
 | Flat `clk_core` insertion / skew | 350 / 80 ps | estimated at placement on the trunk: 389 ps latest (95th percentile 353 ps) and 79 ps; top registers 324 to 389 ps, copy pins 102 ps, copy registers 310 to 354 ps | top-tree-1, trial 4, 450bf74 |
-| Top: sign-off | SIGNOFF PASS | SIGNOFF FAIL, 19 checks passed (DRC, equivalence, bench, coverage, mutants, rtl, power, crossings, grid, sdc among them); failed macros; open gatesim, routing, IR, LVS, slack, clocks, electrical, levels, goals and faults (three project checks fail without their fault in the fault runs' copies); power 94.0 mW, wire 839,860 um; figures recorded | top18, RTL a600e90 on copy-18, flow b7311c0 (`runs/top-route-6.rst`) |
+| Top: sign-off | SIGNOFF PASS | SIGNOFF FAIL with --record: 19 checks passed (DRC, equivalence, rtl, bench, coverage, mutants, power, crossings, grid, sdc among them); open slack, routing, LVS, IR, clocks, electrical, levels, goals and faults; gatesim and macros failed only on stale pending rows, now removed; power 93.7 mW, wire 896,210 um; figures recorded | top20, RTL 6fdf1cb on copy-19, flow 15b9880 (`runs/top-route-7.rst`) |
 | Gray report, lanes on the routed netlist, flat clock script on extraction, views of the top | | not run on two levels | |
 
-Closed: the two-level RTL changes above with their bench runs, the rtl check's failing registers (flop names of mapped arrays, `runs/rtl-1.rst`), the copy level's flow through sign-off on the RTL of record with its constraints, budgets and grid (no router violation; routing, LVS, DRC, IR, equivalence and rtl pass on copy-19, `runs/copy-19.rst`), the lane run's sweep, skew and fill on the RTL and on the top's synthesized netlist (`runs/lanes-1.rst`), the copy's gate-level runs on copy-19, the top's floorplan and `clk_core` trunk with their checks, the register files' clock at the top (hold -201.7 to -67.4 ps before repair, `runs/top-route-1.rst`), the R queue off `axi_rready`'s path (`runs/rqueue-1.rst`), and CI on both levels. The faults of issues 30 and 33 hold at the ports, each with its case (`runs/ports-2.rst`, `runs/ports-3.rst`). Review findings C3, W1, W2 and W3 are closed, and finding P3 is mended in the RTL; P1 is built with the limits written in `doc/design_review.rst`; P2, P4 and P5 are open until both levels are routed.
+Closed: the two-level RTL changes above with their bench runs, the rtl check's failing registers (flop names of mapped arrays, `runs/rtl-1.rst`), the copy level's flow through sign-off on the RTL of record with its constraints, budgets and grid (no router violation; routing, LVS, DRC, IR, equivalence and rtl pass on copy-19, `runs/copy-19.rst`), the lane run's sweep, skew and fill on the RTL and on the top's synthesized netlist (`runs/lanes-1.rst`), the copy's gate-level runs on copy-19, the top's floorplan and `clk_core` trunk with their checks, the register files' clock at the top (hold -201.7 to -67.4 ps before repair, `runs/top-route-1.rst`), the R queue off `axi_rready`'s path (`runs/rqueue-1.rst`), and CI on both levels. The faults of issues 30 and 33 hold at the ports, each with its case, and issue 33's own inputs pass at their full size (`runs/ports-2.rst`, `runs/ports-3.rst`, `runs/ports-4.rst`). The copy's mutant bar passes with the bench of 96cca11, and the top's macros and gate-level checks pass on top20. Review findings C3, W1, W2 and W3 are closed, and finding P3 is mended in the RTL; P1 is built with the limits written in `doc/design_review.rst`; P2, P4 and P5 stay open: the flat clock report and the band and channel density have not been read on top20, whose detailed route left 4 M6 shorts at copy B's west edge.
 
-Open, each with its row in `signoff/pending`: the copy's output setup (-115.1 ps at SS on copy-19; each response data bit crosses the copy from the R data registers beside the correctors to its pin), its setup at SS on registers (-88.4 ps), 7 slew pins at SS and 8 clock pins over 60 ps at TT, and its mutant bar (25 of 30 of the full draw against 85%, with two new survivors that no test catches yet) (`runs/copy-19.rst`); the top's layout on the RTL of record, which has not been made, and top18's items on a600e90 (`runs/top-route-6.rst`): setup -351.4 ps at SS on the response loop, output setup at `scan_out[0]` and hold in the shift mode at the lane reset inputs, the 14 routing markers and 2 LVS shorts in one column at x 123 to 131 um, 209 slew pins at SS, 83 clock slew pins at TT, the IR drop at a lane's register file, the copy abstract's M6 obstruction that the top was routed on, and the gate-level `faults` and `upsets` runs at seed 3, which the RTL of a600e90 failed the same way and the RTL of record passes with the same arguments; the die area and aspect ratio, which the frozen RTL at 52% put at 59,431 um2 (402.5 x 144.7 um core, 2.78:1) against 54,000 um2 and about 2.5:1, and which copy-19's wider outline (291.1 um against 282.5 um) widens further; the flat `clk_core` insertion, estimated at 389 ps (95th percentile 353 ps) on the trunk against 350 ps, because the far west slices sit five trunk stages from the port; setup on the loop from the copies' responses through the response compare back into their `resp_taken`, which the RTL closes without a register (above). An upset on the stopped, request accept, response taken or replay rail is detected but stops the block (a persistent fault), because recovery does not resynchronize the front ends; the fault unit's sequencer state, the retry log's arrival-order list and allocation stage, and the W strobes are still single points of failure (`doc/design_review.rst`, P1 and W rows). The retry log's assertions judge the flops before any reset has reached them, so the bench holds `test_mode` for the first five edges at power-on; the RTL's checks would need a reset-seen qualifier to hold from any power-up state (`runs/copy-func-1.rst`). A lane word lost by the PHY raises no lane fault: the lane stays a word behind and later reads return SLVERR, which the bench catches but the block does not recover from by itself (`runs/lanes-1.rst`). The copy's east-west cut (about 2,100 nets across its middle, most of them the command unit's) limits its routing and its output timing (`runs/copy-7.rst`, `runs/copy-9.rst`). The bench takes 42 to 45 s of simulation on a loaded machine against the 40 s that sign-off asks for, which it reports as a note; 60 to 67% of it is the design (`runs/ports-3.rst`). CI took 19.5 minutes from a clean clone of 3ad47a5 with an empty HOME on a quiet machine (24.6 minutes for 7c17d43 beside the copy's detailed route), against the aim of 20: the copy's synthesis and global placement and then the top's chain to placement run in order, since the top reads the copy's abstract.
+Open, each with its row in `signoff/pending`: the copy's output setup (-115.1 ps at SS on copy-19; each response data bit crosses the copy from the R data registers beside the correctors to its pin), its setup at SS on registers (-88.4 ps), 7 slew pins at SS and 8 clock pins over 60 ps at TT (`runs/copy-19.rst`); top20's items (`runs/top-route-7.rst`): setup -287.1 ps at SS on the response loop, output setup at `scan_out[0]` (-66.3 ps), hold at FF on a scan hop in the AXI port (-80.8 ps in both modes) and in the shift mode at `rst_core_n` (-47.3 ps at SS), the 4 M6 shorts of one net on copy B's supply straps and the LVS short between VDD and VSS that they make, 238 slew pins at SS, 169 clock pins over 60 ps at TT and the port register skew (104 ps at SS), the IR drop among the lanes' register files (VDD 2.11%, VSS 1.65%), the congested column at x 340 to 356 um, and levels, which needs the copy's PASS; the die area and aspect ratio, 61,438 um2 (416.1 x 144.7 um core, 2.88:1) against 54,000 um2 and about 2.5:1; the flat `clk_core` insertion, estimated at 389 ps (95th percentile 353 ps) on the trunk against 350 ps, because the far west slices sit five trunk stages from the port; setup on the loop from the copies' responses through the response compare back into their `resp_taken`, which the RTL closes without a register (above). An upset on the stopped, request accept, response taken or replay rail is detected but stops the block (a persistent fault), because recovery does not resynchronize the front ends; the fault unit's sequencer state, the retry log's arrival-order list and allocation stage, and the W strobes are still single points of failure (`doc/design_review.rst`, P1 and W rows). The retry log's assertions judge the flops before any reset has reached them, so the bench holds `test_mode` for the first five edges at power-on; the RTL's checks would need a reset-seen qualifier to hold from any power-up state (`runs/copy-func-1.rst`). A lane word lost by the PHY raises no lane fault: the lane stays a word behind and later reads return SLVERR, which the bench catches but the block does not recover from by itself (`runs/lanes-1.rst`). The copy's east-west cut (about 2,100 nets across its middle, most of them the command unit's) limits its routing and its output timing (`runs/copy-7.rst`, `runs/copy-9.rst`). The bench took 39.4 to 45 s of simulation in this session's runs against the 40 s that sign-off asks for (45 s in the top's sign-off beside other runs), which sign-off reports as a note; 60 to 67% of it is the design (`runs/ports-3.rst`). CI took 30.8 minutes from a clean clone of c46a8d4 with an empty HOME, beside the top's ECO route and sign-off (19.5 minutes for 3ad47a5 on a quiet machine), against the aim of 20: the copy's synthesis and global placement and then the top's chain to placement run in order, since the top reads the copy's abstract.
 
 The three faults' own inputs at their full size pass on the RTL of record at the ports (`runs/ports-4.rst`): the hold rail with 40 upsets in each of 24 sequences, with and without patrol scrub (1,920 recoveries, never the stopped state), the write and read streams of 64 transactions of 4 KB after 300 random ones at 16 item seeds each (200.00), and the all-bank switch after 4,000 cycles of traffic at 8 seeds. On 3b8eb97 the same runs fail 18, 22, 1, 1 and 8 times. The backpressure sweep now fails unless a switch takes effect in the cycle of a REFsb pick or the one before. Open on the RTL of record (`runs/ports-3.rst`): the request register mend has no failing case; a forced refresh (four owed) can still hold a stream; the PHY update ack can rise with words owed once 64 cycles have passed after the delay lines emptied, if a lane never returns them, and no bench run reaches that bound; at an all-bank refresh interval close to `t_rfc_ab` the block answers about three requests per interval. The crossings check, which reads the top's final database, has not run on the RX slot table of issue 30's window (its run on top18's database of a600e90 fails on the new table's entry, as it must). The four-state reset check judges all 42 control outputs and fails with the flop behind `axi_awready` opened (`runs/reset-check-1.rst`); its `rtl` mode does not build in Icarus 13.
 
