@@ -146,6 +146,7 @@ define views_level
 	$(7) print-FAST_LIB_FILES | sed 's/^[^:]*: //' > $(VIEWS_WORK)/$(1)/FF.libs
 	$(call views_session,$(1),SS,$(2),$(3),$(4))
 	$(call views_session,$(1),FF,$(2),$(3),$(4))
+	$(if $(filter ddrc_copy,$(1)),python3 flow/copy/view_lef.py $(VIEWS_DIR)/$(1)/$(1).lef $(COPY_VIEW_M6_OPEN))
 	cp constraints/$(1)_func.sdc constraints/$(1)_shift.sdc $(VIEWS_DIR)/$(1)
 	printf '%s %s\n' $(1)_func.sdc constraints/$(1)_func.sdc $(1)_shift.sdc constraints/$(1)_shift.sdc \
 	  >> $(VIEWS_WORK)/$(1)/sources

@@ -30,7 +30,7 @@ Hand-off views
    * - ``manifest.txt``
      - For each file, its size and source database, the extraction it used, the macro Liberty files, and the commit of the checkout with its state (clean or dirty).
 
-``make views VIEWS_UNROUTED=1`` is a trial on databases without wires. Its models rest on placement estimates, a clock without its tree stays ideal, and it writes no GDS and no SPEF, which the manifest states. So far the views have been written only in this trial mode, on the CI databases of both levels through placement.
+``make views VIEWS_UNROUTED=1`` is a trial on databases without wires. Its models rest on placement estimates, a clock without its tree stays ideal, and it writes no GDS and no SPEF, which the manifest states. The views have been written from the sign-off exports of copy-19 and top20, and in this trial mode on the CI databases of both levels through placement.
 
 Outline and orientation
 -----------------------
@@ -297,14 +297,14 @@ There are 21 chains. ``scan_in[15:0]`` and ``scan_out[15:0]`` are the 16 chains 
      - Measured
      - Run
    * - Chain lengths on the two levels
-     - open: not yet measured on the routed top
-     -
+     - 2,700 flops in each of chains 0 to 9 (five in each copy), 2,042 in each of chains 10 to 15 (top), 107 in each lane chain, which inverts; 39,787 scan flops in all
+     - top20, ``make check-scan`` in sign-off's fault run
    * - Shift through every chain of the routed netlist
-     - open: not yet measured on the routed top
-     -
+     - 128 bits through each of the 21 chains with no error, at 100 MHz, on top20's routed netlist with both copies' routed netlists
+     - top20, ``make check-scan`` in sign-off's fault run
    * - Flops in one copy (five chains)
-     - 12,777
-     - CI flow on the frozen RTL, 2ea1ca5
+     - 13,500
+     - copy-19
 
 Timing views and estimates
 --------------------------

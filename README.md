@@ -15,6 +15,41 @@ Every item that needs a finished layout stands open in `signoff/pending`. The ea
 
 ![copy-19 after its final stage (runs/copy-19.rst): command unit red, datapath blue, front end green, configuration purple, clock tree white, hold buffers orange](runs/copy-19.png)
 
+## Documents
+
+- `doc/plan.rst`: the specification, with floorplan, clocking, budgets and size.
+- `doc/interface.rst`: ports, registers, ordering rules and DDR5/DFI timing, enough to verify the block from.
+- `doc/microarchitecture.rst`: how the units talk to each other, cycle by cycle.
+- `doc/design_review.rst`: review findings and the test or run that covers each.
+- `doc/protocol_models.rst`: the Murphi models of the replay and ordering rules and what they found.
+- `doc/integration.rst`: what chip integration needs to place and connect the block, and its known misses.
+- `runs/`: a record of each run that decided something, with pictures and report excerpts, and `runs/signoff.csv` with the figures that sign-off recorded.
+
+## Tools
+
+The machine's `signoff` command (1.6d) is the sign-off, and only its SIGNOFF PASS signs the block off. The build also needs OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, Yosys with `read_slang`, OpenROAD, Verilator 5, Icarus Verilog 13 and, for `make model`, Rumur (Debian package `rumur`).
+
+## Use
+
+| Command | What it does |
+|---|---|
+| `bash .ci/run` | the test command: installs packages, then `make ci` (30.8 minutes from a clean clone of c46a8d4 with an empty HOME beside the top's ECO route and sign-off; 19.5 minutes for 3ad47a5 on a quiet machine) |
+| `make ci` | `signoff run --only lock,design,bench,coverage,mutants` beside the flows: the copy through global placement and its placed abstract, then the copy's `signoff run --early` and floorplan check on that placement beside the top on the abstract through placement with its early check and floorplan check |
+| `make copy-synth` ... `make copy-final`, `make copy-views` | the copy level (`flow/copy/config.mk`) into `build/copy`, and its LEF, Liberty at SS, TT and FF, netlists, SPEF and GDS into `build/copy/views` |
+| `make copy-signoff` | `signoff run signoff/ddrc_copy.toml` on the routed copy |
+| `make` | the copy's views (`make copy-views`), then the top's flow to GDS on them (`make cts`, `make grt`, `make route` and `make final` run single stages into `FLOW_BUILD`) |
+| `make signoff` | `signoff run signoff/ddrc.toml` and the project's own scripts |
+| `make views` | the hand-off views of both levels (below) |
+| `make model` | Rumur on both protocol models (outside CI) |
+
+Two ECO stages stay in the tree outside the chain to the GDS and outside CI. `make copy-eco` (`flow/copy/eco.tcl`, `flow/copy/eco_route.tcl`) repairs timing on the routed copy and routes it again; it ran at 7defec7 and 2236de9 on copy-10 and copy-11 (`runs/copy-10.rst`), and copy-19 was routed without it. `make route-eco` (`flow/route_eco.tcl`) routes again the nets that the top's detailed route left with markers; it ran at a2192f4 on top20 and left the same four markers (`runs/top-route-7.rst`).
+
+## Hand-off views
+
+`make views` writes the views for chip integration, one folder per level with its own manifest: `build/views/ddrc_copy` from the routed copy and `build/views/ddrc` from the routed top, whose timing models are written on the copy's. Each folder holds the GDS, the LEF, Liberty at SS and FF (one corner per OpenROAD session, from the functional SDC without `set_driving_cell`), netlists with and without supplies, sign-off's SPEF at SS and FF, and the SDC of both modes. The copy's LEF leaves its west 1.08 um open on M6, as the top's routed master does. The manifest gives each file's source database and the commit of the checkout. The target reads each level's sign-off export and extraction, so it runs after `make copy-signoff` and `make signoff`, and it stops on a missing input. `make views VIEWS_UNROUTED=1` is a trial on placed databases, with no GDS and no SPEF.
+
+`make views` ran on the sign-off exports of copy-19 and top20 (5 minutes 20 seconds, on 4f850ef with this commit's Makefile), and each level's folder held every file of its list. The views carry top20's misses (`doc/integration.rst`, Known misses).
+
 ## RTL
 
 The RTL of record is this commit's. Against 3b8eb97 it mends the three faults of issue 33, each with a bench case that was committed before its mend and fails on 3b8eb97 (`runs/ports-3.rst`):
