@@ -11,12 +11,15 @@ include flow/flow.mk
 include flow/copy.mk
 include scripts/checks.mk
 
-.PHONY: all ci ci-flow ci-top bench early signoff model views clean
+.PHONY: all ci ci-flow ci-top bench early signoff top-final model views clean
 
 # The top reads the routed copy's views, so the copy goes first.
 all:
 	$(MAKE) --no-print-directory copy-views
 	$(MAKE) --no-print-directory final
+
+top-final:
+	$(MAKE) --no-print-directory -j1 final
 
 # CHECKS RUN ON EVERY LANDING
 bench:
@@ -52,9 +55,12 @@ ci:
 	$(MAKE) --no-print-directory -j2 bench ci-flow
 
 # FULL SIGN-OFF
-# Both levels, each with its own sign-off, then the project's checks.
-signoff: all
-	$(MAKE) --no-print-directory copy-signoff
+# Both levels, each with its own sign-off, then the project's checks. The
+# copy's sign-off runs beside the top's flow, which reads only the copy's
+# views; each flow's steps stay in order (-j1).
+signoff:
+	$(MAKE) --no-print-directory copy-views
+	$(MAKE) --no-print-directory -j2 copy-signoff top-final
 	signoff run $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(OUT)/full
 	$(MAKE) --no-print-directory -k checks
 

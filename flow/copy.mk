@@ -83,6 +83,13 @@ copy-route: copy-grt $(COPY_RESULTS)/5_2_route.odb
 copy-final: copy-route
 	$(COPY_ORFS) finish
 
+# ORFS's finish merges the GDS again at each call (a phony prerequisite of
+# its merge rule). The targets that read the finished copy therefore ask for
+# the GDS file, which is made once, so the GDS that the views copy and the
+# one the copy's sign-off judges stay the same file.
+$(COPY_RESULTS)/6_final.gds: $(COPY_RESULTS)/5_2_route.odb
+	$(MAKE) --no-print-directory copy-final
+
 copy-early: copy-place
 	signoff run $(COPY_CONFIG) --early $(COPY_RESULTS)/3_place.odb --out $(COPY_OUT).early
 
@@ -110,7 +117,7 @@ copy-ci-early:
 copy-ci-floorplan:
 	$(call copy_check_floorplan,$(COPY_RESULTS)/3_3_place_gp.odb)
 
-copy-signoff: copy-final
+copy-signoff: $(COPY_RESULTS)/6_final.gds
 	signoff run $(COPY_CONFIG) -j $(COPY_SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(COPY_OUT)
 
 # COPY EDGE IN THE FLAT BLOCK
@@ -158,7 +165,7 @@ define corner_sessions
 status=0; pids=; for corner in SS TT FF; do ( $(call $(1),$$corner) ) & pids="$$pids $$!"; done; for pid in $$pids; do wait $$pid || status=1; done; for corner in SS TT FF; do tail -n 3 $(2)/$$corner.log; done; cat $(2)/sources.SS $(2)/sources.TT $(2)/sources.FF > $(2)/sources; exit $$status
 endef
 
-copy-views: copy-final
+copy-views: $(COPY_RESULTS)/6_final.gds
 	ls -l $(COPY_VIEWS_DB) $(COPY_RESULTS)/6_final.gds
 	rm -rf $(COPY_VIEWS_DIR) $(COPY_VIEWS_WORK)
 	mkdir -p $(COPY_VIEWS_DIR) $(COPY_VIEWS_WORK)

@@ -20,45 +20,45 @@ read_db $route_in
 # abstract back, which leaves the copy's west edge open on M6 for the nets
 # that turn there on their way to M7, and the top's stand-ins go. The
 # placed master then agrees with the abstract that integration receives.
-set block [ord::get_db_block]
-set m6 [[[ord::get_db] getTech] findLayer M6]
-set units [$block getDbUnitsPerMicron]
-set removed 0
-foreach name {u_copy_a u_copy_b} {
-  set box [[$block findInst $name] getBBox]
-  foreach obstruction [$block getObstructions] {
-    set shape [$obstruction getBBox]
-    if { [$shape getTechLayer] eq $m6 && [$shape xMin] == [$box xMin] && [$shape yMin] == [$box yMin]
-         && [$shape xMax] == [$box xMax] && [$shape yMax] == [$box yMax] } {
-      odb::dbObstruction_destroy $obstruction
-      incr removed
+# Only the top holds the copies; the copy level routes with this script too.
+if { $::env(DESIGN_NAME) eq "ddrc" } {
+  set block [ord::get_db_block]
+  set m6 [[[ord::get_db] getTech] findLayer M6]
+  set units [$block getDbUnitsPerMicron]
+  set removed 0
+  foreach name {u_copy_a u_copy_b} {
+    set inst [$block findInst $name]
+    if { $inst eq "NULL" } {
+      utl::error FLW 997 "The top has no instance $name"
+    }
+    set box [$inst getBBox]
+    foreach obstruction [$block getObstructions] {
+      set shape [$obstruction getBBox]
+      if { [$shape getTechLayer] eq $m6 && [$shape xMin] == [$box xMin] && [$shape yMin] == [$box yMin]
+           && [$shape xMax] == [$box xMax] && [$shape yMax] == [$box yMax] } {
+        odb::dbObstruction_destroy $obstruction
+        incr removed
+      }
     }
   }
-}
-if { $removed != 2 } {
-  utl::error FLW 995 "Found $removed of the copies' two M6 obstructions"
-}
+  if { $removed != 2 } {
+    utl::error FLW 995 "Found $removed of the copies' two M6 obstructions"
+  }
 
-set view [open $::env(DDRC_COPY_VIEWS)/ddrc_copy.lef]
-set lef [read $view]
-close $view
-set obs [string range $lef [string first "
-  OBS
-" $lef] end]
-if { ![regexp {
-    LAYER M6 ;
-((?:     RECT [^
-]*
-)+)} $obs -> rects] } {
-  utl::error FLW 994 "No M6 obstruction in the copy's abstract"
-}
-set master [[ord::get_db] findMaster ddrc_copy]
-foreach line [split [string trim $rects] "
-"] {
-  lassign [regexp -inline -all {[0-9.]+} $line] x1 y1 x2 y2
-  odb::dbBox_create $master $m6 [expr { round($x1 * $units) }] [expr { round($y1 * $units) }] \
-    [expr { round($x2 * $units) }] [expr { round($y2 * $units) }]
-  utl::info FLW 996 "ddrc_copy obstructs M6 over $x1 $y1 $x2 $y2 um, as its abstract"
+  set view [open $::env(DDRC_COPY_VIEWS)/ddrc_copy.lef]
+  set lef [read $view]
+  close $view
+  set obs [string range $lef [string first "\n  OBS\n" $lef] end]
+  if { ![regexp {\n    LAYER M6 ;\n((?:     RECT [^\n]*\n)+)} $obs -> rects] } {
+    utl::error FLW 994 "No M6 obstruction in the copy's abstract"
+  }
+  set master [[ord::get_db] findMaster ddrc_copy]
+  foreach line [split [string trim $rects] "\n"] {
+    lassign [regexp -inline -all {[0-9.]+} $line] x1 y1 x2 y2
+    odb::dbBox_create $master $m6 [expr { round($x1 * $units) }] [expr { round($y1 * $units) }] \
+      [expr { round($x2 * $units) }] [expr { round($y2 * $units) }]
+    utl::info FLW 996 "ddrc_copy obstructs M6 over $x1 $y1 $x2 $y2 um, as its abstract"
+  }
 }
 
 # PASSES

@@ -50,9 +50,11 @@ grt: $(COPY_TOP_LEF)
 	$(ORFS) grt
 
 # Detailed routing runs the project's own script (flow/detail_route.tcl);
-# DDRC_ROUTE_END_ITER bounds its passes. ORFS then places fill from the
-# routed database.
-DDRC_ROUTE_END_ITER ?= 64
+# DDRC_ROUTE_END_ITER bounds its passes, at both levels. ORFS then places
+# fill from the routed database. The recorded runs routed with at most 30:
+# copy-19 was clean after 9 passes, and top20 kept the same four markers
+# over its last 15 of 30 passes (runs/top-route-7.rst).
+DDRC_ROUTE_END_ITER ?= 30
 export DDRC_ROUTE_END_ITER
 
 # Like the stock stages, it follows the previous stage's database only, so a
