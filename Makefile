@@ -11,15 +11,12 @@ include flow/flow.mk
 include flow/copy.mk
 include scripts/checks.mk
 
-.PHONY: all ci ci-flow ci-top bench early signoff top-final model views clean
+.PHONY: all ci ci-flow ci-top bench early signoff model views clean
 
 # The top reads the routed copy's views, so the copy goes first.
 all:
 	$(MAKE) --no-print-directory copy-views
 	$(MAKE) --no-print-directory final
-
-top-final:
-	$(MAKE) --no-print-directory -j1 final
 
 # CHECKS RUN ON EVERY LANDING
 bench:
@@ -57,12 +54,20 @@ ci:
 # FULL SIGN-OFF
 # Both levels, each with its own sign-off, then the project's checks. The
 # copy's sign-off runs beside the top's flow, which reads only the copy's
-# views; each flow's steps stay in order (-j1).
+# views; each flow's steps stay in order (-j1). A sign-off that fails does
+# not stop the other level's: the target runs both and the checks, and
+# fails at the end if any of them failed. A flow that fails stops it.
 signoff:
 	$(MAKE) --no-print-directory copy-views
-	$(MAKE) --no-print-directory -j2 copy-signoff top-final
-	signoff run $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(OUT)/full
-	$(MAKE) --no-print-directory -k checks
+	@mkdir -p $(OUT); rm -f $(OUT)/copy.status; \
+	{ $(MAKE) --no-print-directory copy-signoff; echo $$? > $(OUT)/copy.status; } & \
+	$(MAKE) --no-print-directory -j1 final; top=$$?; \
+	wait; copy=$$(cat $(OUT)/copy.status 2>/dev/null || echo missing); \
+	if [ $$top -ne 0 ]; then echo "make signoff: the top's flow failed ($$top); copy sign-off exit $$copy" >&2; exit 1; fi; \
+	signoff run $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(OUT)/full; full=$$?; \
+	$(MAKE) --no-print-directory -k checks; checks=$$?; \
+	echo "make signoff: copy sign-off exit $$copy, top sign-off exit $$full, checks exit $$checks"; \
+	[ "$$copy" = 0 ] && [ $$full -eq 0 ] && [ $$checks -eq 0 ]
 
 # PROTOCOL MODELS (outside CI)
 model:
