@@ -165,7 +165,15 @@ define corner_sessions
 status=0; pids=; for corner in SS TT FF; do ( $(call $(1),$$corner) ) & pids="$$pids $$!"; done; for pid in $$pids; do wait $$pid || status=1; done; for corner in SS TT FF; do tail -n 3 $(2)/$$corner.log; done; cat $(2)/sources.SS $(2)/sources.TT $(2)/sources.FF > $(2)/sources; exit $$status
 endef
 
-copy-views: $(COPY_RESULTS)/6_final.gds
+# The views are made again only when the copy's GDS is newer than their
+# manifest: the top's whole flow follows the views' LEF, so writing them again
+# at each call would start the top again from synthesis. The checkout's files
+# are not prerequisites, since a checkout laid anew is newer than any build;
+# after a change to the copy's SDC or to the scripts that write the views,
+# remove the manifest.
+copy-views: $(COPY_VIEWS_DIR)/manifest.txt
+
+$(COPY_VIEWS_DIR)/manifest.txt: $(COPY_RESULTS)/6_final.gds
 	ls -l $(COPY_VIEWS_DB) $(COPY_RESULTS)/6_final.gds
 	rm -rf $(COPY_VIEWS_DIR) $(COPY_VIEWS_WORK)
 	mkdir -p $(COPY_VIEWS_DIR) $(COPY_VIEWS_WORK)

@@ -35,7 +35,7 @@ The machine's `signoff` command (1.6d) is the sign-off, and only its SIGNOFF PAS
 |---|---|
 | `bash .ci/run` | the test command: installs packages, then `make ci` (24.8 minutes from a clean clone of e8928ff with an empty HOME; 30.8 minutes for c46a8d4 beside the top's ECO route and sign-off) |
 | `make ci` | `signoff run --only lock,design,bench,coverage,mutants` beside the flows: the copy through global placement and its placed abstract, then the copy's `signoff run --early` and floorplan check on that placement beside the top on the abstract through placement with its early check and floorplan check |
-| `make copy-synth` ... `make copy-final`, `make copy-views` | the copy level (`flow/copy/config.mk`) into `build/copy`, and its LEF, Liberty at SS, TT and FF, netlists, SPEF and GDS into `build/copy/views` |
+| `make copy-synth` ... `make copy-final`, `make copy-views` | the copy level (`flow/copy/config.mk`) into `build/copy`, and its LEF, Liberty at SS, TT and FF, netlists, SPEF and GDS into `build/copy/views`, written again only when the copy's GDS is newer than `build/copy/views/manifest.txt` (remove that file after a change to the copy's SDC or to the scripts that write the views) |
 | `make copy-signoff` | `signoff run signoff/ddrc_copy.toml` on the routed copy |
 | `make` | the copy's views (`make copy-views`), then the top's flow to GDS on them (`make cts`, `make grt`, `make route` and `make final` run single stages into `FLOW_BUILD`; the detailed route at both levels stops after `DDRC_ROUTE_END_ITER` passes, 30 by default, as in the recorded runs) |
 | `make signoff` | both levels from a clean checkout: `make copy-views`, then `make copy-signoff` beside the top's flow to GDS, then `signoff run signoff/ddrc.toml` and the project's own checks (`make checks`); a failing sign-off does not stop the other level's, and the target fails at the end if any part failed. At eight threads the chain takes about seven hours (the copy's flow about 2.5 h, the top's about 3.2 h, the top's sign-off about 80 minutes, from the stage times of copy-19 and top20) |
