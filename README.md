@@ -34,7 +34,7 @@ The machine's `signoff` command (1.6d) is the sign-off, and only its SIGNOFF PAS
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: installs packages, then `make ci` (22.3 minutes from a clean clone of cf50482 with an empty HOME, beside the top's detailed route; 21.9 minutes for feaf430 beside the copy's global route and detailed route) |
+| `bash .ci/run` | the test command: installs packages, then `make ci` (22.3 minutes from a clean clone of cf50482 with an empty HOME, beside the end of the top's global route stage and the start of its detailed route; 21.9 minutes for feaf430 beside the copy's global route and detailed route) |
 | `make ci` | `signoff run --only lock,design,bench,coverage,mutants` beside the flows: the copy through global placement and its placed abstract, then the copy's `signoff run --early` and floorplan check on that placement beside the top on the abstract through placement with its early check and floorplan check |
 | `make copy-synth` ... `make copy-final`, `make copy-views` | the copy level (`flow/copy/config.mk`) into `build/copy`, and its LEF, Liberty at SS, TT and FF, netlists, SPEF and GDS into `build/copy/views`, written again only when the copy's GDS is newer than `build/copy/views/manifest.txt` (remove that file after a change to the copy's SDC or to the scripts that write the views) |
 | `make copy-signoff` | `signoff run signoff/ddrc_copy.toml` on the routed copy |
@@ -108,7 +108,7 @@ Figures come from the run and commit named in each row. Targets are the customer
 
 Closed: the two-level RTL changes above with their bench runs, the rtl check's failing registers (flop names of mapped arrays, `runs/rtl-1.rst`), the copy level's flow through sign-off on the RTL of record with its constraints, budgets and grid (no router violation; routing, LVS, DRC, IR, equivalence and rtl pass on copy-19, `runs/copy-19.rst`), the lane run's sweep, skew and fill on the RTL and on the top's synthesized netlist (`runs/lanes-1.rst`), the copy's gate-level runs on copy-19, the top's floorplan and `clk_core` trunk with their checks, the register files' clock at the top (hold -201.7 to -67.4 ps before repair, `runs/top-route-1.rst`), the R queue off `axi_rready`'s path (`runs/rqueue-1.rst`), and CI on both levels. The faults of issues 30 and 33 hold at the ports, each with its case, and issue 33's own inputs pass at their full size (`runs/ports-2.rst`, `runs/ports-3.rst`, `runs/ports-4.rst`). The copy's mutant bar passes with the bench of 96cca11, and the top's macros and gate-level checks pass on top20. Review findings C3, W1, W2 and W3 are closed, and finding P3 is mended in the RTL; P1 is built with the limits written in `doc/design_review.rst`; P2, P4 and P5 stay open: the flat clock report and the band and channel density have not been read on top20, whose detailed route left 4 M6 shorts at copy B's west edge.
 
-Open, each with its row in `signoff/pending`: the copy's output setup (-115.1 ps at SS on copy-19; each response data bit crosses the copy from the R data registers beside the correctors to its pin), its setup at SS on registers (-88.4 ps), 7 slew pins at SS and 8 clock pins over 60 ps at TT (`runs/copy-19.rst`); top20's items (`runs/top-route-7.rst`): setup -287.1 ps at SS on the response loop, output setup at `scan_out[0]` (-66.3 ps), hold at FF on a scan hop in the AXI port (-80.8 ps in both modes) and in the shift mode at `rst_core_n` (-47.3 ps at SS), the 4 M6 shorts of one net on copy B's supply straps and the LVS short between VDD and VSS that they make, 238 slew pins at SS, 169 clock pins over 60 ps at TT and the port register skew (104 ps at SS), the IR drop among the lanes' register files (VDD 2.11%, VSS 1.65%), the congested column at x 340 to 356 um, and levels, which needs the copy's PASS; the die area and aspect ratio, 61,438 um2 (416.1 x 144.7 um core, 2.88:1) against 54,000 um2 and about 2.5:1; the flat `clk_core` insertion, estimated at 389 ps (95th percentile 353 ps) on the trunk against 350 ps, because the far west slices sit five trunk stages from the port; setup on the loop from the copies' responses through the response compare back into their `resp_taken`, which the RTL closes without a register (above). An upset on the stopped, request accept, response taken or replay rail is detected but stops the block (a persistent fault), because recovery does not resynchronize the front ends; the fault unit's sequencer state, the retry log's arrival-order list and allocation stage, and the W strobes are still single points of failure (`doc/design_review.rst`, P1 and W rows). The retry log's assertions judge the flops before any reset has reached them, so the bench holds `test_mode` for the first five edges at power-on; the RTL's checks would need a reset-seen qualifier to hold from any power-up state (`runs/copy-func-1.rst`). A lane word lost by the PHY raises no lane fault: the lane stays a word behind and later reads return SLVERR, which the bench catches but the block does not recover from by itself (`runs/lanes-1.rst`). The copy's east-west cut (about 2,100 nets across its middle, most of them the command unit's) limits its routing and its output timing (`runs/copy-7.rst`, `runs/copy-9.rst`). The bench took 39.4 to 45 s of simulation in this session's runs against the 40 s that sign-off asks for (45 s in the top's sign-off beside other runs), which sign-off reports as a note; 60 to 67% of it is the design (`runs/ports-3.rst`). The top's sign-off has not yet run to its verdict in a `make signoff` from a clean checkout; make-signoff-1 stopped in it at the session's landing (`runs/make-signoff-1.rst`). After a checkout laid anew over a kept `build`, `make signoff` runs the top's flow again from synthesis, since the top's run-time abstract and ORFS's steps follow their inputs' dates. CI took 22.3 minutes from a clean clone of cf50482 with an empty HOME beside the top's detailed route (21.9 minutes for feaf430 beside the copy's routes, 19.5 minutes for 3ad47a5 on a quiet machine), against the aim of 20: the copy's synthesis and global placement and then the top's chain to placement run in order, since the top reads the copy's abstract.
+Open, each with its row in `signoff/pending`: the copy's output setup (-115.1 ps at SS on copy-19; each response data bit crosses the copy from the R data registers beside the correctors to its pin), its setup at SS on registers (-88.4 ps), 7 slew pins at SS and 8 clock pins over 60 ps at TT (`runs/copy-19.rst`); top20's items (`runs/top-route-7.rst`): setup -287.1 ps at SS on the response loop, output setup at `scan_out[0]` (-66.3 ps), hold at FF on a scan hop in the AXI port (-80.8 ps in both modes) and in the shift mode at `rst_core_n` (-47.3 ps at SS), the 4 M6 shorts of one net on copy B's supply straps and the LVS short between VDD and VSS that they make, 238 slew pins at SS, 169 clock pins over 60 ps at TT and the port register skew (104 ps at SS), the IR drop among the lanes' register files (VDD 2.11%, VSS 1.65%), the congested column at x 340 to 356 um, and levels, which needs the copy's PASS; the die area and aspect ratio, 61,438 um2 (416.1 x 144.7 um core, 2.88:1) against 54,000 um2 and about 2.5:1; the flat `clk_core` insertion, estimated at 389 ps (95th percentile 353 ps) on the trunk against 350 ps, because the far west slices sit five trunk stages from the port; setup on the loop from the copies' responses through the response compare back into their `resp_taken`, which the RTL closes without a register (above). An upset on the stopped, request accept, response taken or replay rail is detected but stops the block (a persistent fault), because recovery does not resynchronize the front ends; the fault unit's sequencer state, the retry log's arrival-order list and allocation stage, and the W strobes are still single points of failure (`doc/design_review.rst`, P1 and W rows). The retry log's assertions judge the flops before any reset has reached them, so the bench holds `test_mode` for the first five edges at power-on; the RTL's checks would need a reset-seen qualifier to hold from any power-up state (`runs/copy-func-1.rst`). A lane word lost by the PHY raises no lane fault: the lane stays a word behind and later reads return SLVERR, which the bench catches but the block does not recover from by itself (`runs/lanes-1.rst`). The copy's east-west cut (about 2,100 nets across its middle, most of them the command unit's) limits its routing and its output timing (`runs/copy-7.rst`, `runs/copy-9.rst`). The bench took 39.4 to 45 s of simulation in this session's runs against the 40 s that sign-off asks for (45 s in the top's sign-off beside other runs), which sign-off reports as a note; 60 to 67% of it is the design (`runs/ports-3.rst`). The top's sign-off has not yet run to its verdict in a `make signoff` from a clean checkout; make-signoff-1 stopped in it at the session's landing (`runs/make-signoff-1.rst`). After a checkout laid anew over a kept `build`, `make signoff` runs the top's flow again from synthesis, since the top's run-time abstract and ORFS's steps follow their inputs' dates. CI took 22.3 minutes from a clean clone of cf50482 with an empty HOME beside the top's global route stage and detailed route (21.9 minutes for feaf430 beside the copy's routes, 19.5 minutes for 3ad47a5 on a quiet machine), against the aim of 20: the copy's synthesis and global placement and then the top's chain to placement run in order, since the top reads the copy's abstract.
 
 The three faults' own inputs at their full size pass on the RTL of record at the ports (`runs/ports-4.rst`): the hold rail with 40 upsets in each of 24 sequences, with and without patrol scrub (1,920 recoveries, never the stopped state), the write and read streams of 64 transactions of 4 KB after 300 random ones at 16 item seeds each (200.00), and the all-bank switch after 4,000 cycles of traffic at 8 seeds. On 3b8eb97 the same runs fail 18, 22, 1, 1 and 8 times. The backpressure sweep now fails unless a switch takes effect in the cycle of a REFsb pick or the one before. Open on the RTL of record (`runs/ports-3.rst`): the request register mend has no failing case; a forced refresh (four owed) can still hold a stream; the PHY update ack can rise with words owed once 64 cycles have passed after the delay lines emptied, if a lane never returns them, and no bench run reaches that bound; at an all-bank refresh interval close to `t_rfc_ab` the block answers about three requests per interval. The crossings check, which reads the top's final database, has not run on the RX slot table of issue 30's window (its run on top18's database of a600e90 fails on the new table's entry, as it must). The four-state reset check judges all 42 control outputs and fails with the flop behind `axi_awready` opened (`runs/reset-check-1.rst`); its `rtl` mode does not build in Icarus 13.
 
