@@ -415,4 +415,4 @@ Records
 - ``rqueue-1.rst``: the R queue's head and ring gates taken off ``axi_rready``'s path in the RTL with the same function: at the top's tree the failing endpoints fall from 422 to 55, the R queue's own from 370 to 11.
 - ``top-route-5.rst``: the top's global route stage on each RTL (top15, top16), the hold misses at far-reaching clock leaves of the gated trees, the clock gates split by span, and top15's first detailed-route pass.
 - ``copy-17.rst``: the copy of record candidate on the earlier pin order through its global route stage (setup -126.0 ps on the response outputs, no overflow) and into detailed routing, slower to converge than copy-16's.
-- ``make-signoff-1.rst``: ``make signoff`` from a clean checkout of fdfad5d: the copy's flow, views and sign-off with copy-19's figures, the top's flow with top20's at every stage read, and the top's sign-off stopped before its verdict by the session's landing.
+- ``make-signoff-1.rst``: ``make signoff`` from a clean checkout of fdfad5d: the copy's flow, views and sign-off with copy-19's figures, the top's flow with top20's at every stage read, the top's sign-off on that database (SIGNOFF OPEN, top20's figures, power with both copies), and ``make checks``, whose flat timing and clock reports read the top's extraction again under the network's own divider.

@@ -82,23 +82,94 @@ The top's synthesis started at 09:06 on these views.
      - 6_final.odb, 6_final.gds
 
 The top's sign-off (``signoff run signoff/ddrc.toml -j 12 --record``)
-started at 12:48. The session's landing point came before its end (top20's
-took about 80 minutes), and the landing stopped it, so this chain has no
-verdict of the top and ran no ``make checks``. On a database that matches
-top20 in every figure read above, top20's recorded sign-off
-(``runs/top-route-7.rst``) is the expected verdict, but it was not
-produced by this chain.
+started at 12:48 and was stopped by that session's landing. It was run
+again on the same database, in the same clone, from 13:31 to 14:37 UTC
+(66 minutes), and then ``make -k checks``::
 
-Not run: the top's sign-off to its end and the project's checks of this
-chain; ``make views``, which is outside ``make signoff``.
+  SIGNOFF OPEN ddrc (not signed off): 20 passed; open: routing, ir, lvs, slack, clocks, electrical, levels, goals, faults; not applicable: lock, frozen, antenna, rebuilt, record
+
+Every open check fails on its pending row and with top20's figures:
+setup -287.1 ps at SS on the response loop, hold -80.8 ps at FF on the
+AXI port's scan hop, the 4 M6 shorts and the LVS short, IR drop VDD
+2.11% and VSS 1.65%, die area 61,438 um2 and ``flat_heavy_edge`` among
+the faults. ``levels`` now reads the copy's own run, which judged the
+GDS that the top merged, and fails only because that run is OPEN.
+gatesim and macros, which failed in top20's run on stale pending rows,
+pass. ``record`` wrote 15 figures to the clone's ``runs/signoff.csv``
+without a lock to compare them with. They equal top20's row but for
+power: 135.33 mW against 93.67 mW. The difference is 41.66 mW, twice
+the copy's 20.83 mW, and this run notes that each copy counts with the
+power of its own run, so top20's figure left the copies out. The clone's
+file was not committed.
+
+``make -k checks``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - check-utilization
+     - PASS, 51.6% at the floorplan against 52%; SLVT 1.1% and 10.1%
+   * - check-copies
+     - PASS, 13,500 registers in each copy after synthesis and routing
+   * - check-flat-timing
+     - FAIL: 97,342 cell pins drive nets without parasitics
+   * - check-clocks
+     - FAIL, on the same unannotated sessions
+   * - check-gray
+     - PASS at SS and FF, at most 241.3 ps on lane l3's write pointer
+   * - check-scan
+     - PASS, 39,787 of 39,787 scan flops on the chains
+   * - check-reset
+     - PASS, 42 control outputs known for 400 cycles after reset
+
+The flat sessions had switched the network's divider to the top
+extraction's ``|`` while reading it, and the installed ``sta`` (3.1.0)
+then found none of the top's flat names (``instance
+u_dfi_out/hold18715:A not found``, 1.66 million warnings in one
+session). Read under the network's own ``/``, the same files leave 810
+drivers unannotated, all of them ports or outputs that nothing reads,
+and none that the script counts. The fix is in ``scripts/flat_sta.tcl``.
+With it, the two checks were run again on the chain's database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Unannotated sessions
+     - Fixed script
+   * - check-flat-timing, func SS
+     - setup -197.0 ps (1,507), hold -92.7 ps (248)
+     - setup -297.5 ps (3,574), hold -34.6 ps (3)
+   * - check-flat-timing, func FF
+     - hold -109.9 ps (1,148)
+     - hold -80.8 ps (155)
+   * - check-flat-timing, shift SS and FF
+     - hold -92.7 ps (14) and -109.4 ps (188)
+     - hold -46.4 ps (7) and -59.3 ps (19)
+   * - check-clocks, ``clk_core`` at SS
+     - insertion 488.8 ps, skew 167.8 ps
+     - insertion 497.3 ps, skew 172.4 ps
+   * - check-clocks, ``clk_core`` at FF
+     - insertion 353.4 ps, skew 140.9 ps
+     - insertion 358.8 ps, skew 140.3 ps
+
+Both still fail, now on the design's own figures, which stand in
+``signoff/pending`` (``check_flat_timing``, ``check_clocks``); the four
+flat figures of top20's fault row are the same. The lane clocks pass
+(at most 143.8 ps insertion and 57.0 ps skew, ``rclk_ecc`` at SS).
+
+Not run: ``make views``, which is outside ``make signoff``.
 
 Chain times
 -----------
 
 The copy's flow to its views took 1 h 45 min, the top's flow 3 h 42 min
-(its global route stage slowed by the runs beside it), and the copy's
-sign-off 65 minutes beside the top's flow. With the top's sign-off the
-chain takes about seven hours at eight threads.
+(its global route stage slowed by the runs beside it), the copy's
+sign-off 65 minutes beside the top's flow, the top's sign-off 66 minutes
+and ``make checks`` 24 minutes. The chain takes about 7.2 hours at eight
+threads.
 
 A checkout laid anew over a kept ``build`` is newer than every database,
 so ``make signoff`` then writes the top's run-time abstract again, whose

@@ -47,23 +47,12 @@ foreach copy $copies {
 }
 
 # PARASITICS
-# A block's extraction may use its own hierarchy divider (|), which the
-# reader maps only when the network uses the same one while reading.
-proc read_parasitics {file args} {
-  set divider /
-  set header [open $file]
-  for { set line 0 } { $line < 20 && [gets $header text] >= 0 } { incr line } {
-    regexp {^\*DIVIDER\s+(\S)} $text -> divider
-  }
-  close $header
-  sta::set_path_divider $divider
-  read_spef {*}$args $file
-  sta::set_path_divider /
-}
-
-read_parasitics $::env(DDRC_TOP_SPEF)
+# The top's extraction declares | as its divider, because its flat names
+# hold a /. The Verilog reader keeps those names escaped, and read_spef
+# finds them under the network's own divider, so that is left as it is.
+read_spef $::env(DDRC_TOP_SPEF)
 foreach copy $copies {
-  read_parasitics $::env(DDRC_COPY_SPEF) -path $copy
+  read_spef -path $copy $::env(DDRC_COPY_SPEF)
 }
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
@@ -102,7 +91,7 @@ read_sdc $::env(DDRC_SDC)
 if { $::env(DDRC_TREE) } {
   set_propagated_clock [all_clocks]
 }
-read_parasitics $::env(DDRC_TOP_SPEF)
+read_spef $::env(DDRC_TOP_SPEF)
 record clocks [expr { $::env(DDRC_TREE) ? "propagated" : "ideal" }]
 
 # SLACK

@@ -8,7 +8,7 @@ The design is **not signed off**. This commit holds the specification, the RTL o
 - The top (top20, `runs/top-route-7.rst`, RTL 6fdf1cb, flow of 15b9880) ran on copy-19's views through the final stage, with the core's M5 stripe pair at the copies' west edges removed, `test_mode` free in the flow and the copy's abstract leaving its west 1.08 um open on M6. Its global route stage left 37 congested gcells, 9 of them at the copies' west edge (82 on top18) and 28 in a new column at x 340 to 356 um over both copies. The detailed route ended after 30 passes with 4 M6 shorts on one net, `u_wbuf/net20402`, on copy B's supply straps just inside its west edge, which sign-off reads as one LVS short from VDD to VSS through that net; an ECO route of the net left the same four. Its sign-off with --record (`runs/top-route-7.rst`) passes 19 checks, among them DRC, equivalence, rtl, bench, coverage, mutants, power, crossings and grid, and leaves open slack, routing, LVS, IR, clocks, electrical, levels, goals and faults (the flat timing case fails on the design's own slack); gatesim and macros failed only on pending rows that nothing failed under any more, which are now removed.
 - Against top18, setup at SS went from -351.4 to -287.1 ps and is met at TT, the macros check passes now that the routed master and the copy's abstract agree on M6, the `test_mode` net no longer leads the slew list, and the gate-level runs pass. Hold is now missed by 80.8 ps at FF on a scan hop between two AXI port flops whose clocks arrive 142 ps apart, clock slew and port skew got worse (169 clock pins over 60 ps at TT, port skew 104 ps), and the VDD drop rose to 2.11% among the lanes' register files.
 - The response loop (the copies' responses through the response compare back into their `resp_taken`) decides the clock. The copy's own arcs take 982 ps of the 1,141 ps of the cycle, so the loop cannot close at 850 MHz while `resp_taken` returns into the copies in the cycle of the response. Moving the copy's response pins beside its read data pins (copy-16, `runs/copy-16.rst`) cut the loop at the top's tree from -189.4 to -48.2 ps but made the top's global route overflow 30,482 times, so that order was reverted.
-- `make signoff` from a clean checkout (make-signoff-1, `runs/make-signoff-1.rst`, fdfad5d, at eight threads) routes the copy again, whose route had stopped at its start before fdfad5d. The copy's flow, views and sign-off gave copy-19's figures again (SIGNOFF OPEN ddrc_copy: 22 passed; slack, clocks and electrical open; every recorded figure equal), and the top's flow matched top20 at each stage read (1,308 hold buffers at the tree, 80 overflow, the same setup and hold after the global route stage, the same 4 M6 shorts after 30 passes, 896,205 um of wire). The top's sign-off in that chain was stopped by the session's landing before its verdict, and the chain's `make checks` did not run, so no run from a clean checkout has yet given the top's verdict. After a checkout laid anew over a kept `build`, `make signoff` runs the top's flow again from synthesis.
+- `make signoff` from a clean checkout (make-signoff-1, `runs/make-signoff-1.rst`, fdfad5d, at eight threads) routes the copy again, whose route had stopped at its start before fdfad5d. The copy's flow, views and sign-off gave copy-19's figures again (SIGNOFF OPEN ddrc_copy: 22 passed; slack, clocks and electrical open; every recorded figure equal), and the top's flow matched top20 at each stage read (1,308 hold buffers at the tree, 80 overflow, the same setup and hold after the global route stage, the same 4 M6 shorts after 30 passes, 896,205 um of wire). The top's sign-off on that database gave SIGNOFF OPEN ddrc (20 passed; routing, IR, LVS, slack, clocks, electrical, levels, goals and faults open, with top20's figures), and `levels` now fails only on the copy's OPEN. In `make checks`, utilization, copies, Gray, scan and reset pass. Flat timing and clocks first failed on unannotated parasitics, because the flat sessions changed the network's divider while reading the top's extraction. With `scripts/flat_sta.tcl` mended they fail on the design's own figures (func SS setup -297.5 ps, `clk_core` insertion 497.3 ps at SS against 350 ps), which stand in `signoff/pending`.
 
 Every item that needs a finished layout stands open in `signoff/pending`. The earlier top runs (top12 to top18) and copy runs are recorded in `runs/`. The figures of the earlier flat implementation (run-1, `runs/route-3.rst`) are kept there as history and do not describe what this commit builds.
 
@@ -39,7 +39,7 @@ The machine's `signoff` command (1.6d) is the sign-off, and only its SIGNOFF PAS
 | `make copy-synth` ... `make copy-final`, `make copy-views` | the copy level (`flow/copy/config.mk`) into `build/copy`, and its LEF, Liberty at SS, TT and FF, netlists, SPEF and GDS into `build/copy/views`, written again only when the copy's GDS is newer than `build/copy/views/manifest.txt` (remove that file after a change to the copy's SDC or to the scripts that write the views) |
 | `make copy-signoff` | `signoff run signoff/ddrc_copy.toml` on the routed copy |
 | `make` | the copy's views (`make copy-views`), then the top's flow to GDS on them (`make cts`, `make grt`, `make route` and `make final` run single stages into `FLOW_BUILD`; the detailed route at both levels stops after `DDRC_ROUTE_END_ITER` passes, 30 by default, as in the recorded runs) |
-| `make signoff` | both levels from a clean checkout: `make copy-views`, then `make copy-signoff` beside the top's flow to GDS, then `signoff run signoff/ddrc.toml` and the project's own checks (`make checks`); a failing sign-off does not stop the other level's, and the target fails at the end if any part failed. At eight threads the chain takes about seven hours (the copy's flow about 2.5 h, the top's about 3.2 h, the top's sign-off about 80 minutes, from the stage times of copy-19 and top20) |
+| `make signoff` | both levels from a clean checkout: `make copy-views`, then `make copy-signoff` beside the top's flow to GDS, then `signoff run signoff/ddrc.toml` and the project's own checks (`make checks`); a failing sign-off does not stop the other level's, and the target fails at the end if any part failed. At eight threads the chain took about 7.2 hours in make-signoff-1 (`runs/make-signoff-1.rst`): the copy's flow 1 h 45 min, the top's 3 h 42 min with the copy's sign-off beside it, the top's sign-off 66 minutes and `make checks` 24 minutes |
 | `make views` | the hand-off views of both levels (below) |
 | `make model` | Rumur on both protocol models (outside CI) |
 
@@ -103,12 +103,12 @@ Figures come from the run and commit named in each row. Targets are the customer
 | Top: hold after the tree | met | the repair's 15 ps margin with 1,308 hold buffers; setup -213.0 ps at `u_copy_a/rst` (placement estimates) | top20 |
 | Top: clock leaves | no leaf reaching across the block | clock gates are also split when their registers span more than 40 um: at top16's tree the clock nets reaching 60 um or more fall from 48 to 11 (the trunk's feeds, the copies' clock and one leaf) | span trial, 7ffc7d8 (`runs/top-route-5.rst`) |
 | Flat `clk_core` insertion / skew | 350 / 80 ps | estimated at placement on the trunk: 389 ps latest (95th percentile 353 ps) and 79 ps; top registers 324 to 389 ps, copy pins 102 ps, copy registers 310 to 354 ps | top-tree-1, trial 4, 450bf74 |
-| Top: sign-off | SIGNOFF PASS | SIGNOFF FAIL with --record: 19 checks passed (DRC, equivalence, rtl, bench, coverage, mutants, power, crossings, grid, sdc among them); open slack, routing, LVS, IR, clocks, electrical, levels, goals and faults; gatesim and macros failed only on stale pending rows, now removed; power 93.7 mW, wire 896,210 um; figures recorded | top20, RTL 6fdf1cb on copy-19, flow 15b9880 (`runs/top-route-7.rst`) |
+| Top: sign-off | SIGNOFF PASS | not signed off. SIGNOFF OPEN in `make signoff` from a clean checkout: 20 checks passed (DRC, equivalence, rtl, bench, coverage, mutants, gatesim, macros, power, crossings, grid, sdc among them); open slack, routing, LVS, IR, clocks, electrical, levels, goals and faults, each with top20's figures; power 135.3 mW with both copies. top20's own run with --record gave SIGNOFF FAIL on two stale pending rows, since removed, and recorded 93.7 mW, which left the copies' 2 x 20.8 mW out | make-signoff-1, top20's layout rebuilt at fdfad5d (`runs/make-signoff-1.rst`); top20, RTL 6fdf1cb on copy-19, flow 15b9880 (`runs/top-route-7.rst`) |
 | Gray report, lanes on the routed netlist, flat clock script on extraction, views of the top | | not run on two levels | |
 
 Closed: the two-level RTL changes above with their bench runs, the rtl check's failing registers (flop names of mapped arrays, `runs/rtl-1.rst`), the copy level's flow through sign-off on the RTL of record with its constraints, budgets and grid (no router violation; routing, LVS, DRC, IR, equivalence and rtl pass on copy-19, `runs/copy-19.rst`), the lane run's sweep, skew and fill on the RTL and on the top's synthesized netlist (`runs/lanes-1.rst`), the copy's gate-level runs on copy-19, the top's floorplan and `clk_core` trunk with their checks, the register files' clock at the top (hold -201.7 to -67.4 ps before repair, `runs/top-route-1.rst`), the R queue off `axi_rready`'s path (`runs/rqueue-1.rst`), and CI on both levels. The faults of issues 30 and 33 hold at the ports, each with its case, and issue 33's own inputs pass at their full size (`runs/ports-2.rst`, `runs/ports-3.rst`, `runs/ports-4.rst`). The copy's mutant bar passes with the bench of 96cca11, and the top's macros and gate-level checks pass on top20. Review findings C3, W1, W2 and W3 are closed, and finding P3 is mended in the RTL; P1 is built with the limits written in `doc/design_review.rst`; P2, P4 and P5 stay open: the flat clock report and the band and channel density have not been read on top20, whose detailed route left 4 M6 shorts at copy B's west edge.
 
-Open, each with its row in `signoff/pending`: the copy's output setup (-115.1 ps at SS on copy-19; each response data bit crosses the copy from the R data registers beside the correctors to its pin), its setup at SS on registers (-88.4 ps), 7 slew pins at SS and 8 clock pins over 60 ps at TT (`runs/copy-19.rst`); top20's items (`runs/top-route-7.rst`): setup -287.1 ps at SS on the response loop, output setup at `scan_out[0]` (-66.3 ps), hold at FF on a scan hop in the AXI port (-80.8 ps in both modes) and in the shift mode at `rst_core_n` (-47.3 ps at SS), the 4 M6 shorts of one net on copy B's supply straps and the LVS short between VDD and VSS that they make, 238 slew pins at SS, 169 clock pins over 60 ps at TT and the port register skew (104 ps at SS), the IR drop among the lanes' register files (VDD 2.11%, VSS 1.65%), the congested column at x 340 to 356 um, and levels, which needs the copy's PASS; the die area and aspect ratio, 61,438 um2 (416.1 x 144.7 um core, 2.88:1) against 54,000 um2 and about 2.5:1; the flat `clk_core` insertion, estimated at 389 ps (95th percentile 353 ps) on the trunk against 350 ps, because the far west slices sit five trunk stages from the port; setup on the loop from the copies' responses through the response compare back into their `resp_taken`, which the RTL closes without a register (above). An upset on the stopped, request accept, response taken or replay rail is detected but stops the block (a persistent fault), because recovery does not resynchronize the front ends; the fault unit's sequencer state, the retry log's arrival-order list and allocation stage, and the W strobes are still single points of failure (`doc/design_review.rst`, P1 and W rows). The retry log's assertions judge the flops before any reset has reached them, so the bench holds `test_mode` for the first five edges at power-on; the RTL's checks would need a reset-seen qualifier to hold from any power-up state (`runs/copy-func-1.rst`). A lane word lost by the PHY raises no lane fault: the lane stays a word behind and later reads return SLVERR, which the bench catches but the block does not recover from by itself (`runs/lanes-1.rst`). The copy's east-west cut (about 2,100 nets across its middle, most of them the command unit's) limits its routing and its output timing (`runs/copy-7.rst`, `runs/copy-9.rst`). The bench took 39.4 to 45 s of simulation in this session's runs against the 40 s that sign-off asks for (45 s in the top's sign-off beside other runs), which sign-off reports as a note; 60 to 67% of it is the design (`runs/ports-3.rst`). The top's sign-off has not yet run to its verdict in a `make signoff` from a clean checkout; make-signoff-1 stopped in it at the session's landing (`runs/make-signoff-1.rst`). After a checkout laid anew over a kept `build`, `make signoff` runs the top's flow again from synthesis, since the top's run-time abstract and ORFS's steps follow their inputs' dates. CI took 22.3 minutes from a clean clone of cf50482 with an empty HOME beside the top's global route stage and detailed route (21.9 minutes for feaf430 beside the copy's routes, 19.5 minutes for 3ad47a5 on a quiet machine), against the aim of 20: the copy's synthesis and global placement and then the top's chain to placement run in order, since the top reads the copy's abstract.
+Open, each with its row in `signoff/pending`: the copy's output setup (-115.1 ps at SS on copy-19; each response data bit crosses the copy from the R data registers beside the correctors to its pin), its setup at SS on registers (-88.4 ps), 7 slew pins at SS and 8 clock pins over 60 ps at TT (`runs/copy-19.rst`); top20's items (`runs/top-route-7.rst`): setup -287.1 ps at SS on the response loop, output setup at `scan_out[0]` (-66.3 ps), hold at FF on a scan hop in the AXI port (-80.8 ps in both modes) and in the shift mode at `rst_core_n` (-47.3 ps at SS), the 4 M6 shorts of one net on copy B's supply straps and the LVS short between VDD and VSS that they make, 238 slew pins at SS, 169 clock pins over 60 ps at TT and the port register skew (104 ps at SS), the IR drop among the lanes' register files (VDD 2.11%, VSS 1.65%), the congested column at x 340 to 356 um, and levels, which needs the copy's PASS; the die area and aspect ratio, 61,438 um2 (416.1 x 144.7 um core, 2.88:1) against 54,000 um2 and about 2.5:1; the flat `clk_core` insertion, estimated at 389 ps (95th percentile 353 ps) on the trunk against 350 ps, because the far west slices sit five trunk stages from the port; setup on the loop from the copies' responses through the response compare back into their `resp_taken`, which the RTL closes without a register (above). An upset on the stopped, request accept, response taken or replay rail is detected but stops the block (a persistent fault), because recovery does not resynchronize the front ends; the fault unit's sequencer state, the retry log's arrival-order list and allocation stage, and the W strobes are still single points of failure (`doc/design_review.rst`, P1 and W rows). The retry log's assertions judge the flops before any reset has reached them, so the bench holds `test_mode` for the first five edges at power-on; the RTL's checks would need a reset-seen qualifier to hold from any power-up state (`runs/copy-func-1.rst`). A lane word lost by the PHY raises no lane fault: the lane stays a word behind and later reads return SLVERR, which the bench catches but the block does not recover from by itself (`runs/lanes-1.rst`). The copy's east-west cut (about 2,100 nets across its middle, most of them the command unit's) limits its routing and its output timing (`runs/copy-7.rst`, `runs/copy-9.rst`). The bench took 39.4 to 45 s of simulation in this session's runs against the 40 s that sign-off asks for (45 s in the top's sign-off beside other runs), which sign-off reports as a note; 60 to 67% of it is the design (`runs/ports-3.rst`). After a checkout laid anew over a kept `build`, `make signoff` runs the top's flow again from synthesis, since the top's run-time abstract and ORFS's steps follow their inputs' dates. CI took 22.3 minutes from a clean clone of cf50482 with an empty HOME beside the top's global route stage and detailed route (21.9 minutes for feaf430 beside the copy's routes, 19.5 minutes for 3ad47a5 on a quiet machine), against the aim of 20: the copy's synthesis and global placement and then the top's chain to placement run in order, since the top reads the copy's abstract.
 
 The three faults' own inputs at their full size pass on the RTL of record at the ports (`runs/ports-4.rst`): the hold rail with 40 upsets in each of 24 sequences, with and without patrol scrub (1,920 recoveries, never the stopped state), the write and read streams of 64 transactions of 4 KB after 300 random ones at 16 item seeds each (200.00), and the all-bank switch after 4,000 cycles of traffic at 8 seeds. On 3b8eb97 the same runs fail 18, 22, 1, 1 and 8 times. The backpressure sweep now fails unless a switch takes effect in the cycle of a REFsb pick or the one before. Open on the RTL of record (`runs/ports-3.rst`): the request register mend has no failing case; a forced refresh (four owed) can still hold a stream; the PHY update ack can rise with words owed once 64 cycles have passed after the delay lines emptied, if a lane never returns them, and no bench run reaches that bound; at an all-bank refresh interval close to `t_rfc_ab` the block answers about three requests per interval. The crossings check, which reads the top's final database, has not run on the RX slot table of issue 30's window (its run on top18's database of a600e90 fails on the new table's entry, as it must). The four-state reset check judges all 42 control outputs and fails with the flop behind `axi_awready` opened (`runs/reset-check-1.rst`); its `rtl` mode does not build in Icarus 13.
 
