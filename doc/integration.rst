@@ -344,8 +344,11 @@ Each row stands in ``signoff/pending`` with its figure, or in the status of the 
      - VDD 2.11% and VSS 1.65% against 1.5%, among the lanes' register files.
      - top20
    * - Top: ``clk_core`` insertion through either copy
-     - Estimated on the trunk at placement at 389 ps latest (95th percentile 353 ps) with 79 ps of skew, against 350 and 80 ps. The flat clock script has not passed on an extracted top.
-     - top-tree-1
+     - 497.3 ps at SS and 358.8 ps at FF with 172.4 and 140.3 ps of skew, against 350 and 80 ps, from the flat clock script on the extracted top. The five lane clocks pass.
+     - make-signoff-1 (top20's layout)
+   * - Top: flat timing through both copies
+     - Setup -297.5 ps at SS (3,574 endpoints) and hold -80.8 ps at FF (155 endpoints) in the functional mode, hold -46.4 ps at SS and -59.3 ps at FF in the shift mode.
+     - make-signoff-1 (top20's layout)
    * - Levels: the copy's sign-off PASS that the top needs
      - The copy's sign-off ends without a PASS. Routing, LVS, DRC, IR, equivalence and rtl pass, and slack, electrical and clocks (8 clock pins over 60 ps at TT) are open.
      - copy-19
