@@ -127,7 +127,7 @@ Command unit
 - Phase 0 and 1 carry a column command (RD or WR), phase 2 and 3 a row command (ACT, PREpb, PREab, REFsb, REFab). A two-cycle command therefore never starts on phase 3.
 - All timers count core cycles with the register values in ``cfg``. The values already include the two-phase offset between a row command on phase 2 and a column command on phase 0.
 - Column commands: FR-FCFS over entries whose bank is open on their row and whose timers allow it. A read may not pass an older read of the same ID or an older request to the same burst. A write may not pass an older write to the same burst, but it may pass a plain read, because that read can be waiting for an RX slot that only R frees. A read-modify-write entry issues its RD first and its WR only after ``data_ready`` names its WB slot.
-- A run of CAS commands that starts on an idle data bus (no CAS in the last three cycles) waits two cycles when another queued entry still needs its row opened. A sequential stream opens a row in all eight groups at its start, and tFAW puts the fifth ACT two cycles behind, so a run started at tRCD would stop after four bursts. The two cycles also give the queue enough lead to open the next bank of a stream before its first CAS.
+- A run of CAS commands that starts on an idle data bus (no CAS in the last three cycles) is held until every entry that it will reach meets tRCD on time. Entries are taken in age order at one CAS per two cycles, so an entry with k older entries that want a CAS is reached 2k + 1 cycles after the run's first pick. Each entry counts down the tRCD left on its row from the ACT of that row. An entry that arrives while its row is still inside tRCD takes the whole of it, which can only lengthen the hold. An entry whose bank is closed counts as if its ACT went in the current cycle, unless a refresh holds its bank index. That part of the hold ends after ``t_rcd`` cycles, because the ACT can still wait for tFAW or a refresh. A sequential stream opens a row in all eight groups at its start, behind a PREpb wherever earlier traffic left another row open, and tFAW and tRP space these ACTs by more than the two cycles of a CAS. A run started at the first group's tRCD would therefore stall at the first late group.
 - A RD takes the lowest RX slot whose ``rx_busy`` bit is low. Slots are taken and freed in any order.
 - The RD of a plain read also needs ``RX_SPARE`` = 4 more slots free, so plain reads hold at most 28. A plain read keeps its slot until R takes its last beat, while a read-modify-write frees its slot once merged, so these four slots let every partial write and scrub read while R is held. While a plain read cannot have a slot (``read_slots_q`` low), plain reads neither keep a row open nor ask for an ACT or PRE, so that a read-modify-write to the same bank is not held behind them.
 - Row commands: ACT for the oldest entry whose bank is idle, PREpb for a bank whose open row no queued entry wants while another entry waits for it (the lowest such bank first), and refresh.

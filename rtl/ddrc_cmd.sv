@@ -302,6 +302,13 @@ module ddrc_cmd
 
   assign in_open = bank_open[in_bank];
 
+  // An arriving hit on a row still inside t_rcd takes the whole t_rcd
+  logic [7:0] rcd_cycles;
+  logic [7:0] in_rcd_left;
+
+  assign rcd_cycles  = (cfg.t_rcd > 8'd2) ? cfg.t_rcd - 8'd2 : '0;
+  assign in_rcd_left = ((act_prev_q && row_bank_prev_q == in_bank) || !bank_cas_ok[in_bank]) ? rcd_cycles : '0;
+
   // NEXT INDEX OF A STREAM
   // A sequential stream moves to the next bank index after column 63, or to
   // index 0 of the next row. Once the newest request is in the last 16
@@ -655,28 +662,53 @@ module ddrc_cmd
 
 
   // RUN START
-  // A run of CAS commands that starts on an idle data bus, while other
-  // entries still wait for their row, is held for two cycles. A sequential
-  // stream opens a row in every bank group at its start, and tFAW delays the
-  // fifth ACT by two cycles, so a run started at tRCD would break after four
-  // bursts and every later bank change would find the queue two cycles short.
-  logic [QUEUE_DEPTH-1:0] row_wanted;
-  logic                   row_wait_q;      // an entry waits for an ACT or PRE
-  logic [1:0]             cas_older_q;     // CAS two and three cycles back
-  logic [1:0]             run_wait_q;
-  logic                   run_hold;
+  // A run of CAS commands that begins on an idle data bus is held until
+  // every entry that it reaches meets t_rcd on time. Entries go in age
+  // order, one CAS in two cycles, so an entry with k older entries that want
+  // a CAS is reached 2k + 1 cycles after the run's first pick. An entry
+  // whose bank is closed counts as if its ACT went in this cycle. That part
+  // of the hold ends after t_rcd cycles, because the ACT can still wait for
+  // a refresh or tFAW.
+  logic [QUEUE_DEPTH-1:0]      cas_wanted;
+  logic [QUEUE_DEPTH-1:0][7:0] rcd_left_q;     // cycles until the entry's CAS meets t_rcd
+  logic [QUEUE_DEPTH-1:0]      opening;        // ACT of the entry's row went in the previous cycle
+  logic [QUEUE_DEPTH-1:0]      late_open;
+  logic [QUEUE_DEPTH-1:0]      late_closed;
+  logic [6:0]                  ahead_opening;  // most older entries for which an ACT now is late
+  logic [6:0]                  ahead_closed;
+  logic                        late_open_q;
+  logic                        late_closed_q;
+  logic [1:0]                  cas_older_q;    // CAS two and three cycles back
+  logic [7:0]                  run_wait_q;     // cycles that a ready run has been held
+  logic                        run_hold;
 
-  assign row_wanted = valid_q & (rd_live | wr_pending_q) & ~hit_q;
+  assign cas_wanted    = valid_q & (rd_live | wr_pending_q);
+  assign ahead_opening = 7'((rcd_cycles + 8'd1) >> 1);
+  assign ahead_closed  = 7'(cfg.t_rcd >> 1);
+
+  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_late
+    logic [3:0] ahead;
+
+    assign ahead          = 4'($countones(older[i] & cas_wanted));
+    assign opening[i]     = act_prev_q & (entry_bank[i] == row_bank_prev_q) & (entry_row[i] == row_row_prev_q);
+    assign late_open[i]   = cas_wanted[i] & ((hit_q[i] & (rcd_left_q[i][7:1] > 7'(ahead)))
+                                            | (opening[i] & (ahead_opening > 7'(ahead))));
+    assign late_closed[i] = cas_wanted[i] & !open_q[i] & !opening[i] & !act_block[entry_index[i]]
+                          & (ahead_closed > 7'(ahead));
+  end
 
   always_ff @(posedge clk) begin
     if (rst || flush) begin
-      row_wait_q <= 1'b0;
+      late_open_q   <= 1'b0;
+      late_closed_q <= 1'b0;
     end else begin
-      row_wait_q <= |row_wanted;
+      late_open_q   <= |late_open;
+      late_closed_q <= |late_closed;
     end
   end
 
-  assign run_hold = row_wait_q & !cas_prev_q & !(|cas_older_q) & (run_wait_q != 2'd2);
+  assign run_hold = !cas_prev_q & !(|cas_older_q)
+                  & (late_open_q | (late_closed_q & (run_wait_q < cfg.t_rcd)));
 
   // STAGE TWO: GO
   logic issue;
@@ -866,6 +898,18 @@ module ddrc_cmd
     end
   end
 
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      if (alloc[i]) begin
+        rcd_left_q[i] <= in_rcd_left;
+      end else if (opening[i]) begin
+        rcd_left_q[i] <= rcd_cycles;
+      end else if (rcd_left_q[i] != '0) begin
+        rcd_left_q[i] <= rcd_left_q[i] - 1'b1;
+      end
+    end
+  end
+
   // A new entry is younger than every other
   for (genvar low = 0; low < QUEUE_DEPTH; low++) begin : g_age_low
     for (genvar high = low + 1; high < QUEUE_DEPTH; high++) begin : g_age_high
@@ -938,10 +982,10 @@ module ddrc_cmd
       run_wait_q  <= '0;
     end else begin
       cas_older_q <= {cas_older_q[0], cas_prev_q};
-      if (allow_cas && (|cas_ready_q) && run_hold) begin
-        run_wait_q <= run_wait_q + 1'b1;
-      end else begin
+      if (cas_go || !(|cas_ready_q)) begin
         run_wait_q <= '0;
+      end else if (run_hold && run_wait_q != '1) begin
+        run_wait_q <= run_wait_q + 1'b1;
       end
     end
   end

@@ -854,6 +854,7 @@ module ddrc_tb;
     stream_from(1'b0, 33'h1_47C7_4000);
 
     stream_after_traffic();
+    streams_into_open_rows();
   endtask
 
   // A stream of 4 KB transactions from a start in the middle of a bank index,
@@ -937,6 +938,61 @@ module ddrc_tb;
       if (span < 0 || rate > 200.0) begin
         bench_fail($sformatf("workload: %0s stream after traffic at %0.2f cycles x100 per burst, above the limit of 200",
                              write ? "write" : "read", rate));
+      end
+    end
+  endtask
+
+  // Read streams into a bank index in which some groups still hold other
+  // rows. Single writes open those rows and every group of a neighbouring
+  // index, and the stream follows about 50 to 60 cycles after the last B,
+  // before the idle rows have all been closed. The held groups then need a
+  // PRE and tRP before their ACT. The first RD may come later for it, but
+  // once read data has started the bus must not idle.
+  task automatic streams_into_open_rows();
+    logic [32:0] starts[5] = '{33'h0_DF6C_8000, 33'h0_DF6C_8000, 33'h0_DF6C_F000, 33'h1_EC9F_7000, 33'h1_EC9F_0000};
+    logic [7:0]  held[5] = '{8'h10, 8'h52, 8'h52, 8'hFF, 8'hFF};
+    int          neighbours[5] = '{0, 0, 0, 1, 1};
+    int          gaps[5] = '{48, 52, 50, 55, 60};
+    int          transactions = 16;
+    u_axi.rready_pct = 100;
+    u_axi.bready_pct = 100;
+    for (int v = 0; v < 5; v++) begin
+      int bank;
+      longint span;
+      real rate;
+      bank = int'(starts[v][16:15]);
+      core_reset(8);
+      wait_init();
+
+      // rows left open
+      for (int g = 0; g < 8; g++) begin
+        u_axi.push(make_write(8'(g), burst_address(16'h0BEE, neighbours[v], g, 5), 1, 5, 1, 0));
+      end
+      for (int g = 0; g < 8; g++) begin
+        if (held[v][g]) begin
+          u_axi.push(make_write(8'(8 + g), burst_address(16'h0BEE, bank, g, 3), 1, 5, 1, 0));
+        end
+      end
+      wait_idle(2000);
+      repeat (gaps[v]) @(posedge clk_core);
+
+      // stream
+      u_phy.measure_start();
+      for (int t = 0; t < transactions; t++) begin
+        u_axi.push(make_read(8'(t % 16), starts[v] + (33'(t) << 12), 127, 5, 1));
+      end
+      wait_idle(20000);
+      span = u_phy.read_span();
+      if (u_phy.read_bursts != 64 * transactions) begin
+        bench_fail($sformatf("workload: the read stream from 0x%09h issued %0d RD commands for %0d bursts", starts[v],
+                             u_phy.read_bursts, 64 * transactions));
+      end
+      rate = 100.0 * real'(span) / real'(64 * transactions);
+      $display("workload: read stream from 0x%09h, groups %08b of bank %0d open, %0d idle cycles, %0d cycles for %0d bursts, %0.2f cycles x100 per burst",
+               starts[v], held[v], bank, gaps[v], span, 64 * transactions, rate);
+      if (span < 0 || rate > 200.0) begin
+        bench_fail($sformatf("workload: read stream from 0x%09h into open rows at %0.2f cycles x100 per burst, above the limit of 200",
+                             starts[v], rate));
       end
     end
   endtask
