@@ -2,7 +2,7 @@
 
 Coesite-DDRC is a lockstep DDR5 ECC subchannel controller for an automotive SoC: a 256-bit AXI4 slave with 8-bit IDs and out-of-order reads, a DFI 5.0 interface at 1:4 to the PHY, five byte lanes (four data, one ECC) on their own read clocks, and a duplicated command unit and datapath whose outputs are compared before anything reaches the DRAM. A mismatch blocks the write, precharges the banks, resynchronizes the copies and replays from an ECC-protected retry log. The block is `ddrc` in ASAP7 at 850 MHz with ten SRAM macros, built in two levels: the lockstep copy `ddrc_copy` is hardened once and placed twice (`u_copy_a` at R0, `u_copy_b` mirrored about the compare channel between them).
 
-The design is **not signed off**. This commit holds the specification, the RTL of record (below), the testbench, the protocol models, the flows of both levels and their checks. The RTL of record mends the faults of issues 30 and 33 at the ports (`runs/ports-2.rst`, `runs/ports-3.rst`, `runs/ports-4.rst`). Both levels have been laid out on it: the copy as copy-19 and the top, on copy-19's views, as top20. Top figures below are top20's unless a row names top18 (RTL a600e90, copy-18's views).
+The design is **not signed off**. This commit holds the specification, the RTL of record (below), the testbench, the protocol models, the flows of both levels and their checks. The RTL of record (dd2a221) adds to the RTL of 6fdf1cb a mend of read streams that start into a bank index with open rows (`runs/ports-5.rst`). Both levels were laid out on 6fdf1cb's RTL: the copy as copy-19 and the top, on copy-19's views, as top20. The mend changes the command unit, which is inside both copies, so neither layout is of the RTL of record. Its layout, `make signoff` from a clean checkout of dd2a221 (make-signoff-2), started at 16:18 UTC and had not finished at this commit. Layout and sign-off figures below are top20's and copy-19's unless a row names top18 (RTL a600e90, copy-18's views).
 
 - The copy level (copy-19, `runs/copy-19.rst`, RTL of 6fdf1cb) routed to no violation after 9 passes. Its sign-off passes 19 checks, among them routing, LVS, DRC, IR, equivalence and rtl. Slack is open at -115.1 ps at SS on the response outputs, whose registers stand far from their pins, and -88.4 ps on registers, electrical at 7 slew pins at SS, and clocks at 8 clock pins over 60 ps at TT. Its bench, coverage, mutants and gate-level runs failed in that run on a stale bench list of the copy. Run again on the same layout with the list mended, bench, coverage and the gate-level runs pass, and with two backpressure cases added (96cca11) mutants pass at 27 of 30.
 - The top (top20, `runs/top-route-7.rst`, RTL 6fdf1cb, flow of 15b9880) ran on copy-19's views through the final stage, with the core's M5 stripe pair at the copies' west edges removed, `test_mode` free in the flow and the copy's abstract leaving its west 1.08 um open on M6. Its global route stage left 37 congested gcells, 9 of them at the copies' west edge (82 on top18) and 28 in a new column at x 340 to 356 um over both copies. The detailed route ended after 30 passes with 4 M6 shorts on one net, `u_wbuf/net20402`, on copy B's supply straps just inside its west edge, which sign-off reads as one LVS short from VDD to VSS through that net; an ECO route of the net left the same four. Its sign-off with --record (`runs/top-route-7.rst`) passes 19 checks, among them DRC, equivalence, rtl, bench, coverage, mutants, power, crossings and grid, and leaves open slack, routing, LVS, IR, clocks, electrical, levels, goals and faults (the flat timing case fails on the design's own slack); gatesim and macros failed only on pending rows that nothing failed under any more, which are now removed.
@@ -53,7 +53,13 @@ Two ECO stages stay in the tree outside the chain to the GDS and outside CI. `ma
 
 ## RTL
 
-The RTL of record is this commit's. Against 3b8eb97 it mends the three faults of issue 33, each with a bench case that was committed before its mend and fails on 3b8eb97 (`runs/ports-3.rst`):
+The RTL of record is dd2a221's. Against 6fdf1cb it mends one fault seen at the ports, with a bench case that fails on 6fdf1cb's RTL (`runs/ports-5.rst`):
+
+| Fault on 6fdf1cb | Mend | Bench case |
+|---|---|---|
+| A read stream that started 50 to 60 cycles after other traffic, into a bank index whose groups still held other rows, left the data bus idle inside the stream (200.10 and 200.02): a run that began on an idle bus was held for a fixed two cycles, which fits only an index whose banks are all closed | each queue entry counts down the tRCD left on its row, and a run that begins on an idle bus is held until every entry that it reaches (2k + 1 cycles after its first pick, k older entries wanting a CAS) meets tRCD; entries of closed banks count as if their ACT went now, for at most `t_rcd` cycles | `workload`, five streams into open rows (200.10 to 200.88 on 7ba3b12, 200.00 on dd2a221) |
+
+6fdf1cb, the RTL of copy-19 and top20, had mended three faults against 3b8eb97, each with a bench case that was committed before its mend and fails on 3b8eb97 (`runs/ports-3.rst`):
 
 | Fault on 3b8eb97 | Mend | Bench case |
 |---|---|---|
@@ -61,7 +67,7 @@ The RTL of record is this commit's. Against 3b8eb97 it mends the three faults of
 | A stream after other traffic read 212.89 and 200.20 at two item seeds: a REFsb to the bank index that the stream enters next, and rows left open there | the index after that of the newest request, once it is in the last 16 columns of its index, is kept out of the REFsb target until four are owed, and its idle open banks are precharged | `traffic`, streams item at item seeds 72 and 32 |
 | A switch to all-bank refresh issued its PREab while a REFsb was pending, and a recovery's PREab could fall inside a REFsb's tRFCsb | the PREab waits for the same `refab_ok` as the REFab | `backpressure`, eight switches around a REFsb pick; the PHY model checks tRFCsb against PREab and REFab |
 
-Against a600e90, 3b8eb97 had mended the four faults of issue 30, each with a bench case that failed on a33e62b (the same RTL as a600e90), and added a twelfth bench run, `traffic`, written from the specification and the issue without reading the RTL (`runs/ports-2.rst`):
+Against a600e90, 3b8eb97 had mended four faults seen at the ports, each with a bench case that failed on a33e62b (the same RTL as a600e90), and added a twelfth bench run, `traffic`, written from the specification and the faults' descriptions without reading the RTL (`runs/ports-2.rst`):
 
 | Fault on a33e62b | Mend | Bench case |
 |---|---|---|
@@ -69,7 +75,7 @@ Against a600e90, 3b8eb97 had mended the four faults of issue 30, each with a ben
 | A flush or hold rail wrong in the flush cycle kept one copy from flushing | the fault unit repeats the flush once when the rails disagree in its cycle | `upsets`, eight recovery rail cases |
 | A retire in a command word that the compare cancelled was lost, and the replay wrote another burst's data (finding P3) | a merge that writes nothing passes the write data compare as a half marked skip, and the front end and the log act on the write buffer's report of it | `upsets`, eight skip cases |
 | A partial write could not complete while `axi_rready` was low | RX slots are taken and freed in any order: the deskew keeps each RD's slot in RD order and each lane writes its burst there | `backpressure`, three rounds of reads and partial writes under held R |
-| A sequential stream after other traffic took 215 to 246 (100 times cycles per burst) against 200 | a full write that meets a running plan is planned for the next cycle; a same-bank refresh rule for the stream's next index, which the window of issue 33 replaced (above) | `workload`, streams after random traffic |
+| A sequential stream after other traffic took 215 to 246 (100 times cycles per burst) against 200 | a full write that meets a running plan is planned for the next cycle; a same-bank refresh rule for the stream's next index, which 6fdf1cb replaced (above) | `workload`, streams after random traffic |
 
 The freeze before 3b8eb97 was a600e90, which mended six faults seen at the ports against 0f5cb72 (`runs/ports-1.rst`): the first mends of the one-rail flush and hold, the PHY update ack, tRC across a TIMING0 write, all-bank refresh at a short interval, a bounded mend of partial writes under held R, and same-bank refresh on a stream's next bank index. The freeze before that was 0f5cb72. Against the freeze before it (2ea1ca5) it changes only the R queue of `ddrc_axi_port`: `axi_rready` reaches only the head's gate enable and the queue's pointers, which took the R queue's setup misses at the top's tree from 370 endpoints to 11 with the same function (`runs/rqueue-1.rst`). On 0f5cb72 lock, design, bench (19 of 19 items), coverage and mutants pass, with the same two survivors at the top as before. The freeze at 2ea1ca5 holds the changes that the two levels and the open review items needed, each with the bench run that failed before it and passes after it (`upsets`, injection points 8 to 15 of `doc/interface.rst`): the copy's scan ports and no parameter override (`ddrc_copy` is one block for both instances), every copy output from a flop, the configuration with its check bits corrected inside each copy, the recovery, accept, response and event controls as two rails into the copies (P1), captured AW, AR and W entries reloaded from the other copy when their parity fails (C3), and the retry log's read index and pipeline voted with its slot match on corrected bits (W1, W2). W3 was closed by extending the protocol model, not the RTL. The earlier freeze was bfcae9e, whose RTL the flat run-1 used.
 
@@ -79,12 +85,12 @@ Figures come from the run and commit named in each row. Targets are the customer
 
 | Target | Limit | Measured | Run / commit |
 |---|---|---|---|
-| Sequential workload, 100 x cycles per burst | <= 200 | 200; 200.00 on the streams from 0x022024000 (writes) and 0x147C74000 (reads, lanes up to two cycles apart) and on the streams after random traffic in `workload` and in `traffic` (item seeds 14, 72 and 32); in scratch runs on the mended RTL the `traffic` streams item at item seeds 1 to 90 (450 streams) and the workload's streams after traffic at `+seed=1` to `16` all read 200.00 | bench `workload` and `traffic`, 6fdf1cb; scratch runs on 3908853 (`runs/ports-3.rst`) |
-| Read latency, last lane word to first R beat | <= 12 cycles | 11 | bench `regs` (its first case), 6fdf1cb |
-| Bench runs | all pass, under 40 s together | 12 of 12 (20 items); 39.4 s of simulation together on 7fc2d7b, 40 s in CI and 45 s in the top's sign-off beside other runs (over 40 s, sign-off notes that gatesim and mutants run slower) | `signoff --only bench`, 7fc2d7b (RTL 6fdf1cb); top20 sign-off |
+| Sequential workload, 100 x cycles per burst | <= 200 | 200; 200.00 on the streams from 0x022024000 (writes) and 0x147C74000 (reads, lanes up to two cycles apart) on the streams after random traffic in `workload` and in `traffic` (item seeds 14, 72 and 32) and on the five streams into open rows in `workload`; the `traffic` streams item at the fault's size (300 random transactions, 64 streams of 4 KB) at stream seeds 1 to 64 reads 200.00 throughout | scratch bench builds of dd2a221 (`runs/ports-5.rst`); on 6fdf1cb, 200.00 except the streams into open rows (200.10 to 200.88) |
+| Read latency, last lane word to first R beat | <= 12 cycles | 11 | bench `regs` (its first case), CI on dd2a221; 11 on 6fdf1cb |
+| Bench runs | all pass, under 40 s together | 12 of 12 (20 items); 20.5 s of simulation together by the runs' own walltime lines in CI on dd2a221 (the workload run 2.8 s); 39.4 s on 7fc2d7b and 45 s in top20's sign-off beside other runs | `signoff --only bench` in CI, dd2a221; 7fc2d7b (RTL 6fdf1cb); top20 sign-off |
 | Lane run, 40,000 cycles | phases over a core period, lanes up to two cycles apart, no lost, repeated or misaligned beat, no overflow | on the RTL: every lane swept 1,249 to 3,747 ps (at least 1.06 periods), worst lane skew 2,313 ps (1.97 cycles), 8,374 bursts and 19,472 R beats checked, no overflow, seeds 1 to 10 pass. On the top's synthesized netlist (copies from their RTL): passes from seeds 1 to 3 and all ones, worst skew 2,315 ps (1.97 cycles), 8,483 to 8,571 bursts, no overflow. The routed netlist not yet | bench `lanes`, ba6f3c9; gatesim on the synthesized top of aec92ce's flow (`runs/lanes-1.rst`) |
-| Coverage, lines / branches | >= 90% | 99.71% / 99.54% | `signoff --only coverage`, 7fc2d7b (RTL 6fdf1cb); the same in top20's sign-off |
-| Mutants | 26 of 30, 14 of 20 caught | 29 of 30, 19 of 20 (survivors in the voted retry log and the queue write flag, below) | `signoff --only mutants`, 7fc2d7b (RTL 6fdf1cb), and top20's sign-off; the same on the testbench of 60ec5af (`runs/copy-func-1.rst`) |
+| Coverage, lines / branches | >= 90% | 99.71% / 99.55% | `signoff --only coverage` in CI, dd2a221; 99.71% / 99.54% on 7fc2d7b (RTL 6fdf1cb) and in top20's sign-off |
+| Mutants | 26 of 30, 14 of 20 caught | 29 of 30, 19 of 20 (survivors in the voted retry log and the queue write flag, below) | `signoff --only mutants` in CI, dd2a221; 7fc2d7b (RTL 6fdf1cb) and top20's sign-off; the same on the testbench of 60ec5af (`runs/copy-func-1.rst`) |
 | rtl check (netlist against RTL) | proved | 35,544 of 35,553 registers proved, 9 on 64 random runs, no difference | synthesized flat netlist, 9ab3df5 (`runs/rtl-1.rst`) |
 | Copy: outline | about 255 x 59 um, from the synthesized area | 291.114 x 58.32 um (16,978 um2; 13,500 registers, 74,155 placed cells); copy-6 on the freeze of 2ea1ca5: 279.126 x 58.32 um | copy-19 sign-off (`runs/copy-19.rst`); copy-6 (`runs/copy-6.rst`) |
 | Copy: `clk_core` tree | insertion set by its trial | 256.8 ps mean, 276.1 ps latest from the SDC's driver at SS (208 to 252 ps after the pin), ICGx2 in SLVT | copy-5 trial B (`runs/copy-5.rst`), d5830e9 |
@@ -106,10 +112,10 @@ Figures come from the run and commit named in each row. Targets are the customer
 | Top: sign-off | SIGNOFF PASS | not signed off. SIGNOFF OPEN in `make signoff` from a clean checkout: 20 checks passed (DRC, equivalence, rtl, bench, coverage, mutants, gatesim, macros, power, crossings, grid, sdc among them); open slack, routing, LVS, IR, clocks, electrical, levels, goals and faults, each with top20's figures; power 135.3 mW with both copies. top20's own run with --record gave SIGNOFF FAIL on two stale pending rows, since removed, and recorded 93.7 mW, which left the copies' 2 x 20.8 mW out | make-signoff-1, top20's layout rebuilt at fdfad5d (`runs/make-signoff-1.rst`); top20, RTL 6fdf1cb on copy-19, flow 15b9880 (`runs/top-route-7.rst`) |
 | Gray report, lanes on the routed netlist, flat clock script on extraction, views of the top | | not run on two levels | |
 
-Closed: the two-level RTL changes above with their bench runs, the rtl check's failing registers (flop names of mapped arrays, `runs/rtl-1.rst`), the copy level's flow through sign-off on the RTL of record with its constraints, budgets and grid (no router violation; routing, LVS, DRC, IR, equivalence and rtl pass on copy-19, `runs/copy-19.rst`), the lane run's sweep, skew and fill on the RTL and on the top's synthesized netlist (`runs/lanes-1.rst`), the copy's gate-level runs on copy-19, the top's floorplan and `clk_core` trunk with their checks, the register files' clock at the top (hold -201.7 to -67.4 ps before repair, `runs/top-route-1.rst`), the R queue off `axi_rready`'s path (`runs/rqueue-1.rst`), and CI on both levels. The faults of issues 30 and 33 hold at the ports, each with its case, and issue 33's own inputs pass at their full size (`runs/ports-2.rst`, `runs/ports-3.rst`, `runs/ports-4.rst`). The copy's mutant bar passes with the bench of 96cca11, and the top's macros and gate-level checks pass on top20. Review findings C3, W1, W2 and W3 are closed, and finding P3 is mended in the RTL; P1 is built with the limits written in `doc/design_review.rst`; P2, P4 and P5 stay open: the flat clock report and the band and channel density have not been read on top20, whose detailed route left 4 M6 shorts at copy B's west edge.
+Closed: the two-level RTL changes above with their bench runs, the rtl check's failing registers (flop names of mapped arrays, `runs/rtl-1.rst`), the copy level's flow through sign-off on 6fdf1cb's RTL with its constraints, budgets and grid (no router violation; routing, LVS, DRC, IR, equivalence and rtl pass on copy-19, `runs/copy-19.rst`), the lane run's sweep, skew and fill on the RTL and on the top's synthesized netlist (`runs/lanes-1.rst`), the copy's gate-level runs on copy-19, the top's floorplan and `clk_core` trunk with their checks, the register files' clock at the top (hold -201.7 to -67.4 ps before repair, `runs/top-route-1.rst`), the R queue off `axi_rready`'s path (`runs/rqueue-1.rst`), and CI on both levels. The faults mended in 3b8eb97 and 6fdf1cb hold at the ports, each with its case, and the inputs of 6fdf1cb's three faults pass at their full size on 6fdf1cb (`runs/ports-2.rst`, `runs/ports-3.rst`, `runs/ports-4.rst`). Read streams into a bank index with open rows keep one burst per two cycles on dd2a221, with their case (`runs/ports-5.rst`). The copy's mutant bar passes with the bench of 96cca11, and the top's macros and gate-level checks pass on top20. Review findings C3, W1, W2 and W3 are closed, and finding P3 is mended in the RTL; P1 is built with the limits written in `doc/design_review.rst`; P2, P4 and P5 stay open: the flat clock report and the band and channel density have not been read on top20, whose detailed route left 4 M6 shorts at copy B's west edge.
 
-Open, each with its row in `signoff/pending`: the copy's output setup (-115.1 ps at SS on copy-19; each response data bit crosses the copy from the R data registers beside the correctors to its pin), its setup at SS on registers (-88.4 ps), 7 slew pins at SS and 8 clock pins over 60 ps at TT (`runs/copy-19.rst`); top20's items (`runs/top-route-7.rst`): setup -287.1 ps at SS on the response loop, output setup at `scan_out[0]` (-66.3 ps), hold at FF on a scan hop in the AXI port (-80.8 ps in both modes) and in the shift mode at `rst_core_n` (-47.3 ps at SS), the 4 M6 shorts of one net on copy B's supply straps and the LVS short between VDD and VSS that they make, 238 slew pins at SS, 169 clock pins over 60 ps at TT and the port register skew (104 ps at SS), the IR drop among the lanes' register files (VDD 2.11%, VSS 1.65%), the congested column at x 340 to 356 um, and levels, which needs the copy's PASS; the die area and aspect ratio, 61,438 um2 (416.1 x 144.7 um core, 2.88:1) against 54,000 um2 and about 2.5:1; the flat `clk_core` insertion, estimated at 389 ps (95th percentile 353 ps) on the trunk against 350 ps, because the far west slices sit five trunk stages from the port; setup on the loop from the copies' responses through the response compare back into their `resp_taken`, which the RTL closes without a register (above). An upset on the stopped, request accept, response taken or replay rail is detected but stops the block (a persistent fault), because recovery does not resynchronize the front ends; the fault unit's sequencer state, the retry log's arrival-order list and allocation stage, and the W strobes are still single points of failure (`doc/design_review.rst`, P1 and W rows). The retry log's assertions judge the flops before any reset has reached them, so the bench holds `test_mode` for the first five edges at power-on; the RTL's checks would need a reset-seen qualifier to hold from any power-up state (`runs/copy-func-1.rst`). A lane word lost by the PHY raises no lane fault: the lane stays a word behind and later reads return SLVERR, which the bench catches but the block does not recover from by itself (`runs/lanes-1.rst`). The copy's east-west cut (about 2,100 nets across its middle, most of them the command unit's) limits its routing and its output timing (`runs/copy-7.rst`, `runs/copy-9.rst`). The bench took 39.4 to 45 s of simulation in this session's runs against the 40 s that sign-off asks for (45 s in the top's sign-off beside other runs), which sign-off reports as a note; 60 to 67% of it is the design (`runs/ports-3.rst`). After a checkout laid anew over a kept `build`, `make signoff` runs the top's flow again from synthesis, since the top's run-time abstract and ORFS's steps follow their inputs' dates. CI took 22.3 minutes from a clean clone of cf50482 with an empty HOME beside the top's global route stage and detailed route (21.9 minutes for feaf430 beside the copy's routes, 19.5 minutes for 3ad47a5 on a quiet machine), against the aim of 20: the copy's synthesis and global placement and then the top's chain to placement run in order, since the top reads the copy's abstract.
+Open: a layout of the RTL of record. make-signoff-2, `make signoff SIGNOFF_ARGS=--record` on a clean clone of dd2a221 at eight threads, started at 16:18 UTC and had not finished at this commit; until it does, every layout and sign-off figure here is of 6fdf1cb's RTL, whose command unit lacks the run-start mend. Open as well, each with its row in `signoff/pending`: the copy's output setup (-115.1 ps at SS on copy-19; each response data bit crosses the copy from the R data registers beside the correctors to its pin), its setup at SS on registers (-88.4 ps), 7 slew pins at SS and 8 clock pins over 60 ps at TT (`runs/copy-19.rst`); top20's items (`runs/top-route-7.rst`): setup -287.1 ps at SS on the response loop, output setup at `scan_out[0]` (-66.3 ps), hold at FF on a scan hop in the AXI port (-80.8 ps in both modes) and in the shift mode at `rst_core_n` (-47.3 ps at SS), the 4 M6 shorts of one net on copy B's supply straps and the LVS short between VDD and VSS that they make, 238 slew pins at SS, 169 clock pins over 60 ps at TT and the port register skew (104 ps at SS), the IR drop among the lanes' register files (VDD 2.11%, VSS 1.65%), the congested column at x 340 to 356 um, and levels, which needs the copy's PASS; the die area and aspect ratio, 61,438 um2 (416.1 x 144.7 um core, 2.88:1) against 54,000 um2 and about 2.5:1; the flat `clk_core` insertion, 497.3 ps at SS on top20's layout against 350 ps, because the far west slices sit five trunk stages from the port, and flat timing through both copies (func SS setup -297.5 ps, make-signoff-1); setup on the loop from the copies' responses through the response compare back into their `resp_taken`, which the RTL closes without a register (above). An upset on the stopped, request accept, response taken or replay rail is detected but stops the block (a persistent fault), because recovery does not resynchronize the front ends; the fault unit's sequencer state, the retry log's arrival-order list and allocation stage, and the W strobes are still single points of failure (`doc/design_review.rst`, P1 and W rows). The retry log's assertions judge the flops before any reset has reached them, so the bench holds `test_mode` for the first five edges at power-on; the RTL's checks would need a reset-seen qualifier to hold from any power-up state (`runs/copy-func-1.rst`). A lane word lost by the PHY raises no lane fault: the lane stays a word behind and later reads return SLVERR, which the bench catches but the block does not recover from by itself (`runs/lanes-1.rst`). The copy's east-west cut (about 2,100 nets across its middle, most of them the command unit's) limits its routing and its output timing (`runs/copy-7.rst`, `runs/copy-9.rst`). The bench's twelve runs took 20.5 s together in CI on dd2a221, by their own walltime lines, against the 40 s that sign-off asks for; earlier runs took 39.4 to 45 s (45 s in top20's sign-off beside other runs), of which 60 to 67% was the design (`runs/ports-3.rst`). After a checkout laid anew over a kept `build`, `make signoff` runs the top's flow again from synthesis, since the top's run-time abstract and ORFS's steps follow their inputs' dates. CI took 22.6 minutes from a clean clone of dd2a221 with an empty HOME beside the copy's synthesis and placement in make-signoff-2 (22.3 minutes for cf50482 beside the top's routes, 19.5 minutes for 3ad47a5 on a quiet machine), against the aim of 20: the copy's synthesis and global placement and then the top's chain to placement run in order, since the top reads the copy's abstract.
 
-The three faults' own inputs at their full size pass on the RTL of record at the ports (`runs/ports-4.rst`): the hold rail with 40 upsets in each of 24 sequences, with and without patrol scrub (1,920 recoveries, never the stopped state), the write and read streams of 64 transactions of 4 KB after 300 random ones at 16 item seeds each (200.00), and the all-bank switch after 4,000 cycles of traffic at 8 seeds. On 3b8eb97 the same runs fail 18, 22, 1, 1 and 8 times. The backpressure sweep now fails unless a switch takes effect in the cycle of a REFsb pick or the one before. Open on the RTL of record (`runs/ports-3.rst`): the request register mend has no failing case; a forced refresh (four owed) can still hold a stream; the PHY update ack can rise with words owed once 64 cycles have passed after the delay lines emptied, if a lane never returns them, and no bench run reaches that bound; at an all-bank refresh interval close to `t_rfc_ab` the block answers about three requests per interval. The crossings check, which reads the top's final database, has not run on the RX slot table of issue 30's window (its run on top18's database of a600e90 fails on the new table's entry, as it must). The four-state reset check judges all 42 control outputs and fails with the flop behind `axi_awready` opened (`runs/reset-check-1.rst`); its `rtl` mode does not build in Icarus 13.
+The three faults' own inputs at their full size pass on 6fdf1cb's RTL at the ports (`runs/ports-4.rst`): the hold rail with 40 upsets in each of 24 sequences, with and without patrol scrub (1,920 recoveries, never the stopped state), the write and read streams of 64 transactions of 4 KB after 300 random ones at 16 item seeds each (200.00), and the all-bank switch after 4,000 cycles of traffic at 8 seeds. On 3b8eb97 the same runs fail 18, 22, 1, 1 and 8 times. The backpressure sweep now fails unless a switch takes effect in the cycle of a REFsb pick or the one before. Open on the RTL of record (`runs/ports-3.rst`): the request register mend has no failing case; a forced refresh (four owed) can still hold a stream; the PHY update ack can rise with words owed once 64 cycles have passed after the delay lines emptied, if a lane never returns them, and no bench run reaches that bound; at an all-bank refresh interval close to `t_rfc_ab` the block answers about three requests per interval. The crossings check passes on top20's database, which holds the RX slot table of 3b8eb97 (its run on top18's database of a600e90 failed on the table's entry, as it must). The four-state reset check judges all 42 control outputs and fails with the flop behind `axi_awready` opened (`runs/reset-check-1.rst`); its `rtl` mode does not build in Icarus 13.
 
 On the testbench of 60ec5af the bars hold with these survivors, each with its reason in `runs/copy-func-1.rst`. At the top one survives each draw: a voted copy of the retry log's corrected entry stuck at 1 (masked by the vote; a replayed chain with a point-14 injection did not show it) and the write-flag term of copy B's queue, which no port shows because the front end never sets the partial or scrub flag without the write flag. In the copy three survive the full draw (the B table's free flag, a W staging mend byte and a check bit of the configuration corrector, as before) and two the control draw: a wait timer's constant, which is equivalent, and the FIXED burst test of the read splitter, which only a burst longer than AXI4 allows reaches.
