@@ -111,6 +111,12 @@ Scratch Verilator builds of the bench at ``-O0`` (the sign-off build uses
   seeds also read 200.00, because only one of them drew a wait under 60
   cycles, so this sweep does not tell the two apart. The bench case above
   does.
+- The twelve runs on dd2a221 end within 2 us of simulated time of the
+  same runs on 7ba3b12 (for example ``partial`` at 39 against 37 us,
+  ``ordering`` at 26 against 27 us), so the hold does not slow random
+  traffic by much at the bench's scale.
+- CI on a clean clone of dd2a221: bench 20 of 20 items, coverage 99.71% of
+  lines and 99.55% of branches, mutants 29 of 30 and 19 of 20 with the
+  same two survivors as before.
 
-Not run here: the sign-off bench build, coverage and mutants (CI and the
-layout's sign-off run them), and a layout of this RTL.
+Not run here: a layout of this RTL.
