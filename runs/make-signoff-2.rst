@@ -1,0 +1,67 @@
+make-signoff-2: make signoff on the RTL of record (in progress)
+===============================================================
+
+``make signoff SIGNOFF_ARGS=--record`` was started at 16:18 UTC on a
+clean clone of dd2a221, the RTL of record, with an empty ``build``, at
+the flow's eight threads. It is the first layout of the command unit's
+run start mend (``runs/ports-5.rst``), which is inside both copies. The
+commits after dd2a221 change only documents. This record holds the
+stages that had ended when the session landed. The chain was stopped
+there, and its later stages, sign-off verdicts and ``make checks`` are
+not in it yet.
+
+Copy level
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Ended (UTC)
+     - Result, against copy-19 (``runs/copy-19.rst``)
+   * - Synthesis and floorplan
+     - 16:23
+     - cells 10,284 um2, die 300.564 x 58.32 um (copy-19: 291.114 x
+       58.32 um)
+   * - Tree
+     - 16:42
+     - 21 setup buffers, no hold buffer; WNS -52.7 ps after the repair
+   * - Global route stage
+     - 17:05
+     - 0 overflow (M2 70.5%, M4 60.4%), 454 hold buffers and 223 setup
+       buffers after the repair
+   * - Detailed route
+     - 18:12
+     - 0 violations after 10 passes: 45,074, 13,569, 11,100, 861, 119,
+       54, 25, 12, 12, 0; 690,710 um of wire (copy-19: 9 passes,
+       643,898 um)
+   * - Final stage, GDS and views
+     - 18:18
+     - LEF 300.564 x 58.32 um
+
+The copy's sign-off started beside the top's flow and had not ended at
+the landing.
+
+Top level
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Ended (UTC)
+     - Result, against top20 (``runs/top-route-7.rst``)
+   * - Synthesis and floorplan
+     - 18:21
+     - core 424.7 x 144.7 um, die 62,699 um2 (top20: 61,438 um2), copy
+       cells 2 x 10,296 um2
+   * - Tree
+     - 18:31
+     - 1,206 hold buffers and 18 setup buffers (top20: 1,308 hold
+       buffers)
+   * - Global route stage
+     - running
+     - in its extra iterations against overflow at 18:50
+
+Not run yet: the top's detailed route and final stage, both levels'
+sign-off, ``make checks``.
