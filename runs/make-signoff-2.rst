@@ -40,7 +40,19 @@ Copy level
      - LEF 300.564 x 58.32 um
 
 The copy's sign-off started beside the top's flow and had not ended at
-the landing.
+the landing. Of its checks, design, placement, size, structure, grid,
+crossings, equivalence, LVS, parasitics, corners, exceptions,
+constrained, sdc and power had passed, and three were open, as on
+copy-19:
+
+- slack: setup -149.2 ps at SS from ``u_frontend/u_wstage/plan_ptr[2]``
+  into ``u_datapath/wb[289]`` (1,052 of 28,152 endpoints; copy-19 -88.4
+  ps on registers), output setup -119.0 ps at SS and -63.5 ps at TT at
+  ``resp[91]`` (copy-19 -115.1 and -56.4 ps);
+- electrical: 9 pins over the 320 ps slew limit at SS, worst 360.6 ps at
+  ``u_datapath/r_data[212]_reg/D`` (copy-19: 7);
+- clocks: clock slew 83.0 ps at TT at ``u_frontend/req[29]_reg/CLK``, 11
+  of 13,635 pins over 60 ps (copy-19: 68.6 ps, 8 pins).
 
 Top level
 ---------
