@@ -7,7 +7,7 @@ the flow's eight threads. It is the first layout of the command unit's
 run start mend (``runs/ports-5.rst``), which is inside both copies. The
 commits after dd2a221 change only documents. This record holds the
 stages that had ended when the session landed. The chain was stopped
-there, and its later stages, sign-off verdicts and ``make checks`` are
+there, and the top's later stages, its sign-off and ``make checks`` are
 not in it yet.
 
 Copy level
@@ -39,10 +39,14 @@ Copy level
      - 18:18
      - LEF 300.564 x 58.32 um
 
-The copy's sign-off started beside the top's flow and had not ended at
-the landing. Of its checks, design, placement, size, structure, grid,
-crossings, equivalence, LVS, parasitics, corners, exceptions,
-constrained, sdc and power had passed, and three were open, as on
+The copy's sign-off ran beside the top's flow and ended at 19:16::
+
+  SIGNOFF OPEN ddrc_copy (not signed off): 22 passed; open: slack, clocks, electrical; not applicable: lock, frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+Routing, LVS, DRC, IR, equivalence, rtl, bench, coverage, mutants and
+gatesim pass. Its figures: 67,521 synthesized cells (copy-19: 64,755),
+17,529 um2 of die (16,978), 12,340 um2 of cells, 690,710 um of wire,
+21.4 mW (20.8), hold +8.7 ps. The same three checks are open as on
 copy-19:
 
 - slack: setup -149.2 ps at SS from ``u_frontend/u_wstage/plan_ptr[2]``
@@ -75,5 +79,5 @@ Top level
      - running
      - in its extra iterations against overflow at 18:50
 
-Not run yet: the top's detailed route and final stage, both levels'
-sign-off, ``make checks``.
+Not run yet: the top's detailed route and final stage, its sign-off and
+``make checks``.

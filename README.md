@@ -2,7 +2,7 @@
 
 Coesite-DDRC is a lockstep DDR5 ECC subchannel controller for an automotive SoC: a 256-bit AXI4 slave with 8-bit IDs and out-of-order reads, a DFI 5.0 interface at 1:4 to the PHY, five byte lanes (four data, one ECC) on their own read clocks, and a duplicated command unit and datapath whose outputs are compared before anything reaches the DRAM. A mismatch blocks the write, precharges the banks, resynchronizes the copies and replays from an ECC-protected retry log. The block is `ddrc` in ASAP7 at 850 MHz with ten SRAM macros, built in two levels: the lockstep copy `ddrc_copy` is hardened once and placed twice (`u_copy_a` at R0, `u_copy_b` mirrored about the compare channel between them).
 
-The design is **not signed off**. This commit holds the specification, the RTL of record (below), the testbench, the protocol models, the flows of both levels and their checks. The RTL of record (dd2a221) adds to the RTL of 6fdf1cb a mend of read streams that start into a bank index with open rows (`runs/ports-5.rst`). Both levels were laid out on 6fdf1cb's RTL: the copy as copy-19 and the top, on copy-19's views, as top20. The mend changes the command unit, which is inside both copies, so neither layout is of the RTL of record. Its layout, `make signoff` from a clean checkout of dd2a221 (make-signoff-2, `runs/make-signoff-2.rst`), started at 16:18 UTC and had not finished at this commit: the copy routed to no violation after 10 passes (300.564 x 58.32 um), and the top was in its global route stage. Layout and sign-off figures below are top20's and copy-19's unless a row names top18 (RTL a600e90, copy-18's views).
+The design is **not signed off**. This commit holds the specification, the RTL of record (below), the testbench, the protocol models, the flows of both levels and their checks. The RTL of record (dd2a221) adds to the RTL of 6fdf1cb a mend of read streams that start into a bank index with open rows (`runs/ports-5.rst`). Both levels were laid out on 6fdf1cb's RTL: the copy as copy-19 and the top, on copy-19's views, as top20. The mend changes the command unit, which is inside both copies, so neither layout is of the RTL of record. Its layout, `make signoff` from a clean checkout of dd2a221 (make-signoff-2, `runs/make-signoff-2.rst`), started at 16:18 UTC and had not finished at this commit: the copy routed to no violation after 10 passes (300.564 x 58.32 um) and its sign-off gave SIGNOFF OPEN ddrc_copy (22 passed; slack at -149.2 ps, clocks and electrical open), and the top was in its global route stage. Layout and sign-off figures below are top20's and copy-19's unless a row names top18 (RTL a600e90, copy-18's views).
 
 - The copy level (copy-19, `runs/copy-19.rst`, RTL of 6fdf1cb) routed to no violation after 9 passes. Its sign-off passes 19 checks, among them routing, LVS, DRC, IR, equivalence and rtl. Slack is open at -115.1 ps at SS on the response outputs, whose registers stand far from their pins, and -88.4 ps on registers, electrical at 7 slew pins at SS, and clocks at 8 clock pins over 60 ps at TT. Its bench, coverage, mutants and gate-level runs failed in that run on a stale bench list of the copy. Run again on the same layout with the list mended, bench, coverage and the gate-level runs pass, and with two backpressure cases added (96cca11) mutants pass at 27 of 30.
 - The top (top20, `runs/top-route-7.rst`, RTL 6fdf1cb, flow of 15b9880) ran on copy-19's views through the final stage, with the core's M5 stripe pair at the copies' west edges removed, `test_mode` free in the flow and the copy's abstract leaving its west 1.08 um open on M6. Its global route stage left 37 congested gcells, 9 of them at the copies' west edge (82 on top18) and 28 in a new column at x 340 to 356 um over both copies. The detailed route ended after 30 passes with 4 M6 shorts on one net, `u_wbuf/net20402`, on copy B's supply straps just inside its west edge, which sign-off reads as one LVS short from VDD to VSS through that net; an ECO route of the net left the same four. Its sign-off with --record (`runs/top-route-7.rst`) passes 19 checks, among them DRC, equivalence, rtl, bench, coverage, mutants, power, crossings and grid, and leaves open slack, routing, LVS, IR, clocks, electrical, levels, goals and faults (the flat timing case fails on the design's own slack); gatesim and macros failed only on pending rows that nothing failed under any more, which are now removed.
