@@ -1,5 +1,5 @@
-copy-19: the copy level of the RTL of issue 33's window
-=======================================================
+copy-19: the copy level of the RTL of 6fdf1cb
+=============================================
 
 copy-19 is the copy level built from the RTL of 6fdf1cb (the same RTL as
 7c17d43 and 5f1e210) at eight threads in build ``copy`` (``make copy-grt``,

@@ -1,5 +1,5 @@
-ports-2: the faults of issue 30 mended in one RTL window
-=========================================================
+ports-2: four faults at the ports mended in one RTL window
+==========================================================
 
 Four faults of the RTL of a33e62b (the same RTL as a600e90) were shown at
 the block's ports: a one-rail hold upset under traffic stopped the block or

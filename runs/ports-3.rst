@@ -1,5 +1,5 @@
-ports-3: the faults of issue 33 mended in one RTL window
-=========================================================
+ports-3: the faults mended in the RTL of 6fdf1cb
+================================================
 
 Three faults of the RTL of 3b8eb97 were shown at the block's ports: one
 flipped hold rail under random traffic stopped the block on most sequences,

@@ -2,7 +2,7 @@ top-route-7: the top on the RTL of record, on copy-19's views
 =============================================================
 
 top20 is the top built from synthesis on the RTL of record (6fdf1cb, the
-RTL of issue 33's mends) at eight threads, on copy-19's views
+RTL of the ports-3 mends, ``runs/ports-3.rst``) at eight threads, on copy-19's views
 (``runs/copy-19.rst``), with the flow of 15b9880: the core's M5 stripe pair
 within 4 um of the copies' west edges removed after pdngen (390 supply
 shapes, FLW-0993), ``test_mode`` free in the flow, a legalizer reach of
