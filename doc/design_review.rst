@@ -136,12 +136,12 @@ The plan was reviewed before design work by engineers who had no part in it and 
      - Partition review: a copy routed or strapped on M7 leaves the top no layer to cross it.
      - moderate
      - The copy's lock sets M6 as its top signal and supply layer; its floorplan check reads both. The top crosses the copies on M7. The global router blocks the layer above a block's highest obstruction, so the top's global route reads the abstract without its M6 obstruction and puts its own M6 obstruction over each copy. The detailed route gives the copies' master the abstract's M6 obstruction back, which leaves the copy's west 1.08 um open on M6, where the copy routes no signal on M6.
-     - copy floorplan check (``routing_layers``, ``supply_layers``); the top's global route reached M7 over copy A but still overflowed horizontally (``runs/top-trial-1.rst``); on top20 the macros check passes with the abstract's M6 obstruction on the routed master, and the detailed route left 4 M6 shorts of one net just past the open strip at copy B's west edge (``runs/top-route-7.rst``)
+     - copy floorplan check (``routing_layers``, ``supply_layers``); the top's global route reached M7 over copy A but still overflowed horizontally (``runs/top-trial-1.rst``); on top20 the macros check passes with the abstract's M6 obstruction on the routed master, and the detailed route left 4 M6 shorts of one net just past the open strip at copy B's west edge (``runs/top-route-7.rst``); make-signoff-2, on the RTL of record, overflowed 3,819 times in the top's global route, 3,372 of them in gcells over the copies' west 26 um that have no horizontal capacity, where the top's nets between the cells west of the copies and the channel ran across the copies (``runs/make-signoff-2.rst``)
    * - P5
      - Partition review: a 12 um band at 66% and a stack of 147 um in a 144.7 um core.
      - moderate
      - Copies of 58.32 um, a channel of 18.36 um and a band of 9.72 um fill the 144.72 um core (top20). On the earlier floorplan of top-trial-1 (channel 12.96 um, band 14.85 um) the band held 37.4% and the channel 45.7% of their area after placement.
-     - top floorplan check (``copy_placement``, band and channel density), ``runs/top-trial-1.rst``
+     - top floorplan check (``copy_placement``, band and channel density), ``runs/top-trial-1.rst``; on make-signoff-2 the top's cells in the channel at x 130 to 150 um, just east of its west mouth, came to 227.8 um2 at the tree against 110.4 um2 on make-signoff-1, and the global route overflowed over the copies beside them (``runs/make-signoff-2.rst``)
 
 Copy inputs from one source
 ---------------------------

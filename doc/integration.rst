@@ -3,7 +3,7 @@ Integration notes
 
 ``ddrc`` is the controller of one DDR5-6800 subchannel. It takes 256-bit AXI4 traffic from the NoC on its south edge and drives one rank of five x8 devices through a DFI 5.0 PHY at 1:4, which abuts the same edge. Inside, the command unit and datapath run as two lockstep copies whose outputs are compared before anything leaves the block. The block is built on two levels: the copy ``ddrc_copy`` is hardened once and placed twice in the top, as ``u_copy_a`` at R0 above the south band and ``u_copy_b`` mirrored (MX) about the compare channel. Chip integration places and connects ``ddrc`` only. The copy's views come with it, for flat timing and hierarchical LVS of the two instances that the top contains.
 
-The block is not signed off. Both levels have been routed and run through sign-off on the RTL of 6fdf1cb: the copy as copy-19 and the top, on copy-19's views, as top20. The RTL of record (dd2a221) changes the command unit, which is inside both copies, so that read streams into a bank index with open rows keep one burst per two cycles. Its layout has not finished, so no layout of the RTL of record exists yet. Every figure names its run, and a figure that the two-level block has not produced yet is marked open.
+The block is not signed off. Both levels have been routed and run through sign-off on the RTL of 6fdf1cb: the copy as copy-19 and the top, on copy-19's views, as top20. The RTL of record (dd2a221) changes the command unit, which is inside both copies, so that read streams into a bank index with open rows keep one burst per two cycles. Its layout, ``make signoff`` from a clean checkout (make-signoff-2), has not finished: the copy routed to no violation and its sign-off is open on slack, clocks and electrical as on copy-19, the top's global route stage overflowed 3,819 times at the copies' west edge, and its detailed route stood at 5,789 violations after six of its 30 passes when it was stopped. So no finished layout of the RTL of record exists yet. Every figure names its run, and a figure that the two-level block has not produced yet is marked open.
 
 Hand-off views
 --------------

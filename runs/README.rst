@@ -417,4 +417,4 @@ Records
 - ``copy-17.rst``: the copy of record candidate on the earlier pin order through its global route stage (setup -126.0 ps on the response outputs, no overflow) and into detailed routing, slower to converge than copy-16's.
 - ``make-signoff-1.rst``: ``make signoff`` from a clean checkout of fdfad5d: the copy's flow, views and sign-off with copy-19's figures, the top's flow with top20's at every stage read, the top's sign-off on that database (SIGNOFF OPEN, top20's figures, power with both copies), and ``make checks``, whose flat timing and clock reports read the top's extraction again under the network's own divider.
 - ``ports-5.rst``: read streams into a bank index with open rows: the fixed two-cycle run start hold, the mend that holds a run until every entry it reaches meets tRCD, and the workload case that fails on 7ba3b12 and passes on dd2a221.
-- ``make-signoff-2.rst``: ``make signoff`` from a clean checkout of dd2a221, the RTL of record, as far as it ran before the landing: the copy routed to no violation, the top through its tree.
+- ``make-signoff-2.rst``: ``make signoff`` from a clean checkout of dd2a221, the RTL of record, as far as it ran before two landings: the copy routed to no violation with its sign-off (SIGNOFF OPEN ddrc_copy), the top's global route stage with 3,819 overflow over the copies' west edge and its cause read from the report and the placement, and the top's detailed route to its sixth pass (5,789 violations).

@@ -2,7 +2,7 @@
 
 Coesite-DDRC is a lockstep DDR5 ECC subchannel controller for an automotive SoC: a 256-bit AXI4 slave with 8-bit IDs and out-of-order reads, a DFI 5.0 interface at 1:4 to the PHY, five byte lanes (four data, one ECC) on their own read clocks, and a duplicated command unit and datapath whose outputs are compared before anything reaches the DRAM. A mismatch blocks the write, precharges the banks, resynchronizes the copies and replays from an ECC-protected retry log. The block is `ddrc` in ASAP7 at 850 MHz with ten SRAM macros, built in two levels: the lockstep copy `ddrc_copy` is hardened once and placed twice (`u_copy_a` at R0, `u_copy_b` mirrored about the compare channel between them).
 
-The design is **not signed off**. This commit holds the specification, the RTL of record (below), the testbench, the protocol models, the flows of both levels and their checks. The RTL of record (dd2a221) adds to the RTL of 6fdf1cb a mend of read streams that start into a bank index with open rows (`runs/ports-5.rst`). Both levels were laid out on 6fdf1cb's RTL: the copy as copy-19 and the top, on copy-19's views, as top20. The mend changes the command unit, which is inside both copies, so neither layout is of the RTL of record. Its layout, `make signoff` from a clean checkout of dd2a221 (make-signoff-2, `runs/make-signoff-2.rst`), started at 16:18 UTC and had not finished at this commit: the copy routed to no violation after 10 passes (300.564 x 58.32 um) and its sign-off gave SIGNOFF OPEN ddrc_copy (22 passed; slack at -149.2 ps, clocks and electrical open), and the top was in its global route stage. Layout and sign-off figures below are top20's and copy-19's unless a row names top18 (RTL a600e90, copy-18's views).
+The design is **not signed off**. This commit holds the specification, the RTL of record (below), the testbench, the protocol models, the flows of both levels and their checks. The RTL of record (dd2a221) adds to the RTL of 6fdf1cb a mend of read streams that start into a bank index with open rows (`runs/ports-5.rst`). Both levels were laid out on 6fdf1cb's RTL: the copy as copy-19 and the top, on copy-19's views, as top20. The mend changes the command unit, which is inside both copies, so neither layout is of the RTL of record. Its layout, `make signoff` from a clean checkout of dd2a221 (make-signoff-2, `runs/make-signoff-2.rst`), started at 16:18 UTC and had not finished at this commit: the copy routed to no violation after 10 passes (300.564 x 58.32 um) and its sign-off gave SIGNOFF OPEN ddrc_copy (22 passed; slack at -149.2 ps, clocks and electrical open), and the top's global route stage overflowed 3,819 times, most of them over the copies' west 26 um, which have no horizontal capacity for the top (make-signoff-1 on 6fdf1cb: 80), leaving setup at -463.8 ps; its detailed route was stopped by this commit's landing in its seventh pass, with 5,789 violations after the sixth (top20: 95), and the top's sign-off has not run. Layout and sign-off figures below are top20's and copy-19's unless a row names top18 (RTL a600e90, copy-18's views).
 
 - The copy level (copy-19, `runs/copy-19.rst`, RTL of 6fdf1cb) routed to no violation after 9 passes. Its sign-off passes 19 checks, among them routing, LVS, DRC, IR, equivalence and rtl. Slack is open at -115.1 ps at SS on the response outputs, whose registers stand far from their pins, and -88.4 ps on registers, electrical at 7 slew pins at SS, and clocks at 8 clock pins over 60 ps at TT. Its bench, coverage, mutants and gate-level runs failed in that run on a stale bench list of the copy. Run again on the same layout with the list mended, bench, coverage and the gate-level runs pass, and with two backpressure cases added (96cca11) mutants pass at 27 of 30.
 - The top (top20, `runs/top-route-7.rst`, RTL 6fdf1cb, flow of 15b9880) ran on copy-19's views through the final stage, with the core's M5 stripe pair at the copies' west edges removed, `test_mode` free in the flow and the copy's abstract leaving its west 1.08 um open on M6. Its global route stage left 37 congested gcells, 9 of them at the copies' west edge (82 on top18) and 28 in a new column at x 340 to 356 um over both copies. The detailed route ended after 30 passes with 4 M6 shorts on one net, `u_wbuf/net20402`, on copy B's supply straps just inside its west edge, which sign-off reads as one LVS short from VDD to VSS through that net; an ECO route of the net left the same four. Its sign-off with --record (`runs/top-route-7.rst`) passes 19 checks, among them DRC, equivalence, rtl, bench, coverage, mutants, power, crossings and grid, and leaves open slack, routing, LVS, IR, clocks, electrical, levels, goals and faults (the flat timing case fails on the design's own slack); gatesim and macros failed only on pending rows that nothing failed under any more, which are now removed.
@@ -114,7 +114,7 @@ Figures come from the run and commit named in each row. Targets are the customer
 
 Closed: the two-level RTL changes above with their bench runs, the rtl check's failing registers (flop names of mapped arrays, `runs/rtl-1.rst`), the copy level's flow through sign-off on 6fdf1cb's RTL with its constraints, budgets and grid (no router violation; routing, LVS, DRC, IR, equivalence and rtl pass on copy-19, `runs/copy-19.rst`), the lane run's sweep, skew and fill on the RTL and on the top's synthesized netlist (`runs/lanes-1.rst`), the copy's gate-level runs on copy-19, the top's floorplan and `clk_core` trunk with their checks, the register files' clock at the top (hold -201.7 to -67.4 ps before repair, `runs/top-route-1.rst`), the R queue off `axi_rready`'s path (`runs/rqueue-1.rst`), and CI on both levels. The faults mended in 3b8eb97 and 6fdf1cb hold at the ports, each with its case, and the inputs of 6fdf1cb's three faults pass at their full size on 6fdf1cb (`runs/ports-2.rst`, `runs/ports-3.rst`, `runs/ports-4.rst`). Read streams into a bank index with open rows keep one burst per two cycles on dd2a221, with their case (`runs/ports-5.rst`). The copy's mutant bar passes with the bench of 96cca11, and the top's macros and gate-level checks pass on top20. Review findings C3, W1, W2 and W3 are closed, and finding P3 is mended in the RTL; P1 is built with the limits written in `doc/design_review.rst`; P2, P4 and P5 stay open: the flat clock report and the band and channel density have not been read on top20, whose detailed route left 4 M6 shorts at copy B's west edge.
 
-Open: a layout of the RTL of record. make-signoff-2, `make signoff SIGNOFF_ARGS=--record` on a clean clone of dd2a221 at eight threads, started at 16:18 UTC and had not finished at this commit (`runs/make-signoff-2.rst`); until it does, every layout and sign-off figure here is of 6fdf1cb's RTL, whose command unit lacks the run-start mend. Open as well, each with its row in `signoff/pending`: the copy's output setup (-115.1 ps at SS on copy-19; each response data bit crosses the copy from the R data registers beside the correctors to its pin), its setup at SS on registers (-88.4 ps), 7 slew pins at SS and 8 clock pins over 60 ps at TT (`runs/copy-19.rst`); top20's items (`runs/top-route-7.rst`): setup -287.1 ps at SS on the response loop, output setup at `scan_out[0]` (-66.3 ps), hold at FF on a scan hop in the AXI port (-80.8 ps in both modes) and in the shift mode at `rst_core_n` (-47.3 ps at SS), the 4 M6 shorts of one net on copy B's supply straps and the LVS short between VDD and VSS that they make, 238 slew pins at SS, 169 clock pins over 60 ps at TT and the port register skew (104 ps at SS), the IR drop among the lanes' register files (VDD 2.11%, VSS 1.65%), the congested column at x 340 to 356 um, and levels, which needs the copy's PASS; the die area and aspect ratio, 61,438 um2 (416.1 x 144.7 um core, 2.88:1) against 54,000 um2 and about 2.5:1; the flat `clk_core` insertion, 497.3 ps at SS on top20's layout against 350 ps, because the far west slices sit five trunk stages from the port, and flat timing through both copies (func SS setup -297.5 ps, make-signoff-1); setup on the loop from the copies' responses through the response compare back into their `resp_taken`, which the RTL closes without a register (above). An upset on the stopped, request accept, response taken or replay rail is detected but stops the block (a persistent fault), because recovery does not resynchronize the front ends; the fault unit's sequencer state, the retry log's arrival-order list and allocation stage, and the W strobes are still single points of failure (`doc/design_review.rst`, P1 and W rows). The retry log's assertions judge the flops before any reset has reached them, so the bench holds `test_mode` for the first five edges at power-on; the RTL's checks would need a reset-seen qualifier to hold from any power-up state (`runs/copy-func-1.rst`). A lane word lost by the PHY raises no lane fault: the lane stays a word behind and later reads return SLVERR, which the bench catches but the block does not recover from by itself (`runs/lanes-1.rst`). The copy's east-west cut (about 2,100 nets across its middle, most of them the command unit's) limits its routing and its output timing (`runs/copy-7.rst`, `runs/copy-9.rst`). The bench's twelve runs took 20.5 s together in CI on dd2a221, by their own walltime lines, against the 40 s that sign-off asks for; earlier runs took 39.4 to 45 s (45 s in top20's sign-off beside other runs), of which 60 to 67% was the design (`runs/ports-3.rst`). After a checkout laid anew over a kept `build`, `make signoff` runs the top's flow again from synthesis, since the top's run-time abstract and ORFS's steps follow their inputs' dates. CI took 22.6 minutes from a clean clone of dd2a221 with an empty HOME beside the copy's synthesis and placement in make-signoff-2 (22.3 minutes for cf50482 beside the top's routes, 19.5 minutes for 3ad47a5 on a quiet machine), against the aim of 20: the copy's synthesis and global placement and then the top's chain to placement run in order, since the top reads the copy's abstract.
+Open: a layout of the RTL of record. make-signoff-2, `make signoff SIGNOFF_ARGS=--record` on a clean clone of dd2a221 at eight threads, started at 16:18 UTC and run on from the top's tree at 19:47 UTC in the same clone, had not finished at this commit: the top's global route stage overflowed 3,819 times over the copies' west edge, and its detailed route stood at 5,789 violations after six passes when the landing stopped it (`runs/make-signoff-2.rst`); until it does, every layout and sign-off figure here is of 6fdf1cb's RTL, whose command unit lacks the run-start mend. Open as well, each with its row in `signoff/pending`: the copy's output setup (-115.1 ps at SS on copy-19; each response data bit crosses the copy from the R data registers beside the correctors to its pin), its setup at SS on registers (-88.4 ps), 7 slew pins at SS and 8 clock pins over 60 ps at TT (`runs/copy-19.rst`); top20's items (`runs/top-route-7.rst`): setup -287.1 ps at SS on the response loop, output setup at `scan_out[0]` (-66.3 ps), hold at FF on a scan hop in the AXI port (-80.8 ps in both modes) and in the shift mode at `rst_core_n` (-47.3 ps at SS), the 4 M6 shorts of one net on copy B's supply straps and the LVS short between VDD and VSS that they make, 238 slew pins at SS, 169 clock pins over 60 ps at TT and the port register skew (104 ps at SS), the IR drop among the lanes' register files (VDD 2.11%, VSS 1.65%), the congested column at x 340 to 356 um, and levels, which needs the copy's PASS; the die area and aspect ratio, 61,438 um2 (416.1 x 144.7 um core, 2.88:1) against 54,000 um2 and about 2.5:1; the flat `clk_core` insertion, 497.3 ps at SS on top20's layout against 350 ps, because the far west slices sit five trunk stages from the port, and flat timing through both copies (func SS setup -297.5 ps, make-signoff-1); setup on the loop from the copies' responses through the response compare back into their `resp_taken`, which the RTL closes without a register (above). An upset on the stopped, request accept, response taken or replay rail is detected but stops the block (a persistent fault), because recovery does not resynchronize the front ends; the fault unit's sequencer state, the retry log's arrival-order list and allocation stage, and the W strobes are still single points of failure (`doc/design_review.rst`, P1 and W rows). The retry log's assertions judge the flops before any reset has reached them, so the bench holds `test_mode` for the first five edges at power-on; the RTL's checks would need a reset-seen qualifier to hold from any power-up state (`runs/copy-func-1.rst`). A lane word lost by the PHY raises no lane fault: the lane stays a word behind and later reads return SLVERR, which the bench catches but the block does not recover from by itself (`runs/lanes-1.rst`). The copy's east-west cut (about 2,100 nets across its middle, most of them the command unit's) limits its routing and its output timing (`runs/copy-7.rst`, `runs/copy-9.rst`). The bench's twelve runs took 20.5 s together in CI on dd2a221, by their own walltime lines, against the 40 s that sign-off asks for; earlier runs took 39.4 to 45 s (45 s in top20's sign-off beside other runs), of which 60 to 67% was the design (`runs/ports-3.rst`). After a checkout laid anew over a kept `build`, `make signoff` runs the top's flow again from synthesis, since the top's run-time abstract and ORFS's steps follow their inputs' dates. CI took 22.6 minutes from a clean clone of dd2a221 with an empty HOME beside the copy's synthesis and placement in make-signoff-2 (22.3 minutes for cf50482 beside the top's routes, 19.5 minutes for 3ad47a5 on a quiet machine), against the aim of 20: the copy's synthesis and global placement and then the top's chain to placement run in order, since the top reads the copy's abstract.
 
 The three faults' own inputs at their full size pass on 6fdf1cb's RTL at the ports (`runs/ports-4.rst`): the hold rail with 40 upsets in each of 24 sequences, with and without patrol scrub (1,920 recoveries, never the stopped state), the write and read streams of 64 transactions of 4 KB after 300 random ones at 16 item seeds each (200.00), and the all-bank switch after 4,000 cycles of traffic at 8 seeds. On 3b8eb97 the same runs fail 18, 22, 1, 1 and 8 times. The backpressure sweep now fails unless a switch takes effect in the cycle of a REFsb pick or the one before. Open on the RTL of record (`runs/ports-3.rst`): the request register mend has no failing case; a forced refresh (four owed) can still hold a stream; the PHY update ack can rise with words owed once 64 cycles have passed after the delay lines emptied, if a lane never returns them, and no bench run reaches that bound; at an all-bank refresh interval close to `t_rfc_ab` the block answers about three requests per interval. The crossings check passes on top20's database, which holds the RX slot table of 3b8eb97 (its run on top18's database of a600e90 failed on the table's entry, as it must). The four-state reset check judges all 42 control outputs and fails with the flop behind `axi_awready` opened (`runs/reset-check-1.rst`); its `rtl` mode does not build in Icarus 13.
 
