@@ -13,7 +13,7 @@ its start, with the same figures as before the stop (3,819 overflow at
 its end in both runs). ``copy-signoff`` is a recipe target, so the
 copy's sign-off ran again beside it and ended at 21:02 UTC with the same
 verdict and figures. A second landing stopped the chain again
-at about 01:05 UTC, in the detailed route's seventh pass. The top's sign-off and ``make checks`` are not in this
+at about 01:00 UTC, in the detailed route's seventh pass. The top's sign-off and ``make checks`` are not in this
 record yet.
 
 Copy level
